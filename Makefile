@@ -1,0 +1,92 @@
+SHELL := /bin/bash
+BUILD ?= build
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+export TMPDIR := /tmp
+
+FPGA_FILES := $(shell sed -e 's/#.*//' flow/files_fpga.f)
+ASIC_FILES := $(shell sed -e 's/#.*//' flow/files_asic.f)
+TB_FILES := $(shell sed -e 's/#.*//' flow/files_tb.f 2>/dev/null)
+INCLUDE := -Irtl/include
+
+LINT_FLAGS := --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	-Wno-PINCONNECTEMPTY $(INCLUDE) --top-module arouca_top
+
+.PHONY: ci lint unit sim sim-fpga sim-asic events synth pack pnr seeds model mutants \
+	release coverage netlist-smoke four-state goodput clean
+
+ci:
+	bash flow/ci.sh
+
+# lint
+lint:
+	verilator $(LINT_FLAGS) $(FPGA_FILES)
+	verilator $(LINT_FLAGS) $(ASIC_FILES)
+	python3 scripts/check_pins.py constraints/arouca.lpf rtl/proto/arouca_top.v
+
+# unit testbenches
+unit:
+	python3 scripts/run_units.py --build $(BUILD)/unit
+
+# top-level test on both faces
+sim: sim-fpga sim-asic events
+
+sim-fpga sim-asic: sim-%:
+	bash flow/sim.sh $* smoke $(BUILD)/sim-$*
+
+events:
+	python3 scripts/compare_events.py $(BUILD)/sim-fpga/events.log $(BUILD)/sim-asic/events.log
+
+# synthesis and packing
+SYNTH_INPUTS = $(FPGA_FILES) rtl/include/arouca_defs.vh flow/files_fpga.f flow/synth.tcl flow/synth.sh
+
+synth:
+	INPUTS="$(SYNTH_INPUTS)" bash flow/stage.sh $(BUILD)/synth bash flow/synth.sh $(BUILD)/synth
+
+pack: synth
+	mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/synth/arouca.json \
+		--lpf constraints/arouca.lpf --pack-only --log $(BUILD)/pack/nextpnr.log > /dev/null 2>&1 \
+		|| { grep -E "ERROR|Error" $(BUILD)/pack/nextpnr.log; exit 1; }
+	python3 scripts/check_pack.py $(BUILD)/pack/nextpnr.log
+
+# full-size place and route, outside CI
+PNR_INPUTS = $(BUILD)/synth/arouca.json constraints/arouca.lpf flow/pnr.sh flow/crossings.py
+
+pnr: synth
+	INPUTS="$(PNR_INPUTS)" bash flow/stage.sh $(BUILD)/pnr-$(SEED) bash flow/pnr.sh $(SEED) $(BUILD)/pnr-$(SEED)
+	python3 scripts/summarize_pnr.py $(BUILD)/pnr-$(SEED)
+	python3 scripts/check_crossings.py $(BUILD)/pnr-$(SEED)/nextpnr.log $(BUILD)/pnr-$(SEED)/crossings.json
+
+seeds: synth
+	for s in $(SEEDS); do \
+		INPUTS="$(PNR_INPUTS)" bash flow/stage.sh $(BUILD)/pnr-$$s bash flow/pnr.sh $$s $(BUILD)/pnr-$$s & \
+	done; wait
+	python3 scripts/summarize_pnr.py $(foreach s,$(SEEDS),$(BUILD)/pnr-$(s))
+	for s in $(SEEDS); do python3 scripts/check_crossings.py $(BUILD)/pnr-$$s/nextpnr.log $(BUILD)/pnr-$$s/crossings.json; done
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# planted faults
+mutants:
+	python3 scripts/mutants.py --build $(BUILD)/mutants
+
+# release runs, outside CI
+coverage:
+	bash flow/sim.sh fpga smoke $(BUILD)/coverage coverage
+
+netlist-smoke: synth
+	bash flow/netlist_smoke.sh $(BUILD)/netlist
+
+four-state:
+	bash flow/four_state.sh $(BUILD)/four-state
+
+goodput:
+	bash flow/sim.sh fpga goodput $(BUILD)/goodput
+
+release: seeds coverage netlist-smoke four-state goodput model
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,180 @@
+=========
+Interface
+=========
+
+The top level, arouca_top, has the board clock and button, three LEDs, the PHY management pins, four RGMII ports, two SDRAMs and the USB FIFO bridge. This chapter gives what is seen at these ports and in the registers. The responder rules behind it are those of the specification chapter, and the pin numbers, drive settings and interface timing those of the pin chapter.
+
+Top-level ports
+===============
+
+"During reset" gives the value of an output while the domain that drives it is in reset, and for a bidirectional pin whether it is driven.
+
+Board
+-----
+
+=========== ===== ========= ========= ======================= ==================================================
+Port        Width Direction Standard  During reset            Meaning
+=========== ===== ========= ========= ======================= ==================================================
+clk25       1     in        LVCMOS33                          25 MHz reference of both PLLs
+button_n    1     in        LVCMOS33                          low resets every domain (pull-up)
+led[0]      1     out       LVCMOS33  0 (core)                PLL A and PLL B locked
+led[1]      1     out       LVCMOS33  0 (core)                link up on at least one port
+led[2]      1     out       LVCMOS33  0 (core)                trace capture running
+=========== ===== ========= ========= ======================= ==================================================
+
+An LED is lit by 1.
+
+PHY management
+--------------
+
+=============== ===== ========= ========= ======================= ==========================================================
+Port            Width Direction Standard  During reset            Meaning
+=============== ===== ========= ========= ======================= ==========================================================
+phy_mdc         1     out       LVCMOS25  0 (core)                MDIO clock, toggles only during an MDIO_CMD transfer
+phy_mdio        1     inout     LVCMOS25  not driven (core)       MDIO data (pull-up)
+phy_rst_n[3:0]  4     out       LVCMOS25  0 (power-on, button)    PHY reset of port p on bit p, low while PHY_RESET bit p
+                                                                  is set
+=============== ===== ========= ========= ======================= ==========================================================
+
+A software core reset clears PHY_RESET and so releases the PHY resets. Only power-on and the button hold the PHYs in reset.
+
+RGMII
+-----
+
+The bits of port p are rgmii_rxd[4p+3:4p] and rgmii_txd[4p+3:4p], and bit p of each single-bit vector.
+
+=============== ===== ========= ========= =========================== ======================================================
+Port            Width Direction Standard  During reset                Meaning
+=============== ===== ========= ========= =========================== ======================================================
+rgmii_rxc       4     in        LVCMOS25                              receive clock of port p, 125 MHz
+rgmii_rxd       16    in        LVCMOS25                              receive data, both edges
+rgmii_rx_ctl    4     in        LVCMOS25                              RX_DV on the rising edge, RX_DV xor RX_ER on the falling
+rgmii_txc       4     out       LVCMOS25  running (transmit)          transmit clock, tx_clk forwarded through an output DDR
+                                                                      cell, low while PLL A is not locked
+rgmii_txd       16    out       LVCMOS25  0 (transmit)                transmit data, both edges
+rgmii_tx_ctl    4     out       LVCMOS25  0 (transmit)                TX_EN on the rising edge, TX_EN xor TX_ER on the falling
+=============== ===== ========= ========= =========================== ======================================================
+
+The links run at 1 Gb/s only. A port counts as link down when the in-band status of its receive interface reports no link or another speed, when its receive clock stops, and while its receive domain is in reset.
+
+SDRAM
+-----
+
+Device A uses the ports named sda, device B those named sdb.
+
+=============== ===== ========= ========= =========================== ==================================================
+Port            Width Direction Standard  During reset                Meaning
+=============== ===== ========= ========= =========================== ==================================================
+sdX_clk         1     out       LVCMOS33  running (SDRAM)             sdram_clk_shift, 125 MHz, low while PLL B is not
+                                                                      locked
+sdX_cke         1     out       LVCMOS33  0 (SDRAM)                   clock enable
+sdX_cs_n        1     out       LVCMOS33  1 (SDRAM)                   chip select
+sdX_ras_n       1     out       LVCMOS33  1 (SDRAM)                   command
+sdX_cas_n       1     out       LVCMOS33  1 (SDRAM)                   command
+sdX_we_n        1     out       LVCMOS33  1 (SDRAM)                   command
+sdX_ba          2     out       LVCMOS33  0 (SDRAM)                   bank
+sdX_a           13    out       LVCMOS33  0 (SDRAM)                   address
+sdX_dqm         4     out       LVCMOS33  1111 (SDRAM)                byte masks, bit i for DQ[8i+7:8i]
+sdX_dq          32    inout     LVCMOS33  not driven (SDRAM)          data
+=============== ===== ========= ========= =========================== ==================================================
+
+The parameter SDRAM_INIT_CYCLES (default 12,500) sets the power-up wait of the initialization in sdram_clk cycles (100 µs). Commands follow the SDR SDRAM protocol at CAS latency 3 with bursts of at most one 512-byte stripe. Host memory is mapped onto the devices as the specification chapter gives.
+
+USB FIFO
+--------
+
+=============== ===== ========= ========= =========================== ==================================================
+Port            Width Direction Standard  During reset                Meaning
+=============== ===== ========= ========= =========================== ==================================================
+usb_clk         1     in        LVCMOS33                              60 MHz clock output of the FIFO bridge
+usb_data        8     inout     LVCMOS33  not driven (host)           FIFO data
+usb_rxf_n       1     in        LVCMOS33                              receive FIFO has data (pull-up)
+usb_txe_n       1     in        LVCMOS33                              transmit FIFO has room (pull-up)
+usb_rd_n        1     out       LVCMOS33  1 (host)                    read strobe
+usb_wr_n        1     out       LVCMOS33  1 (host)                    write strobe
+usb_oe_n        1     out       LVCMOS33  1 (host)                    bridge output enable
+usb_siwu_n      1     out       LVCMOS33  1 (host)                    send immediate, held inactive
+=============== ===== ========= ========= =========================== ==================================================
+
+.. include:: registers.rst
+
+Behaviour at the ports
+======================
+
+Requests
+--------
+
+A receive bridge passes a frame to its parser only after a good FCS, and drops whole frames that find no room on the core side (counter 6p + 1). The parser drops every frame outside the RoCE v2 subset of the specification chapter (counter 24 + 4p + 1) or with a bad ICRC (counter 24 + 4p + 2), and queues one header per accepted request (counter 24 + 4p + 0). A full header queue drops the frame (counter 24 + 4p + 3).
+
+Every queued header is accepted by the validator (counter 52) and is handled by the decision of the responder rules. Its outcome is visible at the ports as one of the following, and in the counters of the register chapter:
+
+============================================ ====================================================================
+Outcome                                      Seen at the ports
+============================================ ====================================================================
+new read                                     COUNT read response packets in PSN order, after every earlier answer
+                                             of the QP
+new atomic                                   one atomic acknowledge with the original value, after every earlier
+                                             answer of the QP, and host memory changed once
+duplicate before the cursor                  the answers of the QP again from the duplicate's PSN on
+duplicate at or after the cursor             nothing extra
+duplicate without a match                    nothing
+first gap request                            a PSN sequence error NAK with the ePSN, after every earlier answer
+later gap request                            nothing
+invalid or remote access request             the NAK, after every earlier answer, then nothing more for the QP
+                                             until it is rearmed
+request to a QP not ready or on another port nothing
+============================================ ====================================================================
+
+Responses
+---------
+
+The responses of one QP leave its port in PSN order from the cursor. They repeat only after a rewind by a duplicate, and the scheduler may send one packet of an entry that a new request is overwriting, which the requester has already completed. QPs on one port are interleaved packet by packet. A response is sent by its own port only, so a port that loses its link or is in reset stops no other port, and its QPs recover through duplicates once the link is back.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is fixed as follows, or the order is free and either outcome is correct.
+
+============================================================ ====================================================================
+Meeting                                                      Outcome
+============================================================ ====================================================================
+two atomics to one 8-byte address, on one QP or on several   executed in the order the validator accepts their headers, each
+                                                             exactly once, each returning the value that the previous one left
+atomics to different addresses                               independent (atomic addresses are 8-byte aligned, so two are equal
+                                                             or disjoint)
+headers of two ports in the same cycle                       accepted one per even cycle in round-robin order over ports 0 to 3,
+                                                             the host QP command and the QP-error port, starting after the last
+                                                             winner, so the order between ports is free
+two headers of one QP                                        accepted in the order of the port's header queue, at least 12
+                                                             cycles apart
+a header of a QP on a port other than its own                dropped (counter 61)
+duplicate arriving while its original is still answered      at or after the cursor: dropped (counter 66) and the answer goes on,
+                                                             before the cursor: rewind (counter 65)
+duplicate of an atomic whose result is not yet written       dropped, since the cursor waits at that atomic, and the result is
+                                                             sent once when written
+rearm (or set error) racing a header of the same QP          handled in the validator's acceptance order. A header accepted
+                                                             first is handled under the old state, and its pending answers may
+                                                             be cut by the rearm. A header accepted after the rearm is handled
+                                                             under the new state. Every header that arrives after the host has
+                                                             received the QPC_GO reply is handled under the new state.
+rearm while atomics of the QP are in flight                  the rearm waits until the executor holds none, so no old result
+                                                             reaches the rearmed QP
+MR write racing a read                                       a read accepted before the MR write sends every packet that starts
+                                                             before the write with the old translation and stops at the first
+                                                             later packet with a remote access error NAK (counter 68). Which
+                                                             packet is the first later one is free.
+MR write racing an atomic                                    an atomic accepted before the write executes with the old
+                                                             translation before the host receives the MR_GO reply, and one
+                                                             accepted after it is checked against the new MR
+read and atomic on the same 8 bytes                          the read returns the 8 bytes from before or from after the atomic,
+                                                             never a mix (free)
+host window write and atomic on the same 8 bytes             not ordered: a host write that falls between the atomic's read and
+                                                             write is overwritten. The host must not write memory that atomics
+                                                             can reach while they are in flight.
+host window access and a read on the same 4 bytes            before or after (free)
+CONN_GO racing responses of the same QP                      packets issued before the write use the old connection values and
+                                                             later ones the new (free for packets in flight)
+counter read racing an increment                             a consistent 32-bit value, before or after; two counters are never
+                                                             read together
+a reset of one domain in mid-traffic                         as the clocks and resets chapter gives for that domain
+============================================================ ====================================================================

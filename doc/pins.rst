@@ -1,0 +1,206 @@
+Pins, banks and interface timing
+================================
+
+The image uses 188 of the 205 user pins of the LFE5U-85F in the CABGA381 package. The PHYs signal at 2.5 V and have banks 0 and 1 to themselves. Every other bank runs at 3.3 V. Every interface signal is registered in its I/O cell, the RGMII pins through IDDRX1F and ODDRX1F and the rest through the single-rate cells. The pin assignment is held in ``constraints/arouca.lpf`` and checked by ``scripts/check_pins.py`` against the top level and the package database of the installed Trellis tools.
+
+Bank plan
+---------
+
+=========== ====== ================================================================ ===== ======= =====
+Bank        VCCIO  Signals                                                          Used  Pins    Spare
+=========== ====== ================================================================ ===== ======= =====
+0 (top)     2.5 V  RGMII ports 0 and 1 (24), MDC, MDIO                              26    27      1
+1 (top)     2.5 V  RGMII ports 2 and 3 (24), PHY reset × 4                          28    33      5
+2 (right)   3.3 V  clk25, button, LED × 3, SDRAM A control, address, DQM, DQ 0 to 2  33    34      1
+3 (right)   3.3 V  SDRAM A DQ 3 to 31                                               29    33      4
+6 (left)    3.3 V  USB FIFO clock and data 0 to 6, SDRAM B DQ 7 to 31               33    33      0
+7 (left)    3.3 V  SDRAM B control, address, DQM, DQ 0 to 6                         32    32      0
+8 (bottom)  3.3 V  USB FIFO data 7, RXF, TXE, RD, WR, OE, SIWU                       7     13      6
+Total                                                                               188   205     17
+=========== ====== ================================================================ ===== ======= =====
+
+The plan of the architecture fits the package as it stands. Bank 8 carries the configuration pins, and a quad SPI flash uses D0 to D3, SN and the clock. The FIFO signals take the seven pins that the flash leaves free (D4 to D7, CS1N, WRITEN, DOUT), so the flash must be held deselected after configuration. Five of the six spare pins in bank 8 are wired to the flash and are not free for other use.
+
+Clock pins
+----------
+
+================ ====== =============== ========= ===========================================
+Clock            Pin    Function        Frequency Use
+================ ====== =============== ========= ===========================================
+rgmii_rxc[0]     B11    PCLKT0_0        125 MHz   port 0 receive
+rgmii_rxc[1]     A10    PCLKT0_1        125 MHz   port 1 receive
+rgmii_rxc[2]     B12    PCLKT1_0        125 MHz   port 2 receive
+rgmii_rxc[3]     D11    PCLKT1_1        125 MHz   port 3 receive
+usb_clk          H2     PCLKT6_0        60 MHz    host FIFO interface
+clk25            C18    URC_GPLL0T_IN   25 MHz    reference of PLL A and PLL B
+================ ====== =============== ========= ===========================================
+
+The board clock enters on the dedicated input of the upper-right PLL. Only one PLL can take the pin directly, and the other receives clk25 through the clock network (the packer puts PLL B at the upper right and PLL A at the lower right). The PLL outputs are constrained by net: ``tx_clk`` and ``sdram_clk`` at 125 MHz, ``sdram_clk_shift`` at 125 MHz and ``core_clk`` at 50 MHz. Both PLLs run their VCO at 500 MHz (CLKI_DIV 1, CLKFB_DIV 5, feedback from CLKOP with CLKOP_DIV 4).
+
+Pin assignment
+--------------
+
+RGMII, 2.5 V, outputs at 8 mA with fast slew:
+
+============ ================ ================ ================ ================
+Signal       Port 0           Port 1           Port 2           Port 3
+============ ================ ================ ================ ================
+rxc          B11              A10              B12              D11
+rx_ctl       C11              A8               C12              E11
+rxd 0 to 3   A11 B10 A9 C10   A7 B8 C8 D8      D14 E14 A15 B15  D12 E12 A12 A13
+txc          B9               E8               C15              B13
+tx_ctl       D9               D6               C16              C14
+txd 0 to 3   E10 D10 C9 E9    C7 C6 D7 E7      D15 E15 A16 B16  C13 D13 E13 A14
+============ ================ ================ ================ ================
+
+The bus bits are ``rgmii_rxd[4p+i]`` and ``rgmii_txd[4p+i]`` for port p. PHY management is ``phy_mdc`` on E6 and ``phy_mdio`` on B6 (pull-up), and ``phy_rst_n`` 0 to 3 are on D16, B17, C17 and A17, all at 4 mA with slow slew.
+
+SDRAM, 3.3 V, 8 mA with fast slew:
+
+=============== ============================================ ============================================
+Signal          Device A                                     Device B
+=============== ============================================ ============================================
+clk             E18                                          A4
+cke, cs_n       F18, F17                                     A5, B5
+ras_n, cas_n    G18, G16                                     C5, C4
+we_n            H16                                          B4
+ba 0 and 1      H18 H17                                      A3 B3
+a 0 to 12       J17 J16 K16 K17 C20 D19 D20 E19 E20 F19 F20  E4 D5 C3 D3 F4 E3 E5 F5 A2 B1 B2 C2 C1
+                G20 G19
+dqm 0 to 3      H20 J18 K18 J19                              D1 D2 E1 H4
+dq 0 to 6       K19 J20 K20 L20 M20 L19 M19                  G5 H5 H3 G3 F3 F2 E2
+dq 7 to 18      L16 L17 L18 M18 N16 M17 N18 P17 N17 P16 R16  K2 J1 H1 K1 K4 K5 L4 L5 M5 M4 N5 N4
+                R17
+dq 19 to 31     T16 N19 N20 P19 P18 P20 R20 T20 U20 T19 R18  P5 N3 M3 L3 L2 N2 M1 L1 N1 P1 P2 P3 P4
+                U19 T18
+=============== ============================================ ============================================
+
+USB FIFO, 3.3 V, outputs at 8 mA with fast slew, RXF and TXE with pull-ups:
+
+=============== ============================= ======
+Signal          Pin                           Bank
+=============== ============================= ======
+usb_clk         H2                            6
+usb_data 0 to 6 G2 F1 G1 J4 J5 J3 K3          6
+usb_data 7      R1 (D7)                       8
+usb_rxf_n       T1 (D6)                       8
+usb_txe_n       U1 (D5)                       8
+usb_rd_n        V1 (D4)                       8
+usb_wr_n        U2 (CS1N)                     8
+usb_oe_n        T3 (WRITEN)                   8
+usb_siwu_n      R3 (DOUT)                     8
+=============== ============================= ======
+
+Board signals, 3.3 V: ``clk25`` on C18, ``button_n`` on E16 (pull-up) and ``led`` 0 to 2 on F16, D18 and E17 at 4 mA with slow slew.
+
+The spare pins are A6 (bank 0), A18, A19, B18, B19, B20 (bank 1), D17 (bank 2), T17, U16, U17, U18 (bank 3) and R2, T2, V2, W1, W2, Y2 (bank 8).
+
+Interface timing
+----------------
+
+nextpnr does not time I/O, so each interface is budgeted here by hand. Figures marked (A) are assumed and must be replaced by datasheet values for the parts that are fitted. The FPGA figures below are the same for every interface.
+
+====== =================================================================== =============
+Symbol Meaning                                                             Value
+====== =================================================================== =============
+t_ci   clock pin (PCLK) to I/O-cell clock through the primary network      2.6 ns (A)
+t_di   pad to input register, no input delay cell                          0.5 ns (A)
+t_su   input register setup                                                0.1 ns (A)
+t_h    input register hold                                                 0.3 ns (A)
+t_oco  I/O-cell clock to pad, output register or ODDRX1F, 8 mA fast slew   2.0 to 4.0 ns (A)
+s_out  pad-to-pad skew of outputs on one clock in one bank                 ±0.4 ns (A)
+s_pll  insertion difference of two global clocks from one PLL              ±0.2 ns (A)
+t_pcb  trace delay, SDRAM and USB FIFO                                     0.3 ns (A)
+s_pcb  trace skew within one RGMII direction                               ±0.1 ns (A)
+====== =================================================================== =============
+
+An input register clocked from a PCLK pin therefore samples the data present at its pin between t_ci − t_di − t_su = 2.0 ns and t_ci − t_di + t_h = 2.4 ns after the clock edge at the clock pin. The I/O cells as built contain no input delay (DELAYG), so this 2.1 ns offset appears in every pin-clocked input budget below.
+
+RGMII receive
+~~~~~~~~~~~~~
+
+The PHY is assumed to run in RGMII-ID mode and to add the receive clock delay itself, which gives data valid from 1.2 ns before to 1.2 ns after every RXC edge at its pins (A). With s_pcb the eye at the FPGA is ±1.1 ns around each edge, and the next eye opens 2.9 ns after the edge (half period 4.0 ns).
+
+================================== ======================== =========
+Quantity                           Value                    Margin
+================================== ======================== =========
+eye at the FPGA pins               edge − 1.1 to edge + 1.1
+capture window at the pins         edge + 2.0 to edge + 2.4
+hold against the current nibble    1.1 − 2.0                −0.9 ns
+setup against the next nibble      2.9 − 2.4                −0.5 ns
+================================== ======================== =========
+
+The receive budget does not close with these figures. The capture window falls in the data transition because the clock insertion moves it by about half a bit time. One of two changes is needed before the board is brought up:
+
+- The PHY's internal receive delay is switched off (RGMII v1.3 timing, data within ±0.5 ns of RXC at the PHY pins (A)). The eye at the FPGA is then edge + 0.6 to edge + 3.4 ns, which leaves 1.4 ns of setup and 1.0 ns of hold margin with the cells as built.
+- The RGMII data inputs gain a DELAYG in SCLK_CENTERED mode, assumed to cancel t_ci − t_di to within ±0.3 ns (A). The window is then edge − 0.4 to edge + 0.6 ns, with margins of 0.7 ns and 0.5 ns.
+
+RGMII transmit
+~~~~~~~~~~~~~~
+
+TXC is an ODDRX1F driven with 1 and 0 from tx_clk, beside the data cells, so clock and data leave edge-aligned within s_out and reach the PHY within ±0.5 ns with s_pcb. The PHY is assumed to add its transmit clock delay of 1.5 to 2.5 ns (A) and to need 0.8 ns of setup and 0.8 ns of hold at its internal sampling point (A). The data at the PHY pins is stable from edge + 0.5 to edge + 3.5 ns.
+
+================================== ======================== =========
+Quantity                           Value                    Margin
+================================== ======================== =========
+earliest sampling window           edge + 0.7 to edge + 2.3 0.2 ns
+latest sampling window             edge + 1.7 to edge + 3.3 0.2 ns
+================================== ======================== =========
+
+SDRAM
+~~~~~
+
+The SDRAM registers are clocked by sdram_clk and the clock pins by sdram_clk_shift, which trails sdram_clk by the phase φ. Times below are measured from an sdram_clk edge at the I/O cells. The device figures are for a 16M × 32 SDR SDRAM at CAS latency 3 (A): access time tAC 5.4 ns, output hold tOH 2.5 ns, input setup tIS 1.5 ns and input hold tIH 0.8 ns.
+
+Command, address and write data leave through the same kind of cell as the clock pin, so only s_out and s_pll (together ±0.6 ns) separate them. The SDRAM samples at φ after the launch edge, which needs φ − 0.6 ≥ tIS for setup and 8.0 − φ − 0.6 ≥ tIH for hold, so φ must lie between 2.1 and 6.6 ns.
+
+For reads, the clock reaches the SDRAM at φ + t_oco + t_pcb ± s_pll, between φ + 2.1 and φ + 4.5 ns. The data is then valid at the FPGA pins from φ + 4.5 + tAC + t_pcb = φ + 10.2 ns to φ + 2.1 + 8.0 + tOH + t_pcb = φ + 12.9 ns. The input register that captures it at the sdram_clk edge C = 16 ns needs the pin stable from C − t_su − t_di = 15.4 ns to C + t_h − t_di = 15.8 ns, so φ must lie between 2.9 and 5.2 ns.
+
+Both windows hold for φ from 2.9 to 5.2 ns, and φ = 4.0 ns is chosen, which is two VCO periods (180°, CLKOS_DIV 4, CLKOS_CPHASE 5 against CLKOP_CPHASE 3, CLKOS_FPHASE 0).
+
+================================== ======================== =========
+Path                               Requirement at φ = 4.0   Margin
+================================== ======================== =========
+command setup                      φ − 0.6 ≥ 1.5            1.9 ns
+command hold                       8.0 − φ − 0.6 ≥ 0.8      2.6 ns
+read setup                         14.2 ≤ 15.4              1.2 ns
+read hold                          16.9 ≥ 15.8              1.1 ns
+================================== ======================== =========
+
+Read data from the SDRAM edge that follows a READ by CAS latency cycles is therefore taken by the input register at the sdram_clk edge that lies CAS latency + 2 cycles after the edge that launched the READ.
+
+USB FIFO
+~~~~~~~~
+
+The FIFO bridge is a synchronous 245-type FIFO whose 60 MHz CLKOUT drives usb_clk (period 16.67 ns). Its outputs (data, RXF, TXE) are valid 1.0 to 7.15 ns after CLKOUT rises (A), and its inputs (data, RD, WR, OE) need 8.0 ns of setup and no hold (A). Times below are measured from the CLKOUT edge at the bridge.
+
+================================== ================================ =========
+Path                               Requirement                      Margin
+================================== ================================ =========
+FPGA output setup at the bridge    16.67 − (0.3 + 2.6 + 4.0 + 0.3)  1.47 ns
+                                   ≥ 8.0
+FPGA output hold at the bridge     0.3 + 2.6 + 2.0 + 0.3 ≥ 0        5.2 ns
+FPGA input setup                   7.15 + 0.3 ≤ 16.67 + 0.3 + 2.0   11.5 ns
+FPGA input hold                    16.67 + 1.0 + 0.3 ≥ 16.67 + 0.3  −1.4 ns
+                                   + 2.4
+================================== ================================ =========
+
+The input hold fails because the bridge may change its outputs 1.0 ns after the edge while the FPGA samples 2.0 to 2.4 ns after it. The inputs need an input delay in SCLK_ZEROHOLD mode, assumed to cancel t_ci − t_di to within ±0.3 ns (A). The capture window is then edge − 0.4 to edge + 0.6 ns, which leaves 0.4 ns of hold and 9.1 ns of setup. The outputs close as they are.
+
+PHY management
+~~~~~~~~~~~~~~
+
+MDC runs far below 10 MHz and MDIO is driven and sampled on core clock edges many cycles apart, so these pins need no budget.
+
+Pin check
+---------
+
+``scripts/check_pins.py LPF TOP`` reads the LPF and the port list of ``arouca_top`` and fails on any of the following:
+
+- a line of the LPF that it cannot parse,
+- a top-level port bit without exactly one LOCATE and an IO_TYPE, or a constraint on a name that is no port bit,
+- a pin that is not a CABGA381 user pin, or a pin used twice,
+- a bank with more than one VCCIO, 2.5 V outside banks 0 and 1, 3.3 V inside them, or a PHY signal outside them,
+- a receive clock that is not on PCLKT0_0, PCLKT0_1, PCLKT1_0 or PCLKT1_1, or another clock input that is not on a PCLKT or GPLL input,
+- a clock input or PLL output net without a FREQUENCY constraint at its target, and
+- a total other than 188 used and 17 spare of 205.

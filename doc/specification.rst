@@ -1,0 +1,371 @@
+Specification
+=============
+
+The image holds the chip's responder read and atomic service engine and the prototype parts that stand in for the chip's ports and host interface. Four gigabit RGMII ports carry RoCE v2 requests in and responses out. A validator classifies every request against per-QP state and a ring of eight recent requests, a scheduler answers each QP's ring in order and builds read responses at a 1,024-byte path MTU, and an atomic executor performs compare and swap and fetch and add on host memory exactly once per request. Two 32-bit SDR SDRAMs stand in for host memory behind PCIe, and a USB 2.0 FIFO bridge gives the host a register bus and a window into host memory.
+
+The chip RTL runs on the 50 MHz core clock and keeps the chip's cycle counts exactly. Only the prototype parts (the RGMII MACs with their speed bridges, the SDRAM controllers with address translation, the FIFO side of the host port, the PLLs and the I/O cells) may differ from the chip in timing. The chip RTL reaches SRAMs, clock gates and dividers only through wrappers with an ASIC face and an FPGA face. On the FPGA face every gate and divider is an enable on the core clock, and every SRAM wrapper keeps its macro's read latency and ECC.
+
+Units
+-----
+
+============================================================ ===== =============== ======== ========= ============================================
+Unit                                                         Count Clocks          Chip RTL LUT4      Block RAMs
+============================================================ ===== =============== ======== ========= ============================================
+RGMII MAC with speed bridges                                 4     rx_clk[p],      no       9,600     16 (2 receive and 2 transmit frame FIFO
+                                                                   tx_clk, core                       each)
+Receive parser, ICRC check                                   4     core (gated)    yes      8,000     4 (one header queue each)
+Response builder, segmentation, ICRC                         4     core (gated)    yes      8,800     16 (one 512 × 144 payload buffer each)
+Validator, rings, QP context, MR table, duplicate search     1     core            yes      9,500     80 (64 ring, 16 QP state, connection and MR
+                                                                                                      tables)
+QP scheduler and fetch engine                                1     core            yes      4,500     4 (active-QP list per port)
+Atomic executor                                              1     core (gated)    yes      1,800     1 (command queue)
+SDRAM controller and translation                             2     sdram_clk, core no       4,400     8 (4 each)
+Trace capture and trigger                                    1     core (gated)    yes      4,000     24 (trace FIFO)
+Host port and register bus                                   1     host_clk,       register 3,500     2
+                                                                   core/2          bus only
+Total                                                                                       54,100    155 of 208 (75%)
+============================================================ ===== =============== ======== ========= ============================================
+
+The LUT4 figures are estimates. Most of the validator's share is the ring decode: 32 (72,64) SECDED decoders of about 170 LUT4 each, about 5,500 LUT4 in all. The design uses no multipliers, and synthesis must report no MULT18X18D and no ALU54B.
+
+Data paths
+----------
+
+=========================================== ============================ ================ =================================
+Path                                        Width                        Clock            Capacity
+=========================================== ============================ ================ =================================
+RGMII receive and transmit, per port        4 bits, both edges           125 MHz          125 MB/s each way
+core lane, bridge to parser, per port       32 bits                      core             200 MB/s
+core lane, builder to bridge, per port      32 bits                      core             200 MB/s
+core, four lanes                            128 bits                     core             800 MB/s each way
+header record, parser to validator          293 bits                     core             one header per two cycles
+scheduler command, validator to scheduler   305 bits                     core             one per two cycles
+atomic command, validator to executor       174 bits                     core             one per two cycles
+packet command, scheduler to builder        269 bits per port            core             one per cycle
+fetch request, scheduler to memory bridge   27-bit address, 6-bit beats, core             one per cycle
+                                            12-bit tag
+read return, memory bridge to builders      128-bit beat, tag, beat      core             800 MB/s
+                                            number
+atomic memory request and response          64 bits                      core             one per cycle
+host window                                 32 bits                      core             one per register transfer
+trace spill                                 128 bits                     core             one record per cycle
+SDRAM device                                32 bits                      sdram_clk        500 MB/s peak each
+USB FIFO                                    8 bits                       host_clk         60 MB/s peak
+=========================================== ============================ ================ =================================
+
+The record formats are defined in the internal formats chapter. A fetch request never crosses a 512-byte stripe, so each request reaches one device. A 1,024-byte packet becomes two requests when it is aligned to a stripe and three when it is not.
+
+Sizes and margins
+-----------------
+
+Frames on the wire
+~~~~~~~~~~~~~~~~~~
+
+Every frame carries 24 bytes on the wire beyond its Ethernet header and payload: preamble and SFD (8), FCS (4) and the interframe gap (12).
+
+====================================== ================================================ ========== ===============
+Frame                                  Headers and payload                              Frame      On the wire
+====================================== ================================================ ========== ===============
+RDMA READ request                      14 + 20 + 8 + 12 BTH + 16 RETH + 4 ICRC          74         98
+atomic request                         14 + 20 + 8 + 12 + 28 AtomicETH + 4              86         110
+read response, middle                  14 + 20 + 8 + 12 + 1,024 + 4                     1,082      1,106
+read response, first, last or only     as middle, + 4 AETH                              1,086      1,110
+acknowledge or NAK                     14 + 20 + 8 + 12 + 4 AETH + 4                    62         86
+atomic acknowledge                     14 + 20 + 8 + 12 + 4 + 8 AtomicAckETH + 4        70         94
+====================================== ================================================ ========== ===============
+
+The shortest frame of the subset is 62 bytes before the FCS, so no frame is ever padded.
+
+Response goodput
+~~~~~~~~~~~~~~~~
+
+Goodput is the unique response payload delivered in order to the requester per second. At 1 Gb/s a port moves 125 MB/s, and a middle packet carries 1,024 payload bytes in 1,106 bytes of wire time, so the ceiling is 125 × 1,024 / 1,106 = 115.7 MB/s per port and 463 MB/s for four ports. The release run must show at least 95% of it, 109.9 MB/s, on every port. The AETH of the first and last packet lowers the ceiling for a read of 16 packets to 115.68 MB/s and for a read of one or two packets to 115.3 MB/s. The release run uses reads of whole multiples of the MTU, and other mixes are reported against the ceiling of their own mix.
+
+Header rate
+~~~~~~~~~~~
+
+A port delivers at most 125 MB/s / 98 B = 1.28 million read requests per second, and four ports 5.10 million, one every 9.8 core cycles. The validator accepts one header every two core cycles (25 million per second), a margin of 4.9. Two headers of one QP are accepted at least 12 cycles apart because of the QP interlock, which allows 4.17 million per second per QP, more than one port can deliver. Atomic requests arrive at up to 1.14 million per second per port and 4.55 million for four ports.
+
+Core width
+~~~~~~~~~~
+
+A 32-bit lane carries 200 MB/s at 50 MHz against the port's 125 MB/s, and the 128-bit core carries 800 MB/s each way against 500 MB/s of line rate. The read-return bus carries 800 MB/s against 463 MB/s of payload. Each builder's payload buffer is written 128 bits a cycle, so one builder can take a whole packet as fast as both devices return it.
+
+Payload buffer
+~~~~~~~~~~~~~~
+
+A builder's payload buffer is one 512 × 144 memory, two (72,64) words and 16 data bytes a row. A 1,024-byte packet that starts at byte offset o within a row spans ceil((o + 1,024) / 16) rows, which is 65 for every o other than 0. The buffer therefore holds seven slots of 65 rows (455 rows), not eight. At 1,106 bytes per 8.85 µs, seven slots cover 62 µs from fetch issue to the end of transmission.
+
+SDRAM budget
+~~~~~~~~~~~~
+
+Each device is 16M × 32 at 125 MHz, 500 MB/s at its peak. The two give 1,000 MB/s and, at an assumed 70% efficiency, 700 MB/s.
+
+=========================================== ============ ==============================================
+Load                                        MB/s         Basis
+=========================================== ============ ==============================================
+read payload, four ports                    463          goodput ceiling
+trace spill                                 100          6.25 million 16-byte records per second
+host window                                 40           USB 2.0 FIFO, sustained
+atomics                                     80           1.0 million per second, 20 device cycles of
+                                                         4 bytes each
+total                                       683          of 700, a margin of 17 MB/s
+=========================================== ============ ==============================================
+
+An atomic reads and writes one 8-byte word on one device. With activate, CAS latency 3, turnaround, write recovery and precharge it occupies the device for about 20 cycles, the transfer time of 80 bytes. The headroom after payload, trace and host window is 97 MB/s, which fits 1.2 million atomics per second. The executor therefore starts at most one atomic every 50 core cycles (1.0 million per second), counted from the previous start. Atomics beyond this rate hold their executor credits longer, a port whose head header is an atomic without a credit is skipped while the other sources go on, and its header queue and then its receive bridge fill and drop whole frames, counted.
+
+Trace spill
+~~~~~~~~~~~
+
+Trace records are 16 bytes. The spill writes at most 100 MB/s, 6.25 million records per second, into the top 16 MiB of host memory, which holds 16,777,216 / 100 MB/s = 168 ms of capture (at least 160 ms is required). Four ports at full header rate with three event kinds enabled produce 15.3 million records per second (245 MB/s). Records beyond the spill rate are dropped and counted, a gap marker takes their place, and the trace unit never holds the core.
+
+Ring
+~~~~
+
+The ring RAM is split into eight columns, one per entry slot. Column k holds entry k of all 256 QPs, 256 rows of 288 bits (four (72,64) words), in eight EBRs of 512 × 36 side by side, so the ring takes 64 EBRs. A read of one QP presents the QP number to all eight columns and returns all eight entries together.
+
+A read has at most 65,535 packets (64 MiB). A QP's ring therefore spans at most 8 × 65,535 = 524,280 PSNs, far below the 2^23 that separates duplicates from gaps, so every entry that can still be matched is classified as a duplicate.
+
+Lookup pipeline
+---------------
+
+The validator accepts at most one header every second core cycle, and only on even cycles of a free-running parity bit that is 0 after reset. Six sources compete round-robin: the four parser header queues, the host QP command port and the scheduler's QP-error port. The host and QP-error commands enter the pipeline as pseudo-headers, so they pass the same interlock as headers.
+
+A source is skipped in a cycle, without holding the others, when:
+
+- a header or pseudo-header of the same QP is in pipeline cycles 1 to 10 (interlock),
+- its head is an atomic and no executor credit is free,
+- it is a rearm and the executor holds an atomic of that QP, counted from the atomic header's acceptance until its credit is returned.
+
+The arbiter uses the credit count and the per-QP atomic count as registered at the start of the cycle. EXEC_CREDITS credits exist after reset. An atomic header takes one at acceptance, whatever its class turns out to be. The executor returns it (atm_credit_return) after the result write, and the validator returns it itself in cycle 12 when the header issues no atomic command (duplicate, gap, NAK or drop).
+
+================ ==============================================================================================
+Cycle            Work
+================ ==============================================================================================
+0                arbitrate, check the interlock, credit and rearm guard, accept
+1 to 2           read the QP state and the MR entry (rkey[7:0]) through the wrapper (latency 2)
+3                classify the PSN, check rkey, MR enable, bounds, access right, QP state and port, translate the
+                 address, present the QP to the eight ring columns
+4 to 6           ring read with full ECC decode of all eight entries (wrapper latency 4, data in cycle 7)
+7                eight range compares (PSN − entry PSN) mod 2^24 < entry COUNT over the valid entries
+8                age-ordered pick, youngest match first, entries with a double error in any word excluded
+9                decide the action, reading the scheduler's answered-once pointer (ans_ptr) combinationally
+10               write the QP state and, for a new request, the ring entry (words 0 to 3, word 3 zero)
+11               scheduler command (cmd_valid)
+12               issue: first memory request of the first packet (fetch_valid) for a new or replayed read,
+                 atomic command (atm_valid) for a new atomic, or packet command (pkt_valid) for a NAK or a
+                 saved atomic result
+================ ==============================================================================================
+
+The 12 cycles hold for every accepted header that issues, hit or miss, when the port's scheduler has nothing ahead of it (no QP active on the port and no packet in progress), a builder slot is free and the fetch engine is ready. The scheduler issues in cycle 12 from the entry carried by the command, since a descriptor read could not return in time.
+
+The ring RAM ports are slotted by cycle parity. Because acceptance is on even cycles, cycle 3 is always odd and cycle 10 always even.
+
+========== ========================================== ==============================================
+Port       Even cycles                                Odd cycles
+========== ========================================== ==============================================
+read       scheduler descriptor reads                 pipeline cycle 3
+write      pipeline cycle 10 (all four words)         executor result writes (word 3 by wmask)
+========== ========================================== ==============================================
+
+A read and a write of one ring row in the same cycle give undefined data, so two holds keep them apart. An executor result write waits for the next odd cycle while a header of the same QP is in cycle 3, and a scheduler descriptor read waits for the next even cycle while cycle 10 writes the same QP's entry in that column. A result written while a header of the same QP is in cycles 5 to 9 is also copied into that header's entry copy (word 3, clearing its error flag), so a duplicate that rewinds to the atomic in cycle 11 carries the saved result.
+
+The pipeline never writes scheduler state itself. It sends a command that the scheduler applies in cycle 11 to its own current state, after that cycle's packet issue and done notification. Progress made by the scheduler between the validator's read of ans_ptr and cycle 11 is therefore never lost.
+
+Responder rules
+---------------
+
+QP state
+~~~~~~~~
+
+The validator holds per QP its state (reset, ready or error), the expected PSN (ePSN), the tail T (a 4-bit entry sequence number), the count of entries allocated since the rearm (filled, 0 to 8), the gap flag and the port. Slot k holds a valid entry when it is among the last filled allocations. The scheduler holds per QP the cursor (entry sequence C and packet index P), the answered-once pointer A (4-bit sequence), a result-valid bit per slot, one pending NAK (syndrome and PSN), its own tail Ts and the QP's place on its port's active list.
+
+A core reset leaves every QP in the reset state and every MR disabled. A header for a QP that is not ready is dropped.
+
+Classification
+~~~~~~~~~~~~~~
+
+A request is classified by d = (PSN − ePSN) mod 2^24. With d = 0 it is new, with 0 < d < 2^23 it opens a gap, and with d ≥ 2^23 it is a duplicate. All PSN arithmetic is modulo 2^24, so the classes hold across wraparound.
+
+Decision
+~~~~~~~~
+
+The decision in cycle 9 takes the first case that applies:
+
+#. QP not ready, or the header arrived on another port than the QP's: dropped (counter 61).
+#. New, atomic address not a multiple of 8 or read of more than 65,535 packets: invalid request NAK, QP to error.
+#. New, rkey not equal to the MR's, MR disabled, range outside the MR (VA below the MR's VA, or VA + LEN beyond its end) or access right missing: remote access error NAK, QP to error.
+#. New, ring full, (T − A) mod 16 ≥ 8: invalid request NAK, QP to error.
+#. New otherwise: the request takes slot T mod 8, T and filled step (filled stops at 8), ePSN advances by COUNT = max(1, ceil(LEN / 1,024)) for a read and by 1 for an atomic, and the gap flag is cleared. An atomic issues its atomic command in cycle 12.
+#. Gap, flag clear: PSN sequence error NAK carrying the ePSN, flag set.
+#. Gap, flag set: dropped (counter 58).
+#. Duplicate that matches a valid entry: a DUPLICATE command carrying the youngest matching entry.
+#. Duplicate without a match: dropped (counter 56).
+
+A NAK never advances the ePSN. The PSN of an invalid request or remote access NAK is the request's own PSN.
+
+Ring allocation and the answered-once pointer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The answered-once pointer A passes an entry when every packet of that entry has been issued at least once. The scheduler sets A = max(A, C) in sequence order whenever the cursor passes an entry, and A never moves back. The ring-full test uses A, not the cursor, so a rewind never makes answered slots busy again. A requester that keeps at most eight requests outstanding has completed the oldest entry before it posts a ninth, so it never sees a ring-full NAK.
+
+Scheduler commands
+~~~~~~~~~~~~~~~~~~
+
+============ ============================================================================================
+Command      Effect in cycle 11
+============ ============================================================================================
+NEW_READ,    Ts = s + 1, result-valid of slot s mod 8 cleared, a pending PSN sequence error NAK cleared.
+NEW_ATOMIC   If the cursor is on the entry being overwritten (C = s − 8 mod 16) it moves to C = s − 7,
+             P = 0, and A follows it. The QP joins its port's active list.
+DUPLICATE    q = (PSN − entry PSN) mod 2^24. The position (s, q) is before the cursor when
+             (Ts − s) mod 16 > (Ts − C) mod 16, or when s = C and q < P. If so the cursor rewinds to
+             C = s, P = q (counter 65) and the QP joins the active list, otherwise the duplicate is
+             dropped (counter 66).
+NAK          the NAK is recorded as the QP's pending NAK, replacing an earlier one
+REARM        C = A = Ts = 0, P = 0, pending NAK and result-valid bits cleared, entry copy and descriptor
+             reads in flight dropped, QP off the active list
+ERROR        the QP stops answering, and its entry copy, descriptor reads and pending NAK are dropped
+============ ============================================================================================
+
+Answering
+~~~~~~~~~
+
+Each QP answers its entries in order from the cursor, one packet per turn, and the QPs active on a port take turns round-robin. The scheduler holds a copy of the cursor's entry. A NEW command installs its entry when the cursor is on it at packet 0, and a DUPLICATE that rewinds installs its entry. Otherwise the scheduler reads the descriptor on an even cycle, tags the read with the entry sequence and uses the data only if the cursor is still on that sequence four cycles later. In the cycles between the overwrite of an entry (cycle 10 of a new request) and the cursor move (cycle 11), one more packet can be issued from the copy of the old entry. The requester has completed that entry, so it treats the packet as a duplicate.
+
+A read packet first checks the MR generation stored in the entry against the MR table. A changed generation sends a remote access error NAK at that packet's PSN, ends the entry and puts the QP in error through the QP-error port (counter 68). A descriptor read with a double error sends a remote operational error NAK at the cursor PSN and puts the QP in error the same way (counter 67).
+
+A pending NAK is sent when the cursor reaches Ts, that is after every answer of the QP accepted before the NAK. A new request clears a pending PSN sequence error NAK, because the expected PSN has then arrived and the NAK would only follow the answer of its own PSN.
+
+Duplicates and go-back-N
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A duplicate whose PSN lies before the cursor rewinds the cursor to that PSN, and answering goes on from there through the later entries. This is go-back-N, which is what a requester that lost a response needs. A duplicate at or after the cursor is dropped, because its answer is still to come. A duplicate is answered from the stored entry: a retried read that starts at a PSN inside an entry gets that entry's packets from packet q on, with the first, middle and last opcodes of the original read.
+
+Saved atomic results
+~~~~~~~~~~~~~~~~~~~~
+
+An atomic entry is answered only when its result-valid bit is set. The executor writes the original value into word 3 of the entry only after the SDRAM side acknowledges the write as done on the device, or after the read for a compare that failed, and the validator sends the done notification in the cycle of that write. The scheduler answers from a copy of the entry taken after the result-valid bit was set, rereading the descriptor if its copy is older. Rewinding to an atomic sends the saved result again and never executes the atomic again.
+
+The executor keeps several atomics in flight. It serializes those to the same 8-byte address in arrival order, writes for compare and swap only when the compare is equal, and issues a memory operation that completes with an error again with the same address and value. It starts at most one atomic every 50 core cycles.
+
+Rearm, error and MR writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A rearm (QPC_GO operation 1) sets the QP ready with the ePSN and port of QPC_EPSN and QPC_PORT, T = 0, filled = 0 and the gap flag clear, and sends REARM to the scheduler. It is accepted only when no header of the QP is in cycles 1 to 10 and the executor holds no atomic of the QP, so no write-back of an older header and no old atomic result can reach the rearmed QP. Set error (operation 2) puts the QP in error and sends ERROR. Reset (operation 3) puts it in the reset state and sends ERROR. The host's write reply follows the command's cycle 11.
+
+An MR write (MR_GO) writes the MR entry and steps its generation in one cycle and flips the MR epoch. Every atomic carries the epoch of its acceptance (EPOCH in the atomic command). The write completes (mrw_ready, then the host's reply) only when no atomic accepted under the old epoch still holds a credit, so no atomic checked against the old MR writes host memory after the host has been told the MR changed. Reads check the generation before every packet instead.
+
+NAKs
+~~~~
+
+========= ========================= ============================================================== ============== ==========
+Syndrome  Name                      Sent for                                                       PSN            QP after
+========= ========================= ============================================================== ============== ==========
+0x60      PSN sequence error        the first gap request after a new request or a rearm           ePSN           ready
+0x61      invalid request           unaligned atomic, read over 65,535 packets, ring full          request PSN    error
+0x62      remote access error       rkey, MR enable, bounds or access check failed                 request PSN    error
+0x62      remote access error       MR generation changed before a read packet                     packet PSN     error
+0x63      remote operational error  double ECC error in a descriptor read                          cursor PSN     error
+========= ========================= ============================================================== ============== ==========
+
+Every NAK is an acknowledge packet (opcode 0x11) with MSN 0.
+
+RoCE v2 subset
+--------------
+
+The image and its requesters use one fixed subset of RoCE v2 over UDP and IPv4. Multi-byte fields are big-endian on the wire. Host memory is little-endian, so the 64-bit atomic operand at host address A has its least significant byte at A.
+
+Ethernet and IPv4
+~~~~~~~~~~~~~~~~~
+
+Frames are Ethernet II without VLAN tags: destination MAC, source MAC and EtherType 0x0800, with the standard CRC-32 FCS, a preamble of seven 0x55 bytes and the SFD 0xD5, and an interframe gap of at least 12 bytes.
+
+============================= ======================== ==============================================================
+IPv4 field                    Sent                     Checked on receive
+============================= ======================== ==============================================================
+version, IHL                  4, 5                     frame dropped unless 4 and 5
+DSCP, ECN                     0                        ignored
+total length                  frame length             dropped when inconsistent with the frame
+identification                0                        ignored
+flags, fragment offset        DF (0x4000)              dropped when MF is set or the offset is not zero
+TTL                           64                       ignored
+protocol                      17                       dropped unless 17
+header checksum               correct                  dropped when wrong
+source IP                     port IP                  ignored
+destination IP                requester IP             dropped unless equal to the port's IP
+============================= ======================== ==============================================================
+
+UDP and BTH
+~~~~~~~~~~~
+
+The UDP source port of a response is the connection table's, the destination port is 4791 and the checksum is sent as 0. A request to any other destination port is dropped, and the UDP checksum is ignored.
+
+========== =============================================== ==================================================
+BTH byte   Sent                                            Checked on receive
+========== =============================================== ==================================================
+0          opcode                                          see the opcode table
+1          SE 0, M 0, PadCnt = (4 − payload mod 4) mod 4,  requests must have TVer 0
+           TVer 0
+2 to 3     P_Key 0xFFFF                                    dropped unless 0xFFFF
+4          0 (reserved)                                    ignored
+5 to 7     destination QP                                  dropped when 256 or above
+8          AckReq 0, reserved 0                            ignored
+9 to 11    PSN                                             classified by the validator
+========== =============================================== ==================================================
+
+======= =========================== ============================================================
+Opcode  Packet                      Extension headers and payload
+======= =========================== ============================================================
+0x0C    RDMA READ request           RETH: VA (8), rkey (4), DMA length (4)
+0x13    compare and swap            AtomicETH: VA (8), rkey (4), swap data (8), compare data (8)
+0x14    fetch and add               AtomicETH: VA (8), rkey (4), add data (8), unused (8)
+0x0D    read response first         AETH, 1,024 payload bytes
+0x0E    read response middle        1,024 payload bytes
+0x0F    read response last          AETH, payload
+0x10    read response only          AETH, payload
+0x11    acknowledge                 AETH (every NAK)
+0x12    atomic acknowledge          AETH, AtomicAckETH: original value (8)
+======= =========================== ============================================================
+
+Any other request opcode is dropped and counted (counter 24 + 4p + 1). The AETH is the syndrome (8 bits) followed by the MSN (24 bits). The MSN is sent as 0 and not checked. The syndromes are 0x1F for ACK and those of the NAK table.
+
+A read of L bytes is answered by COUNT = max(1, ceil(L / 1,024)) packets with PSNs request PSN + 0 to + COUNT − 1 (modulo 2^24): one only packet when COUNT is 1, else a first packet, middle packets and a last packet. First and middle packets carry exactly 1,024 bytes and the last or only packet the rest (none for a zero-length read). The payload is the host memory bytes in address order followed by PadCnt zero bytes.
+
+ICRC
+~~~~
+
+The ICRC is the Ethernet CRC-32 (reflected, initial value 0xFFFFFFFF, final complement), sent least significant byte first like the FCS. It covers 8 bytes of 0xFF, the IPv4 header with the DSCP and ECN byte, the TTL and the header checksum replaced by 0xFF, the UDP header with its checksum replaced by 0xFF, the BTH with byte 4 replaced by 0xFF, and every following byte up to the ICRC. A request with a bad ICRC is dropped and counted (counter 24 + 4p + 2).
+
+Ring entry
+----------
+
+An entry is four (72,64) SECDED words. The bit positions are those of the internal formats chapter.
+
+====== ====================================================== ===========================================
+Word   Data bits                                              Written
+====== ====================================================== ===========================================
+0      PSN (24), COUNT (16), KIND (2), SPARE (22)             cycle 10 of the new request
+1      ADDR (32), LEN (32)                                    cycle 10
+2      MR index (8), MR generation (8), 48 bits zero          cycle 10
+3      RESULT (64), zero until the executor writes it         cycle 10 as zero, then the executor by wmask
+====== ====================================================== ===========================================
+
+Word 0 holds every field that the duplicate search needs, so a search is decided by word 0 alone. An entry with a double error in any word is still excluded from the search, because a replay from it could not be trusted. The 22 spare bits are zero and are kept for the ring-entry aging stamp. The atomic result has a word of its own, so the executor always writes a whole codeword. A read stores the translated physical address and the length with the MR index and the generation at acceptance, not the rkey, so a replay never uses a translation that the host has changed.
+
+Host memory
+-----------
+
+Host byte addresses are 27 bits (128 MB). The top 16 MiB (0x7000000 and up) is reserved for trace. Addresses interleave between the devices on 512-byte stripes, so every 1,024-byte packet draws on both.
+
+==================== ============================================
+Quantity             Address bits
+==================== ============================================
+device (A = 0)       address[9]
+device word address  {address[26:10], address[8:2]} (24 bits)
+column               word address[8:0]
+bank                 word address[10:9]
+row                  word address[23:11]
+==================== ============================================
+
+Each device is 16M × 32 (4 banks × 8K rows × 512 columns, 2 KiB rows), and the controller and the SDRAM model take this geometry from one parameter set. Within a 32-bit device word the byte at the lower host address is DQ[7:0]. A 128-bit read-return beat holds 16 consecutive host bytes with the lowest address in bits 7 to 0.

@@ -1,0 +1,107 @@
+Trace capture
+=============
+
+The trace unit records events from three sources in the core, stamps them with a cycle count and spills them as 16-byte records into the trace region of host memory. It runs on the gated core clock (GATE_ENABLE bit 9) and never holds a source: an event that finds no room is dropped and counted, and a gap marker later takes its place in the record stream.
+
+=========== ====== =========================================================
+Stream      Source Events
+=========== ====== =========================================================
+0           ev[0]  header events
+1           ev[1]  ring events
+2           ev[2]  scheduler events
+3                  gap markers and pad records made by the unit itself
+=========== ====== =========================================================
+
+Each source presents at most one event a cycle in the trace event format (code, QP, PSN and 48 bits of data). All three may present in the same cycle.
+
+Capture
+-------
+
+The unit is armed by a rising edge of ARM in TRACE_CONTROL. Arming waits until every record of the previous capture has been spilled, then restarts the spill at the base of the trace region and clears the drop total and the wrapped and ECC flags. The unit then waits for the start trigger, or starts at once when START_AT_ONCE is set.
+
+A trigger (TRACE_START or TRACE_STOP) matches an event when the event's stream is enabled in the trigger's stream field, its code equals the trigger's code and, if QP matching is enabled, its QP equals the trigger's QP. The first start match begins the capture, and every event of that cycle that qualifies is recorded, the start event always included.
+
+While capturing, an event is recorded if its code is enabled in its stream's code mask (bit code mod 32 of TRACE_MASK_HEADER, TRACE_MASK_RING or TRACE_MASK_SCHEDULER) and it passes the QP filter, or if it is the stop trigger. Events of one cycle are taken in stream order. The capture ends:
+
+- after the cycle in which an event matches the stop trigger, when STOP_ON_EVENT is set (the stop event is recorded, and matches in the start cycle itself are not counted as a stop),
+- once TRACE_COUNT events have been taken, when STOP_ON_COUNT is set (events taken include those later dropped for lack of room, so the window is exact even under overload, and a count of zero stops at once),
+- when ARM is cleared.
+
+A stopped unit stays stopped until ARM is cleared and set again. Configuration should be changed only while the unit is idle, because the masks, filter and count are read on every cycle.
+
+Record format
+-------------
+
+A record is 128 bits, written to host memory with bits 7 to 0 at the lowest address, so it reads naturally as a little-endian 128-bit word.
+
+========== ======= ======================================================================
+Field      Bits    Meaning
+========== ======= ======================================================================
+DATA       47:0    event data; for a gap marker, the number of records lost
+PSN        71:48   event PSN
+QP         79:72   event QP
+CODE       87:80   event code; 0 gap marker, 1 pad record (stream 3)
+STREAM     89:88   0 header, 1 ring, 2 scheduler, 3 made by the trace unit
+TIME       127:90  core cycles since the trace unit left reset, counted while its clock runs
+========== ======= ======================================================================
+
+An event's TIME is the cycle in which its source presented it. The 38-bit count wraps after 2^38 cycles, 91.6 minutes at 50 MHz. A gap marker carries the time of the cycle in which it was written, and a pad record the time at which its stripe was started. Fields of stream 3 records other than CODE, TIME and the gap count are zero.
+
+Trace FIFO
+----------
+
+Records wait in a FIFO of three banks, each a 1,024-row sram_ecc of two (72,64) words (8 EBRs), 24 EBRs and 3,072 records in all. Consecutive records go to consecutive banks, so three records can be written in one cycle while the spill reads one. The FIFO slot of a record is freed when its read data returns.
+
+A gap marker takes the first write slot of its cycle, so in a cycle with a pending marker only two events can be written. The marker is written in the first cycle with room after a loss, and its count covers every record lost since the previous record was written.
+
+The spill drains at most one record a cycle and sustains 6.25 million records a second (100 MB/s) in the memory budget, 0.125 records per core cycle. Over that rate the FIFO absorbs a burst of three events a cycle for 3,072 / 2.875 = 1,068 cycles (21 µs), and of one event a cycle for 3,072 / 0.875 = 3,511 cycles (70 µs). Beyond that, records are dropped and counted.
+
+Spill
+-----
+
+The trace region runs from host address 0x7000000 to 0x7FFFFFF, 2^24 bytes, 32,768 stripes of 512 bytes and 1,048,576 records, which is 168 ms at 6.25 million records a second. It is used as a ring, and the spill wraps from 0x7FFFE00 to 0x7000000 without a pause.
+
+The spill writes whole stripes: one request on treq with the stripe's address and 32 beats of one record each on twd. The request and the beats are offered independently and may be accepted in either order. The next stripe's request is offered only when both are complete. A stripe starts when 32 records are waiting. When the unit is not capturing and no gap marker is pending, a partial stripe is started with the records present and filled up with pad records, so that a stopped capture always reaches memory and TRACE_POINTER stays on a stripe boundary.
+
+Registers
+---------
+
+The trace registers are RW unless marked, and reset to 0.
+
+========== ====================== ====== ============================================================
+Address    Name                   Access Meaning
+========== ====================== ====== ============================================================
+0x0600     TRACE_CONTROL          RW     [0] ARM, [1] START_AT_ONCE, [2] STOP_ON_EVENT, [3] STOP_ON_COUNT
+0x0604     TRACE_START            RW     [7:0] code, [15:8] QP, [16] match QP, [19:17] streams 0 to 2
+0x0608     TRACE_STOP             RW     as TRACE_START
+0x060C     TRACE_COUNT            RW     events to take when STOP_ON_COUNT is set
+0x0610     TRACE_MASK_HEADER      RW     stream 0 code mask, bit n enables codes n, n + 32, ...
+0x0614     TRACE_MASK_RING        RW     stream 1 code mask
+0x0618     TRACE_MASK_SCHEDULER   RW     stream 2 code mask
+0x061C     TRACE_FILTER           RW     [7:0] QP, [8] record only events of this QP
+0x0620     TRACE_STATUS           RO     see below
+0x0624     TRACE_POINTER          RO     [26:0] host address of the next stripe
+========== ====================== ====== ============================================================
+
+============ ===========================================================================
+TRACE_STATUS Meaning
+============ ===========================================================================
+[2:0]        state: 0 idle, 1 arming (waiting for the spill to drain), 2 armed, 3 capturing, 4 stopped
+[3]          drained: no record in the FIFO, no stripe in progress and no gap marker pending
+[4]          the spill has wrapped since arming
+[5]          a record read from the FIFO had an uncorrectable ECC error
+[6]          records have been lost and their gap marker is not yet written
+[31:8]       records dropped since arming, saturating at 2^24 - 1
+============ ===========================================================================
+
+A capture is read back by waiting for state 4 (or clearing ARM) and then for the drained bit, then reading host memory from 0x7000000 up to TRACE_POINTER, or the whole region from TRACE_POINTER onwards when the wrapped bit is set.
+
+Clock gate
+----------
+
+The spill handshakes are qualified with the unit's clock enable, so the unit completes no transfer in a cycle it does not see. With the chip's gated clock a stopped unit would still hold treq and twd valid, so GATE_ENABLE bit 9 may be cleared only while TRACE_STATUS shows state 0 and the drained bit. Events presented while the gate is off are not seen and not counted.
+
+Verification
+------------
+
+The unit testbench drives random events on all three streams against a reference model of the trigger rules and checks every spilled record field by field. Gap markers must account for exactly the events that are missing, the drop total must equal the sum of the gap counts, and every stripe must carry 32 beats at the next address of the ring. It covers a start on a ring event of one QP with code masks and a stop on a scheduler event, a count stop under overload with a slow memory, the wrap at 16 MB and a fully stalled memory. The wrap normally starts from a stripe counter preloaded near the end of the region. The full 16 MB run (+full_wrap) runs in Verilator in a few seconds and is too slow for Icarus.

@@ -1,0 +1,173 @@
+// Icarus gives a file without a timescale 1 s units, which would round the
+// clock model's delays to zero. Verilator is given its timescale by the flow.
+`ifdef __ICARUS__
+`timescale 1ns / 1ps
+`endif
+
+module clock_reset (
+    input  wire       clk25,
+    input  wire       button_n,
+    input  wire [3:0] rx_clk,
+    input  wire       host_clk,
+    input  wire [7:0] soft_reset,
+
+    output wire       tx_clk,
+    output wire       core_clk,
+    output wire       sdram_clk,
+    output wire       sdram_clk_shift,
+    output wire [1:0] pll_locked,
+
+    output wire [3:0] rx_rst_n,
+    output wire       tx_rst_n,
+    output wire       core_rst_n,
+    output wire       sdram_rst_n,
+    output wire       host_rst_n
+);
+    wire lock_a;
+    wire lock_b;
+
+`ifdef SYNTHESIS
+    // VCO 500 MHz, feedback from CLKOP
+    (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "50" *)
+    EHXPLLL #(
+        .CLKI_DIV(1),
+        .CLKFB_DIV(5),
+        .FEEDBK_PATH("CLKOP"),
+        .CLKOP_ENABLE("ENABLED"),
+        .CLKOP_DIV(4),
+        .CLKOP_CPHASE(3),
+        .CLKOP_FPHASE(0),
+        .CLKOS_ENABLE("ENABLED"),
+        .CLKOS_DIV(10),
+        .CLKOS_CPHASE(9),
+        .CLKOS_FPHASE(0)
+    ) pll_a (
+        .CLKI(clk25), .CLKFB(tx_clk), .RST(1'b0), .STDBY(1'b0),
+        .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+        .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+        .CLKOP(tx_clk), .CLKOS(core_clk), .CLKOS2(), .CLKOS3(), .LOCK(lock_a), .INTLOCK(), .REFCLK(), .CLKINTFB()
+    );
+
+    // CLKOS trails CLKOP by two VCO periods (4.0 ns, 180 degrees), the
+    // middle of the SDRAM command and read windows
+    (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "125" *)
+    EHXPLLL #(
+        .CLKI_DIV(1),
+        .CLKFB_DIV(5),
+        .FEEDBK_PATH("CLKOP"),
+        .CLKOP_ENABLE("ENABLED"),
+        .CLKOP_DIV(4),
+        .CLKOP_CPHASE(3),
+        .CLKOP_FPHASE(0),
+        .CLKOS_ENABLE("ENABLED"),
+        .CLKOS_DIV(4),
+        .CLKOS_CPHASE(5),
+        .CLKOS_FPHASE(0)
+    ) pll_b (
+        .CLKI(clk25), .CLKFB(sdram_clk), .RST(1'b0), .STDBY(1'b0),
+        .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+        .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+        .CLKOP(sdram_clk), .CLKOS(sdram_clk_shift), .CLKOS2(), .CLKOS3(), .LOCK(lock_b), .INTLOCK(), .REFCLK(), .CLKINTFB()
+    );
+`else
+    // Each output runs a burst of cycles from every clk25 rising edge, timed
+    // from the last measured clk25 period, so the outputs keep the phase and
+    // drift of the board clock. The outputs run before lock, as a PLL's do
+    // while it settles, and lock comes after 16 clk25 cycles.
+    /* verilator lint_off BLKSEQ */
+    /* verilator lint_off PROCASSINIT */
+    /* verilator lint_off ZERODLY */
+    reg  tx_model = 1'b0;
+    reg  core_model = 1'b0;
+    reg  sdram_model = 1'b0;
+    reg  shift_model = 1'b0;
+    reg  locked_model = 1'b0;
+    real last_edge = 0.0;
+    real period = 40.0;
+    integer edges = 0;
+    integer k;
+    integer m;
+
+    always @(posedge clk25) begin
+        if (edges > 0)
+            period = $realtime - last_edge;
+        last_edge = $realtime;
+        edges = edges + 1;
+        if (edges == 16)
+            locked_model = 1'b1;
+    end
+
+    always @(posedge clk25) begin
+        if (edges > 1) begin
+            for (k = 0; k < 5; k = k + 1) begin
+                tx_model = 1'b1;
+                sdram_model = 1'b1;
+                #(period / 10.0);
+                tx_model = 1'b0;
+                sdram_model = 1'b0;
+                if (k != 4) #(period / 10.0);
+            end
+        end
+    end
+
+    always @(posedge clk25) begin
+        if (edges > 1) begin
+            for (m = 0; m < 2; m = m + 1) begin
+                core_model = 1'b1;
+                #(period / 4.0);
+                core_model = 1'b0;
+                if (m != 1) #(period / 4.0);
+            end
+        end
+    end
+
+    always @(posedge sdram_model) begin
+        #(period / 10.0);
+        shift_model = 1'b1;
+    end
+
+    always @(negedge sdram_model) begin
+        #(period / 10.0);
+        shift_model = 1'b0;
+    end
+    /* verilator lint_on ZERODLY */
+    /* verilator lint_on PROCASSINIT */
+    /* verilator lint_on BLKSEQ */
+
+    assign tx_clk          = tx_model;
+    assign core_clk        = core_model;
+    assign sdram_clk       = sdram_model;
+    assign sdram_clk_shift = shift_model;
+    assign lock_a          = locked_model;
+    assign lock_b          = locked_model;
+`endif
+
+    assign pll_locked = {lock_b, lock_a};
+
+    // power-on hold of eight clk25 cycles, from the configuration value
+    /* verilator lint_off PROCASSINIT */
+    reg [3:0] power_count = 4'd0;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk25)
+        if (!power_count[3])
+            power_count <= power_count + 1'b1;
+
+    // Sources are combined before each synchronizer, so any of them
+    // asserts that domain's reset at once and the release follows the
+    // domain's own clock. The host domain has no software bit because it
+    // carries the reset commands themselves.
+    wire board_n = power_count[3] & button_n;
+
+    reset_sync core_reset  (.clk(core_clk),  .arst_n(board_n & lock_a & ~soft_reset[0]), .rst_n(core_rst_n));
+    reset_sync sdram_reset (.clk(sdram_clk), .arst_n(board_n & lock_b & ~soft_reset[1]), .rst_n(sdram_rst_n));
+    reset_sync tx_reset    (.clk(tx_clk),    .arst_n(board_n & lock_a & ~soft_reset[2]), .rst_n(tx_rst_n));
+    reset_sync host_reset  (.clk(host_clk),  .arst_n(board_n),                           .rst_n(host_rst_n));
+
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : rx_domain
+            reset_sync rx_reset (.clk(rx_clk[p]), .arst_n(board_n & ~soft_reset[3 + p]), .rst_n(rx_rst_n[p]));
+        end
+    endgenerate
+endmodule

@@ -1,0 +1,108 @@
+// every interface pin passes through one of these, so each signal is
+// registered in its I/O cell; simulation uses the behavioural branch
+
+// DELAY_MODE other than NONE puts the pin's input delay cell in front of the
+// capture register, to recover hold time on a source-synchronous input
+module io_in_ddr #(
+    parameter DELAY_MODE = "NONE"
+) (
+    input  wire clk,
+    input  wire pad,
+    output wire q_rise,
+    output wire q_fall
+);
+`ifdef SYNTHESIS
+    wire delayed;
+
+    generate
+        if (DELAY_MODE == "NONE") begin : g_direct
+            assign delayed = pad;
+        end else begin : g_delay
+            DELAYG #(.DEL_MODE(DELAY_MODE)) u_delay (.A(pad), .Z(delayed));
+        end
+    endgenerate
+
+    IDDRX1F u_cell (.D(delayed), .SCLK(clk), .RST(1'b0), .Q0(q_rise), .Q1(q_fall));
+`else
+    reg rise_capture = 1'b0;
+    reg fall_capture = 1'b0;
+    reg rise_out = 1'b0;
+    reg fall_out = 1'b0;
+
+    always @(posedge clk) rise_capture <= pad;
+    always @(negedge clk) fall_capture <= pad;
+    always @(posedge clk) begin
+        rise_out <= rise_capture;
+        fall_out <= fall_capture;
+    end
+
+    assign q_rise = rise_out;
+    assign q_fall = fall_out;
+`endif
+endmodule
+
+module io_out_ddr (
+    input  wire clk,
+    input  wire d_rise,
+    input  wire d_fall,
+    output wire pad
+);
+`ifdef SYNTHESIS
+    ODDRX1F u_cell (.D0(d_rise), .D1(d_fall), .SCLK(clk), .RST(1'b0), .Q(pad));
+`else
+    reg rise_hold = 1'b0;
+    reg fall_hold = 1'b0;
+    reg fall_out = 1'b0;
+
+    always @(posedge clk) begin
+        rise_hold <= d_rise;
+        fall_hold <= d_fall;
+    end
+    always @(negedge clk) fall_out <= fall_hold;
+
+    assign pad = clk ? rise_hold : fall_out;
+`endif
+endmodule
+
+module io_in_reg #(
+    parameter DELAY_MODE = "NONE"
+) (
+    input  wire clk,
+    input  wire pad,
+    output wire q
+);
+    wire unused_fall;
+
+    io_in_ddr #(.DELAY_MODE(DELAY_MODE)) u_cell (.clk(clk), .pad(pad), .q_rise(q), .q_fall(unused_fall));
+endmodule
+
+module io_out_reg (
+    input  wire clk,
+    input  wire d,
+    output wire pad
+);
+    io_out_ddr u_cell (.clk(clk), .d_rise(d), .d_fall(d), .pad(pad));
+endmodule
+
+// the output enable comes from a fabric flop beside the pin
+module io_bidir_reg #(
+    parameter DELAY_MODE = "NONE"
+) (
+    input  wire clk,
+    inout  wire pad,
+    input  wire d,
+    input  wire oe,
+    output wire q
+);
+    wire out_bit;
+    wire in_bit;
+
+    io_out_ddr out_cell (.clk(clk), .d_rise(d), .d_fall(d), .pad(out_bit));
+`ifdef SYNTHESIS
+    BB buffer (.I(out_bit), .T(~oe), .O(in_bit), .B(pad));
+`else
+    assign pad = oe ? out_bit : 1'bz;
+    assign in_bit = pad;
+`endif
+    io_in_reg #(.DELAY_MODE(DELAY_MODE)) in_cell (.clk(clk), .pad(in_bit), .q(q));
+endmodule
