@@ -52,15 +52,13 @@ module io_out_ddr (
 `else
     reg rise_hold = 1'b0;
     reg fall_hold = 1'b0;
-    reg fall_out = 1'b0;
 
     always @(posedge clk) begin
         rise_hold <= d_rise;
         fall_hold <= d_fall;
     end
-    always @(negedge clk) fall_out <= fall_hold;
 
-    assign pad = clk ? rise_hold : fall_out;
+    assign pad = clk ? rise_hold : fall_hold;
 `endif
 endmodule
 
