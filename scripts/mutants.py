@@ -1,5 +1,4 @@
 import argparse
-import csv
 import os
 import random
 import re
@@ -37,15 +36,23 @@ CHECKS = {
 def read_table():
     if not os.path.exists(TABLE):
         return []
-    with open(TABLE) as handle:
-        return list(csv.DictReader(handle, delimiter="\t"))
+    lines = open(TABLE).read().splitlines()
+    if not lines or lines[0].split("\t") != FIELDS:
+        sys.exit(f"mutants: {TABLE} has no header line")
+    rows = []
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(FIELDS):
+            sys.exit(f"mutants: unparsed line in {TABLE}: {line}")
+        rows.append(dict(zip(FIELDS, fields)))
+    return rows
 
 
 def write_table(rows):
-    with open(TABLE, "w", newline="") as handle:
-        writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n")
-        writer.writeheader()
-        writer.writerows(rows)
+    with open(TABLE, "w") as handle:
+        handle.write("\t".join(FIELDS) + "\n")
+        for row in rows:
+            handle.write("\t".join(row[field].replace("\t", " ") for field in FIELDS) + "\n")
 
 
 def mutate_line(text, operator):
@@ -59,12 +66,11 @@ def mutate_line(text, operator):
     return mutated if count else None
 
 
-def draw(count, seed):
+def draw(count, seed, files):
     rows = read_table()
     generator = random.Random(seed)
     taken = {(row["file"], row["line"]) for row in rows}
     next_id = len(rows) + 1
-    files = sorted(CHECKS)
     attempts = 0
     added = 0
     while added < count and attempts < 10000:
@@ -125,8 +131,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--build", default="build/mutants")
 parser.add_argument("--draw", type=int, default=0)
 parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--files", nargs="*", default=sorted(CHECKS))
 arguments = parser.parse_args()
 if arguments.draw:
-    draw(arguments.draw, arguments.seed)
+    draw(arguments.draw, arguments.seed, arguments.files)
 else:
     run(arguments.build)
