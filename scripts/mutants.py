@@ -7,7 +7,7 @@ import subprocess
 import sys
 
 TABLE = "tests/mutants.tsv"
-FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check"]
+FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "equivalent"]
 
 OPERATORS = [
     ("eq-to-ne", r"==", "!="),
@@ -42,6 +42,8 @@ def read_table():
     rows = []
     for line in lines[1:]:
         fields = line.split("\t")
+        if len(fields) == len(FIELDS) - 1:
+            fields.append("")
         if len(fields) != len(FIELDS):
             sys.exit(f"mutants: unparsed line in {TABLE}: {line}")
         rows.append(dict(zip(FIELDS, fields)))
@@ -86,7 +88,8 @@ def draw(count, seed, files):
         if mutated is None or (path, str(number + 1)) in taken:
             continue
         rows.append({"id": str(next_id), "file": path, "line": str(number + 1), "operator": operator,
-                     "original": text.strip(), "mutated": mutated.strip(), "check": CHECKS[path]})
+                     "original": text.strip(), "mutated": mutated.strip(), "check": CHECKS[path],
+                     "equivalent": ""})
         taken.add((path, str(number + 1)))
         next_id += 1
         added += 1
@@ -94,14 +97,18 @@ def draw(count, seed, files):
     print(f"drew {added} rows into {TABLE}")
 
 
-def run(build):
+def run(build, only):
     rows = read_table()
     if len(rows) < 3:
         sys.exit(f"mutants: the table has {len(rows)} rows, at least three are needed")
     if not any(row["file"].startswith("constraints/") for row in rows):
         sys.exit("mutants: no row plants a fault in the constraints")
     missed = 0
+    ran = 0
     for row in rows:
+        if only and row["id"] not in only:
+            continue
+        ran += 1
         work = os.path.abspath(os.path.join(build, "tree-" + row["id"]))
         shutil.rmtree(work, ignore_errors=True)
         shutil.copytree(".", work, ignore=shutil.ignore_patterns("build", ".git"))
@@ -116,15 +123,23 @@ def run(build):
         lines[number] = indent + row["mutated"]
         open(path, "w").write("\n".join(lines))
         command = row["check"].format(build=os.path.join(work, "build"))
-        result = subprocess.run(command, shell=True, cwd=work, capture_output=True, text=True, timeout=900)
-        caught = result.returncode != 0
-        missed += 0 if caught else 1
-        print(f"{'CAUGHT' if caught else 'MISSED'} {row['id']:>3s} {row['file']}:{row['line']} "
-              f"{row['operator']}: {row['mutated']}")
-        if caught:
-            shutil.rmtree(work, ignore_errors=True)
-    print(f"mutants: {len(rows) - missed} passed, {missed} failed")
-    sys.exit(1 if missed else 0)
+        try:
+            result = subprocess.run(command, shell=True, cwd=work, capture_output=True, text=True, timeout=900)
+            caught = result.returncode != 0
+        except subprocess.TimeoutExpired:
+            caught = False
+        if row["equivalent"]:
+            verdict = "EQUIV " if not caught else "CAUGHT"
+            if caught:
+                print(f"       {row['id']:>3s} listed as equivalent but caught: {row['equivalent']}")
+                missed += 1
+        else:
+            verdict = "CAUGHT" if caught else "MISSED"
+            missed += 0 if caught else 1
+        print(f"{verdict} {row['id']:>3s} {row['file']}:{row['line']} {row['operator']}: {row['mutated']}")
+        shutil.rmtree(work, ignore_errors=True)
+    print(f"mutants: {ran - missed} passed, {missed} failed")
+    sys.exit(1 if missed or not ran else 0)
 
 
 parser = argparse.ArgumentParser()
@@ -132,8 +147,9 @@ parser.add_argument("--build", default="build/mutants")
 parser.add_argument("--draw", type=int, default=0)
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--files", nargs="*", default=sorted(CHECKS))
+parser.add_argument("--rows", nargs="*", default=[])
 arguments = parser.parse_args()
 if arguments.draw:
     draw(arguments.draw, arguments.seed, arguments.files)
 else:
-    run(arguments.build)
+    run(arguments.build, arguments.rows)

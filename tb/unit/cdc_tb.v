@@ -203,6 +203,7 @@ module cdc_tb_lane #(
     integer last_seq = -1;
     integer w_after = 0;
     integer r_after = 0;
+    reg [6:0] stall_phase = 7'd0;
 
     always @(negedge model_wrst_n) era = era + 1;
     always @(negedge model_rrst_n) era = era + 1;
@@ -268,7 +269,9 @@ module cdc_tb_lane #(
             r_after = r_after - 1;
         end
 
-        rready <= r_after != 0 || ($random(seed) % 5) != 0;
+        // long stalls let the writer refill while the reader holds a word
+        stall_phase = stall_phase + 1;
+        rready <= r_after != 0 || (($random(seed) % 5) != 0 && stall_phase[6:4] != 3'd0);
     end
 
     // after the drain the last word accepted must have arrived
