@@ -24,6 +24,8 @@ module io_in_ddr #(
 
     IDDRX1F u_cell (.D(delayed), .SCLK(clk), .RST(1'b0), .Q0(q_rise), .Q1(q_fall));
 `else
+    // simulation starts the cells at zero, as the device does after configuration
+    /* verilator lint_off PROCASSINIT */
     reg rise_capture = 1'b0;
     reg fall_capture = 1'b0;
     reg rise_out = 1'b0;
@@ -35,6 +37,8 @@ module io_in_ddr #(
         rise_out <= rise_capture;
         fall_out <= fall_capture;
     end
+
+    /* verilator lint_on PROCASSINIT */
 
     assign q_rise = rise_out;
     assign q_fall = fall_out;
@@ -50,6 +54,7 @@ module io_out_ddr (
 `ifdef SYNTHESIS
     ODDRX1F u_cell (.D0(d_rise), .D1(d_fall), .SCLK(clk), .RST(1'b0), .Q(pad));
 `else
+    /* verilator lint_off PROCASSINIT */
     reg rise_hold = 1'b0;
     reg fall_hold = 1'b0;
 
@@ -57,6 +62,8 @@ module io_out_ddr (
         rise_hold <= d_rise;
         fall_hold <= d_fall;
     end
+
+    /* verilator lint_on PROCASSINIT */
 
     assign pad = clk ? rise_hold : fall_hold;
 `endif

@@ -1,0 +1,213 @@
+Host memory bridge
+==================
+
+The memory bridge stands in for the chip's PCIe host interface. It takes four clients on the core clock, maps each host byte address onto one of two 16M × 32 SDR SDRAMs and returns read data on a 128-bit bus. Each device has its own controller on sdram_clk (125 MHz), reached through three gray-pointer crossings: commands and write data towards the device, and read data and write acknowledges back. The bridge is a prototype part, so only its timing differs from the chip.
+
+============== =========== ===============================================================
+Module         Clock       Contents
+============== =========== ===============================================================
+mem_bridge     both        reset views, crossings, quiesce synchronizer, refresh events
+membridge_core core        arbitration, translation, two pending queues, return merge,
+                           counters 76 to 81
+membridge_queue core       one device's pending queue (32 entries) with its failure count
+sdram_ctrl     sdram_clk   one device: prefetch, bank timers, refresh, initialization,
+                           self-refresh, read capture
+============== =========== ===============================================================
+
+The geometry and the device timing figures live in one include file, ``sdram_geometry.vh``, which the controller and the device model both read.
+
+Translation
+-----------
+
+Host byte addresses are 27 bits. The devices interleave on 512-byte stripes, so every 1,024-byte packet draws on both.
+
+=================== ======================= ==================================
+Field               Host address bits       Note
+=================== ======================= ==================================
+device              9                       0 is device A, 1 is device B
+word address        {26:10, 8:2}            24 bits, one 32-bit device word
+column              {11:10, 8:2}            word address bits 8 to 0
+bank                13:12                   word address bits 10 and 9
+row                 26:14                   word address bits 23 to 11
+=================== ======================= ==================================
+
+A stripe is therefore 128 consecutive columns of one row, and one burst of four words (the burst length) is 16 consecutive host bytes. Within a device word the byte at the lower host address is on DQ[7:0], and a 128-bit beat holds the four words of one burst with the lowest address in bits 7 to 0. A fetch of n beats at a 16-byte aligned address is one command of n bursts, and the fetch engine never lets it cross a stripe, so it never leaves its row.
+
+An atomic access is one burst. A read returns the half of the beat selected by address bit 3, and a write sends the 8 bytes in both halves with the DQM bits of the other half set. A host-window access works the same way with the 4-byte lane selected by address bits 3 and 2. A trace stripe is one write command of 32 bursts with no byte masked.
+
+Core side
+---------
+
+Each core cycle the front end accepts at most one request, granted round-robin among the fetch, atomic, host and trace ports. A request is granted only when its device's command crossing and pending queue both have room and the SDRAM domain is out of reset, and a write also needs room in the write-data crossing. While a trace stripe's 32 beats are still arriving, no atomic or host write to that device is granted, because write data must reach the controller in command order.
+
+Every command leaves an entry in its device's pending queue: the kind, the tag, the last beat number and the lane. The controller completes commands in order, one return entry per read burst and one acknowledge per write command, so each device's queue head names what the next return entry belongs to. The return merge takes one entry a cycle from the two heads, alternating when both are ready, and registers it onto ret_*, arsp_* or hrsp_*. Returns are in order per device, and the two devices interleave freely. A trace acknowledge is dropped.
+
+An atomic or host write is answered only when its acknowledge comes back, which the controller sends after the last data word has left its output register. The data is then on the device pins one cycle later and in the device at the sampling edge that follows, well before the acknowledge crosses back.
+
+The return bus carries 128 bits a core cycle, 800 MB/s, which is less than the two devices' 1,000 MB/s peak. A controller issues a read burst only when the return crossing has room for it beyond the returns already in flight, so the bus, not a lost beat, limits a saturated stream.
+
+Controller
+----------
+
+The controller keeps the rows open until a refresh, a quiesce or another row in the same bank needs the bank. It runs one command at a time in arrival order, with the next command and the next write beat prefetched into registers so that neither crossing sees the decision logic. Commands are decided on every other cycle and registered once before they reach the pin registers. Every decision is then an AND of flops, and no decision is in flight when the next is made. Column commands are four cycles apart for bursts of four anyway, so this costs only the rounding of tRCD and tRP up to an even number of cycles. A new command is taken once the previous one has issued its last burst.
+
+The mode register is set to CAS latency 3, burst length 4, sequential bursts. Each timer in the table is a down counter per bank (or one for the device) with a flag that is set when a command decided now may reach the pins.
+
+=================== ============ ======================================================
+Constraint          Cycles       Rule
+=================== ============ ======================================================
+tRCD, tRP           3            activate to read or write, precharge to activate
+tRAS                6            activate to precharge
+tRC                 8            activate to activate in one bank
+tRRD                2            activate to activate in another bank
+tRFC                9            refresh to any command
+tXSR                10           self-refresh exit to the first command (9 needed)
+tMRD                2            mode register set to any command
+read to precharge   4            the last word leaves CAS latency − 1 edges after it
+write to precharge  5            last data word plus tWR (2 cycles)
+read to write       8            one quiet bus edge after the last read word
+burst to burst      4            burst length
+=================== ============ ======================================================
+
+Read data is taken READ_DELAY cycles after the READ leaves the controller's output register. The pin chapter places the SDRAM clock 4.0 ns after sdram_clk and captures read data at the sdram_clk edge CAS latency + 2 cycles after the READ leaves the fabric. The data reaches sd_dq_in through the input register one cycle later, so READ_DELAY is 6 in the image.
+
+Refresh
+~~~~~~~
+
+A counter issues one refresh debt every 960 cycles (7.68 µs), so 8,192 refreshes take 62.9 ms against the 64 ms retention. Debts accumulate up to seven while a burst finishes and are paid one refresh each: the controller stops deciding bursts, precharges all banks once their timers allow, and refreshes. The counter stops during initialization and self-refresh and starts again with no debt.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After sdram_rst_n is released the controller raises CKE, waits, precharges all banks, refreshes twice and sets the mode register. The wait is INIT_CYCLES (12,500 cycles, 100 µs) only after power-up. A flop that only configuration clears records that the devices have been initialized, and every later reset waits tXSR + 1 cycles instead, which covers an exit from self-refresh.
+
+Efficiency
+----------
+
+A stripe read is 32 bursts of four words, 128 data cycles. Two stripes in the same row of one bank follow each other with no gap. A stripe in another row of the same bank waits for read to precharge, tRP and tRCD, 12 cycles from the last READ instead of 4, so it costs 8 cycles (6%). A stripe in an idle bank costs 4 to 6 cycles, since its activate overlaps the previous bursts only in part. A refresh costs about 20 cycles in 960 (2%). Random stripes on one device therefore keep its data bus busy 92 to 94% of the time, which the unit testbench measures.
+
+=========================================== ============ ===========================================
+Measurement (unit testbench)                Result       Against
+=========================================== ============ ===========================================
+256 random stripes, devices alternating     800 MB/s     700 MB/s required, 800 MB/s return bus
+device data buses busy in that window       79.8%        limited by the return bus
+64 random stripes on device A alone         467 MB/s     500 MB/s peak (93.3%)
+=========================================== ============ ===========================================
+
+The requirement is 700 MB/s at 70% of the 1,000 MB/s peak. The bridge delivers the 800 MB/s the return bus can carry, and each controller alone reaches 93%.
+
+Resources and timing
+--------------------
+
+The whole bridge, both devices, synthesized alone (synth_ecp5 -nowidelut) and placed out of context with the static placer, sdram_clk constrained to 167 MHz and the core clock to 67 MHz:
+
+================================= ==================================================
+Quantity                          Value
+================================= ==================================================
+LUT4                              2,501
+CCU2C                             227
+TRELLIS_DPR16X4                   174 (the six crossings and the two pending queues)
+flip-flops                        3,189
+logic cells placed (TRELLIS_COMB) 4,213 of the 4,400 LUTs planned for both devices
+block RAMs                        0 of the 8 planned
+sdram_clk, seeds 1 to 4           168.6, 179.9, 178.5, 181.3 MHz
+core clock, seeds 1 to 4          88.7, 88.7, 84.4, 84.2 MHz
+================================= ==================================================
+
+Timing budget inputs
+--------------------
+
+The controller and the device model take these figures from the include file. They are assumed figures of a -7 speed grade 16M × 32 SDR SDRAM at 3.3 V and are marked (A). The interface budget itself, with the FPGA and board delays, is in the pin chapter.
+
+=========== ============== ========================
+Figure      Value          Source
+=========== ============== ========================
+tCK min     7.0 ns         (A)
+tRCD        18 ns          (A)
+tRP         18 ns          (A)
+tRAS        42 ns to 100 µs (A)
+tRC         60 ns          (A)
+tRRD        14 ns          (A)
+tWR         15 ns          (A)
+tRFC        66 ns          (A)
+tXSR        70 ns          (A)
+tMRD        2 cycles       (A)
+tAC (CL 3)  5.4 ns         (A)
+tOH         2.5 ns         (A)
+tIS, tIH    1.5 ns, 0.8 ns (A)
+retention   64 ms, 8,192 refreshes (A)
+power-up    100 µs         (A)
+=========== ============== ========================
+
+Crossings
+---------
+
+=========================================== ===================== ============== ========================
+Crossing                                    From, to              Synchronizer   Width
+=========================================== ===================== ============== ========================
+commands, device d                          core, sdram_clk       cdc_fifo, 16   28 bits
+write beats with byte masks, device d       core, sdram_clk       cdc_fifo, 16   144 bits
+read beats and write acknowledges, device d sdram_clk, core       cdc_fifo, 16   128 bits
+refresh events, one toggle per device       sdram_clk, core       cdc_sync       2 bits
+quiesce request                             host_clk, sdram_clk   cdc_sync       1 bit
+quiesced                                    sdram_clk, host_clk   in the host    1 bit, from a flop
+                                                                  port
+SDRAM domain reset                          sdram_clk, core       reset_sync     1 bit
+core domain reset                           core, sdram_clk       reset_sync     1 bit
+=========================================== ===================== ============== ========================
+
+Refreshes are at least tRFC (66 ns) apart, more than three core cycles, so each toggle is seen before the next.
+
+Resets
+------
+
+The SDRAM domain (sdram_rst_n) and the core domain (core_rst_n) reset independently. Each side sees the other's reset through a reset synchronizer, asserted at once and released two clocks later, so even a reset shorter than a clock is seen.
+
+While sdram_rst_n is asserted the controller drives CKE low, DQM high and a deselect on the command pins, and the pin registers take these values on the next sdram_clk edge. The crossings report not ready on both sides from the start of the reset until both sides have flushed, so nothing accepted before the reset arrives after it. At the first core edge of the reset, every entry in the pending queues is marked failed. Those entries then complete in order without data: the remaining beats of a fetch with ret_error set and zero data, an atomic with arsp_error, a host access with hrsp_error. A trace stripe whose command was flushed has its remaining beats taken and dropped. Entries that arrive after the reset complete normally behind the failed ones. An atomic write that fails may or may not have reached the device, and the executor repeats it.
+
+A core reset clears the front end. The controller sees it through its own reset synchronizer, drops its current and prefetched commands and the reads in flight, and finishes only the burst already on the pins. No beat of a read accepted before the core reset is delivered after it.
+
+A software reset of the SDRAM domain is preceded by quiesce_request, which the bridge synchronizes to sdram_clk. Each controller finishes its current burst, precharges all banks, enters self-refresh and sets its quiesced flag, and the bridge asserts quiesced from a flop on sdram_clk once both have. The host port synchronizes quiesced into its own domain. The devices stay in self-refresh for as long as the reset lasts, because the reset holds CKE low. After the release, the controller raises CKE, waits tXSR and initializes again without the long wait, so a reset of any length loses no row. If quiesce_request is withdrawn without a reset, the controller leaves self-refresh and carries on with the commands it held. The host port should release quiesce_request with the reset, since a request still present after the initialization quiesces the devices again. A reset from the button or at power-on needs no quiesce, but a row that goes unrefreshed for longer than 64 ms during such a reset can lose its data.
+
+Counters
+--------
+
+The counters run on the core clock and are cleared by the core reset. counters[32i+31:32i] is counter 76 + i.
+
+======== ============================== =====================================================
+Index    Counter                        Counts
+======== ============================== =====================================================
+76       device A reads                 read commands granted (fetch, atomic, host)
+77       device B reads                 read commands granted
+78       device A writes                write commands granted (atomic, host, trace)
+79       device B writes                write commands granted
+80       memory errors                  requests completed as failed after an SDRAM reset
+81       refreshes                      auto refreshes of both devices, initialization ones too
+======== ============================== =====================================================
+
+Verification
+------------
+
+The unit testbench places two device models behind the I/O cells of the top level, with the SDRAM clock 4.0 ns after sdram_clk, 2.5 ns of trace delay to the devices and 1.0 ns back. The model checks every command against the timing above, the initialization order, the refresh interval and row retention, self-refresh entry and exit, setup and hold at its clock pin, and X or Z on a command pin, and it drives read data between tOH and tAC of its clock. The testbench checks:
+
+- distinct data written by the host window and atomic port across row, column, bank and device boundaries and read back whole,
+- return order per device, tags and beat numbers,
+- the stripe read rate, at least 700 MB/s,
+- atomic reads and writes, with the device holding the data when a write is answered,
+- host-window reads and writes and trace stripes,
+- SDRAM resets at seven points of a pair of stripe reads and six points of an atomic write, with a fetch presented in the first cycle after each reset,
+- core reset pulses of 3 to 60 ns during stripe reads, with a fetch in the first cycle after each,
+- the quiesce handshake and a long SDRAM reset,
+- CKE, DQM and CS_n during the reset, and no port ready while either domain is in reset,
+- the counters against the traffic and the elapsed time.
+
+============================================ ========================================
+Run                                          Result
+============================================ ========================================
+Icarus, reset held 2 ms                      15 passed, 0 failed
+Verilator, reset held 2 ms                   15 passed, 0 failed
+Verilator, reset held 100 ms with quiesce    15 passed, 0 failed
+Verilator, reset held 70 ms without quiesce  retention error from both models, as expected
+============================================ ========================================
+
+The long reset is held 2 ms by default, which checks self-refresh through the reset but not retention. With ``+hold_us=100000`` the reset is held 100 ms, beyond the 64 ms retention. That run takes about four minutes in Verilator and is not part of the default run. Every check can be made to fail with ``+break=<case>``, which spoils one input (a corrupted device word, a lost acknowledge path, a clock phase of zero and so on).

@@ -1,0 +1,315 @@
+`include "arouca_defs.vh"
+
+module membridge_core (
+    input  wire                 clk,
+    input  wire                 rst_n,
+    input  wire                 sdram_live,
+
+    input  wire                 fetch_valid,
+    output wire                 fetch_ready,
+    input  wire [26:0]          fetch_addr,
+    input  wire [5:0]           fetch_beats,
+    input  wire [`TAG_W-1:0]    fetch_tag,
+    output reg                  ret_valid,
+    output reg  [`TAG_W-1:0]    ret_tag,
+    output reg  [5:0]           ret_beat,
+    output reg  [127:0]         ret_data,
+    output reg                  ret_error,
+
+    input  wire                 areq_valid,
+    output wire                 areq_ready,
+    input  wire                 areq_write,
+    input  wire [26:0]          areq_addr,
+    input  wire [63:0]          areq_data,
+    input  wire [3:0]           areq_tag,
+    output reg                  arsp_valid,
+    output reg  [3:0]           arsp_tag,
+    output reg  [63:0]          arsp_data,
+    output reg                  arsp_error,
+
+    input  wire                 hreq_valid,
+    output wire                 hreq_ready,
+    input  wire                 hreq_write,
+    input  wire [26:0]          hreq_addr,
+    input  wire [31:0]          hreq_data,
+    output reg                  hrsp_valid,
+    output reg  [31:0]          hrsp_data,
+    output reg                  hrsp_error,
+
+    input  wire                 treq_valid,
+    output wire                 treq_ready,
+    input  wire [26:0]          treq_addr,
+    input  wire                 twd_valid,
+    output wire                 twd_ready,
+    input  wire [127:0]         twd_data,
+
+    output wire [1:0]           cmd_valid,
+    input  wire [1:0]           cmd_ready,
+    output wire [27:0]          cmd_data,
+    output wire [1:0]           wdata_valid,
+    input  wire [1:0]           wdata_ready,
+    output wire [287:0]         wdata,
+    input  wire [1:0]           ret_fifo_valid,
+    output wire [1:0]           ret_fifo_ready,
+    input  wire [255:0]         ret_fifo_data,
+
+    input  wire [1:0]           refresh_seen,
+    output wire [32*6-1:0]      counters
+);
+    localparam [1:0] KIND_FETCH  = 2'd0;
+    localparam [1:0] KIND_ATOMIC = 2'd1;
+    localparam [1:0] KIND_HOST   = 2'd2;
+    localparam [1:0] KIND_TRACE  = 2'd3;
+
+    // pending entry: lane, last beat, tag, write, kind
+    localparam ENTRY_W = 22;
+
+    // trace stripe in progress
+    reg        trace_active;
+    reg        trace_device;
+    reg  [4:0] trace_left;
+    reg        trace_discard;
+
+    wire [1:0] queue_room;
+    wire [1:0] head_valid;
+    wire [1:0] head_failed;
+    wire [ENTRY_W-1:0] head_data [0:1];
+    wire [1:0] queue_pop;
+
+    // client eligibility
+    wire fetch_device  = fetch_addr[9];
+    wire atomic_device = areq_addr[9];
+    wire host_device   = hreq_addr[9];
+    wire trace_target  = treq_addr[9];
+
+    wire fetch_ok  = fetch_valid && sdram_live && cmd_ready[fetch_device] && queue_room[fetch_device];
+    wire atomic_ok = areq_valid && sdram_live && cmd_ready[atomic_device] && queue_room[atomic_device]
+                     && (!areq_write || (wdata_ready[atomic_device]
+                                         && !(trace_active && trace_device == atomic_device)));
+    wire host_ok   = hreq_valid && sdram_live && cmd_ready[host_device] && queue_room[host_device]
+                     && (!hreq_write || (wdata_ready[host_device]
+                                         && !(trace_active && trace_device == host_device)));
+    wire trace_ok  = treq_valid && sdram_live && !trace_active && cmd_ready[trace_target]
+                     && queue_room[trace_target];
+
+    // round-robin grant
+    reg  [1:0] turn;
+    wire [3:0] eligible = {trace_ok, host_ok, atomic_ok, fetch_ok};
+    wire [7:0] doubled  = {eligible, eligible} >> turn;
+    reg  [1:0] offset;
+    reg  [3:0] grant;
+
+    always @(*) begin
+        casez (doubled[3:0])
+            4'b???1: offset = 2'd0;
+            4'b??10: offset = 2'd1;
+            4'b?100: offset = 2'd2;
+            default: offset = 2'd3;
+        endcase
+        grant = (|eligible) ? (4'b0001 << (offset + turn)) : 4'b0000;
+    end
+
+    assign fetch_ready = grant[0];
+    assign areq_ready  = grant[1];
+    assign hreq_ready  = grant[2];
+    assign treq_ready  = grant[3];
+
+    // translation: device word address is {addr[26:10], addr[8:2]}
+    reg  [26:0] grant_addr;
+    reg         grant_write;
+    reg  [4:0]  grant_last;
+    reg  [1:0]  grant_kind;
+    reg  [11:0] grant_tag;
+    reg  [1:0]  grant_lane;
+
+    always @(*) begin
+        grant_addr  = fetch_addr;
+        grant_write = 1'b0;
+        grant_last  = fetch_beats[4:0] - 5'd1;
+        grant_kind  = KIND_FETCH;
+        grant_tag   = fetch_tag;
+        grant_lane  = 2'd0;
+        if (grant[1]) begin
+            grant_addr  = areq_addr;
+            grant_write = areq_write;
+            grant_last  = 5'd0;
+            grant_kind  = KIND_ATOMIC;
+            grant_tag   = {8'd0, areq_tag};
+            grant_lane  = {areq_addr[3], 1'b0};
+        end else if (grant[2]) begin
+            grant_addr  = hreq_addr;
+            grant_write = hreq_write;
+            grant_last  = 5'd0;
+            grant_kind  = KIND_HOST;
+            grant_tag   = 12'd0;
+            grant_lane  = hreq_addr[3:2];
+        end else if (grant[3]) begin
+            grant_addr  = treq_addr;
+            grant_write = 1'b1;
+            grant_last  = 5'd31;
+            grant_kind  = KIND_TRACE;
+            grant_tag   = 12'd0;
+            grant_lane  = 2'd0;
+        end
+    end
+
+    wire granted = |grant;
+    wire grant_device = grant_addr[9];
+
+    assign cmd_data  = {grant_write, grant_addr[13:12], grant_addr[26:14], grant_addr[11:10], grant_addr[8:4],
+                        grant_last};
+    assign cmd_valid = {granted && grant_device, granted && !grant_device};
+
+    wire [ENTRY_W-1:0] entry = {grant_lane, grant_last, grant_tag, grant_write, grant_kind};
+
+    // write data beats, mask bit set for a byte left alone
+    wire        single_write = (grant[1] && areq_write) || (grant[2] && hreq_write);
+    wire [15:0] atomic_mask  = areq_addr[3] ? 16'h00ff : 16'hff00;
+    wire [15:0] host_mask    = ~(16'h000f << {hreq_addr[3:2], 2'b00});
+    wire        trace_beat   = twd_valid && twd_ready && !trace_discard;
+
+    assign twd_ready   = trace_active && sdram_live && (trace_discard || wdata_ready[trace_device]);
+    wire [143:0] single_beat = grant[1] ? {atomic_mask, areq_data, areq_data}
+                                        : {host_mask, hreq_data, hreq_data, hreq_data, hreq_data};
+    wire [143:0] trace_word  = {16'h0000, twd_data};
+
+    assign wdata       = {(trace_beat && trace_device) ? trace_word : single_beat,
+                          (trace_beat && !trace_device) ? trace_word : single_beat};
+    assign wdata_valid = {(single_write && grant_device) || (trace_beat && trace_device),
+                          (single_write && !grant_device) || (trace_beat && !trace_device)};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            turn          <= 2'd0;
+            trace_active  <= 1'b0;
+            trace_device  <= 1'b0;
+            trace_left    <= 5'd0;
+            trace_discard <= 1'b0;
+        end else begin
+            if (granted)
+                turn <= offset + turn + 2'd1;
+
+            if (grant[3]) begin
+                trace_active  <= 1'b1;
+                trace_device  <= trace_target;
+                trace_left    <= 5'd31;
+                trace_discard <= 1'b0;
+            end else if (twd_valid && twd_ready) begin
+                trace_left <= trace_left - 5'd1;
+                if (trace_left == 5'd0)
+                    trace_active <= 1'b0;
+            end
+
+            // a stripe whose command was flushed by an sdram reset is drained unwritten
+            if (!sdram_live && trace_active)
+                trace_discard <= 1'b1;
+        end
+    end
+
+    // pending queues, one per device, in command order
+    genvar d;
+    generate
+        for (d = 0; d < 2; d = d + 1) begin : device
+            membridge_queue #(.WIDTH(ENTRY_W), .ADDR_W(5)) queue (
+                .clk(clk), .rst_n(rst_n),
+                .push(cmd_valid[d] && cmd_ready[d]), .push_data(entry), .room(queue_room[d]),
+                .fail(!sdram_live),
+                .head_valid(head_valid[d]), .head_data(head_data[d]), .head_failed(head_failed[d]),
+                .pop(queue_pop[d])
+            );
+        end
+    endgenerate
+
+    // return merge, one entry a cycle from either device
+    reg  [4:0] beat_count [0:1];
+    reg        last_served;
+
+    wire [1:0] can_serve = {head_valid[1] && (head_failed[1] || ret_fifo_valid[1]),
+                            head_valid[0] && (head_failed[0] || ret_fifo_valid[0])};
+    wire       serve_device = (can_serve == 2'b11) ? ~last_served : can_serve[1];
+    wire       serve = |can_serve;
+
+    wire [ENTRY_W-1:0] served    = head_data[serve_device];
+    wire [1:0]         kind      = served[1:0];
+    wire               is_write  = served[2];
+    wire [11:0]        tag       = served[14:3];
+    wire [4:0]         last_beat = served[19:15];
+    wire [1:0]         lane      = served[21:20];
+    wire               failed    = head_failed[serve_device];
+    wire [4:0]         beat      = beat_count[serve_device];
+    wire               final_beat = is_write || beat == last_beat;
+    wire [127:0]       data      = failed ? 128'd0 : ret_fifo_data[128*serve_device +: 128];
+
+    assign ret_fifo_ready = {serve && serve_device && !failed, serve && !serve_device && !failed};
+    assign queue_pop      = {serve && serve_device && final_beat, serve && !serve_device && final_beat};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_served   <= 1'b0;
+            beat_count[0] <= 5'd0;
+            beat_count[1] <= 5'd0;
+            ret_valid  <= 1'b0;
+            ret_tag    <= {`TAG_W{1'b0}};
+            ret_beat   <= 6'd0;
+            ret_data   <= 128'd0;
+            ret_error  <= 1'b0;
+            arsp_valid <= 1'b0;
+            arsp_tag   <= 4'd0;
+            arsp_data  <= 64'd0;
+            arsp_error <= 1'b0;
+            hrsp_valid <= 1'b0;
+            hrsp_data  <= 32'd0;
+            hrsp_error <= 1'b0;
+        end else begin
+            if (serve) begin
+                last_served <= serve_device;
+                beat_count[serve_device] <= final_beat ? 5'd0 : beat + 5'd1;
+            end
+
+            ret_valid  <= serve && kind == KIND_FETCH;
+            ret_tag    <= tag[`TAG_W-1:0];
+            ret_beat   <= {1'b0, beat};
+            ret_data   <= data;
+            ret_error  <= failed;
+
+            arsp_valid <= serve && kind == KIND_ATOMIC;
+            arsp_tag   <= tag[3:0];
+            arsp_data  <= lane[1] ? data[127:64] : data[63:0];
+            arsp_error <= failed;
+
+            hrsp_valid <= serve && kind == KIND_HOST;
+            hrsp_data  <= data[32*lane +: 32];
+            hrsp_error <= failed;
+        end
+    end
+
+    // counters 76 to 81
+    reg [31:0] reads [0:1];
+    reg [31:0] writes [0:1];
+    reg [31:0] errors;
+    reg [31:0] refreshes;
+
+    wire served_error = serve && failed && final_beat;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reads[0]  <= 32'd0;
+            reads[1]  <= 32'd0;
+            writes[0] <= 32'd0;
+            writes[1] <= 32'd0;
+            errors    <= 32'd0;
+            refreshes <= 32'd0;
+        end else begin
+            if (granted && !grant_write)
+                reads[grant_device] <= reads[grant_device] + 32'd1;
+            if (granted && grant_write)
+                writes[grant_device] <= writes[grant_device] + 32'd1;
+            if (served_error)
+                errors <= errors + 32'd1;
+            refreshes <= refreshes + {31'd0, refresh_seen[0]} + {31'd0, refresh_seen[1]};
+        end
+    end
+
+    assign counters = {refreshes, errors, writes[1], writes[0], reads[1], reads[0]};
+
+endmodule
