@@ -1,0 +1,122 @@
+module sched_lists (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        push_valid,
+    input  wire [1:0]  push_port,
+    input  wire [7:0]  push_qp,
+
+    input  wire        pop_valid,
+    input  wire [1:0]  pop_port,
+
+    output wire [31:0] heads,
+    output wire [3:0]  ready,
+    output wire [3:0]  empty
+);
+
+    reg  [7:0] head    [0:3];
+    reg  [7:0] tail    [0:3];
+    reg  [8:0] count   [0:3];
+    reg  [3:0] pending;
+    reg  [1:0] read_port_1;
+    reg  [1:0] read_port_2;
+    reg        read_valid_1;
+    reg        read_valid_2;
+
+    wire [63:0] next_rdata;
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : port_view
+            assign heads[8*g +: 8] = head[g];
+            assign ready[g]        = (count[g] != 9'd0) && !pending[g];
+            assign empty[g]        = count[g] == 9'd0;
+        end
+    endgenerate
+
+    // links
+    wire       pop_reads   = pop_valid && (count[pop_port] >= 9'd2);
+    wire       push_links  = push_valid &&
+                             ((count[push_port] - {8'd0, pop_valid && (pop_port == push_port)}) != 9'd0);
+
+    // a pop and a link write never meet on one row: the link goes to the
+    // tail, which differs from the popped head whenever the pop reads
+    sram_ecc #(
+        .DEPTH   (256),
+        .WORDS   (1),
+        .LATENCY (2),
+        .ADDR_W  (8)
+    ) u_next (
+        .clk           (clk),
+        .clk_en        (1'b1),
+        .we            (push_links),
+        .wmask         (1'b1),
+        .waddr         (tail[push_port]),
+        .wdata         ({56'd0, push_qp}),
+        .inject_single (1'b0),
+        .inject_double (1'b0),
+        .re            (pop_reads),
+        .raddr         (head[pop_port]),
+        .rdata         (next_rdata),
+        .err_single    (),
+        .err_double    ()
+    );
+
+    integer p;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending      <= 4'b0000;
+            read_valid_1 <= 1'b0;
+            read_valid_2 <= 1'b0;
+            read_port_1  <= 2'd0;
+            read_port_2  <= 2'd0;
+            for (p = 0; p < 4; p = p + 1) begin
+                head[p]  <= 8'd0;
+                tail[p]  <= 8'd0;
+                count[p] <= 9'd0;
+            end
+        end else begin
+            read_valid_1 <= pop_reads;
+            read_port_1  <= pop_port;
+            read_valid_2 <= read_valid_1;
+            read_port_2  <= read_port_1;
+
+            if (pop_reads)
+                pending[pop_port] <= 1'b1;
+            if (read_valid_2) begin
+                pending[read_port_2] <= 1'b0;
+                head[read_port_2]    <= next_rdata[7:0];
+            end
+
+            for (p = 0; p < 4; p = p + 1)
+                count[p] <= count[p]
+                            + {8'd0, push_valid && (push_port == p[1:0])}
+                            - {8'd0, pop_valid && (pop_port == p[1:0])};
+
+            if (push_valid) begin
+                tail[push_port] <= push_qp;
+                if (!push_links)
+                    head[push_port] <= push_qp;
+            end
+        end
+    end
+
+`ifndef SYNTHESIS
+    // simulation checks, counted so that a testbench can fail on them
+    integer assert_count = 0;
+
+    task report;
+        input [8*64-1:0] text;
+        begin
+            $display("%t sched_lists: %0s", $time, text);
+            assert_count = assert_count + 1;
+        end
+    endtask
+
+    always @(posedge clk or negedge rst_n)
+        if (rst_n && pop_valid && !ready[pop_port])
+            report("pop without a head");
+`endif
+
+endmodule
