@@ -51,7 +51,7 @@ pack: synth
 	python3 scripts/check_pack.py $(BUILD)/pack/nextpnr.log
 
 # full-size place and route, outside CI
-PNR_INPUTS = $(BUILD)/synth/arouca.json constraints/arouca.lpf flow/pnr.sh flow/crossings.py
+PNR_INPUTS = $(BUILD)/synth/arouca.json constraints/arouca.lpf flow/pnr.sh flow/crossings.py flow/placement.py
 
 pnr: synth
 	INPUTS="$(PNR_INPUTS)" bash flow/stage.sh $(BUILD)/pnr-$(SEED) bash flow/pnr.sh $(SEED) $(BUILD)/pnr-$(SEED)

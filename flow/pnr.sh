@@ -3,13 +3,13 @@ seed=$1
 out=$2
 mkdir -p "$out"
 
-CROSSINGS_OUT="$out/crossings.json" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+CROSSINGS_OUT="$out/crossings.json" PLACEMENT_OUT="$out/placement.json" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "${BUILD:-build}/synth/arouca.json" --lpf constraints/arouca.lpf \
-    --placer static --seed "$seed" \
-    --post-route flow/crossings.py \
+    --placer static --router router2 --seed "$seed" \
+    --pre-route flow/placement.py --post-route flow/crossings.py \
     --report "$out/report.json" --detailed-timing-report \
-    --textcfg "$out/arouca.config" --write "$out/routed.json" --log "$out/nextpnr.log" \
+    --textcfg "$out/arouca.config" --log "$out/nextpnr.log" \
     2> "$out/nextpnr.stderr" || { tail -20 "$out/nextpnr.log"; exit 1; }
 
 ecppack --compress "$out/arouca.config" "$out/arouca.bit"
-python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png"
+python3 scripts/placement_png.py "$out/placement.json" "$out/placement.png"

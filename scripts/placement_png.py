@@ -1,5 +1,4 @@
 import json
-import re
 import struct
 import sys
 import zlib
@@ -39,16 +38,8 @@ def write_png(path, width, height, pixels):
                      + chunk(b"IEND", b""))
 
 
-design = json.load(open(sys.argv[1]))
-cells = list(design["modules"].values())[0]["cells"]
-points = []
-for name, cell in cells.items():
-    bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-    if not bel:
-        continue
-    match = re.match(r"X(\d+)/Y(\d+)/", bel)
-    if match:
-        points.append((int(match.group(1)), int(match.group(2)), colour(name), cell["type"]))
+placed = json.load(open(sys.argv[1]))
+points = [(x, y, colour(name), kind) for name, (x, y, kind) in placed.items()]
 if not points:
     sys.exit("placement_png: no placed cells")
 
