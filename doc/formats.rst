@@ -75,9 +75,10 @@ SEQ         4     entry sequence number modulo 16 (the slot is SEQ modulo 8)
 PSN         24    start PSN (new), duplicate PSN (duplicate), PSN to report (NAK)
 SYNDROME    8     AETH syndrome of a NAK
 ENTRY       256   the entry as written (new) or as read and corrected (duplicate)
+GEN_OK      1     the entry's MR generation is current (new and duplicate commands)
 =========== ===== ===============================================================
 
-A duplicate command names the youngest matching entry. The scheduler compares it with its own cursor in cycle 11 and rewinds or drops it.
+A duplicate command names the youngest matching entry. The scheduler compares it with its own cursor in cycle 11 and rewinds or drops it. GEN_OK of a duplicate compares the entry's GEN with the current generation of its MR, read in cycle 8, and is 0 when an MR write changes that generation in cycles 8 to 10. GEN_OK of a new command is 1.
 
 Atomic command
 --------------

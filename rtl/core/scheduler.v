@@ -86,13 +86,14 @@ module scheduler #(
     end
 
     // command fields
-    wire [2:0]   cmd_kind  = cmd[`CMD_KIND];
-    wire [7:0]   cmd_qp    = cmd[`CMD_QP];
-    wire [1:0]   cmd_port  = cmd[`CMD_PORT];
-    wire [3:0]   cmd_seq   = cmd[`CMD_SEQ];
-    wire [23:0]  cmd_psn   = cmd[`CMD_PSN];
-    wire [7:0]   cmd_syn   = cmd[`CMD_SYNDROME];
-    wire [255:0] cmd_entry = cmd[`CMD_ENTRY];
+    wire [2:0]   cmd_kind   = cmd[`CMD_KIND];
+    wire [7:0]   cmd_qp     = cmd[`CMD_QP];
+    wire [1:0]   cmd_port   = cmd[`CMD_PORT];
+    wire [3:0]   cmd_seq    = cmd[`CMD_SEQ];
+    wire [23:0]  cmd_psn    = cmd[`CMD_PSN];
+    wire [7:0]   cmd_syn    = cmd[`CMD_SYNDROME];
+    wire [255:0] cmd_entry  = cmd[`CMD_ENTRY];
+    wire         cmd_gen_ok = cmd[`CMD_GEN_OK];
 
     wire cmd_new_read = cmd_kind == `CMD_NEW_READ;
     wire cmd_new_atom = cmd_kind == `CMD_NEW_ATOMIC;
@@ -364,11 +365,6 @@ module scheduler #(
     assign qerr_valid = qerr_count != 3'd0;
     assign qerr_qp    = qerr_mem[qerr_rd];
 
-    // the generation lookup answers GEN_LATENCY cycles after its index; a
-    // rewind to a read entry needs it before its first packet, so with a
-    // registered lookup that command cannot issue in cycle 12
-    wire dup_read_waits = GEN_LATENCY != 0 && cmd_valid && cmd_dup && !cmd_entry[41];
-
     // a command applied in this cycle on a clear port issues in the next one
     wire [3:0] port_clear;
     wire [3:0] port_slot_free;
@@ -378,8 +374,7 @@ module scheduler #(
             assign port_clear[g]     = !init_busy && link_up[g] && list_empty[g] &&
                                        port_state[g] == S_IDLE && parked[g] == 9'd0 &&
                                        !pkt_full[g] && !job_busy[g] && port_slot_free[g] &&
-                                       fetch_free && qerr_count != 3'd4 &&
-                                       !(dup_read_waits && cmd_port == g);
+                                       fetch_free && qerr_count != 3'd4;
             assign pkt_valid[g]            = pkt_full[g];
             assign pkt[g*`PKT_W +: `PKT_W] = pkt_hold[g];
         end
@@ -393,8 +388,8 @@ module scheduler #(
     end
 
     // a turn presents its index from its selection to its apply and
-    // compares in the apply cycle; a new read issued in cycle 12 keeps the
-    // generation read at its acceptance when the lookup is registered
+    // compares in the apply cycle. With a registered lookup a packet issued
+    // in cycle 12 takes the check that the validator made for the command.
     wire   gen_ok;
     generate
         if (GEN_LATENCY == 0) begin : gen_now
@@ -408,7 +403,7 @@ module scheduler #(
                 else if (sel_valid && !sel_done)
                     gen_port <= sel_port;
             assign gen_index = cache_mr[(sel_valid && !sel_done) ? sel_port : gen_port];
-            assign gen_ok    = odd_cycle || gen_value == cache_gen[turn_port];
+            assign gen_ok    = odd_cycle ? cmd_gen_ok : gen_value == cache_gen[turn_port];
         end
     endgenerate
 

@@ -805,6 +805,37 @@ module validator #(
         computed5[R_ENTRY +: 256] = {hit_result, picked[191:0]};
     end
 
+    // cycle 8: generation of the picked entry's mr, from the pipeline's own copy.
+    // The write address is compared with every column before the pick, which
+    // keeps the compare off the path from the pick to the read enable.
+    wire [7:0] column_written;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : written
+            wire [255:0] held = ring_held[256*k +: 256];
+            assign column_written[k] = held[`ENT_MR] == gen_waddr;
+        end
+    endgenerate
+
+    wire [7:0]  pick_mr      = picked[`ENT_MR];
+    wire        pick_collide = gen_we && column_written[hit_seq[2:0]];
+    wire [63:0] pick_gen_rdata;
+
+    sram_ecc #(.DEPTH(256), .WORDS(1), .LATENCY(2), .ADDR_W(8)) pipe_generation (
+        .clk           (clk),
+        .clk_en        (1'b1),
+        .we            (gen_we),
+        .wmask         (1'b1),
+        .waddr         (gen_waddr),
+        .wdata         ({56'd0, gen_wvalue}),
+        .inject_single (1'b0),
+        .inject_double (1'b0),
+        .re            (even && v4 && !pick_collide),
+        .raddr         (pick_mr),
+        .rdata         (pick_gen_rdata),
+        .err_single    (),
+        .err_double    ()
+    );
+
     // pipeline advance on even edges
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -958,6 +989,26 @@ module validator #(
             qp9          <= rec5[R_QP +: 8];
         end
 
+    // cycle 10: generation check. A write to the entry's mr in cycles 8 to 10
+    // is taken as a change, since the cycle 8 read missed it or was skipped.
+    wire [255:0] entry5           = rec5[R_ENTRY +: 256];
+    wire         entry_mr_written = gen_we && gen_waddr == entry5[`ENT_MR];
+    wire         cmd9_new         = cmd9[`CMD_KIND] == `CMD_NEW_READ || cmd9[`CMD_KIND] == `CMD_NEW_ATOMIC;
+    wire         cmd9_dup         = cmd9[`CMD_KIND] == `CMD_DUPLICATE;
+    reg          gen_changed;
+    reg          gen_ok;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            gen_changed <= 1'b0;
+            gen_ok      <= 1'b0;
+        end else if (even) begin
+            gen_changed <= pick_collide;
+            gen_ok      <= cmd9_new || (cmd9_dup && !gen_changed && !entry_mr_written
+                                        && pick_gen_rdata[7:0] == entry5[`ENT_GEN]);
+        end else
+            gen_changed <= gen_changed || entry_mr_written;
+
     // cycle 10: write back
     assign state_we    = init_busy || (even && write_state9);
     assign state_waddr = init_busy ? init_index : qp9;
@@ -974,7 +1025,7 @@ module validator #(
 
     // cycle 11: command
     assign cmd_valid = odd && send9;
-    assign cmd       = cmd9;
+    assign cmd       = {gen_ok, cmd9[`CMD_GEN_OK-1:0]};
     assign ans_qp    = rec5[R_QP +: 8];
 
     // cycle 12: atomic command, or the unused credit comes back

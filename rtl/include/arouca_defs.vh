@@ -38,7 +38,8 @@
 `define CMD_PSN         40:17
 `define CMD_SYNDROME    48:41
 `define CMD_ENTRY       304:49
-`define CMD_W           305
+`define CMD_GEN_OK      305
+`define CMD_W           306
 
 `define CMD_NEW_READ    3'd1
 `define CMD_NEW_ATOMIC  3'd2

@@ -25,6 +25,8 @@ module scheduler_tb;
     //  4 link down at a fast read   11 fetch beats misread            17 NAK in place of set error
     //  5 ans_qp off by one          12 fetch slot misread             18 one descriptor read uncounted
     //  6 MR generation unchanged                                      19 cycle-9 QP wrong once
+    // 20 GEN_OK of duplicates       21 MR generation unchanged
+    //    inverted                      after a cycle-12 rewind
     integer fault;
     initial if (!$value$plusargs("fault=%d", fault)) fault = 0;
 
@@ -142,10 +144,6 @@ module scheduler_tb;
     end
     assign gen_value = gen_table[(GEN_LAT == 0) ? gen_index : (GEN_LAT == 1) ? gen_index_1 : gen_index_2];
 
-    // a rewind to a read entry issues in cycle 12 only with an unregistered
-    // generation lookup
-    wire [1:0] dup_fast = (GEN_LAT == 0) ? 2'd1 : 2'd0;
-
     // connection contents expected in every packet
     function [47:0] conn_mac;  input [7:0] qp; conn_mac  = {32'h02aa_0000, 8'h00, qp}; endfunction
     function [31:0] conn_ip;   input [7:0] qp; conn_ip   = {24'h0a0001, qp}; endfunction
@@ -253,14 +251,19 @@ module scheduler_tb;
         end
     end
 
-    // the 12-cycle check: port clear in cycle 11, issue in cycle 12
+    // the 12-cycle check: port clear in cycle 11, issue in cycle 12; an MR
+    // named by bump_mr steps its generation right after that issue
     integer fast_checked = 0;
+    integer bump_mr = -1;
     always @(posedge clk) begin
         if (fast_cycle >= 0 && cyc == fast_cycle) begin
             check(dut.port_clear[fast_port], "fast path: port_clear in cycle 11");
             fast_checked = fast_checked + 1;
         end
         if (fast_cycle >= 0 && cyc == fast_cycle + 1) begin
+            if (bump_mr >= 0 && fault != 21)
+                gen_table[bump_mr] = gen_table[bump_mr] + 8'd1;
+            bump_mr = -1;
             if (fast_pkt)
                 check(pkt_valid[fast_port], "fast path: pkt_valid in cycle 12");
             else
@@ -288,6 +291,8 @@ module scheduler_tb;
             c[`CMD_PSN]      = psn;
             c[`CMD_SYNDROME] = syn;
             c[`CMD_ENTRY]    = entry;
+            c[`CMD_GEN_OK]   = (kind == `CMD_NEW_READ || kind == `CMD_NEW_ATOMIC) ||
+                               (kind == `CMD_DUPLICATE && (gen_table[entry[`ENT_MR]] == entry[`ENT_GEN]) != (fault == 20));
             cq[cq_wr % 64]      = c;
             cq_fast[cq_wr % 64] = fast;
             cq_wr = cq_wr + 1;
@@ -682,7 +687,7 @@ module scheduler_tb;
         expect_read(8'd4, 24'd203, 27'h0052000, 32'd3072, 0);
         wait_commands;
         drain(6000);
-        duplicate(8'd4, 2'd2, 4'd0, 24'd201, dup_fast);
+        duplicate(8'd4, 2'd2, 4'd0, 24'd201, 2'd1);
         e_rewinds = e_rewinds + 1;
         expect_read(8'd4, 24'd200, 27'h0050000, 32'd2048, 1);
         expect_read(8'd4, 24'd202, 27'h0051000, 32'd1000, 0);
@@ -697,7 +702,7 @@ module scheduler_tb;
 
         // a duplicate at or after the cursor is dropped while the port stalls
         stall[2] = 1'b1;
-        duplicate(8'd4, 2'd2, 4'd0, 24'd200, dup_fast);
+        duplicate(8'd4, 2'd2, 4'd0, 24'd200, 2'd1);
         e_rewinds = e_rewinds + 1;
         wait_commands;
         wait_cycles(30);
@@ -757,19 +762,34 @@ module scheduler_tb;
         drain(4000);
         check(qerr_count == 1 && qerr_log[0] == 8'd7, "descriptor double error reports the qp");
 
-        // mr generation change between a read and its duplicate
+        // mr generation change between a read and its duplicate, a NAK in cycle 12
         new_read(8'd8, 2'd2, 24'd800, 27'h0080000, 32'd2048, 8'd9, 2'd1);
         expect_read(8'd8, 24'd800, 27'h0080000, 32'd2048, 0);
         wait_commands;
         drain(4000);
         if (fault != 6) gen_table[9] = gen_table[9] + 8'd1;
-        duplicate(8'd8, 2'd2, 4'd0, 24'd801, (GEN_LAT == 0) ? 2'd2 : 2'd0);
+        duplicate(8'd8, 2'd2, 4'd0, 24'd801, 2'd2);
         e_rewinds = e_rewinds + 1;
         expect_packet(8'd8, `PKT_ACK, 24'd801, 11'd0, 27'd0, `SYN_ACCESS, 64'd0);
         e_gen = e_gen + 1;
         wait_commands;
         drain(2000);
         check(qerr_count == 2 && qerr_log[1] == 8'd8, "mr generation change reports the qp");
+
+        // a rewind issued in cycle 12 on GEN_OK, and a generation change before its next packet
+        new_read(8'd0, 2'd2, 24'd50, 27'h0180000, 32'd3072, 8'd10, 2'd1);
+        expect_read(8'd0, 24'd50, 27'h0180000, 32'd3072, 0);
+        wait_commands;
+        drain(4000);
+        bump_mr = 10;
+        duplicate(8'd0, 2'd2, 4'd0, 24'd50, 2'd1);
+        e_rewinds = e_rewinds + 1;
+        expect_packet(8'd0, `PKT_READ_FIRST, 24'd50, 11'd1024, 27'h0180000, `SYN_ACK, 64'd0);
+        expect_packet(8'd0, `PKT_ACK, 24'd51, 11'd0, 27'd0, `SYN_ACCESS, 64'd0);
+        e_gen = e_gen + 1;
+        wait_commands;
+        drain(2000);
+        check(qerr_count == 3 && qerr_log[2] == 8'd0, "generation change before a later packet reports the qp");
 
         // atomic: answered once its result is valid, replayed from the ring
         new_atomic(8'd9, 2'd3, 24'd900, 27'h0090008);

@@ -32,6 +32,8 @@ module validator_tb;
     // 19 first credit return withheld (credit conservation)
     // 20 result qp offset by one while results race cycle 3 (result hold)
     // 21 port 0 reads seen as atomics while credits run out (credit skip per port)
+    // 22 GEN_OK expected without the mr write bypass (generation check)
+    // 23 mr write racing a duplicate left out (coverage)
     integer fault;
     integer passed, failed;
     integer cycle;
@@ -286,6 +288,16 @@ module validator_tb;
     integer     m_epoch_held [0:1];
     reg         m_epoch;
 
+    // generation steps, made four cycles after the mr write is taken
+    reg         m_mr_busy;
+    integer     m_step_at;
+    reg [7:0]   m_step_index;
+    reg [7:0]   m_gen_now    [0:255];
+    reg [7:0]   m_gen_before [0:255];
+    integer     m_step_cycle [0:255];
+    integer     race_seen    [0:3];
+    integer     dup_current, dup_stale;
+
     // accepted items by acceptance cycle
     localparam SRC_HOST = 4, SRC_QERR = 5;
     reg               s_valid  [0:31];
@@ -419,9 +431,10 @@ module validator_tb;
                         entry[`ENT_LEN]   = h[`HDR_LEN];
                         entry[`ENT_MR]    = mr;
                         entry[`ENT_GEN]   = m_gen[mr];
-                        c[`CMD_KIND]  = atomic ? `CMD_NEW_ATOMIC : `CMD_NEW_READ;
-                        c[`CMD_SEQ]   = m_tail[qp];
-                        c[`CMD_ENTRY] = entry;
+                        c[`CMD_KIND]   = atomic ? `CMD_NEW_ATOMIC : `CMD_NEW_READ;
+                        c[`CMD_SEQ]    = m_tail[qp];
+                        c[`CMD_ENTRY]  = entry;
+                        c[`CMD_GEN_OK] = 1'b1;
                         slot = m_tail[qp] & 7;
                         e_alloc[a] = 1'b1;
                         e_slot[a]  = slot;
@@ -484,6 +497,28 @@ module validator_tb;
         end
     endtask
 
+    // GEN_OK of a duplicate accepted in cycle a, completed in its cycle 11: the
+    // generation read in cycle 8 equals the entry's and no step fell in cycles 8 to 10
+    reg [255:0] gen_entry;
+    reg [7:0]   gen_read;
+    integer     step_offset;
+
+    task expect_gen_ok;
+        input integer a;
+        begin
+            gen_entry   = e_cmd[a % 32][`CMD_ENTRY];
+            step_offset = m_step_cycle[gen_entry[`ENT_MR]] - a;
+            gen_read    = step_offset >= 8 ? m_gen_before[gen_entry[`ENT_MR]] : m_gen_now[gen_entry[`ENT_MR]];
+            e_cmd[a % 32][`CMD_GEN_OK] = gen_read == gen_entry[`ENT_GEN] && !(fault != 22 && step_offset >= 8);
+            if (step_offset == 6 || step_offset == 8 || step_offset == 10)
+                race_seen[(step_offset - 6) / 2] = race_seen[(step_offset - 6) / 2] + 1;
+            if (e_cmd[a % 32][`CMD_GEN_OK])
+                dup_current = dup_current + 1;
+            else if (step_offset < 6)
+                dup_stale = dup_stale + 1;
+        end
+    endtask
+
     // per-cycle scoreboard
     reg [`HDR_W-1:0] accepted;
     reg              any_accept;
@@ -522,6 +557,10 @@ module validator_tb;
             if (drd_valid && drd_ready && cycle >= 10 && s_valid[a9] && e_alloc[a9])
                 check(!(s_header[a9][`HDR_QP] == drd_qp && e_slot[a9] == drd_slot),
                       "descriptor read held off by the cycle 10 write");
+
+            // no read and write of one generation row in one cycle
+            check(!(dut.pipe_generation.re && dut.pipe_generation.we
+                    && dut.pipe_generation.raddr == dut.pipe_generation.waddr), "generation row read while written");
 
             // result writes
             if (res_valid && res_ready) begin
@@ -599,13 +638,16 @@ module validator_tb;
             // cycle 11: command
             a11 = (cycle + 32 - 11 - late) % 32;
             if (cycle >= 11 && s_valid[a11] && e_cmd_valid[a11]) begin
+                if (e_cmd[a11][`CMD_KIND] == `CMD_DUPLICATE)
+                    expect_gen_ok(cycle - 11 - late);
                 check(cmd_valid, "command in cycle 11");
                 if (cmd_valid) begin
                     check(cmd === e_cmd[a11], "command contents");
                     if (cmd !== e_cmd[a11] && failed < 12)
-                        $display("    got kind %0d seq %0d psn %h syn %h, expected kind %0d seq %0d psn %h syn %h",
-                                 cmd[`CMD_KIND], cmd[`CMD_SEQ], cmd[`CMD_PSN], cmd[`CMD_SYNDROME],
-                                 e_cmd[a11][`CMD_KIND], e_cmd[a11][`CMD_SEQ], e_cmd[a11][`CMD_PSN], e_cmd[a11][`CMD_SYNDROME]);
+                        $display("    got kind %0d seq %0d psn %h syn %h gen_ok %b, expected kind %0d seq %0d psn %h syn %h gen_ok %b",
+                                 cmd[`CMD_KIND], cmd[`CMD_SEQ], cmd[`CMD_PSN], cmd[`CMD_SYNDROME], cmd[`CMD_GEN_OK],
+                                 e_cmd[a11][`CMD_KIND], e_cmd[a11][`CMD_SEQ], e_cmd[a11][`CMD_PSN], e_cmd[a11][`CMD_SYNDROME],
+                                 e_cmd[a11][`CMD_GEN_OK]);
                 end
             end else
                 check(!cmd_valid, "no command outside cycle 11");
@@ -651,6 +693,24 @@ module validator_tb;
                 m_phys[mrw_index] = mrw_phys; m_access[mrw_index] = mrw_access; m_enable[mrw_index] = mrw_enable;
                 m_gen[mrw_index] = m_gen[mrw_index] + 1'b1;
                 m_epoch = ~m_epoch;
+                check(m_mr_busy && m_step_at < cycle, "mr write completed after its generation step");
+                m_mr_busy = 1'b0;
+            end
+
+            // generation steps; a duplicate whose cycle 12 meets one is counted here
+            if (m_mr_busy && cycle == m_step_at) begin
+                m_gen_before[m_step_index] = m_gen_now[m_step_index];
+                m_gen_now[m_step_index]    = m_gen_now[m_step_index] + 1'b1;
+                m_step_cycle[m_step_index] = cycle;
+                gen_entry = e_cmd[a12][`CMD_ENTRY];
+                if (s_valid[a12] && e_cmd_valid[a12] && e_cmd[a12][`CMD_KIND] == `CMD_DUPLICATE
+                    && gen_entry[`ENT_MR] == m_step_index)
+                    race_seen[3] = race_seen[3] + 1;
+            end
+            if (!m_mr_busy && mrw_valid && cycle % 2 == 0 && cycle >= 256) begin
+                m_mr_busy    = 1'b1;
+                m_step_at    = cycle + 4;
+                m_step_index = mrw_index;
             end
 
             // header queue pops
@@ -850,12 +910,15 @@ module validator_tb;
         exec_head = 0; exec_tail = 0; exec_hold = 0; exec_delay = 6; exec_wait = 0;
         exec_value = 64'h1234_5678_9abc_def0;
         m_credits = CREDITS; m_epoch = 1'b0; m_epoch_held[0] = 0; m_epoch_held[1] = 0;
+        m_mr_busy = 1'b0; m_step_at = 0; m_step_index = 0; dup_current = 0; dup_stale = 0;
+        for (i = 0; i < 4; i = i + 1) race_seen[i] = 0;
         last_any_accept = -100;
         for (i = 0; i < 4; i = i + 1) begin queue_head[i] = 0; queue_tail[i] = 0; end
         for (i = 0; i < 256; i = i + 1) begin
             m_state[i] = QP_RESET; m_epsn[i] = 0; m_tail[i] = 0; m_filled[i] = 0; m_gap[i] = 0; m_port[i] = 0;
             m_rkey[i] = 0; m_va[i] = 0; m_length[i] = 0; m_phys[i] = 0; m_access[i] = 0; m_enable[i] = 0; m_gen[i] = 0;
             m_held[i] = 0; ans[i] = 0; last_accept[i] = -100;
+            m_gen_now[i] = 0; m_gen_before[i] = 0; m_step_cycle[i] = -100;
         end
         for (i = 0; i < 2048; i = i + 1) begin m_entry[i] = 256'd0; m_flag[i] = 2'd0; end
         for (i = 0; i < 12; i = i + 1) m_count[i] = 0;
@@ -1056,6 +1119,21 @@ module validator_tb;
         read_header(1, 54, 24'd1, 64'h0000_7f00_0000_0040, 32'h5a5a0001, 32'd64);
         drain;
 
+        // mr write racing a duplicate: the generation steps in cycles 6 to 18 of it,
+        // then a duplicate after the last write finds its entry stale
+        host_qp(3'd1, 8'd55, 24'd0, 2'd1);
+        for (n = 0; n < (fault == 23 ? 0 : 7); n = n + 1) begin
+            read_header(1, 55, 2 * n, 64'h0000_0000_4000_0000, 32'h33330002, 32'd2048);
+            drain;
+            ans[55] = m_tail[55];
+            read_header(1, 55, 2 * n + 1, 64'h0000_0000_4000_0000, 32'h33330002, 32'd2048);
+            idle(2 * n);
+            host_mr(8'd2, 1'b1, 32'h33330002, 64'h0000_0000_4000_0000, 32'h0000_4000, 32'h0040_0000, 2'b01);
+            drain;
+        end
+        read_header(1, 55, 24'd1, 64'h0000_0000_4000_0000, 32'h33330002, 32'd2048);
+        drain;
+
         // saved result racing a duplicate: the result lands in cycles 1 to 11
         host_qp(3'd1, 8'd60, 24'd0, 2'd2);
         for (n = 0; n < 12; n = n + 1) begin
@@ -1149,6 +1227,10 @@ module validator_tb;
                 $display("    counter %0d: %0d, expected %0d", 52 + i, counters[32*i +: 32], m_count[i]);
         end
         check(m_credits == CREDITS, "credits all returned");
+        check(race_seen[0] > 0 && race_seen[1] > 0 && race_seen[2] > 0 && race_seen[3] > 0
+              && dup_current > 10 && dup_stale > 0, "every generation race exercised");
+        $display("generation: steps in duplicate cycles 6, 8, 10 and 12 seen %0d, %0d, %0d, %0d; current %0d, stale %0d",
+                 race_seen[0], race_seen[1], race_seen[2], race_seen[3], dup_current, dup_stale);
         check(rearm_interlocked > 0 && rearm_held > 0 && drd_held > 0 && res_held > 0, "every hold exercised");
         $display("holds: rearm behind interlock %0d, rearm behind executor %0d, descriptor %0d, result %0d",
                  rearm_interlocked, rearm_held, drd_held, res_held);
