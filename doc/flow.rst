@@ -49,3 +49,124 @@ Place and route
 ``flow/pnr.sh`` runs nextpnr-ecp5 with ``--85k --package CABGA381 --speed 8 --placer static``, the LPF and a seed, without any option that lets timing or unconstrained clocks pass. A post-route script lists the routed delay of every gray-pointer and synchronizer net. ``scripts/summarize_pnr.py`` prints each clock's achieved frequency against its target, the hold result and the cell use, and fails on any clock that misses, any clock left at nextpnr's default constraint and any multiplier. ``scripts/check_crossings.py`` fails on any clock-to-clock path above 8 ns, the period of the fastest clock on either side, and on any gray-pointer net above the same bound. ``scripts/placement_png.py`` draws the placement.
 
 Note that nextpnr-ecp5 models the global clock network with zero skew, so its hold check sees clock-to-output plus routing against the hold time only.
+
+Release runs
+------------
+
+Three checks of a release run outside CI, each from one command, and each fails on any result that it cannot read.
+
+=========================================== ==================== ====================================================
+Command                                     Folder               Passes when
+=========================================== ==================== ====================================================
+``make coverage``, ``scripts/coverage.py``  ``build/coverage``   the smoke test covers at least 90% of the RTL lines
+``make netlist-smoke``                      ``build/netlist``    the smoke test passes on the synthesized netlist
+``make four-state``                         ``build/four-state`` no output pin is unknown in the first 200 µs of the
+                                                                 smoke test in Icarus once reset is released
+=========================================== ==================== ====================================================
+
+Line coverage
+~~~~~~~~~~~~~
+
+``make coverage`` builds the top-level testbench on the FPGA face with ``--coverage-line`` and runs the smoke test, which writes ``coverage.dat`` only when the test ends normally. ``scripts/coverage.py`` turns the file into an lcov info file with ``verilator_coverage --write-info``, reads it and prints the lines, the lines hit and the share of each RTL file, then the total.
+
+The RTL files are those of ``flow/files_fpga.f`` under ``rtl/core``, ``rtl/proto``, ``rtl/common`` and ``rtl/wrap/fpga``. Testbench and model files are left out. A line counts when at least one of Verilator's line-coverage points spans it, that is a statement block of an always or initial block, a task or a function, or one arm of an if or case statement. It is hit when at least one of those points was reached, in any instance of its module. This is the DA count of the info file, which is the largest count among the points of the line, so an if and its else written on one line count as one line that is hit when either arm runs. Declarations, continuous assignments, instances and code left out by ``ifdef`` are not lines, so a file with only such code (engine_core.v, secded72_correct.v, clock_gate.v) shows none. A constant function that is only evaluated during elaboration, such as the one in secded72.v, counts as lines that are never hit. Neither the RTL nor the testbench has ``coverage_off`` regions.
+
+The script fails on a missing ``verilator_coverage`` or coverage file, on a file that does not start with the coverage header, ends inside a line or holds a line that is not a point record, and on any line of the info file that it does not parse. It also compares the points in the file with those declared in the C++ of the Verilator model beside it (``obj``, or ``--model``), with the instances of a module merged as Verilator merges them, and fails on any point missing or unknown, so a file cut at a line boundary or taken from another build does not pass. It fails when an RTL file that holds always or initial blocks has no points, because its module was not elaborated, and when the total is below 90%.
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``flow/netlist_smoke.sh`` simulates ``build/synth/arouca.json`` (or ``NETLIST_JSON``) in Verilator.
+
+==== ====================================================================================================
+Step Work
+==== ====================================================================================================
+1    Yosys reads the JSON, renames the top to arouca_netlist and writes ``netlist.v`` with
+     ``write_verilog -noattr``.
+2    ``tb/netlist/prepare.py`` lists every cell type of the netlist with the model that simulates it, and
+     writes the shell described below. A cell type without a model, or with only a black box, fails.
+3    The clock and I/O models are compared with the behavioural branches of clock_reset and io_cells
+     (below).
+4    ``tb/netlist/ram_check.v``, which holds the block RAM shapes of the design (sram_ecc 256×72, 256×144,
+     512×144 and 1,024×144, and a 1,024×35 cdc_fifo), goes through synth_ecp5 and its netlist is compared
+     with its RTL over 20,000 cycles of random traffic.
+5    The testbench files of ``flow/files_tb.f`` are built with the netlist and run ``+test=smoke``, and
+     ``scripts/check_closing.py`` judges the log.
+==== ====================================================================================================
+
+Steps 3 and 4 still run when step 2 fails, and the script then fails before step 5. A comparison builds the same testbench twice, runs both, keeps the last printed line of each time step and needs the two traces to be identical.
+
+The installed models are read from ``$(yosys-config --datdir)/ecp5/cells_sim.v`` as a Verilator library (``-v``) with ``NO_INCLUDES`` defined, because that file includes ``cells_ff.vh`` and ``cells_io.vh`` twice over and the netlist uses none of their cells. Where ``tb/netlist/ecp5_models.v`` has a module of the same name, Verilator keeps it and warns MODDUP about the library copy. The script fails on any MODDUP warning that points outside the installed folder.
+
+========================================== ==================== ====================================================
+Cell                                       Model                Notes
+========================================== ==================== ====================================================
+LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4   installed
+TRELLIS_IO                                 ``ecp5_models.v``    The installed model compares T with z, which
+                                                                Verilator rejects (tristate in top-level I/O). A
+                                                                floating T counts as 0.
+BB                                         ``ecp5_models.v``    Built on TRELLIS_IO, for the comparison of step 3.
+                                                                Synthesis maps BB to TRELLIS_IO.
+DP16KD                                     ``ecp5_models.v``    The installed module is a black box.
+EHXPLLL                                    ``ecp5_models.v``    no installed model
+IDDRX1F                                    ``ecp5_models.v``    no installed model, registers as in io_cells
+ODDRX1F                                    ``ecp5_models.v``    No installed model. The pin is one register loaded
+                                                                on both edges, which settles as io_cells does but
+                                                                has no delta-cycle glitch after a falling edge.
+DELAYG                                     ``ecp5_models.v``    a wire, as the behavioural branch has no input delay
+========================================== ==================== ====================================================
+
+The EHXPLLL model takes the VCO as CLKFB_DIV × the feedback output's divider ÷ CLKI_DIV reference periods, 500 MHz for both PLLs of clock_reset, and fails at time zero on a feedback path or divider that does not give a whole number of output cycles per reference cycle. From the third reference edge on, each enabled output runs its cycles in a burst timed from the last measured reference period, which is how the behavioural branch starts its clocks under Verilator. The phase of an output is (CPHASE − DIV + 1) VCO periods plus FPHASE eighths, measured from the feedback output, and is applied as a transport delay. For the SDRAM shifted clock this is 2 VCO periods, 4.0 ns. LOCK rises on the sixteenth reference edge, before that edge's output burst begins. The dynamic phase inputs, STDBY and the ENCLK inputs are ignored.
+
+The DP16KD model holds 1,024 rows of 18 bits. Narrow ports reach the data bits of a row's two 9-bit bytes, a 36-bit port reaches two rows with the low half in the even row, and a 36-bit port A only writes while a 36-bit port B only reads onto DOA and DOB. It models the write modes, the output register, synchronous and asynchronous reset, chip-select decoding and clock inversion. Only the shapes of step 4 have been compared with synthesis. The bit order of the 1, 2 and 4-bit modes relative to the wider modes is assumed, and no design memory uses those modes.
+
+The netlist is wrapped in a generated module named arouca_top with the ports of the netlist and a SDRAM_INIT_CYCLES parameter that is ignored. The netlist keeps the synthesized 12,500 cycles, so its SDRAMs leave initialization 12,300 cycles (98.4 µs) later than in an RTL run. Every ``dut.`` reference of the testbench, outside branches of ``ifdef`` that the build leaves out, becomes a wire of the same hierarchical name in the shell, driven by the netlist net that synthesis flattened to that name, with generate loops for indexed scopes. A reference with no such net fails step 2. A tap is a copy, so the shell stops the run if a tap ever differs from its netlist net, which is what a ``force`` through the testbench would cause.
+
+Synthesis drops the names of most single-bit nets inside the core, so the references of the core monitor, the host wait on the core reset and the stall forces of the scenario cases have no net in the netlist. The netlist build defines ``NETLIST``, and references inside ``ifndef NETLIST`` are neither tapped nor compiled. Until the testbench leaves those references out of a netlist build that way, or the RTL keeps the nets, step 2 fails on them.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``flow/four_state.sh`` builds the FPGA face and the files of ``flow/files_tb.f`` in Icarus (``iverilog -g2012``) with ``tb/netlist/xcheck.v`` as a second top module, and runs ``+test=smoke +max_us=200`` (``FOUR_STATE_US`` sets the window). The monitor arms when every clock domain of the design has left reset and then checks every output pin of arouca_top, and each bidirectional pin while the design's registered output enable drives it (phy_mdio, sda_dq, sdb_dq and usb_data). An unknown enable leaves its pins unknown, so it is reported too. A pin counts as unknown when it is x or z. Each change is checked 1 ps after it happens, once its time step has settled, and all pins are also checked every 97.1 ns. The first unknown of each pin is printed with its time, and every one is counted. The script also fails when an output or inout port of arouca_top has no check in the monitor.
+
+The testbench ends a run that exceeds ``max_us`` as a failed time-out, so that time-out is the one failure allowed. The run fails on any other FAIL line, on an unknown pin, on a monitor that never armed, on a missing monitor summary or closing line, on a closing line whose failed count is not that time-out, on a simulator time-out and on a non-zero exit status without the test time-out.
+
+Checks of the checks
+~~~~~~~~~~~~~~~~~~~~
+
+Each script was run once on a bad input and failed as follows. The smoke test does not pass yet and a failing run writes no coverage file, so the coverage inputs came from a smoke run in a scratch copy of the testbench whose closing ``$fatal`` was changed to ``$display``. Its 92.0% is not a release figure.
+
+============================== ==================================================== ==========================================================
+Script                         Bad input                                            Result
+============================== ==================================================== ==========================================================
+``scripts/coverage.py``        the smoke coverage file cut after 300,000 bytes      ``ends in the middle of a line, so it is cut short``
+``scripts/coverage.py``        the same file cut after 3,000 lines                  ``holds 2999 points, of which 0 are unknown to the model,
+                                                                                    and lacks 1803 of the model's 4802``
+``scripts/coverage.py``        a line ``C 'garbage`` inserted                       ``/tmp/c3.dat:101: unparsed line``
+``scripts/coverage.py``        a target of 95% on a 92.0% file                      ``line coverage 92.0% is below 95%``
+``flow/netlist_smoke.sh``      ``NETLIST_JSON`` naming a missing file               ``/nonexistent.json is missing, run make synth``
+``flow/netlist_smoke.sh``      the models without DP16KD                            ``DP16KD MISSING (installed one is a black box)``, then
+                                                                                    ``ram differs from the reference``
+``flow/netlist_smoke.sh``      the models with D0 and D1 of ODDRX1F swapped         ``primitives differs from the reference``
+``flow/four_state.sh``         ``PLUSARGS=+xcheck_fault``, which forces phy_mdc     ``phy_mdc unknown at 1660.001 ns``, ``1445 unknown outputs
+                               to x 1 µs after arming, with a 7 µs window that      in 1705 checks``
+                               passes without it
+============================== ==================================================== ==========================================================
+
+Runs
+~~~~
+
+============== ================================================================================================
+Check          Result
+============== ================================================================================================
+coverage       No figure yet. The smoke test fails, so ``make coverage`` writes no coverage file. The scratch
+               run of the table above measured 92.0% of 3,239 lines.
+netlist smoke  Steps 1 to 4 pass on a netlist of the whole design (43,018 LUT4, 38,780 TRELLIS_FF, 148
+               DP16KD), and step 2 fails on 21 testbench references that have no net. A scratch copy of the
+               testbench without those references built with the netlist in 1,115 s and ran the smoke test
+               (995 µs) in 97 s. Its first failures were those of the RTL run (host window read, read
+               response payload), 96 µs later because of the longer SDRAM initialization.
+four-state     Fails. usb_data is z while the design drives it, from 7,663 ns, because the bytes that the
+               USB FIFO interface writes out are z. rgmii_txd is unknown from 92,212 ns. The smoke test's own
+               checks fail as well.
+============== ================================================================================================

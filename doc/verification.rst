@@ -89,3 +89,229 @@ rearm_racing_header          pipeline model with the rearm outside the interlock
 ============================ ================================================================================
 
 The offsets in ``stale_saved_result`` and ``rearm_atomic_race`` place the executor's result write in cycle 5 of the duplicate and the rearm in cycle 12 of the atomic. They assume that a memory response reaches the ring write in the next odd cycle, and must be adjusted if the executor adds stages.
+
+Top-level testbench
+-------------------
+
+The top-level testbench, ``tb_top``, places arouca_top (with SDRAM_INIT_CYCLES set to 200) among models of everything on its pins: four RGMII PHYs, the USB FIFO bridge and the two SDRAMs. A reactive requester for 256 QPs drives RoCE v2 traffic through the PHYs and scores every response against a transaction-level reference model of host memory. A core monitor watches the validator and scheduler ports and asserts the pipeline timing. The same files build on both faces and on both simulators.
+
+=============================== ==========================================================================
+File                            Content
+=============================== ==========================================================================
+``tb/top/tb_top.v``             instances, board clock and button, frame dispatch, unknown-output check
+``tb/top/wire.vh``              request frames, CRC-32, ICRC and IPv4 checksum
+``tb/top/reference.vh``         reference host memory and the device backdoor
+``tb/top/requester.vh``         requester, response checks, loss recovery
+``tb/top/host.vh``              host commands and configuration through the FIFO model
+``tb/top/tests.vh``             the tests and their plusargs
+``tb/top/cases.vh``             replay of the scenario cases
+``tb/top/core_monitor.v``       pipeline timing assertions and the core event log
+``tb/models/rgmii_phy_model.v`` RGMII PHY
+``tb/models/usb_fifo_model.v``  synchronous 245 FIFO bridge with the host-side tasks
+``tb/top/phy_model_tb.v``       self-test of the PHY model against a MAC-side frame checker
+``tb/top/usb_model_tb.v``       self-test of the FIFO model against a loopback command parser
+``tb/top/monitor_tb.v``         self-test of the core monitor on a synthetic pipeline
+``tb/top/run.sh``               build and run on either simulator and face
+``scripts/compare_events.py``   comparison of two core event logs
+=============================== ==========================================================================
+
+Models
+~~~~~~
+
+Each PHY model generates its 125 MHz receive clock from its own phase accumulator in femtoseconds, so the drift of a port builds up exactly over the run. Data and RX_CTL change a quarter period ahead of each edge, as from a PHY that adds the clock delay itself. Between frames the model sends the in-band status {duplex, speed 2'b10, link}. On the transmit side it samples TXD and TX_CTL 2 ns after each TXC edge (the PHY's internal delay) and counts an error if either changes within 0.5 ns of the sampling point. It checks the preamble, the SFD, the FCS, the 64-byte minimum and a gap of at least 12 bytes on every frame, and hands good frames to the requester.
+
+======== ========== =====================================
+Port     Drift      Receive clock period
+======== ========== =====================================
+0        +100 ppm   7.9992 ns
+1        −100 ppm   8.0008 ns
+2        +150 ppm   7.9988 ns
+3        −150 ppm   8.0012 ns
+======== ========== =====================================
+
+A link loss either clears the in-band link bit or stops the receive clock, and cuts a frame in progress. Frames queued toward a dead link are lost. Drops and duplicates can be injected in either direction, at random with a rate per 65,536 frames (xorshift32 seeded per port, so both simulators draw the same sequence) or on the next frame.
+
+The FIFO model drives CLKOUT at 60 MHz and changes RXF#, TXE# and data 5 ns after the rising edge. It takes RD#, WR#, OE# and the design's data at the falling edge and acts on them at the next rising edge, so a byte moves exactly when its strobe and flag were both low at that edge. RD# without OE# asserted one clock ahead, a write while the bus is not driven by the design and an unknown strobe are errors. RXF# and TXE# can be withheld at random per clock. Every command is matched with its reply, a reply that is not the command's own byte (or 0xEE for an unknown command) is an error, and a reply that takes more than 60,000 clocks ends the wait with an error.
+
+The two SDRAM models are instances of ``tb/models/sdram_model.v`` with DEVICE 0 and 1 and a power-up wait of 1 µs to match the short initialization.
+
+Requester
+~~~~~~~~~
+
+QP q is served on port q mod 4 unless a case names another port. The requester's identities are fixed per QP so that every response field can be checked.
+
+================== ================================================
+Field              Value
+================== ================================================
+port MAC           02:41:52:4E:00:00 + 16p + 1
+port IP            192.168.p.1
+requester MAC      02:00:5E:10:00:00 + 3q
+requester IP       10.(q mod 4).0.0 + q
+requester QPN      0x001000 + 7q
+response UDP port  0xC000 + q
+request UDP port   0xD000 + q
+================== ================================================
+
+================ ======= ================================= ============= ============ ========
+Region           MR      VA                                Length        Physical     Access
+================ ======= ================================= ============= ============ ========
+reads            0       0x00007F1234000000                16 MiB        0x0100000    read
+atomics          1       0x0000000040000000                64 KiB        0x0080000    both
+flat             2       0x0000000200000000 + physical     112 MiB       0            read
+moving           3       0x0000000300000000                1 MiB         changes      read
+================ ======= ================================= ============= ============ ========
+
+Each QP reads inside its own 64 KiB window of the read region at arbitrary byte addresses, and owns the 8-byte atomic word at 0x0080000 + 32q, so the order of its atomics is the order of its PSNs. A QP keeps at most its limit of requests outstanding (8 unless a test sets fewer), completes them in order and posts a new one at each completion, also while a replay is running.
+
+Every response frame is checked field by field: addresses, IPv4 header and checksum, UDP ports and length, BTH flags, P_Key, reserved bytes, destination QPN, the ICRC, the opcode for the packet's place in its read, the payload length and PadCnt with zero pad bytes, the AETH syndrome and every payload byte against the reference model. A response is classified against the oldest incomplete request. The next expected packet advances it, an earlier one is a duplicate, and a later one reveals a loss. On a loss, a timeout or a PSN sequence error NAK the requester sends again its oldest incomplete request from the first missing packet (a read with VA and length reduced to the remaining packets) and every later outstanding request, and does not do so again until the expected packet arrives. An invalid request, remote access or remote operational error NAK must carry the syndrome the test expected for that PSN and must follow every earlier answer. A response that matches no request fails, except within 60 µs after the testbench itself abandoned the QP's old connection (a core reset or a rearm).
+
+The reference model is the fill pattern of the specification plus every write the testbench knows of: host window writes that returned status 0, and the atomics in the order of their first in-order acknowledge. The expected original value of an atomic is the reference word with the earlier open atomics of the QP applied, and a duplicate acknowledge must repeat the value of the first. Where the design may have executed atomics that the requester will never see acknowledged (a rearm or core reset in their flight), the word is taken again from the device model once the design is quiet.
+
+Core monitor
+~~~~~~~~~~~~
+
+The monitor counts core cycles from the release of ``dut.u_core.rst_n`` and checks on every cycle:
+
+- at most one header is accepted in a cycle, and never in two consecutive cycles,
+- every NEW_READ, NEW_ATOMIC, DUPLICATE and NAK command appears exactly 11 cycles after the accept of a header of the same QP and port,
+- a command of those kinds other than NEW_ATOMIC that is applied with port_clear set for its port is followed in the next cycle by pkt_valid of that port (a NAK or a duplicate of an atomic) or by either pkt_valid of that port or fetch_valid with TAG_PORT equal to that port (a read or a duplicate of a read, which issues its NAK first when its MR has changed and has nothing to fetch when its length is zero),
+- every NEW_ATOMIC command is followed in the next cycle by atm_valid for the same QP, and atm_valid appears at no other time.
+
+With ``+events=FILE`` the monitor writes one line per event, starting with the core cycle. The two faces of the same test must give identical logs, which ``scripts/compare_events.py`` checks. It prints the first differing line and exits non-zero on any difference, on a missing log and on a log without events.
+
+=========== =======================================================================================
+Line        Fields
+=========== =======================================================================================
+``release`` count of core reset releases (the cycle count restarts at 0)
+``hdr``     port, KIND, QP, PSN, VA, RKEY, LEN, SWAP, CMP of an accepted header
+``cmd``     KIND, QP, PORT, SEQ, PSN, SYNDROME and ENTRY of a scheduler command
+``atm``     OP, QP, SEQ, ADDR, SWAP, CMP of an atomic command
+``fetch``   address, beats, ROW, SLOT, PORT of a fetch request taken by the memory bridge
+``pkt``     port, KIND, SLOT, QP, PSN, LEN, OFFSET, SYNDROME, ATOMIC of a packet command taken
+=========== =======================================================================================
+
+Every control output pin (all outputs but the SDRAM and FIFO data buses) is sampled every 7.3 ns once the first register read has been answered, and an unknown value fails the test. Only Icarus can show an unknown value. The clock-crossing FIFOs stop the simulation with ``GRAY STEP VIOLATION`` when a gray pointer changes by more than one bit, and ``run.sh`` fails any log that contains that text.
+
+Tests
+~~~~~
+
+A test is chosen with ``+test=NAME``. Each ends with one line ``N passed, N failed`` and exits non-zero on any failure. A test that has not finished by its limit (``+max_us``) fails. At the end of every test the models' error counts, the unknown-output count, the monitor's failures and the count of unexplained responses must all be zero, and at least one header must have been seen in the core.
+
+====================== ===========================================================================================
+Test                   Content
+====================== ===========================================================================================
+``smoke``              16 QPs on four ports, reads of 0 to 1,800 bytes, PSNs that wrap on QPs 5, 7, 9 and 11, 1 in
+                       32 responses lost on port 1 and requests duplicated on port 2, atomics on QP 9 with one
+                       acknowledge lost, then on QP 8 a skipped PSN (sequence error NAK), a bad rkey (remote
+                       access error) and nine requests against a ring of eight (invalid request), a clock loss on
+                       port 3 and an in-band link loss on port 2 while the other ports are checked for progress,
+                       a reset of each receive domain, the transmit domain, the SDRAM domain and the core alone,
+                       each followed at once by a register and a memory read, and a final drain with the atomic
+                       words compared in the device and through the host window (CI)
+``goodput``            all 256 QPs, reads of 1 to 4 MTU, the rates below, goodput per port over a steady window
+``rewind_post``        R2: every few completions a stale copy of the request just completed is sent ahead of the
+                       next post, so rewinds and new requests meet, and no NAK may follow
+``sdram_reset_atomic`` R3: twelve shortest SDRAM resets at staggered times under atomics and reads, then the
+                       atomic words against the reference
+``short_resets``       R4: the shortest pulse of every reset bit in turn under traffic, each followed at once by
+                       register and memory reads
+``boundaries``         R7: distinct words written at column, bank and row boundaries of both devices and at 0x0
+                       and 0x1000, checked at their device locations and through the host window, then reads
+                       across the boundaries
+``rearm_race``         R9: a QP in error is rearmed just after a stale request for it, at 16 spacings, and an old
+                       PSN sent after the rearm must not be answered
+``mr_change``          R10: a duplicate after its MR was rewritten gets a remote access error NAK, and a read that
+                       is going out when its MR changes ends with one
+``ecc``                R11: a double error injected into the ring write of a queued entry gives a remote
+                       operational error NAK and is counted, and a single error is corrected and counted
+``trace``              R14: trace capture of every event under full header load on four ports, with the response
+                       rate held, records dropped and counted, and gap markers that sum to the drop count
+``mr_atomics``         an MR rewritten while atomics on it are queued: no atomic word changes after the MR write
+                       reply
+``rearm_atomic``       a rearm while the executor holds atomics of the QP: the new connection's atomics must see
+                       memory as the old ones left it
+``sdram_hold``         an SDRAM reset held for 100 ms of refresh time, and short ones during host writes
+``case``               replay of ``+case=FILE`` from ``tests/cases``
+====================== ===========================================================================================
+
+============================ =================================================================================
+Plusarg                      Meaning
+============================ =================================================================================
+``+test=NAME``               the test (default ``smoke``)
+``+case=FILE``               the scenario for ``+test=case``
+``+events=FILE``             write the core event log
+``+max_us=N``                time limit in µs (smoke 3,000, goodput 40,000, sdram_hold 110,000)
+``+seed=N``                  seed of the PHY models' fault draws (default 1)
+``+window_us=N``             goodput window (default 4,000 µs)
+``+warmup_us=N``             goodput time before the window (default 1,500 µs)
+``+limit=N``                 requests outstanding per QP in the goodput test (default 4)
+``+trace_qp=N``              print every request and response of one QP
+``+verbose``                 print timeouts and host commands
+``+break=NAME``              break one check on purpose, see below
+============================ =================================================================================
+
+Injection rates
+~~~~~~~~~~~~~~~
+
+Rates are per 65,536 frames, drawn independently for each frame and direction.
+
+========= ======================= ========================= ============================ ============================
+Test      Request drop            Request duplicate         Response drop                Response duplicate
+========= ======================= ========================= ============================ ============================
+smoke     0                       3,000 on port 2 (4.6%)    2,048 on port 1 (1 in 32)    0
+goodput   64 on every port        64 on every port          64 on every port             64 on every port
+          (1 in 1,024)            (1 in 1,024)              (1 in 1,024)                 (1 in 1,024)
+========= ======================= ========================= ============================ ============================
+
+The goodput test reports, per port, the in-order unique payload delivered over the window divided by the window, and fails any port below 109.9 MB/s. Duplicates and packets that arrive after a loss count nothing.
+
+Scenario replay
+~~~~~~~~~~~~~~~
+
+``+test=case`` applies a scenario line by line to its QP with the requester in passive mode, so that it sends only what the scenario asks for. A request line waits until the monitor sees the validator accept that QP and PSN, or until the link drops it. A host command with ``at=+N`` has every byte but the last placed in the FIFO model beforehand, and the last byte is released N core cycles after the previous line took effect. The command reaches the validator after the host port's own latency, which the scenario offsets do not include. ``port hold`` forces valid and ready of the case port's transmit lane low at the port instance (``dut.g_port[p].u_port``), so neither side sees a transfer. ``memory hold`` forces areq_valid and areq_ready low at the top level. It holds the executor's memory requests rather than their responses, because a response has no handshake that the testbench could hold without losing it, so the result of a held atomic is written later than the case offsets assume. Atomic values are not compared with the reference model in passive mode, since the scenario's own checks judge them. Every response the design sends for the QP is logged before any injected loss, and the ``responder`` checks are evaluated against that log at the end.
+
+Running
+~~~~~~~
+
+``tb/top/run.sh SIMULATOR FACE TEST OUT [PLUSARGS]`` builds the face's file list with ``flow/files_tb.f``, runs the test with ``+events=OUT/events.log`` and checks the closing line and the exit status. ``make sim`` runs the smoke test in Verilator on both faces and compares the event logs.
+
+The commands, all run from the repository root:
+
+- ``tb/top/run.sh verilator fpga smoke build/tb/v-fpga`` runs the smoke test on the FPGA face in Verilator,
+- ``tb/top/run.sh verilator asic smoke build/tb/v-asic`` runs it on the ASIC face,
+- ``tb/top/run.sh icarus fpga smoke build/tb/i-fpga`` and ``tb/top/run.sh icarus asic smoke build/tb/i-asic`` run it in Icarus (four-state),
+- ``python3 scripts/compare_events.py build/tb/v-fpga/events.log build/tb/v-asic/events.log`` compares the two faces' event logs,
+- ``tb/top/run.sh verilator fpga goodput build/tb/goodput`` runs the goodput test, outside CI,
+- ``tb/top/run.sh verilator fpga case build/tb/case +case=tests/cases/stale_seq_nak.case`` replays one scenario,
+- ``tb/top/run.sh verilator models build/tb/models`` (or ``icarus``) runs the three model self-tests.
+
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+Each check was run once on a deliberately bad input and seen to fail.
+
+==================================== ================================================ ==========================================================================================
+Check                                Bad input                                        Failing output
+==================================== ================================================ ==========================================================================================
+response payload against reference   the design's own read data                       ``qp 1 psn 001100 byte 0 at 00115c97: a3, expected bd, device holds 000000bd`` and
+                                                                                      ``failed 310 times: read response payload``
+response ICRC                         ``+break=icrc`` (computed ICRC off by one bit)   ``failed 399 times: response header or ICRC``
+12-cycle issue                       ``+break=latency`` (issue expected at t+13)      ``FAIL 86760000: core cycle 4305: no issue 12 cycles after the accept``
+command at t+11                      ``+break=command`` (command expected at t+10)    ``FAIL 86680000: core cycle 4301: command not 11 cycles after its header``
+atomic command at t+12               ``+break=atomic`` (atomic expected at t+13)      ``FAIL 90020000: core cycle 4468: atomic command without a new atomic in the cycle before``
+unknown control output (Icarus)      ``+break=xcheck`` (one pin forced to x)          ``FAIL 4182900: unknown control output 0110...0111x``
+gray pointer step                    ``-DTB_BREAK_GRAY`` (two bits of port 0's        ``tb_top.dut.g_port[0].u_port.rx_bridge.frame_fifo GRAY STEP VIOLATION wptr_gray 000 to
+                                     receive FIFO pointer flipped at 20 µs)           003``, exit status 1
+event log comparison                 line 57 of a copy of the smoke log edited        ``compare_events: logs differ at line 57``, exit status 1
+event log present                    an empty log, a missing log                      ``compare_events: ... is empty``, ``compare_events: cannot read ...``, exit status 1
+time-out                             ``+max_us=100`` on the smoke test                ``FAIL 100001000: test smoke did not finish within 100 us``
+PHY frame check                      ``+break_fcs`` in the PHY self-test              ``PHY model errors: 1 (bad frames 1, timing 0)``, ``13 passed, 3 failed``
+FIFO reply check                     ``+break_reply`` in the FIFO self-test           ``103 passed, 1 failed``
+==================================== ================================================ ==========================================================================================
+
+The ``+break=payload`` plusarg corrupts the reference byte of the first read packet that would otherwise pass after five good responses. While every read packet of the design fails on its own, it has nothing to corrupt, so the payload check is shown failing on the design's data above.
+
+Limits
+~~~~~~
+
+The host domain has no reset bit of its own, so its reset is only exercised together with every other domain from the board button. Verilator starts every register at zero, so the unknown-output check is only meaningful in Icarus. The scenario replay holds memory requests rather than responses, and places host commands only to the FIFO's clock, as described above. The PHY and FIFO models assume the design's output cells launch on the clock edge, as the behavioural I/O cells do.

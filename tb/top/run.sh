@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# usage: tb/top/run.sh verilator|icarus fpga|asic TEST OUT [PLUSARGS...]
+#        tb/top/run.sh verilator|icarus models OUT
+set -uo pipefail
+simulator=$1
+face=$2
+
+build() {
+    local top=$1 out=$2
+    shift 2
+    mkdir -p "$out"
+    if [ "$simulator" = icarus ]; then
+        iverilog -g2012 -Irtl/include -Itb -Itb/top -s "$top" -o "$out/sim.vvp" "$@" > "$out/build.log" 2>&1
+    else
+        verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+            -Irtl/include -Itb -Itb/top --top-module "$top" -Mdir "$out/obj" -o sim "$@" > "$out/build.log" 2>&1
+    fi || { tail -30 "$out/build.log"; echo "$top: build failed"; return 1; }
+}
+
+simulate() {
+    local out=$1
+    shift
+    if [ "$simulator" = icarus ]; then
+        timeout "${SIM_TIMEOUT:-3600}" vvp -n "$out/sim.vvp" "$@" > "$out/sim.log" 2>&1
+    else
+        timeout "${SIM_TIMEOUT:-3600}" "$out/obj/sim" "$@" > "$out/sim.log" 2>&1
+    fi
+    local status=$?
+    grep -E "^FAIL|ERROR|GRAY STEP VIOLATION" "$out/sim.log" | head -20
+    tail -4 "$out/sim.log"
+    if grep -q "GRAY STEP VIOLATION" "$out/sim.log"; then
+        echo "$out: gray pointer stepped by more than one bit"
+        return 1
+    fi
+    python3 scripts/check_closing.py "$out/sim.log" "$status"
+}
+
+if [ "$face" = models ]; then
+    out=$3
+    failed=0
+    build phy_model_tb "$out/phy" tb/models/rgmii_phy_model.v tb/top/phy_model_tb.v && simulate "$out/phy" || failed=1
+    build usb_model_tb "$out/usb" tb/models/usb_fifo_model.v tb/top/usb_model_tb.v && simulate "$out/usb" || failed=1
+    build monitor_tb "$out/monitor" tb/top/core_monitor.v tb/top/monitor_tb.v && simulate "$out/monitor" || failed=1
+    exit $failed
+fi
+
+test=$3
+out=$4
+shift 4
+files=$(sed -e 's/#.*//' "flow/files_$face.f" flow/files_tb.f | xargs)
+build tb_top "$out" $files || exit 1
+simulate "$out" "+test=$test" "+events=$out/events.log" "$@"
