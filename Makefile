@@ -31,8 +31,10 @@ unit:
 # top-level test on both faces
 sim: sim-fpga sim-asic events
 
+SIMULATOR ?= icarus
+
 sim-fpga sim-asic: sim-%:
-	bash flow/sim.sh $* smoke $(BUILD)/sim-$*
+	bash tb/top/run.sh $(SIMULATOR) $* smoke $(BUILD)/sim-$*
 
 events:
 	python3 scripts/compare_events.py $(BUILD)/sim-fpga/events.log $(BUILD)/sim-asic/events.log
@@ -76,6 +78,7 @@ mutants:
 # release runs, outside CI
 coverage:
 	bash flow/sim.sh fpga smoke $(BUILD)/coverage coverage
+	python3 scripts/coverage.py $(BUILD)/coverage/coverage.dat
 
 netlist-smoke: synth
 	bash flow/netlist_smoke.sh $(BUILD)/netlist
@@ -84,7 +87,7 @@ four-state:
 	bash flow/four_state.sh $(BUILD)/four-state
 
 goodput:
-	bash flow/sim.sh fpga goodput $(BUILD)/goodput
+	bash tb/top/run.sh $(SIMULATOR) fpga goodput $(BUILD)/goodput
 
 release: seeds coverage netlist-smoke four-state goodput model
 

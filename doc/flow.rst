@@ -35,8 +35,8 @@ synth        1200       synthesis of the whole design
 pack         300        packing into device cells with every pin placed
 lint         300        lint and pin check
 unit         900        unit testbenches
-sim-fpga     1200       top-level smoke test, FPGA face, Verilator
-sim-asic     1200       top-level smoke test, ASIC face, Verilator
+sim-fpga     1200       top-level smoke test, FPGA face, Icarus
+sim-asic     1200       top-level smoke test, ASIC face, Icarus
 events       60         the two faces' core event logs compared
 mutants      900        planted faults
 ============ ========== ===============================================================

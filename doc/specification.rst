@@ -39,7 +39,7 @@ core lane, bridge to parser, per port       32 bits                      core   
 core lane, builder to bridge, per port      32 bits                      core             200 MB/s
 core, four lanes                            128 bits                     core             800 MB/s each way
 header record, parser to validator          293 bits                     core             one header per two cycles
-scheduler command, validator to scheduler   305 bits                     core             one per two cycles
+scheduler command, validator to scheduler   306 bits                     core             one per two cycles
 atomic command, validator to executor       174 bits                     core             one per two cycles
 packet command, scheduler to builder        269 bits per port            core             one per cycle
 fetch request, scheduler to memory bridge   27-bit address, 6-bit beats, core             one per cycle
@@ -148,9 +148,11 @@ Cycle            Work
                  address, present the QP to the eight ring columns
 4 to 6           ring read with full ECC decode of all eight entries (wrapper latency 4, data in cycle 7)
 7                eight range compares (PSN − entry PSN) mod 2^24 < entry COUNT over the valid entries
-8                age-ordered pick, youngest match first, entries with a double error in any word excluded
+8                age-ordered pick, youngest match first, entries with a double error in any word excluded,
+                 and a read of the pipeline's copy of the MR generations at the picked entry's MR
 9                decide the action, reading the scheduler's answered-once pointer (ans_ptr) combinationally
-10               write the QP state and, for a new request, the ring entry (words 0 to 3, word 3 zero)
+10               write the QP state and, for a new request, the ring entry (words 0 to 3, word 3 zero),
+                 and compare the picked entry's generation with the current one (GEN_OK)
 11               scheduler command (cmd_valid)
 12               issue: first memory request of the first packet (fetch_valid) for a new or replayed read,
                  atomic command (atm_valid) for a new atomic, or packet command (pkt_valid) for a NAK or a

@@ -26,6 +26,12 @@ unknown = [name for name in cells if name.startswith("$") and name != "$scopeinf
 if unknown:
     faults.append("unmapped cells: " + ", ".join(sorted(unknown)))
 
+log_path = sys.argv[2] if len(sys.argv) > 2 else None
+if log_path:
+    for line in open(log_path):
+        if "failed: return code" in line or line.startswith("ERROR"):
+            faults.append("synthesis log: " + line.strip()[:160])
+
 for fault in faults:
     print("FAIL", fault)
 sys.exit(1 if faults else 0)

@@ -51,6 +51,7 @@ module engine_core #(
 
     output wire                  reg_clk,
     output wire                  reg_clk_en,
+    output wire                  reg_phase,
     input  wire                  reg_req_valid,
     output wire                  reg_req_ready,
     input  wire                  reg_req_write,
@@ -71,8 +72,6 @@ module engine_core #(
 );
 
     // register clock, core/2
-    wire reg_phase;
-
     clock_divider #(.RATIO(2)) u_reg_div (
         .clk(clk), .rst_n(rst_n),
         .dclk(reg_clk), .dclk_en(reg_clk_en), .phase(reg_phase)

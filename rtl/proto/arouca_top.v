@@ -132,6 +132,7 @@ module arouca_top #(
     wire [127:0]        twd_data;
     wire                reg_clk;
     wire                reg_clk_en;
+    wire                reg_phase;
     wire                reg_req_valid;
     wire                reg_req_ready;
     wire                reg_req_write;
@@ -163,7 +164,7 @@ module arouca_top #(
         .arsp_valid(arsp_valid), .arsp_tag(arsp_tag), .arsp_data(arsp_data), .arsp_error(arsp_error),
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),
         .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data),
-        .reg_clk(reg_clk), .reg_clk_en(reg_clk_en),
+        .reg_clk(reg_clk), .reg_clk_en(reg_clk_en), .reg_phase(reg_phase),
         .reg_req_valid(reg_req_valid), .reg_req_ready(reg_req_ready), .reg_req_write(reg_req_write),
         .reg_req_addr(reg_req_addr), .reg_req_wdata(reg_req_wdata),
         .reg_rsp_valid(reg_rsp_valid), .reg_rsp_rdata(reg_rsp_rdata),
@@ -275,6 +276,7 @@ module arouca_top #(
         .ft_rxf_n(ft_rxf_n), .ft_txe_n(ft_txe_n), .ft_rd_n(ft_rd_n), .ft_wr_n(ft_wr_n),
         .ft_oe_n(ft_oe_n), .ft_siwu_n(ft_siwu_n),
         .core_clk(core_clk), .core_rst_n(core_rst_n), .reg_clk(reg_clk), .reg_clk_en(reg_clk_en),
+        .reg_phase(reg_phase),
         .reg_req_valid(reg_req_valid), .reg_req_ready(reg_req_ready), .reg_req_write(reg_req_write),
         .reg_req_addr(reg_req_addr), .reg_req_wdata(reg_req_wdata),
         .reg_rsp_valid(reg_rsp_valid), .reg_rsp_rdata(reg_rsp_rdata),

@@ -159,8 +159,29 @@ module clock_reset (
     // carries the reset commands themselves.
     wire board_n = power_count[3] & button_n;
 
-    reset_sync core_reset  (.clk(core_clk),  .arst_n(board_n & lock_a & ~soft_reset[0]), .rst_n(core_rst_n));
-    reset_sync sdram_reset (.clk(sdram_clk), .arst_n(board_n & lock_b & ~soft_reset[1]), .rst_n(sdram_rst_n));
+    wire core_rst_local_n;
+    wire sdram_rst_local_n;
+
+    reset_sync core_reset  (.clk(core_clk),  .arst_n(board_n & lock_a & ~soft_reset[0]), .rst_n(core_rst_local_n));
+    reset_sync sdram_reset (.clk(sdram_clk), .arst_n(board_n & lock_b & ~soft_reset[1]), .rst_n(sdram_rst_local_n));
+
+    // The core and SDRAM resets reach tens of thousands of flops, so they ride
+    // on global clock lines. The buffer carries the active-high reset because
+    // synthesis then wires it straight to each flop's LSR input instead of
+    // through an inverter in the fabric.
+`ifdef SYNTHESIS
+    wire core_rst_global;
+    wire sdram_rst_global;
+
+    DCCA core_reset_buffer  (.CLKI(~core_rst_local_n),  .CE(1'b1), .CLKO(core_rst_global));
+    DCCA sdram_reset_buffer (.CLKI(~sdram_rst_local_n), .CE(1'b1), .CLKO(sdram_rst_global));
+
+    assign core_rst_n  = ~core_rst_global;
+    assign sdram_rst_n = ~sdram_rst_global;
+`else
+    assign core_rst_n  = core_rst_local_n;
+    assign sdram_rst_n = sdram_rst_local_n;
+`endif
     reset_sync tx_reset    (.clk(tx_clk),    .arst_n(board_n & lock_a & ~soft_reset[2]), .rst_n(tx_rst_n));
     reset_sync host_reset  (.clk(host_clk),  .arst_n(board_n),                           .rst_n(host_rst_n));
 

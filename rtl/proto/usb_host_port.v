@@ -15,6 +15,7 @@ module usb_host_port (
     input  wire        core_rst_n,
     input  wire        reg_clk,
     input  wire        reg_clk_en,
+    input  wire        reg_phase,
 
     output wire        reg_req_valid,
     input  wire        reg_req_ready,
@@ -102,13 +103,14 @@ module usb_host_port (
 
     cdc_handshake #(.WIDTH(50)) u_reg_request (
         .sclk(host_clk), .srst_n(host_rst_n), .svalid(reg_valid), .sready(reg_ready), .sdata(reg_request),
-        .dclk(reg_clk), .drst_n(core_rst_n), .dvalid(reg_in_valid), .dready(reg_in_ready), .ddata(reg_in)
+        .dclk(core_clk), .drst_n(core_rst_n), .dvalid(reg_in_valid), .dready(reg_in_ready), .ddata(reg_in)
     );
 
-    // both handshakes on this side complete only in enabled cycles, where the
-    // register bus sees them
+    // The crossing ends on the core clock, which both wrapper faces run at full
+    // rate, so its synchronizers take the same cycles on either face. Handshakes
+    // with the register side complete only in phase cycles, at divided edges.
     assign reg_req_valid = reg_in_valid && !reg_busy;
-    assign reg_in_ready  = reg_req_valid && reg_req_ready && reg_clk_en;
+    assign reg_in_ready  = reg_req_valid && reg_req_ready && reg_phase;
     assign reg_req_write = reg_in[48];
     assign reg_req_addr  = reg_in[47:32];
     assign reg_req_wdata = reg_in[31:0];
@@ -135,7 +137,7 @@ module usb_host_port (
     end
 
     cdc_handshake #(.WIDTH(33)) u_reg_result (
-        .sclk(reg_clk), .srst_n(core_rst_n), .svalid(reg_hold && reg_clk_en), .sready(reg_out_ready),
+        .sclk(core_clk), .srst_n(core_rst_n), .svalid(reg_hold && reg_phase), .sready(reg_out_ready),
         .sdata({reg_tag, reg_hold_data}),
         .dclk(host_clk), .drst_n(host_rst_n), .dvalid(reg_done), .dready(1'b1), .ddata(reg_result)
     );

@@ -306,7 +306,7 @@
             if (kind == `KIND_READ) begin
                 draw(qp, value);
                 if (qp_force[qp] == FORCE_BEYOND)
-                    length = (qp_force_count[qp] >= 9) ? 3 * MTU : 0;
+                    length = (qp_force_count[qp] >= 9) ? 16 * MTU : 0;
                 else if (qp_mode[qp] == MODE_MTU)
                     length = MTU * (1 + value % (qp_max_len[qp] / MTU));
                 else

@@ -199,7 +199,7 @@ module usb_host_port_tb;
         .ft_data_in(ft_data_in), .ft_data_out(ft_data_out), .ft_data_oe(ft_data_oe),
         .ft_rxf_n(ft_rxf_n), .ft_txe_n(ft_txe_n), .ft_rd_n(ft_rd_n), .ft_wr_n(ft_wr_n),
         .ft_oe_n(ft_oe_n), .ft_siwu_n(ft_siwu_n),
-        .core_clk(core_clk), .core_rst_n(core_rst_n), .reg_clk(reg_clk), .reg_clk_en(reg_clk_en),
+        .core_clk(core_clk), .core_rst_n(core_rst_n), .reg_clk(reg_clk), .reg_clk_en(reg_clk_en), .reg_phase(reg_phase),
         .reg_req_valid(reg_req_valid), .reg_req_ready(reg_req_ready), .reg_req_write(reg_req_write),
         .reg_req_addr(reg_req_addr), .reg_req_wdata(reg_req_wdata),
         .reg_rsp_valid(reg_rsp_valid), .reg_rsp_rdata(reg_rsp_rdata),
