@@ -116,9 +116,13 @@ def run(build, only):
         lines = open(path).read().split("\n")
         number = int(row["line"]) - 1
         if number >= len(lines) or lines[number].strip() != row["original"]:
-            print(f"GONE   {row['id']:>3s} {row['file']}:{row['line']} line no longer matches")
-            missed += 1
-            continue
+            # edits above the line move it; a unique copy of it still counts
+            matches = [index for index, text in enumerate(lines) if text.strip() == row["original"]]
+            if len(matches) != 1:
+                print(f"GONE   {row['id']:>3s} {row['file']}:{row['line']} line no longer matches")
+                missed += 1
+                continue
+            number = matches[0]
         indent = lines[number][:len(lines[number]) - len(lines[number].lstrip())]
         lines[number] = indent + row["mutated"]
         open(path, "w").write("\n".join(lines))

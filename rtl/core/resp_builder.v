@@ -58,6 +58,8 @@ module resp_builder #(
     localparam T_TAIL = 2'd3;
 
     integer i;
+    integer k;
+    integer r;
 
     reg [2:0] state;
 
@@ -153,13 +155,13 @@ module resp_builder #(
             arrived  <= {7*`SLOTS{1'b0}};
             slot_bad <= {`SLOTS{1'b0}};
         end else if (clk_en) begin
-            for (i = 0; i < `SLOTS; i = i + 1) begin
-                if (pop && is_read && slot == i[2:0]) begin
-                    arrived[7*i +: 7] <= 7'd0;
-                    slot_bad[i]       <= 1'b0;
-                end else if (beat_valid && beat_slot == i[2:0]) begin
-                    arrived[7*i +: 7] <= arrived[7*i +: 7] + 7'd1;
-                    slot_bad[i]       <= slot_bad[i] | beat_error;
+            for (k = 0; k < `SLOTS; k = k + 1) begin
+                if (pop && is_read && slot == k[2:0]) begin
+                    arrived[7*k +: 7] <= 7'd0;
+                    slot_bad[k]       <= 1'b0;
+                end else if (beat_valid && beat_slot == k[2:0]) begin
+                    arrived[7*k +: 7] <= arrived[7*k +: 7] + 7'd1;
+                    slot_bad[k]       <= slot_bad[k] | beat_error;
                 end
             end
         end
@@ -585,8 +587,8 @@ module resp_builder #(
             count_error   <= 32'd0;
             count_link    <= 32'd0;
         end else if (clk_en) begin
-            for (i = 0; i < `SLOTS; i = i + 1)
-                release_pulse[i] <= pop && is_read && slot == i[2:0];
+            for (r = 0; r < `SLOTS; r = r + 1)
+                release_pulse[r] <= pop && is_read && slot == r[2:0];
             if (frame_end)
                 count_built <= count_built + 32'd1;
             if (drop_error)
