@@ -21,52 +21,52 @@ The plan was reviewed before design work against the requirements alone, by work
      - The ring holds R5 to R12 with R5 and R6 answered. The requester completes them and posts R13 and R14, a stale duplicate of R5 rewinds the cursor, the ring counts as full and R13 gets an invalid request NAK.
      - serious
      - The ring-full test uses a per-QP answered-once pointer that never moves back, and a new request that takes the slot under the cursor moves the cursor on.
-     - message model, and case ring_full_after_rewind (testbench not yet written)
+     - message model; case ring_full_after_rewind and directed test rewind_post, both passing
    * - R3
      - A fetch and add reads 5, marks its result valid and queues the write of 6. The SDRAM domain resets before the write drains, and the next fetch and add returns 5 again.
      - serious
      - The result becomes valid only after the SDRAM side acknowledges the write as done, a memory operation that fails is issued again, and DQM and CKE are held safe in reset.
-     - SDRAM-domain reset at every point of an atomic's life: not yet written
+     - directed test sdram_reset_atomic (see the run records for its result)
    * - R4
      - The core resets for five cycles while a stripe streams, the SDRAM side reopens within 120 ns and the rest of the stripe is matched to the first fetch after the reset, sending another QP's memory with a valid ICRC.
      - serious
      - A crossing reports not ready on both sides from the start of either side's reset until both sides have flushed and acknowledged.
-     - reset pulses shorter than a stripe and than a register transfer, with an access in the first cycle after: not yet written
+     - directed test short_resets (see the run records for its result), and the reset of each domain in the smoke test, passing
    * - R5
      - A receive bridge commits a 20-word frame and its write pointer jumps from 12 to 32, a four-bit gray change. The core reads a wrong pointer and stale words.
      - serious
      - Pointers step one per word and are never reset asynchronously, and commit, discard and drop travel through a frame-status FIFO.
-     - gray-step assertion in the testbench and the crossing check of the routed design: not yet written
+     - gray-step assertion in every clock-crossing FIFO, active in every simulation (no violation in the smoke test); the crossing check of the routed design has not run, since no full-size run has routed
    * - R6
      - With one EBR per packet buffer each builder writes 32 bits a cycle, and the two devices deliver at most 400 MB/s against 463 MB/s.
      - serious
      - Each builder's buffer is one 512 × 144 memory written 128 bits a cycle.
-     - full-length goodput run and a test where both halves of a packet return together: not yet written
+     - full-length goodput run: not yet run to a figure
    * - R7
      - A controller built on 1K columns aliases host 0x1000 onto 0x0000, because a 16M × 32 device has 512 columns.
      - moderate
      - 4 banks × 8K rows × 512 columns, one parameter set for controller and model.
-     - write and read-back test across row and column boundaries of both devices: not yet written
+     - directed test boundaries, passing; memory bridge unit test
    * - R8
      - Wire time of unique responses scores a mix of 64-byte reads near 100% while it delivers 53 MB/s.
      - moderate
      - Goodput is unique payload per second, at least 109.9 MB/s per port with MTU-multiple reads.
-     - full-length release run: not yet written
+     - full-length release run: not yet run to a figure
    * - R9
      - A header of a QP in error reads the QP state in cycles 1 to 2, the host rearms the QP in cycle 5 and the pipeline writes back the stale state in cycle 10.
      - moderate
      - Host QP writes are pseudo-headers under the interlock, and a rearm clears the ring and cursor through the scheduler.
-     - pipeline model, and case rearm_racing_header (testbench not yet written)
+     - pipeline model; case rearm_racing_header and directed test rearm_race, both passing
    * - R10
      - A duplicate replays from a physical address stored before the MR was remapped and sends another QP's data.
      - moderate
      - Entries store the MR index and generation, checked before each packet, with a remote access error NAK on change.
-     - directed test that changes an MR between a read and its duplicate: not yet written
+     - directed test mr_change, passing
    * - R11
      - A double error in a descriptor read by the scheduler has no action, so the scheduler fetches a corrupt address or waits forever.
      - moderate
      - Remote operational error NAK at the cursor PSN, QP to error, counted.
-     - ECC injection test on descriptor words: not yet written
+     - directed test ecc: fails (no operational error NAK and no double error counted), open
    * - R12
      - The pin plan relied on a 2.5 V FIFO bridge and left 10 free 3.3 V pins for 15 signals.
      - moderate
@@ -76,57 +76,57 @@ The plan was reviewed before design work against the requirements alone, by work
      - Two whole-design simulations, a full synthesis and three planted bugs in series take 35 to 55 minutes of CI.
      - moderate
      - Synthesis beside the simulations, a time budget per job, planted bugs caught by unit testbenches and the constraint check.
-     - CI times in the run records: not yet recorded
+     - CI job times in runs/ci.md
    * - R14
      - At 5.1 million headers per second with three event kinds, trace needs 245 MB/s against a 100 MB/s spill.
      - minor
      - Drop, count and mark the gap, never hold the core.
-     - trace overflow test: not yet written
+     - directed test trace: fails (the overload does not drop records), open
    * - R15
      - Out of context the validator's clock is not promoted to a global while it reaches EBRs in all four rows, so its timing misleads.
      - minor
      - Validator and scheduler are timed in the whole design with the floorplan.
-     - full-size place and route: not yet run
+     - full-size place and route: placed, not yet routed (runs/pnr-01-router1.md, runs/pnr-02-router2.md)
    * - R16
      - Sixteen bits of 1 µs wrap at 65.5 ms while an entry can wait about 290 ms.
      - minor
      - A coarser tick or an epoch bit in the aging stamp.
-     - tests of the aging change: not yet written
+     - tests of the aging change: not yet written, the change is not built
    * - R17
      - A queued atomic writes host memory after its MR has been invalidated and the host has been told so.
      - serious
      - An MR write completes, and the host's reply is sent, only when no atomic accepted under the old MR epoch still holds a credit.
-     - directed test of an MR write behind queued atomics: not yet written
+     - directed test mr_atomics: fails, two old-generation atomic writes seen after the MR write reply, open
    * - R18
      - After a rearm, an old atomic's result arrives and is returned for a new atomic in the same slot.
      - serious
      - A rearm is accepted only when the executor holds no operation for that QP, counted from acceptance (see R22).
-     - pipeline model, and case rearm_atomic_race (testbench not yet written)
+     - pipeline model; directed test rearm_atomic, passing
    * - R19
      - Resetting the SDRAM domain alone corrupts host memory, by refresh loss during a long reset and by pins that change at different times when a reset is asserted asynchronously in a WRITE.
      - serious
      - A software SDRAM reset first finishes the burst, precharges all banks and enters self-refresh, and self-refresh is left after release.
-     - SDRAM reset test with the model's retention and protocol checks: not yet written
+     - memory bridge unit test: a 100 ms reset after the quiesce keeps every row refreshed, and the same reset without it fails the retention check; the top-level sdram_hold test did not finish
    * - R20
      - A gap NAK waits behind earlier answers while the requester retries the missing PSN. The NAK then follows the retried request's answer, out of PSN order, and after a wrap names a PSN not yet sent.
      - moderate
      - A new request clears a pending PSN sequence error NAK.
-     - message model, and case stale_seq_nak (testbench not yet written)
+     - message model; case stale_seq_nak, passing
    * - R21
      - A duplicate, gap or dropped atomic header takes an executor credit that no executor pulse returns. After EXEC_CREDITS such headers no atomic is accepted again.
      - serious
      - The validator returns an unused credit in cycle 12.
-     - pipeline model, and case atomic_credit_leak (testbench not yet written)
+     - pipeline model; case atomic_credit_leak, passing
    * - R22
      - An atomic in cycle 12 issues in the cycle a rearm is accepted, so a guard that counts issued atomics sees none and the old result lands in the rearmed QP.
      - serious
      - The per-QP atomic count runs from acceptance until the credit returns.
-     - pipeline model, and case rearm_atomic_race (testbench not yet written)
+     - pipeline model; directed test rearm_atomic passes, while the replay of case rearm_atomic_race fails in the testbench (no reply to a host read), open
    * - R23
      - A duplicate of an atomic reads the ring in cycle 3, the result is written in cycle 5 and answered, and the rewind in cycle 11 sends word 3 of the cycle-3 copy, which is zero.
      - serious
      - A result write copies into the entry copy of a header of that QP in cycles 5 to 9.
-     - pipeline model, and case stale_saved_result (testbench not yet written)
+     - pipeline model; case stale_saved_result fails (the atomic acknowledge is not sent in order), open
    * - R24
      - The executor writes word 3 of a QP's entry in the odd cycle in which cycle 3 reads that QP, and the scheduler reads a descriptor in the even cycle in which cycle 10 writes it. The wrapper returns undefined data.
      - moderate
@@ -141,4 +141,4 @@ The plan was reviewed before design work against the requirements alone, by work
      - An unaligned 1,024-byte packet spans 65 rows of 16 bytes, so a 512-row payload buffer holds seven slots, not eight.
      - moderate
      - Seven slots of 65 rows per builder.
-     - builder unit test with unaligned packets: not yet written
+     - builder unit test with every offset from 0 to 15, passing

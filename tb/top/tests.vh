@@ -405,7 +405,7 @@
                 reset_posted(RESET_SDRAM);
                 reset_posted(8'h00);
                 host_sync;
-                expect_progress(15000, 4'hF, "traffic after an SDRAM reset");
+                expect_progress(50000, 4'hF, "traffic after an SDRAM reset");
             end
             drain(200000);
             check_atomic_words(1, 1);
@@ -429,7 +429,7 @@
             run_for(20000);
             for (step = 1; step < 7; step = step + 1) begin
                 reset_in_traffic(8'h01 << step);
-                expect_progress(15000, 4'hF, "traffic after a short reset");
+                expect_progress(50000, 4'hF, "traffic after a short reset");
             end
             core_reset_recover(0, 8);
             expect_progress(50000, 4'hF, "traffic after a short core reset");

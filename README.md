@@ -25,6 +25,31 @@ The tools are the installed Yosys 0.69 (with synth_ecp5), nextpnr-ecp5 0.11.1 wi
 
 ## Status
 
-Figures are from the commit named in each run record in runs/.
+| Item | State | Figure | Source |
+|---|---|---|---|
+| Specification, interface, clocking, pins, memory, trace, flow, review table | written | rows R1 to R26 | doc/ |
+| Replay protocol models | pass | messages 7,947,734 states in 148 s, pipeline 189,084 states in 19 s | runs/model.md |
+| Unit testbenches | pass | 13 benches, Icarus on both faces and Verilator | `make unit`, commit 033eb07 |
+| Top-level smoke test | pass on both faces (Icarus) | 1,431 passed, 0 failed each; 3,578 core events identical | `make sim`, commit 033eb07 |
+| Synthesis | passes, no multipliers | 51,245 LUT4 (43,867 LUT4, 3,409 CCU2C, 280 DPR16X4), 39,668 FF, 150 of 208 EBR | `make synth`, commit d3d4c86 |
+| Packing with every pin placed | passes | 188 I/O, 2 PLLs | `make pack` |
+| Full-size place and route | not routed | see runs/ | runs/pnr-01-router1.md, runs/pnr-02-router2.md |
+| Timing closure | not met | placer estimates core_clk 32 to 40 MHz (target 50), sdram_clk 70 to 87 MHz (125), tx_clk 91 to 136 MHz (125) | same |
 
 ## Known issues
+
+1. The full-size design has not routed. Router1 stalled and router2 did not converge on four placements of the netlist before the reset fix (runs/pnr-01-router1.md, runs/pnr-02-router2.md). The worst congested net was the 23,000-load core reset, which now rides a global line; the runs on that netlist are recorded in runs/ when they end. No clock is met yet: the placer's estimates miss core_clk, sdram_clk and tx_clk.
+2. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
+3. The clock-crossing bound (scripts/check_crossings.py) has not run on a routed design, since none exists yet.
+4. The top-level test in Verilator fails on memory data (554 passed, 376 failed on the FPGA face) while the same test passes in Icarus. The cause is not found; the board delays of the SDRAM traces in the testbench are the first suspect, since without them Icarus fails the same way. CI runs the top-level test in Icarus.
+5. The goodput run, line coverage, the netlist smoke test and the four-state run have not produced release figures. The netlist smoke test needs the testbench's hierarchical probes kept out of a netlist build. The four-state run found an unknown value on one port's RGMII TXD at 92 us and SDRAM CKE unknown for the first SDRAM clock edge before the reset synchronizer is clocked; the testbench counts SDRAM model errors before the first SDRAM reset release separately.
+6. The directed tests for the review findings (rewind and post, SDRAM reset during an atomic, short resets, row and column boundaries, rearm race, MR change, ECC injection, MR write racing atomics, rearm racing an atomic, trace overflow) and the model cases exist but have not all passed against the design; their latest results are in runs/.
+7. An MR write racing reads: the write's reply waits for atomics accepted under the old generation, but not for reads already accepted, whose fetches can still reach memory after the reply. A new read whose MR changes between its acceptance and cycle 12 is answered from the old translation for its first packet.
+8. The ring-entry aging change is not built.
+9. LUT figures above the customer's estimates (the estimates are neither padded nor cut): validator 10,302 against 9,500, scheduler and fetch engine 6,624 against 4,500, atomic executor 3,064 against 1,800, host port and register bus about 3,930 against 3,500. The parser header queue takes two EBRs per port against one, because a SECDED row is 72 bits wide.
+10. Double ECC errors in the scheduler's own memories, the executor queue, the QP and MR tables and the parser header queue are acted on or dropped but not counted, since the register map has no counter for them.
+11. The receive and transmit timing budgets rest on assumed PHY figures: the receive side closes only with the PHY's internal receive delay off, and the USB FIFO input hold needs the input delay cell in SCLK_ZEROHOLD mode (doc/pins.rst).
+12. Gated-clock hazards: the parser's and builder's handshake outputs are not qualified by their clock enable, and the trace unit's gate may be closed only when the trace unit is idle. Gates must close only on idle units.
+13. A register write that crosses a core reset can be applied twice; the host protocol's tagged replies keep a stale reply from being taken for a later command.
+14. The active-low USB strobes (RD#, WR#, OE#) come out of I/O registers that start at zero, so they are asserted from configuration until the first host_clk edge.
+15. The Murphi models leave out two QPs sharing the arbiter, MR writes, the scheduler's QP-error port and ECC errors, and the pipeline model uses one-packet reads and a 2-bit PSN (runs/model.md).
