@@ -1,15 +1,17 @@
 # CI job times
 
-A run of `.ci/run` on a fresh clone (commit 35e1041) with an empty HOME took these times on the 15-core machine, with the jobs side by side as flow/ci.sh starts them. Synthesis failed in that run on the yosys-abc assertion that the next commit removed from the flow (the mapping step without &mfs); every other job passed.
+A run of `.ci/run` on a fresh clone of commit b3546eb with an empty HOME passed in 8 min 16 s on the 15-core machine, with the jobs side by side as flow/ci.sh starts them.
 
-| Job | Time (s) | Budget (s) |
-|---|---|---|
-| lint | 13 | 300 |
-| unit | 128 | 900 |
-| sim-fpga (Icarus) | 383 | 1200 |
-| sim-asic (Icarus) | 387 | 1200 |
-| events | 0 | 60 |
-| mutants | 114 | 1200 |
-| synth | 474 | 1200 |
+```
+PASS lint (13 s of 300 s)
+PASS unit (140 s of 900 s)
+PASS sim-fpga (416 s of 1200 s)
+PASS sim-asic (371 s of 1200 s)
+PASS events (1 s of 60 s)
+PASS mutants (119 s of 1200 s)
+PASS synth (482 s of 1200 s)
+PASS pack (13 s of 300 s)
+ci: 8 passed, 0 failed
+```
 
-The wall time is set by synthesis and packing, about ten minutes.
+The run before it (commit 35e1041) failed synthesis on the yosys-abc assertion in &mfs, which the flow has since left out of the LUT mapping. The wall time is set by synthesis and packing.
