@@ -33,17 +33,18 @@ The tools are the installed Yosys 0.69 (with synth_ecp5), nextpnr-ecp5 0.11.1 wi
 | Top-level smoke test | pass on both faces (Icarus) | 1,431 passed, 0 failed each; 3,578 core events identical | `make sim`, commit 033eb07 |
 | Synthesis | passes, no multipliers | 51,245 LUT4 (43,867 LUT4, 3,409 CCU2C, 280 DPR16X4), 39,668 FF, 150 of 208 EBR | `make synth`, commit d3d4c86 |
 | Packing with every pin placed | passes | 188 I/O, 2 PLLs | `make pack` |
-| Full-size place and route | not routed | see runs/ | runs/pnr-01-router1.md, runs/pnr-02-router2.md |
+| Full-size place and route | placed, not routed | 54,255 TRELLIS_COMB, 39,668 FF, 150 DP16KD, 11 DCCA, 188 I/O | runs/pnr-01-router1.md to runs/pnr-03-global-resets.md, commit d3d4c86 |
 | Timing closure | not met | placer estimates core_clk 32 to 40 MHz (target 50), sdram_clk 70 to 87 MHz (125), tx_clk 91 to 136 MHz (125) | same |
+| CI (`.ci/run` on a fresh clone) | passes | 8 passed, 0 failed in 8 min 16 s | runs/ci.md, commit b3546eb |
 
 ## Known issues
 
-1. The full-size design has not routed. Router1 stalled and router2 did not converge on four placements of the netlist before the reset fix (runs/pnr-01-router1.md, runs/pnr-02-router2.md). The worst congested net was the 23,000-load core reset, which now rides a global line; the runs on that netlist are recorded in runs/ when they end. No clock is met yet: the placer's estimates miss core_clk, sdram_clk and tx_clk.
+1. The full-size design has not routed. Router1 stalled and router2 did not converge on four placements of the netlist before the reset fix (runs/pnr-01-router1.md, runs/pnr-02-router2.md). With the core and SDRAM resets on global lines, three more runs were still routing when the figures were taken (runs/pnr-03-global-resets.md). No clock is met yet: the placer's estimates are core_clk 34.8 MHz against 50, sdram_clk 79.5 MHz against 125 and tx_clk 117.0 MHz against 125, while every core unit closes at 67 MHz or above out of context.
 2. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
 3. The clock-crossing bound (scripts/check_crossings.py) has not run on a routed design, since none exists yet.
 4. The top-level test in Verilator fails on memory data (554 passed, 376 failed on the FPGA face) while the same test passes in Icarus. The cause is not found; the board delays of the SDRAM traces in the testbench are the first suspect, since without them Icarus fails the same way. CI runs the top-level test in Icarus.
 5. The goodput run, line coverage, the netlist smoke test and the four-state run have not produced release figures. The netlist smoke test needs the testbench's hierarchical probes kept out of a netlist build. The four-state run found an unknown value on one port's RGMII TXD at 92 us and SDRAM CKE unknown for the first SDRAM clock edge before the reset synchronizer is clocked; the testbench counts SDRAM model errors before the first SDRAM reset release separately.
-6. The directed tests for the review findings (rewind and post, SDRAM reset during an atomic, short resets, row and column boundaries, rearm race, MR change, ECC injection, MR write racing atomics, rearm racing an atomic, trace overflow) and the model cases exist but have not all passed against the design; their latest results are in runs/.
+6. Directed tests against the design (Icarus, FPGA face, commit b3546eb): rewind_post, boundaries, rearm_race, mr_change, rearm_atomic and short_resets pass, as do the model cases ring_full_after_rewind, overwrite_under_cursor, rearm_racing_header, stale_seq_nak and atomic_credit_leak. These fail and stay listed: ecc (no remote operational error NAK and no double error counted after ECC_INJECT), trace (the overload drops no records), mr_atomics (two old-generation atomic writes seen after the MR write reply, so the fix for an MR write behind queued atomics is not shown to hold), sdram_reset_atomic (one port made no progress within 50 us after one of the SDRAM resets), and the model cases stale_saved_result (the atomic acknowledge is not sent in order) and rearm_atomic_race (a host read gets no reply). The line-rate atomic overload test and the goodput run have not been run to a figure.
 7. An MR write racing reads: the write's reply waits for atomics accepted under the old generation, but not for reads already accepted, whose fetches can still reach memory after the reply. A new read whose MR changes between its acceptance and cycle 12 is answered from the old translation for its first packet.
 8. The ring-entry aging change is not built.
 9. LUT figures above the customer's estimates (the estimates are neither padded nor cut): validator 10,302 against 9,500, scheduler and fetch engine 6,624 against 4,500, atomic executor 3,064 against 1,800, host port and register bus about 3,930 against 3,500. The parser header queue takes two EBRs per port against one, because a SECDED row is 72 bits wide.
