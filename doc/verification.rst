@@ -293,8 +293,8 @@ Each check was run once on a deliberately bad input and seen to fail.
 ==================================== ================================================ ==========================================================================================
 Check                                Bad input                                        Failing output
 ==================================== ================================================ ==========================================================================================
-response payload against reference   the design's own read data                       ``qp 1 psn 001100 byte 0 at 00115c97: a3, expected bd, device holds 000000bd`` and
-                                                                                      ``failed 310 times: read response payload``
+response payload against reference   ``+break=payload`` (one reference byte changed)  ``qp 0 psn 000101 byte 0 at 010b5d1: ae, expected af (reference corrupted)`` and
+                                                                                      ``1430 passed, 1 failed``
 response ICRC                         ``+break=icrc`` (computed ICRC off by one bit)   ``failed 399 times: response header or ICRC``
 12-cycle issue                       ``+break=latency`` (issue expected at t+13)      ``FAIL 86760000: core cycle 4305: no issue 12 cycles after the accept``
 command at t+11                      ``+break=command`` (command expected at t+10)    ``FAIL 86680000: core cycle 4301: command not 11 cycles after its header``
@@ -309,7 +309,7 @@ PHY frame check                      ``+break_fcs`` in the PHY self-test        
 FIFO reply check                     ``+break_reply`` in the FIFO self-test           ``103 passed, 1 failed``
 ==================================== ================================================ ==========================================================================================
 
-The ``+break=payload`` plusarg corrupts the reference byte of the first read packet that would otherwise pass after five good responses. While every read packet of the design fails on its own, it has nothing to corrupt, so the payload check is shown failing on the design's data above.
+The ``+break=payload`` plusarg corrupts the reference byte of the first read packet that would otherwise pass after five good responses. The payload row above was run on the FPGA face in Icarus.
 
 Limits
 ~~~~~~
