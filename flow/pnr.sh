@@ -1,4 +1,4 @@
-set -euo pipefail
+set -uo pipefail
 seed=$1
 out=$2
 mkdir -p "$out"
@@ -9,7 +9,14 @@ CROSSINGS_OUT="$out/crossings.json" PLACEMENT_OUT="$out/placement.json" nextpnr-
     --pre-route flow/placement.py --post-route flow/crossings.py \
     --report "$out/report.json" --detailed-timing-report \
     --textcfg "$out/arouca.config" --log "$out/nextpnr.log" \
-    2> "$out/nextpnr.stderr" || { tail -20 "$out/nextpnr.log"; exit 1; }
+    2> "$out/nextpnr.stderr"
+status=$?
+
+[ -f "$out/placement.json" ] && python3 scripts/placement_png.py "$out/placement.json" "$out/placement.png"
+if [ "$status" -ne 0 ]; then
+    tail -20 "$out/nextpnr.log"
+    python3 scripts/summarize_pnr.py "$out"
+    exit 1
+fi
 
 ecppack --compress "$out/arouca.config" "$out/arouca.bit"
-python3 scripts/placement_png.py "$out/placement.json" "$out/placement.png"

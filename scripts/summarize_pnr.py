@@ -21,11 +21,29 @@ def domain(net):
 def summarize(run):
     report_path = os.path.join(run, "report.json")
     log_path = os.path.join(run, "nextpnr.log")
-    if not os.path.exists(report_path) or not os.path.exists(log_path):
-        print(f"{run}: no report or log")
+    if not os.path.exists(log_path):
+        print(f"{run}: no log")
         return False
-    report = json.load(open(report_path))
     log = open(log_path).read()
+    if "Routing complete" not in log:
+        print(f"{run}: routing did not complete")
+        return False
+    if os.path.exists(report_path):
+        report = json.load(open(report_path))
+    else:
+        # nextpnr writes no report when timing fails; the routed figures are in the log
+        routed = log.split("Routing complete")[-1]
+        fmax = {}
+        for net, achieved, target in re.findall(
+                r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((?:PASS|FAIL) at ([\d.]+) MHz\)", routed):
+            fmax[net] = {"achieved": float(achieved), "constraint": float(target)}
+        utilization = {}
+        for cell, used, available in re.findall(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%", log):
+            utilization[cell] = {"used": int(used), "available": int(available)}
+        if not fmax:
+            print(f"{run}: no routed timing in the log")
+            return False
+        report = {"fmax": fmax, "utilization": utilization}
     good = True
 
     print(f"{run}")
