@@ -39,7 +39,7 @@ The tools are the installed Yosys 0.69 (with synth_ecp5), nextpnr-ecp5 0.11.1 wi
 
 ## Known issues
 
-1. The full-size design has not routed. Router1 stalled and router2 did not converge on four placements of the netlist before the reset fix (runs/pnr-01-router1.md, runs/pnr-02-router2.md). With the core and SDRAM resets on global lines, three more runs were still routing when the figures were taken (runs/pnr-03-global-resets.md). No clock is met yet: the placer's estimates are core_clk 34.8 MHz against 50, sdram_clk 79.5 MHz against 125 and tx_clk 117.0 MHz against 125, while every core unit closes at 67 MHz or above out of context.
+1. The full-size design has not routed. Router1 stalled and router2 did not converge on four placements of the netlist before the reset fix (runs/pnr-01-router1.md, runs/pnr-02-router2.md). With the core and SDRAM resets on global lines, router2 again stalled near 15,000 overused wires, and the congestion map puts the hottest blocks around the validator and the two lower EBR rows; the ring floorplan of the architecture (each column's EBRs and decoders placed together, two columns to each EBR row) is not built yet (runs/pnr-03-global-resets.md). No clock is met yet: the placer's estimates are core_clk 34.8 MHz against 50, sdram_clk 79.5 MHz against 125 and tx_clk 117.0 MHz against 125, while every core unit closes at 67 MHz or above out of context.
 2. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
 3. The clock-crossing bound (scripts/check_crossings.py) has not run on a routed design, since none exists yet.
 4. The top-level test in Verilator fails on memory data (554 passed, 376 failed on the FPGA face) while the same test passes in Icarus. The cause is not found; the board delays of the SDRAM traces in the testbench are the first suspect, since without them Icarus fails the same way. CI runs the top-level test in Icarus.
