@@ -93,6 +93,7 @@ module reg_bus #(
     localparam [2:0] S_GO   = 3'd2;
     localparam [2:0] S_MDIO = 3'd3;
     localparam [2:0] S_DONE = 3'd4;
+    localparam [2:0] S_READ = 3'd5;
 
     reg  [2:0]  state;
     reg         write_op;
@@ -151,13 +152,31 @@ module reg_bus #(
     wire in_port_block = word[13:4] == 10'h004 && word[1:0] != 2'd3;
     wire in_trace_cfg  = word[13:3] == 11'h030;
 
-    reg [31:0] read_value;
     integer    i;
+
+    // counters are read through a register per group of eight, so the wide
+    // and-or tree is split next to the units that own the counters
+    localparam GROUPS = (COUNTERS + 7) / 8;
+
+    reg [32*GROUPS-1:0] group_next;
+    reg [32*GROUPS-1:0] group_value;
+
+    always @(*) begin
+        group_next = {32*GROUPS{1'b0}};
+        for (i = 0; i < COUNTERS; i = i + 1)
+            group_next[32*(i/8) +: 32] = group_next[32*(i/8) +: 32] | (counters[32*i +: 32] & {32{counter_select[i]}});
+    end
+
+    always @(posedge clk)
+        if (clk_en)
+            group_value <= group_next;
+
+    reg [31:0] read_value;
 
     always @(*) begin
         read_value = 32'd0;
-        for (i = 0; i < COUNTERS; i = i + 1)
-            read_value = read_value | (counters[32*i +: 32] & {32{counter_select[i]}});
+        for (i = 0; i < GROUPS; i = i + 1)
+            read_value = read_value | group_value[32*i +: 32];
         for (i = 0; i < 8; i = i + 1)
             if (in_trace_cfg && word[2:0] == i[2:0])
                 read_value = read_value | trace[32*i +: 32];
@@ -226,9 +245,7 @@ module reg_bus #(
                     end
                 S_EXEC:
                     if (!write_op) begin
-                        reply_data <= read_value;
-                        reply      <= 1'b1;
-                        state      <= S_DONE;
+                        state <= S_READ;
                     end else begin
                         reply_data <= 32'd0;
                         case (word)
@@ -247,6 +264,11 @@ module reg_bus #(
                         reply   <= 1'b1;
                         state   <= S_DONE;
                     end
+                S_READ: begin
+                    reply_data <= read_value;
+                    reply      <= 1'b1;
+                    state      <= S_DONE;
+                end
                 S_MDIO:
                     if (!mdio_busy && !mdio_start) begin
                         mdio_start <= 1'b1;

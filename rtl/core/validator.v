@@ -692,7 +692,6 @@ module validator #(
 
     reg [2047:0] ring_held;
     reg [7:0]    ring_held_double;
-    reg [7:0]    match7;
     wire [7:0]   column_single;
     wire [7:0]   column_double;
     wire [7:0]   in_range;
@@ -715,11 +714,6 @@ module validator #(
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            match7 <= 8'd0;
-        else if (odd)
-            match7 <= {8{capture_pipe}} & rec4[R_VALID +: 8] & ~column_double & in_range;
 
     // results that missed the ring read, applied to word 3 after the pick
     reg        patch_early, patch_late;
@@ -761,8 +755,10 @@ module validator #(
         end
     end
 
-    // cycle 8: youngest match; the entry mux is shared with descriptor returns,
-    // which use it in odd cycles
+    // youngest match, found in cycle 7 and registered as a one-hot pick, so
+    // that cycle 8 holds only the entry mux and its fanout. In odd cycles the
+    // mux serves descriptor returns.
+    wire [7:0] match7 = {8{capture_pipe}} & rec4[R_VALID +: 8] & ~column_double & in_range;
     wire [7:0] by_age;
     generate
         for (k = 0; k < 8; k = k + 1) begin : ages
@@ -780,13 +776,35 @@ module validator #(
                 youngest = g[2:0];
     end
 
-    wire       hit     = |by_age;
-    wire [3:0] hit_seq = rec4[R_TAIL +: 4] - 4'd1 - {1'b0, youngest};
+    wire [3:0] hit_seq7 = rec4[R_TAIL +: 4] - 4'd1 - {1'b0, youngest};
+
+    reg       hit;
+    reg [3:0] hit_seq;
+    reg [7:0] pick_select;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            hit         <= 1'b0;
+            hit_seq     <= 4'd0;
+            pick_select <= 8'd0;
+        end else begin
+            if (odd) begin
+                hit     <= |by_age;
+                hit_seq <= hit_seq7;
+            end
+            pick_select <= 8'd1 << (odd ? hit_seq7[2:0] : drd_slot4);
+        end
 
     // the spare and unused entry bits are always written as zero, so they are
     // not carried through the mux
-    wire [2:0]   pick_slot = odd ? drd_slot5 : hit_seq[2:0];
-    wire [255:0] selected  = ring_held[256*pick_slot +: 256];
+    reg [255:0] selected;
+    integer     c;
+    always @(*) begin
+        selected = 256'd0;
+        for (c = 0; c < 8; c = c + 1)
+            selected = selected | (ring_held[256*c +: 256] & {256{pick_select[c]}});
+    end
+
     wire [255:0] picked    = {selected[255:192], 48'd0, selected[143:64], 22'd0, selected[41:0]};
 
     assign drt_valid = drt_pending;
@@ -817,7 +835,7 @@ module validator #(
     endgenerate
 
     wire [7:0]  pick_mr      = picked[`ENT_MR];
-    wire        pick_collide = gen_we && column_written[hit_seq[2:0]];
+    wire        pick_collide = gen_we && |(column_written & pick_select);
     wire [63:0] pick_gen_rdata;
 
     sram_ecc #(.DEPTH(256), .WORDS(1), .LATENCY(2), .ADDR_W(8)) pipe_generation (
