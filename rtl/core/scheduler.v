@@ -252,25 +252,18 @@ module scheduler #(
     wire [23:0] ctx_cursor_psn   = ctx_in[97:74];
     wire        ctx_cursor_known = ctx_in[98];
 
-    // answered-once pointers, one register per qp; the write enables are
-    // decoded from two one-hot halves, which maps far smaller than an
-    // indexed array write
-    reg  [1023:0] ans_mem;
-    wire [3:0]    new_ans;
-    wire [15:0]   ans_row = apply_any ? (16'd1 << apply_qp[7:4]) : 16'd0;
-    wire [15:0]   ans_col = 16'd1 << apply_qp[3:0];
+    // answered-once pointers, one per qp, in a register file without reset
+    // that the initialisation sweep clears, so that it maps to lut ram
+    reg  [3:0] ans_mem [0:255];
+    wire [3:0] new_ans;
 
-    generate
-        for (g = 0; g < 256; g = g + 1) begin : answered
-            always @(posedge clk or negedge rst_n)
-                if (!rst_n)
-                    ans_mem[4*g +: 4] <= 4'd0;
-                else if (ans_row[g / 16] && ans_col[g % 16])
-                    ans_mem[4*g +: 4] <= new_ans;
-        end
-    endgenerate
+    always @(posedge clk)
+        if (init_busy)
+            ans_mem[init_addr] <= 4'd0;
+        else if (apply_any)
+            ans_mem[apply_qp] <= new_ans;
 
-    assign ans_ptr = ans_mem[4*ans_qp +: 4];
+    assign ans_ptr = ans_mem[ans_qp];
 
     // per-port state
     reg  [1:0]   port_state [0:3];
