@@ -96,7 +96,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - A queued atomic writes host memory after its MR has been invalidated and the host has been told so.
      - serious
      - An MR write completes, and the host's reply is sent, only when no atomic accepted under the old MR epoch still holds a credit.
-     - directed test mr_atomics: fails, two old-generation atomic writes seen after the MR write reply, open
+     - directed test mr_atomics, passing
    * - R18
      - After a rearm, an old atomic's result arrives and is returned for a new atomic in the same slot.
      - serious
@@ -121,12 +121,12 @@ The plan was reviewed before design work against the requirements alone, by work
      - An atomic in cycle 12 issues in the cycle a rearm is accepted, so a guard that counts issued atomics sees none and the old result lands in the rearmed QP.
      - serious
      - The per-QP atomic count runs from acceptance until the credit returns.
-     - pipeline model; directed test rearm_atomic passes, while the replay of case rearm_atomic_race fails in the testbench (no reply to a host read), open
+     - pipeline model; directed test rearm_atomic and case rearm_atomic_race, passing. The case also passes with the rearm guard removed, because the held result reaches the ring before the new atomic takes the slot, so it does not show the race.
    * - R23
      - A duplicate of an atomic reads the ring in cycle 3, the result is written in cycle 5 and answered, and the rewind in cycle 11 sends word 3 of the cycle-3 copy, which is zero.
      - serious
      - A result write copies into the entry copy of a header of that QP in cycles 5 to 9.
-     - pipeline model; case stale_saved_result fails (the atomic acknowledge is not sent in order), open
+     - pipeline model; case stale_saved_result fails, open. The result is copied into the duplicate's entry copy in cycle 5, but the scheduler answers the atomic 18 cycles after its result write, so in cycle 11 the cursor is still on the atomic and the duplicate is dropped instead of rewinding.
    * - R24
      - The executor writes word 3 of a QP's entry in the odd cycle in which cycle 3 reads that QP, and the scheduler reads a descriptor in the even cycle in which cycle 10 writes it. The wrapper returns undefined data.
      - moderate

@@ -54,14 +54,14 @@ Records wait in a FIFO of three banks, each a 1,024-row sram_ecc of two (72,64) 
 
 A gap marker takes the first write slot of its cycle, so in a cycle with a pending marker only two events can be written. The marker is written in the first cycle with room after a loss, and its count covers every record lost since the previous record was written.
 
-The spill drains at most one record a cycle and sustains 6.25 million records a second (100 MB/s) in the memory budget, 0.125 records per core cycle. Over that rate the FIFO absorbs a burst of three events a cycle for 3,072 / 2.875 = 1,068 cycles (21 µs), and of one event a cycle for 3,072 / 0.875 = 3,511 cycles (70 µs). Beyond that, records are dropped and counted.
+A stripe starts at most once every 256 enabled cycles, so the spill writes at most 6.25 million records a second (100 MB/s), its share of the memory budget, or 0.125 records per core cycle. Within a stripe it drains one record a cycle. Over that rate the FIFO absorbs a burst of three events a cycle for 3,072 / 2.875 = 1,068 cycles (21 µs), and of one event a cycle for 3,072 / 0.875 = 3,511 cycles (70 µs). Beyond that, records are dropped and counted.
 
 Spill
 -----
 
 The trace region runs from host address 0x7000000 to 0x7FFFFFF, 2^24 bytes, 32,768 stripes of 512 bytes and 1,048,576 records, which is 168 ms at 6.25 million records a second. It is used as a ring, and the spill wraps from 0x7FFFE00 to 0x7000000 without a pause.
 
-The spill writes whole stripes: one request on treq with the stripe's address and 32 beats of one record each on twd. The request and the beats are offered independently and may be accepted in either order. The next stripe's request is offered only when both are complete. A stripe starts when 32 records are waiting. When the unit is not capturing and no gap marker is pending, a partial stripe is started with the records present and filled up with pad records, so that a stopped capture always reaches memory and TRACE_POINTER stays on a stripe boundary.
+The spill writes whole stripes: one request on treq with the stripe's address and 32 beats of one record each on twd. The request and the beats are offered independently and may be accepted in either order. The next stripe's request is offered only when both are complete and 256 cycles after the previous stripe started. A stripe starts when 32 records are waiting. When the unit is not capturing and no gap marker is pending, a partial stripe is started with the records present and filled up with pad records, so that a stopped capture always reaches memory and TRACE_POINTER stays on a stripe boundary.
 
 Registers
 ---------
@@ -104,4 +104,4 @@ The spill handshakes are qualified with the unit's clock enable, so the unit com
 Verification
 ------------
 
-The unit testbench drives random events on all three streams against a reference model of the trigger rules and checks every spilled record field by field. Gap markers must account for exactly the events that are missing, the drop total must equal the sum of the gap counts, and every stripe must carry 32 beats at the next address of the ring. It covers a start on a ring event of one QP with code masks and a stop on a scheduler event, a count stop under overload with a slow memory, the wrap at 16 MB and a fully stalled memory. The wrap normally starts from a stripe counter preloaded near the end of the region. The full 16 MB run (+full_wrap) runs in Verilator in a few seconds and is too slow for Icarus.
+The unit testbench drives random events on all three streams against a reference model of the trigger rules and checks every spilled record field by field. Gap markers must account for exactly the events that are missing, the drop total must equal the sum of the gap counts, every stripe must carry 32 beats at the next address of the ring, and stripe requests must be at least 256 cycles apart. It covers a start on a ring event of one QP with code masks and a stop on a scheduler event, a count stop under overload with a slow memory, the wrap at 16 MB and a fully stalled memory. The wrap normally starts from a stripe counter preloaded near the end of the region. The full 16 MB run (+full_wrap) takes about 20 seconds in Verilator and is too slow for Icarus.

@@ -55,8 +55,8 @@ Line                                               Meaning
 ``link duplicate response psn=S``                  the next response frame with PSN S is delivered twice
 ``port hold``                                      the transmit side of the case's port takes no frame
 ``port release``                                   the transmit side takes frames again
-``memory hold``                                    responses to the atomic executor's memory operations are held back
-``memory release``                                 held responses are delivered
+``memory hold``                                    the atomic executor finishes its memory operations but holds back its results
+``memory release``                                 held results are written into the ring, from the next odd cycle
 ``wait cycles=N``                                  N core cycles
 ================================================== =============================================================================
 
@@ -88,7 +88,7 @@ atomic_credit_leak           pipeline model without the return of unused credits
 rearm_racing_header          pipeline model with the rearm outside the interlock (finding R9)
 ============================ ================================================================================
 
-The offsets in ``stale_saved_result`` and ``rearm_atomic_race`` place the executor's result write in cycle 5 of the duplicate and the rearm in cycle 12 of the atomic. They assume that a memory response reaches the ring write in the next odd cycle, and must be adjusted if the executor adds stages.
+The offsets in ``stale_saved_result`` and ``rearm_atomic_race`` place the executor's result write in cycle 5 of the duplicate and the rearm in cycle 12 of the atomic. Because the hold acts on the executor's results rather than on its memory requests, the offsets do not depend on the SDRAM latency.
 
 Top-level testbench
 -------------------

@@ -1,6 +1,7 @@
 module trace_spill #(
-    parameter SLOTS   = 3072,
-    parameter LATENCY = 2
+    parameter SLOTS      = 3072,
+    parameter LATENCY    = 2,
+    parameter STRIPE_GAP = 256
 ) (
     input  wire         clk,
     input  wire         clk_en,
@@ -30,7 +31,8 @@ module trace_spill #(
     output wire [127:0] twd_data
 );
 
-    localparam SKID = LATENCY + 2;
+    localparam       SKID     = LATENCY + 2;
+    localparam [8:0] GAP_LOAD = STRIPE_GAP - 1;
 
     reg  [12:0]  avail;
     reg          active;
@@ -40,6 +42,7 @@ module trace_spill #(
     reg  [14:0]  stripe_index;
     reg          wrap_seen;
     reg  [37:0]  pad_time;
+    reg  [8:0]   stripe_wait;
 
     reg  [1:0]   bank;
     reg  [9:0]   row;
@@ -50,9 +53,11 @@ module trace_spill #(
     reg  [1:0]   skid_tail;
     reg  [2:0]   skid_count;
 
-    // stripe start
+    // stripe start; one stripe of 32 records every 256 cycles is the 100 MB/s
+    // that the memory budget gives the spill, counted from the previous start
     wire        full_stripe = avail >= 13'd32;
-    wire        start       = clk_en && !active && (full_stripe || (flush && avail != 13'd0));
+    wire        start       = clk_en && !active && stripe_wait == 9'd0 &&
+                              (full_stripe || (flush && avail != 13'd0));
     wire [5:0]  claim       = full_stripe ? 6'd32 : avail[5:0];
 
     // record reads
@@ -78,11 +83,17 @@ module trace_spill #(
             stripe_index <= 15'd0;
             wrap_seen    <= 1'b0;
             pad_time     <= 38'd0;
+            stripe_wait  <= 9'd0;
             bank         <= 2'd0;
             row          <= 10'd0;
             in_flight    <= 3'd0;
         end else if (clk_en) begin
             avail <= avail + {11'd0, landed} - (start ? {7'd0, claim} : 13'd0);
+
+            if (start)
+                stripe_wait <= GAP_LOAD;
+            else if (stripe_wait != 9'd0)
+                stripe_wait <= stripe_wait - 9'd1;
 
             if (start) begin
                 active     <= 1'b1;

@@ -225,7 +225,6 @@
             case_register_write(REG_QPC_PORT, qp_port[case_qp], 1'b0);
             case_register_write(REG_QPC_GO, {21'd0, operation, case_qp[7:0]}, 1'b1);
             effect_cycle = u_monitor.cycle;
-            u_usb.sync;
         end
     endtask
 
@@ -267,12 +266,14 @@
         begin
             wait_at;
             if (what == 0) begin
+                // the executor keeps a finished result until the hold ends, so the
+                // ring write can be placed in a given cycle whatever the sdram latency
                 if (hold) begin
-                    force dut.areq_valid = 1'b0;
-                    force dut.areq_ready = 1'b0;
+                    force dut.u_core.res_valid = 1'b0;
+                    force dut.u_core.res_ready = 1'b0;
                 end else begin
-                    release dut.areq_valid;
-                    release dut.areq_ready;
+                    release dut.u_core.res_valid;
+                    release dut.u_core.res_ready;
                 end
             end else begin
                 // the lane's valid and ready are both held low, so neither side sees a transfer

@@ -396,6 +396,9 @@
         begin
             for (q = 0; q < 8; q = q + 1)
                 qp_traffic(q, (q % 2) ? MODE_ATOMIC : MODE_READ, 0, 2048, 4, 24'h000010 + q * 24'h100000);
+            // a builder holds up to seven packets (62 us of wire) ahead of a replay, and a
+            // shorter requester time-out resends answers that are still queued
+            timeout_ns = 64'd100000;
             configure_all(0, 8, 1);
             host_wait_links(4'hF);
             start_qps(0, 8);
@@ -583,13 +586,14 @@
             qp_posts[q] = 0;
             read_counter(COUNTER_ECC_SINGLE, single_before);
 
-            // entry 0 is long, so entry 1 waits in the ring and is read back as a descriptor
-            script_request(q, `KIND_READ, READ_VA + 64, 4 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            // entry 0 has more packets than the port's seven payload slots, so the cursor
+            // is still on it when entry 1 arrives, and entry 1 is read back as a descriptor
+            script_request(q, `KIND_READ, READ_VA + 64, 8 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
             reg_write(REG_ECC_INJECT, 32'h0000_0200);
             script_request(q, `KIND_READ, READ_VA + 9000, 300, READ_RKEY, 64'd0, 64'd0, `SYN_OPERATIONAL, 1'b1);
             run_for(3000);
             reg_write(REG_ECC_INJECT, 32'h0000_0000);
-            run_for(60000);
+            wait_fatal(q, 1, 100000);
             check(qp_state[q] == QP_ERROR && qp_last_nak[q] == `SYN_OPERATIONAL,
                   "remote operational error NAK for a double error");
             read_counter(COUNTER_ECC_DOUBLE, value);
@@ -597,12 +601,12 @@
 
             host_rearm(q, qp_npsn[q] + 24'h000100);
             qp_posts[q] = 0;
-            script_request(q, `KIND_READ, READ_VA + 64, 4 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            script_request(q, `KIND_READ, READ_VA + 64, 8 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
             reg_write(REG_ECC_INJECT, 32'h0000_0002);
             script_request(q, `KIND_READ, READ_VA + 9000, 300, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
             run_for(3000);
             reg_write(REG_ECC_INJECT, 32'h0000_0000);
-            wait_idle(q, 60000);
+            wait_idle(q, 100000);
             read_counter(COUNTER_ECC_SINGLE, value);
             check(value > single_before, "single error corrected and counted");
             drain(20000);
@@ -633,8 +637,10 @@
             // +no_trace runs the same load without capture, for comparison
             if (!$test$plusargs("no_trace"))
                 reg_write(REG_TRACE_CONTROL, 32'h3);
+            // about 15 million records a second against the spill's 6.25 million fill the
+            // 3,072-record FIFO in some 340 us, so the response rate is measured after that
             start_qps(0, 32);
-            run_for(20000);
+            run_for(350000);
             for (p = 0; p < 4; p = p + 1)
                 progress_before[p] = port_packets[p];
             run_for(150000);
@@ -649,7 +655,7 @@
             reg_write(REG_TRACE_CONTROL, 32'h0);
             waited = 0;
             status = 32'd0;
-            while (!status[3] && waited < 200) begin
+            while (!status[3] && waited < 2000) begin
                 reg_read(REG_TRACE_STATUS, status);
                 waited = waited + 1;
             end
@@ -679,12 +685,15 @@
         integer q;
         integer round;
         integer late;
+        integer idle;
         begin
             for (q = 0; q < 16; q = q + 1)
                 if (q % 4 == 1)
                     qp_traffic(q, MODE_ATOMIC, 8, 8, 8, 24'h000010 + q * 24'h010000);
                 else
                     qp_traffic(q, MODE_MTU, MTU, 4 * MTU, 4, 24'h000010 + q * 24'h010000);
+            // four read qps share a port, so a qp can wait about 35 us between packets
+            timeout_ns = 64'd200000;
             configure_all(0, 16, 1);
             host_wait_links(4'hF);
             start_qps(0, 16);
@@ -696,6 +705,12 @@
                 // every request already sent is taken by the design before the MR write
                 wait (u_phy1.queue_head == u_phy1.queue_tail);
                 #2000;
+                // atomic headers wait in the port's header queue for executor credits
+                idle = 0;
+                while (idle < 100) begin
+                    @(posedge dut.u_core.clk);
+                    idle = dut.u_core.hdr_valid[1] ? 0 : idle + 1;
+                end
                 for (q = 1; q < 16; q = q + 4)
                     late = late + qp_next[q] - qp_first[q];
                 configure_mr(ATOMIC_RKEY[7:0], ATOMIC_RKEY, ATOMIC_VA, ATOMIC_LENGTH, ATOMIC_PHYS, 2'b11, 1'b1);

@@ -99,7 +99,9 @@ module trace_unit_tb;
     end
 
     // reference: the records that the unit must account for, in order
-    localparam QUEUE = 65536;
+    // a gap marker reaches the spill a full FIFO after it is written, 24,576 cycles
+    // at the spill rate, and the events it covers wait here until then
+    localparam QUEUE = 262144;
     reg [127:0] expected [0:QUEUE-1];
     integer expected_tail = 0;
     integer expected_head = 0;
@@ -150,6 +152,23 @@ module trace_unit_tb;
                 end
             end
         end
+    end
+
+    // the spill offers a stripe at most once every 256 enabled cycles
+    reg        offer_open = 1'b0;
+    reg [37:0] offer_edge = 38'd0;
+    integer    offers = 0;
+    integer    rate_errors = 0;
+
+    always @(posedge clk) begin
+        if (treq_valid && !offer_open) begin
+            if (offers > 0 && edges - offer_edge < 38'd256)
+                rate_errors = rate_errors + 1;
+            offer_edge = edges;
+            offers = offers + 1;
+        end
+        if (treq_valid)
+            offer_open = !treq_ready;
     end
 
     task take_beat(input [127:0] beat);
@@ -384,6 +403,7 @@ module trace_unit_tb;
             check(order_errors == 0, "timestamps in order");
             check(pad_errors == 0, "pads only at a stripe end");
             check(address_errors == 0, "stripe addresses");
+            check(rate_errors == 0, "stripes within the spill rate");
             check(expected_head == expected_tail, what);
             if (expected_head != expected_tail)
                 $display("     accounted %0d of %0d", expected_head, expected_tail);
@@ -463,7 +483,7 @@ module trace_unit_tb;
         check(state_now == 3'd4, "stopped after the count");
         check(expected_tail > events_offered, "count scenario produced events");
         twd_rate = 100;
-        settle(20000);
+        settle(40000);
         check(gap_markers > 0, "overflow wrote gap markers");
         check(dropped_now == gap_total - dropped_before, "drop total matches the gap markers");
         account("every event written or counted");
@@ -491,7 +511,7 @@ module trace_unit_tb;
                 run_random(200, 100);
         end
         check(wrapped_now, "wrapped status");
-        disarm_and_drain(20000);
+        disarm_and_drain(40000);
         account("wrap run accounted");
         check(wrap_step_seen, "stripe after 0x7FFFE00 went to 0x7000000");
 
@@ -511,7 +531,7 @@ module trace_unit_tb;
         $display("     stalled: %0d events, %0d dropped", expected_tail - dropped_before, dropped_now);
         twd_rate = 100;
         treq_rate = 100;
-        disarm_and_drain(20000);
+        disarm_and_drain(40000);
         account("stalled run accounted");
 
         $display("trace_unit_tb: %0d passed, %0d failed", passed, failed);
