@@ -38,7 +38,7 @@ An atomic access is one burst. A read returns the half of the beat selected by a
 Core side
 ---------
 
-Each core cycle the front end accepts at most one request, granted round-robin among the fetch, atomic, host and trace ports. A request is granted only when its device's command crossing and pending queue both have room and the SDRAM domain is out of reset, and a write also needs room in the write-data crossing. While a trace stripe's 32 beats are still arriving, no atomic or host write to that device is granted, because write data must reach the controller in command order.
+Each port of the front end takes a request into a register of its own, so no port's ready depends on another port or on the crossings. A port is ready when its register is empty and both domains are out of reset, so a port takes at most one request every second cycle. Each core cycle the front end grants at most one held request, round-robin among the fetch, atomic, host and trace registers. A request is granted only when its device's command crossing and pending queue both have room, and a write also needs room in the write-data crossing. A request still held when the SDRAM domain resets is granted into the pending queue without a command and completes as failed, as the entries already queued do (see below). While a trace stripe's 32 beats are still arriving, no atomic or host write to that device is granted, because write data must reach the controller in command order.
 
 Every command leaves an entry in its device's pending queue: the kind, the tag, the last beat number and the lane. The controller completes commands in order, one return entry per read burst and one acknowledge per write command, so each device's queue head names what the next return entry belongs to. The return merge takes one entry a cycle from the two heads, alternating when both are ready, and registers it onto ret_*, arsp_* or hrsp_*. Returns are in order per device, and the two devices interleave freely. A trace acknowledge is dropped.
 

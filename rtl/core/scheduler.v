@@ -71,6 +71,12 @@ module scheduler #(
         if (!rst_n) odd_cycle <= 1'b0;
         else        odd_cycle <= !odd_cycle;
 
+    // link state, registered here because it comes from the ports' corner of the die
+    reg [3:0] link_live;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) link_live <= 4'd0;
+        else        link_live <= link_up;
+
     // context clear after reset
     reg       init_busy;
     reg [7:0] init_addr;
@@ -364,7 +370,7 @@ module scheduler #(
     generate
         for (g = 0; g < 4; g = g + 1) begin : clear_view
             assign port_slot_free[g] = slot_busy[g] != 7'h7f;
-            assign port_clear[g]     = !init_busy && link_up[g] && list_empty[g] &&
+            assign port_clear[g]     = !init_busy && link_live[g] && list_empty[g] &&
                                        port_state[g] == S_IDLE && parked[g] == 9'd0 &&
                                        !pkt_full[g] && !job_busy[g] && port_slot_free[g] &&
                                        fetch_free && qerr_count != 3'd4;
@@ -834,7 +840,7 @@ module scheduler #(
 
     always @* begin
         for (port_index = 0; port_index < 4; port_index = port_index + 1)
-            turn_ok[port_index] = link_up[port_index] && port_slot_free[port_index] &&
+            turn_ok[port_index] = link_live[port_index] && port_slot_free[port_index] &&
                                   !pkt_full[port_index] && !job_busy[port_index] && qerr_count <= 3'd2 &&
                                   ((port_state[port_index] == S_IDLE && list_ready[port_index]) ||
                                    port_state[port_index] == S_RETRY);

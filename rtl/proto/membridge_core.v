@@ -76,21 +76,100 @@ module membridge_core (
     wire [ENTRY_W-1:0] head_data [0:1];
     wire [1:0] queue_pop;
 
-    // client eligibility
-    wire fetch_device  = fetch_addr[9];
-    wire atomic_device = areq_addr[9];
-    wire host_device   = hreq_addr[9];
-    wire trace_target  = treq_addr[9];
+    // request registers, one per client, so that no client's handshake runs
+    // combinationally through the arbitration. A client can present a request
+    // every second cycle, and none is taken while either domain is in reset.
+    // A request held when the SDRAM domain resets is granted without a
+    // command and completes as failed, like the entries already queued.
+    reg                fetch_held;
+    reg  [26:0]        fetch_addr_q;
+    reg  [5:0]         fetch_beats_q;
+    reg  [`TAG_W-1:0]  fetch_tag_q;
+    reg                atomic_held;
+    reg                areq_write_q;
+    reg  [26:0]        areq_addr_q;
+    reg  [63:0]        areq_data_q;
+    reg  [3:0]         areq_tag_q;
+    reg                host_held;
+    reg                hreq_write_q;
+    reg  [26:0]        hreq_addr_q;
+    reg  [31:0]        hreq_data_q;
+    reg                trace_held;
+    reg  [26:0]        treq_addr_q;
 
-    wire fetch_ok  = fetch_valid && sdram_live && cmd_ready[fetch_device] && queue_room[fetch_device];
-    wire atomic_ok = areq_valid && sdram_live && cmd_ready[atomic_device] && queue_room[atomic_device]
-                     && (!areq_write || (wdata_ready[atomic_device]
-                                         && !(trace_active && trace_device == atomic_device)));
-    wire host_ok   = hreq_valid && sdram_live && cmd_ready[host_device] && queue_room[host_device]
-                     && (!hreq_write || (wdata_ready[host_device]
-                                         && !(trace_active && trace_device == host_device)));
-    wire trace_ok  = treq_valid && sdram_live && !trace_active && cmd_ready[trace_target]
-                     && queue_room[trace_target];
+    wire [3:0] grant_w;
+
+    assign fetch_ready = rst_n && !fetch_held && sdram_live;
+    assign areq_ready  = rst_n && !atomic_held && sdram_live;
+    assign hreq_ready  = rst_n && !host_held && sdram_live;
+    assign treq_ready  = rst_n && !trace_held && sdram_live;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            fetch_held  <= 1'b0;
+            atomic_held <= 1'b0;
+            host_held   <= 1'b0;
+            trace_held  <= 1'b0;
+        end else begin
+            if (fetch_valid && fetch_ready)
+                fetch_held <= 1'b1;
+            else if (grant_w[0])
+                fetch_held <= 1'b0;
+
+            if (areq_valid && areq_ready)
+                atomic_held <= 1'b1;
+            else if (grant_w[1])
+                atomic_held <= 1'b0;
+
+            if (hreq_valid && hreq_ready)
+                host_held <= 1'b1;
+            else if (grant_w[2])
+                host_held <= 1'b0;
+
+            if (treq_valid && treq_ready)
+                trace_held <= 1'b1;
+            else if (grant_w[3])
+                trace_held <= 1'b0;
+        end
+
+    always @(posedge clk) begin
+        if (fetch_valid && fetch_ready) begin
+            fetch_addr_q  <= fetch_addr;
+            fetch_beats_q <= fetch_beats;
+            fetch_tag_q   <= fetch_tag;
+        end
+        if (areq_valid && areq_ready) begin
+            areq_write_q <= areq_write;
+            areq_addr_q  <= areq_addr;
+            areq_data_q  <= areq_data;
+            areq_tag_q   <= areq_tag;
+        end
+        if (hreq_valid && hreq_ready) begin
+            hreq_write_q <= hreq_write;
+            hreq_addr_q  <= hreq_addr;
+            hreq_data_q  <= hreq_data;
+        end
+        if (treq_valid && treq_ready)
+            treq_addr_q <= treq_addr;
+    end
+
+    // client eligibility
+    wire fetch_device  = fetch_addr_q[9];
+    wire atomic_device = areq_addr_q[9];
+    wire host_device   = hreq_addr_q[9];
+    wire trace_target  = treq_addr_q[9];
+
+    wire fetch_ok  = fetch_held && queue_room[fetch_device] && (!sdram_live || cmd_ready[fetch_device]);
+    wire atomic_ok = atomic_held && queue_room[atomic_device]
+                     && (!sdram_live || (cmd_ready[atomic_device]
+                                         && (!areq_write_q || (wdata_ready[atomic_device]
+                                             && !(trace_active && trace_device == atomic_device)))));
+    wire host_ok   = host_held && queue_room[host_device]
+                     && (!sdram_live || (cmd_ready[host_device]
+                                         && (!hreq_write_q || (wdata_ready[host_device]
+                                             && !(trace_active && trace_device == host_device)))));
+    wire trace_ok  = trace_held && !trace_active && queue_room[trace_target]
+                     && (!sdram_live || cmd_ready[trace_target]);
 
     // round-robin grant
     reg  [1:0] turn;
@@ -109,10 +188,7 @@ module membridge_core (
         grant = (|eligible) ? (4'b0001 << (offset + turn)) : 4'b0000;
     end
 
-    assign fetch_ready = grant[0];
-    assign areq_ready  = grant[1];
-    assign hreq_ready  = grant[2];
-    assign treq_ready  = grant[3];
+    assign grant_w = grant;
 
     // translation: device word address is {addr[26:10], addr[8:2]}
     reg  [26:0] grant_addr;
@@ -123,28 +199,28 @@ module membridge_core (
     reg  [1:0]  grant_lane;
 
     always @(*) begin
-        grant_addr  = fetch_addr;
+        grant_addr  = fetch_addr_q;
         grant_write = 1'b0;
-        grant_last  = fetch_beats[4:0] - 5'd1;
+        grant_last  = fetch_beats_q[4:0] - 5'd1;
         grant_kind  = KIND_FETCH;
-        grant_tag   = fetch_tag;
+        grant_tag   = fetch_tag_q;
         grant_lane  = 2'd0;
         if (grant[1]) begin
-            grant_addr  = areq_addr;
-            grant_write = areq_write;
+            grant_addr  = areq_addr_q;
+            grant_write = areq_write_q;
             grant_last  = 5'd0;
             grant_kind  = KIND_ATOMIC;
-            grant_tag   = {8'd0, areq_tag};
-            grant_lane  = {areq_addr[3], 1'b0};
+            grant_tag   = {8'd0, areq_tag_q};
+            grant_lane  = {areq_addr_q[3], 1'b0};
         end else if (grant[2]) begin
-            grant_addr  = hreq_addr;
-            grant_write = hreq_write;
+            grant_addr  = hreq_addr_q;
+            grant_write = hreq_write_q;
             grant_last  = 5'd0;
             grant_kind  = KIND_HOST;
             grant_tag   = 12'd0;
-            grant_lane  = hreq_addr[3:2];
+            grant_lane  = hreq_addr_q[3:2];
         end else if (grant[3]) begin
-            grant_addr  = treq_addr;
+            grant_addr  = treq_addr_q;
             grant_write = 1'b1;
             grant_last  = 5'd31;
             grant_kind  = KIND_TRACE;
@@ -155,22 +231,23 @@ module membridge_core (
 
     wire granted = |grant;
     wire grant_device = grant_addr[9];
+    wire issued  = granted && sdram_live;
 
     assign cmd_data  = {grant_write, grant_addr[13:12], grant_addr[26:14], grant_addr[11:10], grant_addr[8:4],
                         grant_last};
-    assign cmd_valid = {granted && grant_device, granted && !grant_device};
+    assign cmd_valid = {issued && grant_device, issued && !grant_device};
 
     wire [ENTRY_W-1:0] entry = {grant_lane, grant_last, grant_tag, grant_write, grant_kind};
 
     // write data beats, mask bit set for a byte left alone
-    wire        single_write = (grant[1] && areq_write) || (grant[2] && hreq_write);
-    wire [15:0] atomic_mask  = areq_addr[3] ? 16'h00ff : 16'hff00;
-    wire [15:0] host_mask    = ~(16'h000f << {hreq_addr[3:2], 2'b00});
+    wire        single_write = sdram_live && ((grant[1] && areq_write_q) || (grant[2] && hreq_write_q));
+    wire [15:0] atomic_mask  = areq_addr_q[3] ? 16'h00ff : 16'hff00;
+    wire [15:0] host_mask    = ~(16'h000f << {hreq_addr_q[3:2], 2'b00});
     wire        trace_beat   = twd_valid && twd_ready && !trace_discard;
 
     assign twd_ready   = trace_active && sdram_live && (trace_discard || wdata_ready[trace_device]);
-    wire [143:0] single_beat = grant[1] ? {atomic_mask, areq_data, areq_data}
-                                        : {host_mask, hreq_data, hreq_data, hreq_data, hreq_data};
+    wire [143:0] single_beat = grant[1] ? {atomic_mask, areq_data_q, areq_data_q}
+                                        : {host_mask, hreq_data_q, hreq_data_q, hreq_data_q, hreq_data_q};
     wire [143:0] trace_word  = {16'h0000, twd_data};
 
     assign wdata       = {(trace_beat && trace_device) ? trace_word : single_beat,
@@ -193,7 +270,7 @@ module membridge_core (
                 trace_active  <= 1'b1;
                 trace_device  <= trace_target;
                 trace_left    <= 5'd31;
-                trace_discard <= 1'b0;
+                trace_discard <= !sdram_live;
             end else if (twd_valid && twd_ready) begin
                 trace_left <= trace_left - 5'd1;
                 if (trace_left == 5'd0)
@@ -212,7 +289,7 @@ module membridge_core (
         for (d = 0; d < 2; d = d + 1) begin : device
             membridge_queue #(.WIDTH(ENTRY_W), .ADDR_W(5)) queue (
                 .clk(clk), .rst_n(rst_n),
-                .push(cmd_valid[d] && cmd_ready[d]), .push_data(entry), .room(queue_room[d]),
+                .push(granted && grant_device == d), .push_data(entry), .room(queue_room[d]),
                 .fail(!sdram_live),
                 .head_valid(head_valid[d]), .head_data(head_data[d]), .head_failed(head_failed[d]),
                 .pop(queue_pop[d])
@@ -300,9 +377,9 @@ module membridge_core (
             errors    <= 32'd0;
             refreshes <= 32'd0;
         end else begin
-            if (granted && !grant_write)
+            if (issued && !grant_write)
                 reads[grant_device] <= reads[grant_device] + 32'd1;
-            if (granted && grant_write)
+            if (issued && grant_write)
                 writes[grant_device] <= writes[grant_device] + 32'd1;
             if (served_error)
                 errors <= errors + 32'd1;
