@@ -268,7 +268,7 @@ The goodput test reports, per port, the in-order unique payload delivered over t
 Scenario replay
 ~~~~~~~~~~~~~~~
 
-``+test=case`` applies a scenario line by line to its QP with the requester in passive mode, so that it sends only what the scenario asks for. A request line waits until the monitor sees the validator accept that QP and PSN, or until the link drops it. A host command with ``at=+N`` has every byte but the last placed in the FIFO model beforehand, and the last byte is released N core cycles after the previous line took effect. The command reaches the validator after the host port's own latency, which the scenario offsets do not include. ``port hold`` forces valid and ready of the case port's transmit lane low at the port instance (``dut.g_port[p].u_port``), so neither side sees a transfer. ``memory hold`` forces areq_valid and areq_ready low at the top level. It holds the executor's memory requests rather than their responses, because a response has no handshake that the testbench could hold without losing it, so the result of a held atomic is written later than the case offsets assume. Atomic values are not compared with the reference model in passive mode, since the scenario's own checks judge them. Every response the design sends for the QP is logged before any injected loss, and the ``responder`` checks are evaluated against that log at the end.
+``+test=case`` applies a scenario line by line to its QP with the requester in passive mode, so that it sends only what the scenario asks for. A request line waits until the monitor sees the validator accept that QP and PSN, or until the link drops it. A host command with ``at=+N`` has every byte but the last placed in the FIFO model beforehand, and the last byte is released N core cycles after the previous line took effect. The command reaches the validator after the host port's own latency, which the scenario offsets do not include. ``port hold`` forces valid and ready of the case port's transmit lane low at the port instance (``dut.g_port[p].u_port``), so neither side sees a transfer. ``memory hold`` forces the executor's result handshake to the validator (res_valid and res_ready in the core) low, so the executor finishes its memory operations but writes no result into the ring until ``memory release``. Atomic values are not compared with the reference model in passive mode, since the scenario's own checks judge them. Every response the design sends for the QP is logged before any injected loss, and the ``responder`` checks are evaluated against that log at the end.
 
 Running
 ~~~~~~~

@@ -78,7 +78,8 @@ module atomic_exec #(
         .raddr         (queue_rd),
         .rdata         (queue_rdata),
         .err_single    (),
-        .err_double    ()
+        .err_double    (),
+        .syndrome      ()
     );
 
     // operations in flight; op_original holds the compare data until the

@@ -245,7 +245,8 @@ module resp_builder #(
         .raddr         (base + {2'd0, read_row}),
         .rdata         (read_data),
         .err_single    (read_single),
-        .err_double    (read_double)
+        .err_double    (read_double),
+        .syndrome      ()
     );
 
     // frame stream state

@@ -346,7 +346,8 @@ module rx_parser #(
         .raddr         ({read_slot, read_row}),
         .rdata         (read_data),
         .err_single    (read_single),
-        .err_double    (read_double)
+        .err_double    (read_double),
+        .syndrome      ()
     );
 
     // header register

@@ -59,7 +59,8 @@ module sched_lists (
         .raddr         (head[pop_port]),
         .rdata         (next_rdata),
         .err_single    (),
-        .err_double    ()
+        .err_double    (),
+        .syndrome      ()
     );
 
     integer p;

@@ -156,7 +156,8 @@ module scheduler #(
         .raddr         (ctx_raddr),
         .rdata         (ctx_rdata),
         .err_single    (),
-        .err_double    ()
+        .err_double    (),
+        .syndrome      ()
     );
 
     wire         conn_we    = conw_valid && reg_phase;
@@ -183,7 +184,8 @@ module scheduler #(
         .raddr         (ctx_raddr),
         .rdata         (conn_rdata),
         .err_single    (),
-        .err_double    ()
+        .err_double    (),
+        .syndrome      ()
     );
 
     // an apply reaches the row one cycle later, from a register, to keep the

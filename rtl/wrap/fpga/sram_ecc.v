@@ -2,7 +2,8 @@ module sram_ecc #(
     parameter DEPTH   = 256,
     parameter WORDS   = 1,
     parameter LATENCY = 2,
-    parameter ADDR_W  = 8
+    parameter ADDR_W  = 8,
+    parameter CORRECT = -1
 ) (
     input  wire                  clk,
     input  wire                  clk_en,
@@ -18,7 +19,8 @@ module sram_ecc #(
     input  wire [ADDR_W-1:0]     raddr,
     output wire [64*WORDS-1:0]   rdata,
     output wire [WORDS-1:0]      err_single,
-    output wire [WORDS-1:0]      err_double
+    output wire [WORDS-1:0]      err_double,
+    output wire [8*WORDS-1:0]    syndrome
 );
 
     localparam WIDTH = 72 * WORDS;
@@ -118,14 +120,15 @@ module sram_ecc #(
         if (clk_en)
             fresh <= re_a;
 
-    secded72_read #(.WORDS(WORDS), .LATENCY(LATENCY - AHEAD)) decode (
+    secded72_read #(.WORDS(WORDS), .LATENCY(LATENCY - AHEAD), .CORRECT(CORRECT)) decode (
         .clk        (clk),
         .clk_en     (clk_en),
         .fresh      (fresh),
         .codeword   (macro_q),
         .rdata      (rdata),
         .err_single (err_single),
-        .err_double (err_double)
+        .err_double (err_double),
+        .syndrome   (syndrome)
     );
 
 endmodule
