@@ -12,7 +12,7 @@ INCLUDE := -Irtl/include
 LINT_FLAGS := --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	-Wno-PINCONNECTEMPTY $(INCLUDE) --top-module arouca_top
 
-.PHONY: ci lint unit sim sim-fpga sim-asic events synth pack pnr seeds model mutants \
+.PHONY: directed ci lint unit sim sim-fpga sim-asic events synth pack pnr seeds model mutants \
 	release coverage netlist-smoke four-state goodput clean
 
 ci:
@@ -38,6 +38,23 @@ sim-fpga sim-asic: sim-%:
 
 events:
 	python3 scripts/compare_events.py $(BUILD)/sim-fpga/events.log $(BUILD)/sim-asic/events.log
+
+# directed top-level tests and model cases, outside CI
+DIRECTED = rewind_post boundaries rearm_race mr_change rearm_atomic short_resets ecc trace mr_atomics sdram_reset_atomic
+CASES = $(basename $(notdir $(wildcard tests/cases/*.case)))
+
+directed:
+	mkdir -p $(BUILD)/directed && rm -f $(BUILD)/directed/summary.txt
+	for t in $(DIRECTED); do \
+		( bash tb/top/run.sh $(SIMULATOR) fpga $$t $(BUILD)/directed/$$t > $(BUILD)/directed-$$t.log 2>&1; \
+		  echo "$$t exit $$?: $$(tail -n 1 $(BUILD)/directed-$$t.log)" >> $(BUILD)/directed/summary.txt ) & \
+	done; \
+	for c in $(CASES); do \
+		( bash tb/top/run.sh $(SIMULATOR) fpga case $(BUILD)/directed/case-$$c +case=tests/cases/$$c.case > $(BUILD)/directed-case-$$c.log 2>&1; \
+		  echo "case $$c exit $$?: $$(tail -n 1 $(BUILD)/directed-case-$$c.log)" >> $(BUILD)/directed/summary.txt ) & \
+	done; wait
+	sort $(BUILD)/directed/summary.txt
+	! grep -v "exit 0" $(BUILD)/directed/summary.txt > /dev/null
 
 # synthesis and packing
 SYNTH_INPUTS = $(FPGA_FILES) rtl/include/arouca_defs.vh flow/files_fpga.f flow/synth.tcl flow/synth.sh

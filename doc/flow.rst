@@ -19,6 +19,7 @@ Target            Work                                                          
 ``make mutants``  the planted faults of the mutant table, each of which must be caught  yes
 ``make pnr``      full-size place and route on one seed (SEED, default 1)               no
 ``make seeds``    place and route on seeds 1 to 4 side by side                          no
+``make directed`` the directed top-level tests and model cases, Icarus, FPGA face       no
 ``make model``    the Murphi models of the replay protocol                              no
 ``make release``  seeds, coverage, netlist smoke test, four-state run, goodput, model   no
 ================= ===================================================================== ==========

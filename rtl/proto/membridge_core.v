@@ -99,18 +99,25 @@ module membridge_core (
 
     wire [3:0] grant_w;
 
-    assign fetch_ready = rst_n && !fetch_held && sdram_live;
-    assign areq_ready  = rst_n && !atomic_held && sdram_live;
-    assign hreq_ready  = rst_n && !host_held && sdram_live;
-    assign treq_ready  = rst_n && !trace_held && sdram_live;
+    // open from the first edge after the core reset, a register so that the
+    // reset network is not used as data
+    reg open;
+
+    assign fetch_ready = open && sdram_live && !fetch_held;
+    assign areq_ready  = open && sdram_live && !atomic_held;
+    assign hreq_ready  = open && sdram_live && !host_held;
+    assign treq_ready  = open && sdram_live && !trace_held;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
+            open        <= 1'b0;
             fetch_held  <= 1'b0;
             atomic_held <= 1'b0;
             host_held   <= 1'b0;
             trace_held  <= 1'b0;
         end else begin
+            open <= sdram_live | open;
+
             if (fetch_valid && fetch_ready)
                 fetch_held <= 1'b1;
             else if (grant_w[0])
@@ -368,6 +375,10 @@ module membridge_core (
 
     wire served_error = serve && failed && final_beat;
 
+    // increments registered, to keep the grant off the counters' carry chains
+    reg       count_read, count_write, count_error;
+    reg       count_device;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reads[0]  <= 32'd0;
@@ -376,12 +387,20 @@ module membridge_core (
             writes[1] <= 32'd0;
             errors    <= 32'd0;
             refreshes <= 32'd0;
+            count_read   <= 1'b0;
+            count_write  <= 1'b0;
+            count_error  <= 1'b0;
+            count_device <= 1'b0;
         end else begin
-            if (issued && !grant_write)
-                reads[grant_device] <= reads[grant_device] + 32'd1;
-            if (issued && grant_write)
-                writes[grant_device] <= writes[grant_device] + 32'd1;
-            if (served_error)
+            count_read   <= issued && !grant_write;
+            count_write  <= issued && grant_write;
+            count_error  <= served_error;
+            count_device <= grant_device;
+            if (count_read)
+                reads[count_device] <= reads[count_device] + 32'd1;
+            if (count_write)
+                writes[count_device] <= writes[count_device] + 32'd1;
+            if (count_error)
                 errors <= errors + 32'd1;
             refreshes <= refreshes + {31'd0, refresh_seen[0]} + {31'd0, refresh_seen[1]};
         end

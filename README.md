@@ -18,6 +18,7 @@ Runs outside CI:
 |---|---|
 | `make pnr SEED=n` | full-size place and route on one seed, with the timing, hold and clock-crossing checks and a placement picture |
 | `make seeds` | seeds 1 to 4 side by side |
+| `make directed` | the directed top-level tests and the model cases of tests/cases (Icarus, FPGA face), with a summary line each |
 | `make model` | the Murphi models of the replay protocol (Debian package rumur) |
 | `make release` | seeds, coverage, netlist smoke test, four-state run, goodput run and the models |
 
