@@ -26,7 +26,7 @@ Host port and register bus                                   1     host_clk,    
 Total                                                                                       54,100    155 of 208 (75%)
 ============================================================ ===== =============== ======== ========= ============================================
 
-The LUT4 figures are estimates. Most of the validator's share is the ring decode. Every column computes the syndromes of its four words and corrects word 0, which the compares use, and the three other words are corrected once, after the pick, so the ring needs 32 syndrome trees but only 8 full correctors and 3 shared ones. The design uses no multipliers, and synthesis must report no MULT18X18D and no ALU54B.
+The LUT4 figures are estimates. Most of the validator's share is the ring decode: 32 (72,64) SECDED decoders of about 170 LUT4 each, about 5,500 LUT4 in all. The design uses no multipliers, and synthesis must report no MULT18X18D and no ALU54B.
 
 Data paths
 ----------
@@ -146,12 +146,10 @@ Cycle            Work
 1 to 2           read the QP state and the MR entry (rkey[7:0]) through the wrapper (latency 2)
 3                classify the PSN, check rkey, MR enable, bounds, access right, QP state and port, translate the
                  address, present the QP to the eight ring columns
-4 to 6           ring read of all eight entries with syndromes and word 0 corrected (wrapper latency 4, data in
-                 cycle 7)
+4 to 6           ring read with full ECC decode of all eight entries (wrapper latency 4, data in cycle 7)
 7                eight range compares (PSN − entry PSN) mod 2^24 < entry COUNT over the valid entries
 8                age-ordered pick, youngest match first, entries with a double error in any word excluded,
-                 correction of words 1 to 3 of the picked entry, and a read of the pipeline's copy of the MR
-                 generations at the picked entry's MR
+                 and a read of the pipeline's copy of the MR generations at the picked entry's MR
 9                decide the action, reading the scheduler's answered-once pointer (ans_ptr) combinationally
 10               write the QP state and, for a new request, the ring entry (words 0 to 3, word 3 zero),
                  and compare the picked entry's generation with the current one (GEN_OK)

@@ -78,8 +78,7 @@ module atomic_exec #(
         .raddr         (queue_rd),
         .rdata         (queue_rdata),
         .err_single    (),
-        .err_double    (),
-        .syndrome      ()
+        .err_double    ()
     );
 
     // operations in flight; op_original holds the compare data until the

@@ -245,8 +245,7 @@ module resp_builder #(
         .raddr         (base + {2'd0, read_row}),
         .rdata         (read_data),
         .err_single    (read_single),
-        .err_double    (read_double),
-        .syndrome      ()
+        .err_double    (read_double)
     );
 
     // frame stream state

@@ -346,8 +346,7 @@ module rx_parser #(
         .raddr         ({read_slot, read_row}),
         .rdata         (read_data),
         .err_single    (read_single),
-        .err_double    (read_double),
-        .syndrome      ()
+        .err_double    (read_double)
     );
 
     // header register

@@ -59,8 +59,7 @@ module sched_lists (
         .raddr         (head[pop_port]),
         .rdata         (next_rdata),
         .err_single    (),
-        .err_double    (),
-        .syndrome      ()
+        .err_double    ()
     );
 
     integer p;

@@ -156,8 +156,7 @@ module scheduler #(
         .raddr         (ctx_raddr),
         .rdata         (ctx_rdata),
         .err_single    (),
-        .err_double    (),
-        .syndrome      ()
+        .err_double    ()
     );
 
     wire         conn_we    = conw_valid && reg_phase;
@@ -184,8 +183,7 @@ module scheduler #(
         .raddr         (ctx_raddr),
         .rdata         (conn_rdata),
         .err_single    (),
-        .err_double    (),
-        .syndrome      ()
+        .err_double    ()
     );
 
     // an apply reaches the row one cycle later, from a register, to keep the

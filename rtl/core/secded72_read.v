@@ -1,7 +1,6 @@
 module secded72_read #(
     parameter WORDS   = 1,
-    parameter LATENCY = 2,
-    parameter CORRECT = -1
+    parameter LATENCY = 2
 ) (
     input  wire                  clk,
     input  wire                  clk_en,
@@ -9,8 +8,7 @@ module secded72_read #(
     input  wire [72*WORDS-1:0]   codeword,
     output wire [64*WORDS-1:0]   rdata,
     output wire [WORDS-1:0]      err_single,
-    output wire [WORDS-1:0]      err_double,
-    output wire [8*WORDS-1:0]    syndrome
+    output wire [WORDS-1:0]      err_double
 );
 
     // fresh marks the cycle in which the macro output first shows a read, which
@@ -75,24 +73,18 @@ module secded72_read #(
         end
     endgenerate
 
-    // correction; a word left out of CORRECT is passed raw with its syndrome,
-    // for a caller that corrects it after a mux
-    localparam WIDTH = 74 * WORDS;
+    // correction
+    localparam WIDTH = 66 * WORDS;
     wire [WIDTH-1:0] decoded;
     generate
         for (w = 0; w < WORDS; w = w + 1) begin : correct
-            wire [63:0] corrected;
-
             secded72_correct corrector (
                 .data         (split_data[64*w +: 64]),
                 .syndrome     (split_syndrome[8*w +: 8]),
-                .corrected    (corrected),
+                .corrected    (decoded[64*w +: 64]),
                 .single_error (decoded[64*WORDS + w]),
                 .double_error (decoded[65*WORDS + w])
             );
-
-            assign decoded[64*w +: 64]           = CORRECT[w] ? corrected : split_data[64*w +: 64];
-            assign decoded[66*WORDS + 8*w +: 8] = split_syndrome[8*w +: 8];
         end
     endgenerate
 
@@ -112,6 +104,5 @@ module secded72_read #(
     assign rdata      = stage_out[DELAY][64*WORDS-1:0];
     assign err_single = stage_out[DELAY][65*WORDS-1:64*WORDS];
     assign err_double = stage_out[DELAY][66*WORDS-1:65*WORDS];
-    assign syndrome   = stage_out[DELAY][74*WORDS-1:66*WORDS];
 
 endmodule

@@ -278,8 +278,7 @@ module trace_unit (
                 .we(d_we[g]), .wmask(2'b11), .waddr(d_row[10*g +: 10]), .wdata(d_data[128*g +: 128]),
                 .inject_single(2'b00), .inject_double(2'b00),
                 .re(read_enable && read_bank == g), .raddr(read_row),
-                .rdata(bank_rdata[128*g +: 128]), .err_single(), .err_double(bank_double[2*g +: 2]),
-                .syndrome()
+                .rdata(bank_rdata[128*g +: 128]), .err_single(), .err_double(bank_double[2*g +: 2])
             );
         end
     endgenerate

@@ -422,8 +422,7 @@ module validator #(
         .raddr         (rec1[R_QP +: 8]),
         .rdata         (state_rdata),
         .err_single    (),
-        .err_double    (state_double),
-        .syndrome      ()
+        .err_double    (state_double)
     );
 
     // mr table, indexed by rkey[7:0]
@@ -446,8 +445,7 @@ module validator #(
         .raddr         (mr_state == MR_READ ? mrw_index : rec1[R_RKEY +: 8]),
         .rdata         (mr_rdata),
         .err_single    (),
-        .err_double    (mr_double),
-        .syndrome      ()
+        .err_double    (mr_double)
     );
 
     wire [63:0] mr_va     = mr_rdata[63:0];
@@ -512,8 +510,7 @@ module validator #(
         .raddr         (gen_index),
         .rdata         (gen_rdata),
         .err_single    (),
-        .err_double    (),
-        .syndrome      ()
+        .err_double    ()
     );
 
     always @(posedge clk or negedge rst_n)
@@ -620,16 +617,13 @@ module validator #(
     wire [2047:0] ring_rdata;
     wire [31:0]   ring_single;
     wire [31:0]   ring_double;
-    wire [255:0]  ring_syndrome;
 
     generate
         for (k = 0; k < 8; k = k + 1) begin : column
             wire write = odd ? res_fire && res_seq[2:0] == k : alloc9 && alloc_slot9 == k;
             wire read  = odd ? ring_read : drd_fire && drd_slot == k;
 
-            // only word 0, which the compares use, is corrected in the column;
-            // words 1 to 3 are corrected once, after the pick
-            sram_ecc #(.DEPTH(256), .WORDS(4), .LATENCY(4), .ADDR_W(8), .CORRECT(1)) ring (
+            sram_ecc #(.DEPTH(256), .WORDS(4), .LATENCY(4), .ADDR_W(8)) ring (
                 .clk           (clk),
                 .clk_en        (1'b1),
                 .we            (write),
@@ -642,8 +636,7 @@ module validator #(
                 .raddr         (ring_raddr),
                 .rdata         (ring_rdata[256*k +: 256]),
                 .err_single    (ring_single[4*k +: 4]),
-                .err_double    (ring_double[4*k +: 4]),
-                .syndrome      (ring_syndrome[32*k +: 32])
+                .err_double    (ring_double[4*k +: 4])
             );
         end
     endgenerate
@@ -698,7 +691,6 @@ module validator #(
     wire res_now      = res_fire && rec4[R_QP +: 8] == res_qp;
 
     reg [2047:0] ring_held;
-    reg [191:0]  syndrome_held;
     reg [7:0]    ring_held_double;
     wire [7:0]   column_single;
     wire [7:0]   column_double;
@@ -717,7 +709,6 @@ module validator #(
             always @(posedge clk)
                 if (load) begin
                     ring_held[256*k +: 256] <= ring_rdata[256*k +: 256];
-                    syndrome_held[24*k +: 24] <= ring_syndrome[32*k + 8 +: 24];
                     ring_held_double[k]     <= capture_pipe ? column_double[k] : |ring_double[4*k +: 4];
                 end
         end
@@ -804,36 +795,17 @@ module validator #(
             pick_select <= 8'd1 << (odd ? hit_seq7[2:0] : drd_slot4);
         end
 
+    // the spare and unused entry bits are always written as zero, so they are
+    // not carried through the mux
     reg [255:0] selected;
-    reg [23:0]  selected_syndrome;
     integer     c;
     always @(*) begin
-        selected          = 256'd0;
-        selected_syndrome = 24'd0;
-        for (c = 0; c < 8; c = c + 1) begin
-            selected          = selected | (ring_held[256*c +: 256] & {256{pick_select[c]}});
-            selected_syndrome = selected_syndrome | (syndrome_held[24*c +: 24] & {24{pick_select[c]}});
-        end
+        selected = 256'd0;
+        for (c = 0; c < 8; c = c + 1)
+            selected = selected | (ring_held[256*c +: 256] & {256{pick_select[c]}});
     end
 
-    // words 1 to 3 of the picked entry
-    wire [191:0] selected_corrected;
-    generate
-        for (k = 0; k < 3; k = k + 1) begin : late_correct
-            secded72_correct corrector (
-                .data         (selected[64 + 64*k +: 64]),
-                .syndrome     (selected_syndrome[8*k +: 8]),
-                .corrected    (selected_corrected[64*k +: 64]),
-                .single_error (),
-                .double_error ()
-            );
-        end
-    endgenerate
-
-    // the spare and unused entry bits are always written as zero, so they are
-    // not carried through
-
-    wire [255:0] picked    = {selected_corrected[191:128], 48'd0, selected_corrected[79:0], 22'd0, selected[41:0]};
+    wire [255:0] picked    = {selected[255:192], 48'd0, selected[143:64], 22'd0, selected[41:0]};
 
     assign drt_valid = drt_pending;
     assign drt_entry = picked;
@@ -851,9 +823,19 @@ module validator #(
         computed5[R_ENTRY +: 256] = {hit_result, picked[191:0]};
     end
 
-    // cycle 8: generation of the picked entry's mr, from the pipeline's own copy
+    // cycle 8: generation of the picked entry's mr, from the pipeline's own copy.
+    // The write address is compared with every column before the pick, which
+    // keeps the compare off the path from the pick to the read enable.
+    wire [7:0] column_written;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : written
+            wire [255:0] held = ring_held[256*k +: 256];
+            assign column_written[k] = held[`ENT_MR] == gen_waddr;
+        end
+    endgenerate
+
     wire [7:0]  pick_mr      = picked[`ENT_MR];
-    wire        pick_collide = gen_we && pick_mr == gen_waddr;
+    wire        pick_collide = gen_we && |(column_written & pick_select);
     wire [63:0] pick_gen_rdata;
 
     sram_ecc #(.DEPTH(256), .WORDS(1), .LATENCY(2), .ADDR_W(8)) pipe_generation (
@@ -869,8 +851,7 @@ module validator #(
         .raddr         (pick_mr),
         .rdata         (pick_gen_rdata),
         .err_single    (),
-        .err_double    (),
-        .syndrome      ()
+        .err_double    ()
     );
 
     // pipeline advance on even edges

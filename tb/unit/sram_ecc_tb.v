@@ -6,7 +6,6 @@ module sram_ecc_check #(
     parameter LATENCY = 2,
     parameter ADDR_W  = 8,
     parameter SEED    = 1,
-    parameter CORRECT = -1,
     parameter CYCLES  = 3000
 ) (
     input  wire clk,
@@ -36,10 +35,8 @@ module sram_ecc_check #(
     wire [64*WORDS-1:0]  rdata;
     wire [WORDS-1:0]     err_single;
     wire [WORDS-1:0]     err_double;
-    wire [8*WORDS-1:0]   syndrome;
-    wire [64*WORDS-1:0]  checked_data;
 
-    sram_ecc #(.DEPTH(DEPTH), .WORDS(WORDS), .LATENCY(LATENCY), .ADDR_W(ADDR_W), .CORRECT(CORRECT)) dut (
+    sram_ecc #(.DEPTH(DEPTH), .WORDS(WORDS), .LATENCY(LATENCY), .ADDR_W(ADDR_W)) dut (
         .clk           (clk),
         .clk_en        (dut_clk_en),
         .we            (we),
@@ -52,20 +49,8 @@ module sram_ecc_check #(
         .raddr         (dut_raddr),
         .rdata         (rdata),
         .err_single    (err_single),
-        .err_double    (err_double),
-        .syndrome      (syndrome)
+        .err_double    (err_double)
     );
-
-    // words the wrapper leaves uncorrected are corrected here from its syndrome
-    genvar cw;
-    generate
-        for (cw = 0; cw < WORDS; cw = cw + 1) begin : late
-            wire [63:0] corrected;
-            secded72_correct corrector (.data(rdata[64*cw +: 64]), .syndrome(syndrome[8*cw +: 8]),
-                                        .corrected(corrected), .single_error(), .double_error());
-            assign checked_data[64*cw +: 64] = CORRECT[cw] ? rdata[64*cw +: 64] : corrected;
-        end
-    endgenerate
 
     // reference memory: data and error state per word (0 clean, 1 single, 2 double)
     reg [63:0] shadow_data  [0:DEPTH*WORDS-1];
@@ -150,7 +135,7 @@ module sram_ecc_check #(
             mask_bad   = 1'b0;
             for (w = 0; w < WORDS; w = w + 1) begin
                 state = model_state[2*w +: 2];
-                if (state != 2'd2 && checked_data[64*w +: 64] !== model_data[64*w +: 64])
+                if (state != 2'd2 && rdata[64*w +: 64] !== model_data[64*w +: 64])
                     result_bad = 1'b1;
                 if (err_single[w] !== (state == 2'd1) || err_double[w] !== (state == 2'd2))
                     result_bad = 1'b1;
@@ -265,7 +250,7 @@ module sram_ecc_tb;
     end
 
     // ring column, qp state, mr table, shallow lut ram, long pipeline
-    sram_ecc_check #(.DEPTH(256), .WORDS(4), .LATENCY(4), .ADDR_W(8), .SEED(11), .CORRECT(1)) column  (.clk(clk), .fault(fault));
+    sram_ecc_check #(.DEPTH(256), .WORDS(4), .LATENCY(4), .ADDR_W(8), .SEED(11)) column  (.clk(clk), .fault(fault));
     sram_ecc_check #(.DEPTH(256), .WORDS(1), .LATENCY(2), .ADDR_W(8), .SEED(23)) qp_state (.clk(clk), .fault(fault));
     sram_ecc_check #(.DEPTH(256), .WORDS(3), .LATENCY(2), .ADDR_W(8), .SEED(37)) mr_table(.clk(clk), .fault(fault));
     sram_ecc_check #(.DEPTH(16),  .WORDS(2), .LATENCY(1), .ADDR_W(4), .SEED(41)) shallow (.clk(clk), .fault(fault));

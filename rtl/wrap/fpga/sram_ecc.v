@@ -2,8 +2,7 @@ module sram_ecc #(
     parameter DEPTH   = 256,
     parameter WORDS   = 1,
     parameter LATENCY = 2,
-    parameter ADDR_W  = 8,
-    parameter CORRECT = -1
+    parameter ADDR_W  = 8
 ) (
     input  wire                  clk,
     input  wire                  clk_en,
@@ -19,8 +18,7 @@ module sram_ecc #(
     input  wire [ADDR_W-1:0]     raddr,
     output wire [64*WORDS-1:0]   rdata,
     output wire [WORDS-1:0]      err_single,
-    output wire [WORDS-1:0]      err_double,
-    output wire [8*WORDS-1:0]    syndrome
+    output wire [WORDS-1:0]      err_double
 );
 
     localparam WIDTH = 72 * WORDS;
@@ -120,15 +118,14 @@ module sram_ecc #(
         if (clk_en)
             fresh <= re_a;
 
-    secded72_read #(.WORDS(WORDS), .LATENCY(LATENCY - AHEAD), .CORRECT(CORRECT)) decode (
+    secded72_read #(.WORDS(WORDS), .LATENCY(LATENCY - AHEAD)) decode (
         .clk        (clk),
         .clk_en     (clk_en),
         .fresh      (fresh),
         .codeword   (macro_q),
         .rdata      (rdata),
         .err_single (err_single),
-        .err_double (err_double),
-        .syndrome   (syndrome)
+        .err_double (err_double)
     );
 
 endmodule
