@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, and rows R20 to R26 from the replay models and the sizing of the ring and payload memories. Where the covering test does not exist yet, the table says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and row R27 from a path estimate on the full-size placements, which no second reader has checked. Where the covering test does not exist yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,8 @@ The plan was reviewed before design work against the requirements alone, by work
      - moderate
      - Seven slots of 65 rows per builder.
      - builder unit test with every offset from 0 to 15, passing
+   * - R27
+     - The memory front end grants round-robin in the cycle a request is presented and returns the grant as each client's ready, so the trace spill's request decides the scheduler's fetch ready and its packet registers in the same cycle, across the die (about 38 ns in the path estimate against 20 ns).
+     - serious
+     - Each port takes its request into a register of its own and is ready when that register is empty and both domains are out of reset. A request still held when the SDRAM domain resets is granted without a command and completes as failed.
+     - memory bridge bench (SDRAM resets at seven points of a stripe read, no ready in reset), smoke test; no routed timing yet

@@ -47,7 +47,7 @@ The run ends with one line of the form ``ci: N passed, N failed`` and exits non-
 Place and route
 ---------------
 
-``flow/pnr.sh`` runs nextpnr-ecp5 with ``--85k --package CABGA381 --speed 8 --placer static``, the LPF and a seed, without any option that lets timing or unconstrained clocks pass. A post-route script lists the routed delay of every gray-pointer and synchronizer net. ``scripts/summarize_pnr.py`` prints each clock's achieved frequency against its target, the hold result and the cell use, and fails on any clock that misses, any clock left at nextpnr's default constraint and any multiplier. ``scripts/check_crossings.py`` fails on any clock-to-clock path above 8 ns, the period of the fastest clock on either side, and on any gray-pointer net above the same bound. ``scripts/placement_png.py`` draws the placement.
+``flow/pnr.sh`` runs nextpnr-ecp5 with ``--85k --package CABGA381 --speed 8 --placer static``, router2 with its alternate weights, the LPF and a seed, without any option that lets timing or unconstrained clocks pass. With its default weights router2's overuse on this design turns back up after about 15 iterations (runs/pnr-05-ring-ahead.md). A post-route script lists the routed delay of every gray-pointer and synchronizer net. ``scripts/summarize_pnr.py`` prints each clock's achieved frequency against its target, the hold result and the cell use, and fails on any clock that misses, any clock left at nextpnr's default constraint and any multiplier. ``scripts/check_crossings.py`` fails on any clock-to-clock path above 8 ns, the period of the fastest clock on either side, and on any gray-pointer net above the same bound. ``scripts/placement_png.py`` draws the placement.
 
 Note that nextpnr-ecp5 models the global clock network with zero skew, so its hold check sees clock-to-output plus routing against the hold time only.
 

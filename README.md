@@ -28,30 +28,34 @@ The tools are the installed Yosys 0.69 (with synth_ecp5), nextpnr-ecp5 0.11.1 wi
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Specification, interface, clocking, pins, memory, trace, flow, review table | written | rows R1 to R26 | doc/ |
+| Specification, interface, clocking, pins, memory, trace, flow, review table | written | rows R1 to R27 | doc/ |
 | Replay protocol models | pass | messages 7,947,734 states in 148 s, pipeline 189,084 states in 19 s | runs/model.md |
-| Unit testbenches | pass | 13 benches, Icarus on both faces and Verilator | `make unit`, commit 033eb07 |
-| Top-level smoke test | pass on both faces (Icarus) | 1,431 passed, 0 failed each; 3,578 core events identical | `make sim`, commit 033eb07 |
-| Synthesis | passes, no multipliers | 51,245 LUT4 (43,867 LUT4, 3,409 CCU2C, 280 DPR16X4), 39,668 FF, 150 of 208 EBR | `make synth`, commit d3d4c86 |
+| Unit testbenches | pass | 13 benches, 39 runs (Icarus on both faces and Verilator) | `make unit`, commit 291a02a |
+| Top-level smoke test | pass on both faces (Icarus) | 1,433 passed, 0 failed each; 3,607 core events identical | `make sim`, commit 291a02a |
+| Directed tests and model cases | 15 of 17 pass | short_resets and the case stale_saved_result fail (known issue 6) | `make directed`, commit 84489ae |
+| Synthesis | passes, no multipliers | 50,282 LUT4 (42,862 LUT4, 3,414 CCU2C, 296 DPR16X4), 35,630 FF, 150 of 208 EBR | flow/synth.tcl on the RTL of commit aa2174f |
 | Packing with every pin placed | passes | 188 I/O, 2 PLLs | `make pack` |
-| Full-size place and route | placed, not routed | 54,255 TRELLIS_COMB, 39,668 FF, 150 DP16KD, 11 DCCA, 188 I/O | runs/pnr-01-router1.md to runs/pnr-03-global-resets.md, commit d3d4c86 |
-| Timing closure | not met | placer estimates core_clk 32 to 40 MHz (target 50), sdram_clk 70 to 87 MHz (125), tx_clk 91 to 136 MHz (125) | same |
-| CI (`.ci/run` on a fresh clone) | passes | 8 passed, 0 failed in 8 min 16 s | runs/ci.md, commit b3546eb |
+| Full-size place and route | placed, not routed | best run 3,579 overused wires after 280 router2 iterations, still falling (netlist of commit 39327f6) | runs/pnr-04-ring-floorplan.md, runs/pnr-05-ring-ahead.md |
+| Timing closure | not met | placer estimates core_clk 30 to 42 MHz (target 50), sdram_clk 65 to 94 MHz (125), tx_clk 100 to 125 MHz (125) | same |
+| CI (`.ci/run` on a fresh clone) | see runs/ci.md | | runs/ci.md |
 
 ## Known issues
 
-1. The full-size design has not routed. Router1 stalled and router2 did not converge on four placements of the netlist before the reset fix (runs/pnr-01-router1.md, runs/pnr-02-router2.md). With the core and SDRAM resets on global lines, router2 again stalled near 15,000 overused wires, and the congestion map puts the hottest blocks around the validator and the two lower EBR rows; the ring floorplan of the architecture (each column's EBRs and decoders placed together, two columns to each EBR row) is not built yet (runs/pnr-03-global-resets.md). No clock is met yet: the placer's estimates are core_clk 34.8 MHz against 50, sdram_clk 79.5 MHz against 125 and tx_clk 117.0 MHz against 125, while every core unit closes at 67 MHz or above out of context.
-2. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
-3. The clock-crossing bound (scripts/check_crossings.py) has not run on a routed design, since none exists yet.
+1. The full-size design has not routed. The best run (netlist of commit 39327f6, static placer seed 1, router2 with its alternate weights) was down to 3,579 overused wires after 280 iterations and still falling by about 20 wires an iteration when the figures were taken; router2 with its default weights turns back up after about 15 iterations, and router1 stalls (runs/pnr-04-ring-floorplan.md, runs/pnr-05-ring-ahead.md). The congestion sits in the rows beside the EBR rows, worst between rows 70 and 82, which the placer fills with the ring's 64 EBRs and the trace FIFO's 24 while rows 22 and 46 stay half empty. The architecture's ring floorplan (two columns to each EBR row) placed and routed worse than no floorplan, and so did pinning the trace FIFO's EBRs in row 46 (runs/pnr-04-ring-floorplan.md). Three attempts at the design (ring latency ahead of the array, answer pointers in LUT RAM, correction after the pick) and two at the flow (floorplans, router settings) have not closed it.
+2. No clock is met. The placer's estimates are core_clk 30 to 42 MHz against 50, sdram_clk 65 to 94 MHz against 125 and tx_clk 100 to 125 MHz against 125. A path estimate on the placements (not nextpnr's timer) names combinational paths between units as the longest: the builders' queue flags into the scheduler, the scheduler's descriptor entry into the validator, the executor's result QP into the validator and the parsers' header queues into the validator's arbiter, each about 25 ns (runs/pnr-05-ring-ahead.md). Out of context every core unit closed at 67 MHz or above (commit d3d4c86).
+3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew. The clock-crossing bound (scripts/check_crossings.py) has not run on a routed design, since none exists yet.
 4. The top-level test in Verilator fails on memory data (554 passed, 376 failed on the FPGA face) while the same test passes in Icarus. The cause is not found; the board delays of the SDRAM traces in the testbench are the first suspect, since without them Icarus fails the same way. CI runs the top-level test in Icarus.
-5. The goodput run, line coverage, the netlist smoke test and the four-state run have not produced release figures. The netlist smoke test needs the testbench's hierarchical probes kept out of a netlist build. The four-state run found an unknown value on one port's RGMII TXD at 92 us and SDRAM CKE unknown for the first SDRAM clock edge before the reset synchronizer is clocked; the testbench counts SDRAM model errors before the first SDRAM reset release separately.
-6. Directed tests against the design (Icarus, FPGA face, commit b3546eb): rewind_post, boundaries, rearm_race, mr_change, rearm_atomic and short_resets pass, as do the model cases ring_full_after_rewind, overwrite_under_cursor, rearm_racing_header, stale_seq_nak and atomic_credit_leak. These fail and stay listed: ecc (no remote operational error NAK and no double error counted after ECC_INJECT), trace (the overload drops no records), mr_atomics (two old-generation atomic writes seen after the MR write reply, so the fix for an MR write behind queued atomics is not shown to hold), sdram_reset_atomic (one port made no progress within 50 us after one of the SDRAM resets), and the model cases stale_saved_result (the atomic acknowledge is not sent in order) and rearm_atomic_race (a host read gets no reply). The line-rate atomic overload test and the goodput run have not been run to a figure.
-7. An MR write racing reads: the write's reply waits for atomics accepted under the old generation, but not for reads already accepted, whose fetches can still reach memory after the reply. A new read whose MR changes between its acceptance and cycle 12 is answered from the old translation for its first packet.
-8. The ring-entry aging change is not built.
-9. LUT figures above the customer's estimates (the estimates are neither padded nor cut): validator 10,302 against 9,500, scheduler and fetch engine 6,624 against 4,500, atomic executor 3,064 against 1,800, host port and register bus about 3,930 against 3,500. The parser header queue takes two EBRs per port against one, because a SECDED row is 72 bits wide.
-10. Double ECC errors in the scheduler's own memories, the executor queue, the QP and MR tables and the parser header queue are acted on or dropped but not counted, since the register map has no counter for them.
-11. The receive and transmit timing budgets rest on assumed PHY figures: the receive side closes only with the PHY's internal receive delay off, and the USB FIFO input hold needs the input delay cell in SCLK_ZEROHOLD mode (doc/pins.rst).
-12. Gated-clock hazards: the parser's and builder's handshake outputs are not qualified by their clock enable, and the trace unit's gate may be closed only when the trace unit is idle. Gates must close only on idle units.
-13. A register write that crosses a core reset can be applied twice; the host protocol's tagged replies keep a stale reply from being taken for a later command.
-14. The active-low USB strobes (RD#, WR#, OE#) come out of I/O registers that start at zero, so they are asserted from configuration until the first host_clk edge.
-15. The Murphi models leave out two QPs sharing the arbiter, MR writes, the scheduler's QP-error port and ECC errors, and the pipeline model uses one-packet reads and a 2-bit PSN (runs/model.md).
+5. The goodput run, line coverage, the netlist smoke test and the four-state run have not produced release figures. The netlist smoke test needs the testbench's hierarchical probes kept out of a netlist build, and the case replay and mr_atomics now probe dut.u_core.res_valid, res_ready and hdr_valid as well. The four-state run found an unknown value on one port's RGMII TXD at 92 us and SDRAM CKE unknown for the first SDRAM clock edge before the reset synchronizer is clocked; the testbench counts SDRAM model errors before the first SDRAM reset release separately.
+6. Directed tests (`make directed`, Icarus, FPGA face, commit 84489ae): rewind_post, boundaries, rearm_race, mr_change, rearm_atomic, ecc, trace, mr_atomics and sdram_reset_atomic pass, as do the model cases ring_full_after_rewind, overwrite_under_cursor, rearm_racing_header, rearm_atomic_race, stale_seq_nak and atomic_credit_leak. Two fail and stay listed. short_resets: after the transmit reset one or two ports make no in-order progress within the test's 50 us. It passed at commit b3546eb, and the later changes moved the reset within the traffic. With the requester's 40 us time-out the ports fill with resends of answers still queued, and with a 100 us time-out the lost frame is asked for only after 100 us, so the bound fits neither. The model case stale_saved_result: the scheduler sends an atomic's acknowledge 18 cycles after the result write, so in cycle 11 the cursor is still on the atomic, the duplicate is dropped and only one acknowledge goes out where the case expects two; the trace of the model cannot occur with this scheduler. The line-rate atomic overload test and the goodput run have not been run to a figure.
+7. Test weaknesses found while fixing the directed tests: the requester restarts its time-out only on progress, not when it resends after seeing a gap, so it can resend again while a replay is still queued; rearm_atomic_race passes even with the rearm guard removed from the validator, because the held result reaches the ring before the new atomic takes the slot; and the default requester time-out (40 us) is shorter than the 62 us that a loaded port may take, so tests that need a longer one set it (sdram_reset_atomic, mr_atomics, trace, goodput).
+8. An MR write racing reads: the write's reply waits for atomics accepted under the old generation, but not for reads already accepted, whose fetches can still reach memory after the reply. A new read whose MR changes between its acceptance and cycle 12 is answered from the old translation for its first packet.
+9. The ring-entry aging change is not built.
+10. LUT figures above the customer's estimates, out of context at commit d3d4c86 (the estimates are neither padded nor cut): validator 10,302 against 9,500, scheduler and fetch engine 6,624 against 4,500, atomic executor 3,064 against 1,800, host port and register bus about 3,930 against 3,500. The scheduler's answer pointers have since moved to LUT RAM, and these figures have not been measured again. The parser header queue takes two EBRs per port against one, because a SECDED row is 72 bits wide.
+11. Double ECC errors in the scheduler's own memories, the executor queue, the QP and MR tables and the parser header queue are acted on or dropped but not counted, since the register map has no counter for them.
+12. The receive and transmit timing budgets rest on assumed PHY figures: the receive side closes only with the PHY's internal receive delay off, and the USB FIFO input hold needs the input delay cell in SCLK_ZEROHOLD mode (doc/pins.rst).
+13. Gated-clock hazards: the parser's and builder's handshake outputs are not qualified by their clock enable, and the trace unit's gate may be closed only when the trace unit is idle. Gates must close only on idle units.
+14. A register write that crosses a core reset can be applied twice; the host protocol's tagged replies keep a stale reply from being taken for a later command.
+15. The active-low USB strobes (RD#, WR#, OE#) come out of I/O registers that start at zero, so they are asserted from configuration until the first host_clk edge.
+16. The Murphi models leave out two QPs sharing the arbiter, MR writes, the scheduler's QP-error port and ECC errors, and the pipeline model uses one-packet reads and a 2-bit PSN (runs/model.md).
+17. A trace stripe cut by an SDRAM reset is dropped without a gap marker, so its records go uncounted (doc/memory.rst describes the drop).
+18. No check catches a unit that synthesis removes. One intermediate form of the memory-port change lost the whole host command path and the register bus in synthesis while every simulation passed (runs/pnr-05-ring-ahead.md).
