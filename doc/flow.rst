@@ -14,7 +14,8 @@ Target            Work                                                          
 ``make unit``     every unit testbench, Icarus on both faces and Verilator on the FPGA  yes
                   face
 ``make sim``      the short top-level test on both faces and the event-log comparison   yes
-``make synth``    Yosys synth_ecp5 of the whole design, cell counts, multiplier check   yes
+``make synth``    Yosys synth_ecp5 of the whole design, cell counts, multiplier and     yes
+                  unit-size checks
 ``make pack``     nextpnr-ecp5 packing for the LFE5U-85F-8 CABGA381 with the LPF        yes
 ``make mutants``  the planted faults of the mutant table, each of which must be caught  yes
 ``make pnr``      full-size place and route on one seed (SEED, default 1)               no
@@ -27,7 +28,7 @@ Target            Work                                                          
 Continuous integration
 ----------------------
 
-``.ci/run`` checks that the tools are installed, prints their versions and calls ``make ci``. Synthesis and packing run beside the simulations, and every job has its own time budget, after which it counts as failed.
+``.ci/run`` checks that the tools are installed, prints their versions and calls ``make ci``. The synthesis check fails on a multiplier, an unmapped cell, an error in the log and any unit left with under a quarter of the LUT4 that the customer's table estimates for it, counted by the instance path that cell names start with, so that a unit emptied by synthesis is caught. Synthesis and packing run beside the simulations, and every job has its own time budget, after which it counts as failed.
 
 ============ ========== ===============================================================
 Job          Budget (s) Content

@@ -26,6 +26,34 @@ unknown = [name for name in cells if name.startswith("$") and name != "$scopeinf
 if unknown:
     faults.append("unmapped cells: " + ", ".join(sorted(unknown)))
 
+# every unit keeps at least a quarter of the LUT4 that the customer's table
+# estimates, so that a unit emptied by synthesis fails; cells are counted by
+# the instance path that their names start with
+UNITS = [(f"g_port[{p}]", 2400) for p in range(4)] + \
+        [(f"u_core.g_lane[{p}].u_parser", 2000) for p in range(4)] + \
+        [(f"u_core.g_lane[{p}].u_builder", 2200) for p in range(4)] + \
+        [("u_core.u_validator", 9500), ("u_core.u_scheduler", 4500), ("u_core.u_exec", 1800),
+         ("u_mem", 4400), ("u_core.u_trace", 4000), ("u_host u_core.u_regs", 3500)]
+WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 2}
+
+netlist_path = sys.argv[3] if len(sys.argv) > 3 else None
+if netlist_path:
+    netlist = json.load(open(netlist_path))
+    tops = [module for module in netlist["modules"].values() if module.get("attributes", {}).get("top")]
+    if len(tops) != 1:
+        faults.append(f"{netlist_path}: {len(tops)} top modules")
+    else:
+        used = {}
+        for name, cell in tops[0]["cells"].items():
+            weight = WEIGHT.get(cell["type"], 0)
+            for paths, _ in UNITS:
+                if any(name.startswith(path + ".") or name.startswith(path + "_") for path in paths.split()):
+                    used[paths] = used.get(paths, 0) + weight
+        for paths, estimate in UNITS:
+            count = used.get(paths, 0)
+            if 4 * count < estimate:
+                faults.append(f"{paths}: {count} LUT4, under a quarter of the estimated {estimate}")
+
 log_path = sys.argv[2] if len(sys.argv) > 2 else None
 if log_path:
     for line in open(log_path):

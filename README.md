@@ -58,4 +58,4 @@ The tools are the installed Yosys 0.69 (with synth_ecp5), nextpnr-ecp5 0.11.1 wi
 15. The active-low USB strobes (RD#, WR#, OE#) come out of I/O registers that start at zero, so they are asserted from configuration until the first host_clk edge.
 16. The Murphi models leave out two QPs sharing the arbiter, MR writes, the scheduler's QP-error port and ECC errors, and the pipeline model uses one-packet reads and a 2-bit PSN (runs/model.md).
 17. A trace stripe cut by an SDRAM reset is dropped without a gap marker, so its records go uncounted (doc/memory.rst describes the drop).
-18. No check catches a unit that synthesis removes. One intermediate form of the memory-port change lost the whole host command path and the register bus in synthesis while every simulation passed (runs/pnr-05-ring-ahead.md).
+18. The synthesis check catches a unit that synthesis empties only below a quarter of its estimated LUT4, so a partial loss of logic goes unseen. One intermediate form of the memory-port change lost the whole host command path and the register bus in synthesis while every simulation passed (runs/pnr-05-ring-ahead.md), which the check now fails on.

@@ -33,7 +33,7 @@ EBRs used per row (of 52)      row 22   row 46   row 70   row 82
 84489ae, seed 1                    26       20       52       52
 ```
 
-Synthesis of an intermediate form of the memory-port change removed the whole host command path and the register bus (logic LUT4 40,245): a register with an asynchronous reset and a constant 1 on its D input gated every port's ready, and the netlist lost every path that depended on it, while every simulation passed. The committed form sets the register from the SDRAM-side live flag, and its netlist keeps those units (register bus 3,984 cells against 4,057 before). No check in CI catches a unit that synthesis empties.
+Synthesis of an intermediate form of the memory-port change removed the whole host command path and the register bus (logic LUT4 40,245): a register with an asynchronous reset and a constant 1 on its D input gated every port's ready, and the netlist lost every path that depended on it, while every simulation passed. The committed form sets the register from the SDRAM-side live flag, and its netlist keeps those units (register bus 3,984 cells against 4,057 before). The synthesis check now fails on any unit left with under a quarter of its estimated LUT4; it was seen to fail on a copy of the netlist without the host port and register bus cells.
 
 A path estimate from the placements (LUT levels at 0.45 ns, carry cells, and a wire delay of 0.35 ns plus 0.1 ns a tile) names the core_clk paths that cross units. Before the request registers the longest ran from the trace spill through the memory grant to the scheduler's packet registers (38 ns). On the placement of 84489ae the longest left are the builders' queue flags into the scheduler (27 ns), the scheduler's descriptor entry into the validator (26 ns), the executor's result QP into the validator (25 ns) and the parsers' header queues into the validator's arbiter (25 ns). The estimate is not nextpnr's timer, and no routed timing exists yet.
 
