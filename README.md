@@ -35,13 +35,13 @@ The tools are the installed Yosys 0.69 (with synth_ecp5), nextpnr-ecp5 0.11.1 wi
 | Directed tests and model cases | 15 of 17 pass | short_resets and the case stale_saved_result fail (known issue 6) | `make directed`, commit 84489ae |
 | Synthesis | passes, no multipliers | 50,282 LUT4 (42,862 LUT4, 3,414 CCU2C, 296 DPR16X4), 35,630 FF, 150 of 208 EBR | `make synth`, commit aa2174f |
 | Packing with every pin placed | passes | 188 I/O, 2 PLLs | `make pack` |
-| Full-size place and route | placed, not routed | best run 3,579 overused wires after 280 router2 iterations, still falling (netlist of commit 39327f6) | runs/pnr-04-ring-floorplan.md, runs/pnr-05-ring-ahead.md |
+| Full-size place and route | placed, not routed | best run 3,579 overused wires after 280 router2 iterations, then 3,600 to 4,900 (netlist of commit 39327f6) | runs/pnr-04-ring-floorplan.md, runs/pnr-05-ring-ahead.md |
 | Timing closure | not met | placer estimates core_clk 30 to 42 MHz (target 50), sdram_clk 65 to 94 MHz (125), tx_clk 100 to 125 MHz (125) | same |
 | CI (`.ci/run` on a fresh clone) | passes | 8 passed, 0 failed in 9 min 52 s | runs/ci.md, commit aa2174f |
 
 ## Known issues
 
-1. The full-size design has not routed. The best run (netlist of commit 39327f6, static placer seed 1, router2 with its alternate weights) was down to 3,579 overused wires after 280 iterations and still falling by about 20 wires an iteration when the figures were taken; router2 with its default weights turns back up after about 15 iterations, and router1 stalls (runs/pnr-04-ring-floorplan.md, runs/pnr-05-ring-ahead.md). The congestion sits in the rows beside the EBR rows, worst between rows 70 and 82, which the placer fills with the ring's 64 EBRs and the trace FIFO's 24 while rows 22 and 46 stay half empty. The architecture's ring floorplan (two columns to each EBR row) placed and routed worse than no floorplan, and so did pinning the trace FIFO's EBRs in row 46 (runs/pnr-04-ring-floorplan.md). Three attempts at the design (ring latency ahead of the array, answer pointers in LUT RAM, correction after the pick) and two at the flow (floorplans, router settings) have not closed it.
+1. The full-size design has not routed. The best run (netlist of commit 39327f6, static placer seed 1, router2 with its alternate weights) came down to 3,579 overused wires after 280 iterations and then moved between 3,600 and 4,900 for 50 more; router2 with its default weights turns back up after about 15 iterations, and router1 stalls (runs/pnr-04-ring-floorplan.md, runs/pnr-05-ring-ahead.md). The congestion sits in the rows beside the EBR rows, worst between rows 70 and 82, which the placer fills with the ring's 64 EBRs and the trace FIFO's 24 while rows 22 and 46 stay half empty. The architecture's ring floorplan (two columns to each EBR row, centred or spread over the row) placed and routed worse than no floorplan, and pinning the trace FIFO's EBRs in row 46 changed nothing (runs/pnr-04-ring-floorplan.md, runs/pnr-05-ring-ahead.md). Three attempts at the design (ring latency ahead of the array, answer pointers in LUT RAM, correction after the pick) and two at the flow (floorplans, router settings) have not closed it.
 2. No clock is met. The placer's estimates are core_clk 30 to 42 MHz against 50, sdram_clk 65 to 94 MHz against 125 and tx_clk 100 to 125 MHz against 125. A path estimate on the placements (not nextpnr's timer) names combinational paths between units as the longest: the builders' queue flags into the scheduler, the scheduler's descriptor entry into the validator, the executor's result QP into the validator and the parsers' header queues into the validator's arbiter, each about 25 ns (runs/pnr-05-ring-ahead.md). Out of context every core unit closed at 67 MHz or above (commit d3d4c86).
 3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew. The clock-crossing bound (scripts/check_crossings.py) has not run on a routed design, since none exists yet.
 4. The top-level test in Verilator fails on memory data (554 passed, 376 failed on the FPGA face) while the same test passes in Icarus. The cause is not found; the board delays of the SDRAM traces in the testbench are the first suspect, since without them Icarus fails the same way. CI runs the top-level test in Icarus.
