@@ -28,7 +28,7 @@ Target            Work                                                          
 Continuous integration
 ----------------------
 
-``.ci/run`` checks that the tools are installed, prints their versions and calls ``make ci``. The synthesis check fails on a multiplier, an unmapped cell, an error in the log and any unit left with under a quarter of the LUT4 that the customer's table estimates for it, counted by the instance path that cell names start with, so that a unit emptied by synthesis is caught. Synthesis and packing run beside the simulations, and every job has its own time budget, after which it counts as failed.
+``.ci/run`` checks that the tools are installed, prints their versions and calls ``make ci``. Synthesis runs yosys on one thread (YOSYS_MAX_THREADS=1), because with more threads three of five runs of one netlist stopped progressing in an opt pass of synth_ecp5 (runs/ci.md). The synthesis check fails on a multiplier, an unmapped cell, an error in the log and any unit left with under a quarter of the LUT4 that the customer's table estimates for it, counted by the instance path that cell names start with, so that a unit emptied by synthesis is caught. Synthesis and packing run beside the simulations, and every job has its own time budget, after which it counts as failed.
 
 ============ ========== ===============================================================
 Job          Budget (s) Content

@@ -30,14 +30,14 @@ The tools are the installed Yosys 0.69 (with synth_ecp5), nextpnr-ecp5 0.11.1 wi
 |---|---|---|---|
 | Specification, interface, clocking, pins, memory, trace, flow, review table | written | rows R1 to R27 | doc/ |
 | Replay protocol models | pass | messages 7,947,734 states in 148 s, pipeline 189,084 states in 19 s | runs/model.md |
-| Unit testbenches | pass | 13 benches, 39 runs (Icarus on both faces and Verilator) | `make unit`, commit aa2174f |
-| Top-level smoke test | pass on both faces (Icarus) | 1,433 passed, 0 failed each; 3,607 core events identical | `make sim`, commit aa2174f |
+| Unit testbenches | pass | 13 benches, 39 runs (Icarus on both faces and Verilator) | `make unit`, commit 74ccf9f |
+| Top-level smoke test | pass on both faces (Icarus) | 1,433 passed, 0 failed each; 3,607 core events identical | `make sim`, commit 74ccf9f |
 | Directed tests and model cases | 15 of 17 pass | short_resets and the case stale_saved_result fail (known issue 6) | `make directed`, commit 84489ae |
-| Synthesis | passes, no multipliers | 50,282 LUT4 (42,862 LUT4, 3,414 CCU2C, 296 DPR16X4), 35,630 FF, 150 of 208 EBR | `make synth`, commit aa2174f |
+| Synthesis | passes, no multipliers | 50,282 LUT4 (42,862 LUT4, 3,414 CCU2C, 296 DPR16X4), 35,630 FF, 150 of 208 EBR | `make synth`, commit 74ccf9f |
 | Packing with every pin placed | passes | 188 I/O, 2 PLLs | `make pack` |
 | Full-size place and route | placed, not routed | best run 3,579 overused wires after 280 router2 iterations, then 3,600 to 4,900 (netlist of commit 39327f6) | runs/pnr-04-ring-floorplan.md, runs/pnr-05-ring-ahead.md |
 | Timing closure | not met | placer estimates core_clk 30 to 42 MHz (target 50), sdram_clk 65 to 94 MHz (125), tx_clk 100 to 125 MHz (125) | same |
-| CI (`.ci/run` on a fresh clone) | passes | 8 passed, 0 failed in 9 min 52 s | runs/ci.md, commit aa2174f |
+| CI (`.ci/run` on a fresh clone) | passes | 8 passed, 0 failed in 10 min 25 s | runs/ci.md, commit 74ccf9f |
 
 ## Known issues
 

@@ -1,18 +1,20 @@
 # CI job times
 
-A run of `.ci/run` on a fresh clone of commit aa2174f with an empty HOME passed in 9 min 52 s on the 15-core machine, with four place-and-route runs going on beside it. Both faces passed the smoke test with 1,433 checks each and identical event logs (3,607 events), and synthesis gave 50,282 logic LUT4 and 35,630 flip-flops.
+A run of `.ci/run` on a fresh clone of commit 74ccf9f with an empty HOME passed in 10 min 25 s on the 15-core machine. Both faces passed the smoke test with 1,433 checks each and identical event logs (3,607 events), and synthesis gave 50,282 logic LUT4 and 35,630 flip-flops, with every unit above a quarter of its estimated LUT4.
 
 ```
-PASS lint (16 s of 300 s)
-PASS unit (132 s of 900 s)
-PASS sim-fpga (511 s of 1200 s)
-PASS sim-asic (506 s of 1200 s)
+PASS lint (12 s of 300 s)
+PASS unit (126 s of 900 s)
+PASS sim-fpga (409 s of 1200 s)
+PASS sim-asic (391 s of 1200 s)
 PASS events (0 s of 60 s)
-PASS mutants (127 s of 1200 s)
-PASS synth (576 s of 1200 s)
-PASS pack (15 s of 300 s)
+PASS mutants (109 s of 1200 s)
+PASS synth (612 s of 1200 s)
+PASS pack (13 s of 300 s)
 ci: 8 passed, 0 failed
 ```
+
+Two runs before it, on fresh clones of commit 4b4d3f1, failed synthesis on its 1,200 s budget (`ci: 6 passed, 2 failed`, packing not run). In both, yosys had stopped writing its log in the same opt_clean pass of synth_ecp5's memory mapping, and its three threads were running without system time, spinning. The same netlist had synthesized in 576 s in a run on commit aa2174f, and one more synthesis of it outside CI had stopped in an opt_expr pass, so three of five runs hung. Commit 74ccf9f runs yosys with YOSYS_MAX_THREADS=1. Two single-thread runs finished in 9 min 11 s and 9 min 17 s with identical cell counts, and so did the CI run above.
 
 An earlier run on a fresh clone of commit b3546eb passed in 8 min 16 s on an idle machine:
 
