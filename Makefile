@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 BUILD ?= build
-SEED ?= 1
+SEED ?= 2
 SEEDS ?= 1 2 3 4
 export TMPDIR := /tmp
 

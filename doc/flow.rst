@@ -18,7 +18,7 @@ Target            Work                                                          
                   unit-size checks
 ``make pack``     nextpnr-ecp5 packing for the LFE5U-85F-8 CABGA381 with the LPF        yes
 ``make mutants``  the planted faults of the mutant table, each of which must be caught  yes
-``make pnr``      full-size place and route on one seed (SEED, default 1)               no
+``make pnr``      full-size place and route on one seed (SEED, default 2)               no
 ``make seeds``    place and route on seeds 1 to 4 side by side                          no
 ``make directed`` the directed top-level tests and model cases, Icarus, FPGA face       no
 ``make model``    the Murphi models of the replay protocol                              no
@@ -48,7 +48,7 @@ The run ends with one line of the form ``ci: N passed, N failed`` and exits non-
 Place and route
 ---------------
 
-``flow/pnr.sh`` runs nextpnr-ecp5 with ``--85k --package CABGA381 --speed 8 --placer static``, router2 with its alternate weights, the LPF and a seed, without any option that lets timing or unconstrained clocks pass. With its default weights router2's overuse on this design turns back up after about 15 iterations (runs/pnr-05-ring-ahead.md). A post-route script lists the routed delay of every gray-pointer and synchronizer net. ``scripts/summarize_pnr.py`` prints each clock's achieved frequency against its target, the hold result and the cell use, and fails on any clock that misses, any clock left at nextpnr's default constraint and any multiplier. ``scripts/check_crossings.py`` fails on any clock-to-clock path above 8 ns, the period of the fastest clock on either side, and on any gray-pointer net above the same bound. ``scripts/placement_png.py`` draws the placement.
+``flow/pnr.sh`` runs nextpnr-ecp5 with ``--85k --package CABGA381 --speed 8 --placer static``, router1, the LPF and a seed, without any option that lets timing or unconstrained clocks pass. The committed seed is 2 (``make pnr``), and ``make seeds`` runs seeds 1 to 4. Router1 finishes this design in about 35 minutes, while router2 levelled off with thousands of overused wires under either weighting (runs/pnr-05-ring-ahead.md, runs/pnr-06-router1.md). A post-route script lists the routed delay of every gray-pointer and synchronizer net. ``scripts/summarize_pnr.py`` prints each clock's achieved frequency against its target, the hold result and the cell use, and fails on any clock that misses, any clock left at nextpnr's default constraint and any multiplier. ``scripts/check_crossings.py`` fails on any clock-to-clock path above 8 ns, the period of the fastest clock on either side, and on any gray-pointer net above the same bound. ``scripts/placement_png.py`` draws the placement.
 
 Note that nextpnr-ecp5 models the global clock network with zero skew, so its hold check sees clock-to-output plus routing against the hold time only.
 

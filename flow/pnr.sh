@@ -3,10 +3,10 @@ seed=$1
 out=$2
 mkdir -p "$out"
 
-# router2's alternate weights keep the overuse falling where the default turns back up
+# router1: router2 levelled off near 3,600 overused wires on this design, router1 finishes in about 35 minutes
 CROSSINGS_OUT="$out/crossings.json" PLACEMENT_OUT="$out/placement.json" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "${BUILD:-build}/synth/arouca.json" --lpf constraints/arouca.lpf \
-    --placer static --router router2 --router2-alt-weights --seed "$seed" \
+    --placer static --router router1 --seed "$seed" \
     --pre-route flow/placement.py --post-route flow/crossings.py \
     --report "$out/report.json" --detailed-timing-report \
     --textcfg "$out/arouca.config" --log "$out/nextpnr.log" \
