@@ -399,7 +399,7 @@ LOCATE COMP "usb_rd_n" SITE "V1";
 IOBUF PORT "usb_rd_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
 LOCATE COMP "usb_wr_n" SITE "U2";
 IOBUF PORT "usb_wr_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-LOCATE COMP "usb_oe_n" SITE "T3";
+LOCATE COMP "usb_oe_n" SITE "R2";
 IOBUF PORT "usb_oe_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
 LOCATE COMP "usb_siwu_n" SITE "R3";
 IOBUF PORT "usb_siwu_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;

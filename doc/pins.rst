@@ -19,7 +19,7 @@ Bank        VCCIO  Signals                                                      
 Total                                                                               188   205     17
 =========== ====== ================================================================ ===== ======= =====
 
-The plan of the architecture fits the package as it stands. Bank 8 carries the configuration pins, and a quad SPI flash uses D0 to D3, SN and the clock. The FIFO signals take the seven pins that the flash leaves free (D4 to D7, CS1N, WRITEN, DOUT), so the flash must be held deselected after configuration. Five of the six spare pins in bank 8 are wired to the flash and are not free for other use.
+The plan of the architecture fits the package as it stands. Bank 8 carries the configuration pins, and a quad SPI flash uses D0 to D3, SN and the clock. The FIFO signals take seven pins that the flash leaves free (D4 to D7, CS1N, HOLDN, DOUT), so the flash must be held deselected after configuration. Five of the six spare pins in bank 8 are wired to the flash and are not free for other use. The sixth, T3 (WRITEN), sits in a pad tile (SPICB0) for which the Trellis database has no I/O logic bits, so ecppack cannot write a bitstream with an I/O register there, and it can serve only a signal without one. ``scripts/check_pins.py`` fails on any used pad of that kind.
 
 Clock pins
 ----------
@@ -87,13 +87,13 @@ usb_rxf_n       T1 (D6)                       8
 usb_txe_n       U1 (D5)                       8
 usb_rd_n        V1 (D4)                       8
 usb_wr_n        U2 (CS1N)                     8
-usb_oe_n        T3 (WRITEN)                   8
+usb_oe_n        R2 (HOLDN)                    8
 usb_siwu_n      R3 (DOUT)                     8
 =============== ============================= ======
 
 Board signals, 3.3 V: ``clk25`` on C18, ``button_n`` on E16 (pull-up) and ``led`` 0 to 2 on F16, D18 and E17 at 4 mA with slow slew.
 
-The spare pins are A6 (bank 0), A18, A19, B18, B19, B20 (bank 1), D17 (bank 2), T17, U16, U17, U18 (bank 3) and R2, T2, V2, W1, W2, Y2 (bank 8).
+The spare pins are A6 (bank 0), A18, A19, B18, B19, B20 (bank 1), D17 (bank 2), T17, U16, U17, U18 (bank 3) and T2, T3, V2, W1, W2, Y2 (bank 8).
 
 Interface timing
 ----------------

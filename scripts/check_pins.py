@@ -121,6 +121,35 @@ def read_package(path):
     return pins
 
 
+def read_pad_logic(iodb_path, package_pins):
+    # nextpnr writes the input delay of every I/O logic cell it uses, and ecppack
+    # stops on a pad tile whose database has no I/O logic bits (the bank 8 WRITEN
+    # pad, SPICB0). Only pads whose buffer and logic share a tile are looked at.
+    database = os.path.dirname(os.path.dirname(iodb_path))
+    grid_path = os.path.join(os.path.dirname(iodb_path), "tilegrid.json")
+    if not os.path.exists(grid_path):
+        sys.exit(f"check_pins: {grid_path} not found")
+    tiles = {}
+    for name, tile in json.load(open(grid_path)).items():
+        match = re.fullmatch(r"\w+_R(\d+)C(\d+):\w+", name)
+        if match:
+            tiles.setdefault((int(match.group(1)), int(match.group(2))), []).append(tile["type"])
+    data = json.load(open(iodb_path))["packages"][PACKAGE]
+    bits_cache = {}
+    found = {}
+    for pin in package_pins:
+        loc = data[pin]
+        for tile_type in tiles.get((loc["row"], loc["col"]), []):
+            if tile_type not in bits_cache:
+                bits_path = os.path.join(database, "tiledata", tile_type, "bits.db")
+                if not os.path.exists(bits_path):
+                    sys.exit(f"check_pins: {bits_path} not found")
+                bits_cache[tile_type] = open(bits_path).read()
+            if "PIC" in tile_type and f"PIO{loc['pio']}.BASE_TYPE" in bits_cache[tile_type]:
+                found[pin] = (tile_type, f"IOLOGIC{loc['pio']}.DELAY.DEL_VALUE" in bits_cache[tile_type])
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lpf")
@@ -167,6 +196,13 @@ def main():
         if len(names) > 1:
             fault(f"pin {site} used by {', '.join(names)}")
     print(f"checked {len(users)} distinct pins against the package")
+
+    # every used pad has the I/O logic bits that the bitstream writer sets
+    pad_logic = read_pad_logic(args.iodb, [site for site in users if site in pins])
+    for site, (tile_type, present) in sorted(pad_logic.items()):
+        if not present:
+            fault(f"pin {site} ({', '.join(users[site])}) sits in a {tile_type} tile without I/O logic delay bits")
+    print(f"checked the I/O logic bits of {len(pad_logic)} pads whose buffer and logic share a tile")
 
     # I/O standards and one VCCIO per bank
     bank_vccio = {}
