@@ -36,6 +36,8 @@ register bus (core/2)             clock_divider 2   core clock with the phase as
 
 A divider's phase is asserted in the core cycle whose closing edge is a divided edge, on both faces, so divided edges coincide with core edges in simulation. Every core-clock unit that talks to the register bus receives the phase (reg_phase) and completes a handshake with the register side only in cycles where it is asserted.
 
+On the ASIC face a divider's gate is held open while the core is in reset, so every flop behind it is clocked at the core rate and takes its reset value at a clock edge as well as asynchronously. The phase itself stays low in reset. Without the open gate a two-state simulator leaves the register bus at zero after power-on, because a reset asserted from time zero has no falling edge there. The FPGA face needs no such term, since its flops run on the core clock, which runs in reset.
+
 Crossings
 ---------
 

@@ -273,7 +273,7 @@ Scenario replay
 Running
 ~~~~~~~
 
-``tb/top/run.sh SIMULATOR FACE TEST OUT [PLUSARGS]`` builds the face's file list with ``flow/files_tb.f``, runs the test with ``+events=OUT/events.log`` and checks the closing line and the exit status. ``make sim`` runs the smoke test in Verilator on both faces and compares the event logs.
+``tb/top/run.sh SIMULATOR FACE TEST OUT [PLUSARGS]`` builds the face's file list with ``flow/files_tb.f``, runs the test with ``+events=OUT/events.log`` and checks the closing line and the exit status. ``make sim`` runs the smoke test on both faces in Icarus and compares the event logs, and ``make sim SIMULATOR=verilator`` does the same in Verilator. The smoke test passes in both simulators on both faces, and each simulator gives identical event logs for the two faces (3,607 events in Icarus, 3,631 in Verilator). Only the faces are compared, since the two simulators' logs differ from each other.
 
 The commands, all run from the repository root:
 
@@ -314,4 +314,4 @@ The ``+break=payload`` plusarg corrupts the reference byte of the first read pac
 Limits
 ~~~~~~
 
-The host domain has no reset bit of its own, so its reset is only exercised together with every other domain from the board button. Verilator starts every register at zero, so the unknown-output check is only meaningful in Icarus. The scenario replay holds memory requests rather than responses, and places host commands only to the FIFO's clock, as described above. The PHY and FIFO models assume the design's output cells launch on the clock edge, as the behavioural I/O cells do.
+The host domain has no reset bit of its own, so its reset is only exercised together with every other domain from the board button. Verilator starts every register at zero, so the unknown-output check is only meaningful in Icarus. For the same reason Verilator sees no falling edge on a reset that is asserted from time zero, and a flop whose clock is stopped in reset would keep zero instead of its reset value. The ASIC face of the divider keeps its gate open in reset for this reason (see the clocking chapter). The other internal clocks run in reset, and the PHY models run their receive clocks from time zero. The Verilator pass depends on the build. Small changes to the testbench or to the behavioural output cells, such as taking the SDRAM trace delays in a process instead of as net delays, have made every SDRAM read return zero in Verilator (README, known issues), so a change to the SDRAM path or the testbench must be run in both simulators. The scenario replay holds memory requests rather than responses, and places host commands only to the FIFO's clock, as described above. The PHY and FIFO models assume the design's output cells launch on the clock edge, as the behavioural I/O cells do.

@@ -23,9 +23,12 @@ module clock_divider #(
 
     assign phase = count == LAST[COUNT_W-1:0];
 
+    // The gate is held open in reset, so every flop behind it takes its reset
+    // value at a clock edge too. A two-state simulator starts the reset low
+    // and gives it no falling edge, and the register bus would keep zero.
     clock_gate gate (
         .clk         (clk),
-        .enable      (phase),
+        .enable      (phase | !rst_n),
         .test_enable (1'b0),
         .gclk        (dclk),
         .gclk_en     ()
