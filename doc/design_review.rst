@@ -81,12 +81,12 @@ The plan was reviewed before design work against the requirements alone, by work
      - At 5.1 million headers per second with three event kinds, trace needs 245 MB/s against a 100 MB/s spill.
      - minor
      - Drop, count and mark the gap, never hold the core.
-     - directed test trace: fails (the overload does not drop records), open
+     - directed test trace and the trace unit bench, which checks the spill cap: pass (``make directed``, commit 84489ae)
    * - R15
      - Out of context the validator's clock is not promoted to a global while it reaches EBRs in all four rows, so its timing misleads.
      - minor
      - Validator and scheduler are timed in the whole design with the floorplan.
-     - full-size place and route: placed, not yet routed (runs/pnr-01-router1.md, runs/pnr-02-router2.md)
+     - full-size place and route on seeds 1 to 4: core_clk 52.3 to 59.4 MHz against 50 (runs/pnr-06-router1.md)
    * - R16
      - Sixteen bits of 1 µs wrap at 65.5 ms while an entry can wait about 290 ms.
      - minor
@@ -146,4 +146,4 @@ The plan was reviewed before design work against the requirements alone, by work
      - The memory front end grants round-robin in the cycle a request is presented and returns the grant as each client's ready, so the trace spill's request decides the scheduler's fetch ready and its packet registers in the same cycle, across the die (about 38 ns in the path estimate against 20 ns).
      - serious
      - Each port takes its request into a register of its own and is ready when that register is empty and both domains are out of reset. A request still held when the SDRAM domain resets is granted without a command and completes as failed.
-     - memory bridge bench (SDRAM resets at seven points of a stripe read, no ready in reset), smoke test; no routed timing yet
+     - memory bridge bench (SDRAM resets at seven points of a stripe read, no ready in reset), smoke test; full-size place and route, where the longest core_clk path of no seed runs from the trace spill to the scheduler (runs/pnr-06-router1.md)

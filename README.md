@@ -35,15 +35,15 @@ The tools are the installed Yosys 0.69 (with synth_ecp5), nextpnr-ecp5 0.11.1 wi
 | Directed tests and model cases | 15 of 17 pass | short_resets and the case stale_saved_result fail (known issue 6) | `make directed`, commit 84489ae |
 | Synthesis | passes, no multipliers | 50,282 LUT4 (42,862 LUT4, 3,414 CCU2C, 296 DPR16X4), 35,630 FF, 150 of 208 EBR | `make synth`, commit 74ccf9f |
 | Packing with every pin placed | passes | 188 I/O, 2 PLLs | `make pack` |
-| Full-size place and route | placed, not routed | best run 3,579 overused wires after 280 router2 iterations, then 3,600 to 4,900 (netlist of commit 39327f6) | runs/pnr-04-ring-floorplan.md, runs/pnr-05-ring-ahead.md |
-| Timing closure | not met | placer estimates core_clk 30 to 42 MHz (target 50), sdram_clk 65 to 94 MHz (125), tx_clk 100 to 125 MHz (125) | same |
+| Full-size place and route | routed on seeds 1 to 4, bitstream written for the committed seed 2 | 53,360 of 83,640 TRELLIS_COMB, 35,630 FF, 150 of 208 EBR, 0 multipliers, 188 I/O; router1 33 to 44 min a seed | `make seeds`, commit 7e3db79, runs/pnr-06-router1.md |
+| Timing closure | met on seed 2, sdram_clk missed on seeds 1, 3 and 4 | seed 2: core_clk 57.4 MHz (target 50), sdram_clk 129.3 (125), tx_clk 169.4 (125), host_clk 102.5 (60), rx_clk 167.9 or more (125); seeds 1, 3, 4: sdram_clk 121.85, 124.01, 124.98, core_clk 52.3 to 59.4; no hold violation reported; crossing check passes on all four | same |
 | CI (`.ci/run` on a fresh clone) | passes | 8 passed, 0 failed in 10 min 25 s | runs/ci.md, commit 74ccf9f |
 
 ## Known issues
 
-1. The full-size design has not routed. The best run (netlist of commit 39327f6, static placer seed 1, router2 with its alternate weights) came down to 3,579 overused wires after 280 iterations and then moved between 3,600 and 4,900 for 50 more; router2 with its default weights turns back up after about 15 iterations, and router1 stalls (runs/pnr-04-ring-floorplan.md, runs/pnr-05-ring-ahead.md). The congestion sits in the rows beside the EBR rows, worst between rows 70 and 82, which the placer fills with the ring's 64 EBRs and the trace FIFO's 24 while rows 22 and 46 stay half empty. The architecture's ring floorplan (two columns to each EBR row, centred or spread over the row) placed and routed worse than no floorplan, and pinning the trace FIFO's EBRs in row 46 changed nothing (runs/pnr-04-ring-floorplan.md, runs/pnr-05-ring-ahead.md). Three attempts at the design (ring latency ahead of the array, answer pointers in LUT RAM, correction after the pick) and two at the flow (floorplans, router settings) have not closed it.
-2. No clock is met. The placer's estimates are core_clk 30 to 42 MHz against 50, sdram_clk 65 to 94 MHz against 125 and tx_clk 100 to 125 MHz against 125. A path estimate on the placements (not nextpnr's timer) names combinational paths between units as the longest: the builders' queue flags into the scheduler, the scheduler's descriptor entry into the validator, the executor's result QP into the validator and the parsers' header queues into the validator's arbiter, each about 25 ns (runs/pnr-05-ring-ahead.md). Out of context every core unit closed at 67 MHz or above (commit d3d4c86).
-3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew. The clock-crossing bound (scripts/check_crossings.py) has not run on a routed design, since none exists yet.
+1. sdram_clk is met on the committed seed only (129.30 MHz on seed 2, against 121.85, 124.01 and 124.98 MHz on seeds 1, 3 and 4), so the release rule of the committed seed and one of three others is not met. The failing paths are routing: the controller of device 1 drives the clock enables of its own registers and of the DQ output registers from afar, and device 0's return FIFO computes its full flag far from its write side (runs/pnr-06-router1.md). core_clk has 4 to 15% of margin (52.3 to 59.4 MHz against 50), less than the third that the out-of-context practice asks for, and its longest paths are also mostly routing.
+2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which takes 33 to 44 minutes a seed with four seeds side by side (runs/pnr-06-router1.md). The placer's timing estimates run 36 to 64% below the routed figures and are no guide to closure.
+3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
 4. The top-level smoke test passes in Verilator on both faces, as it does in Icarus, but the Verilator pass on memory data is fragile, and CI still runs the test in Icarus. On the ASIC face no port made progress in Verilator (243 passed, 41 failed). Verilator starts every variable at zero, so the core reset, asserted from time zero, never falls, and the divider of the register bus held its gate closed in reset. The register bus kept zero instead of its reset values, GATE_ENABLE included, and every parser, builder, executor and trace clock stayed off. The ASIC face of the divider now keeps its gate open in reset (doc/clocking.rst). The failure on memory data (554 passed, 376 failed on the FPGA face) has not been explained. Every SDRAM read returns zero and no write reaches the device, and with a probe added the device model saw no rising clock edge for 1.8 us while the controller's clock ran. In Verilator the failure follows changes that do not touch the memory path (Icarus was not run on them). The older testbench that showed it passes once its test sequence gains the next revision's longer progress windows and frame accounting. The current testbench fails (801 passed, 637 failed) when the SDRAM trace delays are taken by one process per device instead of net delays, and (800 passed, 638 failed) when the behavioural output cell holds its pad in a register on both edges instead of a mux on its clock. The older testbench passes with the first change and still fails with the second. The suspect is the path of the SDRAM clock pin (shifted clock, output cell, trace delay, device model). A small test shows that Verilator delays a net exactly as Icarus does, so the delay values are not the cause.
 5. The goodput run, line coverage, the netlist smoke test and the four-state run have not produced release figures. The netlist smoke test needs the testbench's hierarchical probes kept out of a netlist build, and the case replay and mr_atomics now probe dut.u_core.res_valid, res_ready and hdr_valid as well. The four-state run found an unknown value on one port's RGMII TXD at 92 us and SDRAM CKE unknown for the first SDRAM clock edge before the reset synchronizer is clocked; the testbench counts SDRAM model errors before the first SDRAM reset release separately.
 6. Directed tests (`make directed`, Icarus, FPGA face, commit 84489ae): rewind_post, boundaries, rearm_race, mr_change, rearm_atomic, ecc, trace, mr_atomics and sdram_reset_atomic pass, as do the model cases ring_full_after_rewind, overwrite_under_cursor, rearm_racing_header, rearm_atomic_race, stale_seq_nak and atomic_credit_leak. Two fail and stay listed. short_resets: after the transmit reset one or two ports make no in-order progress within the test's 50 us. It passed at commit b3546eb, and the later changes moved the reset within the traffic. With the requester's 40 us time-out the ports fill with resends of answers still queued, and with a 100 us time-out the lost frame is asked for only after 100 us, so the bound fits neither. The model case stale_saved_result: the scheduler sends an atomic's acknowledge 18 cycles after the result write, so in cycle 11 the cursor is still on the atomic, the duplicate is dropped and only one acknowledge goes out where the case expects two; the trace of the model cannot occur with this scheduler. The line-rate atomic overload test and the goodput run have not been run to a figure.
