@@ -80,6 +80,8 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released synchronously by a reset synchronizer (reset_sync). Power-on, the loss of a PLL lock and the button reset every domain. The software reset bits in the host port (command 0x05) reset one domain each and are held while set: bit 0 core, bit 1 SDRAM, bit 2 transmit, bits 3 to 6 receive of ports 0 to 3. The host domain has no software bit. A reset of one domain never stalls another.
 
+The transmit reset passes a second reset_sync beside each port, so the domain's own synchronizer drives only four flop pairs instead of every transmit flop along the top edge, and each port leaves reset two tx_clk cycles after it. Synthesis would merge identical synchronizers that share a clock and an input into one, whose output then has to reach every user across the die. Every reset_sync and cdc_sync is therefore kept as written (a keep attribute on its flops), so a port's or a controller's synchronizer stays beside it.
+
 Crossings during reset
 ~~~~~~~~~~~~~~~~~~~~~~
 

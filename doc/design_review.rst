@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and row R27 from a path estimate on the full-size placements, which no second reader has checked. Where the covering test does not exist yet, the table says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Where the covering test does not exist yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,13 @@ The plan was reviewed before design work against the requirements alone, by work
      - serious
      - Each port takes its request into a register of its own and is ready when that register is empty and both domains are out of reset. A request still held when the SDRAM domain resets is granted without a command and completes as failed.
      - memory bridge bench (SDRAM resets at seven points of a stripe read, no ready in reset), smoke test; full-size place and route, where the longest core_clk path of no seed runs from the trace spill to the scheduler (runs/pnr-06-router1.md)
+   * - R28
+     - At full size the placer puts device B's write crossing and the controller's write beat registers beside the core-side write mux, about 85 tiles from bank 6, and the DQ and DQM output registers follow them. The write strobe, the controller's view of the core reset (one for both devices) and the quiesce request then cross most of the die in one sdram_clk cycle (14 to 19 ns in the path estimate against 8 ns).
+     - moderate
+     - Every SDRAM pin passes two registers out and one in, write beats have a lane of their own beside the crossing that follows each decision two cycles late while the decisions count its beats, each controller has its own reset and quiesce synchronizers, returns and the return crossing's free count are registered on the way, and synthesis keeps every synchronizer apart.
+     - memory bridge bench, smoke test on both faces, directed tests; placer estimates in runs/pnr-07-memory-lane.md; no routed timing yet
+   * - R29
+     - The transmit reset synchronizer, and the four ports' identical synchronizers that synthesis merged into one, reset every transmit flop of four ports along the top edge from one flop in the middle of the die (10 to 11 ns in the path estimate against 8 ns).
+     - moderate
+     - Each port synchronizes the transmit reset again beside itself, the MAC registers its word request a cycle ahead, and synthesis keeps every synchronizer apart.
+     - port bench, clock and reset bench, smoke test on both faces; placer estimates in runs/pnr-07-memory-lane.md; no routed timing yet

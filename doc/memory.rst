@@ -6,12 +6,14 @@ The memory bridge stands in for the chip's PCIe host interface. It takes four cl
 ============== =========== ===============================================================
 Module         Clock       Contents
 ============== =========== ===============================================================
-mem_bridge     both        reset views, crossings, quiesce synchronizer, refresh events
+mem_bridge     both        reset views, crossings, quiesce synchronizers, refresh events,
+                           pin pipelines
 membridge_core core        arbitration, translation, two pending queues, return merge,
                            counters 76 to 81
 membridge_queue core       one device's pending queue (32 entries) with its failure count
 sdram_ctrl     sdram_clk   one device: prefetch, bank timers, refresh, initialization,
-                           self-refresh, read capture
+                           self-refresh, write data lane, read capture
+sdram_delay    sdram_clk   a register pipeline that resets to given levels
 ============== =========== ===============================================================
 
 The geometry and the device timing figures live in one include file, ``sdram_geometry.vh``, which the controller and the device model both read.
@@ -42,14 +44,14 @@ Each port of the front end takes a request into a register of its own, so no por
 
 Every command leaves an entry in its device's pending queue: the kind, the tag, the last beat number and the lane. The controller completes commands in order, one return entry per read burst and one acknowledge per write command, so each device's queue head names what the next return entry belongs to. The return merge takes one entry a cycle from the two heads, alternating when both are ready, and registers it onto ret_*, arsp_* or hrsp_*. Returns are in order per device, and the two devices interleave freely. A trace acknowledge is dropped.
 
-An atomic or host write is answered only when its acknowledge comes back, which the controller sends after the last data word has left its output register. The data is then on the device pins one cycle later and in the device at the sampling edge that follows, well before the acknowledge crosses back.
+An atomic or host write is answered only when its acknowledge comes back. The controller sends it in the slot where the last beat of a read issued in its place would return, so it stays in order with the reads. The last data word reaches the device about seven cycles before the acknowledge leaves the controller.
 
-The return bus carries 128 bits a core cycle, 800 MB/s, which is less than the two devices' 1,000 MB/s peak. A controller issues a read burst only when the return crossing has room for it beyond the returns already in flight, so the bus, not a lost beat, limits a saturated stream.
+The return bus carries 128 bits a core cycle, 800 MB/s, which is less than the two devices' 1,000 MB/s peak. A controller issues a read burst only when the return crossing has room for it beyond the returns already in flight, so the bus, not a lost beat, limits a saturated stream. It keeps two entries in hand: one for a read decided while its room flag is a cycle old, and one for a return that has left the controller but is not yet in the free count it sees. Returns are at least four cycles apart, so neither window holds more than one.
 
 Controller
 ----------
 
-The controller keeps the rows open until a refresh, a quiesce or another row in the same bank needs the bank. It runs one command at a time in arrival order, with the next command and the next write beat prefetched into registers so that neither crossing sees the decision logic. Commands are decided on every other cycle and registered once before they reach the pin registers. Every decision is then an AND of flops, and no decision is in flight when the next is made. Column commands are four cycles apart for bursts of four anyway, so this costs only the rounding of tRCD and tRP up to an even number of cycles. A new command is taken once the previous one has issued its last burst.
+The controller keeps the rows open until a refresh, a quiesce or another row in the same bank needs the bank. It runs one command at a time in arrival order, with the next command prefetched into a register so that the command crossing never sees the decision logic. Commands are decided on every other cycle and registered once. Every decision is then an AND of flops, and no decision is in flight when the next is made. Column commands are four cycles apart for bursts of four anyway, so this costs only the rounding of tRCD and tRP up to an even number of cycles. A new command is taken once the previous one has issued its last burst.
 
 The mode register is set to CAS latency 3, burst length 4, sequential bursts. Each timer in the table is a down counter per bank (or one for the device) with a flag that is set when a command decided now may reach the pins.
 
@@ -69,7 +71,29 @@ read to write       8            one quiet bus edge after the last read word
 burst to burst      4            burst length
 =================== ============ ======================================================
 
-Read data is taken READ_DELAY cycles after the READ leaves the controller's output register. The pin chapter places the SDRAM clock 4.0 ns after sdram_clk and captures read data at the sdram_clk edge CAS latency + 2 cycles after the READ leaves the fabric. The data reaches sd_dq_in through the input register one cycle later, so READ_DELAY is 6 in the image.
+Write data lane and pin pipelines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placer puts each write crossing beside the core-side write mux, which can be most of the die away from the device's bank (device B's bank is on the left edge, the mux near the trace unit). The write beats therefore have a lane of their own in the controller, placed with the crossing, and every pin signal crosses the remaining distance through registers:
+
+- The lane holds two beats taken from the write crossing and serializes them onto DQ and DQM. It acts on each write decision LANE = 2 cycles late, through a register chain.
+- The decisions do not look at the lane's beats. They keep a count of the beats in the lane, which falls by one for each write decided and rises by one LANE cycles after a beat enters the lane. With two beats in the lane the count recovers in time for a burst every four cycles.
+- Commands, CKE and the quiesced flag are held LANE cycles inside the controller, so each command leaves the controller with its first data word.
+- In mem_bridge, every output of a controller passes OUT_STAGES = 2 registers before its I/O cell, and DQ input passes IN_STAGES = 1 register after its I/O cell. The registers reset with sdram_rst_n to the idle pin levels.
+- Returns pass two registers on their way to the return crossing, which writes its storage a clock after its pointer moves (cdc_fifo with STAGED_WRITE), and the crossing's free count passes one register on its way back.
+
+None of these registers changes what the device sees apart from a constant delay of every pin, so the timing rules below hold unchanged at the pins. The bridge's READ_DELAY counts from the register that feeds the I/O cell. The pin chapter places the SDRAM clock 4.0 ns after sdram_clk and captures read data at the sdram_clk edge CAS latency + 2 cycles after the READ leaves the fabric. The data reaches the input cell's output one cycle later, so READ_DELAY is 6 in the image. The controller is given READ_DELAY + OUT_STAGES + IN_STAGES (9) and adds LANE, so it takes read data 11 cycles after its command register holds the READ.
+
+================================================ ===============
+Path                                             sdram_clk cycles
+================================================ ===============
+decision to the command leaving the controller   2 + LANE = 4
+controller output to the I/O cell register       OUT_STAGES = 2
+READ at the I/O cell to data at its output       READ_DELAY = 6
+I/O cell output to the controller                IN_STAGES = 1
+================================================ ===============
+
+With the extra return register and the staged write, a read's data reaches the core side 7 sdram_clk cycles (56 ns) later than with the controller at the pins. The return crossing has 16 entries and holds at most four bursts in flight, so the stripe rate does not change.
 
 Refresh
 ~~~~~~~
@@ -99,20 +123,22 @@ The requirement is 700 MB/s at 70% of the 1,000 MB/s peak. The bridge delivers t
 Resources and timing
 --------------------
 
-The whole bridge, both devices, synthesized alone (synth_ecp5 -nowidelut) and placed out of context with the static placer, sdram_clk constrained to 167 MHz and the core clock to 67 MHz:
+The whole bridge, both devices, synthesized alone (synth_ecp5 -nowidelut -nodsp) and placed out of context with the static placer, sdram_clk constrained to 167 MHz and the core clock to 67 MHz (runs/pnr-07-memory-lane.md):
 
 ================================= ==================================================
 Quantity                          Value
 ================================= ==================================================
-LUT4                              2,501
-CCU2C                             227
+LUT4                              2,889
+CCU2C                             221
 TRELLIS_DPR16X4                   174 (the six crossings and the two pending queues)
-flip-flops                        3,189
-logic cells placed (TRELLIS_COMB) 4,213 of the 4,400 LUTs planned for both devices
+flip-flops                        4,688
+logic cells placed (TRELLIS_COMB) 4,581 against the 4,400 LUTs planned for both devices
 block RAMs                        0 of the 8 planned
-sdram_clk, seeds 1 to 4           168.6, 179.9, 178.5, 181.3 MHz
-core clock, seeds 1 to 4          88.7, 88.7, 84.4, 84.2 MHz
+sdram_clk, seeds 1 to 4           167.7, 185.0, 169.5, 175.0 MHz
+core clock, seeds 1 to 4          96.9, 89.9, 92.5, 87.9 MHz
 ================================= ==================================================
+
+The pin pipelines, the second beat of each lane, the return registers and the separate synchronizers account for about 1,300 of the flip-flops and 360 of the LUT4 against the bridge before them (2,531 LUT4, 3,412 flip-flops). At full size the bridge does not reach 125 MHz (see the README's known issues).
 
 Timing budget inputs
 --------------------
@@ -149,25 +175,25 @@ commands, device d                          core, sdram_clk       cdc_fifo, 16  
 write beats with byte masks, device d       core, sdram_clk       cdc_fifo, 16   144 bits
 read beats and write acknowledges, device d sdram_clk, core       cdc_fifo, 16   128 bits
 refresh events, one toggle per device       sdram_clk, core       cdc_sync       2 bits
-quiesce request                             host_clk, sdram_clk   cdc_sync       1 bit
+quiesce request, device d                   host_clk, sdram_clk   cdc_sync       1 bit
 quiesced                                    sdram_clk, host_clk   in the host    1 bit, from a flop
                                                                   port
 SDRAM domain reset                          sdram_clk, core       reset_sync     1 bit
-core domain reset                           core, sdram_clk       reset_sync     1 bit
+core domain reset, device d, twice          core, sdram_clk       reset_sync     1 bit
 =========================================== ===================== ============== ========================
 
-Refreshes are at least tRFC (66 ns) apart, more than three core cycles, so each toggle is seen before the next.
+Refreshes are at least tRFC (66 ns) apart, more than three core cycles, so each toggle is seen before the next. Each controller has its own synchronizers for the core reset (one for the decisions and one for the write data lane, both asserted at once) and for the quiesce request (four stages), placed beside it.
 
 Resets
 ------
 
 The SDRAM domain (sdram_rst_n) and the core domain (core_rst_n) reset independently. Each side sees the other's reset through a reset synchronizer, asserted at once and released two clocks later, so even a reset shorter than a clock is seen.
 
-While sdram_rst_n is asserted the controller drives CKE low, DQM high and a deselect on the command pins, and the pin registers take these values on the next sdram_clk edge. The crossings report not ready on both sides from the start of the reset until both sides have flushed, so nothing accepted before the reset arrives after it. At the first core edge of the reset, every entry in the pending queues is marked failed. Those entries then complete in order without data: the remaining beats of a fetch with ret_error set and zero data, an atomic with arsp_error, a host access with hrsp_error. A trace stripe whose command was flushed has its remaining beats taken and dropped. Entries that arrive after the reset complete normally behind the failed ones. An atomic write that fails may or may not have reached the device, and the executor repeats it.
+While sdram_rst_n is asserted the controller and the pin pipelines drive CKE low, DQM high and a deselect on the command pins, and the pin registers take these values on the next sdram_clk edge. The crossings report not ready on both sides from the start of the reset until both sides have flushed, so nothing accepted before the reset arrives after it. At the first core edge of the reset, every entry in the pending queues is marked failed. Those entries then complete in order without data: the remaining beats of a fetch with ret_error set and zero data, an atomic with arsp_error, a host access with hrsp_error. A trace stripe whose command was flushed has its remaining beats taken and dropped. Entries that arrive after the reset complete normally behind the failed ones. An atomic write that fails may or may not have reached the device, and the executor repeats it.
 
 A core reset clears the front end. The controller sees it through its own reset synchronizer, drops its current and prefetched commands and the reads in flight, and finishes only the burst already on the pins. No beat of a read accepted before the core reset is delivered after it.
 
-A software reset of the SDRAM domain is preceded by quiesce_request, which the bridge synchronizes to sdram_clk. Each controller finishes its current burst, precharges all banks, enters self-refresh and sets its quiesced flag, and the bridge asserts quiesced from a flop on sdram_clk once both have. The host port synchronizes quiesced into its own domain. The devices stay in self-refresh for as long as the reset lasts, because the reset holds CKE low. After the release, the controller raises CKE, waits tXSR and initializes again without the long wait, so a reset of any length loses no row. If quiesce_request is withdrawn without a reset, the controller leaves self-refresh and carries on with the commands it held. The host port should release quiesce_request with the reset, since a request still present after the initialization quiesces the devices again. A reset from the button or at power-on needs no quiesce, but a row that goes unrefreshed for longer than 64 ms during such a reset can lose its data.
+A software reset of the SDRAM domain is preceded by quiesce_request, which the bridge synchronizes to sdram_clk. Each controller finishes its current burst, precharges all banks, enters self-refresh and sets its quiesced flag one cycle after the self-refresh command leaves it, and the bridge asserts quiesced from a flop on sdram_clk three cycles after both have, once both commands have passed the pin pipelines. The host port synchronizes quiesced into its own domain. The devices stay in self-refresh for as long as the reset lasts, because the reset holds CKE low. After the release, the controller raises CKE, waits tXSR and initializes again without the long wait, so a reset of any length loses no row. If quiesce_request is withdrawn without a reset, the controller leaves self-refresh and carries on with the commands it held. The host port should release quiesce_request with the reset, since a request still present after the initialization quiesces the devices again. A reset from the button or at power-on needs no quiesce, but a row that goes unrefreshed for longer than 64 ms during such a reset can lose its data.
 
 Counters
 --------

@@ -169,6 +169,8 @@ read hold                          16.9 ≥ 15.8              1.1 ns
 
 Read data from the SDRAM edge that follows a READ by CAS latency cycles is therefore taken by the input register at the sdram_clk edge that lies CAS latency + 2 cycles after the edge that launched the READ.
 
+The budget covers the I/O cells and the board only. The memory bridge places registers on sdram_clk in the fabric ahead of the output cells and behind the input cells, so that a controller can sit away from its bank (the memory chapter lists them). They delay every pin of a device by the same whole number of cycles and leave each path above as it is, so the figures and margins stand. The controller counts them in its read delay.
+
 USB FIFO
 ~~~~~~~~
 

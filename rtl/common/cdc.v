@@ -9,13 +9,17 @@ module cdc_sync #(
     reg [WIDTH-1:0]            stage_meta;
     reg [WIDTH*(STAGES-1)-1:0] stage_sync;
 
+    // kept apart like reset_sync, so that one synchronizer per destination
+    // stays beside it
     generate
         if (STAGES > 2) begin : chain
+            (* keep *)
             always @(posedge clk) begin
                 stage_meta <= d;
                 stage_sync <= {stage_sync[WIDTH*(STAGES-2)-1:0], stage_meta};
             end
         end else begin : pair
+            (* keep *)
             always @(posedge clk) begin
                 stage_meta <= d;
                 stage_sync <= stage_meta;
@@ -34,6 +38,10 @@ module reset_sync (
     reg rst_meta;
     reg rst_sync;
 
+    // Kept, because synthesis would otherwise merge the synchronizers of
+    // different crossings and ports that share a reset into one pair of
+    // flops, whose output then has to reach all of them across the device.
+    (* keep *)
     always @(posedge clk or negedge arst_n) begin
         if (!arst_n) begin
             rst_meta <= 1'b0;
@@ -165,8 +173,9 @@ module cdc_flush_ctrl (
 endmodule
 
 module cdc_fifo #(
-    parameter WIDTH  = 32,
-    parameter ADDR_W = 4
+    parameter WIDTH        = 32,
+    parameter ADDR_W       = 4,
+    parameter STAGED_WRITE = 0
 ) (
     input  wire             wclk,
     input  wire             wrst_n,
@@ -240,15 +249,43 @@ module cdc_fifo #(
     assign wready = w_run & ~full;
     assign wfree  = w_run ? free_words : {(ADDR_W + 1){1'b0}};
 
+    // With STAGED_WRITE the storage is written a clock after the pointer
+    // moves, from registers that the placer can put beside the storage, and
+    // the gray pointer follows the storage write so that the reader never
+    // sees a word before it is stored. The pointer loop then stays apart
+    // from the storage's write enables.
+    reg              store;
+    reg [ADDR_W-1:0] store_addr;
+    reg [WIDTH-1:0]  store_data;
+
+    generate
+        if (STAGED_WRITE != 0) begin : staged
+            always @(posedge wclk) begin
+                store      <= write;
+                store_addr <= wptr_bin[ADDR_W-1:0];
+                store_data <= wdata;
+            end
+        end else begin : direct
+            always @(*) begin
+                store      = write;
+                store_addr = wptr_bin[ADDR_W-1:0];
+                store_data = wdata;
+            end
+        end
+    endgenerate
+
+    wire [ADDR_W:0] stored = (STAGED_WRITE != 0) ? wptr_bin : wptr_ahead;
+
     always @(posedge wclk) begin
         rptr_seen_bin <= from_gray(rptr_seen);
         full          <= used_after[ADDR_W];
         free_words    <= free_after;
         if (write) begin
             wptr_bin   <= wptr_ahead;
-            wptr_gray  <= to_gray(wptr_ahead);
             wptr_ahead <= wptr_ahead + 1'b1;
         end
+        if (store)
+            wptr_gray <= to_gray(stored);
     end
 
     // read side, with the level flag registered against the pointer after
@@ -287,7 +324,7 @@ module cdc_fifo #(
             (* ram_style = "block" *) reg [WIDTH-1:0] mem [0:DEPTH-1];
 
             always @(posedge wclk)
-                if (write) mem[wptr_bin[ADDR_W-1:0]] <= wdata;
+                if (store) mem[store_addr] <= store_data;
 
             always @(posedge rclk)
                 if (fetch) out_data <= mem[rptr_bin[ADDR_W-1:0]];
@@ -295,7 +332,7 @@ module cdc_fifo #(
             (* ram_style = "distributed" *) reg [WIDTH-1:0] mem [0:DEPTH-1];
 
             always @(posedge wclk)
-                if (write) mem[wptr_bin[ADDR_W-1:0]] <= wdata;
+                if (store) mem[store_addr] <= store_data;
 
             always @(posedge rclk)
                 if (fetch) out_data <= mem[rptr_bin[ADDR_W-1:0]];

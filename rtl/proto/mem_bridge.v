@@ -66,16 +66,19 @@ module mem_bridge #(
     output wire [32*6-1:0]      counters
 );
 
-    // reset views across the two domains
+    // Each pin signal passes through OUT_STAGES registers on its way out and
+    // IN_STAGES on its way in, so that a controller placed near its crossings
+    // can reach a bank on the far side of the device. The controller's read
+    // delay counts them.
+    localparam OUT_STAGES = 2;
+    localparam IN_STAGES  = 1;
+
+    // The core view of the SDRAM reset. Each controller has its own views of
+    // the core reset and of the quiesce request, whose two spare stages let
+    // the placer carry it from the host port to a controller at the edge.
     wire sdram_live;
-    wire core_live;
 
-    reset_sync core_view  (.clk(core_clk),  .arst_n(sdram_rst_n), .rst_n(sdram_live));
-    reset_sync sdram_view (.clk(sdram_clk), .arst_n(core_rst_n),  .rst_n(core_live));
-
-    wire quiesce_seen;
-
-    cdc_sync quiesce_sync (.clk(sdram_clk), .d(quiesce_request), .q(quiesce_seen));
+    reset_sync core_view (.clk(core_clk), .arst_n(sdram_rst_n), .rst_n(sdram_live));
 
     // core side
     wire [1:0]   cmd_valid;
@@ -150,41 +153,99 @@ module mem_bridge #(
                 .rdata(beat)
             );
 
-            cdc_fifo #(.WIDTH(128), .ADDR_W(4)) return_fifo (
+            cdc_fifo #(.WIDTH(128), .ADDR_W(4), .STAGED_WRITE(1)) return_fifo (
                 .wclk(sdram_clk), .wrst_n(sdram_rst_n), .wvalid(return_valid), .wready(return_ready),
                 .wdata(return_data), .wfree(return_free),
                 .rclk(core_clk), .rrst_n(core_rst_n), .rvalid(ret_fifo_valid[d]), .rready(ret_fifo_ready[d]),
                 .rdata(ret_fifo_data[128*d +: 128])
             );
 
+            wire         core_live;
+            wire         lane_live;
+            wire         quiesce_seen;
+
+            reset_sync sdram_view (.clk(sdram_clk), .arst_n(core_rst_n), .rst_n(core_live));
+            reset_sync lane_view  (.clk(sdram_clk), .arst_n(core_rst_n), .rst_n(lane_live));
+            cdc_sync #(.STAGES(4)) quiesce_sync (.clk(sdram_clk), .d(quiesce_request), .q(quiesce_seen));
+
+            wire         pin_cke;
+            wire         pin_cs_n;
+            wire         pin_ras_n;
+            wire         pin_cas_n;
+            wire         pin_we_n;
+            wire [1:0]   pin_ba;
+            wire [12:0]  pin_a;
+            wire [3:0]   pin_dqm;
+            wire [31:0]  pin_dq_out;
+            wire         pin_dq_oe;
+            wire [31:0]  pin_dq_in;
+
             sdram_ctrl #(
-                .INIT_CYCLES(INIT_CYCLES), .READ_DELAY(READ_DELAY), .REFRESH_INTERVAL(REFRESH_INTERVAL)
+                .INIT_CYCLES(INIT_CYCLES), .READ_DELAY(READ_DELAY + OUT_STAGES + IN_STAGES),
+                .REFRESH_INTERVAL(REFRESH_INTERVAL)
             ) control (
-                .clk(sdram_clk), .rst_n(sdram_rst_n), .flush(!core_live),
+                .clk(sdram_clk), .rst_n(sdram_rst_n), .flush(!core_live), .lane_flush(!lane_live),
                 .quiesce_request(quiesce_seen), .quiesced(device_quiesced[d]),
                 .cmd_valid(command_valid), .cmd_ready(command_ready), .cmd_data(command),
                 .wdata_valid(beat_valid), .wdata_ready(beat_ready), .wdata(beat),
                 .ret_valid(return_valid), .ret_data(return_data),
                 .ret_free(return_free),
                 .refresh_toggle(refresh_toggle[d]),
-                .sd_cke(sd_cke[d]), .sd_cs_n(sd_cs_n[d]), .sd_ras_n(sd_ras_n[d]), .sd_cas_n(sd_cas_n[d]),
-                .sd_we_n(sd_we_n[d]), .sd_ba(sd_ba[2*d +: 2]), .sd_a(sd_a[13*d +: 13]),
-                .sd_dqm(sd_dqm[4*d +: 4]), .sd_dq_out(sd_dq_out[32*d +: 32]), .sd_dq_oe(sd_dq_oe[d]),
-                .sd_dq_in(sd_dq_in[32*d +: 32])
+                .sd_cke(pin_cke), .sd_cs_n(pin_cs_n), .sd_ras_n(pin_ras_n), .sd_cas_n(pin_cas_n),
+                .sd_we_n(pin_we_n), .sd_ba(pin_ba), .sd_a(pin_a),
+                .sd_dqm(pin_dqm), .sd_dq_out(pin_dq_out), .sd_dq_oe(pin_dq_oe),
+                .sd_dq_in(pin_dq_in)
+            );
+
+            // pin pipelines, which reset to the idle pin levels with the controller
+            sdram_delay #(.WIDTH(57), .STAGES(OUT_STAGES), .RESET({1'b0, 4'hf, 1'b0, 32'd0, 4'hf, 13'd0, 2'd0}))
+            outward (
+                .clk(sdram_clk), .rst_n(sdram_rst_n),
+                .d({pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_dq_oe, pin_dq_out, pin_dqm, pin_a,
+                    pin_ba}),
+                .q({sd_cke[d], sd_cs_n[d], sd_ras_n[d], sd_cas_n[d], sd_we_n[d], sd_dq_oe[d],
+                    sd_dq_out[32*d +: 32], sd_dqm[4*d +: 4], sd_a[13*d +: 13], sd_ba[2*d +: 2]})
+            );
+
+            sdram_delay #(.WIDTH(32), .STAGES(IN_STAGES), .RESET(32'd0)) inward (
+                .clk(sdram_clk), .rst_n(sdram_rst_n), .d(sd_dq_in[32*d +: 32]), .q(pin_dq_in)
             );
         end
     endgenerate
 
-    // the host port synchronizes this flop into its own domain
-    reg both_quiesced;
+    // The host port synchronizes this flop into its own domain. It waits for
+    // the self-refresh commands to pass the pin pipelines.
+    sdram_delay #(.WIDTH(1), .STAGES(OUT_STAGES + 1)) quiesce_report (
+        .clk(sdram_clk), .rst_n(sdram_rst_n), .d(&device_quiesced), .q(quiesced)
+    );
 
-    always @(posedge sdram_clk or negedge sdram_rst_n)
-        if (!sdram_rst_n)
-            both_quiesced <= 1'b0;
-        else
-            both_quiesced <= &device_quiesced;
-
-    assign quiesced  = both_quiesced;
     assign sd_clk_en = 2'b11;
 
+endmodule
+
+module sdram_delay #(
+    parameter             WIDTH = 1,
+    parameter             STAGES = 1,
+    parameter [WIDTH-1:0] RESET = {WIDTH{1'b0}}
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+    input  wire [WIDTH-1:0] d,
+    output wire [WIDTH-1:0] q
+);
+    // simulation starts the stages at their reset value, as the device
+    // does after configuration
+    /* verilator lint_off PROCASSINIT */
+    reg [WIDTH*STAGES-1:0] stages = {STAGES{RESET}};
+    /* verilator lint_on PROCASSINIT */
+
+    wire [WIDTH*(STAGES+1)-1:0] shifted = {stages, d};
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            stages <= {STAGES{RESET}};
+        else
+            stages <= shifted[WIDTH*STAGES-1:0];
+
+    assign q = stages[WIDTH*STAGES-1 -: WIDTH];
 endmodule

@@ -64,6 +64,13 @@ module rgmii_port #(
         .count_good(count_good), .count_bad(count_bad), .count_drops(count_drops)
     );
 
+    // The transmit reset is synchronized again beside each port, so the
+    // shared one reaches only these two flops and never a whole port
+    // across the device.
+    wire tx_port_rst_n;
+
+    reset_sync tx_reset (.clk(tx_clk), .arst_n(tx_rst_n), .rst_n(tx_port_rst_n));
+
     // transmit path
     reg         link_state;
     wire        frame_queued;
@@ -81,13 +88,13 @@ module rgmii_port #(
         .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_data(tx_data), .tx_last(tx_last),
         .tx_empty(tx_empty), .tx_room(tx_room),
         .frame_queued(frame_queued), .frame_discarded(frame_discarded), .transmit_reset(transmit_reset),
-        .tx_clk(tx_clk), .tx_rst_n(tx_rst_n),
+        .tx_clk(tx_clk), .tx_rst_n(tx_port_rst_n),
         .word_valid(word_valid), .word_ready(word_ready), .word_data(word_data),
         .frame_valid(frame_valid), .frame_ready(frame_ready)
     );
 
     rgmii_tx_mac tx_mac (
-        .tx_clk(tx_clk), .tx_rst_n(tx_rst_n),
+        .tx_clk(tx_clk), .tx_rst_n(tx_port_rst_n),
         .word_valid(word_valid), .word_ready(word_ready), .word_data(word_data),
         .frame_valid(frame_valid), .frame_ready(frame_ready),
         .frame_sent(frame_sent),
@@ -100,8 +107,8 @@ module rgmii_port #(
     wire       sent_event;
     wire       sent_data;
 
-    always @(posedge tx_clk or negedge tx_rst_n) begin
-        if (!tx_rst_n)
+    always @(posedge tx_clk or negedge tx_port_rst_n) begin
+        if (!tx_port_rst_n)
             sent_pending <= 4'd0;
         else
             sent_pending <= sent_pending + (frame_sent ? 4'd1 : 4'd0)
@@ -109,7 +116,7 @@ module rgmii_port #(
     end
 
     cdc_handshake #(.WIDTH(1)) sent_crossing (
-        .sclk(tx_clk), .srst_n(tx_rst_n), .svalid(sent_pending != 4'd0), .sready(sent_ready), .sdata(1'b1),
+        .sclk(tx_clk), .srst_n(tx_port_rst_n), .svalid(sent_pending != 4'd0), .sready(sent_ready), .sdata(1'b1),
         .dclk(core_clk), .drst_n(core_rst_n), .dvalid(sent_event), .dready(1'b1), .ddata(sent_data)
     );
 

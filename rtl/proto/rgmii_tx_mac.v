@@ -40,8 +40,10 @@ module rgmii_tx_mac (
     rgmii_crc crc_on_data (.crc_in(crc), .data(data_byte), .crc_out(crc_data));
     rgmii_crc crc_on_pad  (.crc_in(crc), .data(8'h00),     .crc_out(crc_pad));
 
+    // load is registered a cycle ahead, so the crossing's read handshake
+    // starts at a flop
+    reg  load;
     wire word_done = state == DATA && bytes_left == 2'd0;
-    wire load      = (state == PREAMBLE && step == 4'd7) || (word_done && !last_word);
 
     // Every word of a frame is queued before its status entry, so a word
     // missing while the frame is sent means the crossing was reset. The
@@ -65,11 +67,13 @@ module rgmii_tx_mac (
             out_en     <= 1'b0;
             out_err    <= 1'b0;
             frame_sent <= 1'b0;
+            load       <= 1'b0;
         end else begin
             frame_sent <= 1'b0;
             out_en     <= 1'b0;
             out_err    <= 1'b0;
             out_byte   <= 8'd0;
+            load       <= 1'b0;
 
             // cut frames end with one error byte, then the gap
             if (missing) begin
@@ -91,6 +95,7 @@ module rgmii_tx_mac (
                         out_en   <= 1'b1;
                         out_byte <= step == 4'd7 ? 8'hD5 : 8'h55;
                         step     <= step + 1'b1;
+                        load     <= step == 4'd6;
                         if (step == 4'd7)
                             state <= DATA;
                     end
@@ -103,6 +108,7 @@ module rgmii_tx_mac (
                         if (length != MIN_BYTES)
                             length <= length + 1'b1;
                         bytes_left <= bytes_left - 1'b1;
+                        load       <= bytes_left == 2'd1 && !last_word;
                         if (word_done && last_word) begin
                             step  <= 4'd0;
                             state <= length + 1'b1 >= MIN_BYTES ? FCS : PAD;
@@ -142,6 +148,7 @@ module rgmii_tx_mac (
                 shift      <= word_data[31:0];
                 bytes_left <= 2'd3 - word_data[33:32];
                 last_word  <= word_data[34];
+                load       <= word_data[33:32] == 2'd3 && !word_data[34];
             end
         end
     end

@@ -7,8 +7,9 @@ module sdram_ctrl #(
     input  wire         clk,
     input  wire         rst_n,
     input  wire         flush,
+    input  wire         lane_flush,
     input  wire         quiesce_request,
-    output reg          quiesced,
+    output wire         quiesced,
 
     input  wire         cmd_valid,
     output wire         cmd_ready,
@@ -24,13 +25,13 @@ module sdram_ctrl #(
 
     output reg          refresh_toggle,
 
-    output reg          sd_cke,
-    output reg          sd_cs_n,
-    output reg          sd_ras_n,
-    output reg          sd_cas_n,
-    output reg          sd_we_n,
-    output reg  [1:0]   sd_ba,
-    output reg  [12:0]  sd_a,
+    output wire         sd_cke,
+    output wire         sd_cs_n,
+    output wire         sd_ras_n,
+    output wire         sd_cas_n,
+    output wire         sd_we_n,
+    output wire [1:0]   sd_ba,
+    output wire [12:0]  sd_a,
     output reg  [3:0]   sd_dqm,
     output reg  [31:0]  sd_dq_out,
     output reg          sd_dq_oe,
@@ -50,13 +51,18 @@ module sdram_ctrl #(
     localparam MRD = SDRAM_T_MRD_CK;
     localparam BL  = SDRAM_BURST_LENGTH;
 
+    // The write data lane sits beside the write crossing and follows the
+    // decisions LANE cycles late, so commands are held back as long to leave
+    // the controller with their data.
+    localparam LANE = 2;
+
     // a precharge may follow a read by BL, since the last word leaves
     // cas latency - 1 edges after it; a write needs the bus quiet for one
     // edge after the last read word
     localparam READ_TO_PRE   = BL;
     localparam WRITE_TO_PRE  = BL - 1 + WR;
     localparam READ_TO_WRITE = SDRAM_CAS_LATENCY + BL + 1;
-    localparam RETURN_DEPTH  = READ_DELAY + BL;
+    localparam RETURN_DEPTH  = READ_DELAY + LANE + BL;
 
     // each wait is loaded with its count less one
     localparam integer RCD_N  = RCD - 1;
@@ -113,13 +119,11 @@ module sdram_ctrl #(
     reg  [15:0] wait_count;
     reg         wait_done;
 
-    // prefetched command and write beat
+    // prefetched command
     reg         next_valid;
     reg  [27:0] next_command;
     reg         next_fresh;
     reg  [3:0]  row_match;
-    reg         beat_valid;
-    reg  [143:0] beat;
 
     // command being executed, with the timers of its bank
     reg         current_valid;
@@ -154,6 +158,7 @@ module sdram_ctrl #(
     reg  [9:0]  refresh_count;
     reg  [2:0]  refresh_owed;
     reg         want_idle;
+    reg         quiesce;
 
     // decisions, registered before they act
     reg         do_read;
@@ -166,13 +171,38 @@ module sdram_ctrl #(
     reg         do_self;
     reg         do_take;
 
-    reg  [95:0] write_words;
-    reg  [11:0] write_masks;
     reg  [1:0]  write_left;
+    reg  [1:0]  beats_ready;
+
+    // data lane: two beats, the serializer, and the write strobe and the
+    // arrivals on their way between the lane and the decisions
+    reg  [143:0] beat;
+    reg          beat_valid;
+    reg  [143:0] spare;
+    reg          spare_valid;
+    reg  [95:0]  write_words;
+    reg  [11:0]  write_masks;
+    reg  [1:0]   words_left;
+    reg  [LANE-1:0] write_go;
+    reg  [LANE-1:0] open_go;
+    reg  [LANE-1:0] arrived;
+
+    // command registers ahead of the lane delay
+    reg          cke;
+    reg          quiet;
+    reg          cs_n;
+    reg          ras_n;
+    reg          cas_n;
+    reg          we_n;
+    reg  [1:0]   bank;
+    reg  [12:0]  address_out;
 
     reg  [RETURN_DEPTH-1:0] read_line;
     reg  [RETURN_DEPTH-1:0] ack_line;
     reg  [127:0] assembly;
+    reg          finished;
+    reg  [127:0] finished_data;
+    reg  [4:0]   free_seen;
     reg  [3:0]   returns_pending;
     reg          credit;
 
@@ -193,7 +223,7 @@ module sdram_ctrl #(
     wire busy      = decide && in_run && !want_idle && !flush && current_valid;
     wire column_ok = busy && current_hit && col_ok && current_rw_ok;
     wire go_read   = column_ok && !current_write && credit;
-    wire go_write  = column_ok && current_write && beat_valid && turn_ok && (!current_last || credit);
+    wire go_write  = column_ok && current_write && beats_ready != 2'd0 && turn_ok && (!current_last || credit);
     wire go_pre    = busy && current_open && !current_hit && current_pre_ok;
     wire go_act    = busy && !current_open && current_act_ok && rrd_ok;
     wire go_take   = decide && in_run && !flush && next_valid && !next_fresh && !current_valid;
@@ -204,7 +234,7 @@ module sdram_ctrl #(
     wire go_refresh = decide && all_ready && ((state == ST_REFRESH && refresh_owed != 3'd0)
                                                || ((state == ST_INIT_REF1 || state == ST_INIT_REF2) && wait_done));
     wire go_mode    = decide && all_ready && state == ST_INIT_MODE && wait_done;
-    wire go_self    = decide && all_ready && state == ST_REFRESH && refresh_owed == 3'd0 && quiesce_request;
+    wire go_self    = decide && all_ready && state == ST_REFRESH && refresh_owed == 3'd0 && quiesce;
 
     wire do_column  = do_read || do_write;
 
@@ -232,10 +262,9 @@ module sdram_ctrl #(
         end
     end
 
-    assign cmd_ready   = !next_valid;
-    assign wdata_ready = !beat_valid;
+    assign cmd_ready = !next_valid;
 
-    // prefetch, so that neither crossing sees the decision logic
+    // prefetch, so that the command crossing never sees the decision logic
     wire [1:0]  next_bank = next_command[26:25];
     wire [12:0] next_row  = next_command[24:12];
 
@@ -245,29 +274,18 @@ module sdram_ctrl #(
             next_command <= 28'd0;
             next_fresh   <= 1'b0;
             row_match    <= 4'd0;
-            beat_valid   <= 1'b0;
-            beat         <= 144'd0;
         end else begin
             next_fresh <= 1'b0;
             for (i = 0; i < 4; i = i + 1)
                 row_match[i] <= (do_act && {30'd0, current_bank} == i) ? current_row == next_row : bank_row[i] == next_row;
             if (flush) begin
                 next_valid <= 1'b0;
-                beat_valid <= 1'b0;
-            end else begin
-                if (!next_valid) begin
-                    next_valid   <= cmd_valid;
-                    next_command <= cmd_data;
-                    next_fresh   <= 1'b1;
-                end else if (do_take) begin
-                    next_valid <= 1'b0;
-                end
-                if (!beat_valid) begin
-                    beat_valid <= wdata_valid;
-                    beat       <= wdata;
-                end else if (do_write) begin
-                    beat_valid <= 1'b0;
-                end
+            end else if (!next_valid) begin
+                next_valid   <= cmd_valid;
+                next_command <= cmd_data;
+                next_fresh   <= 1'b1;
+            end else if (do_take) begin
+                next_valid <= 1'b0;
             end
         end
     end
@@ -443,15 +461,23 @@ module sdram_ctrl #(
             refresh_count <= (!owning || interval_done) ? 10'd0 : refresh_count + 10'd1;
             interval_done <= owning && !interval_done && refresh_count == REFRESH_LAST - 10'd1;
             refresh_owed  <= owed_after;
-            want_idle     <= owed_after != 3'd0 || quiesce_request;
+            want_idle     <= owed_after != 3'd0 || quiesce;
         end
     end
+
+    // The quiesce request is registered beside its users, because its
+    // synchronizer may sit well away from the controller.
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            quiesce <= 1'b0;
+        else
+            quiesce <= quiesce_request;
 
     // sequencer
     always @(*) begin
         state_next = state;
         case (state)
-            ST_POWERUP:   if (sd_cke && wait_done) state_next = ST_INIT_PRE;
+            ST_POWERUP:   if (cke && wait_done) state_next = ST_INIT_PRE;
             ST_INIT_PRE:  if (do_close) state_next = ST_INIT_REF1;
             ST_INIT_REF1: if (do_refresh) state_next = ST_INIT_REF2;
             ST_INIT_REF2: if (do_refresh) state_next = ST_INIT_MODE;
@@ -460,9 +486,9 @@ module sdram_ctrl #(
             ST_RUN:       if (want_idle && decide && bank_open == 4'd0 && write_left == 2'd0)
                               state_next = ST_REFRESH;
             ST_REFRESH:   if (do_self) state_next = ST_SELF;
-                          else if (do_refresh || (decide && refresh_owed == 3'd0 && !quiesce_request))
+                          else if (do_refresh || (decide && refresh_owed == 3'd0 && !quiesce))
                               state_next = ST_RUN;
-            ST_SELF:      if (!quiesce_request) state_next = ST_SELF_EXIT;
+            ST_SELF:      if (!quiesce) state_next = ST_SELF_EXIT;
             ST_SELF_EXIT: if (wait_done) state_next = ST_RUN;
             default:      state_next = ST_POWERUP;
         endcase
@@ -474,8 +500,8 @@ module sdram_ctrl #(
             in_run     <= 1'b0;
             wait_count <= 16'd0;
             wait_done  <= 1'b0;
-            quiesced   <= 1'b0;
-            sd_cke     <= 1'b0;
+            quiet      <= 1'b0;
+            cke        <= 1'b0;
         end else begin
             state  <= state_next;
             in_run <= state_next == ST_RUN;
@@ -483,17 +509,17 @@ module sdram_ctrl #(
                 wait_count <= wait_count - 16'd1;
             wait_done <= (wait_count <= 16'd1);
 
-            if (state == ST_POWERUP && !sd_cke) begin
-                sd_cke     <= 1'b1;
+            if (state == ST_POWERUP && !cke) begin
+                cke        <= 1'b1;
                 wait_count <= powered ? XSR_WAIT : INIT_WAIT;
                 wait_done  <= 1'b0;
             end
             if (do_self)
-                sd_cke <= 1'b0;
+                cke <= 1'b0;
             if (state == ST_SELF) begin
-                quiesced <= quiesce_request;
-                if (!quiesce_request) begin
-                    sd_cke     <= 1'b1;
+                quiet <= quiesce;
+                if (!quiesce) begin
+                    cke        <= 1'b1;
                     wait_count <= XSR_WAIT;
                     wait_done  <= 1'b0;
                 end
@@ -510,22 +536,89 @@ module sdram_ctrl #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sd_cs_n  <= 1'b1;
-            sd_ras_n <= 1'b1;
-            sd_cas_n <= 1'b1;
-            sd_we_n  <= 1'b1;
-            sd_ba    <= 2'd0;
-            sd_a     <= 13'd0;
+            cs_n        <= 1'b1;
+            ras_n       <= 1'b1;
+            cas_n       <= 1'b1;
+            we_n        <= 1'b1;
+            bank        <= 2'd0;
+            address_out <= 13'd0;
             refresh_toggle <= 1'b0;
         end else begin
-            sd_cs_n  <= !any_command;
-            sd_ras_n <= !(do_pre || do_act || do_close || do_refresh || do_self || do_mode);
-            sd_cas_n <= !(do_column || do_refresh || do_self || do_mode);
-            sd_we_n  <= !(do_write || do_pre || do_close || do_mode);
-            sd_ba    <= {2{do_column || do_pre || do_act}} & current_bank;
-            sd_a     <= address;
+            cs_n        <= !any_command;
+            ras_n       <= !(do_pre || do_act || do_close || do_refresh || do_self || do_mode);
+            cas_n       <= !(do_column || do_refresh || do_self || do_mode);
+            we_n        <= !(do_write || do_pre || do_close || do_mode);
+            bank        <= {2{do_column || do_pre || do_act}} & current_bank;
+            address_out <= address;
             if (do_refresh)
                 refresh_toggle <= ~refresh_toggle;
+        end
+    end
+
+    // commands and the quiesced flag wait for the data lane
+    sdram_delay #(.WIDTH(21), .STAGES(LANE), .RESET({1'b0, 4'hf, 2'd0, 13'd0, 1'b0})) command_lane (
+        .clk(clk), .rst_n(rst_n),
+        .d({cke, cs_n, ras_n, cas_n, we_n, bank, address_out, quiet}),
+        .q({sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a, quiesced})
+    );
+
+    // Beats are counted where the decisions are made: one is taken by each
+    // write decided, and one comes back for each beat that enters the lane,
+    // LANE cycles after it did. The lane holds two beats, so a count that
+    // lags by the round trip still allows a burst every four cycles.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beats_ready <= 2'd0;
+            write_left  <= 2'd0;
+        end else begin
+            if (flush)
+                beats_ready <= 2'd0;
+            else
+                beats_ready <= beats_ready + {1'b0, arrived[LANE-1]} - {1'b0, do_write};
+            if (do_write)
+                write_left <= 2'd3;
+            else if (write_left != 2'd0)
+                write_left <= write_left - 2'd1;
+        end
+    end
+
+    // data lane; lane_flush comes from a reset synchronizer of its own
+    // beside the lane and asserts with flush
+    wire write_now = write_go[LANE-1];
+    wire accept    = wdata_valid && !spare_valid;
+
+    assign wdata_ready = !spare_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_go    <= {LANE{1'b0}};
+            open_go     <= {LANE{1'b0}};
+            arrived     <= {LANE{1'b0}};
+            beat_valid  <= 1'b0;
+            spare_valid <= 1'b0;
+            beat        <= 144'd0;
+            spare       <= 144'd0;
+        end else begin
+            write_go <= {write_go[LANE-2:0], do_write};
+            open_go  <= {open_go[LANE-2:0], in_run || state == ST_REFRESH};
+            if (lane_flush) begin
+                arrived     <= {LANE{1'b0}};
+                beat_valid  <= 1'b0;
+                spare_valid <= 1'b0;
+            end else begin
+                arrived <= {arrived[LANE-2:0], accept};
+                if (write_now && spare_valid) begin
+                    beat        <= spare;
+                    spare       <= wdata;
+                    spare_valid <= accept;
+                end else if (write_now || !beat_valid) begin
+                    beat        <= wdata;
+                    beat_valid  <= accept;
+                end else if (!spare_valid) begin
+                    spare       <= wdata;
+                    spare_valid <= accept;
+                end
+            end
         end
     end
 
@@ -537,66 +630,78 @@ module sdram_ctrl #(
             sd_dq_oe    <= 1'b0;
             write_words <= 96'd0;
             write_masks <= 12'hfff;
-            write_left  <= 2'd0;
-        end else if (do_write) begin
+            words_left  <= 2'd0;
+        end else if (write_now) begin
             sd_dq_out   <= beat[31:0];
             sd_dqm      <= beat[131:128];
             sd_dq_oe    <= 1'b1;
             write_words <= beat[127:32];
             write_masks <= beat[143:132];
-            write_left  <= 2'd3;
-        end else if (write_left != 2'd0) begin
+            words_left  <= 2'd3;
+        end else if (words_left != 2'd0) begin
             sd_dq_out   <= write_words[31:0];
             sd_dqm      <= write_masks[3:0];
             sd_dq_oe    <= 1'b1;
             write_words <= {32'd0, write_words[95:32]};
             write_masks <= {4'hf, write_masks[11:4]};
-            write_left  <= write_left - 2'd1;
+            words_left  <= words_left - 2'd1;
         end else begin
             sd_dq_oe <= 1'b0;
-            sd_dqm   <= (in_run || state == ST_REFRESH) ? 4'h0 : 4'hf;
+            sd_dqm   <= open_go[LANE-1] ? 4'h0 : 4'hf;
         end
     end
 
     // read return: words reach sd_dq_in READ_DELAY cycles after the command
     // leaves this block, and a write's acknowledge takes the same path so
     // that returns stay in command order
-    wire capture     = |read_line[READ_DELAY+BL-1:READ_DELAY];
-    wire finish_read = read_line[READ_DELAY+BL-1];
-    wire finish_ack  = ack_line[READ_DELAY+BL-1];
+    wire capture     = |read_line[READ_DELAY+LANE+BL-1:READ_DELAY+LANE];
+    wire finish_read = read_line[READ_DELAY+LANE+BL-1];
+    wire finish_ack  = ack_line[READ_DELAY+LANE+BL-1];
 
-    // the credit flag is one cycle old, and reads are at least BL cycles
-    // apart, so a margin of one entry covers the read issued meanwhile
+    // Returns are registered twice on their way to the crossing, and its
+    // free count once on the way back, so the crossing can sit apart from
+    // the controller. The credit flag is one cycle old and reads are at least
+    // BL cycles apart, so one entry of margin covers the read issued
+    // meanwhile and a second the return that has left the count of pending
+    // returns but is not yet in the free count.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_line       <= {RETURN_DEPTH{1'b0}};
             ack_line        <= {RETURN_DEPTH{1'b0}};
             returns_pending <= 4'd0;
             credit          <= 1'b0;
+            finished        <= 1'b0;
+            finished_data   <= 128'd0;
             ret_valid       <= 1'b0;
             ret_data        <= 128'd0;
+            free_seen       <= 5'd0;
             assembly        <= 128'd0;
         end else if (flush) begin
             read_line       <= {RETURN_DEPTH{1'b0}};
             ack_line        <= {RETURN_DEPTH{1'b0}};
             returns_pending <= 4'd0;
             credit          <= 1'b0;
+            finished        <= 1'b0;
             ret_valid       <= 1'b0;
+            free_seen       <= 5'd0;
         end else begin
             read_line <= {read_line[RETURN_DEPTH-2:0], do_read};
             ack_line  <= {ack_line[RETURN_DEPTH-2:0], do_write && current_last};
             if (capture)
                 assembly <= {sd_dq_in, assembly[127:32]};
 
-            ret_valid <= finish_read || finish_ack;
-            ret_data  <= {sd_dq_in, assembly[127:32]};
+            finished      <= finish_read || finish_ack;
+            finished_data <= {sd_dq_in, assembly[127:32]};
+            ret_valid     <= finished;
+            ret_data      <= finished_data;
+            free_seen     <= ret_free;
 
-            case ({do_read || (do_write && current_last), ret_valid})
+            case ({do_read || (do_write && current_last), finished})
                 2'b10:   returns_pending <= returns_pending + 4'd1;
                 2'b01:   returns_pending <= returns_pending - 4'd1;
                 default: ;
             endcase
-            credit <= {1'b0, ret_free} > {1'b0, returns_pending} + 5'd1;
+            credit <= {1'b0, free_seen} > {1'b0, returns_pending} + 5'd2;
         end
     end
 

@@ -28,7 +28,7 @@ The tools are the installed Yosys 0.69 (with synth_ecp5), nextpnr-ecp5 0.11.1 wi
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Specification, interface, clocking, pins, memory, trace, flow, review table | written | rows R1 to R27 | doc/ |
+| Specification, interface, clocking, pins, memory, trace, flow, review table | written | rows R1 to R29 | doc/ |
 | Replay protocol models | pass | messages 7,947,734 states in 148 s, pipeline 189,084 states in 19 s | runs/model.md |
 | Unit testbenches | pass | 13 benches, 39 runs (Icarus on both faces and Verilator) | `make unit`, commit 74ccf9f |
 | Top-level smoke test | pass on both faces, Icarus and Verilator (the Verilator pass is fragile, known issue 4) | Icarus 1,433 passed, 0 failed each, 3,607 core events identical; Verilator 1,437 passed, 0 failed each, 3,631 core events identical | `make sim`, `make sim SIMULATOR=verilator` |
