@@ -98,7 +98,7 @@ coverage:
 	python3 scripts/coverage.py $(BUILD)/coverage/coverage.dat
 
 netlist-smoke: synth
-	bash flow/netlist_smoke.sh $(BUILD)/netlist
+	NETLIST_JSON=$(BUILD)/synth/arouca.json bash flow/netlist_smoke.sh $(BUILD)/netlist
 
 four-state:
 	bash flow/four_state.sh $(BUILD)/four-state
@@ -106,7 +106,9 @@ four-state:
 goodput:
 	bash tb/top/run.sh $(SIMULATOR) fpga goodput $(BUILD)/goodput
 
-release: seeds coverage netlist-smoke four-state goodput model
+# the release goodput figure is a Verilator run
+release: seeds coverage netlist-smoke four-state model
+	$(MAKE) BUILD=$(BUILD) SIMULATOR=verilator goodput
 
 clean:
 	rm -rf $(BUILD)/*

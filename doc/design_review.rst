@@ -41,7 +41,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - With one EBR per packet buffer each builder writes 32 bits a cycle, and the two devices deliver at most 400 MB/s against 463 MB/s.
      - serious
      - Each builder's buffer is one 512 × 144 memory written 128 bits a cycle.
-     - full-length goodput run: not yet run to a figure
+     - full-length goodput run, passing, 114.94 to 115.46 MB/s per port (runs/release-runs.md)
    * - R7
      - A controller built on 1K columns aliases host 0x1000 onto 0x0000, because a 16M × 32 device has 512 columns.
      - moderate
@@ -50,8 +50,8 @@ The plan was reviewed before design work against the requirements alone, by work
    * - R8
      - Wire time of unique responses scores a mix of 64-byte reads near 100% while it delivers 53 MB/s.
      - moderate
-     - Goodput is unique payload per second, at least 109.9 MB/s per port with MTU-multiple reads.
-     - full-length release run: not yet run to a figure
+     - Goodput is unique payload per second, at least 109.95 MB/s per port with MTU-multiple reads.
+     - full-length goodput run, passing, 114.94 to 115.46 MB/s per port (runs/release-runs.md)
    * - R9
      - A header of a QP in error reads the QP state in cycles 1 to 2, the host rearms the QP in cycle 5 and the pipeline writes back the stale state in cycle 10.
      - moderate

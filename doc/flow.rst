@@ -69,7 +69,7 @@ Command                                     Folder               Passes when
 Line coverage
 ~~~~~~~~~~~~~
 
-``make coverage`` builds the top-level testbench on the FPGA face with ``--coverage-line`` and runs the smoke test, which writes ``coverage.dat`` only when the test ends normally. ``scripts/coverage.py`` turns the file into an lcov info file with ``verilator_coverage --write-info``, reads it and prints the lines, the lines hit and the share of each RTL file, then the total.
+``make coverage`` builds the top-level testbench on the FPGA face with ``--coverage-line`` and runs the smoke test, which writes ``coverage.dat`` only when the test ends normally. ``scripts/coverage.py`` turns the file into an lcov info file with ``verilator_coverage --write-info``, reads it and prints the lines, the lines hit and the share of each RTL file and each RTL folder, then the total.
 
 The RTL files are those of ``flow/files_fpga.f`` under ``rtl/core``, ``rtl/proto``, ``rtl/common`` and ``rtl/wrap/fpga``. Testbench and model files are left out. A line counts when at least one of Verilator's line-coverage points spans it, that is a statement block of an always or initial block, a task or a function, or one arm of an if or case statement. It is hit when at least one of those points was reached, in any instance of its module. This is the DA count of the info file, which is the largest count among the points of the line, so an if and its else written on one line count as one line that is hit when either arm runs. Declarations, continuous assignments, instances and code left out by ``ifdef`` are not lines, so a file with only such code (engine_core.v, secded72_correct.v, clock_gate.v) shows none. A constant function that is only evaluated during elaboration, such as the one in secded72.v, counts as lines that are never hit. Neither the RTL nor the testbench has ``coverage_off`` regions.
 
@@ -78,7 +78,7 @@ The script fails on a missing ``verilator_coverage`` or coverage file, on a file
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
 
-``flow/netlist_smoke.sh`` simulates ``build/synth/arouca.json`` (or ``NETLIST_JSON``) in Verilator.
+``flow/netlist_smoke.sh`` simulates ``build/synth/arouca.json`` in Verilator, or the netlist that ``NETLIST_JSON`` names. ``make netlist-smoke`` sets it to the synthesis output of its own ``BUILD`` folder.
 
 ==== ====================================================================================================
 Step Work
@@ -116,6 +116,7 @@ ODDRX1F                                    ``ecp5_models.v``    No installed mod
                                                                 on both edges, which settles as io_cells does but
                                                                 has no delta-cycle glitch after a falling edge.
 DELAYG                                     ``ecp5_models.v``    a wire, as the behavioural branch has no input delay
+DCCA                                       ``ecp5_models.v``    no installed model, CLKI gated by CE
 ========================================== ==================== ====================================================
 
 The EHXPLLL model takes the VCO as CLKFB_DIV × the feedback output's divider ÷ CLKI_DIV reference periods, 500 MHz for both PLLs of clock_reset, and fails at time zero on a feedback path or divider that does not give a whole number of output cycles per reference cycle. From the third reference edge on, each enabled output runs its cycles in a burst timed from the last measured reference period, which is how the behavioural branch starts its clocks under Verilator. The phase of an output is (CPHASE − DIV + 1) VCO periods plus FPHASE eighths, measured from the feedback output, and is applied as a transport delay. For the SDRAM shifted clock this is 2 VCO periods, 4.0 ns. LOCK rises on the sixteenth reference edge, before that edge's output burst begins. The dynamic phase inputs, STDBY and the ENCLK inputs are ignored.
@@ -124,7 +125,7 @@ The DP16KD model holds 1,024 rows of 18 bits. Narrow ports reach the data bits o
 
 The netlist is wrapped in a generated module named arouca_top with the ports of the netlist and a SDRAM_INIT_CYCLES parameter that is ignored. The netlist keeps the synthesized 12,500 cycles, so its SDRAMs leave initialization 12,300 cycles (98.4 µs) later than in an RTL run. Every ``dut.`` reference of the testbench, outside branches of ``ifdef`` that the build leaves out, becomes a wire of the same hierarchical name in the shell, driven by the netlist net that synthesis flattened to that name, with generate loops for indexed scopes. A reference with no such net fails step 2. A tap is a copy, so the shell stops the run if a tap ever differs from its netlist net, which is what a ``force`` through the testbench would cause.
 
-Synthesis drops the names of most single-bit nets inside the core, so the references of the core monitor, the host wait on the core reset and the stall forces of the scenario cases have no net in the netlist. The netlist build defines ``NETLIST``, and references inside ``ifndef NETLIST`` are neither tapped nor compiled. Until the testbench leaves those references out of a netlist build that way, or the RTL keeps the nets, step 2 fails on them.
+Synthesis drops the names of most nets inside the core, and the core and SDRAM resets survive only as the active-high outputs of their DCCA buffers. The netlist build defines ``NETLIST``, and references inside ``ifndef NETLIST`` are neither tapped nor compiled. A netlist build watches the two resets through ``u_clock_reset.core_rst_global`` and ``u_clock_reset.sdram_rst_global``, and leaves out the core monitor, the scenario replay and the test mr_atomics, which it reports as unknown tests. The smoke test on the netlist therefore keeps every check of the requester, the reference model and the PHY, FIFO and SDRAM models, but not the pipeline timing of the core monitor, its event log or its count of accepted headers. The smoke test still reads the header counter through the register bus.
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -136,7 +137,7 @@ The testbench ends a run that exceeds ``max_us`` as a failed time-out, so that t
 Checks of the checks
 ~~~~~~~~~~~~~~~~~~~~
 
-Each script was run once on a bad input and failed as follows. The smoke test does not pass yet and a failing run writes no coverage file, so the coverage inputs came from a smoke run in a scratch copy of the testbench whose closing ``$fatal`` was changed to ``$display``. Its 92.0% is not a release figure.
+Each script was run once on a bad input and failed as follows. The coverage files of the first four rows came from a smoke run in a scratch copy of the testbench, made before the smoke test passed, whose closing ``$fatal`` was changed to ``$display``.
 
 ============================== ==================================================== ==========================================================
 Script                         Bad input                                            Result
@@ -150,6 +151,9 @@ Script                         Bad input                                        
 ``flow/netlist_smoke.sh``      the models without DP16KD                            ``DP16KD MISSING (installed one is a black box)``, then
                                                                                     ``ram differs from the reference``
 ``flow/netlist_smoke.sh``      the models with D0 and D1 of ODDRX1F swapped         ``primitives differs from the reference``
+``flow/netlist_smoke.sh``      the models with DCCA passing CE instead of CLKI      ``primitives differs from the reference``
+netlist smoke test             ``+break=payload`` on the netlist build              ``708 passed, 1 failed``
+netlist smoke test             ``+test=case`` on the netlist build                  ``unknown or unbuilt test``
 ``flow/four_state.sh``         ``PLUSARGS=+xcheck_fault``, which forces phy_mdc     ``phy_mdc unknown at 1660.001 ns``, ``1445 unknown outputs
                                to x 1 µs after arming, with a 7 µs window that      in 1705 checks``
                                passes without it
@@ -158,17 +162,18 @@ Script                         Bad input                                        
 Runs
 ~~~~
 
+The figures below come from the runs of runs/release-runs.md.
+
 ============== ================================================================================================
 Check          Result
 ============== ================================================================================================
-coverage       No figure yet. The smoke test fails, so ``make coverage`` writes no coverage file. The scratch
-               run of the table above measured 92.0% of 3,239 lines.
-netlist smoke  Steps 1 to 4 pass on a netlist of the whole design (43,018 LUT4, 38,780 TRELLIS_FF, 148
-               DP16KD), and step 2 fails on 21 testbench references that have no net. A scratch copy of the
-               testbench without those references built with the netlist in 1,115 s and ran the smoke test
-               (995 µs) in 97 s. Its first failures were those of the RTL run (host window read, read
-               response payload), 96 µs later because of the longer SDRAM initialization.
-four-state     Fails. usb_data is z while the design drives it, from 7,663 ns, because the bytes that the
-               USB FIFO interface writes out are z. rgmii_txd is unknown from 92,212 ns. The smoke test's own
-               checks fail as well.
+coverage       Passes. 92.0% of 3,343 lines (rtl/core 91.1%, rtl/proto 92.5%, rtl/common and rtl/wrap/fpga
+               100%). The largest unhit blocks are the MDIO frame engine and the trace capture and spill,
+               which the smoke test never starts.
+netlist smoke  Passes. Steps 1 to 4 pass on a netlist of 42,862 LUT4, 35,630 TRELLIS_FF and 150 DP16KD, with
+               2 testbench taps, and the smoke test passes with 709 checks (1,265 s build, 92 s run). The
+               core monitor's checks do not run on the netlist.
+four-state     Passes. No unknown output in 52,981 checks over 200 µs, and none in 306,538 checks over the
+               whole smoke test, which passed. The SDRAM models see CKE and the command pins unknown at their
+               first clock edge, before the monitor arms (README, known issues).
 ============== ================================================================================================

@@ -79,7 +79,7 @@ The shortest frame of the subset is 62 bytes before the FCS, so no frame is ever
 Response goodput
 ~~~~~~~~~~~~~~~~
 
-Goodput is the unique response payload delivered in order to the requester per second. At 1 Gb/s a port moves 125 MB/s, and a middle packet carries 1,024 payload bytes in 1,106 bytes of wire time, so the ceiling is 125 × 1,024 / 1,106 = 115.7 MB/s per port and 463 MB/s for four ports. The release run must show at least 95% of it, 109.9 MB/s, on every port. The AETH of the first and last packet lowers the ceiling for a read of 16 packets to 115.68 MB/s and for a read of one or two packets to 115.3 MB/s. The release run uses reads of whole multiples of the MTU, and other mixes are reported against the ceiling of their own mix.
+Goodput is the unique response payload delivered in order to the requester per second. At 1 Gb/s a port moves 125 MB/s, and a middle packet carries 1,024 payload bytes in 1,106 bytes of wire time, so the ceiling is 125 × 1,024 / 1,106 = 115.7 MB/s per port and 463 MB/s for four ports. The release run must show at least 95% of it on every port, 0.95 × 125 × 1,024 / 1,106 = 109.95 MB/s (109.946, rounded up). The AETH of the first and last packet lowers the ceiling for a read of 16 packets to 115.68 MB/s and for a read of one or two packets to 115.3 MB/s. The release run uses reads of whole multiples of the MTU, and other mixes are reported against the ceiling of their own mix.
 
 Header rate
 ~~~~~~~~~~~

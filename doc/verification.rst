@@ -263,7 +263,7 @@ goodput   64 on every port        64 on every port          64 on every port    
           (1 in 1,024)            (1 in 1,024)              (1 in 1,024)                 (1 in 1,024)
 ========= ======================= ========================= ============================ ============================
 
-The goodput test reports, per port, the in-order unique payload delivered over the window divided by the window, and fails any port below 109.9 MB/s. Duplicates and packets that arrive after a loss count nothing.
+The goodput test reports, per port, the in-order unique payload delivered over the window divided by the window, and fails any port below 95% of the ceiling of the specification. The test computes the bound from the frame sizes (109.946 MB/s). Duplicates and packets that arrive after a loss count nothing. Reads of 1 to 4 packets carry an AETH in about 70% of their packets, so the ceiling of this mix is about 115.44 MB/s, and the bound asks for 95.2% of it.
 
 Scenario replay
 ~~~~~~~~~~~~~~~
@@ -305,6 +305,8 @@ gray pointer step                    ``-DTB_BREAK_GRAY`` (two bits of port 0's  
 event log comparison                 line 57 of a copy of the smoke log edited        ``compare_events: logs differ at line 57``, exit status 1
 event log present                    an empty log, a missing log                      ``compare_events: ... is empty``, ``compare_events: cannot read ...``, exit status 1
 time-out                             ``+max_us=100`` on the smoke test                ``FAIL 100001000: test smoke did not finish within 100 us``
+goodput bound                        ``+warmup_us=0 +window_us=100`` on the goodput   ``goodput port 1: 92.16 MB/s over 100 us`` and ``FAIL 1141284159: goodput of at least
+                                     test                                             109.95 MB/s``
 PHY frame check                      ``+break_fcs`` in the PHY self-test              ``PHY model errors: 1 (bad frames 1, timing 0)``, ``13 passed, 3 failed``
 FIFO reply check                     ``+break_reply`` in the FIFO self-test           ``103 passed, 1 failed``
 ==================================== ================================================ ==========================================================================================

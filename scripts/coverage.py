@@ -136,6 +136,12 @@ print(f"{'file':{width}s} {'lines':>6s} {'hit':>6s} {'cover':>7s}")
 for name, lines, covered in rows:
     share = f"{100.0 * covered / lines:6.1f}%" if lines else "      -"
     print(f"{name:{width}s} {lines:6d} {covered:6d} {share}")
+for folder in RTL_FOLDERS:
+    inside = [row for row in rows if row[0].startswith(folder)]
+    lines = sum(row[1] for row in inside)
+    covered = sum(row[2] for row in inside)
+    share = f"{100.0 * covered / lines:6.1f}%" if lines else "      -"
+    print(f"{folder:{width}s} {lines:6d} {covered:6d} {share}")
 total = 100.0 * hit / found if found else 0.0
 print(f"{'total':{width}s} {found:6d} {hit:6d} {total:6.1f}%")
 print(f"coverage: {len(points)} points read, {len(others)} testbench and model files left out")

@@ -76,6 +76,15 @@ module DELAYG #(
     assign Z = A;
 endmodule
 
+// clock buffer, which also carries the core and SDRAM resets
+module DCCA (
+    input  wire CLKI,
+    input  wire CE,
+    output wire CLKO
+);
+    assign CLKO = CLKI & CE;
+endmodule
+
 // From the third reference edge on, each reference edge starts a burst of
 // CYCLES periods timed from the last measured reference period. This is when
 // and how the behavioural branch of clock_reset starts its clocks as Verilator

@@ -189,6 +189,7 @@
         else opcode_of = 8'h00;
     endfunction
 
+`ifndef NETLIST
     task wait_cycle(input integer target);
         begin
             while (u_monitor.cycle < target)
@@ -448,6 +449,7 @@
             end
         end
     endtask
+`endif
 
     // responses seen at the PHY, before any loss the case injects
     task note_case_response;
@@ -525,6 +527,7 @@
         end
     endtask
 
+`ifndef NETLIST
     task test_case;
         reg found;
         reg [8*64-1:0] actor;
@@ -552,3 +555,4 @@
             end
         end
     endtask
+`endif

@@ -144,7 +144,7 @@
     task host_wait_ready;
         reg [31:0] value;
         begin
-            wait (dut.u_core.rst_n === 1'b1);
+            wait (core_running === 1'b1);
             #2000;
             reg_read(REG_ID, value);
             check(value == 32'h41524E31, "identification register");

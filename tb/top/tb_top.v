@@ -127,6 +127,18 @@ module tb_top;
         .we_n(b_dev_we_n), .ba(b_dev_ba), .a(b_dev_a), .dqm(b_dev_dqm), .dq(sdb_dq)
     );
 
+    // Synthesis keeps only the buffered, active-high core and SDRAM resets,
+    // so a netlist build watches those.
+`ifdef NETLIST
+    wire core_running = ~dut.u_clock_reset.core_rst_global;
+    wire sdram_running = ~dut.u_clock_reset.sdram_rst_global;
+`else
+    wire core_running = dut.core_rst_n;
+    wire sdram_running = dut.sdram_rst_n;
+`endif
+
+    // synthesis flattens the core, so a netlist build has no monitor
+`ifndef NETLIST
     core_monitor u_monitor (
         .clk(dut.u_core.clk),
         .rst_n(dut.u_core.rst_n),
@@ -147,6 +159,7 @@ module tb_top;
         .pkt(dut.u_core.u_scheduler.pkt),
         .port_clear(dut.u_core.u_scheduler.port_clear)
     );
+`endif
 
     initial begin
         clk25 = 1'b0;

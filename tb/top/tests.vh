@@ -178,7 +178,7 @@
         phy_errors_seen = u_phy0.errors + u_phy1.errors + u_phy2.errors + u_phy3.errors;
     end
 
-    always @(posedge dut.sdram_rst_n)
+    always @(posedge sdram_running)
         if (!sdram_released) begin
             sdram_released = 1'b1;
             sdram_power_up_errors = u_sdram_a.errors + u_sdram_b.errors;
@@ -342,7 +342,10 @@
         integer q;
         integer p;
         real    rate;
+        real    target;
         begin
+            // 95% of the wire ceiling, a middle packet's 1,024 payload bytes in 1,106 bytes of wire time
+            target = 0.95 * 125.0 * 1024.0 / 1106.0;
             for (q = 0; q < QPS; q = q + 1) begin
                 qp_traffic(q, MODE_MTU, MTU, 4 * MTU, goodput_limit, 24'h000010 + q * 24'h010000);
                 if (q % 16 == 5)
@@ -361,9 +364,9 @@
             run_for(window_us * 1000);
             for (p = 0; p < 4; p = p + 1) begin
                 rate = (port_bytes[p] - goodput_start[p]) * 1.0 / window_us;
-                $display("goodput port %0d: %0.1f MB/s over %0d us (%0d duplicates, %0d gaps)", p, rate,
+                $display("goodput port %0d: %0.2f MB/s over %0d us (%0d duplicates, %0d gaps)", p, rate,
                          window_us, port_duplicates[p], port_gaps[p]);
-                check(rate >= 109.9, "goodput of at least 109.9 MB/s");
+                check(rate >= target, "goodput of at least 109.95 MB/s");
             end
             for (p = 0; p < 4; p = p + 1)
                 set_rates(p, 0, 0, 0, 0);
@@ -679,6 +682,7 @@
         end
     endtask
 
+`ifndef NETLIST
     // MR write racing atomics that are queued on that MR, with reads on the
     // other ports keeping the devices busy
     task test_mr_atomics;
@@ -730,6 +734,7 @@
                 check_atomic_words(q, 1);
         end
     endtask
+`endif
 
     // a rearm while the executor holds atomics of that QP
     task test_rearm_atomic;
@@ -812,7 +817,9 @@
             check(unknown_pins == 0, "no unknown control output");
             check(unexpected == 0, "no unexplained response");
             check(requests_lost || seq_naks == 0 || test_name == "smoke", "no sequence error without a lost request");
+`ifndef NETLIST
             check(u_monitor.accepts > 0, "core headers observed");
+`endif
             for (p = 0; p < 4; p = p + 1)
                 $display("port %0d: %0d frames, %0d packets in order, %0d bytes, %0d duplicates, %0d gaps, %0d stale",
                          p, port_frames[p], port_packets[p], port_bytes[p], port_duplicates[p], port_gaps[p],
@@ -826,16 +833,22 @@
                      u_phy3.rx_frames_duplicated);
             $display("requests %0d, resends %0d, timeouts %0d, atomics %0d (%0d replayed), NAKs %0d sequence %0d fatal",
                      requests_sent, resends, timeouts, atomics_done, atomic_replays, seq_naks, fatal_naks);
+`ifdef NETLIST
+            $display("core: no monitor in a netlist build");
+`else
             $display("core: %0d headers, %0d commands, %0d fetches, %0d packets, %0d issue checks, %0d atomic checks",
                      u_monitor.accepts, u_monitor.commands, u_monitor.fetches, u_monitor.packets,
                      u_monitor.issue_checks, u_monitor.atomic_checks);
+`endif
             for (p = 0; p < fail_kinds; p = p + 1)
                 $display("failed %0d times: %0s", fail_count[p], fail_text[p]);
+`ifndef NETLIST
             if (u_monitor.failed != 0)
                 $display("failed %0d times: core pipeline timing (see the core cycle lines)", u_monitor.failed);
             u_monitor.close_log;
             passed = passed + u_monitor.passed;
             failed = failed + u_monitor.failed;
+`endif
             $display("%0d passed, %0d failed", passed, failed);
             if (failed != 0)
                 $fatal(1, "test %0s failed", test_name);
@@ -886,14 +899,18 @@
         else if (test_name == "rearm_race") test_rearm_race;
         else if (test_name == "mr_change") test_mr_change;
         else if (test_name == "ecc") test_ecc;
+`ifndef NETLIST
         else if (test_name == "mr_atomics") test_mr_atomics;
+`endif
         else if (test_name == "rearm_atomic") test_rearm_atomic;
         else if (test_name == "sdram_hold") test_sdram_hold;
         else if (test_name == "trace") test_trace;
+`ifndef NETLIST
         else if (test_name == "case") begin
             requests_lost = 1'b1;
             test_case;
         end
+`endif
         else begin
             fail("unknown or unbuilt test");
             if (fail_prints <= 40) $display("  test %0s", test_name);
@@ -908,7 +925,9 @@
         if (!finished) begin
             $display("FAIL %0t: test %0s did not finish within %0d us", $realtime, test_name, max_us);
             $display("%0d passed, %0d failed", passed, failed + 1);
+`ifndef NETLIST
             u_monitor.close_log;
+`endif
             $fatal(1, "time-out");
         end
     end
