@@ -32,21 +32,21 @@ The tools are the installed Yosys 0.69 (with synth_ecp5), nextpnr-ecp5 0.11.1 wi
 | Replay protocol models | pass | messages 7,947,734 states in 148 s, pipeline 189,084 states in 19 s | runs/model.md |
 | Unit testbenches | pass | 13 benches, 39 runs (Icarus on both faces and Verilator) | `make unit`, commit 74ccf9f |
 | Top-level smoke test | pass on both faces, Icarus and Verilator (the Verilator pass is fragile, known issue 4) | Icarus 1,433 passed, 0 failed each, 3,607 core events identical; Verilator 1,437 passed, 0 failed each, 3,631 core events identical | `make sim`, `make sim SIMULATOR=verilator` |
-| Goodput run (256 QPs on four ports, drops and duplicates at 1 in 1,024 each way) | pass | ports 0 to 3: 115.46, 115.46, 115.46 and 114.94 MB/s against 109.95 (95% of 115.73); seed 2 within the same range | `make goodput SIMULATOR=verilator`, runs/release-runs.md (RTL of commit 35cc5af) |
+| Goodput run (256 QPs on four ports, drops and duplicates at 1 in 1,024 each way) | pass | ports 0 to 3: 115.46, 115.46, 115.46 and 114.94 MB/s against 109.95 (95% of 115.73); seed 2 within the same range | `make goodput SIMULATOR=verilator`, runs/release-runs.md (RTL of commit 35cc5af; the same figures on commit 732c47a) |
 | Line coverage of the smoke test | pass | 92.0% of 3,343 RTL lines (rtl/core 91.1%, rtl/proto 92.5%, rtl/common and rtl/wrap/fpga 100%) | `make coverage`, runs/release-runs.md (RTL of commit 35cc5af) |
 | Smoke test on the synthesized netlist | pass, without the core monitor (known issue 5) | 709 passed, 0 failed | `make netlist-smoke`, runs/release-runs.md (RTL of commit 35cc5af) |
-| Four-state run (Icarus) | pass | no unknown output in 52,981 checks over 200 us, nor in 306,538 checks over the whole smoke test | `make four-state`, runs/release-runs.md (RTL of commit 35cc5af) |
+| Four-state run (Icarus) | pass | no unknown output in 52,981 checks over 200 us, nor in 306,538 checks over the whole smoke test | `make four-state`, runs/release-runs.md (RTL of commit 35cc5af; 52,982 checks, no unknown on commit 732c47a) |
 | Directed tests and model cases | 15 of 17 pass | short_resets and the case stale_saved_result fail (known issue 6) | `make directed`, commit 84489ae |
-| Synthesis | passes, no multipliers | 50,282 LUT4 (42,862 LUT4, 3,414 CCU2C, 296 DPR16X4), 35,630 FF, 150 of 208 EBR | `make synth`, commit 74ccf9f |
+| Synthesis | passes, no multipliers | 51,185 LUT4 (43,777 LUT4, 3,408 CCU2C, 296 DPR16X4), 36,980 FF, 150 of 208 EBR | `make synth`, commit 463513c |
 | Packing with every pin placed | passes | 188 I/O, 2 PLLs | `make pack` |
-| Full-size place and route | routed on seeds 1 to 4, bitstream written for the committed seed 2 | 53,360 of 83,640 TRELLIS_COMB, 35,630 FF, 150 of 208 EBR, 0 multipliers, 188 I/O; router1 33 to 44 min a seed | `make seeds`, commit 7e3db79, runs/pnr-06-router1.md |
-| Timing closure | met on seed 2, sdram_clk missed on seeds 1, 3 and 4 | seed 2: core_clk 57.4 MHz (target 50), sdram_clk 129.3 (125), tx_clk 169.4 (125), host_clk 102.5 (60), rx_clk 167.9 or more (125); seeds 1, 3, 4: sdram_clk 121.85, 124.01, 124.98, core_clk 52.3 to 59.4; no hold violation reported; crossing check passes on all four | same |
+| Full-size place and route | routed on seeds 1 to 4, bitstream written for the committed seed 2 | 54,255 of 83,640 TRELLIS_COMB, 36,980 FF, 150 of 208 EBR, 0 multipliers, 188 I/O; router1 24 to 42 min a seed | `make seeds`, commit 463513c, runs/pnr-07-memory-lane.md |
+| Timing closure | every clock met on seeds 1, 2 and 3; sdram_clk missed on seed 4 | seed 2: core_clk 61.18 MHz (target 50), sdram_clk 140.13 (125), tx_clk 147.38 (125), host_clk 103.47 (60), rx_clk 169.87 or more (125); seeds 1 to 4: core_clk 54.57 to 61.18, sdram_clk 121.02 (seed 4) to 163.80, tx_clk 147.38 to 150.06; no hold violation reported; crossing check passes on all four | same |
 | CI (`.ci/run` on a fresh clone) | passes | 8 passed, 0 failed in 10 min 25 s | runs/ci.md, commit 74ccf9f |
 
 ## Known issues
 
-1. sdram_clk is met on the committed seed only (129.30 MHz on seed 2, against 121.85, 124.01 and 124.98 MHz on seeds 1, 3 and 4), so the release rule of the committed seed and one of three others is not met. The failing paths are routing: the controller of device 1 drives the clock enables of its own registers and of the DQ output registers from afar, and device 0's return FIFO computes its full flag far from its write side (runs/pnr-06-router1.md). core_clk has 4 to 15% of margin (52.3 to 59.4 MHz against 50), less than the third that the out-of-context practice asks for, and its longest paths are also mostly routing.
-2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which takes 33 to 44 minutes a seed with four seeds side by side (runs/pnr-06-router1.md). The placer's timing estimates run 36 to 64% below the routed figures and are no guide to closure.
+1. Seed 4 misses sdram_clk (121.02 MHz against 125), while seeds 1, 2 and 3 meet every clock, so the release rule (the committed seed and one of three others) holds with one seed short. On seed 4 the running flag of device 0's return crossing is placed on the far side of the die from the crossing (runs/pnr-07-memory-lane.md). core_clk has 9 to 22% of margin (54.57 to 61.18 MHz against 50), less than the third that the out-of-context practice asks for, and its longest paths are mostly routing. Registering the handshakes between core units did not help: routed, it made core_clk slower (runs/pnr-08-core-boundaries.md).
+2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which takes 24 to 44 minutes a seed with four seeds side by side (runs/pnr-06-router1.md, runs/pnr-07-memory-lane.md). The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
 3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
 4. The top-level smoke test passes in Verilator on both faces, as it does in Icarus, but the Verilator pass on memory data is fragile, and CI still runs the test in Icarus. On the ASIC face no port made progress in Verilator (243 passed, 41 failed). Verilator starts every variable at zero, so the core reset, asserted from time zero, never falls, and the divider of the register bus held its gate closed in reset. The register bus kept zero instead of its reset values, GATE_ENABLE included, and every parser, builder, executor and trace clock stayed off. The ASIC face of the divider now keeps its gate open in reset (doc/clocking.rst). The failure on memory data (554 passed, 376 failed on the FPGA face) has not been explained. Every SDRAM read returns zero and no write reaches the device, and with a probe added the device model saw no rising clock edge for 1.8 us while the controller's clock ran. In Verilator the failure follows changes that do not touch the memory path (Icarus was not run on them). The older testbench that showed it passes once its test sequence gains the next revision's longer progress windows and frame accounting. The current testbench fails (801 passed, 637 failed) when the SDRAM trace delays are taken by one process per device instead of net delays, and (800 passed, 638 failed) when the behavioural output cell holds its pad in a register on both edges instead of a mux on its clock. The older testbench passes with the first change and still fails with the second. The suspect is the path of the SDRAM clock pin (shifted clock, output cell, trace delay, device model). A small test shows that Verilator delays a net exactly as Icarus does, so the delay values are not the cause.
 5. Release runs (runs/release-runs.md). A netlist build of the testbench leaves out the core monitor, the scenario replay and mr_atomics, because their probes into the core have no net in the netlist. The netlist smoke test therefore does not check the pipeline timing (12-cycle issue, command at 11 cycles, atomic command, port clear) or write the core event log. In Icarus both SDRAM models see CKE and the command pins unknown at their first clock edge (66.5 ns). The power-on reset reaches the SDRAM reset synchronizer without a falling edge, so it stays unknown until sdram_clk first rises, and in that edge the I/O registers sample the controller's pin registers before these take their reset values. The device loads every flop at configuration, so the hardware is not affected. Initial values equal to the reset values on sd_cke, sd_cs_n, sd_ras_n, sd_cas_n and sd_we_n of sdram_ctrl remove both errors in a scratch run. Until the RTL carries them, the testbench counts SDRAM model errors before the first SDRAM reset release separately. An unknown rgmii_txd at 92 us and a z on usb_data at 7.7 us, recorded with the first testbench, did not occur on that testbench's own tree, on a later one or on the current one, so their cause is unknown.

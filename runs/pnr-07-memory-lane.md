@@ -60,6 +60,29 @@ The path estimate on the final netlist, seed 1, still finds sdram_clk paths acro
  8.8 sdram_clk u_mem.device[0].write_fifo.control.r_reset [57, 63] -> write_fifo.step [73, 69]
 ```
 
+## Routed
+
+The placer's figures above are estimates only. Commit 463513c carries the final form and was routed with `make seeds` (router1, seeds 1 to 4, pin plan of commit 7e3db79). Against the routed runs of commit 7e3db79 (runs/pnr-06-router1.md):
+
+| Seed | sdram_clk before | sdram_clk after | core_clk before | core_clk after | tx_clk after |
+|---|---|---|---|---|---|
+| 1 | 121.85 | 135.74 | 52.27 | 55.74 | 150.06 |
+| 2 | 129.30 | 140.13 | 57.39 | 61.18 | 147.38 |
+| 3 | 124.01 | 163.80 | 59.39 | 54.57 | 149.90 |
+| 4 | 124.98 | 121.02 | 56.52 | 57.98 | 149.43 |
+
+Seeds 1, 2 and 3 now meet every clock, and seed 4 misses sdram_clk by 4 MHz, so the committed seed and two of the three others meet every clock. Router1 took 24 to 42 minutes a seed, and ecppack wrote the bitstream of seed 2. The netlist has 51,185 logic LUT4 and 36,980 flip-flops (TRELLIS_COMB 54,255 of 83,640), 903 LUT4 and 1,350 flip-flops more than before. nextpnr reports no hold violation, and the crossing check passes on every seed (2,082 gray-pointer and synchronizer nets, the worst routed at 2.19 to 2.98 ns against 8 ns).
+
+On seed 4 the longest sdram_clk path starts at the running flag of device 0's return crossing, which the placer put at x 10, on the far side of the die from the crossing at x 123:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_mem.device[0].return_fifo.control.w_running_TRELLIS_FF_Q.Q
+Info:    routing  4.91  5.31 Net u_mem.device[0].return_fifo.w_run (10,40) -> (123,36)
+Info: 1.49 ns logic, 6.77 ns routing
+```
+
 ## Not checked
 
-No run was routed, so no figure here comes from nextpnr's routed timer, and nextpnr prints no critical path before routing, so the paths named above come from the estimate alone. Seeds 3 and 4 were placed only for the final netlist, and seed 4 not for b99a6c3.
+nextpnr prints no critical path before routing, so the paths named in the sections before come from the estimate alone. Seeds 3 and 4 were placed only for the final netlist, and seed 4 not for b99a6c3. The goodput test was run again on commit 732c47a, which carries this change: ports 0 to 3 at 115.46, 115.46, 115.46 and 114.94 MB/s in Verilator, as before it. The four-state run on the same commit saw no unknown output in 52,982 checks over 200 us.
+
+The picture (runs/pictures/pnr-07-seed2-placement.png) shows the placement of the committed seed, coloured by unit as in runs/pnr-03-global-resets.md.
