@@ -151,9 +151,9 @@ The plan was reviewed before design work against the requirements alone, by work
      - At full size the placer puts device B's write crossing and the controller's write beat registers beside the core-side write mux, about 85 tiles from bank 6, and the DQ and DQM output registers follow them. The write strobe, the controller's view of the core reset (one for both devices) and the quiesce request then cross most of the die in one sdram_clk cycle (14 to 19 ns in the path estimate against 8 ns).
      - moderate
      - Every SDRAM pin passes two registers out and one in, write beats have a lane of their own beside the crossing that follows each decision two cycles late while the decisions count its beats, each controller has its own reset and quiesce synchronizers, returns and the return crossing's free count are registered on the way, and synthesis keeps every synchronizer apart.
-     - memory bridge bench, smoke test on both faces, directed tests; placer estimates in runs/pnr-07-memory-lane.md; no routed timing yet
+     - memory bridge bench, smoke test on both faces, directed tests; full-size place and route, sdram_clk 135.7 to 163.8 MHz on seeds 1 to 3 and 121.0 MHz on seed 4 against 125 (runs/pnr-07-memory-lane.md)
    * - R29
      - The transmit reset synchronizer, and the four ports' identical synchronizers that synthesis merged into one, reset every transmit flop of four ports along the top edge from one flop in the middle of the die (10 to 11 ns in the path estimate against 8 ns).
      - moderate
      - Each port synchronizes the transmit reset again beside itself, the MAC registers its word request a cycle ahead, and synthesis keeps every synchronizer apart.
-     - port bench, clock and reset bench, smoke test on both faces; placer estimates in runs/pnr-07-memory-lane.md; no routed timing yet
+     - port bench, clock and reset bench, smoke test on both faces; full-size place and route, tx_clk 147.4 to 150.1 MHz on seeds 1 to 4 against 125 (runs/pnr-07-memory-lane.md)

@@ -138,7 +138,7 @@ sdram_clk, seeds 1 to 4           167.7, 185.0, 169.5, 175.0 MHz
 core clock, seeds 1 to 4          96.9, 89.9, 92.5, 87.9 MHz
 ================================= ==================================================
 
-The pin pipelines, the second beat of each lane, the return registers and the separate synchronizers account for about 1,300 of the flip-flops and 360 of the LUT4 against the bridge before them (2,531 LUT4, 3,412 flip-flops). At full size the bridge does not reach 125 MHz (see the README's known issues).
+The pin pipelines, the second beat of each lane, the return registers and the separate synchronizers account for about 1,300 of the flip-flops and 360 of the LUT4 against the bridge before them (2,531 LUT4, 3,412 flip-flops). Routed at full size, sdram_clk reaches 135.7 to 163.8 MHz on seeds 1 to 3 and 121.0 MHz on seed 4 (runs/pnr-07-memory-lane.md).
 
 Timing budget inputs
 --------------------

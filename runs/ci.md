@@ -1,5 +1,21 @@
 # CI job times
 
+A run of `.ci/run` on a fresh clone of commit 57de09d with an empty HOME passed in 10 min 52 s on the otherwise idle 15-core machine. Both faces passed the smoke test with 1,420 checks each and identical event logs (3,588 events), and synthesis gave 51,185 logic LUT4 and 36,980 flip-flops.
+
+```
+PASS lint (12 s of 300 s)
+PASS unit (151 s of 900 s)
+PASS sim-fpga (446 s of 1200 s)
+PASS sim-asic (422 s of 1200 s)
+PASS events (0 s of 60 s)
+PASS mutants (114 s of 1200 s)
+PASS synth (638 s of 1200 s)
+PASS pack (14 s of 300 s)
+ci: 8 passed, 0 failed
+```
+
+A run on a fresh clone of commit 35cc5af, made while four full-size place-and-route runs, two syntheses and several simulations shared the machine (load average about 23), also passed: unit 330 s, sim-fpga 647 s, sim-asic 621 s, mutants 289 s and synth 819 s, about 20 minutes in all.
+
 A run of `.ci/run` on a fresh clone of commit 74ccf9f with an empty HOME passed in 10 min 25 s on the 15-core machine. Both faces passed the smoke test with 1,433 checks each and identical event logs (3,607 events), and synthesis gave 50,282 logic LUT4 and 35,630 flip-flops, with every unit above a quarter of its estimated LUT4.
 
 ```
