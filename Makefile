@@ -40,7 +40,7 @@ events:
 	python3 scripts/compare_events.py $(BUILD)/sim-fpga/events.log $(BUILD)/sim-asic/events.log
 
 # directed top-level tests and model cases, outside CI
-DIRECTED = rewind_post boundaries rearm_race mr_change rearm_atomic short_resets ecc trace mr_atomics sdram_reset_atomic
+DIRECTED = rewind_post boundaries rearm_race mr_change rearm_atomic short_resets ecc trace mr_atomics sdram_reset_atomic gates write_reset trace_reset
 CASES = $(basename $(notdir $(wildcard tests/cases/*.case)))
 
 directed:

@@ -27,9 +27,9 @@ Enables on the core clock
 ================================= ================= ==============================================================
 Clock in the chip                 Made by           On the FPGA face
 ================================= ================= ==============================================================
-parser p, builder p               clock_gate        core clock with GATE_ENABLE bits 0 to 7 as enable
-atomic executor                   clock_gate        core clock with GATE_ENABLE bit 8 as enable
-trace unit                        clock_gate        core clock with GATE_ENABLE bit 9 as enable
+parser p, builder p               clock_gate        core clock with the gate's enable (GATE_ENABLE bits 0 to 7)
+atomic executor                   clock_gate        core clock with the gate's enable (GATE_ENABLE bit 8)
+trace unit                        clock_gate        core clock with the gate's enable (GATE_ENABLE bit 9)
 register bus (core/2)             clock_divider 2   core clock with the phase as enable
 1 µs tick (core/50)               clock_divider 50  core clock with the phase as enable
 ================================= ================= ==============================================================
@@ -37,6 +37,29 @@ register bus (core/2)             clock_divider 2   core clock with the phase as
 A divider's phase is asserted in the core cycle whose closing edge is a divided edge, on both faces, so divided edges coincide with core edges in simulation. Every core-clock unit that talks to the register bus receives the phase (reg_phase) and completes a handshake with the register side only in cycles where it is asserted.
 
 On the ASIC face a divider's gate is held open while the core is in reset, so every flop behind it is clocked at the core rate and takes its reset value at a clock edge as well as asynchronously. The phase itself stays low in reset. Without the open gate a two-state simulator leaves the register bus at zero after power-on, because a reset asserted from time zero has no falling edge there. The FPGA face needs no such term, since its flops run on the core clock, which runs in reset.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gated unit has a gate_control on the ungated core clock beside its clock_gate. A GATE_ENABLE bit of 1 holds the gate open, and a bit of 0 asks it to close. The request takes effect at the core edge that ends a cycle in which the unit reports idle and no input is waiting for it, so a gate never stops a unit with work in progress. From then on the unit's clock is stopped. The gate opens again at the edge that ends a cycle in which the bit is 1 or an input is waiting.
+
+================ ============================================================== ==================== ===============
+Unit             Idle                                                           Input that waits     Opens at once
+================ ============================================================== ==================== ===============
+parser p         no word of a frame taken, no frame decision, queue write,      lane word (rx_valid)
+                 queue read or header held
+builder p        no command queued, no frame in progress, no lane word, return  packet (pkt_valid)   return beat of
+                 beat or slot release held, no payload read in flight                                port p
+atomic executor  queue empty, no command read from it or held, no operation in                       atomic command
+                 flight, no result or credit pulse held, start spacing ended                         (atm_valid)
+trace unit       ARM clear for two cycles, state idle, drained (no record, no
+                 gap marker, no stripe in progress or waiting for its
+                 acknowledge), no FIFO access in flight
+================ ============================================================== ==================== ===============
+
+A unit whose gate is closed holds every handshake output low. Its valid outputs (hdr_valid, lane_valid, slot_release, res_valid, mreq_valid, atm_credit_return, treq_valid, twd_valid) are low because the gate closes only on an idle unit. Its ready outputs (lane_ready of the parser, pkt_ready of the builder) are qualified with the gate's open state (gate_open), which is low from the closing edge to the opening edge. A lane word or packet offered to a closed gate is therefore taken one cycle later than by an open one. An input that has no ready, an atomic command or a return beat, enables the gate in its own cycle (the wake input of gate_control), so the unit takes it in the cycle that it arrives. Gates are opened in reset, so every flop behind them takes its reset value at a clock edge as well.
+
+The trace unit's time stamp counts only the cycles in which its clock runs. Its gate closes only while it is disarmed, so a capture never spans a closed gate.
 
 Crossings
 ---------

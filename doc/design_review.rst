@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Where the covering test does not exist yet, the table says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R32 come from faults found in the built design, whose fixes changed a rule of the plan. Where the covering test does not exist yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,18 @@ The plan was reviewed before design work against the requirements alone, by work
      - moderate
      - Each port synchronizes the transmit reset again beside itself, the MAC registers its word request a cycle ahead, and synthesis keeps every synchronizer apart.
      - port bench, clock and reset bench, smoke test on both faces; full-size place and route, tx_clk 147.4 to 150.1 MHz on seeds 1 to 4 against 125 (runs/pnr-07-memory-lane.md)
+   * - R30
+     - The host clears a builder's GATE_ENABLE bit while the builder sends a frame. On the ASIC face the frame stops halfway with lane_valid held, and on the FPGA face the transmit bridge takes the held word again in every cycle. A packet command or return beat that arrives while the gate is closed is lost with its payload slot.
+     - serious
+     - A gate closes only at a cycle in which its unit reports idle and no input waits for it. A closed unit holds its ready outputs low, and an input without a ready opens the gate for its own cycle.
+     - directed test gates with the core monitor's gate check, passing on both faces with identical event logs. It fails with the idle wait removed (runs/gates-and-host.md)
+   * - R31
+     - A core reset falls after the register bus has taken a write and before the result reaches the host port. The host port issues the write again after the reset, so a GO command runs once in each epoch and the host cannot tell whether a write is in effect.
+     - moderate
+     - A register write is issued once. Its reply carries a status, 0 when the write is in effect and 1 when a core reset cut it off, in which case it left no effect in the core.
+     - directed test write_reset and the host port unit test, passing. Both fail with the second issue restored (runs/gates-and-host.md)
+   * - R32
+     - An SDRAM reset flushes a trace stripe's write command after the spill has freed the stripe's records and moved its pointer on. The records are lost without a gap marker, and the stripe in host memory holds stale data that a reader takes for records.
+     - minor
+     - The memory bridge acknowledges every trace stripe, failed or not. The records of a failed stripe count as dropped, and the spill writes again from the failed stripe's address, so the ring holds no stale stripe and a gap marker counts the loss.
+     - directed test trace_reset, passing, with one stripe cut in four SDRAM resets. It fails with the failed acknowledge taken as a good one (runs/gates-and-host.md)

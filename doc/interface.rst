@@ -177,4 +177,14 @@ CONN_GO racing responses of the same QP                      packets issued befo
 counter read racing an increment                             a consistent 32-bit value, before or after; two counters are never
                                                              read together
 a reset of one domain in mid-traffic                         as the clocks and resets chapter gives for that domain
+register write and a core reset                              the write is applied at most once. Reply status 0 means it is in
+                                                             effect, status 1 that the reset cut it off and it left no effect in
+                                                             the core (host protocol above)
+gate close request and a gated unit with work                the gate closes only once the unit is idle. A lane word or packet
+                                                             offered while the gate is closed is taken one cycle later than with
+                                                             the gate open, and a command or return beat without a ready opens
+                                                             the gate for its own cycle
+trace stripe and an SDRAM reset                              a stripe that the reset keeps from host memory counts as dropped,
+                                                             and the stripes are written again from its address, with a gap
+                                                             marker for the lost records (trace chapter)
 ============================================================ ====================================================================

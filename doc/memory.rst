@@ -42,7 +42,7 @@ Core side
 
 Each port of the front end takes a request into a register of its own, so no port's ready depends on another port or on the crossings. A port is ready when its register is empty and both domains are out of reset, so a port takes at most one request every second cycle. Each core cycle the front end grants at most one held request, round-robin among the fetch, atomic, host and trace registers. A request is granted only when its device's command crossing and pending queue both have room, and a write also needs room in the write-data crossing. A request still held when the SDRAM domain resets is granted into the pending queue without a command and completes as failed, as the entries already queued do (see below). While a trace stripe's 32 beats are still arriving, no atomic or host write to that device is granted, because write data must reach the controller in command order.
 
-Every command leaves an entry in its device's pending queue: the kind, the tag, the last beat number and the lane. The controller completes commands in order, one return entry per read burst and one acknowledge per write command, so each device's queue head names what the next return entry belongs to. The return merge takes one entry a cycle from the two heads, alternating when both are ready, and registers it onto ret_*, arsp_* or hrsp_*. Returns are in order per device, and the two devices interleave freely. A trace acknowledge is dropped.
+Every command leaves an entry in its device's pending queue: the kind, the tag, the last beat number and the lane. The controller completes commands in order, one return entry per read burst and one acknowledge per write command, so each device's queue head names what the next return entry belongs to. The return merge takes one entry a cycle from the two heads, alternating when both are ready, and registers it onto ret_*, arsp_*, hrsp_* or tack_*. Returns are in order per device, and the two devices interleave freely. A trace acknowledge carries the device and the failed flag, and no data.
 
 An atomic or host write is answered only when its acknowledge comes back. The controller sends it in the slot where the last beat of a read issued in its place would return, so it stays in order with the reads. The last data word reaches the device about seven cycles before the acknowledge leaves the controller.
 
@@ -189,7 +189,7 @@ Resets
 
 The SDRAM domain (sdram_rst_n) and the core domain (core_rst_n) reset independently. Each side sees the other's reset through a reset synchronizer, asserted at once and released two clocks later, so even a reset shorter than a clock is seen.
 
-While sdram_rst_n is asserted the controller and the pin pipelines drive CKE low, DQM high and a deselect on the command pins, and the pin registers take these values on the next sdram_clk edge. The crossings report not ready on both sides from the start of the reset until both sides have flushed, so nothing accepted before the reset arrives after it. At the first core edge of the reset, every entry in the pending queues is marked failed. Those entries then complete in order without data: the remaining beats of a fetch with ret_error set and zero data, an atomic with arsp_error, a host access with hrsp_error. A trace stripe whose command was flushed has its remaining beats taken and dropped. Entries that arrive after the reset complete normally behind the failed ones. An atomic write that fails may or may not have reached the device, and the executor repeats it.
+While sdram_rst_n is asserted the controller and the pin pipelines drive CKE low, DQM high and a deselect on the command pins, and the pin registers take these values on the next sdram_clk edge. The crossings report not ready on both sides from the start of the reset until both sides have flushed, so nothing accepted before the reset arrives after it. At the first core edge of the reset, every entry in the pending queues is marked failed. Those entries then complete in order without data: the remaining beats of a fetch with ret_error set and zero data, an atomic with arsp_error, a host access with hrsp_error, a trace stripe with tack_error. A trace stripe whose command was flushed has its remaining beats taken and dropped, and the trace unit counts its records as dropped. Entries that arrive after the reset complete normally behind the failed ones. An atomic write that fails may or may not have reached the device, and the executor repeats it.
 
 A core reset clears the front end. The controller sees it through its own reset synchronizer, drops its current and prefetched commands and the reads in flight, and finishes only the burst already on the pins. No beat of a read accepted before the core reset is delivered after it.
 

@@ -61,7 +61,9 @@ Spill
 
 The trace region runs from host address 0x7000000 to 0x7FFFFFF, 2^24 bytes, 32,768 stripes of 512 bytes and 1,048,576 records, which is 168 ms at 6.25 million records a second. It is used as a ring, and the spill wraps from 0x7FFFE00 to 0x7000000 without a pause.
 
-The spill writes whole stripes: one request on treq with the stripe's address and 32 beats of one record each on twd. The request and the beats are offered independently and may be accepted in either order. The next stripe's request is offered only when both are complete and 256 cycles after the previous stripe started. A stripe starts when 32 records are waiting. When the unit is not capturing and no gap marker is pending, a partial stripe is started with the records present and filled up with pad records, so that a stopped capture always reaches memory and TRACE_POINTER stays on a stripe boundary.
+The spill writes whole stripes: one request on treq with the stripe's address and 32 beats of one record each on twd. The request and the beats are offered independently and may be accepted in either order. The next stripe's request is offered only when both are complete and 256 cycles after the previous stripe started.
+
+Stripes alternate between the two devices (address bit 9), and the memory bridge acknowledges each stripe on tack once the controller has completed its write command, or with tack_error when an SDRAM reset failed it. A stripe starts only when its device owes no acknowledge, so at most two stripes are unacknowledged. A failed stripe's records are lost. They are added to the drop total and to the next gap marker, as for any other drop, and the spill then waits for every acknowledge, finishes the stripe in progress, and starts again at the failed stripe's address. The records that follow therefore fill the lost stripe's place in the ring, with the gap marker among them where the loss was counted, and the ring up to TRACE_POINTER never holds a stripe that host memory did not take. A stripe of the other device that was acknowledged after the failed one is overwritten by this, so its records are counted as dropped too. A stripe starts when 32 records are waiting. When the unit is not capturing and no gap marker is pending, a partial stripe is started with the records present and filled up with pad records, so that a stopped capture always reaches memory and TRACE_POINTER stays on a stripe boundary.
 
 Registers
 ---------
@@ -87,7 +89,7 @@ Address    Name                   Access Meaning
 TRACE_STATUS Meaning
 ============ ===========================================================================
 [2:0]        state: 0 idle, 1 arming (waiting for the spill to drain), 2 armed, 3 capturing, 4 stopped
-[3]          drained: no record in the FIFO, no stripe in progress and no gap marker pending
+[3]          drained: no record in the FIFO, no stripe in progress or waiting for its acknowledge and no gap marker pending
 [4]          the spill has wrapped since arming
 [5]          a record read from the FIFO had an uncorrectable ECC error
 [6]          records have been lost and their gap marker is not yet written
@@ -99,9 +101,9 @@ A capture is read back by waiting for state 4 (or clearing ARM) and then for the
 Clock gate
 ----------
 
-The spill handshakes are qualified with the unit's clock enable, so the unit completes no transfer in a cycle it does not see. With the chip's gated clock a stopped unit would still hold treq and twd valid, so GATE_ENABLE bit 9 may be cleared only while TRACE_STATUS shows state 0 and the drained bit. Events presented while the gate is off are not seen and not counted.
+The trace unit reports idle only while ARM has been clear for two cycles, the state is idle, the unit is drained and no FIFO access is in flight, so its gate (GATE_ENABLE bit 9) closes only then and never on a capture or an owed acknowledge. Events presented while the gate is closed are not seen and not counted. The spill handshakes are also qualified with the unit's clock enable, so the unit completes no transfer in a cycle it does not see.
 
 Verification
 ------------
 
-The unit testbench drives random events on all three streams against a reference model of the trigger rules and checks every spilled record field by field. Gap markers must account for exactly the events that are missing, the drop total must equal the sum of the gap counts, every stripe must carry 32 beats at the next address of the ring, and stripe requests must be at least 256 cycles apart. It covers a start on a ring event of one QP with code masks and a stop on a scheduler event, a count stop under overload with a slow memory, the wrap at 16 MB and a fully stalled memory. The wrap normally starts from a stripe counter preloaded near the end of the region. The full 16 MB run (+full_wrap) takes about 20 seconds in Verilator and is too slow for Icarus.
+The top-level test trace_reset resets the SDRAM domain four times while the FIFO is full and checks that the records read back are in time order and that they and the gap counts add up to the events taken. The unit testbench acknowledges every stripe after its last beat and drives random events on all three streams against a reference model of the trigger rules and checks every spilled record field by field. Gap markers must account for exactly the events that are missing, the drop total must equal the sum of the gap counts, every stripe must carry 32 beats at the next address of the ring, and stripe requests must be at least 256 cycles apart. It covers a start on a ring event of one QP with code masks and a stop on a scheduler event, a count stop under overload with a slow memory, the wrap at 16 MB and a fully stalled memory. The wrap normally starts from a stripe counter preloaded near the end of the region. The full 16 MB run (+full_wrap) takes about 20 seconds in Verilator and is too slow for Icarus.

@@ -176,6 +176,7 @@ The monitor counts core cycles from the release of ``dut.u_core.rst_n`` and chec
 - every NEW_READ, NEW_ATOMIC, DUPLICATE and NAK command appears exactly 11 cycles after the accept of a header of the same QP and port,
 - a command of those kinds other than NEW_ATOMIC that is applied with port_clear set for its port is followed in the next cycle by pkt_valid of that port (a NAK or a duplicate of an atomic) or by either pkt_valid of that port or fetch_valid with TAG_PORT equal to that port (a read or a duplicate of a read, which issues its NAK first when its MR has changed and has nothing to fetch when its length is zero),
 - every NEW_ATOMIC command is followed in the next cycle by atm_valid for the same QP, and atm_valid appears at no other time.
+- in a cycle in which a gated unit's gate enable is low, none of its handshake outputs is asserted: lane_ready and hdr_valid of a parser, pkt_ready, lane_valid and slot_release of a builder, res_valid, mreq_valid and atm_credit_return of the executor, treq_valid and twd_valid of the trace unit. The monitor also counts the closed cycles of each gate.
 
 With ``+events=FILE`` the monitor writes one line per event, starting with the core cycle. The two faces of the same test must give identical logs, which ``scripts/compare_events.py`` checks. It prints the first differing line and exits non-zero on any difference, on a missing log and on a log without events.
 
@@ -231,6 +232,16 @@ Test                   Content
 ``rearm_atomic``       a rearm while the executor holds atomics of the QP: the new connection's atomics must see
                        memory as the old ones left it
 ``sdram_hold``         an SDRAM reset held for 100 ms of refresh time, and short ones during host writes
+``gates``              R30: every gate free to close under reads and atomics on four ports, with the close
+                       requests changed 16 times in mid-traffic, a trace capture armed and disarmed, and every
+                       gate closed at some point. The core monitor fails on any handshake output of a gated
+                       unit in a cycle in which its gate is closed
+``write_reset``        R31: a SCRATCH write with a core reset at 34 points of its path, from its decoding to its
+                       result at the host port, and with a reset released as the write is decoded or presented.
+                       The write must be taken at most once, status 0 only if taken, and the register must hold
+                       the value if and only if it was taken after the last reset
+``trace_reset``        R32: four SDRAM resets during a capture that keeps the trace FIFO full. The records read
+                       back must be in time order, and with the gap counts must equal the events taken
 ``case``               replay of ``+case=FILE`` from ``tests/cases``
 ====================== ===========================================================================================
 

@@ -7,6 +7,7 @@ module atomic_exec #(
     input  wire                   clk,
     input  wire                   clk_en,
     input  wire                   rst_n,
+    output wire                   idle,
 
     input  wire                   atm_valid,
     input  wire [`ATM_W-1:0]      atm,
@@ -212,6 +213,10 @@ module atomic_exec #(
     // validator's count of atomics held per qp covers the whole execution
     reg credit_pulse;
     assign atm_credit_return = credit_pulse && clk_en;
+
+    // nothing queued, in flight or owed, and no start spacing running
+    assign idle = queue_count == {QUEUE_W{1'b0}} && !queue_ask_1 && !queue_ask_2 && !head_valid &&
+                  op_valid == 4'd0 && !req_full && !res_full && !credit_pulse && start_wait == 7'd0;
 
     // counters 72 to 75
     reg  [31:0] count_mem [0:3];

@@ -48,6 +48,9 @@ module engine_core #(
     output wire                  twd_valid,
     input  wire                  twd_ready,
     output wire [127:0]          twd_data,
+    input  wire                  tack_valid,
+    input  wire                  tack_device,
+    input  wire                  tack_error,
 
     output wire                  reg_clk,
     output wire                  reg_clk_en,
@@ -143,6 +146,14 @@ module engine_core #(
     wire [32*16-1:0]       parser_counters;
     wire [32*12-1:0]       builder_counters;
 
+    // gate state, bits as in gate_enable
+    wire [9:0]             gate_open;
+    wire [9:0]             gate_on;
+    wire [3:0]             parser_idle;
+    wire [3:0]             builder_idle;
+    wire                   exec_idle;
+    wire                   trace_idle;
+
     genvar p;
     generate
         for (p = 0; p < 4; p = p + 1) begin : g_lane
@@ -151,18 +162,35 @@ module engine_core #(
             wire builder_clk;
             wire builder_clk_en;
 
+            wire parser_enable;
+            wire builder_enable;
+            wire builder_beat = ret_valid && ret_tag[`TAG_PORT] == p;
+
+            gate_control u_parser_control (
+                .clk(clk), .rst_n(rst_n), .request(gate_enable[p]),
+                .idle(parser_idle[p] && !rx_valid[p]), .wake(1'b0),
+                .open(gate_open[p]), .enable(parser_enable)
+            );
+
+            gate_control u_builder_control (
+                .clk(clk), .rst_n(rst_n), .request(gate_enable[4+p]),
+                .idle(builder_idle[p] && !pkt_valid[p]), .wake(builder_beat),
+                .open(gate_open[4+p]), .enable(builder_enable)
+            );
+
             clock_gate u_parser_gate (
-                .clk(clk), .enable(gate_enable[p]), .test_enable(1'b0),
+                .clk(clk), .enable(parser_enable), .test_enable(1'b0),
                 .gclk(parser_clk), .gclk_en(parser_clk_en)
             );
 
             clock_gate u_builder_gate (
-                .clk(clk), .enable(gate_enable[4+p]), .test_enable(1'b0),
+                .clk(clk), .enable(builder_enable), .test_enable(1'b0),
                 .gclk(builder_clk), .gclk_en(builder_clk_en)
             );
 
             rx_parser #(.PORT(p)) u_parser (
                 .clk(parser_clk), .clk_en(parser_clk_en), .rst_n(rst_n),
+                .gate_open(gate_open[p]), .idle(parser_idle[p]),
                 .local_mac(port_mac[48*p +: 48]), .local_ip(port_ip[32*p +: 32]),
                 .lane_valid(rx_valid[p]), .lane_ready(rx_ready[p]), .lane_data(rx_data[32*p +: 32]),
                 .lane_last(rx_last[p]), .lane_empty(rx_empty[2*p +: 2]),
@@ -172,6 +200,7 @@ module engine_core #(
 
             resp_builder #(.PORT(p)) u_builder (
                 .clk(builder_clk), .clk_en(builder_clk_en), .rst_n(rst_n),
+                .gate_open(gate_open[4+p]), .idle(builder_idle[p]),
                 .local_mac(port_mac[48*p +: 48]), .local_ip(port_ip[32*p +: 32]),
                 .link_up(link_up[p]),
                 .pkt_valid(pkt_valid[p]), .pkt_ready(pkt_ready[p]), .pkt(pkt[`PKT_W*p +: `PKT_W]),
@@ -182,6 +211,9 @@ module engine_core #(
                 .lane_last(tx_last[p]), .lane_empty(tx_empty[2*p +: 2]), .lane_room(tx_room[p]),
                 .counters(builder_counters[96*p +: 96])
             );
+
+            assign gate_on[p]   = parser_enable;
+            assign gate_on[4+p] = builder_enable;
         end
     endgenerate
 
@@ -265,13 +297,19 @@ module engine_core #(
     wire exec_clk;
     wire exec_clk_en;
 
+    gate_control u_exec_control (
+        .clk(clk), .rst_n(rst_n), .request(gate_enable[8]),
+        .idle(exec_idle && !atm_valid), .wake(atm_valid),
+        .open(gate_open[8]), .enable(gate_on[8])
+    );
+
     clock_gate u_exec_gate (
-        .clk(clk), .enable(gate_enable[8]), .test_enable(1'b0),
+        .clk(clk), .enable(gate_on[8]), .test_enable(1'b0),
         .gclk(exec_clk), .gclk_en(exec_clk_en)
     );
 
     atomic_exec #(.CREDITS(EXEC_CREDITS)) u_exec (
-        .clk(exec_clk), .clk_en(exec_clk_en), .rst_n(rst_n),
+        .clk(exec_clk), .clk_en(exec_clk_en), .rst_n(rst_n), .idle(exec_idle),
         .atm_valid(atm_valid), .atm(atm), .atm_credit_return(atm_credit_return),
         .res_valid(res_valid), .res_ready(res_ready), .res_qp(res_qp), .res_seq(res_seq),
         .res_epoch(res_epoch), .res_data(res_data),
@@ -285,18 +323,25 @@ module engine_core #(
     wire trace_clk;
     wire trace_clk_en;
 
+    gate_control u_trace_control (
+        .clk(clk), .rst_n(rst_n), .request(gate_enable[9]),
+        .idle(trace_idle), .wake(1'b0),
+        .open(gate_open[9]), .enable(gate_on[9])
+    );
+
     clock_gate u_trace_gate (
-        .clk(clk), .enable(gate_enable[9]), .test_enable(1'b0),
+        .clk(clk), .enable(gate_on[9]), .test_enable(1'b0),
         .gclk(trace_clk), .gclk_en(trace_clk_en)
     );
 
     trace_unit u_trace (
-        .clk(trace_clk), .clk_en(trace_clk_en), .rst_n(rst_n),
+        .clk(trace_clk), .clk_en(trace_clk_en), .rst_n(rst_n), .idle(trace_idle),
         .ev_valid({sched_ev_valid, ring_ev_valid[1], ring_ev_valid[0]}),
         .ev({sched_ev, ring_ev[`TEV_W +: `TEV_W], ring_ev[0 +: `TEV_W]}),
         .config_bits(trace_config), .status(trace_status),
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),
-        .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data)
+        .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data),
+        .tack_valid(tack_valid), .tack_device(tack_device), .tack_error(tack_error)
     );
 
     // counter map

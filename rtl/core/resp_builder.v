@@ -6,6 +6,8 @@ module resp_builder #(
     input  wire                   clk,
     input  wire                   clk_en,
     input  wire                   rst_n,
+    input  wire                   gate_open,
+    output wire                   idle,
     input  wire [47:0]            local_mac,
     input  wire [31:0]            local_ip,
     input  wire                   link_up,
@@ -101,7 +103,7 @@ module resp_builder #(
         else if (clk_en)
             alive <= 1'b1;
 
-    assign pkt_ready = alive && queue_open[QUEUE-1];
+    assign pkt_ready = alive && gate_open && queue_open[QUEUE-1];
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -114,7 +116,7 @@ module resp_builder #(
                     queue[i*`PKT_W +: `PKT_W]    <= queue[(i+1)*`PKT_W +: `PKT_W];
                 end
             if (queue_open[QUEUE-1]) begin
-                queue_valid[QUEUE-1]                   <= pkt_valid && alive;
+                queue_valid[QUEUE-1]                   <= pkt_valid && pkt_ready;
                 queue[(QUEUE-1)*`PKT_W +: `PKT_W]      <= pkt;
             end
         end
@@ -599,5 +601,9 @@ module resp_builder #(
 
     assign slot_release = release_pulse;
     assign counters     = {count_link, count_error, count_built};
+
+    // no command, frame, beat or release pulse left
+    assign idle = queue_valid == {QUEUE{1'b0}} && state == S_IDLE && !out_valid && !beat_valid &&
+                  land_valid == {LATENCY{1'b0}} && release_pulse == {`SLOTS{1'b0}};
 
 endmodule

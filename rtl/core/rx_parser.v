@@ -6,6 +6,8 @@ module rx_parser #(
     input  wire                   clk,
     input  wire                   clk_en,
     input  wire                   rst_n,
+    input  wire                   gate_open,
+    output wire                   idle,
     input  wire [47:0]            local_mac,
     input  wire [31:0]            local_ip,
 
@@ -234,7 +236,7 @@ module rx_parser #(
         else if (clk_en)
             alive <= 1'b1;
 
-    assign lane_ready = alive && ({1'b0, used} + {6'd0, pending}) < HEADERS;
+    assign lane_ready = alive && gate_open && ({1'b0, used} + {6'd0, pending}) < HEADERS;
 
     // write sequence, five rows per header
     reg        write_busy;
@@ -428,5 +430,9 @@ module rx_parser #(
         end
 
     assign counters = {32'd0, count_icrc, count_format, count_queued};
+
+    // nothing in a frame, the queue or the header register
+    assign idle = word_index == 5'd0 && !ip_valid && !end1_valid && !end2_valid &&
+                  used == 6'd0 && !write_busy && !read_busy && land_valid == {LATENCY{1'b0}} && !out_valid;
 
 endmodule

@@ -28,7 +28,12 @@ module trace_spill #(
     output wire [26:0]  treq_addr,
     output wire         twd_valid,
     input  wire         twd_ready,
-    output wire [127:0] twd_data
+    output wire [127:0] twd_data,
+
+    input  wire         tack_valid,
+    input  wire         tack_device,
+    input  wire         tack_error,
+    output wire [6:0]   lost
 );
 
     localparam       SKID     = LATENCY + 2;
@@ -48,6 +53,18 @@ module trace_spill #(
     reg  [9:0]   row;
     reg  [2:0]   in_flight;
 
+    // Stripes alternate between the devices, and each device holds at most one
+    // stripe that is not yet acknowledged. Writing resumes at a failed stripe's
+    // address, so a later stripe of the other device that was already written
+    // is overwritten and its records are lost as well.
+    reg  [5:0]   stripe_records;
+    reg  [1:0]   owed;
+    reg  [1:0]   sent;
+    reg  [14:0]  sent_stripe  [0:1];
+    reg  [5:0]   sent_records [0:1];
+    reg          rewind;
+    reg  [14:0]  rewind_stripe;
+
     reg  [127:0] skid [0:SKID-1];
     reg  [1:0]   skid_head;
     reg  [1:0]   skid_tail;
@@ -56,7 +73,7 @@ module trace_spill #(
     // stripe start; one stripe of 32 records every 256 cycles is the 100 MB/s
     // that the memory budget gives the spill, counted from the previous start
     wire        full_stripe = avail >= 13'd32;
-    wire        start       = clk_en && !active && stripe_wait == 9'd0 &&
+    wire        start       = clk_en && !active && stripe_wait == 9'd0 && !rewind && !owed[stripe_index[0]] &&
                               (full_stripe || (flush && avail != 13'd0));
     wire [5:0]  claim       = full_stripe ? 6'd32 : avail[5:0];
 
@@ -68,10 +85,24 @@ module trace_spill #(
     wire beat_out = active && beats_left != 6'd0 && (padding || skid_count != 3'd0);
     wire beat     = beat_out && twd_ready && clk_en;
     wire pop      = beat && !padding;
-    wire request  = active && !addr_sent;
+    wire request  = active && !addr_sent && !rewind;
     wire finish   = active && addr_sent && beats_left == 6'd0;
 
     wire [127:0] pad_record = {pad_time, 2'd3, 8'd1, 8'd0, 24'd0, 48'd0};
+
+    // acknowledges
+    wire        ack_device = tack_device;
+    wire        ack_other  = !tack_device;
+    wire        ack        = clk_en && tack_valid;
+    wire        ack_failed = ack && tack_error && sent[ack_device];
+    wire        ack_after  = ack && !tack_error && rewind && sent[ack_device] &&
+                             sent_stripe[ack_device] == rewind_stripe + 15'd1;
+    wire        ack_next   = ack_failed && sent[ack_other] && !owed[ack_other] &&
+                             sent_stripe[ack_other] == sent_stripe[ack_device] + 15'd1;
+    wire        rewind_now = clk_en && rewind && owed == 2'b00 && (!active || !addr_sent);
+
+    assign lost = (ack_failed || ack_after ? {1'b0, sent_records[ack_device]} : 7'd0) +
+                  (ack_next ? {1'b0, sent_records[ack_other]} : 7'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -87,6 +118,15 @@ module trace_spill #(
             bank         <= 2'd0;
             row          <= 10'd0;
             in_flight    <= 3'd0;
+            stripe_records  <= 6'd0;
+            owed            <= 2'b00;
+            sent            <= 2'b00;
+            sent_stripe[0]  <= 15'd0;
+            sent_stripe[1]  <= 15'd0;
+            sent_records[0] <= 6'd0;
+            sent_records[1] <= 6'd0;
+            rewind          <= 1'b0;
+            rewind_stripe   <= 15'd0;
         end else if (clk_en) begin
             avail <= avail + {11'd0, landed} - (start ? {7'd0, claim} : 13'd0);
 
@@ -96,11 +136,12 @@ module trace_spill #(
                 stripe_wait <= stripe_wait - 9'd1;
 
             if (start) begin
-                active     <= 1'b1;
-                addr_sent  <= 1'b0;
-                to_read    <= claim;
-                beats_left <= 6'd32;
-                pad_time   <= now;
+                active         <= 1'b1;
+                addr_sent      <= 1'b0;
+                to_read        <= claim;
+                beats_left     <= 6'd32;
+                pad_time       <= now;
+                stripe_records <= claim;
             end else begin
                 if (issue)
                     to_read <= to_read - 6'd1;
@@ -119,6 +160,31 @@ module trace_spill #(
             if (restart) begin
                 stripe_index <= 15'd0;
                 wrap_seen    <= 1'b0;
+            end
+
+            // stripes owed an acknowledge
+            if (request && treq_ready) begin
+                owed[stripe_index[0]]         <= 1'b1;
+                sent[stripe_index[0]]         <= 1'b1;
+                sent_stripe[stripe_index[0]]  <= stripe_index;
+                sent_records[stripe_index[0]] <= stripe_records;
+            end
+            if (ack)
+                owed[ack_device] <= 1'b0;
+            if (ack_failed || ack_after)
+                sent[ack_device] <= 1'b0;
+            if (ack_next)
+                sent[ack_other] <= 1'b0;
+            if (ack_failed && (!rewind || sent_stripe[ack_device] == rewind_stripe - 15'd1)) begin
+                rewind        <= 1'b1;
+                rewind_stripe <= sent_stripe[ack_device];
+            end
+
+            // write again from the first stripe lost
+            if (rewind_now) begin
+                rewind       <= 1'b0;
+                sent         <= 2'b00;
+                stripe_index <= rewind_stripe;
             end
 
             if (issue) begin
@@ -157,7 +223,7 @@ module trace_spill #(
     assign read_bank   = bank;
     assign read_row    = row;
     assign freed       = read_valid;
-    assign busy        = active;
+    assign busy        = active || owed != 2'b00 || rewind;
     assign stripe      = stripe_index;
     assign wrapped     = wrap_seen;
 

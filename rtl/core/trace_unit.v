@@ -4,6 +4,7 @@ module trace_unit (
     input  wire                   clk,
     input  wire                   clk_en,
     input  wire                   rst_n,
+    output wire                   idle,
 
     input  wire [2:0]             ev_valid,
     input  wire [3*`TEV_W-1:0]    ev,
@@ -15,7 +16,10 @@ module trace_unit (
     output wire [26:0]            treq_addr,
     output wire                   twd_valid,
     input  wire                   twd_ready,
-    output wire [127:0]           twd_data
+    output wire [127:0]           twd_data,
+    input  wire                   tack_valid,
+    input  wire                   tack_device,
+    input  wire                   tack_error
 );
 
     localparam SLOTS   = 3072;
@@ -112,6 +116,7 @@ module trace_unit (
 
     wire        spill_busy;
     wire        freed;
+    wire [6:0]  spill_lost;
 
     wire armed_wait   = state == ST_ARMED && !start_at_once;
     wire start_hit    = armed_wait && b_start != 3'd0;
@@ -145,6 +150,7 @@ module trace_unit (
     wire [2:0] lost     = take & ~fits;
     wire [1:0] n_write  = {1'b0, marker_w} + {1'b0, written[0]} + {1'b0, written[1]} + {1'b0, written[2]};
     wire [1:0] n_lost   = {1'b0, lost[0]} + {1'b0, lost[1]} + {1'b0, lost[2]};
+    wire [6:0] lost_total = {5'd0, n_lost} + spill_lost;
 
     wire [2:0] bank_sum = {1'b0, wbank} + {1'b0, n_write};
 
@@ -241,19 +247,20 @@ module trace_unit (
 
             count <= count + {10'd0, n_write} - {11'd0, freed};
 
+            // records of a stripe that never reached host memory count as dropped
             if (marker_w)
-                pending <= {30'd0, n_lost};
-            else if (pending > 32'hFFFF_FFFC)
+                pending <= {25'd0, lost_total};
+            else if (pending > 32'hFFFF_FF7F)
                 pending <= 32'hFFFF_FFFF;
             else
-                pending <= pending + {30'd0, n_lost};
+                pending <= pending + {25'd0, lost_total};
 
             if (restart)
                 dropped <= 24'd0;
-            else if (dropped > 24'hFF_FFFC)
+            else if (dropped > 24'hFF_FF7F)
                 dropped <= 24'hFF_FFFF;
             else
-                dropped <= dropped + {22'd0, n_lost};
+                dropped <= dropped + {17'd0, lost_total};
 
             wbank <= bank_sum >= 3'd3 ? bank_sum[1:0] - 2'd3 : bank_sum[1:0];
             if (bank_sum >= 3'd3)
@@ -324,8 +331,14 @@ module trace_unit (
         .read_valid(read_valid), .read_record(read_record),
         .freed(freed), .busy(spill_busy), .stripe(stripe), .wrapped(wrapped),
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),
-        .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data)
+        .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data),
+        .tack_valid(tack_valid), .tack_device(tack_device), .tack_error(tack_error), .lost(spill_lost)
     );
+
+    // The gate may close only while the unit is disarmed and empty. The time
+    // stamp stops with the clock, so a capture never spans a closed gate.
+    assign idle = !arm && !arm_last && state == ST_IDLE && drained && d_we == 3'd0 &&
+                  read_pipe == {LATENCY{1'b0}};
 
     assign status = {5'd0, 3'b111, stripe, 9'd0,
                      dropped, 1'b0, marker, ecc_seen, wrapped, drained, state};

@@ -130,6 +130,9 @@ module arouca_top #(
     wire                twd_valid;
     wire                twd_ready;
     wire [127:0]        twd_data;
+    wire                tack_valid;
+    wire                tack_device;
+    wire                tack_error;
     wire                reg_clk;
     wire                reg_clk_en;
     wire                reg_phase;
@@ -164,6 +167,7 @@ module arouca_top #(
         .arsp_valid(arsp_valid), .arsp_tag(arsp_tag), .arsp_data(arsp_data), .arsp_error(arsp_error),
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),
         .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data),
+        .tack_valid(tack_valid), .tack_device(tack_device), .tack_error(tack_error),
         .reg_clk(reg_clk), .reg_clk_en(reg_clk_en), .reg_phase(reg_phase),
         .reg_req_valid(reg_req_valid), .reg_req_ready(reg_req_ready), .reg_req_write(reg_req_write),
         .reg_req_addr(reg_req_addr), .reg_req_wdata(reg_req_wdata),
@@ -211,6 +215,7 @@ module arouca_top #(
         .hreq_data(hreq_data), .hrsp_valid(hrsp_valid), .hrsp_data(hrsp_data), .hrsp_error(hrsp_error),
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),
         .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data),
+        .tack_valid(tack_valid), .tack_device(tack_device), .tack_error(tack_error),
         .sd_clk_en(sd_clk_en), .sd_cke(sd_cke), .sd_cs_n(sd_cs_n), .sd_ras_n(sd_ras_n),
         .sd_cas_n(sd_cas_n), .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_a(sd_a), .sd_dqm(sd_dqm),
         .sd_dq_out(sd_dq_out), .sd_dq_oe(sd_dq_oe), .sd_dq_in(sd_dq_in),

@@ -49,6 +49,9 @@ module mem_bridge #(
     input  wire                 twd_valid,
     output wire                 twd_ready,
     input  wire [127:0]         twd_data,
+    output wire                 tack_valid,
+    output wire                 tack_device,
+    output wire                 tack_error,
 
     output wire [1:0]           sd_clk_en,
     output wire [1:0]           sd_cke,
@@ -116,6 +119,7 @@ module mem_bridge #(
         .hrsp_valid(hrsp_valid), .hrsp_data(hrsp_data), .hrsp_error(hrsp_error),
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),
         .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data),
+        .tack_valid(tack_valid), .tack_device(tack_device), .tack_error(tack_error),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_data(cmd_data),
         .wdata_valid(wdata_valid), .wdata_ready(wdata_ready), .wdata(wdata),
         .ret_fifo_valid(ret_fifo_valid), .ret_fifo_ready(ret_fifo_ready), .ret_fifo_data(ret_fifo_data),

@@ -42,6 +42,9 @@ module membridge_core (
     input  wire                 twd_valid,
     output wire                 twd_ready,
     input  wire [127:0]         twd_data,
+    output reg                  tack_valid,
+    output reg                  tack_device,
+    output reg                  tack_error,
 
     output wire [1:0]           cmd_valid,
     input  wire [1:0]           cmd_ready,
@@ -344,6 +347,9 @@ module membridge_core (
             hrsp_valid <= 1'b0;
             hrsp_data  <= 32'd0;
             hrsp_error <= 1'b0;
+            tack_valid  <= 1'b0;
+            tack_device <= 1'b0;
+            tack_error  <= 1'b0;
         end else begin
             if (serve) begin
                 last_served <= serve_device;
@@ -364,6 +370,10 @@ module membridge_core (
             hrsp_valid <= serve && kind == KIND_HOST;
             hrsp_data  <= data[32*lane +: 32];
             hrsp_error <= failed;
+
+            tack_valid  <= serve && kind == KIND_TRACE;
+            tack_device <= serve_device;
+            tack_error  <= failed;
         end
     end
 

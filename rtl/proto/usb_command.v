@@ -142,9 +142,12 @@ module usb_command (
                     endcase
                 end
 
-                // an access cut off by a core reset is issued again once the
-                // crossing reopens, under a new tag so that nothing left over
-                // from the old epoch is taken as its result
+                // A register read or a memory access cut off by a core reset is
+                // issued again once the crossing reopens, under a new tag so that
+                // nothing left over from the old epoch is taken as its result.
+                // A register write is never issued twice. It may have taken
+                // effect before the reset cleared it, so it is answered as not
+                // applied.
                 C_ISSUE:
                     if (issue) begin
                         tag     <= ~tag;
@@ -159,8 +162,12 @@ module usb_command (
                             OP_REG_READ:  begin reply <= {opcode, reg_result[31:0], 8'd0};  reply_left <= 3'd5; end
                             OP_MEM_WRITE: begin reply <= {opcode, 7'd0, mem_result[32], 32'd0}; reply_left <= 3'd2; end
                             OP_MEM_READ:  begin reply <= {opcode, 7'd0, mem_result[32], mem_result[32] ? 32'd0 : mem_result[31:0]}; reply_left <= 3'd6; end
-                            default:      begin reply <= {opcode, 40'd0}; reply_left <= 3'd1; end
+                            default:      begin reply <= {opcode, 40'd0}; reply_left <= 3'd2; end
                         endcase
+                    end else if (core_in_reset && opcode == OP_REG_WRITE) begin
+                        reply      <= {opcode, 8'd1, 32'd0};
+                        reply_left <= 3'd2;
+                        state      <= C_REPLY;
                     end else if (core_in_reset) begin
                         restart <= 1'b1;
                     end else if (restart) begin

@@ -27,6 +27,7 @@ module usb_fifo_model #(
     integer bytes_to_design;
     integer bytes_from_design;
     integer wakeups;
+    integer writes_not_applied;
 
     // host to design
     reg [7:0] down_data [0:QUEUE_BYTES-1];
@@ -58,6 +59,7 @@ module usb_fifo_model #(
         bytes_to_design = 0;
         bytes_from_design = 0;
         wakeups = 0;
+        writes_not_applied = 0;
         down_head = 0;
         down_tail = 0;
         up_head = 0;
@@ -184,6 +186,7 @@ module usb_fifo_model #(
 
     function integer reply_length(input [7:0] command);
         case (command)
+            8'h01: reply_length = 1;
             8'h02: reply_length = 4;
             8'h03: reply_length = 1;
             8'h04: reply_length = 5;
@@ -212,10 +215,12 @@ module usb_fifo_model #(
                              pending_command[replies_done % PENDING]);
                 end else begin
                     reply_left = reply_length(reply_byte);
-                    if (reply_byte == 8'h03 || reply_byte == 8'h04) begin
+                    if (reply_byte == 8'h01 || reply_byte == 8'h03 || reply_byte == 8'h04) begin
                         take_reply_byte(reply_byte);
                         reply_status[replies_done % PENDING] = reply_byte;
                         reply_left = reply_left - 1;
+                        if (pending_command[replies_done % PENDING] == 8'h01 && reply_byte != 8'h00)
+                            writes_not_applied = writes_not_applied + 1;
                     end
                     while (reply_left > 0) begin
                         take_reply_byte(reply_byte);
@@ -301,6 +306,18 @@ module usb_fifo_model #(
         begin
             reg_write_posted(address, value);
             sync;
+        end
+    endtask
+
+    task reg_write_status(input [15:0] address, input [31:0] value, output [7:0] status);
+        integer id;
+        begin
+            begin_command(8'h01, id);
+            put(address[15:8]);
+            put(address[7:0]);
+            put_word(value);
+            finish(id);
+            status = timed_out ? 8'hff : reply_status[id % PENDING];
         end
     endtask
 

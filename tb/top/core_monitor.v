@@ -21,7 +21,11 @@ module core_monitor (
     input wire [3:0]             pkt_valid,
     input wire [3:0]             pkt_ready,
     input wire [4*`PKT_W-1:0]    pkt,
-    input wire [3:0]             port_clear
+    input wire [3:0]             port_clear,
+
+    // per gate: parsers 0 to 3, builders 0 to 3, executor, trace
+    input wire [9:0]             gate_on,
+    input wire [9:0]             gate_outputs
 );
 
     // counts
@@ -35,6 +39,8 @@ module core_monitor (
     integer atomic_checks;
     integer fetches;
     integer packets;
+    integer gate_closed [0:9];
+    integer gate_faults;
 
     // deliberate faults that show each check failing
     integer command_delay;
@@ -82,6 +88,9 @@ module core_monitor (
         atomic_checks = 0;
         fetches = 0;
         packets = 0;
+        gate_faults = 0;
+        for (i = 0; i < 10; i = i + 1)
+            gate_closed[i] = 0;
         in_reset = 1'b1;
         last_accept = -10;
         recent_count = 0;
@@ -155,6 +164,18 @@ module core_monitor (
                 if (log != 0)
                     $fwrite(log, "0 release %0d\n", releases);
             end
+
+            // gated units stay silent while their clock is stopped
+            for (i = 0; i < 10; i = i + 1)
+                if (gate_on[i] === 1'b0) begin
+                    gate_closed[i] = gate_closed[i] + 1;
+                    if (gate_outputs[i] !== 1'b0) begin
+                        gate_faults = gate_faults + 1;
+                        fail("handshake output of a unit whose gate is closed");
+                        if (gate_faults <= 10)
+                            $display("  gate %0d, outputs %b", i, gate_outputs[i]);
+                    end
+                end
 
             // header accept
             ports_accepted = 0;

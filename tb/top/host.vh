@@ -53,6 +53,7 @@
     localparam HOST_RESET        = 5;
     localparam HOST_SYNC         = 6;
     localparam HOST_MEM_POST     = 7;
+    localparam HOST_WRITE_STATUS = 8;
 
     event      host_go;
     event      host_done;
@@ -79,6 +80,7 @@
             HOST_MEM_READ: u_usb.mem_read(host_address, host_result, host_status);
             HOST_RESET: u_usb.soft_reset_posted(host_data[7:0]);
             HOST_SYNC: u_usb.sync;
+            HOST_WRITE_STATUS: u_usb.reg_write_status(host_address[15:0], host_data, host_status);
             default: begin
                 u_usb.mem_write_posted(host_address, host_data);
                 host_result = u_usb.last_id;
@@ -118,6 +120,14 @@
         begin
             host_call(HOST_WRITE, address, value);
             host_call(HOST_SYNC, 0, 0);
+        end
+    endtask
+
+    // a register write whose reply carries 0 if it is in effect, 1 if not
+    task reg_write_checked(input [15:0] address, input [31:0] value, output [7:0] status);
+        begin
+            host_call(HOST_WRITE_STATUS, address, value);
+            status = host_status;
         end
     endtask
 

@@ -157,7 +157,20 @@ module tb_top;
         .pkt_valid(dut.u_core.u_scheduler.pkt_valid),
         .pkt_ready(dut.u_core.u_scheduler.pkt_ready),
         .pkt(dut.u_core.u_scheduler.pkt),
-        .port_clear(dut.u_core.u_scheduler.port_clear)
+        .port_clear(dut.u_core.u_scheduler.port_clear),
+        .gate_on(dut.u_core.gate_on),
+        .gate_outputs({
+            dut.u_core.treq_valid | dut.u_core.twd_valid,
+            dut.u_core.res_valid | dut.u_core.areq_valid | dut.u_core.atm_credit_return,
+            dut.u_core.pkt_ready[3] | dut.u_core.tx_valid[3] | (|dut.u_core.slot_release[3*`SLOTS +: `SLOTS]),
+            dut.u_core.pkt_ready[2] | dut.u_core.tx_valid[2] | (|dut.u_core.slot_release[2*`SLOTS +: `SLOTS]),
+            dut.u_core.pkt_ready[1] | dut.u_core.tx_valid[1] | (|dut.u_core.slot_release[1*`SLOTS +: `SLOTS]),
+            dut.u_core.pkt_ready[0] | dut.u_core.tx_valid[0] | (|dut.u_core.slot_release[0 +: `SLOTS]),
+            dut.u_core.rx_ready[3] | dut.u_core.hdr_valid[3],
+            dut.u_core.rx_ready[2] | dut.u_core.hdr_valid[2],
+            dut.u_core.rx_ready[1] | dut.u_core.hdr_valid[1],
+            dut.u_core.rx_ready[0] | dut.u_core.hdr_valid[0]
+        })
     );
 `endif
 

@@ -804,6 +804,321 @@
         end
     endtask
 
+`ifndef NETLIST
+    // gates that close on idle units, with the close request changed in mid-traffic
+    task test_gates;
+        integer q;
+        integer step;
+        integer g;
+        integer waited;
+        integer trace_closed;
+        reg [31:0] value;
+        reg [9:0] pattern;
+        begin
+            for (q = 0; q < 8; q = q + 1)
+                qp_traffic(q, (q == 1 || q == 6) ? MODE_MIX : MODE_READ, 0, 2048, 3, 24'h000020 + q * 24'h100000);
+            timeout_ns = 64'd100000;
+            configure_all(0, 8, 1);
+            host_wait_links(4'hF);
+            reg_write(REG_GATE_ENABLE, 32'h0);
+            reg_read(REG_GATE_ENABLE, value);
+            check(value == 32'h0, "GATE_ENABLE written");
+            start_qps(0, 8);
+            run_for(20000);
+
+            // requests to close and open at points that fall anywhere in frames
+            pattern = 10'h000;
+            for (step = 0; step < 16; step = step + 1) begin
+                expect_progress(15000 + 700 * step, 4'hF, "traffic while gates may close");
+                pattern = step[0] ? 10'h3FF : (pattern ^ (10'h2A5 >> (step % 5)));
+                reg_write(REG_GATE_ENABLE, {22'd0, pattern});
+            end
+            reg_write(REG_GATE_ENABLE, 32'h0);
+            expect_progress(20000, 4'hF, "traffic with every gate free to close");
+
+            // the trace gate stays open while a capture is armed
+            reg_write(REG_TRACE_MASK_HEADER, 32'hFFFF_FFFF);
+            reg_write(REG_TRACE_CONTROL, 32'h3);
+            trace_closed = u_monitor.gate_closed[9];
+            run_for(20000);
+            check(u_monitor.gate_closed[9] == trace_closed, "trace gate open while armed");
+            reg_write(REG_TRACE_CONTROL, 32'h0);
+            waited = 0;
+            value = 32'd0;
+            while (!value[3] && waited < 2000) begin
+                reg_read(REG_TRACE_STATUS, value);
+                waited = waited + 1;
+            end
+            check(value[3], "trace drained after the capture");
+            trace_closed = u_monitor.gate_closed[9];
+            run_for(5000);
+            check(u_monitor.gate_closed[9] > trace_closed, "trace gate closed once disarmed");
+
+            drain(200000);
+            run_for(5000);
+            for (g = 0; g < 10; g = g + 1) begin
+                check(u_monitor.gate_closed[g] > 0, "every gate closed at some point");
+                $display("gate %0d closed for %0d core cycles", g, u_monitor.gate_closed[g]);
+            end
+            check_atomic_words(1, 1);
+            check_atomic_words(6, 1);
+        end
+    endtask
+`endif
+
+`ifndef NETLIST
+    // a core reset at points along a register write's path
+    wire       host_port_clk = dut.u_host.host_clk;
+    wire       core_port_clk = dut.u_core.clk;
+    wire [3:0] command_state = dut.u_host.u_command.state;
+    integer    scratch_taken = 0;
+    realtime   scratch_taken_at = 0.0;
+    realtime   write_issued_at = 0.0;
+    realtime   core_released_at = 0.0;
+
+    always @(posedge core_port_clk)
+        if (core_running && dut.u_host.reg_in_ready && dut.u_host.reg_req_write &&
+            dut.u_host.reg_req_addr == REG_SCRATCH) begin
+            scratch_taken = scratch_taken + 1;
+            scratch_taken_at = $realtime;
+        end
+
+    always @(posedge host_port_clk)
+        if (dut.u_host.u_command.issue && dut.u_host.u_command.opcode == 8'h01)
+            write_issued_at = $realtime;
+
+    always @(posedge core_running)
+        core_released_at = $realtime;
+
+    task wait_host_state(input [3:0] state);
+        begin
+            @(posedge host_port_clk);
+            while (command_state != state)
+                @(posedge host_port_clk);
+        end
+    endtask
+
+    task core_reset_force(input integer cycles);
+        begin
+            @(negedge core_port_clk);
+            force dut.u_clock_reset.soft_reset = 8'h01;
+            repeat (cycles) @(negedge core_port_clk);
+            release dut.u_clock_reset.soft_reset;
+        end
+    endtask
+
+    // points: 0 command decoded, 1 issued to the crossing, 2 at the register bus,
+    // 3 taken by the register bus, 4 result leaving the core, 5 result at the host port;
+    // 6 and 7 hold the reset from the command's first byte and release it as the write
+    // is decoded or presented to the crossing
+    task write_across_reset(input integer point, input integer delay, input integer width);
+        integer taken_before;
+        reg [7:0]  status;
+        reg [31:0] value;
+        reg [31:0] written;
+        reg [31:0] expected;
+        begin
+            written = 32'h5C00_0000 + point * 256 + delay * 16 + width;
+            taken_before = scratch_taken;
+            fork
+                reg_write_checked(REG_SCRATCH, written, status);
+                begin
+                    case (point)
+                        0: wait_host_state(4'd2);
+                        1: begin
+                            @(posedge host_port_clk);
+                            while (!dut.u_host.u_command.issue)
+                                @(posedge host_port_clk);
+                        end
+                        2: begin
+                            @(posedge core_port_clk);
+                            while (!dut.u_host.reg_req_valid)
+                                @(posedge core_port_clk);
+                        end
+                        3: begin
+                            @(posedge core_port_clk);
+                            while (!dut.u_host.reg_in_ready)
+                                @(posedge core_port_clk);
+                        end
+                        4: begin
+                            @(posedge core_port_clk);
+                            while (!dut.u_host.reg_hold)
+                                @(posedge core_port_clk);
+                        end
+                        5: begin
+                            @(posedge host_port_clk);
+                            while (!dut.u_host.reg_done)
+                                @(posedge host_port_clk);
+                        end
+                        default: wait_host_state(4'd1);
+                    endcase
+                    if (point >= 6) begin
+                        @(negedge core_port_clk);
+                        force dut.u_clock_reset.soft_reset = 8'h01;
+                        wait_host_state(point == 6 ? 4'd2 : 4'd3);
+                        repeat (delay) @(negedge core_port_clk);
+                        @(negedge core_port_clk);
+                        release dut.u_clock_reset.soft_reset;
+                    end else begin
+                        repeat (delay) @(posedge core_port_clk);
+                        core_reset_force(width);
+                    end
+                end
+            join
+            wait (core_running === 1'b1);
+            #3000;
+            reg_read(REG_SCRATCH, value);
+
+            expected = (scratch_taken - taken_before == 1 && scratch_taken_at > core_released_at) ? written : 32'd0;
+            check(status == 8'h00 || status == 8'h01, "write reply status");
+            check(scratch_taken - taken_before <= 1, "register write applied at most once");
+            check(status != 8'h00 || scratch_taken - taken_before == 1, "write reported applied only when taken");
+            check(status == 8'h00 || value == 32'd0, "write reported not applied has no effect");
+            check(write_issued_at < core_released_at || status == 8'h00, "write issued after the reset is applied");
+            check(value == expected, "register value after a write across a core reset");
+            if (scratch_taken - taken_before > 1 || value != expected || (status != 8'h00 && value != 32'd0) ||
+                (status != 8'h00 && write_issued_at >= core_released_at))
+                if (fail_prints <= 40)
+                    $display("  point %0d delay %0d width %0d: status %h, taken %0d times, register %h, expected %h",
+                             point, delay, width, status, scratch_taken - taken_before, value, expected);
+            if (!quiet)
+                $display("write across reset: point %0d delay %0d width %0d status %h taken %0d register %h",
+                         point, delay, width, status, scratch_taken - taken_before, value);
+        end
+    endtask
+
+    task test_write_reset;
+        integer point;
+        integer delay;
+        integer applied;
+        integer refused;
+        reg [7:0] status;
+        begin
+            applied = 0;
+            refused = 0;
+            for (point = 0; point < 8; point = point + 1)
+                for (delay = 0; delay < 8; delay = delay + ((point >= 6) ? 1 : 3)) begin
+                    write_across_reset(point, delay, 1 + (delay % 4) * 3);
+                    if (u_usb.writes_not_applied > refused)
+                        refused = u_usb.writes_not_applied;
+                    else
+                        applied = applied + 1;
+                end
+            $display("writes across a core reset: %0d applied, %0d answered as not applied", applied, refused);
+            check(applied > 0 && refused > 0, "both reply kinds seen");
+
+            // the core still serves traffic after the resets
+            for (point = 0; point < 4; point = point + 1)
+                qp_traffic(point, MODE_MIX, 0, 2048, 3, 24'h000030 + point * 24'h100000);
+            configure_all(0, 4, 1);
+            host_wait_links(4'hF);
+            start_qps(0, 4);
+            expect_progress(30000, 4'hF, "traffic after the write resets");
+            drain(100000);
+            reg_write_checked(REG_SCRATCH, 32'h1234_5678, status);
+            check(status == 8'h00, "write applied without a reset");
+        end
+    endtask
+`endif
+
+`ifndef NETLIST
+    // events that the trace unit took for capture, and stripes that host memory failed
+    integer trace_taken = 0;
+    integer trace_stripes_failed = 0;
+
+    always @(posedge dut.u_core.u_trace.clk)
+        if (core_running && dut.u_core.u_trace.clk_en)
+            trace_taken = trace_taken + dut.u_core.u_trace.take[0] + dut.u_core.u_trace.take[1] +
+                          dut.u_core.u_trace.take[2];
+
+    always @(posedge core_port_clk)
+        if (core_running && dut.u_mem.tack_valid && dut.u_mem.tack_error)
+            trace_stripes_failed = trace_stripes_failed + 1;
+
+    // SDRAM resets in the middle of a capture that keeps the trace FIFO full
+    task test_trace_reset;
+        integer q;
+        integer n;
+        integer waited;
+        integer records;
+        integer markers;
+        integer gap_total;
+        integer pads;
+        integer stamp_errors;
+        reg [31:0] status;
+        reg [31:0] pointer;
+        reg [26:0] address;
+        reg [127:0] record;
+        reg [37:0] last_stamp;
+        begin
+            for (q = 0; q < 16; q = q + 1)
+                qp_traffic(q, MODE_READ, 0, 0, 4, 24'h000100 + q * 24'h010000);
+            timeout_ns = 64'd200000;
+            requests_lost = 1'b1;
+            configure_all(0, 16, 1);
+            host_wait_links(4'hF);
+            reg_write(REG_TRACE_MASK_HEADER, 32'hFFFF_FFFF);
+            reg_write(REG_TRACE_MASK_RING, 32'hFFFF_FFFF);
+            reg_write(REG_TRACE_MASK_SCHEDULER, 32'hFFFF_FFFF);
+            reg_write(REG_TRACE_CONTROL, 32'h0);
+            reg_write(REG_TRACE_CONTROL, 32'h3);
+            start_qps(0, 16);
+            for (n = 0; n < 4; n = n + 1) begin
+                run_for(25000 + 3100 * n);
+                reset_in_traffic(RESET_SDRAM);
+            end
+            run_for(20000);
+            drain(200000);
+            reg_write(REG_TRACE_CONTROL, 32'h0);
+            waited = 0;
+            status = 32'd0;
+            while (!status[3] && waited < 2000) begin
+                reg_read(REG_TRACE_STATUS, status);
+                waited = waited + 1;
+            end
+            check(status[3], "trace drained after the capture");
+            check(!status[4], "trace ring not wrapped");
+            reg_read(REG_TRACE_POINTER, pointer);
+
+            // walk the ring up to the pointer
+            records = 0;
+            markers = 0;
+            gap_total = 0;
+            pads = 0;
+            stamp_errors = 0;
+            last_stamp = 38'd0;
+            address = 27'h700_0000;
+            while (address != pointer[26:0] && records + markers + pads < 1048576) begin
+                record = {device_read(address + 12), device_read(address + 8), device_read(address + 4),
+                          device_read(address)};
+                if (record[89:88] === 2'd3 && record[87:80] === 8'd1) begin
+                    pads = pads + 1;
+                end else begin
+                    if ((record[127:90] >= last_stamp) !== 1'b1) begin
+                        stamp_errors = stamp_errors + 1;
+                        if (stamp_errors <= 5 && fail_prints <= 40)
+                            $display("  record at %h: time %0d after %0d", address, record[127:90], last_stamp);
+                    end
+                    last_stamp = record[127:90];
+                    if (record[89:88] === 2'd3 && record[87:80] === 8'd0) begin
+                        markers = markers + 1;
+                        gap_total = gap_total + record[47:0];
+                    end else begin
+                        records = records + 1;
+                    end
+                end
+                address = address + 16;
+            end
+            $display("%0d stripes failed, %0d records, %0d gap markers counting %0d, %0d pads, drop total %0d, %0d taken",
+                     trace_stripes_failed, records, markers, gap_total, pads, status[31:8], trace_taken);
+            check(trace_stripes_failed > 0, "an SDRAM reset cut a trace stripe");
+            check(stamp_errors == 0, "trace records in time order across the SDRAM resets");
+            check(gap_total == status[31:8], "gap markers sum to the records dropped");
+            check(records + gap_total == trace_taken, "every record taken is read back or counted dropped");
+        end
+    endtask
+`endif
+
     task finish_test;
         integer p;
         begin
@@ -905,6 +1220,11 @@
         else if (test_name == "rearm_atomic") test_rearm_atomic;
         else if (test_name == "sdram_hold") test_sdram_hold;
         else if (test_name == "trace") test_trace;
+`ifndef NETLIST
+        else if (test_name == "gates") test_gates;
+        else if (test_name == "write_reset") test_write_reset;
+        else if (test_name == "trace_reset") test_trace_reset;
+`endif
 `ifndef NETLIST
         else if (test_name == "case") begin
             requests_lost = 1'b1;

@@ -90,6 +90,7 @@ module usb_model_tb;
                 8'h01: begin
                     registers[address[9:2]] = {command[3], command[4], command[5], command[6]};
                     push_reply(8'h01);
+                    push_reply(8'h00);
                 end
                 8'h02: begin
                     value = registers[address[9:2]];

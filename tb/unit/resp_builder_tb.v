@@ -39,6 +39,7 @@ module resp_builder_tb;
     resp_builder #(.PORT(PORT)) dut (
         .clk          (clk),
         .clk_en       (gate),
+        .gate_open    (1'b1),
         .rst_n        (rst_n),
         .local_mac    (local_mac),
         .local_ip     (local_ip),

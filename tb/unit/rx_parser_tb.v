@@ -35,6 +35,7 @@ module rx_parser_tb;
     rx_parser #(.PORT(PORT)) dut (
         .clk        (clk),
         .clk_en     (gate),
+        .gate_open  (1'b1),
         .rst_n      (rst_n),
         .local_mac  (local_mac),
         .local_ip   (local_ip),

@@ -45,12 +45,15 @@ module trace_unit_tb;
     wire                  twd_valid;
     reg                   twd_ready = 1'b0;
     wire [127:0]          twd_data;
+    reg                   tack_valid = 1'b0;
+    reg                   tack_device = 1'b0;
 
     trace_unit dut (
         .clk(trace_clk), .clk_en(trace_clk_en), .rst_n(rst_n),
         .ev_valid(ev_valid), .ev(ev), .config_bits(config_bits), .status(status),
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),
-        .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data)
+        .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data),
+        .tack_valid(tack_valid), .tack_device(tack_device), .tack_error(1'b0)
     );
 
     wire [2:0]  state_now     = status[2:0];
@@ -151,6 +154,18 @@ module trace_unit_tb;
                     swap_held = 1'b0;
                 end
             end
+        end
+    end
+
+    // write acknowledges, one for each stripe once its last beat is taken
+    integer acks_sent = 0;
+
+    always @(posedge clk) begin
+        tack_valid <= 1'b0;
+        if (gate_on && !tack_valid && acks_sent < beat_count / 32) begin
+            tack_valid  <= 1'b1;
+            tack_device <= stripe_address[acks_sent % 65536][9];
+            acks_sent = acks_sent + 1;
         end
     end
 

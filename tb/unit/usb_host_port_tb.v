@@ -116,6 +116,12 @@ module usb_host_port_tb;
         .trace_config(), .trace_status(64'd0)
     );
 
+    // SCRATCH writes taken by the register bus
+    integer scratch_taken = 0;
+    always @(posedge core_clk)
+        if (core_rst_n && reg_req_valid && reg_req_ready && reg_phase && reg_req_write && reg_req_addr == 16'h0004)
+            scratch_taken <= scratch_taken + 1;
+
     // the QP command unit takes a command in a phase cycle, some cycles late
     integer qpc_wait = 0;
     integer qpc_taken = 0;
@@ -286,6 +292,17 @@ module usb_host_port_tb;
         end
     endtask
 
+    task expect_write(input [7:0] status, input [8*48-1:0] what);
+        reg ok_status;
+        begin
+            get_byte(byte_in, got);
+            get_byte(status_in, ok_status);
+            check(got && ok_status && byte_in == 8'h01 && status_in == status, what);
+            if (!(got && ok_status && byte_in == 8'h01 && status_in == status))
+                $display("     reply %h %h, expected 01 %h", byte_in, status_in, status);
+        end
+    endtask
+
     task expect_reg_value(input [31:0] value, input [8*48-1:0] what);
         reg ok_word;
         begin
@@ -352,7 +369,7 @@ module usb_host_port_tb;
         send_reg_read(16'h0000);
         expect_reg_value(32'h41524E31, "read ID");
         send_reg_write(16'h0004, 32'h1234_ABCD);
-        expect_ack(8'h01, "register write reply");
+        expect_write(8'h00, "register write reply");
         send_reg_read(16'h0004);
         expect_reg_value(32'h1234_ABCD, "read back SCRATCH");
         send_reg_read(16'h0008);
@@ -363,7 +380,7 @@ module usb_host_port_tb;
         // a GO write is answered only after the unit took the command
         n = qpc_taken;
         send_reg_write(16'h0208, 32'h0000_0105);
-        expect_ack(8'h01, "QPC_GO reply");
+        expect_write(8'h00, "QPC_GO reply");
         check(qpc_taken == n + 1, "QPC_GO applied before its reply");
 
         // host memory
@@ -410,7 +427,7 @@ module usb_host_port_tb;
         // a register access while the core domain is held in reset waits, then
         // returns the reset value
         send_reg_write(16'h0004, 32'h0BAD_0BAD);
-        expect_ack(8'h01, "SCRATCH written before the reset");
+        expect_write(8'h00, "SCRATCH written before the reset");
         @(negedge core_clk);
         if (fault != 5)
             core_hold_n = 1'b0;
@@ -423,14 +440,14 @@ module usb_host_port_tb;
 
         // an access in the first cycles after a core reset ends
         send_reg_write(16'h0004, 32'h7777_0001);
-        expect_ack(8'h01, "write right after the reset");
+        expect_write(8'h00, "write right after the reset");
         send_reg_read(16'h0004);
         expect_reg_value(32'h7777_0001, "read right after the reset");
 
         // a short core reset anywhere in a register access never leaves a stale reply behind
         for (offset = 0; offset < 40; offset = offset + 3) begin
             send_reg_write(16'h0004, 32'hA000_0000 + offset);
-            expect_ack(8'h01, "scratch set");
+            expect_write(8'h00, "scratch set");
             send_reg_read(16'h0004);
             repeat (offset) @(posedge core_clk);
             core_reset_pulse(1);
@@ -440,6 +457,27 @@ module usb_host_port_tb;
                   "read across a short core reset");
             send_reg_read(16'h0000);
             expect_reg_value(32'h41524E31, "next read in step");
+        end
+
+        // a short core reset anywhere in a register write, which is taken at most
+        // once and whose status says whether it is in effect
+        for (offset = 0; offset < 60; offset = offset + 2) begin
+            n = scratch_taken;
+            send_reg_write(16'h0004, 32'hB000_0000 + offset);
+            repeat (offset) @(posedge core_clk);
+            core_reset_pulse(1 + offset % 3);
+            get_byte(byte_in, got);
+            get_byte(status_in, got);
+            check(byte_in == 8'h01 && scratch_taken - n <= 1, "write across a core reset taken at most once");
+            check(status_in != 8'h00 || scratch_taken - n == 1, "write reported applied only when taken");
+            send_reg_read(16'h0004);
+            get_byte(byte_in, got);
+            get_word(word_in, got);
+            check(byte_in == 8'h02 && (word_in == 32'd0 || (status_in == 8'h00 && word_in == 32'hB000_0000 + offset)),
+                  "register after a write across a short core reset");
+            if (scratch_taken - n > 1 || (status_in != 8'h00 && word_in != 32'd0))
+                $display("     offset %0d: status %h, taken %0d times, register %h", offset, status_in,
+                         scratch_taken - n, word_in);
         end
 
         // a short core reset in a memory access
@@ -461,7 +499,7 @@ module usb_host_port_tb;
             send_mem_read(32'h0000_0100 + 4*n);
         end
         for (n = 0; n < 12; n = n + 1) begin
-            expect_ack(8'h01, "throttled write");
+            expect_write(8'h00, "throttled write");
             expect_reg_value(32'h5500_0000 + n, "throttled read");
             expect_mem(8'h03, 8'd0, 32'd0, "throttled memory write");
             expect_mem(8'h04, 8'd0, 32'h6600_0000 + n, "throttled memory read");
