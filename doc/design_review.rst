@@ -60,8 +60,8 @@ The plan was reviewed before design work against the requirements alone, by work
    * - R10
      - A duplicate replays from a physical address stored before the MR was remapped and sends another QP's data.
      - moderate
-     - Entries store the MR index and generation, checked before each packet, with a remote access error NAK on change.
-     - directed test mr_change, passing
+     - Entries store the MR index and generation, checked before each packet, with a remote access error NAK on change. A new request whose MR is written in its cycles 2 to 10 is refused at its first packet, and an MR write completes only after every read beat checked under the old MR epoch has returned.
+     - directed tests mr_change and mr_window, passing; mr_window fails on the design without the read count and the cycle 2 to 10 check (runs/replay-rules.md)
    * - R11
      - A double error in a descriptor read by the scheduler has no action, so the scheduler fetches a corrupt address or waits forever.
      - moderate
@@ -96,7 +96,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - A queued atomic writes host memory after its MR has been invalidated and the host has been told so.
      - serious
      - An MR write completes, and the host's reply is sent, only when no atomic accepted under the old MR epoch still holds a credit.
-     - directed test mr_atomics, passing
+     - directed tests mr_atomics and mr_window, passing (``make directed``, runs/replay-rules.md); the netlist build leaves both out
    * - R18
      - After a rearm, an old atomic's result arrives and is returned for a new atomic in the same slot.
      - serious
@@ -121,12 +121,12 @@ The plan was reviewed before design work against the requirements alone, by work
      - An atomic in cycle 12 issues in the cycle a rearm is accepted, so a guard that counts issued atomics sees none and the old result lands in the rearmed QP.
      - serious
      - The per-QP atomic count runs from acceptance until the credit returns.
-     - pipeline model; directed test rearm_atomic and case rearm_atomic_race, passing. The case also passes with the rearm guard removed, because the held result reaches the ring before the new atomic takes the slot, so it does not show the race.
+     - pipeline model; directed tests rearm_atomic and rearm_held_result, and case rearm_atomic_race, passing. With the rearm guard removed rearm_held_result fails in each of its six rounds, while the case still passes because its held result reaches the ring before the new atomic takes the slot (runs/replay-rules.md).
    * - R23
      - A duplicate of an atomic reads the ring in cycle 3, the result is written in cycle 5 and answered, and the rewind in cycle 11 sends word 3 of the cycle-3 copy, which is zero.
      - serious
-     - A result write copies into the entry copy of a header of that QP in cycles 5 to 9.
-     - pipeline model; case stale_saved_result fails, open. The result is copied into the duplicate's entry copy in cycle 5, but the scheduler answers the atomic 18 cycles after its result write, so in cycle 11 the cursor is still on the atomic and the duplicate is dropped instead of rewinding.
+     - A result write copies into the entry copy of a header of that QP in cycles 5 to 9. A duplicate that finds the cursor still on the atomic in its cycle 11 is dropped, also after the result write, because the acknowledgement is still to come.
+     - pipeline model; case stale_saved_result and directed test atomic_dup_window, passing. The scheduler loads the acknowledgement at the earliest 17 cycles after the result write, so the case's duplicate, whose cycle 11 comes 6 cycles after the write, is dropped and one acknowledgement leaves, which the case now expects (runs/replay-rules.md).
    * - R24
      - The executor writes word 3 of a QP's entry in the odd cycle in which cycle 3 reads that QP, and the scheduler reads a descriptor in the even cycle in which cycle 10 writes it. The wrapper returns undefined data.
      - moderate

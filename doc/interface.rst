@@ -138,43 +138,63 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
 ============================================================ ====================================================================
 Meeting                                                      Outcome
 ============================================================ ====================================================================
-two atomics to one 8-byte address, on one QP or on several   executed in the order the validator accepts their headers, each
-                                                             exactly once, each returning the value that the previous one left
+two atomics to one 8-byte address, from one QP or several,   executed in the order the validator accepts their headers, each
+on any ports                                                 exactly once, each returning the value that the previous one left.
+                                                             The order between ports is the acceptance order, which is free.
 atomics to different addresses                               independent (atomic addresses are 8-byte aligned, so two are equal
                                                              or disjoint)
 headers of two ports in the same cycle                       accepted one per even cycle in round-robin order over ports 0 to 3,
                                                              the host QP command and the QP-error port, starting after the last
                                                              winner, so the order between ports is free
-two headers of one QP                                        accepted in the order of the port's header queue, at least 12
-                                                             cycles apart
+two headers of one QP                                        accepted in the order of the port's header queue, at least 12 cycles
+                                                             apart
 a header of a QP on a port other than its own                dropped (counter 61)
 duplicate arriving while its original is still answered      at or after the cursor: dropped (counter 66) and the answer goes on,
                                                              before the cursor: rewind (counter 65)
-duplicate of an atomic whose result is not yet written       dropped, since the cursor waits at that atomic, and the result is
-                                                             sent once when written
-rearm (or set error) racing a header of the same QP          handled in the validator's acceptance order. A header accepted
-                                                             first is handled under the old state, and its pending answers may
-                                                             be cut by the rearm. A header accepted after the rearm is handled
-                                                             under the new state. Every header that arrives after the host has
-                                                             received the QPC_GO reply is handled under the new state.
+duplicate of an atomic not yet acknowledged                  dropped (counter 66) while the cursor is on the atomic, before or
+                                                             after its result write, and the acknowledgement is sent once with
+                                                             the saved result. A duplicate whose cycle 11 follows the
+                                                             acknowledgement rewinds and gets the saved result again.
+rearm (or set error) racing a header of the same QP          handled in the validator's acceptance order. A header accepted first
+                                                             is handled under the old state, and its pending answers may be cut
+                                                             by the rearm. A header accepted after the rearm is handled under the
+                                                             new state. Every header that arrives after the host has received the
+                                                             QPC_GO reply is handled under the new state.
+QP error from the scheduler racing a rearm of that QP        handled in the validator's acceptance order. An error accepted after
+                                                             the rearm puts the rearmed QP in error. The error is accepted within
+                                                             a few cycles of the NAK that raised it, long before the NAK reaches
+                                                             the requester.
 rearm while atomics of the QP are in flight                  the rearm waits until the executor holds none, so no old result
                                                              reaches the rearmed QP
-MR write racing a read                                       a read accepted before the MR write sends every packet that starts
-                                                             before the write with the old translation and stops at the first
-                                                             later packet with a remote access error NAK (counter 68). Which
-                                                             packet is the first later one is free.
-MR write racing an atomic                                    an atomic accepted before the write executes with the old
-                                                             translation before the host receives the MR_GO reply, and one
-                                                             accepted after it is checked against the new MR
+MR write racing a read                                       the read sends the packets checked before the MR write with the old
+                                                             translation, all of them fetched before the write completes, and
+                                                             stops at the first packet checked after it with a remote access
+                                                             error NAK (counter 68). A read whose MR is written in its cycles 2
+                                                             to 10 sends no packet, and one accepted in the cycle of the write or
+                                                             later is checked against the new MR. Which packet is the first later
+                                                             one is free.
+MR write racing an atomic                                    an atomic accepted before the write executes with the translation
+                                                             that it read in its cycle 1, which is the old one, before the MR
+                                                             write completes. One accepted in the cycle of the write or later is
+                                                             checked against the new MR.
+MR write, then host window access to the old MR's memory     the access is executed after the MR write completes, so no response
+                                                             of the old MR carries data that it writes and no atomic of the old
+                                                             MR changes it
 read and atomic on the same 8 bytes                          the read returns the 8 bytes from before or from after the atomic,
                                                              never a mix (free)
 host window write and atomic on the same 8 bytes             not ordered: a host write that falls between the atomic's read and
                                                              write is overwritten. The host must not write memory that atomics
                                                              can reach while they are in flight.
-host window access and a read on the same 4 bytes            before or after (free)
+host window write and a read on the same bytes               each 4-byte word of a response holds the value from before or after
+                                                             the write (free), and the words of one packet may differ in this
+host window access and a trace stripe on the same address    performed in the device in grant order. A read returns the word from
+                                                             before or after the stripe (free), and a write into the trace region
+                                                             is overwritten by a later stripe. Records are whole only after
+                                                             capture has stopped and TRACE_STATUS shows the spill drained.
 CONN_GO racing responses of the same QP                      packets issued before the write use the old connection values and
                                                              later ones the new (free for packets in flight)
-counter read racing an increment                             a consistent 32-bit value, before or after; two counters are never
-                                                             read together
+counter read or write racing an increment                    a read returns a consistent 32-bit value, from before or after
+                                                             (free), and two counters are never read together. Counters are
+                                                             read-only, so a write to one is ignored and never meets an update.
 a reset of one domain in mid-traffic                         as the clocks and resets chapter gives for that domain
 ============================================================ ====================================================================

@@ -152,7 +152,8 @@ Cycle            Work
                  and a read of the pipeline's copy of the MR generations at the picked entry's MR
 9                decide the action, reading the scheduler's answered-once pointer (ans_ptr) combinationally
 10               write the QP state and, for a new request, the ring entry (words 0 to 3, word 3 zero),
-                 and compare the picked entry's generation with the current one (GEN_OK)
+                 and set GEN_OK: for a duplicate the picked entry's generation equals the current one,
+                 for a new request its MR was not written since its cycle 1
 11               scheduler command (cmd_valid)
 12               issue: first memory request of the first packet (fetch_valid) for a new or replayed read,
                  atomic command (atm_valid) for a new atomic, or packet command (pkt_valid) for a NAK or a
@@ -249,6 +250,8 @@ Saved atomic results
 
 An atomic entry is answered only when its result-valid bit is set. The executor writes the original value into word 3 of the entry only after the SDRAM side acknowledges the write as done on the device, or after the read for a compare that failed, and the validator sends the done notification in the cycle of that write. The scheduler answers from a copy of the entry taken after the result-valid bit was set, rereading the descriptor if its copy is older. Rewinding to an atomic sends the saved result again and never executes the atomic again.
 
+A duplicate of an atomic follows the cursor rule of every other duplicate, also once the result is written. While the cursor is on the atomic its acknowledgement is still to come, so the duplicate is dropped (counter 66) and exactly one acknowledgement leaves, carrying the saved result. A second copy would tell a requester nothing that the first, already queued, does not, and one rule for every position at or after the cursor leaves the scheduler no case of its own for a result that is written but not yet answered. The scheduler loads the acknowledgement at the earliest 17 cycles after the result write (done notification, turn, descriptor reread and a second turn) and offers it to the builder (pkt_valid) in the next cycle, so a duplicate whose cycle 11 comes within those 17 cycles is dropped. A duplicate whose cycle 11 comes after the acknowledgement rewinds the cursor and gets the saved result again, and a result written in its cycles 5 to 9 reaches it through the result bypass.
+
 The executor keeps several atomics in flight. It serializes those to the same 8-byte address in arrival order, writes for compare and swap only when the compare is equal, and issues a memory operation that completes with an error again with the same address and value. It starts at most one atomic every 50 core cycles.
 
 Rearm, error and MR writes
@@ -256,7 +259,14 @@ Rearm, error and MR writes
 
 A rearm (QPC_GO operation 1) sets the QP ready with the ePSN and port of QPC_EPSN and QPC_PORT, T = 0, filled = 0 and the gap flag clear, and sends REARM to the scheduler. It is accepted only when no header of the QP is in cycles 1 to 10 and the executor holds no atomic of the QP, so no write-back of an older header and no old atomic result can reach the rearmed QP. Set error (operation 2) puts the QP in error and sends ERROR. Reset (operation 3) puts it in the reset state and sends ERROR. The host's write reply follows the command's cycle 11.
 
-An MR write (MR_GO) writes the MR entry and steps its generation in one cycle and flips the MR epoch. Every atomic carries the epoch of its acceptance (EPOCH in the atomic command). The write completes (mrw_ready, then the host's reply) only when no atomic accepted under the old epoch still holds a credit, so no atomic checked against the old MR writes host memory after the host has been told the MR changed. Reads check the generation before every packet instead.
+An MR write (MR_GO) writes the MR entry and steps its generation in one cycle and flips the MR epoch. After the write completes (mrw_ready, then the host's reply), no fetch and no atomic memory access through the old translation reaches host memory. Two counts enforce this:
+
+- Every atomic carries the epoch of its acceptance (EPOCH in the atomic command) and holds its credit until its result is written.
+- The scheduler counts the beats of every read packet that passes its generation check under the epoch current at that check, until each beat has returned from the memory bridge (ret_valid). It reports the count of the other epoch as drained (reads_drained) together with the epoch it has taken over (reads_epoch).
+
+The write completes only when no atomic accepted under the old epoch holds a credit, the scheduler reports the new epoch and every read beat counted under the old one has returned. The scheduler takes the epoch one cycle after the validator, because a turn applies a generation that it read two cycles earlier, so a packet checked in the cycle after the write is still counted under the old epoch. The epoch is one for all MRs, so an MR write also waits for the reads and atomics of other MRs checked before it. With reads streaming on three ports that took up to 723 cycles (14.5 µs) in the mr_window test (runs/replay-rules.md).
+
+Reads check the generation before every packet, so a read accepted before the write sends the packets checked before it with the old translation and ends with a remote access error NAK at the first packet checked after it. A new request reads its MR entry in cycle 1 and stores the generation it read. A write to that MR in cycles 2 to 10 of the request clears GEN_OK of its command, so a read that issues in cycle 12 sends the NAK instead of its first packet, and a read queued behind other work fails the check of its first packet. A write in cycle 12 or later meets the packet checks. A new atomic whose MR is written in its cycles 2 to 12 executes with the old translation and holds the write back until its result is written.
 
 NAKs
 ~~~~

@@ -88,7 +88,7 @@ atomic_credit_leak           pipeline model without the return of unused credits
 rearm_racing_header          pipeline model with the rearm outside the interlock (finding R9)
 ============================ ================================================================================
 
-The offsets in ``stale_saved_result`` and ``rearm_atomic_race`` place the executor's result write in cycle 5 of the duplicate and the rearm in cycle 12 of the atomic. Because the hold acts on the executor's results rather than on its memory requests, the offsets do not depend on the SDRAM latency.
+The offsets in ``stale_saved_result`` and ``rearm_atomic_race`` place the executor's result write in cycle 5 of the duplicate and the rearm in cycle 12 of the atomic. Because the hold acts on the executor's results rather than on its memory requests, the offsets do not depend on the SDRAM latency. The scheduler loads an atomic's acknowledgement 17 cycles after the result write at the earliest, so the duplicate of ``stale_saved_result`` still finds the cursor on the atomic in its cycle 11 and is dropped, and the case expects the single acknowledgement that the specification gives. ``rearm_atomic_race`` also passes without the rearm guard, because its held result reaches the ring before the new atomic takes the slot. The directed test ``rearm_held_result`` fails without the guard.
 
 Top-level testbench
 -------------------
@@ -230,6 +230,19 @@ Test                   Content
                        reply
 ``rearm_atomic``       a rearm while the executor holds atomics of the QP: the new connection's atomics must see
                        memory as the old ones left it
+``mr_window``          R10, R17: eight rounds of long reads on one MR, with atomics on it queued in every other
+                       round, each ended by an MR invalidation and host window writes over the next packets and the atomic words in one host
+                       transfer. No fetch or atomic of the old translation may be outstanding when the MR write
+                       completes or start after it, no response may carry a written word and every written word
+                       must stand. A read is held at the head of an idle port and released from 10 cycles before
+                       to 4 cycles after the held MR write, and a read whose MR was written in its cycles 2 to 10
+                       must send no packet.
+``rearm_held_result``  R22: a rearm issued while the executor holds an atomic's result, then a new atomic in the
+                       same slot. The result is held until the new atomic's command or, while the rearm waits,
+                       for 600 cycles. Every acknowledgement must carry its own atomic's original value.
+``atomic_dup_window``  R23: a duplicate atomic held at the head of its port and released at 41 times from before
+                       the result write to after the acknowledgement. Before the acknowledgement it must be
+                       dropped with one acknowledgement sent, after it rewound with a second one.
 ``sdram_hold``         an SDRAM reset held for 100 ms of refresh time, and short ones during host writes
 ``case``               replay of ``+case=FILE`` from ``tests/cases``
 ====================== ===========================================================================================

@@ -218,6 +218,9 @@ module engine_core #(
     wire [2*`TEV_W-1:0]   ring_ev;
     wire                  sched_ev_valid;
     wire [`TEV_W-1:0]     sched_ev;
+    wire                  mr_epoch;
+    wire                  reads_epoch;
+    wire                  reads_drained;
     wire [32*12-1:0]      validator_counters;
     wire [32*8-1:0]       scheduler_counters;
     wire [32*4-1:0]       exec_counters;
@@ -230,6 +233,7 @@ module engine_core #(
         .mrw_valid(mrw_valid), .mrw_ready(mrw_ready), .mrw_index(mrw_index), .mrw_enable(mrw_enable),
         .mrw_rkey(mrw_rkey), .mrw_va(mrw_va), .mrw_length(mrw_length), .mrw_phys(mrw_phys),
         .mrw_access(mrw_access),
+        .mr_epoch(mr_epoch), .reads_epoch(reads_epoch), .reads_drained(reads_drained),
         .qerr_valid(qerr_valid), .qerr_ready(qerr_ready), .qerr_qp(qerr_qp),
         .cmd_valid(cmd_valid), .cmd(cmd), .ans_qp(ans_qp), .ans_ptr(ans_ptr),
         .atm_valid(atm_valid), .atm(atm), .atm_credit_return(atm_credit_return),
@@ -258,6 +262,8 @@ module engine_core #(
         .link_up(link_up),
         .fetch_valid(fetch_valid), .fetch_ready(fetch_ready), .fetch_addr(fetch_addr),
         .fetch_beats(fetch_beats), .fetch_tag(fetch_tag),
+        .ret_valid(ret_valid), .ret_tag(ret_tag),
+        .mr_epoch(mr_epoch), .reads_epoch(reads_epoch), .reads_drained(reads_drained),
         .ev_valid(sched_ev_valid), .ev(sched_ev), .counters(scheduler_counters)
     );
 

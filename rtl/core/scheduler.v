@@ -50,6 +50,12 @@ module scheduler #(
     output wire [26:0]            fetch_addr,
     output wire [5:0]             fetch_beats,
     output wire [`TAG_W-1:0]      fetch_tag,
+    input  wire                   ret_valid,
+    input  wire [`TAG_W-1:0]      ret_tag,
+
+    input  wire                   mr_epoch,
+    output reg                    reads_epoch,
+    output reg                    reads_drained,
 
     output wire                   ev_valid,
     output wire [`TEV_W-1:0]      ev,
@@ -828,6 +834,59 @@ module scheduler #(
         pkt_slot,
         pkt_kind
     };
+
+    // Read beats are counted per mr epoch from the packet's generation check
+    // until they return, so that an mr write can wait for the fetches checked
+    // against the old translation. The epoch is taken a cycle late because a
+    // turn applies a generation read two cycles before, and the count is kept
+    // a cycle behind the packet to stay off the apply path.
+    reg        read_epoch;
+    reg        note_valid;
+    reg        note_epoch;
+    reg [4:0]  note_slot;
+    reg [6:0]  note_beats;
+    reg [27:0] slot_epoch;
+    reg        back_valid;
+    reg        back_epoch;
+    reg [11:0] beats_held [0:1];
+
+    wire [6:0] act_beats = odd_cycle ? (first_final ? first_tail : first_full) : turn_beats;
+    wire [4:0] ret_slot  = {2'd0, ret_tag[`TAG_SLOT]} + {ret_tag[`TAG_PORT], 3'd0} - {3'd0, ret_tag[`TAG_PORT]};
+    wire [4:0] act_slot  = {2'd0, free_slot} + {op_port, 3'd0} - {3'd0, op_port};
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            read_epoch    <= 1'b0;
+            note_valid    <= 1'b0;
+            note_epoch    <= 1'b0;
+            note_slot     <= 5'd0;
+            note_beats    <= 7'd0;
+            slot_epoch    <= 28'd0;
+            back_valid    <= 1'b0;
+            back_epoch    <= 1'b0;
+            beats_held[0] <= 12'd0;
+            beats_held[1] <= 12'd0;
+            reads_epoch   <= 1'b0;
+            reads_drained <= 1'b1;
+        end else begin
+            read_epoch <= mr_epoch;
+            note_valid <= act_read;
+            note_epoch <= read_epoch;
+            note_slot  <= act_slot;
+            note_beats <= act_beats;
+            if (note_valid)
+                slot_epoch[note_slot] <= note_epoch;
+            back_valid <= ret_valid;
+            back_epoch <= slot_epoch[ret_slot];
+
+            beats_held[0] <= beats_held[0] + ((note_valid && !note_epoch) ? {5'd0, note_beats} : 12'd0)
+                                           - {11'd0, back_valid && !back_epoch};
+            beats_held[1] <= beats_held[1] + ((note_valid && note_epoch) ? {5'd0, note_beats} : 12'd0)
+                                           - {11'd0, back_valid && back_epoch};
+
+            reads_epoch   <= read_epoch;
+            reads_drained <= beats_held[!read_epoch] == 12'd0 && !(note_valid && note_epoch != read_epoch);
+        end
 
     // engine op selection on even cycles, done notifications first
     reg  [7:0]  done_queue_qp   [0:3];

@@ -27,6 +27,9 @@ module validator #(
     input  wire [31:0]            mrw_length,
     input  wire [31:0]            mrw_phys,
     input  wire [1:0]             mrw_access,
+    output wire                   mr_epoch,
+    input  wire                   reads_epoch,
+    input  wire                   reads_drained,
 
     input  wire                   qerr_valid,
     output wire                   qerr_ready,
@@ -461,9 +464,14 @@ module validator #(
     // generation register is still zero then
     assign mr_wdata = {21'd0, mr_generation, mrw_enable && !init_busy, mrw_access, mrw_phys, mrw_length, mrw_rkey, mrw_va};
 
+    // the scheduler reports its read count for the epoch it has taken over, so
+    // a report from before the flip is never mistaken for a drained one
+    wire drained = !old_epoch_held && reads_drained && reads_epoch == epoch;
+
     // mr write sequence: acceptance blocked in the start cycle, so the odd cycle
     // after it has the read port free; the write and the epoch flip share one
-    // even cycle, and the host is answered once no atomic of the old epoch is held
+    // even cycle, and the host is answered once no atomic and no read fetch of the
+    // old epoch is held
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             mr_state      <= MR_IDLE;
@@ -482,10 +490,11 @@ module validator #(
                     epoch    <= ~epoch;
                     mr_state <= MR_DRAIN;
                 end
-                default:  if (reg_phase && !old_epoch_held) mr_state <= MR_IDLE;
+                default:  if (reg_phase && drained) mr_state <= MR_IDLE;
             endcase
 
-    assign mrw_ready = mr_state == MR_DRAIN && reg_phase && !old_epoch_held;
+    assign mrw_ready = mr_state == MR_DRAIN && reg_phase && drained;
+    assign mr_epoch  = epoch;
 
     // generation copy for the fetch engine; a write to the row being read is
     // forwarded instead of read, because the macro gives no data for it
@@ -1016,14 +1025,34 @@ module validator #(
     reg          gen_changed;
     reg          gen_ok;
 
+    // A new request read its mr entry in cycle 1, so a write to that mr in
+    // cycles 2 to 10 leaves it with the old translation. Writes fall on even
+    // cycles only, and each is compared with the stage that holds the header.
+    reg moved2, moved3, moved4, moved5;
+    wire new_mr_written = gen_we && gen_waddr == rec5[R_RKEY +: 8];
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            moved2 <= 1'b0;
+            moved3 <= 1'b0;
+            moved4 <= 1'b0;
+            moved5 <= 1'b0;
+        end else if (even) begin
+            moved2 <= gen_we && gen_waddr == rec1[R_RKEY +: 8];
+            moved3 <= moved2 || (gen_we && gen_waddr == rec2[R_RKEY +: 8]);
+            moved4 <= moved3 || (gen_we && gen_waddr == rec3[R_RKEY +: 8]);
+            moved5 <= moved4 || (gen_we && gen_waddr == rec4[R_RKEY +: 8]);
+        end
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             gen_changed <= 1'b0;
             gen_ok      <= 1'b0;
         end else if (even) begin
             gen_changed <= pick_collide;
-            gen_ok      <= cmd9_new || (cmd9_dup && !gen_changed && !entry_mr_written
-                                        && pick_gen_rdata[7:0] == entry5[`ENT_GEN]);
+            gen_ok      <= (cmd9_new && !moved5 && !new_mr_written)
+                        || (cmd9_dup && !gen_changed && !entry_mr_written
+                            && pick_gen_rdata[7:0] == entry5[`ENT_GEN]);
         end else
             gen_changed <= gen_changed || entry_mr_written;
 

@@ -107,3 +107,14 @@
     function [63:0] device_dword(input [26:0] address);
         device_dword = {device_read(address + 4), device_read(address)};
     endfunction
+
+    // responder rules that the directed tests apply to cycle stamps taken in the core
+    function integer atomic_duplicate_answers(input integer command_cycle, input integer ack_cycle);
+        atomic_duplicate_answers = command_cycle > ack_cycle ? 2 : 1;
+    endfunction
+
+    // a new read whose MR is written in its cycles 2 to 10 sends no packet, and one
+    // accepted after the write is checked against the new MR
+    function read_refused_by_mr_write(input integer write_offset, input mr_enabled_after);
+        read_refused_by_mr_write = (write_offset >= 2 && write_offset <= 10) || (write_offset <= 0 && !mr_enabled_after);
+    endfunction

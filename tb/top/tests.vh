@@ -804,6 +804,436 @@
         end
     endtask
 
+`ifndef NETLIST
+    // an MR invalidation and host-window writes over its memory in one host
+    // transfer, with reads and queued atomics of that MR in flight
+    reg        window_armed = 1'b0;
+    reg        window_after = 1'b0;
+    reg [26:0] window_low = 27'd0;
+    reg [26:0] window_high = 27'd0;
+    integer    window_pending [0:27];
+    integer    window_write_cycle = -1;
+    integer    window_reply_cycle = -1;
+    reg [63:0] window_write_time = 64'd0;
+    reg [63:0] window_accept_time = 64'd0;
+    integer    window_beats_at_write = 0;
+    integer    window_atomics_at_write = 0;
+
+    function integer window_index(input [`TAG_W-1:0] tag);
+        window_index = tag[`TAG_PORT] * 7 + tag[`TAG_SLOT];
+    endfunction
+
+    always @(posedge dut.u_core.clk) begin : window_watch
+        integer n;
+        integer total;
+        if (window_armed) begin
+            if (dut.u_core.fetch_valid && dut.u_core.fetch_ready &&
+                dut.u_core.fetch_addr >= window_low && dut.u_core.fetch_addr < window_high) begin
+                if (window_after)
+                    fail("fetch through an invalidated MR after its write completed");
+                n = window_index(dut.u_core.fetch_tag);
+                window_pending[n] = window_pending[n] + dut.u_core.fetch_beats;
+            end
+            if (dut.u_core.hdr_valid[0] && dut.u_core.hdr_ready[0] && window_accept_time == 64'd0)
+                window_accept_time = $time;
+            if (dut.u_core.ret_valid) begin
+                n = window_index(dut.u_core.ret_tag);
+                if (window_pending[n] > 0)
+                    window_pending[n] = window_pending[n] - 1;
+            end
+            if (dut.u_core.areq_valid && dut.u_core.areq_ready && window_after &&
+                dut.u_core.areq_addr >= window_low && dut.u_core.areq_addr < window_high)
+                fail("atomic access through an invalidated MR after its write completed");
+            if (dut.u_core.u_validator.mr_state == 3'd4 && window_write_cycle < 0) begin
+                window_write_cycle = u_monitor.cycle;
+                window_write_time = $time;
+                total = 0;
+                for (n = 0; n < 28; n = n + 1)
+                    total = total + window_pending[n];
+                window_beats_at_write = total;
+                window_atomics_at_write = dut.u_core.u_exec.queue_count + dut.u_core.u_exec.head_valid
+                                        + dut.u_core.u_exec.op_valid[0] + dut.u_core.u_exec.op_valid[1]
+                                        + dut.u_core.u_exec.op_valid[2] + dut.u_core.u_exec.op_valid[3];
+            end
+            if (dut.u_core.mrw_valid && dut.u_core.mrw_ready && !dut.u_core.mrw_enable && !window_after) begin
+                total = 0;
+                for (n = 0; n < 28; n = n + 1)
+                    total = total + window_pending[n];
+                check(total == 0, "no fetch of the old translation outstanding when the MR write completes");
+                if (total != 0)
+                    if (fail_prints <= 40) $display("  %0d beats outstanding", total);
+                window_after = 1'b1;
+                window_reply_cycle = u_monitor.cycle;
+            end
+        end
+    end
+
+    task test_mr_window;
+        integer q;
+        integer round;
+        integer n;
+        integer k;
+        integer s;
+        integer p;
+        integer markers;
+        integer waited;
+        integer late_seq;
+        reg [63:0] late_accept;
+        integer offset;
+        integer in_window;
+        reg [26:0] base;
+        reg [26:0] marker_address [0:79];
+        reg [31:0] marker_value [0:79];
+        reg [31:0] executed;
+        begin
+            // port 0 carries only the aimed read, so that its first packet can issue in cycle 12
+            for (q = 0; q < 16; q = q + 1)
+                if (q < 8)
+                    qp_traffic(q, MODE_READ, 0, 0, 8, 24'h000100 + q * 24'h010000);
+                else if (q % 4 != 0)
+                    qp_traffic(q, MODE_MTU, MTU, 4 * MTU, 4, 24'h000100 + q * 24'h010000);
+            timeout_ns = 64'd200000;
+            moving_phys = 27'h050_0000;
+            configure_mr(MOVING_RKEY[7:0], MOVING_RKEY, MOVING_VA, MOVING_LENGTH, moving_phys, 2'b11, 1'b1);
+            configure_all(0, 16, 1);
+            host_wait_links(4'hF);
+            for (q = 0; q < 8; q = q + 1) begin
+                qp_passive[q] = 1'b1;
+                qp_posts[q] = 0;
+            end
+            for (q = 0; q < 16; q = q + 1)
+                if (qp_state[q] != QP_OFF)
+                    qp_start(q, qp_npsn[q]);
+            in_window = 0;
+
+            for (round = 0; round < 8; round = round + 1) begin
+                base = (round % 2) ? 27'h060_0000 : 27'h050_0000;
+                if (round > 0) begin
+                    moving_phys = base;
+                    configure_mr(MOVING_RKEY[7:0], MOVING_RKEY, MOVING_VA, MOVING_LENGTH, moving_phys, 2'b11, 1'b1);
+                    host_sync;
+                    for (q = 0; q < 8; q = q + 1)
+                        host_rearm(q, qp_npsn[q] + 24'h000100);
+                end
+                for (n = 0; n < 28; n = n + 1)
+                    window_pending[n] = 0;
+                window_low = base;
+                window_high = base + MOVING_LENGTH;
+                window_after = 1'b0;
+                window_write_cycle = -1;
+                window_reply_cycle = -1;
+                window_armed = 1'b1;
+                read_counter(COUNTER_ATOMICS, executed);
+
+                // long reads on ports 1 to 3, more atomics than there are executor credits
+                for (q = 1; q < 4; q = q + 1)
+                    for (n = 0; n < 3; n = n + 1)
+                        script_request(q, `KIND_READ, MOVING_VA + q * 64'h20000 + n * 64'h4000 + round * 64, 16 * MTU,
+                                       MOVING_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+                for (q = 5; q < 8; q = q + 1)
+                    for (n = 0; n < ((round % 2) ? 1 : 6); n = n + 1)
+                        script_request(q, `KIND_FETCH_ADD, MOVING_VA + 64'hF0000 + q * 64, 8, MOVING_RKEY,
+                                       64'd1 + n, 64'd0, 8'h00, 1'b1);
+                run_for(2000 + round * 1500);
+
+                // the aimed read waits at the head of port 0
+                force dut.u_core.hdr_valid[0] = 1'b0;
+                window_accept_time = 64'd0;
+                late_seq = qp_next[0];
+                script_request(0, `KIND_READ, MOVING_VA + 64'hC0000 + round * 64'h1000, 4 * MTU, MOVING_RKEY,
+                               64'd0, 64'd0, 8'h00, 1'b1);
+                wait (dut.u_core.g_lane[0].u_parser.out_valid === 1'b1);
+
+                // markers over the next packets of every read in flight and over the atomic words
+                markers = 0;
+                for (q = 0; q < 4; q = q + 1) begin
+                    k = 0;
+                    for (s = qp_first[q]; s < qp_next[q] && k < 4; s = s + 1)
+                        for (p = (s == qp_first[q]) ? rq_received[slot_of(q, s)] : 0;
+                             p < rq_count[slot_of(q, s)] && k < 4; p = p + 1) begin
+                            for (n = 0; n < 4; n = n + 1) begin
+                                marker_address[markers] = rq_phys[slot_of(q, s)] + MTU * p + 256 * n;
+                                markers = markers + 1;
+                            end
+                            k = k + 1;
+                        end
+                end
+                for (q = 5; q < 8; q = q + 1)
+                    for (n = 0; n < 2; n = n + 1) begin
+                        marker_address[markers] = phys_of(MOVING_VA + 64'hF0000 + q * 64) + 4 * n;
+                        markers = markers + 1;
+                    end
+                for (n = 0; n < markers; n = n + 1)
+                    marker_value[n] = 32'h5AFE_0000 ^ (round << 12) ^ n;
+
+                // one transfer: invalidate, then overwrite; the validator sees the MR write only when released
+                force dut.u_core.mrw_valid = 1'b0;
+                configure_mr(MOVING_RKEY[7:0], MOVING_RKEY, MOVING_VA, MOVING_LENGTH, moving_phys, 2'b11, 1'b0);
+                for (n = 0; n < markers; n = n + 1)
+                    host_call(HOST_MEM_POST, marker_address[n], marker_value[n]);
+                wait (dut.u_core.u_regs.mrw_go === 1'b1);
+                @(posedge dut.u_core.clk);
+                k = round * 2 - 4;
+                if (k < 0) begin
+                    release dut.u_core.mrw_valid;
+                    repeat (-k) @(posedge dut.u_core.clk);
+                    release dut.u_core.hdr_valid[0];
+                end else begin
+                    release dut.u_core.hdr_valid[0];
+                    repeat (k) @(posedge dut.u_core.clk);
+                    release dut.u_core.mrw_valid;
+                end
+                wait (window_accept_time != 64'd0);
+                late_accept = window_accept_time;
+                host_sync;
+                for (n = 0; n < markers; n = n + 1)
+                    check(u_usb.reply_status[(u_usb.commands_sent - markers + n) % 256] == 8'h00,
+                          "marker write status");
+
+                // every read and atomic of the MR ends, answered or refused
+                for (q = 0; q < 8; q = q + 1) begin
+                    waited = 0;
+                    while (qp_state[q] == QP_RUNNING && qp_next[q] != qp_first[q] && waited < 400000) begin
+                        #1000;
+                        waited = waited + 1000;
+                    end
+                    check(qp_state[q] != QP_RUNNING || qp_next[q] == qp_first[q], "MR reads and atomics end");
+                    if (qp_state[q] == QP_RUNNING && qp_next[q] != qp_first[q])
+                        if (fail_prints <= 40) $display("  qp %0d: %0d open", q, qp_next[q] - qp_first[q]);
+                end
+
+                // an MR write in cycles 2 to 10 of the aimed read, or before it, leaves no packet of it
+                offset = ($signed(window_write_time) - $signed(late_accept)) / 20;
+                if (read_refused_by_mr_write(offset, 1'b0)) begin
+                    check(rq_received[slot_of(0, late_seq)] == 0 && qp_last_nak[0] == `SYN_ACCESS,
+                          "read whose MR changed by its cycle 10 refused at its first packet");
+                    if (rq_received[slot_of(0, late_seq)] != 0 || qp_last_nak[0] != `SYN_ACCESS)
+                        if (fail_prints <= 40) $display("  MR write in cycle %0d: %0d packets, last syndrome %h", offset,
+                                                        rq_received[slot_of(0, late_seq)], qp_last_nak[0]);
+                    if (offset >= 2)
+                        in_window = in_window + 1;
+                end
+                for (n = 0; n < 28; n = n + 1)
+                    window_pending[n] = 0;
+                window_armed = 1'b0;
+
+                // the markers stand, no atomic changed them
+                for (n = 0; n < markers; n = n + 1) begin
+                    check(device_read(marker_address[n]) == marker_value[n], "host window write kept");
+                    if (device_read(marker_address[n]) != marker_value[n])
+                        if (fail_prints <= 40) $display("  %h: %h, written %h", marker_address[n],
+                                                        device_read(marker_address[n]), marker_value[n]);
+                    ref_write_word(marker_address[n], marker_value[n]);
+                end
+                read_counter(COUNTER_ATOMICS, k);
+                $display("round %0d: MR write in cycle %0d of the aimed read, %0d old beats and %0d atomics in flight, completed %0d cycles later, %0d atomics executed",
+                         round, offset, window_beats_at_write, window_atomics_at_write,
+                         window_reply_cycle - window_write_cycle, k - executed);
+            end
+            check(in_window >= 4, "MR writes in cycles 2 to 10 of a read");
+            drain(400000);
+        end
+    endtask
+
+    // a rearm while an atomic of the QP waits to write its result, and a new
+    // atomic in the same slot; the executor holds its results until the test lets them go
+    task test_rearm_held_result;
+        integer q;
+        integer round;
+        integer waited;
+        integer rearmed;
+        integer held_rounds;
+        integer cut_rounds;
+        reg [31:0] executed;
+        begin
+            q = 2;
+            qp_traffic(q, MODE_READ, 0, 0, 8, 24'h000100);
+            configure_all(q, 1, 1);
+            host_wait_links(4'h4);
+            qp_start(q, qp_npsn[q]);
+            qp_posts[q] = 0;
+            held_rounds = 0;
+            cut_rounds = 0;
+            for (round = 0; round < 6; round = round + 1) begin
+                // the old atomic takes slot 0, which the new one takes again after the rearm
+                if (round > 0)
+                    host_rearm(q, qp_npsn[q] + 24'h000100);
+                force dut.u_core.res_valid = 1'b0;
+                force dut.u_core.res_ready = 1'b0;
+                script_request(q, `KIND_FETCH_ADD, atomic_va_of(q), 8, ATOMIC_RKEY, 64'd3 + round, 64'd0, 8'h00, 1'b1);
+                wait (dut.u_core.u_exec.res_full === 1'b1);
+
+                // the old atomic has written memory; it will never be answered on the rearmed QP
+                qp_abandon(q);
+                resync_atomic_word(q);
+                host_qp_command(q, 3'd1, qp_npsn[q] + 24'h000100);
+                rearmed = 0;
+                waited = 0;
+                while (!rearmed && waited < 600) begin
+                    @(posedge dut.u_core.clk);
+                    waited = waited + 1;
+                    if (dut.u_core.u_validator.cmd_valid && dut.u_core.u_validator.cmd[`CMD_KIND] == `CMD_REARM &&
+                        dut.u_core.u_validator.cmd[`CMD_QP] == q)
+                        rearmed = 1;
+                end
+
+                if (rearmed) begin
+                    // the new atomic takes slot 0 before the old result is let go
+                    cut_rounds = cut_rounds + 1;
+                    qp_start(q, qp_npsn[q] + 24'h000100);
+                    script_request(q, `KIND_FETCH_ADD, atomic_va_of(q), 8, ATOMIC_RKEY, 64'd100 + round, 64'd0,
+                                   8'h00, 1'b1);
+                    waited = 0;
+                    while (!(dut.u_core.u_validator.cmd_valid &&
+                             dut.u_core.u_validator.cmd[`CMD_KIND] == `CMD_NEW_ATOMIC &&
+                             dut.u_core.u_validator.cmd[`CMD_QP] == q) && waited < 20000) begin
+                        @(posedge dut.u_core.clk);
+                        waited = waited + 1;
+                    end
+                    repeat (4 + 6 * round) @(posedge dut.u_core.clk);
+                    release dut.u_core.res_valid;
+                    release dut.u_core.res_ready;
+                end else begin
+                    // the rearm waits for the held result
+                    held_rounds = held_rounds + 1;
+                    release dut.u_core.res_valid;
+                    release dut.u_core.res_ready;
+                    while (!rearmed) begin
+                        @(posedge dut.u_core.clk);
+                        if (dut.u_core.u_validator.cmd_valid &&
+                            dut.u_core.u_validator.cmd[`CMD_KIND] == `CMD_REARM &&
+                            dut.u_core.u_validator.cmd[`CMD_QP] == q)
+                            rearmed = 1;
+                    end
+                    resync_atomic_word(q);
+                    qp_start(q, qp_npsn[q] + 24'h000100);
+                    script_request(q, `KIND_FETCH_ADD, atomic_va_of(q), 8, ATOMIC_RKEY, 64'd100 + round, 64'd0,
+                                   8'h00, 1'b1);
+                end
+                host_sync;
+                wait_idle(q, 60000);
+                check(qp_next[q] == qp_first[q], "new atomic after the rearm answered");
+                check_atomic_words(q, 1);
+            end
+            $display("%0d rounds with the rearm held for the old result, %0d with the rearm ahead of it",
+                     held_rounds, cut_rounds);
+            read_counter(COUNTER_ATOMICS, executed);
+            check(executed == 12, "every atomic executed once");
+        end
+    endtask
+
+    // a duplicate atomic accepted at every cycle from well before its result
+    // write to after its acknowledgement, at the RTL's own timing
+    task test_atomic_dup_window;
+        integer q;
+        integer round;
+        integer delay;
+        integer calibration;
+        integer issue_cycle;
+        integer write_cycle;
+        integer dup_command_cycle;
+        integer ack_cycle;
+        integer acks_before;
+        integer acks;
+        integer rewinds_before;
+        integer drops_before;
+        integer rewinds;
+        integer drops;
+        integer dropped_after_write;
+        integer rewound;
+        integer seq;
+        reg [31:0] value;
+        begin
+            q = 1;
+            qp_traffic(q, MODE_READ, 0, 0, 8, 24'h000100);
+            configure_all(q, 1, 1);
+            host_wait_links(4'h2);
+            qp_start(q, qp_npsn[q]);
+            qp_posts[q] = 0;
+            calibration = -1;
+            dropped_after_write = 0;
+            rewound = 0;
+            for (round = 0; round < 41; round = round + 1) begin
+                read_counter(70, value);
+                acks_before = value;
+                read_counter(COUNTER_REWINDS, value);
+                rewinds_before = value;
+                read_counter(66, value);
+                drops_before = value;
+
+                // the duplicate follows the original on the wire and waits at the head of
+                // the port until its chosen cycle
+                seq = qp_next[q];
+                script_request(q, `KIND_FETCH_ADD, atomic_va_of(q), 8, ATOMIC_RKEY, 64'd1 + round, 64'd0, 8'h00,
+                               1'b1);
+                queue_send(q, seq, 0);
+                while (!(dut.u_core.hdr_valid[1] && dut.u_core.hdr_ready[1]))
+                    @(posedge dut.u_core.clk);
+                force dut.u_core.hdr_valid[1] = 1'b0;
+                while (!(dut.u_core.u_validator.atm_valid && dut.u_core.u_validator.atm[`ATM_QP] == q))
+                    @(posedge dut.u_core.clk);
+                issue_cycle = u_monitor.cycle;
+                wait (dut.u_core.g_lane[1].u_parser.out_valid === 1'b1);
+
+                // releases run from 24 cycles before the first round's result write to 54 after it
+                write_cycle = -1;
+                dup_command_cycle = -1;
+                ack_cycle = -1;
+                delay = (calibration < 0) ? 0 : calibration - 24 + 2 * (round - 1);
+                if (delay < 0)
+                    delay = 0;
+                while (u_monitor.cycle < issue_cycle + delay) begin
+                    @(posedge dut.u_core.clk);
+                    if (dut.u_core.res_valid && dut.u_core.res_ready && write_cycle < 0)
+                        write_cycle = u_monitor.cycle;
+                    if (dut.u_core.u_scheduler.act_ack && ack_cycle < 0)
+                        ack_cycle = u_monitor.cycle;
+                end
+                release dut.u_core.hdr_valid[1];
+                while (dup_command_cycle < 0 || write_cycle < 0 || ack_cycle < 0) begin
+                    @(posedge dut.u_core.clk);
+                    if (dut.u_core.res_valid && dut.u_core.res_ready && write_cycle < 0)
+                        write_cycle = u_monitor.cycle;
+                    if (dut.u_core.u_scheduler.act_ack && ack_cycle < 0)
+                        ack_cycle = u_monitor.cycle;
+                    if (dut.u_core.u_validator.cmd_valid && dut.u_core.u_validator.cmd[`CMD_QP] == q &&
+                        dut.u_core.u_validator.cmd[`CMD_KIND] == `CMD_DUPLICATE)
+                        dup_command_cycle = u_monitor.cycle;
+                end
+                if (calibration < 0)
+                    calibration = write_cycle - issue_cycle;
+                wait_idle(q, 20000);
+                run_for(4000);
+
+                read_counter(70, value);
+                acks = value - acks_before;
+                read_counter(COUNTER_REWINDS, value);
+                rewinds = value - rewinds_before;
+                read_counter(66, value);
+                drops = value - drops_before;
+
+                // before the acknowledgement is issued the cursor is on the atomic and the
+                // duplicate is dropped; after it the duplicate rewinds and gets the saved result
+                if (atomic_duplicate_answers(dup_command_cycle, ack_cycle) == 1) begin
+                    check(acks == 1 && drops == 1 && rewinds == 0, "duplicate ahead of the acknowledgement dropped");
+                    if (dup_command_cycle > write_cycle)
+                        dropped_after_write = dropped_after_write + 1;
+                end else begin
+                    check(acks == 2 && drops == 0 && rewinds == 1, "duplicate after the acknowledgement answered again");
+                    rewound = rewound + 1;
+                end
+                $display("round %0d: duplicate command %0d cycles after the result write, acknowledgement %0d after it: %0d acknowledgements",
+                         round, dup_command_cycle - write_cycle, ack_cycle - write_cycle, acks);
+                check(qp_next[q] == qp_first[q], "atomic answered");
+            end
+            check(dropped_after_write >= 3 && rewound >= 3, "duplicates between result write and acknowledgement, and after it");
+            check_atomic_words(q, 1);
+            read_counter(COUNTER_ATOMICS, value);
+            check(value == 41, "every atomic executed once");
+        end
+    endtask
+`endif
+
     task finish_test;
         integer p;
         begin
@@ -903,6 +1333,11 @@
         else if (test_name == "mr_atomics") test_mr_atomics;
 `endif
         else if (test_name == "rearm_atomic") test_rearm_atomic;
+`ifndef NETLIST
+        else if (test_name == "mr_window") test_mr_window;
+        else if (test_name == "rearm_held_result") test_rearm_held_result;
+        else if (test_name == "atomic_dup_window") test_atomic_dup_window;
+`endif
         else if (test_name == "sdram_hold") test_sdram_hold;
         else if (test_name == "trace") test_trace;
 `ifndef NETLIST

@@ -128,6 +128,11 @@ module scheduler_tb;
         .fetch_addr   (fetch_addr),
         .fetch_beats  (fetch_beats),
         .fetch_tag    (fetch_tag),
+        .ret_valid    (1'b0),
+        .ret_tag      ({`TAG_W{1'b0}}),
+        .mr_epoch     (1'b0),
+        .reads_epoch  (),
+        .reads_drained(),
         .ev_valid     (ev_valid),
         .ev           (ev),
         .counters     (counters)

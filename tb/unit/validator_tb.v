@@ -134,6 +134,13 @@ module validator_tb;
     always @(*)
         ans_ptr = (fault == 4) ? ans[ans_qp] + 4'd8 : ans[ans_qp];
 
+    // the scheduler's side of the mr write: its epoch a cycle late, and reads held while reads_hold is set
+    wire mr_epoch;
+    reg  reads_epoch_tb;
+    reg  reads_hold;
+    always @(posedge clk)
+        reads_epoch_tb <= mr_epoch;
+
     validator #(.EXEC_CREDITS(CREDITS)) dut (
         .clk               (clk),
         .rst_n             (rst_n),
@@ -156,6 +163,9 @@ module validator_tb;
         .mrw_length        (mrw_length),
         .mrw_phys          (mrw_phys),
         .mrw_access        (mrw_access),
+        .mr_epoch          (mr_epoch),
+        .reads_epoch       (reads_epoch_tb),
+        .reads_drained     (!reads_hold),
         .qerr_valid        (qerr_valid || (fault == 17 && cycle == 700)),
         .qerr_ready        (qerr_ready),
         .qerr_qp           (qerr_qp),
@@ -329,6 +339,11 @@ module validator_tb;
         end
     endfunction
 
+    // a new request keeps the generation it read in cycle 1, and GEN_OK is
+    // cleared when its mr is written in cycles 2 to 10
+    integer decide_cycle;
+    integer new_moved;
+
     // decision for the item accepted at cycle index a, taken in its cycle 9
     reg [`HDR_W-1:0] h;
     reg [7:0]   qp;
@@ -430,7 +445,8 @@ module validator_tb;
                         entry[`ENT_ADDR]  = m_phys[mr] + (h[`HDR_VA] - m_va[mr]);
                         entry[`ENT_LEN]   = h[`HDR_LEN];
                         entry[`ENT_MR]    = mr;
-                        entry[`ENT_GEN]   = m_gen[mr];
+                        entry[`ENT_GEN]   = m_gen[mr] + (m_mr_busy && m_step_index == mr && m_step_at <= cycle)
+                                          - (m_step_cycle[mr] - decide_cycle >= 2);
                         c[`CMD_KIND]   = atomic ? `CMD_NEW_ATOMIC : `CMD_NEW_READ;
                         c[`CMD_SEQ]    = m_tail[qp];
                         c[`CMD_ENTRY]  = entry;
@@ -516,6 +532,19 @@ module validator_tb;
                 dup_current = dup_current + 1;
             else if (step_offset < 6)
                 dup_stale = dup_stale + 1;
+        end
+    endtask
+
+    // GEN_OK of a new request accepted in cycle a, completed in its cycle 11
+    task expect_new_gen_ok;
+        input integer a;
+        begin
+            gen_entry   = e_cmd[a % 32][`CMD_ENTRY];
+            step_offset = m_step_cycle[gen_entry[`ENT_MR]] - a;
+            if (step_offset >= 2 && step_offset <= 10) begin
+                e_cmd[a % 32][`CMD_GEN_OK] = 1'b0;
+                new_moved = new_moved + 1;
+            end
         end
     endtask
 
@@ -624,6 +653,7 @@ module validator_tb;
             // cycle 9 of an earlier acceptance
             a9 = (cycle + 32 - 9 - late) % 32;
             if (cycle >= 10 && s_valid[a9]) begin
+                decide_cycle = cycle - 9 - late;
                 decide(a9);
                 if (collide_mode && e_alloc[a9]) begin
                     collide_go   = 1'b1;
@@ -640,6 +670,8 @@ module validator_tb;
             if (cycle >= 11 && s_valid[a11] && e_cmd_valid[a11]) begin
                 if (e_cmd[a11][`CMD_KIND] == `CMD_DUPLICATE)
                     expect_gen_ok(cycle - 11 - late);
+                else if (e_cmd[a11][`CMD_KIND] == `CMD_NEW_READ || e_cmd[a11][`CMD_KIND] == `CMD_NEW_ATOMIC)
+                    expect_new_gen_ok(cycle - 11 - late);
                 check(cmd_valid, "command in cycle 11");
                 if (cmd_valid) begin
                     check(cmd === e_cmd[a11], "command contents");
@@ -911,6 +943,7 @@ module validator_tb;
         exec_value = 64'h1234_5678_9abc_def0;
         m_credits = CREDITS; m_epoch = 1'b0; m_epoch_held[0] = 0; m_epoch_held[1] = 0;
         m_mr_busy = 1'b0; m_step_at = 0; m_step_index = 0; dup_current = 0; dup_stale = 0;
+        reads_hold = 1'b0; new_moved = 0; decide_cycle = 0;
         for (i = 0; i < 4; i = i + 1) race_seen[i] = 0;
         last_any_accept = -100;
         for (i = 0; i < 4; i = i + 1) begin queue_head[i] = 0; queue_tail[i] = 0; end
@@ -1119,6 +1152,26 @@ module validator_tb;
         read_header(1, 54, 24'd1, 64'h0000_7f00_0000_0040, 32'h5a5a0001, 32'd64);
         drain;
 
+        // mr write waits for the reads that the scheduler counted under the old epoch
+        reads_hold = 1'b1;
+        fork
+            host_mr(8'd1, 1'b1, 32'h5a5a0001, 64'h0000_7f00_0000_0000, 32'h0010_0000, 32'h0060_0000, 2'b11);
+            begin
+                idle(30);
+                check(!mrw_ready && mrw_valid, "mr write held while old-epoch reads are out");
+                reads_hold = 1'b0;
+            end
+        join
+
+        // mr write racing a new read: the generation steps in cycles 0 to 14 of it
+        host_qp(3'd1, 8'd56, 24'd0, 2'd1);
+        for (n = 0; n < 8; n = n + 1) begin
+            read_header(1, 56, 24'd0 + 2 * n, 64'h0000_0000_4000_0000, 32'h33330002, 32'd2048);
+            idle(n);
+            host_mr(8'd2, 1'b1, 32'h33330002, 64'h0000_0000_4000_0000, 32'h0000_4000, 32'h0040_0000, 2'b01);
+            drain;
+        end
+
         // mr write racing a duplicate: the generation steps in cycles 6 to 18 of it,
         // then a duplicate after the last write finds its entry stale
         host_qp(3'd1, 8'd55, 24'd0, 2'd1);
@@ -1227,6 +1280,8 @@ module validator_tb;
                 $display("    counter %0d: %0d, expected %0d", 52 + i, counters[32*i +: 32], m_count[i]);
         end
         check(m_credits == CREDITS, "credits all returned");
+        check(new_moved >= 2, "new reads racing an mr write refused");
+        $display("%0d new reads saw their mr written in cycles 2 to 10", new_moved);
         check(race_seen[0] > 0 && race_seen[1] > 0 && race_seen[2] > 0 && race_seen[3] > 0
               && dup_current > 10 && dup_stale > 0, "every generation race exercised");
         $display("generation: steps in duplicate cycles 6, 8, 10 and 12 seen %0d, %0d, %0d, %0d; current %0d, stale %0d",
