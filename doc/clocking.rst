@@ -47,38 +47,48 @@ Each crossing uses one of three synchronizers:
 - a held-data handshake (cdc_handshake), whose data is held from the request until the acknowledge returns,
 - a two-flop synchronizer (cdc_sync) for a level or a toggle.
 
-A frame commit, discard or drop on a bridge passes through a small frame-status FIFO whose pointers step by one per frame, and the reader discards a bad frame's words itself. The testbench asserts that every gray register changes by at most one bit per clock.
+A frame commit, discard or drop on a bridge passes through a small frame-status FIFO whose pointers step by one per frame, and the reader discards a bad frame's words itself. The testbench asserts that every gray register changes by at most one bit per clock. Every cdc_fifo and cdc_handshake also carries a flush controller (cdc_flush_ctrl), whose request, acknowledge and two reset_sync instances cross as well and are counted with it below.
 
-================================================ ======================= ===================== ==========
-Crossing                                         From, to                Synchronizer          Bound
-================================================ ======================= ===================== ==========
-receive frame words, port p                      rx_clk[p], core         cdc_fifo              8 ns
-receive frame status, port p                     rx_clk[p], core         cdc_fifo              8 ns
-receive clock toggle and link state, port p      rx_clk[p], core         cdc_sync              8 ns
-transmit frame words, port p                     core, tx_clk            cdc_fifo              8 ns
-transmit frame status, port p                    core, tx_clk            cdc_fifo              8 ns
-fetch requests                                   core, sdram_clk         cdc_fifo              8 ns
-read return beats                                sdram_clk, core         cdc_fifo              8 ns
-atomic memory requests                           core, sdram_clk         cdc_fifo              8 ns
-atomic memory responses                          sdram_clk, core         cdc_fifo              8 ns
-host window requests                             core, sdram_clk         cdc_fifo              8 ns
-host window responses                            sdram_clk, core         cdc_fifo              8 ns
-trace requests and write data                    core, sdram_clk         cdc_fifo              8 ns
-register requests                                host_clk, core          cdc_handshake         8 ns
-register responses                               core, host_clk          cdc_handshake         8 ns
-host window requests                             host_clk, core          cdc_handshake         8 ns
-host window responses                            core, host_clk          cdc_handshake         8 ns
-software reset bits                              host_clk, each domain   cdc_sync              8 ns
-SDRAM quiesce request and acknowledge            host_clk, sdram_clk     cdc_sync              8 ns
-PLL lock and link state into STATUS              async, core             cdc_sync              8 ns
-================================================ ======================= ===================== ==========
+The table lists every crossing instance of the design. The routed bound is the longest routed delay of any net into the crossing's first synchronizer stage or out of its gray registers, on the committed seed 2 of commit 463513c, as ``flow/crossings.py`` lists them. Fetches, atomic memory operations, host window accesses and trace stripes share each device's command and write FIFOs, which the core side of the memory bridge feeds.
 
-A gray-pointer bus must settle within the faster of its two clock periods, 8 ns for every FIFO here. Held-data buses and two-flop synchronizer inputs need only one period of the receiving clock, but they are held to the same 8 ns so that one bound covers every crossing. nextpnr does not constrain cross-domain paths, so a project script reads the routed timing report and fails on any cross-domain path above 8 ns. Reset trees are not bounded because their release is synchronous in each domain.
+========================================== =================== ==================================== =======
+Crossing                                   From, to            Synchronizer                         Routed
+========================================== =================== ==================================== =======
+receive frame words, port p                rx_clk[p], core     cdc_fifo 35 bits × 1,024             1.20 ns
+receive frame status, port p               rx_clk[p], core     cdc_fifo 16 bits × 16                1.02 ns
+receive reset, port p                      rx_clk[p], core     reset_sync (rx_reset_seen)           1.36 ns
+receive clock toggle, port p               rx_clk[p], core     cdc_sync (toggle_sync)               0.77 ns
+in-band link state, port p                 rx_clk[p], core     cdc_sync (inband_sync)               1.10 ns
+transmit frame words, port p               core, tx_clk        cdc_fifo 35 bits × 1,024             1.15 ns
+transmit frame status, port p              core, tx_clk        cdc_fifo 1 bit × 32                  1.03 ns
+transmit reset, port p                     tx_clk, core        reset_sync (tx_reset_seen)           2.98 ns
+sent-frame events, port p                  tx_clk, core        cdc_handshake (sent_crossing)        2.27 ns
+SDRAM commands, device d                   core, sdram_clk     cdc_fifo 28 bits × 16                2.03 ns
+SDRAM write beats, device d                core, sdram_clk     cdc_fifo 144 bits × 16               2.81 ns
+read returns, device d                     sdram_clk, core     cdc_fifo 128 bits × 16, staged write 1.41 ns
+refresh toggles                            sdram_clk, core     cdc_sync (refresh_cross)             4.07 ns
+SDRAM reset into the core side             sdram_clk, core     reset_sync (core_view)               0.95 ns
+core reset into device d                   core, sdram_clk     reset_sync (sdram_view, lane_view)   2.70 ns
+SDRAM quiesce request, device d            host_clk, sdram_clk cdc_sync, 4 stages (quiesce_sync)    1.77 ns
+SDRAM quiesced report                      sdram_clk, host_clk cdc_sync (u_quiesced)                1.41 ns
+register requests                          host_clk, core      cdc_handshake 50 bits                2.12 ns
+register responses                         core, host_clk      cdc_handshake 33 bits                1.51 ns
+host window requests                       host_clk, core      cdc_handshake 61 bits                2.19 ns
+host window responses                      core, host_clk      cdc_handshake 34 bits                0.98 ns
+core reset into the host port              core, host_clk      reset_sync, then cdc_sync            0.95 ns
+PLL lock into STATUS                       async, core         cdc_sync (u_lock_sync)               0.31 ns
+domain resets (board, lock, software bits) async, own domain   reset_sync in clock_reset            0.39 to
+                                                                                                    2.98 ns
+========================================== =================== ==================================== =======
+
+The software reset bits (host_clk) reach the other domains only through the asynchronous inputs of the domain reset synchronizers. Each port also passes the transmit reset through a second reset_sync on tx_clk beside itself (2.48 ns routed), which stays within one domain.
+
+A gray-pointer bus must settle within the faster of its two clock periods, 8 ns for every FIFO here. Held-data buses and two-flop synchronizer inputs need only one period of the receiving clock, but they are held to the same 8 ns so that one bound covers every crossing. nextpnr does not constrain cross-domain paths, so ``scripts/check_crossings.py`` reads the routed timing report and fails on any cross-domain path above 8 ns and on any gray-pointer net above the same bound. On seed 2 the longest cross-domain path between any two clocks is 4.49 ns (core_clk to host_clk), and the worst of the 2,082 gray-pointer nets routes in 2.27 ns. Reset trees are not bounded because their release is synchronous in each domain.
 
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released synchronously by a reset synchronizer (reset_sync). Power-on, the loss of a PLL lock and the button reset every domain. The software reset bits in the host port (command 0x05) reset one domain each and are held while set: bit 0 core, bit 1 SDRAM, bit 2 transmit, bits 3 to 6 receive of ports 0 to 3. The host domain has no software bit. A reset of one domain never stalls another.
+Each domain has its own reset, asserted asynchronously and released synchronously by a reset synchronizer (reset_sync). A flop with a reset also takes its reset value at configuration, since synthesis sets its REGSET to it, and the I/O registers of the strobes, enables and resets hold the inactive levels listed in the pin chapter until the first edge of their clock. Power-on, the loss of a PLL lock and the button reset every domain. The software reset bits in the host port (command 0x05) reset one domain each and are held while set: bit 0 core, bit 1 SDRAM, bit 2 transmit, bits 3 to 6 receive of ports 0 to 3. The host domain has no software bit. A reset of one domain never stalls another.
 
 The transmit reset passes a second reset_sync beside each port, so the domain's own synchronizer drives only four flop pairs instead of every transmit flop along the top edge, and each port leaves reset two tx_clk cycles after it. Synthesis would merge identical synchronizers that share a clock and an input into one, whose output then has to reach every user across the die. Every reset_sync and cdc_sync is therefore kept as written (a keep attribute on its flops), so a port's or a controller's synchronizer stays beside it.
 

@@ -36,7 +36,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - A receive bridge commits a 20-word frame and its write pointer jumps from 12 to 32, a four-bit gray change. The core reads a wrong pointer and stale words.
      - serious
      - Pointers step one per word and are never reset asynchronously, and commit, discard and drop travel through a frame-status FIFO.
-     - gray-step assertion in every clock-crossing FIFO, active in every simulation (no violation in the smoke test); the crossing check of the routed design has not run, since no full-size run has routed
+     - gray-step assertion in every clock-crossing FIFO, active in every simulation (no violation in the smoke test); crossing check of the routed seeds 1 to 4 of commit 463513c, passing (on the committed seed 2 the worst gray-pointer net routes in 2.27 ns and the longest cross-domain path in 4.49 ns against 8 ns, and the clocking chapter lists every crossing with its routed bound)
    * - R6
      - With one EBR per packet buffer each builder writes 32 bits a cycle, and the two devices deliver at most 400 MB/s against 463 MB/s.
      - serious

@@ -28,7 +28,7 @@ Target            Work                                                          
 Continuous integration
 ----------------------
 
-``.ci/run`` checks that the tools are installed, prints their versions and calls ``make ci``. Synthesis runs yosys on one thread (YOSYS_MAX_THREADS=1), because with more threads three of five runs of one netlist stopped progressing in an opt pass of synth_ecp5 (runs/ci.md). The synthesis check fails on a multiplier, an unmapped cell, an error in the log and any unit left with under a quarter of the LUT4 that the customer's table estimates for it, counted by the instance path that cell names start with, so that a unit emptied by synthesis is caught. Synthesis and packing run beside the simulations, and every job has its own time budget, after which it counts as failed.
+``.ci/run`` checks that the tools are installed, prints their versions and calls ``make ci``. Synthesis runs yosys on one thread (YOSYS_MAX_THREADS=1), because with more threads three of five runs of one netlist stopped progressing in an opt pass of synth_ecp5 (runs/ci.md). The synthesis check fails on a multiplier, an unmapped cell, an error in the log and any unit left with under a quarter of the LUT4 that the customer's table estimates for it, counted by the instance path that cell names start with, so that a unit emptied by synthesis is caught. It also prints the LUT4 and EBR of each unit of the customer's table beside the table's estimates, counted the same way, with the cells whose names carry no instance path on a line of their own, and fails on any multiplier cell in the netlist. Synthesis and packing run beside the simulations, and every job has its own time budget, after which it counts as failed.
 
 ============ ========== ===============================================================
 Job          Budget (s) Content
@@ -63,7 +63,10 @@ Command                                     Folder               Passes when
 ``make coverage``, ``scripts/coverage.py``  ``build/coverage``   the smoke test covers at least 90% of the RTL lines
 ``make netlist-smoke``                      ``build/netlist``    the smoke test passes on the synthesized netlist
 ``make four-state``                         ``build/four-state`` no output pin is unknown in the first 200 µs of the
-                                                                 smoke test in Icarus once reset is released
+                                                                 smoke test in Icarus once reset is released, and
+                                                                 every strobe, enable and reset sits at its idle
+                                                                 level before its first clock edge, on the RTL and
+                                                                 on the netlist of ``make synth``
 =========================================== ==================== ====================================================
 
 Line coverage
@@ -98,7 +101,7 @@ Step Work
 
 Steps 3 and 4 still run when step 2 fails, and the script then fails before step 5. A comparison builds the same testbench twice, runs both, keeps the last printed line of each time step and needs the two traces to be identical.
 
-The installed models are read from ``$(yosys-config --datdir)/ecp5/cells_sim.v`` as a Verilator library (``-v``) with ``NO_INCLUDES`` defined, because that file includes ``cells_ff.vh`` and ``cells_io.vh`` twice over and the netlist uses none of their cells. Where ``tb/netlist/ecp5_models.v`` has a module of the same name, Verilator keeps it and warns MODDUP about the library copy. The script fails on any MODDUP warning that points outside the installed folder.
+The installed models are read from ``$(yosys-config --datdir)/ecp5/cells_sim.v`` as a Verilator library (``-v``) with ``NO_INCLUDES`` defined, because that file includes ``cells_ff.vh`` and ``cells_io.vh`` twice over and the netlist uses none of their cells. Synthesis maps OFS1P3BX to a TRELLIS_FF, so only step 3 needs a model of it, and ``tb/netlist/ecp5_models.v`` builds it from TRELLIS_FF with the parameters of that mapping. Where ``tb/netlist/ecp5_models.v`` has a module of the same name, Verilator keeps it and warns MODDUP about the library copy. The script fails on any MODDUP warning that points outside the installed folder.
 
 ========================================== ==================== ====================================================
 Cell                                       Model                Notes
@@ -132,7 +135,9 @@ Four-state run
 
 ``flow/four_state.sh`` builds the FPGA face and the files of ``flow/files_tb.f`` in Icarus (``iverilog -g2012``) with ``tb/netlist/xcheck.v`` as a second top module, and runs ``+test=smoke +max_us=200`` (``FOUR_STATE_US`` sets the window). The monitor arms when every clock domain of the design has left reset and then checks every output pin of arouca_top, and each bidirectional pin while the design's registered output enable drives it (phy_mdio, sda_dq, sdb_dq and usb_data). An unknown enable leaves its pins unknown, so it is reported too. A pin counts as unknown when it is x or z. Each change is checked 1 ps after it happens, once its time step has settled, and all pins are also checked every 97.1 ns. The first unknown of each pin is printed with its time, and every one is counted. The script also fails when an output or inout port of arouca_top has no check in the monitor.
 
-The testbench ends a run that exceeds ``max_us`` as a failed time-out, so that time-out is the one failure allowed. The run fails on any other FAIL line, on an unknown pin, on a monitor that never armed, on a missing monitor summary or closing line, on a closing line whose failed count is not that time-out, on a simulator time-out and on a non-zero exit status without the test time-out.
+A second monitor, ``tb/netlist/start_check.v``, checks the pins of the pin chapter's table of levels from configuration, each from time zero until the first rising edge of the clock of its I/O register (usb_clk, sdram_clk or core_clk). It prints each pin found at another level or unknown, and a summary line, and fails when a register clock never rises. The same monitor then runs on the synthesized netlist (``NETLIST_JSON``, by default ``synth/arouca.json`` beside the run's folder) for ``START_US`` µs (3 by default). The netlist is written, tapped and built with the cell models as for the netlist smoke test, in Verilator, because Icarus had not finished building it after 30 minutes. A two-state simulator loses nothing here, since every cell model of the netlist starts at 0 or 1. A small top module (``start_top``) holds the testbench and the monitor, and the monitor prints its summary once the last clock has started, because Verilator runs no final block after the testbench's closing ``$fatal``.
+
+The testbench ends a run that exceeds ``max_us`` as a failed time-out, so that time-out is the one failure allowed. The run fails on any other FAIL line, on an unknown pin, on a monitor that never armed, on a missing monitor summary or closing line, on a closing line whose failed count is not that time-out, on a simulator time-out, on a non-zero exit status without the test time-out, and on a start check that found a pin at the wrong level or printed no summary, on either build. A missing netlist or Verilator fails the run.
 
 Checks of the checks
 ~~~~~~~~~~~~~~~~~~~~
@@ -157,6 +162,10 @@ netlist smoke test             ``+test=case`` on the netlist build              
 ``flow/four_state.sh``         ``PLUSARGS=+xcheck_fault``, which forces phy_mdc     ``phy_mdc unknown at 1660.001 ns``, ``1445 unknown outputs
                                to x 1 µs after arming, with a 7 µs window that      in 1705 checks``
                                passes without it
+``flow/four_state.sh``         the I/O cells of commit f5f84bf, whose strobes and   ``usb_rd_n is 0 before the first edge of its clock, at
+                               resets start at zero, with a 20 µs window            0.001 ns``, 20 pins at the wrong level on the RTL
+                                                                                    (the 16 strobes and resets and the four unknown
+                                                                                    output enables) and 16 on the netlist
 ============================== ==================================================== ==========================================================
 
 Runs

@@ -11,6 +11,7 @@ The pre-silicon FPGA prototype image of a RoCE v2 responder read and atomic serv
    interface
    clocking
    pins
+   floorplan
    memory
    trace
    flow

@@ -1,7 +1,7 @@
 Pins, banks and interface timing
 ================================
 
-The image uses 188 of the 205 user pins of the LFE5U-85F in the CABGA381 package. The PHYs signal at 2.5 V and have banks 0 and 1 to themselves. Every other bank runs at 3.3 V. Every interface signal is registered in its I/O cell, the RGMII pins through IDDRX1F and ODDRX1F and the rest through the single-rate cells. The pin assignment is held in ``constraints/arouca.lpf`` and checked by ``scripts/check_pins.py`` against the top level and the package database of the installed Trellis tools.
+The image uses 188 of the 205 user pins of the LFE5U-85F in the CABGA381 package. The PHYs signal at 2.5 V and have banks 0 and 1 to themselves. Every other bank runs at 3.3 V. Every interface signal is registered in its I/O cell (``rtl/proto/io_cells.v``). Inputs pass IDDRX1F, and the RGMII and USB FIFO inputs pass an input delay cell (DELAYG) in front of it. Outputs pass ODDRX1F, except the strobes and resets that must start high, which pass the single-rate output register OFS1P3BX. The pin assignment is held in ``constraints/arouca.lpf`` and checked by ``scripts/check_pins.py`` against the top level and the package database of the installed Trellis tools.
 
 Bank plan
 ---------
@@ -95,6 +95,27 @@ Board signals, 3.3 V: ``clk25`` on C18, ``button_n`` on E16 (pull-up) and ``led`
 
 The spare pins are A6 (bank 0), A18, A19, B18, B19, B20 (bank 1), D17 (bank 2), T17, U16, U17, U18 (bank 3) and T2, T3, V2, W1, W2, Y2 (bank 8).
 
+Pin levels from configuration
+-----------------------------
+
+Every strobe, enable and reset must sit at its inactive level from the end of configuration until the first edge of the clock of its I/O register, and from then on the register holds the reset value of the logic behind it. An I/O register takes its first value from the bitstream. The Trellis database has a REGSET bit for the single-rate input, output and tristate registers of the I/O logic, and none for the ODDRX1F registers, which therefore always start at zero. nextpnr copies the REGSET of an OFS1P3BX (SET) into the output register, and yosys gives a fabric flop the REGSET of its initial value.
+
+========================================== ======== ============================ ==============
+Pins                                       Level    Cell                         Register clock
+========================================== ======== ============================ ==============
+usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n   high     OFS1P3BX                     usb_clk
+usb_data output enable                     off      fabric flop, initial value 0 usb_clk
+SDRAM cs_n, ras_n, cas_n, we_n             high     OFS1P3BX                     sdram_clk
+SDRAM cke                                  low      ODDRX1F                      sdram_clk
+SDRAM dq output enables                    off      fabric flop, initial value 0 sdram_clk
+phy_rst_n 0 to 3                           high     OFS1P3BX                     core_clk
+phy_mdio output enable                     off      fabric flop, initial value 0 core_clk
+========================================== ======== ============================ ==============
+
+The PHY resets start released because the register bus also resets them released (PHY_RESET is 0 after reset). Started low, they would give the PHYs a reset pulse of no set length, from configuration to the first core clock edge after PLL A locks. The FPGA drives no pin before configuration ends, so the board must hold the same levels with resistors until then.
+
+The four-state run (``flow/four_state.sh``) checks these levels from time zero to the first rising edge of each register clock, once on the RTL in Icarus and once on the synthesized netlist in Verilator. Only the netlist run shows what the device loads. The behavioural branch of ``io_cells`` starts at the level written in its parameter, whatever cell synthesis picks, while in the netlist each flop starts at its REGSET (the yosys model of TRELLIS_FF) and each ODDRX1F at zero (``tb/netlist/ecp5_models.v``).
+
 Interface timing
 ----------------
 
@@ -108,32 +129,32 @@ t_di   pad to input register, no input delay cell                          0.5 n
 t_su   input register setup                                                0.1 ns (A)
 t_h    input register hold                                                 0.3 ns (A)
 t_oco  I/O-cell clock to pad, output register or ODDRX1F, 8 mA fast slew   2.0 to 4.0 ns (A)
-s_out  pad-to-pad skew of outputs on one clock in one bank                 ±0.4 ns (A)
+s_out  pad-to-pad skew, one cell kind on one clock in one bank             ±0.4 ns (A)
+s_reg  clock-to-pad difference between OFS1P3BX and ODDRX1F                ±0.2 ns (A)
+t_tap  input delay (DELAYG) per tap                                        25 ps (A)
+v_tap  spread of the input delay over process, voltage and temperature     ±15% (A)
 s_pll  insertion difference of two global clocks from one PLL              ±0.2 ns (A)
 t_pcb  trace delay, SDRAM and USB FIFO                                     0.3 ns (A)
 s_pcb  trace skew within one RGMII direction                               ±0.1 ns (A)
 ====== =================================================================== =============
 
-An input register clocked from a PCLK pin therefore samples the data present at its pin between t_ci − t_di − t_su = 2.0 ns and t_ci − t_di + t_h = 2.4 ns after the clock edge at the clock pin. The I/O cells as built contain no input delay (DELAYG), so this 2.1 ns offset appears in every pin-clocked input budget below.
+An input register clocked from a PCLK pin without an input delay samples the data present at its pin between t_ci − t_di − t_su = 2.0 ns and t_ci − t_di + t_h = 2.4 ns after the clock edge at the clock pin. That window lies in the next bit of a source-synchronous input, so the RGMII and USB FIFO inputs pass a DELAYG in USER_DEFINED mode with DEL_VALUE 88. The cell can add at most 127 taps. Its delay D is 88 × t_tap = 2.2 ns, between 1.87 and 2.53 ns with v_tap, and the register then samples the pin between 2.0 − 2.53 = −0.53 ns and 2.4 − 1.87 = +0.53 ns from the clock edge at the clock pin.
 
 RGMII receive
 ~~~~~~~~~~~~~
 
-The PHY is assumed to run in RGMII-ID mode and to add the receive clock delay itself, which gives data valid from 1.2 ns before to 1.2 ns after every RXC edge at its pins (A). With s_pcb the eye at the FPGA is ±1.1 ns around each edge, and the next eye opens 2.9 ns after the edge (half period 4.0 ns).
+The PHY is assumed to run in RGMII-ID mode, its usual strap setting, and to add the receive clock delay itself, which gives data valid from 1.2 ns before to 1.2 ns after every RXC edge at its pins (A). With s_pcb the eye at the FPGA is ±1.1 ns around each edge, on both edges of RXC. RXD and RX_CTL pass the 88-tap input delay and RXC does not, so the register samples the pins from 0.53 ns before to 0.53 ns after each edge.
 
-================================== ======================== =========
-Quantity                           Value                    Margin
-================================== ======================== =========
+================================== ========================== =========
+Quantity                           Value                      Margin
+================================== ========================== =========
 eye at the FPGA pins               edge − 1.1 to edge + 1.1
-capture window at the pins         edge + 2.0 to edge + 2.4
-hold against the current nibble    1.1 − 2.0                −0.9 ns
-setup against the next nibble      2.9 − 2.4                −0.5 ns
-================================== ======================== =========
+capture window at the pins         edge − 0.53 to edge + 0.53
+setup, data valid before window    −0.53 − (−1.1)             0.57 ns
+hold, data held after window       1.1 − 0.53                 0.57 ns
+================================== ========================== =========
 
-The receive budget does not close with these figures. The capture window falls in the data transition because the clock insertion moves it by about half a bit time. One of two changes is needed before the board is brought up:
-
-- The PHY's internal receive delay is switched off (RGMII v1.3 timing, data within ±0.5 ns of RXC at the PHY pins (A)). The eye at the FPGA is then edge + 0.6 to edge + 3.4 ns, which leaves 1.4 ns of setup and 1.0 ns of hold margin with the cells as built.
-- The RGMII data inputs gain a DELAYG in SCLK_CENTERED mode, assumed to cancel t_ci − t_di to within ±0.3 ns (A). The window is then edge − 0.4 to edge + 0.6 ns, with margins of 0.7 ns and 0.5 ns.
+The tap count centres the window in the eye. The setup margin 3.1 − 1.15 × D and the hold margin 0.85 × D − 1.3 are equal at D = 2.2 ns, or 88 taps. The cells are built for RGMII-ID only. A PHY with its receive delay switched off (data within ±0.5 ns of RXC at its pins (A)) changes its data inside this window, so such a PHY must be strapped or set over MDIO to add the delay before the port is used.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -152,19 +173,21 @@ SDRAM
 
 The SDRAM registers are clocked by sdram_clk and the clock pins by sdram_clk_shift, which trails sdram_clk by the phase φ. Times below are measured from an sdram_clk edge at the I/O cells. The device figures are for a 16M × 32 SDR SDRAM at CAS latency 3 (A): access time tAC 5.4 ns, output hold tOH 2.5 ns, input setup tIS 1.5 ns and input hold tIH 0.8 ns.
 
-Command, address and write data leave through the same kind of cell as the clock pin, so only s_out and s_pll (together ±0.6 ns) separate them. The SDRAM samples at φ after the launch edge, which needs φ − 0.6 ≥ tIS for setup and 8.0 − φ − 0.6 ≥ tIH for hold, so φ must lie between 2.1 and 6.6 ns.
+Address, CKE, DQM and write data leave through the same kind of cell as the clock pin (ODDRX1F), so only s_out and s_pll (together ±0.6 ns) separate them. CS_n, RAS_n, CAS_n and WE_n leave through OFS1P3BX, which adds s_reg (together ±0.8 ns). The SDRAM samples at φ after the launch edge, which needs φ − 0.8 ≥ tIS for setup and 8.0 − φ − 0.8 ≥ tIH for hold, so φ must lie between 2.3 and 6.4 ns.
 
 For reads, the clock reaches the SDRAM at φ + t_oco + t_pcb ± s_pll, between φ + 2.1 and φ + 4.5 ns. The data is then valid at the FPGA pins from φ + 4.5 + tAC + t_pcb = φ + 10.2 ns to φ + 2.1 + 8.0 + tOH + t_pcb = φ + 12.9 ns. The input register that captures it at the sdram_clk edge C = 16 ns needs the pin stable from C − t_su − t_di = 15.4 ns to C + t_h − t_di = 15.8 ns, so φ must lie between 2.9 and 5.2 ns.
 
-Both windows hold for φ from 2.9 to 5.2 ns, and φ = 4.0 ns is chosen, which is two VCO periods (180°, CLKOS_DIV 4, CLKOS_CPHASE 5 against CLKOP_CPHASE 3, CLKOS_FPHASE 0).
+Both windows hold for φ from 2.9 to 5.2 ns. PLL B builds φ = 4.0 ns. Its VCO runs at 500 MHz (2 ns a period), sdram_clk is CLKOP (CLKOP_DIV 4, CLKOP_CPHASE 3) and sdram_clk_shift is CLKOS (CLKOS_DIV 4, CLKOS_CPHASE 5, CLKOS_FPHASE 0), so CLKOS trails CLKOP by two VCO periods, 180° of the 125 MHz clock.
 
 ================================== ======================== =========
-Path                               Requirement at φ = 4.0   Margin
+Path at 125 MHz, φ = 4.0 ns        Requirement              Margin
 ================================== ======================== =========
-command setup                      φ − 0.6 ≥ 1.5            1.9 ns
-command hold                       8.0 − φ − 0.6 ≥ 0.8      2.6 ns
-read setup                         14.2 ≤ 15.4              1.2 ns
-read hold                          16.9 ≥ 15.8              1.1 ns
+write, address and data setup      φ − 0.6 ≥ 1.5            1.9 ns
+write, address and data hold       8.0 − φ − 0.6 ≥ 0.8      2.6 ns
+write, command setup               φ − 0.8 ≥ 1.5            1.7 ns
+write, command hold                8.0 − φ − 0.8 ≥ 0.8      2.4 ns
+read setup                         φ + 10.2 ≤ 15.4          1.2 ns
+read hold                          φ + 12.9 ≥ 15.8          1.1 ns
 ================================== ======================== =========
 
 Read data from the SDRAM edge that follows a READ by CAS latency cycles is therefore taken by the input register at the sdram_clk edge that lies CAS latency + 2 cycles after the edge that launched the READ.
@@ -176,18 +199,19 @@ USB FIFO
 
 The FIFO bridge is a synchronous 245-type FIFO whose 60 MHz CLKOUT drives usb_clk (period 16.67 ns). Its outputs (data, RXF, TXE) are valid 1.0 to 7.15 ns after CLKOUT rises (A), and its inputs (data, RD, WR, OE) need 8.0 ns of setup and no hold (A). Times below are measured from the CLKOUT edge at the bridge.
 
+RXF, TXE and data pass the 88-tap input delay, so the FPGA samples its pins from 0.3 − 0.53 = −0.23 ns to 0.3 + 0.53 = 0.83 ns after the bridge's edge.
+
 ================================== ================================ =========
 Path                               Requirement                      Margin
 ================================== ================================ =========
 FPGA output setup at the bridge    16.67 − (0.3 + 2.6 + 4.0 + 0.3)  1.47 ns
                                    ≥ 8.0
 FPGA output hold at the bridge     0.3 + 2.6 + 2.0 + 0.3 ≥ 0        5.2 ns
-FPGA input setup                   7.15 + 0.3 ≤ 16.67 + 0.3 + 2.0   11.5 ns
-FPGA input hold                    16.67 + 1.0 + 0.3 ≥ 16.67 + 0.3  −1.4 ns
-                                   + 2.4
+FPGA input setup                   7.15 + 0.3 ≤ 16.67 − 0.23        8.99 ns
+FPGA input hold                    1.0 + 0.3 ≥ 0.83                 0.47 ns
 ================================== ================================ =========
 
-The input hold fails because the bridge may change its outputs 1.0 ns after the edge while the FPGA samples 2.0 to 2.4 ns after it. The inputs need an input delay in SCLK_ZEROHOLD mode, assumed to cancel t_ci − t_di to within ±0.3 ns (A). The capture window is then edge − 0.4 to edge + 0.6 ns, which leaves 0.4 ns of hold and 9.1 ns of setup. The outputs close as they are.
+The hold margin sets the tap count from below (at least 1.4 ns of delay at the low end of v_tap, so 66 taps), and 88 taps are used so that one setting serves the RGMII and the FIFO inputs. SCLK_ZEROHOLD mode gives 59 taps in nextpnr-ecp5, between 1.25 and 1.70 ns with v_tap, which is short of 1.4 ns. The outputs close as they are, whether they leave through ODDRX1F (data) or OFS1P3BX (RD, WR, OE, SIWU), since t_oco covers both.
 
 PHY management
 ~~~~~~~~~~~~~~

@@ -218,23 +218,25 @@ module arouca_top #(
     );
 
     // sdram pins
-    reg [1:0] sd_dq_oe_pin;
+    /* verilator lint_off PROCASSINIT */
+    reg [1:0] sd_dq_oe_pin = 2'b00;
+    /* verilator lint_on PROCASSINIT */
 
     always @(posedge sdram_clk) sd_dq_oe_pin <= sd_dq_oe;
 
     io_out_ddr u_sda_clk (.clk(sdram_clk_shift), .d_rise(sd_clk_en[0]), .d_fall(1'b0), .pad(sda_clk));
     io_out_ddr u_sdb_clk (.clk(sdram_clk_shift), .d_rise(sd_clk_en[1]), .d_fall(1'b0), .pad(sdb_clk));
 
-    io_out_reg u_sda_cke   (.clk(sdram_clk), .d(sd_cke[0]),   .pad(sda_cke));
-    io_out_reg u_sda_cs_n  (.clk(sdram_clk), .d(sd_cs_n[0]),  .pad(sda_cs_n));
-    io_out_reg u_sda_ras_n (.clk(sdram_clk), .d(sd_ras_n[0]), .pad(sda_ras_n));
-    io_out_reg u_sda_cas_n (.clk(sdram_clk), .d(sd_cas_n[0]), .pad(sda_cas_n));
-    io_out_reg u_sda_we_n  (.clk(sdram_clk), .d(sd_we_n[0]),  .pad(sda_we_n));
-    io_out_reg u_sdb_cke   (.clk(sdram_clk), .d(sd_cke[1]),   .pad(sdb_cke));
-    io_out_reg u_sdb_cs_n  (.clk(sdram_clk), .d(sd_cs_n[1]),  .pad(sdb_cs_n));
-    io_out_reg u_sdb_ras_n (.clk(sdram_clk), .d(sd_ras_n[1]), .pad(sdb_ras_n));
-    io_out_reg u_sdb_cas_n (.clk(sdram_clk), .d(sd_cas_n[1]), .pad(sdb_cas_n));
-    io_out_reg u_sdb_we_n  (.clk(sdram_clk), .d(sd_we_n[1]),  .pad(sdb_we_n));
+    io_out_reg                u_sda_cke   (.clk(sdram_clk), .d(sd_cke[0]),   .pad(sda_cke));
+    io_out_reg #(.IDLE(1'b1)) u_sda_cs_n  (.clk(sdram_clk), .d(sd_cs_n[0]),  .pad(sda_cs_n));
+    io_out_reg #(.IDLE(1'b1)) u_sda_ras_n (.clk(sdram_clk), .d(sd_ras_n[0]), .pad(sda_ras_n));
+    io_out_reg #(.IDLE(1'b1)) u_sda_cas_n (.clk(sdram_clk), .d(sd_cas_n[0]), .pad(sda_cas_n));
+    io_out_reg #(.IDLE(1'b1)) u_sda_we_n  (.clk(sdram_clk), .d(sd_we_n[0]),  .pad(sda_we_n));
+    io_out_reg                u_sdb_cke   (.clk(sdram_clk), .d(sd_cke[1]),   .pad(sdb_cke));
+    io_out_reg #(.IDLE(1'b1)) u_sdb_cs_n  (.clk(sdram_clk), .d(sd_cs_n[1]),  .pad(sdb_cs_n));
+    io_out_reg #(.IDLE(1'b1)) u_sdb_ras_n (.clk(sdram_clk), .d(sd_ras_n[1]), .pad(sdb_ras_n));
+    io_out_reg #(.IDLE(1'b1)) u_sdb_cas_n (.clk(sdram_clk), .d(sd_cas_n[1]), .pad(sdb_cas_n));
+    io_out_reg #(.IDLE(1'b1)) u_sdb_we_n  (.clk(sdram_clk), .d(sd_we_n[1]),  .pad(sdb_we_n));
 
     genvar b;
     generate
@@ -268,7 +270,9 @@ module arouca_top #(
     wire       ft_wr_n;
     wire       ft_oe_n;
     wire       ft_siwu_n;
-    reg        ft_data_oe_pin;
+    /* verilator lint_off PROCASSINIT */
+    reg        ft_data_oe_pin = 1'b0;
+    /* verilator lint_on PROCASSINIT */
 
     usb_host_port u_host (
         .host_clk(usb_clk), .host_rst_n(host_rst_n),
@@ -289,22 +293,26 @@ module arouca_top #(
     // usb pins
     always @(posedge usb_clk) ft_data_oe_pin <= ft_data_oe;
 
-    io_in_reg #(.DELAY_MODE("SCLK_ZEROHOLD")) u_usb_rxf_n (.clk(usb_clk), .pad(usb_rxf_n), .q(ft_rxf_n));
-    io_in_reg #(.DELAY_MODE("SCLK_ZEROHOLD")) u_usb_txe_n (.clk(usb_clk), .pad(usb_txe_n), .q(ft_txe_n));
-    io_out_reg u_usb_rd_n   (.clk(usb_clk), .d(ft_rd_n),   .pad(usb_rd_n));
-    io_out_reg u_usb_wr_n   (.clk(usb_clk), .d(ft_wr_n),   .pad(usb_wr_n));
-    io_out_reg u_usb_oe_n   (.clk(usb_clk), .d(ft_oe_n),   .pad(usb_oe_n));
-    io_out_reg u_usb_siwu_n (.clk(usb_clk), .d(ft_siwu_n), .pad(usb_siwu_n));
+    // the input delay of 88 taps gives the FIFO inputs their hold margin
+    io_in_reg #(.DELAY_MODE("USER_DEFINED"), .DELAY_VALUE(88)) u_usb_rxf_n (.clk(usb_clk), .pad(usb_rxf_n), .q(ft_rxf_n));
+    io_in_reg #(.DELAY_MODE("USER_DEFINED"), .DELAY_VALUE(88)) u_usb_txe_n (.clk(usb_clk), .pad(usb_txe_n), .q(ft_txe_n));
+    io_out_reg #(.IDLE(1'b1)) u_usb_rd_n   (.clk(usb_clk), .d(ft_rd_n),   .pad(usb_rd_n));
+    io_out_reg #(.IDLE(1'b1)) u_usb_wr_n   (.clk(usb_clk), .d(ft_wr_n),   .pad(usb_wr_n));
+    io_out_reg #(.IDLE(1'b1)) u_usb_oe_n   (.clk(usb_clk), .d(ft_oe_n),   .pad(usb_oe_n));
+    io_out_reg #(.IDLE(1'b1)) u_usb_siwu_n (.clk(usb_clk), .d(ft_siwu_n), .pad(usb_siwu_n));
 
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_usb_data
-            io_bidir_reg #(.DELAY_MODE("SCLK_ZEROHOLD")) u_data (.clk(usb_clk), .pad(usb_data[b]), .d(ft_data_out[b]),
-                                 .oe(ft_data_oe_pin), .q(ft_data_in[b]));
+            io_bidir_reg #(.DELAY_MODE("USER_DEFINED"), .DELAY_VALUE(88)) u_data (
+                .clk(usb_clk), .pad(usb_data[b]), .d(ft_data_out[b]), .oe(ft_data_oe_pin), .q(ft_data_in[b])
+            );
         end
     endgenerate
 
     // phy management pins
-    reg mdio_oe_pin;
+    /* verilator lint_off PROCASSINIT */
+    reg mdio_oe_pin = 1'b0;
+    /* verilator lint_on PROCASSINIT */
 
     always @(posedge core_clk) mdio_oe_pin <= mdio_oe;
 
@@ -313,7 +321,7 @@ module arouca_top #(
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_phy_rst
-            io_out_reg u_rst (.clk(core_clk), .d(phy_reset_n[b]), .pad(phy_rst_n[b]));
+            io_out_reg #(.IDLE(1'b1)) u_rst (.clk(core_clk), .d(phy_reset_n[b]), .pad(phy_rst_n[b]));
         end
     endgenerate
 

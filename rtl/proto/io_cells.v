@@ -2,9 +2,11 @@
 // registered in its I/O cell; simulation uses the behavioural branch
 
 // DELAY_MODE other than NONE puts the pin's input delay cell in front of the
-// capture register, to recover hold time on a source-synchronous input
+// capture register, to recover hold time on a source-synchronous input.
+// DELAY_VALUE is the tap count used in USER_DEFINED mode.
 module io_in_ddr #(
-    parameter DELAY_MODE = "NONE"
+    parameter DELAY_MODE  = "NONE",
+    parameter DELAY_VALUE = 0
 ) (
     input  wire clk,
     input  wire pad,
@@ -18,7 +20,7 @@ module io_in_ddr #(
         if (DELAY_MODE == "NONE") begin : g_direct
             assign delayed = pad;
         end else begin : g_delay
-            DELAYG #(.DEL_MODE(DELAY_MODE)) u_delay (.A(pad), .Z(delayed));
+            DELAYG #(.DEL_MODE(DELAY_MODE), .DEL_VALUE(DELAY_VALUE)) u_delay (.A(pad), .Z(delayed));
         end
     endgenerate
 
@@ -70,7 +72,8 @@ module io_out_ddr (
 endmodule
 
 module io_in_reg #(
-    parameter DELAY_MODE = "NONE"
+    parameter DELAY_MODE  = "NONE",
+    parameter DELAY_VALUE = 0
 ) (
     input  wire clk,
     input  wire pad,
@@ -78,20 +81,50 @@ module io_in_reg #(
 );
     wire unused_fall;
 
-    io_in_ddr #(.DELAY_MODE(DELAY_MODE)) u_cell (.clk(clk), .pad(pad), .q_rise(q), .q_fall(unused_fall));
+    io_in_ddr #(.DELAY_MODE(DELAY_MODE), .DELAY_VALUE(DELAY_VALUE)) u_cell (
+        .clk(clk), .pad(pad), .q_rise(q), .q_fall(unused_fall)
+    );
 endmodule
 
-module io_out_reg (
+// IDLE is the pin level from configuration until the first clock edge. The
+// ODDRX1F registers have no set value in the bitstream and always start at
+// zero, so a pin that must start high uses the single-rate output register,
+// whose REGSET is loaded at configuration.
+module io_out_reg #(
+    parameter IDLE = 1'b0
+) (
     input  wire clk,
     input  wire d,
     output wire pad
 );
-    io_out_ddr u_cell (.clk(clk), .d_rise(d), .d_fall(d), .pad(pad));
+`ifdef SYNTHESIS
+    generate
+        if (IDLE) begin : g_set
+            OFS1P3BX u_cell (.D(d), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(pad));
+        end else begin : g_clear
+            io_out_ddr u_cell (.clk(clk), .d_rise(d), .d_fall(d), .pad(pad));
+        end
+    endgenerate
+`else
+    /* verilator lint_off PROCASSINIT */
+    reg rise_hold = IDLE;
+    reg fall_hold = IDLE;
+
+    always @(posedge clk) begin
+        rise_hold <= d;
+        fall_hold <= d;
+    end
+
+    /* verilator lint_on PROCASSINIT */
+
+    assign pad = clk ? rise_hold : fall_hold;
+`endif
 endmodule
 
 // the output enable comes from a fabric flop beside the pin
 module io_bidir_reg #(
-    parameter DELAY_MODE = "NONE"
+    parameter DELAY_MODE  = "NONE",
+    parameter DELAY_VALUE = 0
 ) (
     input  wire clk,
     inout  wire pad,
@@ -109,5 +142,5 @@ module io_bidir_reg #(
     assign pad = oe ? out_bit : 1'bz;
     assign in_bit = pad;
 `endif
-    io_in_reg #(.DELAY_MODE(DELAY_MODE)) in_cell (.clk(clk), .pad(in_bit), .q(q));
+    io_in_reg #(.DELAY_MODE(DELAY_MODE), .DELAY_VALUE(DELAY_VALUE)) in_cell (.clk(clk), .pad(in_bit), .q(q));
 endmodule

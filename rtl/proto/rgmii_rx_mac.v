@@ -28,14 +28,20 @@ module rgmii_rx_mac (
     wire       ctl_rise;
     wire       ctl_fall;
 
+    // The PHY delays RXC itself (RGMII-ID), and 88 taps of input delay move
+    // the data back into the eye behind the clock's own insertion delay.
     genvar i;
     generate
         for (i = 0; i < 4; i = i + 1) begin : rxd_cell
-            io_in_ddr rxd_ddr (.clk(rx_clk), .pad(rgmii_rxd[i]), .q_rise(nibble_rise[i]), .q_fall(nibble_fall[i]));
+            io_in_ddr #(.DELAY_MODE("USER_DEFINED"), .DELAY_VALUE(88)) rxd_ddr (
+                .clk(rx_clk), .pad(rgmii_rxd[i]), .q_rise(nibble_rise[i]), .q_fall(nibble_fall[i])
+            );
         end
     endgenerate
 
-    io_in_ddr ctl_cell (.clk(rx_clk), .pad(rgmii_rx_ctl), .q_rise(ctl_rise), .q_fall(ctl_fall));
+    io_in_ddr #(.DELAY_MODE("USER_DEFINED"), .DELAY_VALUE(88)) ctl_cell (
+        .clk(rx_clk), .pad(rgmii_rx_ctl), .q_rise(ctl_rise), .q_fall(ctl_fall)
+    );
 
     wire [7:0] byte_in  = {nibble_fall, nibble_rise};
     wire       data_en  = ctl_rise;

@@ -65,6 +65,22 @@ module ODDRX1F #(
     assign Q = out;
 endmodule
 
+// as synthesis maps it, a flop in the output register loaded with 1 at
+// configuration
+module OFS1P3BX #(
+    parameter GSR = "ENABLED"
+) (
+    input  wire PD,
+    input  wire D,
+    input  wire SP,
+    input  wire SCLK,
+    output wire Q
+);
+    TRELLIS_FF #(.GSR(GSR), .CEMUX("CE"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("SET"), .SRMODE("ASYNC")) u_flop (
+        .CLK(SCLK), .LSR(PD), .CE(SP), .DI(D), .M(1'b0), .Q(Q)
+    );
+endmodule
+
 // The behavioural branch has no input delay, so the delay cell is a wire here.
 module DELAYG #(
     parameter DEL_MODE = "USER_DEFINED",

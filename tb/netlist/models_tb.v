@@ -63,6 +63,9 @@ module models_tb;
     wire shift_pad;
     wire bidir_pad;
     wire bidir_q;
+    wire tuned_rise;
+    wire tuned_fall;
+    wire set_pad;
 
     io_in_ddr u_in_direct (.clk(rx_clk[0]), .pad(pad_in), .q_rise(direct_rise), .q_fall(direct_fall));
     io_in_ddr #(.DELAY_MODE("SCLK_ZEROHOLD")) u_in_delayed (
@@ -71,15 +74,20 @@ module models_tb;
     io_out_ddr u_out (.clk(sdram_clk), .d_rise(launch[0]), .d_fall(launch[1]), .pad(out_pad));
     io_out_ddr u_out_shift (.clk(sdram_clk_shift), .d_rise(launch[2]), .d_fall(1'b0), .pad(shift_pad));
     io_bidir_reg u_bidir (.clk(sdram_clk), .pad(bidir_pad), .d(launch[1]), .oe(drive), .q(bidir_q));
+    io_in_ddr #(.DELAY_MODE("USER_DEFINED"), .DELAY_VALUE(88)) u_in_tuned (
+        .clk(rx_clk[1]), .pad(pad_in), .q_rise(tuned_rise), .q_fall(tuned_fall)
+    );
+    io_out_reg #(.IDLE(1'b1)) u_out_set (.clk(sdram_clk), .d(launch[2]), .pad(set_pad));
 
     // the far end drives the bidirectional pad while the cell does not
     assign bidir_pad = drive ? 1'bz : pattern[5];
 
     // observed outputs
-    wire [21:0] observed = {
+    wire [24:0] observed = {
         tx_clk, core_clk, sdram_clk, sdram_clk_shift, pll_locked,
         rx_rst_n, tx_rst_n, core_rst_n, sdram_rst_n, host_rst_n,
-        direct_rise, direct_fall, delayed_rise, delayed_fall, out_pad, shift_pad, bidir_pad, bidir_q
+        direct_rise, direct_fall, delayed_rise, delayed_fall, out_pad, shift_pad, bidir_pad, bidir_q,
+        tuned_rise, tuned_fall, set_pad
     };
 
     always @(observed) $display("%0t %b", $realtime, observed);
