@@ -101,7 +101,7 @@ coverage:
 netlist-smoke: synth
 	NETLIST_JSON=$(BUILD)/synth/arouca.json bash flow/netlist_smoke.sh $(BUILD)/netlist
 
-four-state:
+four-state: synth
 	bash flow/four_state.sh $(BUILD)/four-state
 
 goodput:
