@@ -13,7 +13,7 @@ LINT_FLAGS := --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDP
 	-Wno-PINCONNECTEMPTY $(INCLUDE) --top-module arouca_top
 
 .PHONY: directed ci lint unit sim sim-fpga sim-asic events synth pack pnr seeds model mutants \
-	release coverage netlist-smoke four-state goodput clean
+	release coverage netlist-smoke four-state goodput link-loss-load atomic-load clean
 
 ci:
 	bash flow/ci.sh
@@ -40,7 +40,8 @@ events:
 	python3 scripts/compare_events.py $(BUILD)/sim-fpga/events.log $(BUILD)/sim-asic/events.log
 
 # directed top-level tests and model cases, outside CI
-DIRECTED = rewind_post boundaries rearm_race mr_change rearm_atomic short_resets ecc trace mr_atomics sdram_reset_atomic
+DIRECTED = rewind_post boundaries rearm_race mr_change rearm_atomic short_resets ecc trace mr_atomics sdram_reset_atomic \
+	atomic_load
 CASES = $(basename $(notdir $(wildcard tests/cases/*.case)))
 
 directed:
@@ -103,12 +104,25 @@ netlist-smoke: synth
 four-state:
 	bash flow/four_state.sh $(BUILD)/four-state
 
-goodput:
-	bash tb/top/run.sh $(SIMULATOR) fpga goodput $(BUILD)/goodput
+SIM_SEED ?= 1
 
-# the release goodput figure is a Verilator run
+goodput:
+	bash tb/top/run.sh $(SIMULATOR) fpga goodput $(BUILD)/goodput-$(SIM_SEED) +seed=$(SIM_SEED)
+
+link-loss-load:
+	bash tb/top/run.sh $(SIMULATOR) fpga link_loss_load $(BUILD)/link-loss-load +seed=$(SIM_SEED)
+
+# the long form of the directed test atomic_load
+atomic-load:
+	bash tb/top/run.sh $(SIMULATOR) fpga atomic_load $(BUILD)/atomic-load +seed=$(SIM_SEED) \
+		+read_qps=64 +warmup_us=3000 +window_us=3000 +timeout_us=1500
+
+# the release load figures are Verilator runs
 release: seeds coverage netlist-smoke four-state model
-	$(MAKE) BUILD=$(BUILD) SIMULATOR=verilator goodput
+	$(MAKE) BUILD=$(BUILD) SIMULATOR=verilator SIM_SEED=1 goodput
+	$(MAKE) BUILD=$(BUILD) SIMULATOR=verilator SIM_SEED=2 goodput
+	$(MAKE) BUILD=$(BUILD) SIMULATOR=verilator link-loss-load
+	$(MAKE) BUILD=$(BUILD) SIMULATOR=verilator atomic-load
 
 clean:
 	rm -rf $(BUILD)/*

@@ -16,7 +16,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - Four ports of atomics arrive at 4.55 million per second. A one-at-a-time executor manages about 1 million, its queue holds far fewer commands than the rings admit, commands are lost and a cursor waits forever on a missing result.
      - serious
      - A header is accepted only with an executor credit, a port whose head lacks one is skipped alone, and the executor overlaps atomics to different addresses and starts at most one per 50 cycles.
-     - directed test of line-rate atomics on one port beside three read ports: not yet written
+     - directed test atomic_load, passing in its short form (port 3 at one atomic per µs, 37 frames dropped whole and counted, every atomic executed once, reads at 115.20 MB/s); long form ``make atomic-load`` passing with 305 of 7,321 frames dropped and 6,478 atomics executed once (runs/load-tests.md)
    * - R2
      - The ring holds R5 to R12 with R5 and R6 answered. The requester completes them and posts R13 and R14, a stale duplicate of R5 rewinds the cursor, the ring counts as full and R13 gets an invalid request NAK.
      - serious
@@ -41,7 +41,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - With one EBR per packet buffer each builder writes 32 bits a cycle, and the two devices deliver at most 400 MB/s against 463 MB/s.
      - serious
      - Each builder's buffer is one 512 × 144 memory written 128 bits a cycle.
-     - full-length goodput run, passing, 114.94 to 115.46 MB/s per port (runs/release-runs.md)
+     - full-length goodput run with the release load, in which every port's wire is busy for 99.97 to 100.02% of the 20 ms window on both seeds (runs/load-tests.md)
    * - R7
      - A controller built on 1K columns aliases host 0x1000 onto 0x0000, because a 16M × 32 device has 512 columns.
      - moderate
@@ -51,7 +51,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - Wire time of unique responses scores a mix of 64-byte reads near 100% while it delivers 53 MB/s.
      - moderate
      - Goodput is unique payload per second, at least 109.95 MB/s per port with MTU-multiple reads.
-     - full-length goodput run, passing, 114.94 to 115.46 MB/s per port (runs/release-runs.md)
+     - full-length goodput run with the release load and fault rates, failing on two of four ports on each of seeds 1 and 2 (108.08 to 111.56 MB/s), the shortfall being replays after the injected faults (runs/load-tests.md)
    * - R9
      - A header of a QP in error reads the QP state in cycles 1 to 2, the host rearms the QP in cycle 5 and the pipeline writes back the stale state in cycle 10.
      - moderate

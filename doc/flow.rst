@@ -22,7 +22,10 @@ Target            Work                                                          
 ``make seeds``    place and route on seeds 1 to 4 side by side                          no
 ``make directed`` the directed top-level tests and model cases, Icarus, FPGA face       no
 ``make model``    the Murphi models of the replay protocol                              no
-``make release``  seeds, coverage, netlist smoke test, four-state run, goodput, model   no
+``make goodput``  the release goodput run on one seed (SIM_SEED, default 1), and the    no
+                  load tests ``make link-loss-load`` and ``make atomic-load``
+``make release``  seeds, coverage, netlist smoke test, four-state run, model, goodput   no
+                  on seeds 1 and 2, link-loss-load and atomic-load in Verilator
 ================= ===================================================================== ==========
 
 Continuous integration

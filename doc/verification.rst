@@ -208,7 +208,11 @@ Test                   Content
                        a reset of each receive domain, the transmit domain, the SDRAM domain and the core alone,
                        each followed at once by a register and a memory read, and a final drain with the atomic
                        words compared in the device and through the host window (CI)
-``goodput``            all 256 QPs, reads of 1 to 4 MTU, the rates below, goodput per port over a steady window
+``goodput``            the release load below with its fault rates: goodput, faults drawn and packets replayed per
+                       port over a 20 ms window, then a drain and every QP's atomic word (outside CI)
+``atomic_load``        R1: atomics at line rate on port 3 beside reads on ports 0 to 2, see below
+``link_loss_load``     the release load without random faults, port 1 losing link and receive clock in the middle
+                       of a response for 1.5 ms, see below (outside CI)
 ``rewind_post``        R2: every few completions a stale copy of the request just completed is sent ahead of the
                        next post, so rewinds and new requests meet, and no NAK may follow
 ``sdram_reset_atomic`` R3: twelve shortest SDRAM resets at staggered times under atomics and reads, then the
@@ -240,30 +244,86 @@ Plusarg                      Meaning
 ``+test=NAME``               the test (default ``smoke``)
 ``+case=FILE``               the scenario for ``+test=case``
 ``+events=FILE``             write the core event log
-``+max_us=N``                time limit in µs (smoke 3,000, goodput 40,000, sdram_hold 110,000)
+``+max_us=N``                time limit in µs (smoke 3,000, goodput 80,000, link_loss_load 60,000, atomic_load
+                             10,000, sdram_hold 110,000)
 ``+seed=N``                  seed of the PHY models' fault draws (default 1)
-``+window_us=N``             goodput window (default 4,000 µs)
-``+warmup_us=N``             goodput time before the window (default 1,500 µs)
-``+limit=N``                 requests outstanding per QP in the goodput test (default 4)
+``+window_us=N``             measuring window (goodput 20,000 µs, link_loss_load 3,000, atomic_load 400)
+``+warmup_us=N``             time from the first post to the window (atomic_load 150 µs, otherwise 2,000)
+``+limit=N``                 requests outstanding per QP in the release load (default 2)
+``+read_qps=N``              QPs on each read port in atomic_load (default 8)
+``+timeout_us=N``            requester time-out in atomic_load (default 400 µs)
+``+stall_us=N``              longest wait of a QP for an in-order response in atomic_load (default the time-out
+                             plus 1,000 µs)
+``+request_drop=N``          replaces a release rate of the goodput test (also ``+request_dup``,
+                             ``+response_drop``, ``+response_dup``), for studies only
+``+outage_us=N``             length of the link loss in link_loss_load (default 1,500 µs)
 ``+trace_qp=N``              print every request and response of one QP
 ``+verbose``                 print timeouts and host commands
 ``+break=NAME``              break one check on purpose, see below
 ============================ =================================================================================
 
-Injection rates
-~~~~~~~~~~~~~~~
+Release load
+~~~~~~~~~~~~
 
-Rates are per 65,536 frames, drawn independently for each frame and direction.
+The goodput and link_loss_load tests run the release load. Every one of the 256 QPs keeps two requests outstanding on its own port, 64 QPs to a port, and posts the next one at each completion. A request is an atomic with probability 1/8, fetch and add or compare and swap on the QP's own word, and otherwise a read of 1 to 16 whole MTUs with the count drawn uniformly. About 15 packets are outstanding per QP, so a port always has work, and its answers take turns over 64 QPs. The atomic share gives every QP an atomic about every eight requests, so that saved results are replayed on every port under faults. At the ceiling below the four ports carry about 7,600 atomics a second, far below the executor's start limit of one million, so the run measures the read path and not the executor.
+
+Goodput counts only correct read payload that arrives in order. An atomic acknowledge carries no read payload but takes 94 bytes of wire time, so the atomics lower the ceiling of the mix and not the bound. A read of n packets takes 1,106 n bytes of wire time and its AETH 4 more bytes for an only packet or 8 for a first and last packet, 7.75 bytes on average over 1 to 16 packets.
+
+=================== ===================================== ================= ===========
+Request             Wire time per request (bytes)          Payload (bytes)   Share
+=================== ===================================== ================= ===========
+read, 1 to 16 MTU   8.5 × 1,106 + 7.75 = 9,408.75           8,704             7/8
+atomic              94                                      0                 1/8
+mix                 8,244.41                                7,616
+=================== ===================================== ================= ===========
+
+The ceiling of the mix is 125 × 7,616 / 8,244.41 = 115.47 MB/s of read payload per port. The bound stays at 109.95 MB/s on every port (95% of the MTU ceiling of the specification), which is 95.2% of the mix's ceiling. The test computes the bound from the frame sizes (109.946 MB/s).
+
+At that ceiling a port answers 15,162 requests and sends 114,661 response frames a second, 303 requests and 2,293 response frames in the 20 ms window. Each of the four faults must be drawn at least 20 times on every port in the window, so the rates are set for an expected count of at least 36 from the unique frames alone, where a Poisson count falls below 20 with a chance of 0.1%. A duplicate is drawn only for a frame that was not dropped. Resends add request frames and replays add response frames, so the real counts are higher.
+
+========== ======================= ========================= ========================= ==========================
+Direction  Drop (per 65,536)       Duplicate (per 65,536)    Expected drops in 20 ms   Expected duplicates
+========== ======================= ========================= ========================= ==========================
+requests   9,216 (14.1%)           9,216 (14.1%)             42.6                      36.6
+responses  1,216 (1.86%)           1,216 (1.86%)             42.6                      41.8
+========== ======================= ========================= ========================= ==========================
+
+A lost response costs about two packets of wire time, the lost packet and the next packet of its QP, which reveals the gap and is discarded by the requester before the replay. The response drop rate alone therefore takes about 3.7% from the ceiling and leaves about 111.2 MB/s, 1.2% above the bound. A doubled read request that arrives after the first packet of its read has gone out lies before the cursor and rewinds it, which costs one packet or more. A lost request costs little wire time, because the other 63 QPs of the port keep it busy while one QP waits for its PSN sequence error NAK. The release runs of ``runs/load-tests.md`` lost 3.3 to 6.3% of each port's wire to packets sent again, against the 4.8% between the ceiling and the bound, and failed the bound on the two ports of each seed that lost more.
+
+The goodput test prints, per port, the goodput over the window, each fault's count in the window and the number of packets that the responder sent again. A packet is counted as sent again when the scheduler hands a builder a read packet or atomic acknowledge at or behind the highest PSN that it has already sent for that QP. The test fails any port below the bound and any of these five counts below 20. After the window the faults stop, every request must complete and every QP's atomic word must match the reference in the device and through the host window. The requester's time-out is 3 ms, well above the 566 µs between two packets of one QP on a port with 64 active QPs.
 
 ========= ======================= ========================= ============================ ============================
 Test      Request drop            Request duplicate         Response drop                Response duplicate
 ========= ======================= ========================= ============================ ============================
 smoke     0                       3,000 on port 2 (4.6%)    2,048 on port 1 (1 in 32)    0
-goodput   64 on every port        64 on every port          64 on every port             64 on every port
-          (1 in 1,024)            (1 in 1,024)              (1 in 1,024)                 (1 in 1,024)
+goodput   9,216 on every port     9,216 on every port       1,216 on every port          1,216 on every port
 ========= ======================= ========================= ============================ ============================
 
-The goodput test reports, per port, the in-order unique payload delivered over the window divided by the window, and fails any port below 95% of the ceiling of the specification. The test computes the bound from the frame sizes (109.946 MB/s). Duplicates and packets that arrive after a loss count nothing. Reads of 1 to 4 packets carry an AETH in about 70% of their packets, so the ceiling of this mix is about 115.44 MB/s, and the bound asks for 95.2% of it.
+Rates are per 65,536 frames, drawn independently for each frame and direction.
+
+Link loss under load
+~~~~~~~~~~~~~~~~~~~~
+
+link_loss_load runs the release load without random faults. After a 2 ms warm-up a 3 ms window opens, and 500 µs into it port 1 loses its link and its receive clock while its PHY model is taking a response frame from the design. The loss lasts 1.5 ms. The other three ports must each deliver at least 109.95 MB/s over the whole window. Once the link returns, the QPs of port 1 time out, send their oldest requests again and are answered from the rings. Every QP of port 1 must complete a request after the return, the responder must send packets again on port 1 and the duplicates-matched counter (55) must rise. Every response is scored as in every other test, the run drains, and the atomic words are compared at the end.
+
+Atomics at line rate
+~~~~~~~~~~~~~~~~~~~~
+
+atomic_load covers finding R1. Port 3 carries only atomics on its 64 QPs, each keeping eight outstanding. Eight of these QPs work on one shared word, set to zero by the host first, and the other 56 on their own words. Half of the atomics are fetch and add and half compare and swap. Ports 0 to 2 carry reads of 1 or 2 MTU, two outstanding per QP. An atomic request takes 110 bytes on the wire, so port 3 offers up to 1.136 million atomics a second against the executor's start limit of one million. The 512 outstanding requests exceed what the receive bridge, the header queue and the executor credits hold, so the surplus fills them and the bridge then drops whole frames. The requester recovers from each drop through the PSN sequence error NAK of the next request or, failing that, its time-out.
+
+The shared word cannot be predicted per QP, since the executor orders the atomics of different QPs. Its atomics are therefore built so that every change makes the word larger (an addend of 1 to 256, a swap value above the compare value), and their first acknowledges are collected. At the end the history is followed from zero: at each value exactly one atomic that saw it must have changed it (a fetch and add, or a compare and swap whose compare equals the value), every other atomic that saw it must be a compare and swap that failed, and every atomic must be placed. The value at the end of the history must be the word in the device. An atomic executed twice, lost or answered with a wrong value breaks the history. The words of the other QPs are checked against the reference model as in every test.
+
+The test checks:
+
+- goodput of ports 0 to 2 over the window against 109.95 MB/s,
+- atomics completed on port 3 in the window against one per microsecond, plus the 16 that the credits let start before it,
+- no QP waits longer than the requester's time-out plus 1 ms for an in-order response during the window, the 1 ms covering the 512 µs that the port's 512 outstanding atomics take at the start limit and the 256 headers that the parser's queue can hold,
+- every request completes, and counters 54 (new atomics) and 72 (atomics executed) both equal the atomics acknowledged in order,
+- the shared word's history and every atomic word,
+- after the queued resends have reached the design, the frames that the PHY model sent on port 3 equal counter 18 (committed) plus counter 19 (dropped whole) plus counter 20 (bad), and counter 36 plus counter 37 equals counter 18,
+- at least one frame dropped whole by the bridge.
+
+The short form (``make directed``, Icarus) uses 8 QPs on each read port, a 150 µs warm-up, a 400 µs window and a 400 µs time-out. The long form (``make atomic-load``, Verilator) uses 64 QPs on each read port, a 3 ms warm-up, a 3 ms window and a 1.5 ms time-out. The time-out must be longer than the time a resend spends in the port's queues, which reaches about 800 µs once the overload has filled them. With a shorter one the requester resends go-back-N batches faster than the port drains them and fills its own queue (see the run records).
 
 Scenario replay
 ~~~~~~~~~~~~~~~
@@ -281,7 +341,8 @@ The commands, all run from the repository root:
 - ``tb/top/run.sh verilator asic smoke build/tb/v-asic`` runs it on the ASIC face,
 - ``tb/top/run.sh icarus fpga smoke build/tb/i-fpga`` and ``tb/top/run.sh icarus asic smoke build/tb/i-asic`` run it in Icarus (four-state),
 - ``python3 scripts/compare_events.py build/tb/v-fpga/events.log build/tb/v-asic/events.log`` compares the two faces' event logs,
-- ``tb/top/run.sh verilator fpga goodput build/tb/goodput`` runs the goodput test, outside CI,
+- ``make SIMULATOR=verilator goodput`` runs the goodput test on seed 1, and ``SIM_SEED=2`` on seed 2, outside CI,
+- ``make SIMULATOR=verilator link-loss-load`` and ``make SIMULATOR=verilator atomic-load`` run link_loss_load and the long form of atomic_load, outside CI,
 - ``tb/top/run.sh verilator fpga case build/tb/case +case=tests/cases/stale_seq_nak.case`` replays one scenario,
 - ``tb/top/run.sh verilator models build/tb/models`` (or ``icarus``) runs the three model self-tests.
 
@@ -309,6 +370,12 @@ goodput bound                        ``+warmup_us=0 +window_us=100`` on the good
                                      test                                             109.95 MB/s``
 PHY frame check                      ``+break_fcs`` in the PHY self-test              ``PHY model errors: 1 (bad frames 1, timing 0)``, ``13 passed, 3 failed``
 FIFO reply check                     ``+break_reply`` in the FIFO self-test           ``103 passed, 1 failed``
+atomic start limit (atomic_load)     executor start gap halved in a scratch copy      ``atomics port 3: 484 completed in 400 us, 1.210 million a second``
+                                     of atomic_exec.v (Icarus)                        and ``FAIL 932020974: atomics within the executor's start limit``
+shared word history (atomic_load)    ``+break=shared`` (history started at 1)         ``history stops at 1 with 0 of 160 atomics placed, 0 changing it``,
+                                                                                      ``5167 passed, 3 failed``
+fault counts (goodput)               ``+warmup_us=100 +window_us=1000`` on the        ``faults port 0: requests 6 lost, 6 doubled; responses 1 lost, 5 doubled; ...``
+                                     goodput test                                     and ``FAIL 2141284159: at least 20 faults of each kind on every port``
 ==================================== ================================================ ==========================================================================================
 
 The ``+break=payload`` plusarg corrupts the reference byte of the first read packet that would otherwise pass after five good responses. The payload row above was run on the FPGA face in Icarus.

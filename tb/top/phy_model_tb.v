@@ -265,6 +265,22 @@ module phy_model_tb;
     realtime span;
     realtime expected_span;
 
+    // random drops and duplicates, counted against the frames that arrive
+    integer good_before;
+    integer delivered_before;
+    integer drawn [0:3];
+
+    task queue_short_frame;
+        integer n;
+        begin
+            for (n = 0; n < 64; n = n + 1) begin
+                random_state = next_random(random_state);
+                u_phy.queue_byte(random_state[7:0]);
+            end
+            u_phy.queue_end(1'b0);
+        end
+    endtask
+
     initial begin
         delivered = 0;
         delivered_ok = 0;
@@ -347,6 +363,31 @@ module phy_model_tb;
         queue_random_frame;
         settle;
         check(mac_bad == 1, "bad fcs seen by the mac side");
+
+        // drops and duplicates at random in both directions, at the release rate
+        // of requests; the content of these frames is not recorded or compared
+        good_before = mac_good;
+        delivered_before = delivered;
+        drawn[0] = u_phy.rx_frames_dropped;
+        drawn[1] = u_phy.rx_frames_duplicated;
+        drawn[2] = u_phy.tx_frames_dropped;
+        drawn[3] = u_phy.tx_frames_duplicated;
+        u_phy.set_rates(9216, 9216, 9216, 9216);
+        for (k = 0; k < 160; k = k + 1)
+            queue_short_frame;
+        settle;
+        u_phy.set_rates(0, 0, 0, 0);
+        drawn[0] = u_phy.rx_frames_dropped - drawn[0];
+        drawn[1] = u_phy.rx_frames_duplicated - drawn[1];
+        drawn[2] = u_phy.tx_frames_dropped - drawn[2];
+        drawn[3] = u_phy.tx_frames_duplicated - drawn[3];
+        $display("random faults of 160 frames: %0d and %0d toward the design, %0d and %0d from it",
+                 drawn[0], drawn[1], drawn[2], drawn[3]);
+        check(mac_good - good_before == 160 - drawn[0] + drawn[1], "random faults toward the design counted");
+        check(delivered - delivered_before == mac_good - good_before - drawn[2] + drawn[3],
+              "random faults from the design counted");
+        for (k = 0; k < 4; k = k + 1)
+            check(drawn[k] > 0 && drawn[k] < 80, "random fault rate applied");
 
         check(u_phy.errors == 0, "no errors in the PHY model");
         if (u_phy.errors != 0)

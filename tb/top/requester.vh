@@ -11,6 +11,7 @@
     localparam MODE_MTU    = 2;
     localparam MODE_ATOMIC = 3;
     localparam MODE_MIX    = 4;
+    localparam MODE_MTU_MIX = 5;
 
     localparam FORCE_NONE     = 0;
     localparam FORCE_SKIP     = 1;
@@ -34,6 +35,7 @@
     localparam [63:0] MOVING_VA   = 64'h0000_0003_0000_0000;
     localparam [31:0] MOVING_LENGTH = 32'h0010_0000;
     localparam [31:0] MOVING_RKEY = 32'h30BE_0003;
+    localparam [63:0] SHARED_VA   = ATOMIC_VA + 64'h8000;
 
     reg [26:0] moving_phys;
 
@@ -67,6 +69,7 @@
     reg        qp_rearm_wanted [0:QPS-1];
     reg [63:0] qp_progress [0:QPS-1];
     reg [63:0] qp_grace    [0:QPS-1];
+    reg [63:0] qp_moved    [0:QPS-1];
     integer    qp_completed [0:QPS-1];
     integer    qp_last_nak [0:QPS-1];
     integer    qp_seq_naks [0:QPS-1];
@@ -76,6 +79,16 @@
     integer    qp_late_nak [0:QPS-1];
     reg [23:0] qp_late_nak_psn [0:QPS-1];
     reg [31:0] qp_random   [0:QPS-1];
+    reg        qp_shared   [0:QPS-1];
+
+    // first acknowledges of atomics on the shared word, checked as one history
+    localparam SHARED_LOG = 8192;
+    reg [2:0]  shared_kind    [0:SHARED_LOG-1];
+    reg [63:0] shared_value   [0:SHARED_LOG-1];
+    reg [63:0] shared_swap    [0:SHARED_LOG-1];
+    reg [63:0] shared_compare [0:SHARED_LOG-1];
+    integer    shared_count;
+    reg [63:0] shared_latest;
 
     // per request, indexed by QP and sequence number
     reg        rq_valid  [0:QPS*HISTORY-1];
@@ -100,6 +113,7 @@
     integer    port_gaps       [0:3];
     integer    port_frames     [0:3];
     integer    port_stale      [0:3];
+    integer    port_atomics    [0:3];
     integer    timeouts;
     integer    resends;
     integer    responses_checked;
@@ -185,6 +199,7 @@
             qp_rearm_wanted[q] = 1'b0;
             qp_progress[q] = 64'd0;
             qp_grace[q] = 64'd0;
+            qp_moved[q] = 64'd0;
             qp_completed[q] = 0;
             qp_last_nak[q] = 0;
             qp_seq_naks[q] = 0;
@@ -194,6 +209,7 @@
             qp_late_nak[q] = 0;
             qp_late_nak_psn[q] = 24'd0;
             qp_random[q] = 32'h9E37_79B9 ^ (q * 32'h0001_0193) ^ 32'h1;
+            qp_shared[q] = 1'b0;
         end
         for (q = 0; q < QPS * HISTORY; q = q + 1)
             rq_valid[q] = 1'b0;
@@ -204,7 +220,10 @@
             port_gaps[p] = 0;
             port_frames[p] = 0;
             port_stale[p] = 0;
+            port_atomics[p] = 0;
         end
+        shared_count = 0;
+        shared_latest = 64'd0;
         timeouts = 0;
         resends = 0;
         responses_checked = 0;
@@ -294,7 +313,8 @@
             r = slot_of(qp, qp_next[qp]);
             draw(qp, value);
             kind = `KIND_READ;
-            if (qp_mode[qp] == MODE_ATOMIC || (qp_mode[qp] == MODE_MIX && value[1:0] == 2'd0))
+            if (qp_mode[qp] == MODE_ATOMIC || (qp_mode[qp] == MODE_MIX && value[1:0] == 2'd0) ||
+                (qp_mode[qp] == MODE_MTU_MIX && value[5:3] == 3'd0))
                 kind = value[2] ? `KIND_CMP_SWAP : `KIND_FETCH_ADD;
             rq_valid[r] = 1'b1;
             rq_kind[r] = kind;
@@ -307,7 +327,7 @@
                 draw(qp, value);
                 if (qp_force[qp] == FORCE_BEYOND)
                     length = (qp_force_count[qp] >= 9) ? 16 * MTU : 0;
-                else if (qp_mode[qp] == MODE_MTU)
+                else if (qp_mode[qp] == MODE_MTU || qp_mode[qp] == MODE_MTU_MIX)
                     length = MTU * (1 + value % (qp_max_len[qp] / MTU));
                 else
                     length = qp_min_len[qp] + value % (qp_max_len[qp] - qp_min_len[qp] + 1);
@@ -329,6 +349,14 @@
                 rq_phys[r] = phys_of(rq_va[r]);
                 predicted = atomic_expect(qp, qp_next[qp]);
                 rq_compare[r] = value[3] ? predicted : predicted ^ 64'h10;
+                // the shared word only grows, so that its history can be put in order
+                if (qp_shared[qp]) begin
+                    rq_va[r] = SHARED_VA;
+                    rq_swap[r] = 64'd1 + value[11:4];
+                    rq_compare[r] = value[3] ? shared_latest : shared_latest + 64'd1;
+                    if (kind == `KIND_CMP_SWAP)
+                        rq_swap[r] = rq_compare[r] + 64'd1 + value[11:4];
+                end
             end
             rq_phys[r] = phys_of(rq_va[r]);
 
@@ -588,6 +616,7 @@
     task note_progress(input integer qp);
         begin
             qp_progress[qp] = $time;
+            qp_moved[qp] = $time;
             qp_retry[qp] = 1'b0;
         end
     endtask
@@ -846,6 +875,8 @@
                         fail("atomic acknowledge syndrome");
                     if (order_of(qp, seq, 0) == ORDER_DUP)
                         want = rq_result[r];
+                    else if (qp_shared[qp])
+                        want = value;
                     else
                         want = atomic_expect(qp, seq);
                     if (rq_sends[r] > 1 && value == want)
@@ -861,10 +892,13 @@
                     case (order_of(qp, seq, 0))
                         ORDER_IN: begin
                             rq_result[r] = value;
-                            if (!qp_passive[qp])
+                            if (qp_shared[qp])
+                                shared_note(r, value);
+                            else if (!qp_passive[qp])
                                 ref_write_dword(rq_phys[r], atomic_apply(rq_kind[r], want, rq_swap[r], rq_compare[r]));
                             rq_received[r] = 1;
                             atomics_done = atomics_done + 1;
+                            port_atomics[port] = port_atomics[port] + 1;
                             port_packets[port] = port_packets[port] + 1;
                             note_progress(qp);
                             if (rq_expect[r] != 8'h00)
@@ -876,6 +910,22 @@
                     endcase
                 end
             end
+        end
+    endtask
+
+    task shared_note(input integer r, input [63:0] value);
+        reg [63:0] after;
+        begin
+            if (shared_count < SHARED_LOG) begin
+                shared_kind[shared_count] = rq_kind[r];
+                shared_value[shared_count] = value;
+                shared_swap[shared_count] = rq_swap[r];
+                shared_compare[shared_count] = rq_compare[r];
+            end
+            shared_count = shared_count + 1;
+            after = atomic_apply(rq_kind[r], value, rq_swap[r], rq_compare[r]);
+            if (after > shared_latest)
+                shared_latest = after;
         end
     endtask
 

@@ -338,39 +338,436 @@
         end
     endtask
 
-    task test_goodput;
+    // fault draws per port and kind
+    localparam FAULT_REQUEST_DROP  = 0;
+    localparam FAULT_REQUEST_DUP   = 1;
+    localparam FAULT_RESPONSE_DROP = 2;
+    localparam FAULT_RESPONSE_DUP  = 3;
+
+    function integer phy_faults(input integer port, input integer kind);
+        case (port * 4 + kind)
+            0:  phy_faults = u_phy0.rx_frames_dropped;
+            1:  phy_faults = u_phy0.rx_frames_duplicated;
+            2:  phy_faults = u_phy0.tx_frames_dropped;
+            3:  phy_faults = u_phy0.tx_frames_duplicated;
+            4:  phy_faults = u_phy1.rx_frames_dropped;
+            5:  phy_faults = u_phy1.rx_frames_duplicated;
+            6:  phy_faults = u_phy1.tx_frames_dropped;
+            7:  phy_faults = u_phy1.tx_frames_duplicated;
+            8:  phy_faults = u_phy2.rx_frames_dropped;
+            9:  phy_faults = u_phy2.rx_frames_duplicated;
+            10: phy_faults = u_phy2.tx_frames_dropped;
+            11: phy_faults = u_phy2.tx_frames_duplicated;
+            12: phy_faults = u_phy3.rx_frames_dropped;
+            13: phy_faults = u_phy3.rx_frames_duplicated;
+            14: phy_faults = u_phy3.tx_frames_dropped;
+            default: phy_faults = u_phy3.tx_frames_duplicated;
+        endcase
+    endfunction
+
+    function integer phy_requests_sent(input integer port);
+        case (port)
+            0: phy_requests_sent = u_phy0.rx_frames_sent + u_phy0.rx_frames_duplicated;
+            1: phy_requests_sent = u_phy1.rx_frames_sent + u_phy1.rx_frames_duplicated;
+            2: phy_requests_sent = u_phy2.rx_frames_sent + u_phy2.rx_frames_duplicated;
+            default: phy_requests_sent = u_phy3.rx_frames_sent + u_phy3.rx_frames_duplicated;
+        endcase
+    endfunction
+
+    // packets that the responder sends again: a read packet or atomic acknowledge
+    // at or behind the highest PSN already sent for its QP
+    reg [23:0] replay_psn [0:QPS-1];
+    reg        replay_seen [0:QPS-1];
+    integer    port_replays [0:3];
+
+    initial begin : replay_init
         integer q;
+        for (q = 0; q < QPS; q = q + 1)
+            replay_seen[q] = 1'b0;
+        for (q = 0; q < 4; q = q + 1)
+            port_replays[q] = 0;
+    end
+
+`ifndef NETLIST
+    always @(posedge dut.u_core.clk) begin : replay_watch
         integer p;
-        real    rate;
-        real    target;
+        integer q;
+        reg [`PKT_W-1:0] command;
+        reg [23:0] behind;
+        for (p = 0; p < 4; p = p + 1)
+            if (dut.u_core.u_scheduler.pkt_valid[p] && dut.u_core.u_scheduler.pkt_ready[p]) begin
+                command = dut.u_core.u_scheduler.pkt[p * `PKT_W +: `PKT_W];
+                q = command[`PKT_QP];
+                behind = replay_psn[q] - command[`PKT_PSN];
+                if (command[`PKT_KIND] != `PKT_ACK) begin
+                    if (replay_seen[q] && !behind[23]) begin
+                        port_replays[p] = port_replays[p] + 1;
+                    end else begin
+                        replay_psn[q] = command[`PKT_PSN];
+                        replay_seen[q] = 1'b1;
+                    end
+                end
+            end
+    end
+`endif
+
+    // window start figures
+    integer window_faults [0:15];
+    integer window_replays [0:3];
+    integer window_atomics [0:3];
+    reg [63:0] window_begin;
+
+    task window_open;
+        integer p;
+        integer q;
         begin
-            // 95% of the wire ceiling, a middle packet's 1,024 payload bytes in 1,106 bytes of wire time
-            target = 0.95 * 125.0 * 1024.0 / 1106.0;
+            window_begin = $time;
+            for (p = 0; p < 4; p = p + 1) begin
+                goodput_start[p] = port_bytes[p];
+                window_replays[p] = port_replays[p];
+                window_atomics[p] = port_atomics[p];
+            end
+            for (p = 0; p < 16; p = p + 1)
+                window_faults[p] = phy_faults(p / 4, p % 4);
+        end
+    endtask
+
+    function real window_goodput(input integer port);
+        window_goodput = (port_bytes[port] - goodput_start[port]) * 1000.0 / ($time - window_begin);
+    endfunction
+
+    // 95% of the wire ceiling, a middle packet's 1,024 payload bytes in 1,106 bytes of wire time
+    function real goodput_bound(input dummy);
+        goodput_bound = 0.95 * 125.0 * 1024.0 / 1106.0;
+    endfunction
+
+    // longest wait for an in-order response, per port
+    reg        stall_watch = 1'b0;
+    reg [63:0] stall_max [0:3];
+    integer    stall_qp  [0:3];
+
+    initial begin : stall_sampler
+        integer q;
+        reg [63:0] since;
+        forever begin
+            #5000;
+            if (stall_watch)
+                for (q = 0; q < QPS; q = q + 1)
+                    if (qp_state[q] == QP_RUNNING && qp_next[q] != qp_first[q]) begin
+                        since = $time - (qp_moved[q] > window_begin ? qp_moved[q] : window_begin);
+                        if (since > stall_max[qp_port[q]]) begin
+                            stall_max[qp_port[q]] = since;
+                            stall_qp[qp_port[q]] = q;
+                        end
+                    end
+        end
+    end
+
+    task stall_open;
+        integer p;
+        begin
+            for (p = 0; p < 4; p = p + 1) begin
+                stall_max[p] = 64'd0;
+                stall_qp[p] = -1;
+            end
+            stall_watch = 1'b1;
+        end
+    endtask
+
+    task stall_close(input [3:0] ports, input integer limit_us);
+        integer p;
+        begin
+            stall_watch = 1'b0;
+            for (p = 0; p < 4; p = p + 1)
+                if (ports[p]) begin
+                    $display("port %0d: longest wait for an in-order response %0d us (qp %0d)", p, stall_max[p] / 1000,
+                             stall_qp[p]);
+                    check(stall_max[p] < limit_us * 1000, "every QP answered in order within the stall limit");
+                end
+        end
+    endtask
+
+    // release load
+    task release_traffic(input integer limit);
+        integer q;
+        begin
             for (q = 0; q < QPS; q = q + 1) begin
-                qp_traffic(q, MODE_MTU, MTU, 4 * MTU, goodput_limit, 24'h000010 + q * 24'h010000);
+                qp_traffic(q, MODE_MTU_MIX, MTU, 16 * MTU, limit, 24'h000010 + q * 24'h010000);
                 if (q % 16 == 5)
                     qp_npsn[q] = 24'hFFFF00;
             end
             timeout_ns = 64'd3000000;
             configure_all(0, QPS, 1);
             host_wait_links(4'hF);
-            for (p = 0; p < 4; p = p + 1)
-                set_rates(p, 64, 64, 64, 64);
             requests_lost = 1'b1;
+        end
+    endtask
+
+    task test_goodput;
+        integer p;
+        integer k;
+        integer drawn [0:3];
+        integer replays;
+        integer request_drop;
+        integer request_dup;
+        integer response_drop;
+        integer response_dup;
+        real    rate;
+        begin
+            // release fault rates
+            if (!$value$plusargs("request_drop=%d", request_drop))
+                request_drop = 9216;
+            if (!$value$plusargs("request_dup=%d", request_dup))
+                request_dup = 9216;
+            if (!$value$plusargs("response_drop=%d", response_drop))
+                response_drop = 1216;
+            if (!$value$plusargs("response_dup=%d", response_dup))
+                response_dup = 1216;
+            release_traffic(goodput_limit);
+            for (p = 0; p < 4; p = p + 1)
+                set_rates(p, request_drop, request_dup, response_drop, response_dup);
             start_qps(0, QPS);
             run_for(warmup_us * 1000);
-            for (p = 0; p < 4; p = p + 1)
-                goodput_start[p] = port_bytes[p];
+            window_open;
             run_for(window_us * 1000);
             for (p = 0; p < 4; p = p + 1) begin
-                rate = (port_bytes[p] - goodput_start[p]) * 1.0 / window_us;
-                $display("goodput port %0d: %0.2f MB/s over %0d us (%0d duplicates, %0d gaps)", p, rate,
-                         window_us, port_duplicates[p], port_gaps[p]);
-                check(rate >= target, "goodput of at least 109.95 MB/s");
+                rate = window_goodput(p);
+                for (k = 0; k < 4; k = k + 1)
+                    drawn[k] = phy_faults(p, k) - window_faults[4 * p + k];
+                replays = port_replays[p] - window_replays[p];
+                $display("goodput port %0d: %0.2f MB/s over %0d us, %0d atomics", p, rate, window_us,
+                         port_atomics[p] - window_atomics[p]);
+                $display("faults port %0d: requests %0d lost, %0d doubled; responses %0d lost, %0d doubled; %0d packets replayed",
+                         p, drawn[FAULT_REQUEST_DROP], drawn[FAULT_REQUEST_DUP], drawn[FAULT_RESPONSE_DROP],
+                         drawn[FAULT_RESPONSE_DUP], replays);
+                check(rate >= goodput_bound(0), "goodput of at least 109.95 MB/s");
+                for (k = 0; k < 4; k = k + 1)
+                    check(drawn[k] >= 20, "at least 20 faults of each kind on every port");
+                check(replays >= 20, "at least 20 packets replayed on every port");
             end
             for (p = 0; p < 4; p = p + 1)
                 set_rates(p, 0, 0, 0, 0);
-            drain(20000000);
+            drain(40000000);
+            check_atomic_words(0, QPS);
+        end
+    endtask
+
+    // R1: atomics at line rate on port 3 beside reads on ports 0 to 2
+    task test_atomic_load;
+        integer q;
+        integer p;
+        integer shared;
+        integer read_qps;
+        integer stall_us;
+        integer timeout_us;
+        integer done;
+        integer limit_count;
+        real    rate;
+        reg [63:0] expect_word;
+        reg [31:0] value;
+        reg [31:0] executed;
+        reg [31:0] accepted;
+        reg [31:0] received;
+        reg [31:0] dropped;
+        reg [31:0] queued;
+        reg [31:0] refused;
+        begin
+            if (!$value$plusargs("read_qps=%d", read_qps))
+                read_qps = 8;
+            if (!$value$plusargs("timeout_us=%d", timeout_us))
+                timeout_us = 400;
+            if (!$value$plusargs("stall_us=%d", stall_us))
+                stall_us = timeout_us + 1000;
+            shared = 0;
+            for (q = 0; q < QPS; q = q + 1)
+                if (q % 4 == 3) begin
+                    qp_traffic(q, MODE_ATOMIC, 8, 8, 8, 24'h000010 + q * 24'h010000);
+                    qp_shared[q] = shared < 8;
+                    shared = shared + 1;
+                end else if (q / 4 < read_qps) begin
+                    qp_traffic(q, MODE_MTU, MTU, 2 * MTU, 2, 24'h000010 + q * 24'h010000);
+                end
+            qp_npsn[7] = 24'hFFFFFC;
+            timeout_ns = timeout_us * 1000;
+            configure_all(0, 4 * read_qps, 1);
+            configure_all(4 * read_qps + 3, QPS / 4 - read_qps, 4);
+            host_wait_links(4'hF);
+            host_write(phys_of(SHARED_VA), 32'd0);
+            host_write(phys_of(SHARED_VA) + 4, 32'd0);
+            requests_lost = 1'b1;
+
+            start_qps(0, QPS);
+            run_for(warmup_us * 1000);
+            window_open;
+            stall_open;
+            run_for(window_us * 1000);
+            stall_close(4'hF, stall_us);
+            for (p = 0; p < 3; p = p + 1) begin
+                rate = window_goodput(p);
+                $display("goodput port %0d: %0.2f MB/s over %0d us", p, rate, window_us);
+                check(rate >= goodput_bound(0), "goodput of at least 109.95 MB/s beside line-rate atomics");
+            end
+            done = port_atomics[3] - window_atomics[3];
+            limit_count = window_us;
+            $display("atomics port 3: %0d completed in %0d us, %0.3f million a second against the start limit of 1.000",
+                     done, window_us, done * 1.0 / window_us);
+            // up to 16 credited atomics may have started before the window
+            check(done <= limit_count + 17, "atomics within the executor's start limit");
+            drain(2000000);
+
+            // resends queued before the last completions still reach the design
+            wait (u_phy3.queue_head == u_phy3.queue_tail);
+            run_for(20000);
+
+            // atomics executed once
+            read_counter(54, accepted);
+            read_counter(72, executed);
+            $display("atomics: %0d acknowledged in order, %0d accepted as new, %0d executed (%0d replayed)",
+                     atomics_done, accepted, executed, atomic_replays);
+            check(accepted == atomics_done && executed == atomics_done, "every atomic executed exactly once");
+            for (q = 3; q < QPS; q = q + 4)
+                if (!qp_shared[q]) begin
+                    expect_word = device_dword(phys_of(atomic_va_of(q)));
+                    check(expect_word == ref_dword(phys_of(atomic_va_of(q))), "atomic word in the device");
+                end
+            check_atomic_words(35, 1);
+            check_shared_history(expect_word);
+            check(device_dword(phys_of(SHARED_VA)) == expect_word, "shared word after its history");
+            ref_write_dword(phys_of(SHARED_VA), expect_word);
+            host_check(phys_of(SHARED_VA));
+
+            // port 3 frame accounting
+            read_counter(18, received);
+            read_counter(19, dropped);
+            read_counter(20, value);
+            read_counter(36, queued);
+            read_counter(37, refused);
+            $display("port 3 bridge: %0d frames sent, %0d committed, %0d dropped whole, %0d bad; parser %0d queued, %0d refused",
+                     phy_requests_sent(3), received, dropped, value, queued, refused);
+            check(received + dropped + value == phy_requests_sent(3), "every request frame committed or dropped and counted");
+            check(value == 0 && queued + refused == received, "every committed frame reaches the header queue");
+            check(dropped > 0, "atomics beyond the executor's rate dropped at the bridge");
+        end
+    endtask
+
+    // the shared word only grows, so its history is followed up from zero, and
+    // each value that an atomic saw must have been changed by exactly one of them
+    task check_shared_history(output [63:0] final_value);
+        integer n;
+        integer used;
+        integer changers;
+        integer changer;
+        integer steps;
+        reg [63:0] value;
+        reg placed [0:SHARED_LOG-1];
+        begin
+            check(shared_count <= SHARED_LOG, "shared word history fits its log");
+            for (n = 0; n < shared_count && n < SHARED_LOG; n = n + 1)
+                placed[n] = 1'b0;
+            value = 64'd0;
+            if (break_name == "shared")
+                value = 64'd1;
+            used = 0;
+            steps = 0;
+            changers = 1;
+            while (changers == 1) begin
+                changers = 0;
+                changer = 0;
+                for (n = 0; n < shared_count && n < SHARED_LOG; n = n + 1)
+                    if (!placed[n] && shared_value[n] == value) begin
+                        if (shared_kind[n] == `KIND_FETCH_ADD || shared_compare[n] == value) begin
+                            changers = changers + 1;
+                            changer = n;
+                        end else begin
+                            placed[n] = 1'b1;
+                            used = used + 1;
+                        end
+                    end
+                if (changers == 1) begin
+                    placed[changer] = 1'b1;
+                    used = used + 1;
+                    steps = steps + 1;
+                    value = atomic_apply(shared_kind[changer], value, shared_swap[changer], shared_compare[changer]);
+                end
+            end
+            $display("shared word: %0d atomics, %0d changed it, final value %0d", shared_count, steps, value);
+            check(changers == 0, "one atomic changes each value of the shared word");
+            check(used == shared_count, "every atomic on the shared word in its history");
+            if (changers != 0 || used != shared_count)
+                if (fail_prints <= 40)
+                    $display("  history stops at %0d with %0d of %0d atomics placed, %0d changing it", value, used,
+                             shared_count, changers);
+            final_value = value;
+        end
+    endtask
+
+    // one port loses link and receive clock in the middle of a response
+    task test_link_loss_load;
+        integer q;
+        integer p;
+        integer port;
+        integer outage_us;
+        integer lost_qps;
+        integer replays;
+        integer recovered;
+        integer completed_at_return [0:QPS-1];
+        real    rate;
+        reg [31:0] matched_before;
+        reg [31:0] matched_after;
+        reg [31:0] discarded;
+        reg [31:0] downs;
+        begin
+            if (!$value$plusargs("outage_us=%d", outage_us))
+                outage_us = 1500;
+            port = 1;
+            release_traffic(goodput_limit);
+            start_qps(0, QPS);
+            run_for(warmup_us * 1000);
+            window_open;
+            run_for(500000);
+
+            // mid-response
+            wait (u_phy1.in_frame);
+            #200;
+            link_down(port, 3);
+            $display("%0t: port %0d link and receive clock lost", $realtime, port);
+            read_counter(55, matched_before);
+            run_for(outage_us * 1000);
+            link_restore(port);
+            replays = port_replays[port];
+            for (q = 0; q < QPS; q = q + 1)
+                completed_at_return[q] = qp_completed[q];
+            $display("%0t: port %0d link restored", $realtime, port);
+            host_wait_links(4'hF);
+            run_for(window_us * 1000 - ($time - window_begin));
+            for (p = 0; p < 4; p = p + 1)
+                if (p != port) begin
+                    rate = window_goodput(p);
+                    $display("goodput port %0d: %0.2f MB/s over %0d us with port %0d down for %0d us", p, rate, window_us,
+                             port, outage_us);
+                    check(rate >= goodput_bound(0), "goodput of at least 109.95 MB/s beside a lost link");
+                end
+            drain(40000000);
+
+            // recovery of the lost port
+            lost_qps = 0;
+            recovered = 0;
+            for (q = 0; q < QPS; q = q + 1)
+                if (qp_port[q] == port) begin
+                    lost_qps = lost_qps + 1;
+                    if (qp_completed[q] > completed_at_return[q])
+                        recovered = recovered + 1;
+                end
+            read_counter(55, matched_after);
+            read_counter(6 * port + 4, discarded);
+            read_counter(6 * port + 5, downs);
+            $display("port %0d after the link returned: %0d of %0d QPs completed, %0d packets replayed, %0d duplicates matched",
+                     port, recovered, lost_qps, port_replays[port] - replays, matched_after - matched_before);
+            $display("port %0d: %0d frames discarded at link loss, %0d link-down events", port, discarded, downs);
+            check(recovered == lost_qps, "every QP of the lost port completes after the link returns");
+            check(port_replays[port] > replays && matched_after > matched_before, "the lost port recovers through replays");
+            check(downs >= 1, "link loss counted");
+            check_atomic_words(0, QPS);
         end
     endtask
 
@@ -864,13 +1261,14 @@
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         if (!$value$plusargs("max_us=%d", max_us))
-            max_us = (test_name == "goodput") ? 40000 : (test_name == "sdram_hold") ? 110000 : 3000;
+            max_us = (test_name == "goodput") ? 80000 : (test_name == "link_loss_load") ? 60000 :
+                     (test_name == "sdram_hold") ? 110000 : (test_name == "atomic_load") ? 10000 : 3000;
         if (!$value$plusargs("window_us=%d", window_us))
-            window_us = 4000;
+            window_us = (test_name == "goodput") ? 20000 : (test_name == "link_loss_load") ? 3000 : 400;
         if (!$value$plusargs("warmup_us=%d", warmup_us))
-            warmup_us = 1500;
+            warmup_us = (test_name == "atomic_load") ? 150 : 2000;
         if (!$value$plusargs("limit=%d", goodput_limit))
-            goodput_limit = 4;
+            goodput_limit = 2;
         quiet = !$test$plusargs("verbose");
         if (!$value$plusargs("trace_qp=%d", trace_qp))
             trace_qp = -1;
@@ -892,6 +1290,8 @@
             force tb_top.control_pins[0] = 1'bx;
         if (test_name == "smoke") test_smoke;
         else if (test_name == "goodput") test_goodput;
+        else if (test_name == "atomic_load") test_atomic_load;
+        else if (test_name == "link_loss_load") test_link_loss_load;
         else if (test_name == "rewind_post") test_rewind_post;
         else if (test_name == "sdram_reset_atomic") test_sdram_reset_atomic;
         else if (test_name == "short_resets") test_short_resets;
