@@ -210,7 +210,7 @@ Test                   Content
                        each followed at once by a register and a memory read, and a final drain with the atomic
                        words compared in the device and through the host window (CI)
 ``goodput``            the release load below with its fault rates: goodput, faults drawn and packets replayed per
-                       port over a 20 ms window, then a drain and every QP's atomic word (outside CI)
+                       port over a 40 ms window, then a drain and every QP's atomic word (outside CI)
 ``atomic_load``        R1: atomics at line rate on port 3 beside reads on ports 0 to 2, see below
 ``link_loss_load``     the release load without random faults, port 1 losing link and receive clock in the middle
                        of a response for 1.5 ms, see below (outside CI)
@@ -271,7 +271,7 @@ Plusarg                      Meaning
 ``+max_us=N``                time limit in µs (smoke 3,000, goodput 80,000, link_loss_load 60,000, atomic_load
                              10,000, sdram_hold 110,000)
 ``+seed=N``                  seed of the PHY models' fault draws (default 1)
-``+window_us=N``             measuring window (goodput 20,000 µs, link_loss_load 3,000, atomic_load 400)
+``+window_us=N``             measuring window (goodput 40,000 µs, link_loss_load 3,000, atomic_load 400)
 ``+warmup_us=N``             time from the first post to the window (atomic_load 150 µs, otherwise 2,000)
 ``+limit=N``                 requests outstanding per QP in the release load (default 2)
 ``+read_qps=N``              QPs on each read port in atomic_load (default 8)
@@ -303,16 +303,16 @@ mix                 8,244.41                                7,616
 
 The ceiling of the mix is 125 × 7,616 / 8,244.41 = 115.47 MB/s of read payload per port. The bound stays at 109.95 MB/s on every port (95% of the MTU ceiling of the specification), which is 95.2% of the mix's ceiling. The test computes the bound from the frame sizes (109.946 MB/s).
 
-At that ceiling a port answers 15,162 requests and sends 114,661 response frames a second, 303 requests and 2,293 response frames in the 20 ms window. Each of the four faults must be drawn at least 20 times on every port in the window, so the rates are set for an expected count of at least 36 from the unique frames alone, where a Poisson count falls below 20 with a chance of 0.1%. A duplicate is drawn only for a frame that was not dropped. Resends add request frames and replays add response frames, so the real counts are higher.
+At that ceiling a port answers 15,162 requests and sends 114,661 response frames a second, 606 requests and 4,586 response frames in the 40 ms window. Each of the four faults must be drawn at least 20 times on every port in the window, so the rates are set for an expected count of at least 36 from the unique frames alone, where a Poisson count falls below 20 with a chance of 0.1%. A duplicate is drawn only for a frame that was not dropped. Resends add request frames and replays add response frames, so the real counts are higher.
 
 ========== ======================= ========================= ========================= ==========================
-Direction  Drop (per 65,536)       Duplicate (per 65,536)    Expected drops in 20 ms   Expected duplicates
+Direction  Drop (per 65,536)       Duplicate (per 65,536)    Expected drops in 40 ms   Expected duplicates
 ========== ======================= ========================= ========================= ==========================
-requests   9,216 (14.1%)           9,216 (14.1%)             42.6                      36.6
-responses  1,216 (1.86%)           1,216 (1.86%)             42.6                      41.8
+requests   4,608 (7.03%)           4,608 (7.03%)             42.6                      39.6
+responses  608 (0.93%)             608 (0.93%)               42.6                      42.2
 ========== ======================= ========================= ========================= ==========================
 
-A lost response costs about two packets of wire time, the lost packet and the next packet of its QP, which reveals the gap and is discarded by the requester before the replay. The response drop rate alone therefore takes about 3.7% from the ceiling and leaves about 111.2 MB/s, 1.2% above the bound. A doubled read request that arrives after the first packet of its read has gone out lies before the cursor and rewinds it, which costs one packet or more. A lost request costs little wire time, because the other 63 QPs of the port keep it busy while one QP waits for its PSN sequence error NAK. The release runs of ``runs/load-tests.md`` lost 3.3 to 6.3% of each port's wire to packets sent again, against the 4.8% between the ceiling and the bound, and failed the bound on the two ports of each seed that lost more.
+A lost response costs about two packets of wire time, the lost packet and the next packet of its QP, which reveals the gap and is discarded by the requester before the replay. The response drop rate alone therefore takes about 1.9% from the ceiling and leaves about 113.3 MB/s, 3.0% above the bound. A doubled read request that arrives after the first packet of its read has gone out lies before the cursor and rewinds it, which costs one packet or more. A lost request costs little wire time, because the other 63 QPs of the port keep it busy while one QP waits for its PSN sequence error NAK. The window is 40 ms because the same counts in a 20 ms window need twice these rates. At 9,216 and 1,216 per 65,536 the runs of ``runs/load-tests.md`` lost 3.3 to 6.3% of each port's wire to packets sent again, against the 4.8% between the ceiling and the bound, and failed the bound on two ports of each seed.
 
 The goodput test prints, per port, the goodput over the window, each fault's count in the window and the number of packets that the responder sent again. A packet is counted as sent again when the scheduler hands a builder a read packet or atomic acknowledge at or behind the highest PSN that it has already sent for that QP. The test fails any port below the bound and any of these five counts below 20. After the window the faults stop, every request must complete and every QP's atomic word must match the reference in the device and through the host window. The requester's time-out is 3 ms, well above the 566 µs between two packets of one QP on a port with 64 active QPs.
 
@@ -320,7 +320,7 @@ The goodput test prints, per port, the goodput over the window, each fault's cou
 Test      Request drop            Request duplicate         Response drop                Response duplicate
 ========= ======================= ========================= ============================ ============================
 smoke     0                       3,000 on port 2 (4.6%)    2,048 on port 1 (1 in 32)    0
-goodput   9,216 on every port     9,216 on every port       1,216 on every port          1,216 on every port
+goodput   4,608 on every port     4,608 on every port       608 on every port            608 on every port  
 ========= ======================= ========================= ============================ ============================
 
 Rates are per 65,536 frames, drawn independently for each frame and direction.

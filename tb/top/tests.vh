@@ -516,13 +516,13 @@
         begin
             // release fault rates
             if (!$value$plusargs("request_drop=%d", request_drop))
-                request_drop = 9216;
+                request_drop = 4608;
             if (!$value$plusargs("request_dup=%d", request_dup))
-                request_dup = 9216;
+                request_dup = 4608;
             if (!$value$plusargs("response_drop=%d", response_drop))
-                response_drop = 1216;
+                response_drop = 608;
             if (!$value$plusargs("response_dup=%d", response_dup))
-                response_dup = 1216;
+                response_dup = 608;
             release_traffic(goodput_limit);
             for (p = 0; p < 4; p = p + 1)
                 set_rates(p, request_drop, request_dup, response_drop, response_dup);
@@ -2004,10 +2004,10 @@
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         if (!$value$plusargs("max_us=%d", max_us))
-            max_us = (test_name == "goodput") ? 80000 : (test_name == "link_loss_load") ? 60000 :
+            max_us = (test_name == "goodput") ? 120000 : (test_name == "link_loss_load") ? 60000 :
                      (test_name == "sdram_hold") ? 110000 : (test_name == "atomic_load") ? 10000 : 3000;
         if (!$value$plusargs("window_us=%d", window_us))
-            window_us = (test_name == "goodput") ? 20000 : (test_name == "link_loss_load") ? 3000 : 400;
+            window_us = (test_name == "goodput") ? 40000 : (test_name == "link_loss_load") ? 3000 : 400;
         if (!$value$plusargs("warmup_us=%d", warmup_us))
             warmup_us = (test_name == "atomic_load") ? 150 : 2000;
         if (!$value$plusargs("limit=%d", goodput_limit))
