@@ -65,8 +65,8 @@ The plan was reviewed before design work against the requirements alone, by work
    * - R11
      - A double error in a descriptor read by the scheduler has no action, so the scheduler fetches a corrupt address or waits forever.
      - moderate
-     - Remote operational error NAK at the cursor PSN, QP to error, counted.
-     - directed test ecc: fails (no operational error NAK and no double error counted), open
+     - Remote operational error NAK at the cursor PSN, QP to error, counted. Every other SECDED memory has its action on a double error and counts its corrected and uncorrectable errors (specification, memory errors).
+     - directed test ecc, passing: the descriptor NAK and the ring counters, and one injected error in each other memory with its action and its ECC_COUNT register (runs/ecc-counters.md)
    * - R12
      - The pin plan relied on a 2.5 V FIFO bridge and left 10 free 3.3 V pins for 15 signals.
      - moderate

@@ -83,6 +83,8 @@ Address    Name            Access Reset        Meaning
 0x0620     TRACE_STATUS    RO     0x8          trace state, flags and drop total
 0x0624     TRACE_POINTER   RO     0x7000000    host address of the next trace stripe
 0x0800+4i  COUNTER[i]      RO     0            event counters, i from 0 to 95
+0x0A00+4i  ECC_COUNT[i]    RO     0            [15:0] corrected, [31:16] uncorrectable errors of memory kind i,
+                                               i from 0 to 6
 ========== =============== ====== ============ =============================================================
 
 The fields of the trace registers are given in the trace capture chapter.
@@ -144,3 +146,23 @@ Index    Counter
 80       memory errors
 81       refreshes
 ======== ===============================================================================
+
+ECC counts
+----------
+
+Each ECC_COUNT register holds one pair of 16-bit counters for one kind of memory, corrected errors in bits 15 to 0 and uncorrectable errors in bits 31 to 16. They saturate at 0xFFFF instead of wrapping, so a storm of errors never reads as a small count. Both halves are sampled in one cycle. They are cleared by the core reset. The rule for which reads count, and the action on an uncorrectable error, are given in the memory errors section of the specification. The ring's errors are in counters 62 and 63, which count every valid entry of a pipeline read and every descriptor read.
+
+===== ================================================================================
+Index Memories
+===== ================================================================================
+0     header queues of the four parsers
+1     QP state table
+2     MR table and the two generation copies of the validator
+3     scheduler context and connection tables and the active-QP lists
+4     atomic executor command queue
+5     payload buffers of the four builders
+6     trace FIFO, three banks
+===== ================================================================================
+
+The four parsers share one pair and so do the four builders. A count per port would cost six more pairs and a wider read path for no action that differs by port, and a failing payload buffer still shows in its port's counter 40 + 3p + 1. Each parser and builder runs on its own gated clock and sends its events as toggles, which the core counts on the ungated clock, so a gate that closes right after an event never has it counted twice.
+

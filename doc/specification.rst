@@ -273,6 +273,38 @@ Syndrome  Name                      Sent for                                    
 
 Every NAK is an acknowledge packet (opcode 0x11) with MSN 0.
 
+Memory errors
+-------------
+
+Every SRAM of the chip RTL stores (72,64) SECDED words through its wrapper. A single-bit error is corrected on the read and the unit goes on with the corrected data. What an uncorrectable (double) error does depends on the memory:
+
+=========================== ============ =======================================================================
+Memory                      Unit         Uncorrectable error
+=========================== ============ =======================================================================
+ring, pipeline read         validator    the entry is left out of the duplicate search, so a duplicate that
+                                         only it matched is dropped (counter 56)
+ring, descriptor read       validator    remote operational error NAK at the cursor PSN, QP to error (counter 67)
+QP state table              validator    the header is dropped (counter 61) and the word is not written back,
+                                         so every header of the QP is dropped until the host rearms or resets it
+MR table                    validator    the request fails its access check: remote access error NAK, QP to error
+generation copies           validator    the read packet or duplicate that finds a changed generation gets a
+                                         remote access error NAK, QP to error (counter 68)
+context and connection      scheduler    none, the row is used as decoded
+tables, active-QP lists
+command queue               executor     the command is dropped and the executor takes no further command
+header queue                parser       the header is dropped
+payload buffer              builder      the packet is dropped as after a memory error (counter 40 + 3p + 1)
+trace FIFO                  trace        the record is spilled as read and TRACE_STATUS bit 5 is set
+=========================== ============ =======================================================================
+
+A dropped header or packet is lost as if on the wire, and the requester's retry recovers it. Every other error needs the host. A QP state or MR entry is written whole by a rearm or an MR write, which clears the error. An MR write also rewrites both generation copies of that MR, and it reads the old entry first to step the generation. When that read has a double error in the generation field, the new generation can equal an older one, so a read accepted before the error may not see the change.
+
+The scheduler's rows are not acted on, because none of them can be rebuilt from other state. A context row holds the cursor, the tail, the answered-once pointer and the list flags, and a corrupt list link loses the QP that it pointed to without naming it. A connection row only addresses the response, and the requester drops a response whose addresses or QP number are not its own and retries. The host must rewrite a connection (CONN_GO) or, for a context row or a list link, reset the core domain when the scheduler's uncorrectable count rises.
+
+The executor stops because a command with an uncorrectable word may carry any host address, and its QP and sequence number, which the answer needs, may be wrong too. Operations already started finish and return their results. Atomics accepted afterwards hold their credits, so a port whose head header is an atomic is skipped once the credits are used up, and only a core reset restarts the executor.
+
+The errors are counted in the ECC_COUNT registers of the register chapter, and the ring's in counters 62 and 63. An error counts once per row read that a unit makes for a use: a header in the pipeline, a descriptor, a queued header, a queued command, a trace record, a context row for a command or a turn, a connection row for a packet, a list link for a pop, an MR entry for a header or an MR write. A row is uncorrectable when any of its words is, and corrected when none is and at least one word was corrected. Such a read counts even when its result is discarded later, for example a descriptor read that became stale or a header that is then dropped. Reads made without a use do not count. The ring counts only the valid entries of a pipeline read. The generation copy of the fetch engine is read every cycle and counts only in a cycle after a read packet compared it, and the pipeline's copy only in cycle 10 of a duplicate. A context row that an apply replaces with a newer row in flight does not count. The builder reads every row of a packet twice, once to check it and once to send it, and only the check counts.
+
 RoCE v2 subset
 --------------
 

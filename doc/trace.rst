@@ -89,7 +89,7 @@ TRACE_STATUS Meaning
 [2:0]        state: 0 idle, 1 arming (waiting for the spill to drain), 2 armed, 3 capturing, 4 stopped
 [3]          drained: no record in the FIFO, no stripe in progress and no gap marker pending
 [4]          the spill has wrapped since arming
-[5]          a record read from the FIFO had an uncorrectable ECC error
+[5]          a record read from the FIFO had an uncorrectable ECC error, which ECC_COUNT 6 also counts
 [6]          records have been lost and their gap marker is not yet written
 [31:8]       records dropped since arming, saturating at 2^24 - 1
 ============ ===========================================================================

@@ -223,7 +223,18 @@ Test                   Content
 ``mr_change``          R10: a duplicate after its MR was rewritten gets a remote access error NAK, and a read that
                        is going out when its MR changes ends with one
 ``ecc``                R11: a double error injected into the ring write of a queued entry gives a remote
-                       operational error NAK and is counted, and a single error is corrected and counted
+                       operational error NAK and is counted, and a single error is corrected and counted.
+                       Then one error is forced into a write of each other memory through the wrapper's
+                       inject port, and the test checks its action and its ECC_COUNT register: QP state
+                       (header dropped until a rearm), MR table and both generation copies (remote access
+                       error NAK), scheduler context (a field not in use, so only the count) and active list
+                       (a single error), parser queue (header dropped, answered after the resend), payload
+                       buffer (packet dropped and replayed), trace FIFO (TRACE_STATUS bit 5), executor queue
+                       (no memory operation, executor stopped until a core reset). The connection table and
+                       a double error in a list link are not injected, since the requester model would fail
+                       the misaddressed response and the lost QP would stop the test. Verilator builds leave
+                       the injections out and run the ring checks only, because with them compiled in every
+                       SDRAM read of the Verilator smoke test returned zero.
 ``trace``              R14: trace capture of every event under full header load on four ports, with the response
                        rate held, records dropped and counted, and gap markers that sum to the drop count
 ``mr_atomics``         an MR rewritten while atomics on it are queued: no atomic word changes after the MR write

@@ -30,7 +30,8 @@ module atomic_exec #(
     input  wire [63:0]            mrsp_data,
     input  wire                   mrsp_error,
 
-    output wire [32*4-1:0]        counters
+    output wire [32*4-1:0]        counters,
+    output wire [31:0]            ecc_count
 );
 
     localparam       QUEUE_W    = 5;
@@ -56,9 +57,11 @@ module atomic_exec #(
 
     reg                 head_valid;
     reg  [`ATM_W-1:0]   head;
+    wire [2:0]          queue_single, queue_double;
+    reg                 halted;
 
     wire queue_ask = clk_en && queue_count != {QUEUE_W{1'b0}} && !head_valid &&
-                     !queue_ask_1 && !queue_ask_2;
+                     !queue_ask_1 && !queue_ask_2 && !halted;
 
     sram_ecc #(
         .DEPTH   (CREDITS),
@@ -77,8 +80,25 @@ module atomic_exec #(
         .re            (queue_ask),
         .raddr         (queue_rd),
         .rdata         (queue_rdata),
-        .err_single    (),
-        .err_double    ()
+        .err_single    (queue_single),
+        .err_double    (queue_double)
+    );
+
+    // a command with an uncorrectable word may carry any address, so it is
+    // dropped and the executor takes no further command until a core reset.
+    // Operations already started run to their end.
+    wire queue_bad = queue_ask_2 && |queue_double;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            halted <= 1'b0;
+        else if (clk_en && queue_bad)
+            halted <= 1'b1;
+
+    ecc_counter u_ecc (
+        .clk(clk), .clk_en(clk_en), .rst_n(rst_n),
+        .single(queue_ask_2 && |queue_single), .double(queue_bad),
+        .count(ecc_count)
     );
 
     // operations in flight; op_original holds the compare data until the
@@ -269,7 +289,7 @@ module atomic_exec #(
                                        - {{(QUEUE_W-1){1'b0}}, queue_ask};
             queue_ask_1 <= queue_ask;
             queue_ask_2 <= queue_ask_1;
-            if (queue_ask_2) begin
+            if (queue_ask_2 && !queue_bad) begin
                 head_valid <= 1'b1;
                 head       <= queue_rdata[`ATM_W-1:0];
             end

@@ -86,6 +86,7 @@ module engine_core #(
     wire [32*96-1:0] counters;
     wire [255:0]     trace_config;
     wire [63:0]      trace_status;
+    wire [32*7-1:0]  ecc_counters;
 
     wire             qpc_valid;
     wire             qpc_ready;
@@ -112,14 +113,14 @@ module engine_core #(
     wire [23:0]      conw_qpn;
     wire [15:0]      conw_sport;
 
-    reg_bus #(.COUNTERS(96)) u_regs (
+    reg_bus #(.COUNTERS(96), .ECC_WORDS(7)) u_regs (
         .clk(reg_clk), .clk_en(reg_clk_en), .rst_n(rst_n),
         .req_valid(reg_req_valid), .req_ready(reg_req_ready), .req_write(reg_req_write),
         .req_addr(reg_req_addr), .req_wdata(reg_req_wdata),
         .rsp_valid(reg_rsp_valid), .rsp_rdata(reg_rsp_rdata),
         .port_mac(port_mac), .port_ip(port_ip), .gate_enable(gate_enable),
         .inject_single(inject_single), .inject_double(inject_double),
-        .status(status), .counters(counters),
+        .status(status), .counters(counters), .ecc_counters(ecc_counters),
         .qpc_valid(qpc_valid), .qpc_ready(qpc_ready), .qpc_op(qpc_op), .qpc_qp(qpc_qp),
         .qpc_epsn(qpc_epsn), .qpc_port(qpc_port),
         .mrw_valid(mrw_valid), .mrw_ready(mrw_ready), .mrw_index(mrw_index), .mrw_enable(mrw_enable),
@@ -142,6 +143,8 @@ module engine_core #(
     wire [4*`SLOTS-1:0]    slot_release;
     wire [32*16-1:0]       parser_counters;
     wire [32*12-1:0]       builder_counters;
+    wire [4*2-1:0]         parser_toggle;
+    wire [4*2-1:0]         builder_toggle;
 
     genvar p;
     generate
@@ -167,7 +170,7 @@ module engine_core #(
                 .lane_valid(rx_valid[p]), .lane_ready(rx_ready[p]), .lane_data(rx_data[32*p +: 32]),
                 .lane_last(rx_last[p]), .lane_empty(rx_empty[2*p +: 2]),
                 .hdr_valid(hdr_valid[p]), .hdr_ready(hdr_ready[p]), .hdr(hdr[`HDR_W*p +: `HDR_W]),
-                .counters(parser_counters[128*p +: 128])
+                .counters(parser_counters[128*p +: 128]), .ecc_toggle(parser_toggle[2*p +: 2])
             );
 
             resp_builder #(.PORT(p)) u_builder (
@@ -180,7 +183,7 @@ module engine_core #(
                 .ret_error(ret_error),
                 .lane_valid(tx_valid[p]), .lane_ready(tx_ready[p]), .lane_data(tx_data[32*p +: 32]),
                 .lane_last(tx_last[p]), .lane_empty(tx_empty[2*p +: 2]), .lane_room(tx_room[p]),
-                .counters(builder_counters[96*p +: 96])
+                .counters(builder_counters[96*p +: 96]), .ecc_toggle(builder_toggle[2*p +: 2])
             );
         end
     endgenerate
@@ -221,6 +224,11 @@ module engine_core #(
     wire [32*12-1:0]      validator_counters;
     wire [32*8-1:0]       scheduler_counters;
     wire [32*4-1:0]       exec_counters;
+    wire                  gen_used;
+    wire [63:0]           validator_ecc;
+    wire [31:0]           scheduler_ecc;
+    wire [31:0]           exec_ecc;
+    wire [31:0]           trace_ecc;
 
     validator #(.EXEC_CREDITS(EXEC_CREDITS)) u_validator (
         .clk(clk), .rst_n(rst_n), .reg_phase(reg_phase),
@@ -238,9 +246,10 @@ module engine_core #(
         .done_valid(done_valid), .done_qp(done_qp), .done_seq(done_seq),
         .drd_valid(drd_valid), .drd_ready(drd_ready), .drd_qp(drd_qp), .drd_slot(drd_slot),
         .drt_valid(drt_valid), .drt_entry(drt_entry), .drt_error(drt_error),
-        .gen_index(gen_index), .gen_value(gen_value),
+        .gen_index(gen_index), .gen_value(gen_value), .gen_used(gen_used),
         .inject_single(inject_single), .inject_double(inject_double),
-        .ev_valid(ring_ev_valid), .ev(ring_ev), .counters(validator_counters)
+        .ev_valid(ring_ev_valid), .ev(ring_ev), .counters(validator_counters),
+        .ecc_counts(validator_ecc)
     );
 
     // scheduler and fetch engine
@@ -250,7 +259,7 @@ module engine_core #(
         .done_valid(done_valid), .done_qp(done_qp), .done_seq(done_seq),
         .drd_valid(drd_valid), .drd_ready(drd_ready), .drd_qp(drd_qp), .drd_slot(drd_slot),
         .drt_valid(drt_valid), .drt_entry(drt_entry), .drt_error(drt_error),
-        .gen_index(gen_index), .gen_value(gen_value),
+        .gen_index(gen_index), .gen_value(gen_value), .gen_used(gen_used),
         .qerr_valid(qerr_valid), .qerr_ready(qerr_ready), .qerr_qp(qerr_qp),
         .conw_valid(conw_valid), .conw_ready(conw_ready), .conw_qp(conw_qp), .conw_mac(conw_mac),
         .conw_ip(conw_ip), .conw_qpn(conw_qpn), .conw_sport(conw_sport),
@@ -258,7 +267,8 @@ module engine_core #(
         .link_up(link_up),
         .fetch_valid(fetch_valid), .fetch_ready(fetch_ready), .fetch_addr(fetch_addr),
         .fetch_beats(fetch_beats), .fetch_tag(fetch_tag),
-        .ev_valid(sched_ev_valid), .ev(sched_ev), .counters(scheduler_counters)
+        .ev_valid(sched_ev_valid), .ev(sched_ev), .counters(scheduler_counters),
+        .ecc_count(scheduler_ecc)
     );
 
     // atomic executor
@@ -278,7 +288,7 @@ module engine_core #(
         .mreq_valid(areq_valid), .mreq_ready(areq_ready), .mreq_write(areq_write),
         .mreq_addr(areq_addr), .mreq_data(areq_data), .mreq_tag(areq_tag),
         .mrsp_valid(arsp_valid), .mrsp_tag(arsp_tag), .mrsp_data(arsp_data), .mrsp_error(arsp_error),
-        .counters(exec_counters)
+        .counters(exec_counters), .ecc_count(exec_ecc)
     );
 
     // trace
@@ -296,8 +306,50 @@ module engine_core #(
         .ev({sched_ev, ring_ev[`TEV_W +: `TEV_W], ring_ev[0 +: `TEV_W]}),
         .config_bits(trace_config), .status(trace_status),
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),
-        .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data)
+        .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data),
+        .ecc_count(trace_ecc)
     );
+
+    // one count per kind for the four parsers and the four builders
+    reg  [4*2-1:0] parser_toggle_seen;
+    reg  [4*2-1:0] builder_toggle_seen;
+    wire [4*2-1:0] parser_flip  = parser_toggle ^ parser_toggle_seen;
+    wire [4*2-1:0] builder_flip = builder_toggle ^ builder_toggle_seen;
+    wire [31:0]    parser_ecc;
+    wire [31:0]    builder_ecc;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            parser_toggle_seen  <= 8'd0;
+            builder_toggle_seen <= 8'd0;
+        end else begin
+            parser_toggle_seen  <= parser_toggle;
+            builder_toggle_seen <= builder_toggle;
+        end
+
+    ecc_counter #(.SOURCES(4)) u_parser_ecc (
+        .clk(clk), .clk_en(1'b1), .rst_n(rst_n),
+        .single({parser_flip[6], parser_flip[4], parser_flip[2], parser_flip[0]}),
+        .double({parser_flip[7], parser_flip[5], parser_flip[3], parser_flip[1]}),
+        .count(parser_ecc)
+    );
+
+    ecc_counter #(.SOURCES(4)) u_builder_ecc (
+        .clk(clk), .clk_en(1'b1), .rst_n(rst_n),
+        .single({builder_flip[6], builder_flip[4], builder_flip[2], builder_flip[0]}),
+        .double({builder_flip[7], builder_flip[5], builder_flip[3], builder_flip[1]}),
+        .count(builder_ecc)
+    );
+
+    // ecc count map
+    assign ecc_counters = {
+        trace_ecc,
+        builder_ecc,
+        exec_ecc,
+        scheduler_ecc,
+        validator_ecc,
+        parser_ecc
+    };
 
     // counter map
     assign counters = {

@@ -1,7 +1,8 @@
 `include "arouca_defs.vh"
 
 module reg_bus #(
-    parameter COUNTERS = 96
+    parameter COUNTERS  = 96,
+    parameter ECC_WORDS = 7
 ) (
     input  wire                   clk,
     input  wire                   clk_en,
@@ -22,6 +23,7 @@ module reg_bus #(
     output wire [7:0]             inject_double,
     input  wire [31:0]            status,
     input  wire [32*COUNTERS-1:0] counters,
+    input  wire [32*ECC_WORDS-1:0] ecc_counters,
 
     output wire                   qpc_valid,
     input  wire                   qpc_ready,
@@ -151,6 +153,7 @@ module reg_bus #(
     // read data
     wire in_port_block = word[13:4] == 10'h004 && word[1:0] != 2'd3;
     wire in_trace_cfg  = word[13:3] == 11'h030;
+    wire in_ecc_block  = word[13:3] == 11'h050 && word[2:0] < ECC_WORDS;
 
     integer    i;
 
@@ -171,10 +174,18 @@ module reg_bus #(
         if (clk_en)
             group_value <= group_next;
 
+    // ecc counts at 0x0A00, registered like the counter groups
+    wire [32*8-1:0]  ecc_block = {{(32*(8-ECC_WORDS)){1'b0}}, ecc_counters};
+    reg  [31:0]      ecc_value;
+
+    always @(posedge clk)
+        if (clk_en)
+            ecc_value <= in_ecc_block ? ecc_block[32*word[2:0] +: 32] : 32'd0;
+
     reg [31:0] read_value;
 
     always @(*) begin
-        read_value = 32'd0;
+        read_value = ecc_value;
         for (i = 0; i < GROUPS; i = i + 1)
             read_value = read_value | group_value[32*i +: 32];
         for (i = 0; i < 8; i = i + 1)

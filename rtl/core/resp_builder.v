@@ -28,7 +28,8 @@ module resp_builder #(
     output wire [1:0]             lane_empty,
     input  wire                   lane_room,
 
-    output wire [32*3-1:0]        counters
+    output wire [32*3-1:0]        counters,
+    output wire [1:0]             ecc_toggle
 );
 
     localparam LATENCY = 2;
@@ -599,5 +600,17 @@ module resp_builder #(
 
     assign slot_release = release_pulse;
     assign counters     = {count_link, count_error, count_built};
+
+    // rows count on the check pass only, since the frame pass reads them
+    // again. The events leave the gated clock as toggles, as in the parser.
+    reg [1:0] ecc_flips;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            ecc_flips <= 2'b00;
+        else if (clk_en && state == S_SCAN && landing)
+            ecc_flips <= ecc_flips ^ {|read_double, |read_single & ~|read_double};
+
+    assign ecc_toggle = ecc_flips;
 
 endmodule

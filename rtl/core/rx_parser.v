@@ -19,7 +19,8 @@ module rx_parser #(
     input  wire                   hdr_ready,
     output wire [`HDR_W-1:0]      hdr,
 
-    output wire [32*4-1:0]        counters
+    output wire [32*4-1:0]        counters,
+    output wire [1:0]             ecc_toggle
 );
 
     localparam HEADERS = 32;
@@ -428,5 +429,18 @@ module rx_parser #(
         end
 
     assign counters = {32'd0, count_icrc, count_format, count_queued};
+
+    // every row of a header counts as it lands. The events leave the gated
+    // clock as toggles ([0] corrected, [1] uncorrectable), so a stopped clock
+    // can never make the core count one twice.
+    reg [1:0] ecc_flips;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            ecc_flips <= 2'b00;
+        else if (clk_en && landing)
+            ecc_flips <= ecc_flips ^ {read_double[0], read_single[0] & ~read_double[0]};
+
+    assign ecc_toggle = ecc_flips;
 
 endmodule

@@ -11,7 +11,10 @@ module sched_lists (
 
     output wire [31:0] heads,
     output wire [3:0]  ready,
-    output wire [3:0]  empty
+    output wire [3:0]  empty,
+
+    output wire        err_single,
+    output wire        err_double
 );
 
     reg  [7:0] head    [0:3];
@@ -24,6 +27,8 @@ module sched_lists (
     reg        read_valid_2;
 
     wire [63:0] next_rdata;
+    wire        next_single;
+    wire        next_double;
 
     genvar g;
     generate
@@ -58,9 +63,12 @@ module sched_lists (
         .re            (pop_reads),
         .raddr         (head[pop_port]),
         .rdata         (next_rdata),
-        .err_single    (),
-        .err_double    ()
+        .err_single    (next_single),
+        .err_double    (next_double)
     );
+
+    assign err_single = read_valid_2 && next_single;
+    assign err_double = read_valid_2 && next_double;
 
     integer p;
 

@@ -26,6 +26,7 @@ module scheduler #(
 
     output wire [7:0]             gen_index,
     input  wire [7:0]             gen_value,
+    output wire                   gen_used,
 
     output wire                   qerr_valid,
     input  wire                   qerr_ready,
@@ -53,7 +54,8 @@ module scheduler #(
 
     output wire                   ev_valid,
     output wire [`TEV_W-1:0]      ev,
-    output wire [32*8-1:0]        counters
+    output wire [32*8-1:0]        counters,
+    output wire [31:0]            ecc_count
 );
 
     // port engine states
@@ -137,6 +139,7 @@ module scheduler #(
     reg  [7:0]   ctx_waddr;
     reg  [127:0] ctx_wdata;
     wire [127:0] ctx_rdata;
+    wire [1:0]   ctx_single, ctx_double;
 
     sram_ecc #(
         .DEPTH   (256),
@@ -155,13 +158,14 @@ module scheduler #(
         .re            (ctx_re),
         .raddr         (ctx_raddr),
         .rdata         (ctx_rdata),
-        .err_single    (),
-        .err_double    ()
+        .err_single    (ctx_single),
+        .err_double    (ctx_double)
     );
 
     wire         conn_we    = conw_valid && reg_phase;
     wire [127:0] conn_wdata = {8'd0, conw_qpn, conw_ip, conw_mac, conw_sport};
     wire [127:0] conn_rdata;
+    wire [1:0]   conn_single, conn_double;
 
     assign conw_ready = reg_phase;
 
@@ -182,8 +186,8 @@ module scheduler #(
         .re            (ctx_re),
         .raddr         (ctx_raddr),
         .rdata         (conn_rdata),
-        .err_single    (),
-        .err_double    ()
+        .err_single    (conn_single),
+        .err_double    (conn_double)
     );
 
     // an apply reaches the row one cycle later, from a register, to keep the
@@ -305,6 +309,8 @@ module scheduler #(
     wire [31:0] list_heads;
     wire [3:0]  list_ready;
     wire [3:0]  list_empty;
+    wire        list_single;
+    wire        list_double;
     wire        push_valid;
     wire [1:0]  push_port;
 
@@ -318,7 +324,9 @@ module scheduler #(
         .pop_port   (sel_port),
         .heads      (list_heads),
         .ready      (list_ready),
-        .empty      (list_empty)
+        .empty      (list_empty),
+        .err_single (list_single),
+        .err_double (list_double)
     );
 
     // fetch engine
@@ -1151,6 +1159,26 @@ module scheduler #(
                 count_mem[7] <= count_mem[7] + 32'd1;
         end
     end
+
+    // ecc events: a context row counts when an apply takes it from the wrapper,
+    // a connection row when a packet takes it, a list link when a pop lands
+    wire ctx_taken  = apply_any && !hit_1 && !hit_2 && !hit_3;
+    wire conn_taken = pkt_load && !conn_hit2;
+
+    ecc_counter u_ecc (
+        .clk(clk), .clk_en(1'b1), .rst_n(rst_n),
+        .single((ctx_taken && |ctx_single) || (conn_taken && |conn_single) || list_single),
+        .double((ctx_taken && |ctx_double) || (conn_taken && |conn_double) || list_double),
+        .count(ecc_count)
+    );
+
+    // a turn that checked the fetch engine's generation copy, one cycle late
+    reg gen_checked;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) gen_checked <= 1'b0;
+        else        gen_checked <= !odd_cycle && (act_read || act_access);
+
+    assign gen_used = gen_checked;
 
 `ifndef SYNTHESIS
     // simulation checks, counted so that a testbench can fail on them

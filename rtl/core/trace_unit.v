@@ -15,7 +15,9 @@ module trace_unit (
     output wire [26:0]            treq_addr,
     output wire                   twd_valid,
     input  wire                   twd_ready,
-    output wire [127:0]           twd_data
+    output wire [127:0]           twd_data,
+
+    output wire [31:0]            ecc_count
 );
 
     localparam SLOTS   = 3072;
@@ -268,6 +270,7 @@ module trace_unit (
     wire [1:0]   read_bank;
     wire [9:0]   read_row;
     wire [383:0] bank_rdata;
+    wire [5:0]   bank_single;
     wire [5:0]   bank_double;
 
     genvar g;
@@ -278,7 +281,7 @@ module trace_unit (
                 .we(d_we[g]), .wmask(2'b11), .waddr(d_row[10*g +: 10]), .wdata(d_data[128*g +: 128]),
                 .inject_single(2'b00), .inject_double(2'b00),
                 .re(read_enable && read_bank == g), .raddr(read_row),
-                .rdata(bank_rdata[128*g +: 128]), .err_single(), .err_double(bank_double[2*g +: 2])
+                .rdata(bank_rdata[128*g +: 128]), .err_single(bank_single[2*g +: 2]), .err_double(bank_double[2*g +: 2])
             );
         end
     endgenerate
@@ -300,7 +303,14 @@ module trace_unit (
     wire         read_valid  = read_pipe[LATENCY-1];
     wire [1:0]   return_bank = bank_pipe[2*LATENCY-1 -: 2];
     wire [127:0] read_record = bank_rdata[128*return_bank +: 128];
+    wire         read_single = |bank_single[2*return_bank +: 2];
     wire         read_double = |bank_double[2*return_bank +: 2];
+
+    ecc_counter u_ecc (
+        .clk(clk), .clk_en(clk_en), .rst_n(rst_n),
+        .single(read_valid && read_single), .double(read_valid && read_double),
+        .count(ecc_count)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)

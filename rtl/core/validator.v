@@ -61,13 +61,15 @@ module validator #(
 
     input  wire [7:0]             gen_index,
     output wire [7:0]             gen_value,
+    input  wire                   gen_used,
 
     input  wire [7:0]             inject_single,
     input  wire [7:0]             inject_double,
 
     output wire [1:0]             ev_valid,
     output wire [2*`TEV_W-1:0]    ev,
-    output wire [32*12-1:0]       counters
+    output wire [32*12-1:0]       counters,
+    output wire [63:0]            ecc_counts
 );
 
     localparam TRACK_W  = EXEC_CREDITS > 2 ? $clog2(EXEC_CREDITS) : 1;
@@ -404,6 +406,7 @@ module validator #(
 
     // qp state table
     wire [63:0] state_rdata;
+    wire        state_single;
     wire        state_double;
     wire [63:0] state_wdata;
     wire        state_we;
@@ -421,12 +424,13 @@ module validator #(
         .re            (v1 && odd),
         .raddr         (rec1[R_QP +: 8]),
         .rdata         (state_rdata),
-        .err_single    (),
+        .err_single    (state_single),
         .err_double    (state_double)
     );
 
     // mr table, indexed by rkey[7:0]
     wire [191:0] mr_rdata;
+    wire [2:0]   mr_single;
     wire [2:0]   mr_double;
     wire [191:0] mr_wdata;
     wire         mr_we;
@@ -444,7 +448,7 @@ module validator #(
         .re            ((v1 && odd && rec1[R_OP +: 3] == OP_HEADER) || mr_state == MR_READ),
         .raddr         (mr_state == MR_READ ? mrw_index : rec1[R_RKEY +: 8]),
         .rdata         (mr_rdata),
-        .err_single    (),
+        .err_single    (mr_single),
         .err_double    (mr_double)
     );
 
@@ -490,6 +494,8 @@ module validator #(
     // generation copy for the fetch engine; a write to the row being read is
     // forwarded instead of read, because the macro gives no data for it
     wire [63:0] gen_rdata;
+    wire        gen_single;
+    wire        gen_double;
     wire        gen_we      = init_busy || mr_state == MR_WRITE;
     wire [7:0]  gen_waddr   = init_busy ? init_index : mrw_index;
     wire [7:0]  gen_wvalue  = mr_generation;
@@ -509,8 +515,8 @@ module validator #(
         .re            (!gen_collide),
         .raddr         (gen_index),
         .rdata         (gen_rdata),
-        .err_single    (),
-        .err_double    ()
+        .err_single    (gen_single),
+        .err_double    (gen_double)
     );
 
     always @(posedge clk or negedge rst_n)
@@ -837,6 +843,8 @@ module validator #(
     wire [7:0]  pick_mr      = picked[`ENT_MR];
     wire        pick_collide = gen_we && |(column_written & pick_select);
     wire [63:0] pick_gen_rdata;
+    wire        pick_gen_single;
+    wire        pick_gen_double;
 
     sram_ecc #(.DEPTH(256), .WORDS(1), .LATENCY(2), .ADDR_W(8)) pipe_generation (
         .clk           (clk),
@@ -850,8 +858,8 @@ module validator #(
         .re            (even && v4 && !pick_collide),
         .raddr         (pick_mr),
         .rdata         (pick_gen_rdata),
-        .err_single    (),
-        .err_double    ()
+        .err_single    (pick_gen_single),
+        .err_double    (pick_gen_double)
     );
 
     // pipeline advance on even edges
@@ -1142,5 +1150,40 @@ module validator #(
     endgenerate
 
     assign counters = count;
+
+    // ecc events of the qp state and mr tables. The state and mr rows count
+    // in cycle 3 and an mr write counts its read of the old generation. The
+    // generation copies count only where their value is compared: the
+    // pipeline's copy in cycle 10 of a duplicate, the fetch engine's copy a
+    // cycle after a turn checked it (gen_used), since that copy is read every
+    // cycle whether a turn needs it or not.
+    wire state_taken    = odd && v2;
+    wire mr_taken       = (odd && v2 && rec2[R_OP +: 3] == OP_HEADER) || mr_state == MR_DATA;
+    wire pick_gen_taken = even && send9 && cmd9_dup && !gen_changed;
+
+    reg  fetch_gen_single, fetch_gen_double;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            fetch_gen_single <= 1'b0;
+            fetch_gen_double <= 1'b0;
+        end else begin
+            fetch_gen_single <= gen_single && !gen_forward2;
+            fetch_gen_double <= gen_double && !gen_forward2;
+        end
+
+    ecc_counter u_state_ecc (
+        .clk(clk), .clk_en(1'b1), .rst_n(rst_n),
+        .single(state_taken && state_single), .double(state_taken && state_double),
+        .count(ecc_counts[31:0])
+    );
+
+    ecc_counter u_mr_ecc (
+        .clk(clk), .clk_en(1'b1), .rst_n(rst_n),
+        .single((mr_taken && |mr_single) || (pick_gen_taken && pick_gen_single)
+                || (gen_used && fetch_gen_single)),
+        .double((mr_taken && |mr_double) || (pick_gen_taken && pick_gen_double)
+                || (gen_used && fetch_gen_double)),
+        .count(ecc_counts[63:32])
+    );
 
 endmodule

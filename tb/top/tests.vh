@@ -575,7 +575,35 @@
         end
     endtask
 
-    // R11: double and single bit errors injected into ring writes
+    // R11: ecc errors injected into each memory, with the action and the count
+    localparam REG_ECC_COUNT = 16'h0A00;
+    localparam ECC_PARSER    = 0;
+    localparam ECC_STATE     = 1;
+    localparam ECC_MR        = 2;
+    localparam ECC_SCHEDULER = 3;
+    localparam ECC_EXECUTOR  = 4;
+    localparam ECC_BUILDER   = 5;
+    localparam ECC_TRACE     = 6;
+
+    task ecc_read(input integer index, output [31:0] value);
+        reg_read(REG_ECC_COUNT + 4 * index, value);
+    endtask
+
+`ifndef NETLIST
+`ifndef VERILATOR
+    // forces an inject port of a wrapper for the next write that meets CONDITION
+    `define TB_ECC_INJECT(WRAPPER, PORT, VALUE, CONDITION) \
+        begin \
+            @(negedge dut.u_core.clk); \
+            while (!(WRAPPER.we && WRAPPER.clk_en && (CONDITION))) \
+                @(negedge dut.u_core.clk); \
+            force WRAPPER.PORT = VALUE; \
+            @(posedge dut.u_core.clk); \
+            #1 release WRAPPER.PORT; \
+        end
+`endif
+`endif
+
     task test_ecc;
         integer q;
         reg [31:0] single_before;
@@ -583,10 +611,14 @@
         begin
             q = 0;
             qp_traffic(q, MODE_READ, 0, 0, 8, 24'h000100);
-            configure_all(q, 1, 1);
-            host_wait_links(4'h1);
+            qp_traffic(1, MODE_ATOMIC, 8, 8, 8, 24'h100100);
+            qp_traffic(4, MODE_READ, 0, 0, 8, 24'h400100);
+            configure_all(0, 5, 1);
+            host_wait_links(4'h3);
             qp_start(q, qp_npsn[q]);
             qp_posts[q] = 0;
+            qp_posts[1] = 0;
+            qp_posts[4] = 0;
             read_counter(COUNTER_ECC_SINGLE, single_before);
 
             // entry 0 has more packets than the port's seven payload slots, so the cursor
@@ -613,8 +645,237 @@
             read_counter(COUNTER_ECC_SINGLE, value);
             check(value > single_before, "single error corrected and counted");
             drain(20000);
+`ifndef NETLIST
+`ifndef VERILATOR
+            test_ecc_memories;
+`endif
+`endif
         end
     endtask
+
+    // left out of Verilator builds, since with this task compiled in every SDRAM
+    // read of the Verilator smoke test returned zero
+`ifndef NETLIST
+`ifndef VERILATOR
+    task test_ecc_memories;
+        integer q;
+        integer seq;
+        reg [31:0] value;
+        reg [31:0] previous;
+        reg [31:0] other_before;
+        reg [31:0] other;
+        reg [31:0] status;
+        reg [63:0] word_before;
+        integer    fatal_before;
+        integer    waited;
+        begin
+            q = 0;
+
+            // qp state: the write-back of one header is corrupted, the next header is dropped
+            ecc_read(ECC_STATE, previous);
+            read_counter(61, other_before);
+            fork
+                `TB_ECC_INJECT(dut.u_core.u_validator.state_table, inject_double, 1'b1,
+                               dut.u_core.u_validator.state_table.waddr == q)
+                script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            join
+            wait_idle(q, 20000);
+            script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            run_for(5000);
+            ecc_read(ECC_STATE, value);
+            read_counter(61, other);
+            check(value[31:16] == previous[31:16] + 1 && other == other_before + 1 && qp_next[q] != qp_first[q],
+                  "QP state double error: header dropped and counted");
+            $display("  QP state ECC count %h, was %h; drops %0d, were %0d", value, previous, other, other_before);
+            host_rearm(q, qp_npsn[q] + 24'h000100);
+            qp_posts[q] = 0;
+            script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_idle(q, 20000);
+            check(qp_next[q] == qp_first[q], "QP answers after its rearm");
+
+            // mr table: a new request on the entry gets a remote access error NAK
+            ecc_read(ECC_MR, previous);
+            fatal_before = qp_fatal_naks[q];
+            fork
+                `TB_ECC_INJECT(dut.u_core.u_validator.mr_table, inject_double, 3'b001,
+                               dut.u_core.u_validator.mr_table.waddr == READ_RKEY[7:0])
+                begin
+                    configure_mr(READ_RKEY[7:0], READ_RKEY, READ_VA, READ_LENGTH, READ_PHYS, 2'b01, 1'b1);
+                    host_sync;
+                end
+            join
+            script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, `SYN_ACCESS, 1'b1);
+            wait_fatal(q, fatal_before + 1, 20000);
+            ecc_read(ECC_MR, value);
+            check(qp_state[q] == QP_ERROR && qp_last_nak[q] == `SYN_ACCESS && value[31:16] == previous[31:16] + 1,
+                  "MR table double error: remote access error NAK, counted");
+            $display("  MR ECC count %h, was %h", value, previous);
+
+            // generation copies: the mr write rereads the bad entry (counted) and corrupts both copies
+            ecc_read(ECC_MR, previous);
+            fork
+                `TB_ECC_INJECT(dut.u_core.u_validator.generation, inject_double, 1'b1,
+                               dut.u_core.u_validator.generation.waddr == READ_RKEY[7:0])
+                `TB_ECC_INJECT(dut.u_core.u_validator.pipe_generation, inject_double, 1'b1,
+                               dut.u_core.u_validator.pipe_generation.waddr == READ_RKEY[7:0])
+                begin
+                    configure_mr(READ_RKEY[7:0], READ_RKEY, READ_VA, READ_LENGTH, READ_PHYS, 2'b01, 1'b1);
+                    host_sync;
+                end
+            join
+            ecc_read(ECC_MR, value);
+            check(value[31:16] == previous[31:16] + 1, "MR write counts the double error of the entry it rewrites");
+            host_rearm(q, qp_npsn[q] + 24'h000100);
+            qp_posts[q] = 0;
+
+            // the fetch engine's copy is checked from the second packet on
+            fatal_before = qp_fatal_naks[q];
+            script_request(q, `KIND_READ, READ_VA + 64, 3 * MTU, READ_RKEY, 64'd0, 64'd0, `SYN_ACCESS, 1'b1);
+            wait_fatal(q, fatal_before + 1, 30000);
+            ecc_read(ECC_MR, other);
+            check(qp_state[q] == QP_ERROR && qp_last_nak[q] == `SYN_ACCESS && other[31:16] == value[31:16] + 1,
+                  "generation copy double error: read ended with a remote access error NAK, counted");
+            $display("  MR ECC count %h, was %h", other, value);
+
+            // the pipeline's copy is checked by a duplicate
+            host_rearm(q, qp_npsn[q] + 24'h000100);
+            qp_posts[q] = 0;
+            script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_idle(q, 20000);
+            seq = qp_first[q] - 1;
+            qp_late_nak[q] = `SYN_ACCESS;
+            qp_late_nak_psn[q] = rq_psn[slot_of(q, seq)];
+            queue_send(q, seq, 0);
+            run_for(10000);
+            ecc_read(ECC_MR, value);
+            check(qp_state[q] == QP_ERROR && qp_late_nak[q] == 0 && value[31:16] == other[31:16] + 1,
+                  "generation copy double error: duplicate gets a remote access error NAK, counted");
+            $display("  MR ECC count %h, was %h", value, other);
+            configure_mr(READ_RKEY[7:0], READ_RKEY, READ_VA, READ_LENGTH, READ_PHYS, 2'b01, 1'b1);
+            host_rearm(q, qp_npsn[q] + 24'h000100);
+            qp_posts[q] = 0;
+
+            // scheduler context: the bad word holds the pending NAK's PSN, which is not in use,
+            // so the QP goes on, and the next command counts the row
+            ecc_read(ECC_SCHEDULER, previous);
+            fork
+                `TB_ECC_INJECT(dut.u_core.u_scheduler.u_context, inject_double, 2'b10,
+                               dut.u_core.u_scheduler.u_context.waddr == q)
+                script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            join
+            wait_idle(q, 20000);
+            script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_idle(q, 20000);
+            ecc_read(ECC_SCHEDULER, value);
+            check(value[31:16] == previous[31:16] + 1 && qp_next[q] == qp_first[q],
+                  "scheduler context double error counted");
+            $display("  scheduler ECC count %h, was %h", value, previous);
+
+            // active list: a corrected link. QPs 0 and 4 share port 0, and their reads are
+            // longer than its seven payload slots, so both wait on the list together.
+            ecc_read(ECC_SCHEDULER, previous);
+            qp_start(4, qp_npsn[4]);
+            qp_posts[4] = 0;
+            fork
+                `TB_ECC_INJECT(dut.u_core.u_scheduler.u_lists.u_next, inject_single, 1'b1, 1'b1)
+                begin
+                    script_request(q, `KIND_READ, READ_VA + 64, 10 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+                    script_request(4, `KIND_READ, READ_VA + 16384, 10 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+                end
+            join
+            wait_idle(q, 300000);
+            wait_idle(4, 300000);
+            ecc_read(ECC_SCHEDULER, value);
+            check(value[15:0] > previous[15:0] && value[31:16] == previous[31:16] &&
+                  qp_next[q] == qp_first[q] && qp_next[4] == qp_first[4],
+                  "active list single error corrected and counted");
+            $display("  scheduler ECC count %h, was %h", value, previous);
+
+            // parser header queue: the header is dropped and answered after the requester's resend
+            ecc_read(ECC_PARSER, previous);
+            read_counter(COUNTER_HEADERS, other_before);
+            // the time-out runs from now, so the resend comes well after the check
+            note_progress(q);
+            fork
+                `TB_ECC_INJECT(dut.u_core.g_lane[0].u_parser.queue, inject_double, 1'b1,
+                               dut.u_core.g_lane[0].u_parser.queue.waddr[2:0] == 3'd0)
+                script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            join
+            run_for(5000);
+            ecc_read(ECC_PARSER, value);
+            read_counter(COUNTER_HEADERS, other);
+            check(value[31:16] == previous[31:16] + 1 && other == other_before && qp_next[q] != qp_first[q],
+                  "parser queue double error: header dropped and counted");
+            $display("  parser ECC count %h, was %h; headers %0d, were %0d", value, previous, other, other_before);
+            wait_idle(q, 100000);
+            check(qp_next[q] == qp_first[q], "dropped header answered after its resend");
+
+            // payload buffer: the packet is dropped and replayed after the requester's resend
+            ecc_read(ECC_BUILDER, previous);
+            read_counter(41, other_before);
+            fork
+                `TB_ECC_INJECT(dut.u_core.g_lane[0].u_builder.payload, inject_double, 2'b11, 1'b1)
+                script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            join
+            wait_idle(q, 100000);
+            ecc_read(ECC_BUILDER, value);
+            read_counter(41, other);
+            check(value[31:16] == previous[31:16] + 1 && other == other_before + 1 && qp_next[q] == qp_first[q],
+                  "payload double error: packet dropped, counted and replayed");
+            $display("  builder ECC count %h, was %h; drops %0d, were %0d", value, previous, other, other_before);
+
+            // trace fifo: the record is spilled and TRACE_STATUS flags it
+            ecc_read(ECC_TRACE, previous);
+            reg_write(REG_TRACE_MASK_HEADER, 32'hFFFF_FFFF);
+            reg_write(REG_TRACE_MASK_RING, 32'hFFFF_FFFF);
+            reg_write(REG_TRACE_MASK_SCHEDULER, 32'hFFFF_FFFF);
+            reg_write(REG_TRACE_CONTROL, 32'h3);
+            fork
+                `TB_ECC_INJECT(dut.u_core.u_trace.g_bank[0].u_bank, inject_double, 2'b11, 1'b1)
+                script_request(q, `KIND_READ, READ_VA + 64, 2 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            join
+            wait_idle(q, 20000);
+            reg_write(REG_TRACE_CONTROL, 32'h0);
+            waited = 0;
+            status = 32'd0;
+            while (!status[3] && waited < 2000) begin
+                reg_read(REG_TRACE_STATUS, status);
+                waited = waited + 1;
+            end
+            ecc_read(ECC_TRACE, value);
+            check(status[3] && status[5] && value[31:16] == previous[31:16] + 1,
+                  "trace FIFO double error flagged and counted");
+            $display("  trace ECC count %h, was %h; status %h", value, previous, status);
+
+            // executor queue: the command is dropped and the executor stops until a core reset
+            ecc_read(ECC_EXECUTOR, previous);
+            qp_start(1, qp_npsn[1]);
+            qp_posts[1] = 0;
+            word_before = device_dword(phys_of(atomic_va_of(1)));
+            fork
+                `TB_ECC_INJECT(dut.u_core.u_exec.u_queue, inject_double, 3'b001, 1'b1)
+                script_request(1, `KIND_FETCH_ADD, atomic_va_of(1), 8, ATOMIC_RKEY, 64'd5, 64'd0, 8'h00, 1'b1);
+            join
+            run_for(10000);
+            script_request(1, `KIND_FETCH_ADD, atomic_va_of(1), 8, ATOMIC_RKEY, 64'd7, 64'd0, 8'h00, 1'b1);
+            run_for(10000);
+            ecc_read(ECC_EXECUTOR, value);
+            check(value[31:16] == previous[31:16] + 1 && qp_next[1] - qp_first[1] == 2 &&
+                  device_dword(phys_of(atomic_va_of(1))) == word_before,
+                  "executor queue double error: no memory operation, executor stopped, counted");
+            $display("  executor ECC count %h, was %h; %0d atomics open", value, previous, qp_next[1] - qp_first[1]);
+            core_reset_recover(1, 1);
+            qp_posts[1] = 0;
+            script_request(1, `KIND_FETCH_ADD, atomic_va_of(1), 8, ATOMIC_RKEY, 64'd9, 64'd0, 8'h00, 1'b1);
+            wait_idle(1, 30000);
+            ecc_read(ECC_EXECUTOR, value);
+            check(qp_next[1] == qp_first[1] && value == 32'd0, "atomics answered after a core reset, counts cleared");
+            drain(20000);
+            check_atomic_words(1, 1);
+        end
+    endtask
+`endif
+`endif
 
     // R14: trace capture of every event under full header load
     task test_trace;

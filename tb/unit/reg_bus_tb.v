@@ -59,6 +59,7 @@ module reg_bus_tb;
     wire [7:0]      inject_double;
     reg  [31:0]     status = 32'h0000_00F3;
     reg  [32*96-1:0] counters;
+    reg  [32*7-1:0]  ecc_counters;
 
     wire        qpc_valid;
     reg         qpc_ready = 1'b0;
@@ -97,14 +98,14 @@ module reg_bus_tb;
     wire mdio_line = mdio_oe ? mdio_out : mdio_phy;
 
 
-    reg_bus #(.COUNTERS(96)) dut (
+    reg_bus #(.COUNTERS(96), .ECC_WORDS(7)) dut (
         .clk(reg_clk), .clk_en(reg_clk_en), .rst_n(rst_n),
         .req_valid(req_valid), .req_ready(req_ready), .req_write(req_write),
         .req_addr(req_addr), .req_wdata(req_wdata),
         .rsp_valid(rsp_valid), .rsp_rdata(rsp_rdata),
         .port_mac(port_mac), .port_ip(port_ip), .gate_enable(gate_enable),
         .inject_single(inject_single), .inject_double(inject_double),
-        .status(status), .counters(counters),
+        .status(status), .counters(counters), .ecc_counters(ecc_counters),
         .qpc_valid(qpc_valid), .qpc_ready(qpc_ready), .qpc_op(qpc_op), .qpc_qp(qpc_qp),
         .qpc_epsn(qpc_epsn), .qpc_port(qpc_port),
         .mrw_valid(mrw_valid), .mrw_ready(mrw_ready), .mrw_index(mrw_index), .mrw_enable(mrw_enable),
@@ -131,6 +132,8 @@ module reg_bus_tb;
         begin
             for (i = 0; i < 96; i = i + 1)
                 counters[32*i +: 32] = counter_value(i, round);
+            for (i = 0; i < 7; i = i + 1)
+                ecc_counters[32*i +: 32] = ~counter_value(i, round);
             if (fault == 2)
                 counters[32*40 + 7] = ~counters[32*40 + 7];
         end
@@ -453,6 +456,12 @@ module reg_bus_tb;
         load_counters(1);
         expect_reg(16'h0800, counter_value(0, 1), "counter 0 updated");
         expect_reg(16'h0800 + 4*95, counter_value(95, 1), "counter 95 updated");
+
+        // ecc counts
+        for (p = 0; p < 7; p = p + 1)
+            expect_reg(16'h0A00 + 4*p, ~counter_value(p, 1), "ECC count read");
+        expect_reg(16'h0A1C, 32'd0, "ECC count beyond 6");
+        expect_reg(16'h0A20, 32'd0, "unmapped read after the ECC counts");
 
         // mdio write frame
         mdio_frame_reset;
