@@ -21,7 +21,8 @@ module rx_parser #(
     input  wire                   hdr_ready,
     output wire [`HDR_W-1:0]      hdr,
 
-    output wire [32*4-1:0]        counters
+    output wire [32*4-1:0]        counters,
+    output wire [1:0]             ecc_toggle
 );
 
     localparam HEADERS = 32;
@@ -434,5 +435,18 @@ module rx_parser #(
     // nothing in a frame, the queue or the header register
     assign idle = word_index == 5'd0 && !ip_valid && !end1_valid && !end2_valid &&
                   used == 6'd0 && !write_busy && !read_busy && land_valid == {LATENCY{1'b0}} && !out_valid;
+
+    // every row of a header counts as it lands. The events leave the gated
+    // clock as toggles ([0] corrected, [1] uncorrectable), so a stopped clock
+    // can never make the core count one twice.
+    reg [1:0] ecc_flips;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            ecc_flips <= 2'b00;
+        else if (clk_en && landing)
+            ecc_flips <= ecc_flips ^ {read_double[0], read_single[0] & ~read_double[0]};
+
+    assign ecc_toggle = ecc_flips;
 
 endmodule
