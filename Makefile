@@ -13,7 +13,8 @@ LINT_FLAGS := --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDP
 	-Wno-PINCONNECTEMPTY $(INCLUDE) --top-module arouca_top
 
 .PHONY: directed ci lint unit sim sim-fpga sim-asic events synth pack pnr seeds model mutants \
-	release coverage netlist-smoke four-state goodput link-loss-load atomic-load clean
+	release coverage netlist-smoke four-state goodput goodput-1 goodput-2 link-loss-load atomic-load \
+	release-link-loss release-atomic-load clean
 
 ci:
 	bash flow/ci.sh
@@ -118,11 +119,16 @@ atomic-load:
 		+read_qps=64 +warmup_us=3000 +window_us=3000 +timeout_us=1500
 
 # the release load figures are Verilator runs
-release: seeds coverage netlist-smoke four-state model
-	$(MAKE) BUILD=$(BUILD) SIMULATOR=verilator SIM_SEED=1 goodput
-	$(MAKE) BUILD=$(BUILD) SIMULATOR=verilator SIM_SEED=2 goodput
-	$(MAKE) BUILD=$(BUILD) SIMULATOR=verilator link-loss-load
-	$(MAKE) BUILD=$(BUILD) SIMULATOR=verilator atomic-load
+goodput-1 goodput-2: goodput-%:
+	SIM_TIMEOUT=7200 $(MAKE) BUILD=$(BUILD) SIMULATOR=verilator SIM_SEED=$* goodput
+
+release-link-loss release-atomic-load: release-%:
+	SIM_TIMEOUT=7200 $(MAKE) BUILD=$(BUILD) SIMULATOR=verilator $*
+
+# every release run side by side, so one failure leaves the others running
+release:
+	$(MAKE) -k -j 10 BUILD=$(BUILD) seeds coverage netlist-smoke four-state model \
+		goodput-1 goodput-2 release-link-loss release-atomic-load
 
 clean:
 	rm -rf $(BUILD)/*
