@@ -27,6 +27,7 @@ CHECKS = {
     "rtl/core/resp_builder.v": "python3 scripts/run_units.py --build {build} tb/unit/resp_builder_tb.v",
     "rtl/core/validator.v": "python3 scripts/run_units.py --build {build} tb/unit/validator_tb.v",
     "rtl/core/scheduler.v": "python3 scripts/run_units.py --build {build} tb/unit/scheduler_tb.v",
+    "rtl/core/fetch_engine.v": "python3 scripts/run_units.py --build {build} tb/unit/scheduler_tb.v",
     "rtl/core/atomic_exec.v": "python3 scripts/run_units.py --build {build} tb/unit/atomic_exec_tb.v",
     "rtl/common/cdc.v": "python3 scripts/run_units.py --build {build} tb/unit/cdc_tb.v",
     "constraints/arouca.lpf": "python3 scripts/check_pins.py constraints/arouca.lpf rtl/proto/arouca_top.v",
