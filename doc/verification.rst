@@ -135,6 +135,13 @@ The FIFO model drives CLKOUT at 60 MHz and changes RXF#, TXE# and data 5 ns afte
 
 The two SDRAM models are instances of ``tb/models/sdram_model.v`` with DEVICE 0 and 1 and a power-up wait of 1 µs to match the short initialization.
 
+Clocks and event order
+~~~~~~~~~~~~~~~~~~~~~~
+
+In simulation the PLL outputs come from one process in the behavioural branch of clock_reset. Each clk25 rising edge updates the measured period, and the process then places the edges of tx_clk, sdram_clk, the shifted SDRAM clock and core_clk on a grid of twentieths of that period. Lock is set with a nonblocking assignment, so the reset synchronizers see it change after the clock edges of its own time step. No model process waits on a clock and then on a delay. The PHY model samples TXD on a copy of TXC delayed by the sampling offset, the FIFO model updates its outputs on a copy of CLKOUT delayed by 5 ns, and the SDRAM model drives DQ through nonblocking assignments with intra-assignment delays. The board traces are continuous assignments with a delay.
+
+These rules give both simulators the same order of events, and they avoid a fault of Verilator 5.046. When a process that waits on an edge suspends again in a time step in which another process has already moved the signal, Verilator takes the new value as the reference for the next edge and passes the change on to only some of the other waiters. A suspended process misses it when the trigger of its edge lies in the upper 32 bits of a 64-bit trigger word, and a process sensitive to any change of the signal always misses it. The trigger layout depends on the whole design. The former PLL model made the shifted clock with two processes of this kind, so unrelated changes could stop the SDRAM clock pin (runs/verilator-race.md). A testbench process that waits on a generated clock right after it was woken by a trigger, or by a delay of more than 2 ns (one step of the clock process), is safe. In the first case Verilator has already taken the edge, and in the second the process resumes ahead of the clock process in its time step. Verilator also resolves a z that a process writes into a variable outside the process, so a later read in the same process returns the old value. The SDRAM model therefore keeps its masked bytes as enables.
+
 Requester
 ~~~~~~~~~
 
@@ -273,14 +280,14 @@ Scenario replay
 Running
 ~~~~~~~
 
-``tb/top/run.sh SIMULATOR FACE TEST OUT [PLUSARGS]`` builds the face's file list with ``flow/files_tb.f``, runs the test with ``+events=OUT/events.log`` and checks the closing line and the exit status. ``make sim`` runs the smoke test on both faces in Icarus and compares the event logs, and ``make sim SIMULATOR=verilator`` does the same in Verilator. The smoke test passes in both simulators on both faces, and each simulator gives identical event logs for the two faces (3,607 events in Icarus, 3,631 in Verilator). Only the faces are compared, since the two simulators' logs differ from each other.
+``tb/top/run.sh SIMULATOR FACE TEST OUT [PLUSARGS]`` builds the face's file list with ``flow/files_tb.f``, runs the test with ``+events=OUT/events.log`` and checks the closing line and the exit status. ``make sim`` runs the smoke test on both faces in Icarus and compares the event logs, and ``make sim SIMULATOR=verilator`` does the same in Verilator. The smoke test passes in both simulators on both faces with 1,420 checks each, and all four runs write the same core event log (3,588 events, runs/verilator-race.md). CI compares the two faces in each simulator and the FPGA face of Icarus with that of Verilator, because a difference between the simulators points to a race in the testbench or the models.
 
 The commands, all run from the repository root:
 
 - ``tb/top/run.sh verilator fpga smoke build/tb/v-fpga`` runs the smoke test on the FPGA face in Verilator,
 - ``tb/top/run.sh verilator asic smoke build/tb/v-asic`` runs it on the ASIC face,
 - ``tb/top/run.sh icarus fpga smoke build/tb/i-fpga`` and ``tb/top/run.sh icarus asic smoke build/tb/i-asic`` run it in Icarus (four-state),
-- ``python3 scripts/compare_events.py build/tb/v-fpga/events.log build/tb/v-asic/events.log`` compares the two faces' event logs,
+- ``python3 scripts/compare_events.py build/tb/v-fpga/events.log build/tb/v-asic/events.log`` compares the two faces' event logs, and the same script with ``build/tb/i-fpga/events.log`` and ``build/tb/v-fpga/events.log`` compares the simulators,
 - ``tb/top/run.sh verilator fpga goodput build/tb/goodput`` runs the goodput test, outside CI,
 - ``tb/top/run.sh verilator fpga case build/tb/case +case=tests/cases/stale_seq_nak.case`` replays one scenario,
 - ``tb/top/run.sh verilator models build/tb/models`` (or ``icarus``) runs the three model self-tests.
@@ -316,4 +323,4 @@ The ``+break=payload`` plusarg corrupts the reference byte of the first read pac
 Limits
 ~~~~~~
 
-The host domain has no reset bit of its own, so its reset is only exercised together with every other domain from the board button. Verilator starts every register at zero, so the unknown-output check is only meaningful in Icarus. For the same reason Verilator sees no falling edge on a reset that is asserted from time zero, and a flop whose clock is stopped in reset would keep zero instead of its reset value. The ASIC face of the divider keeps its gate open in reset for this reason (see the clocking chapter). The other internal clocks run in reset, and the PHY models run their receive clocks from time zero. The Verilator pass depends on the build. Small changes to the testbench or to the behavioural output cells, such as taking the SDRAM trace delays in a process instead of as net delays, have made every SDRAM read return zero in Verilator (README, known issues), so a change to the SDRAM path or the testbench must be run in both simulators. The scenario replay holds memory requests rather than responses, and places host commands only to the FIFO's clock, as described above. The PHY and FIFO models assume the design's output cells launch on the clock edge, as the behavioural I/O cells do.
+The host domain has no reset bit of its own, so its reset is only exercised together with every other domain from the board button. Verilator starts every register at zero, so the unknown-output check is only meaningful in Icarus. For the same reason Verilator sees no falling edge on a reset that is asserted from time zero, and a flop whose clock is stopped in reset would keep zero instead of its reset value. The ASIC face of the divider keeps its gate open in reset for this reason (see the clocking chapter). The other internal clocks run in reset, and the PHY models run their receive clocks from time zero. The host tasks end with a delay of 1 ps, so a test that waits on core_clk directly after a host command breaks the rule above whenever that delay ends on a step of the clock process. The scenario replay holds memory requests rather than responses, and places host commands only to the FIFO's clock, as described above. The PHY and FIFO models assume the design's output cells launch on the clock edge, as the behavioural I/O cells do.

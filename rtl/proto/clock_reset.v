@@ -74,6 +74,12 @@ module clock_reset (
     // from the last measured clk25 period, so the outputs keep the phase and
     // drift of the board clock. The outputs run before lock, as a PLL's do
     // while it settles, and lock comes after 16 clk25 cycles.
+    //
+    // One process measures clk25 and places every output edge on a grid of
+    // twentieths of its period, in a fixed order. Verilator 5.046 can lose a
+    // clock edge for the whole design when a process that waits on that clock
+    // suspends again in the step that moved it, so nothing here waits on an
+    // output, and nothing reads the period on the clk25 edge that updates it.
     /* verilator lint_off BLKSEQ */
     /* verilator lint_off PROCASSINIT */
     /* verilator lint_off ZERODLY */
@@ -85,50 +91,29 @@ module clock_reset (
     real last_edge = 0.0;
     real period = 40.0;
     integer edges = 0;
-    integer k;
-    integer m;
+    integer step;
 
     always @(posedge clk25) begin
         if (edges > 0)
             period = $realtime - last_edge;
         last_edge = $realtime;
         edges = edges + 1;
+        // the reset synchronizers sample lock on the core and SDRAM edges
+        // placed below, so it changes after them
         if (edges == 16)
-            locked_model = 1'b1;
-    end
+            locked_model <= 1'b1;
 
-    always @(posedge clk25) begin
+        // 125 MHz in steps 0 and 1 of every 4, the shifted copy two steps
+        // (4.0 ns, 180 degrees) later, 50 MHz in steps 0 to 4 of every 10
         if (edges > 1) begin
-            for (k = 0; k < 5; k = k + 1) begin
-                tx_model = 1'b1;
-                sdram_model = 1'b1;
-                #(period / 10.0);
-                tx_model = 1'b0;
-                sdram_model = 1'b0;
-                if (k != 4) #(period / 10.0);
+            for (step = 0; step < 20; step = step + 1) begin
+                tx_model = step % 4 < 2;
+                sdram_model = step % 4 < 2;
+                shift_model = (step + 2) % 4 < 2;
+                core_model = step % 10 < 5;
+                if (step != 19) #(period / 20.0);
             end
         end
-    end
-
-    always @(posedge clk25) begin
-        if (edges > 1) begin
-            for (m = 0; m < 2; m = m + 1) begin
-                core_model = 1'b1;
-                #(period / 4.0);
-                core_model = 1'b0;
-                if (m != 1) #(period / 4.0);
-            end
-        end
-    end
-
-    always @(posedge sdram_model) begin
-        #(period / 10.0);
-        shift_model = 1'b1;
-    end
-
-    always @(negedge sdram_model) begin
-        #(period / 10.0);
-        shift_model = 1'b0;
     end
     /* verilator lint_on ZERODLY */
     /* verilator lint_on PROCASSINIT */

@@ -405,15 +405,19 @@ module rgmii_phy_model #(
         end
     endtask
 
-    always @(posedge txc) begin
-        #(tx_sample_ps * 1.0e-3);
+    // sampling points on a delayed copy of TXC, so that no process here
+    // waits on a design clock and then on a delay
+    reg txc_sample = 1'b0;
+
+    always @(txc) txc_sample <= #(tx_sample_ps * 1.0e-3) txc;
+
+    always @(posedge txc_sample) begin
         check_setup;
         rise_nibble = txd;
         rise_ctl = tx_ctl;
     end
 
-    always @(negedge txc) begin
-        #(tx_sample_ps * 1.0e-3);
+    always @(negedge txc_sample) begin
         check_setup;
         fall_nibble = txd;
         fall_ctl = tx_ctl;

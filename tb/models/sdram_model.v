@@ -176,15 +176,15 @@ module sdram_model #(
     reg          auto_pre_pending [0:3];
     integer      auto_pre_edge [0:3];
 
-    // output plan for the next edge
+    // output plan for the next edge, and the pins with a byte enable each
     reg          plan_drive;
     reg          plan_drive_prev;
     reg   [31:0] plan_data;
-    reg          dq_oe;
-    event        drive_update;
-    reg   [31:0] dq_drive;
+    reg   [3:0]  plan_bytes;
+    reg   [35:0] dq_out;
 
-    assign dq = dq_oe ? dq_drive : 32'bz;
+    assign dq = {dq_out[35] ? dq_out[31:24] : 8'bz, dq_out[34] ? dq_out[23:16] : 8'bz,
+                 dq_out[33] ? dq_out[15:8] : 8'bz, dq_out[32] ? dq_out[7:0] : 8'bz};
 
     integer i;
 
@@ -245,8 +245,8 @@ module sdram_model #(
         plan_drive = 1'b0;
         plan_drive_prev = 1'b0;
         plan_data = 32'd0;
-        dq_oe = 1'b0;
-        dq_drive = 32'd0;
+        plan_bytes = 4'h0;
+        dq_out = 36'd0;
     end
 
     function has_xz;
@@ -287,7 +287,7 @@ module sdram_model #(
     end
 
     always @(dq) begin
-        if (!dq_oe)
+        if (dq_out[35:32] == 4'h0)
             dq_change_time = $realtime;
     end
 
@@ -619,15 +619,23 @@ module sdram_model #(
             plan_data = pipe_data[0];
             if (pipe_valid[0] && has_xz({60'd0, dqm_prev}))
                 report_error("DQM is X or Z during a read burst");
-            if (pipe_valid[0])
-                for (k = 0; k < 4; k = k + 1)
-                    if (dqm_prev[k])
-                        plan_data[8*k +: 8] = 8'hzz;
+            for (k = 0; k < 4; k = k + 1)
+                plan_bytes[k] = dqm_prev[k] !== 1'b1;
 
             dqm_prev = dqm;
 
-            if (plan_drive || dq_oe)
-                -> drive_update;
+            // read data leaves the previous word tOH after the edge and is
+            // valid tAC after it, both later by the trace delay back to the
+            // controller
+            // masked bytes are enables rather than z in the data, because a z
+            // written by a process is resolved by Verilator only after the
+            // process suspends
+            if (plan_drive) begin
+                dq_out <= #(T_OH + BOARD_NS) {plan_bytes, ~plan_data};
+                dq_out <= #(T_AC + BOARD_NS) {plan_bytes, plan_data};
+            end else if (dq_out[35:32] != 4'h0) begin
+                dq_out <= #(T_OH + BOARD_NS) {4'h0, dq_out[31:0]};
+            end
 
             if (cke !== 1'b1 && !self_refresh && command != CMD_REF)
                 power_down = 1'b1;
@@ -635,24 +643,6 @@ module sdram_model #(
 
         cke_prev = cke;
         last_edge_time = now;
-    end
-
-    // read data leaves the previous word tOH after the edge and is valid tAC
-    // after it, both later by the trace delay back to the controller
-    always @(drive_update) begin
-        #(T_OH + BOARD_NS);
-        if (plan_drive) begin
-            dq_drive = ~plan_data;
-            dq_oe = 1'b1;
-        end else begin
-            dq_oe = 1'b0;
-        end
-    end
-
-    always @(drive_update) begin
-        #(T_AC + BOARD_NS);
-        if (plan_drive)
-            dq_drive = plan_data;
     end
 
 endmodule

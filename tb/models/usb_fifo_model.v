@@ -135,6 +135,19 @@ module usb_fifo_model #(
     reg tx_hold;
 
     always @(posedge clkout) begin
+        // reply time-out, counted before this edge takes a byte
+        if (replies_done < commands_sent && !timed_out) begin
+            idle_cycles = idle_cycles + 1;
+            if (idle_cycles > reply_timeout_cycles) begin
+                timed_out = 1'b1;
+                errors = errors + 1;
+                $display("USB ERROR %0t: no reply to command %h within %0d cycles", $realtime,
+                         pending_command[replies_done % PENDING], reply_timeout_cycles);
+            end
+        end else begin
+            idle_cycles = 0;
+        end
+
         if (rd_sample === 1'b0 && rxf_n === 1'b0) begin
             // OE# must lead RD# by one clock
             if (oe_sample !== 1'b0 || oe_before !== 1'b0) begin
@@ -163,7 +176,14 @@ module usb_fifo_model #(
         rx_hold = rx_throttle_rate > 0 && random_state[15:0] < rx_throttle_rate;
         random_state = next_random(random_state);
         tx_hold = tx_throttle_rate > 0 && random_state[15:0] < tx_throttle_rate;
-        #(TCO_PS * 1.0e-3);
+    end
+
+    // outputs change TCO after the edge, from a delayed copy of the clock
+    reg clkout_late = 1'b0;
+
+    always @(clkout) clkout_late <= #(TCO_PS * 1.0e-3) clkout;
+
+    always @(posedge clkout_late) begin
         rxf_n <= !(down_tail != down_head && !rx_hold);
         txe_n <= !(up_tail - up_head < QUEUE_BYTES - 64 && !tx_hold);
         drive_value <= (down_head != down_tail) ? down_data[down_head % QUEUE_BYTES] : 8'h00;
@@ -227,20 +247,6 @@ module usb_fifo_model #(
                 replies_done = replies_done + 1;
                 idle_cycles = 0;
             end
-        end
-    end
-
-    always @(posedge clkout) begin
-        if (replies_done < commands_sent && !timed_out) begin
-            idle_cycles = idle_cycles + 1;
-            if (idle_cycles > reply_timeout_cycles) begin
-                timed_out = 1'b1;
-                errors = errors + 1;
-                $display("USB ERROR %0t: no reply to command %h within %0d cycles", $realtime,
-                         pending_command[replies_done % PENDING], reply_timeout_cycles);
-            end
-        end else begin
-            idle_cycles = 0;
         end
     end
 

@@ -216,7 +216,7 @@ module core_monitor (
                 if (!(expect_atomic[cycle % 16] && expect_cycle[cycle % 16] == cycle))
                     fail("atomic command without a new atomic in the cycle before");
                 if (log != 0)
-                    $fwrite(log, "%0d atm op=%0d qp=%0d seq=%0d addr=%07h swap=%016h cmp=%016h\n", cycle,
+                    $fwrite(log, "%0d atm op=%0d qp=%0d seq=%0d addr=%08h swap=%016h cmp=%016h\n", cycle,
                             atm[`ATM_OP], atm[`ATM_QP], atm[`ATM_SEQ], atm[`ATM_ADDR], atm[`ATM_SWAP],
                             atm[`ATM_CMP]);
             end
