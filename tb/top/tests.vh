@@ -987,7 +987,6 @@
     endtask
 
 `ifndef NETLIST
-`ifndef VERILATOR
     // forces an inject port of a wrapper for the next write that meets CONDITION
     `define TB_ECC_INJECT(WRAPPER, PORT, VALUE, CONDITION) \
         begin \
@@ -998,7 +997,6 @@
             @(posedge dut.u_core.clk); \
             #1 release WRAPPER.PORT; \
         end
-`endif
 `endif
 
     task test_ecc;
@@ -1043,17 +1041,12 @@
             check(value > single_before, "single error corrected and counted");
             drain(20000);
 `ifndef NETLIST
-`ifndef VERILATOR
             test_ecc_memories;
-`endif
 `endif
         end
     endtask
 
-    // left out of Verilator builds, since with this task compiled in every SDRAM
-    // read of the Verilator smoke test returned zero
 `ifndef NETLIST
-`ifndef VERILATOR
     task test_ecc_memories;
         integer q;
         integer seq;
@@ -1271,7 +1264,6 @@
             check_atomic_words(1, 1);
         end
     endtask
-`endif
 `endif
 
     // R14: trace capture of every event under full header load
