@@ -13,7 +13,7 @@ LINT_FLAGS := --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDP
 	-Wno-PINCONNECTEMPTY $(INCLUDE) --top-module arouca_top
 
 .PHONY: directed ci lint unit sim sim-fpga sim-asic events synth pack pnr seeds model mutants \
-	release coverage netlist-smoke four-state goodput clean
+	release coverage netlist-smoke four-state goodput sdram-hold clean
 
 ci:
 	bash flow/ci.sh
@@ -105,6 +105,10 @@ four-state:
 
 goodput:
 	bash tb/top/run.sh $(SIMULATOR) fpga goodput $(BUILD)/goodput
+
+# SDRAM reset held 100 ms at the top level, outside CI (Verilator)
+sdram-hold:
+	SIM_TIMEOUT=$${SIM_TIMEOUT:-14400} bash flow/sim.sh fpga sdram_hold $(BUILD)/sdram-hold
 
 # the release goodput figure is a Verilator run
 release: seeds coverage netlist-smoke four-state model

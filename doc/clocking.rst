@@ -85,7 +85,7 @@ The transmit reset passes a second reset_sync beside each port, so the domain's 
 Crossings during reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
-No port accepts a transfer while the logic behind it is in reset. A crossing reports not ready on both sides from the start of either side's reset until both sides have flushed and acknowledged the flush, however short the reset pulse. A transfer accepted before a reset is therefore never delivered after it. The crossing reopens at most 8 cycles of the slower clock after the later of the two releases. A request presented in the first cycle after a reset ends waits until then.
+No port accepts a transfer while the logic behind it is in reset. A crossing reports not ready on both sides from the start of either side's reset until both sides have flushed and acknowledged the flush, however short the reset pulse. A transfer accepted before a reset is therefore never delivered after it. After the later of the two releases the flush handshake takes up to 6 cycles of the writing clock and 10 of the reading clock, at most 16 cycles of the slower clock, and the reader steps its pointer over the words that the crossing held at one word a clock. A crossing therefore reopens within 16 cycles of the slower clock plus one cycle of the reading clock for every word it held. A transmit frame crossing that held 1,000 words reopens up to 8.3 µs after a transmit reset. A request presented in the first cycle after a reset ends waits until then.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~

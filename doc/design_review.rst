@@ -31,7 +31,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - The core resets for five cycles while a stripe streams, the SDRAM side reopens within 120 ns and the rest of the stripe is matched to the first fetch after the reset, sending another QP's memory with a valid ICRC.
      - serious
      - A crossing reports not ready on both sides from the start of either side's reset until both sides have flushed and acknowledged.
-     - directed test short_resets (see the run records for its result), and the reset of each domain in the smoke test, passing
+     - directed test short_resets: each domain's reset alone (SDRAM, transmit, four receive, core, host) under reads and atomics on every port, with an access waiting at each release and the reopening of the crossing timed, passing on both faces (runs/reset-tests.md); the reset of each domain in the smoke test, passing
    * - R5
      - A receive bridge commits a 20-word frame and its write pointer jumps from 12 to 32, a four-bit gray change. The core reads a wrong pointer and stale words.
      - serious
@@ -106,7 +106,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - Resetting the SDRAM domain alone corrupts host memory, by refresh loss during a long reset and by pins that change at different times when a reset is asserted asynchronously in a WRITE.
      - serious
      - A software SDRAM reset first finishes the burst, precharges all banks and enters self-refresh, and self-refresh is left after release.
-     - memory bridge unit test: a 100 ms reset after the quiesce keeps every row refreshed, and the same reset without it fails the retention check; the top-level sdram_hold test did not finish
+     - memory bridge unit test: a 100 ms reset after the quiesce keeps every row refreshed, and the same reset without it fails the retention check; top-level test sdram_hold (``make sdram-hold``, Verilator): a 100 ms reset under traffic with both devices in self-refresh, data kept and traffic in order after it, passing (runs/reset-tests.md)
    * - R20
      - A gap NAK waits behind earlier answers while the requester retries the missing PSN. The NAK then follows the retried request's answer, out of PSN order, and after a wrap names a PSN not yet sent.
      - moderate

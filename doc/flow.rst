@@ -25,6 +25,8 @@ Target            Work                                                          
 ``make release``  seeds, coverage, netlist smoke test, four-state run, goodput, model   no
 ================= ===================================================================== ==========
 
+``make sdram-hold`` runs the top-level test ``sdram_hold`` with its 100 ms SDRAM reset in Verilator, outside CI and outside ``make release``. It takes about 56 minutes with the build on a loaded machine, so its simulator limit is 14,400 s (``SIM_TIMEOUT``). ``flow/sim.sh`` builds with ``JOBS`` Verilator threads, 4 unless set.
+
 Continuous integration
 ----------------------
 

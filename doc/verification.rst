@@ -163,9 +163,35 @@ moving           3       0x0000000300000000                1 MiB         changes
 
 Each QP reads inside its own 64 KiB window of the read region at arbitrary byte addresses, and owns the 8-byte atomic word at 0x0080000 + 32q, so the order of its atomics is the order of its PSNs. A QP keeps at most its limit of requests outstanding (8 unless a test sets fewer), completes them in order and posts a new one at each completion, also while a replay is running.
 
-Every response frame is checked field by field: addresses, IPv4 header and checksum, UDP ports and length, BTH flags, P_Key, reserved bytes, destination QPN, the ICRC, the opcode for the packet's place in its read, the payload length and PadCnt with zero pad bytes, the AETH syndrome and every payload byte against the reference model. A response is classified against the oldest incomplete request. The next expected packet advances it, an earlier one is a duplicate, and a later one reveals a loss. On a loss, a timeout or a PSN sequence error NAK the requester sends again its oldest incomplete request from the first missing packet (a read with VA and length reduced to the remaining packets) and every later outstanding request, and does not do so again until the expected packet arrives. An invalid request, remote access or remote operational error NAK must carry the syndrome the test expected for that PSN and must follow every earlier answer. A response that matches no request fails, except within 60 µs after the testbench itself abandoned the QP's old connection (a core reset or a rearm).
+Every response frame is checked field by field: addresses, IPv4 header and checksum, UDP ports and length, BTH flags, P_Key, reserved bytes, destination QPN, the ICRC, the opcode for the packet's place in its read, the payload length and PadCnt with zero pad bytes, the AETH syndrome and every payload byte against the reference model. A response is classified against the oldest incomplete request. The next expected packet advances it, an earlier one is a duplicate, and a later one reveals a loss. On a loss, a timeout or a PSN sequence error NAK the requester sends again its oldest incomplete request from the first missing packet (a read with VA and length reduced to the remaining packets) and every later outstanding request, and does not do so again after a loss until the expected packet arrives. An invalid request, remote access or remote operational error NAK must carry the syndrome the test expected for that PSN and must follow every earlier answer. A response that matches no request fails, except within 60 µs after the testbench itself abandoned the QP's old connection (a core reset or a rearm).
 
 The reference model is the fill pattern of the specification plus every write the testbench knows of: host window writes that returned status 0, and the atomics in the order of their first in-order acknowledge. The expected original value of an atomic is the reference word with the earlier open atomics of the QP applied, and a duplicate acknowledge must repeat the value of the first. Where the design may have executed atomics that the requester will never see acknowledged (a rearm or core reset in their flight), the word is taken again from the device model once the design is quiet.
+
+Requester time-out
+~~~~~~~~~~~~~~~~~~
+
+A QP resends when it has outstanding requests and neither an in-order packet nor a resend of its own has happened for the time-out. Every resend restarts the time-out, whether it followed a loss, a PSN sequence error NAK or an earlier time-out, and the requester fails any time-out that comes sooner than the time-out after the QP's last resend. The time-out must be at least the longest time that the responder may take to deliver a QP's next in-order packet. A shorter one asks again for a replay that is still queued, the responder rewinds a second time, and the port fills with packets that the requester already holds.
+
+The bound comes from the port's transmit path. A port sends one frame of at most 1,106 bytes every 8.85 µs, and the scheduler takes turns among the port's active QPs one packet at a time. A QP's next packet is therefore issued after at most Q − 1 packets of the other QPs on its port. When it is issued, six other payload slots of the builder, three whole frames in the transmit crossing (1,024 words, at most 272 words a frame, taken only with 275 words free) and the frame on the wire can be ahead of it. An atomic can also wait for every other atomic that the executor holds, since the executor starts at most one a microsecond. With 3 µs for the request frame, the header pipeline and the fetch, the bound for Q active QPs a port and A outstanding atomics is
+
+    T = (Q + 10) × 8.85 µs + A × 1 µs + 3 µs.
+
+The read length does not enter, because the turns are per packet. A QP with eight outstanding 16-packet reads waits no longer for its next packet than one with single-packet reads. Each test sets T from its own load, and the default covers the scenario cases and every directed test that sets none.
+
+====================== ==== ==== =========== ===========
+Test                   Q    A    Bound       Time-out
+====================== ==== ==== =========== ===========
+default                4    16   142.9 µs    142.9 µs
+``short_resets``       2    12   121.2 µs    121.2 µs
+``sdram_reset_atomic`` 2    16   125.2 µs    125.2 µs
+``mr_atomics``         4    32   158.9 µs    158.9 µs
+``trace``              8    0    162.3 µs    162.3 µs
+``sdram_hold``         1    0    100.35 µs   100.35 µs
+``smoke``              4    4    130.9 µs    40 µs
+``goodput``            64   0    657.9 µs    3,000 µs
+====================== ==== ==== =========== ===========
+
+The smoke test keeps 40 µs. Its progress windows of 40 to 50 µs after each fault were set with that time-out, and with the bound as its time-out it fails the progress check after the transmit reset, for the reason worked out in the reset tests below. A time-out under the bound only asks again for replays that are still queued, which the responder sends once more and the requester counts as duplicates, so it adds load but hides no fault. The goodput test keeps 3 ms. A time-out above the bound never asks for a queued replay again, and only delays the recovery of a loss that no later packet reveals, which counts against the goodput measured.
 
 Core monitor
 ~~~~~~~~~~~~
@@ -213,8 +239,8 @@ Test                   Content
                        next post, so rewinds and new requests meet, and no NAK may follow
 ``sdram_reset_atomic`` R3: twelve shortest SDRAM resets at staggered times under atomics and reads, then the
                        atomic words against the reference
-``short_resets``       R4: the shortest pulse of every reset bit in turn under traffic, each followed at once by
-                       register and memory reads
+``short_resets``       R4: each domain's reset alone in mid-traffic with an access in the first cycle after it
+                       (see below)
 ``boundaries``         R7: distinct words written at column, bank and row boundaries of both devices and at 0x0
                        and 0x1000, checked at their device locations and through the host window, then reads
                        across the boundaries
@@ -230,7 +256,8 @@ Test                   Content
                        reply
 ``rearm_atomic``       a rearm while the executor holds atomics of the QP: the new connection's atomics must see
                        memory as the old ones left it
-``sdram_hold``         an SDRAM reset held for 100 ms of refresh time, and short ones during host writes
+``sdram_hold``         R19: an SDRAM reset held for 100 ms under traffic (see below), and short ones during host
+                       writes
 ``case``               replay of ``+case=FILE`` from ``tests/cases``
 ====================== ===========================================================================================
 
@@ -245,10 +272,43 @@ Plusarg                      Meaning
 ``+window_us=N``             goodput window (default 4,000 µs)
 ``+warmup_us=N``             goodput time before the window (default 1,500 µs)
 ``+limit=N``                 requests outstanding per QP in the goodput test (default 4)
+``+hold_us=N``               length of the long SDRAM reset in ``sdram_hold`` (default 100,000 µs)
 ``+trace_qp=N``              print every request and response of one QP
 ``+verbose``                 print timeouts and host commands
 ``+break=NAME``              break one check on purpose, see below
 ============================ =================================================================================
+
+Reset tests
+~~~~~~~~~~~
+
+``short_resets`` runs two QPs on every port, one with reads and one with atomics, each with three requests outstanding. It resets one domain at a time with the shortest pulse that the host port makes (two 0x05 commands back to back): SDRAM, transmit, the receive domains of ports 0 to 3, the core twice, and last the host domain. The host domain has no software bit, so the testbench forces the output of its reset synchronizer low for eight host clocks, and the release follows at the next host clock. Every reset falls in the middle of traffic, and the test checks that reads and atomics are outstanding when it starts. An access waits for the first cycle after the release. Whether a fetch or a lane word is waiting depends on the moment, so the SDRAM, transmit and receive resets are repeated at other times, up to six times, until one finds its access waiting, and the test fails if none does.
+
+=============== ===================================================================== ====================================
+Domain          Access at the release                                                 Printed
+=============== ===================================================================== ====================================
+receive, port p request frames queued on PHY p as rx_rst_n[p] rises, the port's QPs   time until the next frame starts on
+                having held their posts so that the pins are idle                     the pins
+transmit        the frames that the builders hold, offered to the transmit lanes      core cycles until a lane word is queued
+SDRAM           the fetch engine's next fetch                                         core cycles until a fetch is taken
+core            a register read held by the host port's command engine (in a second   core cycles until the register
+                core reset forced at the core reset synchronizer, since with the      request is taken
+                software pulse the read arrives after the release, and in Icarus
+                only)
+host            a register read waiting in the FIFO model                             time until the first FIFO read
+=============== ===================================================================== ====================================
+
+After each reset the test checks the rules of the clocking chapter:
+
+- every response passes the requester's checks, so a transfer accepted before the reset and delivered after it fails as a wrong payload, header or ICRC or as a response that matches no request, and the PHY models may count bad frames only within 20 µs of a transmit or core reset,
+- the register read returns the identification value and a host window read matches the reference,
+- every port of the reset domain (all four for the SDRAM, transmit and core resets, port p for receive p, none for the host) delivers an in-order packet again within 2T + 1 µs, because its QPs see the loss by a later packet or by the time-out and the replay then takes at most T,
+- every other port delivers one within T + 1 µs, so a reset that stalls another domain fails,
+- one crossing of the domain (the transmit and receive frame crossings of the port, the SDRAM command crossing of device 0, the register request crossing for the core and the host) runs on both sides within the bound of the clocking chapter after the later release of its two sides, 320 ns (16 core cycles) plus one reading clock for every word that it held at the reset,
+- at the end every request completes, and the atomic words of the atomic QPs match the reference in the device and through the host window.
+
+A receive reset counts as having its access waiting only if the pins were idle at the release, so that the frame starts at the first byte boundary after it. The receive crossing is still flushing when that frame starts, so the bridge drops it whole and counts it, and its requests come back through the requester's resends.
+
+``sdram_hold`` runs one read QP on each port and writes 16 words through the host window, then holds the SDRAM reset for ``+hold_us`` (100 ms) while the reads in flight fail and the requester keeps resending. Both device models must be in self-refresh, with CKE low, at the start and at the end of the hold. The model checks retention on every clock edge outside self-refresh, so a row left without refresh for 64 ms fails. After the release the 16 words must read back, every port must be in order again within 2T + 1 µs, more than 20 refreshes must have been made in that time and the models must have counted no error. Eight short SDRAM resets during host writes and a drain follow. ``make sdram-hold`` runs the test in Verilator, outside CI.
 
 Injection rates
 ~~~~~~~~~~~~~~~
@@ -308,6 +368,10 @@ time-out                             ``+max_us=100`` on the smoke test          
 goodput bound                        ``+warmup_us=0 +window_us=100`` on the goodput   ``goodput port 1: 92.16 MB/s over 100 us`` and ``FAIL 1141284159: goodput of at least
                                      test                                             109.95 MB/s``
 PHY frame check                      ``+break_fcs`` in the PHY self-test              ``PHY model errors: 1 (bad frames 1, timing 0)``, ``13 passed, 3 failed``
+time-out restart at a resend         the requester without the restart and a 40 µs    ``failed 3 times: no time-out within the time-out of a resend`` in ``short_resets``
+                                     time-out, built from a copy of the tree
+crossing reopening after a reset     a limit of 160 ns without the flushed words      ``failed 11 times: crossing open within 8 core cycles of the later release`` in
+                                                                                      ``short_resets``
 FIFO reply check                     ``+break_reply`` in the FIFO self-test           ``103 passed, 1 failed``
 ==================================== ================================================ ==========================================================================================
 
@@ -316,4 +380,4 @@ The ``+break=payload`` plusarg corrupts the reference byte of the first read pac
 Limits
 ~~~~~~
 
-The host domain has no reset bit of its own, so its reset is only exercised together with every other domain from the board button. Verilator starts every register at zero, so the unknown-output check is only meaningful in Icarus. For the same reason Verilator sees no falling edge on a reset that is asserted from time zero, and a flop whose clock is stopped in reset would keep zero instead of its reset value. The ASIC face of the divider keeps its gate open in reset for this reason (see the clocking chapter). The other internal clocks run in reset, and the PHY models run their receive clocks from time zero. The Verilator pass depends on the build. Small changes to the testbench or to the behavioural output cells, such as taking the SDRAM trace delays in a process instead of as net delays, have made every SDRAM read return zero in Verilator (README, known issues), so a change to the SDRAM path or the testbench must be run in both simulators. The scenario replay holds memory requests rather than responses, and places host commands only to the FIFO's clock, as described above. The PHY and FIFO models assume the design's output cells launch on the clock edge, as the behavioural I/O cells do.
+The host domain has no reset bit of its own, so ``short_resets`` forces its reset synchronizer in the testbench, and a host reset that cuts a command in progress is not tested, because the FIFO model counts the missing reply as an error. The forced core reset of ``short_resets`` is left out of Verilator builds. With a force statement on the core reset synchronizer in the testbench, even one that never executes, every SDRAM read of the smoke test returned wrong data in Verilator on both faces (969 passed, 626 failed), while the same testbench without that statement passed. Verilator starts every register at zero, so the unknown-output check is only meaningful in Icarus. For the same reason Verilator sees no falling edge on a reset that is asserted from time zero, and a flop whose clock is stopped in reset would keep zero instead of its reset value. The ASIC face of the divider keeps its gate open in reset for this reason (see the clocking chapter). The other internal clocks run in reset, and the PHY models run their receive clocks from time zero. The Verilator pass depends on the build. Small changes to the testbench or to the behavioural output cells, such as taking the SDRAM trace delays in a process instead of as net delays, have made every SDRAM read return zero in Verilator (README, known issues), so a change to the SDRAM path or the testbench must be run in both simulators. The scenario replay holds memory requests rather than responses, and places host commands only to the FIFO's clock, as described above. The PHY and FIFO models assume the design's output cells launch on the clock edge, as the behavioural I/O cells do.

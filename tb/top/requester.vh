@@ -66,6 +66,7 @@
     reg        qp_auto_rearm [0:QPS-1];
     reg        qp_rearm_wanted [0:QPS-1];
     reg [63:0] qp_progress [0:QPS-1];
+    reg [63:0] qp_resent   [0:QPS-1];
     reg [63:0] qp_grace    [0:QPS-1];
     integer    qp_completed [0:QPS-1];
     integer    qp_last_nak [0:QPS-1];
@@ -184,6 +185,7 @@
             qp_auto_rearm[q] = 1'b0;
             qp_rearm_wanted[q] = 1'b0;
             qp_progress[q] = 64'd0;
+            qp_resent[q] = 64'd0;
             qp_grace[q] = 64'd0;
             qp_completed[q] = 0;
             qp_last_nak[q] = 0;
@@ -214,7 +216,7 @@
         seq_naks = 0;
         fatal_naks = 0;
         unexpected = 0;
-        timeout_ns = 64'd40000;
+        timeout_ns = answer_bound_ns(4, 16);
         grace_ns = 64'd60000;
         corrupt_packet = -1;
         quiet = 1'b1;
@@ -537,6 +539,8 @@
                 for (s = qp_first[qp] + 1; s < qp_next[qp]; s = s + 1)
                     queue_send(qp, s, 0);
                 qp_retry[qp] = 1'b1;
+                qp_resent[qp] = $time;
+                qp_progress[qp] = $time;
             end
         end
     endtask
@@ -944,16 +948,21 @@
                     kick(q);
                     if (qp_next[q] > qp_first[q] && $time - qp_progress[q] > timeout_ns) begin
                         timeouts = timeouts + 1;
+                        check($time - qp_resent[q] > timeout_ns, "no time-out within the time-out of a resend");
                         if (!quiet)
                             $display("%0t: timeout on qp %0d psn %h", $realtime, q,
                                      rq_psn[slot_of(q, qp_first[q])]);
                         resend_from_oldest(q);
-                        qp_progress[q] = $time;
                     end
                 end
             end
         end
     endtask
+
+    // longest wait for a QP's next in-order packet on a loaded port
+    function [63:0] answer_bound_ns(input integer qps_per_port, input integer atomics);
+        answer_bound_ns = (qps_per_port + 10) * 64'd8850 + atomics * 64'd1000 + 64'd3000;
+    endfunction
 
     function integer outstanding(input dummy);
         integer q;

@@ -5,6 +5,7 @@
     integer         window_us;
     integer         warmup_us;
     integer         goodput_limit;
+    integer         hold_us;
     reg             requests_lost;
     reg             finished;
 
@@ -202,7 +203,11 @@
         begin
             for (q = 0; q < QPS; q = q + 1)
                 qp_abandon(q);
+`ifdef NETLIST
             reset_in_traffic(RESET_CORE);
+`else
+            reset_alone(RESET_CORE);
+`endif
             #5000;
             for (q = first_qp; q < first_qp + count; q = q + 1)
                 if (qp_state[q] != QP_OFF && qp_mode[q] != MODE_READ && qp_mode[q] != MODE_MTU)
@@ -234,6 +239,320 @@
         end
     endtask
 
+`ifndef NETLIST
+    // an access waiting at the first cycle after a reset ends
+    integer release_cycles;
+    reg     access_offered;
+    reg     core_forced = 1'b0;
+
+    task wait_receive_release(input integer port);
+        case (port)
+            0: @(posedge dut.rx_rst_n[0]);
+            1: @(posedge dut.rx_rst_n[1]);
+            2: @(posedge dut.rx_rst_n[2]);
+            default: @(posedge dut.rx_rst_n[3]);
+        endcase
+    endtask
+
+    function phy_idle(input integer port);
+        case (port)
+            0: phy_idle = u_phy0.queue_head == u_phy0.queue_tail;
+            1: phy_idle = u_phy1.queue_head == u_phy1.queue_tail;
+            2: phy_idle = u_phy2.queue_head == u_phy2.queue_tail;
+            default: phy_idle = u_phy3.queue_head == u_phy3.queue_tail;
+        endcase
+    endfunction
+
+    task first_access(input [7:0] bits);
+        integer p;
+        integer q;
+        reg idle;
+        realtime released;
+        begin
+            // receive: request frames queued at the release start on the pins at the next byte
+            for (p = 0; p < 4; p = p + 1)
+                if (bits == (8'h08 << p)) begin
+                    wait_receive_release(p);
+                    released = $realtime;
+                    idle = phy_idle(p);
+                    for (q = p; q < 8; q = q + 4) begin
+                        qp_force[q] = FORCE_NONE;
+                        resend_from_oldest(q);
+                        kick(q);
+                    end
+                    access_offered = idle;
+                    @(posedge rgmii_rx_ctl[p]);
+                    $display("receive reset %0d: PHY %0s at the release, next frame on the pins after %0.1f ns", p,
+                             idle ? "idle" : "busy", $realtime - released);
+                end
+
+            // transmit: builders that hold a frame offer it to the lane
+            if (bits == RESET_TX) begin
+                @(posedge dut.tx_rst_n);
+                idle = |dut.tx_valid;
+                release_cycles = 0;
+                while (!(dut.g_port[0].u_port.tx_bridge.write || dut.g_port[1].u_port.tx_bridge.write ||
+                         dut.g_port[2].u_port.tx_bridge.write || dut.g_port[3].u_port.tx_bridge.write) &&
+                       release_cycles < 20000) begin
+                    @(posedge dut.core_clk);
+                    release_cycles = release_cycles + 1;
+                end
+                access_offered = idle;
+                $display("transmit reset: lane word %0s at the release, first queued after %0d core cycles",
+                         idle ? "offered" : "not offered", release_cycles);
+            end
+
+            // SDRAM: the fetch engine offers its next fetch
+            if (bits == RESET_SDRAM) begin
+                @(posedge dut.sdram_rst_n);
+                idle = dut.u_core.u_scheduler.fetch_valid;
+                release_cycles = 0;
+                while (!(dut.u_core.u_scheduler.fetch_valid && dut.u_core.u_scheduler.fetch_ready) &&
+                       release_cycles < 20000) begin
+                    @(posedge dut.core_clk);
+                    release_cycles = release_cycles + 1;
+                end
+                access_offered = idle;
+                $display("SDRAM reset: fetch %0s at the release, first taken after %0d core cycles",
+                         idle ? "offered" : "not offered", release_cycles);
+            end
+
+            // core: the register read follows the reset command through the FIFO
+            if (bits == RESET_CORE) begin
+                @(posedge dut.core_rst_n);
+                idle = dut.u_host.u_command.state == 4'd3;
+                release_cycles = 0;
+                while (!(dut.u_host.reg_in_valid && dut.u_host.reg_in_ready) && release_cycles < 20000) begin
+                    @(posedge dut.core_clk);
+                    release_cycles = release_cycles + 1;
+                end
+                access_offered = idle;
+                $display("core reset: register request %0s at the release, taken by the core after %0d cycles",
+                         idle ? "offered" : "not offered", release_cycles);
+            end
+        end
+    endtask
+
+    // One crossing of the domain, from the later release of its two sides until
+    // both run. The reader flushes one word a clock, so the words held at the
+    // reset add to the handshake.
+    realtime reopen_start;
+    integer  reopen_words;
+
+    task reopen_report(input [8*24-1:0] name, input real read_ns);
+        real limit;
+        begin
+            limit = 16 * 20.0 + reopen_words * read_ns;
+            $display("%0s reset: crossing open %0.1f ns after the later release, %0d words flushed (limit %0.1f ns)",
+                     name, $realtime - reopen_start, reopen_words, limit);
+            check($realtime - reopen_start <= limit, "crossing open within its bound after the later release");
+        end
+    endtask
+
+    task crossing_reopen(input [7:0] bits);
+        begin
+            case (bits)
+                RESET_TX: begin
+                    @(posedge dut.g_port[0].u_port.tx_bridge.frame_fifo.control.both_rst_n);
+                    reopen_start = $realtime;
+                    reopen_words = (dut.g_port[0].u_port.tx_bridge.frame_fifo.wptr_bin -
+                                    dut.g_port[0].u_port.tx_bridge.frame_fifo.rptr_bin) % 2048;
+                    wait (dut.g_port[0].u_port.tx_bridge.frame_fifo.control.w_running &&
+                          dut.g_port[0].u_port.tx_bridge.frame_fifo.control.r_running);
+                    reopen_report("transmit", 8.0);
+                end
+                RESET_SDRAM: begin
+                    @(posedge dut.u_mem.device[0].command_fifo.control.both_rst_n);
+                    reopen_start = $realtime;
+                    reopen_words = (dut.u_mem.device[0].command_fifo.wptr_bin -
+                                    dut.u_mem.device[0].command_fifo.rptr_bin) % 32;
+                    wait (dut.u_mem.device[0].command_fifo.control.w_running &&
+                          dut.u_mem.device[0].command_fifo.control.r_running);
+                    reopen_report("SDRAM", 8.0);
+                end
+                8'h08: begin
+                    @(posedge dut.g_port[0].u_port.rx_bridge.frame_fifo.control.both_rst_n);
+                    reopen_start = $realtime;
+                    reopen_words = (dut.g_port[0].u_port.rx_bridge.frame_fifo.wptr_bin -
+                                    dut.g_port[0].u_port.rx_bridge.frame_fifo.rptr_bin) % 2048;
+                    wait (dut.g_port[0].u_port.rx_bridge.frame_fifo.control.w_running &&
+                          dut.g_port[0].u_port.rx_bridge.frame_fifo.control.r_running);
+                    reopen_report("receive", 20.0);
+                end
+                8'h10: begin
+                    @(posedge dut.g_port[1].u_port.rx_bridge.frame_fifo.control.both_rst_n);
+                    reopen_start = $realtime;
+                    reopen_words = (dut.g_port[1].u_port.rx_bridge.frame_fifo.wptr_bin -
+                                    dut.g_port[1].u_port.rx_bridge.frame_fifo.rptr_bin) % 2048;
+                    wait (dut.g_port[1].u_port.rx_bridge.frame_fifo.control.w_running &&
+                          dut.g_port[1].u_port.rx_bridge.frame_fifo.control.r_running);
+                    reopen_report("receive", 20.0);
+                end
+                8'h20: begin
+                    @(posedge dut.g_port[2].u_port.rx_bridge.frame_fifo.control.both_rst_n);
+                    reopen_start = $realtime;
+                    reopen_words = (dut.g_port[2].u_port.rx_bridge.frame_fifo.wptr_bin -
+                                    dut.g_port[2].u_port.rx_bridge.frame_fifo.rptr_bin) % 2048;
+                    wait (dut.g_port[2].u_port.rx_bridge.frame_fifo.control.w_running &&
+                          dut.g_port[2].u_port.rx_bridge.frame_fifo.control.r_running);
+                    reopen_report("receive", 20.0);
+                end
+                8'h40: begin
+                    @(posedge dut.g_port[3].u_port.rx_bridge.frame_fifo.control.both_rst_n);
+                    reopen_start = $realtime;
+                    reopen_words = (dut.g_port[3].u_port.rx_bridge.frame_fifo.wptr_bin -
+                                    dut.g_port[3].u_port.rx_bridge.frame_fifo.rptr_bin) % 2048;
+                    wait (dut.g_port[3].u_port.rx_bridge.frame_fifo.control.w_running &&
+                          dut.g_port[3].u_port.rx_bridge.frame_fifo.control.r_running);
+                    reopen_report("receive", 20.0);
+                end
+                default: begin
+                    @(posedge dut.u_host.u_reg_request.control.both_rst_n);
+                    reopen_start = $realtime;
+                    reopen_words = dut.u_host.u_reg_request.req_gray != dut.u_host.u_reg_request.ack_gray;
+                    wait (dut.u_host.u_reg_request.control.w_running && dut.u_host.u_reg_request.control.r_running);
+                    reopen_report(bits == RESET_CORE ? "core" : "host", 20.0);
+                end
+            endcase
+        end
+    endtask
+
+    task reset_alone(input [7:0] bits);
+        integer p;
+        integer q;
+        integer waited;
+        begin
+            // the receive pins are kept free for the frame that starts at the release
+            for (p = 0; p < 4; p = p + 1)
+                if (bits == (8'h08 << p)) begin
+                    for (q = p; q < 8; q = q + 4)
+                        qp_force[q] = FORCE_HOLD;
+                    waited = 0;
+                    while (!phy_idle(p) && waited < 20000) begin
+                        #100;
+                        waited = waited + 100;
+                    end
+                end
+            access_offered = 1'b0;
+            fork
+                first_access(bits);
+                crossing_reopen(bits);
+                if (bits == RESET_CORE && core_forced)
+                    core_reset_forced;
+                else
+                    reset_in_traffic(bits);
+            join
+        end
+    endtask
+
+    // The same pulse as the software bit gives, made at the core reset
+    // synchronizer, so that a register read can wait at the host port for
+    // the release. Verilator builds leave the force out, because with it,
+    // even unexecuted, every SDRAM read of the smoke test returned zero there.
+    task core_reset_forced;
+        reg [31:0] value;
+        begin
+            cut_until = $time + 20000;
+`ifndef VERILATOR
+            force dut.u_clock_reset.core_reset.rst_sync = 1'b0;
+`endif
+            repeat (8) @(posedge dut.core_clk);
+            fork
+                reg_read(REG_ID, value);
+                begin
+                    // the command engine holds the read in its issue state (3) while the core is in reset
+                    wait (dut.u_host.u_command.state === 4'd3);
+                    repeat (4) @(posedge usb_clk);
+`ifndef VERILATOR
+                    release dut.u_clock_reset.core_reset.rst_sync;
+`endif
+                end
+            join
+            check(value == 32'h41524E31, "register read right after a reset");
+            host_check(27'h010_0040);
+        end
+    endtask
+
+    task in_flight(input [7:0] bits);
+        integer q;
+        integer s;
+        integer reads;
+        integer atomics;
+        begin
+            reads = 0;
+            atomics = 0;
+            for (q = 0; q < QPS; q = q + 1)
+                if (qp_state[q] == QP_RUNNING)
+                    for (s = qp_first[q]; s < qp_next[q]; s = s + 1)
+                        if (rq_kind[slot_of(q, s)] == `KIND_READ)
+                            reads = reads + 1;
+                        else
+                            atomics = atomics + 1;
+            $display("reset %h at %0t: %0d reads and %0d atomics outstanding", bits, $realtime, reads, atomics);
+            check(reads > 0 && atomics > 0, "reads and atomics in flight at the reset");
+        end
+    endtask
+
+    // The host domain has no software bit, so its synchronizer output is forced
+    // low and released, which gives an asynchronous assert and a release at the
+    // next host clock. A register read waits in the FIFO model across the release.
+    task host_reset_in_traffic;
+        reg [31:0] value;
+        realtime released;
+        begin
+            force dut.u_clock_reset.host_reset.rst_sync = 1'b0;
+            repeat (8) @(posedge usb_clk);
+            fork
+                crossing_reopen(8'h00);
+                reg_read(REG_ID, value);
+                begin
+                    repeat (8) @(posedge usb_clk);
+                    release dut.u_clock_reset.host_reset.rst_sync;
+                    @(posedge dut.host_rst_n);
+                    released = $realtime;
+                    @(negedge usb_rd_n);
+                    $display("host reset: command waiting at the release, first FIFO read after %0.1f ns",
+                             $realtime - released);
+                end
+            join
+            check(value == 32'h41524E31, "register read in the first cycle after a host reset");
+            host_check(27'h010_0040);
+        end
+    endtask
+`endif
+
+    // first in-order packet of every port after a reset: ports whose frames the reset
+    // may have cut must recover within a time-out and an answer bound, the others
+    // within one answer bound
+    integer recovered_at [0:3];
+
+    task expect_recovery(input [63:0] bound, input [3:0] hit, input [8*24-1:0] name);
+        integer p;
+        integer waited;
+        begin
+            for (p = 0; p < 4; p = p + 1) begin
+                progress_before[p] = port_packets[p];
+                recovered_at[p] = -1;
+            end
+            waited = 0;
+            while (waited < 2 * bound + 1000 && (recovered_at[0] < 0 || recovered_at[1] < 0 || recovered_at[2] < 0 ||
+                                                 recovered_at[3] < 0)) begin
+                #1000;
+                waited = waited + 1000;
+                service_rearms;
+                for (p = 0; p < 4; p = p + 1)
+                    if (recovered_at[p] < 0 && port_packets[p] > progress_before[p])
+                        recovered_at[p] = waited / 1000;
+            end
+            for (p = 0; p < 4; p = p + 1) begin
+                $display("%0s reset: port %0d in order again after %0d us", name, p, recovered_at[p]);
+                check(recovered_at[p] >= 0, "traffic after a short reset");
+                check(hit[p] || (recovered_at[p] >= 0 && recovered_at[p] * 1000 <= bound + 1000),
+                      "port outside the reset domain not stalled");
+            end
+        end
+    endtask
+
     task test_smoke;
         integer q;
         integer naks_before;
@@ -241,6 +560,7 @@
         begin
             // a port whose responses were lost waits for the requester's time-out
             // (40 us), so every progress window after a fault is longer than it
+            timeout_ns = 64'd40000;
 
             // reads on every port, some PSNs about to wrap
             for (q = 0; q < 16; q = q + 1)
@@ -399,9 +719,7 @@
         begin
             for (q = 0; q < 8; q = q + 1)
                 qp_traffic(q, (q % 2) ? MODE_ATOMIC : MODE_READ, 0, 2048, 4, 24'h000010 + q * 24'h100000);
-            // a builder holds up to seven packets (62 us of wire) ahead of a replay, and a
-            // shorter requester time-out resends answers that are still queued
-            timeout_ns = 64'd100000;
+            timeout_ns = answer_bound_ns(2, 16);
             configure_all(0, 8, 1);
             host_wait_links(4'hF);
             start_qps(0, 8);
@@ -421,25 +739,62 @@
         end
     endtask
 
-    // R4: the shortest reset pulse the host port makes, on each domain
+    // R4: the shortest pulse of each reset alone under reads and atomics on every
+    // port, each followed by an access in the first cycle after it ends
     task test_short_resets;
         integer q;
         integer step;
+        integer tries;
+        reg [8*24-1:0] name;
+        reg [63:0] bound;
         begin
             for (q = 0; q < 8; q = q + 1)
-                qp_traffic(q, (q == 5) ? MODE_MIX : MODE_READ, 0, 2048, 3, 24'h000010 + q * 24'h100000);
+                qp_traffic(q, (q < 4) ? MODE_READ : MODE_ATOMIC, 0, 2048, 3, 24'h000010 + q * 24'h100000);
+            bound = answer_bound_ns(2, 12);
+            timeout_ns = bound;
             configure_all(0, 8, 1);
             host_wait_links(4'hF);
             start_qps(0, 8);
             requests_lost = 1'b1;
             run_for(20000);
+`ifndef NETLIST
+            // a transfer waits at the release only at some times, so those resets are
+            // repeated at other times until one does
             for (step = 1; step < 7; step = step + 1) begin
-                reset_in_traffic(8'h01 << step);
-                expect_progress(50000, 4'hF, "traffic after a short reset");
+                case (step)
+                    1: name = "SDRAM";
+                    2: name = "transmit";
+                    default: name = "receive";
+                endcase
+                access_offered = 1'b0;
+                for (tries = 0; tries < 6 && !access_offered; tries = tries + 1) begin
+                    #(tries * 211);
+                    in_flight(8'h01 << step);
+                    reset_alone(8'h01 << step);
+                    expect_recovery(bound, (step < 3) ? 4'hF : 4'h1 << (step - 3), name);
+                    run_for(10000);
+                end
+                check(access_offered, "access waiting at the release");
             end
+            in_flight(RESET_CORE);
             core_reset_recover(0, 8);
-            expect_progress(50000, 4'hF, "traffic after a short core reset");
-            drain(200000);
+            expect_recovery(bound, 4'hF, "core");
+            run_for(10000);
+`ifndef VERILATOR
+            in_flight(RESET_CORE);
+            core_forced = 1'b1;
+            core_reset_recover(0, 8);
+            core_forced = 1'b0;
+            check(access_offered, "access waiting at the release");
+            expect_recovery(bound, 4'hF, "core");
+            run_for(10000);
+`endif
+            in_flight(8'h00);
+            host_reset_in_traffic;
+            expect_recovery(bound, 4'h0, "host");
+`endif
+            drain(4 * bound);
+            check_atomic_words(4, 4);
         end
     endtask
 
@@ -630,7 +985,7 @@
         begin
             for (q = 0; q < 32; q = q + 1)
                 qp_traffic(q, MODE_READ, 0, 0, 4, 24'h000100 + q * 24'h010000);
-            timeout_ns = 64'd200000;
+            timeout_ns = answer_bound_ns(8, 0);
             configure_all(0, 32, 1);
             host_wait_links(4'hF);
             reg_write(REG_TRACE_MASK_HEADER, 32'hFFFF_FFFF);
@@ -696,8 +1051,7 @@
                     qp_traffic(q, MODE_ATOMIC, 8, 8, 8, 24'h000010 + q * 24'h010000);
                 else
                     qp_traffic(q, MODE_MTU, MTU, 4 * MTU, 4, 24'h000010 + q * 24'h010000);
-            // four read qps share a port, so a qp can wait about 35 us between packets
-            timeout_ns = 64'd200000;
+            timeout_ns = answer_bound_ns(4, 32);
             configure_all(0, 16, 1);
             host_wait_links(4'hF);
             start_qps(0, 16);
@@ -768,22 +1122,42 @@
     // SDRAM reset held across 100 ms of refresh time, and a short one during a host write
     task test_sdram_hold;
         integer n;
+        integer q;
         integer write_id;
+        integer errors_before;
+        integer refreshes_before;
         reg [7:0] status;
         reg [31:0] value;
         begin
-            qp_traffic(0, MODE_READ, 0, 3000, 4, 24'h000100);
-            configure_all(0, 1, 1);
-            host_wait_links(4'h1);
+            for (q = 0; q < 4; q = q + 1)
+                qp_traffic(q, MODE_READ, 0, 3000, 4, 24'h000100 + q * 24'h100000);
+            timeout_ns = answer_bound_ns(1, 0);
+            configure_all(0, 4, 1);
+            host_wait_links(4'hF);
             for (n = 0; n < 16; n = n + 1)
                 host_write(READ_PHYS + n * 27'h1004, 32'h5E1F_0000 + n);
+            requests_lost = 1'b1;
+            start_qps(0, 4);
+            expect_progress(2 * timeout_ns + 1000, 4'hF, "traffic before the long SDRAM reset");
+
+            // reads stay in flight and the requester keeps resending through the hold
+            errors_before = u_sdram_a.errors + u_sdram_b.errors;
             reset_hold(RESET_SDRAM);
-            #100000000;
+            check(u_sdram_a.self_refresh && u_sdram_b.self_refresh, "devices in self-refresh as the reset starts");
+            run_for(hold_us * 1000);
+            check(u_sdram_a.self_refresh && u_sdram_b.self_refresh && sda_cke === 1'b0 && sdb_cke === 1'b0,
+                  "devices still in self-refresh at the end of the hold");
+            check(u_sdram_a.errors + u_sdram_b.errors == errors_before, "no SDRAM model error during the hold");
+            refreshes_before = u_sdram_a.refreshes + u_sdram_b.refreshes;
             reset_hold(8'h00);
             for (n = 0; n < 16; n = n + 1)
                 host_check(READ_PHYS + n * 27'h1004);
-            qp_start(0, qp_npsn[0]);
-            run_for(60000);
+            expect_progress(2 * timeout_ns + 1000, 4'hF, "traffic after the long SDRAM reset");
+            check(u_sdram_a.refreshes + u_sdram_b.refreshes > refreshes_before + 20, "refresh resumed after the hold");
+            check(u_sdram_a.errors + u_sdram_b.errors == errors_before, "no SDRAM model error after the hold");
+            $display("long SDRAM reset: %0d refreshes in the first %0d us after release", u_sdram_a.refreshes +
+                     u_sdram_b.refreshes - refreshes_before, (2 * timeout_ns + 1000) / 1000);
+
             for (n = 0; n < 8; n = n + 1) begin
                 host_call(HOST_MEM_POST, READ_PHYS + 27'h8000 + 4 * n, 32'h0DD0_0000 + n);
                 write_id = host_result;
@@ -800,7 +1174,7 @@
                     ref_write_word(READ_PHYS + 27'h8000 + 4 * n, device_read(READ_PHYS + 27'h8000 + 4 * n));
                 end
             end
-            drain(100000);
+            drain(4 * timeout_ns);
         end
     endtask
 
@@ -871,6 +1245,8 @@
             warmup_us = 1500;
         if (!$value$plusargs("limit=%d", goodput_limit))
             goodput_limit = 4;
+        if (!$value$plusargs("hold_us=%d", hold_us))
+            hold_us = 100000;
         quiet = !$test$plusargs("verbose");
         if (!$value$plusargs("trace_qp=%d", trace_qp))
             trace_qp = -1;
