@@ -14,7 +14,7 @@ LINT_FLAGS := --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDP
 
 .PHONY: directed ci lint unit sim sim-fpga sim-asic events synth pack pnr seeds model mutants \
 	release coverage netlist-smoke four-state goodput goodput-1 goodput-2 link-loss-load atomic-load \
-	release-link-loss release-atomic-load clean
+	release-link-loss release-atomic-load sdram-hold clean
 
 ci:
 	bash flow/ci.sh
@@ -106,6 +106,10 @@ four-state: synth
 	bash flow/four_state.sh $(BUILD)/four-state
 
 SIM_SEED ?= 1
+
+# SDRAM reset held 100 ms at the top level, outside CI (Verilator)
+sdram-hold:
+	SIM_TIMEOUT=$${SIM_TIMEOUT:-14400} bash flow/sim.sh fpga sdram_hold $(BUILD)/sdram-hold
 
 goodput:
 	bash tb/top/run.sh $(SIMULATOR) fpga goodput $(BUILD)/goodput-$(SIM_SEED) +seed=$(SIM_SEED)

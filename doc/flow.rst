@@ -28,6 +28,8 @@ Target            Work                                                          
                   on seeds 1 and 2, link-loss-load and atomic-load in Verilator
 ================= ===================================================================== ==========
 
+``make sdram-hold`` runs the top-level test ``sdram_hold`` with its 100 ms SDRAM reset in Verilator, outside CI and outside ``make release``. It takes about 56 minutes with the build on a loaded machine, so its simulator limit is 14,400 s (``SIM_TIMEOUT``). ``flow/sim.sh`` builds with ``VERILATOR_JOBS`` Verilator threads, 4 unless set.
+
 Continuous integration
 ----------------------
 
