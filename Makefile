@@ -14,7 +14,7 @@ LINT_FLAGS := --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDP
 
 .PHONY: directed ci lint unit sim sim-fpga sim-asic events synth pack pnr seeds model mutants \
 	release coverage netlist-smoke four-state goodput goodput-1 goodput-2 link-loss-load atomic-load \
-	release-link-loss release-atomic-load sdram-hold clean
+	release-link-loss-load release-atomic-load sdram-hold clean
 
 ci:
 	bash flow/ci.sh
@@ -126,13 +126,13 @@ atomic-load:
 goodput-1 goodput-2: goodput-%:
 	SIM_TIMEOUT=7200 $(MAKE) BUILD=$(BUILD) SIMULATOR=verilator SIM_SEED=$* goodput
 
-release-link-loss release-atomic-load: release-%:
+release-link-loss-load release-atomic-load: release-%:
 	SIM_TIMEOUT=7200 $(MAKE) BUILD=$(BUILD) SIMULATOR=verilator $*
 
 # every release run side by side, so one failure leaves the others running
 release:
 	$(MAKE) -k -j 10 BUILD=$(BUILD) seeds coverage netlist-smoke four-state model \
-		goodput-1 goodput-2 release-link-loss release-atomic-load
+		goodput-1 goodput-2 release-link-loss-load release-atomic-load
 
 clean:
 	rm -rf $(BUILD)/*
