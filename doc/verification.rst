@@ -489,4 +489,4 @@ The ``+break=payload`` plusarg corrupts the reference byte of the first read pac
 Limits
 ~~~~~~
 
-The host domain has no reset bit of its own, so ``short_resets`` forces its reset synchronizer in the testbench, and a host reset that cuts a command in progress is not tested, because the FIFO model counts the missing reply as an error. The forced core reset of ``short_resets`` is left out of Verilator builds. With a force statement on the core reset synchronizer in the testbench, even one that never executes, every SDRAM read of the smoke test returned wrong data in Verilator on both faces (969 passed, 626 failed), while the same testbench without that statement passed. Verilator starts every register at zero, so the unknown-output check is only meaningful in Icarus. For the same reason Verilator sees no falling edge on a reset that is asserted from time zero, and a flop whose clock is stopped in reset would keep zero instead of its reset value. The ASIC face of the divider keeps its gate open in reset for this reason (see the clocking chapter). The other internal clocks run in reset, and the PHY models run their receive clocks from time zero. The host tasks end with a delay of 1 ps, so a test that waits on core_clk directly after a host command breaks the rule above whenever that delay ends on a step of the clock process. The scenario replay holds memory requests rather than responses, and places host commands only to the FIFO's clock, as described above. The PHY and FIFO models assume the design's output cells launch on the clock edge, as the behavioural I/O cells do.
+The host domain has no reset bit of its own, so ``short_resets`` forces its reset synchronizer in the testbench, and a host reset that cuts a command in progress is not tested, because the FIFO model counts the missing reply as an error. The forced core reset of ``short_resets`` and the injections of ``ecc`` are compiled into Verilator builds as well. Each of them had once made every SDRAM read of the Verilator smoke test fail, before the simulated PLL was changed to place every edge from one process (runs/verilator-race.md). With both compiled in, the Verilator smoke test passes on the FPGA face (1,625 passed, 0 failed). Verilator starts every register at zero, so the unknown-output check is only meaningful in Icarus. For the same reason Verilator sees no falling edge on a reset that is asserted from time zero, and a flop whose clock is stopped in reset would keep zero instead of its reset value. The ASIC face of the divider keeps its gate open in reset for this reason (see the clocking chapter). The other internal clocks run in reset, and the PHY models run their receive clocks from time zero. The host tasks end with a delay of 1 ps, so a test that waits on core_clk directly after a host command breaks the rule above whenever that delay ends on a step of the clock process. The scenario replay holds memory requests rather than responses, and places host commands only to the FIFO's clock, as described above. The PHY and FIFO models assume the design's output cells launch on the clock edge, as the behavioural I/O cells do.

@@ -447,15 +447,12 @@
 
     // The same pulse as the software bit gives, made at the core reset
     // synchronizer, so that a register read can wait at the host port for
-    // the release. Verilator builds leave the force out, because with it,
-    // even unexecuted, every SDRAM read of the smoke test returned zero there.
+    // the release.
     task core_reset_forced;
         reg [31:0] value;
         begin
             cut_until = $time + 20000;
-`ifndef VERILATOR
             force dut.u_clock_reset.core_reset.rst_sync = 1'b0;
-`endif
             repeat (8) @(posedge dut.core_clk);
             fork
                 reg_read(REG_ID, value);
@@ -463,9 +460,7 @@
                     // the command engine holds the read in its issue state (3) while the core is in reset
                     wait (dut.u_host.u_command.state === 4'd3);
                     repeat (4) @(posedge usb_clk);
-`ifndef VERILATOR
                     release dut.u_clock_reset.core_reset.rst_sync;
-`endif
                 end
             join
             check(value == 32'h41524E31, "register read right after a reset");
@@ -1177,7 +1172,6 @@
             core_reset_recover(0, 8);
             expect_recovery(bound, 4'hF, "core");
             run_for(10000);
-`ifndef VERILATOR
             in_flight(RESET_CORE);
             core_forced = 1'b1;
             core_reset_recover(0, 8);
@@ -1185,7 +1179,6 @@
             check(access_offered, "access waiting at the release");
             expect_recovery(bound, 4'hF, "core");
             run_for(10000);
-`endif
             in_flight(8'h00);
             host_reset_in_traffic;
             expect_recovery(bound, 4'h0, "host");
