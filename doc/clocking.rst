@@ -137,9 +137,10 @@ transmit         All four ports count as link down on the transmit side. Frames 
                  answering and requesters recover through duplicates.
 core             All chip RTL and the register bus return to their reset state. Every QP is in the reset
                  state and every MR disabled until the host programs them again, and the core counters are
-                 cleared. Frames arriving at the receive bridges are dropped whole. Frames that the transmit
-                 side has started are finished, and those behind them are discarded. Memory requests that
-                 reached the SDRAM side are completed there, and their returns are discarded.
+                 cleared. Frames arriving at the receive bridges are dropped whole. The transmit crossings
+                 flush, so a frame being sent is cut short with an error byte (TX_ER) and those behind it
+                 are discarded. Memory requests that reached the SDRAM side are completed there, and their
+                 returns are discarded.
 SDRAM            See below. The core side of the memory bridge completes every fetch with an error status
                  while the SDRAM crossing is closed (the builder drops the packet as if lost, counter
                  40 + 3p + 1), every atomic memory operation with an error (the executor issues it again

@@ -335,7 +335,7 @@ Plusarg                      Meaning
 Reset tests
 ~~~~~~~~~~~
 
-``short_resets`` runs two QPs on every port, one with reads and one with atomics, each with three requests outstanding. It resets one domain at a time with the shortest pulse that the host port makes (two 0x05 commands back to back): SDRAM, transmit, the receive domains of ports 0 to 3, the core twice, and last the host domain. The host domain has no software bit, so the testbench forces the output of its reset synchronizer low for eight host clocks, and the release follows at the next host clock. Every reset falls in the middle of traffic, and the test checks that reads and atomics are outstanding when it starts. An access waits for the first cycle after the release. Whether a fetch or a lane word is waiting depends on the moment, so the SDRAM, transmit and receive resets are repeated at other times, up to six times, until one finds its access waiting, and the test fails if none does.
+``short_resets`` runs two QPs on every port, one with reads and one with atomics, each with three requests outstanding. It resets one domain at a time with the shortest pulse that the host port makes (two 0x05 commands back to back): SDRAM, transmit, the receive domains of ports 0 to 3, the core twice, and last the host domain. The SDRAM reset is the exception and is held until the fetch engine offers a fetch (see below). The host domain has no software bit, so the testbench forces the output of its reset synchronizer low for eight host clocks, and the release follows at the next host clock. Every reset falls in the middle of traffic, and the test checks that reads and atomics are outstanding when it starts. An access waits for the first cycle after the release. A fetch cannot be taken while the SDRAM domain is in reset, so the fetch that the SDRAM reset is held for is still waiting at the release. The hold is limited to T, since within one time-out every read QP resends and its replay needs a fetch. Whether a lane word is waiting at a transmit release depends on the moment, so the transmit and receive resets are repeated at other times, up to six times, until one finds its access waiting, and the test fails if none does.
 
 =============== ===================================================================== ====================================
 Domain          Access at the release                                                 Printed
@@ -343,7 +343,8 @@ Domain          Access at the release                                           
 receive, port p request frames queued on PHY p as rx_rst_n[p] rises, the port's QPs   time until the next frame starts on
                 having held their posts so that the pins are idle                     the pins
 transmit        the frames that the builders hold, offered to the transmit lanes      core cycles until a lane word is queued
-SDRAM           the fetch engine's next fetch                                         core cycles until a fetch is taken
+SDRAM           the fetch engine's next fetch, offered while the reset is held        hold time, and core cycles until the
+                                                                                      fetch is taken
 core            a register read held by the host port's command engine (in a second   core cycles until the register
                 core reset forced at the core reset synchronizer, since with the      request is taken
                 software pulse the read arrives after the release, and in Icarus

@@ -439,6 +439,8 @@
                 crossing_reopen(bits);
                 if (bits == RESET_CORE && core_forced)
                     core_reset_forced;
+                else if (bits == RESET_SDRAM)
+                    sdram_reset_held;
                 else
                     reset_in_traffic(bits);
             join
@@ -468,6 +470,26 @@
 `endif
                 end
             join
+            check(value == 32'h41524E31, "register read right after a reset");
+            host_check(27'h010_0040);
+        end
+    endtask
+
+    // The SDRAM reset is held until the fetch engine offers a fetch, which
+    // cannot be taken in reset and so waits for the release. Within one
+    // time-out every read QP resends, and its replay needs a fetch.
+    task sdram_reset_held;
+        reg [31:0] value;
+        realtime asserted;
+        begin
+            reset_posted(RESET_SDRAM);
+            wait (dut.sdram_rst_n === 1'b0);
+            asserted = $realtime;
+            while (dut.u_core.u_scheduler.fetch_valid !== 1'b1 && $realtime - asserted < timeout_ns)
+                #100;
+            $display("SDRAM reset: held %0.1f ns until a fetch was offered", $realtime - asserted);
+            reset_posted(8'h00);
+            reg_read(REG_ID, value);
             check(value == 32'h41524E31, "register read right after a reset");
             host_check(27'h010_0040);
         end

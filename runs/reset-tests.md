@@ -138,3 +138,38 @@ The smoke count is 180 above the 1,443 of f5f84bf, one check per time-out of the
 - The frame that starts on the receive pins at the release is dropped by the bridge, as the crossing is still flushing, and the test does not read the drop counter to confirm it. It checks only that nothing partial or stale reaches the requester.
 - At a transmit reset a builder that was sending is still swallowing the rest of its cut frame at the release, so the first lane word after the release came 127 core cycles later. The test records this and does not bound it.
 - The new reset checks are left out of a netlist build, which has no probes into the design.
+
+## SDRAM access on the merged tree
+
+On commit edca816, which merges the gate, ECC, load and reset work, `tb/top/run.sh icarus fpga short_resets B/base-sr-fpga` fails, and the ASIC face fails the same way:
+
+```
+SDRAM reset: fetch not offered at the release, first taken after 121 core cycles
+...
+SDRAM reset: fetch not offered at the release, first taken after 45 core cycles
+FAIL 209950386: access waiting at the release
+failed 1 times: access waiting at the release
+1182 passed, 1 failed
+```
+
+The shortest SDRAM pulse ends as soon as the host port has taken the second 0x05 command, and under this load the fetch engine offers a fetch only now and then. The six releases found the next fetch 121, 24, 4, 180, 210 and 45 core cycles away, so whether one was waiting was left to chance. On its own branch the third try found one, and on the merged tree none of the six did.
+
+The bad frames that the PHY models report in the same run are not a fault. They are the frames on the wire at the transmit reset and at the two core resets, one on each port at each reset, all within 20 µs of their reset, and the testbench counted all twelve (`frames cut on the wire by transmit or core resets: 12`), so the check on PHY model errors passed. At the transmit reset the MAC is itself in reset and drops TX_EN, so the frame ends short without an error byte (error 0). At a core reset the transmit crossings flush while the MAC runs on, and the MAC ends the frame with an error byte (error 1). The clocking chapter said that a core reset lets a frame already started finish, which the RTL does not do and which the flush rule of the same chapter excludes. It now says that the frame is cut.
+
+The testbench alone changes. The SDRAM reset is now held from its assertion until the fetch engine offers a fetch, and then released by the second 0x05 command. The fetch port is not ready while the SDRAM domain is in reset, so that fetch is still waiting at the release. The hold is limited to the test's time-out T (121.2 µs), since within one time-out every read QP resends and its replay needs a fetch. On both faces it lasted 2.5 µs, and the SDRAM reset found its fetch at the first try:
+
+```
+SDRAM reset: held 2500.0 ns until a fetch was offered
+SDRAM reset: fetch offered at the release, first taken after 3 core cycles
+SDRAM reset: crossing open 168.0 ns after the later release, 1 words flushed (limit 328.0 ns)
+```
+
+| Run | Command | Before (edca816) | After |
+|---|---|---|---|
+| short_resets, FPGA face | `tb/top/run.sh icarus fpga short_resets B/base-sr-fpga` (after: `B/fix-sr-fpga`) | 1,182 passed, 1 failed, six SDRAM tries without a fetch waiting | 1,192 passed, 0 failed, SDRAM at the first try, 4 min 6 s |
+| short_resets, ASIC face | `tb/top/run.sh icarus asic short_resets B/base-sr-asic` (after: `B/fix-sr-asic`) | 1,182 passed, 1 failed, the same lines | 1,192 passed, 0 failed, 1,994 core events identical to the FPGA face |
+| smoke, both faces | `make -j2 BUILD=B/build sim-fpga sim-asic && make BUILD=B/build events` | not run | 1,625 passed, 0 failed each, 3,610 core events identical, 8 min 2 s |
+| short_resets in Verilator, FPGA face (no forced core reset) | `VERILATOR_JOBS=2 bash tb/top/run.sh verilator fpga short_resets B/vl-sr-fpga` | not run | 1,107 passed, 0 failed, the same SDRAM lines, 25 min with the build |
+| unit testbenches, one bench at a time | `python3 scripts/run_units.py --build B/unit tb/unit/X_tb.v` | not run | 39 of 39 runs pass |
+
+The transmit reset still relies on the repetition. Its access is the rest of a frame that the reset cut, or a first word that a builder holds, and the builders start no frame while the crossing is closed, so holding the reset would not create one. In the passing runs the first transmit try found no lane word waiting and the second did. `make directed` was not run, because the change reaches only short_resets.
