@@ -70,7 +70,7 @@ Each crossing uses one of three synchronizers:
 - a held-data handshake (cdc_handshake), whose data is held from the request until the acknowledge returns,
 - a two-flop synchronizer (cdc_sync) for a level or a toggle.
 
-A frame commit, discard or drop on a bridge passes through a small frame-status FIFO whose pointers step by one per frame, and the reader discards a bad frame's words itself. The testbench asserts that every gray register changes by at most one bit per clock. Every cdc_fifo and cdc_handshake also carries a flush controller (cdc_flush_ctrl), whose request, acknowledge and two reset_sync instances cross as well and are counted with it below.
+A frame commit, discard or drop on a bridge passes through a small frame-status FIFO whose pointers step by one per frame, and the reader discards a bad frame's words itself. The writer takes a frame only with a status entry free, and it writes a waiting drop count alone only while two entries are free, because its view of the free entries is two clocks old and a frame can start right behind the count. Otherwise the count waits for a second free entry or goes with the next frame's status. The testbench asserts that every gray register changes by at most one bit per clock. Every cdc_fifo and cdc_handshake also carries a flush controller (cdc_flush_ctrl), whose request, acknowledge and two reset_sync instances cross as well and are counted with it below.
 
 The table lists every crossing instance of the design. The routed bound is the longest routed delay of any net into the crossing's first synchronizer stage or out of its gray registers, on the committed seed 2 of commit 463513c, as ``flow/crossings.py`` lists them. Fetches, atomic memory operations, host window accesses and trace stripes share each device's command and write FIFOs, which the core side of the memory bridge feeds.
 

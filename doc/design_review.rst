@@ -16,7 +16,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - Four ports of atomics arrive at 4.55 million per second. A one-at-a-time executor manages about 1 million, its queue holds far fewer commands than the rings admit, commands are lost and a cursor waits forever on a missing result.
      - serious
      - A header is accepted only with an executor credit, a port whose head lacks one is skipped alone, and the executor overlaps atomics to different addresses and starts at most one per 50 cycles.
-     - directed test atomic_load, passing in its short form (port 3 at one atomic per µs, 37 frames dropped whole and counted, every atomic executed once, reads at 115.20 MB/s); long form ``make atomic-load`` passing with 305 of 7,321 frames dropped and 6,478 atomics executed once (runs/load-tests.md)
+     - directed test atomic_load, passing in its short form on both faces (port 3 at one atomic per µs, 23 frames dropped whole and counted, every atomic executed once, reads at 115.20 MB/s); long form ``make atomic-load`` passing with 305 of 7,321 frames dropped and 6,478 atomics executed once (runs/load-tests.md)
    * - R2
      - The ring holds R5 to R12 with R5 and R6 answered. The requester completes them and posts R13 and R14, a stale duplicate of R5 rewinds the cursor, the ring counts as full and R13 gets an invalid request NAK.
      - serious
@@ -66,7 +66,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - A double error in a descriptor read by the scheduler has no action, so the scheduler fetches a corrupt address or waits forever.
      - moderate
      - Remote operational error NAK at the cursor PSN, QP to error, counted. Every other SECDED memory has its action on a double error and counts its corrected and uncorrectable errors (specification, memory errors).
-     - directed test ecc, passing: the descriptor NAK and the ring counters, and one injected error in each other memory with its action and its ECC_COUNT register (runs/ecc-counters.md)
+     - directed test ecc, passing on both faces in Icarus: the descriptor NAK and the ring counters, and one injected error in each other memory with its action and its ECC_COUNT register (runs/ecc-counters.md)
    * - R12
      - The pin plan relied on a 2.5 V FIFO bridge and left 10 free 3.3 V pins for 15 signals.
      - moderate

@@ -120,7 +120,9 @@ module rgmii_rx_bridge (
                             if (!pending_drops[13])
                                 pending_drops <= pending_drops + 1'b1;
                         end
-                    end else if (drops_waiting && status_wready) begin
+                    end else if (drops_waiting && status_wfree > 5'd1) begin
+                        // a drop report leaves one status entry free, because room is
+                        // sampled two clocks early and a frame may start behind the report
                         status_wvalid <= 1'b1;
                         status_wdata  <= {KIND_NONE, pending_drops};
                         pending_drops <= 14'd0;

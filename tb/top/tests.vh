@@ -1343,6 +1343,8 @@
 
 `ifndef NETLIST
     // forces an inject port of a wrapper for the next write that meets CONDITION
+    // the port is forced to its zero tie-off before the release, because Verilator
+    // 5.046 keeps the forced value of a constant-tied port after a release
     `define TB_ECC_INJECT(WRAPPER, PORT, VALUE, CONDITION) \
         begin \
             @(negedge dut.u_core.clk); \
@@ -1350,7 +1352,8 @@
                 @(negedge dut.u_core.clk); \
             force WRAPPER.PORT = VALUE; \
             @(posedge dut.u_core.clk); \
-            #1 release WRAPPER.PORT; \
+            #1 force WRAPPER.PORT = 0; \
+            release WRAPPER.PORT; \
         end
 `endif
 
@@ -1552,7 +1555,9 @@
             check(value[31:16] == previous[31:16] + 1 && other == other_before && qp_next[q] != qp_first[q],
                   "parser queue double error: header dropped and counted");
             $display("  parser ECC count %h, was %h; headers %0d, were %0d", value, previous, other, other_before);
-            wait_idle(q, 100000);
+            // the resend comes one requester time-out after the last progress, so the
+            // wait follows timeout_ns and not a fixed figure
+            wait_idle(q, timeout_ns + 60000);
             check(qp_next[q] == qp_first[q], "dropped header answered after its resend");
 
             // payload buffer: the packet is dropped and replayed after the requester's resend
@@ -1562,7 +1567,7 @@
                 `TB_ECC_INJECT(dut.u_core.g_lane[0].u_builder.payload, inject_double, 2'b11, 1'b1)
                 script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
             join
-            wait_idle(q, 100000);
+            wait_idle(q, timeout_ns + 60000);
             ecc_read(ECC_BUILDER, value);
             read_counter(41, other);
             check(value[31:16] == previous[31:16] + 1 && other == other_before + 1 && qp_next[q] == qp_first[q],

@@ -146,9 +146,9 @@ module rgmii_port_tb;
 
     // receive frames sent and their contents
     integer    rx_next_id = 1;
-    integer    rx_len  [0:1023];
-    reg        rx_good [0:1023];
-    reg  [7:0] rx_mem  [0:1024*STRIDE-1];
+    integer    rx_len  [0:4095];
+    reg        rx_good [0:4095];
+    reg  [7:0] rx_mem  [0:4096*STRIDE-1];
     integer    phase_rx_sent = 0;
     integer    phase_rx_bad = 0;
 
@@ -210,11 +210,12 @@ module rgmii_port_tb;
     // lane receiver, with random stalls or a slow parser when asked
     reg        rx_hold_lane = 1'b0;
     reg        rx_slow = 1'b0;
+    reg        rx_steady = 1'b0;
     integer    rx_draw;
 
     always @(posedge core_clk) begin
         rx_draw = $random(seed) & 32'h7fffffff;
-        rx_ready <= !rx_hold_lane && (rx_slow ? rx_draw % 8 == 0 : rx_draw % 4 != 0);
+        rx_ready <= !rx_hold_lane && (rx_steady || (rx_slow ? rx_draw % 8 == 0 : rx_draw % 4 != 0));
     end
 
     reg  [7:0] lane_buf [0:2047];
@@ -483,6 +484,7 @@ module rgmii_port_tb;
     endtask
 
     integer n;
+    integer offset;
     reg     link_dropped = 1'b0;
 
     always @(negedge link_up) link_dropped = 1'b1;
@@ -536,6 +538,27 @@ module rgmii_port_tb;
         check(delta(1) > 0, "overload drops frames");
         check(delta(0) == delivered - phase_delivered, "good counter under overload");
         check(delta(0) + delta(1) + delta(2) == phase_rx_sent, "every frame counted under overload");
+
+        // full status queue with drops waiting, then the lane is released and a frame
+        // starts at each offset in turn, so that one lands just behind the drop report
+        rx_steady = 1'b1;
+        for (offset = 0; offset < 80; offset = offset + 1) begin
+            phase_start;
+            rx_hold_lane = 1'b1;
+            for (n = 0; n < 20; n = n + 1) phy_frame(60, 1);
+            while (phy_head != phy_tail) @(posedge rxc);
+            #1000;
+            rx_hold_lane = 1'b0;
+            repeat (offset) @(posedge rxc);
+            phy_frame(60, 1);
+            while (phy_head != phy_tail) @(posedge rxc);
+            #6000;
+            if (delta(0) + delta(1) + delta(2) != phase_rx_sent)
+                $display("%t status queue full, frame start %0d clocks after the lane: %0d of %0d frames counted",
+                         $realtime, offset, delta(0) + delta(1) + delta(2), phase_rx_sent);
+            check(delta(0) + delta(1) + delta(2) == phase_rx_sent, "every frame counted behind a drop report");
+        end
+        rx_steady = 1'b0;
 
         // receive clock lost in the middle of both directions, now at -100 ppm
         phase_start;

@@ -51,3 +51,30 @@ The first Verilator build with the new test failed the smoke test with every SDR
 | this RTL, new test file with the injections compiled in | 794 passed, 630 failed |
 | this RTL, new test file, injections left out of Verilator builds | 1,443 passed, 0 failed, and 1,443 passed on the ASIC face, 3,621 events identical |
 
+
+## After the merge of the reset tests
+
+On the merged tree (commit edca816) the test ecc failed in Icarus on the FPGA face:
+
+```
+  parser ECC count 00010000, was 00000000; headers 15, were 15
+FAIL 599599992: dropped header answered after its resend
+FAIL 707944159: payload double error: packet dropped, counted and replayed
+PHY0 ERROR 760554000: bad frame from the design (89 bytes, preamble 55 d5, error 1)
+FAIL 792095842: no sequence error without a lost request
+130 passed, 3 failed
+```
+
+The design is not the cause. The parser queue and payload buffer steps need a resend by the requester, which for a lost header or a lost single-packet response only its time-out makes. Both steps waited 100 µs for it, which held with the 40 µs time-out of the requester they were written with. The reset tests made the default time-out the derived bound of 142.9 µs (verification chapter), so the resend came after the wait. The next step's request then arrived behind the missing PSN and drew a PSN sequence error NAK, the replay of the payload step was on the wire when the executor step reset the core (the bad frame above), and the last failure follows from the NAK. Both waits are now the requester's time-out plus the 60 µs that the steps had left after it (`timeout_ns + 60000`), so the resend falls inside the wait whatever time-out a test sets.
+
+In Verilator the test failed earlier, at the first injection, with every count of the MR table and generation copies too high (`MR ECC count 00030000, was 00000000`), `FAIL 245044501: QP answers after its rearm` and a time-out at 3 ms (28 passed, 5 failed). Verilator 5.046 keeps the forced value of a port tied to a constant after `release`, so the inject port stayed set and every later write to the memory was corrupted. A small model, one flop that counts the clocks on which its forced port is set, counted 11 in Verilator and 1 in Icarus, and 1 in both when the port is first forced back to zero. TB_ECC_INJECT now forces the port to its zero tie-off before the release. Every inject port that the test forces is tied to zero, so Icarus sees no change.
+
+| Run | Command | edca816 | With the fixes |
+|---|---|---|---|
+| ecc, Icarus, FPGA face | `tb/top/run.sh icarus fpga ecc ...` | 130 passed, 3 failed | 128 passed, 0 failed |
+| ecc, Icarus, ASIC face | `tb/top/run.sh icarus asic ecc ...` | not run | 128 passed, 0 failed, events identical to the FPGA face |
+| ecc, Verilator, FPGA face | `tb/top/run.sh verilator fpga ecc ...` | 28 passed, 5 failed | not run, build unfinished |
+
+The passing runs make fewer checks (128 against 133), because the replays, the NAK and the cut frame of the failing run are gone. The core events of the two Icarus faces are identical (232 lines).
+
+Not checked: the ecc test with the new injection in Verilator. Its build at `-j 2` was still compiling its largest source file (18 MB of C++) when this record was written, on a machine shared with the release builds, so the Verilator fix rests on the small model alone. The ASIC face was not run in Verilator either, nor the whole `make directed`.

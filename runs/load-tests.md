@@ -126,6 +126,42 @@ requests 778, resends 16, timeouts 8, atomics 95 (3 replayed), NAKs 0 sequence 0
 
 The port discarded 4 frames, and the scheduler issued 3 more packets for it at the start of the loss and then none until the link returned (core event log), so only the QPs whose frames were lost needed a time-out (8) and a replay. The other QPs of port 1 went on from their cursors when the link returned. The run was made on the binary built before the rate plusargs of the goodput test were added, and a second run on the final binary gave the same lines and 7,235 passed, 0 failed in 5 min 51 s.
 
+## Frame lost behind a drop report
+
+On the merged tree (commit edca816) the short form of atomic_load failed its frame accounting by one frame, with every other check passing:
+
+```
+port 3 bridge: 1846 frames sent, 1798 committed, 47 dropped whole, 0 bad; parser 1798 queued, 0 refused
+FAIL 2058387834: every request frame committed or dropped and counted
+5318 passed, 1 failed
+```
+
+The receive bridge of port 3 abandoned one frame without a count. A probe on the bridge in a scratch copy showed a single frame leaving its write state with the frame-status FIFO full, at 927.7 µs (`frame abandoned, data_wready 1 status_wready 0`). The writer accepts a frame when `room` shows a free status entry, and `room` is sampled two receive clocks before the frame start is seen. A drop count that waited for a free entry is written as soon as one appears, so when the parser freed one entry just as a frame started, the drop report took it, `room` still showed it free, and the frame found the FIFO full in its first cycle. The write state then takes the path meant for a reset and leaves no status. The bug came with the bridge. The merged tree only moved the traffic so that a frame start fell into those two clocks, once in 1,846 frames.
+
+The bridge now writes a waiting drop count only while at least two status entries are free. Otherwise the count waits for a second free entry or goes with the status of the next frame, as it already did when a frame followed soon enough, so a frame that starts behind a drop report always finds its own entry. The change is in the speed bridge only, so the 12-cycle path from header to fetch is untouched and the two faces still give identical event logs. Fewer frames are dropped with it (23 instead of 47), because a drop report no longer takes a status entry that a frame could have used, and the requester's resends and the frame totals change with that.
+
+```
+port 3 bridge: 1815 frames sent, 1792 committed, 23 dropped whole, 0 bad; parser 1792 queued, 0 refused
+atomics port 3: 400 completed in 400 us, 1.000 million a second against the start limit of 1.000
+5273 passed, 0 failed
+```
+
+The unit bench of the port now creates the case on purpose. It fills the status FIFO with drops waiting, then releases the lane and starts one more frame at each of 80 offsets of one receive clock, checking that every frame is counted. On the old bridge it loses the frame at three neighbouring offsets:
+
+```
+1060650555 status queue full, frame start 33 clocks after the lane: 20 of 21 frames counted
+1060650555 FAIL every frame counted behind a drop report
+5145 passed, 3 failed
+```
+
+| Run | Command | edca816 | With the fix |
+|---|---|---|---|
+| atomic_load, Icarus, FPGA face | `tb/top/run.sh icarus fpga atomic_load ...` | 5,318 passed, 1 failed | 5,273 passed, 0 failed |
+| atomic_load, Icarus, ASIC face | `tb/top/run.sh icarus asic atomic_load ...` | not run | 5,273 passed, 0 failed, 7,839 events identical to the FPGA face |
+| port unit bench with the new step, Icarus, FPGA face | `iverilog ... -s rgmii_port_tb`, then `vvp` | 5,145 passed, 3 failed, at offsets 33 to 35 | 5,268 passed, 0 failed |
+
+The smoke test passed on both faces with the new bridge (`make BUILD=... sim`, 1,625 passed, 0 failed each, 3,610 events identical). Not run: the long form in Verilator and the goodput and link_loss_load tests, so their figures above are from the old bridge, and the whole `make directed`.
+
 ## Not run or not checked
 
 The goodput and link_loss_load tests were run in Verilator only, and atomic_load's long form in Verilator only. The goodput runs of the table were made on a binary built before the rate and time-out plusargs were added, whose goodput test is the same. Seed 1 run again on the final binary gave the same figures and the same 17,185 passed, 2 failed. The whole `make directed` was not run, since the RTL is unchanged, and neither were `make release`, coverage and the netlist smoke test. The Verilator builds ran at `-j 2` by hand, while `tb/top/run.sh` builds at `-j 4`, so the time of a `make goodput` build on an idle machine was not measured.
