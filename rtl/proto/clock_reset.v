@@ -105,7 +105,7 @@ module clock_reset (
 
         // 125 MHz in steps 0 and 1 of every 4, the shifted copy two steps
         // (4.0 ns, 180 degrees) later, 50 MHz in steps 0 to 4 of every 10
-        if (edges > 1) begin
+        if (edges > 2) begin
             for (step = 0; step < 20; step = step + 1) begin
                 tx_model = step % 4 < 2;
                 sdram_model = step % 4 < 2;

@@ -257,16 +257,16 @@ module EHXPLLL #(
             $fatal(1, "%m: an output is not a whole multiple of the reference");
     end
 
-    // lock after 16 reference edges
-    /* verilator lint_off BLKSEQ */
+    // Lock comes after 16 reference edges, and changes after the output
+    // edges placed on the 16th, so the reset synchronizers see it one output
+    // clock later, as with the behavioural model.
     reg [4:0] reference_edges = 5'd0;
 
     always @(posedge CLKI or posedge RST)
         if (RST)
-            reference_edges = 5'd0;
+            reference_edges <= 5'd0;
         else if (!reference_edges[4])
-            reference_edges = reference_edges + 5'd1;
-    /* verilator lint_on BLKSEQ */
+            reference_edges <= reference_edges + 5'd1;
 
     wire running = !RST;
 
