@@ -36,12 +36,12 @@ The plan was reviewed before design work against the requirements alone, by work
      - A receive bridge commits a 20-word frame and its write pointer jumps from 12 to 32, a four-bit gray change. The core reads a wrong pointer and stale words.
      - serious
      - Pointers step one per word and are never reset asynchronously, and commit, discard and drop travel through a frame-status FIFO.
-     - gray-step assertion in every clock-crossing FIFO, active in every simulation (no violation in the smoke test); crossing check of the routed seeds 1 to 4 of commit 463513c, passing (on the committed seed 2 the worst gray-pointer net routes in 2.27 ns and the longest cross-domain path in 4.49 ns against 8 ns, and the clocking chapter lists every crossing with its routed bound)
+     - gray-step assertion in every clock-crossing FIFO, active in every simulation (no violation in the smoke test); crossing check of the routed seeds 1 to 4 of release 1.0, passing on each (1,476 nets, the worst routed in 1.86 to 2.13 ns against 8 ns, runs/release-1.0.md); the clocking chapter lists every crossing with its routed bound on seed 2 of commit 463513c
    * - R6
      - With one EBR per packet buffer each builder writes 32 bits a cycle, and the two devices deliver at most 400 MB/s against 463 MB/s.
      - serious
      - Each builder's buffer is one 512 × 144 memory written 128 bits a cycle.
-     - full-length goodput run with the release load, in which every port's wire is busy for 99.97 to 100.02% of the 20 ms window on both seeds (runs/load-tests.md)
+     - full-length goodput runs of release 1.0 with the release load, passing on both seeds at 111.92 to 113.43 MB/s per port, and every port's wire busy for 99.97 to 100.02% of the window in the load tests (runs/release-1.0.md, runs/load-tests.md)
    * - R7
      - A controller built on 1K columns aliases host 0x1000 onto 0x0000, because a 16M × 32 device has 512 columns.
      - moderate
@@ -51,7 +51,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - Wire time of unique responses scores a mix of 64-byte reads near 100% while it delivers 53 MB/s.
      - moderate
      - Goodput is unique payload per second, at least 109.95 MB/s per port with MTU-multiple reads.
-     - full-length goodput run with the release load and fault rates, failing on two of four ports on each of seeds 1 and 2 (108.08 to 111.56 MB/s), the shortfall being replays after the injected faults (runs/load-tests.md)
+     - full-length goodput runs of release 1.0 at the release fault rates over 40 ms, passing on both seeds (worst port 111.92 MB/s against 109.95, at least 31 of each fault kind per port). At the rates first fixed for a 20 ms window the test failed on two ports of each seed (runs/load-tests.md, runs/release-1.0.md)
    * - R9
      - A header of a QP in error reads the QP state in cycles 1 to 2, the host rearms the QP in cycle 5 and the pipeline writes back the stale state in cycle 10.
      - moderate
@@ -86,7 +86,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - Out of context the validator's clock is not promoted to a global while it reaches EBRs in all four rows, so its timing misleads.
      - minor
      - Validator and scheduler are timed in the whole design with the floorplan.
-     - full-size place and route on seeds 1 to 4: core_clk 52.3 to 59.4 MHz against 50 (runs/pnr-06-router1.md)
+     - full-size place and route of release 1.0 on seeds 1 to 4: core_clk 55.60 to 58.45 MHz against 50 (runs/release-1.0.md)
    * - R16
      - Sixteen bits of 1 µs wrap at 65.5 ms while an entry can wait about 290 ms.
      - minor

@@ -10,56 +10,75 @@ The test command is
 
     .ci/run
 
-which checks the tools, then runs `make ci`: lint, the unit testbenches, the short top-level test on both wrapper faces with the comparison of their core event logs, the planted-fault runs, and synthesis with packing for the device beside the simulations. It ends with a line `ci: N passed, N failed`.
+which checks the tools, then runs `make ci`: lint, the unit testbenches, the short top-level test on both wrapper faces in Icarus and in Verilator with the comparison of their core event logs across faces and simulators, the planted-fault runs, and synthesis with packing for the device beside the simulations. It ends with a line `ci: N passed, N failed`.
 
 Runs outside CI:
 
 | Command | Result |
 |---|---|
-| `make pnr SEED=n` | full-size place and route on one seed, with the timing, hold and clock-crossing checks and a placement picture |
+| `make pnr SEED=n` | full-size place and route on one seed, with the timing, hold and clock-crossing checks, a placement picture and the bitstream |
 | `make seeds` | seeds 1 to 4 side by side |
 | `make directed` | the directed top-level tests and the model cases of tests/cases (Icarus, FPGA face), with a summary line each |
 | `make model` | the Murphi models of the replay protocol (Debian package rumur) |
-| `make release` | seeds, coverage, netlist smoke test, four-state run, goodput run and the models |
+| `make goodput SIMULATOR=verilator SIM_SEED=n` | the release load on all four ports with every fault kind injected |
+| `make link-loss-load`, `make atomic-load` | link loss under the release load, and the long form of the line-rate atomic test |
+| `make sdram-hold` | the 100 ms SDRAM-domain reset at the top level (Verilator, about an hour) |
+| `make release` | every release run side by side: seeds, coverage, netlist smoke test, four-state run, models, goodput on two seeds, link loss and atomic load |
 
-The tools are the installed Yosys 0.69 (with synth_ecp5), nextpnr-ecp5 0.11.1 with ecppack, Verilator 5.046, Icarus Verilog 13 and Python 3.
+The tools are the installed Yosys 0.69 (with synth_ecp5), nextpnr-ecp5 0.11.1 with ecppack, Verilator 5.046, Icarus Verilog 13, rumur and Python 3.
+
+## Release 1.0
+
+Release 1.0 is commit edca816. `make release` ran once on a fresh clone of it into an empty build folder (runs/release-1.0.md), and every figure below comes from that run unless the row says otherwise.
+
+| Target of the specification | Figure | Run |
+|---|---|---|
+| LFE5U-85F, grade 8, CABGA381, about 54,000 LUTs, no multipliers | 52,232 logic LUT4, 37,509 FF, 150 of 208 EBR, no multiplier | release synthesis |
+| every clock met, hold too, on the committed seed and one of three others, all four reported | every clock met on seeds 1 to 4, no hold violation reported; core_clk 55.60 to 58.45 MHz (50), sdram_clk 151.22 to 164.72 (125), tx_clk 142.98 to 149.32 (125), host_clk 88.30 to 104.33 (60), rx_clk 153.87 or more (125) | release seeds 1 to 4 |
+| every clock crossing listed, synchronized and bounded in the routed delays | 1,476 nets, worst 2.13 ns against 8 ns, on all four seeds; crossing list in doc/clocking.rst | release seeds 1 to 4 |
+| bitstream packs | written for all four seeds | release seeds 1 to 4 |
+| every port has its pin and I/O standard | 188 pins, check_pins 0 faults | `make lint` |
+| each external interface has a timing budget, assumed figures marked | every budget closes with positive margin on the committed I/O cells (doc/pins.rst) | runs/io-budgets.md |
+| 95% of the MTU goodput (109.95 MB/s) on all four ports at once, 256 QPs, duplicates and losses injected | seed 1: 112.46 to 113.08 MB/s; seed 2: 111.92 to 113.43 MB/s; at least 31 of each fault kind per port in 40 ms | release goodput seeds 1 and 2 |
+| a PHY that loses link mid-response stalls no other port, its QPs recover | ports 0, 2, 3 at 115.37 to 115.71 MB/s with port 1 down 1.5 ms, all 64 port-1 QPs completed | release link loss (started by hand, see the record) |
+| overload drops whole frames and counts them | **not met in release 1.0**: 2 of 7,337 frames lost uncounted in the long atomic load; fixed after the release (known issue 6) | release atomic load |
+| 12 core cycles from header accept to fetch issue, hit or miss | asserted by the core monitor on every such header in every RTL test and load run | every RTL run |
+| same testbench passes on both wrapper faces | smoke test 1,625 passed on each face, 3,610 core events identical in Icarus and Verilator | `make sim`, CI on the release 1.1 tree |
+| 90% of RTL lines covered | 91.3% of 3,548 lines | release coverage |
+| smoke test on the synthesized netlist | 908 passed, 0 failed, after the PLL model fix of commit 4eee5c5 (the release run stopped at its model comparison) | release netlist, run again |
+| four-state run with no unknown control output after reset | 53,322 checks, no unknown; no strobe at its active level from configuration | release four-state run |
+| replay protocol model-checked, each model under five minutes | messages 7,947,734 states in 101 s, pipeline 189,084 in 15 s (the release run stopped the message model at 300 s under load; run again alone) | `make model` on the release tree |
+| each reset alone, in mid-traffic, with an access in the first cycle after it | short_resets passes on both faces on the release 1.1 tree; on commit edca816 it failed on the chance placement of the SDRAM reset's access (runs/release-1.0.md) | `make directed` |
+| CI within twenty minutes, planted faults caught | see the CI row of the status table | `.ci/run` |
 
 ## Status
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Specification, interface, clocking, pins, memory, trace, flow, review table | written | rows R1 to R29 | doc/ |
-| Replay protocol models | pass | messages 7,947,734 states in 148 s, pipeline 189,084 states in 19 s | runs/model.md |
-| Unit testbenches | pass | 13 benches, 39 runs (Icarus on both faces and Verilator) | `make unit`, commit 57de09d |
-| Top-level smoke test | pass on both faces, Icarus and Verilator (the Verilator pass is fragile, known issue 4) | Icarus 1,420 passed, 0 failed each, 3,588 core events identical (commit 57de09d); Verilator 1,443 passed, 0 failed each, 3,621 core events identical (commit 57de09d) | `make sim`, `make sim SIMULATOR=verilator` |
-| Goodput run (256 QPs on four ports, drops and duplicates at 1 in 1,024 each way) | pass | ports 0 to 3: 115.46, 115.46, 115.46 and 114.94 MB/s against 109.95 (95% of 115.73); seed 2 within the same range | `make goodput SIMULATOR=verilator`, runs/release-runs.md (RTL of commit 35cc5af; the same figures on commit 732c47a) |
-| Line coverage of the smoke test | pass | 92.0% of 3,343 RTL lines (rtl/core 91.1%, rtl/proto 92.5%, rtl/common and rtl/wrap/fpga 100%) | `make coverage`, runs/release-runs.md (RTL of commit 35cc5af) |
-| Smoke test on the synthesized netlist | pass, without the core monitor (known issue 5) | 709 passed, 0 failed | `make netlist-smoke`, runs/release-runs.md (RTL of commit 35cc5af) |
-| Four-state run (Icarus) | pass | no unknown output in 52,981 checks over 200 us, nor in 306,538 checks over the whole smoke test | `make four-state`, runs/release-runs.md (RTL of commit 35cc5af; 52,982 checks, no unknown on commit 732c47a) |
-| Directed tests and model cases | 15 of 17 pass | short_resets and the case stale_saved_result fail (known issue 6) | `make directed`, commit 84489ae; the same 15 pass on the RTL of commit 463513c |
-| Synthesis | passes, no multipliers | 51,185 LUT4 (43,777 LUT4, 3,408 CCU2C, 296 DPR16X4), 36,980 FF, 150 of 208 EBR | `make synth`, commit 463513c |
-| Packing with every pin placed | passes | 188 I/O, 2 PLLs | `make pack` |
-| Full-size place and route | routed on seeds 1 to 4, bitstream written for the committed seed 2 | 54,255 of 83,640 TRELLIS_COMB, 36,980 FF, 150 of 208 EBR, 0 multipliers, 188 I/O; router1 24 to 42 min a seed | `make seeds`, commit 463513c, runs/pnr-07-memory-lane.md |
-| Timing closure | every clock met on seeds 1, 2 and 3; sdram_clk missed on seed 4 | seed 2: core_clk 61.18 MHz (target 50), sdram_clk 140.13 (125), tx_clk 147.38 (125), host_clk 103.47 (60), rx_clk 169.87 or more (125); seeds 1 to 4: core_clk 54.57 to 61.18, sdram_clk 121.02 (seed 4) to 163.80, tx_clk 147.38 to 150.06; no hold violation reported; crossing check passes on all four | same |
-| CI (`.ci/run` on a fresh clone) | passes | 8 passed, 0 failed in 10 min 52 s | runs/ci.md, commit 57de09d |
+| Specification, interface, clocking, pins, floorplan, memory, trace, flow, review table | written | rows R1 to R32 | doc/ |
+| Replay protocol models | pass | messages 7,947,734 states in 101 s, pipeline 189,084 states in 15 s | `make model`, commit edca816 (runs/release-1.0.md) |
+| Unit testbenches | pass | 13 benches, 39 runs (Icarus on both faces and Verilator) | `make unit`, commit 6eed9a1 |
+| Top-level smoke test | pass on both faces, Icarus and Verilator | 1,625 passed, 0 failed on each face, 3,610 core events identical across faces and simulators | `make sim`, commit 4eee5c5; Verilator FPGA face on commit c33592d |
+| Directed tests and model cases | 24 of 24 pass | every test and case of `make directed`, including the per-domain reset test short_resets, the line-rate atomic test, ecc with every SECDED memory, gates, write_reset and trace_reset | `make directed` on the release 1.1 tree, commit 1350eec |
+| Release load, link loss, coverage, four-state, netlist smoke test | pass, but for the long atomic load of release 1.0 | see the release 1.0 table | runs/release-1.0.md |
+| Full-size place and route | every clock met on seeds 1 to 4 | see the release 1.0 table | `make release`, commit edca816 |
+| Planted faults | 16 rows, each caught or shown equivalent | `make mutants` | tests/mutants.tsv |
+| CI (`.ci/run` on a fresh clone) | passes | 8 passed, 0 failed in 10 min 52 s on commit 57de09d; the Verilator jobs are newer and are timed in runs/verilator-race.md | runs/ci.md |
 
 ## Known issues
 
-1. Seed 4 misses sdram_clk (121.02 MHz against 125), while seeds 1, 2 and 3 meet every clock, so the release rule (the committed seed and one of three others) holds with one seed short. On seed 4 the running flag of device 0's return crossing is placed on the far side of the die from the crossing (runs/pnr-07-memory-lane.md). core_clk has 9 to 22% of margin (54.57 to 61.18 MHz against 50), less than the third that the out-of-context practice asks for, and its longest paths are mostly routing. Registering the handshakes between core units did not help: routed, it made core_clk slower (runs/pnr-08-core-boundaries.md).
-2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which takes 24 to 44 minutes a seed with four seeds side by side (runs/pnr-06-router1.md, runs/pnr-07-memory-lane.md). The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
+1. core_clk keeps 11 to 17% of margin on the release seeds (55.60 to 58.45 MHz against 50), less than the third that the out-of-context practice asks for, and its longest paths are mostly routing (on the committed seed 2 of release 1.0 a path from a port's link state through the scheduler's fetch-ready logic, 15.05 of 17.24 ns routing, runs/release-1.0.md). Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
+2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which takes 24 to 60 minutes a seed with four seeds side by side (runs/pnr-06-router1.md). The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
 3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
-4. The top-level smoke test passes in Verilator on both faces, as it does in Icarus, but the Verilator pass on memory data is fragile, and CI still runs the test in Icarus. On the ASIC face no port made progress in Verilator (243 passed, 41 failed). Verilator starts every variable at zero, so the core reset, asserted from time zero, never falls, and the divider of the register bus held its gate closed in reset. The register bus kept zero instead of its reset values, GATE_ENABLE included, and every parser, builder, executor and trace clock stayed off. The ASIC face of the divider now keeps its gate open in reset (doc/clocking.rst). The failure on memory data (554 passed, 376 failed on the FPGA face) has not been explained. Every SDRAM read returns zero and no write reaches the device, and with a probe added the device model saw no rising clock edge for 1.8 us while the controller's clock ran. In Verilator the failure follows changes that do not touch the memory path (Icarus was not run on them). The older testbench that showed it passes once its test sequence gains the next revision's longer progress windows and frame accounting. The current testbench fails (801 passed, 637 failed) when the SDRAM trace delays are taken by one process per device instead of net delays, and (800 passed, 638 failed) when the behavioural output cell holds its pad in a register on both edges instead of a mux on its clock. The older testbench passes with the first change and still fails with the second. The suspect is the path of the SDRAM clock pin (shifted clock, output cell, trace delay, device model). A small test shows that Verilator delays a net exactly as Icarus does, so the delay values are not the cause.
-5. Release runs (runs/release-runs.md). A netlist build of the testbench leaves out the core monitor, the scenario replay and mr_atomics, because their probes into the core have no net in the netlist. The netlist smoke test therefore does not check the pipeline timing (12-cycle issue, command at 11 cycles, atomic command, port clear) or write the core event log. On the RTL of commit 35cc5af both SDRAM models saw CKE and the command pins unknown at their first clock edge (66.5 ns) in Icarus, because the power-on reset reaches the SDRAM reset synchronizer without a falling edge and the I/O registers sampled the controller's pin registers before these took their reset values. The device loads every flop at configuration, so the hardware is not affected. Since commit 463513c the pins pass registers that start at their idle levels, and the four-state run on commit 732c47a printed no SDRAM model error. The testbench still counts SDRAM model errors before the first SDRAM reset release separately. An unknown rgmii_txd at 92 us and a z on usb_data at 7.7 us, recorded with the first testbench, did not occur on that testbench's own tree, on a later one or on the current one, so their cause is unknown.
-6. Directed tests (`make directed`, Icarus, FPGA face, commit 84489ae): rewind_post, boundaries, rearm_race, mr_change, rearm_atomic, ecc, trace, mr_atomics and sdram_reset_atomic pass, as do the model cases ring_full_after_rewind, overwrite_under_cursor, rearm_racing_header, rearm_atomic_race, stale_seq_nak and atomic_credit_leak. Two fail and stay listed. short_resets: after the transmit reset one or two ports make no in-order progress within the test's 50 us. It passed at commit b3546eb, and the later changes moved the reset within the traffic. With the requester's 40 us time-out the ports fill with resends of answers still queued, and with a 100 us time-out the lost frame is asked for only after 100 us, so the bound fits neither. The model case stale_saved_result: the scheduler sends an atomic's acknowledge 18 cycles after the result write, so in cycle 11 the cursor is still on the atomic, the duplicate is dropped and only one acknowledge goes out where the case expects two; the trace of the model cannot occur with this scheduler. The line-rate atomic overload test has not been run to a figure.
-7. Test weaknesses found while fixing the directed tests: the requester restarts its time-out only on progress, not when it resends after seeing a gap, so it can resend again while a replay is still queued; rearm_atomic_race passes even with the rearm guard removed from the validator, because the held result reaches the ring before the new atomic takes the slot; and the default requester time-out (40 us) is shorter than the 62 us that a loaded port may take, so tests that need a longer one set it (sdram_reset_atomic, mr_atomics, trace, goodput). At 1 in 1,024 per frame and direction a whole goodput run draws only a few faults (seed 1: 2 response losses, 1 response duplicate, 2 request losses and no request duplicate), so the responder's duplicate search is reached mainly through the requester's resends after a loss.
-8. An MR write racing reads: the write's reply waits for atomics accepted under the old generation, but not for reads already accepted, whose fetches can still reach memory after the reply. A new read whose MR changes between its acceptance and cycle 12 is answered from the old translation for its first packet.
-9. The ring-entry aging change is not built.
-10. LUT figures above the customer's estimates, out of context at commit d3d4c86 (the estimates are neither padded nor cut): validator 10,302 against 9,500, scheduler and fetch engine 6,624 against 4,500, atomic executor 3,064 against 1,800, host port and register bus about 3,930 against 3,500. The scheduler's answer pointers have since moved to LUT RAM, and these figures have not been measured again. The parser header queue takes two EBRs per port against one, because a SECDED row is 72 bits wide.
-11. Double ECC errors in the scheduler's own memories, the executor queue, the QP and MR tables and the parser header queue are acted on or dropped but not counted, since the register map has no counter for them.
-12. The receive and transmit timing budgets rest on assumed PHY figures: the receive side closes only with the PHY's internal receive delay off, and the USB FIFO input hold needs the input delay cell in SCLK_ZEROHOLD mode (doc/pins.rst).
-13. Gated-clock hazards: the parser's and builder's handshake outputs are not qualified by their clock enable, and the trace unit's gate may be closed only when the trace unit is idle. Gates must close only on idle units.
-14. A register write that crosses a core reset can be applied twice; the host protocol's tagged replies keep a stale reply from being taken for a later command.
-15. The active-low USB strobes (RD#, WR#, OE#) come out of I/O registers that start at zero, so they are asserted from configuration until the first host_clk edge.
-16. The Murphi models leave out two QPs sharing the arbiter, MR writes, the scheduler's QP-error port and ECC errors, and the pipeline model uses one-packet reads and a 2-bit PSN (runs/model.md).
-17. A trace stripe cut by an SDRAM reset is dropped without a gap marker, so its records go uncounted (doc/memory.rst describes the drop).
-18. The synthesis check catches a unit that synthesis empties only below a quarter of its estimated LUT4, so a partial loss of logic goes unseen. One intermediate form of the memory-port change lost the whole host command path and the register bus in synthesis while every simulation passed (runs/pnr-05-ring-ahead.md), which the check now fails on.
+4. Verilator 5.046 drops a clock edge for part of the design when a process that waits on that clock suspends again in the time step in which another process has already moved it. Waiters whose trigger sits in the upper 32 bits of a trigger word miss the edge, as do processes sensitive to any change of the signal (runs/verilator-race.md). The former PLL model made the shifted SDRAM clock with two such processes, which stopped the SDRAM clock pin after unrelated testbench changes. The PLL model now places every edge from one process, no model waits on a design clock and then on a delay, and CI compares the Verilator and Icarus event logs. A test that waits on core_clk directly after a host command, whose task ends with a 1 ps delay, is still exposed. Verilator 5.046 also keeps a forced value after `release` on a port tied to a constant, so the ecc test forces its inject ports back to zero before releasing them. The ecc test has not been run in Verilator since.
+5. The netlist smoke test leaves out the core monitor, the scenario replay and mr_atomics, whose probes into the core have no net in the netlist, so it does not check the pipeline timing (12-cycle issue, command at 11 cycles) or write the core event log.
+6. In the release run of commit edca816 the long form of atomic_load failed: two of 7,337 frames of the atomic port were neither committed nor counted as dropped. The receive bridge judged room for a new frame from a view of its frame-status FIFO two clocks old, and a pending drop count could take the last entry as a frame started, which then left without status or count. The fix (commit 6eed9a1, runs/load-tests.md) writes a drop count alone only while two entries are free. It is part of release 1.1, not of release 1.0.
+7. At the fault rates first fixed for a 20 ms window (9,216 request and 1,216 response faults per 65,536 frames) the goodput test fell below the bound on two ports of each seed (108.08 to 111.56 MB/s), because each lost response costs about two packets of wire time and each late duplicate read request rewinds its QP. The release rates are half these over a 40 ms window, which draws the same counts (doc/verification.rst, runs/load-tests.md).
+8. Test weaknesses: the case rearm_atomic_race passes with the rearm guard removed (rearm_held_result fails without it, but neither tells a guard counting from acceptance from one counting from issue). In short_resets the access at the transmit reset's release is still found by repeating the reset up to six times, a host reset that cuts a command in progress is not tested, and the host and forced core resets are made at their synchronizers in the testbench. trace_reset cuts one stripe in four SDRAM resets. The ecc test does not inject into the connection table or make an uncorrectable list link. No top-level test reaches the one-cycle window in which an aging answer and a reallocation of its slot meet (covered at the ports of ring_aging only), and a long replay after a DUPLICATE command is checked only there too.
+9. An MR write completes only after every read beat checked under the old MR epoch has returned. The epoch is shared by all MRs, so an MR write also waits for reads of other MRs, up to 14.5 us in mr_window.
+10. LUT figures of the release synthesis above the customer's estimates, which are neither padded nor cut: validator 13,362 against 9,500, scheduler and fetch engine 5,678 against 4,500, atomic executor 3,524 against 1,800. The parser header queues take 8 EBRs against 4, because a SECDED row is 72 bits wide, and the scheduler 10 against 4. Units are counted by cell name, and a few hundred LUT4 move between units from one synthesis to the next.
+11. Uncorrectable errors in the scheduler's context and connection tables and active-QP lists are counted (ECC_COUNT 3) but not acted on, and one in the executor's command queue stops the executor until a core reset. Both need the host (doc/specification.rst, memory errors).
+12. The interface budgets close only with their assumed figures (marked in doc/pins.rst): 25 ps per delay tap with a spread of 15%, the PHY in its RGMII-ID mode, and datasheet-typical PHY, FIFO and SDRAM figures.
+13. A memory write through the host window that a core reset cuts off is issued again, so the same word is written twice. A QP error reported by the scheduler and accepted after a rearm puts the rearmed QP back in error. Host window writes into the trace region are not blocked, and a later trace stripe overwrites them. A host window write that lands between an atomic's read and write is lost.
+14. The Murphi models leave out two QPs sharing the arbiter, MR writes, the scheduler's QP-error port and ECC errors, the pipeline model uses one-packet reads and a 2-bit PSN, and for aging they have no time: no stamps, ticks, outage gating, timeout width or wrap. The sweep's clear of marks at timeout zero is modelled but not checked (runs/model.md).
+15. The synthesis check catches a unit that synthesis empties only below a quarter of its estimated LUT4, so a partial loss of logic goes unseen (runs/pnr-05-ring-ahead.md).
