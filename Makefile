@@ -40,7 +40,8 @@ events:
 	python3 scripts/compare_events.py $(BUILD)/sim-fpga/events.log $(BUILD)/sim-asic/events.log
 
 # directed top-level tests and model cases, outside CI
-DIRECTED = rewind_post boundaries rearm_race mr_change rearm_atomic short_resets ecc trace mr_atomics sdram_reset_atomic
+DIRECTED = rewind_post boundaries rearm_race mr_change rearm_atomic short_resets ecc trace mr_atomics sdram_reset_atomic \
+	aging_long_read aging_outage aging_ecc aging_disable aging_stale
 CASES = $(basename $(notdir $(wildcard tests/cases/*.case)))
 
 directed:

@@ -31,7 +31,7 @@ parser p, builder p               clock_gate        core clock with GATE_ENABLE 
 atomic executor                   clock_gate        core clock with GATE_ENABLE bit 8 as enable
 trace unit                        clock_gate        core clock with GATE_ENABLE bit 9 as enable
 register bus (core/2)             clock_divider 2   core clock with the phase as enable
-1 µs tick (core/50)               clock_divider 50  core clock with the phase as enable
+1 µs tick (core/50)               clock_divider 50  core clock with the phase as enable (aging ticks)
 ================================= ================= ==============================================================
 
 A divider's phase is asserted in the core cycle whose closing edge is a divided edge, on both faces, so divided edges coincide with core edges in simulation. Every core-clock unit that talks to the register bus receives the phase (reg_phase) and completes a handshake with the register side only in cycles where it is asserted.
@@ -71,6 +71,7 @@ host window responses                            core, host_clk          cdc_han
 software reset bits                              host_clk, each domain   cdc_sync              8 ns
 SDRAM quiesce request and acknowledge            host_clk, sdram_clk     cdc_sync              8 ns
 PLL lock and link state into STATUS              async, core             cdc_sync              8 ns
+receive, transmit and SDRAM resets, aging ticks  each domain, core       reset_sync            none (reset)
 ================================================ ======================= ===================== ==========
 
 A gray-pointer bus must settle within the faster of its two clock periods, 8 ns for every FIFO here. Held-data buses and two-flop synchronizer inputs need only one period of the receiving clock, but they are held to the same 8 ns so that one bound covers every crossing. nextpnr does not constrain cross-domain paths, so a project script reads the routed timing report and fails on any cross-domain path above 8 ns. Reset trees are not bounded because their release is synchronous in each domain.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Where the covering test does not exist yet, the table says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A9 from its design, which no second reader has checked. Where the covering test does not exist yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +90,8 @@ The plan was reviewed before design work against the requirements alone, by work
    * - R16
      - Sixteen bits of 1 µs wrap at 65.5 ms while an entry can wait about 290 ms.
      - minor
-     - A coarser tick or an epoch bit in the aging stamp.
-     - tests of the aging change: not yet written, the change is not built
+     - A 64 µs tick of the port's running time and 16-bit stamps, which wrap after 4.19 s (see A5).
+     - unit test ring_aging_tb (stamps and counts across the wrap, see A5)
    * - R17
      - A queued atomic writes host memory after its MR has been invalidated and the host has been told so.
      - serious
@@ -157,3 +157,48 @@ The plan was reviewed before design work against the requirements alone, by work
      - moderate
      - Each port synchronizes the transmit reset again beside itself, the MAC registers its word request a cycle ahead, and synthesis keeps every synchronizer apart.
      - port bench, clock and reset bench, smoke test on both faces; full-size place and route, tx_clk 147.4 to 150.1 MHz on seeds 1 to 4 against 125 (runs/pnr-07-memory-lane.md)
+   * - A1
+     - Age counted from allocation. A port with 64 QPs of eight 16-packet reads takes 72.5 ms to answer a read, so with a 50 ms timeout an entry is aged as soon as it is first answered. A lost last packet is retried into an aged entry, the duplicate is dropped and the QP stalls. A replay that runs past the timeout does the same.
+     - serious
+     - Age counts from the answer. The scheduler reports every entry its cursor leaves, on the first pass or a replay, and a DUPLICATE makes its target and every later entry unanswered, so no entry at or after the cursor ages.
+     - directed test aging_long_read: passes, and fails when entries are stamped at allocation instead of at the answer (runs/aging.md)
+   * - A2
+     - Entries age during an outage. With a 100 ms timeout, a port whose receive reset is held for 200 ms, or whose link is down, ages all its QPs' entries, and every retry after the return is dropped.
+     - serious
+     - Each port counts 64 µs ticks only while its link is up and its receive, transmit and SDRAM domains are out of reset.
+     - directed test aging_outage: passes, and fails when the counts run through outages (runs/aging.md); unit test ring_aging_tb (stopped port)
+   * - A3
+     - A sweep write-back launders a double error. A QP state word with a double error is left alone and its headers dropped, but a sweep that wrote the marks back into it would store the corrupt word with fresh check bits.
+     - serious
+     - The states and stamps are kept by the aging logic itself, the sweep writes no QP state or ring word, and a stamp word with a double error leaves its entry unmarked and is counted (see A7).
+     - directed test aging_ecc: passes; unit test ring_aging_tb
+   * - A4
+     - Disabling aging left the marks in force. After TIMEOUT is set to 0, retries are still dropped until each QP is rearmed.
+     - serious
+     - The marks are masked at the lookup while TIMEOUT is 0, and the sweep clears them.
+     - directed test aging_disable: passes, and fails when the marks are neither masked nor cleared (runs/aging.md); unit test ring_aging_tb
+   * - A5
+     - Timeouts near the top of the range never fire. With TIMEOUT = 0xFFFF the window of ages that reach it is one tick wide, a QP visited every 16,384 cycles meets it at a fixed phase on every wrap, and about 95% of entries never age. A sweep that slips behind busy header queues misses even the stated limit.
+     - serious
+     - The sweep runs on its own fixed schedule outside the arbiter, and TIMEOUT has 15 bits against 16-bit stamps, so the window is at least 2^15 + 1 ticks, 6,400 rounds.
+     - unit test ring_aging_tb (the largest timeout with stamps and counts across the wrap, and a count running through it): passes, and fails with 15-bit ages or with the age compared without the modulo (runs/aging.md)
+   * - A6
+     - Side effects of a sweep pseudo-header. It raised the acceptance trace event (781,250 records a second) and counted each stored ECC error on every visit.
+     - minor
+     - The sweep does not pass the pipeline, and its trace event is raised only when a mark is set.
+     - directed test aging_stale (one traced aging event per entry aged): passes, and fails with an event on every visit of an aged entry (runs/aging.md)
+   * - A7
+     - A stamp word with a double error is left unmarked and counted on every visit. The sweep reads each word at every visit of one of its four entries, so one stored error is counted up to 12,200 times a second, and the word's entries never age again.
+     - moderate
+     - The word is rewritten with the port's count in all four lanes and counted once (counter 95). Its entries age again one timeout later.
+     - directed test aging_ecc and unit test ring_aging_tb (counted once, then ages again): pass, and aging_ecc fails when the word is neither rewritten nor counted (runs/aging.md)
+   * - A8
+     - A stamp written when the cursor leaves an entry is 16 bits of a 64-bit ECC word, so every answer needs a read-modify-write of the stamp table through its one read port, which the sweep also uses, at up to one answer a cycle and with forwarding between writes of one word.
+     - moderate
+     - An answer only marks its entry FRESH in the state rows, and the sweep writes the stamp at its next visit, at most one round (327.68 µs) later. An age never counts time before the answer.
+     - directed test aging_long_read and unit test ring_aging_tb: both passing
+   * - A9
+     - The budget of a few hundred LUT4 and one or two EBRs counts the marks as small. Besides its stamp every entry needs a 2-bit state (4,096 bits), and as LUT RAM read by the lookup and the sweep these cost about 620 LUT4 on this device (eight 256 × 2 columns in a trial synthesis of the module).
+     - moderate
+     - The states are a register file of 256 rows with a registered read, which synthesis places in one EBR. The change takes three EBRs.
+     - synthesis: 1,046 LUT4, 381 flip-flops and 3 EBRs on the validator synthesized alone, 153 of 208 EBRs in the design (runs/aging.md)

@@ -118,6 +118,7 @@ new atomic                                   one atomic acknowledge with the ori
 duplicate before the cursor                  the answers of the QP again from the duplicate's PSN on
 duplicate at or after the cursor             nothing extra
 duplicate without a match                    nothing
+duplicate whose match is aged                nothing (counted with the duplicates without a match)
 first gap request                            a PSN sequence error NAK with the ePSN, after every earlier answer
 later gap request                            nothing
 invalid or remote access request             the NAK, after every earlier answer, then nothing more for the QP
@@ -177,4 +178,9 @@ CONN_GO racing responses of the same QP                      packets issued befo
 counter read racing an increment                             a consistent 32-bit value, before or after; two counters are never
                                                              read together
 a reset of one domain in mid-traffic                         as the clocks and resets chapter gives for that domain
+duplicate of an entry that the sweep marks aged              dropped (counter 56) if the mark is written by the end of the
+                                                             header's cycle 5, otherwise handled as a match (free)
+AGING_TIMEOUT write racing duplicates                        a duplicate whose cycle 6 ends after a write of 0 is not dropped
+                                                             as aged. Marks set under an older nonzero value stay.
+port outage while its QPs have answered entries              none of them ages during the outage, however long
 ============================================================ ====================================================================

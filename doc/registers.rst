@@ -82,6 +82,7 @@ Address    Name            Access Reset        Meaning
 0x061C     TRACE_FILTER    RW     0            QP filter
 0x0620     TRACE_STATUS    RO     0x8          trace state, flags and drop total
 0x0624     TRACE_POINTER   RO     0x7000000    host address of the next trace stripe
+0x0700     AGING_TIMEOUT   RW     0            [14:0] ring-entry aging timeout in 64 µs ticks of the QP's port, 0 off
 0x0800+4i  COUNTER[i]      RO     0            event counters, i from 0 to 95
 ========== =============== ====== ============ =============================================================
 
@@ -95,7 +96,7 @@ A write to MDIO_CMD starts a clause 22 frame on mdc and mdio: 32 preamble ones, 
 Counters
 --------
 
-Counters count up and wrap at 2^32. They are cleared by the reset of the domain that owns them. Indices 82 to 95 are reserved and read 0.
+Counters count up and wrap at 2^32. They are cleared by the reset of the domain that owns them. Indices 82 to 93 are reserved and read 0.
 
 ======== ===============================================================================
 Index    Counter
@@ -143,4 +144,6 @@ Index    Counter
 79       device B writes
 80       memory errors
 81       refreshes
+94       ring entries aged
+95       aging stamp words found with a double error (each rewritten)
 ======== ===============================================================================

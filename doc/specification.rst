@@ -28,6 +28,8 @@ Total                                                                           
 
 The LUT4 figures are estimates. Most of the validator's share is the ring decode: 32 (72,64) SECDED decoders of about 170 LUT4 each, about 5,500 LUT4 in all. The design uses no multipliers, and synthesis must report no MULT18X18D and no ALU54B.
 
+Ring-entry aging adds 1,046 LUT4 (828 LUT4 and 109 CCU2C), 381 flip-flops and three EBRs to the validator synthesized alone, 9.0% of its 11,666 LUT4 there and 11.0% of its estimate (runs/aging.md).
+
 Data paths
 ----------
 
@@ -149,7 +151,8 @@ Cycle            Work
 4 to 6           ring read with full ECC decode of all eight entries (wrapper latency 4, data in cycle 7)
 7                eight range compares (PSN − entry PSN) mod 2^24 < entry COUNT over the valid entries
 8                age-ordered pick, youngest match first, entries with a double error in any word excluded,
-                 and a read of the pipeline's copy of the MR generations at the picked entry's MR
+                 the pick dropped when its entry is aged, and a read of the pipeline's copy of the MR
+                 generations at the picked entry's MR
 9                decide the action, reading the scheduler's answered-once pointer (ans_ptr) combinationally
 10               write the QP state and, for a new request, the ring entry (words 0 to 3, word 3 zero),
                  and compare the picked entry's generation with the current one (GEN_OK)
@@ -201,8 +204,8 @@ The decision in cycle 9 takes the first case that applies:
 #. New otherwise: the request takes slot T mod 8, T and filled step (filled stops at 8), ePSN advances by COUNT = max(1, ceil(LEN / 1,024)) for a read and by 1 for an atomic, and the gap flag is cleared. An atomic issues its atomic command in cycle 12.
 #. Gap, flag clear: PSN sequence error NAK carrying the ePSN, flag set.
 #. Gap, flag set: dropped (counter 58).
-#. Duplicate that matches a valid entry: a DUPLICATE command carrying the youngest matching entry.
-#. Duplicate without a match: dropped (counter 56).
+#. Duplicate that matches a valid entry that is not aged: a DUPLICATE command carrying the youngest matching entry.
+#. Duplicate without a match, or whose match is aged: dropped (counter 56).
 
 A NAK never advances the ePSN. The PSN of an invalid request or remote access NAK is the request's own PSN.
 
@@ -272,6 +275,120 @@ Syndrome  Name                      Sent for                                    
 ========= ========================= ============================================================== ============== ==========
 
 Every NAK is an acknowledge packet (opcode 0x11) with MSN 0.
+
+Ring-entry aging
+----------------
+
+Aging bounds how long a completed read or atomic can be replayed, so that a stale duplicate that arrives long after completion never returns old memory contents or an old atomic result. The age of an entry counts from the last time it was answered, never from its allocation, because a loaded port can take longer to answer an entry than any useful timeout. An entry at or after the cursor never ages. The ring words are not rewritten, so the lookup pipeline, its 12 cycles and the ring port slots are unchanged. The logic is the module ring_aging inside the validator.
+
+Entry state
+~~~~~~~~~~~
+
+Every entry has a 2-bit state, kept with the QP's port in a register file of 256 rows of 18 bits (eight states and the port). Its read is registered, so the FPGA synthesis places it in one EBR.
+
+=========== =============================================================================
+State       Meaning
+=========== =============================================================================
+IDLE        not answered since its allocation or its last rewind, or the QP was rearmed
+FRESH       answered, its stamp not yet written
+STAMPED     answered, its stamp holds the port's count at or after the answer
+AGED        answered and marked aged
+=========== =============================================================================
+
+================================================ ===========================================================
+Event                                            Effect
+================================================ ===========================================================
+answer: the scheduler issues the last packet of  the entry FRESH and the row's port set to the port of the
+an entry or its atomic acknowledge (the cursor   packet, on the first pass and on every replay
+leaves it)
+NEW_READ or NEW_ATOMIC command (allocation)      the allocated slot IDLE
+DUPLICATE command with target seq s              slots s, s + 1, ..., T − 1 IDLE, whether the scheduler
+                                                 rewinds or drops it
+REARM command                                    all eight slots IDLE
+sweep (below)                                    FRESH to STAMPED, STAMPED to AGED, AGED to STAMPED
+================================================ ===========================================================
+
+A DUPLICATE clears the mark along with the answered state, since every entry from its target on is at or after the cursor once the scheduler has applied it. Entries after the cursor are IDLE already, so clearing them on a duplicate that the scheduler drops changes nothing. A command and the scheduler's answer of the same cycle are applied command first, so an answer issued by the command itself leaves its entry FRESH.
+
+Ticks and stamps
+~~~~~~~~~~~~~~~~
+
+The 1 µs tick is the phase of a core/50 clock divider. Each port counts 64 µs of its own running time: a 6-bit prescaler steps on every 1 µs tick while the port runs and steps the port's 16-bit count each time it wraps. A port runs while its link is up and its receive domain, the transmit domain and the SDRAM domain are out of reset, so an outage of any length never ages the QPs behind it. Link state reaches the core from the port (link_up). Each of the three resets reaches it through a reset_sync on the core clock in the top level (port_live), and the core takes port_run = link_up AND port_live. The count wraps after 2^16 × 64 µs = 4.19 s.
+
+The stamp table holds one 16-bit stamp per entry, 2,048 stamps in 512 words of four, through the SRAM wrapper (latency 2, one (72,64) codeword a word, two EBRs). The word of slot k of QP q is {q, k[2]} and its lane k[1:0]. Only the sweep reads and writes it, and the clear after reset writes zero to every word.
+
+Sweep
+~~~~~
+
+The sweep visits the entries in the order QP 0 slot 0 to QP 255 slot 7, one entry every 8 core cycles on a fixed schedule outside the arbiter, so a round takes 2,048 × 8 = 16,384 cycles, 327.68 µs or 5.12 ticks, whatever the header load. It starts 512 cycles after the core reset is released.
+
+====== =====================================================================================
+Step   Work
+====== =====================================================================================
+0      read the stamp word and the QP's row (for its port)
+1      take the port's count
+2      age = (count − stamp) mod 2^16, compared with TIMEOUT
+4      read the QP's row again
+5      decide, write the row and, for FRESH or a damaged word, the stamp word
+====== =====================================================================================
+
+============================================ ====================================================================
+State in step 5                              Action
+============================================ ====================================================================
+FRESH                                        STAMPED, with the count of step 1 written into its lane
+STAMPED, TIMEOUT ≠ 0, age ≥ TIMEOUT          AGED (counter 94, one aging event)
+AGED, TIMEOUT = 0                            STAMPED
+any but IDLE, stamp word with a double error the word rewritten with the count of step 1 in all four lanes
+                                             (counter 95), the entry not marked on this visit
+============================================ ====================================================================
+
+The step 5 decision uses the row read in step 4, so every change that was written before it is seen. A visit is left for the next round when a command takes the row port in step 0 or step 4, or when the QP's row is written between step 0 and step 4, because the count of step 1 could then predate an answer. A single error in a stamp word is corrected by the wrapper.
+
+A stamp is the count at the first visit after the answer, at most one round late, so an age never counts time before the answer. A STAMPED entry is marked at the first visit at which its age has reached TIMEOUT. It is therefore marked after more than (TIMEOUT − 1) × 64 µs of its port's running time since its answer, and at most TIMEOUT × 64 µs + 2 rounds (655.36 µs) after it while the port runs, plus one round for each skipped visit. The requester's retry horizon, from an answer to its last retry into that entry, must stay below (TIMEOUT − 1) × 64 µs of running time.
+
+Ages that reach a timeout T lie in [T, 2^16), a window of 2^16 − T ticks. TIMEOUT is 15 bits wide, so the window is at least 32,769 ticks (2.10 s, 6,400 rounds), the sweep cannot miss it, and a mark, once set, is kept when the age wraps. Every value is therefore usable, and the largest timeout is 32,767 ticks, 2.097 s. TIMEOUT = 0 turns aging off: every mark is masked at the lookup at once, and the sweep clears the marks within a round.
+
+Lookup
+~~~~~~
+
+A duplicate header reads its QP's row in cycle 5, and the aged marks (all zero while TIMEOUT is 0) are held from cycle 6. In cycle 8 the pick is dropped when the picked entry is aged, and the header is decided as a duplicate without a match. The PSN ranges of the valid entries of one QP are consecutive and span at most 524,280 PSNs, so they never overlap and at most one entry matches. The gate therefore acts on the pick and adds no level to it, and every header still issues 12 cycles after its acceptance.
+
+The row port is shared by cycle parity. Every operation reads in one cycle and writes in the next, and a read in the cycle that writes its own row takes the written row.
+
+============ ==================================================================== =============================
+Cycle        Read                                                                 Write
+============ ==================================================================== =============================
+odd          the lookup (cycle 5 of a duplicate), else an answer of the           the operation read in the
+             scheduler's own turns                                                even cycle before
+even         the clear of the command of the cycle before with that command's     the operation read in the
+             own answer, else the sweep in steps 0 and 4                          odd cycle before
+============ ==================================================================== =============================
+
+An answer of the scheduler's turns that meets a lookup in its cycle is not recorded, and its entry stays IDLE until it is answered again. Such an entry cannot age, which can only keep it replayable longer. Answers issued by a command are always recorded with that command.
+
+Meetings
+~~~~~~~~
+
+============================================================ ===================================================================
+Meeting on one entry                                         Outcome
+============================================================ ===================================================================
+sweep and an answer                                          the answer wins: an answer written before step 4 gives a FRESH entry
+                                                             (and after step 0 a skipped visit), one written in step 5 or later
+                                                             overwrites the sweep's state with FRESH
+sweep and an allocation, a rewind or a rearm                 the same, with IDLE
+sweep and a lookup                                           the lookup sees the mark if the mark was written by the end of its cycle 5
+sweep and a TIMEOUT write                                    a visit uses the TIMEOUT of its step 2 for the age and of its step 5
+                                                             for the decision
+mark and a duplicate already past cycle 5                    the duplicate is handled unmarked (free)
+stamp word with a double error and a lookup                  none: lookups read only the row
+============================================================ ===================================================================
+
+Marks set under one TIMEOUT stay when TIMEOUT is raised. Writing 0 clears them within a round, and a skipped visit adds a round.
+
+Errors and resets
+~~~~~~~~~~~~~~~~~
+
+The sweep reads and writes no QP state word and no ring word, so a QP state word with a double error keeps its headers dropped (counter 61). A stamp word with a double error is rewritten once, counted once (counter 95), and its entries age again from the count of that visit. A core reset clears the rows in 256 cycles and the stamp table in 512, with the counts at zero. A receive, transmit or SDRAM reset stops the counts of the ports it affects for as long as it lasts.
 
 RoCE v2 subset
 --------------
@@ -353,7 +470,7 @@ Word   Data bits                                              Written
 3      RESULT (64), zero until the executor writes it         cycle 10 as zero, then the executor by wmask
 ====== ====================================================== ===========================================
 
-Word 0 holds every field that the duplicate search needs, so a search is decided by word 0 alone. An entry with a double error in any word is still excluded from the search, because a replay from it could not be trusted. The 22 spare bits are zero and are kept for the ring-entry aging stamp. The atomic result has a word of its own, so the executor always writes a whole codeword. A read stores the translated physical address and the length with the MR index and the generation at acceptance, not the rkey, so a replay never uses a translation that the host has changed.
+Word 0 holds every field that the duplicate search needs, so a search is decided by word 0 alone. An entry with a double error in any word is still excluded from the search, because a replay from it could not be trusted. The 22 spare bits are zero. The atomic result has a word of its own, so the executor always writes a whole codeword. A read stores the translated physical address and the length with the MR index and the generation at acceptance, not the rkey, so a replay never uses a translation that the host has changed.
 
 Host memory
 -----------

@@ -14,6 +14,20 @@ Stream      Source Events
 
 Each source presents at most one event a cycle in the trace event format (code, QP, PSN and 48 bits of data). All three may present in the same cycle.
 
+The ring stream carries the validator's decisions in odd cycles and the aging events in even cycles. An aging event is raised only when the sweep marks an entry aged, in the second cycle after the mark.
+
+============= ====== ========================================================================
+Field         Bits   Aging event (code 0x1D)
+============= ====== ========================================================================
+QP            8      QP of the entry
+PSN           24     0
+DATA[35:20]   16     the entry's stamp
+DATA[38:36]   3      the entry's slot
+DATA[40:39]   2      the QP's port
+============= ====== ========================================================================
+
+The other data bits are zero. TRACE_MASK_RING bit 29 enables the event.
+
 Capture
 -------
 

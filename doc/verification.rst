@@ -231,8 +231,23 @@ Test                   Content
 ``rearm_atomic``       a rearm while the executor holds atomics of the QP: the new connection's atomics must see
                        memory as the old ones left it
 ``sdram_hold``         an SDRAM reset held for 100 ms of refresh time, and short ones during host writes
+``aging_long_read``    A1: one QP reads 128 KiB (1.13 ms on the wire) with AGING_TIMEOUT 4 (256 µs) and loses the
+                       last response; the requester's retry 100 µs later must be answered
+``aging_outage``       A2: eight QPs on four ports with AGING_TIMEOUT 4; the receive domain of port 1 is held in
+                       reset for 1.2 ms while 1 in 4 of its responses is lost, then port 2's receive clock stops
+                       for 1.2 ms; every port must progress after each and every request must complete
+``aging_ecc``          A3: with AGING_TIMEOUT 4 a double error written into a stamp word of QP 4 is counted exactly
+                       once (counter 95) over two further rounds, then one written into QP 4's state word keeps
+                       its headers dropped (counter 61) through 1 ms of sweeps
+``aging_disable``      A4: a read of 4 packets whose last response is lost ages (counter 94), AGING_TIMEOUT is
+                       then written 0, and the requester's retry 1.5 ms after the answer must be answered
+``aging_stale``        stale duplicates of an aged read and of an aged atomic are dropped and counted (counter 56)
+                       and get no response, and the ring stream's trace masked to code 0x1D holds exactly one
+                       aging event per entry aged (A6)
 ``case``               replay of ``+case=FILE`` from ``tests/cases``
 ====================== ===========================================================================================
+
+The unit testbench ``tb/unit/ring_aging_tb.v`` drives ring_aging alone with the 1 µs tick held or running every cycle and the port counts preloaded. It checks the states after answers, allocations, duplicates and rearms, marks below and at the timeout, the aging event and counters, the disable, a stopped port, the largest timeout with stamps and counts across the 16-bit wrap, a count running through the timeout, and a stamp word written with a double error (A5 and part of A3). It runs in ``make unit`` and so in CI.
 
 ============================ =================================================================================
 Plusarg                      Meaning

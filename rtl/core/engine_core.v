@@ -19,6 +19,7 @@ module engine_core #(
     output wire [4*2-1:0]        tx_empty,
     input  wire [3:0]            tx_room,
     input  wire [3:0]            link_up,
+    input  wire [3:0]            port_live,
 
     output wire                  fetch_valid,
     input  wire                  fetch_ready,
@@ -77,6 +78,14 @@ module engine_core #(
         .dclk(reg_clk), .dclk_en(reg_clk_en), .phase(reg_phase)
     );
 
+    // 1 us tick, core/50
+    wire us_tick;
+
+    clock_divider #(.RATIO(50)) u_us_div (
+        .clk(clk), .rst_n(rst_n),
+        .dclk(), .dclk_en(), .phase(us_tick)
+    );
+
     // register block
     wire [4*48-1:0]  port_mac;
     wire [4*32-1:0]  port_ip;
@@ -86,6 +95,7 @@ module engine_core #(
     wire [32*96-1:0] counters;
     wire [255:0]     trace_config;
     wire [63:0]      trace_status;
+    wire [14:0]      aging_timeout;
 
     wire             qpc_valid;
     wire             qpc_ready;
@@ -129,7 +139,8 @@ module engine_core #(
         .conw_ip(conw_ip), .conw_qpn(conw_qpn), .conw_sport(conw_sport),
         .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio_in),
         .phy_reset_n(phy_reset_n),
-        .trace_config(trace_config), .trace_status(trace_status)
+        .trace_config(trace_config), .trace_status(trace_status),
+        .aging_timeout(aging_timeout)
     );
 
     // per-port parser and builder
@@ -219,6 +230,11 @@ module engine_core #(
     wire                  sched_ev_valid;
     wire [`TEV_W-1:0]     sched_ev;
     wire [32*12-1:0]      validator_counters;
+    wire [63:0]           aging_counters;
+    wire                  answer_valid;
+    wire [7:0]            answer_qp;
+    wire [3:0]            answer_seq;
+    wire [1:0]            answer_port;
     wire [32*8-1:0]       scheduler_counters;
     wire [32*4-1:0]       exec_counters;
 
@@ -240,7 +256,9 @@ module engine_core #(
         .drt_valid(drt_valid), .drt_entry(drt_entry), .drt_error(drt_error),
         .gen_index(gen_index), .gen_value(gen_value),
         .inject_single(inject_single), .inject_double(inject_double),
-        .ev_valid(ring_ev_valid), .ev(ring_ev), .counters(validator_counters)
+        .us_tick(us_tick), .port_run(link_up & port_live), .aging_timeout(aging_timeout),
+        .answer_valid(answer_valid), .answer_qp(answer_qp), .answer_seq(answer_seq), .answer_port(answer_port),
+        .ev_valid(ring_ev_valid), .ev(ring_ev), .counters(validator_counters), .aging_counters(aging_counters)
     );
 
     // scheduler and fetch engine
@@ -258,6 +276,7 @@ module engine_core #(
         .link_up(link_up),
         .fetch_valid(fetch_valid), .fetch_ready(fetch_ready), .fetch_addr(fetch_addr),
         .fetch_beats(fetch_beats), .fetch_tag(fetch_tag),
+        .answer_valid(answer_valid), .answer_qp(answer_qp), .answer_seq(answer_seq), .answer_port(answer_port),
         .ev_valid(sched_ev_valid), .ev(sched_ev), .counters(scheduler_counters)
     );
 
@@ -301,7 +320,8 @@ module engine_core #(
 
     // counter map
     assign counters = {
-        {14{32'd0}},
+        aging_counters,
+        {12{32'd0}},
         mem_counters,
         exec_counters,
         scheduler_counters,

@@ -55,7 +55,9 @@ module reg_bus #(
     output wire [3:0]             phy_reset_n,
 
     output wire [255:0]           trace_config,
-    input  wire [63:0]            trace_status
+    input  wire [63:0]            trace_status,
+
+    output wire [14:0]            aging_timeout
 );
 
     localparam [31:0] ID_VALUE = 32'h41524E31;
@@ -87,6 +89,7 @@ module reg_bus #(
     localparam [13:0] A_PHY_RESET   = 14'h142;
     localparam [13:0] A_TRACE_STAT0 = 14'h188;
     localparam [13:0] A_TRACE_STAT1 = 14'h189;
+    localparam [13:0] A_AGING       = 14'h1C0;
 
     localparam [2:0] S_IDLE = 3'd0;
     localparam [2:0] S_EXEC = 3'd1;
@@ -125,6 +128,7 @@ module reg_bus #(
     reg  [15:0]  conn_sport;
     reg  [3:0]   phy_reset;
     reg  [255:0] trace;
+    reg  [14:0]  aging;
 
     // command ports
     reg          qpc_go;
@@ -210,6 +214,7 @@ module reg_bus #(
             A_PHY_RESET:   read_value = read_value | {28'd0, phy_reset};
             A_TRACE_STAT0: read_value = read_value | trace_status[31:0];
             A_TRACE_STAT1: read_value = read_value | trace_status[63:32];
+            A_AGING:       read_value = read_value | {17'd0, aging};
             default:       ;
         endcase
     end
@@ -333,6 +338,7 @@ module reg_bus #(
             mrw_index_r  <= 8'd0;
             mrw_enable_r <= 1'b0;
             conw_qp_r    <= 8'd0;
+            aging        <= 15'd0;
         end else if (writing) begin
             case (word)
                 A_SCRATCH:     scratch      <= wdata;
@@ -361,6 +367,7 @@ module reg_bus #(
                 A_CONN_SPORT:  conn_sport   <= wdata[15:0];
                 A_CONN_GO:     conw_qp_r    <= wdata[7:0];
                 A_PHY_RESET:   phy_reset    <= wdata[3:0];
+                A_AGING:       aging        <= wdata[14:0];
                 default:       ;
             endcase
         end
@@ -400,5 +407,6 @@ module reg_bus #(
 
     assign phy_reset_n  = ~phy_reset;
     assign trace_config = trace;
+    assign aging_timeout = aging;
 
 endmodule

@@ -51,6 +51,11 @@ module scheduler #(
     output wire [5:0]             fetch_beats,
     output wire [`TAG_W-1:0]      fetch_tag,
 
+    output wire                   answer_valid,
+    output wire [7:0]             answer_qp,
+    output wire [3:0]             answer_seq,
+    output wire [1:0]             answer_port,
+
     output wire                   ev_valid,
     output wire [`TEV_W-1:0]      ev,
     output wire [32*8-1:0]        counters
@@ -771,6 +776,12 @@ module scheduler #(
     end
 
     assign new_ans = odd_cycle ? c_ans : e_ans;
+
+    // the cursor leaves an entry with its last packet or its atomic acknowledge
+    assign answer_valid = (act_read && (odd_cycle ? first_final : turn_final)) || act_ack;
+    assign answer_qp    = apply_qp;
+    assign answer_seq   = odd_cycle ? cmd_seq : ctx_cur;
+    assign answer_port  = op_port;
 
     // packet command
     reg  [2:0]  pkt_kind;

@@ -65,9 +65,18 @@ module validator #(
     input  wire [7:0]             inject_single,
     input  wire [7:0]             inject_double,
 
+    input  wire                   us_tick,
+    input  wire [3:0]             port_run,
+    input  wire [14:0]            aging_timeout,
+    input  wire                   answer_valid,
+    input  wire [7:0]             answer_qp,
+    input  wire [3:0]             answer_seq,
+    input  wire [1:0]             answer_port,
+
     output wire [1:0]             ev_valid,
     output wire [2*`TEV_W-1:0]    ev,
-    output wire [32*12-1:0]       counters
+    output wire [32*12-1:0]       counters,
+    output wire [63:0]            aging_counters
 );
 
     localparam TRACK_W  = EXEC_CREDITS > 2 ? $clog2(EXEC_CREDITS) : 1;
@@ -815,10 +824,17 @@ module validator #(
                            : patch_early && patch_early_slot == hit_seq[2:0] ? patch_early_data
                            : picked[255:192];
 
+    // ring-entry aging: state of every entry, stamps and the sweep
+    wire [7:0]        lookup_aged;
+    wire              aging_ev_valid;
+    wire [`TEV_W-1:0] aging_ev;
+
+    // an aged entry's match is dropped like a duplicate without a match; the
+    // ranges of one qp never overlap, so the gate acts on the one match
     reg [REC_W-1:0] computed5;
     always @(*) begin
         computed5 = rec4;
-        computed5[R_HIT]         = hit;
+        computed5[R_HIT]         = hit && !lookup_aged[hit_seq[2:0]];
         computed5[R_HITSEQ +: 4] = hit_seq;
         computed5[R_ENTRY +: 256] = {hit_result, picked[191:0]};
     end
@@ -1046,6 +1062,32 @@ module validator #(
     assign cmd       = {gen_ok, cmd9[`CMD_GEN_OK-1:0]};
     assign ans_qp    = rec5[R_QP +: 8];
 
+    // ring-entry aging
+    ring_aging u_aging (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .odd           (odd),
+        .us_tick       (us_tick),
+        .port_run      (port_run),
+        .timeout       (aging_timeout),
+        .command_valid (cmd_valid),
+        .command_kind  (cmd9[`CMD_KIND]),
+        .command_qp    (cmd9[`CMD_QP]),
+        .command_seq   (cmd9[`CMD_SEQ]),
+        .command_tail  (rec6[R_TAIL +: 4]),
+        .answer_valid  (answer_valid),
+        .answer_qp     (answer_qp),
+        .answer_seq    (answer_seq),
+        .answer_port   (answer_port),
+        .lookup_valid  (v3 && rec3[R_OP +: 3] == OP_HEADER && rec3[R_CLASS +: 2] == CLASS_DUP),
+        .lookup_qp     (rec3[R_QP +: 8]),
+        .lookup_aged   (lookup_aged),
+        .inject_double (1'b0),
+        .ev_valid      (aging_ev_valid),
+        .ev            (aging_ev),
+        .counters      (aging_counters)
+    );
+
     // cycle 12: atomic command, or the unused credit comes back
     wire issue_now  = even && v6 && rec6[R_ISSUE];
     wire unused_now = even && v6 && rec6[R_ATOMIC] && !rec6[R_ISSUE];
@@ -1107,11 +1149,14 @@ module validator #(
 
     wire [3:0] trace_seq = rec5[R_CLASS +: 2] == CLASS_DUP ? rec5[R_HITSEQ +: 4] : tail5;
 
-    assign ev_valid[1] = odd && v5;
-    assign ev[`TEV_W + 0 +: 8]  = 8'h10 + {4'd0, action};
-    assign ev[`TEV_W + 8 +: 8]  = rec5[R_QP +: 8];
-    assign ev[`TEV_W + 16 +: 24] = psn5;
-    assign ev[`TEV_W + 40 +: 48] = {28'd0, next_cmd[`CMD_SYNDROME], ans_ptr, tail5, trace_seq};
+    assign ev_valid[1] = (odd && v5) || aging_ev_valid;
+    assign ev[`TEV_W + 0 +: 8]  = odd ? 8'h10 + {4'd0, action} : aging_ev[`TEV_CODE];
+    assign ev[`TEV_W + 8 +: 8]  = odd ? rec5[R_QP +: 8] : aging_ev[`TEV_QP];
+    assign ev[`TEV_W + 16 +: 24] = odd ? psn5 : aging_ev[`TEV_PSN];
+    // the aging fields are zero in odd cycles, so its upper data bits need no select
+    wire [47:0] aging_data = aging_ev[`TEV_DATA];
+    assign ev[`TEV_W + 40 +: 48] = {aging_data[47:20],
+                                    odd ? {next_cmd[`CMD_SYNDROME], ans_ptr, tail5, trace_seq} : 20'd0};
 
     // counters 52 to 63
     wire decide = odd && v5;

@@ -150,11 +150,26 @@ module arouca_top #(
 
     cdc_sync #(.WIDTH(2)) u_lock_sync (.clk(core_clk), .d(pll_locked), .q(pll_locked_core));
 
+    // receive, transmit and SDRAM domains seen out of reset from the core
+    wire [3:0] rx_live;
+    wire       tx_live;
+    wire       sdram_live;
+
+    genvar r;
+    generate
+        for (r = 0; r < 4; r = r + 1) begin : g_rx_live
+            reset_sync u_rx_live (.clk(core_clk), .arst_n(rx_rst_n[r]), .rst_n(rx_live[r]));
+        end
+    endgenerate
+
+    reset_sync u_tx_live (.clk(core_clk), .arst_n(tx_rst_n), .rst_n(tx_live));
+    reset_sync u_sdram_live (.clk(core_clk), .arst_n(sdram_rst_n), .rst_n(sdram_live));
+
     engine_core u_core (
         .clk(core_clk), .rst_n(core_rst_n),
         .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_data(rx_data), .rx_last(rx_last), .rx_empty(rx_empty),
         .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_data(tx_data), .tx_last(tx_last), .tx_empty(tx_empty),
-        .tx_room(tx_room), .link_up(link_up),
+        .tx_room(tx_room), .link_up(link_up), .port_live(rx_live & {4{tx_live && sdram_live}}),
         .fetch_valid(fetch_valid), .fetch_ready(fetch_ready), .fetch_addr(fetch_addr),
         .fetch_beats(fetch_beats), .fetch_tag(fetch_tag),
         .ret_valid(ret_valid), .ret_tag(ret_tag), .ret_beat(ret_beat), .ret_data(ret_data),

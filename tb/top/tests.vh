@@ -804,6 +804,273 @@
         end
     endtask
 
+`ifndef NETLIST
+    // ring-entry aging
+    localparam REG_AGING_TIMEOUT    = 16'h0700;
+    localparam COUNTER_DUP_MISS     = 56;
+    localparam COUNTER_NOT_READY    = 61;
+    localparam COUNTER_AGED         = 94;
+    localparam COUNTER_STAMP_ERRORS = 95;
+
+    // double errors written into one stamp word or one QP state word at their next write
+    reg       aging_stamp_armed = 1'b0;
+    reg [8:0] aging_stamp_word = 9'd0;
+    reg       aging_state_armed = 1'b0;
+    reg [7:0] aging_state_qp = 8'd0;
+
+    wire aging_stamp_inject = aging_stamp_armed && !dut.u_core.u_validator.u_aging.init_busy &&
+                              dut.u_core.u_validator.u_aging.stamp_write &&
+                              dut.u_core.u_validator.u_aging.stamp_waddr == aging_stamp_word;
+    wire aging_state_inject = aging_state_armed && !dut.u_core.u_validator.init_busy &&
+                              dut.u_core.u_validator.state_we &&
+                              dut.u_core.u_validator.state_waddr == aging_state_qp;
+
+    always @(posedge dut.u_core.clk) begin
+        if (aging_stamp_inject)
+            aging_stamp_armed <= 1'b0;
+        if (aging_state_inject)
+            aging_state_armed <= 1'b0;
+    end
+
+    // an entry is marked at most TIMEOUT ticks of 64 us and two sweep rounds of
+    // 328 us after its answer, and never before TIMEOUT - 1 ticks
+    task aging_settle(input integer ticks);
+        run_for(ticks * 64000 + 700000);
+    endtask
+
+    // A1: a read answered over longer than the timeout, its last response lost
+    task test_aging_long_read;
+        integer q;
+        reg [23:0] psn;
+        begin
+            q = 0;
+            max_us = 4000;
+            qp_traffic(q, MODE_READ, 0, 0, 1, 24'h000100);
+            timeout_ns = 64'd100000;
+            configure_all(q, 1, 1);
+            host_wait_links(4'h1);
+            reg_write(REG_AGING_TIMEOUT, 32'd4);
+            qp_start(q, qp_npsn[q]);
+            qp_posts[q] = 0;
+            // 128 packets take 1.13 ms on the wire against a timeout of 256 us
+            psn = qp_npsn[q];
+            qp_lose_response[q] = psn + 24'd127;
+            script_request(q, `KIND_READ, READ_VA + 64, 128 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_idle(q, 2500000);
+            check(qp_lose_response[q] == -1, "last response of the long read lost");
+            check(qp_next[q] == qp_first[q] && qp_completed[q] == 1, "long read completed by its retry");
+            drain(50000);
+        end
+    endtask
+
+    // A2: a held receive reset and a held link loss, each longer than twice the timeout
+    task test_aging_outage;
+        integer q;
+        begin
+            max_us = 6000;
+            for (q = 0; q < 8; q = q + 1)
+                qp_traffic(q, MODE_READ, 0, 3000, 4, 24'h000100 + q * 24'h010000);
+            timeout_ns = 64'd60000;
+            requests_lost = 1'b1;
+            configure_all(0, 8, 1);
+            host_wait_links(4'hF);
+            reg_write(REG_AGING_TIMEOUT, 32'd4);
+            start_qps(0, 8);
+            run_for(100000);
+
+            // responses of port 1 are lost while its receive domain is held in reset, so
+            // its QPs can only go on through duplicates of entries answered before
+            set_rates(1, 0, 0, 16384, 0);
+            reset_hold(8'h08 << 1);
+            run_for(1200000);
+            reset_hold(8'h00);
+            set_rates(1, 0, 0, 0, 0);
+            expect_progress(300000, 4'hF, "every port after a held receive reset");
+
+            link_down(2, 2);
+            run_for(1200000);
+            link_restore(2);
+            expect_progress(300000, 4'hF, "every port after a held link loss");
+            drain(400000);
+            for (q = 0; q < 8; q = q + 1)
+                check(qp_fatal_naks[q] == 0 && qp_completed[q] > 4, "QPs of every port recovered");
+        end
+    endtask
+
+    // A3: double errors in a stamp word and in a QP state word with aging on
+    task test_aging_ecc;
+        integer q;
+        integer waited;
+        integer packets;
+        reg [31:0] errors;
+        reg [31:0] dropped_before;
+        reg [31:0] dropped;
+        begin
+            q = 4;
+            max_us = 5000;
+            qp_traffic(q, MODE_READ, 0, 1024, 2, 24'h000100);
+            timeout_ns = 64'd60000;
+            requests_lost = 1'b1;
+            configure_all(q, 1, 1);
+            host_wait_links(4'h1);
+            reg_write(REG_AGING_TIMEOUT, 32'd4);
+            qp_start(q, qp_npsn[q]);
+            force dut.u_core.u_validator.u_aging.inject_double = aging_stamp_inject;
+            force dut.u_core.u_validator.state_table.inject_double = aging_state_inject;
+
+            // the stamp word of slots 0 to 3, written by the sweep when one of them is stamped
+            aging_stamp_word = {q[7:0], 1'b0};
+            aging_stamp_armed = 1'b1;
+            waited = 0;
+            while (aging_stamp_armed && waited < 1000) begin
+                run_for(1000);
+                waited = waited + 1;
+            end
+            check(!aging_stamp_armed, "stamp word written with a double error");
+            run_for(700000);
+            read_counter(COUNTER_STAMP_ERRORS, errors);
+            check(errors == 32'd1, "stamp double error counted");
+            run_for(700000);
+            read_counter(COUNTER_STAMP_ERRORS, errors);
+            check(errors == 32'd1, "stamp double error counted once");
+
+            // the next state write of the QP stores a double error; its headers are
+            // dropped from then on, however often the sweep passes its entries
+            read_counter(COUNTER_NOT_READY, dropped_before);
+            aging_state_qp = q[7:0];
+            aging_state_armed = 1'b1;
+            waited = 0;
+            while (aging_state_armed && waited < 1000) begin
+                run_for(1000);
+                waited = waited + 1;
+            end
+            check(!aging_state_armed, "QP state written with a double error");
+            run_for(200000);
+            packets = port_packets[0];
+            run_for(1000000);
+            read_counter(COUNTER_NOT_READY, dropped);
+            check(dropped >= dropped_before + 2 && port_packets[0] == packets, "headers of the QP stay dropped");
+            release dut.u_core.u_validator.u_aging.inject_double;
+            release dut.u_core.u_validator.state_table.inject_double;
+
+            stop_posting(q);
+            qp_abandon(q);
+            host_rearm(q, qp_npsn[q] + 24'h000100);
+            qp_posts[q] = 4;
+            kick(q);
+            wait_idle(q, 200000);
+            drain(100000);
+        end
+    endtask
+
+    // A4: entries aged, aging switched off, then a retry into an aged entry
+    task test_aging_disable;
+        integer q;
+        reg [23:0] psn;
+        reg [31:0] aged;
+        begin
+            q = 3;
+            max_us = 4000;
+            qp_traffic(q, MODE_READ, 0, 0, 1, 24'h000100);
+            // the requester asks again only after the entry has aged
+            timeout_ns = 64'd1500000;
+            configure_all(q, 1, 1);
+            host_wait_links(4'h8);
+            reg_write(REG_AGING_TIMEOUT, 32'd4);
+            qp_start(q, qp_npsn[q]);
+            qp_posts[q] = 0;
+            psn = qp_npsn[q];
+            qp_lose_response[q] = psn + 24'd3;
+            script_request(q, `KIND_READ, READ_VA + 128, 4 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            aging_settle(4);
+            read_counter(COUNTER_AGED, aged);
+            check(aged >= 32'd1 && qp_next[q] != qp_first[q], "entry aged while its last response is missing");
+            reg_write(REG_AGING_TIMEOUT, 32'd0);
+            wait_idle(q, 1500000);
+            check(qp_lose_response[q] == -1 && qp_next[q] == qp_first[q], "retry answered after aging is switched off");
+            drain(50000);
+        end
+    endtask
+
+    // stale duplicates of an aged read and an aged atomic, with the aging events traced
+    task test_aging_stale;
+        integer p;
+        integer records;
+        integer marks;
+        integer waited;
+        integer frames [0:1];
+        reg [31:0] aged_before;
+        reg [31:0] aged;
+        reg [31:0] misses_before;
+        reg [31:0] misses;
+        reg [31:0] status;
+        reg [31:0] pointer;
+        reg [26:0] address;
+        reg [127:0] record;
+        begin
+            max_us = 4000;
+            qp_traffic(0, MODE_READ, 0, 2048, 2, 24'h000100);
+            qp_traffic(1, MODE_ATOMIC, 8, 8, 2, 24'h200100);
+            configure_all(0, 2, 1);
+            host_wait_links(4'h3);
+            reg_write(REG_TRACE_MASK_HEADER, 32'h0);
+            reg_write(REG_TRACE_MASK_RING, 32'h2000_0000);
+            reg_write(REG_TRACE_MASK_SCHEDULER, 32'h0);
+            reg_write(REG_TRACE_CONTROL, 32'h3);
+            read_counter(COUNTER_AGED, aged_before);
+            reg_write(REG_AGING_TIMEOUT, 32'd4);
+            start_qps(0, 2);
+            run_for(60000);
+            stop_posting(0);
+            stop_posting(1);
+            wait_idle(0, 100000);
+            wait_idle(1, 100000);
+            check(qp_completed[0] > 0 && qp_completed[1] > 0, "reads and atomics completed");
+            aging_settle(4);
+            read_counter(COUNTER_AGED, aged);
+            check(aged >= aged_before + 2, "read and atomic entries aged");
+
+            read_counter(COUNTER_DUP_MISS, misses_before);
+            for (p = 0; p < 2; p = p + 1)
+                frames[p] = port_frames[p];
+            queue_send(0, qp_first[0] - 1, 0);
+            queue_send(1, qp_first[1] - 1, 0);
+            run_for(100000);
+            read_counter(COUNTER_DUP_MISS, misses);
+            check(misses == misses_before + 2, "stale duplicates dropped and counted");
+            check(port_frames[0] == frames[0] && port_frames[1] == frames[1], "stale duplicates never answered");
+
+            // one aging event for every entry aged, and nothing else on the ring stream
+            read_counter(COUNTER_AGED, aged);
+            reg_write(REG_TRACE_CONTROL, 32'h0);
+            read_counter(COUNTER_AGED, misses);
+            check(misses == aged, "no entry aged while the capture stopped");
+            waited = 0;
+            status = 32'd0;
+            while (!status[3] && waited < 2000) begin
+                reg_read(REG_TRACE_STATUS, status);
+                waited = waited + 1;
+            end
+            check(status[3] && status[31:8] == 0, "trace drained without loss");
+            reg_read(REG_TRACE_POINTER, pointer);
+            records = 0;
+            marks = 0;
+            address = 27'h700_0000;
+            while (records < 4096 && address != pointer[26:0]) begin
+                record = {device_read(address + 12), device_read(address + 8), device_read(address + 4),
+                          device_read(address)};
+                if (record[89:88] == 2'd1)
+                    marks = marks + ((record[87:80] == 8'h1d && record[47:41] == 7'd0) ? 1 : 1000);
+                records = records + 1;
+                address = address + 16;
+            end
+            $display("aging: %0d entries aged, %0d aging events traced", aged - aged_before, marks);
+            check(marks == aged - aged_before, "one aging event per entry aged");
+            drain(50000);
+        end
+    endtask
+`endif
+
     task finish_test;
         integer p;
         begin
@@ -903,6 +1170,13 @@
         else if (test_name == "mr_atomics") test_mr_atomics;
 `endif
         else if (test_name == "rearm_atomic") test_rearm_atomic;
+`ifndef NETLIST
+        else if (test_name == "aging_long_read") test_aging_long_read;
+        else if (test_name == "aging_outage") test_aging_outage;
+        else if (test_name == "aging_ecc") test_aging_ecc;
+        else if (test_name == "aging_disable") test_aging_disable;
+        else if (test_name == "aging_stale") test_aging_stale;
+`endif
         else if (test_name == "sdram_hold") test_sdram_hold;
         else if (test_name == "trace") test_trace;
 `ifndef NETLIST

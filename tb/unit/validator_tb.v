@@ -187,9 +187,17 @@ module validator_tb;
         .gen_value         (gen_value),
         .inject_single     (fault == 6 ? inject_single | inject_double : inject_single),
         .inject_double     (fault == 6 ? 8'd0 : inject_double),
+        .us_tick           (1'b0),
+        .port_run          (4'h0),
+        .aging_timeout     (15'd0),
+        .answer_valid      (1'b0),
+        .answer_qp         (8'd0),
+        .answer_seq        (4'd0),
+        .answer_port       (2'd0),
         .ev_valid          (ev_valid),
         .ev                (ev),
-        .counters          (counters)
+        .counters          (counters),
+        .aging_counters    ()
     );
 
     // every failure of a check not seen before is printed, then the first 20 of any
