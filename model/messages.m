@@ -9,6 +9,10 @@ const
   LINK: 2;
   VALUES: 2;
 
+  -- design switches, all true in the checked design
+  AGE_FROM_ANSWER: true;
+  DUPLICATE_CLEARS_ANSWERED: true;
+
 type
   psn_t: 0..PSNS-1;
   seq_t: 0..SEQS-1;
@@ -73,6 +77,10 @@ var
   gap: boolean;
   ring: array [slot_t] of entry_t;
 
+  -- ring manager stamp table, answered state and aged mark of each slot
+  answered_state: array [slot_t] of boolean;
+  aged: array [slot_t] of boolean;
+
   -- scheduler
   cursor: seq_t;
   cursor_packet: packet_t;
@@ -84,7 +92,7 @@ var
   nak_psn: psn_t;
   nak_after: seq_t;
 
-  -- executor and host memory
+  -- executor and host memory, every value held relative to memory
   exec_queue: array [0..RING-1] of seq_t;
   exec_used: fill_t;
   memory: value_t;
@@ -93,7 +101,6 @@ var
   sent_valid: boolean;
   sent_seq: seq_t;
   sent_packet: packet_t;
-  rewound: boolean;
 
 function psn_add(a: psn_t; b: 0..PSNS): psn_t;
 begin
@@ -119,6 +126,42 @@ end;
 function held(s: seq_t): boolean;
 begin
   return seq_diff(tail, s) >= 1 & seq_diff(tail, s) <= filled;
+end;
+
+function behind_cursor(s: seq_t): boolean;
+begin
+  return seq_diff(sched_tail, s) > seq_diff(sched_tail, cursor);
+end;
+
+-- every response of entry s has reached the requester in order
+function requester_completed(s: seq_t): boolean;
+begin
+  return seq_diff(tail, s) > seq_diff(tail, seq_diff(next_serial, outstanding_used));
+end;
+
+-- a request in flight falls in entry s
+function in_flight(s: seq_t): boolean;
+begin
+  for i: 0..LINK-1 do
+    if i < request_used
+       & psn_diff(request_link[i].psn, ring[s % RING].psn) < ring[s % RING].count then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- the requester never sends again for an entry it has completed, so a mark
+-- that no request in flight can read is idle and is cleared
+procedure forget_idle_marks();
+var s: seq_t;
+begin
+  for age: 1..RING do
+    s := seq_diff(tail, age);
+    if age <= filled & requester_completed(s) & !in_flight(s) then
+      aged[s % RING] := false;
+    end;
+  end;
 end;
 
 -- requester expects this psn next
@@ -199,12 +242,22 @@ end;
 procedure command_duplicate(s: seq_t; p: psn_t);
 var q: psn_t;
 begin
+  if DUPLICATE_CLEARS_ANSWERED then
+    for age: 1..RING do
+      if seq_diff(sched_tail, s) >= age then
+        answered_state[seq_diff(sched_tail, age) % RING] := false;
+      end;
+    end;
+  end;
+
   q := psn_diff(p, ring[s % RING].psn);
   if seq_diff(sched_tail, s) > seq_diff(sched_tail, cursor)
      | (s = cursor & q < cursor_packet) then
     cursor := s;
     cursor_packet := q;
-    rewound := true;
+    sent_valid := false;
+    undefine sent_seq;
+    undefine sent_packet;
   end;
 end;
 
@@ -243,6 +296,8 @@ begin
     e.count := m.count;
     undefine e.result;
     ring[s % RING] := e;
+    answered_state[s % RING] := !AGE_FROM_ANSWER;
+    aged[s % RING] := false;
     tail := seq_add(tail, 1);
     if filled < RING then
       filled := filled + 1;
@@ -270,9 +325,35 @@ begin
         s := seq_diff(tail, age);
         if psn_diff(m.psn, ring[s % RING].psn) < ring[s % RING].count then
           found := true;
-          command_duplicate(s, m.psn);
+
+          -- an aged entry counts as no match, so the duplicate is dropped
+          if !aged[s % RING] then
+            command_duplicate(s, m.psn);
+          end;
         end;
       end;
+    end;
+  end;
+end;
+
+-- memory advances by one; every other value moves back instead, so memory
+-- stays at zero and states that differ only by an offset coincide
+procedure shift_values();
+begin
+  posted_atomics := (posted_atomics + VALUES - 1) % VALUES;
+  for i: 0..RING-1 do
+    if i < outstanding_used & outstanding[i].kind = ATOMIC then
+      outstanding[i].expect := (outstanding[i].expect + VALUES - 1) % VALUES;
+    end;
+  end;
+  for k: slot_t do
+    if !isundefined(ring[k].result) then
+      ring[k].result := (ring[k].result + VALUES - 1) % VALUES;
+    end;
+  end;
+  for i: 0..LINK-1 do
+    if i < response_used & !isundefined(response_link[i].result) then
+      response_link[i].result := (response_link[i].result + VALUES - 1) % VALUES;
     end;
   end;
 end;
@@ -368,6 +449,10 @@ begin
   filled := 0;
   gap := false;
   undefine ring;
+  for k: slot_t do
+    answered_state[k] := false;
+    aged[k] := false;
+  end;
 
   cursor := 0;
   cursor_packet := 0;
@@ -388,7 +473,6 @@ begin
   sent_valid := false;
   undefine sent_seq;
   undefine sent_packet;
-  rewound := false;
 end;
 
 -- requester posts
@@ -444,6 +528,7 @@ begin
   m := request_link[0];
   pop_request();
   validate(m);
+  forget_idle_marks();
 end;
 
 rule "request duplicated"
@@ -458,6 +543,7 @@ rule "request lost"
 ==>
 begin
   pop_request();
+  forget_idle_marks();
 end;
 
 rule "response delivered"
@@ -494,7 +580,7 @@ begin
   s := exec_queue[0];
   assert held(s) "executor writes a slot that no longer holds its atomic";
   ring[s % RING].result := memory;
-  memory := (memory + 1) % VALUES;
+  shift_values();
   result_valid[s % RING] := true;
   for i: 0..RING-2 do
     if i + 1 < exec_used then
@@ -535,7 +621,7 @@ begin
     end;
 
     -- ring psns are contiguous, so position order is psn order
-    if sent_valid & !rewound then
+    if sent_valid then
       assert (cursor = sent_seq & cursor_packet > sent_packet)
         | (seq_diff(cursor, sent_seq) >= 1 & seq_diff(cursor, sent_seq) <= RING)
         "responses out of psn order";
@@ -543,9 +629,12 @@ begin
     sent_valid := true;
     sent_seq := cursor;
     sent_packet := cursor_packet;
-    rewound := false;
 
     if e.kind = ATOMIC | cursor_packet + 1 = e.count then
+      if AGE_FROM_ANSWER then
+        answered_state[cursor % RING] := true;
+        aged[cursor % RING] := false;
+      end;
       cursor := seq_add(cursor, 1);
       cursor_packet := 0;
       answered_follow();
@@ -564,6 +653,23 @@ begin
     undefine nak_after;
   end;
   send_response(m);
+end;
+
+-- aging stands for a timeout longer than the requester's retry horizon, so
+-- an entry that the cursor has left ages only once the requester has all its
+-- responses, while an answered state set any other way bounds nothing. Only
+-- entries that a request in flight can still look up are aged.
+ruleset age: 1..RING do
+  rule "entry ages"
+    age <= filled
+    & answered_state[seq_diff(tail, age) % RING]
+    & !aged[seq_diff(tail, age) % RING]
+    & (requester_completed(seq_diff(tail, age)) | !behind_cursor(seq_diff(tail, age)))
+    & in_flight(seq_diff(tail, age))
+  ==>
+  begin
+    aged[seq_diff(tail, age) % RING] := true;
+  end;
 end;
 
 -- ownership: the cursor and answered pointer stay on entries the ring holds
@@ -592,6 +698,23 @@ invariant "requester and responder agree on the oldest live request"
   outstanding_used = 0
   | seq_diff(tail, seq_diff(next_serial, outstanding_used)) <= filled
   | !qp_ready;
+
+-- ownership: no entry at or after the cursor can age
+invariant "answered state only behind the cursor"
+  forall age: 1..RING do
+    age > filled
+    | !answered_state[seq_diff(tail, age) % RING]
+    | behind_cursor(seq_diff(tail, age))
+  end;
+
+-- ownership: an aged entry is one the requester no longer needs
+invariant "aged entries completed by the requester"
+  !qp_ready
+  | forall age: 1..RING do
+      age > filled
+      | !aged[seq_diff(tail, age) % RING]
+      | requester_completed(seq_diff(tail, age))
+    end;
 
 -- deadlock: from every state the requester can still finish everything it posted
 liveness "requester drains"

@@ -13,6 +13,10 @@ const
   RETURN_UNUSED_CREDIT: true;
   REARM_COUNTS_FROM_ACCEPT: true;
   RESULT_BYPASS: true;
+  STAMP_AT_ANSWER: true;
+  STAMP_CHECKS_SLOT: true;
+  SWEEP_CHECKS_UNCHANGED: true;
+  ALLOCATION_CLEARS_MARK: true;
 
 type
   psn_t: 0..PSNS-1;
@@ -29,6 +33,8 @@ type
   syndrome_t: enum { PSN_SEQ, INVALID, ACCESS, OPERATIONAL };
   action_t: enum { DROP, NEW, NAK, DUPLICATE, DO_REARM, DO_ERROR };
   offer_t: enum { OFFER_NONE, OFFER_HEADER, OFFER_REARM, OFFER_SET_ERROR };
+  -- slot visited by the sweep in a cycle, RING for none
+  sweep_t: 0..RING;
 
   -- tag and result stand for the data words, old marks an entry from before a rearm
   entry_t: record
@@ -59,6 +65,7 @@ type
     stale: boolean;
     snapshot: qp_t;
     copies: array [slot_t] of entry_t;
+    marks: array [slot_t] of boolean;
     action: action_t;
     ahead_free: boolean;
     seq: seq_t;
@@ -112,6 +119,15 @@ var
   read_valid: boolean;
   read: read_t;
 
+  -- ring manager stamp table; timeout_zero is set while the register reads
+  -- zero and marks are left
+  timeout_zero: boolean;
+  answered_state: array [slot_t] of boolean;
+  aged: array [slot_t] of boolean;
+
+  -- slots whose answered state or mark was written in the current cycle
+  touched: array [slot_t] of boolean;
+
   -- executor
   atomics: array [0..CREDITS-1] of atomic_t;
   atomics_used: 0..CREDITS;
@@ -148,6 +164,35 @@ begin
   return !isundefined(ring[s % RING].tag) & ring[s % RING].tag = s;
 end;
 
+-- the sweep visits only where its write would change something, and the age
+-- compare is left free, so a visit with the timeout set marks the entry
+function sweep_visit_needed(k: sweep_t): boolean;
+begin
+  if k = RING then
+    return true;
+  end;
+  if !timeout_zero then
+    return answered_state[k] & !aged[k];
+  end;
+  return aged[k];
+end;
+
+function memory_waiting(): boolean;
+begin
+  for j: 0..CREDITS-1 do
+    if j < atomics_used & !atomics[j].done then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- lookups see no mark while the timeout is zero
+function aged_visible(k: slot_t): boolean;
+begin
+  return aged[k] & !timeout_zero;
+end;
+
 function in_stage(stage: stage_t): boolean;
 begin
   for j: 0..IN_FLIGHT-1 do
@@ -156,6 +201,11 @@ begin
     end;
   end;
   return false;
+end;
+
+function behind_cursor(s: seq_t): boolean;
+begin
+  return seq_diff(sched_tail, s) > seq_diff(sched_tail, cursor);
 end;
 
 -- the cursor entry was overwritten by a new request whose command is in cycle 11 now
@@ -199,6 +249,16 @@ procedure drop_descriptor();
 begin
   descriptor_valid := false;
   undefine descriptor;
+end;
+
+-- the cursor leaves entry s, first pass or replay
+procedure stamp(s: seq_t);
+begin
+  if STAMP_AT_ANSWER & (!STAMP_CHECKS_SLOT | slot_holds(s)) then
+    answered_state[s % RING] := true;
+    aged[s % RING] := false;
+    touched[s % RING] := true;
+  end;
 end;
 
 -- pipeline cycle 9
@@ -254,8 +314,10 @@ begin
           s := seq_diff(w.tail, age);
           if psn_diff(o.psn, o.copies[s % RING].psn) < o.copies[s % RING].count then
             found := true;
-            o.action := DUPLICATE;
-            o.seq := s;
+            if !o.marks[s % RING] then
+              o.action := DUPLICATE;
+              o.seq := s;
+            end;
           end;
         end;
       end;
@@ -292,6 +354,12 @@ begin
     end;
   case DUPLICATE:
     s := o.seq;
+    for age: 1..RING do
+      if seq_diff(sched_tail, s) >= age then
+        answered_state[seq_diff(sched_tail, age) % RING] := false;
+        touched[seq_diff(sched_tail, age) % RING] := true;
+      end;
+    end;
     q := psn_diff(o.psn, o.copies[s % RING].psn);
     if seq_diff(sched_tail, s) > seq_diff(sched_tail, cursor)
        | (s = cursor & q < cursor_packet) then
@@ -320,6 +388,11 @@ begin
     undefine read;
     active := true;
     undefine ring;
+    for k: slot_t do
+      answered_state[k] := false;
+      aged[k] := false;
+      touched[k] := true;
+    end;
     for j: 0..CREDITS-1 do
       if j < atomics_used then
         atomics[j].old := true;
@@ -375,16 +448,26 @@ begin
   undefine atomics;
   atomics_used := 0;
   accepted_atomics := 0;
+
+  timeout_zero := false;
+  for k: slot_t do
+    answered_state[k] := false;
+    aged[k] := false;
+    touched[k] := false;
+  end;
 end;
 
 -- one core cycle; the offered source, memory and builder readiness are free inputs
 
 ruleset offer: offer_t; kind: kind_t; psn: psn_t; count: count_t;
-        memory_done: boolean; builder_ready: boolean do
+        memory_done: boolean; builder_ready: boolean;
+        sweep: sweep_t do
   rule "core cycle"
     (offer = OFFER_HEADER | (kind = READ & psn = 0 & count = 1))
     & (kind = READ | count = 1)
     & (even | offer = OFFER_NONE)
+    & (!memory_done | memory_waiting())
+    & sweep_visit_needed(sweep)
   ==>
   var o: op_t;
       i: 0..IN_FLIGHT;
@@ -397,6 +480,8 @@ ruleset offer: offer_t; kind: kind_t; psn: psn_t; count: count_t;
       issued: boolean;
       result_slot: 0..RING;
       done_slot: 0..RING;
+      sweep_mark: boolean;
+      sweep_tag: seq_t;
   begin
     -- the arbiter sees registers as they stand at the start of the cycle
     if REARM_COUNTS_FROM_ACCEPT then
@@ -405,6 +490,12 @@ ruleset offer: offer_t; kind: kind_t; psn: psn_t; count: count_t;
       held_atomics := atomics_used;
     end;
     free_credits := credits;
+
+    -- sweep reads one stamp at the start of the cycle and writes its mark at the end
+    sweep_mark := sweep < RING & !timeout_zero;
+    if sweep_mark then
+      sweep_tag := ring[sweep].tag;
+    end;
 
     wrote_slot := RING;
     result_slot := RING;
@@ -438,6 +529,7 @@ ruleset offer: offer_t; kind: kind_t; psn: psn_t; count: count_t;
         if descriptor.entry.kind = READ then
           issued := true;
           if cursor_packet + 1 = descriptor.entry.count then
+            stamp(cursor);
             cursor := seq_add(cursor, 1);
             cursor_packet := 0;
             answered_follow();
@@ -452,6 +544,7 @@ ruleset offer: offer_t; kind: kind_t; psn: psn_t; count: count_t;
             assert !isundefined(descriptor.entry.result)
               "saved atomic result sent before it was written";
             issued := true;
+            stamp(cursor);
             cursor := seq_add(cursor, 1);
             cursor_packet := 0;
             answered_follow();
@@ -506,10 +599,20 @@ ruleset offer: offer_t; kind: kind_t; psn: psn_t; count: count_t;
           -- ring read, address in cycle 3
           assert result_slot = RING "ring read and write of one row in one cycle";
           o.copies := ring;
+        case 8:
+          -- only the entry that a duplicate will match needs its mark
+          for m: slot_t do
+            if o.kind = HEADER & !isundefined(o.copies[m].tag)
+               & psn_diff(o.psn, o.snapshot.epsn) >= HALF
+               & psn_diff(o.psn, o.copies[m].psn) < o.copies[m].count then
+              o.marks[m] := aged_visible(m);
+            end;
+          end;
         case 9:
           decide(o);
           undefine o.snapshot;
           undefine o.legal;
+          undefine o.marks;
           if o.action != DUPLICATE then
             undefine o.copies;
           end;
@@ -531,6 +634,11 @@ ruleset offer: offer_t; kind: kind_t; psn: psn_t; count: count_t;
             ring[o.seq % RING].old := false;
             undefine ring[o.seq % RING].result;
             wrote_slot := o.seq % RING;
+            answered_state[o.seq % RING] := !STAMP_AT_ANSWER;
+            if ALLOCATION_CLEARS_MARK then
+              aged[o.seq % RING] := false;
+            end;
+            touched[o.seq % RING] := true;
           end;
         else
         end;
@@ -600,6 +708,26 @@ ruleset offer: offer_t; kind: kind_t; psn: psn_t; count: count_t;
       end;
     end;
 
+    -- sweep write, only to an entry left alone since the read
+    if sweep < RING & !(SWEEP_CHECKS_UNCHANGED & touched[sweep]) then
+      if sweep_mark then
+        assert answered_state[sweep] & slot_holds(sweep_tag) & behind_cursor(sweep_tag)
+          "sweep marks an entry that is unanswered or at or after the cursor";
+        aged[sweep] := true;
+      else
+        aged[sweep] := false;
+      end;
+    end;
+    for m: slot_t do
+      touched[m] := false;
+    end;
+
+    -- with every mark cleared, timeout zero acts as a timeout that never
+    -- expires, so the model goes on as if the host had set it again
+    if timeout_zero & forall k: slot_t do !aged[k] end then
+      timeout_zero := false;
+    end;
+
     -- acceptance, even cycles; the offered source stands for the round-robin winner
     blocked := false;
     for j: 0..IN_FLIGHT-1 do
@@ -640,11 +768,33 @@ ruleset offer: offer_t; kind: kind_t; psn: psn_t; count: count_t;
   end;
 end;
 
+-- a host write of the timeout register lands at a cycle boundary
+rule "host writes zero to the timeout"
+  !timeout_zero
+  & exists k: slot_t do aged[k] end
+==>
+begin
+  timeout_zero := true;
+end;
+
 invariant "answered pointer inside the ring"
   seq_diff(sched_tail, answered) <= RING;
 
 invariant "cursor inside the ring"
   !active | seq_diff(sched_tail, cursor) <= RING;
+
+invariant "answered state only behind the cursor"
+  forall k: slot_t do
+    !active | !answered_state[k]
+    | (!isundefined(ring[k].tag) & behind_cursor(ring[k].tag))
+  end;
+
+invariant "marks only on entries answered once"
+  forall k: slot_t do
+    !aged[k]
+    | (!isundefined(ring[k].tag)
+       & seq_diff(sched_tail, ring[k].tag) > seq_diff(sched_tail, answered))
+  end;
 
 invariant "credits conserved"
   credits + accepted_atomics = CREDITS;

@@ -4,23 +4,30 @@ Tools: rumur v2025.02.02 (Debian package rumur), gcc 12.4, `cc -std=c11 -O2 -mcx
 
 ## Final runs
 
-`make -C model clean && make -C model`, 3 min 2 s elapsed in all:
+`make -C model clean && make model`, with BUILD set to a folder outside the checkout, on the shared machine (load average 10 to 13 on 15 cores), 3 min 15 s elapsed in all:
 
 | Model | States | Rules fired | Time | Verdict |
 |---|---|---|---|---|
-| messages | 7,947,734 | 51,106,412 | 148 s | No error found |
-| pipeline | 189,084 | 4,398,376 | 19 s | No error found |
+| messages | 3,956,563 | 26,004,879 | 89 s | No error found |
+| pipeline | 670,836 | 14,776,672 | 94 s | No error found |
 
 ```
 running messages (limit 300 s)
-	7947734 states, 51106412 rules fired in 148s.
-messages: passed in 148 s
+	3956563 states, 26004879 rules fired in 89s.
+messages: passed in 89 s
 running pipeline (limit 300 s)
-	189084 states, 4398376 rules fired in 19s.
-pipeline: passed in 19 s
+	670836 states, 14776672 rules fired in 93s.
+pipeline: passed in 94 s
 ```
 
-Most of the message model's time is rumur's liveness proof, which runs on one thread after the parallel search (the search itself takes about 15 s). It used half of its 300 s limit here, and on a slower machine the limit may be reached, which fails the target. Making the target fail on a limit of 2 s was checked once (`make -C model pipeline LIMIT=2` ends with `pipeline: FAILED (exit 124 after 2 s)` and make exits with status 2).
+Before and after the ring-entry aging change, with the same command:
+
+| Model | States before | Time before | States after | Time after |
+|---|---|---|---|---|
+| messages | 7,947,734 | 148 s (174 s on the day of the aging runs) | 3,956,563 | 89 s |
+| pipeline | 189,084 | 19 s (26 s on the day of the aging runs) | 670,836 | 94 s |
+
+Most of each model's time is rumur's liveness proof, which runs on one thread after the parallel search. Beside other heavy runs the message model took up to 195 s, so the 300 s limit holds with some room, but the times vary widely with the load. Making the target fail on a limit of 2 s was checked once (`make -C model pipeline LIMIT=2` ends with `pipeline: FAILED (exit 124 after 2 s)` and make exits with status 2).
 
 ## Message model
 
@@ -77,6 +84,65 @@ Checks shown to fail on copies of the final model:
 | executor write not held off cycle 3 | `ring read and write of one row in one cycle`, 318 states |
 | unused credits not returned | liveness `credits come back` violated, 402,777 states, 259 s (case `atomic_credit_leak`) |
 
+## Ring-entry aging
+
+Both models carry the aging rules of the ring manager. Each ring slot has an answered state and an aged mark. The answered state is set when the cursor leaves the entry, on the first pass or a replay, and is cleared when the slot is allocated and by every DUPLICATE command, for the target entry and each later entry of the QP. The mark is cleared when the slot is allocated, when the QP is rearmed and when the cursor leaves the entry again. A duplicate whose matching entry is marked is treated as a duplicate without a match and is dropped.
+
+In the message model an answered entry may age as soon as the requester has every response of it. This stands for a timeout longer than the requester's retry horizon, which is what the stamp taken at the last answer buys. An answered state that was set in any other way (at allocation, or kept over a rewind) bounds nothing, so a copy with such a rule lets the entry age at any time. The model gained two invariants, `answered state only behind the cursor` and `aged entries completed by the requester`, and `requester drains` must still hold.
+
+In the pipeline model the sweep reads the answered state of one slot at the start of a cycle and writes its mark at the end of that cycle. The write is dropped if an allocation, a stamp, a DUPLICATE clear or a rearm wrote the slot in that cycle. The age compare is a free input, so a visit with the timeout set may mark any answered entry. A lookup takes the mark of its matching entry in cycle 8 and ignores it while the timeout is zero, and while the timeout is zero the sweep clears the marks instead of setting them. The model gained the assertion `sweep marks an entry that is unanswered or at or after the cursor` and the invariants `answered state only behind the cursor` and `marks only on entries answered once`.
+
+### Rules fixed in the models
+
+The plan leaves these open, and the models fix them as follows:
+
+| Rule | Reason |
+|---|---|
+| A stamp for an entry that the cursor leaves is written only if the slot still holds that entry. | The scheduler may send the last packet of an entry from its own copy in cycle 11 of a new request that took the slot in cycle 10. The stamp would then mark the new entry as answered before its first response (copy 5 below). |
+| An allocation and a stamp of one slot in one cycle leave the slot unanswered, and a DUPLICATE clear is applied after a stamp of the same cycle. | The scheduler applies the cycle-11 command after that cycle's issue. |
+| Every DUPLICATE command clears the answered state from its target to the tail, whether the scheduler rewinds or drops it. | Entries at or after the cursor carry no answered state, so no cursor compare is needed. |
+| A DUPLICATE command leaves the marks alone. A rewind onto an entry that the sweep marked after the lookup's cycle-8 read goes ahead, and the mark clears when the cursor leaves the entry. | The entry aged, so the requester already has it, and the replay costs only bandwidth. |
+| Any write of the slot's answered state or mark between the sweep's read and its write cancels the sweep's write, both a mark and a clear at timeout zero. A timeout register write does not. | A mark written just after the timeout goes to zero is masked and is cleared on a later visit. |
+| The sweep reads the answered state only, not the scheduler's cursor. | The answered state never lies at or after the cursor (checked by both models). |
+
+### State space
+
+The first message model with marks reached 14.84 million states in a 187 s search and its liveness proof would have needed about 45 minutes more, so it was stopped. Three cuts brought it below its earlier size:
+
+- A mark that no request in flight falls in is cleared, and an entry ages only while a request in flight falls in it. The requester never sends again for an entry it has completed, so only a duplicate already on the link can read such a mark. This cut also hides the allocation's clear of the mark from the message model (a copy without that clear ran 4.9 million states without an error), so the pipeline model checks that rule.
+- The order checker's last sent position is undefined after a rewind instead of being kept beside a `rewound` flag.
+- Atomic values are kept relative to memory: each execution moves every saved and expected value back by one instead of moving memory on, so memory always reads zero. This halved the state count.
+
+The pipeline model first reached 1.65 million states in a 216 s search, with the timeout write as an input of every cycle and a per-slot checker for the sweep at timeout zero. The timeout write became a rule between cycles, which is where a register write lands. A sweep visit is offered only where its write changes something, a memory completion only while an atomic waits, and a lookup keeps only the mark of the entry it matches. Timeout zero with every mark cleared behaves exactly like a timeout that never expires (the age compare is free), so the model then returns to the timeout-set mode instead of keeping a separate state.
+
+| Run | States | Time | Result |
+|---|---|---|---|
+| messages, marks added | 14,840,000 searched | stopped in the liveness proof | too slow |
+| messages, idle marks cleared | 8,390,000 searched | stopped in the liveness proof | too slow beside other runs |
+| messages, order checker cut | 7,904,851 | 305 s | No error found, over the limit beside other runs |
+| messages, values relative to memory | 3,956,563 | 195 s | No error found, beside other runs |
+| pipeline, timeout write in the cycle | 1,650,000 searched | stopped in the liveness proof | too slow |
+| pipeline, timeout write between cycles | 892,968 | 234 s | No error found, beside other runs |
+| pipeline, one mark per lookup, timeout zero folded | 670,836 | 119 s | No error found, beside other runs |
+
+### Copies with one rule broken
+
+Every new check but one was shown to fail on a copy of the final model with one switch turned off. Each counterexample should become a test of the RTL.
+
+| Copy | Result | Test it calls for |
+|---|---|---|
+| 1. messages, answered state set at allocation (finding A1) | invariant `answered state only behind the cursor`, 8 states. With that invariant removed, `aged entries completed by the requester`, 45 states: a read is duplicated by the link, the entry ages while the second copy is on its way and before the requester has the response. | directed test: one long read with a timeout shorter than its answer time and its last response dropped, the retry answered |
+| 2. messages, DUPLICATE command leaves the answered state | invariant `answered state only behind the cursor`, 38 states: a read is duplicated by the link, the first copy is answered, and the second rewinds the cursor onto an entry that still counts as answered. | case: a duplicate rewinds onto a long read, the replay runs past the timeout, its last response is dropped, the retry answered |
+| 3. pipeline, sweep writes without checking that the entry is unchanged | assertion `sweep marks an entry that is unanswered or at or after the cursor`, 482 states: a duplicate's cycle-11 command rewinds the cursor onto an answered entry in the cycle in which the sweep reads and marks it. | ring manager unit test: a sweep visit of an entry in the cycle of its DUPLICATE clear, of its stamp and of its allocation sets no mark |
+| 4. pipeline, stamp at allocation (finding A1) | invariant `answered state only behind the cursor`, 102 states | as copy 1 |
+| 5. pipeline, stamp without the slot check | invariant `answered state only behind the cursor`, 53,949 states: a duplicate rewinds the cursor onto entry 1, request 3 takes entry 1's slot in cycle 10, the scheduler sends entry 1 from its own copy in cycle 11, and the stamp lands on entry 3. | case: overwrite_under_cursor with aging on and a short timeout, the new read's response dropped, the retry answered |
+| 6. pipeline, allocation keeps the mark | invariant `marks only on entries answered once`, 20,954 states: entry 0 is marked and request 2 takes its slot with the mark in place. | directed test: entries of a QP age, new requests take their slots, a new response is dropped, the retry answered |
+| 7. pipeline, the sweep does not clear marks at timeout zero (finding A4) | no error found, 665,876 states, 293 s, with a liveness property that the marks clear at timeout zero | A4's directed test: enable, age entries, disable, drop a response, the retry answered |
+
+Copy 7 passes because a mark left over at timeout zero does no harm that the models can see. In the message model a mark lies only on an entry that the requester has completed, and in the pipeline model a rearm, a new allocation or a replay clears it. The liveness property was met through those events alone. The clear matters when the timeout is set again to a larger value, and the models, whose age compare is free, cannot tell timeout values apart. The liveness property was therefore dropped, and the clear at timeout zero is modelled but not checked.
+
 ## Not checked
 
 The pipeline model covers one QP on one port with a ring of 2 entries, 2 credits, 1-packet reads and a 2-bit PSN. Packet indices within an entry are covered by the message model only. Neither model covers two QPs or ports sharing the arbiter, MR writes and the generation check, the scheduler's QP-error port, ECC errors or compare and swap. The rule for MR writes against atomics in flight was settled by reading and is not model-checked.
+
+Neither model has time. The stamps, the 64 µs port ticks and their halt during an outage (finding A2), the 15-bit timeout, the 16-bit wrap (finding A5) and the sweep's schedule are left out. The message model ages an entry once the requester has completed it, and the pipeline model's age compare is a free input. The sweep reads and writes within one cycle in the model, while the RTL takes several cycles, so the RTL must track changes to the slot over its whole window. Stamp ECC errors (finding A3), the aged-entry counter, the trace event (finding A6), several QPs sharing one sweep and a timeout write inside the sweep's window are not modelled. The message model has no rearm and, because of the idle-mark cut, does not check the allocation's clear of the mark. A requester whose retries of one entry are all lost for longer than the timeout would find the entry aged and stall. The message model excludes this by its premise, and the requester's retry limit is what ends such a QP.
