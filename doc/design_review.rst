@@ -176,44 +176,49 @@ The plan was reviewed before design work against the requirements alone, by work
      - Age counted from allocation. A port with 64 QPs of eight 16-packet reads takes 72.5 ms to answer a read, so with a 50 ms timeout an entry is aged as soon as it is first answered. A lost last packet is retried into an aged entry, the duplicate is dropped and the QP stalls. A replay that runs past the timeout does the same.
      - serious
      - Age counts from the answer. The scheduler reports every entry its cursor leaves, on the first pass or a replay, and a DUPLICATE makes its target and every later entry unanswered, so no entry at or after the cursor ages.
-     - directed test aging_long_read: passes, and fails when entries are stamped at allocation instead of at the answer (runs/aging.md)
+     - directed test aging_long_read: passes (145 passed), and fails when entries are stamped at allocation instead of at the answer; model copies 1 and 4 (runs/aging.md, runs/model.md)
    * - A2
      - Entries age during an outage. With a 100 ms timeout, a port whose receive reset is held for 200 ms, or whose link is down, ages all its QPs' entries, and every retry after the return is dropped.
      - serious
      - Each port counts 64 µs ticks only while its link is up and its receive, transmit and SDRAM domains are out of reset.
-     - directed test aging_outage: passes, and fails when the counts run through outages (runs/aging.md); unit test ring_aging_tb (stopped port)
+     - directed test aging_outage: passes (2,418 passed), and fails when the counts run through outages (runs/aging.md); unit test ring_aging_tb (stopped port): passes
    * - A3
      - A sweep write-back launders a double error. A QP state word with a double error is left alone and its headers dropped, but a sweep that wrote the marks back into it would store the corrupt word with fresh check bits.
      - serious
      - The states and stamps are kept by the aging logic itself, the sweep writes no QP state or ring word, and a stamp word with a double error leaves its entry unmarked and is counted (see A7).
-     - directed test aging_ecc: passes; unit test ring_aging_tb
+     - directed test aging_ecc: passes (782 passed); unit test ring_aging_tb: passes
    * - A4
      - Disabling aging left the marks in force. After TIMEOUT is set to 0, retries are still dropped until each QP is rearmed.
      - serious
      - The marks are masked at the lookup while TIMEOUT is 0, and the sweep clears them.
-     - directed test aging_disable: passes, and fails when the marks are neither masked nor cleared (runs/aging.md); unit test ring_aging_tb
+     - directed test aging_disable: passes (21 passed), and fails when the marks are neither masked nor cleared (runs/aging.md); unit test ring_aging_tb: passes
    * - A5
      - Timeouts near the top of the range never fire. With TIMEOUT = 0xFFFF the window of ages that reach it is one tick wide, a QP visited every 16,384 cycles meets it at a fixed phase on every wrap, and about 95% of entries never age. A sweep that slips behind busy header queues misses even the stated limit.
      - serious
      - The sweep runs on its own fixed schedule outside the arbiter, and TIMEOUT has 15 bits against 16-bit stamps, so the window is at least 2^15 + 1 ticks, 6,400 rounds.
-     - unit test ring_aging_tb (the largest timeout with stamps and counts across the wrap, and a count running through it): passes, and fails with 15-bit ages or with the age compared without the modulo (runs/aging.md)
+     - unit test ring_aging_tb (the largest timeout with stamps and counts across the wrap, and a count running through it): passes (72 checks), and fails with 15-bit ages or with the age compared without the modulo (runs/aging.md)
    * - A6
      - Side effects of a sweep pseudo-header. It raised the acceptance trace event (781,250 records a second) and counted each stored ECC error on every visit.
      - minor
      - The sweep does not pass the pipeline, and its trace event is raised only when a mark is set.
-     - directed test aging_stale (one traced aging event per entry aged): passes, and fails with an event on every visit of an aged entry (runs/aging.md)
+     - directed test aging_stale (one traced aging event per entry aged): passes (129 passed, 16 entries aged, 16 events), and fails with an event on every visit of an aged entry (runs/aging.md)
    * - A7
      - A stamp word with a double error is left unmarked and counted on every visit. The sweep reads each word at every visit of one of its four entries, so one stored error is counted up to 12,200 times a second, and the word's entries never age again.
      - moderate
-     - The word is rewritten with the port's count in all four lanes and counted once (counter 95). Its entries age again one timeout later.
-     - directed test aging_ecc and unit test ring_aging_tb (counted once, then ages again): pass, and aging_ecc fails when the word is neither rewritten nor counted (runs/aging.md)
+     - The word is rewritten with the port's count in all four lanes and counted once (counter 95 and ECC_COUNT 7). Its entries age again one timeout later.
+     - directed test aging_ecc and unit test ring_aging_tb (counted once in both counts, then ages again): pass, and aging_ecc fails when the word is neither rewritten nor counted (runs/aging.md)
    * - A8
      - A stamp written when the cursor leaves an entry is 16 bits of a 64-bit ECC word, so every answer needs a read-modify-write of the stamp table through its one read port, which the sweep also uses, at up to one answer a cycle and with forwarding between writes of one word.
      - moderate
      - An answer only marks its entry FRESH in the state rows, and the sweep writes the stamp at its next visit, at most one round (327.68 µs) later. An age never counts time before the answer.
-     - directed test aging_long_read and unit test ring_aging_tb: both passing
+     - directed test aging_long_read (145 passed) and unit test ring_aging_tb: both passing
    * - A9
      - The budget of a few hundred LUT4 and one or two EBRs counts the marks as small. Besides its stamp every entry needs a 2-bit state (4,096 bits), and as LUT RAM read by the lookup and the sweep these cost about 620 LUT4 on this device (eight 256 × 2 columns in a trial synthesis of the module).
      - moderate
      - The states are a register file of 256 rows with a registered read, which synthesis places in one EBR. The change takes three EBRs.
-     - synthesis: 1,046 LUT4, 381 flip-flops and 3 EBRs on the validator synthesized alone, 153 of 208 EBRs in the design (runs/aging.md)
+     - synthesis against main 55d11fb: 911 LUT4, 416 flip-flops and 3 EBRs on the validator synthesized alone (9.6% of the 9,500 LUT4 estimate), 53,326 LUT4 and 153 of 208 EBRs in the design (runs/aging.md)
+   * - A10
+     - The replay models and the RTL differed on the aging rules. The models kept a mark across a DUPLICATE, so a marked entry could be unanswered and at or after the cursor, which the RTL's one state per entry cannot hold. The models also showed a stamp from the scheduler's own copy landing on a new entry in the same slot, a sweep write that straddles a clear, a stamp or an allocation, and an allocation that keeps the mark.
+     - moderate
+     - A DUPLICATE clears the marks with the answered state, in the RTL and in both models. The events of a QP are applied in the scheduler's order, so a turn's answer comes before the command that reuses its slot. The sweep decides on a row read after every earlier write and skips a visit whose row changed, and an allocation makes its slot IDLE.
+     - unit test ring_aging_tb (a duplicate, an allocation and an answer in every cycle of a visit, an answer before a reallocation, a reused aged slot): passes, and fails when the sweep decides on a stale row or an allocation keeps the mark; directed tests aging_reuse and aging_overwrite: pass; both models pass, and fail with the marks kept (runs/aging.md, runs/model.md)

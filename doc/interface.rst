@@ -213,4 +213,8 @@ duplicate of an entry that the sweep marks aged              dropped (counter 56
 AGING_TIMEOUT write racing duplicates                        a duplicate whose cycle 6 ends after a write of 0 is not dropped
                                                              as aged. Marks set under an older nonzero value stay.
 port outage while its QPs have answered entries              none of them ages during the outage, however long
+last packet of an entry and a new request taking its slot    the answer applies to the old entry, and the new entry can age only
+                                                             after its own answer
+duplicate rewinding onto an aged entry                       the duplicate clears the mark with the answered state, and the
+                                                             replay's answer starts a new age
 ============================================================ ====================================================================

@@ -87,7 +87,7 @@ Address    Name            Access Reset        Meaning
 0x0700     AGING_TIMEOUT   RW     0            [14:0] ring-entry aging timeout in 64 µs ticks of the QP's port, 0 off
 0x0800+4i  COUNTER[i]      RO     0            event counters, i from 0 to 95
 0x0A00+4i  ECC_COUNT[i]    RO     0            [15:0] corrected, [31:16] uncorrectable errors of memory kind i,
-                                               i from 0 to 6
+                                               i from 0 to 7
 ========== =============== ====== ============ =============================================================
 
 The fields of the trace registers are given in the trace capture chapter.
@@ -167,6 +167,7 @@ Index Memories
 4     atomic executor command queue
 5     payload buffers of the four builders
 6     trace FIFO, three banks
+7     stamp table of the ring-entry aging
 ===== ================================================================================
 
 The four parsers share one pair and so do the four builders. A count per port would cost six more pairs and a wider read path for no action that differs by port, and a failing payload buffer still shows in its port's counter 40 + 3p + 1. Each parser and builder runs on its own gated clock and sends its events as toggles, which the core counts on the ungated clock, so a gate that closes right after an event never has it counted twice.

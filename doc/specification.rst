@@ -308,6 +308,8 @@ command queue               executor     the command is dropped and the executor
 header queue                parser       the header is dropped
 payload buffer              builder      the packet is dropped as after a memory error (counter 40 + 3p + 1)
 trace FIFO                  trace        the record is spilled as read and TRACE_STATUS bit 5 is set
+aging stamp table           validator    the entry is not marked on that visit, and the word is rewritten with
+                                         the port's count in all four lanes (counter 95)
 =========================== ============ =======================================================================
 
 A dropped header or packet is lost as if on the wire, and the requester's retry recovers it. Every other error needs the host. A QP state or MR entry is written whole by a rearm or an MR write, which clears the error. An MR write also rewrites both generation copies of that MR, and it reads the old entry first to step the generation. When that read has a double error in the generation field, the new generation can equal an older one, so a read accepted before the error may not see the change.
@@ -316,7 +318,7 @@ The scheduler's rows are not acted on, because none of them can be rebuilt from 
 
 The executor stops because a command with an uncorrectable word may carry any host address, and its QP and sequence number, which the answer needs, may be wrong too. Operations already started finish and return their results. Atomics accepted afterwards hold their credits, so a port whose head header is an atomic is skipped once the credits are used up, and only a core reset restarts the executor.
 
-The errors are counted in the ECC_COUNT registers of the register chapter, and the ring's in counters 62 and 63. An error counts once per row read that a unit makes for a use: a header in the pipeline, a descriptor, a queued header, a queued command, a trace record, a context row for a command or a turn, a connection row for a packet, a list link for a pop, an MR entry for a header or an MR write. A row is uncorrectable when any of its words is, and corrected when none is and at least one word was corrected. Such a read counts even when its result is discarded later, for example a descriptor read that became stale or a header that is then dropped. Reads made without a use do not count. The ring counts only the valid entries of a pipeline read. The generation copy of the fetch engine is read every cycle and counts only in a cycle after a read packet compared it, and the pipeline's copy only in cycle 10 of a duplicate. A context row that an apply replaces with a newer row in flight does not count. The builder reads every row of a packet twice, once to check it and once to send it, and only the check counts.
+The errors are counted in the ECC_COUNT registers of the register chapter, and the ring's in counters 62 and 63. An error counts once per row read that a unit makes for a use: a header in the pipeline, a descriptor, a queued header, a queued command, a trace record, a context row for a command or a turn, a connection row for a packet, a list link for a pop, an MR entry for a header or an MR write, a stamp word for a sweep visit of an answered entry. A row is uncorrectable when any of its words is, and corrected when none is and at least one word was corrected. Such a read counts even when its result is discarded later, for example a descriptor read that became stale or a header that is then dropped. Reads made without a use do not count. The ring counts only the valid entries of a pipeline read. The generation copy of the fetch engine is read every cycle and counts only in a cycle after a read packet compared it, and the pipeline's copy only in cycle 10 of a duplicate. A context row that an apply replaces with a newer row in flight does not count. The builder reads every row of a packet twice, once to check it and once to send it, and only the check counts.
 
 Ring-entry aging
 ----------------
@@ -350,7 +352,9 @@ REARM command                                    all eight slots IDLE
 sweep (below)                                    FRESH to STAMPED, STAMPED to AGED, AGED to STAMPED
 ================================================ ===========================================================
 
-A DUPLICATE clears the mark along with the answered state, since every entry from its target on is at or after the cursor once the scheduler has applied it. Entries after the cursor are IDLE already, so clearing them on a duplicate that the scheduler drops changes nothing. A command and the scheduler's answer of the same cycle are applied command first, so an answer issued by the command itself leaves its entry FRESH.
+The events of one QP are applied in the order in which the scheduler makes them. A DUPLICATE clears the mark along with the answered state, because every entry from its target on is at or after the cursor once the scheduler has applied it, and a mark there could only drop a duplicate that the scheduler drops anyway. An AGED entry is therefore always answered and behind the cursor. Entries after the cursor are IDLE already, so clearing them on a duplicate that the scheduler drops changes nothing. A command that sends the last packet or the acknowledge of its own entry is applied before that answer, so the entry is left FRESH.
+
+An answer applies only to the entry that the cursor left, never to a new entry in the same slot. A new request that takes the slot under the cursor writes the ring in cycle 10, and in that even cycle the scheduler can still send the old entry's last packet from its own copy. The answer is applied before the allocation, which reaches the scheduler as the cycle 11 command and moves the cursor on. The new entry therefore stays IDLE until its own answer, and after the allocation no turn can send the old entry again.
 
 Ticks and stamps
 ~~~~~~~~~~~~~~~~
@@ -384,7 +388,7 @@ any but IDLE, stamp word with a double error the word rewritten with the count o
                                              (counter 95), the entry not marked on this visit
 ============================================ ====================================================================
 
-The step 5 decision uses the row read in step 4, so every change that was written before it is seen. A visit is left for the next round when a command takes the row port in step 0 or step 4, or when the QP's row is written between step 0 and step 4, because the count of step 1 could then predate an answer. A single error in a stamp word is corrected by the wrapper.
+The step 5 decision uses the row read in step 4, so every change that was written before it is seen. A visit is left for the next round when a command takes the row port in step 0 or step 4, or when the QP's row is written between step 0 and step 4, because the count of step 1 could then predate an answer. A single error in a stamp word is corrected by the wrapper and counted in ECC_COUNT 7 at every visit that decides on one of its entries, until the word is next written.
 
 A stamp is the count at the first visit after the answer, at most one round late, so an age never counts time before the answer. A STAMPED entry is marked at the first visit at which its age has reached TIMEOUT. It is therefore marked after more than (TIMEOUT − 1) × 64 µs of its port's running time since its answer, and at most TIMEOUT × 64 µs + 2 rounds (655.36 µs) after it while the port runs, plus one round for each skipped visit. The requester's retry horizon, from an answer to its last retry into that entry, must stay below (TIMEOUT − 1) × 64 µs of running time.
 
@@ -430,7 +434,7 @@ Marks set under one TIMEOUT stay when TIMEOUT is raised. Writing 0 clears them w
 Errors and resets
 ~~~~~~~~~~~~~~~~~
 
-The sweep reads and writes no QP state word and no ring word, so a QP state word with a double error keeps its headers dropped (counter 61). A stamp word with a double error is rewritten once, counted once (counter 95), and its entries age again from the count of that visit. A core reset clears the rows in 256 cycles and the stamp table in 512, with the counts at zero. A receive, transmit or SDRAM reset stops the counts of the ports it affects for as long as it lasts.
+The sweep reads and writes no QP state word and no ring word, so a QP state word with a double error keeps its headers dropped (counter 61). A stamp word with a double error is rewritten once, counted once (counter 95 and ECC_COUNT 7), and its entries age again from the count of that visit. A core reset clears the rows in 256 cycles and the stamp table in 512, with the counts at zero. A receive, transmit or SDRAM reset stops the counts of the ports it affects for as long as it lasts.
 
 RoCE v2 subset
 --------------

@@ -17,12 +17,12 @@ Models
      - Properties
    * - messages
      - One requester with an outstanding limit of 2 and one responder QP with a ring of 2 entries, a 3-bit PSN, reads of 1 or 2 packets and fetch and add to one address, over two FIFO links of 2 frames that lose and duplicate frames. The requester may retry any outstanding request from its first missing packet at any time.
-     - Ownership of ring slots and of the cursor, the data of every read packet and atomic result, each atomic executed once, responses in PSN order, every NAK after the earlier answers, and that the requester can always complete everything it posted.
+     - Ownership of ring slots and of the cursor, the data of every read packet and atomic result, each atomic executed once, responses in PSN order, every NAK after the earlier answers, that an entry is answered only behind the cursor, marked only while answered and aged only once the requester has it, and that the requester can always complete everything it posted.
    * - pipeline
      - The lookup pipeline of one QP, cycle by cycle from acceptance to issue, with the QP state, ring, scheduler cursor, answered-once pointer, result-valid bits and pending NAK, two executor credits, the slotted ring ports, host rearm and set-error pseudo-headers, and free memory and builder stalls.
-     - No write-back over a newer QP state, no ring-full NAK for a legal request, no stale atomic result in a rearmed or reused slot, no saved result sent before it was written, no ring read and write of one row in one cycle, the 12-cycle issue of a new read, and that every credit comes back.
+     - No write-back over a newer QP state, no ring-full NAK for a legal request, no stale atomic result in a rearmed or reused slot, no saved result sent before it was written, no ring read and write of one row in one cycle, the 12-cycle issue of a new read, a sweep mark only on an unchanged answered entry behind the cursor, marks only on answered entries, and that every credit comes back.
 
-The pipeline model has a ring of 2 entries, 1-packet reads and a 2-bit PSN. With 2-packet reads and a 3-bit PSN its state space passed 85 million states without finishing in 300 seconds, so the packet index within an entry is covered by the message model only. Neither model covers two QPs or two ports sharing the arbiter, MR writes, the scheduler's QP-error port or ECC errors.
+The pipeline model has a ring of 2 entries, 1-packet reads and a 2-bit PSN. With 2-packet reads and a 3-bit PSN its state space passed 85 million states without finishing in 300 seconds, so the packet index within an entry is covered by the message model only. Neither model covers two QPs or two ports sharing the arbiter, MR writes, the scheduler's QP-error port or ECC errors. The aging rules are modelled with an answered state and a mark per slot but without time, so the stamps, the port ticks, the timeout value and the sweep's schedule are left out, and an entry may age whenever the rules allow it.
 
 Scenario cases
 --------------
@@ -283,17 +283,25 @@ Test                   Content
                        reset for 1.2 ms while 1 in 4 of its responses is lost, then port 2's receive clock stops
                        for 1.2 ms; every port must progress after each and every request must complete
 ``aging_ecc``          A3: with AGING_TIMEOUT 4 a double error written into a stamp word of QP 4 is counted exactly
-                       once (counter 95) over two further rounds, then one written into QP 4's state word keeps
-                       its headers dropped (counter 61) through 1 ms of sweeps
+                       once (counter 95 and ECC_COUNT 7) over two further rounds, then one written into QP 4's
+                       state word keeps its headers dropped (counter 61) through 1 ms of sweeps
 ``aging_disable``      A4: a read of 4 packets whose last response is lost ages (counter 94), AGING_TIMEOUT is
                        then written 0, and the requester's retry 1.5 ms after the answer must be answered
 ``aging_stale``        stale duplicates of an aged read and of an aged atomic are dropped and counted (counter 56)
                        and get no response, and the ring stream's trace masked to code 0x1D holds exactly one
                        aging event per entry aged (A6)
+``aging_reuse``        A10: with AGING_TIMEOUT 4 a full ring of one-packet reads ages (counter 94 rises by 8). Three
+                       times, a 16-packet read and a one-packet read then take two aged slots, and a duplicate of
+                       the second, sent while the cursor is on the first, must not count as a duplicate without a
+                       match (counter 56). The second read's response is lost, and its retry, 100 µs later, must
+                       be answered
+``aging_overwrite``    with AGING_TIMEOUT 40, eight 16-packet reads are answered, the port is held, a retry from
+                       PSN 1 rewinds the cursor onto entry 0 and a new read takes entry 0's slot. After the release
+                       the new read's response is lost, and its retry must be answered without a NAK
 ``case``               replay of ``+case=FILE`` from ``tests/cases``
 ====================== ===========================================================================================
 
-The unit testbench ``tb/unit/ring_aging_tb.v`` drives ring_aging alone with the 1 µs tick held or running every cycle and the port counts preloaded. It checks the states after answers, allocations, duplicates and rearms, marks below and at the timeout, the aging event and counters, the disable, a stopped port, the largest timeout with stamps and counts across the 16-bit wrap, a count running through the timeout, and a stamp word written with a double error (A5 and part of A3). It runs in ``make unit`` and so in CI.
+The unit testbench ``tb/unit/ring_aging_tb.v`` drives ring_aging alone with the 1 µs tick held or running every cycle and the port counts preloaded. It checks the states after answers, allocations, duplicates and rearms, marks below and at the timeout, the aging event and counters, the disable, a stopped port, the largest timeout with stamps and counts across the 16-bit wrap, a count running through the timeout, and a stamp word written with a double error and its ECC count (A5 and part of A3). It also presents a duplicate, an allocation and a turn's answer of an entry in each cycle of the sweep's visit of that entry, when the visit would mark it, and checks that no mark is left (A10). A turn's answer in the cycle before the command that reallocates its slot must leave the new entry IDLE, and an aged slot that is reallocated must lose its mark. It runs in ``make unit`` and so in CI.
 
 ============================ =================================================================================
 Plusarg                      Meaning

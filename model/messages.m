@@ -12,6 +12,7 @@ const
   -- design switches, all true in the checked design
   AGE_FROM_ANSWER: true;
   DUPLICATE_CLEARS_ANSWERED: true;
+  DUPLICATE_CLEARS_MARK: true;
 
 type
   psn_t: 0..PSNS-1;
@@ -246,6 +247,9 @@ begin
     for age: 1..RING do
       if seq_diff(sched_tail, s) >= age then
         answered_state[seq_diff(sched_tail, age) % RING] := false;
+        if DUPLICATE_CLEARS_MARK then
+          aged[seq_diff(sched_tail, age) % RING] := false;
+        end;
       end;
     end;
   end;
@@ -705,6 +709,14 @@ invariant "answered state only behind the cursor"
     age > filled
     | !answered_state[seq_diff(tail, age) % RING]
     | behind_cursor(seq_diff(tail, age))
+  end;
+
+-- the ring manager keeps one state per entry, so a mark implies an answer
+invariant "marks only on answered entries"
+  forall age: 1..RING do
+    age > filled
+    | !aged[seq_diff(tail, age) % RING]
+    | answered_state[seq_diff(tail, age) % RING]
   end;
 
 -- ownership: an aged entry is one the requester no longer needs

@@ -17,6 +17,7 @@ const
   STAMP_CHECKS_SLOT: true;
   SWEEP_CHECKS_UNCHANGED: true;
   ALLOCATION_CLEARS_MARK: true;
+  DUPLICATE_CLEARS_MARK: true;
 
 type
   psn_t: 0..PSNS-1;
@@ -357,6 +358,9 @@ begin
     for age: 1..RING do
       if seq_diff(sched_tail, s) >= age then
         answered_state[seq_diff(sched_tail, age) % RING] := false;
+        if DUPLICATE_CLEARS_MARK then
+          aged[seq_diff(sched_tail, age) % RING] := false;
+        end;
         touched[seq_diff(sched_tail, age) % RING] := true;
       end;
     end;
@@ -787,6 +791,12 @@ invariant "answered state only behind the cursor"
   forall k: slot_t do
     !active | !answered_state[k]
     | (!isundefined(ring[k].tag) & behind_cursor(ring[k].tag))
+  end;
+
+-- the ring manager keeps one state per entry, so a mark implies an answer
+invariant "marks only on answered entries"
+  forall k: slot_t do
+    !aged[k] | answered_state[k]
   end;
 
 invariant "marks only on entries answered once"

@@ -98,7 +98,7 @@ module engine_core #(
     wire [32*96-1:0] counters;
     wire [255:0]     trace_config;
     wire [63:0]      trace_status;
-    wire [32*7-1:0]  ecc_counters;
+    wire [32*8-1:0]  ecc_counters;
     wire [14:0]      aging_timeout;
 
     wire             qpc_valid;
@@ -126,7 +126,7 @@ module engine_core #(
     wire [23:0]      conw_qpn;
     wire [15:0]      conw_sport;
 
-    reg_bus #(.COUNTERS(96), .ECC_WORDS(7)) u_regs (
+    reg_bus #(.COUNTERS(96), .ECC_WORDS(8)) u_regs (
         .clk(reg_clk), .clk_en(reg_clk_en), .rst_n(rst_n),
         .req_valid(reg_req_valid), .req_ready(reg_req_ready), .req_write(reg_req_write),
         .req_addr(reg_req_addr), .req_wdata(reg_req_wdata),
@@ -277,6 +277,7 @@ module engine_core #(
     wire [32*4-1:0]       exec_counters;
     wire                  gen_used;
     wire [63:0]           validator_ecc;
+    wire [31:0]           aging_ecc;
     wire [31:0]           scheduler_ecc;
     wire [31:0]           exec_ecc;
     wire [31:0]           trace_ecc;
@@ -303,7 +304,7 @@ module engine_core #(
         .us_tick(us_tick), .port_run(link_up & port_live), .aging_timeout(aging_timeout),
         .answer_valid(answer_valid), .answer_qp(answer_qp), .answer_seq(answer_seq), .answer_port(answer_port),
         .ev_valid(ring_ev_valid), .ev(ring_ev), .counters(validator_counters), .aging_counters(aging_counters),
-        .ecc_counts(validator_ecc)
+        .ecc_counts(validator_ecc), .aging_ecc(aging_ecc)
     );
 
     // scheduler and fetch engine
@@ -413,6 +414,7 @@ module engine_core #(
 
     // ecc count map
     assign ecc_counters = {
+        aging_ecc,
         trace_ecc,
         builder_ecc,
         exec_ecc,

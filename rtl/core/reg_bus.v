@@ -157,7 +157,8 @@ module reg_bus #(
     // read data
     wire in_port_block = word[13:4] == 10'h004 && word[1:0] != 2'd3;
     wire in_trace_cfg  = word[13:3] == 11'h030;
-    wire in_ecc_block  = word[13:3] == 11'h050 && word[2:0] < ECC_WORDS;
+    localparam [3:0] ECC_LIMIT = ECC_WORDS;
+    wire in_ecc_block  = word[13:3] == 11'h050 && {1'b0, word[2:0]} < ECC_LIMIT;
 
     integer    i;
 

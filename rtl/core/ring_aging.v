@@ -28,7 +28,8 @@ module ring_aging (
 
     output wire                ev_valid,
     output wire [`TEV_W-1:0]   ev,
-    output wire [63:0]         counters
+    output wire [63:0]         counters,
+    output wire [31:0]         ecc_count
 );
 
     // entry states
@@ -240,6 +241,7 @@ module ring_aging (
     wire [8:0]  stamp_waddr;
     wire [63:0] stamp_wdata;
     wire [63:0] stamp_rdata;
+    wire        stamp_single;
     wire        stamp_double;
 
     sram_ecc #(.DEPTH(512), .WORDS(1), .LATENCY(2), .ADDR_W(9)) stamp_table (
@@ -254,7 +256,7 @@ module ring_aging (
         .re            (!init_busy && step == 3'd0),
         .raddr         ({sweep_qp, sweep_slot[2]}),
         .rdata         (stamp_rdata),
-        .err_single    (),
+        .err_single    (stamp_single),
         .err_double    (stamp_double)
     );
 
@@ -375,5 +377,12 @@ module ring_aging (
         end
 
     assign counters = {error_count, aged_count};
+
+    // the stamp word counts only at a visit that uses it
+    ecc_counter u_stamp_ecc (
+        .clk(clk), .clk_en(1'b1), .rst_n(rst_n),
+        .single(visit && stamp_single), .double(repair),
+        .count(ecc_count)
+    );
 
 endmodule

@@ -81,7 +81,8 @@ module validator #(
     output wire [2*`TEV_W-1:0]    ev,
     output wire [32*12-1:0]       counters,
     output wire [63:0]            aging_counters,
-    output wire [63:0]            ecc_counts
+    output wire [63:0]            ecc_counts,
+    output wire [31:0]            aging_ecc
 );
 
     localparam TRACK_W  = EXEC_CREDITS > 2 ? $clog2(EXEC_CREDITS) : 1;
@@ -1122,7 +1123,8 @@ module validator #(
         .inject_double (1'b0),
         .ev_valid      (aging_ev_valid),
         .ev            (aging_ev),
-        .counters      (aging_counters)
+        .counters      (aging_counters),
+        .ecc_count     (aging_ecc)
     );
 
     // cycle 12: atomic command, or the unused credit comes back

@@ -2212,6 +2212,7 @@
     localparam COUNTER_NOT_READY    = 61;
     localparam COUNTER_AGED         = 94;
     localparam COUNTER_STAMP_ERRORS = 95;
+    localparam ECC_STAMP            = 7;
 
     // double errors written into one stamp word or one QP state word at their next write
     reg       aging_stamp_armed = 1'b0;
@@ -2304,6 +2305,7 @@
         integer waited;
         integer packets;
         reg [31:0] errors;
+        reg [31:0] stamp_ecc;
         reg [31:0] dropped_before;
         reg [31:0] dropped;
         begin
@@ -2334,6 +2336,8 @@
             run_for(700000);
             read_counter(COUNTER_STAMP_ERRORS, errors);
             check(errors == 32'd1, "stamp double error counted once");
+            ecc_read(ECC_STAMP, stamp_ecc);
+            check(stamp_ecc == 32'h0001_0000, "stamp double error in its ECC count once");
 
             // the next state write of the QP stores a double error; its headers are
             // dropped from then on, however often the sweep passes its entries
@@ -2389,6 +2393,101 @@
             reg_write(REG_AGING_TIMEOUT, 32'd0);
             wait_idle(q, 1500000);
             check(qp_lose_response[q] == -1 && qp_next[q] == qp_first[q], "retry answered after aging is switched off");
+            drain(50000);
+        end
+    endtask
+
+    // aged slots taken by new requests, each new response lost and its retry answered
+    task test_aging_reuse;
+        integer q;
+        integer n;
+        reg [31:0] aged_before;
+        reg [31:0] aged;
+        reg [31:0] misses_before;
+        reg [31:0] misses;
+        begin
+            q = 2;
+            max_us = 4000;
+            qp_traffic(q, MODE_READ, 0, 0, 1, 24'h000100);
+            timeout_ns = 64'd100000;
+            configure_all(q, 1, 1);
+            host_wait_links(4'h4);
+            reg_write(REG_AGING_TIMEOUT, 32'd4);
+            read_counter(COUNTER_AGED, aged_before);
+            qp_start(q, qp_npsn[q]);
+            qp_posts[q] = 0;
+
+            // a full ring of one-packet reads, every entry aged
+            for (n = 0; n < 8; n = n + 1)
+                script_request(q, `KIND_READ, READ_VA + 4096 * n, MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_idle(q, 200000);
+            check(qp_next[q] == qp_first[q], "ring filled and answered");
+            aging_settle(4);
+            read_counter(COUNTER_AGED, aged);
+            check(aged == aged_before + 8, "every entry of the ring aged");
+
+            // a long read and then a one-packet read take two aged slots. A duplicate
+            // of the second while the cursor is still on the first must not be taken
+            // for an aged entry. Its response is then lost, and the requester's retry
+            // comes 100 us later, within the timeout.
+            for (n = 0; n < 3; n = n + 1) begin
+                read_counter(COUNTER_DUP_MISS, misses_before);
+                script_request(q, `KIND_READ, READ_VA + 65536 + 32768 * n, 16 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+                qp_lose_response[q] = qp_npsn[q];
+                script_request(q, `KIND_READ, READ_VA + 65536 + 32768 * n + 16384, MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+                run_for(5000);
+                queue_send(q, qp_next[q] - 1, 0);
+                run_for(5000);
+                read_counter(COUNTER_DUP_MISS, misses);
+                check(misses == misses_before, "duplicate of a new entry in an aged slot not dropped as aged");
+                wait_idle(q, 600000);
+                check(qp_lose_response[q] == -1 && qp_next[q] == qp_first[q], "retry into a reused aged slot answered");
+            end
+            drain(50000);
+        end
+    endtask
+
+    // a new read takes the slot under a rewound cursor with aging on, and its lost
+    // response is asked for again
+    task test_aging_overwrite;
+        integer q;
+        integer n;
+        integer oldest;
+        begin
+            q = 4;
+            max_us = 6000;
+            qp_traffic(q, MODE_READ, 0, 0, 1, 24'h000100);
+            timeout_ns = 64'd100000;
+            configure_all(q, 1, 1);
+            host_wait_links(4'h1);
+            // 2.56 ms, longer than the 1.2 ms that the eight reads take, so the
+            // rewind below finds entry 0 unaged
+            reg_write(REG_AGING_TIMEOUT, 32'd40);
+            qp_start(q, qp_npsn[q]);
+            qp_posts[q] = 0;
+
+            oldest = qp_next[q];
+            for (n = 0; n < 8; n = n + 1)
+                script_request(q, `KIND_READ, READ_VA + 16 * MTU * n, 16 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_idle(q, 2000000);
+            check(qp_next[q] == qp_first[q], "eight long reads answered");
+
+            // with the port held, a retry from packet 1 rewinds the cursor onto
+            // entry 0, and the new read then takes entry 0's slot
+            force dut.g_port[0].u_port.tx_valid = 1'b0;
+            force dut.g_port[0].u_port.tx_ready = 1'b0;
+            queue_send(q, oldest, 1);
+            run_for(5000);
+            qp_lose_response[q] = qp_npsn[q];
+            script_request(q, `KIND_READ, READ_VA + 128 * MTU, MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            run_for(5000);
+            release dut.g_port[0].u_port.tx_valid;
+            release dut.g_port[0].u_port.tx_ready;
+
+            wait_idle(q, 3000000);
+            check(qp_lose_response[q] == -1 && qp_next[q] == qp_first[q],
+                  "new read in the slot under the cursor answered by its retry");
+            check(qp_fatal_naks[q] == 0, "no NAK after the overwrite");
             drain(50000);
         end
     endtask
@@ -2580,6 +2679,8 @@
         else if (test_name == "aging_ecc") test_aging_ecc;
         else if (test_name == "aging_disable") test_aging_disable;
         else if (test_name == "aging_stale") test_aging_stale;
+        else if (test_name == "aging_reuse") test_aging_reuse;
+        else if (test_name == "aging_overwrite") test_aging_overwrite;
 `endif
 `ifndef NETLIST
         else if (test_name == "mr_window") test_mr_window;

@@ -40,6 +40,7 @@ module ring_aging_tb;
     wire        ev_valid;
     wire [`TEV_W-1:0] ev;
     wire [63:0] counters;
+    wire [31:0] ecc_count;
 
     ring_aging dut (
         .clk           (clk),
@@ -63,7 +64,8 @@ module ring_aging_tb;
         .inject_double (inject_double),
         .ev_valid      (ev_valid),
         .ev            (ev),
-        .counters      (counters)
+        .counters      (counters),
+        .ecc_count     (ecc_count)
     );
 
     // a double error written into one stamp word the next time the sweep writes it
@@ -182,10 +184,65 @@ module ring_aging_tb;
         end
     endtask
 
+
     reg [7:0]  aged;
     reg [31:0] errors_before;
     integer    events_before;
     integer    n;
+
+    // wait for the cycle at the given offset from step 0 of the sweep's visit of
+    // an entry; offsets from -1 (step 7 of the visit before) to 6
+    task at_visit(input [10:0] entry, input integer offset);
+        begin
+            @(negedge clk);
+            while (!(dut.sweep_entry == entry - 11'd1 && dut.step == 3'd7))
+                @(negedge clk);
+            repeat (offset + 1)
+                @(negedge clk);
+        end
+    endtask
+
+    // a visit that meets an update of its entry, which is answered on port 3
+    // and due to be marked: kind 0 a duplicate, 1 an allocation of the slot,
+    // 2 a turn's answer, 3 nothing
+    task meet_visit(input integer kind, input [7:0] qp, input [2:0] slot, input integer offset,
+                    input [1:0] expected);
+        begin
+            set_count(3, 16'd1000);
+            command(`CMD_NEW_READ, qp, {1'b0, slot}, {1'b0, slot} + 4'd1, 1'b1, 2'd3);
+            wait_cycles(ROUND + 100);
+            at_visit({qp, slot} - 11'd1, -1);
+            dut.tick_count[16*3 +: 16] = 16'd1000 + {1'b0, timeout};
+            at_visit({qp, slot}, offset);
+            case (kind)
+                0, 1: begin
+                    command_valid = 1'b1;
+                    command_kind  = kind == 0 ? `CMD_DUPLICATE : `CMD_NEW_READ;
+                    command_qp    = qp;
+                    command_seq   = {kind == 1, slot};
+                    command_tail  = {kind == 1, slot} + 4'd1;
+                end
+                2: begin
+                    answer_valid = 1'b1;
+                    answer_qp    = qp;
+                    answer_seq   = {1'b0, slot};
+                    answer_port  = 2'd3;
+                end
+                default: ;
+            endcase
+            @(negedge clk);
+            command_valid = 1'b0;
+            answer_valid  = 1'b0;
+            wait_cycles(16);
+            lookup(qp, aged);
+            check(state_of(qp, slot) == expected && aged == (expected == AGED ? 8'd1 << slot : 8'h00),
+                  kind == 0 ? "duplicate clear in the visit leaves no mark" :
+                  kind == 1 ? "allocation in the visit leaves no mark" :
+                  kind == 2 ? "answer in the visit leaves no mark" : "visit alone marks");
+            if (state_of(qp, slot) != expected)
+                $display("  kind %0d at offset %0d: state %0d", kind, offset, state_of(qp, slot));
+        end
+    endtask
 
     initial begin
         passed        = 0;
@@ -331,13 +388,67 @@ module ring_aging_tb;
         wait_cycles(ROUND + 100);
         lookup(8'd13, aged);
         check(aged == 8'h00 && counters[63:32] == errors_before + 1, "damaged stamp counted, entry not marked");
+        check(ecc_count == 32'h0001_0000, "damaged stamp in the ecc count");
         wait_cycles(ROUND + 100);
         lookup(8'd13, aged);
         check(aged == 8'h00 && counters[63:32] == errors_before + 1, "rewritten stamp counted once");
+        check(ecc_count == 32'h0001_0000, "rewritten stamp in the ecc count once");
         set_count(3, 16'd93);
         wait_cycles(ROUND + 100);
         lookup(8'd13, aged);
         check(aged == 8'h01, "rewritten stamp ages again");
+
+
+        // the sweep's visit meets a duplicate clear, an allocation or an answer of
+        // its entry in any cycle of the visit, and leaves no mark on it
+        timeout = 15'd3;
+        port_run = 4'h0;
+        meet_visit(3, 8'd40, 3'd2, 0, AGED);
+        for (n = 0; n < 4; n = n + 1) begin
+            meet_visit(0, 8'd42 + n, 3'd3, 2 * n - 1, IDLE);
+            meet_visit(1, 8'd50 + n, 3'd4, 2 * n - 1, IDLE);
+            meet_visit(2, 8'd58 + n, 3'd5, 2 * n, FRESH);
+        end
+
+        // a turn's answer of an entry in the cycle before the command that
+        // allocates its slot to a new entry leaves the new entry unanswered
+        set_count(3, 16'd2000);
+        command(`CMD_NEW_READ, 8'd70, 4'd6, 4'd7, 1'b1, 2'd3);
+        to_odd;
+        @(negedge clk);
+        answer_valid  = 1'b1;
+        answer_qp     = 8'd70;
+        answer_seq    = 4'd6;
+        answer_port   = 2'd3;
+        @(negedge clk);
+        answer_valid  = 1'b0;
+        command_valid = 1'b1;
+        command_kind  = `CMD_NEW_READ;
+        command_qp    = 8'd70;
+        command_seq   = 4'd14;
+        command_tail  = 4'd15;
+        @(negedge clk);
+        command_valid = 1'b0;
+        wait_cycles(3);
+        check(state_of(70, 6) == IDLE, "answer before the allocation leaves the new entry idle");
+        set_count(3, 16'd2100);
+        wait_cycles(2 * ROUND + 100);
+        lookup(8'd70, aged);
+        check(aged == 8'h00 && state_of(70, 6) == IDLE, "reallocated entry never stamped or marked");
+
+        // an aged entry's slot taken by a new request loses its mark
+        command(`CMD_NEW_READ, 8'd72, 4'd1, 4'd2, 1'b1, 2'd3);
+        wait_cycles(ROUND + 100);
+        set_count(3, 16'd2200);
+        wait_cycles(ROUND + 100);
+        lookup(8'd72, aged);
+        check(aged == 8'h02, "entry aged before its slot is reused");
+        command(`CMD_NEW_READ, 8'd72, 4'd9, 4'd10, 1'b0, 2'd3);
+        lookup(8'd72, aged);
+        check(aged == 8'h00 && state_of(72, 1) == IDLE, "reused slot loses its mark");
+        command(`CMD_DUPLICATE, 8'd72, 4'd9, 4'd10, 1'b0, 2'd3);
+        lookup(8'd72, aged);
+        check(aged == 8'h00, "duplicate of the new entry not aged");
 
         $display("ring_aging_tb: %0d passed, %0d failed", passed, failed);
         if (failed != 0)

@@ -4,20 +4,20 @@ Tools: rumur v2025.02.02 (Debian package rumur), gcc 12.4, `cc -std=c11 -O2 -mcx
 
 ## Final runs
 
-`make -C model clean && make model`, with BUILD set to a folder outside the checkout, on the shared machine (load average 10 to 13 on 15 cores), 3 min 15 s elapsed in all:
+`make model`, with BUILD set to a folder outside the checkout, on the tree of the aging integration (a DUPLICATE clears the marks, below), on the shared machine (load average 30 to 50 on 15 cores):
 
 | Model | States | Rules fired | Time | Verdict |
 |---|---|---|---|---|
-| messages | 3,956,563 | 26,004,879 | 89 s | No error found |
-| pipeline | 670,836 | 14,776,672 | 94 s | No error found |
+| messages | 3,915,155 | 25,733,263 | 98 s | No error found |
+| pipeline | 458,924 | 9,974,264 | 70 s | No error found |
 
 ```
 running messages (limit 300 s)
-	3956563 states, 26004879 rules fired in 89s.
-messages: passed in 89 s
+	3915155 states, 25733263 rules fired in 98s.
+messages: passed in 98 s
 running pipeline (limit 300 s)
-	670836 states, 14776672 rules fired in 93s.
-pipeline: passed in 94 s
+	458924 states, 9974264 rules fired in 70s.
+pipeline: passed in 70 s
 ```
 
 Before and after the ring-entry aging change, with the same command:
@@ -26,6 +26,8 @@ Before and after the ring-entry aging change, with the same command:
 |---|---|---|---|---|
 | messages | 7,947,734 | 148 s (174 s on the day of the aging runs) | 3,956,563 | 89 s |
 | pipeline | 189,084 | 19 s (26 s on the day of the aging runs) | 670,836 | 94 s |
+
+With the DUPLICATE clearing the marks the message model fell from 3,956,563 to 3,915,155 states and the pipeline model from 670,836 to 458,924.
 
 Most of each model's time is rumur's liveness proof, which runs on one thread after the parallel search. Beside other heavy runs the message model took up to 195 s, so the 300 s limit holds with some room, but the times vary widely with the load. Making the target fail on a limit of 2 s was checked once (`make -C model pipeline LIMIT=2` ends with `pipeline: FAILED (exit 124 after 2 s)` and make exits with status 2).
 
@@ -86,11 +88,11 @@ Checks shown to fail on copies of the final model:
 
 ## Ring-entry aging
 
-Both models carry the aging rules of the ring manager. Each ring slot has an answered state and an aged mark. The answered state is set when the cursor leaves the entry, on the first pass or a replay, and is cleared when the slot is allocated and by every DUPLICATE command, for the target entry and each later entry of the QP. The mark is cleared when the slot is allocated, when the QP is rearmed and when the cursor leaves the entry again. A duplicate whose matching entry is marked is treated as a duplicate without a match and is dropped.
+Both models carry the aging rules of the ring manager. Each ring slot has an answered state and an aged mark. The answered state is set when the cursor leaves the entry, on the first pass or a replay, and is cleared when the slot is allocated and by every DUPLICATE command, for the target entry and each later entry of the QP. The mark is cleared when the slot is allocated, when the QP is rearmed, by every DUPLICATE command together with the answered state, and when the cursor leaves the entry again. A duplicate whose matching entry is marked is treated as a duplicate without a match and is dropped.
 
 In the message model an answered entry may age as soon as the requester has every response of it. This stands for a timeout longer than the requester's retry horizon, which is what the stamp taken at the last answer buys. An answered state that was set in any other way (at allocation, or kept over a rewind) bounds nothing, so a copy with such a rule lets the entry age at any time. The model gained two invariants, `answered state only behind the cursor` and `aged entries completed by the requester`, and `requester drains` must still hold.
 
-In the pipeline model the sweep reads the answered state of one slot at the start of a cycle and writes its mark at the end of that cycle. The write is dropped if an allocation, a stamp, a DUPLICATE clear or a rearm wrote the slot in that cycle. The age compare is a free input, so a visit with the timeout set may mark any answered entry. A lookup takes the mark of its matching entry in cycle 8 and ignores it while the timeout is zero, and while the timeout is zero the sweep clears the marks instead of setting them. The model gained the assertion `sweep marks an entry that is unanswered or at or after the cursor` and the invariants `answered state only behind the cursor` and `marks only on entries answered once`.
+In the pipeline model the sweep reads the answered state of one slot at the start of a cycle and writes its mark at the end of that cycle. The write is dropped if an allocation, a stamp, a DUPLICATE clear or a rearm wrote the slot in that cycle. The age compare is a free input, so a visit with the timeout set may mark any answered entry. A lookup takes the mark of its matching entry in cycle 8 and ignores it while the timeout is zero, and while the timeout is zero the sweep clears the marks instead of setting them. The model gained the assertion `sweep marks an entry that is unanswered or at or after the cursor` and the invariants `answered state only behind the cursor` and `marks only on entries answered once`. Both models also check `marks only on answered entries`, which holds because the ring manager keeps one state per entry and an aged entry is answered by definition.
 
 ### Rules fixed in the models
 
@@ -101,7 +103,7 @@ The plan leaves these open, and the models fix them as follows:
 | A stamp for an entry that the cursor leaves is written only if the slot still holds that entry. | The scheduler may send the last packet of an entry from its own copy in cycle 11 of a new request that took the slot in cycle 10. The stamp would then mark the new entry as answered before its first response (copy 5 below). |
 | An allocation and a stamp of one slot in one cycle leave the slot unanswered, and a DUPLICATE clear is applied after a stamp of the same cycle. | The scheduler applies the cycle-11 command after that cycle's issue. |
 | Every DUPLICATE command clears the answered state from its target to the tail, whether the scheduler rewinds or drops it. | Entries at or after the cursor carry no answered state, so no cursor compare is needed. |
-| A DUPLICATE command leaves the marks alone. A rewind onto an entry that the sweep marked after the lookup's cycle-8 read goes ahead, and the mark clears when the cursor leaves the entry. | The entry aged, so the requester already has it, and the replay costs only bandwidth. |
+| A DUPLICATE command clears the marks with the answered state, from its target to the tail. A rewind onto an entry that the sweep marked after the lookup's cycle-8 read goes ahead. | The entries are at or after the cursor once the command is applied, where a mark could only drop a duplicate that the scheduler drops anyway. The RTL keeps one 2-bit state per entry, in which a mark cannot stand without the answered state. The first models left the marks alone (copy 8 below). |
 | Any write of the slot's answered state or mark between the sweep's read and its write cancels the sweep's write, both a mark and a clear at timeout zero. A timeout register write does not. | A mark written just after the timeout goes to zero is masked and is cleared on a later visit. |
 | The sweep reads the answered state only, not the scheduler's cursor. | The answered state never lies at or after the cursor (checked by both models). |
 
@@ -138,6 +140,9 @@ Every new check but one was shown to fail on a copy of the final model with one 
 | 5. pipeline, stamp without the slot check | invariant `answered state only behind the cursor`, 53,949 states: a duplicate rewinds the cursor onto entry 1, request 3 takes entry 1's slot in cycle 10, the scheduler sends entry 1 from its own copy in cycle 11, and the stamp lands on entry 3. | case: overwrite_under_cursor with aging on and a short timeout, the new read's response dropped, the retry answered |
 | 6. pipeline, allocation keeps the mark | invariant `marks only on entries answered once`, 20,954 states: entry 0 is marked and request 2 takes its slot with the mark in place. | directed test: entries of a QP age, new requests take their slots, a new response is dropped, the retry answered |
 | 7. pipeline, the sweep does not clear marks at timeout zero (finding A4) | no error found, 665,876 states, 293 s, with a liveness property that the marks clear at timeout zero | A4's directed test: enable, age entries, disable, drop a response, the retry answered |
+| 8. both models, a DUPLICATE command leaves the marks (the rule of the first aging models) | invariant `marks only on answered entries`, messages 5,979 states, pipeline 995 states: a duplicate rewinds onto an entry that the sweep has marked, and the mark stays on an unanswered entry | ring manager unit test: no mark after a duplicate, and a duplicate in every cycle of a visit |
+
+The RTL tests that now stand for the copies are aging_long_read (copies 1 and 4), ring_aging_tb (copies 2, 3, 5 and 8 at the ports of the ring manager, and 6), aging_overwrite (copy 5 end to end), aging_reuse (copy 6) and aging_disable (copy 7). Copy 2 has no end-to-end test (runs/aging.md).
 
 Copy 7 passes because a mark left over at timeout zero does no harm that the models can see. In the message model a mark lies only on an entry that the requester has completed, and in the pipeline model a rearm, a new allocation or a replay clears it. The liveness property was met through those events alone. The clear matters when the timeout is set again to a larger value, and the models, whose age compare is free, cannot tell timeout values apart. The liveness property was therefore dropped, and the clear at timeout zero is modelled but not checked.
 
