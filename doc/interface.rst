@@ -118,6 +118,7 @@ new atomic                                   one atomic acknowledge with the ori
 duplicate before the cursor                  the answers of the QP again from the duplicate's PSN on
 duplicate at or after the cursor             nothing extra
 duplicate without a match                    nothing
+duplicate whose match is aged                nothing (counted with the duplicates without a match)
 first gap request                            a PSN sequence error NAK with the ePSN, after every earlier answer
 later gap request                            nothing
 invalid or remote access request             the NAK, after every earlier answer, then nothing more for the QP
@@ -207,4 +208,13 @@ gate close request and a gated unit with work                the gate closes onl
 trace stripe and an SDRAM reset                              a stripe that the reset keeps from host memory counts as dropped,
                                                              and the stripes are written again from its address, with a gap
                                                              marker for the lost records (trace chapter)
+duplicate of an entry that the sweep marks aged              dropped (counter 56) if the mark is written by the end of the
+                                                             header's cycle 5, otherwise handled as a match (free)
+AGING_TIMEOUT write racing duplicates                        a duplicate whose cycle 6 ends after a write of 0 is not dropped
+                                                             as aged. Marks set under an older nonzero value stay.
+port outage while its QPs have answered entries              none of them ages during the outage, however long
+last packet of an entry and a new request taking its slot    the answer applies to the old entry, and the new entry can age only
+                                                             after its own answer
+duplicate rewinding onto an aged entry                       the duplicate clears the mark with the answered state, and the
+                                                             replay's answer starts a new age
 ============================================================ ====================================================================

@@ -19,6 +19,7 @@ module engine_core #(
     output wire [4*2-1:0]        tx_empty,
     input  wire [3:0]            tx_room,
     input  wire [3:0]            link_up,
+    input  wire [3:0]            port_live,
 
     output wire                  fetch_valid,
     input  wire                  fetch_ready,
@@ -80,6 +81,14 @@ module engine_core #(
         .dclk(reg_clk), .dclk_en(reg_clk_en), .phase(reg_phase)
     );
 
+    // 1 us tick, core/50
+    wire us_tick;
+
+    clock_divider #(.RATIO(50)) u_us_div (
+        .clk(clk), .rst_n(rst_n),
+        .dclk(), .dclk_en(), .phase(us_tick)
+    );
+
     // register block
     wire [4*48-1:0]  port_mac;
     wire [4*32-1:0]  port_ip;
@@ -89,7 +98,8 @@ module engine_core #(
     wire [32*96-1:0] counters;
     wire [255:0]     trace_config;
     wire [63:0]      trace_status;
-    wire [32*7-1:0]  ecc_counters;
+    wire [32*8-1:0]  ecc_counters;
+    wire [14:0]      aging_timeout;
 
     wire             qpc_valid;
     wire             qpc_ready;
@@ -116,7 +126,7 @@ module engine_core #(
     wire [23:0]      conw_qpn;
     wire [15:0]      conw_sport;
 
-    reg_bus #(.COUNTERS(96), .ECC_WORDS(7)) u_regs (
+    reg_bus #(.COUNTERS(96), .ECC_WORDS(8)) u_regs (
         .clk(reg_clk), .clk_en(reg_clk_en), .rst_n(rst_n),
         .req_valid(reg_req_valid), .req_ready(reg_req_ready), .req_write(reg_req_write),
         .req_addr(reg_req_addr), .req_wdata(reg_req_wdata),
@@ -133,7 +143,8 @@ module engine_core #(
         .conw_ip(conw_ip), .conw_qpn(conw_qpn), .conw_sport(conw_sport),
         .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio_in),
         .phy_reset_n(phy_reset_n),
-        .trace_config(trace_config), .trace_status(trace_status)
+        .trace_config(trace_config), .trace_status(trace_status),
+        .aging_timeout(aging_timeout)
     );
 
     // per-port parser and builder
@@ -257,10 +268,16 @@ module engine_core #(
     wire                  reads_epoch;
     wire                  reads_drained;
     wire [32*12-1:0]      validator_counters;
+    wire [63:0]           aging_counters;
+    wire                  answer_valid;
+    wire [7:0]            answer_qp;
+    wire [3:0]            answer_seq;
+    wire [1:0]            answer_port;
     wire [32*8-1:0]       scheduler_counters;
     wire [32*4-1:0]       exec_counters;
     wire                  gen_used;
     wire [63:0]           validator_ecc;
+    wire [31:0]           aging_ecc;
     wire [31:0]           scheduler_ecc;
     wire [31:0]           exec_ecc;
     wire [31:0]           trace_ecc;
@@ -284,8 +301,10 @@ module engine_core #(
         .drt_valid(drt_valid), .drt_entry(drt_entry), .drt_error(drt_error),
         .gen_index(gen_index), .gen_value(gen_value), .gen_used(gen_used),
         .inject_single(inject_single), .inject_double(inject_double),
-        .ev_valid(ring_ev_valid), .ev(ring_ev), .counters(validator_counters),
-        .ecc_counts(validator_ecc)
+        .us_tick(us_tick), .port_run(link_up & port_live), .aging_timeout(aging_timeout),
+        .answer_valid(answer_valid), .answer_qp(answer_qp), .answer_seq(answer_seq), .answer_port(answer_port),
+        .ev_valid(ring_ev_valid), .ev(ring_ev), .counters(validator_counters), .aging_counters(aging_counters),
+        .ecc_counts(validator_ecc), .aging_ecc(aging_ecc)
     );
 
     // scheduler and fetch engine
@@ -305,6 +324,7 @@ module engine_core #(
         .fetch_beats(fetch_beats), .fetch_tag(fetch_tag),
         .ret_valid(ret_valid), .ret_tag(ret_tag),
         .mr_epoch(mr_epoch), .reads_epoch(reads_epoch), .reads_drained(reads_drained),
+        .answer_valid(answer_valid), .answer_qp(answer_qp), .answer_seq(answer_seq), .answer_port(answer_port),
         .ev_valid(sched_ev_valid), .ev(sched_ev), .counters(scheduler_counters),
         .ecc_count(scheduler_ecc)
     );
@@ -394,6 +414,7 @@ module engine_core #(
 
     // ecc count map
     assign ecc_counters = {
+        aging_ecc,
         trace_ecc,
         builder_ecc,
         exec_ecc,
@@ -404,7 +425,8 @@ module engine_core #(
 
     // counter map
     assign counters = {
-        {14{32'd0}},
+        aging_counters,
+        {12{32'd0}},
         mem_counters,
         exec_counters,
         scheduler_counters,
