@@ -31,7 +31,7 @@ parser p, builder p               clock_gate        core clock with the gate's e
 atomic executor                   clock_gate        core clock with the gate's enable (GATE_ENABLE bit 8)
 trace unit                        clock_gate        core clock with the gate's enable (GATE_ENABLE bit 9)
 register bus (core/2)             clock_divider 2   core clock with the phase as enable
-1 µs tick (core/50)               clock_divider 50  core clock with the phase as enable
+1 µs tick (core/50)               clock_divider 50  core clock with the phase as enable (aging ticks)
 ================================= ================= ==============================================================
 
 A divider's phase is asserted in the core cycle whose closing edge is a divided edge, on both faces, so divided edges coincide with core edges in simulation. Every core-clock unit that talks to the register bus receives the phase (reg_phase) and completes a handshake with the register side only in cycles where it is asserted.
@@ -100,6 +100,8 @@ host window requests                       host_clk, core      cdc_handshake 61 
 host window responses                      core, host_clk      cdc_handshake 34 bits                0.98 ns
 core reset into the host port              core, host_clk      reset_sync, then cdc_sync            0.95 ns
 PLL lock into STATUS                       async, core         cdc_sync (u_lock_sync)               0.31 ns
+port resets into the aging ticks           each domain, core   reset_sync (u_rx_live, u_tx_live,    not
+                                                               u_sdram_live)                        routed
 domain resets (board, lock, software bits) async, own domain   reset_sync in clock_reset            0.39 to
                                                                                                     2.98 ns
 ========================================== =================== ==================================== =======
