@@ -44,15 +44,13 @@ lint         300        lint and pin check
 unit         900        unit testbenches
 sim-fpga     1200       top-level smoke test, FPGA face, Icarus
 sim-asic     1200       top-level smoke test, ASIC face, Icarus
-vsim-fpga    1200       top-level smoke test, FPGA face, Verilator (built at -j 2)
-vsim-asic    1200       top-level smoke test, ASIC face, Verilator (built at -j 2)
+vsim-fpga    1200       top-level smoke test, FPGA face, Verilator (built at -j 4 without optimization)
 events       60         the two faces' core event logs compared, Icarus
-vevents      60         the two faces' core event logs compared, Verilator
 xevents      60         the FPGA face's core event logs of Icarus and Verilator compared
-mutants      900        planted faults
+mutants      1200       planted faults
 ============ ========== ===============================================================
 
-The Verilator jobs build their model at ``-j 2`` so that the two fit beside the other jobs. Each took 300 to 320 s on a shared machine, nearly all of it in the build (runs/verilator-race.md), so synthesis and packing still set the length of the run.
+The Verilator job runs the FPGA face only, and builds its model without optimization. At the default optimization, one CI run with Verilator jobs on both faces stopped both at their 1,200 s budget, still compiling the largest generated file, on a machine shared with four place-and-route runs (runs/ci.md). Unoptimized, the build and the smoke test took 498 s together on that machine, so synthesis and packing still set the length of the run. The ASIC face runs in Verilator outside CI.
 
 The run ends with one line of the form ``ci: N passed, N failed`` and exits non-zero if any job failed.
 

@@ -12,7 +12,7 @@ build() {
     if [ "$simulator" = icarus ]; then
         iverilog -g2012 -Irtl/include -Itb -Itb/top -s "$top" -o "$out/sim.vvp" "$@" > "$out/build.log" 2>&1
     else
-        verilator --binary --timing -j "${VERILATOR_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+        verilator --binary --timing -j "${VERILATOR_JOBS:-4}" ${VERILATOR_FLAGS:-} -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
             -Irtl/include -Itb -Itb/top --top-module "$top" -Mdir "$out/obj" -o sim "$@" > "$out/build.log" 2>&1
     fi || { tail -30 "$out/build.log"; echo "$top: build failed"; return 1; }
 }

@@ -10,7 +10,7 @@ The test command is
 
     .ci/run
 
-which checks the tools, then runs `make ci`: lint, the unit testbenches, the short top-level test on both wrapper faces in Icarus and in Verilator with the comparison of their core event logs across faces and simulators, the planted-fault runs, and synthesis with packing for the device beside the simulations. It ends with a line `ci: N passed, N failed`.
+which checks the tools, then runs `make ci`: lint, the unit testbenches, the short top-level test on both wrapper faces in Icarus and on the FPGA face in Verilator, with the comparison of the core event logs across faces and simulators, the planted-fault runs, and synthesis with packing for the device beside the simulations. It ends with a line `ci: N passed, N failed`.
 
 Runs outside CI:
 
@@ -55,14 +55,14 @@ Release 1.0 is commit edca816. `make release` ran once on a fresh clone of it in
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Specification, interface, clocking, pins, floorplan, memory, trace, flow, review table | written | rows R1 to R32 | doc/ |
-| Replay protocol models | pass | messages 7,947,734 states in 101 s, pipeline 189,084 states in 15 s | `make model`, commit edca816 (runs/release-1.0.md) |
-| Unit testbenches | pass | 13 benches, 39 runs (Icarus on both faces and Verilator) | `make unit`, commit 6eed9a1 |
+| Specification, interface, clocking, pins, floorplan, memory, trace, flow, review table | written | rows R1 to R32 and A1 to A10 | doc/ |
+| Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 98 s, pipeline 458,924 states in 70 s (release 1.0 models: 7,947,734 and 189,084 states) | `make model`, commit 04f78b7 (runs/model.md) |
+| Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) | `make unit`, commit 1350eec |
 | Top-level smoke test | pass on both faces, Icarus and Verilator | 1,625 passed, 0 failed on each face, 3,610 core events identical across faces and simulators | `make sim`, commit 4eee5c5; Verilator FPGA face on commit c33592d |
-| Directed tests and model cases | 24 of 24 pass | every test and case of `make directed`, including the per-domain reset test short_resets, the line-rate atomic test, ecc with every SECDED memory, gates, write_reset and trace_reset | `make directed` on the release 1.1 tree, commit 1350eec |
+| Directed tests and model cases | 31 of 31 pass | every test and case of `make directed`, including the per-domain reset test short_resets, the line-rate atomic test, ecc with every SECDED memory, gates, write_reset, trace_reset and the seven aging tests | `make directed`, commit 1350eec |
 | Release load, link loss, coverage, four-state, netlist smoke test | pass, but for the long atomic load of release 1.0 | see the release 1.0 table | runs/release-1.0.md |
 | Full-size place and route | every clock met on seeds 1 to 4 | see the release 1.0 table | `make release`, commit edca816 |
-| Planted faults | 16 rows, each caught or shown equivalent | `make mutants` | tests/mutants.tsv |
+| Planted faults | pass | 16 rows, 15 caught and one shown equivalent | `make mutants`, commit 1350eec |
 | CI (`.ci/run` on a fresh clone) | passes | 8 passed, 0 failed in 10 min 52 s on commit 57de09d; the Verilator jobs are newer and are timed in runs/verilator-race.md | runs/ci.md |
 
 ## Known issues
@@ -82,3 +82,4 @@ Release 1.0 is commit edca816. `make release` ran once on a fresh clone of it in
 13. A memory write through the host window that a core reset cuts off is issued again, so the same word is written twice. A QP error reported by the scheduler and accepted after a rearm puts the rearmed QP back in error. Host window writes into the trace region are not blocked, and a later trace stripe overwrites them. A host window write that lands between an atomic's read and write is lost.
 14. The Murphi models leave out two QPs sharing the arbiter, MR writes, the scheduler's QP-error port and ECC errors, the pipeline model uses one-packet reads and a 2-bit PSN, and for aging they have no time: no stamps, ticks, outage gating, timeout width or wrap. The sweep's clear of marks at timeout zero is modelled but not checked (runs/model.md).
 15. The synthesis check catches a unit that synthesis empties only below a quarter of its estimated LUT4, so a partial loss of logic goes unseen (runs/pnr-05-ring-ahead.md).
+16. The aging change grows the validator by 911 LUT4, 9.6% of its 9,500 estimate, and takes 3 EBRs where the plan expected one or two. An aging answer that arrives in the same cycle as a duplicate's lookup read is not recorded, so that entry never ages (the safe direction), and how often this happens was not measured. A stored single error in a stamp word is counted at every sweep visit until the word is rewritten.
