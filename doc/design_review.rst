@@ -16,7 +16,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - Four ports of atomics arrive at 4.55 million per second. A one-at-a-time executor manages about 1 million, its queue holds far fewer commands than the rings admit, commands are lost and a cursor waits forever on a missing result.
      - serious
      - A header is accepted only with an executor credit, a port whose head lacks one is skipped alone, and the executor overlaps atomics to different addresses and starts at most one per 50 cycles.
-     - directed test atomic_load, passing in its short form on both faces (port 3 at one atomic per µs, 23 frames dropped whole and counted, every atomic executed once, reads at 115.20 MB/s); long form ``make atomic-load`` passing with 305 of 7,321 frames dropped and 6,478 atomics executed once (runs/load-tests.md)
+     - directed test atomic_load, passing in its short form on both faces (port 3 at one atomic per µs, 23 frames dropped whole and counted, every atomic executed once, reads at 115.20 MB/s); long form ``make atomic-load`` passing with 305 of 7,321 frames dropped and 6,478 atomics executed once (runs/load-tests.md). In the release 1.0 run the long form lost two frames uncounted at the receive bridge, which commit 6eed9a1 fixes with a unit test that reproduces the fault (runs/release-1.0.md)
    * - R2
      - The ring holds R5 to R12 with R5 and R6 answered. The requester completes them and posts R13 and R14, a stale duplicate of R5 rewinds the cursor, the ring counts as full and R13 gets an invalid request NAK.
      - serious

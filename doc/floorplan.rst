@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The floorplan is the placer's. The flow fixes the pins in ``constraints/arouca.lpf`` and lets nextpnr's static placer put every other cell, with no region or location constraint, and the packer chooses the PLL and global buffer sites. ``flow/placement.py`` runs before routing and records where every cell went, and ``scripts/placement_png.py`` draws it. The figures below come from the committed seed 2 of commit 463513c, routed with router1 (runs/pnr-07-memory-lane.md), whose picture is runs/pictures/pnr-07-seed2-placement.png.
+The floorplan is the placer's. The flow fixes the pins in ``constraints/arouca.lpf`` and lets nextpnr's static placer put every other cell, with no region or location constraint, and the packer chooses the PLL and global buffer sites. ``flow/placement.py`` runs before routing and records where every cell went, and ``scripts/placement_png.py`` draws it. The figures below come from the committed seed 2 of commit 463513c, routed with router1 (runs/pnr-07-memory-lane.md), whose picture is runs/pictures/pnr-07-seed2-placement.png. The placements of the committed seed 2 of release 1.0 and of release 1.1 are pictured in runs/pictures/release-1.0-seed2-placement.png and release-1.1-seed2-placement.png. The tables below were not measured again on them.
 
 Die and fixed sites
 -------------------

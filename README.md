@@ -51,6 +51,22 @@ Release 1.0 is commit edca816. `make release` ran once on a fresh clone of it in
 | each reset alone, in mid-traffic, with an access in the first cycle after it | short_resets passes on both faces on the release 1.1 tree; on commit edca816 it failed on the chance placement of the SDRAM reset's access (runs/release-1.0.md) | `make directed` |
 | CI within twenty minutes, planted faults caught | see the CI row of the status table | `.ci/run` |
 
+## Release 1.1
+
+Release 1.1 adds ring-entry aging to the ring manager (a stamp table through the SRAM wrapper, per-port 64 us ticks that run only while the port can deliver, a fixed-schedule sweep, aged marks applied at cycle 8, the 15-bit AGING_TIMEOUT register, counters and a trace event) and the receive-bridge fix that followed release 1.0. It is closed again on the same pins, constraints, clocks and device (runs/release-1.1.md). The full-size runs used commit 1350eec, whose netlist is that of the final commit.
+
+| Target | Figure | Run |
+|---|---|---|
+| aging grows the ring manager by under a tenth | validator synthesized alone: +911 LUT4, 9.6% of its 9,500 estimate; 3 EBRs (known issue 16) | runs/aging.md |
+| 12 cycles from header accept to fetch issue unchanged, hit or miss | asserted by the core monitor in every RTL test, the seven aging tests included | `make directed`, commit 1350eec |
+| every clock met on the committed seed and one other | seeds 2 and 4: core_clk 59.56 and 58.84 MHz, sdram_clk 153.02 and 149.72, tx_clk 142.47 and 149.34, host_clk 98.31 and 90.58, rx_clk 145.14 or more; no hold violation reported; bitstreams written | `make seeds`, commit 1350eec |
+| all four seeds reported | **not met**: seeds 1 and 3 had not finished routing when the release was recorded (known issue 17) | runs/release-1.1.md |
+| crossings bounded in the routed delays | 1,616 nets, worst 2.32 ns against 8 ns | seeds 2 and 4 |
+| utilization | 53,149 logic LUT4, 38,055 FF, 153 of 208 EBR, no multiplier | release 1.1 synthesis |
+| models with aging, each under five minutes | messages 3,915,155 states in 98 s, pipeline 458,924 in 70 s | runs/model.md |
+
+The load runs, coverage, the netlist smoke test and the four-state run were not repeated for release 1.1, so their figures are those of release 1.0.
+
 ## Status
 
 | Item | State | Figure | Source |
@@ -61,9 +77,9 @@ Release 1.0 is commit edca816. `make release` ran once on a fresh clone of it in
 | Top-level smoke test | pass on both faces, Icarus and Verilator | 1,625 passed, 0 failed on each face, 3,610 core events identical across faces and simulators | `make sim`, commit 4eee5c5; Verilator FPGA face on commit c33592d |
 | Directed tests and model cases | 31 of 31 pass | every test and case of `make directed`, including the per-domain reset test short_resets, the line-rate atomic test, ecc with every SECDED memory, gates, write_reset, trace_reset and the seven aging tests | `make directed`, commit 1350eec |
 | Release load, link loss, coverage, four-state, netlist smoke test | pass, but for the long atomic load of release 1.0 | see the release 1.0 table | runs/release-1.0.md |
-| Full-size place and route | every clock met on seeds 1 to 4 | see the release 1.0 table | `make release`, commit edca816 |
+| Full-size place and route | every clock met on seeds 1 to 4 of release 1.0, and on seeds 2 and 4 of release 1.1 | see the release tables | runs/release-1.0.md, runs/release-1.1.md |
 | Planted faults | pass | 16 rows, 15 caught and one shown equivalent | `make mutants`, commit 1350eec |
-| CI (`.ci/run` on a fresh clone) | passes | 8 passed, 0 failed in 10 min 52 s on commit 57de09d; the Verilator jobs are newer and are timed in runs/verilator-race.md | runs/ci.md |
+| CI (`.ci/run` on a fresh clone) | passes | 10 passed, 0 failed in 12 min 18 s with four place-and-route runs sharing the machine | runs/ci.md, commit 4b53223 |
 
 ## Known issues
 
@@ -83,3 +99,4 @@ Release 1.0 is commit edca816. `make release` ran once on a fresh clone of it in
 14. The Murphi models leave out two QPs sharing the arbiter, MR writes, the scheduler's QP-error port and ECC errors, the pipeline model uses one-packet reads and a 2-bit PSN, and for aging they have no time: no stamps, ticks, outage gating, timeout width or wrap. The sweep's clear of marks at timeout zero is modelled but not checked (runs/model.md).
 15. The synthesis check catches a unit that synthesis empties only below a quarter of its estimated LUT4, so a partial loss of logic goes unseen (runs/pnr-05-ring-ahead.md).
 16. The aging change grows the validator by 911 LUT4, 9.6% of its 9,500 estimate, and takes 3 EBRs where the plan expected one or two. An aging answer that arrives in the same cycle as a duplicate's lookup read is not recorded, so that entry never ages (the safe direction), and how often this happens was not measured. A stored single error in a stamp word is counted at every sweep visit until the word is rewritten.
+17. Release 1.1 reports two of its four seeds. Seeds 1 and 3 of commit 1350eec were still routing when the release was recorded (73,478 and 9,847 overused wires), because the aging netlist needs more router1 iterations than that of release 1.0. The committed seed 2 and seed 4 meet every clock. The load runs, coverage, the netlist smoke test and the four-state run were not repeated on the release 1.1 RTL.
