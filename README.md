@@ -83,7 +83,7 @@ The load runs, coverage, the netlist smoke test and the four-state run were not 
 
 ## Known issues
 
-1. core_clk keeps 11 to 17% of margin on the release seeds (55.60 to 58.45 MHz against 50), less than the third that the out-of-context practice asks for, and its longest paths are mostly routing (on the committed seed 2 of release 1.0 a path from a port's link state through the scheduler's fetch-ready logic, 15.05 of 17.24 ns routing, runs/release-1.0.md). Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
+1. core_clk keeps 11 to 19% of margin on the release seeds (55.60 to 58.45 MHz on release 1.0, 58.84 and 59.56 on release 1.1, against 50), less than the third that the out-of-context practice asks for, and its longest paths are mostly routing (on the committed seed 2 of release 1.0 a path from a port's link state through the scheduler's fetch-ready logic, 15.05 of 17.24 ns routing, runs/release-1.0.md). Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
 2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which takes 24 to 60 minutes a seed with four seeds side by side (runs/pnr-06-router1.md). The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
 3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
 4. Verilator 5.046 drops a clock edge for part of the design when a process that waits on that clock suspends again in the time step in which another process has already moved it. Waiters whose trigger sits in the upper 32 bits of a trigger word miss the edge, as do processes sensitive to any change of the signal (runs/verilator-race.md). The former PLL model made the shifted SDRAM clock with two such processes, which stopped the SDRAM clock pin after unrelated testbench changes. The PLL model now places every edge from one process, no model waits on a design clock and then on a delay, and CI compares the Verilator and Icarus event logs. A test that waits on core_clk directly after a host command, whose task ends with a 1 ps delay, is still exposed. Verilator 5.046 also keeps a forced value after `release` on a port tied to a constant, so the ecc test forces its inject ports back to zero before releasing them. The ecc test has not been run in Verilator since.
@@ -92,7 +92,7 @@ The load runs, coverage, the netlist smoke test and the four-state run were not 
 7. At the fault rates first fixed for a 20 ms window (9,216 request and 1,216 response faults per 65,536 frames) the goodput test fell below the bound on two ports of each seed (108.08 to 111.56 MB/s), because each lost response costs about two packets of wire time and each late duplicate read request rewinds its QP. The release rates are half these over a 40 ms window, which draws the same counts (doc/verification.rst, runs/load-tests.md).
 8. Test weaknesses: the case rearm_atomic_race passes with the rearm guard removed (rearm_held_result fails without it, but neither tells a guard counting from acceptance from one counting from issue). In short_resets the access at the transmit reset's release is still found by repeating the reset up to six times, a host reset that cuts a command in progress is not tested, and the host and forced core resets are made at their synchronizers in the testbench. trace_reset cuts one stripe in four SDRAM resets. The ecc test does not inject into the connection table or make an uncorrectable list link. No top-level test reaches the one-cycle window in which an aging answer and a reallocation of its slot meet (covered at the ports of ring_aging only), and a long replay after a DUPLICATE command is checked only there too.
 9. An MR write completes only after every read beat checked under the old MR epoch has returned. The epoch is shared by all MRs, so an MR write also waits for reads of other MRs, up to 14.5 us in mr_window.
-10. LUT figures of the release synthesis above the customer's estimates, which are neither padded nor cut: validator 13,362 against 9,500, scheduler and fetch engine 5,678 against 4,500, atomic executor 3,524 against 1,800. The parser header queues take 8 EBRs against 4, because a SECDED row is 72 bits wide, and the scheduler 10 against 4. Units are counted by cell name, and a few hundred LUT4 move between units from one synthesis to the next.
+10. LUT figures above the customer's estimates, which are neither padded nor cut, in the release 1.0 synthesis (release 1.1 in parentheses): validator 13,362 (14,340) against 9,500, scheduler and fetch engine 5,678 (6,599) against 4,500, atomic executor 3,524 (2,985) against 1,800. The parser header queues take 8 EBRs against 4, because a SECDED row is 72 bits wide, and the scheduler 10 against 4. Units are counted by cell name, and a few hundred LUT4 move between units from one synthesis to the next.
 11. Uncorrectable errors in the scheduler's context and connection tables and active-QP lists are counted (ECC_COUNT 3) but not acted on, and one in the executor's command queue stops the executor until a core reset. Both need the host (doc/specification.rst, memory errors).
 12. The interface budgets close only with their assumed figures (marked in doc/pins.rst): 25 ps per delay tap with a spread of 15%, the PHY in its RGMII-ID mode, and datasheet-typical PHY, FIFO and SDRAM figures.
 13. A memory write through the host window that a core reset cuts off is issued again, so the same word is written twice. A QP error reported by the scheduler and accepted after a rearm puts the rearmed QP back in error. Host window writes into the trace region are not blocked, and a later trace stripe overwrites them. A host window write that lands between an atomic's read and write is lost.
