@@ -59,9 +59,9 @@ Release 1.1 adds ring-entry aging to the ring manager (a stamp table through the
 |---|---|---|
 | aging grows the ring manager by under a tenth | validator synthesized alone: +911 LUT4, 9.6% of its 9,500 estimate; 3 EBRs (known issue 16) | runs/aging.md |
 | 12 cycles from header accept to fetch issue unchanged, hit or miss | asserted by the core monitor in every RTL test, the seven aging tests included | `make directed`, commit 1350eec |
-| every clock met on the committed seed and one other | seeds 2 and 4: core_clk 59.56 and 58.84 MHz, sdram_clk 153.02 and 149.72, tx_clk 142.47 and 149.34, host_clk 98.31 and 90.58, rx_clk 145.14 or more; no hold violation reported; bitstreams written | `make seeds`, commit 1350eec |
-| all four seeds reported | **not met**: seeds 1 and 3 had not finished routing when the release was recorded (known issue 17) | runs/release-1.1.md |
-| crossings bounded in the routed delays | 1,616 nets, worst 2.32 ns against 8 ns | seeds 2 and 4 |
+| every clock met on the committed seed and one other | seeds 2, 3 and 4: core_clk 59.56, 61.72 and 58.84 MHz, sdram_clk 141.80 or more, tx_clk 142.47 or more, host_clk 90.58 or more, rx_clk 145.14 or more; no hold violation reported; bitstreams written | `make seeds`, commit 1350eec |
+| all four seeds reported | **not met**: seed 1 had not finished routing when the release was recorded (known issue 17) | runs/release-1.1.md |
+| crossings bounded in the routed delays | 1,616 nets, worst 2.32 ns against 8 ns | seeds 2, 3 and 4 |
 | utilization | 53,149 logic LUT4, 38,055 FF, 153 of 208 EBR, no multiplier | release 1.1 synthesis |
 | models with aging, each under five minutes | messages 3,915,155 states in 98 s, pipeline 458,924 in 70 s | runs/model.md |
 
@@ -77,13 +77,13 @@ The load runs, coverage, the netlist smoke test and the four-state run were not 
 | Top-level smoke test | pass on both faces, Icarus and Verilator | 1,625 passed, 0 failed on each face, 3,610 core events identical across faces and simulators | `make sim`, commit 4eee5c5; Verilator FPGA face on commit c33592d |
 | Directed tests and model cases | 31 of 31 pass | every test and case of `make directed`, including the per-domain reset test short_resets, the line-rate atomic test, ecc with every SECDED memory, gates, write_reset, trace_reset and the seven aging tests | `make directed`, commit 1350eec |
 | Release load, link loss, coverage, four-state, netlist smoke test | pass, but for the long atomic load of release 1.0 | see the release 1.0 table | runs/release-1.0.md |
-| Full-size place and route | every clock met on seeds 1 to 4 of release 1.0, and on seeds 2 and 4 of release 1.1 | see the release tables | runs/release-1.0.md, runs/release-1.1.md |
+| Full-size place and route | every clock met on seeds 1 to 4 of release 1.0, and on seeds 2, 3 and 4 of release 1.1 | see the release tables | runs/release-1.0.md, runs/release-1.1.md |
 | Planted faults | pass | 16 rows, 15 caught and one shown equivalent | `make mutants`, commit 1350eec |
 | CI (`.ci/run` on a fresh clone) | passes | 10 passed, 0 failed in 12 min 18 s with four place-and-route runs sharing the machine | runs/ci.md, commit 4b53223 |
 
 ## Known issues
 
-1. core_clk keeps 11 to 19% of margin on the release seeds (55.60 to 58.45 MHz on release 1.0, 58.84 and 59.56 on release 1.1, against 50), less than the third that the out-of-context practice asks for, and its longest paths are mostly routing (on the committed seed 2 of release 1.0 a path from a port's link state through the scheduler's fetch-ready logic, 15.05 of 17.24 ns routing, runs/release-1.0.md). Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
+1. core_clk keeps 11 to 23% of margin on the release seeds (55.60 to 58.45 MHz on release 1.0, 58.84 to 61.72 on release 1.1, against 50), less than the third that the out-of-context practice asks for, and its longest paths are mostly routing (on the committed seed 2 of release 1.0 a path from a port's link state through the scheduler's fetch-ready logic, 15.05 of 17.24 ns routing, runs/release-1.0.md). Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
 2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which takes 24 to 60 minutes a seed with four seeds side by side (runs/pnr-06-router1.md). The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
 3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
 4. Verilator 5.046 drops a clock edge for part of the design when a process that waits on that clock suspends again in the time step in which another process has already moved it. Waiters whose trigger sits in the upper 32 bits of a trigger word miss the edge, as do processes sensitive to any change of the signal (runs/verilator-race.md). The former PLL model made the shifted SDRAM clock with two such processes, which stopped the SDRAM clock pin after unrelated testbench changes. The PLL model now places every edge from one process, no model waits on a design clock and then on a delay, and CI compares the Verilator and Icarus event logs. A test that waits on core_clk directly after a host command, whose task ends with a 1 ps delay, is still exposed. Verilator 5.046 also keeps a forced value after `release` on a port tied to a constant, so the ecc test forces its inject ports back to zero before releasing them. The ecc test has not been run in Verilator since.
@@ -99,4 +99,4 @@ The load runs, coverage, the netlist smoke test and the four-state run were not 
 14. The Murphi models leave out two QPs sharing the arbiter, MR writes, the scheduler's QP-error port and ECC errors, the pipeline model uses one-packet reads and a 2-bit PSN, and for aging they have no time: no stamps, ticks, outage gating, timeout width or wrap. The sweep's clear of marks at timeout zero is modelled but not checked (runs/model.md).
 15. The synthesis check catches a unit that synthesis empties only below a quarter of its estimated LUT4, so a partial loss of logic goes unseen (runs/pnr-05-ring-ahead.md).
 16. The aging change grows the validator by 911 LUT4, 9.6% of its 9,500 estimate, and takes 3 EBRs where the plan expected one or two. An aging answer that arrives in the same cycle as a duplicate's lookup read is not recorded, so that entry never ages (the safe direction), and how often this happens was not measured. A stored single error in a stamp word is counted at every sweep visit until the word is rewritten.
-17. Release 1.1 reports two of its four seeds. Seeds 1 and 3 of commit 1350eec were still routing when the release was recorded (73,478 and 9,847 overused wires), because the aging netlist needs more router1 iterations than that of release 1.0. The committed seed 2 and seed 4 meet every clock. The load runs, coverage, the netlist smoke test and the four-state run were not repeated on the release 1.1 RTL.
+17. Release 1.1 reports three of its four seeds. Seed 1 of commit 1350eec was still routing when the release was recorded (70,614 overused wires after 387,000 iterations), and the aging netlist needs more router1 iterations than that of release 1.0. The committed seed 2 and seeds 3 and 4 meet every clock. The load runs, coverage, the netlist smoke test and the four-state run were not repeated on the release 1.1 RTL.

@@ -2,15 +2,15 @@
 
 Release 1.1 adds the ring-entry aging of the specification's chapter on aging (runs/aging.md, runs/model.md) and the receive-bridge fix that followed release 1.0 (runs/load-tests.md). The full-size runs below were made with `make seeds BUILD=...` on a fresh clone of commit 1350eec into an empty build folder, from 10:37, with the same pins, constraints, clocks and device as release 1.0. The RTL of the final commit differs from 1350eec only in the simulation branch of rtl/proto/clock_reset.v, which synthesis does not read, so the netlist is the same.
 
-| Clock | Target | Seed 2 (committed) | Seed 4 |
-|---|---|---|---|
-| core_clk | 50 | 59.56 | 58.84 |
-| sdram_clk | 125 | 153.02 | 149.72 |
-| tx_clk | 125 | 142.47 | 149.34 |
-| host_clk | 60 | 98.31 | 90.58 |
-| rx_clk 0 to 3 | 125 | 145.14 to 192.53 | 168.92 to 190.84 |
+| Clock | Target | Seed 2 (committed) | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk | 50 | 59.56 | 61.72 | 58.84 |
+| sdram_clk | 125 | 153.02 | 141.80 | 149.72 |
+| tx_clk | 125 | 142.47 | 144.70 | 149.34 |
+| host_clk | 60 | 98.31 | 98.11 | 90.58 |
+| rx_clk 0 to 3 | 125 | 145.14 to 192.53 | 161.06 to 201.86 | 168.92 to 190.84 |
 
-Seeds 2 and 4 meet every clock with no hold violation reported, the crossing check passes on both (1,616 gray-pointer and synchronizer nets, the worst routed in 2.09 and 2.32 ns against 8 ns), and ecppack wrote both bitstreams. Utilization: 56,403 of 83,640 TRELLIS_COMB, 38,039 FF, 153 of 208 DP16KD, no MULT18X18D or ALU54B, 188 TRELLIS_IO, 2 EHXPLLL. Seeds 1 and 3 were still routing when the results were recorded (see below), so release 1.1 reports two of its four seeds. The placement of seed 2 is in runs/pictures/release-1.1-seed2-placement.png.
+Seeds 2, 3 and 4 meet every clock with no hold violation reported, the crossing check passes on each (1,616 gray-pointer and synchronizer nets, the worst routed in 2.09 to 2.32 ns against 8 ns), and ecppack wrote each bitstream. Utilization: 56,403 of 83,640 TRELLIS_COMB, 38,039 FF, 153 of 208 DP16KD, no MULT18X18D or ALU54B, 188 TRELLIS_IO, 2 EHXPLLL. Seed 1 was still routing when the results were recorded (see below), so release 1.1 reports three of its four seeds. The placement of seed 2 is in runs/pictures/release-1.1-seed2-placement.png.
 
 Synthesis gives 53,149 logic LUT4 (45,135 LUT4, 3,711 CCU2C, 296 DPR16X4), 38,055 FF and 153 of 208 EBR, no multiplier: 917 LUT4, 546 FF and 3 EBR more than release 1.0. Synthesized alone, the validator grows by 911 LUT4 (9.6% of its 9,500 estimate, runs/aging.md). Per unit:
 
@@ -32,7 +32,7 @@ The per-unit split moves by several hundred LUT4 from one synthesis to the next 
 
 ## Routing
 
-Synthesis ended at 10:45. Seed 2 finished routing at 11:56 and seed 4 at 12:01, 71 and 76 minutes after synthesis, while CI and other simulations shared the machine. Router1 needed more iterations than for release 1.0: at 500,000 iterations the aging netlist still had 25,000 to 34,000 overused wires where release 1.0 had about 800. At 12:04 seed 3 had 9,847 overused wires after 640,000 iterations and seed 1 73,478 after 376,000. Neither had finished when this record was written, and their results are not part of release 1.1.
+Synthesis ended at 10:45. Seed 2 finished routing at 11:56, seed 4 at 12:01 and seed 3 at 12:08, 71 to 83 minutes after synthesis, while CI and other simulations shared the machine. Router1 needed more iterations than for release 1.0: at 500,000 iterations the aging netlist still had 25,000 to 34,000 overused wires where release 1.0 had about 800. At 12:08 seed 1 had 70,614 overused wires after 387,000 iterations. It had not finished when this record was written, and its result is not part of release 1.1.
 
 The longest core_clk path of seed 2 starts at the read port of the scheduler's active lists, 16.79 ns of which 13.79 ns is routing:
 
@@ -48,8 +48,9 @@ Info: Max frequency for clock                   '$glbnet$core_clk': 59.56 MHz (P
 | TRELLIS_COMB after packing | 55,394 | 56,403 |
 | EBR | 150 | 153 |
 | core_clk, seed 2 | 57.99 MHz | 59.56 MHz |
+| core_clk, seed 3 | 58.45 MHz | 61.72 MHz |
 | core_clk, seed 4 | 57.09 MHz | 58.84 MHz |
-| seeds routed | 4 of 4 | 2 of 4 |
+| seeds routed | 4 of 4 | 3 of 4 |
 
 ## Tests on the release 1.1 tree
 
