@@ -150,6 +150,7 @@ Index    Counter
 81       refreshes
 94       ring entries aged
 95       aging stamp words found with a double error (each rewritten)
+96       aging answers not recorded, because they met a lookup or another QP's command
 ======== ===============================================================================
 
 ECC counts

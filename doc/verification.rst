@@ -210,6 +210,7 @@ The monitor counts core cycles from the release of ``dut.u_core.rst_n`` and chec
 - a command of those kinds other than NEW_ATOMIC that is applied with port_clear set for its port is followed in the next cycle by pkt_valid of that port (a NAK or a duplicate of an atomic) or by either pkt_valid of that port or fetch_valid with TAG_PORT equal to that port (a read or a duplicate of a read, which issues its NAK first when its MR has changed and has nothing to fetch when its length is zero),
 - every NEW_ATOMIC command is followed in the next cycle by atm_valid for the same QP, and atm_valid appears at no other time.
 - in a cycle in which a gated unit's gate enable is low, none of its handshake outputs is asserted: lane_ready and hdr_valid of a parser, pkt_ready, lane_valid and slot_release of a builder, res_valid, mreq_valid and atm_credit_return of the executor, treq_valid and twd_valid of the trace unit. The monitor also counts the closed cycles of each gate.
+- in an even cycle, for each header queue and the host QP command that is valid, the validator's interlock and rearm checks registered at the odd edge before it (locked_early, qpc_held_early) equal the same checks made directly in that cycle. The monitor prints the number of such cycles as early checks.
 
 With ``+events=FILE`` the monitor writes one line per event, starting with the core cycle. The two faces of the same test must give identical logs, which ``scripts/compare_events.py`` checks. It prints the first differing line and exits non-zero on any difference, on a missing log and on a log without events.
 
@@ -506,6 +507,11 @@ shared word history (atomic_load)    ``+break=shared`` (history started at 1)   
                                                                                       ``5167 passed, 3 failed``
 fault counts (goodput)               ``+warmup_us=100 +window_us=1000`` on the        ``faults port 0: requests 6 lost, 6 doubled; responses 1 lost, 5 doubled; ...``
                                      goodput test                                     and ``FAIL 2141284159: at least 20 faults of each kind on every port``
+early acceptance checks              interlock registered at the even edge instead    ``FAIL 45960000: core cycle 2264: acceptance check taken early differs from the
+                                     of the odd one, in a copy of validator.v         direct one`` and ``326 passed, 14 failed`` in ``rearm_race``
+synthesis log                        the synthesis log of commit 3c54bbe, whose       ``FAIL synthesis log: multiple conflicting drivers for ...sdram_ctrl.\i``, two
+                                     sdram_ctrl and reg_bus drive a loop variable     ``Drivers conflicting with a constant`` lines and ``Latch inferred for signal
+                                     from two processes and ring_aging latches one    ...ring_aging.\bit_index``, exit status 1
 ==================================== ================================================ ==========================================================================================
 
 The ``+break=payload`` plusarg corrupts the reference byte of the first read packet that would otherwise pass after five good responses. The payload row above was run on the FPGA face in Icarus.

@@ -1,4 +1,5 @@
 import json
+import re
 import sys
 
 stat = json.load(open(sys.argv[1]))
@@ -101,10 +102,21 @@ if netlist_path:
             faults.append(f"{multipliers} multiplier cells in the netlist (the design uses no multipliers)")
 
 log_path = sys.argv[2] if len(sys.argv) > 2 else None
+conflicts = []
 if log_path:
     for line in open(log_path):
         if "failed: return code" in line or line.startswith("ERROR"):
             faults.append("synthesis log: " + line.strip()[:160])
+        # two processes driving one signal synthesize to whichever driver wins
+        elif "multiple conflicting drivers" in line or "Drivers conflicting with a constant" in line \
+                or "Latch inferred" in line:
+            conflicts.append(line.strip())
+        elif conflicts and conflicts[-1].endswith("driver:") and line.startswith("    port "):
+            conflicts[-1] += " " + line.split(" of cell ")[-1].strip()
+
+signals = sorted(set(re.sub(r" ?\[[\d:]+\]'?:?$", "", conflict.replace("Warning: ", "").split("' from process")[0])
+                     for conflict in conflicts))
+faults += ["synthesis log: " + signal[:160] for signal in signals]
 
 for fault in faults:
     print("FAIL", fault)

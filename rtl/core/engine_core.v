@@ -95,7 +95,7 @@ module engine_core #(
     wire [9:0]       gate_enable;
     wire [7:0]       inject_single;
     wire [7:0]       inject_double;
-    wire [32*96-1:0] counters;
+    wire [32*97-1:0] counters;
     wire [255:0]     trace_config;
     wire [63:0]      trace_status;
     wire [32*8-1:0]  ecc_counters;
@@ -126,7 +126,7 @@ module engine_core #(
     wire [23:0]      conw_qpn;
     wire [15:0]      conw_sport;
 
-    reg_bus #(.COUNTERS(96), .ECC_WORDS(8)) u_regs (
+    reg_bus #(.COUNTERS(97), .ECC_WORDS(8)) u_regs (
         .clk(reg_clk), .clk_en(reg_clk_en), .rst_n(rst_n),
         .req_valid(reg_req_valid), .req_ready(reg_req_ready), .req_write(reg_req_write),
         .req_addr(reg_req_addr), .req_wdata(reg_req_wdata),
@@ -268,7 +268,7 @@ module engine_core #(
     wire                  reads_epoch;
     wire                  reads_drained;
     wire [32*12-1:0]      validator_counters;
-    wire [63:0]           aging_counters;
+    wire [95:0]           aging_counters;
     wire                  answer_valid;
     wire [7:0]            answer_qp;
     wire [3:0]            answer_seq;

@@ -160,7 +160,9 @@ module reg_bus #(
     localparam [3:0] ECC_LIMIT = ECC_WORDS;
     wire in_ecc_block  = word[13:3] == 11'h050 && {1'b0, word[2:0]} < ECC_LIMIT;
 
-    integer    i;
+    integer    counter;
+    integer    part;
+    integer    select;
 
     // counters are read through a register per group of eight, so the wide
     // and-or tree is split next to the units that own the counters
@@ -171,8 +173,8 @@ module reg_bus #(
 
     always @(*) begin
         group_next = {32*GROUPS{1'b0}};
-        for (i = 0; i < COUNTERS; i = i + 1)
-            group_next[32*(i/8) +: 32] = group_next[32*(i/8) +: 32] | (counters[32*i +: 32] & {32{counter_select[i]}});
+        for (counter = 0; counter < COUNTERS; counter = counter + 1)
+            group_next[32*(counter/8) +: 32] = group_next[32*(counter/8) +: 32] | (counters[32*counter +: 32] & {32{counter_select[counter]}});
     end
 
     always @(posedge clk)
@@ -191,17 +193,17 @@ module reg_bus #(
 
     always @(*) begin
         read_value = ecc_value;
-        for (i = 0; i < GROUPS; i = i + 1)
-            read_value = read_value | group_value[32*i +: 32];
-        for (i = 0; i < 8; i = i + 1)
-            if (in_trace_cfg && word[2:0] == i[2:0])
-                read_value = read_value | trace[32*i +: 32];
-        for (i = 0; i < 4; i = i + 1)
-            if (in_port_block && word[3:2] == i[1:0])
+        for (part = 0; part < GROUPS; part = part + 1)
+            read_value = read_value | group_value[32*part +: 32];
+        for (part = 0; part < 8; part = part + 1)
+            if (in_trace_cfg && word[2:0] == part[2:0])
+                read_value = read_value | trace[32*part +: 32];
+        for (part = 0; part < 4; part = part + 1)
+            if (in_port_block && word[3:2] == part[1:0])
                 case (word[1:0])
-                    2'd0:    read_value = read_value | {16'd0, mac[48*i+32 +: 16]};
-                    2'd1:    read_value = read_value | mac[48*i +: 32];
-                    default: read_value = read_value | ip[32*i +: 32];
+                    2'd0:    read_value = read_value | {16'd0, mac[48*part+32 +: 16]};
+                    2'd1:    read_value = read_value | mac[48*part +: 32];
+                    default: read_value = read_value | ip[32*part +: 32];
                 endcase
         case (word)
             A_ID:          read_value = read_value | ID_VALUE;
@@ -253,8 +255,8 @@ module reg_bus #(
             case (state)
                 S_IDLE:
                     if (req_valid) begin
-                        for (i = 0; i < COUNTERS; i = i + 1)
-                            counter_select[i] <= req_addr[15:9] == 7'h04 && req_addr[8:2] == i[6:0];
+                        for (select = 0; select < COUNTERS; select = select + 1)
+                            counter_select[select] <= req_addr[15:9] == 7'h04 && req_addr[8:2] == select[6:0];
                         write_op <= req_write;
                         word     <= req_addr[15:2];
                         wdata    <= req_wdata;

@@ -28,7 +28,7 @@ module ring_aging (
 
     output wire                ev_valid,
     output wire [`TEV_W-1:0]   ev,
-    output wire [63:0]         counters,
+    output wire [95:0]         counters,
     output wire [31:0]         ecc_count
 );
 
@@ -307,15 +307,11 @@ module ring_aging (
 
     always @(*) begin
         updated = row;
-        case (op)
-            OP_CLEAR:
-                for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
-                    if (op_mask[bit_index])
-                        updated[2*bit_index +: 2] = IDLE;
-            OP_SWEEP:
-                updated[2*sweep_slot +: 2] = marked ? AGED : STAMPED;
-            default: ;
-        endcase
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+            if (op == OP_CLEAR && op_mask[bit_index])
+                updated[2*bit_index +: 2] = IDLE;
+        if (op == OP_SWEEP)
+            updated[2*sweep_slot +: 2] = marked ? AGED : STAMPED;
         if (op_answer) begin
             updated[2*op_slot +: 2] = FRESH;
             updated[17:16]          = op_port;
@@ -363,20 +359,26 @@ module ring_aging (
     assign ev[`TEV_PSN]  = 24'd0;
     assign ev[`TEV_DATA] = {7'd0, event_fields, 20'd0};
 
-    // counters: entries aged, stamp words found with a double error
+    // counters: entries aged, stamp words found with a double error, answers
+    // not recorded
+    wire answer_lost = answered && !merge_answer && !take_answer;
+
     reg [31:0] aged_count;
     reg [31:0] error_count;
+    reg [31:0] lost_count;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             aged_count  <= 32'd0;
             error_count <= 32'd0;
+            lost_count  <= 32'd0;
         end else begin
             aged_count  <= aged_count + {31'd0, marked};
             error_count <= error_count + {31'd0, repair};
+            lost_count  <= lost_count + {31'd0, answer_lost};
         end
 
-    assign counters = {error_count, aged_count};
+    assign counters = {lost_count, error_count, aged_count};
 
     // the stamp word counts only at a visit that uses it
     ecc_counter u_stamp_ecc (

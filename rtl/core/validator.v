@@ -80,7 +80,7 @@ module validator #(
     output wire [1:0]             ev_valid,
     output wire [2*`TEV_W-1:0]    ev,
     output wire [32*12-1:0]       counters,
-    output wire [63:0]            aging_counters,
+    output wire [95:0]            aging_counters,
     output wire [63:0]            ecc_counts,
     output wire [31:0]            aging_ecc
 );
@@ -234,14 +234,18 @@ module validator #(
 
     // qp held by the executor, for rearm
     reg qpc_qp_held;
+    reg qpc_qp_held_after;
     reg old_epoch_held;
     integer u;
     always @(*) begin
-        qpc_qp_held    = 1'b0;
-        old_epoch_held = 1'b0;
+        qpc_qp_held       = 1'b0;
+        qpc_qp_held_after = 1'b0;
+        old_epoch_held    = 1'b0;
         for (u = 0; u < EXEC_CREDITS; u = u + 1) begin
             if (track_used[u] && track_qp[8*u +: 8] == qpc_qp)
                 qpc_qp_held = 1'b1;
+            if (used_after[u] && track_qp[8*u +: 8] == qpc_qp)
+                qpc_qp_held_after = 1'b1;
             if (track_used[u] && track_epoch[u] != epoch)
                 old_epoch_held = 1'b1;
         end
@@ -285,9 +289,30 @@ module validator #(
         end
     endgenerate
 
+    // The interlock of the header queues and the host command, and the
+    // rearm's executor check, are taken at the odd edge before the even cycle
+    // that uses them, to keep them off the arbitration path. The records move
+    // only at even edges, a queue head's qp is loaded before its valid rises
+    // and held until it is taken, the host command's qp is held from before
+    // qpc_valid rises, and between that edge and the acceptance only credit
+    // returns change the tracker (used_after covers them). The registered
+    // values therefore equal the direct ones whenever the source is valid;
+    // the core monitor asserts this.
+    reg [4:0] locked_early;
+    reg       qpc_held_early;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            locked_early   <= 5'd0;
+            qpc_held_early <= 1'b0;
+        end else if (odd) begin
+            locked_early   <= source_locked[4:0];
+            qpc_held_early <= qpc_op == 3'd1 && qpc_qp_held_after;
+        end
+
     wire [5:0] request;
-    assign request[3:0] = source_valid[3:0] & ~source_locked[3:0] & ~(source_atomic[3:0] & {4{~credit_ok}});
-    assign request[4]   = source_valid[4] && !source_locked[4] && !(qpc_op == 3'd1 && qpc_qp_held);
+    assign request[3:0] = source_valid[3:0] & ~locked_early[3:0] & ~(source_atomic[3:0] & {4{~credit_ok}});
+    assign request[4]   = source_valid[4] && !locked_early[4] && !qpc_held_early;
     assign request[5]   = source_valid[5] && !source_locked[5];
 
     // an mr write takes one acceptance slot for its read-modify-write of the generation

@@ -207,6 +207,7 @@ module sdram_ctrl #(
     reg          credit;
 
     integer i;
+    integer row_bank;
 
     // Decisions are made on every other cycle, so none is in flight when
     // the next is made, and each is a flat AND of flops. The bank commands
@@ -276,8 +277,8 @@ module sdram_ctrl #(
             row_match    <= 4'd0;
         end else begin
             next_fresh <= 1'b0;
-            for (i = 0; i < 4; i = i + 1)
-                row_match[i] <= (do_act && {30'd0, current_bank} == i) ? current_row == next_row : bank_row[i] == next_row;
+            for (row_bank = 0; row_bank < 4; row_bank = row_bank + 1)
+                row_match[row_bank] <= (do_act && {30'd0, current_bank} == row_bank) ? current_row == next_row : bank_row[row_bank] == next_row;
             if (flush) begin
                 next_valid <= 1'b0;
             end else if (!next_valid) begin

@@ -25,7 +25,15 @@ module core_monitor (
 
     // per gate: parsers 0 to 3, builders 0 to 3, executor, trace
     input wire [9:0]             gate_on,
-    input wire [9:0]             gate_outputs
+    input wire [9:0]             gate_outputs,
+
+    // the validator's acceptance checks taken a cycle early, against the
+    // direct ones, for each source valid in an even cycle
+    input wire [4:0]             early_check,
+    input wire [4:0]             early_locked,
+    input wire [4:0]             direct_locked,
+    input wire                   early_held,
+    input wire                   direct_held
 );
 
     // counts
@@ -41,6 +49,7 @@ module core_monitor (
     integer packets;
     integer gate_closed [0:9];
     integer gate_faults;
+    integer early_checks;
 
     // deliberate faults that show each check failing
     integer command_delay;
@@ -89,6 +98,7 @@ module core_monitor (
         fetches = 0;
         packets = 0;
         gate_faults = 0;
+        early_checks = 0;
         for (i = 0; i < 10; i = i + 1)
             gate_closed[i] = 0;
         in_reset = 1'b1;
@@ -200,6 +210,10 @@ module core_monitor (
                                 h[`HDR_LEN], h[`HDR_SWAP], h[`HDR_CMP]);
                 end
             end
+            early_checks = early_checks + (early_check != 5'd0);
+            if (((early_locked ^ direct_locked) & early_check) != 5'd0
+                || (early_check[4] && early_held !== direct_held))
+                fail("acceptance check taken early differs from the direct one");
             if (ports_accepted > 1)
                 fail("more than one header accepted in a cycle");
             if (ports_accepted > 0) begin

@@ -170,7 +170,12 @@ module tb_top;
             dut.u_core.rx_ready[2] | dut.u_core.hdr_valid[2],
             dut.u_core.rx_ready[1] | dut.u_core.hdr_valid[1],
             dut.u_core.rx_ready[0] | dut.u_core.hdr_valid[0]
-        })
+        }),
+        .early_check(dut.u_core.u_validator.even ? dut.u_core.u_validator.source_valid[4:0] : 5'd0),
+        .early_locked(dut.u_core.u_validator.locked_early),
+        .direct_locked(dut.u_core.u_validator.source_locked[4:0]),
+        .early_held(dut.u_core.u_validator.qpc_held_early),
+        .direct_held(dut.u_core.u_validator.qpc_op == 3'd1 && dut.u_core.u_validator.qpc_qp_held)
     );
 `endif
 

@@ -2989,9 +2989,9 @@
 `ifdef NETLIST
             $display("core: no monitor in a netlist build");
 `else
-            $display("core: %0d headers, %0d commands, %0d fetches, %0d packets, %0d issue checks, %0d atomic checks",
+            $display("core: %0d headers, %0d commands, %0d fetches, %0d packets, %0d issue checks, %0d atomic checks, %0d early checks",
                      u_monitor.accepts, u_monitor.commands, u_monitor.fetches, u_monitor.packets,
-                     u_monitor.issue_checks, u_monitor.atomic_checks);
+                     u_monitor.issue_checks, u_monitor.atomic_checks, u_monitor.early_checks);
 `endif
             for (p = 0; p < fail_kinds; p = p + 1)
                 $display("failed %0d times: %0s", fail_count[p], fail_text[p]);

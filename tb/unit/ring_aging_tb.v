@@ -39,7 +39,7 @@ module ring_aging_tb;
     wire        inject_double;
     wire        ev_valid;
     wire [`TEV_W-1:0] ev;
-    wire [63:0] counters;
+    wire [95:0] counters;
     wire [31:0] ecc_count;
 
     ring_aging dut (
@@ -449,6 +449,25 @@ module ring_aging_tb;
         command(`CMD_DUPLICATE, 8'd72, 4'd9, 4'd10, 1'b0, 2'd3);
         lookup(8'd72, aged);
         check(aged == 8'h00, "duplicate of the new entry not aged");
+
+        // an answer that meets a lookup is dropped and counted
+        errors_before = counters[95:64];
+        to_odd;
+        @(negedge clk);
+        answer_valid = 1'b1;
+        answer_qp    = 8'd74;
+        answer_seq   = 4'd0;
+        answer_port  = 2'd3;
+        @(negedge clk);
+        answer_valid = 1'b0;
+        lookup_valid = 1'b1;
+        lookup_qp    = 8'd75;
+        @(negedge clk);
+        lookup_valid = 1'b0;
+        wait_cycles(3);
+        check(counters[95:64] == errors_before + 1 && state_of(74, 0) == IDLE, "answer met by a lookup counted");
+        answer(8'd74, 4'd0, 2'd3);
+        check(counters[95:64] == errors_before + 1, "answer alone not counted");
 
         $display("ring_aging_tb: %0d passed, %0d failed", passed, failed);
         if (failed != 0)
