@@ -24,6 +24,8 @@ lint:
 	verilator $(LINT_FLAGS) $(FPGA_FILES)
 	verilator $(LINT_FLAGS) $(ASIC_FILES)
 	python3 scripts/check_pins.py constraints/arouca.lpf rtl/proto/arouca_top.v
+	python3 scripts/check_registers.py
+	python3 scripts/check_registers.py --table tests/cases/registers_moved.tsv --expect-fail MR_LENGTH
 
 # unit testbenches
 unit:

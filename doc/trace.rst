@@ -82,7 +82,7 @@ Stripes alternate between the two devices (address bit 9), and the memory bridge
 Registers
 ---------
 
-The trace registers are RW unless marked, and reset to 0.
+The trace registers are RW unless marked. The RW registers reset to 0, and the reset values of the two RO registers are given in the register map of the host port chapter.
 
 ========== ====================== ====== ============================================================
 Address    Name                   Access Meaning
