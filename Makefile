@@ -12,7 +12,7 @@ INCLUDE := -Irtl/include
 LINT_FLAGS := --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	-Wno-PINCONNECTEMPTY $(INCLUDE) --top-module arouca_top
 
-.PHONY: directed ci lint unit sim sim-fpga sim-asic events synth pack pnr seeds model mutants \
+.PHONY: directed ci lint unit host-unit host-script sim sim-fpga sim-asic events synth pack pnr seeds model mutants \
 	release coverage netlist-smoke four-state goodput goodput-1 goodput-2 link-loss-load atomic-load \
 	release-link-loss-load release-atomic-load sdram-hold clean
 
@@ -31,6 +31,13 @@ lint:
 unit:
 	python3 scripts/run_units.py --build $(BUILD)/unit
 
+# host program: its unit tests, and its bring-up script replayed by the top-level testbench
+host-unit:
+	python3 -m unittest discover -s host/tests
+
+host-script:
+	bash tb/top/run.sh $(SIMULATOR) fpga host_script $(BUILD)/host-script
+
 # top-level test on both faces
 sim: sim-fpga sim-asic events
 
@@ -45,7 +52,7 @@ events:
 # directed top-level tests and model cases, outside CI
 DIRECTED = rewind_post boundaries rearm_race mr_change rearm_atomic short_resets ecc trace mr_atomics sdram_reset_atomic \
 	gates write_reset trace_reset mr_window rearm_held_result atomic_dup_window atomic_load \
-	aging_long_read aging_outage aging_ecc aging_disable aging_stale aging_reuse aging_overwrite
+	aging_long_read aging_outage aging_ecc aging_disable aging_stale aging_reuse aging_overwrite host_script
 CASES = $(basename $(notdir $(wildcard tests/cases/*.case)))
 
 directed:

@@ -21,6 +21,8 @@ job() {
 ( job synth 1200 make synth BUILD="$build"
   grep -q "^PASS" "$build/ci/synth.result" && job pack 300 make pack BUILD="$build" ) &
 job lint 300 make lint
+job host-unit 120 make host-unit
+job host-script 900 make host-script BUILD="$build" &
 job mutants 1200 make mutants BUILD="$build" &
 job sim-fpga 1200 make sim-fpga BUILD="$build" &
 job sim-asic 1200 make sim-asic BUILD="$build" &
@@ -37,7 +39,7 @@ job xevents 60 python3 scripts/compare_events.py "$build/sim-fpga/events.log" "$
 
 passed=0
 failed=0
-for name in lint unit sim-fpga sim-asic events vsim-fpga xevents mutants synth pack; do
+for name in lint host-unit host-script unit sim-fpga sim-asic events vsim-fpga xevents mutants synth pack; do
     if [ ! -f "$build/ci/$name.result" ]; then
         echo "FAIL $name (did not run)"
         failed=$((failed + 1))

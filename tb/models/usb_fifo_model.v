@@ -48,6 +48,7 @@ module usb_fifo_model #(
     integer    last_id;
     reg        timed_out;
     integer    idle_cycles;
+    integer    reply_log;
 
     initial begin
         rx_throttle_rate = 0;
@@ -69,6 +70,7 @@ module usb_fifo_model #(
         last_id = 0;
         timed_out = 1'b0;
         idle_cycles = 0;
+        reply_log = 0;
         clkout = 1'b0;
         rxf_n = 1'b1;
         txe_n = 1'b1;
@@ -201,6 +203,8 @@ module usb_fifo_model #(
             wait (up_tail != up_head);
             value = up_data[up_head % QUEUE_BYTES];
             up_head = up_head + 1;
+            if (reply_log != 0)
+                $fwrite(reply_log, "%h\n", value);
         end
     endtask
 

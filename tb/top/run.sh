@@ -47,6 +47,24 @@ fi
 test=$3
 out=$4
 shift 4
+
+# host_script replays the command stream that the host program writes for its
+# bring-up script, and the program then checks the replies
+script=tests/cases/host_bringup.script
+if [ "$test" = host_script ]; then
+    mkdir -p "$out"
+    python3 host/arouca.py script "$script" --commands "$out/host_commands.hex" || exit 1
+    set -- "+host_commands=$out/host_commands.hex" "+host_replies=$out/host_replies.hex" "$@"
+fi
+
 files=$(sed -e 's/#.*//' "flow/files_$face.f" flow/files_tb.f | xargs)
 build tb_top "$out" $files || exit 1
-simulate "$out" "+test=$test" "+events=$out/events.log" "$@"
+simulate "$out" "+test=$test" "+events=$out/events.log" "$@" || exit 1
+
+if [ "$test" = host_script ]; then
+    python3 host/arouca.py script "$script" --replies "$out/host_replies.hex" --output "$out" > "$out/host_check.log" 2>&1
+    status=$?
+    grep "^FAIL" "$out/host_check.log" | head -20
+    tail -n 2 "$out/host_check.log"
+    exit $status
+fi

@@ -2957,6 +2957,97 @@
     endtask
 `endif
 
+    // command stream of a host program script (host/transport.py), replayed
+    // through the FIFO model, with every reply byte written back for the program
+    localparam HOST_SCRIPT_WORDS = 65536;
+
+    reg [31:0] host_script [0:HOST_SCRIPT_WORDS-1];
+
+    // step 1: four reads of two packets on each of QPs 0 to 3
+    task host_script_step(input integer step);
+        integer q;
+        integer waited;
+        begin
+            if (step != 1) begin
+                fail("unknown testbench step in the host script");
+                if (fail_prints <= 40) $display("  step %0d", step);
+            end else begin
+                for (q = 0; q < 4; q = q + 1) begin
+                    qp_traffic(q, MODE_READ, 2 * MTU, 2 * MTU, 4, 24'h000100 + q * 24'h001000);
+                    qp_posts[q] = 4;
+                end
+                start_qps(0, 4);
+                waited = 0;
+                while ((outstanding(1'b0) > 0 || qp_posts[0] + qp_posts[1] + qp_posts[2] + qp_posts[3] > 0)
+                       && waited < 300000) begin
+                    #1000;
+                    waited = waited + 1000;
+                end
+                check(outstanding(1'b0) == 0 && qp_posts[0] + qp_posts[1] + qp_posts[2] + qp_posts[3] == 0,
+                      "host script reads completed");
+                for (q = 0; q < 4; q = q + 1)
+                    check(qp_completed[q] == 4, "four reads completed on each QP of the host script");
+            end
+        end
+    endtask
+
+    task test_host_script;
+        reg [8*256-1:0] commands_path;
+        reg [8*256-1:0] replies_path;
+        reg [31:0] word;
+        integer n;
+        integer id;
+        integer replies;
+        integer commands;
+        begin
+            if (!$value$plusargs("host_commands=%s", commands_path))
+                commands_path = "host_commands.hex";
+            if (!$value$plusargs("host_replies=%s", replies_path))
+                replies_path = "host_replies.hex";
+            for (n = 0; n < HOST_SCRIPT_WORDS; n = n + 1)
+                host_script[n] = 32'hxxxxxxxx;
+            $readmemh(commands_path, host_script);
+            replies = $fopen(replies_path, "w");
+            check(replies != 0, "host script reply file opened");
+
+            host_sync;
+            u_usb.reply_log = replies;
+            n = 0;
+            commands = 0;
+            word = host_script[0];
+            while (n < HOST_SCRIPT_WORDS && word !== 32'hff000000 && !u_usb.timed_out) begin
+                case (word[31:24])
+                    8'h10: begin
+                        u_usb.begin_command(word[7:0], id);
+                        commands = commands + 1;
+                    end
+                    8'h00: u_usb.put(word[7:0]);
+                    8'h01: begin
+                        u_usb.sync;
+                        #(1000.0 * word[23:0]);
+                    end
+                    8'h02: begin
+                        u_usb.sync;
+                        host_script_step(word[23:0]);
+                    end
+                    default: begin
+                        fail("host script word not understood");
+                        if (fail_prints <= 40) $display("  word %0d: %h", n, word);
+                        n = HOST_SCRIPT_WORDS;
+                    end
+                endcase
+                n = n + 1;
+                if (n < HOST_SCRIPT_WORDS)
+                    word = host_script[n];
+            end
+            check(word === 32'hff000000, "host script ends with its end word");
+            u_usb.sync;
+            u_usb.reply_log = 0;
+            $fclose(replies);
+            $display("host script: %0d commands replayed", commands);
+        end
+    endtask
+
     task finish_test;
         integer p;
         begin
@@ -3077,6 +3168,7 @@
 `endif
         else if (test_name == "sdram_hold") test_sdram_hold;
         else if (test_name == "trace") test_trace;
+        else if (test_name == "host_script") test_host_script;
 `ifndef NETLIST
         else if (test_name == "gates") test_gates;
         else if (test_name == "write_reset") test_write_reset;

@@ -1,0 +1,98 @@
+import struct
+
+import protocol
+
+
+class FakeDevice:
+    """Answers the host protocol from a register file and a word memory."""
+
+    def __init__(self, table):
+        self.table = table
+        self.values = {register.address: register.reset or 0 for register in table}
+        self.memory = {}
+        self.resets = 0
+        self.write_status = 0
+        self.log = []
+
+    def answer(self, data):
+        replies = bytearray()
+        position = 0
+        while position < len(data):
+            code = data[position]
+            length = {protocol.REG_WRITE: 7, protocol.REG_READ: 3, protocol.MEM_WRITE: 9,
+                      protocol.MEM_READ: 5, protocol.SET_RESET: 2, protocol.GET_RESET: 1}.get(code, 1)
+            command = bytes(data[position:position + length])
+            position += length
+            replies += self.execute(command)
+        return bytes(replies)
+
+    def execute(self, command):
+        code = command[0]
+        if code == protocol.REG_WRITE:
+            address, value = struct.unpack(">HI", command[1:])
+            self.log.append(("write", address, value))
+            register = self.table.by_address.get(address & ~3)
+            if register and register.access != "RO":
+                self.values[register.address] = value & register.mask
+            return bytes([code, self.write_status])
+        if code == protocol.REG_READ:
+            (address,) = struct.unpack(">H", command[1:])
+            register = self.table.by_address.get(address & ~3)
+            value = self.values[register.address] if register and register.access != "WO" else 0
+            return bytes([code]) + struct.pack(">I", value)
+        if code == protocol.MEM_WRITE:
+            address, value = struct.unpack(">II", command[1:])
+            if address % 4 or address >= protocol.MEMORY_LIMIT:
+                return bytes([code, 1])
+            self.memory[address] = value
+            return bytes([code, 0])
+        if code == protocol.MEM_READ:
+            (address,) = struct.unpack(">I", command[1:])
+            if address % 4 or address >= protocol.MEMORY_LIMIT:
+                return bytes([code, 1]) + bytes(4)
+            return bytes([code, 0]) + struct.pack(">I", self.memory.get(address, 0))
+        if code == protocol.SET_RESET:
+            self.resets = command[1] & 0x7F
+            return bytes([code])
+        if code == protocol.GET_RESET:
+            return bytes([code, self.resets])
+        return bytes([protocol.UNKNOWN])
+
+
+class FakeTransport:
+    recording = False
+
+    def __init__(self, device):
+        self.device = device
+        self.pauses = []
+
+    def exchange(self, commands):
+        replies = []
+        for command in commands:
+            replies.append(self.device.answer(command.data))
+        return replies
+
+    def pause(self, microseconds):
+        self.pauses.append(microseconds)
+
+    def step(self, number):
+        pass
+
+    def close(self):
+        pass
+
+
+def replay_commands(path, device):
+    """Plays a recorded command stream into the device as the testbench does, one hex reply byte a line."""
+    data = bytearray()
+    with open(path) as stream:
+        for line in stream:
+            text = line.split("//")[0].strip()
+            if not text:
+                continue
+            word = int(text, 16)
+            if word >> 24 in (0x10, 0x00):
+                data.append(word & 0xFF)
+            elif word == 0xFF000000:
+                break
+    return "".join(f"{byte:02x}\n" for byte in device.answer(bytes(data)))
