@@ -70,7 +70,6 @@ def split_expect(words):
 
 
 class Context:
-    """Where a command line runs: paths, printing and the checks of a script."""
 
     def __init__(self, host, input_dir=".", output_dir=".", quiet=False):
         self.host = host

@@ -97,7 +97,6 @@ def reset_names(bits):
 
 
 def parse_reply(command, raw):
-    """Checks one reply against its command and returns its status and data."""
     if len(raw) < 1:
         raise ProtocolError(f"no reply to the {NAMES[command.code]}")
     if raw[0] == UNKNOWN:

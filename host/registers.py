@@ -50,7 +50,6 @@ class Register:
         return value
 
     def encode(self, settings):
-        """Builds a register word from field=value settings."""
         word = 0
         for name, value in settings.items():
             if name not in self.fields:
@@ -126,7 +125,6 @@ class RegisterMap:
         return [register for register in self.registers if register.kind == "ecc"]
 
     def find(self, key):
-        """A register by name (any case), COUNTER[i], ECC_COUNT[i] or byte address."""
         register = self.by_name.get(key) or self.by_name_folded.get(key.lower())
         if register:
             return register

@@ -31,7 +31,6 @@ class Host:
     # transfers
 
     def run(self, commands):
-        """Sends commands in batches and returns their replies, each checked for its command byte."""
         replies = []
         for start in range(0, len(commands), BATCH):
             batch = commands[start:start + BATCH]
@@ -233,7 +232,6 @@ class Host:
         return None if status is None else self.register("TRACE_STATUS").decode(status)
 
     def trace_download(self, length=None):
-        """The trace ring up to TRACE_POINTER, oldest record first, or length bytes from the base."""
         if length is not None:
             return self.memory_dump(TRACE_BASE, length)
         status, pointer = [value for _, value in self.read_many(["TRACE_STATUS", "TRACE_POINTER"])]
@@ -246,8 +244,8 @@ class Host:
         return b"".join(self.memory_dump(address, length) for address, length in trace_ranges(fields, pointer))
 
 
+# the stretches of the trace region that hold records, oldest first
 def trace_ranges(fields, pointer):
-    """The stretches of the trace region that hold records, oldest first."""
     if fields["wrapped"]:
         return [(pointer, TRACE_END - pointer), (TRACE_BASE, pointer - TRACE_BASE)]
     return [(TRACE_BASE, pointer - TRACE_BASE)]

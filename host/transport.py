@@ -15,7 +15,6 @@ class TransportError(Exception):
 
 
 class FileTransport:
-    """The FIFO bridge's device node, or a pair of pipes or files."""
 
     recording = False
 
@@ -58,14 +57,12 @@ class FileTransport:
             os.close(self.read_fd)
 
 
+# A script's command stream for the testbench, one 32-bit hex word a line: a
+# command byte (0x100000cc), an operand byte (0x000000bb), a pause of n us once
+# every reply is in (0x01nnnnnn), testbench step n once every reply is in
+# (0x02nnnnnn), and 0xff000000 at the end. Replies are not known yet, so each
+# command is given a reply of zeros.
 class RecordTransport:
-    """Writes the command stream of a script for the testbench's FIFO model.
-
-    Each line of the file is one 32-bit hex word: a command byte (0x100000cc),
-    an operand byte (0x000000bb), a pause of n us after every reply (0x01nnnnnn),
-    a testbench step n after every reply (0x02nnnnnn), and 0xff000000 at the end.
-    Replies are not known yet, so each command gets a reply of zeros.
-    """
 
     recording = True
 
@@ -100,7 +97,6 @@ class RecordTransport:
 
 
 class ReplayTransport:
-    """Serves the reply bytes that the testbench wrote, one hex byte a line."""
 
     recording = False
 

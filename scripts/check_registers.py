@@ -41,7 +41,6 @@ def block_after(text, start_pattern):
 
 
 def case_arms(block):
-    """Each 'A_NAME:' label of a case block with the statements up to the next label."""
     arms = {}
     pieces = re.split(r"^\s*(A_\w+|default)\s*:", block, flags=re.M)
     for label, body in zip(pieces[1::2], pieces[2::2]):
@@ -61,7 +60,6 @@ def slice_mask(expression):
 
 
 def block_condition(text, wire):
-    """The word-address fields that a decode wire of reg_bus.v compares."""
     match = re.search(rf"wire\s+{wire}\s*=\s*([^;]+);", text)
     if not match:
         raise LookupError(f"no decode wire {wire} in reg_bus.v")
@@ -220,7 +218,6 @@ def check_rtl(table, faults):
 # register chapters
 
 def rst_tables(text):
-    """Simple reStructuredText tables as lists of rows of cells, the first row the header."""
     lines = text.splitlines()
     border = re.compile(r"^=+( +=+)+\s*$")
     tables = []
@@ -252,7 +249,7 @@ def rst_tables(text):
 
 
 def expand_port_formula(formula):
-    """'6p+1' or '24+4p+0' or '52' to {index: port or None}."""
+    # 6p+1, 24+4p+0 or 52, to {index: port or None}
     formula = formula.replace(" ", "")
     if "p" not in formula:
         return {int(formula): None}

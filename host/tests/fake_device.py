@@ -4,7 +4,6 @@ import protocol
 
 
 class FakeDevice:
-    """Answers the host protocol from a register file and a word memory."""
 
     def __init__(self, table):
         self.table = table
@@ -83,7 +82,6 @@ class FakeTransport:
 
 
 def replay_commands(path, device):
-    """Plays a recorded command stream into the device as the testbench does, one hex reply byte a line."""
     data = bytearray()
     with open(path) as stream:
         for line in stream:
