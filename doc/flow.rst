@@ -6,27 +6,31 @@ Every result is rebuilt from the repository by make targets. The build folder ho
 Targets
 -------
 
-================= ===================================================================== ==========
-Target            Work                                                                  In CI
-================= ===================================================================== ==========
-``make ci``       the continuous-integration run below                                  yes
-``make lint``     Verilator lint of the whole design on both faces, pin and bank check  yes
-``make unit``     every unit testbench, Icarus on both faces and Verilator on the FPGA  yes
-                  face
-``make sim``      the short top-level test on both faces and the event-log comparison   yes
-``make synth``    Yosys synth_ecp5 of the whole design, cell counts, multiplier and     yes
-                  unit-size checks
-``make pack``     nextpnr-ecp5 packing for the LFE5U-85F-8 CABGA381 with the LPF        yes
-``make mutants``  the planted faults of the mutant table, each of which must be caught  yes
-``make pnr``      full-size place and route on one seed (SEED, default 2)               no
-``make seeds``    place and route on seeds 1 to 4 side by side                          no
-``make directed`` the directed top-level tests and model cases, Icarus, FPGA face       no
-``make model``    the Murphi models of the replay protocol                              no
-``make goodput``  the release goodput run on one seed (SIM_SEED, default 1), and the    no
-                  load tests ``make link-loss-load`` and ``make atomic-load``
-``make release``  seeds, coverage, netlist smoke test, four-state run, model, goodput   no
-                  on seeds 1 and 2, link-loss-load and atomic-load in Verilator
-================= ===================================================================== ==========
+===================== ===================================================================== ==========
+Target                Work                                                                  In CI
+===================== ===================================================================== ==========
+``make ci``           the continuous-integration run below                                  yes
+``make lint``         Verilator lint of the whole design on both faces, pin and bank check, yes
+                      register table check
+``make unit``         every unit testbench, Icarus on both faces and Verilator on the FPGA  yes
+                      face
+``make sim``          the short top-level test on both faces and the event-log comparison   yes
+``make host-unit``    the host program's unit tests                                         yes
+``make host-script``  the host program's bring-up script against the top-level testbench,   yes
+                      Icarus, FPGA face
+``make synth``        Yosys synth_ecp5 of the whole design, cell counts, multiplier and     yes
+                      unit-size checks
+``make pack``         nextpnr-ecp5 packing for the LFE5U-85F-8 CABGA381 with the LPF        yes
+``make mutants``      the planted faults of the mutant table, each of which must be caught  yes
+``make pnr``          full-size place and route on one seed (SEED, default 2)               no
+``make seeds``        place and route on seeds 1 to 4 side by side                          no
+``make directed``     the directed top-level tests and model cases, Icarus, FPGA face       no
+``make model``        the Murphi models of the replay protocol                              no
+``make goodput``      the release goodput run on one seed (SIM_SEED, default 1), and the    no
+                      load tests ``make link-loss-load`` and ``make atomic-load``
+``make release``      seeds, coverage, netlist smoke test, four-state run, model, goodput   no
+                      on seeds 1 and 2, link-loss-load and atomic-load in Verilator
+===================== ===================================================================== ==========
 
 ``make sdram-hold`` runs the top-level test ``sdram_hold`` with its 100 ms SDRAM reset in Verilator, outside CI and outside ``make release``. It takes about 56 minutes with the build on a loaded machine, so its simulator limit is 14,400 s (``SIM_TIMEOUT``). ``flow/sim.sh`` builds with ``VERILATOR_JOBS`` Verilator threads, 4 unless set.
 
@@ -40,7 +44,9 @@ Job          Budget (s) Content
 ============ ========== ===============================================================
 synth        1200       synthesis of the whole design
 pack         300        packing into device cells with every pin placed
-lint         300        lint and pin check
+lint         300        lint, pin check and register table check
+host-unit    120        unit tests of the host program
+host-script  900        the host program's bring-up script in the top-level test host_script, FPGA face, Icarus
 unit         900        unit testbenches
 sim-fpga     1200       top-level smoke test, FPGA face, Icarus
 sim-asic     1200       top-level smoke test, ASIC face, Icarus

@@ -14,6 +14,7 @@ The pre-silicon FPGA prototype image of a RoCE v2 responder read and atomic serv
    floorplan
    memory
    trace
+   bringup
    flow
    verification
    design_review

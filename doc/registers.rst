@@ -90,7 +90,7 @@ Address    Name            Access Reset        Meaning
                                                i from 0 to 7
 ========== =============== ====== ============ =============================================================
 
-The fields of the trace registers are given in the trace capture chapter.
+The fields of the trace registers are given in the trace capture chapter. The host program reads this map, with a name for every counter and ECC count, from ``host/registers.tsv``, and the lint check ``scripts/check_registers.py`` compares that table with the register decode of the RTL and with the register, counter and ECC tables of this manual (bring-up chapter).
 
 MDIO
 ----

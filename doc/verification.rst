@@ -110,6 +110,8 @@ File                            Content
 ``tb/models/usb_fifo_model.v``  synchronous 245 FIFO bridge with the host-side tasks
 ``tb/top/phy_model_tb.v``       self-test of the PHY model against a MAC-side frame checker
 ``tb/top/usb_model_tb.v``       self-test of the FIFO model against a loopback command parser
+``tests/cases/host_bringup.*``  bring-up script of the host program for ``host_script``, with its
+                                port, MR and QP description and its 256-byte memory file
 ``tb/top/monitor_tb.v``         self-test of the core monitor on a synthetic pipeline
 ``tb/top/run.sh``               build and run on either simulator and face
 ``scripts/compare_events.py``   comparison of two core event logs
@@ -131,7 +133,7 @@ Port     Drift      Receive clock period
 
 A link loss either clears the in-band link bit or stops the receive clock, and cuts a frame in progress. Frames queued toward a dead link are lost. Drops and duplicates can be injected in either direction, at random with a rate per 65,536 frames (xorshift32 seeded per port, so both simulators draw the same sequence) or on the next frame.
 
-The FIFO model drives CLKOUT at 60 MHz and changes RXF#, TXE# and data 5 ns after the rising edge. It takes RD#, WR#, OE# and the design's data at the falling edge and acts on them at the next rising edge, so a byte moves exactly when its strobe and flag were both low at that edge. RD# without OE# asserted one clock ahead, a write while the bus is not driven by the design and an unknown strobe are errors. RXF# and TXE# can be withheld at random per clock. Every command is matched with its reply, a reply that is not the command's own byte (or 0xEE for an unknown command) is an error, and a reply that takes more than 60,000 clocks ends the wait with an error.
+The FIFO model drives CLKOUT at 60 MHz and changes RXF#, TXE# and data 5 ns after the rising edge. It takes RD#, WR#, OE# and the design's data at the falling edge and acts on them at the next rising edge, so a byte moves exactly when its strobe and flag were both low at that edge. RD# without OE# asserted one clock ahead, a write while the bus is not driven by the design and an unknown strobe are errors. RXF# and TXE# can be withheld at random per clock. Every command is matched with its reply, a reply that is not the command's own byte (or 0xEE for an unknown command) is an error, and a reply that takes more than 60,000 clocks ends the wait with an error. While a test sets its reply log, the model also writes every reply byte that it takes to a file, one hex byte a line.
 
 The two SDRAM models are instances of ``tb/models/sdram_model.v`` with DEVICE 0 and 1 and a power-up wait of 1 µs to match the short initialization.
 
@@ -326,6 +328,9 @@ Test                   Content
                        PSN 1 rewinds the cursor onto entry 0 and a new read takes entry 0's slot. After the release
                        the new read's response is lost, and its retry must be answered without a NAK
 ``case``               replay of ``+case=FILE`` from ``tests/cases``
+``host_script``        the host program's bring-up script ``tests/cases/host_bringup.script`` (below), replayed
+                       through the FIFO model, with four reads of two packets on each of QPs 0 to 3 as its
+                       testbench step 1 (CI)
 ====================== ===========================================================================================
 
 The unit testbench ``tb/unit/ring_aging_tb.v`` drives ring_aging alone with the 1 µs tick held or running every cycle and the port counts preloaded. It checks the states after answers, allocations, duplicates and rearms, marks below and at the timeout, the aging event and counters, the disable, a stopped port, the largest timeout with stamps and counts across the 16-bit wrap, a count running through the timeout, and a stamp word written with a double error and its ECC count (A5 and part of A3). It also presents a duplicate, an allocation and a turn's answer of an entry in each cycle of the sweep's visit of that entry, when the visit would mark it, and checks that no mark is left (A10). A turn's answer in the cycle before the command that reallocates its slot must leave the new entry IDLE, and an aged slot that is reallocated must lose its mark. It runs in ``make unit`` and so in CI.
@@ -353,7 +358,16 @@ Plusarg                      Meaning
 ``+trace_qp=N``              print every request and response of one QP
 ``+verbose``                 print timeouts and host commands
 ``+break=NAME``              break one check on purpose, see below
+``+host_commands=FILE``      command stream of ``host_script`` (default ``host_commands.hex``)
+``+host_replies=FILE``       reply bytes written by ``host_script`` (default ``host_replies.hex``)
 ============================ =================================================================================
+
+Host program
+~~~~~~~~~~~~
+
+``host_script`` runs the host program against the simulation. ``tb/top/run.sh`` first has the program write the command stream of ``tests/cases/host_bringup.script`` (``arouca.py script FILE --commands``), the test replays it through the FIFO model with every reply byte logged, and the program then runs the script again against the logged bytes (``--replies``). It fails on a reply whose command byte or status is wrong, on a reply file that is short, has bytes left over or holds an unknown byte, and on every expectation of the script that does not hold. The script resets every domain, reads the PLL locks, the links and the refresh count, writes PHY_RESET and an MDIO frame, sets up four ports, two MRs and four QPs, arms a trace capture of 32 events, lets the testbench send 16 reads, checks the trace state, TRACE_POINTER and the counters, downloads the trace stripe, and loads and dumps 256 bytes of host memory. The testbench step checks that every read completes, and every response is scored as in every other test. ``make host-script`` runs it in Icarus on the FPGA face.
+
+``make host-unit`` runs the program's unit tests (``host/tests``, Python unittest) against a model of the host port in Python: the command and reply encoding, the byte order of the memory window, the register table lookups and fields, the description format and its errors, the register writes of a set-up, trace arming and download, the script mode's command stream, and its failure on a reply file with a wrong status, a wrong value, missing bytes or an unknown byte. ``make lint`` runs ``scripts/check_registers.py``, which compares the register table with the register decode of ``rtl/core/reg_bus.v``, the counter groups of ``rtl/core/engine_core.v`` and every register, counter and ECC table of the reference manual, and runs it again on ``tests/cases/registers_moved.tsv``, which must fail on MR_LENGTH.
 
 Reset tests
 ~~~~~~~~~~~
@@ -500,6 +514,10 @@ time-out restart at a resend         the requester without the restart and a 40 
 crossing reopening after a reset     a limit of 160 ns without the flushed words      ``failed 11 times: crossing open within 8 core cycles of the later release`` in
                                                                                       ``short_resets``
 FIFO reply check                     ``+break_reply`` in the FIFO self-test           ``103 passed, 1 failed``
+register table against RTL and       ``tests/cases/registers_moved.tsv`` (MR_LENGTH   ``table: MR_LENGTH at 0x0320: the RTL decodes no register there`` and
+chapters (``make lint``, every run)  moved to 0x0320)                                 ``check_registers: tests/cases/registers_moved.tsv fails as expected (4 faults)``
+host script replies                  an expectation of 0x4e000031 for PORT_MAC_LO[3]  ``FAIL tests/cases/host_bringup.script:28: PORT_MAC_LO[3] = 0x524e0031, expected
+                                                                                      0x4e000031`` and ``497 passed, 1 failed``
 atomic start limit (atomic_load)     executor start gap halved in a scratch copy      ``atomics port 3: 484 completed in 400 us, 1.210 million a second``
                                      of atomic_exec.v (Icarus)                        and ``FAIL 932020974: atomics within the executor's start limit``
 shared word history (atomic_load)    ``+break=shared`` (history started at 1)         ``history stops at 1 with 0 of 160 atomics placed, 0 changing it``,
