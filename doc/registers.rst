@@ -85,7 +85,7 @@ Address    Name            Access Reset        Meaning
 0x0620     TRACE_STATUS    RO     0x8          trace state, flags and drop total
 0x0624     TRACE_POINTER   RO     0x7000000    host address of the next trace stripe
 0x0700     AGING_TIMEOUT   RW     0            [14:0] ring-entry aging timeout in 64 µs ticks of the QP's port, 0 off
-0x0800+4i  COUNTER[i]      RO     0            event counters, i from 0 to 95
+0x0800+4i  COUNTER[i]      RO     0            event counters, i from 0 to 96
 0x0A00+4i  ECC_COUNT[i]    RO     0            [15:0] corrected, [31:16] uncorrectable errors of memory kind i,
                                                i from 0 to 7
 ========== =============== ====== ============ =============================================================
