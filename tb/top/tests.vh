@@ -2592,6 +2592,372 @@
 `endif
 
 `ifndef NETLIST
+    // host window writes against atomics, the trace region and core resets
+    reg        window_probe = 1'b0;
+    reg [26:0] window_word = 27'd0;
+    integer    window_overlaps = 0;
+    integer    trace_region_writes = 0;
+    integer    target_grants = 0;
+    realtime   target_granted_at = 0.0;
+
+    function atomic_holds(input [23:0] word);
+        integer s;
+        begin
+            atomic_holds = 1'b0;
+            for (s = 0; s < 4; s = s + 1)
+                if (dut.u_core.u_exec.op_valid[s] && dut.u_core.u_exec.op_addr[s] == word &&
+                    (dut.u_core.u_exec.op_state[s] == 3'd2 || dut.u_core.u_exec.op_state[s] == 3'd3 ||
+                     dut.u_core.u_exec.op_state[s] == 3'd4))
+                    atomic_holds = 1'b1;
+        end
+    endfunction
+
+    always @(posedge core_port_clk)
+        if (core_running) begin
+            if (window_probe && dut.u_mem.front.host_held && dut.u_mem.front.hreq_write_q &&
+                dut.u_mem.front.hreq_addr_q[26:3] == window_word[26:3] && atomic_holds(window_word[26:3]))
+                window_overlaps = window_overlaps + 1;
+            if (dut.u_mem.front.grant[2] && dut.u_mem.front.hreq_write_q) begin
+                if (dut.u_mem.front.hreq_addr_q[26:24] == 3'b111)
+                    trace_region_writes = trace_region_writes + 1;
+                if (dut.u_mem.front.hreq_addr_q == window_word) begin
+                    target_grants = target_grants + 1;
+                    target_granted_at = $realtime;
+                end
+            end
+        end
+
+    // a host write held at the core side of its crossing and let go at every cycle
+    // from the atomic's command reaching the executor to after the atomic's write
+    task test_host_write_atomic;
+        integer q;
+        integer delay;
+        integer id;
+        integer host_first;
+        integer atomic_first;
+        integer overlapped;
+        reg [26:0] word;
+        reg [26:0] address;
+        reg [63:0] start;
+        reg [63:0] merged;
+        reg [63:0] original;
+        reg [63:0] final_value;
+        reg [63:0] added;
+        reg [63:0] sum;
+        reg [31:0] value;
+        reg [7:0]  status;
+        begin
+            q = 1;
+            qp_traffic(q, MODE_ATOMIC, 8, 8, 8, 24'h000010);
+            configure_all(q, 1, 1);
+            host_wait_links(4'h2);
+            qp_passive[q] = 1'b1;
+            qp_posts[q] = 0;
+            qp_start(q, qp_npsn[q]);
+            word = phys_of(atomic_va_of(q));
+            added = 64'h0000_0001_0000_0001;
+            host_first = 0;
+            atomic_first = 0;
+            overlapped = 0;
+
+            for (delay = 0; delay < 64; delay = delay + 1) begin
+                address = word + 4 * (delay % 2);
+                start = device_dword(word);
+                value = 32'hA000_0000 + (delay << 16);
+                window_word = address;
+                window_overlaps = 0;
+                window_probe = 1'b1;
+
+                // the write waits at the core side of the crossing
+                force dut.u_host.mem_in_valid = 1'b0;
+                host_call(HOST_MEM_POST, address, value);
+                id = host_result;
+                wait (dut.u_host.u_mem_request.out_valid === 1'b1);
+
+                script_request(q, `KIND_FETCH_ADD, atomic_va_of(q), 8, ATOMIC_RKEY, added, 64'd0, 8'h00, 1'b1);
+                @(posedge core_port_clk);
+                while (!dut.u_core.u_exec.atm_valid)
+                    @(posedge core_port_clk);
+                repeat (delay) @(posedge core_port_clk);
+                release dut.u_host.mem_in_valid;
+
+                host_sync;
+                status = u_usb.reply_status[id % 256];
+                wait_idle(q, 20000);
+                window_probe = 1'b0;
+                original = rq_result[slot_of(q, qp_next[q] - 1)];
+                final_value = device_dword(word);
+                merged = (delay % 2) ? {value, start[31:0]} : {start[63:32], value};
+                sum = start + added;
+
+                check(status == 8'h00, "host window write status");
+                check(qp_next[q] == qp_first[q], "atomic acknowledged");
+                if (original == merged && final_value == merged + added) begin
+                    host_first = host_first + 1;
+                end else if (original == start &&
+                             final_value == ((delay % 2) ? {value, sum[31:0]} : {sum[63:32], value})) begin
+                    atomic_first = atomic_first + 1;
+                end else begin
+                    fail("host window write and atomic on one word both take effect");
+                    if (fail_prints <= 40)
+                        $display("  delay %0d: word %h, atomic returned %h, word now %h, host wrote %h at %h",
+                                 delay, start, original, final_value, value, address);
+                end
+                if (window_overlaps > 0)
+                    overlapped = overlapped + 1;
+                if (!quiet)
+                    $display("delay %0d: atomic returned %h, word %h, %0d cycles held beside the atomic", delay,
+                             original, final_value, window_overlaps);
+            end
+            $display("host writes against an atomic: %0d ordered first, %0d after it, %0d met it in the bridge",
+                     host_first, atomic_first, overlapped);
+            check(overlapped >= 8, "host writes reach the bridge while the atomic holds the word");
+            check(host_first > 0 && atomic_first > 0, "both orders seen");
+            ref_write_dword(word, device_dword(word));
+            drain(50000);
+        end
+    endtask
+
+    // host window writes into the trace region during a capture
+    task test_host_write_trace;
+        integer q;
+        integer n;
+        integer waited;
+        integer records;
+        integer markers;
+        integer gap_total;
+        reg [31:0] status;
+        reg [31:0] pointer;
+        reg [31:0] value;
+        reg [7:0]  reply;
+        reg [26:0] address;
+        reg [26:0] target [0:5];
+        reg [31:0] previous [0:5];
+        reg [127:0] record;
+        begin
+            for (q = 0; q < 8; q = q + 1)
+                qp_traffic(q, MODE_READ, 0, 0, 4, 24'h000100 + q * 24'h010000);
+            timeout_ns = answer_bound_ns(2, 0);
+            configure_all(0, 8, 1);
+            host_wait_links(4'hF);
+            reg_write(REG_TRACE_MASK_HEADER, 32'hFFFF_FFFF);
+            reg_write(REG_TRACE_MASK_RING, 32'hFFFF_FFFF);
+            reg_write(REG_TRACE_MASK_SCHEDULER, 32'hFFFF_FFFF);
+            reg_write(REG_TRACE_CONTROL, 32'h0);
+            reg_write(REG_TRACE_CONTROL, 32'h3);
+            start_qps(0, 8);
+            run_for(40000);
+
+            // records already spilled, the next stripe, a later one and the top word
+            reg_read(REG_TRACE_POINTER, pointer);
+            check(pointer[26:0] > 27'h700_0200, "stripes spilled before the writes");
+            target[0] = 27'h700_0000;
+            target[1] = pointer[26:0] - 27'h210;
+            target[2] = pointer[26:0];
+            target[3] = pointer[26:0] + 27'h400;
+            target[4] = 27'h7FF_FFFC;
+            target[5] = 27'h6FF_FFFC;
+            for (n = 0; n < 6; n = n + 1) begin
+                previous[n] = device_read(target[n]);
+                host_call(HOST_MEM_WRITE, target[n], 32'h7EC0_0000 + n);
+                reply = host_status;
+                if (n < 5) begin
+                    check(reply == 8'h01, "host window write into the trace region refused");
+                    if (n < 2)
+                        check(device_read(target[n]) == previous[n], "trace record kept");
+                end else begin
+                    check(reply == 8'h00 && device_read(target[n]) == 32'h7EC0_0005,
+                          "host window write below the trace region");
+                    ref_write_word(target[n], 32'h7EC0_0005);
+                end
+                if (!quiet || (n < 5 && reply != 8'h01))
+                    $display("write to %h: status %h, word %h before, %h after", target[n], reply, previous[n],
+                             device_read(target[n]));
+            end
+            host_call(HOST_MEM_READ, target[0], 0);
+            check(host_status == 8'h00 && host_result == device_read(target[0]), "trace region read");
+
+            drain(100000);
+            reg_write(REG_TRACE_CONTROL, 32'h0);
+            waited = 0;
+            status = 32'd0;
+            while (!status[3] && waited < 2000) begin
+                reg_read(REG_TRACE_STATUS, status);
+                waited = waited + 1;
+            end
+            check(status[3], "trace drained after the capture");
+            check(!status[4], "trace ring not wrapped");
+            reg_read(REG_TRACE_POINTER, pointer);
+            check(pointer[26:0] > target[3], "later stripes written over the refused addresses");
+
+            // the ring holds records only, none of the host's words
+            records = 0;
+            markers = 0;
+            gap_total = 0;
+            address = 27'h700_0000;
+            while (address != pointer[26:0] && records + markers < 1048576) begin
+                record = {device_read(address + 12), device_read(address + 8), device_read(address + 4),
+                          device_read(address)};
+                for (n = 0; n < 5; n = n + 1)
+                    if (address == {target[n][26:4], 4'd0} &&
+                        record[32 * target[n][3:2] +: 32] == 32'h7EC0_0000 + n)
+                        fail("host word in the trace ring");
+                if (record[89:88] === 2'd3 && record[87:80] === 8'd0) begin
+                    markers = markers + 1;
+                    gap_total = gap_total + record[47:0];
+                end else if (!(record[89:88] === 2'd3 && record[87:80] === 8'd1)) begin
+                    records = records + 1;
+                end
+                address = address + 16;
+            end
+            $display("%0d host writes granted into the trace region, %0d records, %0d gap markers counting %0d, %0d taken",
+                     trace_region_writes, records, markers, gap_total, trace_taken);
+            check(trace_region_writes == 0, "no host write granted into the trace region");
+            check(records + gap_total == trace_taken, "every record taken is read back or counted dropped");
+        end
+    endtask
+
+    // a memory write with a core reset at points along its path; points as for
+    // write_across_reset, with 2 at the bridge, 3 taken by the bridge, 4 granted,
+    // 5 acknowledged and 6 the result at the host port, 7 and 8 a reset released as
+    // the write is decoded or presented
+    task memory_write_across_reset(input integer point, input integer delay, input integer width,
+                                   output [7:0] status, output stored);
+        integer grants_before;
+        reg [26:0] address;
+        reg [31:0] old_value;
+        reg [31:0] written;
+        reg [31:0] value;
+        reg [31:0] read_value;
+        reg [7:0]  read_status;
+        begin
+            address = READ_PHYS + 27'h009_0000 + 4 * (point * 16 + delay);
+            old_value = device_read(address);
+            written = 32'h3E00_0000 + point * 256 + delay * 16 + width;
+            window_word = address;
+            grants_before = target_grants;
+            target_granted_at = 0.0;
+            fork
+                begin
+                    host_call(HOST_MEM_WRITE, address, written);
+                    status = host_status;
+                end
+                begin
+                    case (point)
+                        0: wait_host_state(4'd2);
+                        1: begin
+                            @(posedge host_port_clk);
+                            while (!dut.u_host.u_command.issue)
+                                @(posedge host_port_clk);
+                        end
+                        2: begin
+                            @(posedge core_port_clk);
+                            while (!dut.u_host.mw_valid)
+                                @(posedge core_port_clk);
+                        end
+                        3: begin
+                            @(posedge core_port_clk);
+                            while (!(dut.u_host.mw_valid && dut.u_host.mw_ready))
+                                @(posedge core_port_clk);
+                        end
+                        4: begin
+                            @(posedge core_port_clk);
+                            while (!dut.u_mem.front.grant[2])
+                                @(posedge core_port_clk);
+                        end
+                        5: begin
+                            @(posedge core_port_clk);
+                            while (!dut.u_host.mw_rsp_valid)
+                                @(posedge core_port_clk);
+                        end
+                        6: begin
+                            @(posedge host_port_clk);
+                            while (!dut.u_host.mem_done)
+                                @(posedge host_port_clk);
+                        end
+                        default: wait_host_state(4'd1);
+                    endcase
+                    if (point >= 7) begin
+                        @(negedge core_port_clk);
+                        force dut.u_clock_reset.soft_reset = 8'h01;
+                        wait_host_state(point == 7 ? 4'd2 : 4'd3);
+                        repeat (delay) @(negedge core_port_clk);
+                        @(negedge core_port_clk);
+                        release dut.u_clock_reset.soft_reset;
+                    end else begin
+                        repeat (delay) @(posedge core_port_clk);
+                        core_reset_force(width);
+                    end
+                end
+            join
+            wait (core_running === 1'b1);
+            #3000;
+            value = device_read(address);
+            host_call(HOST_MEM_READ, address, 0);
+            read_value = host_result;
+            read_status = host_status;
+
+            check(status == 8'h00 || status == 8'h01, "memory write reply status");
+            check(target_grants - grants_before <= 1, "memory write issued at most once");
+            check(status != 8'h00 || value == written, "memory write reported done is in memory");
+            check(value == written || value == old_value, "word holds the old or the written value");
+            check(target_grants == grants_before || target_granted_at < core_released_at || status == 8'h00,
+                  "memory write issued after the reset completes");
+            check(read_status == 8'h00 && read_value == value, "host window read after the reset");
+            if (target_grants - grants_before > 1 || (status == 8'h00 && value != written) ||
+                (value != written && value != old_value))
+                if (fail_prints <= 40)
+                    $display("  point %0d delay %0d width %0d: status %h, issued %0d times, word %h, written %h, before %h",
+                             point, delay, width, status, target_grants - grants_before, value, written, old_value);
+            if (!quiet)
+                $display("memory write across reset: point %0d delay %0d width %0d status %h issued %0d word %h",
+                         point, delay, width, status, target_grants - grants_before, value);
+            ref_write_word(address, value);
+            stored = value == written;
+        end
+    endtask
+
+    task test_host_write_reset;
+        integer point;
+        integer delay;
+        integer done;
+        integer cut;
+        integer written;
+        reg [7:0] status;
+        reg       stored;
+        begin
+            done = 0;
+            cut = 0;
+            written = 0;
+            for (point = 0; point < 9; point = point + 1)
+                for (delay = 0; delay < 8; delay = delay + ((point >= 7) ? 1 : 3)) begin
+                    memory_write_across_reset(point, delay, 1 + (delay % 4) * 3, status, stored);
+                    if (status == 8'h00)
+                        done = done + 1;
+                    else
+                        cut = cut + 1;
+                    if (status != 8'h00 && stored)
+                        written = written + 1;
+                end
+            $display("memory writes across a core reset: %0d done, %0d cut off (%0d of them in memory)", done, cut,
+                     written);
+            check(done > 0 && cut > 0, "both reply kinds seen");
+
+            // the core still serves traffic after the resets
+            for (point = 0; point < 4; point = point + 1)
+                qp_traffic(point, MODE_MIX, 0, 2048, 3, 24'h000030 + point * 24'h100000);
+            configure_all(0, 4, 1);
+            host_wait_links(4'hF);
+            start_qps(0, 4);
+            expect_progress(30000, 4'hF, "traffic after the write resets");
+            drain(100000);
+            host_write(READ_PHYS + 27'h009_1000, 32'h1234_5678);
+            host_check(READ_PHYS + 27'h009_1000);
+        end
+    endtask
+`endif
+
+`ifndef NETLIST
     // ring-entry aging
     localparam REG_AGING_TIMEOUT    = 16'h0700;
     localparam COUNTER_DUP_MISS     = 56;
@@ -3081,6 +3447,9 @@
         else if (test_name == "gates") test_gates;
         else if (test_name == "write_reset") test_write_reset;
         else if (test_name == "trace_reset") test_trace_reset;
+        else if (test_name == "host_write_atomic") test_host_write_atomic;
+        else if (test_name == "host_write_trace") test_host_write_trace;
+        else if (test_name == "host_write_reset") test_host_write_reset;
 `endif
 `ifndef NETLIST
         else if (test_name == "case") begin
