@@ -40,7 +40,7 @@ An atomic access is one burst. A read returns the half of the beat selected by a
 Core side
 ---------
 
-Each port of the front end takes a request into a register of its own, so no port's ready depends on another port or on the crossings. A port is ready when its register is empty and both domains are out of reset, so a port takes at most one request every second cycle. Each core cycle the front end grants at most one held request, round-robin among the fetch, atomic, host and trace registers. A request is granted only when its device's command crossing and pending queue both have room, and a write also needs room in the write-data crossing. A request still held when the SDRAM domain resets is granted into the pending queue without a command and completes as failed, as the entries already queued do (see below). While a trace stripe's 32 beats are still arriving, no atomic or host write to that device is granted, because write data must reach the controller in command order.
+Each port of the front end takes a request into a register of its own, so no port's ready depends on another port or on the crossings. A port is ready when its register is empty and both domains are out of reset, so a port takes at most one request every second cycle. Each core cycle the front end grants at most one held request, round-robin among the fetch, atomic, host and trace registers. A request is granted only when its device's command crossing and pending queue both have room, and a write also needs room in the write-data crossing. A request still held when the SDRAM domain resets is granted into the pending queue without a command and completes as failed, as the entries already queued do (see below). While a trace stripe's 32 beats are still arriving, no atomic or host write to that device is granted, because write data must reach the controller in command order. A host write to an 8-byte word that the atomic executor holds is not granted either. The executor reports each operation that has issued its read request and not yet had its write acknowledged (hold_valid, hold_addr), and a host write to one of those words waits until the operation leaves that state, so the atomic's write never overwrites it. The compare against the held request is registered, so every host request waits one cycle more before it can be granted. An operation holds its word from the cycle after its read request is loaded, and the atomic register takes that request a cycle later at the earliest, so a host write granted on the compare of the cycle before still reaches the device ahead of the atomic's read.
 
 Every command leaves an entry in its device's pending queue: the kind, the tag, the last beat number and the lane. The controller completes commands in order, one return entry per read burst and one acknowledge per write command, so each device's queue head names what the next return entry belongs to. The return merge takes one entry a cycle from the two heads, alternating when both are ready, and registers it onto ret_*, arsp_*, hrsp_* or tack_*. Returns are in order per device, and the two devices interleave freely. A trace acknowledge carries the device and the failed flag, and no data.
 
@@ -220,7 +220,7 @@ The unit testbench places two device models behind the I/O cells of the top leve
 - return order per device, tags and beat numbers,
 - the stripe read rate, at least 700 MB/s,
 - atomic reads and writes, with the device holding the data when a write is answered,
-- host-window reads and writes and trace stripes,
+- host-window reads and writes and trace stripes, and a host write to a word that an atomic holds, which must wait until the hold ends while a read of that word and a write beside it go ahead,
 - SDRAM resets at seven points of a pair of stripe reads and six points of an atomic write, with a fetch presented in the first cycle after each reset,
 - core reset pulses of 3 to 60 ns during stripe reads, with a fetch in the first cycle after each,
 - the quiesce handshake and a long SDRAM reset,
@@ -236,4 +236,4 @@ Verilator, reset held 100 ms with quiesce    15 passed, 0 failed
 Verilator, reset held 70 ms without quiesce  retention error from both models, as expected
 ============================================ ========================================
 
-The long reset is held 2 ms by default, which checks self-refresh through the reset but not retention. With ``+hold_us=100000`` the reset is held 100 ms, beyond the 64 ms retention. That run takes about four minutes in Verilator and is not part of the default run. Every check can be made to fail with ``+break=<case>``, which spoils one input (a corrupted device word, a lost acknowledge path, a clock phase of zero and so on).
+The long reset is held 2 ms by default, which checks self-refresh through the reset but not retention. With ``+hold_us=100000`` the reset is held 100 ms, beyond the 64 ms retention. That run takes about four minutes in Verilator and is not part of the default run. Every check can be made to fail with ``+break=<case>``, which spoils one input (a corrupted device word, a lost acknowledge path, a clock phase of zero, a hold on the wrong word and so on).

@@ -31,6 +31,9 @@ module atomic_exec #(
     input  wire [63:0]            mrsp_data,
     input  wire                   mrsp_error,
 
+    output wire [3:0]             hold_valid,
+    output wire [4*24-1:0]        hold_addr,
+
     output wire [32*4-1:0]        counters,
     output wire [31:0]            ecc_count
 );
@@ -125,6 +128,17 @@ module atomic_exec #(
         for (scan = 0; scan < 4; scan = scan + 1)
             mem_done[scan] = op_valid[scan] && (op_state[scan] == OP_DONE || op_state[scan] == OP_REPORT);
     end
+
+    // words held from the read request to the write acknowledge, for the
+    // host window in the memory bridge
+    genvar h;
+    generate
+        for (h = 0; h < 4; h = h + 1) begin : hold_view
+            assign hold_valid[h]         = op_valid[h] && (op_state[h] == OP_RWAIT || op_state[h] == OP_WRITE ||
+                                                           op_state[h] == OP_WWAIT);
+            assign hold_addr[24*h +: 24] = op_addr[h];
+        end
+    endgenerate
 
     // insertion
     reg        free_found;

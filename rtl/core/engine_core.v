@@ -42,6 +42,8 @@ module engine_core #(
     input  wire [3:0]            arsp_tag,
     input  wire [63:0]           arsp_data,
     input  wire                  arsp_error,
+    output wire [3:0]            atomic_hold,
+    output wire [4*24-1:0]       atomic_hold_addr,
 
     output wire                  treq_valid,
     input  wire                  treq_ready,
@@ -352,6 +354,7 @@ module engine_core #(
         .mreq_valid(areq_valid), .mreq_ready(areq_ready), .mreq_write(areq_write),
         .mreq_addr(areq_addr), .mreq_data(areq_data), .mreq_tag(areq_tag),
         .mrsp_valid(arsp_valid), .mrsp_tag(arsp_tag), .mrsp_data(arsp_data), .mrsp_error(arsp_error),
+        .hold_valid(atomic_hold), .hold_addr(atomic_hold_addr),
         .counters(exec_counters), .ecc_count(exec_ecc)
     );
 

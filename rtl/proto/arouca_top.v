@@ -124,6 +124,8 @@ module arouca_top #(
     wire [3:0]          arsp_tag;
     wire [63:0]         arsp_data;
     wire                arsp_error;
+    wire [3:0]          atomic_hold;
+    wire [4*24-1:0]     atomic_hold_addr;
     wire                treq_valid;
     wire                treq_ready;
     wire [26:0]         treq_addr;
@@ -180,6 +182,7 @@ module arouca_top #(
         .areq_valid(areq_valid), .areq_ready(areq_ready), .areq_write(areq_write), .areq_addr(areq_addr),
         .areq_data(areq_data), .areq_tag(areq_tag),
         .arsp_valid(arsp_valid), .arsp_tag(arsp_tag), .arsp_data(arsp_data), .arsp_error(arsp_error),
+        .atomic_hold(atomic_hold), .atomic_hold_addr(atomic_hold_addr),
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),
         .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data),
         .tack_valid(tack_valid), .tack_device(tack_device), .tack_error(tack_error),
@@ -226,6 +229,7 @@ module arouca_top #(
         .areq_valid(areq_valid), .areq_ready(areq_ready), .areq_write(areq_write), .areq_addr(areq_addr),
         .areq_data(areq_data), .areq_tag(areq_tag),
         .arsp_valid(arsp_valid), .arsp_tag(arsp_tag), .arsp_data(arsp_data), .arsp_error(arsp_error),
+        .atomic_hold(atomic_hold), .atomic_hold_addr(atomic_hold_addr),
         .hreq_valid(hreq_valid), .hreq_ready(hreq_ready), .hreq_write(hreq_write), .hreq_addr(hreq_addr),
         .hreq_data(hreq_data), .hrsp_valid(hrsp_valid), .hrsp_data(hrsp_data), .hrsp_error(hrsp_error),
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),

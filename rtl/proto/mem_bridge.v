@@ -33,6 +33,8 @@ module mem_bridge #(
     output wire [3:0]           arsp_tag,
     output wire [63:0]          arsp_data,
     output wire                 arsp_error,
+    input  wire [3:0]           atomic_hold,
+    input  wire [4*24-1:0]      atomic_hold_addr,
 
     input  wire                 hreq_valid,
     output wire                 hreq_ready,
@@ -114,6 +116,7 @@ module mem_bridge #(
         .areq_valid(areq_valid), .areq_ready(areq_ready), .areq_write(areq_write), .areq_addr(areq_addr),
         .areq_data(areq_data), .areq_tag(areq_tag),
         .arsp_valid(arsp_valid), .arsp_tag(arsp_tag), .arsp_data(arsp_data), .arsp_error(arsp_error),
+        .atomic_hold(atomic_hold), .atomic_hold_addr(atomic_hold_addr),
         .hreq_valid(hreq_valid), .hreq_ready(hreq_ready), .hreq_write(hreq_write), .hreq_addr(hreq_addr),
         .hreq_data(hreq_data),
         .hrsp_valid(hrsp_valid), .hrsp_data(hrsp_data), .hrsp_error(hrsp_error),

@@ -26,6 +26,8 @@ module membridge_core (
     output reg  [3:0]           arsp_tag,
     output reg  [63:0]          arsp_data,
     output reg                  arsp_error,
+    input  wire [3:0]           atomic_hold,
+    input  wire [4*24-1:0]      atomic_hold_addr,
 
     input  wire                 hreq_valid,
     output wire                 hreq_ready,
@@ -102,6 +104,14 @@ module membridge_core (
 
     wire [3:0] grant_w;
 
+    // a host write to an 8-byte word that an atomic holds waits for the atomic's
+    // write acknowledge. The compare is registered to keep it off the grant path.
+    // A hold starts a cycle before the atomic register can take its read, so a
+    // host write let go on the stale compare is still granted ahead of that read.
+    reg        host_clear;
+    reg  [3:0] host_meets;
+    integer    slot;
+
     // open from the first edge after the core reset, a register so that the
     // reset network is not used as data
     reg open;
@@ -117,6 +127,7 @@ module membridge_core (
             fetch_held  <= 1'b0;
             atomic_held <= 1'b0;
             host_held   <= 1'b0;
+            host_clear  <= 1'b0;
             trace_held  <= 1'b0;
         end else begin
             open <= sdram_live | open;
@@ -135,6 +146,8 @@ module membridge_core (
                 host_held <= 1'b1;
             else if (grant_w[2])
                 host_held <= 1'b0;
+
+            host_clear <= host_held && !grant_w[2] && !(hreq_write_q && |host_meets);
 
             if (treq_valid && treq_ready)
                 trace_held <= 1'b1;
@@ -163,6 +176,10 @@ module membridge_core (
             treq_addr_q <= treq_addr;
     end
 
+    always @(*)
+        for (slot = 0; slot < 4; slot = slot + 1)
+            host_meets[slot] = atomic_hold[slot] && atomic_hold_addr[24*slot +: 24] == hreq_addr_q[26:3];
+
     // client eligibility
     wire fetch_device  = fetch_addr_q[9];
     wire atomic_device = areq_addr_q[9];
@@ -174,7 +191,7 @@ module membridge_core (
                      && (!sdram_live || (cmd_ready[atomic_device]
                                          && (!areq_write_q || (wdata_ready[atomic_device]
                                              && !(trace_active && trace_device == atomic_device)))));
-    wire host_ok   = host_held && queue_room[host_device]
+    wire host_ok   = host_clear && queue_room[host_device]
                      && (!sdram_live || (cmd_ready[host_device]
                                          && (!hreq_write_q || (wdata_ready[host_device]
                                              && !(trace_active && trace_device == host_device)))));

@@ -40,6 +40,8 @@ module mem_bridge_tb;
     reg                 hreq_write = 1'b0;
     reg  [26:0]         hreq_addr = 27'd0;
     reg  [31:0]         hreq_data = 32'd0;
+    reg  [3:0]          atomic_hold = 4'd0;
+    reg  [4*24-1:0]     atomic_hold_addr = {4*24{1'b0}};
     reg                 treq_valid = 1'b0;
     reg  [26:0]         treq_addr = 27'd0;
     reg                 twd_valid = 1'b0;
@@ -87,6 +89,7 @@ module mem_bridge_tb;
         .areq_valid(areq_valid), .areq_ready(areq_ready), .areq_write(areq_write), .areq_addr(areq_addr),
         .areq_data(areq_data), .areq_tag(areq_tag),
         .arsp_valid(arsp_valid), .arsp_tag(arsp_tag), .arsp_data(arsp_data), .arsp_error(arsp_error),
+        .atomic_hold(atomic_hold), .atomic_hold_addr(atomic_hold_addr),
         .hreq_valid(hreq_valid), .hreq_ready(hreq_ready), .hreq_write(hreq_write), .hreq_addr(hreq_addr),
         .hreq_data(hreq_data), .hrsp_valid(hrsp_valid), .hrsp_data(hrsp_data), .hrsp_error(hrsp_error),
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),
@@ -852,6 +855,29 @@ module mem_bridge_tb;
             if (hrsp_seen_error || hrsp_seen_data !== expect_word(addr + 4))
                 fail(C_HOST, "host read of untouched memory differs from the fill pattern");
         end
+
+        // a host write to a word that an atomic holds waits until the hold ends,
+        // while a read of it and a write beside it do not
+        addr = 27'h0005800;
+        atomic_hold_addr[48 +: 24] = (break_case == "hold") ? addr[26:3] + 24'd1 : addr[26:3];
+        atomic_hold = 4'b0100;
+        host_access(1'b0, addr + 4, 32'd0);
+        if (hrsp_seen_error || hrsp_seen_data !== expect_word(addr + 4))
+            fail(C_HOST, "host read of a held word");
+        host_access(1'b1, addr + 8, 32'h4e1d0008);
+        if (hrsp_seen_error || device_word(addr + 8) !== 32'h4e1d0008)
+            fail(C_HOST, "host write beside a held word");
+        fork
+            host_access(1'b1, addr, 32'h4e1d0000);
+            begin
+                wait_core_cycles(200);
+                if (hrsp_seen || device_word(addr) === 32'h4e1d0000)
+                    fail(C_HOST, "host write granted while an atomic holds its word");
+                atomic_hold = 4'b0000;
+            end
+        join
+        if (hrsp_seen_error || device_word(addr) !== 32'h4e1d0000)
+            fail(C_HOST, "host write after the hold ends");
         pass(C_HOST);
 
         // trace stripes on both devices, read back whole
