@@ -69,7 +69,10 @@ module usb_command (
 
     wire        is_memory   = opcode == OP_MEM_WRITE || opcode == OP_MEM_READ;
     wire [31:0] mem_address = opcode == OP_MEM_WRITE ? args[63:32] : args[31:0];
-    wire        address_ok  = mem_address[31:27] == 5'd0 && mem_address[1:0] == 2'd0;
+    // host writes into the trace region are refused, since later stripes overwrite them
+    wire        trace_area  = mem_address[26:24] == 3'b111;
+    wire        address_ok  = mem_address[31:27] == 5'd0 && mem_address[1:0] == 2'd0 &&
+                              !(opcode == OP_MEM_WRITE && trace_area);
     wire [6:0]  wanted      = args[6:0];
     wire [15:0] reg_address = opcode == OP_REG_WRITE ? args[47:32] : args[15:0];
 
@@ -142,12 +145,11 @@ module usb_command (
                     endcase
                 end
 
-                // A register read or a memory access cut off by a core reset is
+                // A register read or a memory read cut off by a core reset is
                 // issued again once the crossing reopens, under a new tag so that
                 // nothing left over from the old epoch is taken as its result.
-                // A register write is never issued twice. It may have taken
-                // effect before the reset cleared it, so it is answered as not
-                // applied.
+                // A write is never issued twice. It may have taken effect before
+                // the reset, so it is answered with status 1.
                 C_ISSUE:
                     if (issue) begin
                         tag     <= ~tag;
@@ -164,7 +166,7 @@ module usb_command (
                             OP_MEM_READ:  begin reply <= {opcode, 7'd0, mem_result[32], mem_result[32] ? 32'd0 : mem_result[31:0]}; reply_left <= 3'd6; end
                             default:      begin reply <= {opcode, 40'd0}; reply_left <= 3'd2; end
                         endcase
-                    end else if (core_in_reset && opcode == OP_REG_WRITE) begin
+                    end else if (core_in_reset && (opcode == OP_REG_WRITE || opcode == OP_MEM_WRITE)) begin
                         reply      <= {opcode, 8'd1, 32'd0};
                         reply_left <= 3'd2;
                         state      <= C_REPLY;

@@ -346,6 +346,20 @@ module usb_host_port_tb;
         end
     endtask
 
+    // a write and a core reset pulse after it, then the write's reply
+    task write_across_pulse(input memory_write, input [31:0] address, input [31:0] value, input integer delay);
+        begin
+            if (memory_write)
+                send_mem_write(address, value);
+            else
+                send_reg_write(address[15:0], value);
+            repeat (delay) @(posedge core_clk);
+            core_reset_pulse(1 + delay % 3);
+            get_byte(byte_in, got);
+            get_byte(status_in, got);
+        end
+    endtask
+
     integer n;
     integer requests_before;
     integer offset;
@@ -399,7 +413,13 @@ module usb_host_port_tb;
         expect_mem(8'h04, 8'd1, 32'd0, "address above 2^27 refused");
         send_mem_write(32'h0000_0042, 32'h1);
         expect_mem(8'h03, 8'd1, 32'd0, "unaligned address refused");
+        send_mem_write(32'h0700_0000, 32'h2);
+        expect_mem(8'h03, 8'd1, 32'd0, "write into the trace region refused");
+        send_mem_write(32'h07FF_FFFC, 32'h3);
+        expect_mem(8'h03, 8'd1, 32'd0, "write to the top of the trace region refused");
         check(mw_requests == requests_before + 4, "refused addresses not issued");
+        send_mem_read(32'h0700_0000);
+        expect_mem(8'h04, 8'd0, memory[0], "trace region read");
 
         // unknown command
         chip.put(fault == 6 ? 8'h06 : 8'h07);
@@ -459,15 +479,11 @@ module usb_host_port_tb;
             expect_reg_value(32'h41524E31, "next read in step");
         end
 
-        // a short core reset anywhere in a register write, which is taken at most
-        // once and whose status says whether it is in effect
+        // a short core reset anywhere in a register write or a memory write, each
+        // taken at most once and with a status that says whether it took effect
         for (offset = 0; offset < 60; offset = offset + 2) begin
             n = scratch_taken;
-            send_reg_write(16'h0004, 32'hB000_0000 + offset);
-            repeat (offset) @(posedge core_clk);
-            core_reset_pulse(1 + offset % 3);
-            get_byte(byte_in, got);
-            get_byte(status_in, got);
+            write_across_pulse(1'b0, 32'h0000_0004, 32'hB000_0000 + offset, offset);
             check(byte_in == 8'h01 && scratch_taken - n <= 1, "write across a core reset taken at most once");
             check(status_in != 8'h00 || scratch_taken - n == 1, "write reported applied only when taken");
             send_reg_read(16'h0004);
@@ -478,6 +494,18 @@ module usb_host_port_tb;
             if (scratch_taken - n > 1 || (status_in != 8'h00 && word_in != 32'd0))
                 $display("     offset %0d: status %h, taken %0d times, register %h", offset, status_in,
                          scratch_taken - n, word_in);
+
+            // a memory write is issued at most once too
+            if (offset < 40) begin
+                n = mw_requests;
+                write_across_pulse(1'b1, 32'h0000_0300 + 2 * offset, 32'h7700_0000 + offset, offset);
+                check(byte_in == 8'h03 && (status_in == 8'h00 || status_in == 8'h01) && mw_requests - n <= 1,
+                      "memory write across a reset issued at most once");
+                check(status_in != 8'h00 || mw_requests - n == 1, "memory write reported done only when issued");
+                if (mw_requests - n > 1)
+                    $display("     offset %0d: memory write status %h, issued %0d times", offset, status_in,
+                             mw_requests - n);
+            end
         end
 
         // a short core reset in a memory access
