@@ -142,7 +142,8 @@ core             All chip RTL and the register bus return to their reset state. 
                  cleared. Frames arriving at the receive bridges are dropped whole. The transmit crossings
                  flush, so a frame being sent is cut short with an error byte (TX_ER) and those behind it
                  are discarded. Memory requests that reached the SDRAM side are completed there, and their
-                 returns are discarded.
+                 returns are discarded. A host window write cut off by the reset is answered with status 1
+                 and not issued again.
 SDRAM            See below. The core side of the memory bridge completes every fetch with an error status
                  while the SDRAM crossing is closed (the builder drops the packet as if lost, counter
                  40 + 3p + 1), every atomic memory operation with an error (the executor issues it again

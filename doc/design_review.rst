@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R32 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Where the covering test does not exist yet, the table says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R35 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Where the covering test does not exist yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +172,21 @@ The plan was reviewed before design work against the requirements alone, by work
      - minor
      - The memory bridge acknowledges every trace stripe, failed or not. The records of a failed stripe count as dropped, and the spill writes again from the failed stripe's address, so the ring holds no stale stripe and a gap marker counts the loss.
      - directed test trace_reset, passing, with one stripe cut in four SDRAM resets. It fails with the failed acknowledge taken as a good one (runs/gates-and-host.md)
+   * - R33
+     - A fetch and add reads 5 from a word, and a host window write of 9 to the same word is granted before the atomic writes 6. The atomic's write lands last, so the host write is lost although its reply said status 0.
+     - moderate
+     - The executor reports the words of its operations from the read request to the write acknowledge, and the memory bridge grants no host write to a reported word. The compare is registered off the grant path, and a hold starts a cycle before the atomic register can take its read.
+     - directed test host_write_atomic and the memory bridge unit test, passing. host_write_atomic fails with the hold left out (runs/host-window.md)
+   * - R34
+     - The host writes a word into the trace region during a capture. A later stripe overwrites it, or the write lands on a record already spilled and corrupts it, and the reply says status 0.
+     - minor
+     - The host port answers every memory write into the trace region with status 1 and does not issue it. Reads of the region are served.
+     - directed test host_write_trace and the host port unit test, passing. Both fail with the refusal left out (runs/host-window.md)
+   * - R35
+     - A core reset falls after the memory bridge has granted a host write and before its result reaches the host port. The host port issues the write again after the reset, so the word is written twice, and a write by another client that falls between the two is overwritten.
+     - moderate
+     - A memory write is issued once, like a register write. A write cut off by a core reset is answered with status 1, and the word then holds its old value or the value written. An exact second issue would need the SDRAM side to report across the core reset whether the first write reached the device.
+     - directed test host_write_reset and the host port unit test, passing. Both fail with the second issue restored (runs/host-window.md)
    * - A1
      - Age counted from allocation. A port with 64 QPs of eight 16-packet reads takes 72.5 ms to answer a read, so with a 50 ms timeout an entry is aged as soon as it is first answered. A lost last packet is retried into an aged entry, the duplicate is dropped and the QP stalls. A replay that runs past the timeout does the same.
      - serious

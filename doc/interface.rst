@@ -183,15 +183,18 @@ MR write, then host window access to the old MR's memory     the access is execu
                                                              MR changes it
 read and atomic on the same 8 bytes                          the read returns the 8 bytes from before or from after the atomic,
                                                              never a mix (free)
-host window write and atomic on the same 8 bytes             not ordered: a host write that falls between the atomic's read and
-                                                             write is overwritten. The host must not write memory that atomics
-                                                             can reach while they are in flight.
+host window write and atomic on the same 8 bytes             each takes effect once, in either order (free). A host write that
+                                                             reaches the memory bridge after the atomic's read request waits
+                                                             until the atomic's write is acknowledged, or until its read shows
+                                                             a failed compare, and the atomic returns the value from before the
+                                                             host write. A host write granted first is seen by the atomic's read
 host window write and a read on the same bytes               each 4-byte word of a response holds the value from before or after
                                                              the write (free), and the words of one packet may differ in this
-host window access and a trace stripe on the same address    performed in the device in grant order. A read returns the word from
-                                                             before or after the stripe (free), and a write into the trace region
-                                                             is overwritten by a later stripe. Records are whole only after
-                                                             capture has stopped and TRACE_STATUS shows the spill drained.
+host window read and a trace stripe on the same address      the read returns the word from before or after the stripe (free).
+                                                             Records are whole only after capture has stopped and TRACE_STATUS
+                                                             shows the spill drained
+host window write into the trace region                      refused with status 1 and not issued, whether the trace unit is
+                                                             capturing or not, so no stripe and no record meets it
 CONN_GO racing responses of the same QP                      packets issued before the write use the old connection values and
                                                              later ones the new (free for packets in flight)
 counter read or write racing an increment                    a read returns a consistent 32-bit value, from before or after
@@ -201,6 +204,10 @@ a reset of one domain in mid-traffic                         as the clocks and r
 register write and a core reset                              the write is applied at most once. Reply status 0 means it is in
                                                              effect, status 1 that the reset cut it off and it left no effect in
                                                              the core (host protocol above)
+host window write and a core reset                           the write is issued at most once. Reply status 0 means the word
+                                                             holds the value written, status 1 that the reset cut the write off
+                                                             and the word holds its old value or the value written, and the
+                                                             write is not issued after the reset (host protocol above)
 gate close request and a gated unit with work                the gate closes only once the unit is idle. A lane word or packet
                                                              offered while the gate is closed is taken one cycle later than with
                                                              the gate open, and a command or return beat without a ready opens

@@ -17,7 +17,7 @@ Command Host sends                       Reply                           Operati
 0x06    0x06                             0x06, reset bits (1)            reset bits as applied
 ======= ================================ =============================== ===============================================
 
-A memory address is a host byte address below 2^27 and a multiple of 4. Any other address is answered with status 1 and is not issued. Status 0 is success and 1 is a memory error, and the data of a read with status 1 is zero. The status of a register write is 0 when the write is in effect and 1 when it is not (see below). The 32-bit data word of a memory command is stored little-endian, with bits 7 to 0 at the given address. An unknown command byte is answered with 0xEE and dropped.
+A memory address is a host byte address below 2^27 and a multiple of 4. Any other address is answered with status 1 and is not issued, and so is a memory write into the trace region (0x7000000 to 0x7FFFFFF), whose words the trace spill owns. A memory read of the trace region is served like any other. Status 0 is success and 1 is a memory error, and the data of a read with status 1 is zero. The status of a register write is 0 when the write is in effect and 1 when it is not (see below). The 32-bit data word of a memory command is stored little-endian, with bits 7 to 0 at the given address. An unknown command byte is answered with 0xEE and dropped.
 
 The software reset bits are bit 0 core, bit 1 SDRAM, bit 2 transmit, and bits 3 to 6 the receive domains of ports 0 to 3. Bit 7 is unused and reads 0. Before the SDRAM reset is applied the memory bridge finishes its current burst, precharges all banks and puts both devices in self-refresh. The host port asks for this with sdram_quiesce, waits for sdram_quiesced and only then sets bit 1. When bit 1 is cleared, the reset is dropped first and sdram_quiesce one host clock later. The other bits are set and cleared at once. The 0x05 reply is sent once every requested reset is applied. The host port itself is reset only by power-on and the button.
 
@@ -28,7 +28,9 @@ Register commands cross into the register bus (core/2 clock) and memory commands
 
 A register write is applied at most once. It is issued to the crossing once, when the host port sees the core domain out of reset. If the write's result returns before the host port sees a core reset, the reply has status 0 and the write is in effect. If the host port sees a core reset first, the write is not issued again and the reply has status 1. The register bus may have taken the write before the reset, but the reset has then returned every register to its reset value, so a status of 1 always means that the write left no effect in the core. Register writes whose effect leaves the core, such as an MDIO command already started, are the exception. A write cut off this way is repeated by the host if it is still wanted.
 
-A register read or a memory command that was already in the crossing or in the unit when a core reset began is issued again once the crossing reopens, and its reply reflects the state after the reset. A repeated read has no side effect. A repeated memory write stores the same word again, so host memory ends as after one write unless another client wrote the word in between. Each request carries a one-bit tag that its result returns, and a result whose tag does not match the command in progress is discarded, so a short reset never leaves a stale reply for a later command.
+A memory write follows the same rule and is issued at most once. Its reply has status 0 when its acknowledge returned before the host port saw a core reset, and the word then holds the value written. If the host port sees a core reset first, the reply has status 1 and the word holds either its old value or the value written, since the reset may have fallen before or after the write reached the device. A write answered this way is never issued after the reset has ended. A host that needs the word's value reads it back or writes it again.
+
+A register read or a memory read that was already in the crossing or in the unit when a core reset began is issued again once the crossing reopens, and its reply reflects the state after the reset. A repeated read has no side effect. Each request carries a one-bit tag that its result returns, and a result whose tag does not match the command in progress is discarded, so a short reset never leaves a stale reply for a later command.
 
 Commands are executed in order, so after setting bit 0 of the reset bits the host must clear it again before it sends a register or memory command, or that command waits for ever.
 

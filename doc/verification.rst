@@ -304,6 +304,19 @@ Test                   Content
                        the value if and only if it was taken after the last reset
 ``trace_reset``        R32: four SDRAM resets during a capture that keeps the trace FIFO full. The records read
                        back must be in time order, and with the gap counts must equal the events taken
+``host_write_atomic``  R33: 64 host window writes to one half of an atomic word, each held at the core side of its
+                       crossing and let go 0 to 63 cycles after a fetch and add on that word enters the executor.
+                       Both must take effect, the atomic returning the value from before or after the host write
+                       and the word ending as that order gives, and at least 8 host writes must wait in the
+                       bridge while the atomic holds the word
+``host_write_trace``   R34: host window writes during a capture to spilled records, the next stripes and the top
+                       of the trace region must be answered with status 1 and never granted, a write just below the
+                       region must be stored, and the ring read back after the capture must hold every record taken
+``host_write_reset``   R35: a memory write with a core reset at 37 points of its path, from its decoding through
+                       the bridge's grant and acknowledge to its result at the host port, and with a reset released
+                       as the write is decoded or presented. The write must be granted at most once and never
+                       after the reset with status 1, status 0 must mean the word holds the value written, status
+                       1 that it holds the old value or the new one, and both statuses must be seen
 ``aging_long_read``    A1: one QP reads 128 KiB (1.13 ms on the wire) with AGING_TIMEOUT 4 (256 µs) and loses the
                        last response; the requester's retry 100 µs later must be answered
 ``aging_outage``       A2: eight QPs on four ports with AGING_TIMEOUT 4; the receive domain of port 1 is held in

@@ -95,7 +95,7 @@ The load runs, coverage, the netlist smoke test and the four-state run were not 
 10. LUT figures above the customer's estimates, which are neither padded nor cut, in the release 1.0 synthesis (release 1.1 in parentheses): validator 13,362 (14,340) against 9,500, scheduler and fetch engine 5,678 (6,599) against 4,500, atomic executor 3,524 (2,985) against 1,800. The parser header queues take 8 EBRs against 4, because a SECDED row is 72 bits wide, and the scheduler 10 against 4. Units are counted by cell name, and a few hundred LUT4 move between units from one synthesis to the next.
 11. Uncorrectable errors in the scheduler's context and connection tables and active-QP lists are counted (ECC_COUNT 3) but not acted on, and one in the executor's command queue stops the executor until a core reset. Both need the host (doc/specification.rst, memory errors).
 12. The interface budgets close only with their assumed figures (marked in doc/pins.rst): 25 ps per delay tap with a spread of 15%, the PHY in its RGMII-ID mode, and datasheet-typical PHY, FIFO and SDRAM figures.
-13. A memory write through the host window that a core reset cuts off is issued again, so the same word is written twice. A QP error reported by the scheduler and accepted after a rearm puts the rearmed QP back in error. Host window writes into the trace region are not blocked, and a later trace stripe overwrites them. A host window write that lands between an atomic's read and write is lost.
+13. A memory write through the host window that a core reset cuts off is answered with status 1 and not issued again, so the word holds either its old value or the value written and the host must read it back to know which. An exact second issue would need the SDRAM side to report across the core reset whether the write reached the device (runs/host-window.md). A QP error reported by the scheduler and accepted after a rearm puts the rearmed QP back in error. Host window writes into the trace region are refused with status 1 at all times, also while the trace unit is idle, so the host cannot clear the region. A host window write to a word that an atomic holds waits in the memory bridge until the atomic's write is acknowledged, and the registered compare adds one core cycle to every host window access.
 14. The Murphi models leave out two QPs sharing the arbiter, MR writes, the scheduler's QP-error port and ECC errors, the pipeline model uses one-packet reads and a 2-bit PSN, and for aging they have no time: no stamps, ticks, outage gating, timeout width or wrap. The sweep's clear of marks at timeout zero is modelled but not checked (runs/model.md).
 15. The synthesis check catches a unit that synthesis empties only below a quarter of its estimated LUT4, so a partial loss of logic goes unseen (runs/pnr-05-ring-ahead.md).
 16. The aging change grows the validator by 911 LUT4, 9.6% of its 9,500 estimate, and takes 3 EBRs where the plan expected one or two. An aging answer that arrives in the same cycle as a duplicate's lookup read is not recorded, so that entry never ages (the safe direction), and how often this happens was not measured. A stored single error in a stamp word is counted at every sweep visit until the word is rewritten.
