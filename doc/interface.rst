@@ -161,10 +161,33 @@ rearm (or set error) racing a header of the same QP          handled in the vali
                                                              by the rearm. A header accepted after the rearm is handled under the
                                                              new state. Every header that arrives after the host has received the
                                                              QPC_GO reply is handled under the new state.
-QP error from the scheduler racing a rearm of that QP        handled in the validator's acceptance order. An error accepted after
-                                                             the rearm puts the rearmed QP in error. The error is accepted within
-                                                             a few cycles of the NAK that raised it, long before the NAK reaches
-                                                             the requester.
+QP-error report of the scheduler accepted before a rearm of  the QP goes to error, then the rearm sets it ready, and the rearmed
+that QP (in an earlier even cycle)                           QP answers
+QP-error report and a rearm of that QP at the arbiter in one one of them is accepted in round-robin order. A report accepted first
+cycle                                                        is handled before the rearm. A report that loses is held by the
+                                                             interlock and dropped in the rearm's cycle 11. Either way the rearmed
+                                                             QP is ready and answers.
+QP-error report made before the rearm's cycle 11 and not     dropped in the rearm's cycle 11 and never accepted, so the rearmed QP
+accepted before its cycle 0                                  stays ready. The NAK that raised the report was sent.
+QP-error report made after the rearm's cycle 11              from a packet of the rearmed QP, accepted as usual: QP to error
+QP-error report and a set error or reset of that QP          as with a rearm. A report not accepted before the command's cycle 0 is
+                                                             dropped, so a reset QP stays in the reset state.
+damaged scheduler apply (uncorrectable context row, or       the QP sends no packet after the damaged apply but the owed remote
+connection row) racing commands of the same QP               operational error NAK at the cursor PSN, at its next turn (counter
+                                                             67, ECC_COUNT 3 uncorrectable half counted once per damaged read).
+                                                             Headers accepted before the report reaches the validator are
+                                                             classified as usual and answered by nothing. After the report every
+                                                             header is dropped (counter 61) until the host rearms the QP.
+owed NAK racing a rearm or reset of the QP                   a REARM or ERROR applied before the owed turn drops the NAK, and
+                                                             none is sent. One applied after it finds the report dropped or
+                                                             accepted, as in the rows above.
+executor command with an uncorrectable word, and other       the damaged command makes no memory access and its QP gets the owed
+atomics                                                      remote operational error NAK at the cursor PSN (counter 67, ECC_COUNT
+                                                             4 uncorrectable half). Every other atomic, of any QP and on the
+                                                             same address too, executes in acceptance order, each returning the
+                                                             value that the previous executed one left.
+duplicate of an atomic whose command was damaged             dropped or answered by nothing, because no result is ever saved for
+                                                             it. The QP ends in error.
 rearm while atomics of the QP are in flight                  the rearm waits until the executor holds none, so no old result
                                                              reaches the rearmed QP
 MR write racing a read                                       the read sends the packets checked before the MR write with the old

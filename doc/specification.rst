@@ -229,9 +229,10 @@ DUPLICATE    q = (PSN − entry PSN) mod 2^24. The position (s, q) is before the
              C = s, P = q (counter 65) and the QP joins the active list, otherwise the duplicate is
              dropped (counter 66).
 NAK          the NAK is recorded as the QP's pending NAK, replacing an earlier one
-REARM        C = A = Ts = 0, P = 0, pending NAK and result-valid bits cleared, entry copy and descriptor
-             reads in flight dropped, QP off the active list
-ERROR        the QP stops answering, and its entry copy, descriptor reads and pending NAK are dropped
+REARM        C = A = Ts = 0, P = 0, pending NAK and result-valid bits cleared, entry copy, descriptor
+             reads in flight and queued QP-error reports of the QP dropped, QP off the active list
+ERROR        the QP stops answering, and its entry copy, descriptor reads, pending NAK and queued QP-error
+             reports are dropped
 ============ ============================================================================================
 
 Answering
@@ -239,7 +240,7 @@ Answering
 
 Each QP answers its entries in order from the cursor, one packet per turn, and the QPs active on a port take turns round-robin. The scheduler holds a copy of the cursor's entry. A NEW command installs its entry when the cursor is on it at packet 0, and a DUPLICATE that rewinds installs its entry. Otherwise the scheduler reads the descriptor on an even cycle, tags the read with the entry sequence and uses the data only if the cursor is still on that sequence four cycles later. In the cycles between the overwrite of an entry (cycle 10 of a new request) and the cursor move (cycle 11), one more packet can be issued from the copy of the old entry. The requester has completed that entry, so it treats the packet as a duplicate.
 
-A read packet first checks the MR generation stored in the entry against the MR table. A changed generation sends a remote access error NAK at that packet's PSN, ends the entry and puts the QP in error through the QP-error port (counter 68). A descriptor read with a double error sends a remote operational error NAK at the cursor PSN and puts the QP in error the same way (counter 67).
+A read packet first checks the MR generation stored in the entry against the MR table. A changed generation sends a remote access error NAK at that packet's PSN, ends the entry and puts the QP in error through the QP-error port (counter 68). A descriptor read with a double error sends a remote operational error NAK at the cursor PSN and puts the QP in error the same way (counter 67). The cursor PSN is the PSN of the QP's first packet not yet sent, so the NAK never acknowledges an answer that the requester has not had.
 
 A pending NAK is sent when the cursor reaches Ts, that is after every answer of the QP accepted before the NAK. A new request clears a pending PSN sequence error NAK, because the expected PSN has then arrived and the NAK would only follow the answer of its own PSN.
 
@@ -247,6 +248,13 @@ Duplicates and go-back-N
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A duplicate whose PSN lies before the cursor rewinds the cursor to that PSN, and answering goes on from there through the later entries. This is go-back-N, which is what a requester that lost a response needs. A duplicate at or after the cursor is dropped, because its answer is still to come. A duplicate is answered from the stored entry: a retried read that starts at a PSN inside an entry gets that entry's packets from packet q on, with the first, middle and last opcodes of the original read.
+
+QP-error reports
+~~~~~~~~~~~~~~~~
+
+A QP that the scheduler puts in error itself is reported to the validator through the QP-error port. The report is queued in the cycle in which the scheduler loads the NAK packet that ends the QP, in a queue of four reports, and the validator takes it as a set-error pseudo-header (source 5 of the arbiter). Its cycle 10 puts the QP in error and its cycle 11 sends ERROR back to the scheduler.
+
+A report belongs to the QP state under which it was made. When the scheduler applies a REARM or ERROR command of a QP in cycle 11, it drops every report of that QP still in its queue at the end of that cycle. The interlock keeps a report of the QP out of the arbiter in cycles 1 to 10 of the command, so a report that was not accepted before the command's cycle 0 is never accepted after it. A dropped report takes no acceptance slot, and the reports of other QPs keep their order. A report made after the command's cycle 11 comes from the new state and is accepted as usual. The NAK that raised a report is sent in every case, because it leaves with the report.
 
 Saved atomic results
 ~~~~~~~~~~~~~~~~~~~~
@@ -260,7 +268,7 @@ The executor keeps several atomics in flight. It serializes those to the same 8-
 Rearm, error and MR writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A rearm (QPC_GO operation 1) sets the QP ready with the ePSN and port of QPC_EPSN and QPC_PORT, T = 0, filled = 0 and the gap flag clear, and sends REARM to the scheduler. It is accepted only when no header of the QP is in cycles 1 to 10 and the executor holds no atomic of the QP, so no write-back of an older header and no old atomic result can reach the rearmed QP. Set error (operation 2) puts the QP in error and sends ERROR. Reset (operation 3) puts it in the reset state and sends ERROR. The host's write reply follows the command's cycle 11.
+A rearm (QPC_GO operation 1) sets the QP ready with the ePSN and port of QPC_EPSN and QPC_PORT, T = 0, filled = 0 and the gap flag clear, and sends REARM to the scheduler. It is accepted only when no header of the QP is in cycles 1 to 10 and the executor holds no atomic of the QP, so no write-back of an older header and no old atomic result can reach the rearmed QP. Its REARM command drops the QP's queued error reports, so no report of the old state can put the rearmed QP back in error. Set error (operation 2) puts the QP in error and sends ERROR. Reset (operation 3) puts it in the reset state and sends ERROR. The host's write reply follows the command's cycle 11.
 
 An MR write (MR_GO) writes the MR entry and steps its generation in one cycle and flips the MR epoch. After the write completes (mrw_ready, then the host's reply), no fetch and no atomic memory access through the old translation reaches host memory. Two counts enforce this:
 
@@ -282,6 +290,8 @@ Syndrome  Name                      Sent for                                    
 0x62      remote access error       rkey, MR enable, bounds or access check failed                 request PSN    error
 0x62      remote access error       MR generation changed before a read packet                     packet PSN     error
 0x63      remote operational error  double ECC error in a descriptor read                          cursor PSN     error
+0x63      remote operational error  double ECC error in a scheduler context or connection row,     cursor PSN     error
+                                    or in an executor command (owed NAK)
 ========= ========================= ============================================================== ============== ==========
 
 Every NAK is an acknowledge packet (opcode 0x11) with MSN 0.
@@ -302,9 +312,14 @@ QP state table              validator    the header is dropped (counter 61) and 
 MR table                    validator    the request fails its access check: remote access error NAK, QP to error
 generation copies           validator    the read packet or duplicate that finds a changed generation gets a
                                          remote access error NAK, QP to error (counter 68)
-context and connection      scheduler    none, the row is used as decoded
-tables, active-QP lists
-command queue               executor     the command is dropped and the executor takes no further command
+context table               scheduler    the apply acts on nothing in the row, the QP is put in error and owed
+                                         a remote operational error NAK at the cursor PSN (counter 67)
+connection table            scheduler    the same, but the owed NAK is sent only if the row has been rewritten
+                                         by then, and the QP goes to error without it otherwise
+active-QP lists             scheduler    none, the link is taken from the majority of its five copies
+command queue               executor     the command is not executed and returns a poisoned result, its credit
+                                         comes back, and its QP is owed a remote operational error NAK at the
+                                         cursor PSN (counter 67)
 header queue                parser       the header is dropped
 payload buffer              builder      the packet is dropped as after a memory error (counter 40 + 3p + 1)
 trace FIFO                  trace        the record is spilled as read and TRACE_STATUS bit 5 is set
@@ -314,11 +329,27 @@ aging stamp table           validator    the entry is not marked on that visit, 
 
 A dropped header or packet is lost as if on the wire, and the requester's retry recovers it. Every other error needs the host. A QP state or MR entry is written whole by a rearm or an MR write, which clears the error. An MR write also rewrites both generation copies of that MR, and it reads the old entry first to step the generation. When that read has a double error in the generation field, the new generation can equal an older one, so a read accepted before the error may not see the change.
 
-The scheduler's rows are not acted on, because none of them can be rebuilt from other state. A context row holds the cursor, the tail, the answered-once pointer and the list flags, and a corrupt list link loses the QP that it pointed to without naming it. A connection row only addresses the response, and the requester drops a response whose addresses or QP number are not its own and retries. The host must rewrite a connection (CONN_GO) or, for a context row or a list link, reset the core domain when the scheduler's uncorrectable count rises.
+Scheduler rows
+~~~~~~~~~~~~~~
 
-The executor stops because a command with an uncorrectable word may carry any host address, and its QP and sequence number, which the answer needs, may be wrong too. Operations already started finish and return their results. Atomics accepted afterwards hold their credits, so a port whose head header is an atomic is skipped once the credits are used up, and only a core reset restarts the executor.
+An apply of the scheduler takes the QP's context and connection rows, read together two cycles earlier: a command in cycle 11, a turn, or a done notification. When the context row has an uncorrectable word, or the connection row has one and the QP is not in error in the context row, the apply is damaged. A damaged apply acts on nothing in the rows. It loads no packet, starts no fetch, makes no report, leaves the answered-once pointer and the descriptor copies alone, and changes no active list or parked count except as follows. It writes the context row back with the QP in error, not parked, listed on the apply's port (the command's port, the turn's port, or for a done notification the row's port) and a remote operational error NAK owed at the cursor PSN. A turn pushes the QP back onto its port's list. A command or a done notification pushes it only when the row did not list it, because a listed QP is on a list or held for a descriptor read, and its turn will come. A QP that was parked leaves its port's parked count.
 
-The errors are counted in the ECC_COUNT registers of the register chapter, and the ring's in counters 62 and 63. An error counts once per row read that a unit makes for a use: a header in the pipeline, a descriptor, a queued header, a queued command, a trace record, a context row for a command or a turn, a connection row for a packet, a list link for a pop, an MR entry for a header or an MR write, a stamp word for a sweep visit of an answered entry. A row is uncorrectable when any of its words is, and corrected when none is and at least one word was corrected. Such a read counts even when its result is discarded later, for example a descriptor read that became stale or a header that is then dropped. Reads made without a use do not count. The ring counts only the valid entries of a pipeline read. The generation copy of the fetch engine is read every cycle and counts only in a cycle after a read packet compared it, and the pipeline's copy only in cycle 10 of a duplicate. A context row that an apply replaces with a newer row in flight does not count. The builder reads every row of a packet twice, once to check it and once to send it, and only the check counts.
+An owed NAK is a pending NAK with syndrome 0x63 on a QP in error, which no command of the validator can carry. At the QP's next turn the owed NAK is sent (counters 67 and 69), the QP is reported through the QP-error port and leaves the list. When the connection row of that turn is still uncorrectable, no NAK is sent, because its addresses and QP number would come from that row, but the QP is reported all the same. The host must then rewrite the connection (CONN_GO) before it rearms the QP. A NAK command leaves an owed NAK in place, and a REARM or ERROR drops it like any pending NAK, so a rearm or reset applied before the turn leaves no NAK on the wire.
+
+The flags that place a QP (listed, parked, error and port) are held in both words of a context row. A damaged apply takes them from the word that decoded cleanly, so the list and the parked count stay exact. The cursor PSN is held in word 1 only, and a NAK owed after an error in word 1 carries that PSN as decoded. A REARM or ERROR command that meets an uncorrectable context word is applied as usual, because it rewrites every field that it needs, with the listed flag from the clean word. A context row with both words uncorrectable is beyond this containment.
+
+A list link holds five copies of the next QP in its 64-bit word, and a pop takes their bitwise majority. A double error changes at most two copies of any bit, so the link is always recovered, and the list goes on unchanged. The error is still counted.
+
+Executor command queue
+~~~~~~~~~~~~~~~~~~~~~~
+
+A queued command keeps its QP and sequence number in word 0 and a copy in word 2. A command with one uncorrectable word is not executed and makes no memory access, because its address or operands may be wrong. It takes an operation slot as a poisoned operation, counts as a start for the 50-cycle spacing, and returns a poisoned result for its QP and sequence number in the normal result order, after which the credit comes back. The executor then goes on with the next command. Atomics behind it to the same address do not wait for it, and a poisoned result is not counted as executed (counter 72).
+
+The validator writes nothing into the ring for a poisoned result, frees the atomic's tracking entry as for any result (so the rearm guard and the MR write drain are released), and sends the done notification with a poison flag. The scheduler then sets no result-valid bit and treats the QP as after a damaged apply, with the QP's own context row: QP in error, listed on the row's port, and a remote operational error NAK owed at the cursor PSN. The saved result is never written, so a duplicate of the atomic is never answered. A command with uncorrectable errors in both word 0 and word 2 cannot be traced to its atomic, so the executor takes no further command, and only a core reset restarts it.
+
+Only the ring can be injected from the register bus (ECC_INJECT, on the pipeline's writes in even cycles). Every other wrapper has its inject inputs tied to zero in the chip RTL, and a testbench reaches them by forcing the wrapper's inject port for one write: a context row on an apply's write, a connection row on its CONN_GO write, a list link on the push that writes it, a command queue entry on its write (word 0, word 2 or both). An injected double error flips data bits 0 and 1 of the word. In a context row these are cursor bits in word 0 and NAK PSN bits in word 1, and in a command they are the operation and the low QP bit in word 0 and compare data bits in word 2.
+
+The errors are counted in the ECC_COUNT registers of the register chapter, and the ring's in counters 62 and 63. An error counts once per row read that a unit makes for a use: a header in the pipeline, a descriptor, a queued header, a queued command, a trace record, a context row and a connection row for an apply, a list link for a pop, an MR entry for a header or an MR write, a stamp word for a sweep visit of an answered entry. A row is uncorrectable when any of its words is, and corrected when none is and at least one word was corrected. Such a read counts even when its result is discarded later, for example a descriptor read that became stale or a header that is then dropped. Reads made without a use do not count. The ring counts only the valid entries of a pipeline read. The generation copy of the fetch engine is read every cycle and counts only in a cycle after a read packet compared it, and the pipeline's copy only in cycle 10 of a duplicate. A context row that an apply replaces with a newer row in flight does not count. The scheduler's three memories share one pair of counts and count at most one corrected and one uncorrectable row per cycle. The builder reads every row of a packet twice, once to check it and once to send it, and only the check counts.
 
 Ring-entry aging
 ----------------
