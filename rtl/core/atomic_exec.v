@@ -18,6 +18,7 @@ module atomic_exec #(
     output wire [7:0]             res_qp,
     output wire [3:0]             res_seq,
     output wire                   res_epoch,
+    output wire                   res_poison,
     output wire [63:0]            res_data,
 
     output wire                   mreq_valid,
@@ -57,6 +58,7 @@ module atomic_exec #(
     wire [191:0]        queue_rdata;
 
     reg                 head_valid;
+    reg                 head_poison;
     reg  [`ATM_W-1:0]   head;
     wire [2:0]          queue_single, queue_double;
     reg                 halted;
@@ -75,7 +77,7 @@ module atomic_exec #(
         .we            (atm_valid),
         .wmask         (3'b111),
         .waddr         (queue_wr),
-        .wdata         ({{(192-`ATM_W){1'b0}}, atm}),
+        .wdata         ({{(180-`ATM_W){1'b0}}, atm[`ATM_SEQ], atm[`ATM_QP], atm}),
         .inject_single (3'b000),
         .inject_double (3'b000),
         .re            (queue_ask),
@@ -85,15 +87,22 @@ module atomic_exec #(
         .err_double    (queue_double)
     );
 
-    // a command with an uncorrectable word may carry any address, so it is
-    // dropped and the executor takes no further command until a core reset.
-    // Operations already started run to their end.
-    wire queue_bad = queue_ask_2 && |queue_double;
+    // A command with an uncorrectable word may carry any address, so it is
+    // not executed and returns a poisoned result instead. Its qp and
+    // sequence number are kept in word 0 and again in word 2; only when both
+    // are lost does the executor stop taking commands until a core reset.
+    wire queue_bad  = queue_ask_2 && |queue_double;
+    wire queue_lost = queue_ask_2 && queue_double[0] && queue_double[2];
+
+    wire [`ATM_W-1:0] queue_command;
+    assign queue_command[`ATM_W-1:13] = queue_rdata[`ATM_W-1:13];
+    assign queue_command[12:0]        = queue_double[0] ? {queue_rdata[`ATM_W +: 12], queue_rdata[0]}
+                                                        : queue_rdata[12:0];
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             halted <= 1'b0;
-        else if (clk_en && queue_bad)
+        else if (clk_en && queue_lost)
             halted <= 1'b1;
 
     ecc_counter u_ecc (
@@ -116,6 +125,7 @@ module atomic_exec #(
     reg  [63:0]  op_original    [0:3];
     reg  [3:0]   op_after       [0:3];
     reg  [3:0]   op_retry;
+    reg  [3:0]   op_poison;
 
     // an operation is done with memory once its write is acknowledged,
     // or once its read shows a failed compare
@@ -206,6 +216,7 @@ module atomic_exec #(
     reg  [7:0]  res_qp_r;
     reg  [3:0]  res_seq_r;
     reg         res_epoch_r;
+    reg         res_poison_r;
     reg  [63:0] res_data_r;
     reg         res_pick_found;
     reg  [1:0]  res_pick;
@@ -226,7 +237,8 @@ module atomic_exec #(
     assign res_valid = res_full && clk_en;
     assign res_qp    = res_qp_r;
     assign res_seq   = res_seq_r;
-    assign res_epoch = res_epoch_r;
+    assign res_epoch  = res_epoch_r;
+    assign res_poison = res_poison_r;
     assign res_data  = res_data_r;
 
     // the credit goes back once the result has been taken, so that the
@@ -255,9 +267,11 @@ module atomic_exec #(
             queue_ask_1 <= 1'b0;
             queue_ask_2 <= 1'b0;
             head_valid  <= 1'b0;
+            head_poison <= 1'b0;
             head        <= {`ATM_W{1'b0}};
             op_valid    <= 4'd0;
             op_retry    <= 4'd0;
+            op_poison   <= 4'd0;
             for (i = 0; i < 4; i = i + 1) begin
                 op_state[i]       <= OP_HOLD;
                 op_add[i]         <= 1'b0;
@@ -281,6 +295,7 @@ module atomic_exec #(
             res_qp_r     <= 8'd0;
             res_seq_r    <= 4'd0;
             res_epoch_r  <= 1'b0;
+            res_poison_r <= 1'b0;
             res_data_r   <= 64'd0;
             credit_pulse <= 1'b0;
             start_wait   <= 7'd0;
@@ -294,9 +309,10 @@ module atomic_exec #(
                                        - {{(QUEUE_W-1){1'b0}}, queue_ask};
             queue_ask_1 <= queue_ask;
             queue_ask_2 <= queue_ask_1;
-            if (queue_ask_2 && !queue_bad) begin
-                head_valid <= 1'b1;
-                head       <= queue_rdata[`ATM_W-1:0];
+            if (queue_ask_2 && !queue_lost) begin
+                head_valid  <= 1'b1;
+                head_poison <= queue_bad;
+                head        <= queue_command;
             end
 
             credit_pulse <= res_take;
@@ -307,7 +323,8 @@ module atomic_exec #(
             if (insert) begin
                 head_valid                <= 1'b0;
                 op_valid[free_slot]       <= 1'b1;
-                op_state[free_slot]       <= OP_READ;
+                op_state[free_slot]       <= head_poison ? OP_DONE : OP_READ;
+                op_poison[free_slot]      <= head_poison;
                 op_add[free_slot]         <= head[`ATM_OP];
                 op_qp[free_slot]          <= head[`ATM_QP];
                 op_seq[free_slot]         <= head[`ATM_SEQ];
@@ -315,9 +332,9 @@ module atomic_exec #(
                 op_addr[free_slot]        <= head_addr;
                 op_write_value[free_slot] <= head[`ATM_SWAP];
                 op_original[free_slot]    <= head[`ATM_CMP];
-                op_after[free_slot]       <= head_after;
+                op_after[free_slot]       <= head_poison ? 4'd0 : head_after;
                 op_retry[free_slot]       <= 1'b0;
-                if (head_after != 4'd0)
+                if (head_after != 4'd0 && !head_poison)
                     count_mem[2] <= count_mem[2] + 32'd1;
             end
 
@@ -370,7 +387,8 @@ module atomic_exec #(
                 res_full           <= 1'b0;
                 op_valid[res_slot] <= 1'b0;
                 op_state[res_slot] <= OP_HOLD;
-                count_mem[0]       <= count_mem[0] + 32'd1;
+                if (!res_poison_r)
+                    count_mem[0] <= count_mem[0] + 32'd1;
             end
             if (res_load) begin
                 res_full           <= 1'b1;
@@ -378,6 +396,7 @@ module atomic_exec #(
                 res_qp_r           <= op_qp[res_pick];
                 res_seq_r          <= op_seq[res_pick];
                 res_epoch_r        <= op_epoch[res_pick];
+                res_poison_r       <= op_poison[res_pick];
                 res_data_r         <= op_original[res_pick];
                 op_state[res_pick] <= OP_REPORT;
             end

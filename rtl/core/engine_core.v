@@ -244,6 +244,8 @@ module engine_core #(
     wire [7:0]            res_qp;
     wire [3:0]            res_seq;
     wire                  res_epoch;
+    wire                  res_poison;
+    wire                  done_poison;
     wire [63:0]           res_data;
     wire                  done_valid;
     wire [7:0]            done_qp;
@@ -295,8 +297,8 @@ module engine_core #(
         .cmd_valid(cmd_valid), .cmd(cmd), .ans_qp(ans_qp), .ans_ptr(ans_ptr),
         .atm_valid(atm_valid), .atm(atm), .atm_credit_return(atm_credit_return),
         .res_valid(res_valid), .res_ready(res_ready), .res_qp(res_qp), .res_seq(res_seq),
-        .res_epoch(res_epoch), .res_data(res_data),
-        .done_valid(done_valid), .done_qp(done_qp), .done_seq(done_seq),
+        .res_epoch(res_epoch), .res_poison(res_poison), .res_data(res_data),
+        .done_valid(done_valid), .done_qp(done_qp), .done_seq(done_seq), .done_poison(done_poison),
         .drd_valid(drd_valid), .drd_ready(drd_ready), .drd_qp(drd_qp), .drd_slot(drd_slot),
         .drt_valid(drt_valid), .drt_entry(drt_entry), .drt_error(drt_error),
         .gen_index(gen_index), .gen_value(gen_value), .gen_used(gen_used),
@@ -311,7 +313,7 @@ module engine_core #(
     scheduler u_scheduler (
         .clk(clk), .rst_n(rst_n), .reg_phase(reg_phase),
         .cmd_valid(cmd_valid), .cmd(cmd), .ans_qp(ans_qp), .ans_ptr(ans_ptr),
-        .done_valid(done_valid), .done_qp(done_qp), .done_seq(done_seq),
+        .done_valid(done_valid), .done_qp(done_qp), .done_seq(done_seq), .done_poison(done_poison),
         .drd_valid(drd_valid), .drd_ready(drd_ready), .drd_qp(drd_qp), .drd_slot(drd_slot),
         .drt_valid(drt_valid), .drt_entry(drt_entry), .drt_error(drt_error),
         .gen_index(gen_index), .gen_value(gen_value), .gen_used(gen_used),
@@ -348,7 +350,7 @@ module engine_core #(
         .clk(exec_clk), .clk_en(exec_clk_en), .rst_n(rst_n), .idle(exec_idle),
         .atm_valid(atm_valid), .atm(atm), .atm_credit_return(atm_credit_return),
         .res_valid(res_valid), .res_ready(res_ready), .res_qp(res_qp), .res_seq(res_seq),
-        .res_epoch(res_epoch), .res_data(res_data),
+        .res_epoch(res_epoch), .res_poison(res_poison), .res_data(res_data),
         .mreq_valid(areq_valid), .mreq_ready(areq_ready), .mreq_write(areq_write),
         .mreq_addr(areq_addr), .mreq_data(areq_data), .mreq_tag(areq_tag),
         .mrsp_valid(arsp_valid), .mrsp_tag(arsp_tag), .mrsp_data(arsp_data), .mrsp_error(arsp_error),

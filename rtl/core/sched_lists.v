@@ -31,6 +31,12 @@ module sched_lists (
     wire        next_double;
 
     genvar g;
+
+    function majority;
+        input a, b, c, d, e;
+        majority = (a & b & (c | d | e)) | (a & c & (d | e)) | (a & d & e)
+                 | (b & c & (d | e)) | (b & d & e) | (c & d & e);
+    endfunction
     generate
         for (g = 0; g < 4; g = g + 1) begin : port_view
             assign heads[8*g +: 8] = head[g];
@@ -45,7 +51,10 @@ module sched_lists (
                              ((count[push_port] - {8'd0, pop_valid && (pop_port == push_port)}) != 9'd0);
 
     // a pop and a link write never meet on one row: the link goes to the
-    // tail, which differs from the popped head whenever the pop reads
+    // tail, which differs from the popped head whenever the pop reads.
+    // The link is stored five times and read as the bitwise majority, so
+    // a double error, which changes at most two copies of a bit, never
+    // loses the rest of the list.
     sram_ecc #(
         .DEPTH   (256),
         .WORDS   (1),
@@ -57,7 +66,7 @@ module sched_lists (
         .we            (push_links),
         .wmask         (1'b1),
         .waddr         (tail[push_port]),
-        .wdata         ({56'd0, push_qp}),
+        .wdata         ({24'd0, {5{push_qp}}}),
         .inject_single (1'b0),
         .inject_double (1'b0),
         .re            (pop_reads),
@@ -66,6 +75,15 @@ module sched_lists (
         .err_single    (next_single),
         .err_double    (next_double)
     );
+
+    reg [7:0] next_qp;
+    integer   bit_index;
+    always @* begin
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+            next_qp[bit_index] = majority(next_rdata[bit_index],      next_rdata[8 + bit_index],
+                                          next_rdata[16 + bit_index], next_rdata[24 + bit_index],
+                                          next_rdata[32 + bit_index]);
+    end
 
     assign err_single = read_valid_2 && next_single;
     assign err_double = read_valid_2 && next_double;
@@ -94,7 +112,7 @@ module sched_lists (
                 pending[pop_port] <= 1'b1;
             if (read_valid_2) begin
                 pending[read_port_2] <= 1'b0;
-                head[read_port_2]    <= next_rdata[7:0];
+                head[read_port_2]    <= next_qp;
             end
 
             for (p = 0; p < 4; p = p + 1)

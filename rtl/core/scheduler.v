@@ -15,6 +15,7 @@ module scheduler #(
     input  wire                   done_valid,
     input  wire [7:0]             done_qp,
     input  wire [3:0]             done_seq,
+    input  wire                   done_poison,
 
     output wire                   drd_valid,
     input  wire                   drd_ready,
@@ -127,6 +128,7 @@ module scheduler #(
     // engine ops read on even cycles and apply two cycles later
     reg        eng1_valid, eng2_valid;
     reg        eng1_done,  eng2_done;
+    reg        eng1_poison, eng2_poison;
     reg [1:0]  eng1_port,  eng2_port;
     reg [7:0]  eng1_qp,    eng2_qp;
     reg [3:0]  eng1_seq,   eng2_seq;
@@ -258,6 +260,9 @@ module scheduler #(
     wire [127:0] conn_in = conn_hit2 ? conn_last : conn_rdata;
 
     // context fields
+    // context fields; the placing flags (listed, parked, error, port) are
+    // kept in both words, so that a row with one uncorrectable word still
+    // tells where its qp is held
     wire [3:0]  ctx_cur          = ctx_in[3:0];
     wire [15:0] ctx_pkt          = ctx_in[19:4];
     wire [3:0]  ctx_tail         = ctx_in[23:20];
@@ -265,13 +270,28 @@ module scheduler #(
     wire [3:0]  ctx_ans          = ctx_in[35:32];
     wire        ctx_nak_pending  = ctx_in[36];
     wire [7:0]  ctx_nak_syn      = ctx_in[44:37];
-    wire [23:0] ctx_nak_psn      = ctx_in[68:45];
-    wire        ctx_listed       = ctx_in[69];
-    wire        ctx_parked       = ctx_in[70];
-    wire        ctx_error        = ctx_in[71];
-    wire [1:0]  ctx_port         = ctx_in[73:72];
-    wire [23:0] ctx_cursor_psn   = ctx_in[97:74];
-    wire        ctx_cursor_known = ctx_in[98];
+    wire [23:0] ctx_nak_psn      = ctx_in[87:64];
+    wire        ctx_listed       = ctx_in[88];
+    wire        ctx_parked       = ctx_in[89];
+    wire        ctx_error        = ctx_in[90];
+    wire [1:0]  ctx_port         = ctx_in[92:91];
+    wire [23:0] ctx_cursor_psn   = ctx_in[116:93];
+    wire        ctx_cursor_known = ctx_in[117];
+
+    wire        clean_listed     = ctx_double[1] ? ctx_in[45]    : ctx_listed;
+    wire        clean_parked     = ctx_double[1] ? ctx_in[46]    : ctx_parked;
+    wire [1:0]  clean_port       = ctx_double[1] ? ctx_in[49:48] : ctx_port;
+
+    // an owed nak: a remote operational error nak pending on a qp in error,
+    // which no validator command carries
+    wire        ctx_owed         = ctx_error && ctx_nak_pending && ctx_nak_syn == `SYN_OPERATIONAL;
+
+    // rows taken by an apply, not replaced by a newer row in flight
+    wire        ctx_taken        = apply_any && !hit_1 && !hit_2 && !hit_3;
+    wire        conn_taken       = apply_any && !conn_hit2;
+    wire        ctx_damaged      = ctx_taken && |ctx_double;
+    wire        conn_damaged     = conn_taken && |conn_double;
+    wire        owe;
 
     // answered-once pointers, one per qp, in a register file without reset
     // that the initialisation sweep clears, so that it maps to lut ram
@@ -281,7 +301,7 @@ module scheduler #(
     always @(posedge clk)
         if (init_busy)
             ans_mem[init_addr] <= 4'd0;
-        else if (apply_any)
+        else if (apply_any && !owe)
             ans_mem[apply_qp] <= new_ans;
 
     assign ans_ptr = ans_mem[ans_qp];
@@ -380,7 +400,10 @@ module scheduler #(
     reg  [7:0] qerr_mem [0:3];
     reg  [1:0] qerr_rd, qerr_wr;
     reg  [2:0] qerr_count;
-    assign qerr_valid = qerr_count != 3'd0;
+    reg  [3:0] qerr_live;
+    wire       qerr_skip = qerr_count != 3'd0 && !qerr_live[qerr_rd];
+    wire       qerr_pop  = (qerr_valid && qerr_ready) || qerr_skip;
+    assign qerr_valid = qerr_count != 3'd0 && qerr_live[qerr_rd];
     assign qerr_qp    = qerr_mem[qerr_rd];
 
     // a command applied in this cycle on a clear port issues in the next one
@@ -662,7 +685,7 @@ module scheduler #(
     reg         e_nak_pending, e_listed, e_parked, e_error;
     reg  [23:0] e_cursor_psn;
     reg         e_send_read, e_send_ack, e_send_nak, e_send_operational, e_send_access, e_park;
-    reg         e_push, e_unpark, e_wait, e_more;
+    reg         e_push, e_unpark, e_wait, e_more, e_report;
     reg  [1:0]  e_push_port;
 
     always @* begin
@@ -686,19 +709,29 @@ module scheduler #(
         e_unpark           = 1'b0;
         e_wait             = 1'b0;
         e_more             = 1'b0;
+        e_report           = 1'b0;
         e_push_port        = turn_port;
 
         if (eng2_done) begin
-            e_done[eng2_seq[2:0]] = 1'b1;
-            if (ctx_parked && ctx_cur == eng2_seq) begin
-                e_parked    = 1'b0;
-                e_unpark    = 1'b1;
-                e_listed    = 1'b1;
-                e_push      = 1'b1;
-                e_push_port = ctx_port;
+            if (!eng2_poison) begin
+                e_done[eng2_seq[2:0]] = 1'b1;
+                if (ctx_parked && ctx_cur == eng2_seq) begin
+                    e_parked    = 1'b0;
+                    e_unpark    = 1'b1;
+                    e_listed    = 1'b1;
+                    e_push      = 1'b1;
+                    e_push_port = ctx_port;
+                end
             end
         end else if (ctx_error) begin
             e_listed = 1'b0;
+            // the owed nak is addressed from the connection row, so a row
+            // that is still uncorrectable sends none
+            if (ctx_owed) begin
+                e_send_nak    = !conn_damaged;
+                e_nak_pending = 1'b0;
+                e_report      = 1'b1;
+            end
         end else if (turn_moved) begin
             // queued on a port that the qp left at a rearm
             e_listed    = !turn_at_tail || ctx_nak_pending;
@@ -749,39 +782,80 @@ module scheduler #(
         end
     end
 
-    // merge of the two paths, which never apply in the same cycle
-    wire       act_read        = odd_cycle ? apply_cmd && c_send_read   : apply_eng && e_send_read;
-    wire       act_ack         = odd_cycle ? apply_cmd && c_send_ack    : apply_eng && e_send_ack;
-    wire       act_nak         = odd_cycle ? apply_cmd && c_send_nak    : apply_eng && e_send_nak;
-    wire       act_access      = odd_cycle ? apply_cmd && c_send_access : apply_eng && e_send_access;
-    wire       act_operational = apply_eng && !odd_cycle && e_send_operational;
-    wire       turn_apply      = apply_eng && !eng2_done;
-    wire       turn_wait       = turn_apply && e_wait;
-    wire       pkt_load        = act_read || act_ack || act_nak || act_access || act_operational;
-    wire       qerr_push       = act_access || act_operational;
-    wire       park_inc        = odd_cycle ? apply_cmd && c_park_inc : apply_eng && e_park;
-    wire       park_dec        = odd_cycle ? apply_cmd && c_park_dec : apply_eng && e_unpark;
-    wire [1:0] park_inc_port   = op_port;
-    wire [1:0] park_dec_port   = ctx_port;
+    // Damaged applies. An apply whose context row, or whose connection row
+    // on a qp not in error, has an uncorrectable word acts on nothing in it
+    // and writes the qp back in error with an owed nak, listed on the
+    // apply's port; a poisoned atomic result does the same to a good row.
+    // Rearm and error rewrite the row themselves and take only the clean
+    // listed and parked flags.
+    wire        cmd_rebuild  = odd_cycle && (cmd_rearm || cmd_error);
+    wire        poisoned     = !odd_cycle && eng2_done && eng2_poison && !ctx_error;
+    assign      owe          = apply_any && !cmd_rebuild &&
+                               (ctx_damaged || (conn_damaged && !ctx_error) || poisoned);
+    wire        fix_flags    = owe || ctx_damaged;
+    wire        apply_cmd_ok = apply_cmd && !owe;
+    wire        apply_eng_ok = apply_eng && !owe;
+    wire [1:0]  owe_port     = odd_cycle ? cmd_port : eng2_done ? clean_port : turn_port;
+    wire        owe_push     = (!odd_cycle && !eng2_done) || !clean_listed;
+    wire [23:0] owe_psn      = ctx_cursor_known ? ctx_cursor_psn : odd_cycle ? cmd_psn : turn_psn;
 
-    assign push_valid  = odd_cycle ? apply_cmd && c_push : apply_eng && e_push;
-    assign push_port   = odd_cycle ? cmd_port : e_push_port;
-    assign direct_load = apply_cmd && c_send_read;
-    assign job_load    = apply_eng && !odd_cycle && e_send_read;
+    // merge of the two paths, which never apply in the same cycle
+    wire       act_read        = odd_cycle ? apply_cmd_ok && c_send_read   : apply_eng_ok && e_send_read;
+    wire       act_ack         = odd_cycle ? apply_cmd_ok && c_send_ack    : apply_eng_ok && e_send_ack;
+    wire       act_nak         = odd_cycle ? apply_cmd_ok && c_send_nak    : apply_eng_ok && e_send_nak;
+    wire       act_access      = odd_cycle ? apply_cmd_ok && c_send_access : apply_eng_ok && e_send_access;
+    wire       act_operational = apply_eng_ok && !odd_cycle && e_send_operational;
+    wire       act_report      = apply_eng_ok && !odd_cycle && e_report;
+    wire       turn_apply      = apply_eng && !eng2_done;
+    wire       turn_wait       = turn_apply && e_wait && !owe;
+    wire       pkt_load        = act_read || act_ack || act_nak || act_access || act_operational;
+    wire       qerr_push       = act_access || act_operational || act_report;
+    wire       park_inc        = odd_cycle ? apply_cmd_ok && c_park_inc : apply_eng_ok && e_park;
+    wire       park_dec        = fix_flags ? apply_any && clean_parked :
+                                 odd_cycle ? apply_cmd && c_park_dec : apply_eng && e_unpark;
+    wire [1:0] park_inc_port   = op_port;
+    wire [1:0] park_dec_port   = fix_flags ? clean_port : ctx_port;
+
+    assign push_valid  = owe ? owe_push : odd_cycle ? apply_cmd && c_push : apply_eng && e_push;
+    assign push_port   = owe ? owe_port : odd_cycle ? cmd_port : e_push_port;
+    assign direct_load = apply_cmd_ok && c_send_read;
+    assign job_load    = apply_eng_ok && !odd_cycle && e_send_read;
     assign job_beat    = turn_start[26:4];
     assign job_beats   = turn_beats;
 
-    wire [127:0] c_next = {
-        29'd0, c_cursor_known, c_cursor_psn, c_port, c_error, c_parked, c_listed,
-        cmd_nak ? cmd_psn : ctx_nak_psn, cmd_nak ? cmd_syn : ctx_nak_syn,
-        c_nak_pending, c_ans, c_done, c_tail, c_pkt, c_cur
-    };
-    wire [127:0] e_next = {
-        29'd0, ctx_cursor_known, e_cursor_psn, ctx_port, e_error, e_parked, e_listed,
-        ctx_nak_psn, ctx_nak_syn, e_nak_pending, e_ans, e_done, ctx_tail, e_pkt, e_cur
-    };
+    function [127:0] context_row;
+        input        row_known;
+        input [23:0] row_cursor_psn;
+        input [1:0]  row_port;
+        input        row_error, row_parked, row_listed;
+        input [23:0] row_nak_psn;
+        input [7:0]  row_nak_syn;
+        input        row_nak_pending;
+        input [3:0]  row_ans;
+        input [7:0]  row_done;
+        input [3:0]  row_tail;
+        input [15:0] row_pkt;
+        input [3:0]  row_cur;
+        context_row = {10'd0, row_known, row_cursor_psn, row_port, row_error, row_parked, row_listed,
+                       row_nak_psn, 14'd0, row_port, row_error, row_parked, row_listed, row_nak_syn,
+                       row_nak_pending, row_ans, row_done, row_tail, row_pkt, row_cur};
+    endfunction
 
-    assign apply_data = odd_cycle ? c_next : e_next;
+    // a nak command never replaces an owed nak
+    wire nak_replace = cmd_nak && !ctx_owed;
+
+    wire [127:0] c_next = context_row(
+        c_cursor_known, c_cursor_psn, c_port, c_error, c_parked, ctx_damaged ? clean_listed : c_listed,
+        nak_replace ? cmd_psn : ctx_nak_psn, nak_replace ? cmd_syn : ctx_nak_syn,
+        c_nak_pending, c_ans, c_done, c_tail, c_pkt, c_cur);
+    wire [127:0] e_next = context_row(
+        ctx_cursor_known, e_cursor_psn, ctx_port, e_error, e_parked, e_listed,
+        ctx_nak_psn, ctx_nak_syn, e_nak_pending, e_ans, e_done, ctx_tail, e_pkt, e_cur);
+    wire [127:0] owe_next = context_row(
+        ctx_cursor_known, ctx_cursor_psn, owe_port, 1'b1, 1'b0, 1'b1,
+        owe_psn, `SYN_OPERATIONAL, 1'b1, ctx_ans, ctx_done, ctx_tail, ctx_pkt, ctx_cur);
+
+    assign apply_data = owe ? owe_next : odd_cycle ? c_next : e_next;
 
     always @* begin
         ctx_we    = init_busy || apply_we_1;
@@ -910,6 +984,7 @@ module scheduler #(
     // engine op selection on even cycles, done notifications first
     reg  [7:0]  done_queue_qp   [0:3];
     reg  [3:0]  done_queue_seq  [0:3];
+    reg  [3:0]  done_queue_poison;
     reg  [1:0]  done_queue_rd, done_queue_wr;
     reg  [2:0]  done_queue_count;
     reg  [1:0]  turn_last;
@@ -984,7 +1059,7 @@ module scheduler #(
     // one load path into the descriptor caches, a return wins over the command
     wire         load_from_drt    = drt_valid && drd_wait;
     wire         cache_load       = load_from_drt ||
-                                    (apply_cmd && c_cache && port_state[cmd_port] == S_IDLE);
+                                    (apply_cmd_ok && c_cache && port_state[cmd_port] == S_IDLE);
     wire [1:0]   cache_port       = load_from_drt ? drd_port : cmd_port;
     wire [255:0] load_entry       = load_from_drt ? drt_entry : cmd_entry;
     wire [7:0]   load_qp          = load_from_drt ? drd_qp_r : cmd_qp;
@@ -1005,7 +1080,7 @@ module scheduler #(
     reg         event_out_valid;
     reg  [54:0] event_out;
 
-    wire       event_cursor     = apply_cmd && (c_rewind || c_drop);
+    wire       event_cursor     = apply_cmd_ok && (c_rewind || c_drop);
     wire       event_put_first  = event_cursor && event_count != 3'd4;
     wire       event_put_second = pkt_load && (event_count + {2'd0, event_put_first}) != 3'd4;
     wire       event_get        = event_count != 3'd0;
@@ -1032,6 +1107,8 @@ module scheduler #(
         if (!rst_n) begin
             eng1_valid <= 1'b0; eng2_valid <= 1'b0;
             eng1_done  <= 1'b0; eng2_done  <= 1'b0;
+            eng1_poison <= 1'b0; eng2_poison <= 1'b0;
+            done_queue_poison <= 4'd0;
             eng1_port  <= 2'd0; eng2_port  <= 2'd0;
             eng1_qp    <= 8'd0; eng2_qp    <= 8'd0;
             eng1_seq   <= 4'd0; eng2_seq   <= 4'd0;
@@ -1071,6 +1148,7 @@ module scheduler #(
             qerr_rd           <= 2'd0;
             qerr_wr           <= 2'd0;
             qerr_count        <= 3'd0;
+            qerr_live         <= 4'd0;
             done_queue_rd     <= 2'd0;
             done_queue_wr     <= 2'd0;
             done_queue_count  <= 3'd0;
@@ -1090,6 +1168,8 @@ module scheduler #(
             // engine op pipeline
             eng1_valid <= sel_valid;
             eng1_done  <= sel_done;
+            eng1_poison <= done_queue_poison[done_queue_rd];
+            eng2_poison <= eng1_poison;
             eng1_port  <= sel_port;
             eng1_qp    <= sel_qp;
             eng1_seq   <= sel_seq;
@@ -1182,19 +1262,26 @@ module scheduler #(
                 port_state[drd_port] <= S_RETRY;
             end
 
-            // qp errors
+            // qp errors; a rearm or error command drops the reports of its qp
+            // still queued, since they were made under the state it replaces
+            if (apply_cmd && (cmd_rearm || cmd_error))
+                for (i = 0; i < 4; i = i + 1)
+                    if (qerr_mem[i] == cmd_qp)
+                        qerr_live[i] <= 1'b0;
             if (qerr_push) begin
-                qerr_mem[qerr_wr] <= apply_qp;
-                qerr_wr           <= qerr_wr + 2'd1;
+                qerr_mem[qerr_wr]  <= apply_qp;
+                qerr_live[qerr_wr] <= 1'b1;
+                qerr_wr            <= qerr_wr + 2'd1;
             end
-            if (qerr_valid && qerr_ready)
+            if (qerr_pop)
                 qerr_rd <= qerr_rd + 2'd1;
-            qerr_count <= qerr_count + {2'd0, qerr_push} - {2'd0, qerr_valid && qerr_ready};
+            qerr_count <= qerr_count + {2'd0, qerr_push} - {2'd0, qerr_pop};
 
             // done notifications
             if (done_valid) begin
                 done_queue_qp[done_queue_wr]  <= done_qp;
                 done_queue_seq[done_queue_wr] <= done_seq;
+                done_queue_poison[done_queue_wr] <= done_poison;
                 done_queue_wr                 <= done_queue_wr + 2'd1;
             end
             if (sel_done)
@@ -1213,11 +1300,11 @@ module scheduler #(
             // counters
             if (pkt_load)
                 count_mem[0] <= count_mem[0] + 32'd1;
-            if (apply_cmd && c_rewind)
+            if (apply_cmd_ok && c_rewind)
                 count_mem[1] <= count_mem[1] + 32'd1;
-            if (apply_cmd && c_drop)
+            if (apply_cmd_ok && c_drop)
                 count_mem[2] <= count_mem[2] + 32'd1;
-            if (act_operational)
+            if (act_operational || (act_report && act_nak))
                 count_mem[3] <= count_mem[3] + 32'd1;
             if (act_access)
                 count_mem[4] <= count_mem[4] + 32'd1;
@@ -1230,11 +1317,8 @@ module scheduler #(
         end
     end
 
-    // ecc events: a context row counts when an apply takes it from the wrapper,
-    // a connection row when a packet takes it, a list link when a pop lands
-    wire ctx_taken  = apply_any && !hit_1 && !hit_2 && !hit_3;
-    wire conn_taken = pkt_load && !conn_hit2;
-
+    // ecc events: context and connection rows count when an apply takes them
+    // from the wrapper, a list link when a pop lands
     ecc_counter u_ecc (
         .clk(clk), .clk_en(1'b1), .rst_n(rst_n),
         .single((ctx_taken && |ctx_single) || (conn_taken && |conn_single) || list_single),

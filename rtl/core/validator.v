@@ -49,10 +49,12 @@ module validator #(
     input  wire [7:0]             res_qp,
     input  wire [3:0]             res_seq,
     input  wire                   res_epoch,
+    input  wire                   res_poison,
     input  wire [63:0]            res_data,
     output wire                   done_valid,
     output wire [7:0]             done_qp,
     output wire [3:0]             done_seq,
+    output wire                   done_poison,
 
     input  wire                   drd_valid,
     output wire                   drd_ready,
@@ -626,8 +628,10 @@ module validator #(
         computed3[R_VALID +: 8]   = valid_mask;
     end
 
-    // ring: eight columns, column k holds entry k of every qp
+    // ring: eight columns, column k holds entry k of every qp; a poisoned
+    // result writes nothing and patches no header in flight
     wire        res_fire  = res_valid && res_ready;
+    wire        res_write = res_fire && !res_poison;
     wire        drd_fire  = drd_valid && drd_ready;
     wire        ring_read = v2 && odd && rec2[R_OP +: 3] == OP_HEADER;
 
@@ -645,7 +649,7 @@ module validator #(
 
     generate
         for (k = 0; k < 8; k = k + 1) begin : column
-            wire write = odd ? res_fire && res_seq[2:0] == k : alloc9 && alloc_slot9 == k;
+            wire write = odd ? res_write && res_seq[2:0] == k : alloc9 && alloc_slot9 == k;
             wire read  = odd ? ring_read : drd_fire && drd_slot == k;
 
             sram_ecc #(.DEPTH(256), .WORDS(4), .LATENCY(4), .ADDR_W(8)) ring (
@@ -705,7 +709,7 @@ module validator #(
             bypass_slot  <= 3'd0;
             bypass_data  <= 64'd0;
         end else if (odd) begin
-            bypass_valid <= res_fire && v3 && rec3[R_OP +: 3] == OP_HEADER && rec3[R_QP +: 8] == res_qp;
+            bypass_valid <= res_write && v3 && rec3[R_OP +: 3] == OP_HEADER && rec3[R_QP +: 8] == res_qp;
             bypass_slot  <= res_seq[2:0];
             bypass_data  <= res_data;
         end
@@ -713,7 +717,7 @@ module validator #(
     // cycle 7: capture the decoded columns, range compares
     wire capture_pipe = v4 && odd && rec4[R_OP +: 3] == OP_HEADER;
     wire capture_drd  = even && drd_pending[4];
-    wire res_now      = res_fire && rec4[R_QP +: 8] == res_qp;
+    wire res_now      = res_write && rec4[R_QP +: 8] == res_qp;
 
     reg [2047:0] ring_held;
     reg [7:0]    ring_held_double;
@@ -917,7 +921,7 @@ module validator #(
     wire         atomic5   = kind5 == `KIND_CMP_SWAP || kind5 == `KIND_FETCH_ADD;
     wire [23:0]  epsn5     = rec5[R_EPSN +: 24];
     wire [23:0]  psn5      = rec5[R_PSN +: 24];
-    wire         res_late  = res_fire && res_qp == rec5[R_QP +: 8] && res_seq == rec5[R_HITSEQ +: 4];
+    wire         res_late  = res_write && res_qp == rec5[R_QP +: 8] && res_seq == rec5[R_HITSEQ +: 4];
 
     wire [255:0] new_entry = {112'd0, rec5[R_GEN +: 8], rec5[R_RKEY +: 8], rec5[R_LEN +: 32],
                               rec5[R_PHYS +: 32], 22'd0, kind5[1:0], rec5[R_COUNT +: 16], psn5};
@@ -1094,6 +1098,7 @@ module validator #(
     assign done_valid = res_fire;
     assign done_qp    = res_qp;
     assign done_seq   = res_seq;
+    assign done_poison = res_poison;
 
     // cycle 11: command
     assign cmd_valid = odd && send9;

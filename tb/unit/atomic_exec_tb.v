@@ -23,7 +23,8 @@ module atomic_exec_tb;
     //  3 writes counted done late       8 stalled request misread    13 start gap expected as 51
     //  4 one write dropped by memory    9 one command at a time      14 one result uncounted
     //  5 memory serves one at a time   10 one error uncounted        15 results counted late
-    //                                                                16 response without a request
+    // 17 poisoned command expected    18 final command damaged in      16 response without a request
+    //    as a normal one                 one word only
     integer fault;
     initial if (!$value$plusargs("fault=%d", fault)) fault = 0;
 
@@ -50,6 +51,7 @@ module atomic_exec_tb;
     wire [7:0]         res_qp;
     wire [3:0]         res_seq;
     wire               res_epoch;
+    wire               res_poison;
     wire [63:0]        res_data;
     wire               mreq_valid;
     reg                mreq_ready = 1'b0;
@@ -62,6 +64,7 @@ module atomic_exec_tb;
     reg  [63:0]        mrsp_data = 64'd0;
     reg                mrsp_error = 1'b0;
     wire [32*4-1:0]    counters;
+    wire [31:0]        ecc_count;
 
     atomic_exec #(.CREDITS(16), .START_GAP(50)) dut (
         .clk               (clk),
@@ -75,6 +78,7 @@ module atomic_exec_tb;
         .res_qp            (res_qp),
         .res_seq           (res_seq),
         .res_epoch         (res_epoch),
+        .res_poison        (res_poison),
         .res_data          (res_data),
         .mreq_valid        (mreq_valid),
         .mreq_ready        (mreq_ready),
@@ -86,8 +90,10 @@ module atomic_exec_tb;
         .mrsp_tag          (mrsp_tag),
         .mrsp_data         (mrsp_data),
         .mrsp_error        (mrsp_error),
-        .counters          (counters)
+        .counters          (counters),
+        .ecc_count         (ecc_count)
     );
+
 
     // eight operand addresses, four on each device
     function [26:0] addr_of;
@@ -110,6 +116,38 @@ module atomic_exec_tb;
     reg  [2:0]  exp_index   [0:N-1];
     reg         exp_epoch   [0:N-1];
     reg         answered    [0:N-1];
+    reg         poisoned    [0:N-1];
+
+    // Commands written with a double error in one word of the queue, and a
+    // final one with two words lost. Verilator 5.046 builds leave them out,
+    // because a force on the queue's constant-tied inject port does not reach
+    // the written word there.
+`ifdef VERILATOR
+    localparam INJECT = 0;
+`else
+    localparam INJECT = 1;
+`endif
+
+    function [2:0] poison_of;
+        input integer command;
+        poison_of = !INJECT ? 3'b000 : (command == 100) ? 3'b001 : (command == 101) ? 3'b100 :
+                    (command == 250) ? 3'b010 : (command == N) ? ((fault == 18) ? 3'b001 : 3'b101) : 3'b000;
+    endfunction
+
+    // the port is forced to zero before the release, because Verilator keeps
+    // a forced value on a constant-tied port after a release
+    always @(negedge clk)
+        if (atm_valid && clk_en && poison_of({atm[`ATM_SEQ], atm[`ATM_QP]}) != 3'b000) begin
+            case (poison_of({atm[`ATM_SEQ], atm[`ATM_QP]}))
+                3'b001:  force dut.u_queue.inject_double = 3'b001;
+                3'b010:  force dut.u_queue.inject_double = 3'b010;
+                3'b100:  force dut.u_queue.inject_double = 3'b100;
+                default: force dut.u_queue.inject_double = 3'b101;
+            endcase
+            @(posedge clk);
+            #1 force dut.u_queue.inject_double = 3'b000;
+            release dut.u_queue.inject_double;
+        end
     integer     writes_planned [0:7];
 
     integer sent = 0, results = 0, handshakes = 0, credits = 16, credit_total = 0;
@@ -141,10 +179,12 @@ module atomic_exec_tb;
             exp_index[id] = k;
             exp_epoch[id] = id[3] ^ (fault == 11 && id == 5);
             answered[id]  = 1'b0;
-            if (op) begin
+            poisoned[id]  = poison_of(id) != 3'b000 && !(fault == 17 && id == 100);
+            // a damaged command changes no memory
+            if (poison_of(id) == 3'b000 && op) begin
                 ref_mem[k] = ref_mem[k] + swap;
                 writes_planned[k] = writes_planned[k] + 1;
-            end else if (cmpv == ref_mem[k]) begin
+            end else if (poison_of(id) == 3'b000 && cmpv == ref_mem[k]) begin
                 ref_mem[k] = swap;
                 writes_planned[k] = writes_planned[k] + 1;
             end
@@ -169,10 +209,13 @@ module atomic_exec_tb;
         if (clk_en && res_valid && res_ready) begin
             rid = {res_seq, res_qp};
             results = results + 1;
-            if (!(fault == 14 && results == 10))
+            if (!(fault == 14 && results == 10) && !res_poison)
                 handshakes = handshakes + 1;
             if (rid >= sent || answered[rid]) begin
                 check(1'b0, "result for a command sent and not yet answered");
+            end else if (poisoned[rid] || res_poison) begin
+                answered[rid] = 1'b1;
+                check(poisoned[rid] && res_poison, "poisoned result for exactly the damaged commands");
             end else begin
                 answered[rid] = 1'b1;
                 check(1'b1, "result for a command sent and not yet answered");
@@ -348,6 +391,23 @@ module atomic_exec_tb;
         check_counter(73, errors_sent, "counter 73 reissued after an error");
         check_counter(75, errors_sent, "counter 75 memory errors");
         check(counters[32*2 +: 32] > 0, "counter 74 atomics held behind another");
+        check(ecc_count == (INJECT ? 32'h0003_0000 : 32'd0), "three uncorrectable commands counted");
+
+        // a command with two words lost stops the executor
+        if (INJECT) begin
+        @(posedge clk);
+        while (!clk_en) @(posedge clk);
+        atm_valid <= 1'b1;
+        atm[`ATM_QP]  <= N % 256;
+        atm[`ATM_SEQ] <= N / 256;
+        @(posedge clk);
+        while (!clk_en) @(posedge clk);
+        atm_valid <= 1'b0;
+        n = results;
+        repeat (400) @(posedge clk);
+        check(results == n && dut.halted, "two lost words stop the executor");
+        check(ecc_count == 32'h0004_0000, "the lost command counted");
+        end
 
         $display("commands %0d, memory errors %0d, most requests in flight %0d, held %0d",
                  results, errors_sent, max_busy, counters[32*2 +: 32]);

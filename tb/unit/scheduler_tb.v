@@ -25,8 +25,9 @@ module scheduler_tb;
     //  4 link down at a fast read   11 fetch beats misread            17 NAK in place of set error
     //  5 ans_qp off by one          12 fetch slot misread             18 one descriptor read uncounted
     //  6 MR generation unchanged                                      19 cycle-9 QP wrong once
-    // 20 GEN_OK of duplicates       21 MR generation unchanged
-    //    inverted                      after a cycle-12 rewind
+    // 20 GEN_OK of duplicates       21 MR generation unchanged       24 atomic result not poisoned
+    //    inverted                      after a cycle-12 rewind         25 list link injection single
+    // 22 rearm names another qp      23 context row not damaged
     integer fault;
     initial if (!$value$plusargs("fault=%d", fault)) fault = 0;
 
@@ -54,6 +55,7 @@ module scheduler_tb;
     reg                  done_valid = 1'b0;
     reg  [7:0]           done_qp = 8'd0;
     reg  [3:0]           done_seq = 4'd0;
+    reg                  done_poison = 1'b0;
     wire                 drd_valid;
     reg                  drd_ready = 1'b0;
     wire [7:0]           drd_qp;
@@ -87,6 +89,7 @@ module scheduler_tb;
     wire                 ev_valid;
     wire [`TEV_W-1:0]    ev;
     wire [32*8-1:0]      counters;
+    wire [31:0]          ecc_count;
 
     scheduler #(.GEN_LATENCY(GEN_LAT)) dut (
         .clk          (clk),
@@ -99,6 +102,7 @@ module scheduler_tb;
         .done_valid   (done_valid),
         .done_qp      (done_qp),
         .done_seq     (done_seq),
+        .done_poison  (done_poison),
         .drd_valid    (drd_valid),
         .drd_ready    (drd_ready),
         .drd_qp       (drd_qp),
@@ -135,7 +139,8 @@ module scheduler_tb;
         .reads_drained(),
         .ev_valid     (ev_valid),
         .ev           (ev),
-        .counters     (counters)
+        .counters     (counters),
+        .ecc_count    (ecc_count)
     );
 
     always @(posedge clk) reg_phase <= !reg_phase;
@@ -416,8 +421,9 @@ module scheduler_tb;
     // qp errors
     reg [7:0] qerr_log [0:15];
     integer   qerr_count = 0;
+    reg qerr_hold = 1'b0;
     always @(posedge clk) begin
-        qerr_ready <= $random % 3 != 0;
+        qerr_ready <= !qerr_hold && $random % 3 != 0;
         if (qerr_valid && qerr_ready) begin
             qerr_log[qerr_count % 16] <= qerr_qp;
             qerr_count <= qerr_count + 1;
@@ -587,19 +593,72 @@ module scheduler_tb;
         end
     endtask
 
+    task done_notify;
+        input [7:0] qp;
+        input [3:0] seq;
+        input       poison;
+        begin
+            @(posedge clk);
+            while (!next_cyc[0]) @(posedge clk);
+            done_valid  <= 1'b1;
+            done_poison <= poison;
+            done_qp     <= qp;
+            done_seq    <= seq;
+            @(posedge clk);
+            done_valid  <= 1'b0;
+            done_poison <= 1'b0;
+        end
+    endtask
+
     task atomic_done;
         input [7:0]  qp;
         input [3:0]  seq;
         input [63:0] result;
         begin
-            @(posedge clk);
-            while (!next_cyc[0]) @(posedge clk);
             ring[qp * 8 + seq[2:0]][`ENT_RESULT] = result;
-            done_valid <= 1'b1;
-            done_qp    <= qp;
-            done_seq   <= seq;
+            done_notify(qp, seq, 1'b0);
+        end
+    endtask
+
+    // a double error on the next write of a context row, a connection row or
+    // a list link. The port is forced to zero before the release, because a
+    // constant-tied port keeps its forced value after a release in Verilator.
+    task damage_context;
+        input [7:0] qp;
+        input [1:0] words;
+        begin
+            @(negedge clk);
+            while (!(dut.u_context.we && dut.u_context.waddr == qp)) @(negedge clk);
+            if (fault != 23) force dut.u_context.inject_double = words;
             @(posedge clk);
-            done_valid <= 1'b0;
+            #1 force dut.u_context.inject_double = 2'b00;
+            release dut.u_context.inject_double;
+        end
+    endtask
+
+    task damage_connection;
+        input [7:0] qp;
+        begin
+            @(negedge clk);
+            while (!(dut.u_connection.we && dut.u_connection.waddr == qp)) @(negedge clk);
+            force dut.u_connection.inject_double = 2'b01;
+            while (dut.u_connection.we && dut.u_connection.waddr == qp) @(negedge clk);
+            force dut.u_connection.inject_double = 2'b00;
+            release dut.u_connection.inject_double;
+        end
+    endtask
+
+    task damage_link;
+        begin
+            @(negedge clk);
+            while (!dut.u_lists.u_next.we) @(negedge clk);
+            if (fault == 25) force dut.u_lists.u_next.inject_single = 1'b1;
+            else             force dut.u_lists.u_next.inject_double = 1'b1;
+            @(posedge clk);
+            #1 force dut.u_lists.u_next.inject_single = 1'b0;
+            force dut.u_lists.u_next.inject_double = 1'b0;
+            release dut.u_lists.u_next.inject_single;
+            release dut.u_lists.u_next.inject_double;
         end
     endtask
 
@@ -932,6 +991,156 @@ module scheduler_tb;
             end
         wait_commands;
         drain(20000);
+
+        // queued error reports: a rearm or error drops those of its qp, and a
+        // report made after the rearm is kept
+        write_connection(8'd30);
+        write_connection(8'd31);
+        write_connection(8'd32);
+        qerr_hold = 1'b1;
+        wait_cycles(4);
+        j = qerr_count;
+        new_read(8'd30, 2'd1, 24'd3000, 27'h0300000, 32'd100, 8'd3, 2'd1);
+        new_read(8'd31, 2'd2, 24'd3100, 27'h0310000, 32'd100, 8'd3, 2'd1);
+        new_read(8'd32, 2'd3, 24'd3200, 27'h0320000, 32'd100, 8'd3, 2'd1);
+        expect_read(8'd30, 24'd3000, 27'h0300000, 32'd100, 0);
+        expect_read(8'd31, 24'd3100, 27'h0310000, 32'd100, 0);
+        expect_read(8'd32, 24'd3200, 27'h0320000, 32'd100, 0);
+        wait_commands;
+        drain(2000);
+        gen_table[3] = gen_table[3] + 8'd1;
+        duplicate(8'd30, 2'd1, 4'd0, 24'd3000, 2'd2);
+        duplicate(8'd31, 2'd2, 4'd0, 24'd3100, 2'd2);
+        duplicate(8'd32, 2'd3, 4'd0, 24'd3200, 2'd2);
+        e_rewinds = e_rewinds + 3;
+        e_gen = e_gen + 3;
+        expect_packet(8'd30, `PKT_ACK, 24'd3000, 11'd0, 27'd0, `SYN_ACCESS, 64'd0);
+        expect_packet(8'd31, `PKT_ACK, 24'd3100, 11'd0, 27'd0, `SYN_ACCESS, 64'd0);
+        expect_packet(8'd32, `PKT_ACK, 24'd3200, 11'd0, 27'd0, `SYN_ACCESS, 64'd0);
+        wait_commands;
+        drain(2000);
+        gen_table[3] = gen_table[3] - 8'd1;
+        check(dut.qerr_count == 3'd3, "three reports queued while the port is held");
+        send(`CMD_REARM, (fault == 22) ? 8'd29 : 8'd30, 2'd1, 4'd0, 24'd0, 8'd0, 256'd0, 2'd0);
+        send(`CMD_ERROR, 8'd32, 2'd3, 4'd0, 24'd0, 8'd0, 256'd0, 2'd0);
+        tail_seq[30] = 4'd0;
+        wait_commands;
+        qerr_hold = 1'b0;
+        wait_cycles(40);
+        check(qerr_count == j + 1 && qerr_log[j % 16] == 8'd31,
+              "reports queued before a rearm or error of their qp are dropped");
+        new_read(8'd30, 2'd1, 24'd3010, 27'h0301000, 32'd2048, 8'd3, 2'd1);
+        expect_read(8'd30, 24'd3010, 27'h0301000, 32'd2048, 0);
+        wait_commands;
+        drain(3000);
+        gen_table[3] = gen_table[3] + 8'd1;
+        duplicate(8'd30, 2'd1, 4'd0, 24'd3010, 2'd2);
+        e_rewinds = e_rewinds + 1;
+        e_gen = e_gen + 1;
+        expect_packet(8'd30, `PKT_ACK, 24'd3010, 11'd0, 27'd0, `SYN_ACCESS, 64'd0);
+        wait_commands;
+        drain(2000);
+        gen_table[3] = gen_table[3] - 8'd1;
+        wait_cycles(20);
+        check(qerr_count == j + 2 && qerr_log[(j + 1) % 16] == 8'd30, "a report made after the rearm is kept");
+
+        // damaged context rows, word 0 and word 1: the next command sends
+        // nothing and the qp's turn sends the owed operational nak
+        write_connection(8'd33);
+        write_connection(8'd34);
+        j = qerr_count;
+        i = ecc_count[31:16];
+        expect_read(8'd33, 24'd3300, 27'h0330000, 32'd100, 0);
+        expect_read(8'd34, 24'd3400, 27'h0340000, 32'd100, 0);
+        fork
+            damage_context(8'd33, 2'b01);
+            new_read(8'd33, 2'd0, 24'd3300, 27'h0330000, 32'd100, 8'd3, 2'd1);
+        join
+        fork
+            damage_context(8'd34, 2'b10);
+            new_read(8'd34, 2'd1, 24'd3400, 27'h0340000, 32'd100, 8'd3, 2'd1);
+        join
+        wait_commands;
+        drain(2000);
+        new_read(8'd33, 2'd0, 24'd3301, 27'h0331000, 32'd3000, 8'd3, (fault == 23) ? 2'd1 : 2'd0);
+        new_read(8'd34, 2'd1, 24'd3401, 27'h0341000, 32'd3000, 8'd3, 2'd0);
+        expect_packet(8'd33, `PKT_ACK, 24'd3301, 11'd0, 27'd0, `SYN_OPERATIONAL, 64'd0);
+        expect_packet(8'd34, `PKT_ACK, 24'd3401, 11'd0, 27'd0, `SYN_OPERATIONAL, 64'd0);
+        e_opnak = e_opnak + 2;
+        wait_commands;
+        drain(2000);
+        wait_cycles(20);
+        check(qerr_count == j + 2 && ecc_count[31:16] == i + 2, "damaged context rows reported and counted");
+        send(`CMD_REARM, 8'd33, 2'd0, 4'd0, 24'd0, 8'd0, 256'd0, 2'd0);
+        tail_seq[33] = 4'd0;
+        new_read(8'd33, 2'd0, 24'd3310, 27'h0332000, 32'd2048, 8'd3, 2'd1);
+        expect_read(8'd33, 24'd3310, 27'h0332000, 32'd2048, 0);
+        wait_commands;
+        drain(3000);
+
+        // damaged connection row: the qp goes to error without a nak. Left out
+        // of Verilator 5.046 builds, where the forced inject port does not reach
+        // the connection row.
+`ifndef VERILATOR
+        j = qerr_count;
+        i = seen_by_qp[35];
+        fork
+            damage_connection(8'd35);
+            write_connection(8'd35);
+        join
+        new_read(8'd35, 2'd2, 24'd3500, 27'h0350000, 32'd100, 8'd3, 2'd0);
+        wait_commands;
+        wait_cycles(60);
+        check(seen_by_qp[35] == i && qerr_count == j + 1 && qerr_log[j % 16] == 8'd35,
+              "damaged connection row: no packet, qp reported");
+        write_connection(8'd35);
+        send(`CMD_REARM, 8'd35, 2'd2, 4'd0, 24'd0, 8'd0, 256'd0, 2'd0);
+        tail_seq[35] = 4'd0;
+        new_read(8'd35, 2'd2, 24'd3510, 27'h0351000, 32'd100, 8'd3, 2'd1);
+        expect_read(8'd35, 24'd3510, 27'h0351000, 32'd100, 0);
+        wait_commands;
+        drain(3000);
+`endif
+
+        // uncorrectable list link: the pop takes the majority of its copies
+        write_connection(8'd36);
+        write_connection(8'd37);
+        write_connection(8'd38);
+        i = ecc_count[31:16];
+        stall[1] = 1'b1;
+        fork
+            damage_link;
+            begin
+                new_read(8'd36, 2'd1, 24'd3600, 27'h0360000, 32'd3072, 8'd3, 2'd1);
+                new_read(8'd37, 2'd1, 24'd3700, 27'h0370000, 32'd2048, 8'd3, 2'd0);
+                new_read(8'd38, 2'd1, 24'd3800, 27'h0380000, 32'd2048, 8'd3, 2'd0);
+            end
+        join
+        expect_read(8'd36, 24'd3600, 27'h0360000, 32'd3072, 0);
+        expect_read(8'd37, 24'd3700, 27'h0370000, 32'd2048, 0);
+        expect_read(8'd38, 24'd3800, 27'h0380000, 32'd2048, 0);
+        wait_commands;
+        wait_cycles(20);
+        stall[1] = 1'b0;
+        drain(6000);
+        check(ecc_count[31:16] == i + 1, "uncorrectable list link counted once and recovered");
+
+        // poisoned atomic result: no acknowledge, the owed nak at the atomic's psn
+        write_connection(8'd39);
+        j = qerr_count;
+        new_atomic(8'd39, 2'd2, 24'd3900, 27'h0390008);
+        wait_commands;
+        wait_cycles(20);
+        if (fault == 24)
+            expect_packet(8'd39, `PKT_ATOMIC_ACK, 24'd3900, 11'd0, 27'd0, `SYN_ACK, 64'd0);
+        expect_packet(8'd39, `PKT_ACK, 24'd3900, 11'd0, 27'd0, `SYN_OPERATIONAL, 64'd0);
+        e_opnak = e_opnak + 1;
+        done_notify(8'd39, 4'd0, fault != 24);
+        drain(2000);
+        wait_cycles(20);
+        check(qerr_count == j + 1 && qerr_log[j % 16] == 8'd39, "poisoned atomic reports the qp");
+        check(dut.parked[0] == 9'd0 && dut.parked[1] == 9'd0 && dut.parked[2] == 9'd0 && dut.parked[3] == 9'd0,
+              "parked counts back to zero");
 
         // totals
         wait_cycles(50);

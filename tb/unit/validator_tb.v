@@ -34,6 +34,7 @@ module validator_tb;
     // 21 port 0 reads seen as atomics while credits run out (credit skip per port)
     // 22 GEN_OK expected without the mr write bypass (generation check)
     // 23 mr write racing a duplicate left out (coverage)
+    // 24 poison flag of the done notification expected inverted (poisoned results)
     integer fault;
     integer passed, failed;
     integer cycle;
@@ -88,10 +89,12 @@ module validator_tb;
     reg  [7:0]             res_qp;
     reg  [3:0]             res_seq;
     reg                    res_epoch;
+    reg                    res_poison;
     reg  [63:0]            res_data;
     wire                   done_valid;
     wire [7:0]             done_qp;
     wire [3:0]             done_seq;
+    wire                   done_poison;
 
     reg                    drd_valid;
     wire                   drd_ready;
@@ -182,10 +185,12 @@ module validator_tb;
                             : fault == 11 || (fault == 20 && hold_section) ? res_qp + 8'd1 : res_qp),
         .res_seq           (phantom ? exec_queue[exec_head % 64][`ATM_SEQ] : res_seq),
         .res_epoch         (res_epoch),
+        .res_poison        (res_poison),
         .res_data          (fault == 5 ? res_data ^ 64'd1 : res_data),
         .done_valid        (done_valid),
         .done_qp           (done_qp),
         .done_seq          (done_seq),
+        .done_poison       (done_poison),
         .drd_valid         (drd_valid),
         .drd_ready         (drd_ready),
         .drd_qp            (fault == 16 ? drd_qp + 8'd1 : drd_qp),
@@ -601,8 +606,11 @@ module validator_tb;
 
             // result writes
             if (res_valid && res_ready) begin
-                check(done_valid && done_qp == res_qp && done_seq == res_seq, "done notification");
-                m_entry[8*res_qp + (res_seq & 7)][`ENT_RESULT] = res_data;
+                check(done_valid && done_qp == res_qp && done_seq == res_seq &&
+                      done_poison == (res_poison ^ (fault == 24)), "done notification");
+                // a poisoned result leaves the ring as it was
+                if (!res_poison)
+                    m_entry[8*res_qp + (res_seq & 7)][`ENT_RESULT] = res_data;
                 m_held[res_qp] = m_held[res_qp] - 1;
                 m_epoch_held[res_epoch] = m_epoch_held[res_epoch] - 1;
             end else
@@ -782,6 +790,7 @@ module validator_tb;
                     res_qp    = exec_queue[exec_head % 64][`ATM_QP];
                     res_seq   = exec_queue[exec_head % 64][`ATM_SEQ];
                     res_epoch = exec_queue[exec_head % 64][`ATM_EPOCH];
+                    res_poison = exec_head % 5 == 2;
                     exec_value = exec_value * 64'd6364136223846793005 + 64'd1442695040888963407;
                     res_data  = exec_value;
                 end
@@ -944,7 +953,7 @@ module validator_tb;
         mrw_valid = 0; mrw_index = 0; mrw_enable = 0; mrw_rkey = 0; mrw_va = 0; mrw_length = 0; mrw_phys = 0; mrw_access = 0;
         qerr_valid = 0; qerr_qp = 0;
         atm_credit_return = 0;
-        res_valid = 0; res_qp = 0; res_seq = 0; res_epoch = 0; res_data = 0;
+        res_valid = 0; res_qp = 0; res_seq = 0; res_epoch = 0; res_poison = 0; res_data = 0;
         drd_valid = 0; drd_qp = 0; drd_slot = 0;
         gen_index = 0; inject_single = 0; inject_double = 0;
         exec_head = 0; exec_tail = 0; exec_hold = 0; exec_delay = 6; exec_wait = 0;
