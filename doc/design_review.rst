@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R32 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Where the covering test does not exist yet, the table says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R32 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Where the covering test does not exist yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +222,23 @@ The plan was reviewed before design work against the requirements alone, by work
      - moderate
      - A DUPLICATE clears the marks with the answered state, in the RTL and in both models. The events of a QP are applied in the scheduler's order, so a turn's answer comes before the command that reuses its slot. The sweep decides on a row read after every earlier write and skips a visit whose row changed, and an allocation makes its slot IDLE.
      - unit test ring_aging_tb (a duplicate, an allocation and an answer in every cycle of a visit, an answer before a reallocation, a reused aged slot): passes, and fails when the sweep decides on a stale row or an allocation keeps the mark; directed tests aging_reuse and aging_overwrite: pass; both models pass, and fail with the marks kept (runs/aging.md, runs/model.md)
+   * - E1
+     - The scheduler queues a QP-error report for QP 5 and the host rearms QP 5. The rearm wins the arbiter while the report waits in the queue, the report is accepted after it and puts the rearmed QP back in error, and every new request of QP 5 is dropped.
+     - moderate
+     - A REARM or ERROR command drops the QP's queued reports in its cycle 11. The interlock keeps a report of the QP out of the arbiter in cycles 1 to 10, so no report of the old state is accepted after the command.
+     - unit test scheduler_tb (three reports queued, a rearm and an error drop two of them, a report made after the rearm is kept): passes, and fails when the rearm names another QP; directed test qp_error_rearm, not yet written
+   * - E2
+     - A scheduler context row with a double error is used as decoded. A listed QP whose flag now reads clear is pushed a second time and links its list into a loop, and a parked flag that flips leaves its port's parked count off by one, so no header of that port issues in 12 cycles again until a core reset.
+     - serious
+     - An apply that takes an uncorrectable context row, or connection row, acts on nothing in it and leaves the QP in error with a remote operational error NAK owed at the cursor PSN, sent at its next turn. The placing flags are kept in both words of the row, so the push and the parked count use the clean copy.
+     - unit test scheduler_tb (word 0 and word 1 of a row damaged, a connection row damaged): passes, and fails when the damage is not injected; directed test ecc (extended), not yet written
+   * - E3
+     - A list link with a double error sets the port's head to another QP. Every QP behind the lost link waits for ever, and the wrong head can take turns on a port that is not its own.
+     - serious
+     - A link holds five copies of the next QP and a pop takes their bitwise majority, which a double error cannot change.
+     - unit test scheduler_tb (a double error in the link between two of three queued QPs, every packet sent): passes, and fails when the injection is a single error; directed test ecc (extended), not yet written
+   * - E4
+     - One executor command with a double error stops the executor. Later atomics hold their credits, and once the 16 credits are taken every port whose head header is an atomic is skipped until a core reset.
+     - serious
+     - The command's QP and sequence number are kept in words 0 and 2, so a command with one uncorrectable word returns a poisoned result and the executor goes on. The validator writes nothing into the ring for it, and the scheduler owes the QP a remote operational error NAK. Only a command with words 0 and 2 both uncorrectable still stops the executor.
+     - unit tests atomic_exec_tb (three damaged commands among 400, then one with two words lost), validator_tb (every fifth result poisoned) and scheduler_tb (a poisoned result): pass, and each fails under its fault input; directed test ecc (extended), not yet written

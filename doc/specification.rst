@@ -332,7 +332,7 @@ A dropped header or packet is lost as if on the wire, and the requester's retry 
 Scheduler rows
 ~~~~~~~~~~~~~~
 
-An apply of the scheduler takes the QP's context and connection rows, read together two cycles earlier: a command in cycle 11, a turn, or a done notification. When the context row has an uncorrectable word, or the connection row has one and the QP is not in error in the context row, the apply is damaged. A damaged apply acts on nothing in the rows. It loads no packet, starts no fetch, makes no report, leaves the answered-once pointer and the descriptor copies alone, and changes no active list or parked count except as follows. It writes the context row back with the QP in error, not parked, listed on the apply's port (the command's port, the turn's port, or for a done notification the row's port) and a remote operational error NAK owed at the cursor PSN. A turn pushes the QP back onto its port's list. A command or a done notification pushes it only when the row did not list it, because a listed QP is on a list or held for a descriptor read, and its turn will come. A QP that was parked leaves its port's parked count.
+An apply of the scheduler takes the QP's context and connection rows, read together two cycles earlier: a command in cycle 11, a turn, or a done notification. When the context row has an uncorrectable word, or the connection row has one and the QP is not in error in the context row, the apply is damaged. A damaged apply acts on nothing in the rows. It loads no packet, starts no fetch, makes no report, leaves the answered-once pointer alone, and changes no active list or parked count except as follows. It writes the context row back with the QP in error, not parked, listed on the apply's port (the command's port, the turn's port, or for a done notification the row's port) and a remote operational error NAK owed at the cursor PSN. A turn pushes the QP back onto its port's list. A command or a done notification pushes it only when the row did not list it, because a listed QP is on a list or held for a descriptor read, and its turn will come. A QP that was parked leaves its port's parked count.
 
 An owed NAK is a pending NAK with syndrome 0x63 on a QP in error, which no command of the validator can carry. At the QP's next turn the owed NAK is sent (counters 67 and 69), the QP is reported through the QP-error port and leaves the list. When the connection row of that turn is still uncorrectable, no NAK is sent, because its addresses and QP number would come from that row, but the QP is reported all the same. The host must then rewrite the connection (CONN_GO) before it rearms the QP. A NAK command leaves an owed NAK in place, and a REARM or ERROR drops it like any pending NAK, so a rearm or reset applied before the turn leaves no NAK on the wire.
 

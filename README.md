@@ -93,9 +93,9 @@ The load runs, coverage, the netlist smoke test and the four-state run were not 
 8. Test weaknesses: the case rearm_atomic_race passes with the rearm guard removed (rearm_held_result fails without it, but neither tells a guard counting from acceptance from one counting from issue). In short_resets the access at the transmit reset's release is still found by repeating the reset up to six times, a host reset that cuts a command in progress is not tested, and the host and forced core resets are made at their synchronizers in the testbench. trace_reset cuts one stripe in four SDRAM resets. The ecc test does not inject into the connection table or make an uncorrectable list link. No top-level test reaches the one-cycle window in which an aging answer and a reallocation of its slot meet (covered at the ports of ring_aging only), and a long replay after a DUPLICATE command is checked only there too.
 9. An MR write completes only after every read beat checked under the old MR epoch has returned. The epoch is shared by all MRs, so an MR write also waits for reads of other MRs, up to 14.5 us in mr_window.
 10. LUT figures above the customer's estimates, which are neither padded nor cut, in the release 1.0 synthesis (release 1.1 in parentheses): validator 13,362 (14,340) against 9,500, scheduler and fetch engine 5,678 (6,599) against 4,500, atomic executor 3,524 (2,985) against 1,800. The parser header queues take 8 EBRs against 4, because a SECDED row is 72 bits wide, and the scheduler 10 against 4. Units are counted by cell name, and a few hundred LUT4 move between units from one synthesis to the next.
-11. Uncorrectable errors in the scheduler's context and connection tables and active-QP lists are counted (ECC_COUNT 3) but not acted on, and one in the executor's command queue stops the executor until a core reset. Both need the host (doc/specification.rst, memory errors).
+11. Uncorrectable errors in the scheduler's tables and the executor's command queue are contained for one damaged word (specification chapter, memory errors), but two damaged words are not: both words of one context row leave the list and parked count as decoded, and words 0 and 2 of one executor command still stop the executor until a core reset. A NAK owed after a damaged word 1 of a context row carries the cursor PSN as decoded, a damaged connection row puts its QP in error with no NAK, and a poisoned result for a QP whose cursor is not known (after an overrun) carries a PSN that is not the cursor's. The forced inject ports of the connection table and the command queue do not take effect in Verilator 5.046, so those unit checks run in Icarus only, and the directed tests of these containments are not yet written.
 12. The interface budgets close only with their assumed figures (marked in doc/pins.rst): 25 ps per delay tap with a spread of 15%, the PHY in its RGMII-ID mode, and datasheet-typical PHY, FIFO and SDRAM figures.
-13. A memory write through the host window that a core reset cuts off is issued again, so the same word is written twice. A QP error reported by the scheduler and accepted after a rearm puts the rearmed QP back in error. Host window writes into the trace region are not blocked, and a later trace stripe overwrites them. A host window write that lands between an atomic's read and write is lost.
+13. A memory write through the host window that a core reset cuts off is issued again, so the same word is written twice. Host window writes into the trace region are not blocked, and a later trace stripe overwrites them. A host window write that lands between an atomic's read and write is lost.
 14. The Murphi models leave out two QPs sharing the arbiter, MR writes, the scheduler's QP-error port and ECC errors, the pipeline model uses one-packet reads and a 2-bit PSN, and for aging they have no time: no stamps, ticks, outage gating, timeout width or wrap. The sweep's clear of marks at timeout zero is modelled but not checked (runs/model.md).
 15. The synthesis check catches a unit that synthesis empties only below a quarter of its estimated LUT4, so a partial loss of logic goes unseen (runs/pnr-05-ring-ahead.md).
 16. The aging change grows the validator by 911 LUT4, 9.6% of its 9,500 estimate, and takes 3 EBRs where the plan expected one or two. An aging answer that arrives in the same cycle as a duplicate's lookup read is not recorded, so that entry never ages (the safe direction), and how often this happens was not measured. A stored single error in a stamp word is counted at every sweep visit until the word is rewritten.
