@@ -226,7 +226,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - The scheduler queues a QP-error report for QP 5 and the host rearms QP 5. The rearm wins the arbiter while the report waits in the queue, the report is accepted after it and puts the rearmed QP back in error, and every new request of QP 5 is dropped.
      - moderate
      - A REARM or ERROR command drops the QP's queued reports in its cycle 11. The interlock keeps a report of the QP out of the arbiter in cycles 1 to 10, so no report of the old state is accepted after the command.
-     - unit test scheduler_tb (three reports queued, a rearm and an error drop two of them, a report made after the rearm is kept): passes, and fails when the rearm names another QP; directed test qp_error_rearm, not yet written
+     - unit test scheduler_tb (three reports queued, a rearm and an error drop two of them, a report made after the rearm is kept): passes, and fails when the rearm names another QP (runs/defects.md); directed test qp_error_rearm, not yet written
    * - E2
      - A scheduler context row with a double error is used as decoded. A listed QP whose flag now reads clear is pushed a second time and links its list into a loop, and a parked flag that flips leaves its port's parked count off by one, so no header of that port issues in 12 cycles again until a core reset.
      - serious
