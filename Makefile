@@ -24,6 +24,7 @@ lint:
 	verilator $(LINT_FLAGS) $(FPGA_FILES)
 	verilator $(LINT_FLAGS) $(ASIC_FILES)
 	python3 scripts/check_pins.py constraints/arouca.lpf rtl/proto/arouca_top.v
+	python3 scripts/check_trace_codes.py
 
 # unit testbenches
 unit:

@@ -28,6 +28,58 @@ DATA[40:39]   2      the QP's port
 
 The other data bits are zero. TRACE_MASK_RING bit 29 enables the event.
 
+Event codes
+-----------
+
+The codes are defined once, as the TRC_ macros of ``rtl/include/arouca_defs.vh``, and every source and the decoder take them from there. A decision's code is TRC_DROP plus the validator's action, and a packet's is TRC_READ_FIRST plus its packet kind.
+
+==================== ====== ====== ======== ==============================================================
+Name                 Code   Stream Layout   Event
+==================== ====== ====== ======== ==============================================================
+TRC_HEADER           0x01   0      header   header or host QP command accepted by the validator
+TRC_DROP             0x10   1      decision dropped, QP not ready or header on another port
+TRC_NEW_READ         0x11   1      decision new read, entry allocated
+TRC_NEW_ATOMIC       0x12   1      decision new atomic, entry allocated
+TRC_DUP_MATCH        0x13   1      decision duplicate matching a valid entry, DUPLICATE command
+TRC_DUP_NO_MATCH     0x14   1      decision duplicate without a match, or whose match is aged
+TRC_SEQ_NAK          0x15   1      decision PSN sequence error NAK
+TRC_GAP_DROP         0x16   1      decision gap request dropped after the first
+TRC_INVALID_NAK      0x17   1      decision invalid request NAK
+TRC_ACCESS_NAK       0x18   1      decision remote access error NAK
+TRC_REARM            0x19   1      decision host rearm
+TRC_SET_ERROR        0x1A   1      decision set error, from the host or the scheduler
+TRC_RESET            0x1B   1      decision host reset of the QP
+TRC_NO_OPERATION     0x1C   1      decision host QP command with an unknown operation
+TRC_AGED             0x1D   1      aged     entry marked aged by the sweep
+TRC_READ_FIRST       0x20   2      packet   read response first packet loaded for the builder
+TRC_READ_MIDDLE      0x21   2      packet   read response middle packet
+TRC_READ_LAST        0x22   2      packet   read response last packet
+TRC_READ_ONLY        0x23   2      packet   read response only packet
+TRC_ACK              0x24   2      packet   ACK or NAK packet
+TRC_ATOMIC_ACK       0x25   2      packet   atomic acknowledge
+TRC_REWIND           0x30   2      cursor   duplicate before the cursor, cursor rewound
+TRC_DUP_DROPPED      0x31   2      cursor   duplicate at or after the cursor, dropped
+TRC_GAP              0x00   3      gap      gap marker
+TRC_PAD              0x01   3      pad      pad record
+==================== ====== ====== ======== ==============================================================
+
+========= ================= ==========================================================================
+Layout    QP and PSN        DATA
+========= ================= ==========================================================================
+header    header            [2:0] KIND, [5:3] source (0 to 3 parser port, 4 host QP command, 5
+                                  scheduler QP error), [8:6] operation (0 header, 1 rearm, 2 set error,
+                                  3 reset, 4 none)
+decision  header            [3:0] entry sequence (the match of a duplicate, otherwise the tail),
+                                  [7:4] tail, [11:8] ans_ptr, [19:12] syndrome of the command
+aged      QP, PSN 0         see the table above
+packet    packet            [10:0] LEN, [18:16] SLOT
+cursor    duplicate         [15:0] packet index within the entry, [19:16] entry sequence
+gap       zero              [47:0] records lost
+pad       zero              zero
+========= ================= ==========================================================================
+
+A header record is presented in the cycle of the acceptance (pipeline cycle 0) and a decision in cycle 9. A host QP command carries QPC_EPSN as its PSN, and a scheduler QP error a PSN of 0. The scheduler puts its events into a queue of four and presents one a cycle, two cycles after it was put at the earliest. A cursor event is put when the scheduler applies the DUPLICATE command, and a packet event when the packet command is loaded. Both are put in cycle 11 when the packet goes out at once from the command, and a rewind that sends at once puts its cursor event first. All data bits that the layouts leave out are zero.
+
 Capture
 -------
 
@@ -111,6 +163,17 @@ TRACE_STATUS Meaning
 ============ ===========================================================================
 
 A capture is read back by waiting for state 4 (or clearing ARM) and then for the drained bit, then reading host memory from 0x7000000 up to TRACE_POINTER, or the whole region from TRACE_POINTER onwards when the wrapped bit is set.
+
+Decoding
+--------
+
+``host/trace_decode.py`` turns a dump of the trace region into one line per record in time order: the TIME stamp, the stream, the code and its name, QP, PSN and the data fields by name. Gap markers are printed with their count, pad records are left out, and a last line gives the records and the gap total. The decoder reads the code names from the TRC_ defines, and ``make lint`` checks that they, the table above and the validator's actions and packet kinds agree (``scripts/check_trace_codes.py``).
+
+The dump is binary, in host byte order as the SDRAM holds it, and starts at the base of the region. Given TRACE_STATUS and TRACE_POINTER (``--status`` and ``--pointer``, or ``--registers`` with a file of the two lines ``TRACE_STATUS value`` and ``TRACE_POINTER value``), the decoder takes the ring from the pointer to the top of the region and on from the base when the wrapped bit (TRACE_STATUS bit 4) is set, and otherwise from the base up to the pointer. A dump of a wrapped ring must therefore hold the whole 16 MiB. Without the registers, every whole record of the dump is decoded in order. The decoder refuses a TRACE_STATUS whose drained bit is clear and warns when bit 5 reports an ECC error.
+
+It exits with status 1 and names the byte offset within the dump of the first record that it cannot decode: a code that its stream does not have, a bit set outside the fields of the record's layout, or a TIME earlier than that of the record before it, modulo 2^38. The module can also be imported, and its function ``decode`` returns the records as objects.
+
+The top-level testbench writes such a dump at the end of any test run with ``+trace_dump=FILE``, reading the region through the SDRAM models, and writes the two registers into ``FILE.regs``.
 
 Clock gate
 ----------

@@ -31,13 +31,14 @@ job vsim-fpga 1200 env VERILATOR_JOBS=4 \
     VERILATOR_FLAGS="-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0" \
     bash tb/top/run.sh verilator fpga smoke "$build/vsim-fpga" &
 job unit 900 make unit BUILD="$build"
+job decode 120 python3 scripts/test_trace_decode.py
 wait
 job events 60 make events BUILD="$build"
 job xevents 60 python3 scripts/compare_events.py "$build/sim-fpga/events.log" "$build/vsim-fpga/events.log"
 
 passed=0
 failed=0
-for name in lint unit sim-fpga sim-asic events vsim-fpga xevents mutants synth pack; do
+for name in lint unit decode sim-fpga sim-asic events vsim-fpga xevents mutants synth pack; do
     if [ ! -f "$build/ci/$name.result" ]; then
         echo "FAIL $name (did not run)"
         failed=$((failed + 1))

@@ -358,7 +358,7 @@ module ring_aging (
         end
 
     assign ev_valid      = event_valid;
-    assign ev[`TEV_CODE] = event_valid ? 8'h1d : 8'h00;
+    assign ev[`TEV_CODE] = event_valid ? `TRC_AGED : 8'h00;
     assign ev[`TEV_QP]   = event_qp;
     assign ev[`TEV_PSN]  = 24'd0;
     assign ev[`TEV_DATA] = {7'd0, event_fields, 20'd0};

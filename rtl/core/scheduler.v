@@ -1013,8 +1013,8 @@ module scheduler #(
     wire [2:0] event_out_kind = event_out[54:52];
 
     assign ev_valid      = event_out_valid;
-    assign ev[`TEV_CODE] = (event_out_kind == 3'd6) ? 8'h30 :
-                           (event_out_kind == 3'd7) ? 8'h31 : {5'b00100, event_out_kind};
+    assign ev[`TEV_CODE] = (event_out_kind == 3'd6) ? `TRC_REWIND :
+                           (event_out_kind == 3'd7) ? `TRC_DUP_DROPPED : `TRC_READ_FIRST + {5'd0, event_out_kind};
     assign ev[`TEV_QP]   = event_out[51:44];
     assign ev[`TEV_PSN]  = event_out[43:20];
     assign ev[`TEV_DATA] = (event_out_kind[2:1] == 2'b11) ? {28'd0, event_out[19:0]} :

@@ -1,3 +1,5 @@
+`include "arouca_defs.vh"
+
 module trace_spill #(
     parameter SLOTS      = 3072,
     parameter LATENCY    = 2,
@@ -88,7 +90,7 @@ module trace_spill #(
     wire request  = active && !addr_sent && !rewind;
     wire finish   = active && addr_sent && beats_left == 6'd0;
 
-    wire [127:0] pad_record = {pad_time, 2'd3, 8'd1, 8'd0, 24'd0, 48'd0};
+    wire [127:0] pad_record = {pad_time, 2'd3, `TRC_PAD, 8'd0, 24'd0, 48'd0};
 
     // acknowledges
     wire        ack_device = tack_device;

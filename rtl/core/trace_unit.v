@@ -156,7 +156,7 @@ module trace_unit (
 
     wire [2:0] bank_sum = {1'b0, wbank} + {1'b0, n_write};
 
-    wire [127:0] marker_record = {b_time, 2'd3, 8'd0, 8'd0, 24'd0, 16'd0, pending};
+    wire [127:0] marker_record = {b_time, 2'd3, `TRC_GAP, 8'd0, 24'd0, 16'd0, pending};
 
     function [127:0] event_record;
         input [37:0]       stamp;

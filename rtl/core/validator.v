@@ -105,7 +105,7 @@ module validator #(
     localparam [1:0] CLASS_GAP = 2'd1;
     localparam [1:0] CLASS_DUP = 2'd2;
 
-    // actions, traced as code 0x10 + action
+    // actions, traced as code TRC_DROP + action
     localparam [3:0] ACT_DROP      = 4'd0;
     localparam [3:0] ACT_NEW_READ  = 4'd1;
     localparam [3:0] ACT_NEW_ATOM  = 4'd2;
@@ -1181,7 +1181,7 @@ module validator #(
 
     // trace
     assign ev_valid[0] = accept;
-    assign ev[`TEV_CODE]  = 8'h01;
+    assign ev[`TEV_CODE]  = `TRC_HEADER;
     assign ev[`TEV_QP]    = accept_qp;
     assign ev[`TEV_PSN]   = psn0;
     assign ev[`TEV_DATA]  = {39'd0, op0, source, kind0};
@@ -1189,7 +1189,7 @@ module validator #(
     wire [3:0] trace_seq = rec5[R_CLASS +: 2] == CLASS_DUP ? rec5[R_HITSEQ +: 4] : tail5;
 
     assign ev_valid[1] = (odd && v5) || aging_ev_valid;
-    assign ev[`TEV_W + 0 +: 8]  = odd ? 8'h10 + {4'd0, action} : aging_ev[`TEV_CODE];
+    assign ev[`TEV_W + 0 +: 8]  = odd ? `TRC_DROP + {4'd0, action} : aging_ev[`TEV_CODE];
     assign ev[`TEV_W + 8 +: 8]  = odd ? rec5[R_QP +: 8] : aging_ev[`TEV_QP];
     assign ev[`TEV_W + 16 +: 24] = odd ? psn5 : aging_ev[`TEV_PSN];
     // the aging fields are zero in odd cycles, so its upper data bits need no select

@@ -105,4 +105,32 @@
 `define TEV_DATA        87:40
 `define TEV_W           88
 
+// trace event codes by stream; decisions are TRC_DROP plus the validator's
+// action, packets TRC_READ_FIRST plus the packet kind
+`define TRC_HEADER          8'h01
+`define TRC_DROP            8'h10
+`define TRC_NEW_READ        8'h11
+`define TRC_NEW_ATOMIC      8'h12
+`define TRC_DUP_MATCH       8'h13
+`define TRC_DUP_NO_MATCH    8'h14
+`define TRC_SEQ_NAK         8'h15
+`define TRC_GAP_DROP        8'h16
+`define TRC_INVALID_NAK     8'h17
+`define TRC_ACCESS_NAK      8'h18
+`define TRC_REARM           8'h19
+`define TRC_SET_ERROR       8'h1a
+`define TRC_RESET           8'h1b
+`define TRC_NO_OPERATION    8'h1c
+`define TRC_AGED            8'h1d
+`define TRC_READ_FIRST      8'h20
+`define TRC_READ_MIDDLE     8'h21
+`define TRC_READ_LAST       8'h22
+`define TRC_READ_ONLY       8'h23
+`define TRC_ACK             8'h24
+`define TRC_ATOMIC_ACK      8'h25
+`define TRC_REWIND          8'h30
+`define TRC_DUP_DROPPED     8'h31
+`define TRC_GAP             8'h00
+`define TRC_PAD             8'h01
+
 `endif

@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+import pathlib
+import subprocess
+import sys
+
+root = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(root / "host"))
+
+import trace_decode  # noqa: E402
+
+failures = []
+
+
+def expect(condition, text):
+    print("%s %s" % ("pass" if condition else "FAIL", text))
+    if not condition:
+        failures.append(text)
+
+
+def header_record(time, qp, psn):
+    value = (time << 90) | (0 << 88) | (0x01 << 80) | (qp << 72) | (psn << 48) | (1 << 3) | 1
+    return value.to_bytes(16, "little")
+
+
+def raises(function, text):
+    try:
+        function()
+    except trace_decode.DecodeError as error:
+        return text in str(error)
+    return False
+
+
+# damaged record of the committed case
+damaged = root / "tests" / "cases" / "trace_damaged.bin"
+run = subprocess.run([sys.executable, str(root / "host" / "trace_decode.py"), str(damaged)],
+                     capture_output=True, text=True)
+expect(run.returncode == 1 and "byte offset 64 " in run.stderr, "damaged record rejected at byte offset 64")
+
+# a wrapped ring, oldest record at the pointer
+records = trace_decode.REGION_BYTES // 16
+pointer_record = 32 * 100
+region = bytearray(trace_decode.REGION_BYTES)
+for index in range(records):
+    age = (index - pointer_record) % records
+    region[16 * index:16 * index + 16] = header_record(1000 + age, index % 256, age & 0xFFFFFF)
+pointer = trace_decode.REGION_BASE + 16 * pointer_record
+events = trace_decode.decode(bytes(region), 0x18, pointer)
+expect(len(events) == records and events[0].offset == 16 * pointer_record and events[0].time == 1000
+       and all(events[n].time == 1000 + n for n in range(len(events))), "wrapped ring put in order from the pointer")
+
+# the same region not wrapped stops at the pointer
+events = trace_decode.decode(bytes(region), 0x08, pointer)
+expect(len(events) == pointer_record and events[0].offset == 0, "ring up to the pointer")
+expect(raises(lambda: trace_decode.decode(bytes(region), 0x08, None), "given together"), "pointer without status")
+expect(raises(lambda: trace_decode.decode(bytes(region[:4096]), 0x18, pointer), "whole region"),
+       "short dump of a wrapped ring")
+expect(raises(lambda: trace_decode.decode(bytes(region), 0x10, pointer), "not drained"), "undrained status")
+expect(raises(lambda: trace_decode.decode(bytes(region), 0x18, pointer + 16), "not a stripe"),
+       "pointer off a stripe boundary")
+
+# time order, and records made by the unit
+backwards = header_record(50, 1, 1) + header_record(40, 1, 2)
+expect(raises(lambda: trace_decode.decode(backwards), "byte offset 16 "), "time going back")
+gap = ((60 << 90) | (3 << 88) | (0x00 << 80) | 17).to_bytes(16, "little")
+pad = ((70 << 90) | (3 << 88) | (0x01 << 80)).to_bytes(16, "little")
+events = trace_decode.decode(header_record(50, 1, 1) + gap + pad)
+expect(len(events) == 2 and events[1].name == "gap" and events[1].fields["count"] == 17, "gap marker kept, pad left out")
+bad_pad = ((70 << 90) | (3 << 88) | (0x01 << 80) | (5 << 72)).to_bytes(16, "little")
+expect(raises(lambda: trace_decode.decode(bad_pad), "byte offset 0 "), "pad record with a QP")
+
+print("test_trace_decode: %d failed" % len(failures))
+sys.exit(1 if failures else 0)
