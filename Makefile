@@ -12,7 +12,7 @@ INCLUDE := -Irtl/include
 LINT_FLAGS := --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	-Wno-PINCONNECTEMPTY $(INCLUDE) --top-module arouca_top
 
-.PHONY: directed ci lint unit sim sim-fpga sim-asic events synth pack pnr seeds model mutants \
+.PHONY: directed ci lint unit sim sim-fpga sim-asic events trace-check synth pack pnr seeds model mutants \
 	release coverage netlist-smoke four-state goodput goodput-1 goodput-2 link-loss-load atomic-load \
 	release-link-loss-load release-atomic-load sdram-hold clean
 
@@ -40,6 +40,10 @@ sim-fpga sim-asic: sim-%:
 
 events:
 	python3 scripts/compare_events.py $(BUILD)/sim-fpga/events.log $(BUILD)/sim-asic/events.log
+
+# trace region against the core event log, and the pipeline distances in the trace
+trace-check:
+	bash flow/trace_check.sh $(BUILD)/trace-cycles
 
 # directed top-level tests and model cases, outside CI
 DIRECTED = rewind_post boundaries rearm_race mr_change rearm_atomic short_resets ecc trace mr_atomics sdram_reset_atomic \

@@ -30,6 +30,7 @@ job sim-asic 1200 make sim-asic BUILD="$build" &
 job vsim-fpga 1200 env VERILATOR_JOBS=4 \
     VERILATOR_FLAGS="-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0" \
     bash tb/top/run.sh verilator fpga smoke "$build/vsim-fpga" &
+job trace 900 bash flow/trace_check.sh "$build/trace-cycles" &
 job unit 900 make unit BUILD="$build"
 job decode 120 python3 scripts/test_trace_decode.py
 wait
@@ -38,7 +39,7 @@ job xevents 60 python3 scripts/compare_events.py "$build/sim-fpga/events.log" "$
 
 passed=0
 failed=0
-for name in lint unit decode sim-fpga sim-asic events vsim-fpga xevents mutants synth pack; do
+for name in lint unit decode sim-fpga sim-asic events trace vsim-fpga xevents mutants synth pack; do
     if [ ! -f "$build/ci/$name.result" ]; then
         echo "FAIL $name (did not run)"
         failed=$((failed + 1))

@@ -1707,6 +1707,105 @@
         end
     endtask
 
+    // trace region as host memory holds it, from its base up to TRACE_POINTER or
+    // the whole region once the ring has wrapped, and the two status registers
+    task trace_dump(input [8*256-1:0] name);
+        integer file;
+        integer n;
+        integer words;
+        reg [31:0] status;
+        reg [31:0] pointer;
+        reg [31:0] word;
+        begin
+            reg_read(REG_TRACE_STATUS, status);
+            reg_read(REG_TRACE_POINTER, pointer);
+            words = status[4] ? 32'h0100_0000 / 4 : (pointer[26:0] - 27'h700_0000) / 4;
+            file = $fopen(name, "wb");
+            for (n = 0; n < words; n = n + 1) begin
+                word = device_read(27'h700_0000 + 4 * n);
+                $fwrite(file, "%c%c%c%c", word[7:0], word[15:8], word[23:16], word[31:24]);
+            end
+            $fclose(file);
+            file = $fopen({name, ".regs"}, "w");
+            $fwrite(file, "TRACE_STATUS 0x%08h\nTRACE_POINTER 0x%08h\n", status, pointer);
+            $fclose(file);
+            $display("trace dump: %0d bytes, status %h, pointer %h", 4 * words, status, pointer);
+        end
+    endtask
+
+    task trace_capture_all;
+        begin
+            reg_write(REG_TRACE_MASK_HEADER, 32'hFFFF_FFFF);
+            reg_write(REG_TRACE_MASK_RING, 32'hFFFF_FFFF);
+            reg_write(REG_TRACE_MASK_SCHEDULER, 32'hFFFF_FFFF);
+            reg_write(REG_TRACE_CONTROL, 32'h0);
+            reg_write(REG_TRACE_CONTROL, 32'h3);
+        end
+    endtask
+
+    // one request at a time on every port, so that each header meets an idle
+    // scheduler and the trace shows its pipeline distances
+    task test_trace_cycles;
+        integer q;
+        integer waited;
+        reg [31:0] status;
+        begin
+            timeout_ns = 64'd40000;
+            requests_lost = 1'b1;
+            for (q = 0; q < 4; q = q + 1)
+                qp_traffic(q, MODE_MIX, 0, 1500, 1, 24'h000100 + q * 24'h001000);
+            qp_npsn[3] = 24'hFFFFF8;
+            qp_auto_rearm[0] = 1'b1;
+            configure_all(0, 4, 1);
+            host_wait_links(4'hF);
+            trace_capture_all;
+
+            // doubled requests on port 1, lost responses on port 2
+            set_rates(1, 0, 6000, 0, 0);
+            set_rates(2, 0, 0, 6000, 0);
+            start_qps(0, 4);
+            run_for(200000);
+
+            // a gap and a bad rkey on QP 0, a stale duplicate without a match on QP 3
+            stop_posting(0);
+            wait_idle(0, 60000);
+            qp_limit[0] = 2;
+            qp_force[0] = FORCE_SKIP;
+            qp_force_count[0] = 1;
+            qp_posts[0] = 2;
+            kick(0);
+            wait_idle(0, 60000);
+            check(qp_seq_naks[0] > 0, "PSN sequence error NAK for a gap");
+            qp_limit[0] = 1;
+            qp_force[0] = FORCE_BAD_RKEY;
+            qp_force_count[0] = 1;
+            qp_posts[0] = 1;
+            kick(0);
+            wait_fatal(0, 1, 30000);
+            check(qp_fatal_naks[0] == 1 && qp_last_nak[0] == `SYN_ACCESS, "remote access error NAK for a bad rkey");
+            service_rearms;
+            qp_posts[0] = -1;
+            kick(0);
+            if (qp_next[3] - qp_oldest[3] > 12)
+                queue_send(3, qp_next[3] - 12, 0);
+            run_for(60000);
+
+            set_rates(1, 0, 0, 0, 0);
+            set_rates(2, 0, 0, 0, 0);
+            drain(100000);
+            reg_write(REG_TRACE_CONTROL, 32'h0);
+            waited = 0;
+            status = 32'd0;
+            while (!status[3] && waited < 2000) begin
+                reg_read(REG_TRACE_STATUS, status);
+                waited = waited + 1;
+            end
+            check(status[3], "trace drained after the capture");
+            check(status[31:4] == 28'd0, "trace captured without loss or wrap");
+            $display("trace status %h", status);
+        end
+    endtask
+
 `ifndef NETLIST
     // MR write racing atomics that are queued on that MR, with reads on the
     // other ports keeping the devices busy
@@ -2959,7 +3058,10 @@
 
     task finish_test;
         integer p;
+        reg [8*256-1:0] dump_name;
         begin
+            if ($value$plusargs("trace_dump=%s", dump_name))
+                trace_dump(dump_name);
             finished = 1'b1;
             $display("frames cut on the wire by transmit or core resets: %0d", frames_cut);
             check(u_phy0.errors + u_phy1.errors + u_phy2.errors + u_phy3.errors == frames_cut,
@@ -3077,6 +3179,7 @@
 `endif
         else if (test_name == "sdram_hold") test_sdram_hold;
         else if (test_name == "trace") test_trace;
+        else if (test_name == "trace_cycles") test_trace_cycles;
 `ifndef NETLIST
         else if (test_name == "gates") test_gates;
         else if (test_name == "write_reset") test_write_reset;
