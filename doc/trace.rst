@@ -183,4 +183,4 @@ The trace unit reports idle only while ARM has been clear for two cycles, the st
 Verification
 ------------
 
-The top-level test trace_reset resets the SDRAM domain four times while the FIFO is full and checks that the records read back are in time order and that they and the gap counts add up to the events taken. The unit testbench acknowledges every stripe after its last beat and drives random events on all three streams against a reference model of the trigger rules and checks every spilled record field by field. Gap markers must account for exactly the events that are missing, the drop total must equal the sum of the gap counts, every stripe must carry 32 beats at the next address of the ring, and stripe requests must be at least 256 cycles apart. It covers a start on a ring event of one QP with code masks and a stop on a scheduler event, a count stop under overload with a slow memory, the wrap at 16 MB and a fully stalled memory. The wrap normally starts from a stripe counter preloaded near the end of the region. The full 16 MB run (+full_wrap) takes about 20 seconds in Verilator and is too slow for Icarus.
+The top-level test trace_reset resets the SDRAM domain four times while the FIFO is full and checks that the records read back are in time order and that they and the gap counts add up to the events taken. The unit testbench acknowledges every stripe after its last beat and drives random events on all three streams against a reference model of the trigger rules and checks every spilled record field by field. Gap markers must account for exactly the events that are missing, the drop total must equal the sum of the gap counts, every stripe must carry 32 beats at the next address of the ring, and stripe requests must be at least 256 cycles apart. It covers a start on a ring event of one QP with code masks and a stop on a scheduler event, a count stop under overload with a slow memory, the wrap at 16 MB and a fully stalled memory. The wrap normally starts from a stripe counter preloaded near the end of the region. The full 16 MB run (+full_wrap) takes about 20 seconds in Verilator and is too slow for Icarus. The top-level test trace_cycles captures every event of a light load, and its dump is matched with the core event log and checked for the pipeline distances, in CI and on the netlist (verification chapter, trace checks).

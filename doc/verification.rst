@@ -113,6 +113,9 @@ File                            Content
 ``tb/top/monitor_tb.v``         self-test of the core monitor on a synthetic pipeline
 ``tb/top/run.sh``               build and run on either simulator and face
 ``scripts/compare_events.py``   comparison of two core event logs
+``scripts/compare_trace.py``    comparison of a trace dump with a core event log
+``scripts/check_trace_cycles.py`` pipeline distances in a trace dump
+``flow/trace_check.sh``         the trace checks of CI on ``trace_cycles``
 =============================== ==========================================================================
 
 Models
@@ -226,6 +229,39 @@ Line        Fields
 
 Every control output pin (all outputs but the SDRAM and FIFO data buses) is sampled every 7.3 ns once the first register read has been answered, and an unknown value fails the test. Only Icarus can show an unknown value. The clock-crossing FIFOs stop the simulation with ``GRAY STEP VIOLATION`` when a gray pointer changes by more than one bit, and ``run.sh`` fails any log that contains that text.
 
+Trace checks
+~~~~~~~~~~~~
+
+The trace records the header, decision and scheduler events of the core at the cycles given in the trace capture chapter, so a dump of the trace region shows the pipeline timing wherever the core monitor cannot look. A record's TIME equals the monitor's core cycle of the same event, because the trace unit and the monitor both count from the release of the core reset and the trace clock runs on every cycle while GATE_ENABLE bit 9 is set.
+
+``scripts/compare_trace.py DUMP LOG`` decodes the dump (with ``DUMP.regs``) and matches its events with the log lines that carry the same event, over the cycles from the first record to the last:
+
+- a header record from a parser port with the ``hdr`` line of its cycle, on port, KIND, QP and PSN,
+- a decision that sends a command with the ``cmd`` line two cycles later, on kind, QP and syndrome, SEQ for new and duplicate commands and PSN for all but a PSN sequence error NAK (whose command carries the ePSN),
+- every DUPLICATE command with the next rewind or drop record of its QP, on PSN and SEQ, no earlier than two cycles after the command,
+- every ``pkt`` line with the next packet record of its QP, on kind, SLOT, PSN, LEN and the QP's port.
+
+The packet's cycle is not compared, since the scheduler's event queue can hold it back. It fails on any line of the log that it does not parse, on a log line or trace record of these kinds left without its partner or with a differing field, on a gap marker and on a dump that it cannot decode. ``atm`` and ``fetch`` lines have no record in the trace and are not compared, and host QP commands, drops and aging events appear only in the trace. ``--write-log FILE`` also writes the part of the event log that the trace carries (``hdr``, ``cmd`` and ``pkt`` lines with those fields only).
+
+``scripts/check_trace_cycles.py DUMP`` checks the distances in the trace alone. A header is accepted in cycle 0 and its record is stamped then. The scheduler applies the command in cycle 11 and issues in cycle 12 from the command, so an event that it puts into its queue in cycle 11 is stamped in cycle 13 or, behind an earlier event of the queue, later. The queue presents one event a cycle, so a scheduler record stamped more than one cycle after the previous one was put exactly two cycles before its stamp, and one stamped directly behind another was put at the earliest when that one was.
+
+=============================================== ======== ==================================================================
+Event                                           Distance Rule
+=============================================== ======== ==================================================================
+decision of every header                        9        exactly one decision of the same QP and PSN, and no decision
+                                                         without its header
+rewind or drop of a duplicate that matched      11 put   always, whatever the port's state
+packet of a new read, a NAK or a rewind         11 put   when the port had nothing ahead of it (issued in cycle 12);
+                                                         otherwise later and on an even cycle (a turn)
+any scheduler record put in an odd cycle        11 put   only as the issue of a header of its QP accepted 11 cycles before
+=============================================== ======== ==================================================================
+
+Commands are applied only in odd cycles and turns only in even ones, so a packet put in an odd cycle is always issued from a command. The check counts the headers issued in cycle 12 and, with ``--issues N``, fails unless the count without dropped duplicates equals N, the monitor's issue checks in the same test. It also fails when the capture has no new read, rewind or PSN sequence error NAK issued in cycle 12, on a gap marker and on a dump that it cannot decode. The fetch request itself is not traced, so a delay between the scheduler's packet load and the fetch engine's request would not be seen. The atomic command of cycle 12 is not traced either, and a new atomic is checked only to its decision.
+
+The CI job ``trace`` (``flow/trace_check.sh``) runs ``trace_cycles`` in Icarus on the FPGA face with ``+trace_dump``, compares the trace with the event log, runs the distance check with the monitor's issue count, and then changes one packet length in a copy of the log and requires the comparison to fail. On commit 9231f4f it took 195 s, with 304 checks passed, 301 trace records matched (91 headers, 91 decisions, 4 cursor events, 115 packets) and 65 headers issued in cycle 12, as many as the monitor counted.
+
+The netlist smoke test runs ``trace_cycles`` on the netlist too, where no monitor exists. Its reference is an Icarus run of the RTL with the synthesized SDRAM initialization of 12,500 cycles (``-DTB_SDRAM_INIT_CYCLES=12500``), so that both runs see the same memory timing. The netlist's trace must pass the distance check with the reference's issue count and match the reference's event log, and the script writes the netlist's part of the event log into ``events.log``.
+
 Tests
 ~~~~~
 
@@ -304,6 +340,12 @@ Test                   Content
                        the value if and only if it was taken after the last reset
 ``trace_reset``        R32: four SDRAM resets during a capture that keeps the trace FIFO full. The records read
                        back must be in time order, and with the gap counts must equal the events taken
+``trace_cycles``       one request at a time on QPs 0 to 3, one per port, mixing reads of 0 to 1,500 bytes and
+                       atomics, with 6,000 in 65,536 requests doubled on port 1 and responses lost on port 2,
+                       then a gap and a bad rkey on QP 0 and a duplicate without a match on QP 3. Every event is
+                       captured from before the first request, and the capture must end drained, without loss
+                       and without a wrap. With ``+trace_dump`` its trace is checked as below (CI, and on the
+                       netlist)
 ``aging_long_read``    A1: one QP reads 128 KiB (1.13 ms on the wire) with AGING_TIMEOUT 4 (256 µs) and loses the
                        last response; the requester's retry 100 µs later must be answered
 ``aging_outage``       A2: eight QPs on four ports with AGING_TIMEOUT 4; the receive domain of port 1 is held in
@@ -506,6 +548,14 @@ shared word history (atomic_load)    ``+break=shared`` (history started at 1)   
                                                                                       ``5167 passed, 3 failed``
 fault counts (goodput)               ``+warmup_us=100 +window_us=1000`` on the        ``faults port 0: requests 6 lost, 6 doubled; responses 1 lost, 5 doubled; ...``
                                      goodput test                                     and ``FAIL 2141284159: at least 20 faults of each kind on every port``
+trace decoder (CI job decode)        tests/cases/trace_damaged.bin, the first eight   ``trace_decode: record at byte offset 64 (0x40): new_read has bits set outside its fields``,
+                                     records of a trace_cycles dump with bit 30 of    exit status 1
+                                     the fifth set
+trace code table (``make lint``)     TRC_REWIND given as 0x32 in a copy of the trace  ``check_trace_codes: TRC_REWIND: 30 in the defines, 32 in the trace chapter``, exit status 1
+                                     chapter
+trace against event log (CI job      line 48 of a copy of the trace_cycles log with   ``compare_trace: log line 48: packet (kind, slot, psn, len, port) (5, 0, 16777210, 10, 3),``
+trace)                               its packet length changed                        ``trace offset 400 has ... atomic_ack qp=3 psn=fffffa len=0 slot=0``, exit status 1
+trace against event log              the same log cut in the middle of line 21        ``compare_trace: ... line 21 is not an event log line``, exit status 1
 ==================================== ================================================ ==========================================================================================
 
 The ``+break=payload`` plusarg corrupts the reference byte of the first read packet that would otherwise pass after five good responses. The payload row above was run on the FPGA face in Icarus.

@@ -10,7 +10,7 @@ build() {
     shift 2
     mkdir -p "$out"
     if [ "$simulator" = icarus ]; then
-        iverilog -g2012 -Irtl/include -Itb -Itb/top -s "$top" -o "$out/sim.vvp" "$@" > "$out/build.log" 2>&1
+        iverilog -g2012 ${IVERILOG_FLAGS:-} -Irtl/include -Itb -Itb/top -s "$top" -o "$out/sim.vvp" "$@" > "$out/build.log" 2>&1
     else
         verilator --binary --timing -j "${VERILATOR_JOBS:-4}" ${VERILATOR_FLAGS:-} -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
             -Irtl/include -Itb -Itb/top --top-module "$top" -Mdir "$out/obj" -o sim "$@" > "$out/build.log" 2>&1

@@ -49,8 +49,13 @@ module tb_top;
 
     pullup (phy_mdio);
 
+    // a reference run for the netlist keeps the synthesized initialization
+`ifndef TB_SDRAM_INIT_CYCLES
+`define TB_SDRAM_INIT_CYCLES 200
+`endif
+
     arouca_top #(
-        .SDRAM_INIT_CYCLES(200)
+        .SDRAM_INIT_CYCLES(`TB_SDRAM_INIT_CYCLES)
     ) dut (
         .clk25(clk25), .button_n(button_n), .led(led),
         .phy_mdc(phy_mdc), .phy_mdio(phy_mdio), .phy_rst_n(phy_rst_n),

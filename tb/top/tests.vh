@@ -1758,6 +1758,7 @@
             qp_auto_rearm[0] = 1'b1;
             configure_all(0, 4, 1);
             host_wait_links(4'hF);
+            host_check(READ_PHYS);
             trace_capture_all;
 
             // doubled requests on port 1, lost responses on port 2
