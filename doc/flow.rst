@@ -70,7 +70,9 @@ Three checks of a release run outside CI, each from one command, and each fails 
 Command                                     Folder               Passes when
 =========================================== ==================== ====================================================
 ``make coverage``, ``scripts/coverage.py``  ``build/coverage``   the smoke test covers at least 90% of the RTL lines
-``make netlist-smoke``                      ``build/netlist``    the smoke test passes on the synthesized netlist
+``make netlist-smoke``                      ``build/netlist``    the smoke test passes on the synthesized netlist,
+                                                                 and its trace of ``trace_cycles`` shows the
+                                                                 pipeline distances and events of the RTL
 ``make four-state``                         ``build/four-state`` no output pin is unknown in the first 200 µs of the
                                                                  smoke test in Icarus once reset is released, and
                                                                  every strobe, enable and reset sits at its idle
@@ -106,9 +108,12 @@ Step Work
      with its RTL over 20,000 cycles of random traffic.
 5    The testbench files of ``flow/files_tb.f`` are built with the netlist and run ``+test=smoke``, and
      ``scripts/check_closing.py`` judges the log.
+6    The same build runs ``+test=trace_cycles +trace_dump``, and its trace is checked for the pipeline
+     distances and matched with the event log of an RTL run of that test (verification chapter, trace
+     checks).
 ==== ====================================================================================================
 
-Steps 3 and 4 still run when step 2 fails, and the script then fails before step 5. A comparison builds the same testbench twice, runs both, keeps the last printed line of each time step and needs the two traces to be identical.
+Steps 3 and 4 still run when step 2 fails, and the script then fails before step 5. ``NETLIST_SMOKE=no`` leaves out step 5. The RTL run of step 6 is made in Icarus on the FPGA face with ``-DTB_SDRAM_INIT_CYCLES=12500`` into ``rtl-trace-cycles`` of the output folder, unless ``NETLIST_REFERENCE`` names a folder that holds one. A comparison builds the same testbench twice, runs both, keeps the last printed line of each time step and needs the two traces to be identical.
 
 The installed models are read from ``$(yosys-config --datdir)/ecp5/cells_sim.v`` as a Verilator library (``-v``) with ``NO_INCLUDES`` defined, because that file includes ``cells_ff.vh`` and ``cells_io.vh`` twice over and the netlist uses none of their cells. Synthesis maps OFS1P3BX to a TRELLIS_FF, so only step 3 needs a model of it, and ``tb/netlist/ecp5_models.v`` builds it from TRELLIS_FF with the parameters of that mapping. Where ``tb/netlist/ecp5_models.v`` has a module of the same name, Verilator keeps it and warns MODDUP about the library copy. The script fails on any MODDUP warning that points outside the installed folder.
 
@@ -137,7 +142,7 @@ The DP16KD model holds 1,024 rows of 18 bits. Narrow ports reach the data bits o
 
 The netlist is wrapped in a generated module named arouca_top with the ports of the netlist and a SDRAM_INIT_CYCLES parameter that is ignored. The netlist keeps the synthesized 12,500 cycles, so its SDRAMs leave initialization 12,300 cycles (98.4 µs) later than in an RTL run. Every ``dut.`` reference of the testbench, outside branches of ``ifdef`` that the build leaves out, becomes a wire of the same hierarchical name in the shell, driven by the netlist net that synthesis flattened to that name, with generate loops for indexed scopes. A reference with no such net fails step 2. A tap is a copy, so the shell stops the run if a tap ever differs from its netlist net, which is what a ``force`` through the testbench would cause.
 
-Synthesis drops the names of most nets inside the core, and the core and SDRAM resets survive only as the active-high outputs of their DCCA buffers. The netlist build defines ``NETLIST``, and references inside ``ifndef NETLIST`` are neither tapped nor compiled. A netlist build watches the two resets through ``u_clock_reset.core_rst_global`` and ``u_clock_reset.sdram_rst_global``, and leaves out the core monitor, the scenario replay and the test mr_atomics, which it reports as unknown tests. The smoke test on the netlist therefore keeps every check of the requester, the reference model and the PHY, FIFO and SDRAM models, but not the pipeline timing of the core monitor, its event log or its count of accepted headers. The smoke test still reads the header counter through the register bus.
+Synthesis drops the names of most nets inside the core, and the core and SDRAM resets survive only as the active-high outputs of their DCCA buffers. The netlist build defines ``NETLIST``, and references inside ``ifndef NETLIST`` are neither tapped nor compiled. A netlist build watches the two resets through ``u_clock_reset.core_rst_global`` and ``u_clock_reset.sdram_rst_global``, and leaves out the core monitor, the scenario replay and the test mr_atomics, which it reports as unknown tests. The smoke test on the netlist therefore keeps every check of the requester, the reference model and the PHY, FIFO and SDRAM models, but not the pipeline timing of the core monitor, its event log or its count of accepted headers. Step 6 checks the pipeline timing from the trace instead, as far as the trace shows it. The smoke test still reads the header counter through the register bus.
 
 Four-state run
 ~~~~~~~~~~~~~~

@@ -89,9 +89,31 @@ verilator $flags $library -DNETLIST -Itb -Itb/top --top-module tb_top -Mdir "$ou
     || { tail -30 "$out/build.log"; exit 1; }
 check_duplicates "$out/build.log"
 
+if [ "${NETLIST_SMOKE:-yes}" = yes ]; then
+    set +e
+    timeout "${SIM_TIMEOUT:-14400}" "$out/obj/sim" +test=smoke > "$out/sim.log" 2>&1
+    status=$?
+    set -e
+    tail -15 "$out/sim.log"
+    python3 scripts/check_closing.py "$out/sim.log" "$status"
+fi
+
+# pipeline distances on the netlist, read back from its trace, against an RTL run of the same test
+reference=${NETLIST_REFERENCE:-$out/rtl-trace-cycles}
+if [ ! -f "$reference/trace.bin" ]; then
+    IVERILOG_FLAGS=-DTB_SDRAM_INIT_CYCLES=12500 \
+        bash tb/top/run.sh icarus fpga trace_cycles "$reference" +trace_dump="$reference/trace.bin"
+fi
+issues=$(sed -n 's/^core: .*, \([0-9]*\) issue checks, .*/\1/p' "$reference/sim.log")
+[ -n "$issues" ] || { echo "netlist-smoke: no issue count in $reference/sim.log"; exit 1; }
 set +e
-timeout "${SIM_TIMEOUT:-14400}" "$out/obj/sim" +test=smoke +events="$out/events.log" > "$out/sim.log" 2>&1
+timeout "${SIM_TIMEOUT:-14400}" "$out/obj/sim" +test=trace_cycles +trace_dump="$out/trace.bin" \
+    > "$out/trace-cycles.log" 2>&1
 status=$?
 set -e
-tail -15 "$out/sim.log"
-python3 scripts/check_closing.py "$out/sim.log" "$status"
+tail -6 "$out/trace-cycles.log"
+verdict=0
+python3 scripts/check_closing.py "$out/trace-cycles.log" "$status" || verdict=1
+python3 scripts/check_trace_cycles.py "$out/trace.bin" --issues "$issues" || verdict=1
+python3 scripts/compare_trace.py "$out/trace.bin" "$reference/events.log" --write-log "$out/events.log" || verdict=1
+exit $verdict

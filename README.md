@@ -87,7 +87,7 @@ The load runs, coverage, the netlist smoke test and the four-state run were not 
 2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which takes 24 to 60 minutes a seed with four seeds side by side (runs/pnr-06-router1.md). The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
 3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
 4. Verilator 5.046 drops a clock edge for part of the design when a process that waits on that clock suspends again in the time step in which another process has already moved it. Waiters whose trigger sits in the upper 32 bits of a trigger word miss the edge, as do processes sensitive to any change of the signal (runs/verilator-race.md). The former PLL model made the shifted SDRAM clock with two such processes, which stopped the SDRAM clock pin after unrelated testbench changes. The PLL model now places every edge from one process, no model waits on a design clock and then on a delay, and CI compares the Verilator and Icarus event logs. A test that waits on core_clk directly after a host command, whose task ends with a 1 ps delay, is still exposed. Verilator 5.046 also keeps a forced value after `release` on a port tied to a constant, so the ecc test forces its inject ports back to zero before releasing them. The ecc test has not been run in Verilator since.
-5. The netlist smoke test leaves out the core monitor, the scenario replay and mr_atomics, whose probes into the core have no net in the netlist, so it does not check the pipeline timing (12-cycle issue, command at 11 cycles) or write the core event log.
+5. The netlist smoke test leaves out the core monitor, the scenario replay and mr_atomics, whose probes into the core have no net in the netlist. The pipeline timing is checked on the netlist only through the trace of trace_cycles (every header decided in cycle 9, and its command-path issue put in cycle 11, against the issue count and event log of an RTL run, runs/netlist-cycles.md). The trace does not carry the fetch request of cycle 12 or the atomic command, so a delay between the scheduler's packet load and the fetch engine's request, or of the atomic command alone, would pass. The core event log written from the netlist's trace holds only the header, command and packet fields that the trace carries.
 6. In the release run of commit edca816 the long form of atomic_load failed: two of 7,337 frames of the atomic port were neither committed nor counted as dropped. The receive bridge judged room for a new frame from a view of its frame-status FIFO two clocks old, and a pending drop count could take the last entry as a frame started, which then left without status or count. The fix (commit 6eed9a1, runs/load-tests.md) writes a drop count alone only while two entries are free. It is part of release 1.1, not of release 1.0.
 7. At the fault rates first fixed for a 20 ms window (9,216 request and 1,216 response faults per 65,536 frames) the goodput test fell below the bound on two ports of each seed (108.08 to 111.56 MB/s), because each lost response costs about two packets of wire time and each late duplicate read request rewinds its QP. The release rates are half these over a 40 ms window, which draws the same counts (doc/verification.rst, runs/load-tests.md).
 8. Test weaknesses: the case rearm_atomic_race passes with the rearm guard removed (rearm_held_result fails without it, but neither tells a guard counting from acceptance from one counting from issue). In short_resets the access at the transmit reset's release is still found by repeating the reset up to six times, a host reset that cuts a command in progress is not tested, and the host and forced core resets are made at their synchronizers in the testbench. trace_reset cuts one stripe in four SDRAM resets. The ecc test does not inject into the connection table or make an uncorrectable list link. No top-level test reaches the one-cycle window in which an aging answer and a reallocation of its slot meet (covered at the ports of ring_aging only), and a long replay after a DUPLICATE command is checked only there too.
