@@ -31,7 +31,7 @@ The other data bits are zero. TRACE_MASK_RING bit 29 enables the event.
 Event codes
 -----------
 
-The codes are defined once, as the TRC_ macros of ``rtl/include/arouca_defs.vh``, and every source and the decoder take them from there. A decision's code is TRC_DROP plus the validator's action, and a packet's is TRC_READ_FIRST plus its packet kind.
+The codes are defined once, as the ``TRC_`` macros of ``rtl/include/arouca_defs.vh``, and every source and the decoder take them from there. A decision's code is TRC_DROP plus the validator's action, and a packet's is TRC_READ_FIRST plus its packet kind.
 
 ==================== ====== ====== ======== ==============================================================
 Name                 Code   Stream Layout   Event
@@ -167,7 +167,7 @@ A capture is read back by waiting for state 4 (or clearing ARM) and then for the
 Decoding
 --------
 
-``host/trace_decode.py`` turns a dump of the trace region into one line per record in time order: the TIME stamp, the stream, the code and its name, QP, PSN and the data fields by name. Gap markers are printed with their count, pad records are left out, and a last line gives the records and the gap total. The decoder reads the code names from the TRC_ defines, and ``make lint`` checks that they, the table above and the validator's actions and packet kinds agree (``scripts/check_trace_codes.py``).
+``host/trace_decode.py`` turns a dump of the trace region into one line per record in time order: the TIME stamp, the stream, the code and its name, QP, PSN and the data fields by name. Gap markers are printed with their count, pad records are left out, and a last line gives the records and the gap total. The decoder reads the code names from the ``TRC_`` defines, and ``make lint`` checks that they, the table above and the validator's actions and packet kinds agree (``scripts/check_trace_codes.py``).
 
 The dump is binary, in host byte order as the SDRAM holds it, and starts at the base of the region. Given TRACE_STATUS and TRACE_POINTER (``--status`` and ``--pointer``, or ``--registers`` with a file of the two lines ``TRACE_STATUS value`` and ``TRACE_POINTER value``), the decoder takes the ring from the pointer to the top of the region and on from the base when the wrapped bit (TRACE_STATUS bit 4) is set, and otherwise from the base up to the pointer. A dump of a wrapped ring must therefore hold the whole 16 MiB. Without the registers, every whole record of the dump is decoded in order. The decoder refuses a TRACE_STATUS whose drained bit is clear and warns when bit 5 reports an ECC error.
 

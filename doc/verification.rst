@@ -95,28 +95,28 @@ Top-level testbench
 
 The top-level testbench, ``tb_top``, places arouca_top (with SDRAM_INIT_CYCLES set to 200) among models of everything on its pins: four RGMII PHYs, the USB FIFO bridge and the two SDRAMs. A reactive requester for 256 QPs drives RoCE v2 traffic through the PHYs and scores every response against a transaction-level reference model of host memory. A core monitor watches the validator and scheduler ports and asserts the pipeline timing. The same files build on both faces and on both simulators.
 
-=============================== ==========================================================================
-File                            Content
-=============================== ==========================================================================
-``tb/top/tb_top.v``             instances, board clock and button, frame dispatch, unknown-output check
-``tb/top/wire.vh``              request frames, CRC-32, ICRC and IPv4 checksum
-``tb/top/reference.vh``         reference host memory and the device backdoor
-``tb/top/requester.vh``         requester, response checks, loss recovery
-``tb/top/host.vh``              host commands and configuration through the FIFO model
-``tb/top/tests.vh``             the tests and their plusargs
-``tb/top/cases.vh``             replay of the scenario cases
-``tb/top/core_monitor.v``       pipeline timing assertions and the core event log
-``tb/models/rgmii_phy_model.v`` RGMII PHY
-``tb/models/usb_fifo_model.v``  synchronous 245 FIFO bridge with the host-side tasks
-``tb/top/phy_model_tb.v``       self-test of the PHY model against a MAC-side frame checker
-``tb/top/usb_model_tb.v``       self-test of the FIFO model against a loopback command parser
-``tb/top/monitor_tb.v``         self-test of the core monitor on a synthetic pipeline
-``tb/top/run.sh``               build and run on either simulator and face
-``scripts/compare_events.py``   comparison of two core event logs
-``scripts/compare_trace.py``    comparison of a trace dump with a core event log
-``scripts/check_trace_cycles.py`` pipeline distances in a trace dump
-``flow/trace_check.sh``         the trace checks of CI on ``trace_cycles``
-=============================== ==========================================================================
+================================== ==========================================================================
+File                               Content
+================================== ==========================================================================
+``tb/top/tb_top.v``                instances, board clock and button, frame dispatch, unknown-output check
+``tb/top/wire.vh``                 request frames, CRC-32, ICRC and IPv4 checksum
+``tb/top/reference.vh``            reference host memory and the device backdoor
+``tb/top/requester.vh``            requester, response checks, loss recovery
+``tb/top/host.vh``                 host commands and configuration through the FIFO model
+``tb/top/tests.vh``                the tests and their plusargs
+``tb/top/cases.vh``                replay of the scenario cases
+``tb/top/core_monitor.v``          pipeline timing assertions and the core event log
+``tb/models/rgmii_phy_model.v``    RGMII PHY
+``tb/models/usb_fifo_model.v``     synchronous 245 FIFO bridge with the host-side tasks
+``tb/top/phy_model_tb.v``          self-test of the PHY model against a MAC-side frame checker
+``tb/top/usb_model_tb.v``          self-test of the FIFO model against a loopback command parser
+``tb/top/monitor_tb.v``            self-test of the core monitor on a synthetic pipeline
+``tb/top/run.sh``                  build and run on either simulator and face
+``scripts/compare_events.py``      comparison of two core event logs
+``scripts/compare_trace.py``       comparison of a trace dump with a core event log
+``scripts/check_trace_cycles.py``  pipeline distances in a trace dump
+``flow/trace_check.sh``            the trace checks of CI on ``trace_cycles``
+================================== ==========================================================================
 
 Models
 ~~~~~~
@@ -258,7 +258,7 @@ any scheduler record put in an odd cycle        11 put   only as the issue of a 
 
 Commands are applied only in odd cycles and turns only in even ones, so a packet put in an odd cycle is always issued from a command. The check counts the headers issued in cycle 12 and, with ``--issues N``, fails unless the count without dropped duplicates equals N, the monitor's issue checks in the same test. It also fails when the capture has no new read, rewind or PSN sequence error NAK issued in cycle 12, on a gap marker and on a dump that it cannot decode. The fetch request itself is not traced, so a delay between the scheduler's packet load and the fetch engine's request would not be seen. The atomic command of cycle 12 is not traced either, and a new atomic is checked only to its decision.
 
-The CI job ``trace`` (``flow/trace_check.sh``) runs ``trace_cycles`` in Icarus on the FPGA face with ``+trace_dump``, compares the trace with the event log, runs the distance check with the monitor's issue count, and then changes one packet length in a copy of the log and requires the comparison to fail. On commit 9231f4f it took 195 s, with 304 checks passed, 301 trace records matched (91 headers, 91 decisions, 4 cursor events, 115 packets) and 65 headers issued in cycle 12, as many as the monitor counted.
+The CI job ``trace`` (``flow/trace_check.sh``) runs ``trace_cycles`` in Icarus on the FPGA face with ``+trace_dump``, compares the trace with the event log, runs the distance check with the monitor's issue count, and then changes one packet length in a copy of the log and requires the comparison to fail. On the tree of commit 687d2e2 it took 244 s on the shared machine, with 305 checks passed, 301 trace records matched (91 headers, 91 decisions, 4 cursor events, 115 packets) and 65 headers issued in cycle 12, as many as the monitor counted.
 
 The netlist smoke test runs ``trace_cycles`` on the netlist too, where no monitor exists. Its reference is an Icarus run of the RTL with the synthesized SDRAM initialization of 12,500 cycles (``-DTB_SDRAM_INIT_CYCLES=12500``), so that both runs see the same memory timing. The netlist's trace must pass the distance check with the reference's issue count and match the reference's event log, and the script writes the netlist's part of the event log into ``events.log``.
 
@@ -553,9 +553,12 @@ trace decoder (CI job decode)        tests/cases/trace_damaged.bin, the first ei
                                      the fifth set
 trace code table (``make lint``)     TRC_REWIND given as 0x32 in a copy of the trace  ``check_trace_codes: TRC_REWIND: 30 in the defines, 32 in the trace chapter``, exit status 1
                                      chapter
-trace against event log (CI job      line 48 of a copy of the trace_cycles log with   ``compare_trace: log line 48: packet (kind, slot, psn, len, port) (5, 0, 16777210, 10, 3),``
-trace)                               its packet length changed                        ``trace offset 400 has ... atomic_ack qp=3 psn=fffffa len=0 slot=0``, exit status 1
+trace against event log (CI trace)   line 48 of a copy of the trace_cycles log with   ``compare_trace: log line 48: packet (kind, slot, psn, len, port) (5, 0, 16777210, 10, 3),``
+                                     its packet length changed                        ``trace offset 400 has ... atomic_ack qp=3 psn=fffffa len=0 slot=0``, exit status 1
 trace against event log              the same log cut in the middle of line 21        ``compare_trace: ... line 21 is not an event log line``, exit status 1
+trace distances on the netlist       the netlist of a copy of the RTL whose validator ``check_trace_cycles: scheduler event at offset 112 (time 5305, read_first qp 1) was put in
+                                     registers its command once more, so that it      odd cycle 5303, but no issuing header of its QP was accepted 11 cycles before`` and
+                                     reaches the scheduler in cycle 13                ``47 faults in 66 headers`` (runs/netlist-cycles.md)
 ==================================== ================================================ ==========================================================================================
 
 The ``+break=payload`` plusarg corrupts the reference byte of the first read packet that would otherwise pass after five good responses. The payload row above was run on the FPGA face in Icarus.
