@@ -258,7 +258,7 @@ any scheduler record put in an odd cycle        11 put   only as the issue of a 
 
 Commands are applied only in odd cycles and turns only in even ones, so a packet put in an odd cycle is always issued from a command. The check counts the headers issued in cycle 12 and, with ``--issues N``, fails unless the count without dropped duplicates equals N, the monitor's issue checks in the same test. It also fails when the capture has no new read, rewind or PSN sequence error NAK issued in cycle 12, on a gap marker and on a dump that it cannot decode. The fetch request itself is not traced, so a delay between the scheduler's packet load and the fetch engine's request would not be seen. The atomic command of cycle 12 is not traced either, and a new atomic is checked only to its decision.
 
-The CI job ``trace`` (``flow/trace_check.sh``) runs ``trace_cycles`` in Icarus on the FPGA face with ``+trace_dump``, compares the trace with the event log, runs the distance check with the monitor's issue count, and then changes one packet length in a copy of the log and requires the comparison to fail. On the tree of commit 687d2e2 it took 244 s on the shared machine, with 305 checks passed, 301 trace records matched (91 headers, 91 decisions, 4 cursor events, 115 packets) and 65 headers issued in cycle 12, as many as the monitor counted.
+The CI job ``trace`` (``flow/trace_check.sh``) runs ``trace_cycles`` in Icarus on the FPGA face with ``+trace_dump``, compares the trace with the event log, runs the distance check with the monitor's issue count, and then changes one packet length in a copy of the log and requires the comparison to fail. On the tree of commit 687d2e2 it took 244 s on the loaded 15-core machine, with 305 checks passed, 301 trace records matched (91 headers, 91 decisions, 4 cursor events, 115 packets) and 65 headers issued in cycle 12, as many as the monitor counted.
 
 The netlist smoke test runs ``trace_cycles`` on the netlist too, where no monitor exists. Its reference is an Icarus run of the RTL with the synthesized SDRAM initialization of 12,500 cycles (``-DTB_SDRAM_INIT_CYCLES=12500``), so that both runs see the same memory timing. The netlist's trace must pass the distance check with the reference's issue count and match the reference's event log, and the script writes the netlist's part of the event log into ``events.log``.
 

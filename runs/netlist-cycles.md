@@ -4,7 +4,7 @@ The netlist smoke test had no core monitor, so the 12 core cycles from header ac
 
 ## Netlist of commit e0d6a55
 
-`make BUILD=/var/cache/arouca-rnic/wt-trace netlist-smoke JOBS=2 NETLIST_SMOKE=no` synthesized the tree (53,194 logic LUT4, 38,055 TRELLIS_FF, 153 DP16KD), passed the primitive and block RAM comparisons and built the netlist model in about 45 minutes at `-j 2` on the shared machine. The RTL reference ran in Icarus with `-DTB_SDRAM_INIT_CYCLES=12500`, so that its SDRAMs leave initialization when the netlist's do. trace_cycles ran in 49 s on the netlist.
+`make BUILD=/var/cache/arouca-rnic/wt-trace netlist-smoke JOBS=2 NETLIST_SMOKE=no` synthesized the tree (53,194 logic LUT4, 38,055 TRELLIS_FF, 153 DP16KD), passed the primitive and block RAM comparisons and built the netlist model in about 45 minutes at `-j 2` on the loaded 15-core machine. The RTL reference ran in Icarus with `-DTB_SDRAM_INIT_CYCLES=12500`, so that its SDRAMs leave initialization when the netlist's do. trace_cycles ran in 49 s on the netlist.
 
 ```
 netlist-smoke: primitives matches the reference, 9581 steps
@@ -17,7 +17,7 @@ compare_trace: 295 lines of the event log written from the trace to /var/cache/a
 compare_trace: 301 trace records match the event log (4 cursor, 91 decision, 91 header, 115 packet)
 ```
 
-The RTL reference had 306 checks passed and its monitor counted 66 issue checks, the same 66 headers that the trace shows issued in cycle 12. The netlist's dump of the trace region (5,120 bytes, TRACE_POINTER 0x7001400) is byte-identical to the RTL's, so every stamp of the 320 records agrees cycle for cycle. The three new reads not issued in cycle 12 met a port or fetch engine that was still busy, and the monitor did not check them either.
+The RTL reference had 306 checks passed and its monitor counted 66 issue checks, the same 66 headers that the trace shows issued in cycle 12. The netlist's dump of the trace region (5,120 bytes, TRACE_POINTER 0x7001400) is byte-identical to the RTL's, so every stamp of the 320 records agrees cycle for cycle. The three new reads not issued in cycle 12 were accepted while their port or the fetch engine was still busy, as the equal count of the monitor suggests.
 
 ## Netlist with one pipeline register added
 
