@@ -47,6 +47,11 @@
     reg        set_has_result;
     integer    set_at;
 
+    // host QP commands held in front of the validator
+    reg        host_held;
+    reg        rearm_deferred;
+    reg [23:0] rearm_psn;
+
     initial begin
         drop_request_psn = -1;
         dup_request_psn = -1;
@@ -57,6 +62,9 @@
         case_checks = 0;
         case_qp = -1;
         has_pushed = 1'b0;
+        host_held = 1'b0;
+        rearm_deferred = 1'b0;
+        rearm_psn = 24'd0;
     end
 
     function integer token_length(input [8*64-1:0] word);
@@ -276,6 +284,20 @@
                     release dut.u_core.res_valid;
                     release dut.u_core.res_ready;
                 end
+            end else if (what == 2) begin
+                // a host QP command waits in front of the validator until the release, so
+                // that it meets a header in a given cycle whatever the host port latency
+                host_held = hold;
+                if (hold) begin
+                    force dut.u_core.qpc_valid = 1'b0;
+                end else begin
+                    release dut.u_core.qpc_valid;
+                    if (rearm_deferred) begin
+                        rearm_deferred = 1'b0;
+                        qp_start(case_qp, rearm_psn);
+                        qp_grace[case_qp] = $time + grace_ns;
+                    end
+                end
             end else begin
                 // the lane's valid and ready are both held low, so neither side sees a transfer
                 case (qp_port[case_qp])
@@ -389,10 +411,18 @@
                     effect_cycle = u_monitor.cycle;
                 end else if (actor == "host" && action == "rearm") begin
                     case_qp_command(3'd1, set_epsn);
-                    qp_start(case_qp, set_epsn);
-                    qp_grace[case_qp] = $time + grace_ns;
+                    // a held rearm restarts the requester when it is let go
+                    if (host_held) begin
+                        rearm_deferred = 1'b1;
+                        rearm_psn = set_epsn;
+                    end else begin
+                        qp_start(case_qp, set_epsn);
+                        qp_grace[case_qp] = $time + grace_ns;
+                    end
                 end else if (actor == "host" && action == "set-error") begin
                     case_qp_command(3'd2, 24'd0);
+                end else if (actor == "host" && (action == "hold" || action == "release")) begin
+                    set_hold(2, action == "hold");
                 end else if (actor == "host" && action == "write") begin
                     wait_at;
                     host_write(set_address, set_data);
