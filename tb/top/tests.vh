@@ -2878,6 +2878,124 @@
         end
     endtask
 
+    // The turn that sends the last packet of the entry under the cursor is let through
+    // for one selection, so that its answer comes in cycle 10 of a new read that takes
+    // the entry's slot. The ring write of the new read is in that cycle and its clear of
+    // the slot follows the answer.
+    localparam COUNTER_DUP_DROPPED = 66;
+
+    reg     reuse_armed = 1'b0;
+    reg     reuse_held = 1'b0;
+    integer reuse_qp = 0;
+    integer reuse_cycle = 0;
+    integer reuse_accept = -1;
+    integer reuse_command = -1;
+    integer reuse_answer = -1;
+    integer reuse_answers = 0;
+    integer reuse_turn = 10;
+    reg [23:0] reuse_psn = 24'd0;
+
+    always @(posedge dut.u_core.clk) begin
+        reuse_cycle = reuse_cycle + 1;
+        if (reuse_armed) begin
+            if (reuse_accept < 0 && dut.u_core.u_validator.accept &&
+                dut.u_core.u_validator.accept_qp == reuse_qp && dut.u_core.u_validator.source < 3'd4 &&
+                dut.u_core.u_validator.psn0 == reuse_psn)
+                reuse_accept = reuse_cycle;
+            if (reuse_accept >= 0 && dut.u_core.u_validator.cmd_valid &&
+                dut.u_core.u_validator.cmd[`CMD_QP] == reuse_qp &&
+                dut.u_core.u_validator.cmd[`CMD_KIND] == `CMD_NEW_READ)
+                reuse_command = reuse_cycle - reuse_accept;
+            if (reuse_accept >= 0 && dut.u_core.u_scheduler.answer_valid &&
+                dut.u_core.u_scheduler.answer_qp == reuse_qp) begin
+                reuse_answers = reuse_answers + 1;
+                if (dut.u_core.u_scheduler.answer_seq[2:0] == 3'd0)
+                    reuse_answer = reuse_cycle - reuse_accept;
+            end
+            // the slot check is let go for the selection two cycles before the turn applies
+            if (reuse_held && reuse_accept >= 0 && reuse_cycle == reuse_accept + reuse_turn - 3) begin
+                release dut.u_core.u_scheduler.port_slot_free;
+                reuse_held = 1'b0;
+            end else if (!reuse_held && reuse_accept >= 0 && reuse_cycle == reuse_accept + reuse_turn - 2) begin
+                force dut.u_core.u_scheduler.port_slot_free = 4'b0000;
+                reuse_held = 1'b1;
+            end
+        end
+    end
+
+    // the last answer of an entry and the reallocation of its slot in one cycle
+    task test_aging_window;
+        integer q;
+        integer n;
+        integer oldest;
+        integer fresh;
+        reg [31:0] aged_before;
+        reg [31:0] aged;
+        reg [31:0] misses_before;
+        reg [31:0] misses;
+        reg [31:0] dropped_before;
+        reg [31:0] dropped;
+        begin
+            q = 4;
+            max_us = 5000;
+            if (!$value$plusargs("reuse_turn=%d", reuse_turn))
+                reuse_turn = 10;
+            qp_traffic(q, MODE_READ, 0, 0, 1, 24'h000100);
+            // the requester must not ask again while the turns are held
+            timeout_ns = 64'd3000000;
+            configure_all(q, 1, 1);
+            host_wait_links(4'h1);
+            reg_write(REG_AGING_TIMEOUT, 32'd4);
+            qp_start(q, qp_npsn[q]);
+            qp_posts[q] = 0;
+
+            oldest = qp_next[q];
+            for (n = 0; n < 8; n = n + 1)
+                script_request(q, `KIND_READ, READ_VA + 4096 * n, MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_idle(q, 200000);
+            check(qp_next[q] == qp_first[q], "ring of one-packet reads answered");
+            read_counter(COUNTER_AGED, aged_before);
+
+            // no turn runs, so the retry of entry 0 leaves the cursor on its only packet
+            force dut.u_core.u_scheduler.port_slot_free = 4'b0000;
+            reuse_held = 1'b1;
+            queue_send(q, oldest, 0);
+            run_for(5000);
+
+            reuse_qp = q;
+            reuse_psn = qp_npsn[q];
+            reuse_armed = 1'b1;
+            fresh = qp_next[q];
+            script_request(q, `KIND_READ, READ_VA + 65536, MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            run_for(5000);
+            reuse_armed = 1'b0;
+            $display("aging window: new read accepted, command in cycle %0d, entry 0 answered in cycle %0d, %0d answers",
+                     reuse_command, reuse_answer, reuse_answers);
+            check(reuse_command == 11 && reuse_answer == reuse_turn && reuse_answers == 1,
+                  "last answer of the entry in the cycle of the ring write that reallocates its slot");
+
+            // the new entry has not been answered, so it must not age however long it waits
+            aging_settle(4);
+            read_counter(COUNTER_AGED, aged);
+            $display("aging window: %0d entries aged while the new read waited", aged - aged_before);
+            check(aged == aged_before, "reallocated slot unaged before its own answer");
+            read_counter(COUNTER_DUP_MISS, misses_before);
+            read_counter(COUNTER_DUP_DROPPED, dropped_before);
+            queue_send(q, fresh, 0);
+            run_for(10000);
+            read_counter(COUNTER_DUP_MISS, misses);
+            read_counter(COUNTER_DUP_DROPPED, dropped);
+            check(misses == misses_before && dropped == dropped_before + 1,
+                  "duplicate of the unanswered new entry dropped at the cursor, not as aged");
+
+            release dut.u_core.u_scheduler.port_slot_free;
+            reuse_held = 1'b0;
+            wait_idle(q, 300000);
+            check(qp_next[q] == qp_first[q] && qp_fatal_naks[q] == 0, "new read answered after the turns resume");
+            drain(50000);
+        end
+    endtask
+
     // stale duplicates of an aged read and an aged atomic, with the aging events traced
     task test_aging_stale;
         integer p;
@@ -3069,6 +3187,7 @@
         else if (test_name == "aging_stale") test_aging_stale;
         else if (test_name == "aging_reuse") test_aging_reuse;
         else if (test_name == "aging_overwrite") test_aging_overwrite;
+        else if (test_name == "aging_window") test_aging_window;
 `endif
 `ifndef NETLIST
         else if (test_name == "mr_window") test_mr_window;
