@@ -403,6 +403,26 @@ module usb_fifo_model #(
         end
     endtask
 
+    // A command that a host-domain reset cut off gets no reply, so the host
+    // forgets it and drops any of its bytes that the design has not taken.
+    integer abandoned;
+
+    initial abandoned = 0;
+
+    task abandon(input integer id);
+        begin
+            if (id != replies_done || id != commands_sent - 1) begin
+                errors = errors + 1;
+                $display("USB ERROR %0t: command %0d abandoned behind another without a reply", $realtime, id);
+            end else begin
+                down_tail = down_head;
+                replies_done = replies_done + 1;
+                abandoned = abandoned + 1;
+                idle_cycles = 0;
+            end
+        end
+    endtask
+
     task set_throttle(input integer rx_rate, input integer tx_rate);
         begin
             rx_throttle_rate = rx_rate;

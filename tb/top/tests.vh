@@ -263,6 +263,14 @@
         endcase
     endfunction
 
+    // a builder that has built a frame and waits for room in its lane
+    function builder_waiting(input dummy);
+        builder_waiting = dut.u_core.g_lane[0].u_builder.state == 3'd3 ||
+                          dut.u_core.g_lane[1].u_builder.state == 3'd3 ||
+                          dut.u_core.g_lane[2].u_builder.state == 3'd3 ||
+                          dut.u_core.g_lane[3].u_builder.state == 3'd3;
+    endfunction
+
     task first_access(input [7:0] bits);
         integer p;
         integer q;
@@ -286,10 +294,10 @@
                              idle ? "idle" : "busy", $realtime - released);
                 end
 
-            // transmit: builders that hold a frame offer it to the lane
+            // transmit: a builder holds a finished frame until its lane has room
             if (bits == RESET_TX) begin
                 @(posedge dut.tx_rst_n);
-                idle = |dut.tx_valid;
+                idle = builder_waiting(1'b0);
                 release_cycles = 0;
                 while (!(dut.g_port[0].u_port.tx_bridge.write || dut.g_port[1].u_port.tx_bridge.write ||
                          dut.g_port[2].u_port.tx_bridge.write || dut.g_port[3].u_port.tx_bridge.write) &&
@@ -298,8 +306,8 @@
                     release_cycles = release_cycles + 1;
                 end
                 access_offered = idle;
-                $display("transmit reset: lane word %0s at the release, first queued after %0d core cycles",
-                         idle ? "offered" : "not offered", release_cycles);
+                $display("transmit reset: frame %0s at the release, first lane word queued after %0d core cycles",
+                         idle ? "waiting" : "not waiting", release_cycles);
             end
 
             // SDRAM: the fetch engine offers its next fetch
@@ -441,6 +449,8 @@
                     core_reset_forced;
                 else if (bits == RESET_SDRAM)
                     sdram_reset_held;
+                else if (bits == RESET_TX)
+                    transmit_reset_held;
                 else
                     reset_in_traffic(bits);
             join
@@ -490,6 +500,33 @@
         end
     endtask
 
+    // The transmit reset is set while a frame is on the pins, so it cuts that
+    // frame, and held until a builder has a frame for its lane, which cannot be
+    // queued in reset and so waits for the release. Within one time-out every
+    // read QP resends, and its replay needs a frame.
+    task transmit_reset_held;
+        reg [31:0] value;
+        realtime asserted;
+        reg on_wire;
+        begin
+            wait (rgmii_tx_ctl !== 4'd0);
+            cut_until = $time + 20000;
+            reset_posted(RESET_TX);
+            on_wire = rgmii_tx_ctl !== 4'd0;
+            wait (dut.tx_rst_n === 1'b0);
+            asserted = $realtime;
+            while (!builder_waiting(1'b0) && $realtime - asserted < timeout_ns)
+                #100;
+            $display("transmit reset: set with a frame %0s the pins, held %0.1f ns until a frame waited for its lane",
+                     on_wire ? "on" : "off", $realtime - asserted);
+            cut_until = $time + 20000;
+            reset_posted(8'h00);
+            reg_read(REG_ID, value);
+            check(value == 32'h41524E31, "register read right after a reset");
+            host_check(27'h010_0040);
+        end
+    endtask
+
     task in_flight(input [7:0] bits);
         integer q;
         integer s;
@@ -513,6 +550,105 @@
     // The host domain has no software bit, so its synchronizer output is forced
     // low and released, which gives an asynchronous assert and a release at the
     // next host clock. A register read waits in the FIFO model across the release.
+    // A register write of SCRATCH stops one byte short, so the host port holds it
+    // as a command in progress, and the host domain is then reset alone. The
+    // write must leave no effect and get no reply, the FIFO strobes must stay
+    // inactive in reset while a read waits, and the software reset bits must
+    // read 0 after it.
+    localparam [31:0] SCRATCH_BEFORE = 32'h5C0F_0001;
+    localparam [31:0] SCRATCH_CUT    = 32'h5C0F_00C7;
+
+    task host_reset_cutting;
+        reg [31:0] value;
+        reg [7:0]  bits;
+        integer id;
+        integer waited;
+        reg strobes_off;
+        begin
+            reg_write(REG_SCRATCH, SCRATCH_BEFORE);
+            u_usb.begin_command(8'h01, id);
+            u_usb.put(REG_SCRATCH[15:8]);
+            u_usb.put(REG_SCRATCH[7:0]);
+            u_usb.put(SCRATCH_CUT[31:24]);
+            u_usb.put(SCRATCH_CUT[23:16]);
+            u_usb.put(SCRATCH_CUT[15:8]);
+            waited = 0;
+            while (u_usb.down_head != u_usb.down_tail && waited < 1000) begin
+                @(posedge usb_clk);
+                waited = waited + 1;
+            end
+            repeat (16) @(posedge usb_clk);
+            $display("host reset: register write cut after 6 of its 7 bytes, command engine state %0d",
+                     dut.u_host.u_command.state);
+            check(u_usb.down_head == u_usb.down_tail && dut.u_host.u_command.state != 4'd0,
+                  "command in progress at the host reset");
+            force dut.u_clock_reset.host_reset.rst_sync = 1'b0;
+            repeat (2) @(posedge usb_clk);
+            u_usb.abandon(id);
+            // the read waits in the FIFO, which a port out of reset would start to read
+            fork
+                reg_read(REG_SCRATCH, value);
+                begin
+                    strobes_off = 1'b1;
+                    repeat (8) begin
+                        @(posedge usb_clk);
+                        if (usb_rd_n !== 1'b1 || usb_wr_n !== 1'b1 || usb_oe_n !== 1'b1)
+                            strobes_off = 1'b0;
+                    end
+                    check(strobes_off, "FIFO strobes inactive in a host reset with a command waiting");
+                    release dut.u_clock_reset.host_reset.rst_sync;
+                end
+            join
+            check(value == SCRATCH_BEFORE, "write cut by a host reset left no effect");
+            if (value != SCRATCH_BEFORE)
+                if (fail_prints <= 40) $display("  SCRATCH %h", value);
+            u_usb.reset_bits(bits);
+            check(bits == 8'h00, "software reset bits clear after a host reset");
+            check(u_usb.writes_not_applied == 0, "no register write answered as not applied");
+        end
+    endtask
+
+    // The button resets every domain. It is pressed while frames are on the
+    // pins and a register read is waiting in the FIFO, which the host port
+    // takes after its release and completes after the core's.
+    task button_reset_in_traffic;
+        integer q;
+        reg [31:0] value;
+        realtime released;
+        begin
+            for (q = 0; q < QPS; q = q + 1)
+                qp_abandon(q);
+            wait (rgmii_tx_ctl !== 4'd0);
+            cut_until = $time + 40000;
+            button_n = 1'b0;
+            #(2000);
+            fork
+                reg_read(REG_ID, value);
+                begin
+                    #(2000);
+                    check(dut.host_rst_n === 1'b0 && dut.core_rst_n === 1'b0 && dut.sdram_rst_n === 1'b0 &&
+                          dut.tx_rst_n === 1'b0 && dut.rx_rst_n === 4'h0, "button resets every domain");
+                    button_n = 1'b1;
+                    @(posedge dut.host_rst_n);
+                    released = $realtime;
+                    @(negedge usb_rd_n);
+                    $display("button reset: command waiting at the host release, first FIFO read after %0.1f ns",
+                             $realtime - released);
+                end
+            join
+            check(value == 32'h41524E31, "register read in the first cycle after a button reset");
+            #5000;
+            for (q = 0; q < 8; q = q + 1)
+                if (qp_mode[q] != MODE_READ)
+                    resync_atomic_word(q);
+            for (q = 0; q < 8; q = q + 1)
+                qp_npsn[q] = qp_npsn[q] + 24'h010000;
+            configure_all(0, 8, 1);
+            host_wait_links(4'hF);
+            start_qps(0, 8);
+        end
+    endtask
+
     task host_reset_in_traffic;
         reg [31:0] value;
         realtime released;
@@ -1158,7 +1294,6 @@
     task test_short_resets;
         integer q;
         integer step;
-        integer tries;
         reg [8*24-1:0] name;
         reg [63:0] bound;
         begin
@@ -1172,23 +1307,17 @@
             requests_lost = 1'b1;
             run_for(20000);
 `ifndef NETLIST
-            // a transfer waits at the release only at some times, so those resets are
-            // repeated at other times until one does
             for (step = 1; step < 7; step = step + 1) begin
                 case (step)
                     1: name = "SDRAM";
                     2: name = "transmit";
                     default: name = "receive";
                 endcase
-                access_offered = 1'b0;
-                for (tries = 0; tries < 6 && !access_offered; tries = tries + 1) begin
-                    #(tries * 211);
-                    in_flight(8'h01 << step);
-                    reset_alone(8'h01 << step);
-                    expect_recovery(bound, (step < 3) ? 4'hF : 4'h1 << (step - 3), name);
-                    run_for(10000);
-                end
+                in_flight(8'h01 << step);
+                reset_alone(8'h01 << step);
                 check(access_offered, "access waiting at the release");
+                expect_recovery(bound, (step < 3) ? 4'hF : 4'h1 << (step - 3), name);
+                run_for(10000);
             end
             in_flight(RESET_CORE);
             core_reset_recover(0, 8);
@@ -1204,6 +1333,14 @@
             in_flight(8'h00);
             host_reset_in_traffic;
             expect_recovery(bound, 4'h0, "host");
+            run_for(10000);
+            in_flight(8'h00);
+            host_reset_cutting;
+            expect_recovery(bound, 4'h0, "host");
+            run_for(10000);
+            in_flight(8'hFF);
+            button_reset_in_traffic;
+            expect_recovery(bound, 4'hF, "button");
 `endif
             drain(4 * bound);
             check_atomic_words(4, 4);
