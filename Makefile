@@ -42,7 +42,7 @@ events:
 
 # directed top-level tests and model cases, outside CI
 DIRECTED = rewind_post boundaries rearm_race mr_change rearm_atomic short_resets ecc trace mr_atomics sdram_reset_atomic \
-	gates write_reset trace_reset mr_window rearm_held_result atomic_dup_window atomic_load \
+	gates write_reset trace_reset mr_window rearm_held_result qp_error_rearm atomic_dup_window atomic_load \
 	aging_long_read aging_outage aging_ecc aging_disable aging_stale aging_reuse aging_overwrite aging_window
 CASES = $(basename $(notdir $(wildcard tests/cases/*.case)))
 

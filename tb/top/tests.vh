@@ -1518,12 +1518,14 @@
             qp_traffic(q, MODE_READ, 0, 0, 8, 24'h000100);
             qp_traffic(1, MODE_ATOMIC, 8, 8, 8, 24'h100100);
             qp_traffic(4, MODE_READ, 0, 0, 8, 24'h400100);
-            configure_all(0, 5, 1);
+            qp_traffic(5, MODE_ATOMIC, 8, 8, 8, 24'h500100);
+            configure_all(0, 6, 1);
             host_wait_links(4'h3);
             qp_start(q, qp_npsn[q]);
             qp_posts[q] = 0;
             qp_posts[1] = 0;
             qp_posts[4] = 0;
+            qp_posts[5] = 0;
             read_counter(COUNTER_ECC_SINGLE, single_before);
 
             // entry 0 has more packets than the port's seven payload slots, so the cursor
@@ -1557,6 +1559,32 @@
     endtask
 
 `ifndef NETLIST
+    // after a QP has been reported: its headers are dropped, a QP on the same port
+    // is answered without a core reset, and a rearm brings the QP back
+    task ecc_after_report(input integer q, input integer other_qp, input [8*64-1:0] text);
+        reg [31:0] drops_before;
+        reg [31:0] drops;
+        begin
+            read_counter(61, drops_before);
+            qp_start(q, qp_npsn[q]);
+            qp_posts[q] = 0;
+            script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            run_for(10000);
+            read_counter(61, drops);
+            qp_start(other_qp, qp_npsn[other_qp]);
+            qp_posts[other_qp] = 0;
+            script_request(other_qp, `KIND_READ, READ_VA + 16384, 2 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_idle(other_qp, 30000);
+            check(drops == drops_before + 1 && qp_next[q] != qp_first[q] && qp_next[other_qp] == qp_first[other_qp], text);
+            qp_abandon(q);
+            host_rearm(q, qp_npsn[q] + 24'h000100);
+            qp_posts[q] = 0;
+            script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_idle(q, 30000);
+            check(qp_next[q] == qp_first[q], "QP answers after its rearm");
+        end
+    endtask
+
     task test_ecc_memories;
         integer q;
         integer seq;
@@ -1566,6 +1594,9 @@
         reg [31:0] other;
         reg [31:0] status;
         reg [63:0] word_before;
+        reg [63:0] timeout_saved;
+        reg [31:0] executed_before;
+        reg [31:0] executed;
         integer    fatal_before;
         integer    waited;
         begin
@@ -1655,21 +1686,59 @@
             host_rearm(q, qp_npsn[q] + 24'h000100);
             qp_posts[q] = 0;
 
-            // scheduler context: the bad word holds the pending NAK's PSN, which is not in use,
-            // so the QP goes on, and the next command counts the row
+            // scheduler context: the next apply of the QP is damaged. It sends nothing, puts the
+            // QP in error and owes a remote operational error NAK at the cursor PSN, which the
+            // next turn sends. The QP is then reported, and its headers are dropped until a rearm.
             ecc_read(ECC_SCHEDULER, previous);
+            read_counter(COUNTER_OPERATIONAL, other_before);
+            fatal_before = qp_fatal_naks[q];
             fork
-                `TB_ECC_INJECT(dut.u_core.u_scheduler.u_context, inject_double, 2'b10,
+                `TB_ECC_INJECT(dut.u_core.u_scheduler.u_context, inject_double, 2'b01,
                                dut.u_core.u_scheduler.u_context.waddr == q)
                 script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
             join
             wait_idle(q, 20000);
-            script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
-            wait_idle(q, 20000);
+            script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, `SYN_OPERATIONAL, 1'b1);
+            wait_fatal(q, fatal_before + 1, 30000);
             ecc_read(ECC_SCHEDULER, value);
-            check(value[31:16] == previous[31:16] + 1 && qp_next[q] == qp_first[q],
-                  "scheduler context double error counted");
-            $display("  scheduler ECC count %h, was %h", value, previous);
+            read_counter(COUNTER_OPERATIONAL, other);
+            check(qp_state[q] == QP_ERROR && qp_last_nak[q] == `SYN_OPERATIONAL &&
+                  value[31:16] == previous[31:16] + 1 && other == other_before + 1,
+                  "scheduler context double error: remote operational error NAK at the cursor PSN, counted");
+            $display("  scheduler ECC count %h, was %h; operational NAKs %0d, were %0d", value, previous, other,
+                     other_before);
+            ecc_after_report(q, 4, "scheduler context double error: headers dropped, other QPs go on");
+
+            // connection table: the same, but the owed NAK would be addressed from the damaged
+            // row, so the QP goes to error without it until the host rewrites the connection
+            ecc_read(ECC_SCHEDULER, previous);
+            read_counter(COUNTER_OPERATIONAL, other_before);
+            fatal_before = qp_fatal_naks[q];
+            fork
+                `TB_ECC_INJECT(dut.u_core.u_scheduler.u_connection, inject_double, 2'b01,
+                               dut.u_core.u_scheduler.u_connection.waddr == q)
+                begin
+                    configure_connection(q);
+                    host_sync;
+                end
+            join
+            timeout_saved = timeout_ns;
+            timeout_ns = 64'd10000000;
+            seq = qp_next[q];
+            script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            run_for(20000);
+            ecc_read(ECC_SCHEDULER, value);
+            read_counter(COUNTER_OPERATIONAL, other);
+            check(qp_first[q] == seq && qp_fatal_naks[q] == fatal_before && other == other_before &&
+                  value[31:16] == previous[31:16] + 2,
+                  "connection double error: no response and no NAK from the damaged row, counted per apply");
+            $display("  scheduler ECC count %h, was %h; operational NAKs %0d, were %0d", value, previous, other,
+                     other_before);
+            qp_abandon(q);
+            configure_connection(q);
+            host_sync;
+            ecc_after_report(q, 4, "connection double error: headers dropped, other QPs go on");
+            timeout_ns = timeout_saved;
 
             // active list: a corrected link. QPs 0 and 4 share port 0, and their reads are
             // longer than its seven payload slots, so both wait on the list together.
@@ -1689,6 +1758,22 @@
             check(value[15:0] > previous[15:0] && value[31:16] == previous[31:16] &&
                   qp_next[q] == qp_first[q] && qp_next[4] == qp_first[4],
                   "active list single error corrected and counted");
+            $display("  scheduler ECC count %h, was %h", value, previous);
+
+            // active list: an uncorrectable link is taken from the majority of its copies
+            ecc_read(ECC_SCHEDULER, previous);
+            fork
+                `TB_ECC_INJECT(dut.u_core.u_scheduler.u_lists.u_next, inject_double, 1'b1, 1'b1)
+                begin
+                    script_request(q, `KIND_READ, READ_VA + 64, 10 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+                    script_request(4, `KIND_READ, READ_VA + 16384, 10 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+                end
+            join
+            wait_idle(q, 300000);
+            wait_idle(4, 300000);
+            ecc_read(ECC_SCHEDULER, value);
+            check(value[31:16] == previous[31:16] + 1 && qp_next[q] == qp_first[q] && qp_next[4] == qp_first[4],
+                  "active list double error: link recovered, both QPs answered, counted");
             $display("  scheduler ECC count %h, was %h", value, previous);
 
             // parser header queue: the header is dropped and answered after the requester's resend
@@ -1749,13 +1834,49 @@
                   "trace FIFO double error flagged and counted");
             $display("  trace ECC count %h, was %h; status %h", value, previous, status);
 
-            // executor queue: the command is dropped and the executor stops until a core reset
+            // executor queue, one word: the command is not executed, its QP gets a remote
+            // operational error NAK, and the executor goes on with an atomic of another QP on
+            // the same word
             ecc_read(ECC_EXECUTOR, previous);
+            read_counter(COUNTER_OPERATIONAL, other_before);
+            read_counter(COUNTER_ATOMICS, executed_before);
             qp_start(1, qp_npsn[1]);
             qp_posts[1] = 0;
+            qp_start(5, qp_npsn[5]);
+            qp_posts[5] = 0;
+            fatal_before = qp_fatal_naks[1];
             word_before = device_dword(phys_of(atomic_va_of(1)));
             fork
                 `TB_ECC_INJECT(dut.u_core.u_exec.u_queue, inject_double, 3'b001, 1'b1)
+                script_request(1, `KIND_FETCH_ADD, atomic_va_of(1), 8, ATOMIC_RKEY, 64'd5, 64'd0, `SYN_OPERATIONAL,
+                               1'b1);
+            join
+            wait_fatal(1, fatal_before + 1, 30000);
+            check(device_dword(phys_of(atomic_va_of(1))) == word_before, "damaged atomic made no memory access");
+            script_request(5, `KIND_FETCH_ADD, atomic_va_of(1), 8, ATOMIC_RKEY, 64'd7, 64'd0, 8'h00, 1'b1);
+            wait_idle(5, 30000);
+            ecc_read(ECC_EXECUTOR, value);
+            read_counter(COUNTER_OPERATIONAL, other);
+            read_counter(COUNTER_ATOMICS, executed);
+            check(value[31:16] == previous[31:16] + 1 && qp_state[1] == QP_ERROR &&
+                  qp_last_nak[1] == `SYN_OPERATIONAL && other == other_before + 1 &&
+                  qp_next[5] == qp_first[5] && executed == executed_before + 1 &&
+                  device_dword(phys_of(atomic_va_of(1))) == word_before + 64'd7,
+                  "executor queue double error: NAK, no memory access, next atomic executed, counted");
+            $display("  executor ECC count %h, was %h; operational NAKs %0d, were %0d; executed %0d, were %0d",
+                     value, previous, other, other_before, executed, executed_before);
+            ref_write_dword(phys_of(atomic_va_of(1)), device_dword(phys_of(atomic_va_of(1))));
+            host_rearm(1, qp_npsn[1] + 24'h000100);
+            qp_posts[1] = 0;
+            script_request(1, `KIND_FETCH_ADD, atomic_va_of(1), 8, ATOMIC_RKEY, 64'd3, 64'd0, 8'h00, 1'b1);
+            wait_idle(1, 30000);
+            check(qp_next[1] == qp_first[1], "QP of the damaged atomic answers after its rearm");
+
+            // executor queue, both words that name the atomic: the executor stops until a core reset
+            ecc_read(ECC_EXECUTOR, previous);
+            word_before = device_dword(phys_of(atomic_va_of(1)));
+            fork
+                `TB_ECC_INJECT(dut.u_core.u_exec.u_queue, inject_double, 3'b101, 1'b1)
                 script_request(1, `KIND_FETCH_ADD, atomic_va_of(1), 8, ATOMIC_RKEY, 64'd5, 64'd0, 8'h00, 1'b1);
             join
             run_for(10000);
@@ -1764,7 +1885,7 @@
             ecc_read(ECC_EXECUTOR, value);
             check(value[31:16] == previous[31:16] + 1 && qp_next[1] - qp_first[1] == 2 &&
                   device_dword(phys_of(atomic_va_of(1))) == word_before,
-                  "executor queue double error: no memory operation, executor stopped, counted");
+                  "executor queue double error in both words: no memory operation, executor stopped, counted");
             $display("  executor ECC count %h, was %h; %0d atomics open", value, previous, qp_next[1] - qp_first[1]);
             core_reset_recover(1, 1);
             qp_posts[1] = 0;
@@ -2616,6 +2737,166 @@
         end
     endtask
 
+    // QP-error reports of the scheduler against rearms of the same QP. A report
+    // is raised by a remote access error NAK (a read whose MR is rewritten while
+    // it goes out) and held at the validator's QP-error input, so that it meets
+    // the rearm in a chosen cycle.
+    reg     rearm_seen = 1'b0;
+    integer rearm_age = -1;
+    integer report_first = 0;
+
+    always @(posedge dut.u_core.clk) begin
+        if (rearm_age >= 0)
+            rearm_age = rearm_age + 1;
+        if (dut.u_core.u_validator.grant[4] && dut.u_core.u_validator.qpc_op == 3'd1) begin
+            rearm_seen = 1'b1;
+            rearm_age = 0;
+            if (report_first == 0)
+                report_first = 1;
+        end
+        if (dut.u_core.u_validator.grant[5] && report_first == 0)
+            report_first = 2;
+    end
+
+    task report_raise(input integer q);
+        integer naks;
+        integer waited;
+        begin
+            force dut.u_core.qerr_valid = 1'b0;
+            naks = qp_fatal_naks[q];
+            script_request(q, `KIND_READ, READ_VA + 64, 12 * MTU, READ_RKEY, 64'd0, 64'd0, `SYN_ACCESS, 1'b1);
+            waited = 0;
+            while (rq_received[slot_of(q, qp_next[q] - 1)] < 2 && waited < 100000) begin
+                #100;
+                waited = waited + 100;
+            end
+            configure_mr(READ_RKEY[7:0], READ_RKEY, READ_VA, READ_LENGTH, READ_PHYS, 2'b01, 1'b1);
+            host_sync;
+            wait_fatal(q, naks + 1, 100000);
+            // the report is queued with the NAK packet, so it now waits at the validator
+            check(qp_fatal_naks[q] == naks + 1 && qp_last_nak[q] == `SYN_ACCESS,
+                  "remote access error NAK that raises the report sent");
+            repeat (20) @(posedge dut.u_core.clk);
+        end
+    endtask
+
+    // every case starts from a ready QP, so that one failure does not carry into the next
+    task qp_fresh(input integer q);
+        begin
+            qp_abandon(q);
+            host_rearm(q, qp_npsn[q] + 24'h000100);
+            qp_posts[q] = 0;
+        end
+    endtask
+
+    // the rearmed QP must answer a new read
+    task rearmed_answers(input integer q, input [23:0] psn, input [8*64-1:0] text);
+        begin
+            qp_start(q, psn);
+            qp_posts[q] = 0;
+            script_request(q, `KIND_READ, READ_VA + 4096, 300, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_idle(q, 60000);
+            check(qp_next[q] == qp_first[q] && qp_state[q] == QP_RUNNING, text);
+            if (qp_next[q] != qp_first[q])
+                if (fail_prints <= 40) $display("  qp %0d: read after the rearm not answered", q);
+        end
+    endtask
+
+    task rearm_held(input integer q, input [23:0] psn);
+        begin
+            force dut.u_core.qpc_valid = 1'b0;
+            host_qp_command(q, 3'd1, psn);
+            repeat (400) @(posedge dut.u_core.clk);
+            check(dut.u_core.u_regs.qpc_go === 1'b1, "rearm presented at the validator");
+        end
+    endtask
+
+    task test_qp_error_rearm;
+        integer q;
+        integer round;
+        reg [23:0] psn;
+        reg [31:0] dropped_before;
+        reg [31:0] dropped;
+        begin
+            q = 1;
+            qp_traffic(q, MODE_READ, 0, 0, 8, 24'h000100);
+            configure_all(q, 1, 1);
+            host_wait_links(4'h2);
+            qp_start(q, qp_npsn[q]);
+            qp_posts[q] = 0;
+
+            // report accepted before the rearm: error, then ready
+            report_raise(q);
+            release dut.u_core.qerr_valid;
+            repeat (40) @(posedge dut.u_core.clk);
+            psn = qp_npsn[q] + 24'h000100;
+            host_qp_command(q, 3'd1, psn);
+            host_sync;
+            rearmed_answers(q, psn, "rearmed QP answers after an earlier report");
+
+            // report and rearm at the arbiter in one cycle, the rearm first in the
+            // round robin after a header and the report first after a host command
+            for (round = 0; round < 2; round = round + 1) begin
+                qp_fresh(q);
+                report_raise(q);
+                if (round == 1) begin
+                    host_qp_command(9, 3'd1, 24'h000000);
+                    host_sync;
+                end
+                psn = qp_npsn[q] + 24'h000100;
+                rearm_held(q, psn);
+                report_first = 0;
+                @(negedge dut.u_core.clk);
+                release dut.u_core.qerr_valid;
+                release dut.u_core.qpc_valid;
+                host_sync;
+                $display("report and rearm in one cycle: %0s accepted first",
+                         report_first == 2 ? "report" : report_first == 1 ? "rearm" : "neither");
+                check(report_first == (round == 0 ? 1 : 2), "round-robin order of the report and the rearm");
+                rearmed_answers(q, psn, "rearmed QP answers after a report in the rearm's cycle");
+            end
+
+            // report waiting when the rearm is accepted, let go in the rearm's cycle 4
+            qp_fresh(q);
+            report_raise(q);
+            psn = qp_npsn[q] + 24'h000100;
+            rearm_seen = 1'b0;
+            fork
+                begin
+                    host_qp_command(q, 3'd1, psn);
+                    host_sync;
+                end
+                begin
+                    wait (rearm_seen === 1'b1);
+                    while (rearm_age < 4)
+                        @(posedge dut.u_core.clk);
+                    release dut.u_core.qerr_valid;
+                end
+            join
+            rearmed_answers(q, psn, "rearmed QP answers, its older report dropped");
+
+            // report made after the rearm's cycle 11, from a packet of the rearmed QP
+            qp_fresh(q);
+            read_counter(61, dropped_before);
+            report_raise(q);
+            release dut.u_core.qerr_valid;
+            repeat (40) @(posedge dut.u_core.clk);
+            qp_start(q, qp_npsn[q]);
+            qp_posts[q] = 0;
+            script_request(q, `KIND_READ, READ_VA + 4096, 300, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            run_for(20000);
+            read_counter(61, dropped);
+            check(dropped == dropped_before + 1 && qp_next[q] != qp_first[q],
+                  "report of the rearmed QP puts it in error");
+            qp_abandon(q);
+            psn = qp_npsn[q] + 24'h000100;
+            host_qp_command(q, 3'd1, psn);
+            host_sync;
+            rearmed_answers(q, psn, "QP answers after its last rearm");
+            drain(50000);
+        end
+    endtask
+
     // a duplicate atomic accepted at every cycle from well before its result
     // write to after its acknowledgement, at the RTL's own timing
     task test_atomic_dup_window;
@@ -3329,6 +3610,7 @@
 `ifndef NETLIST
         else if (test_name == "mr_window") test_mr_window;
         else if (test_name == "rearm_held_result") test_rearm_held_result;
+        else if (test_name == "qp_error_rearm") test_qp_error_rearm;
         else if (test_name == "atomic_dup_window") test_atomic_dup_window;
 `endif
         else if (test_name == "sdram_hold") test_sdram_hold;
