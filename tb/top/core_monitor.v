@@ -22,6 +22,7 @@ module core_monitor (
     input wire [3:0]             pkt_ready,
     input wire [4*`PKT_W-1:0]    pkt,
     input wire [3:0]             port_clear,
+    input wire                   apply_damaged,
 
     // per gate: parsers 0 to 3, builders 0 to 3, executor, trace
     input wire [9:0]             gate_on,
@@ -269,7 +270,7 @@ module core_monitor (
                         expect_packet[target] = 1'b0;
                         expect_qp[target] = qp;
                         expect_cycle[target] = cycle + atomic_delay;
-                    end else if (port_clear[port]) begin
+                    end else if (port_clear[port] && !apply_damaged) begin
                         expect_atomic[target] = 1'b0;
                         expect_port[target] = port;
                         expect_qp[target] = qp;

@@ -25,7 +25,7 @@ module monitor_tb;
         .cmd_valid(cmd_valid), .cmd(cmd), .atm_valid(atm_valid), .atm(atm),
         .fetch_valid(fetch_valid), .fetch_ready(1'b1), .fetch_addr(27'h0123450), .fetch_beats(6'd32),
         .fetch_tag(fetch_tag), .pkt_valid(pkt_valid), .pkt_ready(4'hF), .pkt(pkt),
-        .port_clear(port_clear), .gate_on(10'h3FF), .gate_outputs(10'h000)
+        .port_clear(port_clear), .apply_damaged(1'b0), .gate_on(10'h3FF), .gate_outputs(10'h000)
     );
 
     initial begin

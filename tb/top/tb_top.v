@@ -158,6 +158,8 @@ module tb_top;
         .pkt_ready(dut.u_core.u_scheduler.pkt_ready),
         .pkt(dut.u_core.u_scheduler.pkt),
         .port_clear(dut.u_core.u_scheduler.port_clear),
+        // an apply that meets an uncorrectable row issues nothing
+        .apply_damaged(dut.u_core.u_scheduler.owe),
         .gate_on(dut.u_core.gate_on),
         .gate_outputs({
             dut.u_core.treq_valid | dut.u_core.twd_valid,

@@ -1729,8 +1729,9 @@
             run_for(20000);
             ecc_read(ECC_SCHEDULER, value);
             read_counter(COUNTER_OPERATIONAL, other);
+            // the command, the turn that owes the NAK and the ERROR of its report each read the row
             check(qp_first[q] == seq && qp_fatal_naks[q] == fatal_before && other == other_before &&
-                  value[31:16] == previous[31:16] + 2,
+                  value[31:16] == previous[31:16] + 3,
                   "connection double error: no response and no NAK from the damaged row, counted per apply");
             $display("  scheduler ECC count %h, was %h; operational NAKs %0d, were %0d", value, previous, other,
                      other_before);
