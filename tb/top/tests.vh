@@ -263,12 +263,12 @@
         endcase
     endfunction
 
-    // a builder that has built a frame and waits for room in its lane
-    function builder_waiting(input dummy);
-        builder_waiting = dut.u_core.g_lane[0].u_builder.state == 3'd3 ||
-                          dut.u_core.g_lane[1].u_builder.state == 3'd3 ||
-                          dut.u_core.g_lane[2].u_builder.state == 3'd3 ||
-                          dut.u_core.g_lane[3].u_builder.state == 3'd3;
+    // a builder of one of the ports that has built a frame and waits for room in its lane
+    function builder_waiting(input [3:0] ports);
+        builder_waiting = (ports[0] && dut.u_core.g_lane[0].u_builder.state == 3'd3) ||
+                          (ports[1] && dut.u_core.g_lane[1].u_builder.state == 3'd3) ||
+                          (ports[2] && dut.u_core.g_lane[2].u_builder.state == 3'd3) ||
+                          (ports[3] && dut.u_core.g_lane[3].u_builder.state == 3'd3);
     endfunction
 
     task first_access(input [7:0] bits);
@@ -297,7 +297,7 @@
             // transmit: a builder holds a finished frame until its lane has room
             if (bits == RESET_TX) begin
                 @(posedge dut.tx_rst_n);
-                idle = builder_waiting(1'b0);
+                idle = builder_waiting(4'hF);
                 release_cycles = 0;
                 while (!(dut.g_port[0].u_port.tx_bridge.write || dut.g_port[1].u_port.tx_bridge.write ||
                          dut.g_port[2].u_port.tx_bridge.write || dut.g_port[3].u_port.tx_bridge.write) &&
@@ -515,7 +515,7 @@
             on_wire = rgmii_tx_ctl !== 4'd0;
             wait (dut.tx_rst_n === 1'b0);
             asserted = $realtime;
-            while (!builder_waiting(1'b0) && $realtime - asserted < timeout_ns)
+            while (!builder_waiting(4'hF) && $realtime - asserted < timeout_ns)
                 #100;
             $display("transmit reset: set with a frame %0s the pins, held %0.1f ns until a frame waited for its lane",
                      on_wire ? "on" : "off", $realtime - asserted);
