@@ -31,7 +31,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - The core resets for five cycles while a stripe streams, the SDRAM side reopens within 120 ns and the rest of the stripe is matched to the first fetch after the reset, sending another QP's memory with a valid ICRC.
      - serious
      - A crossing reports not ready on both sides from the start of either side's reset until both sides have flushed and acknowledged.
-     - directed test short_resets: each domain's reset alone (SDRAM, transmit, four receive, core, host) under reads and atomics on every port, with an access waiting at each release and the reopening of the crossing timed, passing on both faces (runs/reset-tests.md); the reset of each domain in the smoke test, passing
+     - directed test short_resets: each domain's reset alone (SDRAM, transmit, four receive, core, host) under reads and atomics on every port, with an access waiting at each release and the reopening of the crossing timed, passing on both faces (runs/reset-tests.md). Every reset finds its access on the first try, the transmit reset held until a builder waits with a frame, a host reset cuts a register write in progress, and the button resets every domain from its pin. The new checks fail on a copy of the test with the hold, the cut and the button taken out (runs/test-strength.md); the reset of each domain in the smoke test, passing
    * - R5
      - A receive bridge commits a 20-word frame and its write pointer jumps from 12 to 32, a four-bit gray change. The core reads a wrong pointer and stale words.
      - serious
@@ -56,7 +56,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - A header of a QP in error reads the QP state in cycles 1 to 2, the host rearms the QP in cycle 5 and the pipeline writes back the stale state in cycle 10.
      - moderate
      - Host QP writes are pseudo-headers under the interlock, and a rearm clears the ring and cursor through the scheduler.
-     - pipeline model; case rearm_racing_header and directed test rearm_race, both passing
+     - pipeline model; case rearm_racing_header and directed test rearm_race, both passing. The case's rearm reaches the validator 78 cycles after the header, and with the interlock removed from host commands a rearm held to the header's cycle 5 still passes, so no test has been seen failing on this fault (runs/test-strength.md)
    * - R10
      - A duplicate replays from a physical address stored before the MR was remapped and sends another QP's data.
      - moderate
@@ -121,7 +121,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - An atomic in cycle 12 issues in the cycle a rearm is accepted, so a guard that counts issued atomics sees none and the old result lands in the rearmed QP.
      - serious
      - The per-QP atomic count runs from acceptance until the credit returns.
-     - pipeline model; directed tests rearm_atomic and rearm_held_result, and case rearm_atomic_race, passing. With the rearm guard removed rearm_held_result fails in each of its six rounds, while the case still passes because its held result reaches the ring before the new atomic takes the slot (runs/replay-rules.md).
+     - pipeline model; directed tests rearm_atomic and rearm_held_result, and case rearm_atomic_race, passing. With the rearm guard removed rearm_held_result fails in each of its six rounds, while the case still passes because its held result reaches the ring before the new atomic takes the slot (runs/replay-rules.md). Case rearm_atomic_issue holds the rearm at the validator until cycle 4 of the atomic and fails on a guard that counts from issue, which takes the rearm in cycle 12 (runs/test-strength.md).
    * - R23
      - A duplicate of an atomic reads the ring in cycle 3, the result is written in cycle 5 and answered, and the rewind in cycle 11 sends word 3 of the cycle-3 copy, which is zero.
      - serious
@@ -221,24 +221,24 @@ The plan was reviewed before design work against the requirements alone, by work
      - The replay models and the RTL differed on the aging rules. The models kept a mark across a DUPLICATE, so a marked entry could be unanswered and at or after the cursor, which the RTL's one state per entry cannot hold. The models also showed a stamp from the scheduler's own copy landing on a new entry in the same slot, a sweep write that straddles a clear, a stamp or an allocation, and an allocation that keeps the mark.
      - moderate
      - A DUPLICATE clears the marks with the answered state, in the RTL and in both models. The events of a QP are applied in the scheduler's order, so a turn's answer comes before the command that reuses its slot. The sweep decides on a row read after every earlier write and skips a visit whose row changed, and an allocation makes its slot IDLE.
-     - unit test ring_aging_tb (a duplicate, an allocation and an answer in every cycle of a visit, an answer before a reallocation, a reused aged slot): passes, and fails when the sweep decides on a stale row or an allocation keeps the mark; directed tests aging_reuse and aging_overwrite: pass; both models pass, and fail with the marks kept (runs/aging.md, runs/model.md)
+     - unit test ring_aging_tb (a duplicate, an allocation and an answer in every cycle of a visit, an answer before a reallocation, a reused aged slot): passes, and fails when the sweep decides on a stale row or an allocation keeps the mark; directed tests aging_reuse and aging_overwrite: pass; directed test aging_window (a turn's last answer in cycle 10 of the read that takes its slot, the turns held by a testbench force): passes, and fails when the answer is applied after the clear (runs/test-strength.md); both models pass, and fail with the marks kept (runs/aging.md, runs/model.md)
    * - E1
      - The scheduler queues a QP-error report for QP 5 and the host rearms QP 5. The rearm wins the arbiter while the report waits in the queue, the report is accepted after it and puts the rearmed QP back in error, and every new request of QP 5 is dropped.
      - moderate
      - A REARM or ERROR command drops the QP's queued reports in its cycle 11. The interlock keeps a report of the QP out of the arbiter in cycles 1 to 10, so no report of the old state is accepted after the command.
-     - unit test scheduler_tb (three reports queued, a rearm and an error drop two of them, a report made after the rearm is kept): passes, and fails when the rearm names another QP; directed test qp_error_rearm, not yet written
+     - unit test scheduler_tb (three reports queued, a rearm and an error drop two of them, a report made after the rearm is kept): passes, and fails when the rearm names another QP; directed test qp_error_rearm (a held report accepted before the rearm, in the rearm's cycle on either side of the round robin, and let go in cycle 4 of the rearm): passes, and fails before the fix in the two cases where the rearm is accepted first (runs/test-strength.md)
    * - E2
      - A scheduler context row with a double error is used as decoded. A listed QP whose flag now reads clear is pushed a second time and links its list into a loop, and a parked flag that flips leaves its port's parked count off by one, so no header of that port issues in 12 cycles again until a core reset.
      - serious
      - An apply that takes an uncorrectable context row, or connection row, acts on nothing in it and leaves the QP in error with a remote operational error NAK owed at the cursor PSN, sent at its next turn. The placing flags are kept in both words of the row, so the push and the parked count use the clean copy.
-     - unit test scheduler_tb (word 0 and word 1 of a row damaged, a connection row damaged): passes, and fails when the damage is not injected; directed test ecc (extended), not yet written
+     - unit test scheduler_tb (word 0 and word 1 of a row damaged, a connection row damaged): passes, and fails when the damage is not injected; directed test ecc (context row: remote operational error NAK at the cursor PSN, then headers dropped; connection row: no response, three damaged reads counted; a QP on the same port answered each time): passes, and fails before the fix (runs/test-strength.md)
    * - E3
      - A list link with a double error sets the port's head to another QP. Every QP behind the lost link waits for ever, and the wrong head can take turns on a port that is not its own.
      - serious
      - A link holds five copies of the next QP and a pop takes their bitwise majority, which a double error cannot change.
-     - unit test scheduler_tb (a double error in the link between two of three queued QPs, every packet sent): passes, and fails when the injection is a single error; directed test ecc (extended), not yet written
+     - unit test scheduler_tb (a double error in the link between two of three queued QPs, every packet sent): passes, and fails when the injection is a single error; directed test ecc (a double error in a link between two waiting QPs, both answered): passes, and fails before the fix, where the lost QP stops the test (runs/test-strength.md)
    * - E4
      - One executor command with a double error stops the executor. Later atomics hold their credits, and once the 16 credits are taken every port whose head header is an atomic is skipped until a core reset.
      - serious
      - The command's QP and sequence number are kept in words 0 and 2, so a command with one uncorrectable word returns a poisoned result and the executor goes on. The validator writes nothing into the ring for it, and the scheduler owes the QP a remote operational error NAK. Only a command with words 0 and 2 both uncorrectable still stops the executor.
-     - unit tests atomic_exec_tb (three damaged commands among 400, then one with two words lost), validator_tb (every fifth result poisoned) and scheduler_tb (a poisoned result): pass, and each fails under its fault input; directed test ecc (extended), not yet written
+     - unit tests atomic_exec_tb (three damaged commands among 400, then one with two words lost), validator_tb (every fifth result poisoned) and scheduler_tb (a poisoned result): pass, and each fails under its fault input; directed test ecc (word 0 damaged: NAK, no memory access, an atomic of another QP on the same word executed next; words 0 and 2 damaged: executor stopped until a core reset): passes, and the one-word case fails before the fix (runs/test-strength.md)

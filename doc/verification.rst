@@ -57,6 +57,9 @@ Line                                               Meaning
 ``port release``                                   the transmit side takes frames again
 ``memory hold``                                    the atomic executor finishes its memory operations but holds back its results
 ``memory release``                                 held results are written into the ring, from the next odd cycle
+``host hold``                                      host QP commands wait in front of the validator (qpc_valid held low in the
+                                                   core), and a rearm line restarts the requester only at the release
+``host release``                                   the waiting QP command reaches the validator in this cycle
 ``wait cycles=N``                                  N core cycles
 ================================================== =============================================================================
 
@@ -84,11 +87,14 @@ ring_full_after_rewind       message model with the ring-full test taken from th
 overwrite_under_cursor       message model without the cursor move when a new request takes its slot
 stale_saved_result           pipeline model without the result bypass
 rearm_atomic_race            pipeline model with the rearm guard counting from atomic issue
+rearm_atomic_issue           the same trace with the rearm waiting at the validator from cycle 4 of the atomic
 atomic_credit_leak           pipeline model without the return of unused credits
 rearm_racing_header          pipeline model with the rearm outside the interlock (finding R9)
 ============================ ================================================================================
 
-The offsets in ``stale_saved_result`` and ``rearm_atomic_race`` place the executor's result write in cycle 5 of the duplicate and the rearm in cycle 12 of the atomic. Because the hold acts on the executor's results rather than on its memory requests, the offsets do not depend on the SDRAM latency. The scheduler loads an atomic's acknowledgement 17 cycles after the result write at the earliest, so the duplicate of ``stale_saved_result`` still finds the cursor on the atomic in its cycle 11 and is dropped, and the case expects the single acknowledgement that the specification gives. ``rearm_atomic_race`` also passes without the rearm guard, because its held result reaches the ring before the new atomic takes the slot. The directed test ``rearm_held_result`` fails without the guard.
+The offsets in ``stale_saved_result`` and ``rearm_atomic_race`` place the executor's result write in cycle 5 of the duplicate and the rearm in cycle 12 of the atomic. Because the hold acts on the executor's results rather than on its memory requests, the offsets do not depend on the SDRAM latency. The scheduler loads an atomic's acknowledgement 17 cycles after the result write at the earliest, so the duplicate of ``stale_saved_result`` still finds the cursor on the atomic in its cycle 11 and is dropped, and the case expects the single acknowledgement that the specification gives. The offset of a host line counts to the FIFO model and not to the validator, so the rearm of ``rearm_atomic_race`` reaches the validator after cycle 12 of the atomic. The case also passes without the rearm guard, because its held result reaches the ring before the new atomic takes the slot. The directed test ``rearm_held_result`` fails without the guard.
+
+``rearm_atomic_issue`` holds the rearm in front of the validator and lets it go in cycle 4 of an atomic whose result is held. The interlock keeps the rearm out until cycle 12. A guard that counts from acceptance then holds it until the result is written, while a guard that counts from the atomic's issue finds nothing issued in cycle 12 and takes it. In that case a new atomic of the rearmed QP takes slot 0, the old result is written into it, and its acknowledgement carries the old original value (5), which the case forbids.
 
 Top-level testbench
 -------------------
@@ -207,7 +213,7 @@ The monitor counts core cycles from the release of ``dut.u_core.rst_n`` and chec
 
 - at most one header is accepted in a cycle, and never in two consecutive cycles,
 - every NEW_READ, NEW_ATOMIC, DUPLICATE and NAK command appears exactly 11 cycles after the accept of a header of the same QP and port,
-- a command of those kinds other than NEW_ATOMIC that is applied with port_clear set for its port is followed in the next cycle by pkt_valid of that port (a NAK or a duplicate of an atomic) or by either pkt_valid of that port or fetch_valid with TAG_PORT equal to that port (a read or a duplicate of a read, which issues its NAK first when its MR has changed and has nothing to fetch when its length is zero),
+- a command of those kinds other than NEW_ATOMIC that is applied with port_clear set for its port, and whose apply is not damaged by an uncorrectable scheduler row (the scheduler's owe), is followed in the next cycle by pkt_valid of that port (a NAK or a duplicate of an atomic) or by either pkt_valid of that port or fetch_valid with TAG_PORT equal to that port (a read or a duplicate of a read, which issues its NAK first when its MR has changed and has nothing to fetch when its length is zero),
 - every NEW_ATOMIC command is followed in the next cycle by atm_valid for the same QP, and atm_valid appears at no other time.
 - in a cycle in which a gated unit's gate enable is low, none of its handshake outputs is asserted: lane_ready and hdr_valid of a parser, pkt_ready, lane_valid and slot_release of a builder, res_valid, mreq_valid and atm_credit_return of the executor, treq_valid and twd_valid of the trace unit. The monitor also counts the closed cycles of each gate.
 
@@ -260,19 +266,22 @@ Test                   Content
                        PSN sent after the rearm must not be answered
 ``mr_change``          R10: a duplicate after its MR was rewritten gets a remote access error NAK, and a read that
                        is going out when its MR changes ends with one
-``ecc``                R11: a double error injected into the ring write of a queued entry gives a remote
+``ecc``                R11, E2 to E4: a double error injected into the ring write of a queued entry gives a remote
                        operational error NAK and is counted, and a single error is corrected and counted.
                        Then one error is forced into a write of each other memory through the wrapper's
                        inject port, and the test checks its action and its ECC_COUNT register: QP state
                        (header dropped until a rearm), MR table and both generation copies (remote access
-                       error NAK), scheduler context (a field not in use, so only the count) and active list
-                       (a single error), parser queue (header dropped, answered after the resend), payload
-                       buffer (packet dropped and replayed), trace FIFO (TRACE_STATUS bit 5), executor queue
-                       (no memory operation, executor stopped until a core reset). The connection table and
-                       a double error in a list link are not injected, since the requester model would fail
-                       the misaddressed response and the lost QP would stop the test. Verilator builds leave
-                       the injections out and run the ring checks only, because with them compiled in every
-                       SDRAM read of the Verilator smoke test returned zero.
+                       error NAK), scheduler context (remote operational error NAK at the cursor PSN, then
+                       headers dropped until a rearm), connection table (no response and no NAK, headers
+                       dropped until the connection is rewritten and the QP rearmed, two damaged reads
+                       counted), active list (a single error, then a double error taken from the copies of
+                       the link, both QPs of the list answered), parser queue (header dropped, answered
+                       after the resend), payload buffer (packet dropped and replayed), trace FIFO
+                       (TRACE_STATUS bit 5), executor queue with one word damaged (remote operational error
+                       NAK, no memory operation, an atomic of another QP on the same word executed next) and
+                       with both of the words that name the atomic damaged (executor stopped until a core
+                       reset). After each scheduler error a QP on the same port is answered without a core
+                       reset.
 ``trace``              R14: trace capture of every event under full header load on four ports, with the response
                        rate held, records dropped and counted, and gap markers that sum to the drop count
 ``mr_atomics``         an MR rewritten while atomics on it are queued: no atomic word changes after the MR write
@@ -292,6 +301,12 @@ Test                   Content
 ``atomic_dup_window``  R23: a duplicate atomic held at the head of its port and released at 41 times from before
                        the result write to after the acknowledgement. Before the acknowledgement it must be
                        dropped with one acknowledgement sent, after it rewound with a second one.
+``qp_error_rearm``     E1: a QP-error report of the scheduler, raised by a remote access error NAK and held at
+                       the validator's input, meets a rearm of its QP: accepted before the rearm, at the
+                       arbiter in the rearm's cycle with the rearm first and then with the report first in
+                       the round robin, and let go in cycle 4 of a rearm already accepted. In every case the
+                       NAK must reach the requester and the rearmed QP must answer a new read. A report from
+                       a packet of the rearmed QP must put it in error (counter 61)
 ``sdram_hold``         R19: an SDRAM reset held for 100 ms under traffic (see below), and short ones during host
                        writes
 ``gates``              R30: every gate free to close under reads and atomics on four ports, with the close
@@ -325,6 +340,13 @@ Test                   Content
 ``aging_overwrite``    with AGING_TIMEOUT 40, eight 16-packet reads are answered, the port is held, a retry from
                        PSN 1 rewinds the cursor onto entry 0 and a new read takes entry 0's slot. After the release
                        the new read's response is lost, and its retry must be answered without a NAK
+``aging_window``       A10: with AGING_TIMEOUT 4 and the scheduler's turns held (port_slot_free forced low), a
+                       retry rewinds the cursor onto the only packet of entry 0 of a full ring, and a new read
+                       takes entry 0's slot. One turn is let through so that it sends entry 0's packet in cycle
+                       10 of the new read, the cycle of its ring write, and the test checks that cycle and the
+                       command in cycle 11. The turns stay held for 956 µs: no entry may age, and a duplicate of
+                       the new read must be dropped at the cursor (counter 66), not as aged (counter 56).
+                       ``+reuse_turn=N`` places the turn in cycle N instead
 ``case``               replay of ``+case=FILE`` from ``tests/cases``
 ====================== ===========================================================================================
 
@@ -351,6 +373,7 @@ Plusarg                      Meaning
 ``+outage_us=N``             length of the link loss in link_loss_load (default 1,500 µs)
 ``+hold_us=N``               length of the long SDRAM reset in ``sdram_hold`` (default 100,000 µs)
 ``+trace_qp=N``              print every request and response of one QP
+``+reuse_turn=N``            cycle of the new read in which aging_window lets the turn apply (default 10)
 ``+verbose``                 print timeouts and host commands
 ``+break=NAME``              break one check on purpose, see below
 ============================ =================================================================================
@@ -358,30 +381,40 @@ Plusarg                      Meaning
 Reset tests
 ~~~~~~~~~~~
 
-``short_resets`` runs two QPs on every port, one with reads and one with atomics, each with three requests outstanding. It resets one domain at a time with the shortest pulse that the host port makes (two 0x05 commands back to back): SDRAM, transmit, the receive domains of ports 0 to 3, the core twice, and last the host domain. The SDRAM reset is the exception and is held until the fetch engine offers a fetch (see below). The host domain has no software bit, so the testbench forces the output of its reset synchronizer low for eight host clocks, and the release follows at the next host clock. Every reset falls in the middle of traffic, and the test checks that reads and atomics are outstanding when it starts. An access waits for the first cycle after the release. A fetch cannot be taken while the SDRAM domain is in reset, so the fetch that the SDRAM reset is held for is still waiting at the release. The hold is limited to T, since within one time-out every read QP resends and its replay needs a fetch. Whether a lane word is waiting at a transmit release depends on the moment, so the transmit and receive resets are repeated at other times, up to six times, until one finds its access waiting, and the test fails if none does.
+``short_resets`` runs two QPs on every port, one with reads and one with atomics, each with three requests outstanding. It resets one domain at a time with the shortest pulse that the host port makes (two 0x05 commands back to back): SDRAM, transmit, the receive domains of ports 0 to 3, the core twice, the host domain twice, and last every domain at once with the button pin. The SDRAM and transmit resets are the exceptions and are held until an access waits for them (see below). The host domain has no software bit, so for the host resets alone the testbench forces the output of its reset synchronizer low for eight host clocks, and the release follows at the next host clock. The button drives the host and core resets from their source pin, and the software pulse drives the core reset from its 0x05 bit. Every reset falls in the middle of traffic, and the test checks that reads and atomics are outstanding when it starts. Each reset is made once, and the test fails if its access is not waiting at the release.
+
+A fetch cannot be taken while the SDRAM domain is in reset, so the fetch that the SDRAM reset is held for is still waiting at the release. The transmit reset is set while a frame is on the pins of some port, so it cuts that frame, and it is held until a builder has finished a frame and waits for room in its lane. The lane has no room until the transmit crossing has reopened after the release, so that frame is still waiting then. Both holds are limited to T, since within one time-out every read QP resends and its replay needs a fetch and a frame.
 
 =============== ===================================================================== ====================================
 Domain          Access at the release                                                 Printed
 =============== ===================================================================== ====================================
 receive, port p request frames queued on PHY p as rx_rst_n[p] rises, the port's QPs   time until the next frame starts on
                 having held their posts so that the pins are idle                     the pins
-transmit        the frames that the builders hold, offered to the transmit lanes      core cycles until a lane word is queued
+transmit        a finished frame that a builder holds until its lane has room         hold time, and core cycles until the
+                                                                                      first lane word is queued
 SDRAM           the fetch engine's next fetch, offered while the reset is held        hold time, and core cycles until the
                                                                                       fetch is taken
 core            a register read held by the host port's command engine (in a second   core cycles until the register
                 core reset forced at the core reset synchronizer, since with the      request is taken
-                software pulse the read arrives after the release, and in Icarus
-                only)
+                software pulse the read arrives after the release)
 host            a register read waiting in the FIFO model                             time until the first FIFO read
+host, cut       a register read placed in the FIFO model during the reset, after a    the command engine's state at the
+                register write cut off after 6 of its 7 bytes                         reset
+button          a register read waiting in the FIFO model, taken after the host       time until the first FIFO read
+                release and completed after the core's
 =============== ===================================================================== ====================================
+
+A register or memory command cannot wait at the release of a software core reset, because the host port executes commands in order and the 0x05 command that clears bit 0 comes before it. That access is therefore made with the forced core reset only.
 
 After each reset the test checks the rules of the clocking chapter:
 
-- every response passes the requester's checks, so a transfer accepted before the reset and delivered after it fails as a wrong payload, header or ICRC or as a response that matches no request, and the PHY models may count bad frames only within 20 µs of a transmit or core reset,
+- every response passes the requester's checks, so a transfer accepted before the reset and delivered after it fails as a wrong payload, header or ICRC or as a response that matches no request, and the PHY models may count bad frames only within 20 µs of a transmit, core or button reset,
 - the register read returns the identification value and a host window read matches the reference,
-- every port of the reset domain (all four for the SDRAM, transmit and core resets, port p for receive p, none for the host) delivers an in-order packet again within 2T + 1 µs, because its QPs see the loss by a later packet or by the time-out and the replay then takes at most T,
+- every port of the reset domain (all four for the SDRAM, transmit, core and button resets, port p for receive p, none for the host) delivers an in-order packet again within 2T + 1 µs, because its QPs see the loss by a later packet or by the time-out and the replay then takes at most T,
 - every other port delivers one within T + 1 µs, so a reset that stalls another domain fails,
 - one crossing of the domain (the transmit and receive frame crossings of the port, the SDRAM command crossing of device 0, the register request crossing for the core and the host) runs on both sides within the bound of the clocking chapter after the later release of its two sides, 320 ns (16 core cycles) plus one reading clock for every word that it held at the reset,
+- for the host reset that cuts a command, the cut write gets no reply and leaves SCRATCH at its earlier value, no FIFO strobe is asserted in the 8 host clocks of reset while a read waits in the FIFO, and the software reset bits read 0 (command 0x06) after it,
+- for the button, every domain is in reset while it is held, and the QPs are programmed again after it as after a core reset,
 - at the end every request completes, and the atomic words of the atomic QPs match the reference in the device and through the host window.
 
 A receive reset counts as having its access waiting only if the pins were idle at the release, so that the frame starts at the first byte boundary after it. The receive crossing is still flushing when that frame starts, so the bridge drops it whole and counts it, and its requests come back through the requester's resends.
@@ -506,6 +539,18 @@ shared word history (atomic_load)    ``+break=shared`` (history started at 1)   
                                                                                       ``5167 passed, 3 failed``
 fault counts (goodput)               ``+warmup_us=100 +window_us=1000`` on the        ``faults port 0: requests 6 lost, 6 doubled; responses 1 lost, 5 doubled; ...``
                                      goodput test                                     and ``FAIL 2141284159: at least 20 faults of each kind on every port``
+rearm guard (rearm_atomic_issue)     validator copy whose guard counts from the       ``line 17: opcode 12 psn 000028 sent 1 times``,
+                                     atomic's issue                                   ``24 passed, 1 failed``
+answer and clear (aging_window)      ring_aging copy that applies a turn's answer     ``FAIL 1071418095: reallocated slot unaged before its own answer``,
+                                     two cycles late                                  ``46 passed, 2 failed``
+reset accesses (short_resets)        copy of the test without the transmit hold,      ``FAIL 96915272: access waiting at the release``,
+                                     with the cut write sent whole, the host reset    ``FAIL 471906104: command in progress at the host reset``,
+                                     released early, a reset bit set and the button   ``FAIL 602089462: button resets every domain`` and four more,
+                                     checked before it is pressed                     ``1328 passed, 7 failed``
+report and rearm (qp_error_rearm)    the design before the fix (commit a41450a)       ``FAIL 268160830: rearmed QP answers after a report in the rearm's cycle``,
+                                                                                      ``88 passed, 2 failed``
+containment (ecc)                    the design before the fix (commit a41450a), and  ``FAIL 331869971: scheduler context double error ...``,
+                                     a copy of the test with the executor part alone  ``FAIL 360103869: executor queue double error ...``
 ==================================== ================================================ ==========================================================================================
 
 The ``+break=payload`` plusarg corrupts the reference byte of the first read packet that would otherwise pass after five good responses. The payload row above was run on the FPGA face in Icarus.
@@ -513,4 +558,4 @@ The ``+break=payload`` plusarg corrupts the reference byte of the first read pac
 Limits
 ~~~~~~
 
-The host domain has no reset bit of its own, so ``short_resets`` forces its reset synchronizer in the testbench, and a host reset that cuts a command in progress is not tested, because the FIFO model counts the missing reply as an error. The forced core reset of ``short_resets`` and the injections of ``ecc`` are compiled into Verilator builds as well. Each of them had once made every SDRAM read of the Verilator smoke test fail, before the simulated PLL was changed to place every edge from one process (runs/verilator-race.md). With both compiled in, the Verilator smoke test passes on the FPGA face (1,625 passed, 0 failed). Verilator starts every register at zero, so the unknown-output check is only meaningful in Icarus. For the same reason Verilator sees no falling edge on a reset that is asserted from time zero, and a flop whose clock is stopped in reset would keep zero instead of its reset value. The ASIC face of the divider keeps its gate open in reset for this reason (see the clocking chapter). The other internal clocks run in reset, and the PHY models run their receive clocks from time zero. The host tasks end with a delay of 1 ps, so a test that waits on core_clk directly after a host command breaks the rule above whenever that delay ends on a step of the clock process. The scenario replay holds memory requests rather than responses, and places host commands only to the FIFO's clock, as described above. The PHY and FIFO models assume the design's output cells launch on the clock edge, as the behavioural I/O cells do.
+The host domain has no reset bit of its own, so ``short_resets`` forces its reset synchronizer for the two host resets alone. The FIFO model forgets a command that such a reset cuts off (task abandon), so its missing reply is not counted as an error. The forced core reset of ``short_resets`` and the injections of ``ecc`` are compiled into Verilator builds as well. Each of them had once made every SDRAM read of the Verilator smoke test fail, before the simulated PLL was changed to place every edge from one process (runs/verilator-race.md). With both compiled in, the Verilator smoke test passes on the FPGA face (1,625 passed, 0 failed), and so does ``ecc`` with every injection of its extended form (183 passed, 0 failed, the same core event log as Icarus). Verilator starts every register at zero, so the unknown-output check is only meaningful in Icarus. For the same reason Verilator sees no falling edge on a reset that is asserted from time zero, and a flop whose clock is stopped in reset would keep zero instead of its reset value. The ASIC face of the divider keeps its gate open in reset for this reason (see the clocking chapter). The other internal clocks run in reset, and the PHY models run their receive clocks from time zero. The host tasks end with a delay of 1 ps, so a test that waits on core_clk directly after a host command breaks the rule above whenever that delay ends on a step of the clock process. The scenario replay holds memory requests rather than responses, and places host commands only to the FIFO's clock, as described above. The PHY and FIFO models assume the design's output cells launch on the clock edge, as the behavioural I/O cells do.

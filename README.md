@@ -86,11 +86,11 @@ The load runs, coverage, the netlist smoke test and the four-state run were not 
 1. core_clk keeps 11 to 23% of margin on the release seeds (55.60 to 58.45 MHz on release 1.0, 58.84 to 61.72 on release 1.1, against 50), less than the third that the out-of-context practice asks for, and its longest paths are mostly routing (on the committed seed 2 of release 1.0 a path from a port's link state through the scheduler's fetch-ready logic, 15.05 of 17.24 ns routing, runs/release-1.0.md). Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
 2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which takes 24 to 60 minutes a seed with four seeds side by side (runs/pnr-06-router1.md). The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
 3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
-4. Verilator 5.046 drops a clock edge for part of the design when a process that waits on that clock suspends again in the time step in which another process has already moved it. Waiters whose trigger sits in the upper 32 bits of a trigger word miss the edge, as do processes sensitive to any change of the signal (runs/verilator-race.md). The former PLL model made the shifted SDRAM clock with two such processes, which stopped the SDRAM clock pin after unrelated testbench changes. The PLL model now places every edge from one process, no model waits on a design clock and then on a delay, and CI compares the Verilator and Icarus event logs. A test that waits on core_clk directly after a host command, whose task ends with a 1 ps delay, is still exposed. Verilator 5.046 also keeps a forced value after `release` on a port tied to a constant, so the ecc test forces its inject ports back to zero before releasing them. The ecc test has not been run in Verilator since.
+4. Verilator 5.046 drops a clock edge for part of the design when a process that waits on that clock suspends again in the time step in which another process has already moved it. Waiters whose trigger sits in the upper 32 bits of a trigger word miss the edge, as do processes sensitive to any change of the signal (runs/verilator-race.md). The former PLL model made the shifted SDRAM clock with two such processes, which stopped the SDRAM clock pin after unrelated testbench changes. The PLL model now places every edge from one process, no model waits on a design clock and then on a delay, and CI compares the Verilator and Icarus event logs. A test that waits on core_clk directly after a host command, whose task ends with a 1 ps delay, is still exposed. Verilator 5.046 also keeps a forced value after `release` on a port tied to a constant, so the ecc test forces its inject ports back to zero before releasing them. With that, the extended ecc test passes in Verilator on the FPGA face (183 passed, 0 failed, built at -O0 as in CI) with a core event log identical to Icarus (runs/test-strength.md).
 5. The netlist smoke test leaves out the core monitor, the scenario replay and mr_atomics, whose probes into the core have no net in the netlist, so it does not check the pipeline timing (12-cycle issue, command at 11 cycles) or write the core event log.
 6. In the release run of commit edca816 the long form of atomic_load failed: two of 7,337 frames of the atomic port were neither committed nor counted as dropped. The receive bridge judged room for a new frame from a view of its frame-status FIFO two clocks old, and a pending drop count could take the last entry as a frame started, which then left without status or count. The fix (commit 6eed9a1, runs/load-tests.md) writes a drop count alone only while two entries are free. It is part of release 1.1, not of release 1.0.
 7. At the fault rates first fixed for a 20 ms window (9,216 request and 1,216 response faults per 65,536 frames) the goodput test fell below the bound on two ports of each seed (108.08 to 111.56 MB/s), because each lost response costs about two packets of wire time and each late duplicate read request rewinds its QP. The release rates are half these over a 40 ms window, which draws the same counts (doc/verification.rst, runs/load-tests.md).
-8. Test weaknesses: the case rearm_atomic_race passes with the rearm guard removed (rearm_held_result fails without it, but neither tells a guard counting from acceptance from one counting from issue). In short_resets the access at the transmit reset's release is still found by repeating the reset up to six times, a host reset that cuts a command in progress is not tested, and the host and forced core resets are made at their synchronizers in the testbench. trace_reset cuts one stripe in four SDRAM resets. The ecc test does not inject into the connection table or make an uncorrectable list link. No top-level test reaches the one-cycle window in which an aging answer and a reallocation of its slot meet (covered at the ports of ring_aging only), and a long replay after a DUPLICATE command is checked only there too.
+8. Test weaknesses: the case rearm_atomic_race passes with the rearm guard removed, because the offset of a host line counts to the FIFO model and its rearm reaches the validator after the atomic has issued. rearm_atomic_issue holds the rearm at the validator instead and fails on a guard counting from issue (runs/test-strength.md). For the same reason the rearm of rearm_racing_header reaches the validator 78 cycles after the header of the QP in error, so that case does not race the header at all. Held to the header's cycle 5, the rearm still passes on a validator without the interlock on host commands, because the rearm writes the QP state in its own cycle 10, after the header, and a header of a QP in error writes nothing, so no test shows finding R9 failing. Every reset of short_resets finds its access on the first try, but the access at the release of a software core reset cannot be made, because the host port executes commands in order, so that access is tested with the reset forced at its synchronizer, and the host reset alone is still forced there, since it has no other source than the button. trace_reset cuts one stripe in four SDRAM resets. aging_window reaches the cycle in which an aging answer and a reallocation of its slot meet only with the scheduler's turns held by a testbench force, and a long replay after a DUPLICATE command is checked only at the ports of ring_aging.
 9. An MR write completes only after every read beat checked under the old MR epoch has returned. The epoch is shared by all MRs, so an MR write also waits for reads of other MRs, up to 14.5 us in mr_window.
 10. LUT figures above the customer's estimates, which are neither padded nor cut, in the release 1.0 synthesis (release 1.1 in parentheses): validator 13,362 (14,340) against 9,500, scheduler and fetch engine 5,678 (6,599) against 4,500, atomic executor 3,524 (2,985) against 1,800. The parser header queues take 8 EBRs against 4, because a SECDED row is 72 bits wide, and the scheduler 10 against 4. Units are counted by cell name, and a few hundred LUT4 move between units from one synthesis to the next.
 11. Uncorrectable errors in the scheduler's tables and the executor's command queue are contained for one damaged word (specification chapter, memory errors), but two damaged words are not: both words of one context row leave the list and parked count as decoded, and words 0 and 2 of one executor command still stop the executor until a core reset. A NAK owed after a damaged word 1 of a context row carries the cursor PSN as decoded, a damaged connection row puts its QP in error with no NAK, and a poisoned result for a QP whose cursor is not known (after an overrun) carries a PSN that is not the cursor's. The forced inject ports of the connection table and the command queue do not take effect in Verilator 5.046, so those unit checks run in Icarus only, and the directed tests of these containments are not yet written.
