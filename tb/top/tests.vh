@@ -263,6 +263,14 @@
         endcase
     endfunction
 
+    // a builder of one of the ports that has built a frame and waits for room in its lane
+    function builder_waiting(input [3:0] ports);
+        builder_waiting = (ports[0] && dut.u_core.g_lane[0].u_builder.state == 3'd3) ||
+                          (ports[1] && dut.u_core.g_lane[1].u_builder.state == 3'd3) ||
+                          (ports[2] && dut.u_core.g_lane[2].u_builder.state == 3'd3) ||
+                          (ports[3] && dut.u_core.g_lane[3].u_builder.state == 3'd3);
+    endfunction
+
     task first_access(input [7:0] bits);
         integer p;
         integer q;
@@ -286,10 +294,10 @@
                              idle ? "idle" : "busy", $realtime - released);
                 end
 
-            // transmit: builders that hold a frame offer it to the lane
+            // transmit: a builder holds a finished frame until its lane has room
             if (bits == RESET_TX) begin
                 @(posedge dut.tx_rst_n);
-                idle = |dut.tx_valid;
+                idle = builder_waiting(4'hF);
                 release_cycles = 0;
                 while (!(dut.g_port[0].u_port.tx_bridge.write || dut.g_port[1].u_port.tx_bridge.write ||
                          dut.g_port[2].u_port.tx_bridge.write || dut.g_port[3].u_port.tx_bridge.write) &&
@@ -298,8 +306,8 @@
                     release_cycles = release_cycles + 1;
                 end
                 access_offered = idle;
-                $display("transmit reset: lane word %0s at the release, first queued after %0d core cycles",
-                         idle ? "offered" : "not offered", release_cycles);
+                $display("transmit reset: frame %0s at the release, first lane word queued after %0d core cycles",
+                         idle ? "waiting" : "not waiting", release_cycles);
             end
 
             // SDRAM: the fetch engine offers its next fetch
@@ -441,6 +449,8 @@
                     core_reset_forced;
                 else if (bits == RESET_SDRAM)
                     sdram_reset_held;
+                else if (bits == RESET_TX)
+                    transmit_reset_held;
                 else
                     reset_in_traffic(bits);
             join
@@ -490,6 +500,33 @@
         end
     endtask
 
+    // The transmit reset is set while a frame is on the pins, so it cuts that
+    // frame, and held until a builder has a frame for its lane, which cannot be
+    // queued in reset and so waits for the release. Within one time-out every
+    // read QP resends, and its replay needs a frame.
+    task transmit_reset_held;
+        reg [31:0] value;
+        realtime asserted;
+        reg on_wire;
+        begin
+            wait (rgmii_tx_ctl !== 4'd0);
+            cut_until = $time + 20000;
+            reset_posted(RESET_TX);
+            on_wire = rgmii_tx_ctl !== 4'd0;
+            wait (dut.tx_rst_n === 1'b0);
+            asserted = $realtime;
+            while (!builder_waiting(4'hF) && $realtime - asserted < timeout_ns)
+                #100;
+            $display("transmit reset: set with a frame %0s the pins, held %0.1f ns until a frame waited for its lane",
+                     on_wire ? "on" : "off", $realtime - asserted);
+            cut_until = $time + 20000;
+            reset_posted(8'h00);
+            reg_read(REG_ID, value);
+            check(value == 32'h41524E31, "register read right after a reset");
+            host_check(27'h010_0040);
+        end
+    endtask
+
     task in_flight(input [7:0] bits);
         integer q;
         integer s;
@@ -513,6 +550,105 @@
     // The host domain has no software bit, so its synchronizer output is forced
     // low and released, which gives an asynchronous assert and a release at the
     // next host clock. A register read waits in the FIFO model across the release.
+    // A register write of SCRATCH stops one byte short, so the host port holds it
+    // as a command in progress, and the host domain is then reset alone. The
+    // write must leave no effect and get no reply, the FIFO strobes must stay
+    // inactive in reset while a read waits, and the software reset bits must
+    // read 0 after it.
+    localparam [31:0] SCRATCH_BEFORE = 32'h5C0F_0001;
+    localparam [31:0] SCRATCH_CUT    = 32'h5C0F_00C7;
+
+    task host_reset_cutting;
+        reg [31:0] value;
+        reg [7:0]  bits;
+        integer id;
+        integer waited;
+        reg strobes_off;
+        begin
+            reg_write(REG_SCRATCH, SCRATCH_BEFORE);
+            u_usb.begin_command(8'h01, id);
+            u_usb.put(REG_SCRATCH[15:8]);
+            u_usb.put(REG_SCRATCH[7:0]);
+            u_usb.put(SCRATCH_CUT[31:24]);
+            u_usb.put(SCRATCH_CUT[23:16]);
+            u_usb.put(SCRATCH_CUT[15:8]);
+            waited = 0;
+            while (u_usb.down_head != u_usb.down_tail && waited < 1000) begin
+                @(posedge usb_clk);
+                waited = waited + 1;
+            end
+            repeat (16) @(posedge usb_clk);
+            $display("host reset: register write cut after 6 of its 7 bytes, command engine state %0d",
+                     dut.u_host.u_command.state);
+            check(u_usb.down_head == u_usb.down_tail && dut.u_host.u_command.state != 4'd0,
+                  "command in progress at the host reset");
+            force dut.u_clock_reset.host_reset.rst_sync = 1'b0;
+            repeat (2) @(posedge usb_clk);
+            u_usb.abandon(id);
+            // the read waits in the FIFO, which a port out of reset would start to read
+            fork
+                reg_read(REG_SCRATCH, value);
+                begin
+                    strobes_off = 1'b1;
+                    repeat (8) begin
+                        @(posedge usb_clk);
+                        if (usb_rd_n !== 1'b1 || usb_wr_n !== 1'b1 || usb_oe_n !== 1'b1)
+                            strobes_off = 1'b0;
+                    end
+                    check(strobes_off, "FIFO strobes inactive in a host reset with a command waiting");
+                    release dut.u_clock_reset.host_reset.rst_sync;
+                end
+            join
+            check(value == SCRATCH_BEFORE, "write cut by a host reset left no effect");
+            if (value != SCRATCH_BEFORE)
+                if (fail_prints <= 40) $display("  SCRATCH %h", value);
+            u_usb.reset_bits(bits);
+            check(bits == 8'h00, "software reset bits clear after a host reset");
+            check(u_usb.writes_not_applied == 0, "no register write answered as not applied");
+        end
+    endtask
+
+    // The button resets every domain. It is pressed while frames are on the
+    // pins and a register read is waiting in the FIFO, which the host port
+    // takes after its release and completes after the core's.
+    task button_reset_in_traffic;
+        integer q;
+        reg [31:0] value;
+        realtime released;
+        begin
+            for (q = 0; q < QPS; q = q + 1)
+                qp_abandon(q);
+            wait (rgmii_tx_ctl !== 4'd0);
+            cut_until = $time + 40000;
+            button_n = 1'b0;
+            #(2000);
+            fork
+                reg_read(REG_ID, value);
+                begin
+                    #(2000);
+                    check(dut.host_rst_n === 1'b0 && dut.core_rst_n === 1'b0 && dut.sdram_rst_n === 1'b0 &&
+                          dut.tx_rst_n === 1'b0 && dut.rx_rst_n === 4'h0, "button resets every domain");
+                    button_n = 1'b1;
+                    @(posedge dut.host_rst_n);
+                    released = $realtime;
+                    @(negedge usb_rd_n);
+                    $display("button reset: command waiting at the host release, first FIFO read after %0.1f ns",
+                             $realtime - released);
+                end
+            join
+            check(value == 32'h41524E31, "register read in the first cycle after a button reset");
+            #5000;
+            for (q = 0; q < 8; q = q + 1)
+                if (qp_mode[q] != MODE_READ)
+                    resync_atomic_word(q);
+            for (q = 0; q < 8; q = q + 1)
+                qp_npsn[q] = qp_npsn[q] + 24'h010000;
+            configure_all(0, 8, 1);
+            host_wait_links(4'hF);
+            start_qps(0, 8);
+        end
+    endtask
+
     task host_reset_in_traffic;
         reg [31:0] value;
         realtime released;
@@ -1158,7 +1294,6 @@
     task test_short_resets;
         integer q;
         integer step;
-        integer tries;
         reg [8*24-1:0] name;
         reg [63:0] bound;
         begin
@@ -1172,23 +1307,17 @@
             requests_lost = 1'b1;
             run_for(20000);
 `ifndef NETLIST
-            // a transfer waits at the release only at some times, so those resets are
-            // repeated at other times until one does
             for (step = 1; step < 7; step = step + 1) begin
                 case (step)
                     1: name = "SDRAM";
                     2: name = "transmit";
                     default: name = "receive";
                 endcase
-                access_offered = 1'b0;
-                for (tries = 0; tries < 6 && !access_offered; tries = tries + 1) begin
-                    #(tries * 211);
-                    in_flight(8'h01 << step);
-                    reset_alone(8'h01 << step);
-                    expect_recovery(bound, (step < 3) ? 4'hF : 4'h1 << (step - 3), name);
-                    run_for(10000);
-                end
+                in_flight(8'h01 << step);
+                reset_alone(8'h01 << step);
                 check(access_offered, "access waiting at the release");
+                expect_recovery(bound, (step < 3) ? 4'hF : 4'h1 << (step - 3), name);
+                run_for(10000);
             end
             in_flight(RESET_CORE);
             core_reset_recover(0, 8);
@@ -1204,6 +1333,14 @@
             in_flight(8'h00);
             host_reset_in_traffic;
             expect_recovery(bound, 4'h0, "host");
+            run_for(10000);
+            in_flight(8'h00);
+            host_reset_cutting;
+            expect_recovery(bound, 4'h0, "host");
+            run_for(10000);
+            in_flight(8'hFF);
+            button_reset_in_traffic;
+            expect_recovery(bound, 4'hF, "button");
 `endif
             drain(4 * bound);
             check_atomic_words(4, 4);
@@ -1381,12 +1518,14 @@
             qp_traffic(q, MODE_READ, 0, 0, 8, 24'h000100);
             qp_traffic(1, MODE_ATOMIC, 8, 8, 8, 24'h100100);
             qp_traffic(4, MODE_READ, 0, 0, 8, 24'h400100);
-            configure_all(0, 5, 1);
+            qp_traffic(5, MODE_ATOMIC, 8, 8, 8, 24'h500100);
+            configure_all(0, 6, 1);
             host_wait_links(4'h3);
             qp_start(q, qp_npsn[q]);
             qp_posts[q] = 0;
             qp_posts[1] = 0;
             qp_posts[4] = 0;
+            qp_posts[5] = 0;
             read_counter(COUNTER_ECC_SINGLE, single_before);
 
             // entry 0 has more packets than the port's seven payload slots, so the cursor
@@ -1420,6 +1559,32 @@
     endtask
 
 `ifndef NETLIST
+    // after a QP has been reported: its headers are dropped, a QP on the same port
+    // is answered without a core reset, and a rearm brings the QP back
+    task ecc_after_report(input integer q, input integer other_qp, input [8*64-1:0] text);
+        reg [31:0] drops_before;
+        reg [31:0] drops;
+        begin
+            read_counter(61, drops_before);
+            qp_start(q, qp_npsn[q]);
+            qp_posts[q] = 0;
+            script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            run_for(10000);
+            read_counter(61, drops);
+            qp_start(other_qp, qp_npsn[other_qp]);
+            qp_posts[other_qp] = 0;
+            script_request(other_qp, `KIND_READ, READ_VA + 16384, 2 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_idle(other_qp, 30000);
+            check(drops == drops_before + 1 && qp_next[q] != qp_first[q] && qp_next[other_qp] == qp_first[other_qp], text);
+            qp_abandon(q);
+            host_rearm(q, qp_npsn[q] + 24'h000100);
+            qp_posts[q] = 0;
+            script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_idle(q, 30000);
+            check(qp_next[q] == qp_first[q], "QP answers after its rearm");
+        end
+    endtask
+
     task test_ecc_memories;
         integer q;
         integer seq;
@@ -1429,6 +1594,9 @@
         reg [31:0] other;
         reg [31:0] status;
         reg [63:0] word_before;
+        reg [63:0] timeout_saved;
+        reg [31:0] executed_before;
+        reg [31:0] executed;
         integer    fatal_before;
         integer    waited;
         begin
@@ -1518,21 +1686,60 @@
             host_rearm(q, qp_npsn[q] + 24'h000100);
             qp_posts[q] = 0;
 
-            // scheduler context: the bad word holds the pending NAK's PSN, which is not in use,
-            // so the QP goes on, and the next command counts the row
+            // scheduler context: the next apply of the QP is damaged. It sends nothing, puts the
+            // QP in error and owes a remote operational error NAK at the cursor PSN, which the
+            // next turn sends. The QP is then reported, and its headers are dropped until a rearm.
             ecc_read(ECC_SCHEDULER, previous);
+            read_counter(COUNTER_OPERATIONAL, other_before);
+            fatal_before = qp_fatal_naks[q];
             fork
-                `TB_ECC_INJECT(dut.u_core.u_scheduler.u_context, inject_double, 2'b10,
+                `TB_ECC_INJECT(dut.u_core.u_scheduler.u_context, inject_double, 2'b01,
                                dut.u_core.u_scheduler.u_context.waddr == q)
                 script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
             join
             wait_idle(q, 20000);
-            script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
-            wait_idle(q, 20000);
+            script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, `SYN_OPERATIONAL, 1'b1);
+            wait_fatal(q, fatal_before + 1, 30000);
             ecc_read(ECC_SCHEDULER, value);
-            check(value[31:16] == previous[31:16] + 1 && qp_next[q] == qp_first[q],
-                  "scheduler context double error counted");
-            $display("  scheduler ECC count %h, was %h", value, previous);
+            read_counter(COUNTER_OPERATIONAL, other);
+            check(qp_state[q] == QP_ERROR && qp_last_nak[q] == `SYN_OPERATIONAL &&
+                  value[31:16] == previous[31:16] + 1 && other == other_before + 1,
+                  "scheduler context double error: remote operational error NAK at the cursor PSN, counted");
+            $display("  scheduler ECC count %h, was %h; operational NAKs %0d, were %0d", value, previous, other,
+                     other_before);
+            ecc_after_report(q, 4, "scheduler context double error: headers dropped, other QPs go on");
+
+            // connection table: the same, but the owed NAK would be addressed from the damaged
+            // row, so the QP goes to error without it until the host rewrites the connection
+            ecc_read(ECC_SCHEDULER, previous);
+            read_counter(COUNTER_OPERATIONAL, other_before);
+            fatal_before = qp_fatal_naks[q];
+            fork
+                `TB_ECC_INJECT(dut.u_core.u_scheduler.u_connection, inject_double, 2'b01,
+                               dut.u_core.u_scheduler.u_connection.waddr == q)
+                begin
+                    configure_connection(q);
+                    host_sync;
+                end
+            join
+            timeout_saved = timeout_ns;
+            timeout_ns = 64'd10000000;
+            seq = qp_next[q];
+            script_request(q, `KIND_READ, READ_VA + 64, 100, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            run_for(20000);
+            ecc_read(ECC_SCHEDULER, value);
+            read_counter(COUNTER_OPERATIONAL, other);
+            // the command, the turn that owes the NAK and the ERROR of its report each read the row
+            check(qp_first[q] == seq && qp_fatal_naks[q] == fatal_before && other == other_before &&
+                  value[31:16] == previous[31:16] + 3,
+                  "connection double error: no response and no NAK from the damaged row, counted per apply");
+            $display("  scheduler ECC count %h, was %h; operational NAKs %0d, were %0d", value, previous, other,
+                     other_before);
+            qp_abandon(q);
+            configure_connection(q);
+            host_sync;
+            ecc_after_report(q, 4, "connection double error: headers dropped, other QPs go on");
+            timeout_ns = timeout_saved;
 
             // active list: a corrected link. QPs 0 and 4 share port 0, and their reads are
             // longer than its seven payload slots, so both wait on the list together.
@@ -1552,6 +1759,22 @@
             check(value[15:0] > previous[15:0] && value[31:16] == previous[31:16] &&
                   qp_next[q] == qp_first[q] && qp_next[4] == qp_first[4],
                   "active list single error corrected and counted");
+            $display("  scheduler ECC count %h, was %h", value, previous);
+
+            // active list: an uncorrectable link is taken from the majority of its copies
+            ecc_read(ECC_SCHEDULER, previous);
+            fork
+                `TB_ECC_INJECT(dut.u_core.u_scheduler.u_lists.u_next, inject_double, 1'b1, 1'b1)
+                begin
+                    script_request(q, `KIND_READ, READ_VA + 64, 10 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+                    script_request(4, `KIND_READ, READ_VA + 16384, 10 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+                end
+            join
+            wait_idle(q, 300000);
+            wait_idle(4, 300000);
+            ecc_read(ECC_SCHEDULER, value);
+            check(value[31:16] == previous[31:16] + 1 && qp_next[q] == qp_first[q] && qp_next[4] == qp_first[4],
+                  "active list double error: link recovered, both QPs answered, counted");
             $display("  scheduler ECC count %h, was %h", value, previous);
 
             // parser header queue: the header is dropped and answered after the requester's resend
@@ -1612,13 +1835,49 @@
                   "trace FIFO double error flagged and counted");
             $display("  trace ECC count %h, was %h; status %h", value, previous, status);
 
-            // executor queue: the command is dropped and the executor stops until a core reset
+            // executor queue, one word: the command is not executed, its QP gets a remote
+            // operational error NAK, and the executor goes on with an atomic of another QP on
+            // the same word
             ecc_read(ECC_EXECUTOR, previous);
+            read_counter(COUNTER_OPERATIONAL, other_before);
+            read_counter(COUNTER_ATOMICS, executed_before);
             qp_start(1, qp_npsn[1]);
             qp_posts[1] = 0;
+            qp_start(5, qp_npsn[5]);
+            qp_posts[5] = 0;
+            fatal_before = qp_fatal_naks[1];
             word_before = device_dword(phys_of(atomic_va_of(1)));
             fork
                 `TB_ECC_INJECT(dut.u_core.u_exec.u_queue, inject_double, 3'b001, 1'b1)
+                script_request(1, `KIND_FETCH_ADD, atomic_va_of(1), 8, ATOMIC_RKEY, 64'd5, 64'd0, `SYN_OPERATIONAL,
+                               1'b1);
+            join
+            wait_fatal(1, fatal_before + 1, 30000);
+            check(device_dword(phys_of(atomic_va_of(1))) == word_before, "damaged atomic made no memory access");
+            script_request(5, `KIND_FETCH_ADD, atomic_va_of(1), 8, ATOMIC_RKEY, 64'd7, 64'd0, 8'h00, 1'b1);
+            wait_idle(5, 30000);
+            ecc_read(ECC_EXECUTOR, value);
+            read_counter(COUNTER_OPERATIONAL, other);
+            read_counter(COUNTER_ATOMICS, executed);
+            check(value[31:16] == previous[31:16] + 1 && qp_state[1] == QP_ERROR &&
+                  qp_last_nak[1] == `SYN_OPERATIONAL && other == other_before + 1 &&
+                  qp_next[5] == qp_first[5] && executed == executed_before + 1 &&
+                  device_dword(phys_of(atomic_va_of(1))) == word_before + 64'd7,
+                  "executor queue double error: NAK, no memory access, next atomic executed, counted");
+            $display("  executor ECC count %h, was %h; operational NAKs %0d, were %0d; executed %0d, were %0d",
+                     value, previous, other, other_before, executed, executed_before);
+            ref_write_dword(phys_of(atomic_va_of(1)), device_dword(phys_of(atomic_va_of(1))));
+            host_rearm(1, qp_npsn[1] + 24'h000100);
+            qp_posts[1] = 0;
+            script_request(1, `KIND_FETCH_ADD, atomic_va_of(1), 8, ATOMIC_RKEY, 64'd3, 64'd0, 8'h00, 1'b1);
+            wait_idle(1, 30000);
+            check(qp_next[1] == qp_first[1], "QP of the damaged atomic answers after its rearm");
+
+            // executor queue, both words that name the atomic: the executor stops until a core reset
+            ecc_read(ECC_EXECUTOR, previous);
+            word_before = device_dword(phys_of(atomic_va_of(1)));
+            fork
+                `TB_ECC_INJECT(dut.u_core.u_exec.u_queue, inject_double, 3'b101, 1'b1)
                 script_request(1, `KIND_FETCH_ADD, atomic_va_of(1), 8, ATOMIC_RKEY, 64'd5, 64'd0, 8'h00, 1'b1);
             join
             run_for(10000);
@@ -1627,7 +1886,7 @@
             ecc_read(ECC_EXECUTOR, value);
             check(value[31:16] == previous[31:16] + 1 && qp_next[1] - qp_first[1] == 2 &&
                   device_dword(phys_of(atomic_va_of(1))) == word_before,
-                  "executor queue double error: no memory operation, executor stopped, counted");
+                  "executor queue double error in both words: no memory operation, executor stopped, counted");
             $display("  executor ECC count %h, was %h; %0d atomics open", value, previous, qp_next[1] - qp_first[1]);
             core_reset_recover(1, 1);
             qp_posts[1] = 0;
@@ -2579,6 +2838,166 @@
         end
     endtask
 
+    // QP-error reports of the scheduler against rearms of the same QP. A report
+    // is raised by a remote access error NAK (a read whose MR is rewritten while
+    // it goes out) and held at the validator's QP-error input, so that it meets
+    // the rearm in a chosen cycle.
+    reg     rearm_seen = 1'b0;
+    integer rearm_age = -1;
+    integer report_first = 0;
+
+    always @(posedge dut.u_core.clk) begin
+        if (rearm_age >= 0)
+            rearm_age = rearm_age + 1;
+        if (dut.u_core.u_validator.grant[4] && dut.u_core.u_validator.qpc_op == 3'd1) begin
+            rearm_seen = 1'b1;
+            rearm_age = 0;
+            if (report_first == 0)
+                report_first = 1;
+        end
+        if (dut.u_core.u_validator.grant[5] && report_first == 0)
+            report_first = 2;
+    end
+
+    task report_raise(input integer q);
+        integer naks;
+        integer waited;
+        begin
+            force dut.u_core.qerr_valid = 1'b0;
+            naks = qp_fatal_naks[q];
+            script_request(q, `KIND_READ, READ_VA + 64, 12 * MTU, READ_RKEY, 64'd0, 64'd0, `SYN_ACCESS, 1'b1);
+            waited = 0;
+            while (rq_received[slot_of(q, qp_next[q] - 1)] < 2 && waited < 100000) begin
+                #100;
+                waited = waited + 100;
+            end
+            configure_mr(READ_RKEY[7:0], READ_RKEY, READ_VA, READ_LENGTH, READ_PHYS, 2'b01, 1'b1);
+            host_sync;
+            wait_fatal(q, naks + 1, 100000);
+            // the report is queued with the NAK packet, so it now waits at the validator
+            check(qp_fatal_naks[q] == naks + 1 && qp_last_nak[q] == `SYN_ACCESS,
+                  "remote access error NAK that raises the report sent");
+            repeat (20) @(posedge dut.u_core.clk);
+        end
+    endtask
+
+    // every case starts from a ready QP, so that one failure does not carry into the next
+    task qp_fresh(input integer q);
+        begin
+            qp_abandon(q);
+            host_rearm(q, qp_npsn[q] + 24'h000100);
+            qp_posts[q] = 0;
+        end
+    endtask
+
+    // the rearmed QP must answer a new read
+    task rearmed_answers(input integer q, input [23:0] psn, input [8*64-1:0] text);
+        begin
+            qp_start(q, psn);
+            qp_posts[q] = 0;
+            script_request(q, `KIND_READ, READ_VA + 4096, 300, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_idle(q, 60000);
+            check(qp_next[q] == qp_first[q] && qp_state[q] == QP_RUNNING, text);
+            if (qp_next[q] != qp_first[q])
+                if (fail_prints <= 40) $display("  qp %0d: read after the rearm not answered", q);
+        end
+    endtask
+
+    task rearm_held(input integer q, input [23:0] psn);
+        begin
+            force dut.u_core.qpc_valid = 1'b0;
+            host_qp_command(q, 3'd1, psn);
+            repeat (400) @(posedge dut.u_core.clk);
+            check(dut.u_core.u_regs.qpc_go === 1'b1, "rearm presented at the validator");
+        end
+    endtask
+
+    task test_qp_error_rearm;
+        integer q;
+        integer round;
+        reg [23:0] psn;
+        reg [31:0] dropped_before;
+        reg [31:0] dropped;
+        begin
+            q = 1;
+            qp_traffic(q, MODE_READ, 0, 0, 8, 24'h000100);
+            configure_all(q, 1, 1);
+            host_wait_links(4'h2);
+            qp_start(q, qp_npsn[q]);
+            qp_posts[q] = 0;
+
+            // report accepted before the rearm: error, then ready
+            report_raise(q);
+            release dut.u_core.qerr_valid;
+            repeat (40) @(posedge dut.u_core.clk);
+            psn = qp_npsn[q] + 24'h000100;
+            host_qp_command(q, 3'd1, psn);
+            host_sync;
+            rearmed_answers(q, psn, "rearmed QP answers after an earlier report");
+
+            // report and rearm at the arbiter in one cycle, the rearm first in the
+            // round robin after a header and the report first after a host command
+            for (round = 0; round < 2; round = round + 1) begin
+                qp_fresh(q);
+                report_raise(q);
+                if (round == 1) begin
+                    host_qp_command(9, 3'd1, 24'h000000);
+                    host_sync;
+                end
+                psn = qp_npsn[q] + 24'h000100;
+                rearm_held(q, psn);
+                report_first = 0;
+                @(negedge dut.u_core.clk);
+                release dut.u_core.qerr_valid;
+                release dut.u_core.qpc_valid;
+                host_sync;
+                $display("report and rearm in one cycle: %0s accepted first",
+                         report_first == 2 ? "report" : report_first == 1 ? "rearm" : "neither");
+                check(report_first == (round == 0 ? 1 : 2), "round-robin order of the report and the rearm");
+                rearmed_answers(q, psn, "rearmed QP answers after a report in the rearm's cycle");
+            end
+
+            // report waiting when the rearm is accepted, let go in the rearm's cycle 4
+            qp_fresh(q);
+            report_raise(q);
+            psn = qp_npsn[q] + 24'h000100;
+            rearm_seen = 1'b0;
+            fork
+                begin
+                    host_qp_command(q, 3'd1, psn);
+                    host_sync;
+                end
+                begin
+                    wait (rearm_seen === 1'b1);
+                    while (rearm_age < 4)
+                        @(posedge dut.u_core.clk);
+                    release dut.u_core.qerr_valid;
+                end
+            join
+            rearmed_answers(q, psn, "rearmed QP answers, its older report dropped");
+
+            // report made after the rearm's cycle 11, from a packet of the rearmed QP
+            qp_fresh(q);
+            read_counter(61, dropped_before);
+            report_raise(q);
+            release dut.u_core.qerr_valid;
+            repeat (40) @(posedge dut.u_core.clk);
+            qp_start(q, qp_npsn[q]);
+            qp_posts[q] = 0;
+            script_request(q, `KIND_READ, READ_VA + 4096, 300, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            run_for(20000);
+            read_counter(61, dropped);
+            check(dropped == dropped_before + 1 && qp_next[q] != qp_first[q],
+                  "report of the rearmed QP puts it in error");
+            qp_abandon(q);
+            psn = qp_npsn[q] + 24'h000100;
+            host_qp_command(q, 3'd1, psn);
+            host_sync;
+            rearmed_answers(q, psn, "QP answers after its last rearm");
+            drain(50000);
+        end
+    endtask
+
     // a duplicate atomic accepted at every cycle from well before its result
     // write to after its acknowledgement, at the RTL's own timing
     task test_atomic_dup_window;
@@ -3344,6 +3763,124 @@
         end
     endtask
 
+    // The turn that sends the last packet of the entry under the cursor is let through
+    // for one selection, so that its answer comes in cycle 10 of a new read that takes
+    // the entry's slot. The ring write of the new read is in that cycle and its clear of
+    // the slot follows the answer.
+    localparam COUNTER_DUP_DROPPED = 66;
+
+    reg     reuse_armed = 1'b0;
+    reg     reuse_held = 1'b0;
+    integer reuse_qp = 0;
+    integer reuse_cycle = 0;
+    integer reuse_accept = -1;
+    integer reuse_command = -1;
+    integer reuse_answer = -1;
+    integer reuse_answers = 0;
+    integer reuse_turn = 10;
+    reg [23:0] reuse_psn = 24'd0;
+
+    always @(posedge dut.u_core.clk) begin
+        reuse_cycle = reuse_cycle + 1;
+        if (reuse_armed) begin
+            if (reuse_accept < 0 && dut.u_core.u_validator.accept &&
+                dut.u_core.u_validator.accept_qp == reuse_qp && dut.u_core.u_validator.source < 3'd4 &&
+                dut.u_core.u_validator.psn0 == reuse_psn)
+                reuse_accept = reuse_cycle;
+            if (reuse_accept >= 0 && dut.u_core.u_validator.cmd_valid &&
+                dut.u_core.u_validator.cmd[`CMD_QP] == reuse_qp &&
+                dut.u_core.u_validator.cmd[`CMD_KIND] == `CMD_NEW_READ)
+                reuse_command = reuse_cycle - reuse_accept;
+            if (reuse_accept >= 0 && dut.u_core.u_scheduler.answer_valid &&
+                dut.u_core.u_scheduler.answer_qp == reuse_qp) begin
+                reuse_answers = reuse_answers + 1;
+                if (dut.u_core.u_scheduler.answer_seq[2:0] == 3'd0)
+                    reuse_answer = reuse_cycle - reuse_accept;
+            end
+            // the slot check is let go for the selection two cycles before the turn applies
+            if (reuse_held && reuse_accept >= 0 && reuse_cycle == reuse_accept + reuse_turn - 3) begin
+                release dut.u_core.u_scheduler.port_slot_free;
+                reuse_held = 1'b0;
+            end else if (!reuse_held && reuse_accept >= 0 && reuse_cycle == reuse_accept + reuse_turn - 2) begin
+                force dut.u_core.u_scheduler.port_slot_free = 4'b0000;
+                reuse_held = 1'b1;
+            end
+        end
+    end
+
+    // the last answer of an entry and the reallocation of its slot in one cycle
+    task test_aging_window;
+        integer q;
+        integer n;
+        integer oldest;
+        integer fresh;
+        reg [31:0] aged_before;
+        reg [31:0] aged;
+        reg [31:0] misses_before;
+        reg [31:0] misses;
+        reg [31:0] dropped_before;
+        reg [31:0] dropped;
+        begin
+            q = 4;
+            max_us = 5000;
+            if (!$value$plusargs("reuse_turn=%d", reuse_turn))
+                reuse_turn = 10;
+            qp_traffic(q, MODE_READ, 0, 0, 1, 24'h000100);
+            // the requester must not ask again while the turns are held
+            timeout_ns = 64'd3000000;
+            configure_all(q, 1, 1);
+            host_wait_links(4'h1);
+            reg_write(REG_AGING_TIMEOUT, 32'd4);
+            qp_start(q, qp_npsn[q]);
+            qp_posts[q] = 0;
+
+            oldest = qp_next[q];
+            for (n = 0; n < 8; n = n + 1)
+                script_request(q, `KIND_READ, READ_VA + 4096 * n, MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_idle(q, 200000);
+            check(qp_next[q] == qp_first[q], "ring of one-packet reads answered");
+            read_counter(COUNTER_AGED, aged_before);
+
+            // no turn runs, so the retry of entry 0 leaves the cursor on its only packet
+            force dut.u_core.u_scheduler.port_slot_free = 4'b0000;
+            reuse_held = 1'b1;
+            queue_send(q, oldest, 0);
+            run_for(5000);
+
+            reuse_qp = q;
+            reuse_psn = qp_npsn[q];
+            reuse_armed = 1'b1;
+            fresh = qp_next[q];
+            script_request(q, `KIND_READ, READ_VA + 65536, MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            run_for(5000);
+            reuse_armed = 1'b0;
+            $display("aging window: new read accepted, command in cycle %0d, entry 0 answered in cycle %0d, %0d answers",
+                     reuse_command, reuse_answer, reuse_answers);
+            check(reuse_command == 11 && reuse_answer == reuse_turn && reuse_answers == 1,
+                  "last answer of the entry in the cycle of the ring write that reallocates its slot");
+
+            // the new entry has not been answered, so it must not age however long it waits
+            aging_settle(4);
+            read_counter(COUNTER_AGED, aged);
+            $display("aging window: %0d entries aged while the new read waited", aged - aged_before);
+            check(aged == aged_before, "reallocated slot unaged before its own answer");
+            read_counter(COUNTER_DUP_MISS, misses_before);
+            read_counter(COUNTER_DUP_DROPPED, dropped_before);
+            queue_send(q, fresh, 0);
+            run_for(10000);
+            read_counter(COUNTER_DUP_MISS, misses);
+            read_counter(COUNTER_DUP_DROPPED, dropped);
+            check(misses == misses_before && dropped == dropped_before + 1,
+                  "duplicate of the unanswered new entry dropped at the cursor, not as aged");
+
+            release dut.u_core.u_scheduler.port_slot_free;
+            reuse_held = 1'b0;
+            wait_idle(q, 300000);
+            check(qp_next[q] == qp_first[q] && qp_fatal_naks[q] == 0, "new read answered after the turns resume");
+            drain(50000);
+        end
+    endtask
+
     // stale duplicates of an aged read and an aged atomic, with the aging events traced
     task test_aging_stale;
         integer p;
@@ -3629,10 +4166,12 @@
         else if (test_name == "aging_stale") test_aging_stale;
         else if (test_name == "aging_reuse") test_aging_reuse;
         else if (test_name == "aging_overwrite") test_aging_overwrite;
+        else if (test_name == "aging_window") test_aging_window;
 `endif
 `ifndef NETLIST
         else if (test_name == "mr_window") test_mr_window;
         else if (test_name == "rearm_held_result") test_rearm_held_result;
+        else if (test_name == "qp_error_rearm") test_qp_error_rearm;
         else if (test_name == "atomic_dup_window") test_atomic_dup_window;
 `endif
         else if (test_name == "sdram_hold") test_sdram_hold;
