@@ -13,8 +13,9 @@ LINT_FLAGS := --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDP
 	-Wno-PINCONNECTEMPTY $(INCLUDE) --top-module arouca_top
 
 .PHONY: directed ci lint unit sim sim-fpga sim-asic events synth pack pnr seeds model mutants \
-	release coverage netlist-smoke four-state goodput goodput-1 goodput-2 link-loss-load atomic-load \
-	release-link-loss-load release-atomic-load sdram-hold clean
+	release coverage netlist-smoke four-state goodput goodput-1 goodput-2 goodput-aging link-loss-load atomic-load \
+	trace-load trace-wrap release-link-loss-load release-atomic-load release-trace-load release-trace-wrap \
+	sdram-hold clean
 
 ci:
 	bash flow/ci.sh
@@ -112,11 +113,18 @@ SIM_SEED ?= 1
 sdram-hold:
 	SIM_TIMEOUT=$${SIM_TIMEOUT:-14400} bash flow/sim.sh fpga sdram_hold $(BUILD)/sdram-hold
 
+GOODPUT_RUN ?= goodput-$(SIM_SEED)
+GOODPUT_ARGS ?=
+
 goodput:
-	bash tb/top/run.sh $(SIMULATOR) fpga goodput $(BUILD)/goodput-$(SIM_SEED) +seed=$(SIM_SEED)
+	bash tb/top/run.sh $(SIMULATOR) fpga goodput $(BUILD)/$(GOODPUT_RUN) +seed=$(SIM_SEED) $(GOODPUT_ARGS)
 
 link-loss-load:
 	bash tb/top/run.sh $(SIMULATOR) fpga link_loss_load $(BUILD)/link-loss-load +seed=$(SIM_SEED)
+
+# every trace event captured under the release load, and the same long enough to wrap the trace region
+trace-load trace-wrap: trace-%:
+	bash tb/top/run.sh $(SIMULATOR) fpga trace_$* $(BUILD)/trace-$* +seed=$(SIM_SEED)
 
 # the long form of the directed test atomic_load
 atomic-load:
@@ -127,13 +135,23 @@ atomic-load:
 goodput-1 goodput-2: goodput-%:
 	SIM_TIMEOUT=7200 $(MAKE) BUILD=$(BUILD) SIMULATOR=verilator SIM_SEED=$* goodput
 
-release-link-loss-load release-atomic-load: release-%:
-	SIM_TIMEOUT=7200 $(MAKE) BUILD=$(BUILD) SIMULATOR=verilator $*
+# aging at the timeout derived for a requester with a limit of 3 retries
+goodput-aging:
+	SIM_TIMEOUT=7200 $(MAKE) BUILD=$(BUILD) SIMULATOR=verilator SIM_SEED=3 GOODPUT_RUN=goodput-aging \
+		GOODPUT_ARGS="+aging_timeout=158 +retry_limit=3 +aged_min=1000" goodput
 
-# every release run side by side, so one failure leaves the others running
+release-link-loss-load release-atomic-load release-trace-load: release-%:
+	SIM_TIMEOUT=7200 $(MAKE) BUILD=$(BUILD) SIMULATOR=verilator SIM_SEED=1 $*
+
+# 172 ms of simulated time, 2 to 3 hours beside the other release runs
+release-trace-wrap:
+	SIM_TIMEOUT=14400 $(MAKE) BUILD=$(BUILD) SIMULATOR=verilator SIM_SEED=1 trace-wrap
+
+# every release run side by side, so one failure leaves the others running;
+# the wrap run is the longest and is started first
 release:
-	$(MAKE) -k -j 10 BUILD=$(BUILD) seeds coverage netlist-smoke four-state model \
-		goodput-1 goodput-2 release-link-loss-load release-atomic-load
+	$(MAKE) -k -j 10 BUILD=$(BUILD) release-trace-wrap seeds coverage netlist-smoke four-state model \
+		goodput-1 goodput-2 goodput-aging release-link-loss-load release-atomic-load release-trace-load
 
 clean:
 	rm -rf $(BUILD)/*

@@ -38,6 +38,7 @@ module rgmii_phy_model #(
     integer rx_frames_dropped;
     integer rx_frames_duplicated;
     integer rx_frames_cut;
+    integer rx_frames_filler;
     integer tx_frames_good;
     integer tx_frames_bad;
     integer tx_frames_dropped;
@@ -52,11 +53,16 @@ module rgmii_phy_model #(
     integer   queue_start [0:QUEUE_FRAMES-1];
     integer   queue_length[0:QUEUE_FRAMES-1];
     reg       queue_bad   [0:QUEUE_FRAMES-1];
+    reg       queue_filler[0:QUEUE_FRAMES-1];
     integer   queue_head;
     integer   queue_tail;
     integer   byte_tail;
     integer   byte_used;
     integer   staged;
+
+    // filler frame, sent whenever the queue is empty, outside the fault draws
+    reg [7:0] filler_data [0:127];
+    integer   filler_length;
 
     // frames from the design, handed to the testbench
     localparam SLOT_BYTES = 2048;
@@ -102,6 +108,8 @@ module rgmii_phy_model #(
         rx_frames_dropped = 0;
         rx_frames_duplicated = 0;
         rx_frames_cut = 0;
+        rx_frames_filler = 0;
+        filler_length = 0;
         tx_frames_good = 0;
         tx_frames_bad = 0;
         tx_frames_dropped = 0;
@@ -221,11 +229,31 @@ module rgmii_phy_model #(
                 queue_start[queue_tail % QUEUE_FRAMES] = byte_tail;
                 queue_length[queue_tail % QUEUE_FRAMES] = staged;
                 queue_bad[queue_tail % QUEUE_FRAMES] = bad_fcs;
+                queue_filler[queue_tail % QUEUE_FRAMES] = 1'b0;
                 queue_tail = queue_tail + 1;
                 byte_tail = (byte_tail + staged) % QUEUE_BYTES;
                 byte_used = byte_used + staged;
             end
             staged = 0;
+        end
+    endtask
+
+    task set_filler_byte(input integer index, input [7:0] value);
+        filler_data[index] = value;
+    endtask
+
+    // a length of zero stops the filler
+    task set_filler(input integer length);
+        filler_length = length;
+    endtask
+
+    task queue_filler_frame;
+        integer n;
+        begin
+            for (n = 0; n < filler_length; n = n + 1)
+                queue_byte(filler_data[n]);
+            queue_end(1'b0);
+            queue_filler[(queue_tail - 1) % QUEUE_FRAMES] = 1'b1;
         end
     endtask
 
@@ -318,7 +346,17 @@ module rgmii_phy_model #(
     initial begin
         #0;
         forever begin
-            if (queue_head != queue_tail && link_ok(1'b0)) begin
+            if (queue_head == queue_tail && filler_length > 0 && link_ok(1'b0))
+                queue_filler_frame;
+            if (queue_head != queue_tail && link_ok(1'b0) && queue_filler[queue_head % QUEUE_FRAMES]) begin
+                send_frame(queue_head, send_cut);
+                if (send_cut)
+                    rx_frames_cut = rx_frames_cut + 1;
+                else
+                    rx_frames_filler = rx_frames_filler + 1;
+                byte_used = byte_used - queue_length[queue_head % QUEUE_FRAMES];
+                queue_head = queue_head + 1;
+            end else if (queue_head != queue_tail && link_ok(1'b0)) begin
                 send_index = queue_head;
                 draw(rx_drop_rate, send_drop);
                 draw(rx_dup_rate, send_dup);

@@ -52,6 +52,10 @@ module sdram_model #(
     integer refreshes;
     integer commands;
 
+    // bus words moved, and words written into the trace region (host 0x7000000 up)
+    integer data_words;
+    integer trace_words;
+
     // storage: untouched words come from the fill formula, written
     // pages live in a pool allocated on first write
     reg [31:0] pool [0:POOL_PAGES*512-1];
@@ -114,6 +118,14 @@ module sdram_model #(
                         old[8*i +: 8] = data[8*i +: 8];
                 pool[slot * 512 + {23'd0, w[PAGE_W-1:0]}] = old;
             end
+        end
+    endtask
+
+    task count_write(input [23:0] w);
+        begin
+            data_words = data_words + 1;
+            if (w[23:21] == 3'b111)
+                trace_words = trace_words + 1;
         end
     endtask
 
@@ -192,6 +204,8 @@ module sdram_model #(
         errors = 0;
         refreshes = 0;
         commands = 0;
+        data_words = 0;
+        trace_words = 0;
         pages_used = 0;
         for (i = 0; i < PAGES; i = i + 1)
             page_slot[i] = -1;
@@ -423,6 +437,7 @@ module sdram_model #(
                             report_error("setup time violation on DQ");
                         write_masked(word_address(write_bank, bank_row[write_bank], burst_col(write_col, write_index)),
                                      captured, dqm);
+                        count_write(word_address(write_bank, bank_row[write_bank], burst_col(write_col, write_index)));
                         bank_write_time[write_bank] = now;
                     end
                 end
@@ -445,6 +460,7 @@ module sdram_model #(
                 pipe_valid[SDRAM_CAS_LATENCY - 1] = 1'b1;
                 pipe_data[SDRAM_CAS_LATENCY - 1] =
                     read_word(word_address(read_bank, bank_row[read_bank], burst_col(read_col, read_index)));
+                data_words = data_words + 1;
                 read_index = read_index + 1;
                 read_left = read_left - 1;
                 if (read_left == 0) begin
@@ -557,6 +573,7 @@ module sdram_model #(
                             pipe_valid[SDRAM_CAS_LATENCY - 1] = 1'b1;
                             pipe_data[SDRAM_CAS_LATENCY - 1] =
                                 read_word(word_address(ba, bank_row[bank_index], a[8:0]));
+                            data_words = data_words + 1;
                             read_index = 1;
                             read_left = burst_length - 1;
                             if (read_left == 0) begin
@@ -590,6 +607,7 @@ module sdram_model #(
                                 if (now - dq_change_time < T_IS - 0.001 || dq_change_time == now)
                                     report_error("setup time violation on DQ");
                                 write_masked(word_address(ba, bank_row[bank_index], a[8:0]), captured, dqm);
+                                count_write(word_address(ba, bank_row[bank_index], a[8:0]));
                                 bank_write_time[bank_index] = now;
                             end
                             write_index = 1;

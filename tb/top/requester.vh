@@ -81,6 +81,7 @@
     reg [23:0] qp_late_nak_psn [0:QPS-1];
     reg [31:0] qp_random   [0:QPS-1];
     reg        qp_shared   [0:QPS-1];
+    integer    qp_retries  [0:QPS-1];
 
     // first acknowledges of atomics on the shared word, checked as one history
     localparam SHARED_LOG = 8192;
@@ -117,6 +118,8 @@
     integer    port_atomics    [0:3];
     integer    timeouts;
     integer    resends;
+    integer    retries_deepest;
+    integer    retries_exhausted;
     integer    responses_checked;
     integer    requests_sent;
     integer    atomics_done;
@@ -127,6 +130,7 @@
 
     // settings
     reg [63:0] timeout_ns;
+    integer    retry_limit;
     reg [63:0] grace_ns;
     integer    corrupt_packet;
     reg        quiet;
@@ -212,6 +216,7 @@
             qp_late_nak_psn[q] = 24'd0;
             qp_random[q] = 32'h9E37_79B9 ^ (q * 32'h0001_0193) ^ 32'h1;
             qp_shared[q] = 1'b0;
+            qp_retries[q] = 0;
         end
         for (q = 0; q < QPS * HISTORY; q = q + 1)
             rq_valid[q] = 1'b0;
@@ -228,6 +233,9 @@
         shared_latest = 64'd0;
         timeouts = 0;
         resends = 0;
+        retries_deepest = 0;
+        retries_exhausted = 0;
+        retry_limit = 0;
         responses_checked = 0;
         requests_sent = 0;
         atomics_done = 0;
@@ -557,11 +565,22 @@
         end
     endtask
 
-    // go back to the oldest incomplete request and send everything from there
+    // go back to the oldest incomplete request and send everything from there.
+    // Every resend since the last in-order packet counts against retry_limit,
+    // and the QP gives up beyond it, which bounds the aging timeout it needs.
     task resend_from_oldest(input integer qp);
         integer s;
         begin
-            if (qp_next[qp] > qp_first[qp]) begin
+            if (qp_next[qp] > qp_first[qp] && retry_limit > 0 && qp_retries[qp] >= retry_limit) begin
+                retries_exhausted = retries_exhausted + 1;
+                fail("requester retry limit reached");
+                if (fail_prints <= 40) $display("  qp %0d psn %h after %0d retries", qp, rq_psn[slot_of(qp, qp_first[qp])],
+                         qp_retries[qp]);
+                qp_abandon(qp);
+            end else if (qp_next[qp] > qp_first[qp]) begin
+                qp_retries[qp] = qp_retries[qp] + 1;
+                if (qp_retries[qp] > retries_deepest)
+                    retries_deepest = qp_retries[qp];
                 resends = resends + 1;
                 queue_send(qp, qp_first[qp], rq_received[slot_of(qp, qp_first[qp])]);
                 for (s = qp_first[qp] + 1; s < qp_next[qp]; s = s + 1)
@@ -583,6 +602,7 @@
             qp_npsn[qp] = psn;
             qp_state[qp] = QP_RUNNING;
             qp_retry[qp] = 1'b0;
+            qp_retries[qp] = 0;
             qp_rearm_wanted[qp] = 1'b0;
             qp_progress[qp] = $time;
             kick(qp);
@@ -622,6 +642,7 @@
             qp_progress[qp] = $time;
             qp_moved[qp] = $time;
             qp_retry[qp] = 1'b0;
+            qp_retries[qp] = 0;
         end
     endtask
 

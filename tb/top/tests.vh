@@ -824,6 +824,34 @@
         end
     endtask
 
+    // ring-entry aging registers and counters
+    localparam REG_AGING_TIMEOUT        = 16'h0700;
+    localparam COUNTER_DUP_MISS         = 56;
+    localparam COUNTER_AGED             = 94;
+    localparam COUNTER_AGING_UNRECORDED = 96;
+
+    // AGING_TIMEOUT of the load runs, derived in the specification from the
+    // requester's 3 ms time-out and its limit of 7 retries
+    localparam AGING_OPERATION = 345;
+    localparam RETRY_OPERATION = 7;
+
+    integer aging_timeout;
+    integer aged_duplicates = 0;
+
+`ifndef NETLIST
+    // a duplicate whose match is aged, seen at the pick of cycle 8; counter 56
+    // counts it together with duplicates that match nothing
+    reg aged_pick = 1'b0;
+
+    always @(posedge dut.u_core.clk) begin
+        if (dut.u_core.u_validator.even)
+            aged_pick <= dut.u_core.u_validator.hit &&
+                         dut.u_core.u_validator.lookup_aged[dut.u_core.u_validator.hit_seq[2:0]];
+        if (dut.u_core.u_validator.decide && dut.u_core.u_validator.action == 4'd4 && aged_pick)
+            aged_duplicates = aged_duplicates + 1;
+    end
+`endif
+
     // release load
     task release_traffic(input integer limit);
         integer q;
@@ -834,24 +862,25 @@
                     qp_npsn[q] = 24'hFFFF00;
             end
             timeout_ns = 64'd3000000;
+            if (!$value$plusargs("retry_limit=%d", retry_limit))
+                retry_limit = RETRY_OPERATION;
             configure_all(0, QPS, 1);
             host_wait_links(4'hF);
+            if (!$value$plusargs("aging_timeout=%d", aging_timeout))
+                aging_timeout = AGING_OPERATION;
+            reg_write(REG_AGING_TIMEOUT, aging_timeout);
             requests_lost = 1'b1;
         end
     endtask
 
-    task test_goodput;
+    // release fault rates
+    task release_faults;
         integer p;
-        integer k;
-        integer drawn [0:3];
-        integer replays;
         integer request_drop;
         integer request_dup;
         integer response_drop;
         integer response_dup;
-        real    rate;
         begin
-            // release fault rates
             if (!$value$plusargs("request_drop=%d", request_drop))
                 request_drop = 4608;
             if (!$value$plusargs("request_dup=%d", request_dup))
@@ -860,13 +889,21 @@
                 response_drop = 608;
             if (!$value$plusargs("response_dup=%d", response_dup))
                 response_dup = 608;
-            release_traffic(goodput_limit);
             for (p = 0; p < 4; p = p + 1)
                 set_rates(p, request_drop, request_dup, response_drop, response_dup);
-            start_qps(0, QPS);
-            run_for(warmup_us * 1000);
-            window_open;
-            run_for(window_us * 1000);
+        end
+    endtask
+
+    task window_report;
+        integer p;
+        integer k;
+        integer drawn [0:3];
+        integer replays;
+        integer fault_min;
+        real    rate;
+        begin
+            if (!$value$plusargs("fault_min=%d", fault_min))
+                fault_min = 20;
             for (p = 0; p < 4; p = p + 1) begin
                 rate = window_goodput(p);
                 for (k = 0; k < 4; k = k + 1)
@@ -879,13 +916,51 @@
                          drawn[FAULT_RESPONSE_DUP], replays);
                 check(rate >= goodput_bound(0), "goodput of at least 109.95 MB/s");
                 for (k = 0; k < 4; k = k + 1)
-                    check(drawn[k] >= 20, "at least 20 faults of each kind on every port");
-                check(replays >= 20, "at least 20 packets replayed on every port");
+                    check(drawn[k] >= fault_min, "at least 20 faults of each kind on every port");
+                check(replays >= fault_min, "at least 20 packets replayed on every port");
             end
+        end
+    endtask
+
+    // aging figures of a load run, after its drain
+    task aging_report;
+        integer aged_min;
+        reg [31:0] aged;
+        reg [31:0] misses;
+        reg [31:0] unrecorded;
+        begin
+            if (!$value$plusargs("aged_min=%d", aged_min))
+                aged_min = 0;
+            read_counter(COUNTER_AGED, aged);
+            read_counter(COUNTER_DUP_MISS, misses);
+            read_counter(COUNTER_AGING_UNRECORDED, unrecorded);
+            $display("aging: timeout %0d ticks (%0d us), %0d entries aged, %0d duplicates dropped without a match, %0d of them on an aged match, %0d aging answers not recorded",
+                     aging_timeout, aging_timeout * 64, aged, misses, aged_duplicates, unrecorded);
+            $display("requester: time-out %0d us, retry limit %0d, deepest run of retries %0d, %0d QPs out of retries",
+                     timeout_ns / 1000, retry_limit, retries_deepest, retries_exhausted);
+            check(aged >= aged_min, "entries aged under load");
+            check(aged_duplicates == 0, "no retry within the requester's horizon dropped as aged");
+`ifdef NETLIST
+            fail("aged duplicates not observable in a netlist build");
+`endif
+        end
+    endtask
+
+    task test_goodput;
+        integer p;
+        begin
+            release_traffic(goodput_limit);
+            release_faults;
+            start_qps(0, QPS);
+            run_for(warmup_us * 1000);
+            window_open;
+            run_for(window_us * 1000);
+            window_report;
             for (p = 0; p < 4; p = p + 1)
                 set_rates(p, 0, 0, 0, 0);
             drain(40000000);
             check_atomic_words(0, QPS);
+            aging_report;
         end
     endtask
 
@@ -1105,6 +1180,7 @@
             check(port_replays[port] > replays && matched_after > matched_before, "the lost port recovers through replays");
             check(downs >= 1, "link loss counted");
             check_atomic_words(0, QPS);
+            aging_report;
         end
     endtask
 
@@ -2162,6 +2238,219 @@
         end
     endtask
 
+    // The release load alone makes about 0.6 million trace events a second, so
+    // every port also sends read requests for a QP of another port while its
+    // link is idle. The validator drops them (counter 61) after a header and a
+    // ring event each, which takes the event rate past the spill's limit. Their
+    // PSN lies 2^22 ahead, so they are classified as gaps and make no lookup.
+    localparam FILLER_QP = 252;
+
+    task filler_start;
+        integer p;
+        integer q;
+        integer n;
+        begin
+            for (p = 0; p < 4; p = p + 1) begin
+                q = FILLER_QP + (p + 1) % 4;
+                build_request(q, p, 8'h0C, qp_npsn[q] + 24'h400000, READ_VA + q * 65536, READ_RKEY, MTU,
+                              64'd0, 64'd0);
+                for (n = 0; n < frame_length; n = n + 1)
+                    case (p)
+                        0: u_phy0.set_filler_byte(n, frame[n]);
+                        1: u_phy1.set_filler_byte(n, frame[n]);
+                        2: u_phy2.set_filler_byte(n, frame[n]);
+                        default: u_phy3.set_filler_byte(n, frame[n]);
+                    endcase
+            end
+            u_phy0.set_filler(frame_length);
+            u_phy1.set_filler(frame_length);
+            u_phy2.set_filler(frame_length);
+            u_phy3.set_filler(frame_length);
+        end
+    endtask
+
+    task filler_stop;
+        begin
+            u_phy0.set_filler(0);
+            u_phy1.set_filler(0);
+            u_phy2.set_filler(0);
+            u_phy3.set_filler(0);
+        end
+    endtask
+
+    // trace_load: the release load with every trace event captured from the
+    // start; trace_wrap: the same for long enough to wrap the trace region
+    task test_trace_load;
+        integer p;
+        integer waited;
+        integer records;
+        integer markers;
+        integer gap_total;
+        integer pads;
+        integer walked;
+        integer expected;
+        integer preload;
+        integer start_stripe;
+        integer order_errors;
+        integer filler_frames;
+        integer trace_words_start;
+        integer data_words_start [0:1];
+        integer edges_start [0:1];
+        integer data_words [0:1];
+        integer edges [0:1];
+        integer spill_bytes;
+        integer pointer_bytes;
+        integer delivered;
+        reg        wrap;
+        reg [31:0] status;
+        reg [31:0] status_start;
+        reg [31:0] pointer;
+        reg [31:0] pointer_start;
+        reg [26:0] address;
+        reg [127:0] record;
+        reg [37:0] last_stamp;
+        real       seconds;
+        real       spill_rate;
+        real       moved_rate;
+        begin
+            wrap = test_name == "trace_wrap";
+            release_traffic(goodput_limit);
+            reg_write(REG_TRACE_MASK_HEADER, 32'hFFFF_FFFF);
+            reg_write(REG_TRACE_MASK_RING, 32'hFFFF_FFFF);
+            reg_write(REG_TRACE_MASK_SCHEDULER, 32'hFFFF_FFFF);
+            reg_write(REG_TRACE_CONTROL, 32'h0);
+            reg_write(REG_TRACE_CONTROL, 32'h3);
+
+            // +trace_preload=S moves the spill to stripe S before the first record,
+            // so that a short run wraps the region
+            if ($value$plusargs("trace_preload=%d", preload)) begin
+                run_for(2000);
+                dut.u_core.u_trace.u_spill.stripe_index = preload[14:0];
+            end else begin
+                preload = 0;
+            end
+            if (!$test$plusargs("no_filler"))
+                filler_start;
+            release_faults;
+            start_qps(0, QPS);
+            run_for(warmup_us * 1000);
+
+            // window start figures of the spill and the devices
+            reg_read(REG_TRACE_POINTER, pointer_start);
+            reg_read(REG_TRACE_STATUS, status_start);
+            window_open;
+            trace_words_start = u_sdram_a.trace_words + u_sdram_b.trace_words;
+            data_words_start[0] = u_sdram_a.data_words;
+            data_words_start[1] = u_sdram_b.data_words;
+            edges_start[0] = u_sdram_a.edge_count;
+            edges_start[1] = u_sdram_b.edge_count;
+            filler_frames = u_phy0.rx_frames_filler + u_phy1.rx_frames_filler + u_phy2.rx_frames_filler +
+                            u_phy3.rx_frames_filler;
+            run_for(window_us * 1000);
+
+            // spill and device figures over the window
+            seconds = ($time - window_begin) * 1.0e-9;
+            spill_bytes = 4 * (u_sdram_a.trace_words + u_sdram_b.trace_words - trace_words_start);
+            data_words[0] = u_sdram_a.data_words - data_words_start[0];
+            data_words[1] = u_sdram_b.data_words - data_words_start[1];
+            edges[0] = u_sdram_a.edge_count - edges_start[0];
+            edges[1] = u_sdram_b.edge_count - edges_start[1];
+            filler_frames = u_phy0.rx_frames_filler + u_phy1.rx_frames_filler + u_phy2.rx_frames_filler +
+                            u_phy3.rx_frames_filler - filler_frames;
+            reg_read(REG_TRACE_POINTER, pointer);
+            reg_read(REG_TRACE_STATUS, status);
+            delivered = 0;
+            for (p = 0; p < 4; p = p + 1)
+                delivered = delivered + port_bytes[p] - goodput_start[p];
+            window_report;
+            spill_rate = spill_bytes / seconds;
+            moved_rate = 4.0 * (data_words[0] + data_words[1]) / seconds;
+            pointer_bytes = (pointer[23:0] - pointer_start[23:0]) & 32'h00FF_FFFF;
+            $display("filler: %0d frames, %0.2f million a second", filler_frames, filler_frames / seconds * 1.0e-6);
+            $display("spill: %0d records, %0.3f million a second, %0.2f MB/s against 100 MB/s; pointer %h to %h; %0d records dropped in the window",
+                     spill_bytes / 16, spill_rate / 16.0e6, spill_rate * 1.0e-6, pointer_start[26:0], pointer[26:0],
+                     status[31:8] - status_start[31:8]);
+            $display("SDRAM: %0.2f MB/s moved over both devices, %0.1f%% of the 1,000 MB/s peak; data on %0.1f%% of device A's cycles and %0.1f%% of device B's",
+                     moved_rate * 1.0e-6, moved_rate * 1.0e-7, 100.0 * data_words[0] / edges[0],
+                     100.0 * data_words[1] / edges[1]);
+            $display("SDRAM: %0.2f MB/s of goodput and %0.2f MB/s of trace in it", delivered / seconds * 1.0e-6,
+                     spill_rate * 1.0e-6);
+            check(status[2:0] == 3'd3, "trace capturing through the window");
+            check(spill_rate >= 99.0e6 && spill_rate <= 100.0e6 + 2048.0 / seconds, "trace spill at its 100 MB/s limit");
+            check(status[31:8] > status_start[31:8], "events beyond the spill's limit dropped and counted");
+            check(((pointer_bytes - spill_bytes % 16777216 + 16777216) % 16777216) <= 4096,
+                  "trace pointer and device writes agree");
+            check(4.0 * (data_words[0] + data_words[1]) >= 1.0 * delivered + spill_bytes,
+                  "devices moved the goodput and the trace");
+            filler_stop;
+            for (p = 0; p < 4; p = p + 1)
+                set_rates(p, 0, 0, 0, 0);
+            drain(40000000);
+            check_atomic_words(0, QPS);
+            aging_report;
+
+            // stop, drain and walk the ring in time order
+            reg_write(REG_TRACE_CONTROL, 32'h0);
+            waited = 0;
+            status = 32'd0;
+            while (!status[3] && waited < 2000) begin
+                reg_read(REG_TRACE_STATUS, status);
+                waited = waited + 1;
+            end
+            check(status[3], "trace drained after the capture");
+            check(status[4] == wrap, wrap ? "trace ring wrapped" : "trace ring not wrapped");
+            reg_read(REG_TRACE_POINTER, pointer);
+            records = 0;
+            markers = 0;
+            gap_total = 0;
+            pads = 0;
+            walked = 0;
+            order_errors = 0;
+            last_stamp = 38'd0;
+            if (status[4] && preload == 0) begin
+                address = pointer[26:0];
+                expected = 1048576;
+            end else begin
+                address = 27'h700_0000 + preload * 512;
+                expected = ((pointer[23:0] - preload * 512) & 32'h00FF_FFFF) / 16;
+                if (status[4] && expected == 0)
+                    expected = 1048576;
+            end
+            start_stripe = address[23:9];
+            while (walked < expected) begin
+                record = {device_read(address + 12), device_read(address + 8), device_read(address + 4),
+                          device_read(address)};
+                if (record[89:88] === 2'd3 && record[87:80] === 8'd1) begin
+                    pads = pads + 1;
+                end else begin
+                    if ((record[127:90] >= last_stamp) !== 1'b1) begin
+                        order_errors = order_errors + 1;
+                        if (order_errors <= 5 && fail_prints <= 40)
+                            $display("  record at %h: time %0d after %0d", address, record[127:90], last_stamp);
+                    end
+                    last_stamp = record[127:90];
+                    if (record[89:88] === 2'd3 && record[87:80] === 8'd0) begin
+                        markers = markers + 1;
+                        gap_total = gap_total + record[47:0];
+                    end else begin
+                        records = records + 1;
+                    end
+                end
+                walked = walked + 1;
+                address = (address == 27'h7FF_FFF0) ? 27'h700_0000 : address + 16;
+            end
+            $display("trace read back from stripe %0d, %0d of 1048576 slots: %0d records, %0d gap markers counting %0d, %0d pads; drop total %0d, %0d events taken",
+                     start_stripe, walked, records, markers, gap_total, pads, status[31:8], trace_taken);
+            check(order_errors == 0, "trace records in time order");
+            if (status[4] && preload == 0) begin
+                check(gap_total <= status[31:8], "gap markers within the drop total");
+            end else begin
+                check(gap_total == status[31:8], "gap markers sum to the records dropped");
+                check(records + gap_total == trace_taken, "every record taken is read back or counted dropped");
+            end
+        end
+    endtask
+
     // an MR invalidation and host-window writes over its memory in one host
     // transfer, with reads and queued atomics of that MR in flight
     reg        window_armed = 1'b0;
@@ -2593,10 +2882,7 @@
 
 `ifndef NETLIST
     // ring-entry aging
-    localparam REG_AGING_TIMEOUT    = 16'h0700;
-    localparam COUNTER_DUP_MISS     = 56;
     localparam COUNTER_NOT_READY    = 61;
-    localparam COUNTER_AGED         = 94;
     localparam COUNTER_STAMP_ERRORS = 95;
     localparam ECC_STAMP            = 7;
 
@@ -3017,10 +3303,12 @@
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         if (!$value$plusargs("max_us=%d", max_us))
-            max_us = (test_name == "goodput") ? 120000 : (test_name == "link_loss_load") ? 60000 :
+            max_us = (test_name == "goodput" || test_name == "trace_load") ? 120000 :
+                     (test_name == "trace_wrap") ? 240000 : (test_name == "link_loss_load") ? 60000 :
                      (test_name == "sdram_hold") ? 110000 : (test_name == "atomic_load") ? 10000 : 3000;
         if (!$value$plusargs("window_us=%d", window_us))
-            window_us = (test_name == "goodput") ? 40000 : (test_name == "link_loss_load") ? 3000 : 400;
+            window_us = (test_name == "goodput" || test_name == "trace_load") ? 40000 :
+                        (test_name == "trace_wrap") ? 170000 : (test_name == "link_loss_load") ? 3000 : 400;
         if (!$value$plusargs("warmup_us=%d", warmup_us))
             warmup_us = (test_name == "atomic_load") ? 150 : 2000;
         if (!$value$plusargs("limit=%d", goodput_limit))
@@ -3081,6 +3369,7 @@
         else if (test_name == "gates") test_gates;
         else if (test_name == "write_reset") test_write_reset;
         else if (test_name == "trace_reset") test_trace_reset;
+        else if (test_name == "trace_load" || test_name == "trace_wrap") test_trace_load;
 `endif
 `ifndef NETLIST
         else if (test_name == "case") begin
