@@ -172,6 +172,8 @@ Each QP reads inside its own 64 KiB window of the read region at arbitrary byte 
 
 Every response frame is checked field by field: addresses, IPv4 header and checksum, UDP ports and length, BTH flags, P_Key, reserved bytes, destination QPN, the ICRC, the opcode for the packet's place in its read, the payload length and PadCnt with zero pad bytes, the AETH syndrome and every payload byte against the reference model. A response is classified against the oldest incomplete request. The next expected packet advances it, an earlier one is a duplicate, and a later one reveals a loss. On a loss, a timeout or a PSN sequence error NAK the requester sends again its oldest incomplete request from the first missing packet (a read with VA and length reduced to the remaining packets) and every later outstanding request, and does not do so again after a loss until the expected packet arrives. An invalid request, remote access or remote operational error NAK must carry the syndrome the test expected for that PSN and must follow every earlier answer. A response that matches no request fails, except within 60 µs after the testbench itself abandoned the QP's old connection (a core reset or a rearm).
 
+The load tests also give the requester a retry limit (``+retry_limit``, 7 unless given, and none in the other tests). Every resend since the QP's last in-order packet counts against it, and a QP that would resend once more than the limit fails the test (``requester retry limit reached``) and is abandoned. The specification derives the operating AGING_TIMEOUT from this limit and the 3 ms time-out.
+
 The reference model is the fill pattern of the specification plus every write the testbench knows of: host window writes that returned status 0, and the atomics in the order of their first in-order acknowledge. The expected original value of an atomic is the reference word with the earlier open atomics of the QP applied, and a duplicate acknowledge must repeat the value of the first. Where the design may have executed atomics that the requester will never see acknowledged (a rearm or core reset in their flight), the word is taken again from the device model once the design is quiet.
 
 Requester time-out
@@ -242,8 +244,9 @@ Test                   Content
                        a reset of each receive domain, the transmit domain, the SDRAM domain and the core alone,
                        each followed at once by a register and a memory read, and a final drain with the atomic
                        words compared in the device and through the host window (CI)
-``goodput``            the release load below with its fault rates: goodput, faults drawn and packets replayed per
-                       port over a 40 ms window, then a drain and every QP's atomic word (outside CI)
+``goodput``            the release load below with its fault rates and aging on: goodput, faults drawn and packets
+                       replayed per port over a 40 ms window, then a drain, every QP's atomic word and the aging
+                       figures (outside CI)
 ``atomic_load``        R1: atomics at line rate on port 3 beside reads on ports 0 to 2, see below
 ``link_loss_load``     the release load without random faults, port 1 losing link and receive clock in the middle
                        of a response for 1.5 ms, see below (outside CI)
@@ -304,6 +307,9 @@ Test                   Content
                        the value if and only if it was taken after the last reset
 ``trace_reset``        R32: four SDRAM resets during a capture that keeps the trace FIFO full. The records read
                        back must be in time order, and with the gap counts must equal the events taken
+``trace_load``         the release load with every trace event captured from the start and the spill at its limit
+                       over the 40 ms window, see below (outside CI)
+``trace_wrap``         the same over a 170 ms window, which wraps the trace region once (outside CI)
 ``aging_long_read``    A1: one QP reads 128 KiB (1.13 ms on the wire) with AGING_TIMEOUT 4 (256 µs) and loses the
                        last response; the requester's retry 100 µs later must be answered
 ``aging_outage``       A2: eight QPs on four ports with AGING_TIMEOUT 4; the receive domain of port 1 is held in
@@ -336,10 +342,11 @@ Plusarg                      Meaning
 ``+test=NAME``               the test (default ``smoke``)
 ``+case=FILE``               the scenario for ``+test=case``
 ``+events=FILE``             write the core event log
-``+max_us=N``                time limit in µs (smoke 3,000, goodput 80,000, link_loss_load 60,000, atomic_load
-                             10,000, sdram_hold 110,000)
+``+max_us=N``                time limit in µs (smoke 3,000, goodput and trace_load 120,000, trace_wrap 240,000,
+                             link_loss_load 60,000, atomic_load 10,000, sdram_hold 110,000)
 ``+seed=N``                  seed of the PHY models' fault draws (default 1)
-``+window_us=N``             measuring window (goodput 40,000 µs, link_loss_load 3,000, atomic_load 400)
+``+window_us=N``             measuring window (goodput and trace_load 40,000 µs, trace_wrap 170,000,
+                             link_loss_load 3,000, atomic_load 400)
 ``+warmup_us=N``             time from the first post to the window (atomic_load 150 µs, otherwise 2,000)
 ``+limit=N``                 requests outstanding per QP in the release load (default 2)
 ``+read_qps=N``              QPs on each read port in atomic_load (default 8)
@@ -348,6 +355,13 @@ Plusarg                      Meaning
                              plus 1,000 µs)
 ``+request_drop=N``          replaces a release rate of the goodput test (also ``+request_dup``,
                              ``+response_drop``, ``+response_dup``), for studies only
+``+fault_min=N``             faults of each kind and replays needed per port in a load window (default 20),
+                             lowered only for short trials
+``+aging_timeout=N``         AGING_TIMEOUT of the load tests (default 345)
+``+retry_limit=N``           requester retry limit of the load tests (default 7)
+``+aged_min=N``              entries that must age in a load test (default 0)
+``+no_filler``               trace_load and trace_wrap without the filler frames
+``+trace_preload=N``         stripe at which trace_load and trace_wrap start the spill (default 0)
 ``+outage_us=N``             length of the link loss in link_loss_load (default 1,500 µs)
 ``+hold_us=N``               length of the long SDRAM reset in ``sdram_hold`` (default 100,000 µs)
 ``+trace_qp=N``              print every request and response of one QP
@@ -432,6 +446,49 @@ Link loss under load
 
 link_loss_load runs the release load without random faults. After a 2 ms warm-up a 3 ms window opens, and 500 µs into it port 1 loses its link and its receive clock while its PHY model is taking a response frame from the design. The loss lasts 1.5 ms. The other three ports must each deliver at least 109.95 MB/s over the whole window. Once the link returns, the QPs of port 1 time out, send their oldest requests again and are answered from the rings. Every QP of port 1 must complete a request after the return, the responder must send packets again on port 1 and the duplicates-matched counter (55) must rise. Every response is scored as in every other test, the run drains, and the atomic words are compared at the end.
 
+Aging under load
+~~~~~~~~~~~~~~~~
+
+The load tests write AGING_TIMEOUT before the traffic starts, 345 ticks unless ``+aging_timeout`` gives another value, which is the operating timeout that the specification derives from the requester's 3 ms time-out and its limit of 7 retries. After the drain each test reads counter 94 (entries aged), counter 56 (duplicates dropped without a match) and counter 96 (aging answers not recorded), and prints them with the duplicates whose match was aged and the longest run of retries of any QP. No counter separates an aged match from a duplicate that matched nothing, so the testbench counts the aged matches at the validator's pick in cycle 8. Within the requester's horizon no retry may find its entry aged.
+
+================================ =============================================================================
+Check                            Pass
+================================ =============================================================================
+aged matches                     none
+retry limit                      no QP reaches it
+entries aged                     at least ``+aged_min`` (0 unless given)
+goodput, faults, recovery        as in the test without aging
+================================ =============================================================================
+
+``make goodput-aging`` runs goodput on seed 3 with ``+aging_timeout=158 +retry_limit=3 +aged_min=1000``, the timeout derived for a limit of 3 retries. An entry of the release load stays in its ring for about 34 ms, the time its QP takes for eight more requests at about 235 a second, so with marks 10.05 to 10.77 ms after the answer nearly every entry answered in the first 31 ms of the run ages, about 1,900 of the 2,500 answered. At 345 ticks about 1,200 age.
+
+Trace capture under load
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+trace_load runs the release load at the goodput test's fault rates, with the trace unit armed (START_AT_ONCE) and every code of the three streams enabled before the first request. The release load alone gives about 60,000 requests and 460,000 response packets a second over the four ports, two events per request and one per packet, about 0.6 million events a second against the spill's 6.25 million. Each PHY model therefore sends a filler frame whenever its queue toward the design is empty. The filler is a one-MTU read for QP 252 + (p + 1) mod 4, which is served on another port, with a PSN 2^22 ahead of that QP's. The validator classifies it as a gap, drops it for the wrong port (counter 61) and traces a header and a ring event for it. Filler frames are left out of the fault draws, a request waits behind at most one of them (0.8 µs), and a header of the filler's QP waits at most the 10 cycles of the interlock. At line rate the filler adds 1.28 million headers a second per port and about 10 million events a second in all, so the spill stays at its limit and drops records for the whole window. ``+no_filler`` leaves it out.
+
+================================ =============================================================================
+Check                            Pass
+================================ =============================================================================
+goodput and faults per port      as in the goodput test
+spill rate over the window       99 to 100 MB/s, from the words that the device models took into the trace
+                                 region (2 KiB of slack for the stripes in flight)
+TRACE_POINTER over the window    within 4 KiB of the device models' count, modulo 16 MiB
+drop total                       rises over the window
+device data                      the bytes moved by both devices cover the goodput and the spill
+capture                          still capturing at the end of the window
+records read back                in time order, gap counts equal to the drop total, and records plus gap counts
+                                 equal to the events taken
+trace region                     not wrapped
+no source held                   the core monitor's checks of the 12-cycle issue and of the gated handshakes
+                                 hold through the run
+aging                            as above
+================================ =============================================================================
+
+The test also prints the spill rate in records and bytes a second, the bytes moved over both devices per second against the 1,000 MB/s peak, and the share of each device's clock cycles that carried a data word. The device models count every data word on the bus, read or written, and every word written at host address 0x7000000 or above. The records are read back from the device models' arrays once the capture has stopped and drained, which takes no simulated time.
+
+trace_wrap runs the same over a 170 ms window, in which the spill writes 17.2 MB and wraps the 16 MiB region once. TRACE_STATUS bit 4 must then be set. The ring is read from TRACE_POINTER, all 1,048,576 records, and must be in time order with gap counts that stay within the drop total. The older records have been overwritten, so the counts of the whole capture are not compared. With ``+trace_preload=S`` the spill is moved to stripe S before the first record, so that a short run wraps the region too, and the ring is then read from stripe S with every count compared.
+
 Atomics at line rate
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -469,6 +526,7 @@ The commands, all run from the repository root:
 - ``python3 scripts/compare_events.py build/tb/v-fpga/events.log build/tb/v-asic/events.log`` compares the two faces' event logs, and the same script with ``build/tb/i-fpga/events.log`` and ``build/tb/v-fpga/events.log`` compares the simulators,
 - ``make SIMULATOR=verilator goodput`` runs the goodput test on seed 1, and ``SIM_SEED=2`` on seed 2, outside CI,
 - ``make SIMULATOR=verilator link-loss-load`` and ``make SIMULATOR=verilator atomic-load`` run link_loss_load and the long form of atomic_load, outside CI,
+- ``make goodput-aging`` runs the aging run in Verilator, and ``make SIMULATOR=verilator trace-load`` and ``make SIMULATOR=verilator trace-wrap`` run trace_load and trace_wrap on seed 1. ``make release`` runs them as goodput-aging, release-trace-load and release-trace-wrap. The wrap run's 172 ms of simulated time take 2 to 3 hours beside the other release runs, so its time limit (SIM_TIMEOUT) is 4 hours, and it is started first,
 - ``tb/top/run.sh verilator fpga case build/tb/case +case=tests/cases/stale_seq_nak.case`` replays one scenario,
 - ``tb/top/run.sh verilator models build/tb/models`` (or ``icarus``) runs the three model self-tests.
 

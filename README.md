@@ -22,8 +22,10 @@ Runs outside CI:
 | `make model` | the Murphi models of the replay protocol (Debian package rumur) |
 | `make goodput SIMULATOR=verilator SIM_SEED=n` | the release load on all four ports with every fault kind injected |
 | `make link-loss-load`, `make atomic-load` | link loss under the release load, and the long form of the line-rate atomic test |
+| `make goodput-aging` | the release load on seed 3 with a short aging timeout, so that thousands of entries age |
+| `make trace-load`, `make trace-wrap` (with `SIMULATOR=verilator`) | every trace event captured under the release load with the spill at its limit, for 40 ms and for 170 ms, which wraps the trace region |
 | `make sdram-hold` | the 100 ms SDRAM-domain reset at the top level (Verilator, about an hour) |
-| `make release` | every release run side by side: seeds, coverage, netlist smoke test, four-state run, models, goodput on two seeds, link loss and atomic load |
+| `make release` | every release run side by side: seeds, coverage, netlist smoke test, four-state run, models, goodput on two seeds, the aging run, link loss, atomic load and the two trace runs |
 
 The tools are the installed Yosys 0.69 (with synth_ecp5), nextpnr-ecp5 0.11.1 with ecppack, Verilator 5.046, Icarus Verilog 13, rumur and Python 3.
 
