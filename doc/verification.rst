@@ -215,6 +215,7 @@ The monitor counts core cycles from the release of ``dut.u_core.rst_n`` and chec
 - every NEW_ATOMIC command is followed in the next cycle by atm_valid for the same QP, and atm_valid appears at no other time.
 - in a cycle in which a gated unit's gate enable is low, none of its handshake outputs is asserted: lane_ready and hdr_valid of a parser, pkt_ready, lane_valid and slot_release of a builder, res_valid, mreq_valid and atm_credit_return of the executor, treq_valid and twd_valid of the trace unit. The monitor also counts the closed cycles of each gate.
 - in an even cycle, for each header queue and the host QP command that is valid, the validator's interlock and rearm checks registered at the odd edge before it (locked_early, qpc_held_early) equal the same checks made directly in that cycle. The monitor prints the number of such cycles as early checks.
+- the scheduler never loads a packet command into a port's slot while that slot is full, which lets an empty slot take the next packet in every cycle.
 
 With ``+events=FILE`` the monitor writes one line per event, starting with the core cycle. The two faces of the same test must give identical logs, which ``scripts/compare_events.py`` checks. It prints the first differing line and exits non-zero on any difference, on a missing log and on a log without events.
 

@@ -1128,14 +1128,18 @@ module scheduler #(
                 slot_busy[i] <= (slot_busy[i] & ~slot_release[i*`SLOTS +: `SLOTS]) |
                                 ((act_read && op_port == i[1:0]) ? (7'd1 << free_slot) : 7'd0);
 
-            // packet outputs
-            for (i = 0; i < 4; i = i + 1)
+            // packet outputs. An empty slot takes pkt_next in every cycle,
+            // so its enable is its own flag rather than the apply decision;
+            // a packet is loaded only into an empty slot (the core monitor
+            // asserts this), so a full slot keeps its packet.
+            for (i = 0; i < 4; i = i + 1) begin
                 if (pkt_full[i] && pkt_ready[i])
                     pkt_full[i] <= 1'b0;
-            if (pkt_load) begin
-                pkt_full[op_port] <= 1'b1;
-                pkt_hold[op_port] <= pkt_next;
+                if (!pkt_full[i])
+                    pkt_hold[i] <= pkt_next;
             end
+            if (pkt_load)
+                pkt_full[op_port] <= 1'b1;
 
             // descriptor caches
             for (i = 0; i < 4; i = i + 1)

@@ -29,6 +29,7 @@ module core_monitor (
 
     // the validator's acceptance checks taken a cycle early, against the
     // direct ones, for each source valid in an even cycle
+    input wire                   load_into_full,
     input wire [4:0]             early_check,
     input wire [4:0]             early_locked,
     input wire [4:0]             direct_locked,
@@ -210,6 +211,8 @@ module core_monitor (
                                 h[`HDR_LEN], h[`HDR_SWAP], h[`HDR_CMP]);
                 end
             end
+            if (load_into_full)
+                fail("packet loaded into a full scheduler slot");
             early_checks = early_checks + (early_check != 5'd0);
             if (((early_locked ^ direct_locked) & early_check) != 5'd0
                 || (early_check[4] && early_held !== direct_held))

@@ -26,7 +26,7 @@ module monitor_tb;
         .fetch_valid(fetch_valid), .fetch_ready(1'b1), .fetch_addr(27'h0123450), .fetch_beats(6'd32),
         .fetch_tag(fetch_tag), .pkt_valid(pkt_valid), .pkt_ready(4'hF), .pkt(pkt),
         .port_clear(port_clear), .gate_on(10'h3FF), .gate_outputs(10'h000),
-        .early_check(5'd0), .early_locked(5'd0), .direct_locked(5'd0), .early_held(1'b0), .direct_held(1'b0)
+        .load_into_full(1'b0), .early_check(5'd0), .early_locked(5'd0), .direct_locked(5'd0), .early_held(1'b0), .direct_held(1'b0)
     );
 
     initial begin

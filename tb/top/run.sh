@@ -12,8 +12,23 @@ build() {
     if [ "$simulator" = icarus ]; then
         iverilog -g2012 -Irtl/include -Itb -Itb/top -s "$top" -o "$out/sim.vvp" "$@" > "$out/build.log" 2>&1
     else
-        verilator --binary --timing -j "${VERILATOR_JOBS:-4}" ${VERILATOR_FLAGS:-} -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-            -Irtl/include -Itb -Itb/top --top-module "$top" -Mdir "$out/obj" -o sim "$@" > "$out/build.log" 2>&1
+        # one model per set of sources and flags, shared by the runs of one
+        # build folder, so that runs started together build it once
+        local key cache
+        key=$( (cat "$@" rtl/include/*.vh tb/top/*.vh; echo "$top ${VERILATOR_FLAGS:-}") | sha256sum | cut -c1-16)
+        cache="$(dirname "$out")/verilator-$top-$key"
+        mkdir -p "$cache"
+        (
+            flock 9
+            [ -x "$cache/obj/sim" ] && exit 0
+            verilator --binary --timing -j "${VERILATOR_JOBS:-4}" ${VERILATOR_FLAGS:-} -Wno-fatal -Wno-lint -Wno-style \
+                --timescale 1ns/1ps -Irtl/include -Itb -Itb/top --top-module "$top" -Mdir "$cache/obj" -o sim "$@" \
+                > "$cache/build.log" 2>&1
+        ) 9> "$cache/lock"
+        local status=$?
+        cp "$cache/build.log" "$out/build.log" 2>/dev/null
+        rm -rf "$out/obj" && ln -s "$cache/obj" "$out/obj"
+        [ "$status" -eq 0 ] && [ -x "$out/obj/sim" ]
     fi || { tail -30 "$out/build.log"; echo "$top: build failed"; return 1; }
 }
 

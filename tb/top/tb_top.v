@@ -171,6 +171,7 @@ module tb_top;
             dut.u_core.rx_ready[1] | dut.u_core.hdr_valid[1],
             dut.u_core.rx_ready[0] | dut.u_core.hdr_valid[0]
         }),
+        .load_into_full(dut.u_core.u_scheduler.pkt_load && dut.u_core.u_scheduler.pkt_full[dut.u_core.u_scheduler.op_port]),
         .early_check(dut.u_core.u_validator.even ? dut.u_core.u_validator.source_valid[4:0] : 5'd0),
         .early_locked(dut.u_core.u_validator.locked_early),
         .direct_locked(dut.u_core.u_validator.source_locked[4:0]),
