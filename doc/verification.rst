@@ -564,6 +564,14 @@ shared word history (atomic_load)    ``+break=shared`` (history started at 1)   
                                                                                       ``5167 passed, 3 failed``
 fault counts (goodput)               ``+warmup_us=100 +window_us=1000`` on the        ``faults port 0: requests 6 lost, 6 doubled; responses 1 lost, 5 doubled; ...``
                                      goodput test                                     and ``FAIL 2141284159: at least 20 faults of each kind on every port``
+spill rate, drops and wrap           ``+no_filler +warmup_us=1000 +window_us=2000``   ``spill: 1120 records, 0.560 million a second, 8.96 MB/s against 100 MB/s``,
+(trace_wrap)                         on trace_wrap                                    ``FAIL 4110028866: trace spill at its 100 MB/s limit``, ``FAIL 4110028866: events
+                                                                                      beyond the spill's limit dropped and counted``, ``FAIL 13081824965: trace ring
+                                                                                      wrapped``
+aged matches and retry limit         ``+aging_timeout=16`` (1.02 ms, under the        ``aging: timeout 16 ticks (1024 us), 766 entries aged, 11 duplicates dropped
+(goodput)                            requester's horizon) on goodput, seed 3          without a match, 11 of them on an aged match``, ``FAIL 29159000000: requester
+                                                                                      retry limit reached``, ``FAIL 29716224313: no retry within the requester's
+                                                                                      horizon dropped as aged``
 ==================================== ================================================ ==========================================================================================
 
 The ``+break=payload`` plusarg corrupts the reference byte of the first read packet that would otherwise pass after five good responses. The payload row above was run on the FPGA face in Icarus.

@@ -167,3 +167,55 @@ The smoke test passed on both faces with the new bridge (`make BUILD=... sim`, 1
 The goodput and link_loss_load tests were run in Verilator only, and atomic_load's long form in Verilator only. The goodput runs of the table were made on a binary built before the rate and time-out plusargs were added, whose goodput test is the same. Seed 1 run again on the final binary gave the same figures and the same 17,185 passed, 2 failed. The whole `make directed` was not run, since the RTL is unchanged, and neither were `make release`, coverage and the netlist smoke test. The Verilator builds ran at `-j 2` by hand, while `tb/top/run.sh` builds at `-j 4`, so the time of a `make goodput` build on an idle machine was not measured.
 
 The tests lean on the requester's time-out rule, which restarts the time-out only on progress. The goodput runs had 131 to 140 time-outs each, and a time-out can resend a batch that is still queued and so cause replays. The atomic_load stall limit (time-out plus 1 ms) assumes a time-out counted from the last progress. A time-out that restarts when the requester resends would lower the first and may lengthen the longest wait, so both figures must be taken again once that rule changes.
+
+## Aging and the trace spill under the release load
+
+No load run had enabled aging or captured a trace, so the release runs now do both. The load tests write AGING_TIMEOUT before the traffic starts, 345 ticks by default, the operating timeout that the specification derives from the requester's 3 ms time-out and its new retry limit of 7. The requester had no retry limit before, so its retry horizon, and with it a safe timeout, had no bound. The tests print counter 94, counter 56, the duplicates whose match was aged and counter 96. No counter separates an aged match from a duplicate that matched nothing (counter 56 counts both), so the testbench counts the aged matches at the validator's pick in cycle 8.
+
+The trace runs showed that the release load alone cannot draw the spill budget. A short trace_wrap run without the filler (`+no_filler`) spilled 0.56 million records a second, 8.96 MB/s against the 100 MB/s of the budget:
+
+```
+spill: 1120 records, 0.560 million a second, 8.96 MB/s against 100 MB/s; pointer 7006e00 to 700b400; 0 records dropped in the window
+SDRAM: 478.27 MB/s moved over both devices, 47.8% of the 1,000 MB/s peak; data on 47.8% of device A's cycles and 47.8% of device B's
+FAIL 4110028866: trace spill at its 100 MB/s limit
+FAIL 4110028866: events beyond the spill's limit dropped and counted
+FAIL 13081824965: trace ring wrapped
+6588 passed, 3 failed
+```
+
+Each PHY model now sends a filler request whenever its queue toward the design is empty, a read for a QP of another port that the validator drops (counter 61) after a header and a ring event. With it the spill ran at its limit while every port kept its goodput:
+
+```
+goodput port 2: 109.99 MB/s over 2000 us, 4 atomics
+filler: 10104 frames, 5.05 million a second
+spill: 12511 records, 6.256 million a second, 100.09 MB/s against 100 MB/s; pointer 7017e00 to 7048c00; 9393 records dropped in the window
+SDRAM: 569.23 MB/s moved over both devices, 56.9% of the 1,000 MB/s peak; data on 56.9% of device A's cycles and 56.9% of device B's
+SDRAM: 449.54 MB/s of goodput and 100.09 MB/s of trace in it
+trace read back from stripe 0, 25312 of 1048576 slots: 24663 records, 618 gap markers counting 11043, 31 pads; drop total 11043, 35706 events taken
+```
+
+The spill figure is a little above 100 MB/s because the window of 2 ms holds one stripe more than its share. Port 2's goodput in a 2 ms window says little about the 40 ms run.
+
+A goodput run with a timeout of 16 ticks (1.02 ms), far under the requester's horizon, shows what a retry after its entry's mark gets. The time-out retries of one QP found their entry aged, were dropped without a match and without an answer, and the QP reached its retry limit:
+
+```
+FAIL 29159000000: requester retry limit reached
+aging: timeout 16 ticks (1024 us), 766 entries aged, 11 duplicates dropped without a match, 11 of them on an aged match, 0 aging answers not recorded
+requester: time-out 3000 us, retry limit 7, deepest run of retries 7, 1 QPs out of retries
+FAIL 29716224313: no retry within the requester's horizon dropped as aged
+7631 passed, 2 failed
+```
+
+Every trial ran on one Verilator build of commit 59e2d82 (FPGA face, default optimization, `-j 2`), at most two at a time, with a 1 ms warm-up unless the test's own is given. `+fault_min=0` or `1` lowers the fault and replay counts that a short window cannot reach.
+
+| Trial | Plusargs | Result |
+|---|---|---|
+| trace_load | `+warmup_us=1000 +window_us=2000 +fault_min=1` | 6,591 passed, 1 failed: port 3 replayed no packet in 2 ms. Spill 100.09 MB/s, 9,393 records dropped in the window, SDRAM 569.23 MB/s (56.9%), records and gap counts equal to the 35,706 events taken |
+| trace_wrap, spill moved to stripe 32,700 | `+window_us=2000 +fault_min=0 +trace_preload=32700` | 6,587 passed, 0 failed, the region wrapped and read back from stripe 32,700 with every count matching, 13 ms in 568 s |
+| trace_wrap without the filler | `+window_us=2000 +fault_min=0 +no_filler` | 6,588 passed, 3 failed as intended (above) |
+| goodput, seed 3, timeout 16 | `+window_us=4000 +fault_min=0 +aging_timeout=16 +aged_min=100` | 7,631 passed, 2 failed as intended (above) |
+| link_loss_load, aging at 345 | none | 7,221 passed, 0 failed, ports 0, 2 and 3 at 115.37 to 115.71 MB/s, 64 of 64 port-1 QPs completed, 15 ms in 636 s |
+
+The same build took 60 minutes, most of it on the largest generated file at `-Os` while the machine ran at a load of 14 to 25. A build without optimization took 6 minutes but simulated about four times slower, and its goodput trial was stopped before it ended. The build time is outside SIM_TIMEOUT, which `tb/top/run.sh` applies to the simulation alone.
+
+Not run: the full-length goodput-1, goodput-2, goodput-aging, release-trace-load and release-trace-wrap, which are left to the release run. A 2 ms window cannot age entries at 345 or 158 ticks, so `+aged_min=1000` of goodput-aging, the aging counts at the derived timeouts and a wrap of the whole 16 MiB region were not seen. Counter 96 read 0 in every trial, because this branch lacks it. The smoke test passed in Icarus on both faces (`make sim`, 1,625 passed each, 3,610 events identical) and `make lint` passed.
