@@ -218,4 +218,4 @@ Every trial ran on one Verilator build of commit 59e2d82 (FPGA face, default opt
 
 The same build took 60 minutes, most of it on the largest generated file at `-Os` while the machine ran at a load of 14 to 25. A build without optimization took 6 minutes but simulated about four times slower, and its goodput trial was stopped before it ended. The build time is outside SIM_TIMEOUT, which `tb/top/run.sh` applies to the simulation alone.
 
-Not run: the full-length goodput-1, goodput-2, goodput-aging, release-trace-load and release-trace-wrap, which are left to the release run. A 2 ms window cannot age entries at 345 or 158 ticks, so `+aged_min=1000` of goodput-aging, the aging counts at the derived timeouts and a wrap of the whole 16 MiB region were not seen. Counter 96 read 0 in every trial, because this branch lacks it. The smoke test passed in Icarus on both faces (`make sim`, 1,625 passed each, 3,610 events identical) and `make lint` passed.
+Not run: the full-length goodput-1, goodput-2, goodput-aging, release-trace-load and release-trace-wrap, which are left to the release run. A 2 ms window cannot age entries at 345 or 158 ticks, so `+aged_min=1000` of goodput-aging, the aging counts at the derived timeouts and a wrap of the whole 16 MiB region were not seen. Counter 96 read 0 in every trial, because this branch lacks it. The smoke test passed in Icarus on both faces (`make sim`, 1,625 passed each, 3,610 events identical), `make lint` passed, and with the changed models the PHY, FIFO and monitor self-tests (`tb/top/run.sh icarus models`, 22, 104 and 354 passed) and the memory bridge unit bench (Icarus and Verilator, FPGA face, 15 passed each) passed. The smoke test was not run in Verilator.
