@@ -589,6 +589,14 @@ early acceptance checks              interlock registered at the even edge inste
 synthesis log                        the synthesis log of commit 3c54bbe, whose       ``FAIL synthesis log: multiple conflicting drivers for ...sdram_ctrl.\i``, two
                                      sdram_ctrl and reg_bus drive a loop variable     ``Drivers conflicting with a constant`` lines and ``Latch inferred for signal
                                      from two processes and ring_aging latches one    ...ring_aging.\bit_index``, exit status 1
+spill rate, drops and wrap           ``+no_filler +warmup_us=1000 +window_us=2000``   ``spill: 1120 records, 0.560 million a second, 8.96 MB/s against 100 MB/s``,
+(trace_wrap)                         on trace_wrap                                    ``FAIL 4110028866: trace spill at its 100 MB/s limit``, ``FAIL 4110028866: events
+                                                                                      beyond the spill's limit dropped and counted``, ``FAIL 13081824965: trace ring
+                                                                                      wrapped``
+aged matches and retry limit         ``+aging_timeout=16`` (1.02 ms, under the        ``aging: timeout 16 ticks (1024 us), 766 entries aged, 11 duplicates dropped
+(goodput)                            requester's horizon) on goodput, seed 3          without a match, 11 of them on an aged match``, ``FAIL 29159000000: requester
+                                                                                      retry limit reached``, ``FAIL 29716224313: no retry within the requester's
+                                                                                      horizon dropped as aged``
 ==================================== ================================================ ==========================================================================================
 
 The ``+break=payload`` plusarg corrupts the reference byte of the first read packet that would otherwise pass after five good responses. The payload row above was run on the FPGA face in Icarus.
