@@ -107,6 +107,8 @@ module engine_core #(
     wire             qpc_ready;
     wire [2:0]       qpc_op;
     wire [7:0]       qpc_qp;
+    wire [2:0]       qpc_op_next;
+    wire [7:0]       qpc_qp_next;
     wire [23:0]      qpc_epsn;
     wire [1:0]       qpc_port;
 
@@ -136,7 +138,7 @@ module engine_core #(
         .port_mac(port_mac), .port_ip(port_ip), .gate_enable(gate_enable),
         .inject_single(inject_single), .inject_double(inject_double),
         .status(status), .counters(counters), .ecc_counters(ecc_counters),
-        .qpc_valid(qpc_valid), .qpc_ready(qpc_ready), .qpc_op(qpc_op), .qpc_qp(qpc_qp),
+        .qpc_valid(qpc_valid), .qpc_ready(qpc_ready), .qpc_op(qpc_op), .qpc_qp(qpc_qp), .qpc_op_next(qpc_op_next), .qpc_qp_next(qpc_qp_next),
         .qpc_epsn(qpc_epsn), .qpc_port(qpc_port),
         .mrw_valid(mrw_valid), .mrw_ready(mrw_ready), .mrw_index(mrw_index), .mrw_enable(mrw_enable),
         .mrw_rkey(mrw_rkey), .mrw_va(mrw_va), .mrw_length(mrw_length), .mrw_phys(mrw_phys),
@@ -289,7 +291,7 @@ module engine_core #(
     validator #(.EXEC_CREDITS(EXEC_CREDITS)) u_validator (
         .clk(clk), .rst_n(rst_n), .reg_phase(reg_phase),
         .hdr_valid(hdr_valid), .hdr_ready(hdr_ready), .hdr(hdr),
-        .qpc_valid(qpc_valid), .qpc_ready(qpc_ready), .qpc_op(qpc_op), .qpc_qp(qpc_qp),
+        .qpc_valid(qpc_valid), .qpc_ready(qpc_ready), .qpc_op(qpc_op), .qpc_qp(qpc_qp), .qpc_op_next(qpc_op_next), .qpc_qp_next(qpc_qp_next),
         .qpc_epsn(qpc_epsn), .qpc_port(qpc_port),
         .mrw_valid(mrw_valid), .mrw_ready(mrw_ready), .mrw_index(mrw_index), .mrw_enable(mrw_enable),
         .mrw_rkey(mrw_rkey), .mrw_va(mrw_va), .mrw_length(mrw_length), .mrw_phys(mrw_phys),

@@ -29,6 +29,8 @@ module reg_bus #(
     input  wire                   qpc_ready,
     output wire [2:0]             qpc_op,
     output wire [7:0]             qpc_qp,
+    output wire [2:0]             qpc_op_next,
+    output wire [7:0]             qpc_qp_next,
     output wire [23:0]            qpc_epsn,
     output wire [1:0]             qpc_port,
 
@@ -400,6 +402,12 @@ module reg_bus #(
     assign qpc_valid = qpc_go;
     assign qpc_op    = qpc_op_r;
     assign qpc_qp    = qpc_qp_r;
+
+    // the command's qp and op as they will stand after this edge, for the
+    // validator's checks taken a cycle ahead
+    wire qpc_load = writing && word == A_QPC_GO;
+    assign qpc_op_next = qpc_load ? wdata[10:8] : qpc_op_r;
+    assign qpc_qp_next = qpc_load ? wdata[7:0] : qpc_qp_r;
     assign qpc_epsn  = qpc_epsn_r;
     assign qpc_port  = qpc_port_r;
 

@@ -15,6 +15,8 @@ module validator #(
     output wire                   qpc_ready,
     input  wire [2:0]             qpc_op,
     input  wire [7:0]             qpc_qp,
+    input  wire [2:0]             qpc_op_next,
+    input  wire [7:0]             qpc_qp_next,
     input  wire [23:0]            qpc_epsn,
     input  wire [1:0]             qpc_port,
 
@@ -246,7 +248,7 @@ module validator #(
         for (u = 0; u < EXEC_CREDITS; u = u + 1) begin
             if (track_used[u] && track_qp[8*u +: 8] == qpc_qp)
                 qpc_qp_held = 1'b1;
-            if (used_after[u] && track_qp[8*u +: 8] == qpc_qp)
+            if (used_after[u] && track_qp[8*u +: 8] == qpc_qp_next)
                 qpc_qp_held_after = 1'b1;
             if (track_used[u] && track_epoch[u] != epoch)
                 old_epoch_held = 1'b1;
@@ -291,13 +293,18 @@ module validator #(
         end
     endgenerate
 
+    wire qpc_locked_next = (v1 && rec1[R_QP +: 8] == qpc_qp_next) || (v2 && rec2[R_QP +: 8] == qpc_qp_next)
+                        || (v3 && rec3[R_QP +: 8] == qpc_qp_next) || (v4 && rec4[R_QP +: 8] == qpc_qp_next)
+                        || (v5 && rec5[R_QP +: 8] == qpc_qp_next);
+
     // The interlock of the header queues and the host command, and the
     // rearm's executor check, are taken at the odd edge before the even cycle
     // that uses them, to keep them off the arbitration path. The records move
     // only at even edges, a queue head's qp is loaded before its valid rises
-    // and held until it is taken, the host command's qp is held from before
-    // qpc_valid rises, and between that edge and the acceptance only credit
-    // returns change the tracker (used_after covers them). The registered
+    // and held until it is taken, the host command's qp and op are taken as
+    // they will stand after the edge (they load with qpc_valid), and between
+    // that edge and the acceptance only credit returns change the tracker
+    // (used_after covers them). The registered
     // values therefore equal the direct ones whenever the source is valid;
     // the core monitor asserts this.
     reg [4:0] locked_early;
@@ -308,8 +315,8 @@ module validator #(
             locked_early   <= 5'd0;
             qpc_held_early <= 1'b0;
         end else if (odd) begin
-            locked_early   <= source_locked[4:0];
-            qpc_held_early <= qpc_op == 3'd1 && qpc_qp_held_after;
+            locked_early   <= {qpc_locked_next, source_locked[3:0]};
+            qpc_held_early <= qpc_op_next == 3'd1 && qpc_qp_held_after;
         end
 
     wire [5:0] request;

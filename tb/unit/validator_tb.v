@@ -155,6 +155,8 @@ module validator_tb;
         .qpc_ready         (qpc_ready),
         .qpc_op            (qpc_op),
         .qpc_qp            (qpc_qp),
+        .qpc_op_next       (qpc_op),
+        .qpc_qp_next       (qpc_qp),
         .qpc_epsn          (qpc_epsn),
         .qpc_port          (qpc_port),
         .mrw_valid         (mrw_valid),
@@ -249,9 +251,17 @@ module validator_tb;
     reg [7:0]        queue_tail [0:3];
     integer p;
 
+    // a parser loads its head's fields before its valid rises, so a pushed
+    // header is shown one edge after its push
+    reg [7:0] tail_seen [0:3];
+    integer s;
+    always @(posedge clk)
+        for (s = 0; s < 4; s = s + 1)
+            tail_seen[s] <= queue_tail[s];
+
     always @(*) begin
         for (p = 0; p < 4; p = p + 1) begin
-            hdr_valid_tb[p] = queue_head[p] != queue_tail[p];
+            hdr_valid_tb[p] = queue_head[p] != tail_seen[p];
             hdr_tb[p*`HDR_W +: `HDR_W] = queue[256*p + queue_head[p]];
         end
         hdr_dut = hdr_tb;
@@ -821,7 +831,9 @@ module validator_tb;
         input [1:0]  port;
         begin
             @(negedge clk);
-            qpc_valid = 1'b1; qpc_op = op; qpc_qp = qp_in; qpc_epsn = epsn; qpc_port = port;
+            qpc_op = op; qpc_qp = qp_in; qpc_epsn = epsn; qpc_port = port;
+            @(negedge clk);
+            qpc_valid = 1'b1;
             @(posedge clk);
             while (!qpc_ready) @(posedge clk);
             @(negedge clk);
