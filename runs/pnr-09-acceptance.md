@@ -28,3 +28,7 @@ setup  0.00  21.06 Source u_core.u_scheduler.pkt_hold[3]_TRELLIS_FF_Q_72.CE
 ## Second change: the packet slot enable
 
 An empty packet slot now takes the next packet in every cycle, and its enable is its own full flag, so the apply decision reaches only the four full flags. A packet is never loaded into a full slot (the port must be clear for a command and free for a turn), and the core monitor now fails on any load into a full slot, so a full slot keeps its packet exactly as before. The change is in the release 1.1 commit, and the release run gives its figures.
+
+## A flaw in the first change
+
+The register bus loads the host command's qp and op in the same edge that raises qpc_valid, not before it as the first change assumed. When that edge is the odd edge before an acceptance cycle, the registered checks were made from the previous command's qp. The core monitor's early-check assertion failed on it in rearm_atomic (`FAIL 30200000: core cycle 1476: acceptance check taken early differs from the direct one`, 95 passed, 1 failed), and validator_tb failed its interlock check. In that cycle a rearm could pass the executor guard or the interlock. The smoke test and rearm_race never issue a rearm in that position, so they passed. The release 1.1 commit carries the flaw. The register bus now gives the command's qp and op as they stand after the edge (qpc_qp_next, qpc_op_next), the validator takes its early checks from them, and rearm_atomic passes. validator_tb now presents a pushed header one edge after its push and a host command's fields before its valid, as the parser and register bus do.
