@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R35 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Where the covering test does not exist yet, the table says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Where the covering test does not exist yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +187,16 @@ The plan was reviewed before design work against the requirements alone, by work
      - moderate
      - A memory write is issued once, like a register write. A write cut off by a core reset is answered with status 1, and the word then holds its old value or the value written. An exact second issue would need the SDRAM side to report across the core reset whether the first write reached the device.
      - directed test host_write_reset and the host port unit test, passing. Both fail with the second issue restored (runs/host-window.md)
+   * - R36
+     - The 12 cycles from acceptance to issue were asserted only in RTL. A pipeline register that synthesis adds, or a netlist that differs from the RTL in one stage, passes the netlist smoke test, which has no core monitor.
+     - moderate
+     - The trace records carry a cycle stamp. A netlist run of trace_cycles captures every header decision and scheduler event, reads the trace back from the SDRAM model and checks each header's distance and the issue count against an RTL run of the same test.
+     - check_trace_cycles in ``make netlist-smoke``: passes on the synthesized netlist, and fails on the netlist of a copy whose validator registers its command once more (47 faults in 66 headers, runs/netlist-cycles.md). The fetch request and the atomic command carry no trace event, so a delay of those alone is not seen.
+   * - R37
+     - The validator's interlock and rearm checks are registered at the odd edge before an acceptance cycle to shorten the arbitration path. The register bus loads a host command's qp and op in the same edge that raises qpc_valid, so a check made from the previous command's qp lets a rearm past the executor guard or the interlock in its first cycle.
+     - serious
+     - The register bus gives the command's qp and op as they stand after the edge, and the validator takes its early checks from them. The core monitor compares every early check with the direct one in each cycle in which the source is valid.
+     - core monitor early checks in every RTL test: rearm_atomic passes, and failed with the checks made from the previous qp (runs/pnr-09-acceptance.md). The release 1.1 commit carries the flaw.
    * - A1
      - Age counted from allocation. A port with 64 QPs of eight 16-packet reads takes 72.5 ms to answer a read, so with a 50 ms timeout an entry is aged as soon as it is first answered. A lost last packet is retried into an aged entry, the duplicate is dropped and the QP stalls. A replay that runs past the timeout does the same.
      - serious
