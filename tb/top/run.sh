@@ -16,7 +16,8 @@ build() {
         # build folder, so that runs started together build it once
         local key cache
         key=$( (cat "$@" rtl/include/*.vh tb/top/*.vh; echo "$top ${VERILATOR_FLAGS:-}") | sha256sum | cut -c1-16)
-        cache="$(dirname "$out")/verilator-$top-$key"
+        mkdir -p "$out"
+        cache="$(cd "$(dirname "$out")" && pwd)/verilator-$top-$key"
         mkdir -p "$cache"
         (
             flock 9

@@ -1,4 +1,4 @@
-# Release 1.1: ring-entry aging, closed again
+# Release 1.1, first record: seeds of commit 1350eec
 
 Release 1.1 adds the ring-entry aging of the specification's chapter on aging (runs/aging.md, runs/model.md) and the receive-bridge fix that followed release 1.0 (runs/load-tests.md). The full-size runs below were made with `make seeds BUILD=...` on a fresh clone of commit 1350eec into an empty build folder, from 10:37, with the same pins, constraints, clocks and device as release 1.0. The RTL of the final commit differs from 1350eec only in the simulation branch of rtl/proto/clock_reset.v, which synthesis does not read, so the netlist is the same.
 
