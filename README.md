@@ -55,25 +55,33 @@ Release 1.0 is commit edca816. `make release` ran once on a fresh clone of it in
 
 ## Release 1.1
 
-Release 1.1 adds ring-entry aging to the ring manager (a stamp table through the SRAM wrapper, per-port 64 us ticks that run only while the port can deliver, a fixed-schedule sweep, aged marks applied at cycle 8, the 15-bit AGING_TIMEOUT register, counters and a trace event) and the receive-bridge fix that followed release 1.0. It is closed again on the same pins, constraints, clocks and device (runs/release-1.1.md). The full-size runs used commit 1350eec, whose netlist is that of the final commit.
+Release 1.1 adds ring-entry aging to the ring manager (a stamp table through the SRAM wrapper, per-port 64 us ticks that run only while the port can deliver, a fixed-schedule sweep, aged marks applied at cycle 8, the 15-bit AGING_TIMEOUT register, counters and a trace event), the receive-bridge fix that followed release 1.0, the shortened acceptance path and packet-slot enable (runs/pnr-09-acceptance.md), and the load runs with aging on and the trace spilling. Release 1.1 is commit 6d6ac25, and `make release` ran once on a fresh clone of it into an empty build folder (runs/release-1.1.md). Its model and load runs failed at first on the machine and the flow (rumur missing, a relative link to the shared Verilator model) and were run again in the same clone, as the record says. It is closed again on the same pins, constraints, clocks and device.
 
 | Target | Figure | Run |
 |---|---|---|
 | aging grows the ring manager by under a tenth | validator synthesized alone: +911 LUT4, 9.6% of its 9,500 estimate; 3 EBRs (known issue 16) | runs/aging.md |
-| 12 cycles from header accept to fetch issue unchanged, hit or miss | asserted by the core monitor in every RTL test, the seven aging tests included | `make directed`, commit 1350eec |
-| every clock met on the committed seed and one other | seeds 2, 3 and 4: core_clk 59.56, 61.72 and 58.84 MHz, sdram_clk 141.80 or more, tx_clk 142.47 or more, host_clk 90.58 or more, rx_clk 145.14 or more; no hold violation reported; bitstreams written | `make seeds`, commit 1350eec |
-| all four seeds reported | **not met**: seed 1 had not finished routing when the release was recorded (known issue 17) | runs/release-1.1.md |
-| crossings bounded in the routed delays | 1,616 nets, worst 2.32 ns against 8 ns | seeds 2, 3 and 4 |
-| utilization | 53,149 logic LUT4, 38,055 FF, 153 of 208 EBR, no multiplier | release 1.1 synthesis |
-| models with aging, each under five minutes | messages 3,915,155 states in 98 s, pipeline 458,924 in 70 s | runs/model.md |
+| every clock met, hold too, all four seeds reported | every clock met on seeds 1 to 4, no hold violation reported; core_clk 62.24, 62.94, 53.94 and 55.93 MHz (50), sdram_clk 141.88 or more, tx_clk 139.86 or more, host_clk 102.47 or more, rx_clk 140.39 or more; bitstreams written | release seeds 1 to 4 |
+| core_clk at 55 MHz or more on every seed | **not met on seed 3** (53.94 MHz, known issue 1) | release seeds 1 to 4 |
+| crossings bounded in the routed delays | 1,478 nets, worst 2.43 ns against 8 ns, on all four seeds | release seeds 1 to 4 |
+| utilization | 53,428 logic LUT4, 38,126 FF, 153 of 208 EBR, no multiplier; no conflicting driver or latch in the synthesis log | release synthesis |
+| 95% of the MTU goodput on all four ports, aging at its operating timeout | seed 1: 112.46 to 112.92 MB/s; seed 2: 112.03 to 113.66 MB/s; 1,262 and 1,295 entries aged, no duplicate dropped on an aged match | release goodput seeds 1 and 2 |
+| entries aging in their thousands under load | 2,374 entries aged at a timeout of 158 ticks, ports at 111.82 to 113.92 MB/s; **the run failed** on one QP that reached the shortened retry limit of 3 (known issue 19) | release goodput-aging |
+| trace spill at its 100 MB/s limit under the release load | 99.99 MB/s, 6.250 million records a second for 40 ms, ports at 112.61 to 113.51 MB/s; 259,291 records and 194,299 counted drops add up to the 453,590 events taken; SDRAM 568.57 MB/s, 56.9% of its peak | release trace load |
+| 160 ms of capture, the 16 MiB region wrapped | **not recorded**: the 172 ms run had not finished when the release was recorded (known issue 17) | release trace wrap |
+| a lost link stalls no other port, its QPs recover | ports 0, 2, 3 at 115.37 to 115.71 MB/s with port 1 down 1.5 ms, all 64 port-1 QPs completed | release link loss |
+| overload drops whole frames and counts them | 7,331 frames sent to the atomic port, 7,174 committed, 157 dropped whole and counted; 1.000 million atomics a second | release atomic load |
+| 90% of RTL lines covered | 91.6% of 3,709 lines | release coverage |
+| smoke test on the synthesized netlist | 908 passed, 0 failed | release netlist smoke test |
+| four-state run | 53,322 checks, no unknown output; 56 start checks, none at the wrong level | release four-state run |
+| models with aging, each under five minutes | messages 3,915,155 states in 107 s, pipeline 458,924 in 82 s | release models, run again |
 
-The load runs, coverage, the netlist smoke test and the four-state run were not repeated for release 1.1, so their figures are those of release 1.0.
+The release 1.1 commit carries a flaw of the shortened acceptance path, found after it (known issue 18, review row R37) and fixed in release 1.2.
 
 ## Status
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Specification, interface, clocking, pins, floorplan, memory, trace, flow, review table | written | rows R1 to R32 and A1 to A10 | doc/ |
+| Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R37, A1 to A10 and E1 to E4 | doc/ |
 | Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 98 s, pipeline 458,924 states in 70 s (release 1.0 models: 7,947,734 and 189,084 states) | `make model`, commit 04f78b7 (runs/model.md) |
 | Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) | `make unit`, commit 1350eec |
 | Top-level smoke test | pass on both faces, Icarus and Verilator | 1,625 passed, 0 failed on each face, 3,610 core events identical across faces and simulators | `make sim`, commit 4eee5c5; Verilator FPGA face on commit c33592d |
@@ -88,7 +96,7 @@ The load runs, coverage, the netlist smoke test and the four-state run were not 
 
 ## Known issues
 
-1. core_clk keeps 11 to 23% of margin on the release seeds (55.60 to 58.45 MHz on release 1.0, 58.84 to 61.72 on release 1.1, against 50), less than the third that the out-of-context practice asks for, and its longest paths are mostly routing (on the committed seed 2 of release 1.0 a path from a port's link state through the scheduler's fetch-ready logic, 15.05 of 17.24 ns routing, runs/release-1.0.md). Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
+1. core_clk keeps 8 to 26% of margin on the release seeds (55.60 to 58.45 MHz on release 1.0, 53.94 to 62.94 on release 1.1, 58.29 and 59.68 on the two seeds of release 1.2 finished so far, against 50), less than the third that the out-of-context practice asks for, and the 55 MHz aimed at is missed on seed 3 of release 1.1 (53.94 MHz). Its longest paths are mostly routing. Two changes were made (runs/pnr-09-acceptance.md): the validator's interlock and rearm checks are taken a cycle ahead, which took the acceptance arbitration off the worst path, and the scheduler's packet slots load while empty, which took their clock enables off it. The worst paths now end at the clock enable of a counter register placed near the register bus, fed from the executor's result selection (release 1.1 seeds 1 and 3) or the scheduler's apply decision (release 1.2 seed 1), and at the validator's generation table read from the scheduler's turn selection (release 1.1 seed 4). Taking each counter increment from a register in its unit is the next change and has not been run. Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
 2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which takes 24 to 60 minutes a seed with four seeds side by side (runs/pnr-06-router1.md). The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
 3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
 4. Verilator 5.046 drops a clock edge for part of the design when a process that waits on that clock suspends again in the time step in which another process has already moved it. Waiters whose trigger sits in the upper 32 bits of a trigger word miss the edge, as do processes sensitive to any change of the signal (runs/verilator-race.md). The former PLL model made the shifted SDRAM clock with two such processes, which stopped the SDRAM clock pin after unrelated testbench changes. The PLL model now places every edge from one process, no model waits on a design clock and then on a delay, and CI compares the Verilator and Icarus event logs. A test that waits on core_clk directly after a host command, whose task ends with a 1 ps delay, is still exposed. Verilator 5.046 also keeps a forced value after `release` on a port tied to a constant, so the ecc test forces its inject ports back to zero before releasing them. With that, the extended ecc test passes in Verilator on the FPGA face (183 passed, 0 failed, built at -O0 as in CI) with a core event log identical to Icarus (runs/test-strength.md).
@@ -97,11 +105,15 @@ The load runs, coverage, the netlist smoke test and the four-state run were not 
 7. At the fault rates first fixed for a 20 ms window (9,216 request and 1,216 response faults per 65,536 frames) the goodput test fell below the bound on two ports of each seed (108.08 to 111.56 MB/s), because each lost response costs about two packets of wire time and each late duplicate read request rewinds its QP. The release rates are half these over a 40 ms window, which draws the same counts (doc/verification.rst, runs/load-tests.md).
 8. Test weaknesses: the case rearm_atomic_race passes with the rearm guard removed, because the offset of a host line counts to the FIFO model and its rearm reaches the validator after the atomic has issued. rearm_atomic_issue holds the rearm at the validator instead and fails on a guard counting from issue (runs/test-strength.md). For the same reason the rearm of rearm_racing_header reaches the validator 78 cycles after the header of the QP in error, so that case does not race the header at all. Held to the header's cycle 5, the rearm still passes on a validator without the interlock on host commands, because the rearm writes the QP state in its own cycle 10, after the header, and a header of a QP in error writes nothing, so no test shows finding R9 failing. Every reset of short_resets finds its access on the first try, but the access at the release of a software core reset cannot be made, because the host port executes commands in order, so that access is tested with the reset forced at its synchronizer, and the host reset alone is still forced there, since it has no other source than the button. trace_reset cuts one stripe in four SDRAM resets. aging_window reaches the cycle in which an aging answer and a reallocation of its slot meet only with the scheduler's turns held by a testbench force, and a long replay after a DUPLICATE command is checked only at the ports of ring_aging.
 9. An MR write completes only after every read beat checked under the old MR epoch has returned. The epoch is shared by all MRs, so an MR write also waits for reads of other MRs, up to 14.5 us in mr_window.
-10. LUT figures above the customer's estimates, which are neither padded nor cut, in the release 1.0 synthesis (release 1.1 in parentheses): validator 13,362 (14,340) against 9,500, scheduler and fetch engine 5,678 (6,599) against 4,500, atomic executor 3,524 (2,985) against 1,800. The parser header queues take 8 EBRs against 4, because a SECDED row is 72 bits wide, and the scheduler 10 against 4. Units are counted by cell name, and a few hundred LUT4 move between units from one synthesis to the next.
+10. LUT figures above the customer's estimates, which are neither padded nor cut, in the release 1.0 synthesis (release 1.1, then release 1.2, in parentheses): validator 13,362 (13,760, 12,864) against 9,500, scheduler and fetch engine 5,678 (7,028, 7,051) against 4,500, atomic executor 3,524 (3,335, 3,392) against 1,800. The parser header queues take 8 EBRs against 4, because a SECDED row is 72 bits wide, and the scheduler 10 against 4. Units are counted by cell name, and a few hundred LUT4 move between units from one synthesis to the next.
 11. Uncorrectable errors in the scheduler's tables and the executor's command queue are contained for one damaged word (specification chapter, memory errors), but two damaged words are not: both words of one context row leave the list and parked count as decoded, and words 0 and 2 of one executor command still stop the executor until a core reset. A NAK owed after a damaged word 1 of a context row carries the cursor PSN as decoded, a damaged connection row puts its QP in error with no NAK, and a poisoned result for a QP whose cursor is not known (after an overrun) carries a PSN that is not the cursor's. The forced inject ports of the connection table and the command queue do not take effect in Verilator 5.046, so those unit checks run in Icarus only, and the directed tests of these containments are not yet written.
 12. The interface budgets close only with their assumed figures (marked in doc/pins.rst): 25 ps per delay tap with a spread of 15%, the PHY in its RGMII-ID mode, and datasheet-typical PHY, FIFO and SDRAM figures.
 13. A memory write through the host window that a core reset cuts off is answered with status 1 and not issued again, so the word holds either its old value or the value written and the host must read it back to know which. An exact second issue would need the SDRAM side to report across the core reset whether the write reached the device (runs/host-window.md). Host window writes into the trace region are refused with status 1 at all times, also while the trace unit is idle, so the host cannot clear the region. A host window write to a word that an atomic holds waits in the memory bridge until the atomic's write is acknowledged, and the registered compare adds one core cycle to every host window access.
 14. The Murphi models leave out two QPs sharing the arbiter, MR writes, the scheduler's QP-error port and ECC errors, the pipeline model uses one-packet reads and a 2-bit PSN, and for aging they have no time: no stamps, ticks, outage gating, timeout width or wrap. The sweep's clear of marks at timeout zero is modelled but not checked (runs/model.md).
 15. The synthesis check catches a unit that synthesis empties only below a quarter of its estimated LUT4, so a partial loss of logic goes unseen (runs/pnr-05-ring-ahead.md).
-16. The aging change grows the validator by 911 LUT4, 9.6% of its 9,500 estimate, and takes 3 EBRs where the plan expected one or two. An aging answer that arrives in the same cycle as a duplicate's lookup read is not recorded, so that entry never ages (the safe direction), and how often this happens was not measured. A stored single error in a stamp word is counted at every sweep visit until the word is rewritten.
-17. Release 1.1 reports three of its four seeds. Seed 1 of commit 1350eec was still routing when the release was recorded (70,614 overused wires after 387,000 iterations), and the aging netlist needs more router1 iterations than that of release 1.0. The committed seed 2 and seeds 3 and 4 meet every clock. The load runs, coverage, the netlist smoke test and the four-state run were not repeated on the release 1.1 RTL.
+16. The aging change grows the validator by 911 LUT4, 9.6% of its 9,500 estimate, and takes 3 EBRs where the plan expected one or two. An aging answer that arrives in the same cycle as a duplicate's lookup read or another QP's command is not recorded, so that entry never ages (the safe direction). Counter 96 counts them: 1 to 3 in each 40 ms load run of release 1.1, against 1,262 to 2,374 entries aged. A stored single error in a stamp word is counted at every sweep visit until the word is rewritten. A duplicate dropped on an aged match has no counter of its own (counter 56 also counts duplicates that match nothing), so the load tests count them at the validator's pick.
+17. The release 1.1 trace wrap run (172 ms of simulated time, to wrap the 16 MiB trace region once) had not finished when release 1.1 was recorded, so the 160 ms capture at the top level is not shown. The Verilator model of the testbench took 79 minutes to build on the loaded machine, and the load runs ran at about 20 us of simulated time a second.
+18. The release 1.1 commit takes the host command's interlock and rearm checks from the command's previous qp in the first cycle after the register bus loads a new one, so in that cycle a rearm can pass the executor guard or the interlock (review row R37, runs/pnr-09-acceptance.md). No release 1.1 run issued a rearm in that position. Release 1.2 takes the checks from the values that load with qpc_valid.
+19. The goodput-aging run of release 1.1 failed: one QP reached the requester's retry limit of 3, which that run uses to age entries sooner, while 2,374 entries aged and no duplicate met an aged entry. With the release fault rates four faults in a row on one QP are likely enough to fail such a run by chance; the operating timeout assumes a limit of 7, at which the other load runs lost no QP.
+20. The host program and the bring-up guide have run only against the simulation. The device node transport, MDIO with a real PHY and a real FIFO bridge are untested. The trace configuration registers keep and read back all 32 bits, against the register map's rule that unused bits read 0, so the register check skips their masks. A script cannot act on a value that it reads, so it uses fixed waits tuned to the simulation.
+21. The release load alone makes about 0.56 million trace events a second (8.96 MB/s of spill), so the trace runs add wrong-port filler requests that the validator drops, which delay a real request by at most one frame. compare_trace refuses a capture with gap markers, so the trace is compared with the core event log only on captures without loss. The fetch request and the atomic command carry no trace event, so the netlist cycle check does not see a delay of those alone.

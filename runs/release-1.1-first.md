@@ -10,7 +10,7 @@ Release 1.1 adds the ring-entry aging of the specification's chapter on aging (r
 | host_clk | 60 | 98.31 | 98.11 | 90.58 |
 | rx_clk 0 to 3 | 125 | 145.14 to 192.53 | 161.06 to 201.86 | 168.92 to 190.84 |
 
-Seeds 2, 3 and 4 meet every clock with no hold violation reported, the crossing check passes on each (1,616 gray-pointer and synchronizer nets, the worst routed in 2.09 to 2.32 ns against 8 ns), and ecppack wrote each bitstream. Utilization: 56,403 of 83,640 TRELLIS_COMB, 38,039 FF, 153 of 208 DP16KD, no MULT18X18D or ALU54B, 188 TRELLIS_IO, 2 EHXPLLL. Seed 1 was still routing when the results were recorded (see below), so release 1.1 reports three of its four seeds. The placement of seed 2 is in runs/pictures/release-1.1-seed2-placement.png.
+Seeds 2, 3 and 4 meet every clock with no hold violation reported, the crossing check passes on each (1,616 gray-pointer and synchronizer nets, the worst routed in 2.09 to 2.32 ns against 8 ns), and ecppack wrote each bitstream. Utilization: 56,403 of 83,640 TRELLIS_COMB, 38,039 FF, 153 of 208 DP16KD, no MULT18X18D or ALU54B, 188 TRELLIS_IO, 2 EHXPLLL. Seed 1 was still routing when the results were recorded (see below), so release 1.1 reports three of its four seeds. The placement of seed 2 is in runs/pictures/release-1.1-first-seed2-placement.png.
 
 Synthesis gives 53,149 logic LUT4 (45,135 LUT4, 3,711 CCU2C, 296 DPR16X4), 38,055 FF and 153 of 208 EBR, no multiplier: 917 LUT4, 546 FF and 3 EBR more than release 1.0. Synthesized alone, the validator grows by 911 LUT4 (9.6% of its 9,500 estimate, runs/aging.md). Per unit:
 
