@@ -85,7 +85,7 @@ class Table(unittest.TestCase):
             register.encode({"speed": 1})
 
     def test_every_counter_has_a_name(self):
-        self.assertEqual(len(TABLE.counters()), 84)
+        self.assertEqual(len(TABLE.counters()), 85)
         self.assertEqual(len(TABLE.ecc_counts()), 8)
 
 

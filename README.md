@@ -88,7 +88,7 @@ The release 1.1 commit carries a flaw of the shortened acceptance path, found af
 | Directed tests and model cases | 31 of 31 pass | every test and case of `make directed`, including the per-domain reset test short_resets, the line-rate atomic test, ecc with every SECDED memory, gates, write_reset, trace_reset and the seven aging tests | `make directed`, commit 1350eec |
 | Host program (host/arouca.py), against the simulation | pass, run against the simulation only | bring-up script of 53 lines in host_script: 465 replies and 39 expectations checked, 504 passed, 0 failed, in Icarus and Verilator on the FPGA face; 25 unit tests pass | `make host-script`, `make host-unit`, commit 75f376e (runs/host-script.md) |
 | Host program on a board | not run | no board was available, so the device node, MDIO with a real PHY and a real FIFO bridge are untested | |
-| Register table (host/registers.tsv) against the RTL decode and doc/ | pass | 139 rows agree; the table with MR_LENGTH moved fails as it must | `make lint` |
+| Register table (host/registers.tsv) against the RTL decode and doc/ | pass | 140 rows agree; the table with MR_LENGTH moved fails as it must | `make lint` |
 | Release load, link loss, coverage, four-state, netlist smoke test | pass, but for the long atomic load of release 1.0 | see the release 1.0 table | runs/release-1.0.md |
 | Full-size place and route | every clock met on seeds 1 to 4 of release 1.0, and on seeds 2, 3 and 4 of release 1.1 | see the release tables | runs/release-1.0.md, runs/release-1.1.md |
 | Planted faults | pass | 16 rows, 15 caught and one shown equivalent | `make mutants`, commit 1350eec |
