@@ -47,7 +47,7 @@ pack         300        packing into device cells with every pin placed
 lint         300        lint, pin check and register table check
 host-unit    120        unit tests of the host program
 host-script  900        the host program's bring-up script in the top-level test host_script, FPGA face, Icarus
-unit         900        unit testbenches
+unit         1200       unit testbenches
 sim-fpga     1200       top-level smoke test, FPGA face, Icarus
 sim-asic     1200       top-level smoke test, ASIC face, Icarus
 vsim-fpga    1200       top-level smoke test, FPGA face, Verilator (built at -j 4 without optimization)

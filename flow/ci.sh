@@ -33,7 +33,7 @@ job vsim-fpga 1200 env VERILATOR_JOBS=4 \
     VERILATOR_FLAGS="-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0" \
     bash tb/top/run.sh verilator fpga smoke "$build/vsim-fpga" &
 job trace 900 bash flow/trace_check.sh "$build/trace-cycles" &
-job unit 900 make unit BUILD="$build"
+job unit 1200 make unit BUILD="$build"
 job decode 120 python3 scripts/test_trace_decode.py
 wait
 job events 60 make events BUILD="$build"

@@ -73,7 +73,7 @@ def draw(count, seed, files):
     rows = read_table()
     generator = random.Random(seed)
     taken = {(row["file"], row["line"]) for row in rows}
-    next_id = len(rows) + 1
+    next_id = max((int(row["id"]) for row in rows), default=0) + 1
     attempts = 0
     added = 0
     while added < count and attempts < 10000:
