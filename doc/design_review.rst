@@ -81,7 +81,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - At 5.1 million headers per second with three event kinds, trace needs 245 MB/s against a 100 MB/s spill.
      - minor
      - Drop, count and mark the gap, never hold the core.
-     - directed test trace and the trace unit bench, which checks the spill cap: pass (``make directed``, commit 84489ae)
+     - directed test trace and the trace unit bench, which checks the spill cap: pass (``make directed``, commit 84489ae); release trace load run with every event kind captured under the release load: spill at 99.99 MB/s for 40 ms, records and gap counts adding up to the events taken, goodput above the bound on every port (runs/release-1.1.md)
    * - R15
      - Out of context the validator's clock is not promoted to a global while it reaches EBRs in all four rows, so its timing misleads.
      - minor

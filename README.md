@@ -10,7 +10,7 @@ The test command is
 
     .ci/run
 
-which checks the tools, then runs `make ci`: lint, the unit testbenches, the short top-level test on both wrapper faces in Icarus and on the FPGA face in Verilator, with the comparison of the core event logs across faces and simulators, the planted-fault runs, and synthesis with packing for the device beside the simulations. It ends with a line `ci: N passed, N failed`.
+which checks the tools, then runs `make ci`: lint with the pin, register-table and trace-code checks, the unit testbenches, the host program's unit tests and its bring-up script against the simulation, the trace decoder's tests, the short top-level test on both wrapper faces in Icarus and on the FPGA face in Verilator, with the comparison of the core event logs across faces and simulators, the trace of a short test checked against its core event log, the planted-fault runs, and synthesis with packing for the device beside the simulations. It ends with a line `ci: N passed, N failed`.
 
 Runs outside CI:
 
@@ -77,22 +77,40 @@ Release 1.1 adds ring-entry aging to the ring manager (a stamp table through the
 
 The release 1.1 commit carries a flaw of the shortened acceptance path, found after it (known issue 18, review row R37) and fixed in release 1.2.
 
+## Release 1.2
+
+Release 1.2 clears the open defects and test weaknesses of release 1.1 and adds the host program, the trace decoder and the bring-up chapter: the QP-error drop at a rearm, containment of one uncorrectable word in the scheduler's rows, list links and executor commands, the host window rules against atomics, the trace region and core resets, tests that fail on the faults they name, the 12-cycle check on the netlist through the trace, and the fix of the release 1.1 host-command flaw. Release 1.2 is commit 89b7506, and `make release` was started once on a fresh clone of it beside the release 1.1 load runs (runs/release-1.2.md). Its load and coverage runs were stopped before their Verilator models had finished building.
+
+| Target | Figure | Run |
+|---|---|---|
+| every clock met, hold too, all four seeds reported | **not met**: seed 3 had not finished routing; seeds 1, 2 and 4 meet every clock with no hold violation reported; core_clk 59.68, 58.29 and 55.30 MHz, sdram_clk 153.35 or more, tx_clk 143.91 or more, host_clk 93.07 or more, rx_clk 149.50 or more; bitstreams written. | release seeds 1 to 4 |
+| crossings bounded in the routed delays | 1,815 nets, worst 2.04 ns against 8 ns | release seeds 1, 2, 4 |
+| utilization | 53,882 logic LUT4, 38,191 FF, 153 of 208 EBR, no multiplier; no conflicting driver or latch | release synthesis |
+| each defect and weak test has a test seen failing without its fix | every item, review rows E1 to E4, R33 to R37, R4, R22 and R24; 39 of 39 directed tests and cases pass | runs/defects.md, runs/host-window.md, runs/test-strength.md, `make directed` on commit cb7a7ac |
+| ecc test in Verilator | 183 passed, 0 failed, event log identical to Icarus | runs/test-strength.md |
+| 12 core cycles checked on the netlist | check_trace_cycles on the netlist of commit e0d6a55 passed, and failed on a netlist with one register added; **not run in the release run**, which stopped at the netlist smoke test | runs/netlist-cycles.md |
+| smoke test on the synthesized netlist | **failed**: 898 passed, 1 failed, one QP's request never answered (known issue 22) | release netlist smoke test |
+| four-state run | 53,321 checks, no unknown output; 56 start checks, none at the wrong level | release four-state run |
+| models | messages 3,915,155 states in 101 s, pipeline 458,924 in 111 s | release models |
+| release load, link loss, atomic load, trace runs, coverage | **not made** (known issue 23) | |
+| host program and trace decoder against the simulation | host_script 505 passed; trace decoder and trace-against-event-log check in CI | CI |
+
 ## Status
 
 | Item | State | Figure | Source |
 |---|---|---|---|
 | Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R37, A1 to A10 and E1 to E4 | doc/ |
-| Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 98 s, pipeline 458,924 states in 70 s (release 1.0 models: 7,947,734 and 189,084 states) | `make model`, commit 04f78b7 (runs/model.md) |
-| Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) | `make unit`, commit 1350eec |
-| Top-level smoke test | pass on both faces, Icarus and Verilator | 1,625 passed, 0 failed on each face, 3,610 core events identical across faces and simulators | `make sim`, commit 4eee5c5; Verilator FPGA face on commit c33592d |
-| Directed tests and model cases | 31 of 31 pass | every test and case of `make directed`, including the per-domain reset test short_resets, the line-rate atomic test, ecc with every SECDED memory, gates, write_reset, trace_reset and the seven aging tests | `make directed`, commit 1350eec |
+| Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 101 s, pipeline 458,924 states in 111 s | release 1.2 run, commit 89b7506 (runs/model.md) |
+| Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) | `make unit`, commit 224dda0 |
+| Top-level smoke test | pass on both faces, Icarus and Verilator | 1,600 passed, 0 failed on each face, 3,588 core events identical across faces; the Verilator FPGA face and its event comparison run in CI | `make sim`, commit cb7a7ac; CI |
+| Directed tests and model cases | 39 of 39 pass | every test and case of `make directed`, among them short_resets, ecc, qp_error_rearm, aging_window, the three host window tests, host_script, trace_cycles, atomic_load and case rearm_atomic_issue | directed runs on commit cb7a7ac (runs/release-1.2.md) |
 | Host program (host/arouca.py), against the simulation | pass, run against the simulation only | bring-up script of 53 lines in host_script: 465 replies and 39 expectations checked, 504 passed, 0 failed, in Icarus and Verilator on the FPGA face; 25 unit tests pass | `make host-script`, `make host-unit`, commit 75f376e (runs/host-script.md) |
 | Host program on a board | not run | no board was available, so the device node, MDIO with a real PHY and a real FIFO bridge are untested | |
 | Register table (host/registers.tsv) against the RTL decode and doc/ | pass | 140 rows agree; the table with MR_LENGTH moved fails as it must | `make lint` |
-| Release load, link loss, coverage, four-state, netlist smoke test | pass, but for the long atomic load of release 1.0 | see the release 1.0 table | runs/release-1.0.md |
-| Full-size place and route | every clock met on seeds 1 to 4 of release 1.0, and on seeds 2, 3 and 4 of release 1.1 | see the release tables | runs/release-1.0.md, runs/release-1.1.md |
-| Planted faults | pass | 16 rows, 15 caught and one shown equivalent | `make mutants`, commit 1350eec |
-| CI (`.ci/run` on a fresh clone) | passes | 10 passed, 0 failed in 12 min 18 s with four place-and-route runs sharing the machine | runs/ci.md, commit 4b53223 |
+| Release load, link loss, coverage, four-state, netlist smoke test | release 1.1: pass, but for goodput-aging and the unfinished trace wrap run; release 1.2: four-state passes, the netlist smoke test fails, the rest not made | see the release tables | runs/release-1.1.md, runs/release-1.2.md |
+| Full-size place and route | every clock met on seeds 1 to 4 of releases 1.0 and 1.1, and on the finished seeds of release 1.2 | see the release tables | runs/release-1.0.md, runs/release-1.1.md, runs/release-1.2.md |
+| Planted faults | pass | 16 rows, 14 caught and two shown equivalent; row 10 left the table because its line is gone, row 17 was drawn in its place | CI, commit 69e4a94 |
+| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 16 min 54 s with one place-and-route run sharing the machine | runs/ci.md, commit 69e4a94 |
 
 ## Known issues
 
@@ -117,3 +135,5 @@ The release 1.1 commit carries a flaw of the shortened acceptance path, found af
 19. The goodput-aging run of release 1.1 failed: one QP reached the requester's retry limit of 3, which that run uses to age entries sooner, while 2,374 entries aged and no duplicate met an aged entry. With the release fault rates four faults in a row on one QP are likely enough to fail such a run by chance; the operating timeout assumes a limit of 7, at which the other load runs lost no QP.
 20. The host program and the bring-up guide have run only against the simulation. The device node transport, MDIO with a real PHY and a real FIFO bridge are untested. The trace configuration registers keep and read back all 32 bits, against the register map's rule that unused bits read 0, so the register check skips their masks. A script cannot act on a value that it reads, so it uses fixed waits tuned to the simulation.
 21. The release load alone makes about 0.56 million trace events a second (8.96 MB/s of spill), so the trace runs add wrong-port filler requests that the validator drops, which delay a real request by at most one frame. compare_trace refuses a capture with gap markers, so the trace is compared with the core event log only on captures without loss. The fetch request and the atomic command carry no trace event, so the netlist cycle check does not see a delay of those alone.
+22. The netlist smoke test of release 1.2 failed: one request of QP 7 was never answered (898 passed, 1 failed), and the netlist run saw one more PSN sequence NAK than the RTL runs. The cause was not found, so a difference between the netlist and the RTL in the release 1.2 logic is not ruled out. The netlist cycle check did not run in that release run, because the flow stops at the smoke test (runs/release-1.2.md).
+23. The load runs and the coverage run of release 1.2 were not made. The Verilator model of the testbench at the default optimization took 79 minutes to build for release 1.1 and had not finished after 100 minutes of CPU for release 1.2, while both releases shared the machine. A lower optimization for the largest generated file was not tried.
