@@ -83,8 +83,8 @@ Release 1.2 clears the open defects and test weaknesses of release 1.1 and adds 
 
 | Target | Figure | Run |
 |---|---|---|
-| every clock met, hold too, all four seeds reported | **not met**: seed 3 had not finished routing; seeds 1, 2 and 4 meet every clock with no hold violation reported; core_clk 59.68, 58.29 and 55.30 MHz, sdram_clk 153.35 or more, tx_clk 143.91 or more, host_clk 93.07 or more, rx_clk 149.50 or more; bitstreams written. | release seeds 1 to 4 |
-| crossings bounded in the routed delays | 1,815 nets, worst 2.04 ns against 8 ns | release seeds 1, 2, 4 |
+| every clock met, hold too, all four seeds reported | every clock met on seeds 1 to 4, no hold violation reported; core_clk 59.68, 58.29, 53.82 and 55.30 MHz (seed 3 below the 55 MHz aimed at, known issue 1), sdram_clk 141.28 or more, tx_clk 143.91 or more, host_clk 93.07 or more, rx_clk 149.50 or more; bitstreams written | release seeds 1 to 4 |
+| crossings bounded in the routed delays | 1,815 nets, worst 2.04 ns against 8 ns | release seeds 1 to 4 |
 | utilization | 53,882 logic LUT4, 38,191 FF, 153 of 208 EBR, no multiplier; no conflicting driver or latch | release synthesis |
 | each defect and weak test has a test seen failing without its fix | every item, review rows E1 to E4, R33 to R37, R4, R22 and R24; 39 of 39 directed tests and cases pass | runs/defects.md, runs/host-window.md, runs/test-strength.md, `make directed` on commit cb7a7ac |
 | ecc test in Verilator | 183 passed, 0 failed, event log identical to Icarus | runs/test-strength.md |
@@ -108,13 +108,13 @@ Release 1.2 clears the open defects and test weaknesses of release 1.1 and adds 
 | Host program on a board | not run | no board was available, so the device node, MDIO with a real PHY and a real FIFO bridge are untested | |
 | Register table (host/registers.tsv) against the RTL decode and doc/ | pass | 140 rows agree; the table with MR_LENGTH moved fails as it must | `make lint` |
 | Release load, link loss, coverage, four-state, netlist smoke test | release 1.1: pass, but for goodput-aging and the unfinished trace wrap run; release 1.2: four-state passes, the netlist smoke test fails, the rest not made | see the release tables | runs/release-1.1.md, runs/release-1.2.md |
-| Full-size place and route | every clock met on seeds 1 to 4 of releases 1.0 and 1.1, and on the finished seeds of release 1.2 | see the release tables | runs/release-1.0.md, runs/release-1.1.md, runs/release-1.2.md |
+| Full-size place and route | every clock met on seeds 1 to 4 of releases 1.0, 1.1 and 1.2 | see the release tables | runs/release-1.0.md, runs/release-1.1.md, runs/release-1.2.md |
 | Planted faults | pass | 16 rows, 14 caught and two shown equivalent; row 10 left the table because its line is gone, row 17 was drawn in its place | CI, commit 69e4a94 |
 | CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 16 min 54 s with one place-and-route run sharing the machine | runs/ci.md, commit 69e4a94 |
 
 ## Known issues
 
-1. core_clk keeps 8 to 26% of margin on the release seeds (55.60 to 58.45 MHz on release 1.0, 53.94 to 62.94 on release 1.1, 58.29 and 59.68 on the two seeds of release 1.2 finished so far, against 50), less than the third that the out-of-context practice asks for, and the 55 MHz aimed at is missed on seed 3 of release 1.1 (53.94 MHz). Its longest paths are mostly routing. Two changes were made (runs/pnr-09-acceptance.md): the validator's interlock and rearm checks are taken a cycle ahead, which took the acceptance arbitration off the worst path, and the scheduler's packet slots load while empty, which took their clock enables off it. The worst paths now end at the clock enable of a counter register placed near the register bus, fed from the executor's result selection (release 1.1 seeds 1 and 3) or the scheduler's apply decision (release 1.2 seed 1), and at the validator's generation table read from the scheduler's turn selection (release 1.1 seed 4). Taking each counter increment from a register in its unit is the next change and has not been run. Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
+1. core_clk keeps 8 to 26% of margin on the release seeds (55.60 to 58.45 MHz on release 1.0, 53.94 to 62.94 on release 1.1, 53.82 to 59.68 on release 1.2, against 50), less than the third that the out-of-context practice asks for, and the 55 MHz aimed at is missed on seed 3 of release 1.1 (53.94 MHz) and of release 1.2 (53.82 MHz). Its longest paths are mostly routing. Two changes were made (runs/pnr-09-acceptance.md): the validator's interlock and rearm checks are taken a cycle ahead, which took the acceptance arbitration off the worst path, and the scheduler's packet slots load while empty, which took their clock enables off it. The worst paths now end at the clock enable of a counter register placed near the register bus, fed from the executor's result selection (release 1.1 seeds 1 and 3) or the scheduler's apply decision (release 1.2 seed 1), and at the validator's generation table read from the scheduler's turn selection (release 1.1 seed 4). Taking each counter increment from a register in its unit is the next change and has not been run. Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
 2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which takes 24 to 60 minutes a seed with four seeds side by side (runs/pnr-06-router1.md). The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
 3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
 4. Verilator 5.046 drops a clock edge for part of the design when a process that waits on that clock suspends again in the time step in which another process has already moved it. Waiters whose trigger sits in the upper 32 bits of a trigger word miss the edge, as do processes sensitive to any change of the signal (runs/verilator-race.md). The former PLL model made the shifted SDRAM clock with two such processes, which stopped the SDRAM clock pin after unrelated testbench changes. The PLL model now places every edge from one process, no model waits on a design clock and then on a delay, and CI compares the Verilator and Icarus event logs. A test that waits on core_clk directly after a host command, whose task ends with a 1 ps delay, is still exposed. Verilator 5.046 also keeps a forced value after `release` on a port tied to a constant, so the ecc test forces its inject ports back to zero before releasing them. With that, the extended ecc test passes in Verilator on the FPGA face (183 passed, 0 failed, built at -O0 as in CI) with a core event log identical to Icarus (runs/test-strength.md).

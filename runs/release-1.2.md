@@ -22,13 +22,13 @@ Synthesis gives 53,882 logic LUT4 (45,836 LUT4, 3,727 CCU2C, 296 DPR16X4), 38,19
 
 | Clock | Target | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| core_clk | 50 | 59.68 | 58.29 | not finished | 55.30 |
-| sdram_clk | 125 | 162.60 | 159.90 | | 153.35 |
-| tx_clk | 125 | 143.91 | 152.35 | | 148.04 |
-| host_clk | 60 | 108.40 | 96.87 | | 93.07 |
-| rx_clk 0 to 3 | 125 | 149.50 to 182.65 | 167.59 to 179.40 | | 162.52 to 202.18 |
+| core_clk | 50 | 59.68 | 58.29 | 53.82 | 55.30 |
+| sdram_clk | 125 | 162.60 | 159.90 | 141.28 | 153.35 |
+| tx_clk | 125 | 143.91 | 152.35 | 153.16 | 148.04 |
+| host_clk | 60 | 108.40 | 96.87 | 106.13 | 93.07 |
+| rx_clk 0 to 3 | 125 | 149.50 to 182.65 | 167.59 to 179.40 | 165.89 to 170.24 | 162.52 to 202.18 |
 
-Seeds 1, 2 and 4 meet every clock with no hold violation reported, the crossing check passes on each (1,815 gray-pointer and synchronizer nets, the worst routed in 2.00 to 2.04 ns against 8 ns), and ecppack wrote each bitstream. Seed 3 was still routing when this record was written (24,297 overused wires after 570,000 iterations). The placement of seed 2 is in runs/pictures/release-1.2-seed2-placement.png.
+Every seed meets every clock with no hold violation reported, the crossing check passes on each (1,815 gray-pointer and synchronizer nets, the worst routed in 2.00 to 2.04 ns against 8 ns), and ecppack wrote each bitstream. Seed 3 finished routing at 20:03, after the rest of the record was written, and stays below 55 MHz (53.82 MHz, a path from the scheduler's active-list read port to a builder's pkt_valid flop, 16.19 of 18.58 ns routing). The placement of seed 2 is in runs/pictures/release-1.2-seed2-placement.png.
 
 The longest core_clk paths again end at registers far from the decision that enables them: on seed 2 a counter of the executor, enabled from its result selection and placed near the register bus (17.16 ns, 14.64 of it routing), on seeds 1 and 4 a counter and the event queue of the scheduler, enabled from its apply decision (act_ack):
 
@@ -44,7 +44,7 @@ The models passed (messages 3,915,155 states in 101 s, pipeline 458,924 in 111 s
 
 The netlist smoke test failed: 898 passed, 1 failed, `FAIL 1285301706: every request completed`, with one request of QP 7 open from PSN 010011 and no packet of it received when the test ended. The netlist run saw two PSN sequence NAKs where the RTL runs of the same commit see one (`NAKs 2 sequence 2 fatal` against `NAKs 1 sequence 2 fatal`), and the PHY models report frames cut by the transmit and core resets of the test as in every run. Its cause has not been found: it may be a recovery that the netlist's different timing leaves unfinished when the smoke test ends, or a difference between the netlist and the RTL in the new logic. Because the flow stops at the smoke test, the 12-cycle check on the netlist (trace_cycles) did not run in this release run; it passed on the netlist of commit e0d6a55 (runs/netlist-cycles.md).
 
-The Verilator models of the testbench for the load runs and for coverage were still compiling after 100 minutes of CPU each (the root evaluation file at the default optimization, on a machine running both releases), and were stopped at 19:37 so that the session could end. The goodput, goodput-aging, link-loss, atomic-load and trace runs and the coverage run of release 1.2 were therefore not made. Seed 3 was still routing when this record was written.
+The Verilator models of the testbench for the load runs and for coverage were still compiling after 100 minutes of CPU each (the root evaluation file at the default optimization, on a machine running both releases), and were stopped at 19:37 so that the session could end. The goodput, goodput-aging, link-loss, atomic-load and trace runs and the coverage run of release 1.2 were therefore not made.
 
 ## Before and after
 
@@ -53,7 +53,7 @@ The Verilator models of the testbench for the load runs and for coverage were st
 | logic LUT4 | 53,428 | 53,882 |
 | FF | 38,126 | 38,191 |
 | EBR | 153 | 153 |
-| core_clk, seeds 1, 2, 3, 4 (MHz) | 62.24, 62.94, 53.94, 55.93 | 59.68, 58.29, not finished, 55.30 |
+| core_clk, seeds 1, 2, 3, 4 (MHz) | 62.24, 62.94, 53.94, 55.93 | 59.68, 58.29, 53.82, 55.30 |
 | crossing nets, worst routed delay | 1,478, 2.43 ns | 1,815, 2.04 ns |
 | directed tests and cases | not run on the commit | 39 of 39 pass |
 | netlist smoke test | 908 passed | 898 passed, 1 failed |
@@ -64,5 +64,5 @@ The Verilator models of the testbench for the load runs and for coverage were st
 
 - The netlist smoke test failed on one QP, cause not found (above), so the netlist cycle check did not run in the release run.
 - The load runs and the coverage run were not made: their Verilator models did not finish building before the session ended.
-- Seed 3 had not finished routing when this was written.
+- Seed 3 misses the 55 MHz aimed at (53.82 MHz).
 - No seed keeps the third of margin that the out-of-context practice asks for on core_clk, and taking each counter increment and event from a register in its unit, which the critical paths point to, has not been run.
