@@ -7,7 +7,7 @@ top=${TB_TOP:-tb_top}
 mkdir -p "$out"
 
 files="$(sed -e 's/#.*//' flow/files_$face.f flow/files_tb.f | xargs)"
-flags="--binary --timing -j ${VERILATOR_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Irtl/include -Itb -Itb/top"
+flags="--binary --timing -j ${VERILATOR_JOBS:-4} -MAKEFLAGS -f$PWD/flow/large_objects.mk -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Irtl/include -Itb -Itb/top"
 [ "$mode" = coverage ] && flags="$flags --coverage-line"
 
 verilator $flags --top-module "$top" -Mdir "$out/obj" -o sim $files > "$out/build.log" 2>&1 \

@@ -258,11 +258,13 @@ module atomic_exec #(
     // the credit goes back once the result has been taken, so that the
     // validator's count of atomics held per qp covers the whole execution
     reg credit_pulse;
+    reg [3:0] count_step;
     assign atm_credit_return = credit_pulse && clk_en;
 
     // nothing queued, in flight or owed, and no start spacing running
     assign idle = queue_count == {QUEUE_W{1'b0}} && !queue_ask_1 && !queue_ask_2 && !head_valid &&
-                  op_valid == 4'd0 && !req_full && !res_full && !credit_pulse && start_wait == 7'd0;
+                  op_valid == 4'd0 && !req_full && !res_full && !credit_pulse && start_wait == 7'd0 &&
+                  count_step == 4'd0;
 
     // counters 72 to 75
     reg  [31:0] count_mem [0:3];
@@ -298,6 +300,7 @@ module atomic_exec #(
                 op_after[i]       <= 4'd0;
                 count_mem[i]      <= 32'd0;
             end
+            count_step   <= 4'd0;
             req_full     <= 1'b0;
             req_write    <= 1'b0;
             req_addr     <= 24'd0;
@@ -330,6 +333,13 @@ module atomic_exec #(
             end
 
             credit_pulse <= res_take;
+
+            // counters, a cycle after their events
+            count_step <= {rsp_match && mrsp_error, insert && head_after != 4'd0 && !head_poison,
+                           req_load && op_retry[req_pick], res_take && !res_poison_r};
+            for (i = 0; i < 4; i = i + 1)
+                if (count_step[i])
+                    count_mem[i] <= count_mem[i] + 32'd1;
             if (insert)
                 start_wait <= START_LOAD;
             else if (start_wait != 7'd0)
@@ -348,8 +358,6 @@ module atomic_exec #(
                 op_original[free_slot]    <= head[`ATM_CMP];
                 op_after[free_slot]       <= head_poison ? 4'd0 : head_after;
                 op_retry[free_slot]       <= 1'b0;
-                if (head_after != 4'd0 && !head_poison)
-                    count_mem[2] <= count_mem[2] + 32'd1;
             end
 
             // an operation waits until every older one on its address is done
@@ -369,10 +377,8 @@ module atomic_exec #(
                 req_slot           <= req_pick;
                 req_last           <= req_pick;
                 op_state[req_pick] <= (op_state[req_pick] == OP_WRITE) ? OP_WWAIT : OP_RWAIT;
-                if (op_retry[req_pick]) begin
+                if (op_retry[req_pick])
                     op_retry[req_pick] <= 1'b0;
-                    count_mem[1]       <= count_mem[1] + 32'd1;
-                end
             end
 
             // memory responses
@@ -380,7 +386,6 @@ module atomic_exec #(
                 if (mrsp_error) begin
                     op_state[rsp_slot] <= rsp_write ? OP_WRITE : OP_READ;
                     op_retry[rsp_slot] <= 1'b1;
-                    count_mem[3]       <= count_mem[3] + 32'd1;
                 end else if (rsp_write) begin
                     op_state[rsp_slot] <= OP_DONE;
                 end else begin
@@ -401,8 +406,6 @@ module atomic_exec #(
                 res_full           <= 1'b0;
                 op_valid[res_slot] <= 1'b0;
                 op_state[res_slot] <= OP_HOLD;
-                if (!res_poison_r)
-                    count_mem[0] <= count_mem[0] + 32'd1;
             end
             if (res_load) begin
                 res_full           <= 1'b1;

@@ -1095,8 +1095,10 @@ module scheduler #(
     assign ev[`TEV_DATA] = (event_out_kind[2:1] == 2'b11) ? {28'd0, event_out[19:0]} :
                                                             {29'd0, event_out[13:11], 5'd0, event_out[10:0]};
 
-    // counters 64 to 71
+    // counters 64 to 71, a cycle after their events, so that the apply
+    // decision drives one flop per counter instead of the counters' enables
     reg [31:0] count_mem [0:7];
+    reg [7:0]  count_step;
     generate
         for (g = 0; g < 8; g = g + 1) begin : counter_view
             assign counters[32*g +: 32] = count_mem[g];
@@ -1137,6 +1139,7 @@ module scheduler #(
             end
             for (i = 0; i < 8; i = i + 1)
                 count_mem[i] <= 32'd0;
+            count_step        <= 8'd0;
             desc_req          <= 4'd0;
             desc_result_seen  <= 4'd0;
             cache_valid       <= 4'd0;
@@ -1302,22 +1305,12 @@ module scheduler #(
             event_out       <= event_mem[event_rd];
 
             // counters
-            if (pkt_load)
-                count_mem[0] <= count_mem[0] + 32'd1;
-            if (apply_cmd_ok && c_rewind)
-                count_mem[1] <= count_mem[1] + 32'd1;
-            if (apply_cmd_ok && c_drop)
-                count_mem[2] <= count_mem[2] + 32'd1;
-            if (act_operational || (act_report && act_nak))
-                count_mem[3] <= count_mem[3] + 32'd1;
-            if (act_access)
-                count_mem[4] <= count_mem[4] + 32'd1;
-            if (act_nak || act_operational || act_access)
-                count_mem[5] <= count_mem[5] + 32'd1;
-            if (act_ack)
-                count_mem[6] <= count_mem[6] + 32'd1;
-            if (drd_take)
-                count_mem[7] <= count_mem[7] + 32'd1;
+            count_step <= {drd_take, act_ack, act_nak || act_operational || act_access, act_access,
+                           act_operational || (act_report && act_nak), apply_cmd_ok && c_drop,
+                           apply_cmd_ok && c_rewind, pkt_load};
+            for (i = 0; i < 8; i = i + 1)
+                if (count_step[i])
+                    count_mem[i] <= count_mem[i] + 32'd1;
         end
     end
 

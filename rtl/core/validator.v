@@ -1251,14 +1251,20 @@ module validator #(
         {3'd0, accept && source < 3'd4}
     };
 
+    // each count is added a cycle after its event
+    reg [12*4-1:0]  increment_1;
     reg [32*12-1:0] count;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) increment_1 <= {12*4{1'b0}};
+        else        increment_1 <= increment;
+
     generate
         for (k = 0; k < 12; k = k + 1) begin : counter
             always @(posedge clk or negedge rst_n)
                 if (!rst_n)
                     count[32*k +: 32] <= 32'd0;
                 else
-                    count[32*k +: 32] <= count[32*k +: 32] + {28'd0, increment[4*k +: 4]};
+                    count[32*k +: 32] <= count[32*k +: 32] + {28'd0, increment_1[4*k +: 4]};
         end
     endgenerate
 

@@ -15,14 +15,15 @@ build() {
         # one model per set of sources and flags, shared by the runs of one
         # build folder, so that runs started together build it once
         local key cache
-        key=$( (cat "$@" rtl/include/*.vh tb/top/*.vh; echo "$top ${VERILATOR_FLAGS:-}") | sha256sum | cut -c1-16)
+        key=$( (cat "$@" rtl/include/*.vh tb/top/*.vh flow/large_objects.mk; echo "$top ${VERILATOR_FLAGS:-}") | sha256sum | cut -c1-16)
         mkdir -p "$out"
         cache="$(cd "$(dirname "$out")" && pwd)/verilator-$top-$key"
         mkdir -p "$cache"
         (
             flock 9
             [ -x "$cache/obj/sim" ] && exit 0
-            verilator --binary --timing -j "${VERILATOR_JOBS:-4}" ${VERILATOR_FLAGS:-} -Wno-fatal -Wno-lint -Wno-style \
+            verilator --binary --timing -j "${VERILATOR_JOBS:-4}" ${VERILATOR_FLAGS:-} -MAKEFLAGS "-f$PWD/flow/large_objects.mk" \
+                -Wno-fatal -Wno-lint -Wno-style \
                 --timescale 1ns/1ps -Irtl/include -Itb -Itb/top --top-module "$top" -Mdir "$cache/obj" -o sim "$@" \
                 > "$cache/build.log" 2>&1
         ) 9> "$cache/lock"
