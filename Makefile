@@ -150,10 +150,10 @@ atomic-load:
 goodput-1 goodput-2: goodput-%:
 	SIM_TIMEOUT=7200 $(MAKE) BUILD=$(BUILD) SIMULATOR=verilator SIM_SEED=$* goodput
 
-# aging at the timeout derived for a requester with a limit of 3 retries
+# aging at the timeout derived for a requester with a 1.2 ms retry timer
 goodput-aging:
 	SIM_TIMEOUT=7200 $(MAKE) BUILD=$(BUILD) SIMULATOR=verilator SIM_SEED=3 GOODPUT_RUN=goodput-aging \
-		GOODPUT_ARGS="+aging_timeout=158 +retry_limit=3 +aged_min=1000" goodput
+		GOODPUT_ARGS="+aging_timeout=148 +retry_timer_us=1200 +aged_min=1000" goodput
 
 release-link-loss-load release-atomic-load release-trace-load: release-%:
 	SIM_TIMEOUT=7200 $(MAKE) BUILD=$(BUILD) SIMULATOR=verilator SIM_SEED=1 $*

@@ -430,13 +430,13 @@ Operating timeout
 
 The host sets TIMEOUT from the retry rules of its requesters. A requester with a retry timer T_r and a limit of R retries resends only while it lacks a response of the entry. Every resend restarts its timer and counts against the limit, and an in-order response clears the count. Its last duplicate of an answered entry therefore leaves at most R × T_r after the last in-order response of that entry. That response reaches the requester up to about 100 µs after the answer, behind six payload slots, three frames in the transmit crossing and the frame on the wire, and a resend can wait in the requester's queue and the port's receive path. An allowance of 1 ms covers both, so the retry horizon is H = R × T_r + 1 ms, and TIMEOUT is the smallest value with (TIMEOUT − 1) × 64 µs > H.
 
-The testbench requester has a retry timer of 3 ms in the load tests and a retry limit of 7, the largest retry count of reliable connected transport. The goodput-aging run uses a limit of 3 to age entries sooner.
+The testbench requester has a retry timer of 3 ms in the load tests and a retry limit of 7, the largest retry count of reliable connected transport. The goodput-aging run shortens the timer to 1.2 ms to age entries sooner, which still exceeds the longest wait for an in-order packet on a port with 64 QPs (about 0.67 ms). It keeps the limit of 7, because at the release fault rates a limit of 3 is reached by chance (four losses in a row on one QP).
 
 ============================ ====== === ======= ======= =====================================
 Requester                    T_r    R   H       TIMEOUT Entry marked after its answer
 ============================ ====== === ======= ======= =====================================
 load tests                   3 ms   7   22 ms   345     more than 22.02 ms, at most 22.74 ms
-goodput-aging run            3 ms   3   10 ms   158     more than 10.05 ms, at most 10.77 ms
+goodput-aging run            1.2 ms 7   9.4 ms  148     more than 9.41 ms, at most 10.13 ms
 ============================ ====== === ======= ======= =====================================
 
 A retry that arrives after its entry is marked finds no match. The validator drops it as a duplicate without a match (counter 56) and sends nothing, so the later retries of that requester meet the same and it ends the QP at its limit. Counter 56 does not tell an aged match from a duplicate that matched nothing, so the testbench counts the aged matches itself at the pick of cycle 8. Answers that ring_aging drops because they meet a lookup or another QP's command in their cycle are counted in counter 96 (aging answers not recorded).

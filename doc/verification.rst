@@ -564,7 +564,7 @@ entries aged                     at least ``+aged_min`` (0 unless given)
 goodput, faults, recovery        as in the test without aging
 ================================ =============================================================================
 
-``make goodput-aging`` runs goodput on seed 3 with ``+aging_timeout=158 +retry_limit=3 +aged_min=1000``, the timeout derived for a limit of 3 retries. An entry of the release load stays in its ring for about 34 ms, the time its QP takes for eight more requests at about 235 a second, so with marks 10.05 to 10.77 ms after the answer nearly every entry answered in the first 31 ms of the run ages, about 1,900 of the 2,500 answered. At 345 ticks about 1,200 age.
+``make goodput-aging`` runs goodput on seed 3 with ``+aging_timeout=148 +retry_timer_us=1200 +aged_min=1000``, the timeout derived for a 1.2 ms retry timer and the limit of 7 retries. An entry of the release load stays in its ring for about 34 ms, the time its QP takes for eight more requests at about 235 a second, so with marks 9.41 to 10.13 ms after the answer nearly every entry answered in the first 31 ms of the run ages, about 1,900 of the 2,500 answered. At 345 ticks about 1,200 age.
 
 Trace capture under load
 ~~~~~~~~~~~~~~~~~~~~~~~~

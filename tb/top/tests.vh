@@ -800,9 +800,13 @@
             core_reset_recover(0, 16);
             expect_progress(50000, 4'hF, "traffic after a core reset");
 
+            // At 40 us a port with four QPs times out on answers still queued,
+            // and each resend queues every outstanding read again, so the drain
+            // takes the time-out of a loaded port.
             set_rates(1, 0, 0, 0, 0);
             set_rates(2, 0, 0, 0, 0);
-            drain(150000);
+            timeout_ns = answer_bound_ns(4, 16);
+            drain(3 * timeout_ns);
             check(atomics_done >= 2 && atomic_replays >= 1, "atomics with a replayed result");
             check(u_phy1.tx_frames_dropped > 0 && port_gaps[1] + timeouts > 0, "replays after a response loss");
             check_atomic_words(9, 2);
@@ -991,13 +995,17 @@
     // release load
     task release_traffic(input integer limit);
         integer q;
+        integer retry_timer_us;
         begin
             for (q = 0; q < QPS; q = q + 1) begin
                 qp_traffic(q, MODE_MTU_MIX, MTU, 16 * MTU, limit, 24'h000010 + q * 24'h010000);
                 if (q % 16 == 5)
                     qp_npsn[q] = 24'hFFFF00;
             end
-            timeout_ns = 64'd3000000;
+            if ($value$plusargs("retry_timer_us=%d", retry_timer_us))
+                timeout_ns = retry_timer_us * 1000;
+            else
+                timeout_ns = 64'd3000000;
             if (!$value$plusargs("retry_limit=%d", retry_limit))
                 retry_limit = RETRY_OPERATION;
             configure_all(0, QPS, 1);
