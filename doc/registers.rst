@@ -102,7 +102,7 @@ A write to MDIO_CMD starts a clause 22 frame on mdc and mdio: 32 preamble ones, 
 Counters
 --------
 
-Counters count up and wrap at 2^32. They are cleared by the reset of the domain that owns them. Indices 82 to 93 are reserved and read 0.
+Counters count up and wrap at 2^32. They are cleared by the reset of the domain that owns them. Indices 82 to 93 are reserved and read 0. The counters of the validator (52 to 63), the scheduler (64 to 71) and the atomic executor (72 to 75) add an event in the cycle after it, from a register in their unit, and the executor's clock gate stays open until its last event is counted.
 
 ======== ===============================================================================
 Index    Counter

@@ -81,7 +81,7 @@ python3 tb/netlist/prepare.py "$json" --models tb/netlist/ecp5_models.v --librar
 
 # one top above the testbench and the monitor
 echo "module start_top; tb_top tb_top(); start_check start_check(); endmodule" > "$out/netlist/start_top.v"
-timeout "${BUILD_TIMEOUT:-3600}" verilator --binary --timing -j "${JOBS:-2}" -MAKEFLAGS "-f$PWD/flow/large_objects.mk" \
+timeout "${BUILD_TIMEOUT:-3600}" verilator --binary --timing -j "${JOBS:-2}" -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
     -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Irtl/include -DNO_INCLUDES -I"$cells" -v "$cells/cells_sim.v" -DNETLIST -Itb -Itb/top \
     --top-module start_top -Mdir "$out/netlist/obj" -o sim "$out/netlist/netlist.v" "$out/netlist/shell.v" \
     tb/netlist/ecp5_models.v $tb_files tb/netlist/start_check.v "$out/netlist/start_top.v" \

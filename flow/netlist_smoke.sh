@@ -84,8 +84,10 @@ compare ram ram_check_tb \
 
 # smoke test on the netlist
 [ $ready = yes ] || { echo "netlist-smoke: prepare failed, so the smoke test cannot run on the netlist"; exit 1; }
-verilator $flags $library -MAKEFLAGS "-f$PWD/flow/large_objects.mk" -DNETLIST -Itb -Itb/top --top-module tb_top \
-    -Mdir "$out/obj" -o sim \
+# Built without optimization: Verilator groups the netlist's 200 files into
+# a few large ones, which took over an hour at -Os, for runs of minutes.
+verilator $flags $library -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
+    -DNETLIST -Itb -Itb/top --top-module tb_top -Mdir "$out/obj" -o sim \
     "$out/netlist.v" "$out/shell.v" "$models" $tb_files > "$out/build.log" 2>&1 \
     || { tail -30 "$out/build.log"; exit 1; }
 check_duplicates "$out/build.log"
