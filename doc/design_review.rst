@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Where the covering test does not exist yet, the table says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and no second reader has checked them either. Where the covering test does not exist yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +267,13 @@ The plan was reviewed before design work against the requirements alone, by work
      - serious
      - The command's QP and sequence number are kept in words 0 and 2, so a command with one uncorrectable word returns a poisoned result and the executor goes on. The validator writes nothing into the ring for it, and the scheduler owes the QP a remote operational error NAK. Only a command with words 0 and 2 both uncorrectable still stops the executor.
      - unit tests atomic_exec_tb (three damaged commands among 400, then one with two words lost), validator_tb (every fifth result poisoned) and scheduler_tb (a poisoned result): pass, and each fails under its fault input; directed test ecc (word 0 damaged: NAK, no memory access, an atomic of another QP on the same word executed next; words 0 and 2 damaged: executor stopped until a core reset): passes, and the one-word case fails before the fix (runs/test-strength.md)
+   * - V1
+     - The smoke test restarts 16 QPs after its core reset with a requester time-out of 40 us. A port with four QPs serves each about every 34 us, so every QP from 8 to 15 times out on answers still queued, each time-out resends every outstanding read, and the replays keep the port saturated. On the release 1.2 netlist one answer came 5 us after the 150 us drain, and the test failed although no request was lost.
+     - minor
+     - The drain takes the time-out of a loaded port (142.9 us) and allows three of them, so no spurious resend adds to the queue.
+     - netlist smoke test: the release 1.2 netlist fails with the old drain (898 passed, 1 failed) and passes with the new one (866 passed); RTL smoke test on both faces passes (runs/netlist-smoke-drain.md); release 1.3 netlist smoke test
+   * - V2
+     - The goodput-aging run shortened the requester's retry limit to 3 to age entries sooner. At the release fault rates four losses in a row on one QP are likely enough in 40 ms of 256 QPs that the release 1.1 run failed on one QP at its limit, while no duplicate met an aged entry.
+     - minor
+     - The run keeps the limit of 7 and shortens the retry timer to 1.2 ms, above the longest wait for an in-order packet of a loaded port (about 0.67 ms). The timeout derived for it is 148 ticks (specification chapter, operating timeout).
+     - release 1.3 goodput-aging run
