@@ -209,9 +209,10 @@ default                4    16   142.9 µs    142.9 µs
 ``sdram_hold``         1    0    100.35 µs   100.35 µs
 ``smoke``              4    4    130.9 µs    40 µs
 ``goodput``            64   0    657.9 µs    3,000 µs
+goodput-aging run      64   0    657.9 µs    1,200 µs
 ====================== ==== ==== =========== ===========
 
-The smoke test keeps 40 µs. Its progress windows of 40 to 50 µs after each fault were set with that time-out, and with the bound as its time-out it fails the progress check after the transmit reset, for the reason worked out in the reset tests below. A time-out under the bound only asks again for replays that are still queued, which the responder sends once more and the requester counts as duplicates, so it adds load but hides no fault. The goodput test keeps 3 ms. A time-out above the bound never asks for a queued replay again, and only delays the recovery of a loss that no later packet reveals, which counts against the goodput measured.
+The smoke test keeps 40 µs. Its progress windows of 40 to 50 µs after each fault were set with that time-out, and with the bound as its time-out it fails the progress check after the transmit reset, for the reason worked out in the reset tests below. A time-out under the bound only asks again for replays that are still queued, which the responder sends once more and the requester counts as duplicates, so it adds load but hides no fault. The load can still outlast a short drain, so the smoke test's final drain takes the default time-out and lasts three of them (428.7 µs). At 40 µs the replays asked for again kept one port saturated past a drain of 150 µs on the release 1.2 netlist (review row V1). The goodput test keeps 3 ms, and the goodput-aging run 1.2 ms, which ages entries sooner. A time-out above the bound never asks for a queued replay again, and only delays the recovery of a loss that no later packet reveals, which counts against the goodput measured.
 
 Core monitor
 ~~~~~~~~~~~~

@@ -95,26 +95,48 @@ Release 1.2 clears the open defects and test weaknesses of release 1.1 and adds 
 | release load, link loss, atomic load, trace runs, coverage | **not made** (known issue 23) | |
 | host program and trace decoder against the simulation | host_script 505 passed; trace decoder and trace-against-event-log check in CI | CI |
 
+## Release 1.3
+
+Release 1.3 takes the counters of the validator, the scheduler and the atomic executor from a register in each unit, drains the smoke test at the time-out of a loaded port (the cause of the release 1.2 netlist failure, runs/netlist-smoke-drain.md), runs goodput-aging at the retry limit of 7 with a 1.2 ms timer, and builds every Verilator model in minutes. Release 1.3 is commit 00e3f3c, and `make release` ran once on a fresh clone of it into an empty build folder (runs/release-1.3.md). Every figure below comes from that run.
+
+| Target | Figure | Run |
+|---|---|---|
+| every clock met, hold too, all four seeds reported | every clock met on seeds 1 to 4, no hold violation reported; core_clk 56.41, 51.79, 54.98 and 64.05 MHz (50), sdram_clk 150.94 or more, tx_clk 140.04 or more, host_clk 99.39 or more, rx_clk 154.94 or more; bitstreams written | release seeds 1 to 4 |
+| core_clk at 55 MHz or more on every seed | **not met on seeds 2 and 3** (51.79 and 54.98 MHz) after three changes aimed at it (known issue 1) | release seeds 1 to 4 |
+| crossings bounded in the routed delays | 1,475 nets, worst 2.59 ns against 8 ns | release seeds 1 to 4 |
+| utilization | 53,986 logic LUT4, 38,220 FF, 153 of 208 EBR, no multiplier; no conflicting driver or latch | release synthesis |
+| 95% of the MTU goodput on all four ports, aging at its operating timeout | seed 1: 112.46 to 112.92 MB/s; seed 2: 112.03 to 113.66 MB/s; 1,262 and 1,296 entries aged, no duplicate dropped on an aged match | release goodput seeds 1 and 2 |
+| entries aging in their thousands under load | 2,381 entries aged at 148 ticks, ports at 112.46 to 113.74 MB/s, no QP out of retries | release goodput-aging |
+| trace spill at its 100 MB/s limit under the release load | 99.99 MB/s, 6.250 million records a second for 40 ms, ports at 112.61 to 113.51 MB/s; 259,293 records and gap markers counting 194,299 against 453,592 events taken; SDRAM 568.57 MB/s, 56.9% of its peak | release trace load |
+| 160 ms of capture, the 16 MiB region wrapped | spill at 100.00 MB/s for 170 ms, 1,062,482 records, so the region wrapped once and holds the last 168 ms; read back in time order from its oldest stripe, all 1,048,576 slots: 1,005,512 records and 43,058 gap markers; ports at 112.51 to 113.08 MB/s, 6,690 entries aged | release trace wrap |
+| a lost link stalls no other port, its QPs recover | ports 0, 2, 3 at 115.37 to 115.71 MB/s with port 1 down 1.5 ms, all 64 port-1 QPs completed | release link loss |
+| overload drops whole frames and counts them | 7,332 frames sent to the atomic port, 7,163 committed, 169 dropped whole and counted | release atomic load |
+| 90% of RTL lines covered | 91.7% of 3,755 lines | release coverage |
+| smoke test on the synthesized netlist | 866 passed, 0 failed | release netlist smoke test |
+| 12 core cycles checked on the netlist | 91 headers decided 9 cycles after acceptance, 66 issued in cycle 12 as in the RTL reference, 301 trace records matching the RTL event log | release netlist cycle check |
+| four-state run | 53,321 checks, no unknown output; 56 start checks, none at the wrong level | release four-state run |
+| models | messages 3,915,155 states in 107 s, pipeline 458,924 in 90 s | release models |
+
 ## Status
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R37, A1 to A10 and E1 to E4 | doc/ |
-| Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 101 s, pipeline 458,924 states in 111 s | release 1.2 run, commit 89b7506 (runs/model.md) |
-| Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) | `make unit`, commit 224dda0 |
-| Top-level smoke test | pass on both faces, Icarus and Verilator | 1,600 passed, 0 failed on each face, 3,588 core events identical across faces; the Verilator FPGA face and its event comparison run in CI | `make sim`, commit cb7a7ac; CI |
-| Directed tests and model cases | 39 of 39 pass | every test and case of `make directed`, among them short_resets, ecc, qp_error_rearm, aging_window, the three host window tests, host_script, trace_cycles, atomic_load and case rearm_atomic_issue | directed runs on commit cb7a7ac (runs/release-1.2.md) |
+| Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R37, A1 to A10, E1 to E4, V1 and V2 | doc/ |
+| Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 107 s, pipeline 458,924 states in 90 s | release 1.3 run, commit 00e3f3c (runs/model.md) |
+| Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) in CI | CI on commit 23fb1dc |
+| Top-level smoke test | pass on both faces, Icarus and Verilator | 1,553 passed, 0 failed on each face; the Verilator FPGA face and its event comparison run in CI | `make sim` on commit 6b1ff5c; CI on commit 23fb1dc |
+| Directed tests and model cases | 39 of 39 pass | every test and case of `make directed`, among them short_resets, ecc, qp_error_rearm, aging_window, the three host window tests, host_script, trace_cycles, atomic_load and case rearm_atomic_issue | directed runs on commit 5358246 (runs/release-1.3.md) |
 | Host program (host/arouca.py), against the simulation | pass, run against the simulation only | bring-up script of 53 lines in host_script: 465 replies and 39 expectations checked, 504 passed, 0 failed, in Icarus and Verilator on the FPGA face; 25 unit tests pass | `make host-script`, `make host-unit`, commit 75f376e (runs/host-script.md) |
 | Host program on a board | not run | no board was available, so the device node, MDIO with a real PHY and a real FIFO bridge are untested | |
 | Register table (host/registers.tsv) against the RTL decode and doc/ | pass | 140 rows agree; the table with MR_LENGTH moved fails as it must | `make lint` |
-| Release load, link loss, coverage, four-state, netlist smoke test | release 1.1: pass, but for goodput-aging and the unfinished trace wrap run; release 1.2: four-state passes, the netlist smoke test fails, the rest not made | see the release tables | runs/release-1.1.md, runs/release-1.2.md |
-| Full-size place and route | every clock met on seeds 1 to 4 of releases 1.0, 1.1 and 1.2 | see the release tables | runs/release-1.0.md, runs/release-1.1.md, runs/release-1.2.md |
-| Planted faults | pass | 16 rows, 14 caught and two shown equivalent; row 10 left the table because its line is gone, row 17 was drawn in its place | CI, commit 69e4a94 |
-| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 16 min 54 s with one place-and-route run sharing the machine | runs/ci.md, commit 69e4a94 |
+| Release load, link loss, coverage, four-state, netlist smoke test | release 1.3: every run passes, the 170 ms trace wrap among them | see the release 1.3 table | runs/release-1.3.md |
+| Full-size place and route | every clock met on seeds 1 to 4 of releases 1.0, 1.1, 1.2 and 1.3; core_clk below 55 MHz on seeds 2 and 3 of release 1.3 | see the release tables | runs/release-1.0.md to runs/release-1.3.md |
+| Planted faults | pass | 16 rows, 14 caught and two shown equivalent | CI, commit 23fb1dc |
+| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 16 min 18 s with the release 1.3 run sharing the machine | runs/ci.md, commit 23fb1dc |
 
 ## Known issues
 
-1. core_clk keeps 8 to 26% of margin on the release seeds (55.60 to 58.45 MHz on release 1.0, 53.94 to 62.94 on release 1.1, 53.82 to 59.68 on release 1.2, against 50), less than the third that the out-of-context practice asks for, and the 55 MHz aimed at is missed on seed 3 of release 1.1 (53.94 MHz) and of release 1.2 (53.82 MHz). Its longest paths are mostly routing. Two changes were made (runs/pnr-09-acceptance.md): the validator's interlock and rearm checks are taken a cycle ahead, which took the acceptance arbitration off the worst path, and the scheduler's packet slots load while empty, which took their clock enables off it. The worst paths now end at the clock enable of a counter register placed near the register bus, fed from the executor's result selection (release 1.1 seeds 1 and 3) or the scheduler's apply decision (release 1.2 seed 1), and at the validator's generation table read from the scheduler's turn selection (release 1.1 seed 4). Taking each counter increment from a register in its unit is the next change and has not been run. Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
+1. core_clk keeps 4 to 28% of margin on the release seeds (55.60 to 58.45 MHz on release 1.0, 53.94 to 62.94 on release 1.1, 53.82 to 59.68 on release 1.2, 51.79 to 64.05 on release 1.3, against 50), less than the third that the out-of-context practice asks for, and the 55 MHz aimed at is missed on seed 3 of releases 1.1 and 1.2 (53.94 and 53.82 MHz) and on seeds 2 and 3 of release 1.3 (51.79 and 54.98 MHz). Three changes were made, each aimed at the worst paths of the seeds before it: the validator's interlock and rearm checks are taken a cycle ahead and the scheduler's packet slots load while empty (runs/pnr-09-acceptance.md), and the counters of the validator, the scheduler and the executor count from a register in their unit (runs/release-1.3.md). Each took its registers off the worst paths, and the worst paths moved to other long routes: on release 1.3 from the validator's cycle-parity flop to the ring pick (seed 2) and between the scheduler's turn and the validator's generation table (seeds 1 and 3), with 14.9 to 16.0 ns of routing on every worst path. The best worst seed stays that of release 1.1 (53.94 MHz). Replicating the parity flop per unit and placing the scheduler beside the generation table have not been tried. Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
 2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which takes 24 to 60 minutes a seed with four seeds side by side (runs/pnr-06-router1.md). The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
 3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
 4. Verilator 5.046 drops a clock edge for part of the design when a process that waits on that clock suspends again in the time step in which another process has already moved it. Waiters whose trigger sits in the upper 32 bits of a trigger word miss the edge, as do processes sensitive to any change of the signal (runs/verilator-race.md). The former PLL model made the shifted SDRAM clock with two such processes, which stopped the SDRAM clock pin after unrelated testbench changes. The PLL model now places every edge from one process, no model waits on a design clock and then on a delay, and CI compares the Verilator and Icarus event logs. A test that waits on core_clk directly after a host command, whose task ends with a 1 ps delay, is still exposed. Verilator 5.046 also keeps a forced value after `release` on a port tied to a constant, so the ecc test forces its inject ports back to zero before releasing them. With that, the extended ecc test passes in Verilator on the FPGA face (183 passed, 0 failed, built at -O0 as in CI) with a core event log identical to Icarus (runs/test-strength.md).
@@ -123,17 +145,17 @@ Release 1.2 clears the open defects and test weaknesses of release 1.1 and adds 
 7. At the fault rates first fixed for a 20 ms window (9,216 request and 1,216 response faults per 65,536 frames) the goodput test fell below the bound on two ports of each seed (108.08 to 111.56 MB/s), because each lost response costs about two packets of wire time and each late duplicate read request rewinds its QP. The release rates are half these over a 40 ms window, which draws the same counts (doc/verification.rst, runs/load-tests.md).
 8. Test weaknesses: the case rearm_atomic_race passes with the rearm guard removed, because the offset of a host line counts to the FIFO model and its rearm reaches the validator after the atomic has issued. rearm_atomic_issue holds the rearm at the validator instead and fails on a guard counting from issue (runs/test-strength.md). For the same reason the rearm of rearm_racing_header reaches the validator 78 cycles after the header of the QP in error, so that case does not race the header at all. Held to the header's cycle 5, the rearm still passes on a validator without the interlock on host commands, because the rearm writes the QP state in its own cycle 10, after the header, and a header of a QP in error writes nothing, so no test shows finding R9 failing. Every reset of short_resets finds its access on the first try, but the access at the release of a software core reset cannot be made, because the host port executes commands in order, so that access is tested with the reset forced at its synchronizer, and the host reset alone is still forced there, since it has no other source than the button. trace_reset cuts one stripe in four SDRAM resets. aging_window reaches the cycle in which an aging answer and a reallocation of its slot meet only with the scheduler's turns held by a testbench force, and a long replay after a DUPLICATE command is checked only at the ports of ring_aging.
 9. An MR write completes only after every read beat checked under the old MR epoch has returned. The epoch is shared by all MRs, so an MR write also waits for reads of other MRs, up to 14.5 us in mr_window.
-10. LUT figures above the customer's estimates, which are neither padded nor cut, in the release 1.0 synthesis (release 1.1, then release 1.2, in parentheses): validator 13,362 (13,760, 12,864) against 9,500, scheduler and fetch engine 5,678 (7,028, 7,051) against 4,500, atomic executor 3,524 (3,335, 3,392) against 1,800. The parser header queues take 8 EBRs against 4, because a SECDED row is 72 bits wide, and the scheduler 10 against 4. Units are counted by cell name, and a few hundred LUT4 move between units from one synthesis to the next.
+10. LUT figures above the customer's estimates, which are neither padded nor cut, in the release 1.0 synthesis (then releases 1.1, 1.2 and 1.3, in parentheses): validator 13,362 (13,760, 12,864, 12,225) against 9,500, scheduler and fetch engine 5,678 (7,028, 7,051, 6,955) against 4,500, atomic executor 3,524 (3,335, 3,392, 3,390) against 1,800. The parser header queues take 8 EBRs against 4, because a SECDED row is 72 bits wide, and the scheduler 10 against 4. Units are counted by cell name, and a few hundred LUT4 move between units from one synthesis to the next.
 11. Uncorrectable errors in the scheduler's tables and the executor's command queue are contained for one damaged word (specification chapter, memory errors), but two damaged words are not: both words of one context row leave the list and parked count as decoded, and words 0 and 2 of one executor command still stop the executor until a core reset. A NAK owed after a damaged word 1 of a context row carries the cursor PSN as decoded, a damaged connection row puts its QP in error with no NAK, and a poisoned result for a QP whose cursor is not known (after an overrun) carries a PSN that is not the cursor's. The forced inject ports of the connection table and the command queue do not take effect in Verilator 5.046, so those unit checks run in Icarus only, and the directed tests of these containments are not yet written.
 12. The interface budgets close only with their assumed figures (marked in doc/pins.rst): 25 ps per delay tap with a spread of 15%, the PHY in its RGMII-ID mode, and datasheet-typical PHY, FIFO and SDRAM figures.
 13. A memory write through the host window that a core reset cuts off is answered with status 1 and not issued again, so the word holds either its old value or the value written and the host must read it back to know which. An exact second issue would need the SDRAM side to report across the core reset whether the write reached the device (runs/host-window.md). Host window writes into the trace region are refused with status 1 at all times, also while the trace unit is idle, so the host cannot clear the region. A host window write to a word that an atomic holds waits in the memory bridge until the atomic's write is acknowledged, and the registered compare adds one core cycle to every host window access.
 14. The Murphi models leave out two QPs sharing the arbiter, MR writes, the scheduler's QP-error port and ECC errors, the pipeline model uses one-packet reads and a 2-bit PSN, and for aging they have no time: no stamps, ticks, outage gating, timeout width or wrap. The sweep's clear of marks at timeout zero is modelled but not checked (runs/model.md).
 15. The synthesis check catches a unit that synthesis empties only below a quarter of its estimated LUT4, so a partial loss of logic goes unseen (runs/pnr-05-ring-ahead.md).
 16. The aging change grows the validator by 911 LUT4, 9.6% of its 9,500 estimate, and takes 3 EBRs where the plan expected one or two. An aging answer that arrives in the same cycle as a duplicate's lookup read or another QP's command is not recorded, so that entry never ages (the safe direction). Counter 96 counts them: 1 to 3 in each 40 ms load run of release 1.1, against 1,262 to 2,374 entries aged. A stored single error in a stamp word is counted at every sweep visit until the word is rewritten. A duplicate dropped on an aged match has no counter of its own (counter 56 also counts duplicates that match nothing), so the load tests count them at the validator's pick.
-17. The release 1.1 trace wrap run (172 ms of simulated time, to wrap the 16 MiB trace region once) had not finished when release 1.1 was recorded, so the 160 ms capture at the top level is not shown. The Verilator model of the testbench took 79 minutes to build on the loaded machine, and the load runs ran at about 20 us of simulated time a second.
+17. The trace wrap run of release 1.1 (172 ms of simulated time) had not finished when release 1.1 was recorded. The wrap of the 16 MiB region under the release load was first shown by release 1.3 (170 ms window, 1,062,482 records at 100.00 MB/s, runs/release-1.3.md), which took 2 h 56 min of the run at 17.5 µs of simulated time a second.
 18. The release 1.1 commit takes the host command's interlock and rearm checks from the command's previous qp in the first cycle after the register bus loads a new one, so in that cycle a rearm can pass the executor guard or the interlock (review row R37, runs/pnr-09-acceptance.md). No release 1.1 run issued a rearm in that position. Release 1.2 takes the checks from the values that load with qpc_valid.
-19. The goodput-aging run of release 1.1 failed: one QP reached the requester's retry limit of 3, which that run uses to age entries sooner, while 2,374 entries aged and no duplicate met an aged entry. With the release fault rates four faults in a row on one QP are likely enough to fail such a run by chance; the operating timeout assumes a limit of 7, at which the other load runs lost no QP.
+19. The goodput-aging run of release 1.1 failed: one QP reached the requester's retry limit of 3, which that run used to age entries sooner, while 2,374 entries aged and no duplicate met an aged entry. With the release fault rates four faults in a row on one QP are likely enough to fail such a run by chance. Since release 1.3 the run keeps the limit of 7 and shortens the retry timer to 1.2 ms, for a timeout of 148 ticks (review row V2), and it passed in the release 1.3 run with 2,381 entries aged.
 20. The host program and the bring-up guide have run only against the simulation. The device node transport, MDIO with a real PHY and a real FIFO bridge are untested. The trace configuration registers keep and read back all 32 bits, against the register map's rule that unused bits read 0, so the register check skips their masks. A script cannot act on a value that it reads, so it uses fixed waits tuned to the simulation.
 21. The release load alone makes about 0.56 million trace events a second (8.96 MB/s of spill), so the trace runs add wrong-port filler requests that the validator drops, which delay a real request by at most one frame. compare_trace refuses a capture with gap markers, so the trace is compared with the core event log only on captures without loss. The fetch request and the atomic command carry no trace event, so the netlist cycle check does not see a delay of those alone.
-22. The netlist smoke test of release 1.2 failed: one request of QP 7 was never answered (898 passed, 1 failed), and the netlist run saw one more PSN sequence NAK than the RTL runs. The cause was not found, so a difference between the netlist and the RTL in the release 1.2 logic is not ruled out. The netlist cycle check did not run in that release run, because the flow stops at the smoke test (runs/release-1.2.md).
-23. The load runs and the coverage run of release 1.2 were not made. The Verilator model of the testbench at the default optimization took 79 minutes to build for release 1.1 and had not finished after 100 minutes of CPU for release 1.2, while both releases shared the machine. A lower optimization for the largest generated file was not tried.
+22. The netlist smoke test of release 1.2 failed on one unanswered request of QP 7. The cause was in the test: after its core reset the smoke test restarts 16 QPs with a 40 us requester time-out, shorter than a QP's wait behind the other three of its port, and the resends kept the port saturated past the 150 us drain (review row V1, runs/netlist-smoke-drain.md). The drain now takes the time-out of a loaded port. The same netlist then passed, and so did the netlist smoke test and the netlist cycle check of release 1.3.
+23. The load runs and the coverage run of release 1.2 were not made, because the Verilator model of the testbench at the default optimization took 79 minutes or more to build. Its main process is one generated file of 28 MB, which is now compiled at -O0, so the model builds in minutes and the load runs are about 15% slower (doc/flow.rst). Release 1.3 made every load run and the coverage run.

@@ -1,5 +1,27 @@
 # CI job times
 
+A run of `.ci/run` on a fresh clone of commit 23fb1dc with an empty HOME passed in 16 min 18 s, while the release 1.3 run (two place-and-route seeds and the trace wrap run) shared the 15-core machine. It is the first CI run with the counters taken a cycle late and the smoke test's drain at the loaded-port time-out.
+
+```
+PASS lint (17 s of 300 s)
+PASS host-unit (0 s of 120 s)
+PASS host-script (333 s of 900 s)
+PASS unit (838 s of 1200 s)
+PASS decode (9 s of 120 s)
+PASS sim-fpga (766 s of 1200 s)
+PASS sim-asic (747 s of 1200 s)
+PASS events (0 s of 60 s)
+PASS trace (292 s of 900 s)
+PASS vsim-fpga (742 s of 1200 s)
+PASS xevents (0 s of 60 s)
+PASS mutants (960 s of 1200 s)
+PASS synth (858 s of 1200 s)
+PASS pack (16 s of 300 s)
+ci: 14 passed, 0 failed
+```
+
+## Earlier runs
+
 A run of `.ci/run` on a fresh clone of commit 69e4a94 with an empty HOME passed in 16 min 54 s, while one place-and-route run shared the 15-core machine. It adds the host program's unit tests (host-unit), its bring-up script against the simulation (host-script), the trace decoder's tests (decode) and the trace of trace_cycles against its core event log (trace). The planted faults now have 16 rows, 14 caught and two shown equivalent: row 10 left the table because the QP-error change rewrote its line, and row 17 was drawn in its place.
 
 ```
@@ -21,8 +43,6 @@ ci: 14 passed, 0 failed
 ```
 
 The run before it, on commit 224dda0 with both release runs sharing the machine, failed three jobs: host-unit still expected 84 named counters, mutants reported row 10's line gone, and unit reached its 900 s budget. The first two were fixed and the unit budget is now 1,200 s.
-
-## Earlier runs
 
 A run of `.ci/run` on a fresh clone of commit 4b53223 with an empty HOME passed in 12 min 18 s, while four place-and-route runs of release 1.1 shared the 15-core machine. The Verilator job now runs the FPGA face only, built without optimization, and its event log matched the Icarus one.
 
