@@ -58,7 +58,7 @@ mutants      1200       planted faults
 
 The Verilator job runs the FPGA face only, and builds its model without optimization. At the default optimization, one CI run with Verilator jobs on both faces stopped both at their 1,200 s budget, still compiling the largest generated file, on a machine shared with four place-and-route runs (runs/ci.md). Unoptimized, the build and the smoke test took 498 s together on that machine, so synthesis and packing still set the length of the run. The ASIC face runs in Verilator outside CI.
 
-Outside CI the Verilator models are built at the default optimization, except for generated files above 8 MB, which ``flow/large_objects.mk`` compiles at -O0 without the precompiled header. The only such file holds the testbench's main process as one coroutine of about 390,000 lines (28 MB), which alone took over an hour at -Os. With it at -O0 the model of the load tests built in 4.5 minutes on a quiet machine and in 8.5 minutes in the release 1.3 run, and a goodput run of 1 ms took 14 minutes, against 12 for the -Os model of release 1.1 beside it, so the load runs are about 15% slower. The netlist models of the netlist smoke test and the four-state run are built wholly at -O0, because Verilator groups the netlist's 200 generated files into a few large ones, and their runs take minutes.
+Outside CI, and for the unit benches in CI, the Verilator models are built at the default optimization, except for generated files above 4 MB, which ``flow/large_objects.mk`` compiles at -O0 without the precompiled header. Among the unit benches this catches only the main process of rgmii_port_tb (6.9 MB), whose compile at -Os took 18 minutes and set the length of the unit job. The only such file holds the testbench's main process as one coroutine of about 390,000 lines (28 MB), which alone took over an hour at -Os. With it at -O0 the model of the load tests built in 4.5 minutes on a quiet machine and in 8.5 minutes in the release 1.3 run, and a goodput run of 1 ms took 14 minutes, against 12 for the -Os model of release 1.1 beside it, so the load runs are about 15% slower. The netlist models of the netlist smoke test and the four-state run are built wholly at -O0, because Verilator groups the netlist's 200 generated files into a few large ones, and their runs take minutes.
 
 The run ends with one line of the form ``ci: N passed, N failed`` and exits non-zero if any job failed.
 

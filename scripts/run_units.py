@@ -32,7 +32,9 @@ def run(job):
         build_cmd = ["iverilog", "-g2012", "-Irtl/include", "-Itb", "-s", name, "-o", f"{out}/sim"] + sources
         run_cmd = ["vvp", "-n", f"{out}/sim"]
     else:
-        build_cmd = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        large = "-f" + os.path.abspath("flow/large_objects.mk")
+        build_cmd = ["verilator", "--binary", "--timing", "-j", "2", "-MAKEFLAGS", large,
+                     "-Wno-fatal", "-Wno-lint", "-Wno-style",
                      "--timescale", "1ns/1ps", "-Irtl/include", "-Itb", "--top-module", name,
                      "-Mdir", f"{out}/obj", "-o", "sim"] + sources
         run_cmd = [f"{out}/obj/sim"]
