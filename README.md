@@ -123,16 +123,16 @@ Release 1.3 takes the counters of the validator, the scheduler and the atomic ex
 |---|---|---|---|
 | Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R37, A1 to A10, E1 to E4, V1 and V2 | doc/ |
 | Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 107 s, pipeline 458,924 states in 90 s | release 1.3 run, commit 00e3f3c (runs/model.md) |
-| Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) in CI | CI on commit 23fb1dc |
-| Top-level smoke test | pass on both faces, Icarus and Verilator | 1,553 passed, 0 failed on each face; the Verilator FPGA face and its event comparison run in CI | `make sim` on commit 6b1ff5c; CI on commit 23fb1dc |
+| Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) in CI | CI on commit cc859d8 |
+| Top-level smoke test | pass on both faces, Icarus and Verilator | 1,553 passed, 0 failed on each face; the Verilator FPGA face and its event comparison run in CI | `make sim` on commit 6b1ff5c; CI on commit cc859d8 |
 | Directed tests and model cases | 39 of 39 pass | every test and case of `make directed`, among them short_resets, ecc, qp_error_rearm, aging_window, the three host window tests, host_script, trace_cycles, atomic_load and case rearm_atomic_issue | directed runs on commit 5358246 (runs/release-1.3.md) |
 | Host program (host/arouca.py), against the simulation | pass, run against the simulation only | bring-up script of 53 lines in host_script: 465 replies and 39 expectations checked, 504 passed, 0 failed, in Icarus and Verilator on the FPGA face; 25 unit tests pass | `make host-script`, `make host-unit`, commit 75f376e (runs/host-script.md) |
 | Host program on a board | not run | no board was available, so the device node, MDIO with a real PHY and a real FIFO bridge are untested | |
 | Register table (host/registers.tsv) against the RTL decode and doc/ | pass | 140 rows agree; the table with MR_LENGTH moved fails as it must | `make lint` |
 | Release load, link loss, coverage, four-state, netlist smoke test | release 1.3: every run passes, the 170 ms trace wrap among them | see the release 1.3 table | runs/release-1.3.md |
 | Full-size place and route | every clock met on seeds 1 to 4 of releases 1.0, 1.1, 1.2 and 1.3; core_clk below 55 MHz on seeds 2 and 3 of release 1.3 | see the release tables | runs/release-1.0.md to runs/release-1.3.md |
-| Planted faults | pass | 16 rows, 14 caught and two shown equivalent | CI, commit 23fb1dc |
-| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 16 min 18 s with the release 1.3 run sharing the machine | runs/ci.md, commit 23fb1dc |
+| Planted faults | pass | 16 rows, 14 caught and two shown equivalent | CI, commit cc859d8 |
+| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 14 min 8 s | runs/ci.md, commit cc859d8 |
 
 ## Known issues
 

@@ -1,5 +1,25 @@
 # CI job times
 
+A run of `.ci/run` on a fresh clone of commit cc859d8 with an empty HOME passed in 14 min 8 s on the otherwise idle 15-core machine, with the unit job at 247 s.
+
+```
+PASS lint (23 s of 300 s)
+PASS host-unit (0 s of 120 s)
+PASS host-script (274 s of 900 s)
+PASS unit (247 s of 1200 s)
+PASS decode (7 s of 120 s)
+PASS sim-fpga (644 s of 1200 s)
+PASS sim-asic (632 s of 1200 s)
+PASS events (1 s of 60 s)
+PASS trace (242 s of 900 s)
+PASS vsim-fpga (695 s of 1200 s)
+PASS xevents (0 s of 60 s)
+PASS mutants (824 s of 1200 s)
+PASS synth (785 s of 1200 s)
+PASS pack (15 s of 300 s)
+ci: 14 passed, 0 failed
+```
+
 A run of `.ci/run` on a fresh clone of commit 276e32b, the release 1.3 record, passed in 19 min 5 s on the otherwise idle machine, but its unit job took 1,116 s of its 1,200 s. The job waited for one Verilator compile, the 6.9 MB main process of rgmii_port_tb at -Os, which ran for 18 minutes. The unit benches now build with `flow/large_objects.mk` and its limit is 4 MB, so that file is compiled at -O0: rgmii_port_tb then took 84 s on its three runs and `make unit` 3 min 56 s for all 42 runs.
 
 A run of `.ci/run` on a fresh clone of commit 23fb1dc with an empty HOME passed in 16 min 18 s, while the release 1.3 run (two place-and-route seeds and the trace wrap run) shared the 15-core machine. It is the first CI run with the counters taken a cycle late and the smoke test's drain at the loaded-port time-out.
