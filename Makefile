@@ -89,7 +89,8 @@ pack: synth
 	python3 scripts/check_pack.py $(BUILD)/pack/nextpnr.log
 
 # full-size place and route, outside CI
-PNR_INPUTS = $(BUILD)/synth/arouca.json constraints/arouca.lpf flow/pnr.sh flow/crossings.py flow/placement.py
+PNR_INPUTS = $(BUILD)/synth/arouca.json constraints/arouca.lpf constraints/floorplan.tsv flow/pnr.sh flow/crossings.py \
+	flow/placement.py flow/floorplan.py
 
 pnr: synth
 	INPUTS="$(PNR_INPUTS)" bash flow/stage.sh $(BUILD)/pnr-$(SEED) bash flow/pnr.sh $(SEED) $(BUILD)/pnr-$(SEED)

@@ -53,7 +53,25 @@ for x, y, rgb, kind in points:
         for dx in range(size):
             row = pixels[y * SCALE + dy]
             row[3 * (x * SCALE + dx):3 * (x * SCALE + dx) + 3] = list(rgb)
+
+# floorplan regions as black outlines, from the table the flow applied
+regions = []
+if len(sys.argv) > 3:
+    for line in open(sys.argv[3]):
+        if line.strip() and not line.startswith("#"):
+            name, x0, y0, x1, y1 = line.split("\t")[:5]
+            regions.append((name, int(x0), int(y0), int(x1), int(y1)))
+for _, x0, y0, x1, y1 in regions:
+    left, top = x0 * SCALE, y0 * SCALE
+    right, bottom = min(width, (x1 + 1) * SCALE) - 1, min(height, (y1 + 1) * SCALE) - 1
+    for x in range(left, right + 1):
+        for y in (top, bottom):
+            pixels[y][3 * x:3 * x + 3] = [0, 0, 0]
+    for y in range(top, bottom + 1):
+        for x in (left, right):
+            pixels[y][3 * x:3 * x + 3] = [0, 0, 0]
+
 write_png(sys.argv[2], width, height, pixels)
-print(f"{len(points)} placed cells on a {columns} x {rows} grid, legend:")
+print(f"{len(points)} placed cells on a {columns} x {rows} grid, {len(regions)} regions, legend:")
 for _, rgb, label in GROUPS:
     print(f"  rgb{rgb} {label}")

@@ -175,13 +175,26 @@ module validator #(
     reg       init_busy;
     reg [7:0] init_index;
 
+    // Copies of the parity for the ring columns and their shared address and
+    // data selects. Each toggles from its own output, so synthesis keeps them
+    // apart and the placer can put one beside each column.
+    (* keep *) reg [7:0] odd_column;
+    (* keep *) reg       odd_ring;
+    (* keep *) reg       odd_aging;
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             odd        <= 1'b0;
+            odd_column <= 8'd0;
+            odd_ring   <= 1'b0;
+            odd_aging  <= 1'b0;
             init_busy  <= 1'b1;
             init_index <= 8'd0;
         end else begin
-            odd <= ~odd;
+            odd        <= ~odd;
+            odd_column <= ~odd_column;
+            odd_ring   <= ~odd_ring;
+            odd_aging  <= ~odd_aging;
             if (init_busy) begin
                 init_index <= init_index + 1'b1;
                 if (init_index == 8'hff)
@@ -672,23 +685,24 @@ module validator #(
     reg  [255:0] entry9;
     reg  [7:0]  qp9;
 
-    wire [255:0]  ring_wdata = {odd ? res_data : 64'd0, entry9[191:0]};
-    wire [7:0]    ring_waddr = odd ? res_qp : qp9;
-    wire [7:0]    ring_raddr = odd ? rec2[R_QP +: 8] : drd_qp;
+    wire [255:0]  ring_wdata = {odd_ring ? res_data : 64'd0, entry9[191:0]};
+    wire [7:0]    ring_waddr = odd_ring ? res_qp : qp9;
+    wire [7:0]    ring_raddr = odd_ring ? rec2[R_QP +: 8] : drd_qp;
     wire [2047:0] ring_rdata;
     wire [31:0]   ring_single;
     wire [31:0]   ring_double;
 
     generate
         for (k = 0; k < 8; k = k + 1) begin : column
-            wire write = odd ? res_write && res_seq[2:0] == k : alloc9 && alloc_slot9 == k;
-            wire read  = odd ? ring_read : drd_fire && drd_slot == k;
+            wire parity = odd_column[k];
+            wire write  = parity ? res_write && res_seq[2:0] == k : alloc9 && alloc_slot9 == k;
+            wire read   = parity ? v2 && rec2[R_OP +: 3] == OP_HEADER : drd_fire && drd_slot == k;
 
             sram_ecc #(.DEPTH(256), .WORDS(4), .LATENCY(4), .ADDR_W(8)) ring (
                 .clk           (clk),
                 .clk_en        (1'b1),
                 .we            (write),
-                .wmask         (odd ? 4'b1000 : 4'b1111),
+                .wmask         (parity ? 4'b1000 : 4'b1111),
                 .waddr         (ring_waddr),
                 .wdata         (ring_wdata),
                 .inject_single ({4{even & inject_single[k]}}),
@@ -1141,7 +1155,7 @@ module validator #(
     ring_aging u_aging (
         .clk           (clk),
         .rst_n         (rst_n),
-        .odd           (odd),
+        .odd           (odd_aging),
         .us_tick       (us_tick),
         .port_run      (port_run),
         .timeout       (aging_timeout),
