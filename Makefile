@@ -27,6 +27,7 @@ lint:
 	python3 scripts/check_pins.py constraints/arouca.lpf rtl/proto/arouca_top.v
 	python3 scripts/check_registers.py
 	python3 scripts/check_registers.py --table tests/cases/registers_moved.tsv --expect-fail MR_LENGTH
+	python3 scripts/check_registers.py --table tests/cases/registers_trace_count.tsv --expect-fail "the RTL keeps"
 	python3 scripts/check_trace_codes.py
 
 # unit testbenches

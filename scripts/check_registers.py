@@ -145,17 +145,44 @@ def rtl_view():
     if index != 0:
         raise LookupError(f"counter groups add up to {counters - index}, not {counters}")
 
+    trace_bits = trace_masks(bus)
+
     blocks = {
         "port": block_condition(bus, "in_port_block"),
         "trace": block_condition(bus, "in_trace_cfg"),
         "ecc": block_condition(bus, "in_ecc_block"),
     }
-    return view, blocks, counters, ecc_words, sorted(reserved)
+    return view, blocks, counters, ecc_words, sorted(reserved), trace_bits
+
+
+def trace_masks(bus):
+    # bits that the trace configuration words keep, by word from 0x0600 up
+    writes = [text for text in re.findall(r"trace\[32\*g \+: 32\]\s*<=\s*([^;]+);", bus) if "wdata" in text]
+    if len(writes) != 1:
+        raise LookupError(f"{len(writes)} writes of the trace configuration words in reg_bus.v, expected one")
+    expression = writes[0].replace(" ", "")
+    if expression == "wdata":
+        return [0xFFFFFFFF] * 8
+    if expression != "wdata&TRACE_BITS[32*g+:32]":
+        raise LookupError(f"trace configuration write '{writes[0].strip()}' not understood")
+    constant = re.search(r"localparam \[255:0\] TRACE_BITS\s*=\s*\{([^;]+)\};", bus)
+    if not constant:
+        raise LookupError("no TRACE_BITS localparam in reg_bus.v")
+    words = []
+    for item in constant.group(1).split(","):
+        repeat = re.fullmatch(r"\{(\d+)\{([\w']+)\}\}", item.strip())
+        if repeat:
+            words += [verilog_number(repeat.group(2))] * int(repeat.group(1))
+        else:
+            words.append(verilog_number(item.strip()))
+    if len(words) != 8:
+        raise LookupError(f"TRACE_BITS holds {len(words)} words, not 8")
+    return list(reversed(words))
 
 
 def check_rtl(table, faults):
     try:
-        view, blocks, counters, ecc_words, reserved = rtl_view()
+        view, blocks, counters, ecc_words, reserved, trace_bits = rtl_view()
     except (LookupError, AttributeError, OSError) as error:
         faults.append(f"rtl: cannot read the register decode: {error}")
         return []
@@ -182,9 +209,11 @@ def check_rtl(table, faults):
         elif decodes(blocks["port"], word, names):
             pass
         elif decodes(blocks["trace"], word, names):
-            # the trace configuration words keep all 32 bits, so no bit mask is compared
             if register.access != "RW":
                 faults.append(f"{where}: access {register.access}, the trace configuration block is RW")
+            kept = trace_bits[word & 7]
+            if kept != register.mask:
+                faults.append(f"{where}: bits {register.mask:#x}, the RTL keeps {kept:#x}")
         elif register.address in counter_select:
             if register.index in reserved:
                 faults.append(f"{where}: counter {register.index} is tied to zero in the RTL")

@@ -95,6 +95,10 @@ module reg_bus #(
     localparam [13:0] A_TRACE_STAT1 = 14'h189;
     localparam [13:0] A_AGING       = 14'h1C0;
 
+    // defined bits of the trace configuration words, 0x061C down to 0x0600
+    localparam [255:0] TRACE_BITS = {32'h0000_01FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                                     32'hFFFF_FFFF, 32'h000F_FFFF, 32'h000F_FFFF, 32'h0000_000F};
+
     localparam [2:0] S_IDLE = 3'd0;
     localparam [2:0] S_EXEC = 3'd1;
     localparam [2:0] S_GO   = 3'd2;
@@ -327,7 +331,7 @@ module reg_bus #(
                 if (!rst_n)
                     trace[32*g +: 32] <= 32'd0;
                 else if (writing && in_trace_cfg && word[2:0] == g)
-                    trace[32*g +: 32] <= wdata;
+                    trace[32*g +: 32] <= wdata & TRACE_BITS[32*g +: 32];
             end
         end
     endgenerate

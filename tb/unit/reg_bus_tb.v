@@ -95,6 +95,9 @@ module reg_bus_tb;
     wire [255:0] trace_config;
     reg  [63:0]  trace_status = 64'h0123_4567_89AB_CDEF;
 
+    // TRACE_CONTROL [3:0], START and STOP [19:0], COUNT and the masks [31:0], FILTER [8:0]
+    wire [255:0] trace_bits = {32'h0000_01FF, {4{32'hFFFF_FFFF}}, 32'h000F_FFFF, 32'h000F_FFFF, 32'h0000_000F};
+
     wire mdio_line = mdio_oe ? mdio_out : mdio_phy;
 
 
@@ -422,8 +425,18 @@ module reg_bus_tb;
         for (p = 0; p < 8; p = p + 1)
             write_reg(16'h0600 + 4*p, 32'h7000_0000 + 32'h0101_0101 * p);
         for (p = 0; p < 8; p = p + 1) begin
-            expect_reg(16'h0600 + 4*p, 32'h7000_0000 + 32'h0101_0101 * p, "TRACE config readback");
-            check(trace_config[32*p +: 32] == 32'h7000_0000 + 32'h0101_0101 * p, "trace_config output");
+            expect_reg(16'h0600 + 4*p, (32'h7000_0000 + 32'h0101_0101 * p) & trace_bits[32*p +: 32],
+                       "TRACE config readback");
+            check(trace_config[32*p +: 32] == ((32'h7000_0000 + 32'h0101_0101 * p) & trace_bits[32*p +: 32]),
+                  "trace_config output");
+        end
+
+        // undefined bits of the trace words are neither kept nor read back
+        for (p = 0; p < 8; p = p + 1)
+            write_reg(16'h0600 + 4*p, 32'hFFFF_FFFF);
+        for (p = 0; p < 8; p = p + 1) begin
+            expect_reg(16'h0600 + 4*p, trace_bits[32*p +: 32], "TRACE config keeps its defined bits only");
+            check(trace_config[32*p +: 32] == trace_bits[32*p +: 32], "trace_config output masked");
         end
         write_reg(16'h0620, 32'hFFFF_FFFF);
         expect_reg(16'h0620, 32'h89AB_CDEF, "TRACE status is read only");
