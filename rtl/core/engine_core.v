@@ -54,6 +54,7 @@ module engine_core #(
     input  wire                  tack_valid,
     input  wire                  tack_device,
     input  wire                  tack_error,
+    output reg                   trace_region_open,
 
     output wire                  reg_clk,
     output wire                  reg_clk_en,
@@ -387,6 +388,14 @@ module engine_core #(
         .tack_valid(tack_valid), .tack_device(tack_device), .tack_error(tack_error),
         .ecc_count(trace_ecc)
     );
+
+    // Host writes into the trace region are let through only while the unit is
+    // disarmed, idle and drained. Registered, so the memory bridge sees it a cycle late.
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            trace_region_open <= 1'b0;
+        else
+            trace_region_open <= !trace_config[0] && trace_status[2:0] == 3'd0 && trace_status[3];
 
     // one count per kind for the four parsers and the four builders
     reg  [4*2-1:0] parser_toggle_seen;

@@ -135,6 +135,7 @@ module arouca_top #(
     wire                tack_valid;
     wire                tack_device;
     wire                tack_error;
+    wire                trace_region_open;
     wire                reg_clk;
     wire                reg_clk_en;
     wire                reg_phase;
@@ -186,6 +187,7 @@ module arouca_top #(
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),
         .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data),
         .tack_valid(tack_valid), .tack_device(tack_device), .tack_error(tack_error),
+        .trace_region_open(trace_region_open),
         .reg_clk(reg_clk), .reg_clk_en(reg_clk_en), .reg_phase(reg_phase),
         .reg_req_valid(reg_req_valid), .reg_req_ready(reg_req_ready), .reg_req_write(reg_req_write),
         .reg_req_addr(reg_req_addr), .reg_req_wdata(reg_req_wdata),
@@ -235,6 +237,7 @@ module arouca_top #(
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),
         .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data),
         .tack_valid(tack_valid), .tack_device(tack_device), .tack_error(tack_error),
+        .trace_region_open(trace_region_open),
         .sd_clk_en(sd_clk_en), .sd_cke(sd_cke), .sd_cs_n(sd_cs_n), .sd_ras_n(sd_ras_n),
         .sd_cas_n(sd_cas_n), .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_a(sd_a), .sd_dqm(sd_dqm),
         .sd_dq_out(sd_dq_out), .sd_dq_oe(sd_dq_oe), .sd_dq_in(sd_dq_in),

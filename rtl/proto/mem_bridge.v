@@ -54,6 +54,7 @@ module mem_bridge #(
     output wire                 tack_valid,
     output wire                 tack_device,
     output wire                 tack_error,
+    input  wire                 trace_region_open,
 
     output wire [1:0]           sd_clk_en,
     output wire [1:0]           sd_cke,
@@ -123,6 +124,7 @@ module mem_bridge #(
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),
         .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data),
         .tack_valid(tack_valid), .tack_device(tack_device), .tack_error(tack_error),
+        .trace_region_open(trace_region_open),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_data(cmd_data),
         .wdata_valid(wdata_valid), .wdata_ready(wdata_ready), .wdata(wdata),
         .ret_fifo_valid(ret_fifo_valid), .ret_fifo_ready(ret_fifo_ready), .ret_fifo_data(ret_fifo_data),

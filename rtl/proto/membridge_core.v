@@ -47,6 +47,7 @@ module membridge_core (
     output reg                  tack_valid,
     output reg                  tack_device,
     output reg                  tack_error,
+    input  wire                 trace_region_open,
 
     output wire [1:0]           cmd_valid,
     input  wire [1:0]           cmd_ready,
@@ -112,6 +113,16 @@ module membridge_core (
     reg  [3:0] host_meets;
     integer    slot;
 
+    // A host write into the trace region is refused with status 1 unless the trace
+    // unit was disarmed, idle and drained two cycles before. A capture armed later
+    // spills its first stripe well after that, so the write is queued ahead of it.
+    // The refusal waits until every earlier host answer has left, to keep them in order.
+    wire       host_trace = hreq_write_q && hreq_addr_q[26:24] == 3'b111;
+    wire       host_shut  = host_trace && !trace_region_open;
+    reg        host_refuse;
+    reg  [6:0] host_pending;
+    wire       host_served;
+
     // open from the first edge after the core reset, a register so that the
     // reset network is not used as data
     reg open;
@@ -128,6 +139,8 @@ module membridge_core (
             atomic_held <= 1'b0;
             host_held   <= 1'b0;
             host_clear  <= 1'b0;
+            host_refuse <= 1'b0;
+            host_pending <= 7'd0;
             trace_held  <= 1'b0;
         end else begin
             open <= sdram_live | open;
@@ -144,10 +157,12 @@ module membridge_core (
 
             if (hreq_valid && hreq_ready)
                 host_held <= 1'b1;
-            else if (grant_w[2])
+            else if (grant_w[2] || host_refuse)
                 host_held <= 1'b0;
 
-            host_clear <= host_held && !grant_w[2] && !(hreq_write_q && |host_meets);
+            host_clear  <= host_held && !grant_w[2] && !host_refuse && !host_shut && !(hreq_write_q && |host_meets);
+            host_refuse <= host_held && !grant_w[2] && !host_refuse && host_shut && host_pending == 7'd0;
+            host_pending <= host_pending + {6'd0, grant_w[2]} - {6'd0, host_served};
 
             if (treq_valid && treq_ready)
                 trace_held <= 1'b1;
@@ -344,6 +359,8 @@ module membridge_core (
     wire               final_beat = is_write || beat == last_beat;
     wire [127:0]       data      = failed ? 128'd0 : ret_fifo_data[128*serve_device +: 128];
 
+    assign host_served = serve && kind == KIND_HOST;
+
     assign ret_fifo_ready = {serve && serve_device && !failed, serve && !serve_device && !failed};
     assign queue_pop      = {serve && serve_device && final_beat, serve && !serve_device && final_beat};
 
@@ -384,9 +401,9 @@ module membridge_core (
             arsp_data  <= lane[1] ? data[127:64] : data[63:0];
             arsp_error <= failed;
 
-            hrsp_valid <= serve && kind == KIND_HOST;
-            hrsp_data  <= data[32*lane +: 32];
-            hrsp_error <= failed;
+            hrsp_valid <= host_served || host_refuse;
+            hrsp_data  <= host_refuse ? 32'd0 : data[32*lane +: 32];
+            hrsp_error <= failed || host_refuse;
 
             tack_valid  <= serve && kind == KIND_TRACE;
             tack_device <= serve_device;

@@ -69,10 +69,7 @@ module usb_command (
 
     wire        is_memory   = opcode == OP_MEM_WRITE || opcode == OP_MEM_READ;
     wire [31:0] mem_address = opcode == OP_MEM_WRITE ? args[63:32] : args[31:0];
-    // host writes into the trace region are refused, since later stripes overwrite them
-    wire        trace_area  = mem_address[26:24] == 3'b111;
-    wire        address_ok  = mem_address[31:27] == 5'd0 && mem_address[1:0] == 2'd0 &&
-                              !(opcode == OP_MEM_WRITE && trace_area);
+    wire        address_ok  = mem_address[31:27] == 5'd0 && mem_address[1:0] == 2'd0;
     wire [6:0]  wanted      = args[6:0];
     wire [15:0] reg_address = opcode == OP_REG_WRITE ? args[47:32] : args[15:0];
 

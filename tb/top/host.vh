@@ -24,6 +24,8 @@
     localparam REG_CONN_GO     = 16'h0414;
     localparam REG_COUNTER     = 16'h0800;
     localparam REG_TRACE_CONTROL = 16'h0600;
+    localparam REG_TRACE_START = 16'h0604;
+    localparam REG_TRACE_COUNT = 16'h060C;
     localparam REG_TRACE_MASK_HEADER = 16'h0610;
     localparam REG_TRACE_MASK_RING = 16'h0614;
     localparam REG_TRACE_MASK_SCHEDULER = 16'h0618;

@@ -3413,6 +3413,7 @@
     reg [26:0] window_word = 27'd0;
     integer    window_overlaps = 0;
     integer    trace_region_writes = 0;
+    integer    trace_busy_writes = 0;
     integer    target_grants = 0;
     realtime   target_granted_at = 0.0;
 
@@ -3434,8 +3435,12 @@
                 dut.u_mem.front.hreq_addr_q[26:3] == window_word[26:3] && atomic_holds(window_word[26:3]))
                 window_overlaps = window_overlaps + 1;
             if (dut.u_mem.front.grant[2] && dut.u_mem.front.hreq_write_q) begin
-                if (dut.u_mem.front.hreq_addr_q[26:24] == 3'b111)
+                if (dut.u_mem.front.hreq_addr_q[26:24] == 3'b111) begin
                     trace_region_writes = trace_region_writes + 1;
+                    if (dut.u_core.trace_config[0] || dut.u_core.trace_status[2:0] != 3'd0 ||
+                        !dut.u_core.trace_status[3])
+                        trace_busy_writes = trace_busy_writes + 1;
+                end
                 if (dut.u_mem.front.hreq_addr_q == window_word) begin
                     target_grants = target_grants + 1;
                     target_granted_at = $realtime;
@@ -3534,11 +3539,37 @@
         end
     endtask
 
-    // host window writes into the trace region during a capture
+    task wait_trace_state(input [2:0] state, input drained);
+        integer waited;
+        reg [31:0] status;
+        begin
+            waited = 0;
+            reg_read(REG_TRACE_STATUS, status);
+            while ((status[2:0] != state || (drained && !status[3])) && waited < 2000) begin
+                reg_read(REG_TRACE_STATUS, status);
+                waited = waited + 1;
+            end
+            check(status[2:0] == state && (!drained || status[3]), "trace state reached");
+        end
+    endtask
+
+    // a host window write into the trace region that the trace unit does not let through
+    task trace_write_refused(input [26:0] address, input [31:0] value);
+        reg [31:0] previous;
+        begin
+            previous = device_read(address);
+            host_call(HOST_MEM_WRITE, address, value);
+            check(host_status == 8'h01, "host window write into a busy trace region refused");
+            check(device_read(address) == previous, "trace region word kept");
+        end
+    endtask
+
+    // host window writes into the trace region during a capture, and while idle
     task test_host_write_trace;
         integer q;
         integer n;
         integer waited;
+        integer granted;
         integer records;
         integer markers;
         integer gap_total;
@@ -3628,8 +3659,45 @@
             end
             $display("%0d host writes granted into the trace region, %0d records, %0d gap markers counting %0d, %0d taken",
                      trace_region_writes, records, markers, gap_total, trace_taken);
-            check(trace_region_writes == 0, "no host write granted into the trace region");
+            check(trace_region_writes == 0, "no host write granted into the trace region during the capture");
             check(records + gap_total == trace_taken, "every record taken is read back or counted dropped");
+
+            // disarmed, idle and drained: writes land and read back
+            for (n = 0; n < 3; n = n + 1) begin
+                address = (n == 0) ? 27'h700_0000 : (n == 1) ? pointer[26:0] - 27'h10 : 27'h7FF_FFFC;
+                host_call(HOST_MEM_WRITE, address, 32'h1D1E_0000 + n);
+                check(host_status == 8'h00 && device_read(address) == 32'h1D1E_0000 + n,
+                      "host window write into the idle trace region");
+                host_call(HOST_MEM_READ, address, 0);
+                check(host_status == 8'h00 && host_result == 32'h1D1E_0000 + n, "idle trace region word read back");
+                if (!quiet || host_status != 8'h00)
+                    $display("idle write to %h: status %h, word %h", address, host_status, device_read(address));
+            end
+
+            // armed and waiting for a start trigger that never comes
+            reg_write(REG_TRACE_START, 32'h0);
+            reg_write(REG_TRACE_CONTROL, 32'h1);
+            wait_trace_state(3'd2, 1'b0);
+            trace_write_refused(27'h700_0000, 32'hA7ED_0000);
+            trace_write_refused(27'h7FF_FFFC, 32'hA7ED_0001);
+
+            // stopped at once by a count of zero, ARM still set
+            reg_write(REG_TRACE_CONTROL, 32'h0);
+            reg_write(REG_TRACE_COUNT, 32'h0);
+            reg_write(REG_TRACE_CONTROL, 32'hB);
+            wait_trace_state(3'd4, 1'b1);
+            trace_write_refused(27'h700_0000, 32'h5709_0000);
+
+            // disarmed again
+            reg_write(REG_TRACE_CONTROL, 32'h0);
+            wait_trace_state(3'd0, 1'b1);
+            host_call(HOST_MEM_WRITE, 27'h700_0000, 32'h1D1E_0010);
+            check(host_status == 8'h00 && device_read(27'h700_0000) == 32'h1D1E_0010,
+                  "host window write into the trace region after a disarm");
+
+            $display("%0d host writes granted into the trace region, %0d of them while the trace unit was busy",
+                     trace_region_writes, trace_busy_writes);
+            check(trace_region_writes == 4 && trace_busy_writes == 0, "host writes granted only into an idle trace region");
         end
     endtask
 

@@ -42,6 +42,8 @@ module mem_bridge_tb;
     reg  [31:0]         hreq_data = 32'd0;
     reg  [3:0]          atomic_hold = 4'd0;
     reg  [4*24-1:0]     atomic_hold_addr = {4*24{1'b0}};
+    reg                 trace_region_open = 1'b1;
+    reg                 region_break = 1'b0;
     reg                 treq_valid = 1'b0;
     reg  [26:0]         treq_addr = 27'd0;
     reg                 twd_valid = 1'b0;
@@ -94,6 +96,7 @@ module mem_bridge_tb;
         .hreq_data(hreq_data), .hrsp_valid(hrsp_valid), .hrsp_data(hrsp_data), .hrsp_error(hrsp_error),
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),
         .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data),
+        .trace_region_open(trace_region_open || region_break),
         .sd_clk_en(sd_clk_en), .sd_cke(sd_cke), .sd_cs_n(sd_cs_n), .sd_ras_n(sd_ras_n), .sd_cas_n(sd_cas_n),
         .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_a(sd_a), .sd_dqm(sd_dqm), .sd_dq_out(sd_dq_out),
         .sd_dq_oe(sd_dq_oe), .sd_dq_in(sd_dq_in), .counters(counters)
@@ -171,10 +174,10 @@ module mem_bridge_tb;
     );
 
     // checks and their failure counts
-    localparam CHECKS = 15;
+    localparam CHECKS = 16;
     localparam C_INIT = 0, C_READBACK = 1, C_RETURN = 2, C_RATE = 3, C_ATOMIC = 4, C_HOST = 5, C_TRACE = 6,
                C_SDRAM_READ = 7, C_SDRAM_ATOMIC = 8, C_CORE_RESET = 9, C_QUIESCE = 10, C_PINS = 11,
-               C_READY = 12, C_PROTOCOL = 13, C_COUNTERS = 14;
+               C_READY = 12, C_PROTOCOL = 13, C_COUNTERS = 14, C_REGION = 15;
 
     integer fails [0:CHECKS-1];
     integer checked [0:CHECKS-1];
@@ -198,12 +201,14 @@ module mem_bridge_tb;
         check_name[C_READY]        = "no ready in reset";
         check_name[C_PROTOCOL]     = "device protocol";
         check_name[C_COUNTERS]     = "counters";
+        check_name[C_REGION]       = "trace region writes";
         for (i = 0; i < CHECKS; i = i + 1) begin
             fails[i] = 0;
             checked[i] = 0;
         end
         if (!$value$plusargs("break=%s", break_case))
             break_case = "none";
+        region_break = break_case == "region";
         if (break_case == "phase")
             shift_ns = 0.0;
         else
@@ -742,6 +747,7 @@ module mem_bridge_tb;
     reg [26:0] addr;
     reg [63:0] value;
     reg [31:0] seed;
+    reg [31:0] region_word;
     integer    hold_us;
     integer    total_fail;
     integer    total_pass;
@@ -891,6 +897,44 @@ module mem_bridge_tb;
             if (device_word(27'h7000200 + k * 4) !== expect_word(27'h7000200 + k * 4))
                 fail(C_TRACE, "trace stripe not on the device as written");
         pass(C_TRACE);
+
+        // host writes into the trace region land only while the trace unit is idle
+        addr = 27'h7000c00;
+        host_access(1'b1, addr, 32'h7e9e0000);
+        if (hrsp_seen_error || device_word(addr) !== 32'h7e9e0000)
+            fail(C_REGION, "host write into the idle trace region");
+        trace_region_open = 1'b0;
+        region_word = device_word(addr + 4);
+        host_access(1'b1, addr + 4, 32'h7e9e0004);
+        if (!hrsp_seen_error || device_word(addr + 4) !== region_word)
+            fail(C_REGION, "host write into a busy trace region refused");
+        shadow_write(addr + 4, region_word, 4'b0000);
+        host_access(1'b0, addr, 32'd0);
+        if (hrsp_seen_error || hrsp_seen_data !== 32'h7e9e0000)
+            fail(C_REGION, "host read of a busy trace region");
+        host_access(1'b1, 27'h6fffffc, 32'h7e9e6ffc);
+        if (hrsp_seen_error || device_word(27'h6fffffc) !== 32'h7e9e6ffc)
+            fail(C_REGION, "host write below a busy trace region");
+
+        // the region closes while a write waits behind an atomic's hold
+        trace_region_open = 1'b1;
+        region_word = device_word(addr + 8);
+        atomic_hold_addr[48 +: 24] = addr[26:3] + 24'd1;
+        atomic_hold = 4'b0100;
+        fork
+            host_access(1'b1, addr + 8, 32'h7e9e0008);
+            begin
+                wait_core_cycles(50);
+                trace_region_open = 1'b0;
+                wait_core_cycles(10);
+                atomic_hold = 4'b0000;
+            end
+        join
+        if (!hrsp_seen_error || device_word(addr + 8) !== region_word)
+            fail(C_REGION, "host write refused when the region closes before its grant");
+        shadow_write(addr + 8, region_word, 4'b0000);
+        trace_region_open = 1'b1;
+        pass(C_REGION);
 
         // stripe reads at full rate, alternating devices over random rows
         wait_fetches(100);

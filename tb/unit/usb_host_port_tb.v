@@ -413,11 +413,14 @@ module usb_host_port_tb;
         expect_mem(8'h04, 8'd1, 32'd0, "address above 2^27 refused");
         send_mem_write(32'h0000_0042, 32'h1);
         expect_mem(8'h03, 8'd1, 32'd0, "unaligned address refused");
-        send_mem_write(32'h0700_0000, 32'h2);
-        expect_mem(8'h03, 8'd1, 32'd0, "write into the trace region refused");
-        send_mem_write(32'h07FF_FFFC, 32'h3);
-        expect_mem(8'h03, 8'd1, 32'd0, "write to the top of the trace region refused");
         check(mw_requests == requests_before + 4, "refused addresses not issued");
+
+        // the memory bridge, not the host port, decides on writes into the trace region
+        send_mem_write(32'h0700_0000, 32'h2);
+        expect_mem(8'h03, 8'd0, 32'd0, "write into the trace region issued");
+        send_mem_write(32'h07FF_FFFC, 32'h3);
+        expect_mem(8'h03, 8'd0, 32'd0, "write to the top of the trace region issued");
+        check(mw_requests == requests_before + 6, "trace region writes issued");
         send_mem_read(32'h0700_0000);
         expect_mem(8'h04, 8'd0, memory[0], "trace region read");
 
