@@ -40,6 +40,8 @@ host-unit:
 
 host-script:
 	bash tb/top/run.sh $(SIMULATOR) fpga host_script $(BUILD)/host-script
+	HOST_SCRIPT=tests/cases/host_wait_timeout.script HOST_EXPECT_FAIL="TRACE_STATUS = 0x0000000a after" \
+		bash tb/top/run.sh $(SIMULATOR) fpga host_script $(BUILD)/host-wait-timeout
 
 # top-level test on both faces
 sim: sim-fpga sim-asic events

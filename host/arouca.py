@@ -34,7 +34,8 @@ USAGE = """commands:
   trace mask [header=M] [ring=M] [scheduler=M] | trace filter qp=Q | trace filter off
   trace arm [at-once] [stop-on-event] [count=N] | trace disarm
   trace status | trace download FILE [length=N] | trace decode FILE [ARGUMENTS]
-  wait MICROSECONDS
+  wait MICROSECONDS | wait NAME V|>=V|F=V ... within MICROSECONDS
+                                          a pause, or reads until the register holds the value
   testbench STEP                          in a script, hands step STEP to the simulation testbench
   script FILE --commands OUT.hex          write a script's command stream for the testbench
   script FILE --replies IN.hex            check the replies that the testbench wrote back
@@ -42,6 +43,10 @@ USAGE = """commands:
 
 
 class Failure(Exception):
+    pass
+
+
+class WaitFailure(Failure):
     pass
 
 
@@ -373,10 +378,37 @@ def command_trace(context, words):
         raise Failure(f"trace {action}: start, stop, mask, filter, arm, disarm, status, download or decode")
 
 
+def wait_condition(register, words):
+    if len(words) == 1 and words[0].startswith(">="):
+        return 0xFFFFFFFF, number(words[0][2:]), True
+    if len(words) == 1 and "=" not in words[0]:
+        return 0xFFFFFFFF, number(words[0]), False
+    mask = 0
+    value = 0
+    for name, wanted in settings(words).items():
+        if name not in register.fields:
+            raise Failure(f"{register.name} has no field {name}")
+        high, low = register.fields[name]
+        width = (1 << (high - low + 1)) - 1
+        if not 0 <= wanted <= width:
+            raise Failure(f"{register.name}.{name} = {wanted:#x} does not fit bits {high}:{low}")
+        mask |= width << low
+        value |= wanted << low
+    return mask, value, False
+
+
 def command_wait(context, words):
-    if len(words) != 1:
-        raise Failure("wait MICROSECONDS")
-    context.host.transport.pause(number(words[0]))
+    if len(words) == 1:
+        context.host.transport.pause(number(words[0]))
+        return
+    if len(words) < 4 or words[-2] != "within":
+        raise Failure("wait MICROSECONDS or wait NAME VALUE|>=VALUE|FIELD=VALUE ... within MICROSECONDS")
+    host = context.host
+    register = host.register(words[0])
+    mask, value, at_least = wait_condition(register, words[1:-2])
+    read, waited = host.wait_for(register.name, mask, value, at_least, number(words[-1]))
+    if read is not None:
+        context.say(f"{show(register, read)}  after {waited} us")
 
 
 def command_testbench(context, words):
@@ -401,6 +433,8 @@ def run_line(context, words):
         raise Failure(f"no command {words[0]}")
     try:
         COMMANDS[words[0]](context, words[1:])
+    except session.WaitTimeout as error:
+        raise WaitFailure(str(error))
     except (session.HostError, registers.TableError, protocol.ProtocolError) as error:
         raise Failure(str(error))
 
@@ -446,7 +480,8 @@ def run_script(path, commands_path, replies_path, output_dir):
         except (Failure, transport.TransportError) as error:
             context.failures.append(f"{path}:{line_number}: {error}")
             print(f"FAIL {path}:{line_number}: {error}")
-            if isinstance(error, transport.TransportError):
+            # the testbench stops the script at a wait that timed out, as the program does
+            if isinstance(error, (transport.TransportError, WaitFailure)):
                 break
     if stream.left_over():
         context.failures.append(f"{stream.left_over()} reply bytes left after the last command")

@@ -8,12 +8,18 @@ BATCH = 128
 
 TRACE_STATES = {0: "idle", 1: "arming", 2: "armed", 3: "capturing", 4: "stopped"}
 STREAMS = {"header": 0, "ring": 1, "scheduler": 2}
+POLL_INTERVAL = 1000
+MDIO_TIMEOUT = 200
 GATE_UNITS = {**{f"parser{p}": 1 << p for p in range(4)}, **{f"builder{p}": 1 << (4 + p) for p in range(4)},
               "parser": 0x00F, "builder": 0x0F0, "atomic": 0x100, "trace": 0x200, "all": 0x3FF}
 QP_OPERATIONS = {"rearm": 1, "error": 2, "reset": 3}
 
 
 class HostError(Exception):
+    pass
+
+
+class WaitTimeout(HostError):
     pass
 
 
@@ -91,6 +97,38 @@ class Host:
             self.write(register.name, register.encode(settings))
         except registers.TableError as error:
             raise HostError(str(error))
+
+    def wait_for(self, key, mask, value, at_least, timeout):
+        # Reads the register until its masked value equals value (or is at least
+        # value) or timeout us have passed. Returns the last value read and the
+        # time waited, or None for both while recording.
+        register = self.register(key)
+        if register.access == "WO":
+            raise HostError(f"{register.name} is write-only")
+        command = protocol.register_read(register.address, f"wait {register.name}")
+        if hasattr(self.transport, "poll"):
+            raw, waited = self.transport.poll(command, at_least, mask, value, timeout)
+            try:
+                reply = protocol.parse_reply(command, raw)
+            except protocol.ProtocolError as error:
+                raise HostError(f"wait on {register.name}: {error}")
+            self.commands += 1
+            read = self.value(reply)
+        else:
+            start = self.transport.now()
+            while True:
+                read = self.run([command])[0].data
+                waited = int(self.transport.now() - start)
+                if holds(read, mask, value, at_least) or waited >= timeout:
+                    break
+                self.transport.pause(min(POLL_INTERVAL, timeout - waited))
+        if read is None:
+            return None, None
+        if not holds(read, mask, value, at_least):
+            raise WaitTimeout(f"{register.name} = {read:#010x} after {waited} us, waited for "
+                              f"{'at least ' if at_least else ''}{value:#x} under mask {mask:#x} "
+                              f"within {timeout} us")
+        return read, waited
 
     # resets
 
@@ -184,23 +222,10 @@ class Host:
         self.write_fields("MDIO_CMD", {"phy": phy, "register": register, "data": value})
         self.mdio_wait()
 
-    def mdio_wait(self, tries=50):
-        # a frame lasts 64 MDC periods, about 31 us; a script reads once after 40 us,
-        # because its command stream may not depend on a reply
-        if self.scripted:
-            self.transport.pause(40)
-            status = self.read("MDIO_STATUS")
-            if status is not None and status & 1:
-                raise HostError("MDIO_STATUS busy 40 us after the command")
-            return None if status is None else status >> 16
-        for _ in range(tries):
-            status = self.read("MDIO_STATUS")
-            if status is None:
-                return None
-            if not status & 1:
-                return status >> 16
-            self.transport.pause(10)
-        raise HostError("MDIO_STATUS stays busy")
+    def mdio_wait(self):
+        # a frame lasts 64 MDC periods, about 31 us
+        status, _ = self.wait_for("MDIO_STATUS", 1, 0, False, MDIO_TIMEOUT)
+        return None if status is None else status >> 16
 
     # trace
 
@@ -242,6 +267,10 @@ class Host:
             raise HostError(f"trace is {TRACE_STATES.get(fields['state'], fields['state'])} "
                             f"and {'drained' if fields['drained'] else 'not drained'}; stop it and wait for drained")
         return b"".join(self.memory_dump(address, length) for address, length in trace_ranges(fields, pointer))
+
+
+def holds(read, mask, value, at_least):
+    return (read & mask) >= value if at_least else (read & mask) == value
 
 
 # the stretches of the trace region that hold records, oldest first

@@ -8,6 +8,10 @@ END = 0xFF000000
 COMMAND_BYTE = 0x10000000
 PAUSE = 0x01000000
 STEP = 0x02000000
+POLL = 0x03000000
+
+# a poll's reply: the last register read reply, then the time waited in us
+POLL_REPLY = protocol.REPLY_LENGTH[protocol.REG_READ] + 4
 
 
 class TransportError(Exception):
@@ -48,6 +52,9 @@ class FileTransport:
     def pause(self, microseconds):
         time.sleep(microseconds * 1e-6)
 
+    def now(self):
+        return time.monotonic() * 1e6
+
     def step(self, number):
         raise TransportError("testbench steps exist only in a script run against the simulation")
 
@@ -60,8 +67,9 @@ class FileTransport:
 # A script's command stream for the testbench, one 32-bit hex word a line: a
 # command byte (0x100000cc), an operand byte (0x000000bb), a pause of n us once
 # every reply is in (0x01nnnnnn), testbench step n once every reply is in
-# (0x02nnnnnn), and 0xff000000 at the end. Replies are not known yet, so each
-# command is given a reply of zeros.
+# (0x02nnnnnn), a poll of up to n us once every reply is in (0x03nnnnnn, then
+# eleven operand bytes: kind, register address, mask and value), and 0xff000000
+# at the end. Replies are not known yet, so each command is given a reply of zeros.
 class RecordTransport:
 
     recording = True
@@ -89,6 +97,17 @@ class RecordTransport:
 
     def step(self, number):
         self.lines.append(f"{STEP | number:08x}")
+
+    def poll(self, command, at_least, mask, value, timeout):
+        if not 0 <= timeout < 1 << 24:
+            raise TransportError(f"time-out of {timeout} us does not fit 24 bits")
+        if command.note:
+            self.lines.append(f"// {command.note}")
+        self.lines.append(f"{POLL | timeout:08x}")
+        operands = bytes([int(at_least)]) + command.data[1:3] + mask.to_bytes(4, "big") + value.to_bytes(4, "big")
+        self.lines.extend(f"{byte:08x}" for byte in operands)
+        self.commands += 1
+        return bytes([command.code]) + bytes(command.reply_length - 1), 0
 
     def close(self):
         self.lines.append(f"{END:08x}")
@@ -131,6 +150,15 @@ class ReplayTransport:
 
     def step(self, number):
         pass
+
+    def poll(self, command, at_least, mask, value, timeout):
+        end = self.position + POLL_REPLY
+        if end > len(self.data):
+            raise TransportError(f"the reply file ends before the reply to the wait on {command.note}")
+        raw = bytes(self.data[self.position:end - 4])
+        waited = int.from_bytes(self.data[end - 4:end], "big")
+        self.position = end
+        return raw, waited
 
     def left_over(self):
         return len(self.data) - self.position

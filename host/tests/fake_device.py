@@ -61,18 +61,27 @@ class FakeDevice:
 class FakeTransport:
     recording = False
 
+    # each command takes COMMAND_US of the simulated clock that now() reads
+    COMMAND_US = 50
+
     def __init__(self, device):
         self.device = device
         self.pauses = []
+        self.clock = 0
 
     def exchange(self, commands):
         replies = []
         for command in commands:
             replies.append(self.device.answer(command.data))
+            self.clock += self.COMMAND_US
         return replies
 
     def pause(self, microseconds):
         self.pauses.append(microseconds)
+        self.clock += microseconds
+
+    def now(self):
+        return self.clock
 
     def step(self, number):
         pass
@@ -81,16 +90,35 @@ class FakeTransport:
         pass
 
 
+# replies to a command stream, with a poll read once and, when its value is not
+# there, ending the stream after the time-out as the testbench does
 def replay_commands(path, device):
-    data = bytearray()
+    words = []
     with open(path) as stream:
         for line in stream:
             text = line.split("//")[0].strip()
-            if not text:
-                continue
-            word = int(text, 16)
-            if word >> 24 in (0x10, 0x00):
-                data.append(word & 0xFF)
-            elif word == 0xFF000000:
-                break
-    return "".join(f"{byte:02x}\n" for byte in device.answer(bytes(data)))
+            if text:
+                words.append(int(text, 16))
+    replies = bytearray()
+    data = bytearray()
+    position = 0
+    while position < len(words) and words[position] != 0xFF000000:
+        word = words[position]
+        position += 1
+        if word >> 24 in (0x10, 0x00):
+            data.append(word & 0xFF)
+        elif word >> 24 == 0x03:
+            replies += device.answer(bytes(data))
+            data = bytearray()
+            operands = bytes(operand & 0xFF for operand in words[position:position + 11])
+            position += 11
+            at_least = operands[0]
+            mask, value = struct.unpack(">II", operands[3:11])
+            reply = device.answer(bytes([protocol.REG_READ]) + operands[1:3])
+            read = struct.unpack(">I", reply[1:5])[0]
+            met = (read & mask) >= value if at_least else (read & mask) == value
+            replies += reply + struct.pack(">I", 0 if met else (word & 0xFFFFFF) + 1)
+            if not met:
+                return "".join(f"{byte:02x}\n" for byte in replies)
+    replies += device.answer(bytes(data))
+    return "".join(f"{byte:02x}\n" for byte in replies)

@@ -1,6 +1,7 @@
 import contextlib
 import io
 import os
+import select
 import sys
 import tempfile
 import threading
@@ -180,8 +181,83 @@ class Session(unittest.TestCase):
         self.assertEqual(host.gate(["all"], True), 0x3FF)
 
 
+class Wait(unittest.TestCase):
+    def changing_host(self, address, value, after):
+        host, device = fake_host()
+        answer = device.answer
+        reads = []
+
+        def counted(data):
+            if data[0] == protocol.REG_READ:
+                reads.append(data)
+                if len(reads) > after:
+                    device.values[address] = value
+            return answer(data)
+
+        device.answer = counted
+        return host, device
+
+    def test_wait_until_field_holds(self):
+        host, device = self.changing_host(0x0620, 0x0000_000C, 3)
+        read, waited = host.wait_for("TRACE_STATUS", 0x7, 0x4, False, 10_000)
+        self.assertEqual(read, 0x0000_000C)
+        self.assertEqual(waited, 3 * (FakeTransport.COMMAND_US + session.POLL_INTERVAL) + FakeTransport.COMMAND_US)
+
+    def test_wait_at_least(self):
+        host, device = self.changing_host(TABLE.find("refreshes").address, 9, 1)
+        read, _ = host.wait_for("refreshes", 0xFFFFFFFF, 8, True, 10_000)
+        self.assertEqual(read, 9)
+
+    def test_wait_times_out(self):
+        host, device = fake_host()
+        with self.assertRaises(session.WaitTimeout) as raised:
+            host.wait_for("TRACE_STATUS", 0x7, 0x4, False, 3_000)
+        self.assertIn("TRACE_STATUS = 0x00000008 after 3", str(raised.exception))
+        self.assertIn("within 3000 us", str(raised.exception))
+
+    def test_wait_command(self):
+        host, device = fake_host()
+        context = arouca.Context(host, quiet=True)
+        arouca.run_line(context, ["wait", "STATUS", "pll_locked=0", "within", "100"])
+        with self.assertRaises(arouca.WaitFailure) as raised:
+            arouca.run_line(context, ["wait", "TRACE_STATUS", "state=4", "drained=1", "within", "2000"])
+        self.assertIn("waited for 0xc under mask 0xf", str(raised.exception))
+        for words in (["wait", "STATUS", "link=1", "within", "10"], ["wait", "STATUS", "pll_locked=3"],
+                      ["wait", "STATUS", "pll_locked=4", "within", "10"]):
+            with self.assertRaises(arouca.Failure):
+                arouca.run_line(context, words)
+
+    def test_main_exits_non_zero(self):
+        to_device = os.pipe()
+        from_device = os.pipe()
+        device = FakeDevice(TABLE)
+        stop = threading.Event()
+
+        def serve():
+            while not stop.is_set():
+                ready, _, _ = select.select([to_device[0]], [], [], 0.05)
+                if ready:
+                    os.write(from_device[1], device.answer(os.read(to_device[0], 3)))
+
+        thread = threading.Thread(target=serve)
+        thread.start()
+        output = io.StringIO()
+        try:
+            with contextlib.redirect_stderr(output):
+                status = arouca.main(["--pipes", f"/dev/fd/{to_device[1]}", f"/dev/fd/{from_device[0]}",
+                                      "wait", "TRACE_STATUS", "state=4", "within", "20000"])
+        finally:
+            stop.set()
+            thread.join()
+            for fd in to_device + from_device:
+                os.close(fd)
+        self.assertEqual(status, 1)
+        self.assertIn("TRACE_STATUS = 0x00000008 after", output.getvalue())
+
+
 class Script(unittest.TestCase):
     SCRIPT = ("read ID expect 0x41524E31\n"
+              "wait STATUS pll_locked=0 within 100\n"
               "write SCRATCH 0x1234  # a comment\n"
               "read SCRATCH expect 0x1234\n"
               "reset set core tx\n"
@@ -235,7 +311,7 @@ class Script(unittest.TestCase):
     def test_bad_status_fails(self):
         def bad_write(text):
             lines = text.splitlines()
-            lines[6] = "01"
+            lines[15] = "01"
             return "\n".join(lines) + "\n"
 
         self.assert_fails(bad_write, "not in effect")
@@ -248,6 +324,20 @@ class Script(unittest.TestCase):
 
     def test_unknown_value_fails(self):
         self.assert_fails(lambda text: text.replace("\n", "\nxx\n", 1), "'xx' is not a hex byte")
+
+    def test_wait_timeout_ends_script(self):
+        saved = self.SCRIPT
+        self.SCRIPT = saved.replace("wait STATUS pll_locked=0 within 100", "wait STATUS pll_locked=3 within 100")
+        try:
+            with tempfile.TemporaryDirectory() as folder:
+                status, output, commands = self.run_script(folder)
+        finally:
+            self.SCRIPT = saved
+        self.assertEqual(status, 1, output)
+        self.assertIn("STATUS = 0x00000000 after 101 us", output)
+        self.assertIn("1 failed", output)
+        self.assertNotIn("write SCRATCH", output)
+        self.assertNotIn("left after", output)
 
 
 class Pipes(unittest.TestCase):

@@ -66,8 +66,9 @@ out=$4
 shift 4
 
 # host_script replays the command stream that the host program writes for its
-# bring-up script, and the program then checks the replies
-script=tests/cases/host_bringup.script
+# bring-up script, or for HOST_SCRIPT, and the program then checks the replies.
+# With HOST_EXPECT_FAIL the check must fail and name that text.
+script=${HOST_SCRIPT:-tests/cases/host_bringup.script}
 if [ "$test" = host_script ]; then
     mkdir -p "$out"
     python3 host/arouca.py script "$script" --commands "$out/host_commands.hex" || exit 1
@@ -83,5 +84,13 @@ if [ "$test" = host_script ]; then
     status=$?
     grep "^FAIL" "$out/host_check.log" | head -20
     tail -n 2 "$out/host_check.log"
+    if [ -n "${HOST_EXPECT_FAIL:-}" ]; then
+        if [ "$status" -ne 0 ] && grep -q "^FAIL.*$HOST_EXPECT_FAIL" "$out/host_check.log"; then
+            echo "host script $script fails as expected"
+            exit 0
+        fi
+        echo "host script $script was expected to fail on '$HOST_EXPECT_FAIL'"
+        exit 1
+    fi
     exit $status
 fi

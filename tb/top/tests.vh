@@ -4356,14 +4356,56 @@
         end
     endtask
 
+    // poll: read the register until its masked value equals the value, or is at
+    // least the value, or the time-out passes; the reply file gets the last read
+    // reply and the microseconds waited
+    task host_script_poll(input integer first, input [23:0] timeout_us, input integer replies, output met);
+        reg [7:0]  at_least;
+        reg [15:0] address;
+        reg [31:0] mask;
+        reg [31:0] wanted;
+        reg [31:0] value;
+        integer    k;
+        integer    waited;
+        realtime   start;
+        begin
+            at_least = host_script[first][7:0];
+            address = {host_script[first + 1][7:0], host_script[first + 2][7:0]};
+            for (k = 0; k < 4; k = k + 1) begin
+                mask = {mask[23:0], host_script[first + 3 + k][7:0]};
+                wanted = {wanted[23:0], host_script[first + 7 + k][7:0]};
+            end
+            u_usb.sync;
+            u_usb.reply_log = 0;
+            start = $realtime;
+            met = 1'b0;
+            waited = 0;
+            while (!met && waited <= timeout_us && !u_usb.timed_out) begin
+                if (waited > 0)
+                    #1000;
+                u_usb.reg_read(address, value);
+                met = at_least ? (value & mask) >= wanted : (value & mask) == wanted;
+                waited = ($realtime - start) / 1000.0;
+            end
+            u_usb.reply_log = replies;
+            $fwrite(replies, "02\n%h\n%h\n%h\n%h\n", value[31:24], value[23:16], value[15:8], value[7:0]);
+            $fwrite(replies, "%h\n%h\n%h\n%h\n", waited[31:24], waited[23:16], waited[15:8], waited[7:0]);
+            if (!quiet || !met)
+                $display("host script: wait on %h %s, value %h after %0d us", address, met ? "met" : "timed out",
+                         value, waited);
+        end
+    endtask
+
     task test_host_script;
         reg [8*256-1:0] commands_path;
         reg [8*256-1:0] replies_path;
         reg [31:0] word;
+        reg met;
         integer n;
         integer id;
         integer replies;
         integer commands;
+        integer polls;
         begin
             if (!$value$plusargs("host_commands=%s", commands_path))
                 commands_path = "host_commands.hex";
@@ -4379,6 +4421,8 @@
             u_usb.reply_log = replies;
             n = 0;
             commands = 0;
+            polls = 0;
+            met = 1'b1;
             word = host_script[0];
             while (n < HOST_SCRIPT_WORDS && word !== 32'hff000000 && !u_usb.timed_out) begin
                 case (word[31:24])
@@ -4395,6 +4439,12 @@
                         u_usb.sync;
                         host_script_step(word[23:0]);
                     end
+                    // a wait that times out ends the script, as it does in the program
+                    8'h03: begin
+                        host_script_poll(n + 1, word[23:0], replies, met);
+                        polls = polls + 1;
+                        n = met ? n + 11 : HOST_SCRIPT_WORDS;
+                    end
                     default: begin
                         fail("host script word not understood");
                         if (fail_prints <= 40) $display("  word %0d: %h", n, word);
@@ -4405,11 +4455,11 @@
                 if (n < HOST_SCRIPT_WORDS)
                     word = host_script[n];
             end
-            check(word === 32'hff000000, "host script ends with its end word");
+            check(word === 32'hff000000 || !met, "host script ends with its end word");
             u_usb.sync;
             u_usb.reply_log = 0;
             $fclose(replies);
-            $display("host script: %0d commands replayed", commands);
+            $display("host script: %0d commands and %0d waits replayed", commands, polls);
         end
     endtask
 
