@@ -8,7 +8,14 @@ The program has been run only against the simulation, in the top-level test ``ho
 Host program
 ------------
 
-The program opens the bridge's device node, given with ``--device`` or the environment variable ``AROUCA_DEVICE``, or a pair of pipes or files with ``--pipes TO_DEVICE FROM_DEVICE``. Each invocation runs one command. The program exits with status 1 when a reply is not the command's own, when a memory command returns status 1, and when a register write returns status 1 because a core reset cut it off. The examples below assume that ``AROUCA_DEVICE`` is set.
+The program opens the bridge's device node, given with ``--device`` or the environment variable ``AROUCA_DEVICE``, or a pair of pipes or files with ``--pipes TO_DEVICE FROM_DEVICE``. Each invocation runs one command. The program exits with status 1 when a reply is not the command's own, when a memory command returns status 1, when a register write returns status 1 because a core reset cut it off, and when a ``wait`` times out. The examples below assume that ``AROUCA_DEVICE`` is set.
+
+``wait`` reads the register once a millisecond on the device. When the time-out passes first, it names the register, the value read and the time waited. In the simulation a wait for the stop of a capture that never started ended its script with (runs/host-script.md):
+
+.. code-block:: text
+
+   > wait TRACE_STATUS state=4 within 30
+   FAIL tests/cases/host_wait_timeout.script:10: TRACE_STATUS = 0x0000000a after 31 us, waited for 0x4 under mask 0x7 within 30 us
 
 ====================================== ========================================================================
 Command                                Operation
@@ -32,6 +39,9 @@ Command                                Operation
                                        ``atomic``, ``trace`` or ``all``
 ``mdio read PHY REG``                  a clause 22 read through MDIO_CMD and MDIO_STATUS
 ``mdio write PHY REG VALUE``           a clause 22 write
+``wait NAME CONDITION within US``      reads a register until it holds a value, as ``VALUE``, ``>=VALUE`` or
+                                       ``FIELD=VALUE ...``, or until US microseconds have passed
+``wait US``                            a pause
 ``trace ...``                          trigger, masks, filter, arm, disarm, status, download and decode (below)
 ``script FILE --commands OUT``         the command stream of a script for the simulation (below)
 ``script FILE --replies IN``           the check of a script against the replies of the simulation
@@ -195,6 +205,8 @@ In the simulation a capture of 32 events from the first header of QP 0 printed (
 
 The second status was read after the testbench had sent its reads. A stop trigger is set the same way, for example ``trace stop code=0x1d streams=ring`` for the first aging event, and takes effect with ``trace arm stop-on-event``.
 
+A capture does not clear the region, so records of an earlier capture stay beyond TRACE_POINTER. The host can clear it with ``mem load`` of a file of zeros, which the memory bridge accepts only while ARM is clear and TRACE_STATUS shows state 0 with the drained bit set. After ``trace disarm`` the last stripe may still be spilling, so a script first waits with ``wait TRACE_STATUS state=0 drained=1 within 1000``. A write at any other time returns status 1 and leaves the word unchanged.
+
 ``trace arm`` clears ARM first and sets it again, because arming takes a rising edge. ``at-once`` starts without a start trigger, and ``count=N`` stops after N events. ``trace filter qp=Q`` records the events of one QP only, and ``trace filter off`` clears the filter. ``trace download`` without ``length=N`` refuses a capture that is still running or not drained, and otherwise reads the region from 0x7000000 up to TRACE_POINTER, or the whole ring from TRACE_POINTER on when the spill has wrapped, oldest record first. Each record is 16 bytes in the record format of the trace chapter. ``trace decode`` runs the trace decoder ``host/trace_decode.py`` on the file, and fails when that decoder is not installed.
 
 When a port stalls
@@ -223,6 +235,20 @@ The receive domain of one port can be reset alone with ``reset set rx2`` (port 2
 Scripts and the simulation
 --------------------------
 
-A script is a text file of program commands, one a line as they are typed after ``arouca.py``, with ``#`` comments. ``read``, ``reset show``, ``trace status`` and ``mdio read`` take ``expect`` followed by a value, ``>=`` and a value, or field settings, and ``mem dump`` takes ``expect FILE``. ``wait US`` pauses, and ``testbench STEP`` hands a step to the simulation testbench. Input files are found beside the script, and files that the script writes go to ``--output``.
+A script is a text file of program commands, one a line as they are typed after ``arouca.py``, with ``#`` comments. ``read``, ``reset show``, ``trace status`` and ``mdio read`` take ``expect`` followed by a value, ``>=`` and a value, or field settings, and ``mem dump`` takes ``expect FILE``. ``wait NAME CONDITION within US`` waits for a register value and ends the script with a failure when it times out, ``wait US`` pauses, and ``testbench STEP`` hands a step to the simulation testbench. Input files are found beside the script, and files that the script writes go to ``--output``. The bring-up script waits for the PLL locks, two SDRAM refreshes, link on every port and the trace stop in this way, each within 1,000 µs.
 
-``arouca.py script FILE --commands OUT.hex`` writes the command stream without waiting for replies, one 32-bit hex word a line for ``$readmemh`` (0x100000cc a command byte, 0x000000bb an operand byte, 0x01nnnnnn a pause of n µs once every reply is in, 0x02nnnnnn testbench step n once every reply is in, 0xff000000 the end). The FIFO model replays it and writes every reply byte back, one hex byte a line. ``arouca.py script FILE --replies IN.hex`` then runs the script again against those bytes and checks every reply's command byte and status and every expectation. Because the command stream is written before any reply is known, a script cannot use a value that it reads, so ``gate open`` and ``gate close``, and ``trace download`` without ``length=N``, are refused in a script, and ``mdio`` reads MDIO_STATUS once, 40 µs after the command.
+``arouca.py script FILE --commands OUT.hex`` writes the command stream without waiting for replies, one 32-bit hex word a line for ``$readmemh``:
+
+=============== ==================================================================================================
+Word            Meaning
+=============== ==================================================================================================
+0x100000cc      command byte cc
+0x000000bb      operand byte bb
+0x01nnnnnn      a pause of n µs once every reply is in
+0x02nnnnnn      testbench step n once every reply is in
+0x03nnnnnn      a wait of up to n µs once every reply is in, followed by 11 operand bytes: 1 for at least or 0
+                for equal, the register address (2), the mask (4) and the value (4)
+0xff000000      the end
+=============== ==================================================================================================
+
+The FIFO model replays the stream and writes every reply byte back, one hex byte a line. For a wait it reads the register about once a microsecond until its masked value equals the value, or is at least the value, or the time-out has passed. Only the last read's reply is written back, followed by the microseconds waited as 4 bytes, most significant first. A wait that times out ends the replay. ``arouca.py script FILE --replies IN.hex`` then runs the script again against those bytes and checks every reply's command byte and status, every expectation and every wait. Because the command stream is written before any reply is known, a script cannot use a value that it reads other than through a wait, so ``gate open`` and ``gate close``, and ``trace download`` without ``length=N``, are refused in a script. ``mdio`` waits up to 200 µs for MDIO_STATUS to show the frame done, in a script and on the device.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and no second reader has checked them either. Where the covering test does not exist yet, the table says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and no second reader has checked them either. Rows R38 to R40 come from open issues of the host program, the trace registers and the host window, and no second reader has checked them. Where the covering test does not exist yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +180,23 @@ The plan was reviewed before design work against the requirements alone, by work
    * - R34
      - The host writes a word into the trace region during a capture. A later stripe overwrites it, or the write lands on a record already spilled and corrupts it, and the reply says status 0.
      - minor
-     - The host port answers every memory write into the trace region with status 1 and does not issue it. Reads of the region are served.
+     - The host port answers every memory write into the trace region with status 1 and does not issue it. Reads of the region are served. Row R40 replaces this with a refusal in the memory bridge while the trace unit is busy.
      - directed test host_write_trace and the host port unit test, passing. Both fail with the refusal left out (runs/host-window.md)
+   * - R38
+     - The bring-up script waits a fixed 40 µs after the software resets and 20 µs after the reads, both tuned to the simulation. On a board whose SDRAM initialization, links or capture take longer, the reads that follow see a state not yet reached, and their failures do not say what was waited for.
+     - minor
+     - A script command reads a register until a field holds a value or a time-out passes, and when the time-out passes first it ends the script with the register, the value read and the time waited, with exit status 1. The testbench replays it as a poll. The bring-up script waits in this way on the PLL locks, the SDRAM refreshes, the links and the trace stop.
+     - host_script with the bring-up script, passing, and with tests/cases/host_wait_timeout.script, whose wait for a trace stop must fail (``make host-script``); host program unit tests (runs/host-script.md)
+   * - R39
+     - The host writes 0xFFFFFFFF to TRACE_FILTER and reads back 0xFFFFFFFF, against the register map's rule that bits above a register's width read 0. The register check compares no bit mask for the trace words, so a table row of a wrong width passes lint.
+     - minor
+     - The register bus keeps only the defined bits of each trace configuration word (TRACE_BITS), and the register check compares them with the masks of the register table.
+     - unit test reg_bus_tb, passing, and failing on the former register bus (16 failures); ``make lint`` with tests/cases/registers_trace_count.tsv, which must fail; a copy of reg_bus.v with a 0xFF filter mask fails the check (runs/host-script.md)
+   * - R40
+     - After a capture the host writes zeros over the trace region to clear it. Every write is refused with status 1, although the trace unit is idle, so stale records of earlier captures stay in host memory beyond TRACE_POINTER.
+     - minor
+     - A host write into the trace region is granted only if, two core cycles before its grant, ARM was clear and the trace unit was idle and drained (trace_region_open, made on the core clock where the register bus and the trace unit run). Otherwise it is answered with status 1 and not issued. The host port executes commands in order, so a write that sets ARM never meets a window write, and a window write granted just after ARM rises is still queued ahead of the capture's first stripe.
+     - directed test host_write_trace, passing, and failing on the former design (8 failures); memory bridge unit test, passing, and failing with ``+break=region``; host port unit test (runs/host-window.md)
    * - R35
      - A core reset falls after the memory bridge has granted a host write and before its result reaches the host port. The host port issues the write again after the reset, so the word is written twice, and a write by another client that falls between the two is overwritten.
      - moderate

@@ -216,8 +216,16 @@ host window write and a read on the same bytes               each 4-byte word of
 host window read and a trace stripe on the same address      the read returns the word from before or after the stripe (free).
                                                              Records are whole only after capture has stopped and TRACE_STATUS
                                                              shows the spill drained
-host window write into the trace region                      refused with status 1 and not issued, whether the trace unit is
-                                                             capturing or not, so no stripe and no record meets it
+host window write into the trace region                      lands when, two core cycles before its grant, ARM was clear and
+                                                             TRACE_STATUS showed state 0 with the drained bit set. Otherwise it
+                                                             is answered with status 1, not issued, and the word keeps its value
+host window write into the trace region and a TRACE_CONTROL  never meet, because the host port executes commands in order. A
+write that sets ARM                                          window write sent before the register write is decided with ARM
+                                                             clear and lands ahead of every stripe of the new capture, which
+                                                             overwrites it. One sent after the register write's reply is refused
+host window write into the trace region just after ARM is    refused until the last partial stripe has been spilled and
+cleared                                                      TRACE_STATUS shows drained, so the host waits for state 0 with
+                                                             drained set before it writes the region
 CONN_GO racing responses of the same QP                      packets issued before the write use the old connection values and
                                                              later ones the new (free for packets in flight)
 counter read or write racing an increment                    a read returns a consistent 32-bit value, from before or after

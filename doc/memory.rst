@@ -42,6 +42,8 @@ Core side
 
 Each port of the front end takes a request into a register of its own, so no port's ready depends on another port or on the crossings. A port is ready when its register is empty and both domains are out of reset, so a port takes at most one request every second cycle. Each core cycle the front end grants at most one held request, round-robin among the fetch, atomic, host and trace registers. A request is granted only when its device's command crossing and pending queue both have room, and a write also needs room in the write-data crossing. A request still held when the SDRAM domain resets is granted into the pending queue without a command and completes as failed, as the entries already queued do (see below). While a trace stripe's 32 beats are still arriving, no atomic or host write to that device is granted, because write data must reach the controller in command order. A host write to an 8-byte word that the atomic executor holds is not granted either. The executor reports each operation that has issued its read request and not yet had its write acknowledged (hold_valid, hold_addr), and a host write to one of those words waits until the operation leaves that state, so the atomic's write never overwrites it. The compare against the held request is registered, so every host request waits one cycle more before it can be granted. An operation holds its word from the cycle after its read request is loaded, and the atomic register takes that request a cycle later at the earliest, so a host write granted on the compare of the cycle before still reaches the device ahead of the atomic's read.
 
+A host write into the trace region (address bits 26 to 24 all set) is granted only while the trace unit leaves the region to the host. The engine core registers trace_region_open on the core clock from ARM (TRACE_CONTROL bit 0), the state and the drained bit of TRACE_STATUS, and the flag is set when ARM is clear, the state is idle and the spill is drained. The register bus, the trace unit and the front end all run on the core clock, the trace unit behind its clock gate and the register bus on the divider's enable, so the flag needs no synchronizer. The front end takes the flag into the same registered condition as the atomic hold, so a write is granted only if the region was open two cycles before its grant. A write into a closed region is answered with status 1 and not granted, once every earlier host answer has left the pending queues, so host answers stay in order. Arming takes the trace unit's arming cycle, its drain and the capture of a first record before a stripe can be requested, and the bridge queues each device's commands in grant order, so a host write granted on the flag of the cycle before ARM rose still reaches the device ahead of the first stripe of the capture.
+
 Every command leaves an entry in its device's pending queue: the kind, the tag, the last beat number and the lane. The controller completes commands in order, one return entry per read burst and one acknowledge per write command, so each device's queue head names what the next return entry belongs to. The return merge takes one entry a cycle from the two heads, alternating when both are ready, and registers it onto ret_*, arsp_*, hrsp_* or tack_*. Returns are in order per device, and the two devices interleave freely. A trace acknowledge carries the device and the failed flag, and no data.
 
 An atomic or host write is answered only when its acknowledge comes back. The controller sends it in the slot where the last beat of a read issued in its place would return, so it stays in order with the reads. The last data word reaches the device about seven cycles before the acknowledge leaves the controller.
@@ -221,6 +223,7 @@ The unit testbench places two device models behind the I/O cells of the top leve
 - the stripe read rate, at least 700 MB/s,
 - atomic reads and writes, with the device holding the data when a write is answered,
 - host-window reads and writes and trace stripes, and a host write to a word that an atomic holds, which must wait until the hold ends while a read of that word and a write beside it go ahead,
+- host writes into the trace region, which must land while trace_region_open is set and be answered with status 1, leaving the word unchanged, while it is clear or when it clears while the write waits behind an atomic's hold (``+break=region`` holds the flag set, and the test then fails),
 - SDRAM resets at seven points of a pair of stripe reads and six points of an atomic write, with a fetch presented in the first cycle after each reset,
 - core reset pulses of 3 to 60 ns during stripe reads, with a fetch in the first cycle after each,
 - the quiesce handshake and a long SDRAM reset,

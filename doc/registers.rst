@@ -17,7 +17,7 @@ Command Host sends                       Reply                           Operati
 0x06    0x06                             0x06, reset bits (1)            reset bits as applied
 ======= ================================ =============================== ===============================================
 
-A memory address is a host byte address below 2^27 and a multiple of 4. Any other address is answered with status 1 and is not issued, and so is a memory write into the trace region (0x7000000 to 0x7FFFFFF), whose words the trace spill owns. A memory read of the trace region is served like any other. Status 0 is success and 1 is a memory error, and the data of a read with status 1 is zero. The status of a register write is 0 when the write is in effect and 1 when it is not (see below). The 32-bit data word of a memory command is stored little-endian, with bits 7 to 0 at the given address. An unknown command byte is answered with 0xEE and dropped.
+A memory address is a host byte address below 2^27 and a multiple of 4. Any other address is answered with status 1 and is not issued. A memory write into the trace region (0x7000000 to 0x7FFFFFF) lands only while the trace unit is disarmed, idle and drained, and is otherwise answered with status 1 and not issued, because the trace spill owns those words (interface chapter, requests that meet). A memory read of the trace region is served like any other. Status 0 is success and 1 is a memory error or a refused write, and the data of a read with status 1 is zero. The status of a register write is 0 when the write is in effect and 1 when it is not (see below). The 32-bit data word of a memory command is stored little-endian, with bits 7 to 0 at the given address. An unknown command byte is answered with 0xEE and dropped.
 
 The software reset bits are bit 0 core, bit 1 SDRAM, bit 2 transmit, and bits 3 to 6 the receive domains of ports 0 to 3. Bit 7 is unused and reads 0. Before the SDRAM reset is applied the memory bridge finishes its current burst, precharges all banks and puts both devices in self-refresh. The host port asks for this with sdram_quiesce, waits for sdram_quiesced and only then sets bit 1. When bit 1 is cleared, the reset is dropped first and sdram_quiesce one host clock later. The other bits are set and cleared at once. The 0x05 reply is sent once every requested reset is applied. The host port itself is reset only by power-on and the button.
 

@@ -134,7 +134,7 @@ Stripes alternate between the two devices (address bit 9), and the memory bridge
 Registers
 ---------
 
-The trace registers are RW unless marked. The RW registers reset to 0, and the reset values of the two RO registers are given in the register map of the host port chapter.
+The trace registers are RW unless marked. The RW registers reset to 0, and the reset values of the two RO registers are given in the register map of the host port chapter. The configuration registers keep only the bits given in the table, and their other bits read 0.
 
 ========== ====================== ====== ============================================================
 Address    Name                   Access Meaning
@@ -162,7 +162,7 @@ TRACE_STATUS Meaning
 [31:8]       records dropped since arming, saturating at 2^24 - 1
 ============ ===========================================================================
 
-A capture is read back by waiting for state 4 (or clearing ARM) and then for the drained bit, then reading host memory from 0x7000000 up to TRACE_POINTER, or the whole region from TRACE_POINTER onwards when the wrapped bit is set.
+A capture is read back by waiting for state 4 (or clearing ARM) and then for the drained bit, then reading host memory from 0x7000000 up to TRACE_POINTER, or the whole region from TRACE_POINTER onwards when the wrapped bit is set. The host can write the region, to clear it for example, only while ARM is clear, the state is 0 and the drained bit is set. Its writes are refused with status 1 at all other times (host memory bridge chapter).
 
 Decoding
 --------

@@ -118,6 +118,7 @@ File                               Content
 ``tb/top/usb_model_tb.v``          self-test of the FIFO model against a loopback command parser
 ``tests/cases/host_bringup.*``     bring-up script of the host program for ``host_script``, with its
                                    port, MR and QP description and its 256-byte memory file
+``tests/cases/host_wait_*``        host program script whose wait for a trace stop must time out
 ``tb/top/monitor_tb.v``            self-test of the core monitor on a synthetic pipeline
 ``tb/top/run.sh``                  build and run on either simulator and face
 ``scripts/compare_events.py``      comparison of two core event logs
@@ -368,9 +369,12 @@ Test                   Content
                        Both must take effect, the atomic returning the value from before or after the host write
                        and the word ending as that order gives, and at least 8 host writes must wait in the
                        bridge while the atomic holds the word
-``host_write_trace``   R34: host window writes during a capture to spilled records, the next stripes and the top
-                       of the trace region must be answered with status 1 and never granted, a write just below the
-                       region must be stored, and the ring read back after the capture must hold every record taken
+``host_write_trace``   R34, R40: host window writes during a capture to spilled records, the next stripes and the
+                       top of the trace region must be answered with status 1 and never granted, a write just below
+                       the region must be stored, and the ring read back after the capture must hold every record
+                       taken. Writes while disarmed and drained must land and read back, writes while armed and
+                       waiting for a start and while stopped with ARM set must be refused with the word unchanged,
+                       and a write after the next disarm and drain must land
 ``host_write_reset``   R35: a memory write with a core reset at 37 points of its path, from its decoding through
                        the bridge's grant and acknowledge to its result at the host port, and with a reset released
                        as the write is decoded or presented. The write must be granted at most once and never
@@ -460,7 +464,7 @@ Plusarg                      Meaning
 Host program
 ~~~~~~~~~~~~
 
-``host_script`` runs the host program against the simulation. ``tb/top/run.sh`` first has the program write the command stream of ``tests/cases/host_bringup.script`` (``arouca.py script FILE --commands``), the test replays it through the FIFO model with every reply byte logged, and the program then runs the script again against the logged bytes (``--replies``). It fails on a reply whose command byte or status is wrong, on a reply file that is short, has bytes left over or holds an unknown byte, and on every expectation of the script that does not hold. The script resets every domain, reads the PLL locks, the links and the refresh count, writes PHY_RESET and an MDIO frame, sets up four ports, two MRs and four QPs, arms a trace capture of 32 events, lets the testbench send 16 reads, checks the trace state, TRACE_POINTER and the counters, downloads the trace stripe, and loads and dumps 256 bytes of host memory. The testbench step checks that every read completes, and every response is scored as in every other test. ``make host-script`` runs it in Icarus on the FPGA face.
+``host_script`` runs the host program against the simulation, with ``HOST_SCRIPT`` naming another script than the bring-up one. ``tb/top/run.sh`` first has the program write the command stream of ``tests/cases/host_bringup.script`` (``arouca.py script FILE --commands``), the test replays it through the FIFO model with every reply byte logged, and the program then runs the script again against the logged bytes (``--replies``). It fails on a reply whose command byte or status is wrong, on a reply file that is short, has bytes left over or holds an unknown byte, and on every expectation of the script that does not hold. The script resets every domain, reads the PLL locks, the links and the refresh count, writes PHY_RESET and an MDIO frame, sets up four ports, two MRs and four QPs, arms a trace capture of 32 events, lets the testbench send 16 reads, checks the trace state, TRACE_POINTER and the counters, downloads the trace stripe, and loads and dumps 256 bytes of host memory. The testbench step checks that every read completes, and every response is scored as in every other test. The script waits on the PLL locks, the SDRAM refreshes, the links and the trace stop with ``wait``, which the testbench replays as a poll. ``make host-script`` runs it in Icarus on the FPGA face, and then runs ``tests/cases/host_wait_timeout.script``, which arms a capture whose start never comes and waits 30 µs for its stop. That run passes only if the program fails on the wait, naming TRACE_STATUS and the value read (``HOST_EXPECT_FAIL``), and the line after the wait is never run.
 
 ``make host-unit`` runs the program's unit tests (``host/tests``, Python unittest) against a model of the host port in Python: the command and reply encoding, the byte order of the memory window, the register table lookups and fields, the description format and its errors, the register writes of a set-up, trace arming and download, the script mode's command stream, and its failure on a reply file with a wrong status, a wrong value, missing bytes or an unknown byte. ``make lint`` runs ``scripts/check_registers.py``, which compares the register table with the register decode of ``rtl/core/reg_bus.v``, the counter groups of ``rtl/core/engine_core.v`` and every register, counter and ECC table of the reference manual, and runs it again on ``tests/cases/registers_moved.tsv``, which must fail on MR_LENGTH.
 

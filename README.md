@@ -121,14 +121,14 @@ Release 1.3 takes the counters of the validator, the scheduler and the atomic ex
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R37, A1 to A10, E1 to E4, V1 and V2 | doc/ |
+| Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R40, A1 to A10, E1 to E4, V1 and V2 | doc/ |
 | Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 107 s, pipeline 458,924 states in 90 s | release 1.3 run, commit 00e3f3c (runs/model.md) |
 | Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) in CI | CI on commit cc859d8 |
 | Top-level smoke test | pass on both faces, Icarus and Verilator | 1,553 passed, 0 failed on each face; the Verilator FPGA face and its event comparison run in CI | `make sim` on commit 6b1ff5c; CI on commit cc859d8 |
 | Directed tests and model cases | 39 of 39 pass | every test and case of `make directed`, among them short_resets, ecc, qp_error_rearm, aging_window, the three host window tests, host_script, trace_cycles, atomic_load and case rearm_atomic_issue | directed runs on commit 5358246 (runs/release-1.3.md) |
 | Host program (host/arouca.py), against the simulation | pass, run against the simulation only | bring-up script of 53 lines in host_script: 465 replies and 39 expectations checked, 504 passed, 0 failed, in Icarus and Verilator on the FPGA face; 25 unit tests pass | `make host-script`, `make host-unit`, commit 75f376e (runs/host-script.md) |
 | Host program on a board | not run | no board was available, so the device node, MDIO with a real PHY and a real FIFO bridge are untested | |
-| Register table (host/registers.tsv) against the RTL decode and doc/ | pass | 140 rows agree; the table with MR_LENGTH moved fails as it must | `make lint` |
+| Register table (host/registers.tsv) against the RTL decode and doc/ | pass | 140 rows agree, the masks of the trace configuration words among them; the tables with MR_LENGTH moved and with TRACE_COUNT 24 bits wide fail as they must | `make lint` |
 | Release load, link loss, coverage, four-state, netlist smoke test | release 1.3: every run passes, the 170 ms trace wrap among them | see the release 1.3 table | runs/release-1.3.md |
 | Full-size place and route | every clock met on seeds 1 to 4 of releases 1.0, 1.1, 1.2 and 1.3; core_clk below 55 MHz on seeds 2 and 3 of release 1.3 | see the release tables | runs/release-1.0.md to runs/release-1.3.md |
 | Planted faults | pass | 16 rows, 14 caught and two shown equivalent | CI, commit cc859d8 |
@@ -148,14 +148,14 @@ Release 1.3 takes the counters of the validator, the scheduler and the atomic ex
 10. LUT figures above the customer's estimates, which are neither padded nor cut, in the release 1.0 synthesis (then releases 1.1, 1.2 and 1.3, in parentheses): validator 13,362 (13,760, 12,864, 12,225) against 9,500, scheduler and fetch engine 5,678 (7,028, 7,051, 6,955) against 4,500, atomic executor 3,524 (3,335, 3,392, 3,390) against 1,800. The parser header queues take 8 EBRs against 4, because a SECDED row is 72 bits wide, and the scheduler 10 against 4. Units are counted by cell name, and a few hundred LUT4 move between units from one synthesis to the next.
 11. Uncorrectable errors in the scheduler's tables and the executor's command queue are contained for one damaged word (specification chapter, memory errors), but two damaged words are not: both words of one context row leave the list and parked count as decoded, and words 0 and 2 of one executor command still stop the executor until a core reset. A NAK owed after a damaged word 1 of a context row carries the cursor PSN as decoded, a damaged connection row puts its QP in error with no NAK, and a poisoned result for a QP whose cursor is not known (after an overrun) carries a PSN that is not the cursor's. The forced inject ports of the connection table and the command queue do not take effect in Verilator 5.046, so those unit checks run in Icarus only, and the directed tests of these containments are not yet written.
 12. The interface budgets close only with their assumed figures (marked in doc/pins.rst): 25 ps per delay tap with a spread of 15%, the PHY in its RGMII-ID mode, and datasheet-typical PHY, FIFO and SDRAM figures.
-13. A memory write through the host window that a core reset cuts off is answered with status 1 and not issued again, so the word holds either its old value or the value written and the host must read it back to know which. An exact second issue would need the SDRAM side to report across the core reset whether the write reached the device (runs/host-window.md). Host window writes into the trace region are refused with status 1 at all times, also while the trace unit is idle, so the host cannot clear the region. A host window write to a word that an atomic holds waits in the memory bridge until the atomic's write is acknowledged, and the registered compare adds one core cycle to every host window access.
+13. A memory write through the host window that a core reset cuts off is answered with status 1 and not issued again, so the word holds either its old value or the value written and the host must read it back to know which. An exact second issue would need the SDRAM side to report across the core reset whether the write reached the device (runs/host-window.md). A host window write to a word that an atomic holds waits in the memory bridge until the atomic's write is acknowledged, and the registered compare adds one core cycle to every host window access. Host window writes into the trace region are refused with status 1 while the trace unit is armed, capturing, stopped or still draining after a disarm, so the host must wait for the drained bit before it clears the region.
 14. The Murphi models leave out two QPs sharing the arbiter, MR writes, the scheduler's QP-error port and ECC errors, the pipeline model uses one-packet reads and a 2-bit PSN, and for aging they have no time: no stamps, ticks, outage gating, timeout width or wrap. The sweep's clear of marks at timeout zero is modelled but not checked (runs/model.md).
 15. The synthesis check catches a unit that synthesis empties only below a quarter of its estimated LUT4, so a partial loss of logic goes unseen (runs/pnr-05-ring-ahead.md).
 16. The aging change grows the validator by 911 LUT4, 9.6% of its 9,500 estimate, and takes 3 EBRs where the plan expected one or two. An aging answer that arrives in the same cycle as a duplicate's lookup read or another QP's command is not recorded, so that entry never ages (the safe direction). Counter 96 counts them: 1 to 3 in each 40 ms load run of release 1.1, against 1,262 to 2,374 entries aged. A stored single error in a stamp word is counted at every sweep visit until the word is rewritten. A duplicate dropped on an aged match has no counter of its own (counter 56 also counts duplicates that match nothing), so the load tests count them at the validator's pick.
 17. The trace wrap run of release 1.1 (172 ms of simulated time) had not finished when release 1.1 was recorded. The wrap of the 16 MiB region under the release load was first shown by release 1.3 (170 ms window, 1,062,482 records at 100.00 MB/s, runs/release-1.3.md), which took 2 h 56 min of the run at 17.5 µs of simulated time a second.
 18. The release 1.1 commit takes the host command's interlock and rearm checks from the command's previous qp in the first cycle after the register bus loads a new one, so in that cycle a rearm can pass the executor guard or the interlock (review row R37, runs/pnr-09-acceptance.md). No release 1.1 run issued a rearm in that position. Release 1.2 takes the checks from the values that load with qpc_valid.
 19. The goodput-aging run of release 1.1 failed: one QP reached the requester's retry limit of 3, which that run used to age entries sooner, while 2,374 entries aged and no duplicate met an aged entry. With the release fault rates four faults in a row on one QP are likely enough to fail such a run by chance. Since release 1.3 the run keeps the limit of 7 and shortens the retry timer to 1.2 ms, for a timeout of 148 ticks (review row V2), and it passed in the release 1.3 run with 2,381 entries aged.
-20. The host program and the bring-up guide have run only against the simulation. The device node transport, MDIO with a real PHY and a real FIFO bridge are untested. The trace configuration registers keep and read back all 32 bits, against the register map's rule that unused bits read 0, so the register check skips their masks. A script cannot act on a value that it reads, so it uses fixed waits tuned to the simulation.
+20. The host program and the bring-up guide have run only against the simulation. The device node transport, MDIO with a real PHY and a real FIFO bridge are untested. The time-outs of the bring-up script's waits (1,000 µs each) are sized for the simulated board, and those for PHY link-up after auto-negotiation on a board are not known. A script can act on a value that it reads only through a wait, so `gate open`, `gate close` and `trace download` without a length stay refused in a script.
 21. The release load alone makes about 0.56 million trace events a second (8.96 MB/s of spill), so the trace runs add wrong-port filler requests that the validator drops, which delay a real request by at most one frame. compare_trace refuses a capture with gap markers, so the trace is compared with the core event log only on captures without loss. The fetch request and the atomic command carry no trace event, so the netlist cycle check does not see a delay of those alone.
 22. The netlist smoke test of release 1.2 failed on one unanswered request of QP 7. The cause was in the test: after its core reset the smoke test restarts 16 QPs with a 40 us requester time-out, shorter than a QP's wait behind the other three of its port, and the resends kept the port saturated past the 150 us drain (review row V1, runs/netlist-smoke-drain.md). The drain now takes the time-out of a loaded port. The same netlist then passed, and so did the netlist smoke test and the netlist cycle check of release 1.3.
 23. The load runs and the coverage run of release 1.2 were not made, because the Verilator model of the testbench at the default optimization took 79 minutes or more to build. Its main process is one generated file of 28 MB, which is now compiled at -O0, so the model builds in minutes and the load runs are about 15% slower (doc/flow.rst). Release 1.3 made every load run and the coverage run.

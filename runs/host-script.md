@@ -74,3 +74,39 @@ The trace configuration words store all 32 bits in reg_bus.v, although the regis
 ## Not checked
 
 The program's interactive mode, the device node transport and `gate open` and `gate close`, which read GATE_ENABLE first, ran only against the Python model of the host port in the unit tests, and the pipe transport against a thread on a pair of pipes. `trace decode` was not run, because host/trace_decode.py is not in the tree. The MDIO frames went to the testbench's pull-up, so their reads return 0xFFFF.
+
+## Register waits
+
+The bring-up script waited a fixed 40 µs after the software resets and 20 µs after the testbench's reads, both tuned to the simulation. The program now has `wait NAME CONDITION within US`, which reads a register until a value, a least value or a set of fields holds, or until the time-out passes. On the device it reads once a millisecond. In a script the command stream carries the wait as a poll word with the register address, mask and value, and the testbench reads the register about once a microsecond, writes back only the last read reply and the microseconds waited, and ends the replay at a wait that times out. The program checks the value and stops the script there with the register, the value read and the time waited, and exits with status 1. MDIO frames are waited for in the same way, up to 200 µs, instead of one read 40 µs after the command.
+
+The bring-up script now waits for the PLL locks, two SDRAM refreshes, link on all four ports and the trace stop, each within 1,000 µs. In the simulation every one of them held on its first read (STATUS 0x000000f3, refreshes 4, TRACE_STATUS 0x0000000c, each after 1 µs), since the reset command's reply comes once the domains are out of reset.
+
+`make host-script` then runs tests/cases/host_wait_timeout.script, which sets up the QPs, arms a capture whose start trigger names QP 200, lets the testbench send its 16 reads and waits 30 µs for the stop. The run passes only if the program fails on that wait with the expected text:
+
+```
+FAIL tests/cases/host_wait_timeout.script:10: TRACE_STATUS = 0x0000000a after 31 us, waited for 0x4 under mask 0x7 within 30 us
+host script: 7 lines, 68 replies and 1 expectations checked
+68 passed, 1 failed
+host script tests/cases/host_wait_timeout.script fails as expected
+```
+
+The last line of the script, a read that would pass, is not run. The first form of this script had no traffic, and the testbench failed its own end check that the core monitor saw headers (10 passed, 1 failed), so the script now sends the reads of step 1 first.
+
+| Run | Wall time | Simulated | Testbench | Host program |
+|---|---|---|---|---|
+| bring-up, Icarus, FPGA face | 250 s | 445.7 µs | 66 passed, 0 failed | 469 replies and 38 expectations, `507 passed, 0 failed` |
+| wait time-out, Icarus, FPGA face | 88 s | 154.5 µs | 66 passed, 0 failed | `68 passed, 1 failed`, as expected |
+
+The host program's unit tests gained six for the wait (31 tests, 0.2 s): a field wait met after three reads, a wait for at least a value, a time-out with its message, the command's argument checks, exit status 1 from the command line over a pair of pipes, and a script stopped at a wait that times out with no reply bytes left over.
+
+## Trace register masks
+
+The trace configuration words kept all 32 bits, although the register map says that bits above a register's width read 0. The register bus now stores each word through its mask (TRACE_BITS: TRACE_CONTROL 0xF, TRACE_START and TRACE_STOP 0xFFFFF, TRACE_FILTER 0x1FF, the count and the three code masks all 32 bits), and check_registers.py compares TRACE_BITS with the masks of the register table. The check now reads the trace word write and refuses one that it does not understand.
+
+| Input | Output |
+|---|---|
+| table copy tests/cases/registers_trace_count.tsv, TRACE_COUNT 24 bits wide (in `make lint`) | `table: TRACE_COUNT at 0x060c: bits 0xffffff, the RTL keeps 0xffffffff`, 1 fault |
+| RTL copy with a TRACE_FILTER mask of 0xFF | `table: TRACE_FILTER at 0x061c: bits 0x1ff, the RTL keeps 0xff`, 1 fault |
+| the check on the former register bus | four faults, `table: TRACE_CONTROL at 0x0600: bits 0xf, the RTL keeps 0xffffffff` among them |
+
+The register bus unit test writes all ones to the eight words and expects only the defined bits back and at the trace unit. It fails on the former register bus (316 passed, 16 failed) and passes on the new one (332 passed, 0 failed). Synthesized alone with synth_ecp5 -nowidelut -nodsp, the register bus keeps 3,695 LUT4 and drops from 1,684 to 1,609 flip-flops.

@@ -78,3 +78,35 @@ The host port unit test's sweep of short core resets over a register write now a
 | trace | `tb/top/run.sh icarus fpga trace` | | 8,025 passed, 0 failed |
 
 The smoke test passes 25 fewer checks than the 1,625 of main and logs 3,588 core events instead of 3,610. Of this change it sees only the extra core cycle of each host window access, which shifts the traffic that follows its host window writes and reads. The three new tests, the other directed tests and the scenario cases were not run in Verilator or on the ASIC face, the rest of `make directed` was not run, and the design was neither synthesized as a whole nor placed and routed with the change.
+
+## Host writes into an idle trace region
+
+The host port refused every memory write into the trace region, so the host could not clear the region even with the trace unit idle. The decision now sits in the core side of the memory bridge, at the grant. The engine core registers trace_region_open on the core clock from ARM and from the state and drained bit of TRACE_STATUS, and the bridge grants a write into the region only if the flag was set two cycles before. Otherwise the write is answered with status 1 and never granted. The register bus, the trace unit and the bridge's front end all run on the core clock, so the flag crosses no clock domain. The host port no longer looks at the region.
+
+A write is refused until the disarmed unit has spilled its last partial stripe, which TRACE_STATUS shows as drained. Requiring only state 0 and ARM clear would have let a write land where that stripe is about to go. ARM is set only by a register write, and the host port executes commands in order, so ARM never rises while a window write is in the bridge. If it did, a write granted on the flag of the two cycles before would still be queued ahead of the first stripe of the capture.
+
+host_write_trace now also writes three words of the region after the capture (disarmed and drained), twice while the unit is busy (armed and waiting for a start that never comes, then stopped at once by a count of zero with ARM set) and once after the next disarm. On a scratch copy of commit 8cff63b with the new testbench files:
+
+    FAIL 179716928: host window write into the idle trace region
+    FAIL 180850284: idle trace region word read back
+    0 host writes granted into the trace region, 0 of them while the trace unit was busy
+    779 passed, 8 failed
+
+With the change:
+
+    0 host writes granted into the trace region, 768 records, 0 gap markers counting 0, 768 taken
+    4 host writes granted into the trace region, 0 of them while the trace unit was busy
+    811 passed, 0 failed
+
+The memory bridge unit test gained a check of the region. A write lands while trace_region_open is set, a write while it is clear returns status 1 and leaves the word unchanged, a read and a write just below the region are served, and a write held behind an atomic's hold is refused when the flag clears before its grant. With `+break=region`, which holds the flag set, it fails on the two refusals (15 passed, 1 failed). The host port unit test now expects the port to issue trace region writes, and it fails on the former port, which refuses them (274 passed, 3 failed).
+
+Synthesized alone with synth_ecp5 -nowidelut -nodsp, the bridge's core side grows from 1,046 to 1,066 LUT4, 97 to 101 CCU2C and 728 to 737 flip-flops, for the refusal and a 7-bit count of host answers still in the pending queues. The refusal waits until that count is zero, to keep host answers in order.
+
+| Run | Command | Before | After |
+|---|---|---|---|
+| host_write_trace, Icarus | `tb/top/run.sh icarus fpga host_write_trace` | 779 passed, 8 failed | 811 passed, 0 failed (142 s) |
+| host_write_trace, Verilator at -O0 | `tb/top/run.sh verilator fpga host_write_trace` | | 811 passed, 0 failed (58 s of simulation) |
+| memory bridge unit test, Icarus FPGA and ASIC faces | `mem_bridge_tb` | `+break=region`: 15 passed, 1 failed | 16 passed, 0 failed each |
+| host port unit test, Icarus FPGA face | `usb_host_port_tb` | 274 passed, 3 failed | 277 passed, 0 failed |
+
+Neither the whole design nor the bridge was placed and routed with the change, so the routed delay of the new grant condition is not known. The other directed tests were not run.
