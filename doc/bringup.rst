@@ -71,7 +71,7 @@ The first command checks that the host port answers and that the image is this o
    PLL A locked, PLL B locked
    links 0:up 1:up 2:up 3:up
    resets held: none
-   SDRAM refreshes 14 (running)
+   SDRAM refreshes 4 (running)
    trace idle, drained, 0 dropped, pointer 0x7000000
 
 STATUS bits 1 and 0 are the two PLL locks. While a PLL is unlocked every domain is held in reset and the host port does not answer, so led[0] is then the only sign. ``reset show`` lists the software reset bits that are held, and ``reset clear`` releases them.

@@ -90,12 +90,15 @@ host script: 7 lines, 68 replies and 1 expectations checked
 host script tests/cases/host_wait_timeout.script fails as expected
 ```
 
-The last line of the script, a read that would pass, is not run. The first form of this script had no traffic, and the testbench failed its own end check that the core monitor saw headers (10 passed, 1 failed), so the script now sends the reads of step 1 first.
+The last line of the script, a read that would pass, is not run. The same run with `HOST_EXPECT_FAIL="TRACE_STATUS = 0x0000000c after"`, a text that the failure does not contain, ends with `host script tests/cases/host_wait_timeout.script was expected to fail on 'TRACE_STATUS = 0x0000000c after'` and exit status 1. The first form of this script had no traffic, and the testbench failed its own end check that the core monitor saw headers (10 passed, 1 failed), so the script now sends the reads of step 1 first.
 
 | Run | Wall time | Simulated | Testbench | Host program |
 |---|---|---|---|---|
 | bring-up, Icarus, FPGA face | 250 s | 445.7 µs | 66 passed, 0 failed | 469 replies and 38 expectations, `507 passed, 0 failed` |
+| bring-up, Verilator at -O0, FPGA face | 157 s with the model cached | 446 µs | 66 passed, 0 failed | `507 passed, 0 failed` |
 | wait time-out, Icarus, FPGA face | 88 s | 154.5 µs | 66 passed, 0 failed | `68 passed, 1 failed`, as expected |
+
+The two simulators wrote identical reply files and identical core event logs for the bring-up (`compare_events: 166 events identical`). The wait time-out script was not run in Verilator.
 
 The host program's unit tests gained six for the wait (31 tests, 0.2 s): a field wait met after three reads, a wait for at least a value, a time-out with its message, the command's argument checks, exit status 1 from the command line over a pair of pipes, and a script stopped at a wait that times out with no reply bytes left over.
 
@@ -109,4 +112,4 @@ The trace configuration words kept all 32 bits, although the register map says t
 | RTL copy with a TRACE_FILTER mask of 0xFF | `table: TRACE_FILTER at 0x061c: bits 0x1ff, the RTL keeps 0xff`, 1 fault |
 | the check on the former register bus | four faults, `table: TRACE_CONTROL at 0x0600: bits 0xf, the RTL keeps 0xffffffff` among them |
 
-The register bus unit test writes all ones to the eight words and expects only the defined bits back and at the trace unit. It fails on the former register bus (316 passed, 16 failed) and passes on the new one (332 passed, 0 failed). Synthesized alone with synth_ecp5 -nowidelut -nodsp, the register bus keeps 3,695 LUT4 and drops from 1,684 to 1,609 flip-flops.
+The register bus unit test writes all ones to the eight words and expects only the defined bits back and at the trace unit. It fails on the former register bus (316 passed, 16 failed) and passes on the new one (332 passed, 0 failed) in Icarus on both faces and in Verilator. Synthesized alone with synth_ecp5 -nowidelut -nodsp, the register bus keeps 3,695 LUT4 and drops from 1,684 to 1,609 flip-flops.

@@ -105,8 +105,10 @@ Synthesized alone with synth_ecp5 -nowidelut -nodsp, the bridge's core side grow
 | Run | Command | Before | After |
 |---|---|---|---|
 | host_write_trace, Icarus | `tb/top/run.sh icarus fpga host_write_trace` | 779 passed, 8 failed | 811 passed, 0 failed (142 s) |
-| host_write_trace, Verilator at -O0 | `tb/top/run.sh verilator fpga host_write_trace` | | 811 passed, 0 failed (58 s of simulation) |
-| memory bridge unit test, Icarus FPGA and ASIC faces | `mem_bridge_tb` | `+break=region`: 15 passed, 1 failed | 16 passed, 0 failed each |
-| host port unit test, Icarus FPGA face | `usb_host_port_tb` | 274 passed, 3 failed | 277 passed, 0 failed |
+| host_write_trace, Verilator at -O0 | `tb/top/run.sh verilator fpga host_write_trace` | | 811 passed, 0 failed (58 s of simulation), 777 core events identical to Icarus |
+| memory bridge unit test, Icarus both faces and Verilator | `mem_bridge_tb` | `+break=region`: 15 passed, 1 failed | 16 passed, 0 failed each |
+| host port unit test, Icarus both faces and Verilator | `usb_host_port_tb` | 274 passed, 3 failed | 277 passed, 0 failed each |
+| host_write_reset, Icarus | `tb/top/run.sh icarus fpga host_write_reset` | | 299 passed, 0 failed, 21 done and 16 cut off as before |
+| host_write_atomic, Icarus | `tb/top/run.sh icarus fpga host_write_atomic` | | 333 passed, 0 failed, 4 ordered first, 60 after and 41 met in the bridge as before |
 
-Neither the whole design nor the bridge was placed and routed with the change, so the routed delay of the new grant condition is not known. The other directed tests were not run.
+Neither the whole design nor the bridge was placed and routed with the change, so the routed delay of the new grant condition is not known. The ARM write and a window write cannot meet through the host port, so that case is covered only by the unit test's forced flag. The other directed tests were not run.
