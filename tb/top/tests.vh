@@ -3569,7 +3569,6 @@
         integer q;
         integer n;
         integer waited;
-        integer granted;
         integer records;
         integer markers;
         integer gap_total;
