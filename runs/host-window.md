@@ -110,5 +110,6 @@ Synthesized alone with synth_ecp5 -nowidelut -nodsp, the bridge's core side grow
 | host port unit test, Icarus both faces and Verilator | `usb_host_port_tb` | 274 passed, 3 failed | 277 passed, 0 failed each |
 | host_write_reset, Icarus | `tb/top/run.sh icarus fpga host_write_reset` | | 299 passed, 0 failed, 21 done and 16 cut off as before |
 | host_write_atomic, Icarus | `tb/top/run.sh icarus fpga host_write_atomic` | | 333 passed, 0 failed, 4 ordered first, 60 after and 41 met in the bridge as before |
+| smoke, both faces, Icarus | `make sim` | | 1,553 passed, 0 failed each, 3,471 core events identical |
 
 Neither the whole design nor the bridge was placed and routed with the change, so the routed delay of the new grant condition is not known. The ARM write and a window write cannot meet through the host port, so that case is covered only by the unit test's forced flag. The other directed tests were not run.
