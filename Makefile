@@ -27,6 +27,7 @@ lint:
 	python3 scripts/check_pins.py constraints/arouca.lpf rtl/proto/arouca_top.v
 	python3 scripts/check_registers.py
 	python3 scripts/check_registers.py --table tests/cases/registers_moved.tsv --expect-fail MR_LENGTH
+	python3 scripts/check_registers.py --table tests/cases/registers_trace_count.tsv --expect-fail "the RTL keeps"
 	python3 scripts/check_trace_codes.py
 
 # unit testbenches
@@ -39,6 +40,8 @@ host-unit:
 
 host-script:
 	bash tb/top/run.sh $(SIMULATOR) fpga host_script $(BUILD)/host-script
+	HOST_SCRIPT=tests/cases/host_wait_timeout.script HOST_EXPECT_FAIL="TRACE_STATUS = 0x0000000a after" \
+		bash tb/top/run.sh $(SIMULATOR) fpga host_script $(BUILD)/host-wait-timeout
 
 # top-level test on both faces
 sim: sim-fpga sim-asic events
