@@ -76,7 +76,8 @@ directed:
 	! grep -v "exit 0" $(BUILD)/directed/summary.txt > /dev/null
 
 # synthesis and packing
-SYNTH_INPUTS = $(FPGA_FILES) rtl/include/arouca_defs.vh flow/files_fpga.f flow/synth.tcl flow/synth.sh
+SYNTH_INPUTS = $(FPGA_FILES) rtl/include/arouca_defs.vh flow/files_fpga.f flow/synth.tcl flow/synth.sh \
+	scripts/check_synth.py flow/synth_reference.tsv
 
 synth:
 	INPUTS="$(SYNTH_INPUTS)" bash flow/stage.sh $(BUILD)/synth bash flow/synth.sh $(BUILD)/synth

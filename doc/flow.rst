@@ -37,7 +37,7 @@ Target                Work                                                      
 Continuous integration
 ----------------------
 
-``.ci/run`` checks that the tools are installed, prints their versions and calls ``make ci``. Synthesis runs yosys on one thread (YOSYS_MAX_THREADS=1), because with more threads three of five runs of one netlist stopped progressing in an opt pass of synth_ecp5 (runs/ci.md). The synthesis check fails on a multiplier, an unmapped cell, an error in the log and any unit left with under a quarter of the LUT4 that the customer's table estimates for it, counted by the instance path that cell names start with, so that a unit emptied by synthesis is caught. It also prints the LUT4 and EBR of each unit of the customer's table beside the table's estimates, counted the same way, with the cells whose names carry no instance path on a line of their own, and fails on any multiplier cell in the netlist. Synthesis and packing run beside the simulations, and every job has its own time budget, after which it counts as failed.
+``.ci/run`` checks that the tools are installed, prints their versions and calls ``make ci``. Synthesis runs yosys on one thread (YOSYS_MAX_THREADS=1), because with more threads three of five runs of one netlist stopped progressing in an opt pass of synth_ecp5 (runs/ci.md). The synthesis check fails on a multiplier, an unmapped cell, an error in the log, a conflicting driver or latch, and any unit whose size has moved out of its band around the last release (unit sizes, below). It also prints the LUT4 and EBR of each unit of the customer's table beside the table's estimates. Synthesis and packing run beside the simulations, and every job has its own time budget, after which it counts as failed.
 
 ============ ========== ===============================================================
 Job          Budget (s) Content
@@ -61,6 +61,47 @@ The Verilator job runs the FPGA face only, and builds its model without optimiza
 Outside CI, and for the unit benches in CI, the Verilator models are built at the default optimization, except for generated files above 4 MB, which ``flow/large_objects.mk`` compiles at -O0 without the precompiled header. Among the unit benches this catches only the main process of rgmii_port_tb (6.9 MB), whose compile at -Os took 18 minutes and set the length of the unit job. The only such file holds the testbench's main process as one coroutine of about 390,000 lines (28 MB), which alone took over an hour at -Os. With it at -O0 the model of the load tests built in 4.5 minutes on a quiet machine and in 8.5 minutes in the release 1.3 run, and a goodput run of 1 ms took 14 minutes, against 12 for the -Os model of release 1.1 beside it, so the load runs are about 15% slower. The netlist models of the netlist smoke test and the four-state run are built wholly at -O0, because Verilator groups the netlist's 200 generated files into a few large ones, and their runs take minutes.
 
 The run ends with one line of the form ``ci: N passed, N failed`` and exits non-zero if any job failed.
+
+Unit sizes
+~~~~~~~~~~
+
+``scripts/check_synth.py`` gives every cell of the flattened netlist a unit and compares each unit's LUT4 (a CCU2C or DPR16X4 counts as two), TRELLIS_FF and DP16KD counts with ``flow/synth_reference.tsv``. The table holds the counts of the last release's synthesis and names the release, commit and run that they come from. A unit fails when its LUT4 count moves by more than 10% of the reference, its FF count by more than 5%, or its EBR count at all.
+
+Cell names are no guide to the unit, because yosys names most mapped cells after a neighbouring net, which may belong to another unit. A flip-flop, EBR or LUT RAM therefore goes to the deepest instance whose module is the cell's own source file (the ``src`` attribute), chosen among the instances that its name or the RTL names of its outputs pass through. When the names leave several instances of that module, such as the counters of one RGMII port, whose outputs carry only the register bus's names, the first unit among them found on a walk back through the cell's inputs is taken. A LUT4, CCU2C or mux takes the majority unit of its drivers, so logic between two units counts with the unit that computes its inputs. Cells reached from no unit (clock, reset and pin logic, 1,407 LUT4 in release 1.3) are printed as "no unit" and not checked.
+
+The bands come from the same counts taken from the synthesis of releases 1.1, 1.2 and 1.3 (the make release runs of commits 6d6ac25, 89b7506 and 00e3f3c):
+
+============================= ======== ======== ======== ======== ======= ======= ======= ========
+Unit                          LUT4 1.1 LUT4 1.2 LUT4 1.3 move (%) FF 1.1  FF 1.2  FF 1.3  move (%)
+============================= ======== ======== ======== ======== ======= ======= ======= ========
+g_port[0]                     1,521    1,536    1,529    1.0      1,050   1,046   1,050   0.4
+g_port[1]                     1,479    1,478    1,470    0.5      1,060   1,059   1,050   0.8
+g_port[2]                     1,469    1,479    1,473    0.7      1,047   1,060   1,059   1.2
+g_port[3]                     1,531    1,511    1,500    1.3      1,051   1,028   1,031   2.2
+u_core.g_lane[0].u_parser     1,364    1,358    1,315    3.2      927     927     927     0
+u_core.g_lane[1].u_parser     1,259    1,262    1,266    0.3      927     927     927     0
+u_core.g_lane[2].u_parser     1,240    1,245    1,269    1.9      927     927     927     0
+u_core.g_lane[3].u_parser     1,230    1,229    1,224    0.4      927     927     927     0
+u_core.g_lane[0].u_builder    1,983    2,005    1,982    1.1      1,867   1,867   1,867   0
+u_core.g_lane[1].u_builder    1,981    1,985    1,991    0.3      1,867   1,867   1,867   0
+u_core.g_lane[2].u_builder    1,977    1,985    1,991    0.4      1,867   1,867   1,867   0
+u_core.g_lane[3].u_builder    1,984    1,980    1,992    0.6      1,867   1,867   1,867   0
+u_core.u_validator            12,279   12,170   12,394   1.8      8,295   8,295   8,313   0.2
+u_core.u_scheduler            5,949    6,439    6,215    8.2      3,616   3,662   3,669   1.3
+u_core.u_exec                 3,234    3,461    3,379    7.0      1,609   1,627   1,631   1.1
+u_mem                         3,677    3,702    3,717    0.7      4,640   4,641   4,641   0
+u_core.u_trace                3,541    3,533    3,540    0.2      1,592   1,592   1,592   0
+u_host                        528      524      538      2.7      699     699     699     0
+u_core.u_regs                 3,839    3,795    3,794    1.1      1,695   1,695   1,695   0
+============================= ======== ======== ======== ======== ======= ======= ======= ========
+
+Units whose RTL did not change between two releases moved by at most 3.2% in LUT4 and 2.2% in FFs, which is the noise of mapping the same logic inside a different whole. The largest moves came from RTL changes, the scheduler (+8.2%) and the executor (+7.0%) between releases 1.1 and 1.2, whose commits rewrote their error handling. The LUT4 band of 10% passes every release step seen, and fails when a tenth of a unit's logic is lost, where the estimate check that it replaces needed three quarters. FF counts moved less, so their band is 5%. On the copy of the design used to see the check fail (port 2's frame counters read as zero), the other units moved by up to 5.3% in LUT4 (the parser of lane 0) and 3.4% in FFs (port 3), and the register bus lost 5.5% of its LUT4 with the read of those counters, so the FF band keeps the least margin. No unit's EBR count changed between the three releases, and a memory that synthesis drops or maps to LUTs changes it, so EBRs must match. A unit emptied in part fails even when the total is within a few hundred LUT4 of the last release.
+
+At a release, after its synthesis, the table is rewritten from that synthesis and committed with the release record::
+
+    python3 scripts/check_synth.py --write-reference "release N, commit HASH, synthesis of its make release (runs/release-N.md)" BUILD/synth/stat.json BUILD/synth/yosys.log BUILD/synth/arouca.json
+
+A change between releases that moves a unit out of its band on purpose rewrites the table in the same commit, with the reason in the commit message, and the release record then names both. The check takes about 16 s of the synthesis job.
 
 Place and route
 ---------------
