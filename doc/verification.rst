@@ -90,9 +90,13 @@ rearm_atomic_race            pipeline model with the rearm guard counting from a
 rearm_atomic_issue           the same trace with the rearm waiting at the validator from cycle 4 of the atomic
 atomic_credit_leak           pipeline model without the return of unused credits
 rearm_racing_header          pipeline model with the rearm outside the interlock (finding R9)
+rearm_in_header_window       the same race held at the validator: a rearm let go in cycle 4 of a header of
+                             the QP in error, and a set error let go in cycle 2 of a four-packet read
 ============================ ================================================================================
 
 The offsets in ``stale_saved_result`` and ``rearm_atomic_race`` place the executor's result write in cycle 5 of the duplicate and the rearm in cycle 12 of the atomic. Because the hold acts on the executor's results rather than on its memory requests, the offsets do not depend on the SDRAM latency. The scheduler loads an atomic's acknowledgement 17 cycles after the result write at the earliest, so the duplicate of ``stale_saved_result`` still finds the cursor on the atomic in its cycle 11 and is dropped, and the case expects the single acknowledgement that the specification gives. The offset of a host line counts to the FIFO model and not to the validator, so the rearm of ``rearm_atomic_race`` reaches the validator after cycle 12 of the atomic. The case also passes without the rearm guard, because its held result reaches the ring before the new atomic takes the slot. The directed test ``rearm_held_result`` fails without the guard.
+
+``rearm_in_header_window`` holds each QP command in front of the validator in the same way. The interlock keeps both out until cycle 12 of their header, so the rearmed QP answers at its new PSN and the set error lets the first three packets of the read out before it cuts the fourth (specification chapter, host commands against a header in flight). Without the interlock on host commands the functional outcome is the same, and the case fails on the monitor's check of the command cycle and on the packet of PSN 52, which the earlier ERROR cuts.
 
 ``rearm_atomic_issue`` holds the rearm in front of the validator and lets it go in cycle 4 of an atomic whose result is held. The interlock keeps the rearm out until cycle 12. A guard that counts from acceptance then holds it until the result is written, while a guard that counts from the atomic's issue finds nothing issued in cycle 12 and takes it. In that case a new atomic of the rearmed QP takes slot 0, the old result is written into it, and its acknowledgement carries the old original value (5), which the case forbids.
 
@@ -226,6 +230,7 @@ The monitor counts core cycles from the release of ``dut.u_core.rst_n`` and chec
 - in a cycle in which a gated unit's gate enable is low, none of its handshake outputs is asserted: lane_ready and hdr_valid of a parser, pkt_ready, lane_valid and slot_release of a builder, res_valid, mreq_valid and atm_credit_return of the executor, treq_valid and twd_valid of the trace unit. The monitor also counts the closed cycles of each gate.
 - in an even cycle, for each header queue and the host QP command that is valid, the validator's interlock and rearm checks registered at the odd edge before it (locked_early, qpc_held_early) equal the same checks made directly in that cycle. The monitor prints the number of such cycles as early checks.
 - the scheduler never loads a packet command into a port's slot while that slot is full, which lets an empty slot take the next packet in every cycle.
+- no REARM or ERROR command comes 12 to 21 cycles after the accept of a header of its QP in the same reset epoch, that is no rearm, set error, reset or QP-error report is accepted while a header of its QP is in cycles 1 to 10.
 
 With ``+events=FILE`` the monitor writes one line per event, starting with the core cycle. The two faces of the same test must give identical logs, which ``scripts/compare_events.py`` checks. It prints the first differing line and exits non-zero on any difference, on a missing log and on a log without events.
 
@@ -691,6 +696,11 @@ trace distances on the netlist       the netlist of a copy of the RTL whose vali
                                      reaches the scheduler in cycle 13                ``47 faults in 66 headers`` (runs/netlist-cycles.md)
 rearm guard (rearm_atomic_issue)     validator copy whose guard counts from the       ``line 17: opcode 12 psn 000028 sent 1 times``,
                                      atomic's issue                                   ``24 passed, 1 failed``
+host command interlock               validator copy whose host QP command skips the   ``FAIL 28060000: core cycle 1369: QP command accepted while a header of its QP was in``
+(rearm_in_header_window)             interlock (``!locked_early[4]`` removed)         ``cycles 1 to 10`` (and at cycle 2723), ``line 20: opcode 0e psn 000034 not sent in``
+                                                                                      ``order``, ``24 passed, 3 failed``
+unit sizes (``make synth``)          a copy of the RTL whose port 2 drives its six    ``FAIL g_port[2]: 1193 LUT4 against 1473 in the reference (-19.0%)``,
+                                     frame counters as zero                           ``FAIL g_port[2]: 826 FF against 1059 in the reference (-22.0%)``, exit status 1
 answer and clear (aging_window)      ring_aging copy that applies a turn's answer     ``FAIL 1071418095: reallocated slot unaged before its own answer``,
                                      two cycles late                                  ``46 passed, 2 failed``
 reset accesses (short_resets)        copy of the test without the transmit hold,      ``FAIL 96915272: access waiting at the release``,

@@ -82,6 +82,7 @@ module core_monitor (
     reg [7:0]  recent_qp    [0:63];
     reg [23:0] recent_psn   [0:63];
     integer    recent_cycle [0:63];
+    integer    recent_release [0:63];
 
     integer i;
     integer p;
@@ -205,6 +206,7 @@ module core_monitor (
                     recent_qp[recent_count % 64] = h[`HDR_QP];
                     recent_psn[recent_count % 64] = h[`HDR_PSN];
                     recent_cycle[recent_count % 64] = cycle;
+                    recent_release[recent_count % 64] = releases;
                     recent_count = recent_count + 1;
                     if (log != 0)
                         $fwrite(log, "%0d hdr port=%0d kind=%0d qp=%0d psn=%06h va=%016h rkey=%08h len=%0d swap=%016h cmp=%016h\n",
@@ -270,6 +272,18 @@ module core_monitor (
                 if (log != 0)
                     $fwrite(log, "%0d cmd kind=%0d qp=%0d port=%0d seq=%0d psn=%06h syn=%02h entry=%064h\n",
                             cycle, kind, qp, port, cmd[`CMD_SEQ], cmd[`CMD_PSN], cmd[`CMD_SYNDROME], entry);
+                // a rearm, set error or reset was accepted in cycle - 11, and no header of
+                // its QP may then have been in cycles 1 to 10
+                if (kind == `CMD_REARM || kind == `CMD_ERROR)
+                    for (i = 0; i < 64 && i < recent_count; i = i + 1)
+                        if (recent_release[(recent_count - 1 - i) % 64] == releases &&
+                            recent_qp[(recent_count - 1 - i) % 64] == qp &&
+                            cycle - 11 - recent_cycle[(recent_count - 1 - i) % 64] >= 1 &&
+                            cycle - 11 - recent_cycle[(recent_count - 1 - i) % 64] <= 10) begin
+                            fail("QP command accepted while a header of its QP was in cycles 1 to 10");
+                            $display("  kind %0d qp %0d, header accepted in cycle %0d", kind, qp,
+                                     recent_cycle[(recent_count - 1 - i) % 64]);
+                        end
                 if (kind >= `CMD_NEW_READ && kind <= `CMD_NAK) begin
                     slot = (cycle - command_delay) % 16;
                     if (!(accept_seen[slot] && accept_cycle[slot] == cycle - command_delay &&

@@ -145,3 +145,68 @@ The same host-port latency affects the case rearm_racing_header. Its `host rearm
 - The access at the release of a software core reset cannot be made, because the host port executes commands in order. The software pulse and the button drive the core reset from its sources, and the access is made with the reset forced at its synchronizer.
 - The button run also resets the SDRAM domain without the quiesce. The SDRAM models counted no error and the atomic words were taken again from the device, but host memory after a button press is not specified, and the read region was only checked through later responses.
 - aging_window places its turn by forcing the scheduler's port_slot_free, so it shows the RTL meeting the window but not how often traffic reaches it.
+
+## Host commands in the interlock
+
+The trial of the earlier section was taken further. Working the pipeline through with a host command accepted in an even cycle k of a header of its QP (2 ≤ k ≤ 10) shows that the header still reads the QP state first, the command writes it last, and the scheduler gets the two commands in acceptance order. A rearm and a reset write the whole state word, and a set error keeps only fields that nothing reads until a rearm or reset overwrites them. No state or response that the interface chapter fixes depends on the interlock of host commands, which the specification now gives cycle by cycle. What does depend on it is the command's own cycle, and so the point at which a rearm or set error cuts an answer.
+
+The core monitor gained a check that no REARM or ERROR command comes 12 to 21 cycles after a header of its QP, and the new case rearm_in_header_window holds two commands at the validator (`host hold`, qpc_valid forced low) and lets them go inside a header's cycles 1 to 10: a rearm in cycle 4 of a header of QP 14 while it is in error, and a set error in cycle 2 of a four-packet read. On the present tree both wait until cycle 12 of their header (Icarus, FPGA face):
+
+```
+1354 hdr port=2 kind=1 qp=14 psn=000000 ...
+1377 cmd kind=5 qp=14 port=2 seq=0 psn=000032 ...      rearm accepted in cycle 12 of the header
+2710 hdr port=2 kind=1 qp=14 psn=000033 ...            four-packet read
+2722 pkt port=2 kind=0 slot=0 qp=14 psn=000033 ...
+2727 pkt port=2 kind=1 slot=1 qp=14 psn=000034 ...
+2733 cmd kind=6 qp=14 port=2 seq=0 psn=000000 ...      set error accepted in cycle 12
+2733 pkt port=2 kind=1 slot=2 qp=14 psn=000035 ...
+case tests/cases/rearm_in_header_window.case: 26 lines, 5 checks, 5 responses
+25 passed, 0 failed
+```
+
+The copy of validator.v drops `!locked_early[4]` from the host command's request, so the commands are accepted in cycles 4 and 2. The header of the QP in error is dropped in both runs, the rearmed QP answers at PSN 50 and 80 in both, and counter 61 reads 1 in both. The copy fails only on the command cycle and on the packet of PSN 52, which its ERROR in cycle 13 cuts:
+
+```
+FAIL 28060000: core cycle 1369: QP command accepted while a header of its QP was in cycles 1 to 10
+  kind 5 qp 14, header accepted in cycle 1354
+FAIL 55140000: core cycle 2723: QP command accepted while a header of its QP was in cycles 1 to 10
+  kind 6 qp 14, header accepted in cycle 2710
+FAIL 102440000: case: responder sends
+  line 20: opcode 0e psn 000034 not sent in order
+24 passed, 3 failed
+```
+
+| Tree | Rearm accepted | Set error accepted | Packets of the read sent | Result |
+|---|---|---|---|---|
+| present | cycle 12 | cycle 12 | 3 of 4 | 25 passed, 0 failed |
+| copy without the interlock on host commands | cycle 4 | cycle 2 | 1 of 4 | 24 passed, 3 failed |
+
+A first form of the case waited 50 cycles after its opening set error, which had not yet reached the validator when the hold was set. The hold then kept the set error back instead of the rearm, and the check of counter 61 failed (`counter 61 reads 0, expected 1`) because the header found the QP ready. The wait is now 300 cycles.
+
+## Unit sizes in synthesis
+
+The synthesis check failed a unit only below a quarter of the LUT4 that the customer's table estimates for it, and it counted cells by the instance path at the start of their names. Those names come from a neighbouring net, so the counts moved by up to 37% between releases for units whose RTL had not changed (the trace unit from 3,470 to 4,766 LUT4 between releases 1.2 and 1.3, with the cells whose names carry no path falling from 1,987 to 790). scripts/check_synth.py now gives each flip-flop, EBR and LUT RAM the instance of its own source file, resolves the instances of one module by a walk back through the cell's inputs, and gives logic the majority unit of its drivers. Counted that way on the netlists of the release 1.1, 1.2 and 1.3 runs, no unit whose RTL stayed the same moved by more than 3.2% in LUT4 or 2.2% in flip-flops (build flow chapter, unit sizes). The check compares each unit with flow/synth_reference.tsv, written from the release 1.3 netlist (commit 00e3f3c), and fails outside 10% in LUT4, 5% in flip-flops or on any change of EBRs.
+
+The copy of the tree changes one line of rtl/proto/rgmii_port.v so that port 2 drives its six frame counters as zero (`assign counters = (PORT == 2) ? 192'd0 : {...}`), which a wrong parameter test would do. It was synthesized with flow/synth.sh into its own folder after the unchanged design, one synthesis at a time:
+
+```
+g_port[2]                      1,193   1,473  -19.0%    826  1,059  -22.0%    4    4
+u_core.u_regs                  3,584   3,794   -5.5%  1,689  1,695   -0.4%    0    0
+FAIL g_port[2]: 1193 LUT4 against 1473 in the reference (-19.0%)
+FAIL g_port[2]: 826 FF against 1059 in the reference (-22.0%)
+```
+
+The unchanged design (this commit, whose RTL is that of 00e3f3c) gave the release 1.3 counts exactly, in 11 min 45 s with the check:
+
+```
+LUT4 45940, CCU2C 3727 (7454 LUT4), DPR16X4 296 (592 LUT4), logic LUT4 total 53986
+g_port[2]                      1,473   1,473   +0.0%  1,059  1,059   +0.0%    4    4
+no unit                        1,407                    614
+```
+
+| Design | g_port[2] LUT4 | g_port[2] FF | Former check (quarter of 2,400) | New check |
+|---|---|---|---|---|
+| unchanged | 1,473 | 1,059 | pass | pass |
+| port 2 counters removed | 1,193 (−19.0%) | 826 (−22.0%) | pass | fail, exit status 1 |
+
+On the copy the other units moved too: the parser of lane 0 by +5.3% and port 3 by +4.6% in LUT4, port 3 by +3.4% in flip-flops, none of them changed. The flip-flop band therefore has less margin than the three releases suggested. The check adds about 16 s to the synthesis job. It was not run in a full CI run, and the mutant table was not extended with it.
