@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and no second reader has checked them either. Where the covering test does not exist yet, the table says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and rows V3 and V4 from checks that were weaker than their records said. No second reader has checked rows V1 to V4. Where the covering test does not exist yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - A header of a QP in error reads the QP state in cycles 1 to 2, the host rearms the QP in cycle 5 and the pipeline writes back the stale state in cycle 10.
      - moderate
      - Host QP writes are pseudo-headers under the interlock, and a rearm clears the ring and cursor through the scheduler.
-     - pipeline model; case rearm_racing_header and directed test rearm_race, both passing. The case's rearm reaches the validator 78 cycles after the header, and with the interlock removed from host commands a rearm held to the header's cycle 5 still passes, so no test has been seen failing on this fault (runs/test-strength.md)
+     - pipeline model; case rearm_racing_header and directed test rearm_race, passing; case rearm_in_header_window, passing (25 checks). The specification shows cycle by cycle that no functional outcome depends on the interlock of host commands in this pipeline, because every QP state write is made in cycle 10 in acceptance order and a header of a QP in error writes nothing (specification chapter, host commands against a header in flight). What the interlock fixes is the command's cycle, and with it where a rearm or set error cuts the header's answer. The case holds a rearm to cycle 4 of a header of the QP in error and a set error to cycle 2 of a four-packet read, and on a validator copy without the interlock on host commands it fails on the core monitor's command-cycle check and on the read's second packet, which the earlier ERROR cuts (24 passed, 3 failed, runs/test-strength.md)
    * - R10
      - A duplicate replays from a physical address stored before the MR was remapped and sends another QP's data.
      - moderate
@@ -277,3 +277,13 @@ The plan was reviewed before design work against the requirements alone, by work
      - minor
      - The run keeps the limit of 7 and shortens the retry timer to 1.2 ms, above the longest wait for an in-order packet of a loaded port (about 0.67 ms). The timeout derived for it is 148 ticks (specification chapter, operating timeout).
      - release 1.3 goodput-aging run
+   * - V3
+     - One RGMII port's six frame counters read as zero, as a wrong parameter test would make them, and synthesis removes 19% of that port's LUT4 and 22% of its flip-flops. The synthesis check passes, because it failed a unit only below a quarter of its estimated LUT4, and it counted cells by a name prefix that moved whole units by up to 37% between releases.
+     - moderate
+     - Cells are given to units by their source file and their drivers, and each unit's LUT4, flip-flop and EBR counts are compared with the last release's synthesis (flow/synth_reference.tsv) within 10%, 5% and exactly (build flow chapter, unit sizes).
+     - ``make synth``: fails on a copy of the RTL with port 2's counters removed (``FAIL g_port[2]: 1193 LUT4 against 1473 in the reference (-19.0%)``, and the same for 826 flip-flops against 1,059), and passes on the unchanged design with the release 1.3 counts exactly (runs/test-strength.md)
+   * - V4
+     - The known issues said that the containments of uncorrectable words had no directed test, while the ecc test checks them at the top level, and did not say which checks run only in unit benches or only in Icarus. A containment checked only in a unit bench that Verilator builds leave out (connection row, executor command queue) or only in a unit bench at all (word 1 of a context row or of an executor command) can break unseen in the other simulator or at the top level.
+     - minor
+     - README known issue 11 lists, for each SECDED memory, the top-level test, the unit bench and what runs in Icarus only.
+     - directed test ecc, passing in Icarus and in Verilator on the FPGA face (183 passed each, 352 core events identical, commit cba9dbe); it failed on the design before the containment fix (runs/test-strength.md). No test damages two words of one context row, and word 1 alone of an executor command is damaged only in the unit bench, in Icarus.

@@ -210,3 +210,23 @@ no unit                        1,407                    614
 | port 2 counters removed | 1,193 (−19.0%) | 826 (−22.0%) | pass | fail, exit status 1 |
 
 On the copy the other units moved too: the parser of lane 0 by +5.3% and port 3 by +4.6% in LUT4, port 3 by +3.4% in flip-flops, none of them changed. The flip-flop band therefore has less margin than the three releases suggested. The check adds about 16 s to the synthesis job. It was not run in a full CI run, and the mutant table was not extended with it.
+
+## Containment checks on this tree
+
+The list of known issues said that the directed tests of the containments were not yet written. The ecc test has checked them at the top level since release 1.2 (above), and it was run again on commit cba9dbe, whose RTL is that of release 1.3, in Icarus and in Verilator on the FPGA face (Verilator built at -O0 with two jobs, 6 min 23 s with the run):
+
+```
+  QP state ECC count 00010000, was 00000000; drops 1, were 0
+  scheduler ECC count 00040000, was 00010000; operational NAKs 2, were 2
+183 passed, 0 failed                                      Icarus
+183 passed, 0 failed                                      Verilator
+compare_events: 352 events identical (6 atm, 52 cmd, 176 fetch, 34 hdr, 82 pkt, 2 release)
+```
+
+The README's known issue 11 now lists, per memory, the top-level test, the unit bench and the checks that run in Icarus only. The unit benches leave two checks out of their Verilator builds by `ifdef`: the connection row in scheduler_tb and every command-queue injection in atomic_exec_tb. No test damages two words of one context row, and word 1 alone of an executor command is damaged only in atomic_exec_tb, in Icarus.
+
+## Not run or unchecked (this record's last three sections)
+
+- `make sim` passed on both faces on commit cba9dbe (1,553 passed, 0 failed each, 3,471 core events identical), and `make lint` passed. The core monitor self-test passed (354 passed), and so did the PHY and FIFO model self-tests.
+- The new case ran in Icarus and in Verilator (25 passed, 0 failed each, the same command cycles relative to the header). The directed tests that exercise host commands against the new monitor check, qp_error_rearm (96 passed), rearm_race (326) and case rearm_atomic_issue (23), passed in Icarus. `make directed` was not run in full, so the other directed tests have not run with the new monitor check.
+- The unit-size check ran on the two synthesized netlists named above and on the three release netlists. It has not run in a CI run, and no planted fault of the mutant table targets it.
