@@ -7,8 +7,8 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("stat")
-parser.add_argument("log", nargs="?")
-parser.add_argument("netlist", nargs="?")
+parser.add_argument("log")
+parser.add_argument("netlist")
 parser.add_argument("--reference", default="flow/synth_reference.tsv")
 parser.add_argument("--write-reference", metavar="SOURCE",
                     help="write the unit counts of this netlist as the new reference, SOURCE naming the release")
@@ -47,7 +47,7 @@ UNITS = [f"g_port[{p}]" for p in range(4)] + \
 WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 2}
 COMBINATIONAL = {"LUT4", "CCU2C", "PFUMX", "L6MUX21"}
 
-# band around the reference, in percent of it; EBRs must match exactly
+# allowed move from the reference in percent, with EBRs exact
 BAND = {"lut4": 10, "ff": 5, "ebr": 0}
 
 TABLE = [
@@ -74,15 +74,8 @@ def unit_of(path):
 
 
 def attribute(top):
-    """Give every cell of the flattened netlist a unit, or None.
-
-    A sequential cell goes to the deepest instance whose module source file is
-    the cell's own, found from its name or the RTL names of its outputs. When
-    the names leave several instances of that module, the cell takes the first
-    unit among them met on a walk back through its inputs. A combinational
-    cell takes the majority unit of its drivers, so logic between two units
-    counts with the unit that computes its inputs.
-    """
+    # Cell names follow a neighbouring net and often name another unit, so a
+    # register goes by its source file and logic by the majority of its drivers.
     cells = top["cells"]
     scopes = {name: cell["attributes"].get("module_src", "").split(":")[0]
               for name, cell in cells.items() if cell["type"] == "$scopeinfo"}
@@ -134,12 +127,12 @@ def attribute(top):
         if not matching and sources:
             same_module = [scope for scope in scopes if scopes[scope] in sources]
 
-            def shared(scope):
+            def common_length(scope):
                 return max([len(os.path.commonprefix([scope + ".", text])) for text in references] or [0])
 
             if same_module:
-                best = max(shared(scope) for scope in same_module)
-                matching = [scope for scope in same_module if shared(scope) == best]
+                best = max(common_length(scope) for scope in same_module)
+                matching = [scope for scope in same_module if common_length(scope) == best]
                 units = {unit_of(scope) for scope in matching} - {None}
                 if len(units) > 1:
                     ambiguous[name] = units
@@ -221,6 +214,8 @@ def attribute(top):
 def read_reference(path):
     reference = {}
     source = None
+    if not os.path.isfile(path):
+        sys.exit(f"check_synth: no reference table {path}")
     for number, line in enumerate(open(path), 1):
         if line.startswith("#"):
             source = source or line[1:].strip()
@@ -237,65 +232,63 @@ def read_reference(path):
     return reference, source
 
 
-if args.netlist:
-    netlist = json.load(open(args.netlist))
-    tops = [module for module in netlist["modules"].values() if module.get("attributes", {}).get("top")]
-    if len(tops) != 1:
-        sys.exit(f"check_synth: {args.netlist}: {len(tops)} top modules")
-    counts = attribute(tops[0])
+netlist = json.load(open(args.netlist))
+tops = [module for module in netlist["modules"].values() if module.get("attributes", {}).get("top")]
+if len(tops) != 1:
+    sys.exit(f"check_synth: {args.netlist}: {len(tops)} top modules")
+counts = attribute(tops[0])
 
-    if args.write_reference:
-        with open(args.reference, "w") as table:
-            table.write(f"# {args.write_reference}\n")
-            table.write("# written by scripts/check_synth.py --write-reference\n")
-            table.write("unit\tlut4\tff\tebr\n")
-            for unit in UNITS:
-                table.write(f"{unit}\t{counts[unit]['lut4']}\t{counts[unit]['ff']}\t{counts[unit]['ebr']}\n")
-        print(f"wrote {args.reference}")
+if args.write_reference:
+    with open(args.reference, "w") as table:
+        table.write(f"# {args.write_reference}\n")
+        table.write("# written by scripts/check_synth.py --write-reference\n")
+        table.write("unit\tlut4\tff\tebr\n")
+        for unit in UNITS:
+            table.write(f"{unit}\t{counts[unit]['lut4']}\t{counts[unit]['ff']}\t{counts[unit]['ebr']}\n")
+    print(f"wrote {args.reference}")
 
-    reference, source = read_reference(args.reference)
-    print()
-    print(f"units against {source}, band LUT4 {BAND['lut4']}%, FF {BAND['ff']}%, EBR exact")
-    print(f"{'unit':28s} {'LUT4':>7s} {'ref':>7s} {'move':>7s} {'FF':>6s} {'ref':>6s} {'move':>7s} {'EBR':>4s} {'ref':>4s}")
-    for unit in UNITS:
-        moves = []
-        for measure in ("lut4", "ff", "ebr"):
-            now, then = counts[unit][measure], reference[unit][measure]
-            move = 100.0 * (now - then) / then if then else (0.0 if now == 0 else 100.0)
-            moves.append(move)
-            if abs(now - then) * 100 > BAND[measure] * then:
-                faults.append(f"{unit}: {now} {measure.upper()} against {then} in the reference ({move:+.1f}%)")
-        print(f"{unit:28s} {counts[unit]['lut4']:7,d} {reference[unit]['lut4']:7,d} {moves[0]:+6.1f}% "
-              f"{counts[unit]['ff']:6,d} {reference[unit]['ff']:6,d} {moves[1]:+6.1f}% "
-              f"{counts[unit]['ebr']:4d} {reference[unit]['ebr']:4d}")
-    print(f"{'no unit':28s} {counts[None]['lut4']:7,d} {'':7s} {'':7s} {counts[None]['ff']:6,d}")
+reference, source = read_reference(args.reference)
+print()
+print(f"units against {source}, band LUT4 {BAND['lut4']}%, FF {BAND['ff']}%, EBR exact")
+print(f"{'unit':28s} {'LUT4':>7s} {'ref':>7s} {'move':>7s} {'FF':>6s} {'ref':>6s} {'move':>7s} {'EBR':>4s} {'ref':>4s}")
+for unit in UNITS:
+    moves = []
+    for measure in ("lut4", "ff", "ebr"):
+        now, then = counts[unit][measure], reference[unit][measure]
+        move = 100.0 * (now - then) / then if then else (0.0 if now == 0 else 100.0)
+        moves.append(move)
+        if abs(now - then) * 100 > BAND[measure] * then:
+            faults.append(f"{unit}: {now} {measure.upper()} against {then} in the reference ({move:+.1f}%)")
+    print(f"{unit:28s} {counts[unit]['lut4']:7,d} {reference[unit]['lut4']:7,d} {moves[0]:+6.1f}% "
+          f"{counts[unit]['ff']:6,d} {reference[unit]['ff']:6,d} {moves[1]:+6.1f}% "
+          f"{counts[unit]['ebr']:4d} {reference[unit]['ebr']:4d}")
+print(f"{'no unit':28s} {counts[None]['lut4']:7,d} {'':7s} {'':7s} {counts[None]['ff']:6,d}")
 
-    print()
-    print(f"{'unit':34s} {'count':>5s} {'LUT4':>7s} {'estimate':>8s} {'EBR':>5s} {'estimate':>8s}")
-    for label_text, count, paths, lut_estimate, ebr_estimate in TABLE:
-        lut_sum = sum(counts[path]["lut4"] for path in paths)
-        ebr_sum = sum(counts[path]["ebr"] for path in paths)
-        print(f"{label_text:34s} {count:5d} {lut_sum:7,d} {lut_estimate:8,d} {ebr_sum:5d} {ebr_estimate:8d}")
-    total_lut = sum(entry["lut4"] for entry in counts.values())
-    total_ebr = sum(entry["ebr"] for entry in counts.values())
-    print(f"{'total':34s} {'':5s} {total_lut:7,d} {sum(row[3] for row in TABLE):8,d} {total_ebr:5d} "
-          f"{sum(row[4] for row in TABLE):8d}")
-    multipliers = sum(1 for cell in tops[0]["cells"].values() if cell["type"] in ("MULT18X18D", "ALU54B"))
-    print(f"multipliers {multipliers}")
-    if multipliers:
-        faults.append(f"{multipliers} multiplier cells in the netlist (the design uses no multipliers)")
+print()
+print(f"{'unit':34s} {'count':>5s} {'LUT4':>7s} {'estimate':>8s} {'EBR':>5s} {'estimate':>8s}")
+for label_text, count, paths, lut_estimate, ebr_estimate in TABLE:
+    lut_sum = sum(counts[path]["lut4"] for path in paths)
+    ebr_sum = sum(counts[path]["ebr"] for path in paths)
+    print(f"{label_text:34s} {count:5d} {lut_sum:7,d} {lut_estimate:8,d} {ebr_sum:5d} {ebr_estimate:8d}")
+total_lut = sum(entry["lut4"] for entry in counts.values())
+total_ebr = sum(entry["ebr"] for entry in counts.values())
+print(f"{'total':34s} {'':5s} {total_lut:7,d} {sum(row[3] for row in TABLE):8,d} {total_ebr:5d} "
+      f"{sum(row[4] for row in TABLE):8d}")
+multipliers = sum(1 for cell in tops[0]["cells"].values() if cell["type"] in ("MULT18X18D", "ALU54B"))
+print(f"multipliers {multipliers}")
+if multipliers:
+    faults.append(f"{multipliers} multiplier cells in the netlist (the design uses no multipliers)")
 
 conflicts = []
-if args.log:
-    for line in open(args.log):
-        if "failed: return code" in line or line.startswith("ERROR"):
-            faults.append("synthesis log: " + line.strip()[:160])
-        # two processes driving one signal synthesize to whichever driver wins
-        elif "multiple conflicting drivers" in line or "Drivers conflicting with a constant" in line \
-                or "Latch inferred" in line:
-            conflicts.append(line.strip())
-        elif conflicts and conflicts[-1].endswith("driver:") and line.startswith("    port "):
-            conflicts[-1] += " " + line.split(" of cell ")[-1].strip()
+for line in open(args.log):
+    if "failed: return code" in line or line.startswith("ERROR"):
+        faults.append("synthesis log: " + line.strip()[:160])
+    # two processes driving one signal synthesize to whichever driver wins
+    elif "multiple conflicting drivers" in line or "Drivers conflicting with a constant" in line \
+            or "Latch inferred" in line:
+        conflicts.append(line.strip())
+    elif conflicts and conflicts[-1].endswith("driver:") and line.startswith("    port "):
+        conflicts[-1] += " " + line.split(" of cell ")[-1].strip()
 
 signals = sorted(set(re.sub(r" ?\[[\d:]+\]'?:?$", "", conflict.replace("Warning: ", "").split("' from process")[0])
                      for conflict in conflicts))
