@@ -229,7 +229,7 @@ netlist smoke test             ``+test=case`` on the netlist build              
                                resets start at zero, with a 20 µs window            0.001 ns``, 20 pins at the wrong level on the RTL
                                                                                     (the 16 strobes and resets and the four unknown
                                                                                     output enables) and 16 on the netlist
-``scripts/check_synth.py``     the release 1.3 netlist against a reference table    ``check_synth: /tmp/ref_missing.tsv has no row for
+``scripts/check_synth.py``     the unchanged netlist against a reference table      ``check_synth: /tmp/ref_missing.tsv has no row for
                                without the executor's row                           u_core.u_exec``, exit status 1
 ``scripts/check_synth.py``     a reference table that does not exist                ``check_synth: no reference table /tmp/none.tsv``, exit
                                                                                     status 1

@@ -187,7 +187,8 @@ The interlock holds a host QP command (rearm, set error or reset) while a header
 Cycle of H      H                                                      Q, accepted in cycle k of H
 =============== ====================================================== ==================================================
 1 to 2          reads the QP state and MR entry                        not yet accepted
-k + 1 to k + 2                                                         reads the QP state, which H has not yet written
+k + 1 to k + 2                                                         reads the QP state (odd edge), before H's write
+                                                                       for k up to 8 and after it for k = 10
 10              writes the QP state (new request, gap NAK, access or
                 invalid NAK) or nothing (duplicate, gap drop, QP not
                 ready), and the ring entry of a new request
@@ -197,7 +198,7 @@ k + 10                                                                 writes th
 k + 11                                                                 REARM or ERROR command to the scheduler
 =============== ====================================================== ==================================================
 
-H reads the state before Q in both cases, Q writes it after H, and the scheduler receives H's command before Q's, which is the acceptance order either way. A rearm writes every field from QPC_EPSN and QPC_PORT and a reset writes zero, so neither uses the state it read. A set error keeps the tail, filled count, ePSN, gap flag and port that it read, so with Q in cycle k it would store the tail and ePSN from before H. These fields are read only while the QP is ready (decision step 1 drops every header of a QP that is not), and only a rearm or a reset leaves the error state, each of which overwrites them. An atomic header holds its executor credit from cycle 0, so the rearm guard keeps a rearm out of its cycles 1 to 10 as well. Finding R9 of the design review, a rearm overwritten by the stale write-back of a header of a QP in error, cannot occur in this pipeline, because every QP state write is made in cycle 10 in acceptance order and a header of a QP that is not ready writes nothing.
+H reads the state before Q in both cases, Q writes it after H, and the scheduler receives H's command before Q's, which is the acceptance order either way. A rearm writes every field from QPC_EPSN and QPC_PORT and a reset writes zero, so neither uses the state it read. A set error keeps the tail, filled count, ePSN, gap flag and port that it read, so with Q in cycles 2 to 8 it would store the tail and ePSN from before H. The state table is read on odd edges and written on even ones, so the two never meet in one cycle. These fields are read only while the QP is ready (decision step 1 drops every header of a QP that is not), and only a rearm or a reset leaves the error state, each of which overwrites them. An atomic header holds its executor credit from cycle 0, so the rearm guard keeps a rearm out of its cycles 1 to 10 as well. Finding R9 of the design review, a rearm overwritten by the stale write-back of a header of a QP in error, cannot occur in this pipeline, because every QP state write is made in cycle 10 in acceptance order and a header of a QP that is not ready writes nothing.
 
 What the interlock does fix is the cycle of the command. Its REARM or ERROR command reaches the scheduler in cycle 23 of H at the earliest, instead of cycle 13, and the QPC_GO reply follows it. Packets of H that the scheduler loads before the command are sent, so the interlock moves the point at which a rearm or set error cuts H's answer. On a port with nothing ahead of H and free builder slots, the packets of a four-packet read load in cycles 12, 17 and 23 of H. A set error held until cycle 12 of H therefore lets three packets out, and one accepted in cycle 2 would let one out. The requester cannot rely on the cut (interface chapter, requests that meet), but the image matches the chip cycle for cycle, so the core monitor fails on any REARM or ERROR command that comes 12 to 21 cycles after a header of its QP.
 

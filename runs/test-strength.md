@@ -181,6 +181,8 @@ FAIL 102440000: case: responder sends
 | present | cycle 12 | cycle 12 | 3 of 4 | 25 passed, 0 failed |
 | copy without the interlock on host commands | cycle 4 | cycle 2 | 1 of 4 | 24 passed, 3 failed |
 
+Released in cycle 8 or 10 of the read instead (scratch copies of the case), the copy's ERROR came in cycle 19 or 21, after the packet of PSN 52, and the copy failed only on the monitor's check (`25 passed, 2 failed` each). The monitor's check therefore covers every even cycle of the window, and the packet check only its early part.
+
 A first form of the case waited 50 cycles after its opening set error, which had not yet reached the validator when the hold was set. The hold then kept the set error back instead of the rearm, and the check of counter 61 failed (`counter 61 reads 0, expected 1`) because the header found the QP ready. The wait is now 300 cycles.
 
 ## Unit sizes in synthesis
