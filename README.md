@@ -143,7 +143,7 @@ Release 1.3 takes the counters of the validator, the scheduler and the atomic ex
 5. The netlist smoke test leaves out the core monitor, the scenario replay and mr_atomics, whose probes into the core have no net in the netlist. The pipeline timing is checked on the netlist only through the trace of trace_cycles (every header decided in cycle 9, and its command-path issue put in cycle 11, against the issue count and event log of an RTL run, runs/netlist-cycles.md). The trace does not carry the fetch request of cycle 12 or the atomic command, so a delay between the scheduler's packet load and the fetch engine's request, or of the atomic command alone, would pass. The core event log written from the netlist's trace holds only the header, command and packet fields that the trace carries.
 6. In the release run of commit edca816 the long form of atomic_load failed: two of 7,337 frames of the atomic port were neither committed nor counted as dropped. The receive bridge judged room for a new frame from a view of its frame-status FIFO two clocks old, and a pending drop count could take the last entry as a frame started, which then left without status or count. The fix (commit 6eed9a1, runs/load-tests.md) writes a drop count alone only while two entries are free. It is part of release 1.1, not of release 1.0.
 7. At the fault rates first fixed for a 20 ms window (9,216 request and 1,216 response faults per 65,536 frames) the goodput test fell below the bound on two ports of each seed (108.08 to 111.56 MB/s), because each lost response costs about two packets of wire time and each late duplicate read request rewinds its QP. The release rates are half these over a 40 ms window, which draws the same counts (doc/verification.rst, runs/load-tests.md).
-8. Test weaknesses: the case rearm_atomic_race passes with the rearm guard removed, because the offset of a host line counts to the FIFO model and its rearm reaches the validator after the atomic has issued. rearm_atomic_issue holds the rearm at the validator instead and fails on a guard counting from issue (runs/test-strength.md). For the same reason the rearm of rearm_racing_header reaches the validator 78 cycles after the header of the QP in error, so that case does not race the header at all. The specification now shows cycle by cycle that no functional outcome depends on the interlock of host commands (finding R9 cannot occur, because every QP state write is made in cycle 10 in acceptance order and a header of a QP in error writes nothing), and that the interlock fixes only the command's cycle and with it where a rearm or set error cuts an answer. The case rearm_in_header_window holds the commands to cycles 4 and 2 of a header and fails without the interlock on the core monitor's command-cycle check and on one packet of the cut read, not on any state or response that the interface chapter fixes (review row R9). Every reset of short_resets finds its access on the first try, but the access at the release of a software core reset cannot be made, because the host port executes commands in order, so that access is tested with the reset forced at its synchronizer, and the host reset alone is still forced there, since it has no other source than the button. trace_reset cuts one stripe in four SDRAM resets. aging_window reaches the cycle in which an aging answer and a reallocation of its slot meet only with the scheduler's turns held by a testbench force, and a long replay after a DUPLICATE command is checked only at the ports of ring_aging.
+8. Test weaknesses: the case rearm_atomic_race passes with the rearm guard removed, because the offset of a host line counts to the FIFO model and its rearm reaches the validator after the atomic has issued. rearm_atomic_issue holds the rearm at the validator instead and fails on a guard counting from issue (runs/test-strength.md). For the same reason the rearm of rearm_racing_header reaches the validator 78 cycles after the header of the QP in error, so that case does not race the header at all. The specification now shows cycle by cycle that no functional outcome depends on the interlock of host commands (finding R9 cannot occur, because every QP state write is made in cycle 10 in acceptance order and a header of a QP in error writes nothing), and that the interlock fixes only the command's cycle and with it where a rearm or set error cuts an answer. The case rearm_in_header_window holds the commands to cycles 4 and 2 of a header with the testbench force of qpc_valid (`host hold`) and fails without the interlock on the core monitor's command-cycle check and on one packet of the cut read, not on any state or response that the interface chapter fixes (review row R9). Every reset of short_resets finds its access on the first try, but the access at the release of a software core reset cannot be made, because the host port executes commands in order, so that access is tested with the reset forced at its synchronizer, and the host reset alone is still forced there, since it has no other source than the button. trace_reset cuts one stripe in four SDRAM resets. aging_window reaches the cycle in which an aging answer and a reallocation of its slot meet only with the scheduler's turns held by a testbench force, and a long replay after a DUPLICATE command is checked only at the ports of ring_aging.
 9. An MR write completes only after every read beat checked under the old MR epoch has returned. The epoch is shared by all MRs, so an MR write also waits for reads of other MRs, up to 14.5 us in mr_window.
 10. LUT figures above the customer's estimates, which are neither padded nor cut, in the release 1.0 synthesis (then releases 1.1, 1.2 and 1.3, in parentheses): validator 13,362 (13,760, 12,864, 12,225) against 9,500, scheduler and fetch engine 5,678 (7,028, 7,051, 6,955) against 4,500, atomic executor 3,524 (3,335, 3,392, 3,390) against 1,800. The parser header queues take 8 EBRs against 4, because a SECDED row is 72 bits wide, and the scheduler 10 against 4. Units are counted by cell name, and a few hundred LUT4 move between units from one synthesis to the next.
 11. Uncorrectable errors are contained for one damaged word of each SECDED memory (specification chapter, memory errors), but two damaged words of one scheduler context row are not, and leave the list and parked count as decoded, and words 0 and 2 of one executor command still stop the executor until a core reset. A NAK owed after a damaged word 1 of a context row carries the cursor PSN as decoded, a damaged connection row puts its QP in error with no NAK, and a poisoned result for a QP whose cursor is not known (after an overrun) carries a PSN that is not the cursor's. Each containment is checked as the table shows. The top-level tests run in Icarus on the FPGA face (`make directed`), and ecc was also run by hand in Verilator on this tree (see the status table). Verilator 5.046 does not pass a force on the constant-tied inject port of the connection table or the command queue to the written word in the unit benches, so scheduler_tb leaves its connection-row check and atomic_exec_tb every command-queue injection out of Verilator builds. The top-level ecc test forces the same ports from the testbench top, and its injections took effect in Verilator.
@@ -166,7 +166,7 @@ Release 1.3 takes the counters of the validator, the scheduler and the atomic ex
 12. The interface budgets close only with their assumed figures (marked in doc/pins.rst): 25 ps per delay tap with a spread of 15%, the PHY in its RGMII-ID mode, and datasheet-typical PHY, FIFO and SDRAM figures.
 13. A memory write through the host window that a core reset cuts off is answered with status 1 and not issued again, so the word holds either its old value or the value written and the host must read it back to know which. An exact second issue would need the SDRAM side to report across the core reset whether the write reached the device (runs/host-window.md). Host window writes into the trace region are refused with status 1 at all times, also while the trace unit is idle, so the host cannot clear the region. A host window write to a word that an atomic holds waits in the memory bridge until the atomic's write is acknowledged, and the registered compare adds one core cycle to every host window access.
 14. The Murphi models leave out two QPs sharing the arbiter, MR writes, the scheduler's QP-error port and ECC errors, the pipeline model uses one-packet reads and a 2-bit PSN, and for aging they have no time: no stamps, ticks, outage gating, timeout width or wrap. The sweep's clear of marks at timeout zero is modelled but not checked (runs/model.md).
-15. The synthesis check compares every unit with the synthesis of the last release (flow/synth_reference.tsv) and fails outside 10% in LUT4, 5% in flip-flops or on any change of EBRs (build flow chapter, unit sizes). It catches a port that loses its frame counters (19% of its LUT4), which the former check, a quarter of the estimate, passed. A loss of under a tenth of a unit's LUT4 with its flip-flops kept still passes. The attribution of cells to units is heuristic: units whose RTL did not change moved by up to 3.2% in LUT4 and 2.2% in flip-flops between releases, and the copy with port 2's counters removed moved other units by up to 5.3% in LUT4 and 3.4% in flip-flops, so the flip-flop band keeps little margin. About 1,400 LUT4 reached from no unit are not checked (runs/test-strength.md).
+15. The synthesis check compares every unit with the synthesis of the last release (flow/synth_reference.tsv) and fails outside 10% in LUT4, 5% in flip-flops or on any change of EBRs (build flow chapter, unit sizes). It catches a port that loses its frame counters (19% of its LUT4), which the former check, a quarter of the estimate, passed. A loss of under a tenth of a unit's LUT4 with its flip-flops kept still passes. The attribution of cells to units is heuristic. Units whose RTL did not change moved by up to 3.2% in LUT4 and 2.2% in flip-flops between releases, and the copy with port 2's counters removed moved other units by up to 5.3% in LUT4 and 3.4% in flip-flops, so the flip-flop band keeps little margin. About 1,400 LUT4 reached from no unit are not checked (runs/test-strength.md).
 16. The aging change grows the validator by 911 LUT4, 9.6% of its 9,500 estimate, and takes 3 EBRs where the plan expected one or two. An aging answer that arrives in the same cycle as a duplicate's lookup read or another QP's command is not recorded, so that entry never ages (the safe direction). Counter 96 counts them: 1 to 3 in each 40 ms load run of release 1.1, against 1,262 to 2,374 entries aged. A stored single error in a stamp word is counted at every sweep visit until the word is rewritten. A duplicate dropped on an aged match has no counter of its own (counter 56 also counts duplicates that match nothing), so the load tests count them at the validator's pick.
 17. The trace wrap run of release 1.1 (172 ms of simulated time) had not finished when release 1.1 was recorded. The wrap of the 16 MiB region under the release load was first shown by release 1.3 (170 ms window, 1,062,482 records at 100.00 MB/s, runs/release-1.3.md), which took 2 h 56 min of the run at 17.5 µs of simulated time a second.
 18. The release 1.1 commit takes the host command's interlock and rearm checks from the command's previous qp in the first cycle after the register bus loads a new one, so in that cycle a rearm can pass the executor guard or the interlock (review row R37, runs/pnr-09-acceptance.md). No release 1.1 run issued a rearm in that position. Release 1.2 takes the checks from the values that load with qpc_valid.
