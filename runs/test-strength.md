@@ -231,4 +231,4 @@ The README's known issue 11 now lists, per memory, the top-level test, the unit 
 
 - `make sim` passed on both faces on commit cba9dbe (1,553 passed, 0 failed each, 3,471 core events identical), and `make lint` passed. The core monitor self-test passed (354 passed), and so did the PHY and FIFO model self-tests.
 - The new case ran in Icarus and in Verilator (25 passed, 0 failed each, the same command cycles relative to the header). The directed tests that exercise host commands against the new monitor check, qp_error_rearm (96 passed), rearm_race (326) and case rearm_atomic_issue (23), passed in Icarus. `make directed` was not run in full, so the other directed tests have not run with the new monitor check.
-- The unit-size check ran on the two synthesized netlists named above and on the three release netlists. It has not run in a CI run, and no planted fault of the mutant table targets it.
+- The unit-size check ran on the two synthesized netlists named above and on the three release netlists, and `make synth` on commit 425bd28 passed with every unit at the release 1.3 counts in 11 min 35 s. It has not run in a CI run, packing was not run, and no planted fault of the mutant table targets it.
