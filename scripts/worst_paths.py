@@ -19,10 +19,13 @@ UNITS = [
     ("u_host.", "host port"),
 ]
 
-# cell delays in ns, the largest that nextpnr's critical path reports of
-# this design give for each kind of step
+# cell delays in ns, read off the logic steps of nextpnr's critical path
+# reports of this design
 CLOCK_TO_OUT = {"TRELLIS_FF": 0.40, "DP16KD": 4.40}
-LOGIC = {"F": 0.31, "OFX": 0.31, "FCO": 0.06, "WDO": 0.0, "WADO": 0.0}
+LUT_TO_F = 0.18
+LUT_TO_OFX = 0.31
+MUX_TO_OFX = 0.19
+CARRY = 0.07
 SETUP = 0.10
 WRITE_PORTS = ("WAD", "WD", "WRE", "WCK")
 COMBINATIONAL = {"TRELLIS_COMB", "TRELLIS_RAMW"}
@@ -35,10 +38,18 @@ def unit_of(name):
     return "top"
 
 
-def logic_delay(port):
-    for prefix, delay in LOGIC.items():
-        if port.startswith(prefix):
-            return delay
+def logic_delay(kind, port, output):
+    # a LUT output sees only its LUT inputs and the carry, the mux output
+    # also its select and the other LUT
+    if kind != "TRELLIS_COMB":
+        return 0.0 if output.startswith(("WDO", "WADO")) else None
+    lut_input = port in ("A", "B", "C", "D")
+    if output == "F":
+        return LUT_TO_F if lut_input else (CARRY if port == "FCI" else None)
+    if output == "FCO":
+        return CARRY if lut_input or port == "FCI" else None
+    if output == "OFX":
+        return LUT_TO_OFX if lut_input else (None if port == "FCI" else MUX_TO_OFX)
     return None
 
 
@@ -69,7 +80,7 @@ def analyse(run, clock, count):
             if port.startswith(WRITE_PORTS):
                 continue
             for output in outputs[cell]:
-                delay = logic_delay(output)
+                delay = logic_delay(cells[cell][0], port, output)
                 if delay is not None:
                     edges[(cell, port)].append(((cell, output), delay, None))
 
@@ -119,9 +130,11 @@ def analyse(run, clock, count):
     paths = []
     for total, pin in ends[:count]:
         nets = []
+        steps = []
         node = pin
         while node in previous:
             source, delay, net = previous[node]
+            steps.append(f"{delay:5.2f} {'route' if net else 'logic'} {source[0]}.{source[1]} -> {node[0]}.{node[1]}")
             if net is not None:
                 nets.append((delay, net, source[0], node[0]))
             node = source
@@ -136,6 +149,7 @@ def analyse(run, clock, count):
             "longest_ns": round(longest[0], 2),
             "longest_from": cells[longest[2]][1:3],
             "longest_to": cells[longest[3]][1:3],
+            "steps": steps[::-1],
         })
     return paths
 
@@ -146,6 +160,7 @@ def main():
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--json")
+    parser.add_argument("--detail", action="store_true", help="print every step of the worst path")
     args = parser.parse_args()
 
     everything = {}
@@ -164,6 +179,10 @@ def main():
                   f"{path['start_unit']:>13s} -> {path['end_unit']:<13s} "
                   f"longest {path['longest_ns']:.2f} ns {path['longest_from']} -> {path['longest_to']}  "
                   f"{path['start'][:48]} -> {path['end'][:48]}")
+
+        if args.detail:
+            for step in paths[0]["steps"]:
+                print("    " + step[:200])
 
     # classes: the units joined and the flop that starts the path
     classes = collections.Counter()

@@ -557,8 +557,10 @@ module validator #(
     assign mrw_ready = mr_state == MR_DRAIN && reg_phase && drained;
     assign mr_epoch  = epoch;
 
-    // generation copy for the fetch engine; a write to the row being read is
-    // forwarded instead of read, because the macro gives no data for it
+    // Generation copy for the fetch engine. It is read in every cycle, also
+    // while its row is written, so that the scheduler's index reaches only the
+    // read address. The macro then gives no data, and the written value is
+    // forwarded in its place with its error flags masked.
     wire [63:0] gen_rdata;
     wire        gen_single;
     wire        gen_double;
@@ -578,7 +580,7 @@ module validator #(
         .wdata         ({56'd0, gen_wvalue}),
         .inject_single (1'b0),
         .inject_double (1'b0),
-        .re            (!gen_collide),
+        .re            (1'b1),
         .raddr         (gen_index),
         .rdata         (gen_rdata),
         .err_single    (gen_single),

@@ -81,7 +81,8 @@ module sram_ecc #(
 
     // block ram, or lut ram when shallow. The read register is enabled by re so
     // the output holds between reads like the macro. no_rw_check drops the
-    // read-during-write bypass, since callers never read the row being written.
+    // read-during-write bypass, since callers never use data read from the row
+    // being written.
     reg [WIDTH-1:0] macro_q;
     reg             fresh;
 
