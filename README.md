@@ -29,72 +29,6 @@ Runs outside CI:
 
 The tools are the installed Yosys 0.69 (with synth_ecp5), nextpnr-ecp5 0.11.1 with ecppack, Verilator 5.046, Icarus Verilog 13, rumur and Python 3.
 
-## Release 1.0
-
-Release 1.0 is commit edca816. `make release` ran once on a fresh clone of it into an empty build folder (runs/release-1.0.md), and every figure below comes from that run unless the row says otherwise.
-
-| Target of the specification | Figure | Run |
-|---|---|---|
-| LFE5U-85F, grade 8, CABGA381, about 54,000 LUTs, no multipliers | 52,232 logic LUT4, 37,509 FF, 150 of 208 EBR, no multiplier | release synthesis |
-| every clock met, hold too, on the committed seed and one of three others, all four reported | every clock met on seeds 1 to 4, no hold violation reported; core_clk 55.60 to 58.45 MHz (50), sdram_clk 151.22 to 164.72 (125), tx_clk 142.98 to 149.32 (125), host_clk 88.30 to 104.33 (60), rx_clk 153.87 or more (125) | release seeds 1 to 4 |
-| every clock crossing listed, synchronized and bounded in the routed delays | 1,476 nets, worst 2.13 ns against 8 ns, on all four seeds; crossing list in doc/clocking.rst | release seeds 1 to 4 |
-| bitstream packs | written for all four seeds | release seeds 1 to 4 |
-| every port has its pin and I/O standard | 188 pins, check_pins 0 faults | `make lint` |
-| each external interface has a timing budget, assumed figures marked | every budget closes with positive margin on the committed I/O cells (doc/pins.rst) | runs/io-budgets.md |
-| 95% of the MTU goodput (109.95 MB/s) on all four ports at once, 256 QPs, duplicates and losses injected | seed 1: 112.46 to 113.08 MB/s; seed 2: 111.92 to 113.43 MB/s; at least 31 of each fault kind per port in 40 ms | release goodput seeds 1 and 2 |
-| a PHY that loses link mid-response stalls no other port, its QPs recover | ports 0, 2, 3 at 115.37 to 115.71 MB/s with port 1 down 1.5 ms, all 64 port-1 QPs completed | release link loss (started by hand, see the record) |
-| overload drops whole frames and counts them | **not met in release 1.0**: 2 of 7,337 frames lost uncounted in the long atomic load; fixed after the release (known issue 6) | release atomic load |
-| 12 core cycles from header accept to fetch issue, hit or miss | asserted by the core monitor on every such header in every RTL test and load run | every RTL run |
-| same testbench passes on both wrapper faces | smoke test 1,625 passed on each face, 3,610 core events identical in Icarus and Verilator | `make sim`, CI on the release 1.1 tree |
-| 90% of RTL lines covered | 91.3% of 3,548 lines | release coverage |
-| smoke test on the synthesized netlist | 908 passed, 0 failed, after the PLL model fix of commit 4eee5c5 (the release run stopped at its model comparison) | release netlist, run again |
-| four-state run with no unknown control output after reset | 53,322 checks, no unknown; no strobe at its active level from configuration | release four-state run |
-| replay protocol model-checked, each model under five minutes | messages 7,947,734 states in 101 s, pipeline 189,084 in 15 s (the release run stopped the message model at 300 s under load; run again alone) | `make model` on the release tree |
-| each reset alone, in mid-traffic, with an access in the first cycle after it | short_resets passes on both faces on the release 1.1 tree; on commit edca816 it failed on the chance placement of the SDRAM reset's access (runs/release-1.0.md) | `make directed` |
-| CI within twenty minutes, planted faults caught | see the CI row of the status table | `.ci/run` |
-
-## Release 1.1
-
-Release 1.1 adds ring-entry aging to the ring manager (a stamp table through the SRAM wrapper, per-port 64 us ticks that run only while the port can deliver, a fixed-schedule sweep, aged marks applied at cycle 8, the 15-bit AGING_TIMEOUT register, counters and a trace event), the receive-bridge fix that followed release 1.0, the shortened acceptance path and packet-slot enable (runs/pnr-09-acceptance.md), and the load runs with aging on and the trace spilling. Release 1.1 is commit 6d6ac25, and `make release` ran once on a fresh clone of it into an empty build folder (runs/release-1.1.md). Its model and load runs failed at first on the machine and the flow (rumur missing, a relative link to the shared Verilator model) and were run again in the same clone, as the record says. It is closed again on the same pins, constraints, clocks and device.
-
-| Target | Figure | Run |
-|---|---|---|
-| aging grows the ring manager by under a tenth | validator synthesized alone: +911 LUT4, 9.6% of its 9,500 estimate; 3 EBRs (known issue 16) | runs/aging.md |
-| every clock met, hold too, all four seeds reported | every clock met on seeds 1 to 4, no hold violation reported; core_clk 62.24, 62.94, 53.94 and 55.93 MHz (50), sdram_clk 141.88 or more, tx_clk 139.86 or more, host_clk 102.47 or more, rx_clk 140.39 or more; bitstreams written | release seeds 1 to 4 |
-| core_clk at 55 MHz or more on every seed | **not met on seed 3** (53.94 MHz, known issue 1) | release seeds 1 to 4 |
-| crossings bounded in the routed delays | 1,478 nets, worst 2.43 ns against 8 ns, on all four seeds | release seeds 1 to 4 |
-| utilization | 53,428 logic LUT4, 38,126 FF, 153 of 208 EBR, no multiplier; no conflicting driver or latch in the synthesis log | release synthesis |
-| 95% of the MTU goodput on all four ports, aging at its operating timeout | seed 1: 112.46 to 112.92 MB/s; seed 2: 112.03 to 113.66 MB/s; 1,262 and 1,295 entries aged, no duplicate dropped on an aged match | release goodput seeds 1 and 2 |
-| entries aging in their thousands under load | 2,374 entries aged at a timeout of 158 ticks, ports at 111.82 to 113.92 MB/s; **the run failed** on one QP that reached the shortened retry limit of 3 (known issue 19) | release goodput-aging |
-| trace spill at its 100 MB/s limit under the release load | 99.99 MB/s, 6.250 million records a second for 40 ms, ports at 112.61 to 113.51 MB/s; 259,291 records and 194,299 counted drops add up to the 453,590 events taken; SDRAM 568.57 MB/s, 56.9% of its peak | release trace load |
-| 160 ms of capture, the 16 MiB region wrapped | **not recorded**: the 172 ms run had not finished when the release was recorded (known issue 17) | release trace wrap |
-| a lost link stalls no other port, its QPs recover | ports 0, 2, 3 at 115.37 to 115.71 MB/s with port 1 down 1.5 ms, all 64 port-1 QPs completed | release link loss |
-| overload drops whole frames and counts them | 7,331 frames sent to the atomic port, 7,174 committed, 157 dropped whole and counted; 1.000 million atomics a second | release atomic load |
-| 90% of RTL lines covered | 91.6% of 3,709 lines | release coverage |
-| smoke test on the synthesized netlist | 908 passed, 0 failed | release netlist smoke test |
-| four-state run | 53,322 checks, no unknown output; 56 start checks, none at the wrong level | release four-state run |
-| models with aging, each under five minutes | messages 3,915,155 states in 107 s, pipeline 458,924 in 82 s | release models, run again |
-
-The release 1.1 commit carries a flaw of the shortened acceptance path, found after it (known issue 18, review row R37) and fixed in release 1.2.
-
-## Release 1.2
-
-Release 1.2 clears the open defects and test weaknesses of release 1.1 and adds the host program, the trace decoder and the bring-up chapter: the QP-error drop at a rearm, containment of one uncorrectable word in the scheduler's rows, list links and executor commands, the host window rules against atomics, the trace region and core resets, tests that fail on the faults they name, the 12-cycle check on the netlist through the trace, and the fix of the release 1.1 host-command flaw. Release 1.2 is commit 89b7506, and `make release` was started once on a fresh clone of it beside the release 1.1 load runs (runs/release-1.2.md). Its load and coverage runs were stopped before their Verilator models had finished building.
-
-| Target | Figure | Run |
-|---|---|---|
-| every clock met, hold too, all four seeds reported | every clock met on seeds 1 to 4, no hold violation reported; core_clk 59.68, 58.29, 53.82 and 55.30 MHz (seed 3 below the 55 MHz aimed at, known issue 1), sdram_clk 141.28 or more, tx_clk 143.91 or more, host_clk 93.07 or more, rx_clk 149.50 or more; bitstreams written | release seeds 1 to 4 |
-| crossings bounded in the routed delays | 1,815 nets, worst 2.04 ns against 8 ns | release seeds 1 to 4 |
-| utilization | 53,882 logic LUT4, 38,191 FF, 153 of 208 EBR, no multiplier; no conflicting driver or latch | release synthesis |
-| each defect and weak test has a test seen failing without its fix | every item, review rows E1 to E4, R33 to R37, R4, R22 and R24; 39 of 39 directed tests and cases pass | runs/defects.md, runs/host-window.md, runs/test-strength.md, `make directed` on commit cb7a7ac |
-| ecc test in Verilator | 183 passed, 0 failed, event log identical to Icarus | runs/test-strength.md |
-| 12 core cycles checked on the netlist | check_trace_cycles on the netlist of commit e0d6a55 passed, and failed on a netlist with one register added; **not run in the release run**, which stopped at the netlist smoke test | runs/netlist-cycles.md |
-| smoke test on the synthesized netlist | **failed**: 898 passed, 1 failed, one QP's request never answered (known issue 22) | release netlist smoke test |
-| four-state run | 53,321 checks, no unknown output; 56 start checks, none at the wrong level | release four-state run |
-| models | messages 3,915,155 states in 101 s, pipeline 458,924 in 111 s | release models |
-| release load, link loss, atomic load, trace runs, coverage | **not made** (known issue 23) | |
-| host program and trace decoder against the simulation | host_script 505 passed; trace decoder and trace-against-event-log check in CI | CI |
-
 ## Release 1.3
 
 Release 1.3 takes the counters of the validator, the scheduler and the atomic executor from a register in each unit, drains the smoke test at the time-out of a loaded port (the cause of the release 1.2 netlist failure, runs/netlist-smoke-drain.md), runs goodput-aging at the retry limit of 7 with a 1.2 ms timer, and builds every Verilator model in minutes. Release 1.3 is commit 00e3f3c, and `make release` ran once on a fresh clone of it into an empty build folder (runs/release-1.3.md). Every figure below comes from that run.
@@ -116,6 +50,12 @@ Release 1.3 takes the counters of the validator, the scheduler and the atomic ex
 | 12 core cycles checked on the netlist | 91 headers decided 9 cycles after acceptance, 66 issued in cycle 12 as in the RTL reference, 301 trace records matching the RTL event log | release netlist cycle check |
 | four-state run | 53,321 checks, no unknown output; 56 start checks, none at the wrong level | release four-state run |
 | models | messages 3,915,155 states in 107 s, pipeline 458,924 in 90 s | release models |
+
+## Earlier releases
+
+- Release 1.0, commit edca816: every clock met on four seeds, goodput 111.92 to 113.43 MB/s, and overload frame drops not all counted (runs/release-1.0.md).
+- Release 1.1, commit 6d6ac25: ring-entry aging closed on the same pins and clocks, core_clk 53.94 to 62.94 MHz, the goodput-aging run failed on its retry limit (runs/release-1.1.md).
+- Release 1.2, commit 89b7506: open defects and weak tests cleared, the host program and trace decoder added, and the netlist smoke test failed on its drain time (runs/release-1.2.md).
 
 ## Status
 

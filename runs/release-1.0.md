@@ -90,3 +90,29 @@ The long form of atomic_load lost two frames of port 3 without a count. The rece
 ## Not checked
 
 The directed tests, the unit benches and the smoke test are not part of `make release`. On commit edca816 `make directed` failed ecc, atomic_load and short_resets, each of which had passed on its own branch before the merge. Their causes were a test wait fitted to the old requester time-out (ecc), the chance placement of the SDRAM reset's access (short_resets) and the bridge fault above (atomic_load). All 31 directed tests and cases pass on the release 1.1 tree. Hold is checked only as nextpnr checks it, with a zero-skew clock network.
+
+## Against the targets
+
+The README carried this summary while release 1.0 was the present release, and its known issue numbers are those of that README.
+
+Release 1.0 is commit edca816. `make release` ran once on a fresh clone of it into an empty build folder (runs/release-1.0.md), and every figure below comes from that run unless the row says otherwise.
+
+| Target of the specification | Figure | Run |
+|---|---|---|
+| LFE5U-85F, grade 8, CABGA381, about 54,000 LUTs, no multipliers | 52,232 logic LUT4, 37,509 FF, 150 of 208 EBR, no multiplier | release synthesis |
+| every clock met, hold too, on the committed seed and one of three others, all four reported | every clock met on seeds 1 to 4, no hold violation reported; core_clk 55.60 to 58.45 MHz (50), sdram_clk 151.22 to 164.72 (125), tx_clk 142.98 to 149.32 (125), host_clk 88.30 to 104.33 (60), rx_clk 153.87 or more (125) | release seeds 1 to 4 |
+| every clock crossing listed, synchronized and bounded in the routed delays | 1,476 nets, worst 2.13 ns against 8 ns, on all four seeds; crossing list in doc/clocking.rst | release seeds 1 to 4 |
+| bitstream packs | written for all four seeds | release seeds 1 to 4 |
+| every port has its pin and I/O standard | 188 pins, check_pins 0 faults | `make lint` |
+| each external interface has a timing budget, assumed figures marked | every budget closes with positive margin on the committed I/O cells (doc/pins.rst) | runs/io-budgets.md |
+| 95% of the MTU goodput (109.95 MB/s) on all four ports at once, 256 QPs, duplicates and losses injected | seed 1: 112.46 to 113.08 MB/s; seed 2: 111.92 to 113.43 MB/s; at least 31 of each fault kind per port in 40 ms | release goodput seeds 1 and 2 |
+| a PHY that loses link mid-response stalls no other port, its QPs recover | ports 0, 2, 3 at 115.37 to 115.71 MB/s with port 1 down 1.5 ms, all 64 port-1 QPs completed | release link loss (started by hand, see the record) |
+| overload drops whole frames and counts them | **not met in release 1.0**: 2 of 7,337 frames lost uncounted in the long atomic load; fixed after the release (known issue 6) | release atomic load |
+| 12 core cycles from header accept to fetch issue, hit or miss | asserted by the core monitor on every such header in every RTL test and load run | every RTL run |
+| same testbench passes on both wrapper faces | smoke test 1,625 passed on each face, 3,610 core events identical in Icarus and Verilator | `make sim`, CI on the release 1.1 tree |
+| 90% of RTL lines covered | 91.3% of 3,548 lines | release coverage |
+| smoke test on the synthesized netlist | 908 passed, 0 failed, after the PLL model fix of commit 4eee5c5 (the release run stopped at its model comparison) | release netlist, run again |
+| four-state run with no unknown control output after reset | 53,322 checks, no unknown; no strobe at its active level from configuration | release four-state run |
+| replay protocol model-checked, each model under five minutes | messages 7,947,734 states in 101 s, pipeline 189,084 in 15 s (the release run stopped the message model at 300 s under load; run again alone) | `make model` on the release tree |
+| each reset alone, in mid-traffic, with an access in the first cycle after it | short_resets passes on both faces on the release 1.1 tree; on commit edca816 it failed on the chance placement of the SDRAM reset's access (runs/release-1.0.md) | `make directed` |
+| CI within twenty minutes, planted faults caught | see the CI row of the status table | `.ci/run` |

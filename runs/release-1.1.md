@@ -90,3 +90,29 @@ The goodput-aging run lost one QP to the retry limit of 3 that it uses to age en
 - The directed tests and unit benches are not part of `make release` and were not run on this commit. validator_tb, run on commit 9ded497 whose validator and bench are those of this commit, failed its interlock check (54,934 passed, 4 failed), which led to the fix of release 1.2.
 
 The commit carries the host-command flaw of the first acceptance change (runs/pnr-09-acceptance.md, review row R37), which release 1.2 fixes.
+
+## Against the targets
+
+The README carried this summary while release 1.1 was the present release, and its known issue numbers are those of that README.
+
+Release 1.1 adds ring-entry aging to the ring manager (a stamp table through the SRAM wrapper, per-port 64 us ticks that run only while the port can deliver, a fixed-schedule sweep, aged marks applied at cycle 8, the 15-bit AGING_TIMEOUT register, counters and a trace event), the receive-bridge fix that followed release 1.0, the shortened acceptance path and packet-slot enable (runs/pnr-09-acceptance.md), and the load runs with aging on and the trace spilling. Release 1.1 is commit 6d6ac25, and `make release` ran once on a fresh clone of it into an empty build folder (runs/release-1.1.md). Its model and load runs failed at first on the machine and the flow (rumur missing, a relative link to the shared Verilator model) and were run again in the same clone, as the record says. It is closed again on the same pins, constraints, clocks and device.
+
+| Target | Figure | Run |
+|---|---|---|
+| aging grows the ring manager by under a tenth | validator synthesized alone: +911 LUT4, 9.6% of its 9,500 estimate; 3 EBRs (known issue 16) | runs/aging.md |
+| every clock met, hold too, all four seeds reported | every clock met on seeds 1 to 4, no hold violation reported; core_clk 62.24, 62.94, 53.94 and 55.93 MHz (50), sdram_clk 141.88 or more, tx_clk 139.86 or more, host_clk 102.47 or more, rx_clk 140.39 or more; bitstreams written | release seeds 1 to 4 |
+| core_clk at 55 MHz or more on every seed | **not met on seed 3** (53.94 MHz, known issue 1) | release seeds 1 to 4 |
+| crossings bounded in the routed delays | 1,478 nets, worst 2.43 ns against 8 ns, on all four seeds | release seeds 1 to 4 |
+| utilization | 53,428 logic LUT4, 38,126 FF, 153 of 208 EBR, no multiplier; no conflicting driver or latch in the synthesis log | release synthesis |
+| 95% of the MTU goodput on all four ports, aging at its operating timeout | seed 1: 112.46 to 112.92 MB/s; seed 2: 112.03 to 113.66 MB/s; 1,262 and 1,295 entries aged, no duplicate dropped on an aged match | release goodput seeds 1 and 2 |
+| entries aging in their thousands under load | 2,374 entries aged at a timeout of 158 ticks, ports at 111.82 to 113.92 MB/s; **the run failed** on one QP that reached the shortened retry limit of 3 (known issue 19) | release goodput-aging |
+| trace spill at its 100 MB/s limit under the release load | 99.99 MB/s, 6.250 million records a second for 40 ms, ports at 112.61 to 113.51 MB/s; 259,291 records and 194,299 counted drops add up to the 453,590 events taken; SDRAM 568.57 MB/s, 56.9% of its peak | release trace load |
+| 160 ms of capture, the 16 MiB region wrapped | **not recorded**: the 172 ms run had not finished when the release was recorded (known issue 17) | release trace wrap |
+| a lost link stalls no other port, its QPs recover | ports 0, 2, 3 at 115.37 to 115.71 MB/s with port 1 down 1.5 ms, all 64 port-1 QPs completed | release link loss |
+| overload drops whole frames and counts them | 7,331 frames sent to the atomic port, 7,174 committed, 157 dropped whole and counted; 1.000 million atomics a second | release atomic load |
+| 90% of RTL lines covered | 91.6% of 3,709 lines | release coverage |
+| smoke test on the synthesized netlist | 908 passed, 0 failed | release netlist smoke test |
+| four-state run | 53,322 checks, no unknown output; 56 start checks, none at the wrong level | release four-state run |
+| models with aging, each under five minutes | messages 3,915,155 states in 107 s, pipeline 458,924 in 82 s | release models, run again |
+
+The release 1.1 commit carries a flaw of the shortened acceptance path, found after it (known issue 18, review row R37) and fixed in release 1.2.

@@ -66,3 +66,23 @@ The Verilator models of the testbench for the load runs and for coverage were st
 - The load runs and the coverage run were not made: their Verilator models did not finish building before the session ended.
 - Seed 3 misses the 55 MHz aimed at (53.82 MHz).
 - No seed keeps the third of margin that the out-of-context practice asks for on core_clk, and taking each counter increment and event from a register in its unit, which the critical paths point to, has not been run.
+
+## Against the targets
+
+The README carried this summary while release 1.2 was the present release, and its known issue numbers are those of that README.
+
+Release 1.2 clears the open defects and test weaknesses of release 1.1 and adds the host program, the trace decoder and the bring-up chapter: the QP-error drop at a rearm, containment of one uncorrectable word in the scheduler's rows, list links and executor commands, the host window rules against atomics, the trace region and core resets, tests that fail on the faults they name, the 12-cycle check on the netlist through the trace, and the fix of the release 1.1 host-command flaw. Release 1.2 is commit 89b7506, and `make release` was started once on a fresh clone of it beside the release 1.1 load runs (runs/release-1.2.md). Its load and coverage runs were stopped before their Verilator models had finished building.
+
+| Target | Figure | Run |
+|---|---|---|
+| every clock met, hold too, all four seeds reported | every clock met on seeds 1 to 4, no hold violation reported; core_clk 59.68, 58.29, 53.82 and 55.30 MHz (seed 3 below the 55 MHz aimed at, known issue 1), sdram_clk 141.28 or more, tx_clk 143.91 or more, host_clk 93.07 or more, rx_clk 149.50 or more; bitstreams written | release seeds 1 to 4 |
+| crossings bounded in the routed delays | 1,815 nets, worst 2.04 ns against 8 ns | release seeds 1 to 4 |
+| utilization | 53,882 logic LUT4, 38,191 FF, 153 of 208 EBR, no multiplier; no conflicting driver or latch | release synthesis |
+| each defect and weak test has a test seen failing without its fix | every item, review rows E1 to E4, R33 to R37, R4, R22 and R24; 39 of 39 directed tests and cases pass | runs/defects.md, runs/host-window.md, runs/test-strength.md, `make directed` on commit cb7a7ac |
+| ecc test in Verilator | 183 passed, 0 failed, event log identical to Icarus | runs/test-strength.md |
+| 12 core cycles checked on the netlist | check_trace_cycles on the netlist of commit e0d6a55 passed, and failed on a netlist with one register added; **not run in the release run**, which stopped at the netlist smoke test | runs/netlist-cycles.md |
+| smoke test on the synthesized netlist | **failed**: 898 passed, 1 failed, one QP's request never answered (known issue 22) | release netlist smoke test |
+| four-state run | 53,321 checks, no unknown output; 56 start checks, none at the wrong level | release four-state run |
+| models | messages 3,915,155 states in 101 s, pipeline 458,924 in 111 s | release models |
+| release load, link loss, atomic load, trace runs, coverage | **not made** (known issue 23) | |
+| host program and trace decoder against the simulation | host_script 505 passed; trace decoder and trace-against-event-log check in CI | CI |
