@@ -1,18 +1,19 @@
 Trace capture
 =============
 
-The trace unit records events from three sources in the core, stamps them with a cycle count and spills them as 16-byte records into the trace region of host memory. It runs on the gated core clock (GATE_ENABLE bit 9) and never holds a source: an event that finds no room is dropped and counted, and a gap marker later takes its place in the record stream.
+The trace unit records events from five sources in the core, stamps them with a cycle count and spills them as 16-byte records into the trace region of host memory. It runs on the gated core clock (GATE_ENABLE bit 9) and never holds a source: an event that finds no room is dropped and counted, and a gap marker later takes its place in the record stream.
 
-=========== ====== =========================================================
-Stream      Source Events
-=========== ====== =========================================================
-0           ev[0]  header events
-1           ev[1]  ring events
-2           ev[2]  scheduler events
-3                  gap markers and pad records made by the unit itself
-=========== ====== =========================================================
+=========== ============ ==============================================================
+Stream      Source       Events
+=========== ============ ==============================================================
+0           ev[0]        header events, in even cycles
+0           issue[1:0]   fetch requests and atomic commands, through the issue queue
+1           ev[1]        ring events
+2           ev[2]        scheduler events
+3                        gap markers and pad records made by the unit itself
+=========== ============ ==============================================================
 
-Each source presents at most one event a cycle in the trace event format (code, QP, PSN and 48 bits of data). All three may present in the same cycle.
+Each source presents at most one event a cycle in the trace event format (code, QP, PSN and 48 bits of data). All of them may present in the same cycle.
 
 The ring stream carries the validator's decisions in odd cycles and the aging events in even cycles. An aging event is raised only when the sweep marks an entry aged, in the second cycle after the mark.
 
@@ -28,6 +29,42 @@ DATA[40:39]   2      the QP's port
 
 The other data bits are zero. TRACE_MASK_RING bit 29 enables the event.
 
+Issue events
+------------
+
+The fetch engine presents a fetch event (code 0x02) in the first cycle of every request that it offers to the memory bridge on fetch_valid, and the validator presents an atomic command event (code 0x03) in the cycle of atm_valid. For a header that issues from its command, both are presented in pipeline cycle 12. This is the issue cycle of the event.
+
+The header stream is free in every odd cycle, because headers are accepted only in even cycles. The trace unit therefore takes the issue events at its input like any other event and puts them into an issue queue of four, the fetch event first when both come in one cycle. The head of the queue is recorded as a stream 0 event in the next cycle in which no header is presented, and that cycle is its TIME. The record carries the number of cycles that it waited (DELAY, at least 1), so the issue cycle is exactly TIME − DELAY. A header is presented at most every second cycle, so an event with k events ahead of it waits at most 2(k + 1) cycles and DELAY never exceeds 8. A fetch request or atomic command of cycle 12 that meets an empty queue is recorded in cycle 13 with DELAY 1.
+
+Triggers, code masks and the QP filter see an issue event in the cycle in which it is recorded, as stream 0 events. TRACE_MASK_HEADER bit 2 enables fetch events and bit 3 atomic commands, and a trigger matches them with stream bit 17 and codes 0x02 and 0x03. Events are put into the queue only while the unit is armed or capturing. An event that finds the queue full is lost. While the unit captures, it is added to the drop total and the next gap marker when its code is enabled and it passes the QP filter, but it is not counted against TRACE_COUNT. The queue is empty before the clock gate can close.
+
+============= ====== ========================================================================
+Field         Bits   Fetch event (code 0x02)
+============= ====== ========================================================================
+QP            8      QP of the packet
+PSN           24     0
+DATA[22:0]    23     BEAT, the request's host address divided by 16
+DATA[28:23]   6      BEATS, 1 to 32
+DATA[35:29]   7      ROW, the first row of the builder slot that the request fills
+DATA[38:36]   3      SLOT, the builder slot
+DATA[40:39]   2      PORT
+DATA[41]      1      COMMAND, set for the first request of a packet loaded from a scheduler command
+DATA[47:44]   4      DELAY
+============= ====== ========================================================================
+
+============= ====== ========================================================================
+Field         Bits   Atomic command event (code 0x03)
+============= ====== ========================================================================
+QP            8      QP of the atomic
+PSN           24     0
+DATA[31:0]    32     ADDR, the physical address of the 8-byte word
+DATA[35:32]   4      SEQ, the ring entry sequence
+DATA[36]      1      OP, 1 for fetch and add and 0 for compare and swap
+DATA[47:44]   4      DELAY
+============= ====== ========================================================================
+
+The other data bits are zero. A request loaded from a scheduler command (COMMAND set) is the first memory request of a new or replayed read, issued in cycle 12 of its header when the port had nothing ahead of it. The later requests of that packet, and every request of a packet that a turn loads, come from the port's job in the fetch engine and have COMMAND clear.
+
 Event codes
 -----------
 
@@ -37,6 +74,8 @@ The codes are defined once, as the ``TRC_`` macros of ``rtl/include/arouca_defs.
 Name                 Code   Stream Layout   Event
 ==================== ====== ====== ======== ==============================================================
 TRC_HEADER           0x01   0      header   header or host QP command accepted by the validator
+TRC_FETCH            0x02   0      fetch    fetch request offered to the memory bridge
+TRC_ATOMIC_COMMAND   0x03   0      atomic   atomic command issued to the executor
 TRC_DROP             0x10   1      decision dropped, QP not ready or header on another port
 TRC_NEW_READ         0x11   1      decision new read, entry allocated
 TRC_NEW_ATOMIC       0x12   1      decision new atomic, entry allocated
@@ -72,13 +111,15 @@ header    header            [2:0] KIND, [5:3] source (0 to 3 parser port, 4 host
 decision  header            [3:0] entry sequence (the match of a duplicate, otherwise the tail),
                                   [7:4] tail, [11:8] ans_ptr, [19:12] syndrome of the command
 aged      QP, PSN 0         see the table above
+fetch     QP, PSN 0         see the issue events
+atomic    QP, PSN 0         see the issue events
 packet    packet            [10:0] LEN, [18:16] SLOT
 cursor    duplicate         [15:0] packet index within the entry, [19:16] entry sequence
 gap       zero              [47:0] records lost
 pad       zero              zero
 ========= ================= ==========================================================================
 
-A header record is presented in the cycle of the acceptance (pipeline cycle 0) and a decision in cycle 9. A host QP command carries QPC_EPSN as its PSN, and a scheduler QP error a PSN of 0. The scheduler puts its events into a queue of four and presents one a cycle, two cycles after it was put at the earliest. A cursor event is put when the scheduler applies the DUPLICATE command, and a packet event when the packet command is loaded. Both are put in cycle 11 when the packet goes out at once from the command, and a rewind that sends at once puts its cursor event first. All data bits that the layouts leave out are zero.
+A header record is presented in the cycle of the acceptance (pipeline cycle 0), a decision in cycle 9, and a fetch request or atomic command of the header's cycle 12 is recorded at TIME − DELAY = 12. A host QP command carries QPC_EPSN as its PSN, and a scheduler QP error a PSN of 0. The scheduler puts its events into a queue of four and presents one a cycle, two cycles after it was put at the earliest. A cursor event is put when the scheduler applies the DUPLICATE command, and a packet event when the packet command is loaded. Both are put in cycle 11 when the packet goes out at once from the command, and a rewind that sends at once puts its cursor event first. All data bits that the layouts leave out are zero.
 
 Capture
 -------
@@ -121,6 +162,24 @@ Records wait in a FIFO of three banks, each a 1,024-row sram_ecc of two (72,64) 
 A gap marker takes the first write slot of its cycle, so in a cycle with a pending marker only two events can be written. The marker is written in the first cycle with room after a loss, and its count covers every record lost since the previous record was written.
 
 A stripe starts at most once every 256 enabled cycles, so the spill writes at most 6.25 million records a second (100 MB/s), its share of the memory budget, or 0.125 records per core cycle. Within a stripe it drains one record a cycle. Over that rate the FIFO absorbs a burst of three events a cycle for 3,072 / 2.875 = 1,068 cycles (21 µs), and of one event a cycle for 3,072 / 0.875 = 3,511 cycles (70 µs). Beyond that, records are dropped and counted.
+
+Event rate
+----------
+
+The release load carries about 113 MB/s of 1,024-byte read packets on each of the four ports, 110,400 packets a second per port and 441,600 in all, with about 60,000 requests a second, of which about 7,600 are atomics. Reads start at arbitrary byte addresses, and a request ends at a 512-byte stripe boundary, so a packet takes three fetch requests unless it starts on a stripe boundary.
+
+====================================== ========================= ===================
+Events                                 Rate under release load   Records a second
+====================================== ========================= ===================
+headers (stream 0)                     one per request           60,000
+decisions (stream 1)                   one per request           60,000
+packets and cursor events (stream 2)   one per response packet   460,000
+fetch requests (stream 0)              3 × 441,600               1,324,800
+atomic commands (stream 0)             one per atomic            7,600
+total                                                            1,912,400
+====================================== ========================= ===================
+
+The total is 30.6 MB/s of records, 31% of the spill limit of 6.25 million records a second (100 MB/s), and the fetch requests make up more than two thirds of it. Stream 0 then carries 1.39 million events a second, against 25 million odd cycles a second in which no header can be presented. The issue queue loses events only when fetch requests and atomic commands together come faster than one every two cycles for several cycles. The memory bridge takes a fetch request at most every second cycle, and the load averages one issue event every 38 cycles. With TRACE_MASK_HEADER bit 2 clear the capture keeps the release load's 0.58 million events a second and its atomic commands.
 
 Spill
 -----

@@ -19,15 +19,23 @@ LAYOUTS = {
     "header": ([("kind", 0, 3), ("source", 3, 3), ("op", 6, 3)], True, True),
     "decision": ([("seq", 0, 4), ("tail", 4, 4), ("answered", 8, 4), ("syndrome", 12, 8)], True, True),
     "aged": ([("stamp", 20, 16), ("slot", 36, 3), ("port", 39, 2)], True, False),
+    "fetch": ([("beat", 0, 23), ("beats", 23, 6), ("row", 29, 7), ("slot", 36, 3), ("port", 39, 2),
+               ("command", 41, 1), ("delay", 44, 4)], True, False),
+    "atomic": ([("addr", 0, 32), ("seq", 32, 4), ("op", 36, 1), ("delay", 44, 4)], True, False),
     "packet": ([("len", 0, 11), ("slot", 16, 3)], True, True),
     "cursor": ([("index", 0, 16), ("seq", 16, 4)], True, True),
     "gap": ([("count", 0, 48)], False, False),
     "pad": ([], False, False),
 }
 
+# fields printed in hex, with their digits
+HEX_FIELDS = {"syndrome": 2, "beat": 6, "addr": 8}
+
 # stream and layout of every trace code define
 CODES = {
     "TRC_HEADER": (0, "header"),
+    "TRC_FETCH": (0, "fetch"),
+    "TRC_ATOMIC_COMMAND": (0, "atomic"),
     "TRC_DROP": (1, "decision"),
     "TRC_NEW_READ": (1, "decision"),
     "TRC_NEW_ATOMIC": (1, "decision"),
@@ -80,10 +88,10 @@ class Event:
         if self.layout == "pad":
             return text.rstrip()
         text += " qp=%d" % self.qp
-        if self.layout != "aged":
+        if LAYOUTS[self.layout][2]:
             text += " psn=%06x" % self.psn
         for key, value in self.fields.items():
-            text += " %s=%s" % (key, ("%02x" % value) if key == "syndrome" else value)
+            text += " %s=%s" % (key, ("%0*x" % (HEX_FIELDS[key], value)) if key in HEX_FIELDS else value)
         return text
 
 

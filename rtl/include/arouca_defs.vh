@@ -105,9 +105,26 @@
 `define TEV_DATA        87:40
 `define TEV_W           88
 
+// issue events share stream 0 with the headers, enabled by TRACE_MASK_HEADER
+// bits 2 and 3; their fields are bits of TEV_DATA, and PSN is zero
+`define TEV_ISSUE_DELAY     47:44
+`define TEV_FETCH_BEAT      22:0
+`define TEV_FETCH_BEATS     28:23
+`define TEV_FETCH_ROW       35:29
+`define TEV_FETCH_SLOT      38:36
+`define TEV_FETCH_PORT      40:39
+`define TEV_FETCH_COMMAND   41
+`define TEV_ATOMIC_ADDR     31:0
+`define TEV_ATOMIC_SEQ      35:32
+`define TEV_ATOMIC_OP       36
+`define TRACE_MASK_FETCH    2
+`define TRACE_MASK_ATOMIC   3
+
 // trace event codes by stream; decisions are TRC_DROP plus the validator's
 // action, packets TRC_READ_FIRST plus the packet kind
 `define TRC_HEADER          8'h01
+`define TRC_FETCH           8'h02
+`define TRC_ATOMIC_COMMAND  8'h03
 `define TRC_DROP            8'h10
 `define TRC_NEW_READ        8'h11
 `define TRC_NEW_ATOMIC      8'h12
