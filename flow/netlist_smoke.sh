@@ -108,7 +108,8 @@ if [ ! -f "$reference/trace.bin" ]; then
         bash tb/top/run.sh icarus fpga trace_cycles "$reference" +trace_dump="$reference/trace.bin"
 fi
 issues=$(sed -n 's/^core: .*, \([0-9]*\) issue checks, .*/\1/p' "$reference/sim.log")
-[ -n "$issues" ] || { echo "netlist-smoke: no issue count in $reference/sim.log"; exit 1; }
+atomics=$(sed -n 's/^core: .*, \([0-9]*\) atomic checks, .*/\1/p' "$reference/sim.log")
+[ -n "$issues" ] && [ -n "$atomics" ] || { echo "netlist-smoke: no issue or atomic count in $reference/sim.log"; exit 1; }
 set +e
 timeout "${SIM_TIMEOUT:-14400}" "$out/obj/sim" +test=trace_cycles +trace_dump="$out/trace.bin" \
     > "$out/trace-cycles.log" 2>&1
@@ -117,6 +118,6 @@ set -e
 tail -6 "$out/trace-cycles.log"
 verdict=0
 python3 scripts/check_closing.py "$out/trace-cycles.log" "$status" || verdict=1
-python3 scripts/check_trace_cycles.py "$out/trace.bin" --issues "$issues" || verdict=1
+python3 scripts/check_trace_cycles.py "$out/trace.bin" --issues "$issues" --atomics "$atomics" || verdict=1
 python3 scripts/compare_trace.py "$out/trace.bin" "$reference/events.log" --write-log "$out/events.log" || verdict=1
 exit $verdict

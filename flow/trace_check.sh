@@ -5,8 +5,9 @@ simulator=${SIMULATOR:-icarus}
 bash tb/top/run.sh "$simulator" fpga trace_cycles "$out" +trace_dump="$out/trace.bin" || exit 1
 python3 scripts/compare_trace.py "$out/trace.bin" "$out/events.log" || exit 1
 issues=$(sed -n 's/^core: .*, \([0-9]*\) issue checks, .*/\1/p' "$out/sim.log")
-[ -n "$issues" ] || { echo "trace_check: no issue count in $out/sim.log"; exit 1; }
-python3 scripts/check_trace_cycles.py "$out/trace.bin" --issues "$issues" || exit 1
+atomics=$(sed -n 's/^core: .*, \([0-9]*\) atomic checks, .*/\1/p' "$out/sim.log")
+[ -n "$issues" ] && [ -n "$atomics" ] || { echo "trace_check: no issue or atomic count in $out/sim.log"; exit 1; }
+python3 scripts/check_trace_cycles.py "$out/trace.bin" --issues "$issues" --atomics "$atomics" || exit 1
 
 # one packet length changed in a copy of the log must be caught
 line=$(grep -n " pkt " "$out/events.log" | sed -n 10p | cut -d: -f1)

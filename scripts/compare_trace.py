@@ -110,6 +110,33 @@ def compare(events, log):
         for event in queue:
             problems.append("trace offset %d: packet with no log line: %s" % (event.offset, event.line().strip()))
 
+    # atomic commands in the cycle of their issue
+    def atomic_fields(event, entry):
+        return ((event.fields["op"], event.qp, event.fields["seq"], event.fields["addr"]),
+                (entry["op"], entry["qp"], entry["seq"], entry["addr"]))
+
+    by_cycle("atomic command (op, qp, seq, addr)",
+             {event.time - event.fields["delay"] - TIME_OFFSET: event for event in events if event.layout == "atomic"},
+             [entry for entry in log if entry["kind"] == "atm" and inside(entry["cycle"])], atomic_fields)
+
+    # fetch requests in order; the log has the cycle in which the memory bridge
+    # took the request, which is its issue cycle or later
+    fetches = [event for event in events if event.layout == "fetch"]
+    taken = [entry for entry in log if entry["kind"] == "fetch" and inside(entry["cycle"])]
+    for event, entry in zip(fetches, taken):
+        issue = event.time - event.fields["delay"] - TIME_OFFSET
+        expected = (event.fields["beat"] << 4, event.fields["beats"], event.fields["row"], event.fields["slot"],
+                    event.fields["port"])
+        found = (entry["addr"], entry["beats"], entry["row"], entry["slot"], entry["port"])
+        if expected != found or entry["cycle"] < issue:
+            problems.append("log line %d: fetch (addr, beats, row, slot, port) %s taken in cycle %d, trace offset "
+                            "%d has %s issued in cycle %d" % (entry["line"], found, entry["cycle"], event.offset,
+                                                             event.line().strip(), issue))
+    for event in fetches[len(taken):]:
+        problems.append("trace offset %d: fetch request with no log line: %s" % (event.offset, event.line().strip()))
+    for entry in taken[len(fetches):]:
+        problems.append("log line %d: fetch of port %d is not in the trace" % (entry["line"], entry["port"]))
+
     counts = {}
     for event in events:
         counts[event.layout] = counts.get(event.layout, 0) + 1
@@ -133,6 +160,10 @@ def write_log(events, path):
             if event.name != "seq_nak":
                 text += " psn=%06x" % event.psn
             lines.append((cycle + 2, text + " syn=%02x" % event.fields["syndrome"]))
+        elif event.layout == "atomic":
+            cycle -= event.fields["delay"]
+            lines.append((cycle, "%d atm op=%d qp=%d seq=%d addr=%08x"
+                          % (cycle, event.fields["op"], event.qp, event.fields["seq"], event.fields["addr"])))
         elif event.layout == "packet":
             port = ports.get(event.qp)
             lines.append((cycle, "%d pkt port=%s kind=%d slot=%d qp=%d psn=%06x len=%d"

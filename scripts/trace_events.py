@@ -28,8 +28,8 @@ LOG_LINES = {
                       r"len=\d+ swap=[0-9a-f]{16} cmp=[0-9a-f]{16}$"),
     "cmd": re.compile(r"^(\d+) cmd kind=(\d) qp=(\d+) port=(\d) seq=(\d+) psn=([0-9a-f]{6}) syn=([0-9a-f]{2}) "
                       r"entry=[0-9a-f]{64}$"),
-    "atm": re.compile(r"^(\d+) atm op=\d qp=\d+ seq=\d+ addr=[0-9a-f]{8} swap=[0-9a-f]{16} cmp=[0-9a-f]{16}$"),
-    "fetch": re.compile(r"^(\d+) fetch addr=[0-9a-f]{7} beats=\d+ row=\d+ slot=\d port=\d$"),
+    "atm": re.compile(r"^(\d+) atm op=(\d) qp=(\d+) seq=(\d+) addr=([0-9a-f]{8}) swap=[0-9a-f]{16} cmp=[0-9a-f]{16}$"),
+    "fetch": re.compile(r"^(\d+) fetch addr=([0-9a-f]{7}) beats=(\d+) row=(\d+) slot=(\d) port=(\d)$"),
     "pkt": re.compile(r"^(\d+) pkt port=(\d) kind=(\d) slot=(\d) qp=(\d+) psn=([0-9a-f]{6}) len=(\d+) offset=\d+ "
                       r"syn=([0-9a-f]{2}) atomic=[0-9a-f]{16}$"),
 }
@@ -84,6 +84,11 @@ def load_log(path):
         elif kind == "cmd":
             entry.update(type=int(groups[1]), qp=int(groups[2]), port=int(groups[3]), seq=int(groups[4]),
                          psn=int(groups[5], 16), syndrome=int(groups[6], 16))
+        elif kind == "atm":
+            entry.update(op=int(groups[1]), qp=int(groups[2]), seq=int(groups[3]), addr=int(groups[4], 16))
+        elif kind == "fetch":
+            entry.update(addr=int(groups[1], 16), beats=int(groups[2]), row=int(groups[3]), slot=int(groups[4]),
+                         port=int(groups[5]))
         elif kind == "pkt":
             entry.update(port=int(groups[1]), type=int(groups[2]), slot=int(groups[3]), qp=int(groups[4]),
                          psn=int(groups[5], 16), len=int(groups[6]), syndrome=int(groups[7], 16))

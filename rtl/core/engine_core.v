@@ -270,6 +270,8 @@ module engine_core #(
     wire [2*`TEV_W-1:0]   ring_ev;
     wire                  sched_ev_valid;
     wire [`TEV_W-1:0]     sched_ev;
+    wire                  fetch_ev_valid;
+    wire [`TEV_W-1:0]     fetch_ev;
     wire                  mr_epoch;
     wire                  reads_epoch;
     wire                  reads_drained;
@@ -331,7 +333,8 @@ module engine_core #(
         .ret_valid(ret_valid), .ret_tag(ret_tag),
         .mr_epoch(mr_epoch), .reads_epoch(reads_epoch), .reads_drained(reads_drained),
         .answer_valid(answer_valid), .answer_qp(answer_qp), .answer_seq(answer_seq), .answer_port(answer_port),
-        .ev_valid(sched_ev_valid), .ev(sched_ev), .counters(scheduler_counters),
+        .ev_valid(sched_ev_valid), .ev(sched_ev), .fetch_ev_valid(fetch_ev_valid), .fetch_ev(fetch_ev),
+        .counters(scheduler_counters),
         .ecc_count(scheduler_ecc)
     );
 
@@ -377,10 +380,14 @@ module engine_core #(
         .gclk(trace_clk), .gclk_en(trace_clk_en)
     );
 
+    wire [`TEV_W-1:0] atomic_ev = {11'd0, atm[`ATM_OP], atm[`ATM_SEQ], atm[`ATM_ADDR], 24'd0, atm[`ATM_QP],
+                                   `TRC_ATOMIC_COMMAND};
+
     trace_unit u_trace (
         .clk(trace_clk), .clk_en(trace_clk_en), .rst_n(rst_n), .idle(trace_idle),
         .ev_valid({sched_ev_valid, ring_ev_valid[1], ring_ev_valid[0]}),
         .ev({sched_ev, ring_ev[`TEV_W +: `TEV_W], ring_ev[0 +: `TEV_W]}),
+        .issue_valid({atm_valid, fetch_ev_valid}), .issue_ev({atomic_ev, fetch_ev}),
         .config_bits(trace_config), .status(trace_status),
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),
         .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data),

@@ -66,6 +66,8 @@ module scheduler #(
 
     output wire                   ev_valid,
     output wire [`TEV_W-1:0]      ev,
+    output wire                   fetch_ev_valid,
+    output wire [`TEV_W-1:0]      fetch_ev,
     output wire [32*8-1:0]        counters,
     output wire [31:0]            ecc_count
 );
@@ -382,18 +384,22 @@ module scheduler #(
         .direct_first (direct_first),
         .direct_left  (direct_left),
         .direct_slot  (free_slot),
+        .direct_qp    (cmd_qp),
         .job_valid    (job_load),
         .job_port     (turn_port),
         .job_beat     (job_beat),
         .job_beats    (job_beats),
         .job_slot     (free_slot),
+        .job_qp       (eng2_qp),
         .busy         (job_busy),
         .out_free     (fetch_free),
         .fetch_valid  (fetch_valid),
         .fetch_ready  (fetch_ready),
         .fetch_addr   (fetch_addr),
         .fetch_beats  (fetch_beats),
-        .fetch_tag    (fetch_tag)
+        .fetch_tag    (fetch_tag),
+        .ev_valid     (fetch_ev_valid),
+        .ev           (fetch_ev)
     );
 
     // qp error queue

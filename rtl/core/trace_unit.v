@@ -8,6 +8,8 @@ module trace_unit (
 
     input  wire [2:0]             ev_valid,
     input  wire [3*`TEV_W-1:0]    ev,
+    input  wire [1:0]             issue_valid,
+    input  wire [2*`TEV_W-1:0]    issue_ev,
     input  wire [255:0]           config_bits,
     output wire [63:0]            status,
 
@@ -50,20 +52,87 @@ module trace_unit (
     reg  [2:0]           a_valid;
     reg  [3*`TEV_W-1:0]  a_ev;
     reg  [37:0]          a_time;
+    reg  [1:0]           ia_valid;
+    reg  [2*`TEV_W-1:0]  ia_ev;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            now     <= 38'd0;
-            a_valid <= 3'd0;
-            a_ev    <= {3*`TEV_W{1'b0}};
-            a_time  <= 38'd0;
+            now      <= 38'd0;
+            a_valid  <= 3'd0;
+            a_ev     <= {3*`TEV_W{1'b0}};
+            a_time   <= 38'd0;
+            ia_valid <= 2'd0;
+            ia_ev    <= {2*`TEV_W{1'b0}};
         end else if (clk_en) begin
-            now     <= now + 38'd1;
-            a_valid <= ev_valid;
-            a_ev    <= ev;
-            a_time  <= now;
+            now      <= now + 38'd1;
+            a_valid  <= ev_valid;
+            a_ev     <= ev;
+            a_time   <= now;
+            ia_valid <= issue_valid;
+            ia_ev    <= issue_ev;
         end
     end
+
+    // Fetch requests and atomic commands wait here for a cycle in which no
+    // header is presented, and then take stream 0. Headers come at most every
+    // second cycle, so no entry waits 16 cycles and the 4-bit stamp gives the
+    // exact wait.
+    localparam ISSUE_DEPTH = 4;
+
+    reg  [54:0] issue_mem [0:ISSUE_DEPTH-1];
+    reg  [1:0]  issue_rd;
+    reg  [1:0]  issue_wr;
+    reg  [2:0]  issue_count;
+
+    wire [1:0]  issue_in    = ia_valid & {2{arm}};
+    wire        issue_get   = issue_count != 3'd0 && !a_valid[0];
+    wire [2:0]  issue_free  = 3'd4 - issue_count + {2'd0, issue_get};
+    wire        put_fetch   = issue_in[0] && issue_free != 3'd0;
+    wire        put_atomic  = issue_in[1] && issue_free > {2'd0, issue_in[0]};
+    wire [1:0]  atomic_slot = put_fetch ? issue_wr + 2'd1 : issue_wr;
+
+    function [54:0] issue_entry;
+        input [3:0]        stamp;
+        input              atomic;
+        input [`TEV_W-1:0] event_bits;
+        begin
+            issue_entry = {stamp, atomic, event_bits[`TEV_QP], event_bits[40 +: 42]};
+        end
+    endfunction
+
+    wire [54:0]       issue_head  = issue_mem[issue_rd];
+    wire [3:0]        issue_delay = a_time[3:0] - issue_head[54:51];
+    wire [`TEV_W-1:0] issue_event = {issue_delay, 2'd0, issue_head[41:0], 24'd0, issue_head[49:42],
+                                     issue_head[50] ? `TRC_ATOMIC_COMMAND : `TRC_FETCH};
+
+    integer e;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_rd    <= 2'd0;
+            issue_wr    <= 2'd0;
+            issue_count <= 3'd0;
+            for (e = 0; e < ISSUE_DEPTH; e = e + 1)
+                issue_mem[e] <= 55'd0;
+        end else if (clk_en) begin
+            if (put_fetch)
+                issue_mem[issue_wr] <= issue_entry(a_time[3:0], 1'b0, ia_ev[0 +: `TEV_W]);
+            if (put_atomic)
+                issue_mem[atomic_slot] <= issue_entry(a_time[3:0], 1'b1, ia_ev[`TEV_W +: `TEV_W]);
+            issue_rd    <= issue_rd + {1'b0, issue_get};
+            issue_wr    <= issue_wr + {1'b0, put_fetch} + {1'b0, put_atomic};
+            issue_count <= issue_count + {2'd0, put_fetch} + {2'd0, put_atomic} - {2'd0, issue_get};
+        end
+    end
+
+    // stream 0 with the queue head in its free cycles
+    wire [2:0]           m_valid = {a_valid[2:1], a_valid[0] || issue_get};
+    wire [3*`TEV_W-1:0]  m_ev    = {a_ev[3*`TEV_W-1:`TEV_W], issue_get ? issue_event : a_ev[0 +: `TEV_W]};
+
+    // a lost issue event counts as a drop if the capture would have taken it
+    wire [1:0] issue_wanted = {code_mask[`TRACE_MASK_ATOMIC] && (!filter_on || ia_ev[`TEV_W + 15 -: 8] == filter_qp),
+                               code_mask[`TRACE_MASK_FETCH] && (!filter_on || ia_ev[15:8] == filter_qp)};
+    wire [1:0] issue_missed = issue_in & ~{put_atomic, put_fetch} & issue_wanted;
 
     // event match
     function trigger_match;
@@ -80,6 +149,7 @@ module trace_unit (
     reg  [2:0]           b_select;
     reg  [2:0]           b_start;
     reg  [2:0]           b_stop;
+    reg  [1:0]           b_missed;
     reg  [3*`TEV_W-1:0]  b_ev;
     reg  [37:0]          b_time;
 
@@ -90,17 +160,19 @@ module trace_unit (
             b_select <= 3'd0;
             b_start  <= 3'd0;
             b_stop   <= 3'd0;
+            b_missed <= 2'd0;
             b_ev     <= {3*`TEV_W{1'b0}};
             b_time   <= 38'd0;
         end else if (clk_en) begin
             for (s = 0; s < 3; s = s + 1) begin
-                b_select[s] <= a_valid[s]
-                             && code_mask[{s[1:0], a_ev[`TEV_W*s + 4 -: 5]}]
-                             && (!filter_on || a_ev[`TEV_W*s + 15 -: 8] == filter_qp);
-                b_start[s]  <= a_valid[s] && trigger_match(start_match, s[1:0], a_ev[`TEV_W*s +: `TEV_W]);
-                b_stop[s]   <= a_valid[s] && trigger_match(stop_match, s[1:0], a_ev[`TEV_W*s +: `TEV_W]);
+                b_select[s] <= m_valid[s]
+                             && code_mask[{s[1:0], m_ev[`TEV_W*s + 4 -: 5]}]
+                             && (!filter_on || m_ev[`TEV_W*s + 15 -: 8] == filter_qp);
+                b_start[s]  <= m_valid[s] && trigger_match(start_match, s[1:0], m_ev[`TEV_W*s +: `TEV_W]);
+                b_stop[s]   <= m_valid[s] && trigger_match(stop_match, s[1:0], m_ev[`TEV_W*s +: `TEV_W]);
             end
-            b_ev   <= a_ev;
+            b_ev     <= m_ev;
+            b_missed <= issue_missed;
             b_time <= a_time;
         end
     end
@@ -152,7 +224,8 @@ module trace_unit (
     wire [2:0] lost     = take & ~fits;
     wire [1:0] n_write  = {1'b0, marker_w} + {1'b0, written[0]} + {1'b0, written[1]} + {1'b0, written[2]};
     wire [1:0] n_lost   = {1'b0, lost[0]} + {1'b0, lost[1]} + {1'b0, lost[2]};
-    wire [6:0] lost_total = {5'd0, n_lost} + spill_lost;
+    wire [1:0] issue_lost = capturing ? {1'b0, b_missed[0]} + {1'b0, b_missed[1]} : 2'd0;
+    wire [6:0] lost_total = {5'd0, n_lost} + {5'd0, issue_lost} + spill_lost;
 
     wire [2:0] bank_sum = {1'b0, wbank} + {1'b0, n_write};
 
@@ -348,7 +421,7 @@ module trace_unit (
     // The gate may close only while the unit is disarmed and empty. The time
     // stamp stops with the clock, so a capture never spans a closed gate.
     assign idle = !arm && !arm_last && state == ST_IDLE && drained && d_we == 3'd0 &&
-                  read_pipe == {LATENCY{1'b0}};
+                  read_pipe == {LATENCY{1'b0}} && issue_count == 3'd0;
 
     assign status = {5'd0, 3'b111, stripe, 9'd0,
                      dropped, 1'b0, marker, ecc_seen, wrapped, drained, state};

@@ -37,6 +37,8 @@ module trace_unit_tb;
     // unit under test
     reg  [2:0]            ev_valid = 3'd0;
     reg  [3*`TEV_W-1:0]   ev = {3*`TEV_W{1'b0}};
+    reg  [1:0]            issue_valid = 2'd0;
+    reg  [2*`TEV_W-1:0]   issue_ev = {2*`TEV_W{1'b0}};
     reg  [255:0]          config_bits = 256'd0;
     wire [63:0]           status;
     wire                  treq_valid;
@@ -50,7 +52,8 @@ module trace_unit_tb;
 
     trace_unit dut (
         .clk(trace_clk), .clk_en(trace_clk_en), .rst_n(rst_n),
-        .ev_valid(ev_valid), .ev(ev), .config_bits(config_bits), .status(status),
+        .ev_valid(ev_valid), .ev(ev), .issue_valid(issue_valid), .issue_ev(issue_ev),
+        .config_bits(config_bits), .status(status),
         .treq_valid(treq_valid), .treq_ready(treq_ready), .treq_addr(treq_addr),
         .twd_valid(twd_valid), .twd_ready(twd_ready), .twd_data(twd_data),
         .tack_valid(tack_valid), .tack_device(tack_device), .tack_error(1'b0)
@@ -120,6 +123,7 @@ module trace_unit_tb;
     reg     in_pad = 1'b0;
     reg [37:0] last_stamp = 38'd0;
     reg [127:0] first_record;
+    integer first_index = 0;
     integer stripes_expected = 0;
     reg [26:0] address_wanted;
     reg        wrap_step_seen = 1'b0;
@@ -206,7 +210,7 @@ module trace_unit_tb;
                     gap_markers = gap_markers + 1;
                     expected_head = expected_head + beat[47:0];
                 end else begin
-                    if (records_seen == 0)
+                    if (records_seen == first_index)
                         first_record = beat;
                     records_seen = records_seen + 1;
                     if (expected_head >= expected_tail || beat !== expected[expected_head % QUEUE]) begin
@@ -240,14 +244,57 @@ module trace_unit_tb;
                    && (!match[16] || bits[`TEV_QP] == match[15:8]);
     endfunction
 
-    task reference_step(input [2:0] valid, input [3*`TEV_W-1:0] bits, input [37:0] stamp);
+    // issue queue of the reference, with full issue times
+    reg [`TEV_W-1:0] issue_queue [0:3];
+    reg [37:0]       issue_time [0:3];
+    integer          issue_count = 0;
+    integer          issue_max_delay = 0;
+    integer          issue_recorded = 0;
+    integer          issue_missed = 0;
+
+    task reference_step(input [2:0] valid_in, input [3*`TEV_W-1:0] bits_in, input [37:0] stamp,
+                        input [1:0] issue_in, input [2*`TEV_W-1:0] issue_bits);
         integer s;
+        integer q;
+        integer free;
         reg start_hit;
         reg stop_hit;
         reg capturing;
         reg wanted;
         reg [`TEV_W-1:0] one;
+        reg [2:0] valid;
+        reg [3*`TEV_W-1:0] bits;
+        reg [1:0] missed;
+        reg got;
         begin
+            valid = valid_in;
+            bits = bits_in;
+            got = !valid[0] && issue_count != 0;
+            if (got) begin
+                one = issue_queue[0];
+                one[`TEV_DATA] = one[`TEV_DATA] | ({44'd0, stamp[3:0] - issue_time[0][3:0]} << 44);
+                if (stamp - issue_time[0] > issue_max_delay)
+                    issue_max_delay = stamp - issue_time[0];
+                valid[0] = 1'b1;
+                bits[0 +: `TEV_W] = one;
+                for (q = 0; q < 3; q = q + 1) begin
+                    issue_queue[q] = issue_queue[q + 1];
+                    issue_time[q] = issue_time[q + 1];
+                end
+                issue_count = issue_count - 1;
+            end
+            missed = 2'd0;
+            for (q = 0; q < 2; q = q + 1)
+                if (issue_in[q] && config_bits[0]) begin
+                    if (issue_count < 4) begin
+                        issue_queue[issue_count] = issue_bits[`TEV_W*q +: `TEV_W];
+                        issue_time[issue_count] = stamp;
+                        issue_count = issue_count + 1;
+                    end else begin
+                        one = issue_bits[`TEV_W*q +: `TEV_W];
+                        missed[q] = cfg_mask[2 + q] && (!cfg_filter[8] || one[`TEV_QP] == cfg_filter[7:0]);
+                    end
+                end
             start_hit = 1'b0;
             stop_hit  = 1'b0;
             for (s = 0; s < 3; s = s + 1) begin
@@ -269,8 +316,17 @@ module trace_unit_tb;
                                                        one[`TEV_PSN], one[`TEV_DATA]};
                     expected_tail = expected_tail + 1;
                     ref_remaining = ref_remaining - 1;
+                    if (s == 0 && got)
+                        issue_recorded = issue_recorded + 1;
                 end
             end
+            // a lost issue event is owed a place in the gap count, after the records of its cycle
+            for (q = 0; q < 2; q = q + 1)
+                if (capturing && missed[q]) begin
+                    expected[expected_tail % QUEUE] = 128'd0;
+                    expected_tail = expected_tail + 1;
+                    issue_missed = issue_missed + 1;
+                end
             if (capturing && cfg_stop_count && ref_remaining == 0)
                 stop_hit = 1'b1;
             if (capturing)
@@ -280,6 +336,10 @@ module trace_unit_tb;
 
     // event source
     integer event_rate = 30;
+    // With every stream loaded and the fifo still empty, a lost issue event
+    // starts a chain of gap markers, each costing a slot, so the stalled run
+    // that counts slots presents no issue events.
+    integer issue_share = 25;
     reg [7:0] avoid_a;
     reg [7:0] avoid_b;
 
@@ -298,7 +358,35 @@ module trace_unit_tb;
         end
     endtask
 
-    task present(input [2:0] valid, input [3*`TEV_W-1:0] bits);
+    // issue events as the fetch engine and the validator form them
+    reg [7:0] issue_qp_limit = 8'd255;
+
+    task random_issue(input integer kind, output [`TEV_W-1:0] bits);
+        reg [31:0] r1;
+        reg [31:0] r2;
+        begin
+            roll(r1);
+            roll(r2);
+            bits = {6'd0, r2[9:0], r1, 24'd0, 8'd0, kind ? `TRC_ATOMIC_COMMAND : `TRC_FETCH};
+            bits[`TEV_QP] = r2[31:24] % issue_qp_limit;
+            if (kind)
+                bits[`TEV_W - 1 -: 11] = 11'd0;
+        end
+    endtask
+
+    // the reference steps on every enabled edge, since the issue queue drains
+    // in cycles without events too
+    reg [2:0]          ref_valid = 3'd0;
+    reg [3*`TEV_W-1:0] ref_bits;
+    reg [1:0]          ref_issues = 2'd0;
+    reg [2*`TEV_W-1:0] ref_issue_bits;
+
+    always @(posedge clk)
+        if (rst_n && (gate_on || fault == 5))
+            reference_step(ref_valid, ref_bits, edges, ref_issues, ref_issue_bits);
+
+    task present_all(input [2:0] valid, input [3*`TEV_W-1:0] bits, input [1:0] issues,
+                     input [2*`TEV_W-1:0] issue_bits);
         reg [3*`TEV_W-1:0] sent;
         begin
             @(negedge clk);
@@ -307,15 +395,34 @@ module trace_unit_tb;
             if (fault == 1 && expected_tail == 20)
                 sent = sent ^ {1'b1, {`TEV_W-1{1'b0}}, 1'b1, {`TEV_W-1{1'b0}}, 1'b1, {`TEV_W-1{1'b0}}};
             ev = sent;
-            if (gate_on || fault == 5)
-                reference_step(valid, bits, edges);
+            issue_valid = issues;
+            issue_ev = issue_bits;
+            ref_valid = valid;
+            ref_bits = bits;
+            ref_issues = issues;
+            ref_issue_bits = issue_bits;
         end
     endtask
 
+    task present(input [2:0] valid, input [3*`TEV_W-1:0] bits);
+        present_all(valid, bits, 2'd0, {2*`TEV_W{1'b0}});
+    endtask
+
     task idle_event;
+        integer guard;
         begin
             @(negedge clk);
             ev_valid = 3'd0;
+            issue_valid = 2'd0;
+            ref_valid = 3'd0;
+            ref_issues = 2'd0;
+            // let the issue queue drain while the unit can still record it
+            guard = 0;
+            while (issue_count != 0 && guard < 20) begin
+                @(negedge clk);
+                guard = guard + 1;
+            end
+            repeat (2) @(negedge clk);
         end
     endtask
 
@@ -324,6 +431,8 @@ module trace_unit_tb;
         integer s;
         reg [2:0] valid;
         reg [3*`TEV_W-1:0] bits;
+        reg [1:0] issues;
+        reg [2*`TEV_W-1:0] issue_bits;
         reg [`TEV_W-1:0] one;
         reg [31:0] r;
         begin
@@ -334,7 +443,16 @@ module trace_unit_tb;
                     random_event(one);
                     bits[`TEV_W*s +: `TEV_W] = one;
                 end
-                present(valid, bits);
+                // headers only in even cycles, as the validator accepts them
+                if (edges[0])
+                    valid[0] = 1'b0;
+                for (s = 0; s < 2; s = s + 1) begin
+                    roll(r);
+                    issues[s] = (r % 100) < rate * issue_share / 100;
+                    random_issue(s, one);
+                    issue_bits[`TEV_W*s +: `TEV_W] = one;
+                end
+                present_all(valid, bits, issues, issue_bits);
             end
             idle_event;
         end
@@ -537,7 +655,9 @@ module trace_unit_tb;
         arm;
         wait_state(3'd3, 100, "capturing with memory stalled");
         dropped_before = expected_tail;
-        run_random(1200, 100);
+        issue_share = 0;
+        run_random(1500, 100);
+        issue_share = 25;
         repeat (4) @(negedge clk);
         events_offered = expected_tail - dropped_before;
         check(events_offered > 3072 && dropped_now <= events_offered - 3072 &&
@@ -548,6 +668,43 @@ module trace_unit_tb;
         treq_rate = 100;
         disarm_and_drain(40000);
         account("stalled run accounted");
+
+        // 5: start on an atomic command of one QP, stop on a fetch request of another,
+        // with only the header stream enabled
+        avoid_a = 8'd2;
+        avoid_b = 8'd3;
+        issue_qp_limit = 8'd200;
+        configure(1'b0, 1'b1, 1'b0,
+                  {3'b001, 1'b1, 8'd200, `TRC_ATOMIC_COMMAND},
+                  {3'b001, 1'b1, 8'd201, `TRC_FETCH},
+                  32'd0, {64'd0, 32'hFFFF_FFFF}, {1'b0, 8'd0});
+        arm;
+        wait_state(3'd2, 100, "armed on an atomic command");
+        events_offered = expected_tail;
+        first_index = records_seen;
+        run_random(300, 40);
+        check(expected_tail == events_offered, "nothing before the atomic command trigger");
+        trigger_event = {11'd0, 1'b1, 4'd5, 32'h0008_0040, 24'd0, 8'd200, `TRC_ATOMIC_COMMAND};
+        present_all(3'b000, {3*`TEV_W{1'b0}}, 2'b10, {trigger_event, {`TEV_W{1'b0}}});
+        trigger_time = edges;
+        idle_event;
+        run_random(300, 40);
+        check(state_now == 3'd3, "capturing after the atomic command");
+        present_all(3'b000, {3*`TEV_W{1'b0}}, 2'b01,
+                    {{`TEV_W{1'b0}}, {6'd0, 1'b1, 2'd2, 3'd4, 7'd0, 6'd32, 23'h01_2340, 24'd0, 8'd201, `TRC_FETCH}});
+        run_random(100, 40);
+        check(state_now == 3'd4, "stopped on the fetch request");
+        settle(5000);
+        check(first_record[87:80] == `TRC_ATOMIC_COMMAND && first_record[79:72] == 8'd200 &&
+              first_record[89:88] == 2'd0 && first_record[127:90] - first_record[47:44] == trigger_time &&
+              first_record[43:0] == trigger_event[40 +: 44], "atomic command record with its issue time");
+        account("issue trigger run accounted");
+        disarm_and_drain(1000);
+
+        $display("     issue events: %0d recorded, %0d lost and counted, longest wait %0d cycles",
+                 issue_recorded, issue_missed, issue_max_delay);
+        check(issue_recorded > 1000 && issue_missed > 0, "issue events recorded and lost");
+        check(issue_max_delay <= 8, "issue wait within 8 cycles");
 
         $display("trace_unit_tb: %0d passed, %0d failed", passed, failed);
         if (failed != 0)
