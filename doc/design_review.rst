@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and no second reader has checked them either. Where the covering test does not exist yet, the table says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and no second reader has checked them either. Row T1 comes from a gap in the netlist check of the 12-cycle rule, and its fix changed the trace format. Where the covering test does not exist yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +277,8 @@ The plan was reviewed before design work against the requirements alone, by work
      - minor
      - The run keeps the limit of 7 and shortens the retry timer to 1.2 ms, above the longest wait for an in-order packet of a loaded port (about 0.67 ms). The timeout derived for it is 148 ticks (specification chapter, operating timeout).
      - release 1.3 goodput-aging run
+   * - T1
+     - A register added between the scheduler's packet load and the fetch engine's request, or on the atomic command alone, moves the fetch or the atomic command of cycle 12 to cycle 13. The netlist has no core monitor, and its trace carried neither event, so the netlist cycle check passed such a netlist. In RTL the monitor accepts pkt_valid in cycle 12 in place of the fetch of a read, so it misses the late fetch too.
+     - moderate
+     - The fetch engine traces every request it offers and the atomic command is traced from atm_valid. Both share stream 0 with the headers through a queue of four in the trace unit, and each record carries its wait (DELAY), so TIME − DELAY is the issue cycle. check_trace_cycles requires the command fetch of every read packet loaded in cycle 11 and the atomic command of every new atomic in cycle 12.
+     - CI job trace (trace_cycles in Icarus, and two copies of its dump with a fetch and an atomic command moved a cycle late must fail); netlist cycle check passing on the netlist of the fix and failing on netlists with the fetch request and the atomic command each a register late (runs/netlist-cycles.md); unit test trace_unit_tb (issue queue against a reference model, DELAY within 8)

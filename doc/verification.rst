@@ -245,16 +245,18 @@ Every control output pin (all outputs but the SDRAM and FIFO data buses) is samp
 Trace checks
 ~~~~~~~~~~~~
 
-The trace records the header, decision and scheduler events of the core at the cycles given in the trace capture chapter, so a dump of the trace region shows the pipeline timing wherever the core monitor cannot look. A record's TIME equals the monitor's core cycle of the same event, because the trace unit and the monitor both count from the release of the core reset and the trace clock runs on every cycle while GATE_ENABLE bit 9 is set.
+The trace records the header, decision, scheduler and issue events of the core at the cycles given in the trace capture chapter, so a dump of the trace region shows the pipeline timing wherever the core monitor cannot look. A record's TIME equals the monitor's core cycle of the same event, because the trace unit and the monitor both count from the release of the core reset and the trace clock runs on every cycle while GATE_ENABLE bit 9 is set.
 
 ``scripts/compare_trace.py DUMP LOG`` decodes the dump (with ``DUMP.regs``) and matches its events with the log lines that carry the same event, over the cycles from the first record to the last:
 
 - a header record from a parser port with the ``hdr`` line of its cycle, on port, KIND, QP and PSN,
 - a decision that sends a command with the ``cmd`` line two cycles later, on kind, QP and syndrome, SEQ for new and duplicate commands and PSN for all but a PSN sequence error NAK (whose command carries the ePSN),
 - every DUPLICATE command with the next rewind or drop record of its QP, on PSN and SEQ, no earlier than two cycles after the command,
-- every ``pkt`` line with the next packet record of its QP, on kind, SLOT, PSN, LEN and the QP's port.
+- every ``pkt`` line with the next packet record of its QP, on kind, SLOT, PSN, LEN and the QP's port,
+- every ``atm`` line with the atomic command record issued (TIME − DELAY) in its cycle, on OP, QP, SEQ and ADDR,
+- the ``fetch`` lines and the fetch records in order, on address, BEATS, ROW, SLOT and PORT, each line's cycle (the bridge's acceptance) no earlier than its record's issue cycle.
 
-The packet's cycle is not compared, since the scheduler's event queue can hold it back. It fails on any line of the log that it does not parse, on a log line or trace record of these kinds left without its partner or with a differing field, on a gap marker and on a dump that it cannot decode. ``atm`` and ``fetch`` lines have no record in the trace and are not compared, and host QP commands, drops and aging events appear only in the trace. ``--write-log FILE`` also writes the part of the event log that the trace carries (``hdr``, ``cmd`` and ``pkt`` lines with those fields only).
+The packet's cycle is not compared, since the scheduler's event queue can hold it back. It fails on any line of the log that it does not parse, on a log line or trace record of these kinds left without its partner or with a differing field, on a gap marker and on a dump that it cannot decode. Host QP commands, drops and aging events appear only in the trace. ``--write-log FILE`` also writes the part of the event log that the trace carries (``hdr``, ``cmd``, ``atm`` and ``pkt`` lines with those fields only).
 
 ``scripts/check_trace_cycles.py DUMP`` checks the distances in the trace alone. A header is accepted in cycle 0 and its record is stamped then. The scheduler applies the command in cycle 11 and issues in cycle 12 from the command, so an event that it puts into its queue in cycle 11 is stamped in cycle 13 or, behind an earlier event of the queue, later. The queue presents one event a cycle, so a scheduler record stamped more than one cycle after the previous one was put exactly two cycles before its stamp, and one stamped directly behind another was put at the earliest when that one was.
 
@@ -267,13 +269,19 @@ rewind or drop of a duplicate that matched      11 put   always, whatever the po
 packet of a new read, a NAK or a rewind         11 put   when the port had nothing ahead of it (issued in cycle 12);
                                                          otherwise later and on an even cycle (a turn)
 any scheduler record put in an odd cycle        11 put   only as the issue of a header of its QP accepted 11 cycles before
+fetch request of a read packet put in cycle 11  12 issue exactly one with COMMAND set, of the header's QP, port and the
+                                                         packet's SLOT, ROW 0
+any fetch request with COMMAND set              12 issue only as the fetch of such a header
+atomic command of a new atomic                  12 issue exactly one, of the header's QP and the decision's SEQ, and none
+                                                         at any other time
+any issue record                                         DELAY from 1 to 8
 =============================================== ======== ==================================================================
 
-Commands are applied only in odd cycles and turns only in even ones, so a packet put in an odd cycle is always issued from a command. The check counts the headers issued in cycle 12 and, with ``--issues N``, fails unless the count without dropped duplicates equals N, the monitor's issue checks in the same test. It also fails when the capture has no new read, rewind or PSN sequence error NAK issued in cycle 12, on a gap marker and on a dump that it cannot decode. The fetch request itself is not traced, so a delay between the scheduler's packet load and the fetch engine's request would not be seen. The atomic command of cycle 12 is not traced either, and a new atomic is checked only to its decision.
+Commands are applied only in odd cycles and turns only in even ones, so a packet put in an odd cycle is always issued from a command. The check counts the headers issued in cycle 12 and, with ``--issues N``, fails unless the count without dropped duplicates equals N, the monitor's issue checks in the same test. With ``--atomics N`` it fails unless the atomic commands found in cycle 12 number N, the monitor's atomic checks. It also fails when the capture has no new read, rewind or PSN sequence error NAK issued in cycle 12, no fetch request or no atomic command checked in cycle 12, on a gap marker and on a dump that it cannot decode. The issue cycle of a fetch or atomic record is TIME − DELAY, so the issue queue of the trace unit never blurs it. A read packet of zero length has nothing to fetch, and a read whose MR has changed issues its NAK instead, so neither is owed a fetch.
 
-The CI job ``trace`` (``flow/trace_check.sh``) runs ``trace_cycles`` in Icarus on the FPGA face with ``+trace_dump``, compares the trace with the event log, runs the distance check with the monitor's issue count, and then changes one packet length in a copy of the log and requires the comparison to fail. On the tree of commit 687d2e2 it took 244 s on the loaded 15-core machine, with 305 checks passed, 301 trace records matched (91 headers, 91 decisions, 4 cursor events, 115 packets) and 65 headers issued in cycle 12, as many as the monitor counted.
+The CI job ``trace`` (``flow/trace_check.sh``) runs ``trace_cycles`` in Icarus on the FPGA face with ``+trace_dump``, compares the trace with the event log, runs the distance check with the monitor's issue and atomic counts, and then changes one packet length in a copy of the log and requires the comparison to fail. On the tree of commit 687d2e2 it took 244 s on the loaded 15-core machine, with 305 checks passed, 301 trace records matched (91 headers, 91 decisions, 4 cursor events, 115 packets) and 65 headers issued in cycle 12, as many as the monitor counted.
 
-The netlist smoke test runs ``trace_cycles`` on the netlist too, where no monitor exists. Its reference is an Icarus run of the RTL with the synthesized SDRAM initialization of 12,500 cycles (``-DTB_SDRAM_INIT_CYCLES=12500``), so that both runs see the same memory timing. The netlist's trace must pass the distance check with the reference's issue count and match the reference's event log, and the script writes the netlist's part of the event log into ``events.log``.
+The netlist smoke test runs ``trace_cycles`` on the netlist too, where no monitor exists. Its reference is an Icarus run of the RTL with the synthesized SDRAM initialization of 12,500 cycles (``-DTB_SDRAM_INIT_CYCLES=12500``), so that both runs see the same memory timing. The netlist's trace must pass the distance check with the reference's issue and atomic counts and match the reference's event log, and the script writes the netlist's part of the event log into ``events.log``.
 
 Tests
 ~~~~~

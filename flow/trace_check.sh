@@ -17,3 +17,27 @@ if python3 scripts/compare_trace.py "$out/trace.bin" "$out/events-bad.log"; then
     exit 1
 fi
 echo "trace_check: the changed packet length of log line $line was caught"
+
+# a fetch request and an atomic command each issued a cycle late must be caught
+for code in 2 3; do
+    python3 - "$out/trace.bin" "$out/late-$code.bin" "$code" <<'PY' || exit 1
+import sys
+data = bytearray(open(sys.argv[1], "rb").read())
+code = int(sys.argv[3])
+for offset in range(0, len(data) - 15, 16):
+    value = int.from_bytes(data[offset:offset + 16], "little")
+    if (value >> 88) & 3 == 0 and (value >> 80) & 0xFF == code and (code == 3 or value >> 41 & 1):
+        value -= 1 << 44
+        data[offset:offset + 16] = value.to_bytes(16, "little")
+        open(sys.argv[2], "wb").write(data)
+        sys.exit(0)
+sys.exit("trace_check: no record of code %d to move" % code)
+PY
+    cp "$out/trace.bin.regs" "$out/late-$code.bin.regs"
+    if python3 scripts/check_trace_cycles.py "$out/late-$code.bin" --issues "$issues" --atomics "$atomics" \
+            > "$out/late-$code.log"; then
+        echo "trace_check: a record of code $code issued a cycle late was not caught"
+        exit 1
+    fi
+    grep -m1 " has no " "$out/late-$code.log" || { echo "trace_check: code $code failed without a missing issue"; exit 1; }
+done

@@ -68,5 +68,21 @@ expect(len(events) == 2 and events[1].name == "gap" and events[1].fields["count"
 bad_pad = ((70 << 90) | (3 << 88) | (0x01 << 80) | (5 << 72)).to_bytes(16, "little")
 expect(raises(lambda: trace_decode.decode(bad_pad), "byte offset 0 "), "pad record with a QP")
 
+# issue events: fields, issue cycle and the zero PSN
+fetch_data = (3 << 44) | (1 << 41) | (2 << 39) | (5 << 36) | (9 << 29) | (32 << 23) | 0x12345
+fetch = ((100 << 90) | (0x02 << 80) | (7 << 72) | fetch_data).to_bytes(16, "little")
+atomic_data = (1 << 44) | (1 << 36) | (4 << 32) | 0x00080040
+atomic = ((101 << 90) | (0x03 << 80) | (9 << 72) | atomic_data).to_bytes(16, "little")
+events = trace_decode.decode(fetch + atomic)
+expect([event.name for event in events] == ["fetch", "atomic_command"], "fetch and atomic command codes of stream 0")
+expect(events[0].fields == {"beat": 0x12345, "beats": 32, "row": 9, "slot": 5, "port": 2, "command": 1, "delay": 3}
+       and events[0].time - events[0].fields["delay"] == 97, "fetch fields and issue cycle")
+expect(events[1].fields == {"addr": 0x80040, "seq": 4, "op": 1, "delay": 1} and events[1].qp == 9,
+       "atomic command fields")
+bad_fetch = ((100 << 90) | (0x02 << 80) | (7 << 72) | (1 << 48) | fetch_data).to_bytes(16, "little")
+expect(raises(lambda: trace_decode.decode(bad_fetch), "byte offset 0 "), "fetch record with a PSN")
+bad_atomic = ((101 << 90) | (0x03 << 80) | (1 << 40) | atomic_data).to_bytes(16, "little")
+expect(raises(lambda: trace_decode.decode(bad_atomic), "byte offset 0 "), "atomic record with a bit outside its fields")
+
 print("test_trace_decode: %d failed" % len(failures))
 sys.exit(1 if failures else 0)

@@ -2509,14 +2509,15 @@
 `endif
 
 `ifndef NETLIST
-    // events that the trace unit took for capture, and stripes that host memory failed
+    // events that the trace unit took for capture or lost at its issue queue,
+    // and stripes that host memory failed
     integer trace_taken = 0;
     integer trace_stripes_failed = 0;
 
     always @(posedge dut.u_core.u_trace.clk)
         if (core_running && dut.u_core.u_trace.clk_en)
             trace_taken = trace_taken + dut.u_core.u_trace.take[0] + dut.u_core.u_trace.take[1] +
-                          dut.u_core.u_trace.take[2];
+                          dut.u_core.u_trace.take[2] + dut.u_core.u_trace.issue_lost;
 
     always @(posedge core_port_clk)
         if (core_running && dut.u_mem.tack_valid && dut.u_mem.tack_error)
