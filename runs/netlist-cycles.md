@@ -47,3 +47,64 @@ The same copy in RTL (Icarus, FPGA face) fails in many other ways as well: the c
 ## Not checked
 
 The fetch request of cycle 12 and the atomic command are not traced. A register added between the scheduler's packet load and the fetch engine's request, or on the atomic command alone, moves no trace record and would pass the netlist check, and only the monitor in RTL catches it. The smoke test itself was not run on the netlist in these runs (`NETLIST_SMOKE=no`), and the packet cycles of the event log are not compared, since the scheduler's event queue can hold a record back.
+
+## Cycle 12 in the trace
+
+The fetch request of cycle 12 and the atomic command now have trace events of their own (trace capture chapter, issue events). They share stream 0 with the headers through a queue of four in the trace unit, and each record carries its wait in DELAY, so TIME − DELAY is the cycle in which the request was issued. `scripts/check_trace_cycles.py` requires, for every header whose read packet the scheduler loads from the command in cycle 11, one fetch request with COMMAND set of the header's QP, port and slot issued in cycle 12, and for every new atomic one atomic command of its QP and entry issued in cycle 12, and nothing of either kind at other times. `flow/netlist_smoke.sh` passes it the reference's atomic count as well as its issue count.
+
+The three netlists below were synthesized with `flow/synth.sh` from copies of commit 9704c61 in the build folder, one at a time, and run through `flow/netlist_smoke.sh` with `NETLIST_SMOKE=no JOBS=2` and the same RTL reference (Icarus, `-DTB_SDRAM_INIT_CYCLES=12500`, 287 passed, 62 issue checks, 18 atomic checks). Synthesis took 12 to 14 minutes and each netlist flow 17 to 19 minutes on the loaded machine (load average about 14), trace_cycles about 4 minutes of it.
+
+### Netlist of commit 9704c61
+
+54,796 logic LUT4 and 38,644 TRELLIS_FF, against 53,986 and 38,220 for commit 8cff63b synthesized the same way. The trace unit counts 4,992 LUT4 (4,766 before) and the scheduler with its fetch engine 7,208 (6,955), but units that the change did not touch moved by up to 650 LUT4 in either direction, so only the total of +810 LUT4 (1.5%) is a firm figure.
+
+```
+netlist-smoke: primitives matches the reference, 9581 steps
+netlist-smoke: ram matches the reference, 20004 steps
+/var/cache/arouca-rnic/wt-trace12/good/netlist/trace-cycles.log: 123 passed, 0 failed
+check_trace_cycles: issued in cycle 12: 1 access_nak, 4 dup_match rewind, 56 new_read, 1 seq_nak
+check_trace_cycles: issued in cycle 12: 59 fetch requests from a command, 18 atomic commands
+check_trace_cycles: 85 headers decided 9 cycles after acceptance, 62 issued in cycle 12, 59 fetch requests and 18 atomic commands in cycle 12
+compare_trace: 491 trace records match the event log (18 atomic, 4 cursor, 85 decision, 191 fetch, 85 header, 108 packet)
+```
+
+The netlist's dump (8,192 bytes, TRACE_POINTER 0x7002000) is byte-identical to the reference's.
+
+### Netlist with the fetch request a register late
+
+The copy registers the scheduler's direct load into the fetch engine once more (`late_load` and its operands), and holds the fetch engine's job requests in the cycle of the original load, so that the request is still taken, one cycle later, in cycle 13. The test itself passes on this netlist, and in RTL (Icarus) it passes too, core monitor included (290 passed, 0 failed), because the monitor accepts pkt_valid of the port in cycle 12 in place of the fetch of a read. compare_trace against the copy's own RTL log passes there as well (491 records). Only the cycle check fails, in RTL (125 faults) and on the netlist:
+
+```
+check_trace_cycles: issued in cycle 12: 0 fetch requests from a command, 18 atomic commands
+check_trace_cycles: header at offset 0 (time 5290, qp 1 psn 001100) loaded a read packet in cycle 11 but has no fetch request of its port and slot issued in cycle 12
+check_trace_cycles: 124 faults in 85 headers
+compare_trace: 424 unmatched or differing events of 491 trace records (18 atomic, 4 cursor, 85 decision, 191 fetch, 85 header, 108 packet)
+```
+
+The record of that request reads `5304 header 02 fetch qp=1 ... port=1 command=1 delay=1`, issued in cycle 5303, 13 cycles after its header. On the netlist compare_trace fails as well, since the later fetches change the memory timing and the headers no longer meet the reference's log.
+
+### Netlist with the atomic command a register late
+
+The copy registers atm_valid and the command fields once more in the validator, so the executor and the trace see the command in cycle 13. In RTL the core monitor catches it (`no atomic command 12 cycles after the accept`, 36 failures), and on the netlist the cycle check does:
+
+```
+check_trace_cycles: issued in cycle 12: 59 fetch requests from a command, 0 atomic commands
+check_trace_cycles: new atomic at offset 48 (time 5298, qp 0 psn 000100) has no atomic command of its qp and entry issued in cycle 12
+check_trace_cycles: atomic command at offset 288 (qp 0) was issued in cycle 5311, but no header of its QP that issues one was accepted 12 cycles before
+check_trace_cycles: 38 faults in 85 headers
+compare_trace: 78 unmatched or differing events of 491 trace records (18 atomic, 4 cursor, 85 decision, 191 fetch, 85 header, 108 packet)
+```
+
+| Netlist | Headers | Issued in cycle 12 | Fetch in cycle 12 | Atomic in cycle 12 | Faults | Trace against the RTL log |
+|---|---|---|---|---|---|---|
+| commit 9704c61 | 85 | 62 (reference 62) | 59 | 18 (reference 18) | 0 | 491 of 491 matched |
+| fetch request a register late | 85 | 64 | 0 | 18 | 124 | 424 unmatched or differing |
+| atomic command a register late | 85 | 62 | 59 | 0 | 38 | 78 unmatched or differing |
+
+### In CI
+
+`flow/trace_check.sh` also moves one fetch request with COMMAND set and one atomic command a cycle late in copies of the dump (DELAY one lower) and fails unless the cycle check reports the missing issue for each. On the tree of commit 9704c61 the trace_cycles run in Icarus took 204 s and in Verilator (model built at -O0 with `-j 2`) 440 s, with the same 495 records matched and 58 fetch requests and 19 atomic commands in cycle 12 in both.
+
+### Not checked
+
+The smoke test was not run on these netlists (`NETLIST_SMOKE=no`). The packet command itself (pkt_valid) is still not traced, only its load in cycle 11, and fetch requests of turns have no fixed distance to check. trace_load and trace_wrap have not been run with the issue events, so the event rate of the trace chapter is computed, not measured.
