@@ -56,7 +56,7 @@ The three netlists below were synthesized with `flow/synth.sh` from copies of co
 
 ### Netlist of commit 9704c61
 
-54,796 logic LUT4 and 38,644 TRELLIS_FF, against 53,986 and 38,220 for commit 8cff63b synthesized the same way. The trace unit counts 4,992 LUT4 (4,766 before) and the scheduler with its fetch engine 7,208 (6,955), but units that the change did not touch moved by up to 650 LUT4 in either direction, so only the total of +810 LUT4 (1.5%) is a firm figure.
+54,796 logic LUT4 and 38,644 TRELLIS_FF, against 53,986 and 38,220 for commit 8cff63b synthesized the same way. The trace unit counts 4,992 LUT4 (4,766 before) and the scheduler with its fetch engine 7,208 (6,955), but units that the change did not touch moved by up to 650 LUT4 in either direction, so only the total of +810 LUT4 (1.5%) is a firm figure. Synthesized alone with `synth_ecp5 -nowidelut -nodsp`, the trace unit grows from 3,421 to 4,097 LUT4 and 1,807 to 2,138 TRELLIS_FF, and the fetch engine from 646 to 737 LUT4. Most of the trace unit's growth is the issue queue, whose four entries of 55 bits take writes from two sources in one cycle and so stay in flip-flops with a write select per bit.
 
 ```
 netlist-smoke: primitives matches the reference, 9581 steps
