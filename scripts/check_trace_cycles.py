@@ -14,7 +14,7 @@ QUEUE = 2
 # fetch requests and atomic commands are issued in cycle 12 and wait at most
 # this long for a header-free cycle of stream 0
 ISSUE = 12
-MAX_DELAY = 8
+MAX_DELAY = 12
 
 READ_PACKETS = ("read_first", "read_middle", "read_last", "read_only")
 

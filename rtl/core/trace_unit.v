@@ -73,55 +73,62 @@ module trace_unit (
         end
     end
 
-    // Fetch requests and atomic commands wait here for a cycle in which no
-    // header is presented, and then take stream 0. Headers come at most every
-    // second cycle, so no entry waits 16 cycles and the 4-bit stamp gives the
-    // exact wait.
-    localparam ISSUE_DEPTH = 4;
-
-    reg  [54:0] issue_mem [0:ISSUE_DEPTH-1];
-    reg  [1:0]  issue_rd;
-    reg  [1:0]  issue_wr;
-    reg  [2:0]  issue_count;
+    // Fetch requests and atomic commands wait in a queue each for a cycle in
+    // which no header is presented, and then take stream 0, the longer waiting
+    // head first. Headers come at most every second cycle and at most five
+    // entries are older than any one, so none waits over 12 cycles and the
+    // 4-bit stamp gives the exact wait.
+    reg  [53:0] fetch_mem [0:3];
+    reg  [1:0]  fetch_rd;
+    reg  [1:0]  fetch_wr;
+    reg  [2:0]  fetch_count;
+    reg  [48:0] atomic_mem [0:1];
+    reg         atomic_rd;
+    reg         atomic_wr;
+    reg  [1:0]  atomic_count;
 
     wire [1:0]  issue_in    = ia_valid & {2{arm}};
-    wire        issue_get   = issue_count != 3'd0 && !a_valid[0];
-    wire [2:0]  issue_free  = 3'd4 - issue_count + {2'd0, issue_get};
-    wire        put_fetch   = issue_in[0] && issue_free != 3'd0;
-    wire        put_atomic  = issue_in[1] && issue_free > {2'd0, issue_in[0]};
-    wire [1:0]  atomic_slot = put_fetch ? issue_wr + 2'd1 : issue_wr;
+    wire [53:0] fetch_head  = fetch_mem[fetch_rd];
+    wire [48:0] atomic_head = atomic_mem[atomic_rd];
+    wire [3:0]  fetch_wait  = a_time[3:0] - fetch_head[53:50];
+    wire [3:0]  atomic_wait = a_time[3:0] - atomic_head[48:45];
+    wire        issue_free  = !a_valid[0];
+    wire        get_atomic  = issue_free && atomic_count != 2'd0 && (fetch_count == 3'd0 || atomic_wait > fetch_wait);
+    wire        get_fetch   = issue_free && fetch_count != 3'd0 && !get_atomic;
+    wire        issue_get   = get_fetch || get_atomic;
+    wire        put_fetch   = issue_in[0] && (fetch_count != 3'd4 || get_fetch);
+    wire        put_atomic  = issue_in[1] && (atomic_count != 2'd2 || get_atomic);
 
-    function [54:0] issue_entry;
-        input [3:0]        stamp;
-        input              atomic;
-        input [`TEV_W-1:0] event_bits;
-        begin
-            issue_entry = {stamp, atomic, event_bits[`TEV_QP], event_bits[40 +: 42]};
+    wire [3:0]        issue_delay = get_atomic ? atomic_wait : fetch_wait;
+    wire [41:0]       issue_data  = get_atomic ? {5'd0, atomic_head[36:0]} : fetch_head[41:0];
+    wire [7:0]        issue_qp    = get_atomic ? atomic_head[44:37] : fetch_head[49:42];
+    wire [`TEV_W-1:0] issue_event = {issue_delay, 2'd0, issue_data, 24'd0, issue_qp,
+                                     get_atomic ? `TRC_ATOMIC_COMMAND : `TRC_FETCH};
+
+    // no reset, so that the entries map to LUT RAM; only written entries are read
+    always @(posedge clk)
+        if (clk_en) begin
+            if (put_fetch)
+                fetch_mem[fetch_wr] <= {a_time[3:0], ia_ev[15:8], ia_ev[40 +: 42]};
+            if (put_atomic)
+                atomic_mem[atomic_wr] <= {a_time[3:0], ia_ev[`TEV_W + 15 -: 8], ia_ev[`TEV_W + 40 +: 37]};
         end
-    endfunction
-
-    wire [54:0]       issue_head  = issue_mem[issue_rd];
-    wire [3:0]        issue_delay = a_time[3:0] - issue_head[54:51];
-    wire [`TEV_W-1:0] issue_event = {issue_delay, 2'd0, issue_head[41:0], 24'd0, issue_head[49:42],
-                                     issue_head[50] ? `TRC_ATOMIC_COMMAND : `TRC_FETCH};
-
-    integer e;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issue_rd    <= 2'd0;
-            issue_wr    <= 2'd0;
-            issue_count <= 3'd0;
-            for (e = 0; e < ISSUE_DEPTH; e = e + 1)
-                issue_mem[e] <= 55'd0;
+            fetch_rd     <= 2'd0;
+            fetch_wr     <= 2'd0;
+            fetch_count  <= 3'd0;
+            atomic_rd    <= 1'b0;
+            atomic_wr    <= 1'b0;
+            atomic_count <= 2'd0;
         end else if (clk_en) begin
-            if (put_fetch)
-                issue_mem[issue_wr] <= issue_entry(a_time[3:0], 1'b0, ia_ev[0 +: `TEV_W]);
-            if (put_atomic)
-                issue_mem[atomic_slot] <= issue_entry(a_time[3:0], 1'b1, ia_ev[`TEV_W +: `TEV_W]);
-            issue_rd    <= issue_rd + {1'b0, issue_get};
-            issue_wr    <= issue_wr + {1'b0, put_fetch} + {1'b0, put_atomic};
-            issue_count <= issue_count + {2'd0, put_fetch} + {2'd0, put_atomic} - {2'd0, issue_get};
+            fetch_rd     <= fetch_rd + {1'b0, get_fetch};
+            fetch_wr     <= fetch_wr + {1'b0, put_fetch};
+            fetch_count  <= fetch_count + {2'd0, put_fetch} - {2'd0, get_fetch};
+            atomic_rd    <= atomic_rd ^ get_atomic;
+            atomic_wr    <= atomic_wr ^ put_atomic;
+            atomic_count <= atomic_count + {1'b0, put_atomic} - {1'b0, get_atomic};
         end
     end
 
@@ -421,7 +428,7 @@ module trace_unit (
     // The gate may close only while the unit is disarmed and empty. The time
     // stamp stops with the clock, so a capture never spans a closed gate.
     assign idle = !arm && !arm_last && state == ST_IDLE && drained && d_we == 3'd0 &&
-                  read_pipe == {LATENCY{1'b0}} && issue_count == 3'd0;
+                  read_pipe == {LATENCY{1'b0}} && fetch_count == 3'd0 && atomic_count == 2'd0;
 
     assign status = {5'd0, 3'b111, stripe, 9'd0,
                      dropped, 1'b0, marker, ecc_seen, wrapped, drained, state};

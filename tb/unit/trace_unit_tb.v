@@ -244,19 +244,29 @@ module trace_unit_tb;
                    && (!match[16] || bits[`TEV_QP] == match[15:8]);
     endfunction
 
-    // issue queue of the reference, with full issue times
-    reg [`TEV_W-1:0] issue_queue [0:3];
-    reg [37:0]       issue_time [0:3];
+    // issue queues of the reference, fetch requests (0) and atomic commands (1),
+    // with full issue times
+    reg [`TEV_W-1:0] issue_queue [0:1][0:3];
+    reg [37:0]       issue_time [0:1][0:3];
+    integer          issue_depth [0:1];
+    integer          issue_held [0:1];
     integer          issue_count = 0;
     integer          issue_max_delay = 0;
     integer          issue_recorded = 0;
     integer          issue_missed = 0;
 
+    initial begin
+        issue_depth[0] = 4;
+        issue_depth[1] = 2;
+        issue_held[0] = 0;
+        issue_held[1] = 0;
+    end
+
     task reference_step(input [2:0] valid_in, input [3*`TEV_W-1:0] bits_in, input [37:0] stamp,
                         input [1:0] issue_in, input [2*`TEV_W-1:0] issue_bits);
         integer s;
         integer q;
-        integer free;
+        integer k;
         reg start_hit;
         reg stop_hit;
         reg capturing;
@@ -271,24 +281,28 @@ module trace_unit_tb;
             bits = bits_in;
             got = !valid[0] && issue_count != 0;
             if (got) begin
-                one = issue_queue[0];
-                one[`TEV_DATA] = one[`TEV_DATA] | ({44'd0, stamp[3:0] - issue_time[0][3:0]} << 44);
-                if (stamp - issue_time[0] > issue_max_delay)
-                    issue_max_delay = stamp - issue_time[0];
+                // the older head first, the fetch request at equal age
+                q = issue_held[0] == 0 || (issue_held[1] != 0 && issue_time[1][0] < issue_time[0][0]) ? 1 : 0;
+                one = issue_queue[q][0];
+                one[`TEV_DATA] = one[`TEV_DATA] | ({44'd0, stamp[3:0] - issue_time[q][0][3:0]} << 44);
+                if (stamp - issue_time[q][0] > issue_max_delay)
+                    issue_max_delay = stamp - issue_time[q][0];
                 valid[0] = 1'b1;
                 bits[0 +: `TEV_W] = one;
-                for (q = 0; q < 3; q = q + 1) begin
-                    issue_queue[q] = issue_queue[q + 1];
-                    issue_time[q] = issue_time[q + 1];
+                for (k = 0; k < 3; k = k + 1) begin
+                    issue_queue[q][k] = issue_queue[q][k + 1];
+                    issue_time[q][k] = issue_time[q][k + 1];
                 end
+                issue_held[q] = issue_held[q] - 1;
                 issue_count = issue_count - 1;
             end
             missed = 2'd0;
             for (q = 0; q < 2; q = q + 1)
                 if (issue_in[q] && config_bits[0]) begin
-                    if (issue_count < 4) begin
-                        issue_queue[issue_count] = issue_bits[`TEV_W*q +: `TEV_W];
-                        issue_time[issue_count] = stamp;
+                    if (issue_held[q] < issue_depth[q]) begin
+                        issue_queue[q][issue_held[q]] = issue_bits[`TEV_W*q +: `TEV_W];
+                        issue_time[q][issue_held[q]] = stamp;
+                        issue_held[q] = issue_held[q] + 1;
                         issue_count = issue_count + 1;
                     end else begin
                         one = issue_bits[`TEV_W*q +: `TEV_W];
@@ -704,7 +718,7 @@ module trace_unit_tb;
         $display("     issue events: %0d recorded, %0d lost and counted, longest wait %0d cycles",
                  issue_recorded, issue_missed, issue_max_delay);
         check(issue_recorded > 1000 && issue_missed > 0, "issue events recorded and lost");
-        check(issue_max_delay <= 8, "issue wait within 8 cycles");
+        check(issue_max_delay <= 12, "issue wait within 12 cycles");
 
         $display("trace_unit_tb: %0d passed, %0d failed", passed, failed);
         if (failed != 0)
