@@ -280,5 +280,5 @@ The plan was reviewed before design work against the requirements alone, by work
    * - T1
      - A register added between the scheduler's packet load and the fetch engine's request, or on the atomic command alone, moves the fetch or the atomic command of cycle 12 to cycle 13. The netlist has no core monitor, and its trace carried neither event, so the netlist cycle check passed such a netlist. In RTL the monitor accepts pkt_valid in cycle 12 in place of the fetch of a read, so it misses the late fetch too.
      - moderate
-     - The fetch engine traces every request it offers and the atomic command is traced from atm_valid. Both share stream 0 with the headers through a queue of four in the trace unit, and each record carries its wait (DELAY), so TIME − DELAY is the issue cycle. check_trace_cycles requires the command fetch of every read packet loaded in cycle 11 and the atomic command of every new atomic in cycle 12.
-     - CI job trace (trace_cycles in Icarus, and two copies of its dump with a fetch and an atomic command moved a cycle late must fail); netlist cycle check passing on the netlist of the fix and failing on netlists with the fetch request and the atomic command each a register late (runs/netlist-cycles.md); unit test trace_unit_tb (issue queue against a reference model, DELAY within 8)
+     - The fetch engine traces every request it offers and the atomic command is traced from atm_valid. Both share stream 0 with the headers through a queue for each in the trace unit, and each record carries its wait (DELAY), so TIME − DELAY is the issue cycle. check_trace_cycles requires the command fetch of every read packet loaded in cycle 11 and the atomic command of every new atomic in cycle 12.
+     - CI job trace (trace_cycles in Icarus, and two copies of its dump with a fetch and an atomic command moved a cycle late must fail); netlist cycle check passing on the netlist of the fix and failing on netlists with the fetch request and the atomic command each a register late (runs/netlist-cycles.md); unit test trace_unit_tb (issue queues against a reference model, DELAY within 12)

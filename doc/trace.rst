@@ -7,7 +7,7 @@ The trace unit records events from five sources in the core, stamps them with a 
 Stream      Source       Events
 =========== ============ ==============================================================
 0           ev[0]        header events, in even cycles
-0           issue[1:0]   fetch requests and atomic commands, through the issue queue
+0           issue[1:0]   fetch requests and atomic commands, through the issue queues
 1           ev[1]        ring events
 2           ev[2]        scheduler events
 3                        gap markers and pad records made by the unit itself
@@ -34,9 +34,9 @@ Issue events
 
 The fetch engine presents a fetch event (code 0x02) in the first cycle of every request that it offers to the memory bridge on fetch_valid, and the validator presents an atomic command event (code 0x03) in the cycle of atm_valid. For a header that issues from its command, both are presented in pipeline cycle 12. This is the issue cycle of the event.
 
-The header stream is free in every odd cycle, because headers are accepted only in even cycles. The trace unit therefore takes the issue events at its input like any other event and puts them into an issue queue of four, the fetch event first when both come in one cycle. The head of the queue is recorded as a stream 0 event in the next cycle in which no header is presented, and that cycle is its TIME. The record carries the number of cycles that it waited (DELAY, at least 1), so the issue cycle is exactly TIME − DELAY. A header is presented at most every second cycle, so an event with k events ahead of it waits at most 2(k + 1) cycles and DELAY never exceeds 8. A fetch request or atomic command of cycle 12 that meets an empty queue is recorded in cycle 13 with DELAY 1.
+The header stream is free in every odd cycle, because headers are accepted only in even cycles. The trace unit therefore takes the issue events at its input like any other event and puts them into a queue of four fetch requests or a queue of two atomic commands. In the next cycle in which no header is presented, the head that has waited longer is recorded as a stream 0 event, the fetch request when both have waited equally, and that cycle is its TIME. The record carries the number of cycles that it waited (DELAY, at least 1), so the issue cycle is exactly TIME − DELAY. Events therefore leave in the order of their issue, so at most five are ahead of any one. A header is presented at most every second cycle, so an event with k events ahead of it waits at most 2(k + 1) cycles and DELAY never exceeds 12. A fetch request or atomic command of cycle 12 that meets empty queues is recorded in cycle 13 with DELAY 1.
 
-Triggers, code masks and the QP filter see an issue event in the cycle in which it is recorded, as stream 0 events. TRACE_MASK_HEADER bit 2 enables fetch events and bit 3 atomic commands, and a trigger matches them with stream bit 17 and codes 0x02 and 0x03. Events are put into the queue only while ARM is set, and the unit reports idle only with the queue empty. An event that finds the queue full is lost. It is added to the drop total and the next gap marker when the unit is capturing in the cycle in which the events of its issue cycle are taken, its code is enabled and it passes the QP filter, but it is not counted against TRACE_COUNT. In the record stream its gap marker follows the records of its issue cycle.
+Triggers, code masks and the QP filter see an issue event in the cycle in which it is recorded, as stream 0 events. TRACE_MASK_HEADER bit 2 enables fetch events and bit 3 atomic commands, and a trigger matches them with stream bit 17 and codes 0x02 and 0x03. Events are put into the queues only while ARM is set, and the unit reports idle only with both queues empty. An event that finds its queue full is lost. It is added to the drop total and the next gap marker when the unit is capturing in the cycle in which the events of its issue cycle are taken, its code is enabled and it passes the QP filter, but it is not counted against TRACE_COUNT. In the record stream its gap marker follows the records of its issue cycle.
 
 ============= ====== ========================================================================
 Field         Bits   Fetch event (code 0x02)
@@ -179,7 +179,7 @@ atomic commands (stream 0)             one per atomic            7,600
 total                                                            1,912,400
 ====================================== ========================= ===================
 
-The total is 30.6 MB/s of records, 31% of the spill limit of 6.25 million records a second (100 MB/s), and the fetch requests make up more than two thirds of it. Stream 0 then carries 1.39 million events a second, against 25 million odd cycles a second in which no header can be presented. The issue queue loses events only when fetch requests and atomic commands together come faster than one every two cycles for several cycles. The memory bridge takes a fetch request at most every second cycle, and the load averages one issue event every 38 cycles. With TRACE_MASK_HEADER bit 2 clear the capture keeps the release load's 0.58 million events a second and its atomic commands.
+The total is 30.6 MB/s of records, 31% of the spill limit of 6.25 million records a second (100 MB/s), and the fetch requests make up more than two thirds of it. Stream 0 then carries 1.39 million events a second, against 25 million odd cycles a second in which no header can be presented. The issue queues lose events only when fetch requests and atomic commands together come faster than one every two cycles for several cycles. The memory bridge takes a fetch request at most every second cycle, and the load averages one issue event every 38 cycles. With TRACE_MASK_HEADER bit 2 clear the capture keeps the release load's 0.58 million events a second and its atomic commands.
 
 Spill
 -----
@@ -242,4 +242,4 @@ The trace unit reports idle only while ARM has been clear for two cycles, the st
 Verification
 ------------
 
-The top-level test trace_reset resets the SDRAM domain four times while the FIFO is full and checks that the records read back are in time order and that they and the gap counts add up to the events taken. The unit testbench acknowledges every stripe after its last beat and drives random events on all three streams and both issue inputs, headers only in even cycles, against a reference model of the trigger rules and the issue queue and checks every spilled record field by field. Gap markers must account for exactly the events that are missing, the drop total must equal the sum of the gap counts, every stripe must carry 32 beats at the next address of the ring, and stripe requests must be at least 256 cycles apart. It covers a start on a ring event of one QP with code masks and a stop on a scheduler event, a count stop under overload with a slow memory, the wrap at 16 MB, a fully stalled memory, and a start on an atomic command of one QP with a stop on a fetch request of another. Issue events lost at a full queue must be counted, and no issue event may wait more than 8 cycles. The stalled run presents no issue events, because with every stream loaded a lost issue event starts a chain of gap markers that take FIFO slots, and the run counts slots. The wrap normally starts from a stripe counter preloaded near the end of the region. The full 16 MB run (+full_wrap) takes about 20 seconds in Verilator and is too slow for Icarus. The top-level test trace_cycles captures every event of a light load, and its dump is matched with the core event log and checked for the pipeline distances, in CI and on the netlist (verification chapter, trace checks).
+The top-level test trace_reset resets the SDRAM domain four times while the FIFO is full and checks that the records read back are in time order and that they and the gap counts add up to the events taken. The unit testbench acknowledges every stripe after its last beat and drives random events on all three streams and both issue inputs, headers only in even cycles, against a reference model of the trigger rules and the issue queues and checks every spilled record field by field. Gap markers must account for exactly the events that are missing, the drop total must equal the sum of the gap counts, every stripe must carry 32 beats at the next address of the ring, and stripe requests must be at least 256 cycles apart. It covers a start on a ring event of one QP with code masks and a stop on a scheduler event, a count stop under overload with a slow memory, the wrap at 16 MB, a fully stalled memory, and a start on an atomic command of one QP with a stop on a fetch request of another. Issue events lost at a full queue must be counted, and no issue event may wait more than 12 cycles. The stalled run presents no issue events, because with every stream loaded a lost issue event starts a chain of gap markers that take FIFO slots, and the run counts slots. The wrap normally starts from a stripe counter preloaded near the end of the region. The full 16 MB run (+full_wrap) takes about 20 seconds in Verilator and is too slow for Icarus. The top-level test trace_cycles captures every event of a light load, and its dump is matched with the core event log and checked for the pipeline distances, in CI and on the netlist (verification chapter, trace checks).

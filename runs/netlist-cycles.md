@@ -56,7 +56,7 @@ The three netlists below were synthesized with `flow/synth.sh` from copies of co
 
 ### Netlist of commit 9704c61
 
-54,796 logic LUT4 and 38,644 TRELLIS_FF, against 53,986 and 38,220 for commit 8cff63b synthesized the same way. The trace unit counts 4,992 LUT4 (4,766 before) and the scheduler with its fetch engine 7,208 (6,955), but units that the change did not touch moved by up to 650 LUT4 in either direction, so only the total of +810 LUT4 (1.5%) is a firm figure. Synthesized alone with `synth_ecp5 -nowidelut -nodsp`, the trace unit grows from 3,421 to 4,097 LUT4 and 1,807 to 2,138 TRELLIS_FF, and the fetch engine from 646 to 737 LUT4. Most of the trace unit's growth is the issue queue, whose four entries of 55 bits take writes from two sources in one cycle and so stay in flip-flops with a write select per bit.
+54,796 logic LUT4 and 38,644 TRELLIS_FF, against 53,986 and 38,220 for commit 8cff63b synthesized the same way. The trace unit counts 4,992 LUT4 (4,766 before) and the scheduler with its fetch engine 7,208 (6,955), but units that the change did not touch moved by up to 650 LUT4 in either direction, so only the total of +810 LUT4 (1.5%) is a firm figure. Synthesized alone with `synth_ecp5 -nowidelut -nodsp`, the trace unit grows from 3,421 to 4,097 LUT4 and 1,807 to 2,138 TRELLIS_FF, and the fetch engine from 646 to 737 LUT4. Most of the trace unit's growth is the issue queue, whose four entries of 55 bits take writes from two sources in one cycle and so stay in flip-flops with a write select per bit. The queue was therefore split after these runs (below).
 
 ```
 netlist-smoke: primitives matches the reference, 9581 steps
@@ -101,9 +101,29 @@ compare_trace: 78 unmatched or differing events of 491 trace records (18 atomic,
 | fetch request a register late | 85 | 64 | 0 | 18 | 124 | 424 unmatched or differing |
 | atomic command a register late | 85 | 62 | 59 | 0 | 38 | 78 unmatched or differing |
 
+### Issue queues in LUT RAM (commit 1d3182c)
+
+The single queue cost 676 LUT4 in the trace unit alone because of its second write port. Commit 1d3182c keeps a queue of four fetch requests and one of two atomic commands, each with one write port and no reset, so both map to DPR16X4 cells, and records the head that has waited longer. Events still leave in issue order, five at most can be ahead of one, and the bound on DELAY becomes 12 (trace capture chapter). The unit testbench's reference follows the same rule. It passes in Icarus on both faces and in Verilator (70 passed, longest wait 12 cycles) and fails with the fetch wait one short, with the issue losses left out of the drop count, and with the choice between the heads inverted.
+
+| Synthesis (`flow/synth.sh`) | Logic LUT4 | TRELLIS_FF | DPR16X4 | Trace unit alone (LUT4 + 2 × DPR16X4) |
+|---|---|---|---|---|
+| commit 8cff63b | 53,986 | 38,220 | 296 | 3,421 + 64 |
+| commit 9704c61, one queue of four | 54,796 | 38,644 | 296 | 4,097 + 64 |
+| commit 1d3182c, a queue per source | 54,509 | 38,428 | 323 | 3,553 + 118 |
+
+The netlist of commit 1d3182c passes the same check against a reference of its own RTL, whose dump is byte-identical to that of commit 9704c61 (287 passed, 62 issue checks, 18 atomic checks). Synthesis took 755 s and the netlist flow 1,020 s.
+
+```
+/var/cache/arouca-rnic/wt-trace12/good2/netlist/trace-cycles.log: 123 passed, 0 failed
+check_trace_cycles: 85 headers decided 9 cycles after acceptance, 62 issued in cycle 12, 59 fetch requests and 18 atomic commands in cycle 12
+compare_trace: 491 trace records match the event log (18 atomic, 4 cursor, 85 decision, 191 fetch, 85 header, 108 packet)
+```
+
+The netlist's dump is again byte-identical to the reference's. The two netlists with a register added were built from commit 9704c61 and not again, because the queue change touches neither the scheduler's load nor the validator's atomic command, and the check itself is unchanged but for the DELAY bound.
+
 ### In CI
 
-`flow/trace_check.sh` also moves one fetch request with COMMAND set and one atomic command a cycle late in copies of the dump (DELAY one lower) and fails unless the cycle check reports the missing issue for each. On the tree of commit 9704c61 the trace_cycles run in Icarus took 204 s and in Verilator (model built at -O0 with `-j 2`) 440 s, with the same 495 records matched and 58 fetch requests and 19 atomic commands in cycle 12 in both.
+`flow/trace_check.sh` also moves one fetch request with COMMAND set and one atomic command a cycle late in copies of the dump (DELAY one lower) and fails unless the cycle check reports the missing issue for each. On the tree of commit 9704c61 the trace_cycles run in Icarus took 204 s and in Verilator (model built at -O0 with `-j 2`) 440 s, with the same 495 records matched and 58 fetch requests and 19 atomic commands in cycle 12 in both. On commit 1d3182c the Icarus job took 198 s and the Verilator run 97 s on a model already built, with the same figures and a dump byte-identical to that of commit 9704c61.
 
 ### Not checked
 
