@@ -300,7 +300,7 @@ The plan was reviewed before design work against the requirements alone, by work
    * - V4
      - The known issues said that the containments of uncorrectable words had no directed test, while the ecc test checks them at the top level, and did not say which checks run only in unit benches or only in Icarus. A containment checked only in a unit bench that Verilator builds leave out (connection row, executor command queue) or only in a unit bench at all (word 1 of a context row or of an executor command) can break unseen in the other simulator or at the top level.
      - minor
-     - README known issue 11 lists, for each SECDED memory, the top-level test, the unit bench and what runs in Icarus only.
+     - README known issue 9 lists, for each SECDED memory, the top-level test, the unit bench and what runs in Icarus only.
      - directed test ecc, passing in Icarus and in Verilator on the FPGA face (183 passed each, 352 core events identical, commit cba9dbe); it failed on the design before the containment fix (runs/test-strength.md). No test damages two words of one context row, and word 1 alone of an executor command is damaged only in the unit bench, in Icarus.
    * - V5
      - A register added between the scheduler's packet load and the fetch engine's request, or on the atomic command alone, moves the fetch or the atomic command of cycle 12 to cycle 13. The netlist has no core monitor, and its trace carried neither event, so the netlist cycle check passed such a netlist. In RTL the monitor accepts pkt_valid in cycle 12 in place of the fetch of a read, so it misses the late fetch too.

@@ -1,51 +1,30 @@
 Floorplan
 =========
 
-The floorplan is the placer's. The flow fixes the pins in ``constraints/arouca.lpf`` and lets nextpnr's static placer put every other cell, with no region or location constraint, and the packer chooses the PLL and global buffer sites. ``flow/placement.py`` runs before routing and records where every cell went, and ``scripts/placement_png.py`` draws it. The figures below come from the committed seed 2 of commit 463513c, routed with router1 (runs/pnr-07-memory-lane.md), whose picture is runs/pictures/pnr-07-seed2-placement.png. The placements of the committed seed 2 of release 1.0 and of release 1.1 are pictured in runs/pictures/release-1.0-seed2-placement.png and release-1.1-seed2-placement.png. The tables below were not measured again on them.
+The flow fixes the pins in ``constraints/arouca.lpf``, binds the regions of ``constraints/floorplan.tsv`` before placement, and lets nextpnr's static placer put every other cell. The packer chooses the PLL and global buffer sites. The region table of the image is empty, so every core cell is placed by the placer alone. Two region plans were placed and routed against it and are kept as tables of their own (Regions tried, below). ``flow/floorplan.py`` reads a table, creates each rectangle as a nextpnr region and binds to it the flip-flops and block RAMs whose instance names start with the region's prefixes. LUTs are not bound, because synthesis names a merged LUT after a net that can belong to another unit. ``flow/placement.py`` records where every cell went before routing, and ``scripts/placement_png.py`` draws it with the region outlines.
 
 Die and fixed sites
 -------------------
 
 The device grid runs from x 0 at the left edge to x 126 at the right and from y 0 at the top to y 95 at the bottom. The EBRs sit in four rows at y 22, 46, 70 and 82. The pin banks fix the edges of the design:
 
-================ ==================================================== ========================
-Edge             Pins                                                 Fixed sites
-================ ==================================================== ========================
-top, y 0         RGMII ports 0 to 3, MDC, MDIO, PHY resets            receive clock buffers
-right, x 126     SDRAM device A, clk25, button, LEDs                  PLL B (x 125, y 4), PLL A
-                                                                      (x 124, y 94)
-left, x 0        SDRAM device B, USB FIFO clock and data 0 to 6
-bottom, y 95     USB FIFO data 7 and control
-================ ==================================================== ========================
+================ ======================.. list-table::
+   :header-rows: 1
 
-PLL B takes clk25 from its dedicated pin and PLL A receives it over the clock network. The core and SDRAM resets ride on global lines from DCCA buffers, as the clocking chapter describes.
+   * - Table
+     - Regions (x0, y0 to x1, y1)
+     - Reason
+     - Result
+   * - constraints/floorplan_units.tsv
+     - generation copies (30, 40 to 62, 50), validator (10, 44 to 105, 94), scheduler and fetch engine (1, 20 to 75, 75), host port (1, 30 to 60, 94), register bus (1, 15 to 75, 75), SDRAM device A (90, 20 to 125, 94), SDRAM device B (1, 20 to 35, 94)
+     - the units whose paths crossed in release 1.3, each beside the unit or bank it talks to
+     - wirelength after legalisation up 23% on seed 1, placer estimates 35 to 38 MHz, routing unfinished on every seed after 75 to 120 minutes
+   * - constraints/floorplan_crossing.tsv
+     - generation copies (20, 40 to 62, 50), scheduler and fetch engine (1, 20 to 70, 75), SDRAM controller A (90, 20 to 125, 94), SDRAM controller B (1, 20 to 35, 94)
+     - only what the path census shows crossing, with the core sides of both SDRAM crossings left free
+     - see runs/pnr-10-replication-floorplan.md, attempt 4
 
-Units on seed 2
----------------
-
-Each cell is counted under the unit whose instance path its name starts with. The ranges are the 10th to 90th percentile of the unit's cell coordinates, so a few cells that the placer pulled towards a neighbour do not widen them.
-
-================================ ====== ========== ======== ================================
-Unit                             Cells  x          y        EBRs by row
-================================ ====== ========== ======== ================================
-RGMII ports and speed bridges    9,757  27 to 114  3 to 21  16 in row 22
-response builders                15,663 17 to 93   15 to 37 12 in row 22, 4 in row 46
-receive parsers                  8,015  52 to 103  8 to 63  6 in row 46, 2 in row 70
-scheduler and fetch engine       9,960  13 to 61   26 to 62 4 in row 22, 4 in row 46, 2 in
-                                                            row 70
-validator, rings and tables      21,348 11 to 96   45 to 84 19 in row 46, 28 in row 70, 29 in
-                                                            row 82
-atomic executor                  4,913  46 to 77   73 to 92
-trace unit                       4,343  74 to 111  71 to 87 1 in row 70, 23 in row 82
-register bus                     5,545  79 to 122  24 to 57
-host port                        642    4 to 76    35 to 57
-SDRAM bridge, core side          1,512  32 to 79   35 to 75
-SDRAM device A                   3,693  55 to 123  38 to 90
-SDRAM device B                   3,717  3 to 97    27 to 92
-clocks, resets, I/O and the rest 2,955  8 to 121   5 to 69
-================================ ====== ========== ======== ================================
-
-The ports and builders fill the top third beside the PHY banks, and the parsers sit just below them towards the right. The validator and its ring take the middle and lower half, with the scheduler to its upper left and the executor and trace unit below it. Each SDRAM device (its controller, crossings and pin registers) spans from its controller near its own bank (device A at x 104, device B at x 35, averaged over the controller's cells) to its crossings near the core side of the bridge, which the pin registers of the memory chapter allow. Rows 70 and 82 hold 85 of the 150 EBRs in use, row 82 being full (52 of 52), and rows 22 and 46 hold 32 and 33. The netlist with the I/O cells of runs/io-budgets.md maps 510 fewer LUT4 and so places differently on the same seed. That run met every clock as well, and its placement is not described here.
+runs/pictures/pnr-10-floorplan-seed2-placement.png shows seed 2 of the unit plan with its regions drawn.
 
 Ring columns
 ------------

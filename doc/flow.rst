@@ -106,7 +106,7 @@ A change between releases that moves a unit out of its band on purpose rewrites 
 Place and route
 ---------------
 
-``flow/pnr.sh`` runs nextpnr-ecp5 with ``--85k --package CABGA381 --speed 8 --placer static``, router1, the LPF and a seed, without any option that lets timing or unconstrained clocks pass. The committed seed is 2 (``make pnr``), and ``make seeds`` runs seeds 1 to 4. Router1 finishes this design in about 35 minutes, while router2 levelled off with thousands of overused wires under either weighting (runs/pnr-05-ring-ahead.md, runs/pnr-06-router1.md). A post-route script lists the routed delay of every gray-pointer and synchronizer net. ``scripts/summarize_pnr.py`` prints each clock's achieved frequency against its target, the hold result and the cell use, and fails on any clock that misses, any clock left at nextpnr's default constraint and any multiplier. ``scripts/check_crossings.py`` fails on any clock-to-clock path above 8 ns, the period of the fastest clock on either side, and on any gray-pointer net above the same bound. ``scripts/placement_png.py`` draws the placement.
+``flow/pnr.sh`` runs nextpnr-ecp5 with ``--85k --package CABGA381 --speed 8 --placer static``, router1, the LPF and a seed, without any option that lets timing or unconstrained clocks pass. The committed seed is 2 (``make pnr``), and ``make seeds`` runs seeds 1 to 4. Router1 finishes this design in about 35 minutes, while router2 levelled off with thousands of overused wires under either weighting (runs/pnr-05-ring-ahead.md, runs/pnr-06-router1.md). A pre-place script binds the regions of ``constraints/floorplan.tsv`` (empty in the image, floorplan chapter), or of the table named by FLOORPLAN. A post-route script lists the routed delay of every gray-pointer and synchronizer net and writes the whole routed graph, from which ``scripts/worst_paths.py`` lists the worst path into each endpoint of a clock with its start and end unit and its routing share, using the slice delays of nextpnr's own path reports. ``scripts/summarize_pnr.py`` prints each clock's achieved frequency against its target, the hold result and the cell use, and fails on any clock that misses, any clock left at nextpnr's default constraint and any multiplier. ``scripts/check_crossings.py`` fails on any clock-to-clock path above 8 ns, the period of the fastest clock on either side, and on any gray-pointer net above the same bound. ``scripts/placement_png.py`` draws the placement.
 
 Note that nextpnr-ecp5 models the global clock network with zero skew, so its hold check sees clock-to-output plus routing against the hold time only.
 

@@ -116,3 +116,9 @@ Release 1.0 is commit edca816. `make release` ran once on a fresh clone of it in
 | replay protocol model-checked, each model under five minutes | messages 7,947,734 states in 101 s, pipeline 189,084 in 15 s (the release run stopped the message model at 300 s under load; run again alone) | `make model` on the release tree |
 | each reset alone, in mid-traffic, with an access in the first cycle after it | short_resets passes on both faces on the release 1.1 tree; on commit edca816 it failed on the chance placement of the SDRAM reset's access (runs/release-1.0.md) | `make directed` |
 | CI within twenty minutes, planted faults caught | see the CI row of the status table | `.ci/run` |
+
+## Known issues closed
+
+These entries stood in the README's known issues until a later release closed them.
+
+At the fault rates first fixed for a 20 ms window (9,216 request and 1,216 response faults per 65,536 frames) the goodput test fell below the bound on two ports of each seed (108.08 to 111.56 MB/s), because each lost response costs about two packets of wire time and each late duplicate read request rewinds its QP. The release rates are half these over a 40 ms window, which draws the same counts (doc/verification.rst, runs/load-tests.md).

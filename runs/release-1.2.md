@@ -86,3 +86,9 @@ Release 1.2 clears the open defects and test weaknesses of release 1.1 and adds 
 | models | messages 3,915,155 states in 101 s, pipeline 458,924 in 111 s | release models |
 | release load, link loss, atomic load, trace runs, coverage | **not made** (known issue 23) | |
 | host program and trace decoder against the simulation | host_script 505 passed; trace decoder and trace-against-event-log check in CI | CI |
+
+## Known issues closed
+
+These entries stood in the README's known issues until a later release closed them.
+
+The release 1.1 commit takes the host command's interlock and rearm checks from the command's previous qp in the first cycle after the register bus loads a new one, so in that cycle a rearm can pass the executor guard or the interlock (review row R37, runs/pnr-09-acceptance.md). No release 1.1 run issued a rearm in that position. Release 1.2 takes the checks from the values that load with qpc_valid.

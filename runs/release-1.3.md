@@ -85,3 +85,15 @@ It ran 183 ms of simulated time in 2 h 56 min (17.5 µs a second), and `make rel
 ## What was not run or not met
 
 - core_clk stays below 55 MHz on seeds 2 and 3 (51.79 and 54.98 MHz). This was the third change aimed at it after the acceptance path and the packet slots, and the figure is left in the known issues with its cause: routes of 1.9 to 3.8 ns between the scheduler and the validator and from the validator's cycle-parity flop, 14.9 to 16.0 ns of routing on every worst path. Replicating the parity flop per unit and placing the scheduler beside the validator's generation table have not been tried.
+
+## Known issues closed
+
+These entries stood in the README's known issues until a later release closed them.
+
+The trace wrap run of release 1.1 (172 ms of simulated time) had not finished when release 1.1 was recorded. The wrap of the 16 MiB region under the release load was first shown by release 1.3 (170 ms window, 1,062,482 records at 100.00 MB/s, runs/release-1.3.md), which took 2 h 56 min of the run at 17.5 µs of simulated time a second.
+
+The goodput-aging run of release 1.1 failed: one QP reached the requester's retry limit of 3, which that run used to age entries sooner, while 2,374 entries aged and no duplicate met an aged entry. With the release fault rates four faults in a row on one QP are likely enough to fail such a run by chance. Since release 1.3 the run keeps the limit of 7 and shortens the retry timer to 1.2 ms, for a timeout of 148 ticks (review row V2), and it passed in the release 1.3 run with 2,381 entries aged.
+
+The netlist smoke test of release 1.2 failed on one unanswered request of QP 7. The cause was in the test: after its core reset the smoke test restarts 16 QPs with a 40 us requester time-out, shorter than a QP's wait behind the other three of its port, and the resends kept the port saturated past the 150 us drain (review row V1, runs/netlist-smoke-drain.md). The drain now takes the time-out of a loaded port. The same netlist then passed, and so did the netlist smoke test and the netlist cycle check of release 1.3.
+
+The load runs and the coverage run of release 1.2 were not made, because the Verilator model of the testbench at the default optimization took 79 minutes or more to build. Its main process is one generated file of 28 MB, which is now compiled at -O0, so the model builds in minutes and the load runs are about 15% slower (doc/flow.rst). Release 1.3 made every load run and the coverage run.
