@@ -61,7 +61,7 @@ Release 1.3 takes the counters of the validator, the scheduler and the atomic ex
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R40, A1 to A10, E1 to E4, V1 to V4 | doc/ |
+| Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R40, A1 to A10, E1 to E4, V1 to V5 | doc/ |
 | Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 107 s, pipeline 458,924 states in 90 s | release 1.3 run, commit 00e3f3c (runs/model.md) |
 | Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) in CI; the connection-row and command-queue injections are left out of the Verilator builds (known issue 9) | CI on commit cc859d8 |
 | Top-level smoke test | pass on both faces, Icarus and Verilator | 1,553 passed, 0 failed on each face; the Verilator FPGA face and its event comparison run in CI | `make sim` on commit 6b1ff5c; CI on commit cc859d8 |
@@ -70,13 +70,13 @@ Release 1.3 takes the counters of the validator, the scheduler and the atomic ex
 | Host program on a board | not run | no board was available, so the device node, MDIO with a real PHY and a real FIFO bridge are untested | |
 | Register table (host/registers.tsv) against the RTL decode and doc/ | pass | 140 rows agree, the masks of the trace configuration words among them; the tables with MR_LENGTH moved and with TRACE_COUNT 24 bits wide fail as they must | `make lint` |
 | Release load, link loss, coverage, four-state, netlist smoke test | release 1.3: every run passes, the 170 ms trace wrap among them | see the release 1.3 table | runs/release-1.3.md |
-| Full-size place and route | every clock met on seeds 1 to 4 of releases 1.0, 1.1, 1.2 and 1.3; core_clk below 55 MHz on seeds 2 and 3 of release 1.3 | see the release tables | runs/release-1.0.md to runs/release-1.3.md |
+| Full-size place and route | every clock met on seeds 1 to 4 of releases 1.0 to 1.3; with the parity copies and the generation read enable every seed above 55 MHz (59.35 to 61.98 MHz), before the release 1.4 run | see the release tables and the attempt table | runs/release-1.0.md to runs/release-1.3.md, runs/pnr-10-replication-floorplan.md |
 | Planted faults | pass | 16 rows, 14 caught and two shown equivalent | CI, commit cc859d8 |
 | CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 14 min 8 s | runs/ci.md, commit cc859d8 |
 
 ## Known issues
 
-1. core_clk keeps 4 to 28% of margin on the release seeds (55.60 to 58.45 MHz on release 1.0, 53.94 to 62.94 on release 1.1, 53.82 to 59.68 on release 1.2, 51.79 to 64.05 on release 1.3, against 50), less than the third that the out-of-context practice asks for, and the 55 MHz aimed at is missed on seed 3 of releases 1.1 and 1.2 (53.94 and 53.82 MHz) and on seeds 2 and 3 of release 1.3 (51.79 and 54.98 MHz). Three changes were made, each aimed at the worst paths of the seeds before it: the validator's interlock and rearm checks are taken a cycle ahead and the scheduler's packet slots load while empty (runs/pnr-09-acceptance.md), and the counters of the validator, the scheduler and the executor count from a register in their unit (runs/release-1.3.md). Each took its registers off the worst paths, and the worst paths moved to other long routes: on release 1.3 from the validator's cycle-parity flop to the ring pick (seed 2) and between the scheduler's turn and the validator's generation table (seeds 1 and 3), with 14.9 to 16.0 ns of routing on every worst path. The best worst seed stays that of release 1.1 (53.94 MHz). Replicating the parity flop per unit and placing the scheduler beside the generation table have not been tried. Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
+1. core_clk keeps less margin than the third that the out-of-context practice asks for: 55.60 to 58.45 MHz on release 1.0, 53.94 to 62.94 on release 1.1, 53.82 to 59.68 on release 1.2 and 51.79 to 64.05 on release 1.3, against 50. The changes aimed at the worst paths of releases 1.1 to 1.3 (early interlock checks and packet slots loaded while empty, runs/pnr-09-acceptance.md, and counters from a register, runs/release-1.3.md) each moved the worst path elsewhere. A copy of the validator's cycle parity per ring column then raised the worst of four seeds from 51.79 to 58.35 MHz, and reading the generation copy in every cycle raised it to 59.35 MHz, with every seed above the 55 MHz aimed at (59.35 to 61.98 MHz, runs/pnr-10-replication-floorplan.md). On those seeds every one of the 20 worst core_clk paths has 58 to 85% of its delay in routing, and they start in the ring columns, the memory bridge, the scheduler's list read port and the ports' reset views. Region constraints did not help: the static placer binds regions only when it legalises, and the unit floorplan lengthened the wiring by a fifth and did not finish routing. Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
 2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which takes 24 to 60 minutes a seed with four seeds side by side (runs/pnr-06-router1.md). The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
 3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
 4. Verilator 5.046 drops a clock edge for part of the design when a process that waits on that clock suspends again in the time step in which another process has already moved it. Waiters whose trigger sits in the upper 32 bits of a trigger word miss the edge, as do processes sensitive to any change of the signal (runs/verilator-race.md). The former PLL model made the shifted SDRAM clock with two such processes, which stopped the SDRAM clock pin after unrelated testbench changes. The PLL model now places every edge from one process, no model waits on a design clock and then on a delay, and CI compares the Verilator and Icarus event logs. A test that waits on core_clk directly after a host command, whose task ends with a 1 ps delay, is still exposed. Verilator 5.046 also keeps a forced value after `release` on a port tied to a constant, so the ecc test forces its inject ports back to zero before releasing them. With that, the extended ecc test passes in Verilator on the FPGA face (183 passed, 0 failed, built at -O0 as in CI, last on commit cba9dbe) with a core event log identical to Icarus (runs/test-strength.md).

@@ -43,10 +43,10 @@ The second plan binds only what the census shows crossing: the generation copies
 
 | Seed | Release 1.3 | Attempt 1 | Attempt 2 | Attempt 3 | Attempt 4 |
 |---|---|---|---|---|---|
-| 1 | 56.41 | 58.35 | stopped | routing | routing |
-| 2 (committed) | 51.79 | 63.53 | stopped | routing | routing |
-| 3 | 54.98 | 65.24 | stopped | 59.35 | routing |
-| 4 | 64.05 | 60.46 | stopped | routing | routing |
+| 1 | 56.41 | 58.35 | stopped | 60.74 | 64.54 |
+| 2 (committed) | 51.79 | 63.53 | stopped | 61.98 | stopped |
+| 3 | 54.98 | 65.24 | stopped | 59.35 | stopped |
+| 4 | 64.05 | 60.46 | stopped | 61.29 | routing |
 
 core_clk in MHz against 50, "routing" where the seed had not finished when this record was written. Every seed of attempt 1 meets every clock with no hold violation, the crossing check passes (1,846 gray-pointer nets, worst 2.06 to 2.28 ns against 8 ns) and its bitstream packs:
 
@@ -61,10 +61,27 @@ core_clk in MHz against 50, "routing" where the seed had not finished when this 
 | its routing share | | 80% | 85% | 59% | 85% |
 | nextpnr run time (s) | | 3,172 | 4,362 | 6,212 | 6,382 |
 
+Attempt 3 (parity copies and the generation read enable, no regions) meets every clock on every seed with no hold violation, the crossing check passes (1,775 gray-pointer nets, worst 2.09 to 3.09 ns against 8 ns) and its bitstreams pack:
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 60.74 | 61.98 | 59.35 | 61.29 |
+| sdram_clk | 125 | 135.08 | 163.59 | 155.93 | 161.29 |
+| tx_clk | 125 | 148.41 | 146.54 | 144.70 | 137.44 |
+| host_clk | 60 | 101.25 | 101.07 | 100.49 | 108.37 |
+| rx_clk, lowest of four | 125 | 153.61 | 147.04 | 156.27 | 160.54 |
+| worst path, start and end unit | | validator to validator | scheduler to scheduler | ports to validator | validator to register bus |
+| its routing share | | 63% | 78% | 81% | 52% |
+| nextpnr run time (s) | | 4,404 | 2,989 | 2,161 | 3,921 |
+
+Its census moves the worst paths to the scheduler's list read port and queue-error pop (24 of 80), the aging unit's row memory into the register bus's counter groups (17), the ring columns' decode (16) and the memory bridge into the executor (9). Seed 3 still runs from the scheduler's selection through the generation index, now into the forward flag of the collision compare rather than the read enable.
+
+Attempt 4 (the crossing floorplan on the netlist of attempt 3) routed seed 1 at 64.54 MHz. Seeds 2 and 3 were stopped after about 80 minutes with 54,000 and 56,000 arcs left, to free the machine for the release run, while the same seeds of attempt 3 had finished in 50 and 36 minutes.
+
 ## Decision
 
-The parity copies alone raised the worst seed from 51.79 to 58.35 MHz, and every seed of attempt 1 is above 55 MHz. The unit floorplan routed far worse. The flow keeps the parity copies and the generation read enable, applies the floorplan script with an empty region table (constraints/floorplan.tsv), and keeps both plans as committed tables that `FLOORPLAN=constraints/floorplan_units.tsv make pnr SEED=n` applies (with a build folder of its own, because the stage digest covers the default table only). The release 1.4 run gives the figures of the committed flow.
+The parity copies alone raised the worst seed from 51.79 to 58.35 MHz, and the generation read enable raised it to 59.35 MHz, with every seed of both attempts above 55 MHz. Both floorplans routed slower than the same netlists without regions. The flow keeps the parity copies and the generation read enable, applies the floorplan script with an empty region table (constraints/floorplan.tsv), and keeps both plans as committed tables that `FLOORPLAN=constraints/floorplan_units.tsv make pnr SEED=n` applies (with a build folder of its own, because the stage digest covers the default table only). The release 1.4 run gives the figures of the committed flow, whose netlist also carries the trace issue events.
 
 ## Not checked
 
-The census uses its own delay model and covers the worst path into each endpoint only. Attempt 2 was judged on three seeds stopped during routing and one stopped after two hours, not on four routed seeds.
+The census uses its own delay model and covers the worst path into each endpoint only. Attempt 2 was judged on three seeds stopped during routing and one stopped after two hours, and attempt 4 on one routed seed and two stopped, not on four routed seeds.
