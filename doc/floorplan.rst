@@ -22,7 +22,7 @@ The device grid runs from x 0 at the left edge to x 126 at the right and from y 
    * - constraints/floorplan_crossing.tsv
      - generation copies (20, 40 to 62, 50), scheduler and fetch engine (1, 20 to 70, 75), SDRAM controller A (90, 20 to 125, 94), SDRAM controller B (1, 20 to 35, 94)
      - only what the path census shows crossing, with the core sides of both SDRAM crossings left free
-     - see runs/pnr-10-replication-floorplan.md, attempt 4
+     - seed 1 routed at 64.54 MHz, seeds 2 to 4 routed far slower than without regions and were stopped with 25,000 to 56,000 arcs left (runs/pnr-10-replication-floorplan.md, attempt 4)
 
 runs/pictures/pnr-10-floorplan-seed2-placement.png shows seed 2 of the unit plan with its regions drawn.
 

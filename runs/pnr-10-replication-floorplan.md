@@ -46,9 +46,9 @@ The second plan binds only what the census shows crossing: the generation copies
 | 1 | 56.41 | 58.35 | stopped | 60.74 | 64.54 |
 | 2 (committed) | 51.79 | 63.53 | stopped | 61.98 | stopped |
 | 3 | 54.98 | 65.24 | stopped | 59.35 | stopped |
-| 4 | 64.05 | 60.46 | stopped | 61.29 | routing |
+| 4 | 64.05 | 60.46 | stopped | 61.29 | stopped |
 
-core_clk in MHz against 50, "routing" where the seed had not finished when this record was written. Every seed of attempt 1 meets every clock with no hold violation, the crossing check passes (1,846 gray-pointer nets, worst 2.06 to 2.28 ns against 8 ns) and its bitstream packs:
+core_clk in MHz against 50. Every seed of attempt 1 meets every clock with no hold violation, the crossing check passes (1,846 gray-pointer nets, worst 2.06 to 2.28 ns against 8 ns) and its bitstream packs:
 
 | Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
@@ -76,7 +76,7 @@ Attempt 3 (parity copies and the generation read enable, no regions) meets every
 
 Its census moves the worst paths to the scheduler's list read port and queue-error pop (24 of 80), the aging unit's row memory into the register bus's counter groups (17), the ring columns' decode (16) and the memory bridge into the executor (9). Seed 3 still runs from the scheduler's selection through the generation index, now into the forward flag of the collision compare rather than the read enable.
 
-Attempt 4 (the crossing floorplan on the netlist of attempt 3) routed seed 1 at 64.54 MHz. Seeds 2 and 3 were stopped after about 80 minutes with 54,000 and 56,000 arcs left, to free the machine for the release run, while the same seeds of attempt 3 had finished in 50 and 36 minutes.
+Attempt 4 (the crossing floorplan on the netlist of attempt 3) routed seed 1 at 64.54 MHz. Seeds 2 and 3 were stopped after about 80 minutes with 54,000 and 56,000 arcs left, and seed 4 after about 100 minutes with 25,000 left, to free the machine for the release run, while the same seeds of attempt 3 had finished in 36 to 65 minutes.
 
 ## Decision
 
@@ -84,4 +84,4 @@ The parity copies alone raised the worst seed from 51.79 to 58.35 MHz, and the g
 
 ## Not checked
 
-The census uses its own delay model and covers the worst path into each endpoint only. Attempt 2 was judged on three seeds stopped during routing and one stopped after two hours, and attempt 4 on one routed seed and two stopped, not on four routed seeds.
+The census uses its own delay model and covers the worst path into each endpoint only. Attempt 2 was judged on three seeds stopped during routing and one stopped after two hours, and attempt 4 on one routed seed and three stopped, not on four routed seeds.
