@@ -87,7 +87,10 @@ module trace_unit (
     reg         atomic_wr;
     reg  [1:0]  atomic_count;
 
-    wire [1:0]  issue_in    = ia_valid & {2{arm}};
+    // mask and filter at entry, so that a disabled source takes no room
+    wire [1:0]  issue_wanted = {code_mask[`TRACE_MASK_ATOMIC] && (!filter_on || ia_ev[`TEV_W + 15 -: 8] == filter_qp),
+                                code_mask[`TRACE_MASK_FETCH] && (!filter_on || ia_ev[15:8] == filter_qp)};
+    wire [1:0]  issue_in     = ia_valid & issue_wanted & {2{arm}};
     wire [53:0] fetch_head  = fetch_mem[fetch_rd];
     wire [48:0] atomic_head = atomic_mem[atomic_rd];
     wire [3:0]  fetch_wait  = a_time[3:0] - fetch_head[53:50];
@@ -123,12 +126,22 @@ module trace_unit (
             atomic_wr    <= 1'b0;
             atomic_count <= 2'd0;
         end else if (clk_en) begin
-            fetch_rd     <= fetch_rd + {1'b0, get_fetch};
-            fetch_wr     <= fetch_wr + {1'b0, put_fetch};
-            fetch_count  <= fetch_count + {2'd0, put_fetch} - {2'd0, get_fetch};
-            atomic_rd    <= atomic_rd ^ get_atomic;
-            atomic_wr    <= atomic_wr ^ put_atomic;
-            atomic_count <= atomic_count + {1'b0, put_atomic} - {1'b0, get_atomic};
+            fetch_wr  <= fetch_wr + {1'b0, put_fetch};
+            atomic_wr <= atomic_wr ^ put_atomic;
+
+            // Flush both queues while ARM is clear. An entry left from before
+            // a quick rearm would otherwise reach a capture started at once.
+            if (!arm) begin
+                fetch_rd     <= fetch_wr;
+                fetch_count  <= 3'd0;
+                atomic_rd    <= atomic_wr;
+                atomic_count <= 2'd0;
+            end else begin
+                fetch_rd     <= fetch_rd + {1'b0, get_fetch};
+                fetch_count  <= fetch_count + {2'd0, put_fetch} - {2'd0, get_fetch};
+                atomic_rd    <= atomic_rd ^ get_atomic;
+                atomic_count <= atomic_count + {1'b0, put_atomic} - {1'b0, get_atomic};
+            end
         end
     end
 
@@ -137,9 +150,7 @@ module trace_unit (
     wire [3*`TEV_W-1:0]  m_ev    = {a_ev[3*`TEV_W-1:`TEV_W], issue_get ? issue_event : a_ev[0 +: `TEV_W]};
 
     // a lost issue event counts as a drop if the capture would have taken it
-    wire [1:0] issue_wanted = {code_mask[`TRACE_MASK_ATOMIC] && (!filter_on || ia_ev[`TEV_W + 15 -: 8] == filter_qp),
-                               code_mask[`TRACE_MASK_FETCH] && (!filter_on || ia_ev[15:8] == filter_qp)};
-    wire [1:0] issue_missed = issue_in & ~{put_atomic, put_fetch} & issue_wanted;
+    wire [1:0] issue_missed = issue_in & ~{put_atomic, put_fetch};
 
     // event match
     function trigger_match;
