@@ -32,11 +32,15 @@ The other data bits are zero. TRACE_MASK_RING bit 29 enables the event.
 Issue events
 ------------
 
-The fetch engine presents a fetch event (code 0x02) in the first cycle of every request that it offers to the memory bridge on fetch_valid, and the validator presents an atomic command event (code 0x03) in the cycle of atm_valid. For a header that issues from its command, both are presented in pipeline cycle 12. This is the issue cycle of the event.
+The fetch engine presents a fetch event (code 0x02) for every request that it loads into its output register, in the next cycle, which is the first cycle of the request on fetch_valid. The event is taken from the load and does not wait for fetch_ready. The validator presents an atomic command event (code 0x03) with atm_valid, which is a one-cycle strobe. The executor has no ready signal, because the validator issues an atomic only against an executor credit, so an atomic command is never held. The cycle in which an event is presented is its issue cycle.
+
+A request with COMMAND set is loaded only in cycle 11 of its header. The scheduler sends a read directly from its command only to a clear port, and a port is clear only while the fetch engine's output is free in that cycle. A read whose port is not clear in cycle 11, for example because the memory bridge has not yet taken the request ahead of it, is listed and later loaded by a turn with COMMAND clear. A fetch event with COMMAND set and an atomic command event are therefore issued in cycle 12 of their header without exception, whatever the memory bridge's ready and the SDRAM refresh do. The fetch engine reports a direct load into a busy output as an assertion in simulation.
 
 The header stream is free in every odd cycle, because headers are accepted only in even cycles. The trace unit therefore takes the issue events at its input like any other event and puts them into a queue of four fetch requests or a queue of two atomic commands. In the next cycle in which no header is presented, the head that has waited longer is recorded as a stream 0 event, the fetch request when both have waited equally, and that cycle is its TIME. The record carries the number of cycles that it waited (DELAY, at least 1), so the issue cycle is exactly TIME − DELAY. Events therefore leave in the order of their issue, so at most five are ahead of any one. A header is presented at most every second cycle, so an event with k events ahead of it waits at most 2(k + 1) cycles and DELAY never exceeds 12. A fetch request or atomic command of cycle 12 that meets empty queues is recorded in cycle 13 with DELAY 1.
 
-Triggers, code masks and the QP filter see an issue event in the cycle in which it is recorded, as stream 0 events. TRACE_MASK_HEADER bit 2 enables fetch events and bit 3 atomic commands, and a trigger matches them with stream bit 17 and codes 0x02 and 0x03. Events are put into the queues only while ARM is set, and the unit reports idle only with both queues empty. An event that finds its queue full is lost. It is added to the drop total and the next gap marker when the unit is capturing in the cycle in which the events of its issue cycle are taken, its code is enabled and it passes the QP filter, but it is not counted against TRACE_COUNT. In the record stream its gap marker follows the records of its issue cycle.
+TRACE_MASK_HEADER bit 2 enables fetch events and bit 3 atomic commands. The mask and the QP filter are applied when an event is put into its queue, so a disabled event takes no room there and can neither trigger nor be recorded. Events are put into the queues only while ARM is set, and both queues are emptied in every cycle in which ARM is clear, so a capture never records an event issued before its arm. The capture state, the triggers and TRACE_COUNT see an issue event in the cycle in which it is recorded, as a stream 0 event with stream bit 17 and code 0x02 or 0x03, in the same way as the scheduler's queued events. A capture therefore holds the issue events recorded within it. An event issued up to DELAY cycles before the start can be among them, and an event issued before the stop but recorded after it is left out without a gap marker.
+
+An event that finds its queue full is lost and is never presented, so it cannot trigger. It is added to the drop total and the next gap marker when the unit is capturing in the cycle in which the events of its issue cycle are taken, and its gap marker follows the records of that cycle. It is not counted against TRACE_COUNT, so with STOP_ON_COUNT the records and gap counts of a capture add up to TRACE_COUNT plus the issue events lost at the queues. The release load loses none (event rate, below).
 
 ============= ====== ========================================================================
 Field         Bits   Fetch event (code 0x02)
@@ -131,7 +135,7 @@ A trigger (TRACE_START or TRACE_STOP) matches an event when the event's stream i
 While capturing, an event is recorded if its code is enabled in its stream's code mask (bit code mod 32 of TRACE_MASK_HEADER, TRACE_MASK_RING or TRACE_MASK_SCHEDULER) and it passes the QP filter, or if it is the stop trigger. Events of one cycle are taken in stream order. The capture ends:
 
 - after the cycle in which an event matches the stop trigger, when STOP_ON_EVENT is set (the stop event is recorded, and matches in the start cycle itself are not counted as a stop),
-- once TRACE_COUNT events have been taken, when STOP_ON_COUNT is set (events taken include those later dropped for lack of room, so the window is exact even under overload, and a count of zero stops at once),
+- once TRACE_COUNT events have been taken, when STOP_ON_COUNT is set (events taken include those later dropped for lack of room, so the window is exact even under overload, and a count of zero stops at once). Issue events lost at the issue queues are not taken (issue events),
 - when ARM is cleared.
 
 A stopped unit stays stopped until ARM is cleared and set again. Configuration should be changed only while the unit is idle, because the masks, filter and count are read on every cycle.
@@ -152,7 +156,7 @@ STREAM     89:88   0 header, 1 ring, 2 scheduler, 3 made by the trace unit
 TIME       127:90  core cycles since the trace unit left reset, counted while its clock runs
 ========== ======= ======================================================================
 
-An event's TIME is the cycle in which its source presented it. The 38-bit count wraps after 2^38 cycles, 91.6 minutes at 50 MHz. A gap marker carries the time of the cycle in which it was written, and a pad record the time at which its stripe was started. Fields of stream 3 records other than CODE, TIME and the gap count are zero.
+An event's TIME is the cycle in which it was recorded. For every event but the fetch and atomic command events this is the cycle in which its source presented it. Those two wait in the issue queues and were issued in cycle TIME − DELAY. The 38-bit count wraps after 2^38 cycles, 91.6 minutes at 50 MHz. A gap marker carries the time of the cycle in which it was written, and a pad record the time at which its stripe was started. Fields of stream 3 records other than CODE, TIME and the gap count are zero.
 
 Trace FIFO
 ----------
@@ -226,7 +230,7 @@ A capture is read back by waiting for state 4 (or clearing ARM) and then for the
 Decoding
 --------
 
-``host/trace_decode.py`` turns a dump of the trace region into one line per record in time order: the TIME stamp, the stream, the code and its name, QP, PSN and the data fields by name. Gap markers are printed with their count, pad records are left out, and a last line gives the records and the gap total. The decoder reads the code names from the ``TRC_`` defines, and ``make lint`` checks that they, the table above and the validator's actions and packet kinds agree (``scripts/check_trace_codes.py``).
+``host/trace_decode.py`` turns a dump of the trace region into one line per record in time order: the TIME stamp, the stream, the code and its name, QP, PSN and the data fields by name, and for a fetch or atomic command record its issue cycle (issued, TIME − DELAY modulo 2^38). Gap markers are printed with their count, pad records are left out, and a last line gives the records and the gap total. The decoder reads the code names from the ``TRC_`` defines, and ``make lint`` checks that they, the table above and the validator's actions and packet kinds agree (``scripts/check_trace_codes.py``).
 
 The dump is binary, in host byte order as the SDRAM holds it, and starts at the base of the region. Given TRACE_STATUS and TRACE_POINTER (``--status`` and ``--pointer``, or ``--registers`` with a file of the two lines ``TRACE_STATUS value`` and ``TRACE_POINTER value``), the decoder takes the ring from the pointer to the top of the region and on from the base when the wrapped bit (TRACE_STATUS bit 4) is set, and otherwise from the base up to the pointer. A dump of a wrapped ring must therefore hold the whole 16 MiB. Without the registers, every whole record of the dump is decoded in order. The decoder refuses a TRACE_STATUS whose drained bit is clear and warns when bit 5 reports an ECC error.
 
@@ -237,9 +241,9 @@ The top-level testbench writes such a dump at the end of any test run with ``+tr
 Clock gate
 ----------
 
-The trace unit reports idle only while ARM has been clear for two cycles, the state is idle, the unit is drained and no FIFO access is in flight, so its gate (GATE_ENABLE bit 9) closes only then and never on a capture or an owed acknowledge. Events presented while the gate is closed are not seen and not counted. The spill handshakes are also qualified with the unit's clock enable, so the unit completes no transfer in a cycle it does not see.
+The trace unit reports idle only while ARM has been clear for two cycles, the state is idle, the unit is drained, both issue queues are empty and no FIFO access is in flight, so its gate (GATE_ENABLE bit 9) closes only then and never on a capture or an owed acknowledge. Events presented while the gate is closed are not seen and not counted. The spill handshakes are also qualified with the unit's clock enable, so the unit completes no transfer in a cycle it does not see.
 
 Verification
 ------------
 
-The top-level test trace_reset resets the SDRAM domain four times while the FIFO is full and checks that the records read back are in time order and that they and the gap counts add up to the events taken. The unit testbench acknowledges every stripe after its last beat and drives random events on all three streams and both issue inputs, headers only in even cycles, against a reference model of the trigger rules and the issue queues and checks every spilled record field by field. Gap markers must account for exactly the events that are missing, the drop total must equal the sum of the gap counts, every stripe must carry 32 beats at the next address of the ring, and stripe requests must be at least 256 cycles apart. It covers a start on a ring event of one QP with code masks and a stop on a scheduler event, a count stop under overload with a slow memory, the wrap at 16 MB, a fully stalled memory, and a start on an atomic command of one QP with a stop on a fetch request of another. Issue events lost at a full queue must be counted, and no issue event may wait more than 12 cycles. The stalled run presents no issue events, because with every stream loaded a lost issue event starts a chain of gap markers that take FIFO slots, and the run counts slots. The wrap normally starts from a stripe counter preloaded near the end of the region. The full 16 MB run (+full_wrap) takes about 20 seconds in Verilator and is too slow for Icarus. The top-level test trace_cycles captures every event of a light load, and its dump is matched with the core event log and checked for the pipeline distances, in CI and on the netlist (verification chapter, trace checks).
+The top-level test trace_reset resets the SDRAM domain four times while the FIFO is full and checks that the records read back are in time order and that they and the gap counts add up to the events taken. The unit testbench acknowledges every stripe after its last beat and drives random events on all three streams and both issue inputs, headers only in even cycles, against a reference model of the trigger rules and the issue queues and checks every spilled record field by field. Gap markers must account for exactly the events that are missing, the drop total must equal the sum of the gap counts, every stripe must carry 32 beats at the next address of the ring, and stripe requests must be at least 256 cycles apart. It covers a start on a ring event of one QP with code masks and a stop on a scheduler event, a count stop under overload with a slow memory, the wrap at 16 MB, a fully stalled memory, and a start on an atomic command of one QP with a stop on a fetch request of another. Issue events lost at a full queue must be counted, and no issue event may wait more than 12 cycles. With a fetch request in every cycle that the mask or the QP filter disables, an atomic command in half the even cycles must still be recorded with DELAY 1. A rearm with both queues full behind headers of a masked code must record none of their entries, and the gate's idle signal must never be asserted with an entry queued. The stalled run presents no issue events, because with every stream loaded a lost issue event starts a chain of gap markers that take FIFO slots, and the run counts slots. The wrap normally starts from a stripe counter preloaded near the end of the region. The full 16 MB run (+full_wrap) takes about 20 seconds in Verilator and is too slow for Icarus. The top-level test trace_cycles captures every event of a light load, and its dump is matched with the core event log and checked for the pipeline distances, in CI and on the netlist (verification chapter, trace checks).

@@ -277,7 +277,7 @@ atomic command of a new atomic                  12 issue exactly one, of the hea
 any issue record                                         DELAY from 1 to 12
 =============================================== ======== ==================================================================
 
-Commands are applied only in odd cycles and turns only in even ones, so a packet put in an odd cycle is always issued from a command. The check counts the headers issued in cycle 12 and, with ``--issues N``, fails unless the count without dropped duplicates equals N, the monitor's issue checks in the same test. With ``--atomics N`` it fails unless the atomic commands found in cycle 12 number N, the monitor's atomic checks. It also fails when the capture has no new read, rewind or PSN sequence error NAK issued in cycle 12, no fetch request or no atomic command checked in cycle 12, on a gap marker and on a dump that it cannot decode. The issue cycle of a fetch or atomic record is TIME − DELAY, so the issue queues of the trace unit never blur it. A read packet of zero length has nothing to fetch, and a read whose MR has changed issues its NAK instead, so neither is owed a fetch.
+Commands are applied only in odd cycles and turns only in even ones, so a packet put in an odd cycle is always issued from a command. The check counts the headers issued in cycle 12 and, with ``--issues N``, fails unless the count without dropped duplicates equals N, the monitor's issue checks in the same test. With ``--atomics N`` it fails unless the atomic commands found in cycle 12 number N, the monitor's atomic checks. It also fails when the capture has no new read, rewind or PSN sequence error NAK issued in cycle 12, no fetch request or no atomic command checked in cycle 12, on a gap marker and on a dump that it cannot decode. The issue cycle of a fetch or atomic record is TIME − DELAY, so the issue queues of the trace unit never blur it, and because headers are accepted only in even cycles, the header of an issue record accepted at TIME − DELAY − 12 is never in doubt. A read packet of zero length has nothing to fetch, and a read whose MR has changed issues its NAK instead, so neither is owed a fetch.
 
 The CI job ``trace`` (``flow/trace_check.sh``) runs ``trace_cycles`` in Icarus on the FPGA face with ``+trace_dump``, compares the trace with the event log, runs the distance check with the monitor's issue and atomic counts, and then changes one packet length in a copy of the log and requires the comparison to fail. It also moves one fetch request with COMMAND set and one atomic command a cycle late in copies of the dump (DELAY one lower) and requires the distance check to report each missing issue. On the tree of commit cce3914 it took 168 s on the loaded 15-core machine, with 289 checks passed, 495 trace records matched (86 headers, 86 decisions, 4 cursor events, 109 packets, 191 fetch requests, 19 atomic commands), 61 headers issued in cycle 12, as many as the monitor counted, and 58 fetch requests and 19 atomic commands checked in cycle 12 (runs/netlist-cycles.md).
 

@@ -92,6 +92,8 @@ class Event:
             text += " psn=%06x" % self.psn
         for key, value in self.fields.items():
             text += " %s=%s" % (key, ("%0*x" % (HEX_FIELDS[key], value)) if key in HEX_FIELDS else value)
+        if "delay" in self.fields:
+            text += " issued=%d" % ((self.time - self.fields["delay"]) % (1 << 38))
         return text
 
 

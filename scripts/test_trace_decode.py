@@ -79,6 +79,10 @@ expect(events[0].fields == {"beat": 0x12345, "beats": 32, "row": 9, "slot": 5, "
        and events[0].time - events[0].fields["delay"] == 97, "fetch fields and issue cycle")
 expect(events[1].fields == {"addr": 0x80040, "seq": 4, "op": 1, "delay": 1} and events[1].qp == 9,
        "atomic command fields")
+expect(events[0].line().endswith(" issued=97") and events[1].line().endswith(" issued=100"),
+       "issue cycle printed")
+early = ((1 << 90) | (0x03 << 80) | (9 << 72) | (3 << 44)).to_bytes(16, "little")
+expect(trace_decode.decode(early)[0].line().endswith(" issued=%d" % ((1 << 38) - 2)), "issue cycle modulo 2^38")
 bad_fetch = ((100 << 90) | (0x02 << 80) | (7 << 72) | (1 << 48) | fetch_data).to_bytes(16, "little")
 expect(raises(lambda: trace_decode.decode(bad_fetch), "byte offset 0 "), "fetch record with a PSN")
 bad_atomic = ((101 << 90) | (0x03 << 80) | (1 << 40) | atomic_data).to_bytes(16, "little")

@@ -254,6 +254,7 @@ module trace_unit_tb;
     integer          issue_max_delay = 0;
     integer          issue_recorded = 0;
     integer          issue_missed = 0;
+    integer          atomic_waits = 0;
 
     initial begin
         issue_depth[0] = 4;
@@ -279,6 +280,11 @@ module trace_unit_tb;
         begin
             valid = valid_in;
             bits = bits_in;
+            if (!config_bits[0]) begin
+                issue_held[0] = 0;
+                issue_held[1] = 0;
+                issue_count = 0;
+            end
             got = !valid[0] && issue_count != 0;
             if (got) begin
                 // the older head first, the fetch request at equal age
@@ -287,6 +293,8 @@ module trace_unit_tb;
                 one[`TEV_DATA] = one[`TEV_DATA] | ({44'd0, stamp[3:0] - issue_time[q][0][3:0]} << 44);
                 if (stamp - issue_time[q][0] > issue_max_delay)
                     issue_max_delay = stamp - issue_time[q][0];
+                if (q == 1 && stamp - issue_time[q][0] > 1)
+                    atomic_waits = atomic_waits + 1;
                 valid[0] = 1'b1;
                 bits[0 +: `TEV_W] = one;
                 for (k = 0; k < 3; k = k + 1) begin
@@ -297,18 +305,20 @@ module trace_unit_tb;
                 issue_count = issue_count - 1;
             end
             missed = 2'd0;
-            for (q = 0; q < 2; q = q + 1)
-                if (issue_in[q] && config_bits[0]) begin
+            for (q = 0; q < 2; q = q + 1) begin
+                one = issue_bits[`TEV_W*q +: `TEV_W];
+                if (issue_in[q] && config_bits[0] && cfg_mask[2 + q] &&
+                        (!cfg_filter[8] || one[`TEV_QP] == cfg_filter[7:0])) begin
                     if (issue_held[q] < issue_depth[q]) begin
-                        issue_queue[q][issue_held[q]] = issue_bits[`TEV_W*q +: `TEV_W];
+                        issue_queue[q][issue_held[q]] = one;
                         issue_time[q][issue_held[q]] = stamp;
                         issue_held[q] = issue_held[q] + 1;
                         issue_count = issue_count + 1;
                     end else begin
-                        one = issue_bits[`TEV_W*q +: `TEV_W];
-                        missed[q] = cfg_mask[2 + q] && (!cfg_filter[8] || one[`TEV_QP] == cfg_filter[7:0]);
+                        missed[q] = 1'b1;
                     end
                 end
+            end
             start_hit = 1'b0;
             stop_hit  = 1'b0;
             for (s = 0; s < 3; s = s + 1) begin
@@ -440,6 +450,11 @@ module trace_unit_tb;
         end
     endtask
 
+    // flood: headers in every even cycle, a fetch request of flood_qp in every
+    // cycle and an atomic command of QP 7 in half the even cycles
+    reg       issue_flood = 1'b0;
+    reg [7:0] flood_qp = 8'd0;
+
     task run_random(input integer cycles, input integer rate);
         integer c;
         integer s;
@@ -466,11 +481,23 @@ module trace_unit_tb;
                     random_issue(s, one);
                     issue_bits[`TEV_W*s +: `TEV_W] = one;
                 end
+                if (issue_flood) begin
+                    valid[0] = !edges[0];
+                    issues = {!edges[0] && r[0], 1'b1};
+                    issue_bits[15:8] = flood_qp;
+                    issue_bits[`TEV_W + 15 -: 8] = 8'd7;
+                end
                 present_all(valid, bits, issues, issue_bits);
             end
             idle_event;
         end
     endtask
+
+    // the clock gate may close only with both issue queues empty
+    integer gate_errors = 0;
+    always @(posedge clk)
+        if (rst_n && dut.idle && (dut.fetch_count != 3'd0 || dut.atomic_count != 2'd0))
+            gate_errors = gate_errors + 1;
 
     // configuration
     task configure(input start_at_once, input stop_event, input stop_count, input [19:0] start,
@@ -563,6 +590,11 @@ module trace_unit_tb;
     reg [37:0]       trigger_time;
     integer          dropped_before;
     integer          events_offered;
+    integer          guard;
+    integer          c;
+    reg [`TEV_W-1:0] blocker;
+    reg [`TEV_W-1:0] fetch_one;
+    reg [`TEV_W-1:0] atomic_one;
 
     initial begin
         if (!$value$plusargs("fault=%d", fault))
@@ -714,6 +746,74 @@ module trace_unit_tb;
               first_record[43:0] == trigger_event[40 +: 44], "atomic command record with its issue time");
         account("issue trigger run accounted");
         disarm_and_drain(1000);
+
+        // 6: masked or filtered fetch requests take no queue room, so an atomic
+        // command beside a flood of them waits one cycle
+        avoid_a = 8'd17;
+        avoid_b = 8'd23;
+        configure(1'b1, 1'b0, 1'b0, 20'd0, 20'd0, 32'd0, {64'hFFFF_FFFF_FFFF_FFFF, 32'hFFFF_FFFB}, {1'b0, 8'd0});
+        arm;
+        wait_state(3'd3, 100, "capturing with fetch requests masked");
+        events_offered = issue_missed;
+        dropped_before = atomic_waits;
+        issue_flood = 1'b1;
+        flood_qp = 8'd9;
+        run_random(400, 30);
+        check(issue_missed == events_offered && atomic_waits == dropped_before,
+              "masked fetch requests delay no atomic command");
+        disarm_and_drain(40000);
+        account("masked fetch run accounted");
+
+        configure(1'b1, 1'b0, 1'b0, 20'd0, 20'd0, 32'd0, {96{1'b1}}, {1'b1, 8'd7});
+        arm;
+        wait_state(3'd3, 100, "capturing with QP 7 filtered");
+        run_random(400, 30);
+        issue_flood = 1'b0;
+        check(issue_missed == events_offered && atomic_waits == dropped_before,
+              "filtered fetch requests delay no atomic command");
+        disarm_and_drain(40000);
+        account("filtered fetch run accounted");
+
+        // 7: entries left in the issue queues at a rearm are flushed, so a
+        // capture started at once records nothing issued before it. Headers of
+        // a masked code hold stream 0 so that the queues cannot drain.
+        configure(1'b1, 1'b1, 1'b0, 20'd0, {3'b100, 1'b0, 8'd0, 8'd23}, 32'd0,
+                  {64'hFFFF_FFFF_FFFF_FFFF, 32'hFFFF_FDFF}, {1'b0, 8'd0});
+        arm;
+        wait_state(3'd3, 100, "capturing before the rearm");
+        run_random(100, 30);
+        blocker = {48'd0, 24'd0, 8'd0, 8'd9};
+        for (c = 0; c < 8; c = c + 1) begin
+            random_issue(0, fetch_one);
+            random_issue(1, atomic_one);
+            present_all(3'b001, {{2*`TEV_W{1'b0}}, blocker}, 2'b11, {atomic_one, fetch_one});
+        end
+        present(3'b101, {{48'd5, 24'd6, 8'd0, 8'd23}, {`TEV_W{1'b0}}, blocker});
+        guard = 0;
+        while (!(drained_now && state_now == 3'd4) && guard < 5000) begin
+            present(3'b001, {{2*`TEV_W{1'b0}}, blocker});
+            guard = guard + 1;
+        end
+        check(drained_now && state_now == 3'd4, "stopped and drained before the rearm");
+        check(dut.fetch_count == 3'd4 && dut.atomic_count == 2'd2, "issue queues full at the rearm");
+        config_bits[0] = 1'b0;
+        ref_state = R_IDLE;
+        repeat (3) @(negedge clk);
+        config_bits[0] = 1'b1;
+        ref_state = R_CAPTURE;
+        ref_remaining = cfg_limit;
+        stripes_expected = 0;
+        wait_state(3'd3, 100, "capturing at once after the rearm");
+        repeat (2) @(negedge clk);
+        idle_event;
+        run_random(200, 30);
+        present(3'b100, {{48'd5, 24'd6, 8'd0, 8'd23}, {2*`TEV_W{1'b0}}});
+        run_random(50, 30);
+        check(state_now == 3'd4, "stopped after the rearm");
+        settle(5000);
+        account("rearm run accounted");
+        disarm_and_drain(1000);
+        check(gate_errors == 0, "gate closed only with the issue queues empty");
 
         $display("     issue events: %0d recorded, %0d lost and counted, longest wait %0d cycles",
                  issue_recorded, issue_missed, issue_max_delay);
