@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and no second reader has checked them either. Row T1 comes from a gap in the netlist check of the 12-cycle rule, and its fix changed the trace format. Where the covering test does not exist yet, the table says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and no second reader has checked them either. Row V5 comes from a gap in the netlist check of the 12-cycle rule, and its fix changed the trace format. Rows T1 to T8 come from the review of the trace issue events, made from the requirements and the change alone. Where the covering test does not exist yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +277,48 @@ The plan was reviewed before design work against the requirements alone, by work
      - minor
      - The run keeps the limit of 7 and shortens the retry timer to 1.2 ms, above the longest wait for an in-order packet of a loaded port (about 0.67 ms). The timeout derived for it is 148 ticks (specification chapter, operating timeout).
      - release 1.3 goodput-aging run
-   * - T1
+   * - V5
      - A register added between the scheduler's packet load and the fetch engine's request, or on the atomic command alone, moves the fetch or the atomic command of cycle 12 to cycle 13. The netlist has no core monitor, and its trace carried neither event, so the netlist cycle check passed such a netlist. In RTL the monitor accepts pkt_valid in cycle 12 in place of the fetch of a read, so it misses the late fetch too.
      - moderate
      - The fetch engine traces every request it offers and the atomic command is traced from atm_valid. Both share stream 0 with the headers through a queue for each in the trace unit, and each record carries its wait (DELAY), so TIME − DELAY is the issue cycle. check_trace_cycles requires the command fetch of every read packet loaded in cycle 11 and the atomic command of every new atomic in cycle 12.
      - CI job trace (trace_cycles in Icarus, and two copies of its dump with a fetch and an atomic command moved a cycle late must fail); netlist cycle check passing on the netlist of the fix and failing on netlists with the fetch request and the atomic command each a register late (runs/netlist-cycles.md); unit test trace_unit_tb (issue queues against a reference model, DELAY within 12)
+   * - T1
+     - The fetch event was defined as the first cycle of a request on fetch_valid, which the four ports share and the memory bridge takes at most every second cycle. A header accepted in cycle 0 on an idle port meets a turn's request first offered in cycle 11 and not yet taken, so its own request would first be offered in cycle 13, the distance of a faulty netlist. SDRAM refresh or an SDRAM-domain reset would hold it longer.
+     - serious
+     - None in the RTL, which already excludes the case. A read goes out from its command only to a clear port, and a port is clear only while the fetch engine's output is free in cycle 11, so a request with COMMAND set is loaded in cycle 11 and its event, taken from the load, is presented in cycle 12 whatever fetch_ready does. In the case above the read is listed and later loaded by a turn with COMMAND clear, and no fetch is owed in cycle 12. The trace chapter now defines the event by the load and states the rule.
+     - netlist cycle check on the netlist of commit 170c240 (runs/netlist-cycles.md); CI job trace; the fetch engine's simulation assertion on a direct load into a busy output
+   * - T2
+     - Issue events are judged when they are recorded but lost and counted when they enter the queue. A stop leaves out events issued before it and still queued, with no gap marker. With STOP_ON_COUNT the records and gap counts exceed TRACE_COUNT by the events lost at a full queue, a trigger on an atomic command lost there never matches, and events issued before a start can be recorded in the capture.
+     - moderate
+     - No change beyond T5 and T7. The capture state, the triggers and TRACE_COUNT see an issue event in its record cycle, as they see the scheduler's queued events, and TIME − DELAY places every recorded event. A loss at a full queue is counted at entry and not against TRACE_COUNT, and the trace chapter gives the resulting sum. The release load should lose nothing at the queues, and deciding every rule at entry would need a second set of trigger comparators in a unit that is already above its estimate.
+     - unit test trace_unit_tb (start on an atomic command, stop on a fetch request, count stop under overload with issue losses, against a reference model of these rules)
+   * - T3
+     - The unit testbench drove three streams only, trace_cycles named neither the header-to-fetch nor the header-to-atomic distance, and neither fault that the change must catch was planted.
+     - moderate
+     - Answered by the commits that followed the reviewed one. The testbench drives both issue inputs against a model of the queues, with headers in every even cycle, full queues, issue losses and a count stop. The verification chapter gives the rules of cycle 12, and check_trace_cycles fails on a capture without a checked fetch request or atomic command. Both faults were planted as netlists. The testbench now also covers the mask, filter, rearm and gate rules.
+     - unit test trace_unit_tb (104 checks in Icarus on both faces and in Verilator); netlist cycle check failing on both planted netlists (runs/netlist-cycles.md); CI job trace
+   * - T4
+     - The LUT cost was not stated. A queue of four 55-bit entries with two write ports costs about 430 LUT4, which the trace unit cannot absorb, and queueing only COMMAND fetch requests and atomic commands in a two-entry buffer would cost about 150.
+     - moderate
+     - Measured, and cut without narrowing the events. The single queue cost 676 LUT4 in the trace unit synthesized alone, and a queue per source in LUT RAM costs 186. Narrowing would save at most the fetch engine's 91 LUT4 of QP tracking and part of those 186, but would drop two thirds of the fetch requests from the trace, which compare_trace checks against the event log. The record rate of 1.91 million a second is 31% of the spill limit.
+     - synthesis figures of commits 9704c61, 1d3182c and 170c240 (runs/netlist-cycles.md)
+   * - T5
+     - Masked and filtered issue events still take queue room. With TRACE_MASK_HEADER bit 2 clear and fetch requests in every odd cycle, an atomic command finds its place in stream 0 taken by older fetch entries that will never be recorded, waits and can be lost.
+     - minor
+     - The mask and the QP filter are applied when an event enters its queue.
+     - unit test trace_unit_tb (fetch requests in every cycle, masked and then filtered out, beside atomic commands in even cycles, which must wait one cycle): passes, and fails on the trace unit of commit c2f4c3e
+   * - T6
+     - The atomic command event was defined by the cycle of atm_valid, which is not one cycle if the executor can hold atm_valid.
+     - minor
+     - None needed. atm_valid is a one-cycle strobe in cycle 12 of the validator, and the executor has no ready signal because every atomic is issued against a credit. The executor asserts on a command beyond its credited depth, and the trace chapter now says so.
+     - the executor's simulation assertion in every test; atomic command checks of check_trace_cycles in trace_cycles
+   * - T7
+     - ARM is cleared with four entries queued and headers arriving in the even cycles. The queues drain in up to 8 cycles, but the idle condition counts two, so the gate can close with entries queued, and a later arm with START_AT_ONCE records fetch requests and atomic commands of the old arm.
+     - minor
+     - The idle signal already required both queues empty. Both queues are now also emptied in every cycle in which ARM is clear, so a rearm starts with them empty.
+     - unit test trace_unit_tb (a rearm with both queues full behind headers of a masked code, and a monitor of idle against the queues): passes, and fails on the trace unit of commit c2f4c3e, whose copy without the idle term also fails the monitor
+   * - T8
+     - The record format still said that TIME is the cycle of presentation, which is false for the fetch and atomic command records.
+     - minor
+     - TIME is now defined as the record cycle, with TIME − DELAY as the issue cycle of those two records, and the decoder prints that cycle (issued, modulo 2^38).
+     - CI job decode (scripts/test_trace_decode.py): passes, and fails without the decoder change

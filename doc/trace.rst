@@ -40,7 +40,7 @@ The header stream is free in every odd cycle, because headers are accepted only 
 
 TRACE_MASK_HEADER bit 2 enables fetch events and bit 3 atomic commands. The mask and the QP filter are applied when an event is put into its queue, so a disabled event takes no room there and can neither trigger nor be recorded. Events are put into the queues only while ARM is set, and both queues are emptied in every cycle in which ARM is clear, so a capture never records an event issued before its arm. The capture state, the triggers and TRACE_COUNT see an issue event in the cycle in which it is recorded, as a stream 0 event with stream bit 17 and code 0x02 or 0x03, in the same way as the scheduler's queued events. A capture therefore holds the issue events recorded within it. An event issued up to DELAY cycles before the start can be among them, and an event issued before the stop but recorded after it is left out without a gap marker.
 
-An event that finds its queue full is lost and is never presented, so it cannot trigger. It is added to the drop total and the next gap marker when the unit is capturing in the cycle in which the events of its issue cycle are taken, and its gap marker follows the records of that cycle. It is not counted against TRACE_COUNT, so with STOP_ON_COUNT the records and gap counts of a capture add up to TRACE_COUNT plus the issue events lost at the queues. The release load loses none (event rate, below).
+An event that finds its queue full is lost and is never presented, so it cannot trigger. It is added to the drop total and the next gap marker when the unit is capturing in the cycle in which the events of its issue cycle are taken, and its gap marker follows the records of that cycle. It is not counted against TRACE_COUNT, so with STOP_ON_COUNT the records and gap counts of a capture add up to TRACE_COUNT plus the issue events lost at the queues. By the event rate below the release load loses none, which no trace run has measured yet.
 
 ============= ====== ========================================================================
 Field         Bits   Fetch event (code 0x02)

@@ -140,7 +140,7 @@ Release 1.3 takes the counters of the validator, the scheduler and the atomic ex
 2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which takes 24 to 60 minutes a seed with four seeds side by side (runs/pnr-06-router1.md). The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
 3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
 4. Verilator 5.046 drops a clock edge for part of the design when a process that waits on that clock suspends again in the time step in which another process has already moved it. Waiters whose trigger sits in the upper 32 bits of a trigger word miss the edge, as do processes sensitive to any change of the signal (runs/verilator-race.md). The former PLL model made the shifted SDRAM clock with two such processes, which stopped the SDRAM clock pin after unrelated testbench changes. The PLL model now places every edge from one process, no model waits on a design clock and then on a delay, and CI compares the Verilator and Icarus event logs. A test that waits on core_clk directly after a host command, whose task ends with a 1 ps delay, is still exposed. Verilator 5.046 also keeps a forced value after `release` on a port tied to a constant, so the ecc test forces its inject ports back to zero before releasing them. With that, the extended ecc test passes in Verilator on the FPGA face (183 passed, 0 failed, built at -O0 as in CI) with a core event log identical to Icarus (runs/test-strength.md).
-5. The netlist smoke test leaves out the core monitor, the scenario replay and mr_atomics, whose probes into the core have no net in the netlist. The pipeline timing is checked on the netlist only through the trace of trace_cycles: every header decided in cycle 9, its command-path issue put in cycle 11, and the fetch request of every read packet so loaded and every atomic command issued in cycle 12, against the issue and atomic counts and the event log of an RTL run (runs/netlist-cycles.md). The packet command itself (pkt_valid) is not traced, only the scheduler's load of it in cycle 11, so a register between that load and pkt_valid would pass. Fetch requests of turns and the later requests of a packet are matched with the event log in order but have no fixed distance to check. In RTL the core monitor accepts pkt_valid in cycle 12 in place of the fetch of a read, so of the RTL tests only the trace check of trace_cycles sees a fetch request issued late (runs/netlist-cycles.md). The core event log written from the netlist's trace holds only the header, command, atomic and packet fields that the trace carries.
+5. The netlist smoke test leaves out the core monitor, the scenario replay and mr_atomics, whose probes into the core have no net in the netlist. The pipeline timing is checked on the netlist only through the trace of trace_cycles: every header decided in cycle 9, its command-path issue put in cycle 11, and the fetch request of every read packet so loaded and every atomic command issued in cycle 12, against the issue and atomic counts and the event log of an RTL run (runs/netlist-cycles.md). The packet command itself (pkt_valid) is not traced, only the scheduler's load of it in cycle 11, so a register between that load and pkt_valid would pass. A fetch request with COMMAND set has no allowance for the memory bridge's ready, because the scheduler loads a read from its command only into a free fetch output, so the check owes no fetch in cycle 12 to a read listed for a turn. Fetch requests of turns and the later requests of a packet are matched with the event log in order but have no fixed distance to check. In RTL the core monitor accepts pkt_valid in cycle 12 in place of the fetch of a read, so of the RTL tests only the trace check of trace_cycles sees a fetch request issued late (runs/netlist-cycles.md). The core event log written from the netlist's trace holds only the header, command, atomic and packet fields that the trace carries.
 6. In the release run of commit edca816 the long form of atomic_load failed: two of 7,337 frames of the atomic port were neither committed nor counted as dropped. The receive bridge judged room for a new frame from a view of its frame-status FIFO two clocks old, and a pending drop count could take the last entry as a frame started, which then left without status or count. The fix (commit 6eed9a1, runs/load-tests.md) writes a drop count alone only while two entries are free. It is part of release 1.1, not of release 1.0.
 7. At the fault rates first fixed for a 20 ms window (9,216 request and 1,216 response faults per 65,536 frames) the goodput test fell below the bound on two ports of each seed (108.08 to 111.56 MB/s), because each lost response costs about two packets of wire time and each late duplicate read request rewinds its QP. The release rates are half these over a 40 ms window, which draws the same counts (doc/verification.rst, runs/load-tests.md).
 8. Test weaknesses: the case rearm_atomic_race passes with the rearm guard removed, because the offset of a host line counts to the FIFO model and its rearm reaches the validator after the atomic has issued. rearm_atomic_issue holds the rearm at the validator instead and fails on a guard counting from issue (runs/test-strength.md). For the same reason the rearm of rearm_racing_header reaches the validator 78 cycles after the header of the QP in error, so that case does not race the header at all. Held to the header's cycle 5, the rearm still passes on a validator without the interlock on host commands, because the rearm writes the QP state in its own cycle 10, after the header, and a header of a QP in error writes nothing, so no test shows finding R9 failing. Every reset of short_resets finds its access on the first try, but the access at the release of a software core reset cannot be made, because the host port executes commands in order, so that access is tested with the reset forced at its synchronizer, and the host reset alone is still forced there, since it has no other source than the button. trace_reset cuts one stripe in four SDRAM resets. aging_window reaches the cycle in which an aging answer and a reallocation of its slot meet only with the scheduler's turns held by a testbench force, and a long replay after a DUPLICATE command is checked only at the ports of ring_aging.
@@ -156,6 +156,6 @@ Release 1.3 takes the counters of the validator, the scheduler and the atomic ex
 18. The release 1.1 commit takes the host command's interlock and rearm checks from the command's previous qp in the first cycle after the register bus loads a new one, so in that cycle a rearm can pass the executor guard or the interlock (review row R37, runs/pnr-09-acceptance.md). No release 1.1 run issued a rearm in that position. Release 1.2 takes the checks from the values that load with qpc_valid.
 19. The goodput-aging run of release 1.1 failed: one QP reached the requester's retry limit of 3, which that run used to age entries sooner, while 2,374 entries aged and no duplicate met an aged entry. With the release fault rates four faults in a row on one QP are likely enough to fail such a run by chance. Since release 1.3 the run keeps the limit of 7 and shortens the retry timer to 1.2 ms, for a timeout of 148 ticks (review row V2), and it passed in the release 1.3 run with 2,381 entries aged.
 20. The host program and the bring-up guide have run only against the simulation. The device node transport, MDIO with a real PHY and a real FIFO bridge are untested. The trace configuration registers keep and read back all 32 bits, against the register map's rule that unused bits read 0, so the register check skips their masks. A script cannot act on a value that it reads, so it uses fixed waits tuned to the simulation.
-21. The release load alone makes about 0.56 million header, ring and scheduler events a second (8.96 MB/s of spill), and by the count of the trace chapter its fetch requests and atomic commands add 1.33 million, for about 30.6 MB/s in all. The trace runs therefore still add wrong-port filler requests that the validator drops, which delay a real request by at most one frame. trace_load and trace_wrap have not been run since the fetch and atomic events were added, so the added rate is computed and not measured. compare_trace refuses a capture with gap markers, so the trace is compared with the core event log only on captures without loss. An issue event lost at the trace unit's issue queue is counted as a drop but not against TRACE_COUNT.
+21. The release load alone makes about 0.56 million header, ring and scheduler events a second (8.96 MB/s of spill), and by the count of the trace chapter its fetch requests and atomic commands add 1.33 million, for about 30.6 MB/s in all. The trace runs therefore still add wrong-port filler requests that the validator drops, which delay a real request by at most one frame. trace_load and trace_wrap have not been run since the fetch and atomic events were added, so the added rate is computed and not measured. compare_trace refuses a capture with gap markers, so the trace is compared with the core event log only on captures without loss. The capture state, the triggers and TRACE_COUNT see a fetch request or atomic command in the cycle in which it is recorded, so one issued before a stop and still queued is left out without a gap marker. One lost at a full issue queue is counted as a drop but not against TRACE_COUNT, and it cannot trigger. By the count of the trace chapter the release load loses none there, which no trace run has measured yet.
 22. The netlist smoke test of release 1.2 failed on one unanswered request of QP 7. The cause was in the test: after its core reset the smoke test restarts 16 QPs with a 40 us requester time-out, shorter than a QP's wait behind the other three of its port, and the resends kept the port saturated past the 150 us drain (review row V1, runs/netlist-smoke-drain.md). The drain now takes the time-out of a loaded port. The same netlist then passed, and so did the netlist smoke test and the netlist cycle check of release 1.3.
 23. The load runs and the coverage run of release 1.2 were not made, because the Verilator model of the testbench at the default optimization took 79 minutes or more to build. Its main process is one generated file of 28 MB, which is now compiled at -O0, so the model builds in minutes and the load runs are about 15% slower (doc/flow.rst). Release 1.3 made every load run and the coverage run.
