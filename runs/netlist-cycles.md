@@ -128,3 +128,63 @@ The netlist's dump is again byte-identical to the reference's. The two netlists 
 ### Not checked
 
 The smoke test was not run on these netlists (`NETLIST_SMOKE=no`). The packet command itself (pkt_valid) is still not traced, only its load in cycle 11, and fetch requests of turns have no fixed distance to check. trace_load and trace_wrap have not been run with the issue events, so the event rate of the trace chapter is computed, not measured.
+
+## Review of the issue events (commit 170c240)
+
+Commit 170c240 applies the code mask and the QP filter to a fetch request or atomic command as it enters its issue queue, and empties both queues in every cycle in which ARM is clear. The rest of the RTL is that of commit 1d3182c. The RTL reference run of trace_cycles (Icarus, `-DTB_SDRAM_INIT_CYCLES=12500`, 287 passed, 62 issue checks, 18 atomic checks) wrote a dump byte-identical to that of 1d3182c.
+
+### Unit testbench
+
+Commit 0ea181d adds three cases to `tb/unit/trace_unit_tb.v`: a fetch request in every cycle that the mask and then the QP filter disable, beside atomic commands in even cycles that must wait exactly one cycle, a rearm with both queues full behind headers of a masked code, and a monitor that fails when the idle signal is asserted with an entry queued. The bench was built with `iverilog -g2012` on the FPGA face from the same sources as `scripts/run_units.py`, with only the trace unit replaced.
+
+| Trace unit | Result | Failing checks |
+|---|---|---|
+| commit 170c240 | 104 passed, 0 failed (Icarus on both faces and Verilator) | none |
+| commit c2f4c3e | 99 passed, 5 failed | records match the reference (masked, filtered and rearm runs), filtered fetch run accounted, rearm run accounted |
+| commit c2f4c3e without the queues in its idle term | 98 passed, 6 failed | the same, and gate closed only with the issue queues empty |
+
+```
+FAIL 1951320000: records match the reference
+FAIL 2023000000: rearm run accounted
+FAIL 2023120000: gate closed only with the issue queues empty
+trace_unit_tb: 98 passed, 6 failed
+```
+
+The decoder test fails with 2 of its checks before the decoder prints the issue cycle and passes after it.
+
+### Netlists
+
+The netlists were synthesized with `flow/synth.sh` from copies of commit 170c240 in the build folder, one at a time, and run through `flow/netlist_smoke.sh` with `NETLIST_SMOKE=no JOBS=2` against the reference above. The two copies with a register added carry the same scheduler, fetch engine and validator changes as the copies of commit 9704c61.
+
+```
+/var/cache/arouca-rnic/wt-trace12/good3/netlist/trace-cycles.log: 123 passed, 0 failed
+check_trace_cycles: not issued in cycle 12: 3 new_read
+check_trace_cycles: 85 headers decided 9 cycles after acceptance, 62 issued in cycle 12, 59 fetch requests and 18 atomic commands in cycle 12
+compare_trace: 491 trace records match the event log (18 atomic, 4 cursor, 85 decision, 191 fetch, 85 header, 108 packet)
+```
+
+The netlist's dump is byte-identical to the reference's. The three reads not issued in cycle 12 were listed for a turn, and none of them has a fetch request with COMMAND set, so no command fetch was seen at any distance but 12.
+
+```
+/var/cache/arouca-rnic/wt-trace12/fetch-late-3/netlist/trace-cycles.log: 123 passed, 0 failed
+check_trace_cycles: issued in cycle 12: 0 fetch requests from a command, 18 atomic commands
+check_trace_cycles: header at offset 0 (time 5290, qp 1 psn 001100) loaded a read packet in cycle 11 but has no fetch request of its port and slot issued in cycle 12
+check_trace_cycles: 124 faults in 85 headers
+compare_trace: 424 unmatched or differing events of 491 trace records (18 atomic, 4 cursor, 85 decision, 191 fetch, 85 header, 108 packet)
+```
+
+| Netlist of commit 170c240 | Headers | Issued in cycle 12 | Fetch in cycle 12 | Atomic in cycle 12 | Faults | Trace against the RTL log | Verdict |
+|---|---|---|---|---|---|---|---|
+| unchanged | 85 | 62 (reference 62) | 59 | 18 (reference 18) | 0 | 491 of 491 matched | pass |
+| fetch request a register late | 85 | 64 | 0 | 18 | 124 | 424 unmatched or differing | fail |
+
+### LUT figures
+
+| Synthesis | Logic LUT4 | TRELLIS_FF | DPR16X4 |
+|---|---|---|---|
+| commit 1d3182c (`flow/synth.sh`) | 54,509 | 38,428 | 323 |
+| commit 170c240 (`flow/synth.sh`) | 54,246 | 38,428 | 323 |
+| trace unit alone, commit 1d3182c | 3,630 | 1,917 | 59 |
+| trace unit alone, commit 170c240 | 3,649 | 1,917 | 59 |
+
+The trace unit alone was synthesized with `synth_ecp5 -top trace_unit -nowidelut -nodsp` on the FPGA file list, and both runs print the same ABC warning (return code 134) with every cell mapped. The check at queue entry and the flush cost 19 LUT4. The whole design is 263 LUT4 smaller, which is run-to-run variation of synthesis and not a saving of the change. This method does not reproduce the 3,553 LUT4 recorded above for the trace unit of 1d3182c, so only the two figures of this table are compared.
