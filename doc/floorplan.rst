@@ -1,14 +1,56 @@
 Floorplan
 =========
 
-The flow fixes the pins in ``constraints/arouca.lpf``, binds the regions of ``constraints/floorplan.tsv`` before placement, and lets nextpnr's static placer put every other cell. The packer chooses the PLL and global buffer sites. The region table of the image is empty, so every core cell is placed by the placer alone. Two region plans were placed and routed against it and are kept as tables of their own (Regions tried, below). ``flow/floorplan.py`` reads a table, creates each rectangle as a nextpnr region and binds to it the flip-flops and block RAMs whose instance names start with the region's prefixes. LUTs are not bound, because synthesis names a merged LUT after a net that can belong to another unit. ``flow/placement.py`` records where every cell went before routing, and ``scripts/placement_png.py`` draws it with the region outlines.
+The flow fixes the pins in ``constraints/arouca.lpf``, binds the regions of ``constraints/floorplan.tsv`` before placement, and lets nextpnr's static placer put every other cell. The packer chooses the PLL and global buffer sites. The region table of the image is empty, so every core cell is placed by the placer alone. Two region plans were placed and routed against it and are kept as tables of their own (Regions tried, below). ``flow/floorplan.py`` reads a table, creates each rectangle as a nextpnr region and binds to it the flip-flops and block RAMs whose instance names start with the region's prefixes. LUTs are not bound, because synthesis names a merged LUT after a net that can belong to another unit. The static placer honours a region only when it legalises: its analytic steps ignore regions, and legalisation then moves each bound cell from its solved position to the nearest free site inside its region, where the annealing refinement keeps it (runs/pnr-10-replication-floorplan.md). ``flow/placement.py`` records where every cell went before routing, and ``scripts/placement_png.py`` draws it with the region outlines.
 
 Die and fixed sites
 -------------------
 
 The device grid runs from x 0 at the left edge to x 126 at the right and from y 0 at the top to y 95 at the bottom. The EBRs sit in four rows at y 22, 46, 70 and 82. The pin banks fix the edges of the design:
 
-================ ======================.. list-table::
+================ ==================================================== ========================
+Edge             Pins                                                 Fixed sites
+================ ==================================================== ========================
+top, y 0         RGMII ports 0 to 3, MDC, MDIO, PHY resets            receive clock buffers
+right, x 126     SDRAM device A, clk25, button, LEDs                  PLL B (x 125, y 4), PLL A
+                                                                      (x 124, y 94)
+left, x 0        SDRAM device B, USB FIFO clock and data 0 to 6
+bottom, y 95     USB FIFO data 7 and control
+================ ==================================================== ========================
+
+PLL B takes clk25 from its dedicated pin and PLL A receives it over the clock network. The core and SDRAM resets ride on global lines from DCCA buffers, as the clocking chapter describes.
+
+Units on the committed seed
+---------------------------
+
+The table gives the placement of seed 2 of the release 1.4 run (commit bf3054b), written by ``scripts/unit_spread.py`` from the record of ``flow/placement.py``. Each cell is counted under the unit whose instance path its name starts with. Synthesis names a merged cell after one of its nets, so some hundreds of cells are counted under a neighbouring unit, and the cell counts do not match the unit sizes of synthesis. The ranges are the 10th to 90th percentile of the unit's cell coordinates, so a few cells that the placer pulled towards a neighbour do not widen them. The picture is runs/pictures/release-1.4-seed2-placement.png.
+
+================================ ====== ========= ======== =====================================================
+Unit                             Cells  x         y        EBRs by row
+================================ ====== ========= ======== =====================================================
+RGMII ports and speed bridges    11,143 16 to 114 3 to 23  16 in row 22
+response builders                15,433 11 to 90  15 to 40 11 in row 22, 5 in row 46
+receive parsers                  7,942  48 to 86  6 to 66  4 in row 22, 2 in row 46, 2 in row 70
+scheduler and fetch engine       11,168 11 to 60  25 to 67 4 in row 22, 4 in row 46, 2 in row 70
+validator, rings and tables      20,351 10 to 73  44 to 87 2 in row 22, 18 in row 46, 20 in row 70, 39 in row 82
+atomic executor                  2,479  61 to 106 38 to 91
+trace unit                       5,757  75 to 112 40 to 86 11 in row 70, 13 in row 82
+register bus                     6,111  80 to 123 23 to 63
+host port                        1,035  6 to 90   44 to 57
+SDRAM bridge, core side          4,717  51 to 98  48 to 92
+SDRAM device A                   3,687  56 to 123 44 to 90
+SDRAM device B                   4,086  3 to 102  35 to 90
+clocks, resets, I/O and the rest 3,017  7 to 122  5 to 72
+================================ ====== ========= ======== =====================================================
+
+The ports and builders fill the top third beside the PHY banks, and the parsers sit below them in the middle. The validator and its ring take the left and middle of the lower half, with the scheduler above it to the left and the executor and the trace unit to its right. The register bus sits on the right edge above them. Row 82 holds 52 EBRs, 39 of them the validator's, and is full. The SDRAM devices still spread from their banks to the core side of the bridge: device B from x 3 to 102, as in release 1.3.
+
+Regions tried
+-------------
+
+Both plans bind flip-flops and block RAMs only, and each is kept as a table that ``FLOORPLAN=TABLE make pnr SEED=n`` applies, with a build folder of its own, because the stage digest covers the default table only.
+
+.. list-table::
    :header-rows: 1
 
    * - Table

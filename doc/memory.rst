@@ -3,18 +3,18 @@ Host memory bridge
 
 The memory bridge stands in for the chip's PCIe host interface. It takes four clients on the core clock, maps each host byte address onto one of two 16M × 32 SDR SDRAMs and returns read data on a 128-bit bus. Each device has its own controller on sdram_clk (125 MHz), reached through three gray-pointer crossings: commands and write data towards the device, and read data and write acknowledges back. The bridge is a prototype part, so only its timing differs from the chip.
 
-============== =========== ===============================================================
-Module         Clock       Contents
-============== =========== ===============================================================
-mem_bridge     both        reset views, crossings, quiesce synchronizers, refresh events,
-                           pin pipelines
-membridge_core core        arbitration, translation, two pending queues, return merge,
-                           counters 76 to 81
-membridge_queue core       one device's pending queue (32 entries) with its failure count
-sdram_ctrl     sdram_clk   one device: prefetch, bank timers, refresh, initialization,
-                           self-refresh, write data lane, read capture
-sdram_delay    sdram_clk   a register pipeline that resets to given levels
-============== =========== ===============================================================
+=============== =========== ===============================================================
+Module          Clock       Contents
+=============== =========== ===============================================================
+mem_bridge      both        reset views, crossings, quiesce synchronizers, refresh events,
+                            pin pipelines
+membridge_core  core        arbitration, translation, two pending queues, return merge,
+                            counters 76 to 81
+membridge_queue core        one device's pending queue (32 entries) with its failure count
+sdram_ctrl      sdram_clk   one device: prefetch, bank timers, refresh, initialization,
+                            self-refresh, write data lane, read capture
+sdram_delay     sdram_clk   a register pipeline that resets to given levels
+=============== =========== ===============================================================
 
 The geometry and the device timing figures live in one include file, ``sdram_geometry.vh``, which the controller and the device model both read.
 
@@ -147,25 +147,25 @@ Timing budget inputs
 
 The controller and the device model take these figures from the include file. They are assumed figures of a -7 speed grade 16M × 32 SDR SDRAM at 3.3 V and are marked (A). The interface budget itself, with the FPGA and board delays, is in the pin chapter.
 
-=========== ============== ========================
-Figure      Value          Source
-=========== ============== ========================
-tCK min     7.0 ns         (A)
-tRCD        18 ns          (A)
-tRP         18 ns          (A)
-tRAS        42 ns to 100 µs (A)
-tRC         60 ns          (A)
-tRRD        14 ns          (A)
-tWR         15 ns          (A)
-tRFC        66 ns          (A)
-tXSR        70 ns          (A)
-tMRD        2 cycles       (A)
-tAC (CL 3)  5.4 ns         (A)
-tOH         2.5 ns         (A)
-tIS, tIH    1.5 ns, 0.8 ns (A)
+=========== ====================== ========================
+Figure      Value                  Source
+=========== ====================== ========================
+tCK min     7.0 ns                 (A)
+tRCD        18 ns                  (A)
+tRP         18 ns                  (A)
+tRAS        42 ns to 100 µs        (A)
+tRC         60 ns                  (A)
+tRRD        14 ns                  (A)
+tWR         15 ns                  (A)
+tRFC        66 ns                  (A)
+tXSR        70 ns                  (A)
+tMRD        2 cycles               (A)
+tAC (CL 3)  5.4 ns                 (A)
+tOH         2.5 ns                 (A)
+tIS, tIH    1.5 ns, 0.8 ns         (A)
 retention   64 ms, 8,192 refreshes (A)
-power-up    100 µs         (A)
-=========== ============== ========================
+power-up    100 µs                 (A)
+=========== ====================== ========================
 
 Crossings
 ---------
