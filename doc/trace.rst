@@ -183,7 +183,7 @@ atomic commands (stream 0)             one per atomic            7,600
 total                                                            1,912,400
 ====================================== ========================= ===================
 
-The total is 30.6 MB/s of records, 31% of the spill limit of 6.25 million records a second (100 MB/s), and the fetch requests make up more than two thirds of it. Stream 0 then carries 1.39 million events a second, against 25 million odd cycles a second in which no header can be presented. The issue queues lose events only when fetch requests and atomic commands together come faster than one every two cycles for several cycles. The memory bridge takes a fetch request at most every second cycle, and the load averages one issue event every 38 cycles. With TRACE_MASK_HEADER bit 2 clear the capture keeps the release load's 0.58 million events a second and its atomic commands.
+The total is 30.6 MB/s of records, 31% of the spill limit of 6.25 million records a second (100 MB/s), and the fetch requests make up more than two thirds of it. Stream 0 then carries 1.39 million events a second, against 25 million odd cycles a second in which no header can be presented. The issue queues lose events only when fetch requests and atomic commands together come faster than one every two cycles for several cycles. The memory bridge takes a fetch request at most every second cycle, and the load averages one issue event every 38 cycles. With TRACE_MASK_HEADER bit 2 clear the capture keeps the release load's 0.58 million events a second and its atomic commands. The core monitor of the trace_load run of release 1.4 counted 67,451 fetch requests and 376 atomic commands for 23,057 packets in 52 ms of simulated time, 2.93 fetch requests a packet, or 1.29 million a second at the release load.
 
 Spill
 -----

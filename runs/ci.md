@@ -1,5 +1,27 @@
 # CI job times
 
+A run of `.ci/run` on a fresh clone of commit 011f91f, whose RTL is that of release 1.4 (bf3054b), with an empty HOME passed in 16 min 29 s, while the release 1.4 run (its trace wrap run and two place-and-route seeds) and four place-and-route runs of a floorplan shared the 15-core machine.
+
+```
+PASS lint (17 s of 300 s)
+PASS host-unit (0 s of 120 s)
+PASS host-script (456 s of 900 s)
+PASS unit (368 s of 1200 s)
+PASS decode (6 s of 120 s)
+PASS sim-fpga (765 s of 1200 s)
+PASS sim-asic (732 s of 1200 s)
+PASS events (0 s of 60 s)
+PASS trace (368 s of 900 s)
+PASS vsim-fpga (828 s of 1200 s)
+PASS xevents (0 s of 60 s)
+PASS mutants (972 s of 1200 s)
+PASS synth (937 s of 1200 s)
+PASS pack (19 s of 300 s)
+ci: 14 passed, 0 failed
+```
+
+The run before it, on commit bf3054b, started while the whole release run and 40 directed tests shared the machine (load average 23 on 15 cores), failed one job: the unit run of mem_bridge_tb in Icarus on the ASIC face reached the 600 s limit that `scripts/run_units.py` gives each run, and the unit job failed with 41 of 42 runs passed. The same three runs of mem_bridge_tb then took 2 min 24 s together beside the release run, and every other job of that CI run passed, mutants in 1,188 s and synth in 1,117 s of their 1,200 s. CI is thus near its job budgets only when the machine is loaded well beyond its cores.
+
 A run of `.ci/run` on a fresh clone of commit cc859d8 with an empty HOME passed in 14 min 8 s on the otherwise idle 15-core machine, with the unit job at 247 s.
 
 ```
