@@ -64,7 +64,7 @@ Both plans bind flip-flops and block RAMs only, and each is kept as a table that
    * - constraints/floorplan_crossing.tsv
      - generation copies (20, 40 to 62, 50), scheduler and fetch engine (1, 20 to 70, 75), SDRAM controller A (90, 20 to 125, 94), SDRAM controller B (1, 20 to 35, 94)
      - only what the path census shows crossing, with the core sides of both SDRAM crossings left free
-     - seed 1 routed at 64.54 MHz, seeds 2 to 4 routed far slower than without regions and were stopped with 25,000 to 56,000 arcs left (runs/pnr-10-replication-floorplan.md, attempt 4)
+     - seed 1 routed at 64.54 MHz, seeds 2 to 4 routed far slower than without regions and were stopped with 25,000 to 56,000 arcs left; on the release 1.4 netlist seed 3 routed at 62.40 MHz and seeds 1, 2 and 4 had not finished after 3.6 hours (runs/pnr-10-replication-floorplan.md, attempt 4)
 
 runs/pictures/pnr-10-floorplan-seed2-placement.png shows seed 2 of the unit plan with its regions drawn.
 

@@ -29,61 +29,64 @@ Runs outside CI:
 
 The tools are the installed Yosys 0.69 (with synth_ecp5), nextpnr-ecp5 0.11.1 with ecppack, Verilator 5.046, Icarus Verilog 13, rumur and Python 3.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 takes the counters of the validator, the scheduler and the atomic executor from a register in each unit, drains the smoke test at the time-out of a loaded port (the cause of the release 1.2 netlist failure, runs/netlist-smoke-drain.md), runs goodput-aging at the retry limit of 7 with a 1.2 ms timer, and builds every Verilator model in minutes. Release 1.3 is commit 00e3f3c, and `make release` ran once on a fresh clone of it into an empty build folder (runs/release-1.3.md). Every figure below comes from that run.
+Release 1.4 replicates the validator's cycle parity per ring column and reads the fetch engine's generation copy in every cycle, which lifts core_clk above 55 MHz on every seed, traces the fetch request and the atomic command so that the netlist check covers cycle 12, and closes the weak checks and the host program's fixed waits of release 1.3. Release 1.4 is commit bf3054b, and `make release` ran once on a fresh clone of it into an empty build folder (runs/release-1.4.md). Every figure below comes from that run.
 
 | Target | Figure | Run |
 |---|---|---|
-| every clock met, hold too, all four seeds reported | every clock met on seeds 1 to 4, no hold violation reported; core_clk 56.41, 51.79, 54.98 and 64.05 MHz (50), sdram_clk 150.94 or more, tx_clk 140.04 or more, host_clk 99.39 or more, rx_clk 154.94 or more; bitstreams written | release seeds 1 to 4 |
-| core_clk at 55 MHz or more on every seed | **not met on seeds 2 and 3** (51.79 and 54.98 MHz) after three changes aimed at it (known issue 1) | release seeds 1 to 4 |
-| crossings bounded in the routed delays | 1,475 nets, worst 2.59 ns against 8 ns | release seeds 1 to 4 |
-| utilization | 53,986 logic LUT4, 38,220 FF, 153 of 208 EBR, no multiplier; no conflicting driver or latch | release synthesis |
-| 95% of the MTU goodput on all four ports, aging at its operating timeout | seed 1: 112.46 to 112.92 MB/s; seed 2: 112.03 to 113.66 MB/s; 1,262 and 1,296 entries aged, no duplicate dropped on an aged match | release goodput seeds 1 and 2 |
-| entries aging in their thousands under load | 2,381 entries aged at 148 ticks, ports at 112.46 to 113.74 MB/s, no QP out of retries | release goodput-aging |
-| trace spill at its 100 MB/s limit under the release load | 99.99 MB/s, 6.250 million records a second for 40 ms, ports at 112.61 to 113.51 MB/s; 259,293 records and gap markers counting 194,299 against 453,592 events taken; SDRAM 568.57 MB/s, 56.9% of its peak | release trace load |
-| 160 ms of capture, the 16 MiB region wrapped | spill at 100.00 MB/s for 170 ms, 1,062,482 records, so the region wrapped once and holds the last 168 ms; read back in time order from its oldest stripe, all 1,048,576 slots: 1,005,512 records and 43,058 gap markers; ports at 112.51 to 113.08 MB/s, 6,690 entries aged | release trace wrap |
-| a lost link stalls no other port, its QPs recover | ports 0, 2, 3 at 115.37 to 115.71 MB/s with port 1 down 1.5 ms, all 64 port-1 QPs completed | release link loss |
-| overload drops whole frames and counts them | 7,332 frames sent to the atomic port, 7,163 committed, 169 dropped whole and counted | release atomic load |
-| 90% of RTL lines covered | 91.7% of 3,755 lines | release coverage |
+| every clock met, hold too, all four seeds reported | every clock met on seeds 1 to 4, no hold violation reported; core_clk 61.66, 58.98, 60.46 and 58.94 MHz (50), sdram_clk 143.49 or more, tx_clk 147.78 or more, host_clk 84.16 or more, rx_clk 141.98 or more; bitstreams written | release seeds 1 to 4 |
+| core_clk at 55 MHz or more on every seed | met, worst seed 58.94 MHz; the third of margin of the out-of-context practice is **not met** (known issue 1) | release seeds 1 to 4 |
+| crossings bounded in the routed delays | 1,191 nets, worst 3.71 ns against 8 ns | release seeds 1 to 4 |
+| utilization | 54,328 logic LUT4, 38,386 FF, 153 of 208 EBR, no multiplier; every unit within its band of the synthesis check | release synthesis |
+| 95% of the MTU goodput on all four ports, aging at its operating timeout | seed 1: 112.46 to 112.92 MB/s; seed 2: 112.03 to 113.66 MB/s | release goodput seeds 1 and 2 |
+| entries aging in their thousands under load | 2,381 entries aged at 148 ticks, no QP out of retries | release goodput-aging |
+| trace spill at its 100 MB/s limit under the release load | 100.00 MB/s for 40 ms with the fetch and atomic events, 521,292 events taken | release trace load |
+| 160 ms of capture, the 16 MiB region wrapped | 170 ms at 100.00 MB/s, all 1,048,576 slots read back in time order | release trace wrap |
+| a lost link stalls no other port | ports 0, 2, 3 at 115.37 to 115.71 MB/s, all 64 port-1 QPs completed | release link loss |
+| overload drops whole frames and counts them | 7,332 frames sent, 7,163 committed, 169 dropped whole and counted | release atomic load |
+| 90% of RTL lines covered | 91.7% of 3,817 lines | release coverage |
 | smoke test on the synthesized netlist | 866 passed, 0 failed | release netlist smoke test |
-| 12 core cycles checked on the netlist | 91 headers decided 9 cycles after acceptance, 66 issued in cycle 12 as in the RTL reference, 301 trace records matching the RTL event log | release netlist cycle check |
-| four-state run | 53,321 checks, no unknown output; 56 start checks, none at the wrong level | release four-state run |
-| models | messages 3,915,155 states in 107 s, pipeline 458,924 in 90 s | release models |
+| 12 core cycles checked on the netlist | 85 headers decided in cycle 9, 62 issued in cycle 12 as in the RTL, 59 command fetches and 18 atomic commands in cycle 12, 491 trace records matching | release netlist cycle check |
+| four-state run | 53,321 checks, no unknown output | release four-state run |
+| models | messages 3,915,155 states in 115 s, pipeline 458,924 in 98 s | release models |
+| directed tests and cases | 40 of 40 pass | commit bf3054b (runs/release-1.4.md) |
+| CI | 14 passed, 0 failed in 16 min 29 s | runs/ci.md, commit 011f91f |
 
 ## Earlier releases
 
 - Release 1.0, commit edca816: every clock met on four seeds, goodput 111.92 to 113.43 MB/s, and overload frame drops not all counted (runs/release-1.0.md).
 - Release 1.1, commit 6d6ac25: ring-entry aging closed on the same pins and clocks, core_clk 53.94 to 62.94 MHz, the goodput-aging run failed on its retry limit (runs/release-1.1.md).
 - Release 1.2, commit 89b7506: open defects and weak tests cleared, the host program and trace decoder added, and the netlist smoke test failed on its drain time (runs/release-1.2.md).
+- Release 1.3, commit 00e3f3c: counters from registers and every release run passing, the 170 ms trace wrap among them, with core_clk at 51.79 to 64.05 MHz, below the 55 MHz aimed at on seeds 2 and 3 (runs/release-1.3.md).
 
 ## Status
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R40, A1 to A10, E1 to E4, V1 to V5 | doc/ |
-| Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 107 s, pipeline 458,924 states in 90 s | release 1.3 run, commit 00e3f3c (runs/model.md) |
+| Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R40, A1 to A10, E1 to E4, V1 to V5, T1 to T8 | doc/ |
+| Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 115 s, pipeline 458,924 states in 98 s | release 1.4 run, commit bf3054b |
 | Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) in CI; the connection-row and command-queue injections are left out of the Verilator builds (known issue 9) | CI on commit cc859d8 |
 | Top-level smoke test | pass on both faces, Icarus and Verilator | 1,553 passed, 0 failed on each face; the Verilator FPGA face and its event comparison run in CI | `make sim` on commit 6b1ff5c; CI on commit cc859d8 |
-| Directed tests and model cases | 39 of 39 pass; 40 since case rearm_in_header_window, not yet run together | every test and case of `make directed`, among them short_resets, ecc, qp_error_rearm, aging_window, the three host window tests, host_script, trace_cycles, atomic_load and case rearm_atomic_issue; on commit cba9dbe, ecc 183 passed in Icarus and in Verilator (352 core events identical), case rearm_in_header_window 25 passed in both, qp_error_rearm 96, rearm_race 326 and case rearm_atomic_issue 23 passed in Icarus, all with 0 failed | directed runs on commit 5358246 (runs/release-1.3.md); runs/test-strength.md |
+| Directed tests and model cases | 40 of 40 pass | every test and case of `make directed`, among them case rearm_in_header_window (25 passed), trace_cycles (289), host_script (507), host_write_trace (811) and ecc (183), all with 0 failed | commit bf3054b (runs/release-1.4.md) |
 | Host program (host/arouca.py), against the simulation | pass, run against the simulation only | bring-up script of 54 lines in host_script, with register waits in place of fixed pauses: 469 replies and 38 expectations checked, 507 passed, 0 failed, in Icarus and Verilator on the FPGA face; the script whose wait times out fails as it must; 31 unit tests pass | `make host-script`, `make host-unit` (runs/host-script.md) |
 | Host program on a board | not run | no board was available, so the device node, MDIO with a real PHY and a real FIFO bridge are untested | |
 | Register table (host/registers.tsv) against the RTL decode and doc/ | pass | 140 rows agree, the masks of the trace configuration words among them; the tables with MR_LENGTH moved and with TRACE_COUNT 24 bits wide fail as they must | `make lint` |
-| Release load, link loss, coverage, four-state, netlist smoke test | release 1.3: every run passes, the 170 ms trace wrap among them | see the release 1.3 table | runs/release-1.3.md |
-| Full-size place and route | every clock met on seeds 1 to 4 of releases 1.0 to 1.3; with the parity copies and the generation read enable every seed above 55 MHz (59.35 to 61.98 MHz), before the release 1.4 run | see the release tables and the attempt table | runs/release-1.0.md to runs/release-1.3.md, runs/pnr-10-replication-floorplan.md |
+| Release load, link loss, coverage, four-state, netlist smoke test | release 1.4: every run passes, the 170 ms trace wrap among them | see the release 1.4 table | runs/release-1.4.md |
+| Full-size place and route | every clock met on seeds 1 to 4 of releases 1.0 to 1.4; core_clk 58.94 to 61.66 MHz on release 1.4 | see the release 1.4 table | runs/release-1.4.md, runs/pnr-10-replication-floorplan.md |
 | Planted faults | pass | 16 rows, 14 caught and two shown equivalent | CI, commit cc859d8 |
-| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 14 min 8 s | runs/ci.md, commit cc859d8 |
+| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 16 min 29 s beside the release run | runs/ci.md, commit 011f91f |
 
 ## Known issues
 
-1. core_clk keeps less margin than the third that the out-of-context practice asks for: 55.60 to 58.45 MHz on release 1.0, 53.94 to 62.94 on release 1.1, 53.82 to 59.68 on release 1.2 and 51.79 to 64.05 on release 1.3, against 50. The changes aimed at the worst paths of releases 1.1 to 1.3 (early interlock checks and packet slots loaded while empty, runs/pnr-09-acceptance.md, and counters from a register, runs/release-1.3.md) each moved the worst path elsewhere. A copy of the validator's cycle parity per ring column then raised the worst of four seeds from 51.79 to 58.35 MHz, and reading the generation copy in every cycle raised it to 59.35 MHz, with every seed above the 55 MHz aimed at (59.35 to 61.98 MHz, runs/pnr-10-replication-floorplan.md). On those seeds every one of the 20 worst core_clk paths has 58 to 85% of its delay in routing, and they start in the ring columns, the memory bridge, the scheduler's list read port and the ports' reset views. Region constraints did not help: the static placer binds regions only when it legalises, and the unit floorplan lengthened the wiring by a fifth and did not finish routing. Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
+1. core_clk keeps less margin than the third that the out-of-context practice asks for: 58.94 to 61.66 MHz on the four seeds of release 1.4 (51.79 to 64.05 on release 1.3), against 50, so the 55 MHz aimed at is met on every seed. The parity copies and the generation read enable made the gain (runs/pnr-10-replication-floorplan.md). On the release seeds the worst paths still have 53 to 86% of their delay in routing and cross 70 to 90 columns, from a ring column EBR to its decode, the aging rows to the register bus, a parity copy to the memory bridge and the scheduler to the trace unit (runs/release-1.4.md). Region constraints did not help: the static placer binds regions only when it legalises, the unit floorplan lengthened the wiring by a fifth and did not finish routing, and the crossing floorplan routed one seed of the release netlist at 62.40 MHz while three others had not finished after 3.6 hours. Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
 2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which takes 24 to 60 minutes a seed with four seeds side by side (runs/pnr-06-router1.md). The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
 3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
 4. Verilator 5.046 drops a clock edge for part of the design when a process that waits on that clock suspends again in the time step in which another process has already moved it. Waiters whose trigger sits in the upper 32 bits of a trigger word miss the edge, as do processes sensitive to any change of the signal (runs/verilator-race.md). The former PLL model made the shifted SDRAM clock with two such processes, which stopped the SDRAM clock pin after unrelated testbench changes. The PLL model now places every edge from one process, no model waits on a design clock and then on a delay, and CI compares the Verilator and Icarus event logs. A test that waits on core_clk directly after a host command, whose task ends with a 1 ps delay, is still exposed. Verilator 5.046 also keeps a forced value after `release` on a port tied to a constant, so the ecc test forces its inject ports back to zero before releasing them. With that, the extended ecc test passes in Verilator on the FPGA face (183 passed, 0 failed, built at -O0 as in CI, last on commit cba9dbe) with a core event log identical to Icarus (runs/test-strength.md).
 5. The netlist smoke test leaves out the core monitor, the scenario replay and mr_atomics, whose probes into the core have no net in the netlist. The pipeline timing is checked on the netlist only through the trace of trace_cycles: every header decided in cycle 9, its command-path issue put in cycle 11, and the fetch request of every read packet so loaded and every atomic command issued in cycle 12, against the issue and atomic counts and the event log of an RTL run (runs/netlist-cycles.md). The packet command itself (pkt_valid) is not traced, only the scheduler's load of it in cycle 11, so a register between that load and pkt_valid would pass. A fetch request with COMMAND set has no allowance for the memory bridge's ready, because the scheduler loads a read from its command only into a free fetch output, so the check owes no fetch in cycle 12 to a read listed for a turn. Fetch requests of turns and the later requests of a packet are matched with the event log in order but have no fixed distance to check. In RTL the core monitor accepts pkt_valid in cycle 12 in place of the fetch of a read, so of the RTL tests only the trace check of trace_cycles sees a fetch request issued late (runs/netlist-cycles.md). The core event log written from the netlist's trace holds only the header, command, atomic and packet fields that the trace carries.
 6. Test weaknesses: the case rearm_atomic_race passes with the rearm guard removed, because the offset of a host line counts to the FIFO model and its rearm reaches the validator after the atomic has issued. rearm_atomic_issue holds the rearm at the validator instead and fails on a guard counting from issue (runs/test-strength.md). For the same reason the rearm of rearm_racing_header reaches the validator 78 cycles after the header of the QP in error, so that case does not race the header at all. The specification now shows cycle by cycle that no functional outcome depends on the interlock of host commands (finding R9 cannot occur, because every QP state write is made in cycle 10 in acceptance order and a header of a QP in error writes nothing), and that the interlock fixes only the command's cycle and with it where a rearm or set error cuts an answer. The case rearm_in_header_window holds the commands to cycles 4 and 2 of a header with the testbench force of qpc_valid (`host hold`) and fails without the interlock on the core monitor's command-cycle check and on one packet of the cut read, not on any state or response that the interface chapter fixes (review row R9). Every reset of short_resets finds its access on the first try, but the access at the release of a software core reset cannot be made, because the host port executes commands in order, so that access is tested with the reset forced at its synchronizer, and the host reset alone is still forced there, since it has no other source than the button. trace_reset cuts one stripe in four SDRAM resets. aging_window reaches the cycle in which an aging answer and a reallocation of its slot meet only with the scheduler's turns held by a testbench force, and a long replay after a DUPLICATE command is checked only at the ports of ring_aging.
 7. An MR write completes only after every read beat checked under the old MR epoch has returned. The epoch is shared by all MRs, so an MR write also waits for reads of other MRs, up to 14.5 us in mr_window.
-8. LUT figures above the customer's estimates, which are neither padded nor cut, in the release 1.0 synthesis (then releases 1.1, 1.2 and 1.3, in parentheses): validator 13,362 (13,760, 12,864, 12,225) against 9,500, scheduler and fetch engine 5,678 (7,028, 7,051, 6,955) against 4,500, atomic executor 3,524 (3,335, 3,392, 3,390) against 1,800. The parser header queues take 8 EBRs against 4, because a SECDED row is 72 bits wide, and the scheduler 10 against 4. Units are counted by cell name, and a few hundred LUT4 move between units from one synthesis to the next. The fetch and atomic trace events take the whole design from 53,986 to 54,509 logic LUT4, over the table's total of 54,100. Synthesized alone, the trace unit grows by 186 LUT4 (its issue queues in 27 DPR16X4 cells) and the fetch engine by 91 (runs/netlist-cycles.md).
+8. LUT figures above the customer's estimates, which are neither padded nor cut, in the release 1.0 synthesis (then releases 1.1, 1.2 and 1.3, in parentheses): validator 13,362 (13,760, 12,864, 12,225) against 9,500, scheduler and fetch engine 5,678 (7,028, 7,051, 6,955) against 4,500, atomic executor 3,524 (3,335, 3,392, 3,390) against 1,800. The parser header queues take 8 EBRs against 4, because a SECDED row is 72 bits wide, and the scheduler 10 against 4. Units are counted by cell name, and a few hundred LUT4 move between units from one synthesis to the next. The release 1.4 synthesis is 54,328 logic LUT4, over the table's total of 54,100. Synthesized alone, the trace unit grows by 186 LUT4 (its issue queues in 27 DPR16X4 cells) and the fetch engine by 91 (runs/netlist-cycles.md).
 9. Uncorrectable errors are contained for one damaged word of each SECDED memory (specification chapter, memory errors), but two damaged words of one scheduler context row are not, and leave the list and parked count as decoded, and words 0 and 2 of one executor command still stop the executor until a core reset. A NAK owed after a damaged word 1 of a context row carries the cursor PSN as decoded, a damaged connection row puts its QP in error with no NAK, and a poisoned result for a QP whose cursor is not known (after an overrun) carries a PSN that is not the cursor's. Each containment is checked as the table shows. The top-level tests run in Icarus on the FPGA face (`make directed`), and ecc was also run by hand in Verilator on this tree (see the status table). Verilator 5.046 does not pass a force on the constant-tied inject port of the connection table or the command queue to the written word in the unit benches, so scheduler_tb leaves its connection-row check and atomic_exec_tb every command-queue injection out of Verilator builds. The top-level ecc test forces the same ports from the testbench top, and its injections took effect in Verilator.
 
     | Memory | Top-level test | Unit bench | Only in Icarus |
@@ -107,4 +110,4 @@ Release 1.3 takes the counters of the validator, the scheduler and the atomic ex
 13. The synthesis check compares every unit with the synthesis of the last release (flow/synth_reference.tsv) and fails outside 10% in LUT4, 5% in flip-flops or on any change of EBRs (build flow chapter, unit sizes). It catches a port that loses its frame counters (19% of its LUT4), which the former check, a quarter of the estimate, passed. A loss of under a tenth of a unit's LUT4 with its flip-flops kept still passes. The attribution of cells to units is heuristic. Units whose RTL did not change moved by up to 3.2% in LUT4 and 2.2% in flip-flops between releases, and the copy with port 2's counters removed moved other units by up to 5.3% in LUT4 and 3.4% in flip-flops, so the flip-flop band keeps little margin. About 1,400 LUT4 reached from no unit are not checked (runs/test-strength.md).
 14. The aging change grows the validator by 911 LUT4, 9.6% of its 9,500 estimate, and takes 3 EBRs where the plan expected one or two. An aging answer that arrives in the same cycle as a duplicate's lookup read or another QP's command is not recorded, so that entry never ages (the safe direction). Counter 96 counts them: 1 to 3 in each 40 ms load run of release 1.1, against 1,262 to 2,374 entries aged. A stored single error in a stamp word is counted at every sweep visit until the word is rewritten. A duplicate dropped on an aged match has no counter of its own (counter 56 also counts duplicates that match nothing), so the load tests count them at the validator's pick.
 15. The host program and the bring-up guide have run only against the simulation. The device node transport, MDIO with a real PHY and a real FIFO bridge are untested. The time-outs of the bring-up script's waits (1,000 µs each) are sized for the simulated board, and those for PHY link-up after auto-negotiation on a board are not known. A script can act on a value that it reads only through a wait, so `gate open`, `gate close` and `trace download` without a length stay refused in a script.
-16. The release load alone makes about 0.56 million header, ring and scheduler events a second (8.96 MB/s of spill), and by the count of the trace chapter its fetch requests and atomic commands add 1.33 million, for about 30.6 MB/s in all. The trace runs therefore still add wrong-port filler requests that the validator drops, which delay a real request by at most one frame. trace_load and trace_wrap have not been run since the fetch and atomic events were added, so the added rate is computed and not measured. compare_trace refuses a capture with gap markers, so the trace is compared with the core event log only on captures without loss. The capture state, the triggers and TRACE_COUNT see a fetch request or atomic command in the cycle in which it is recorded, so one issued before a stop and still queued is left out without a gap marker. One lost at a full issue queue is counted as a drop but not against TRACE_COUNT, and it cannot trigger. By the count of the trace chapter the release load loses none there, which no trace run has measured yet.
+16. The release load alone makes about 0.56 million header, ring and scheduler events a second (8.96 MB/s of spill), and by the count of the trace chapter its fetch requests and atomic commands add 1.33 million, for about 30.6 MB/s in all. The trace runs therefore still add wrong-port filler requests that the validator drops, which delay a real request by at most one frame. In the trace_load run of release 1.4 the core counted 67,451 fetch requests and 376 atomic commands against 23,057 packets, 2.93 fetch requests a packet, which at the release load's 441,600 packets a second is 1.29 million a second, close to the trace chapter's count. The unit does not count the events lost at its issue queues apart from the other drops, so the loss there is not measured. compare_trace refuses a capture with gap markers, so the trace is compared with the core event log only on captures without loss. The capture state, the triggers and TRACE_COUNT see a fetch request or atomic command in the cycle in which it is recorded, so one issued before a stop and still queued is left out without a gap marker. One lost at a full issue queue is counted as a drop but not against TRACE_COUNT, and it cannot trigger. By the count of the trace chapter the release load loses none there.

@@ -78,6 +78,10 @@ Its census moves the worst paths to the scheduler's list read port and queue-err
 
 Attempt 4 (the crossing floorplan on the netlist of attempt 3) routed seed 1 at 64.54 MHz. Seeds 2 and 3 were stopped after about 80 minutes with 54,000 and 56,000 arcs left, and seed 4 after about 100 minutes with 25,000 left, to free the machine for the release run, while the same seeds of attempt 3 had finished in 36 to 65 minutes.
 
+## Attempt 4 again, on the release netlist
+
+The crossing floorplan was placed and routed once more from the netlist of release 1.4 (commit bf3054b), four seeds beside the release run and with no time limit. Seed 3 routed at 62.40 MHz with every clock met and no hold violation, where the release seed 3 without regions gave 60.46 MHz. Seeds 1, 2 and 4 were still routing after 3.6 hours with 22,000, 48,000 and 12,000 arcs left, while the release seeds had finished in 1.9 to 2.8 hours, and they were stopped when the release was recorded. The plan stays out of the flow.
+
 ## Decision
 
 The parity copies alone raised the worst seed from 51.79 to 58.35 MHz, and the generation read enable raised it to 59.35 MHz, with every seed of both attempts above 55 MHz. Both floorplans routed slower than the same netlists without regions. The flow keeps the parity copies and the generation read enable, applies the floorplan script with an empty region table (constraints/floorplan.tsv), and keeps both plans as committed tables that `FLOORPLAN=constraints/floorplan_units.tsv make pnr SEED=n` applies (with a build folder of its own, because the stage digest covers the default table only). The release 1.4 run gives the figures of the committed flow, whose netlist also carries the trace issue events.

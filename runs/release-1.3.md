@@ -86,6 +86,30 @@ It ran 183 ms of simulated time in 2 h 56 min (17.5 µs a second), and `make rel
 
 - core_clk stays below 55 MHz on seeds 2 and 3 (51.79 and 54.98 MHz). This was the third change aimed at it after the acceptance path and the packet slots, and the figure is left in the known issues with its cause: routes of 1.9 to 3.8 ns between the scheduler and the validator and from the validator's cycle-parity flop, 14.9 to 16.0 ns of routing on every worst path. Replicating the parity flop per unit and placing the scheduler beside the validator's generation table have not been tried.
 
+## Against the targets
+
+The README carried this summary while release 1.3 was the present release, and its known issue numbers are those of that README.
+
+Release 1.3 takes the counters of the validator, the scheduler and the atomic executor from a register in each unit, drains the smoke test at the time-out of a loaded port (the cause of the release 1.2 netlist failure, runs/netlist-smoke-drain.md), runs goodput-aging at the retry limit of 7 with a 1.2 ms timer, and builds every Verilator model in minutes. Release 1.3 is commit 00e3f3c, and `make release` ran once on a fresh clone of it into an empty build folder (runs/release-1.3.md). Every figure below comes from that run.
+
+| Target | Figure | Run |
+|---|---|---|
+| every clock met, hold too, all four seeds reported | every clock met on seeds 1 to 4, no hold violation reported; core_clk 56.41, 51.79, 54.98 and 64.05 MHz (50), sdram_clk 150.94 or more, tx_clk 140.04 or more, host_clk 99.39 or more, rx_clk 154.94 or more; bitstreams written | release seeds 1 to 4 |
+| core_clk at 55 MHz or more on every seed | **not met on seeds 2 and 3** (51.79 and 54.98 MHz) after three changes aimed at it (known issue 1) | release seeds 1 to 4 |
+| crossings bounded in the routed delays | 1,475 nets, worst 2.59 ns against 8 ns | release seeds 1 to 4 |
+| utilization | 53,986 logic LUT4, 38,220 FF, 153 of 208 EBR, no multiplier; no conflicting driver or latch | release synthesis |
+| 95% of the MTU goodput on all four ports, aging at its operating timeout | seed 1: 112.46 to 112.92 MB/s; seed 2: 112.03 to 113.66 MB/s; 1,262 and 1,296 entries aged, no duplicate dropped on an aged match | release goodput seeds 1 and 2 |
+| entries aging in their thousands under load | 2,381 entries aged at 148 ticks, ports at 112.46 to 113.74 MB/s, no QP out of retries | release goodput-aging |
+| trace spill at its 100 MB/s limit under the release load | 99.99 MB/s, 6.250 million records a second for 40 ms, ports at 112.61 to 113.51 MB/s; 259,293 records and gap markers counting 194,299 against 453,592 events taken; SDRAM 568.57 MB/s, 56.9% of its peak | release trace load |
+| 160 ms of capture, the 16 MiB region wrapped | spill at 100.00 MB/s for 170 ms, 1,062,482 records, so the region wrapped once and holds the last 168 ms; read back in time order from its oldest stripe, all 1,048,576 slots: 1,005,512 records and 43,058 gap markers; ports at 112.51 to 113.08 MB/s, 6,690 entries aged | release trace wrap |
+| a lost link stalls no other port, its QPs recover | ports 0, 2, 3 at 115.37 to 115.71 MB/s with port 1 down 1.5 ms, all 64 port-1 QPs completed | release link loss |
+| overload drops whole frames and counts them | 7,332 frames sent to the atomic port, 7,163 committed, 169 dropped whole and counted | release atomic load |
+| 90% of RTL lines covered | 91.7% of 3,755 lines | release coverage |
+| smoke test on the synthesized netlist | 866 passed, 0 failed | release netlist smoke test |
+| 12 core cycles checked on the netlist | 91 headers decided 9 cycles after acceptance, 66 issued in cycle 12 as in the RTL reference, 301 trace records matching the RTL event log | release netlist cycle check |
+| four-state run | 53,321 checks, no unknown output; 56 start checks, none at the wrong level | release four-state run |
+| models | messages 3,915,155 states in 107 s, pipeline 458,924 in 90 s | release models |
+
 ## Known issues closed
 
 These entries stood in the README's known issues until a later release closed them.
