@@ -144,10 +144,11 @@ core             All chip RTL and the register bus return to their reset state. 
                  are discarded. Memory requests that reached the SDRAM side are completed there, and their
                  returns are discarded. A host window write cut off by the reset is answered with status 1
                  and not issued again.
-SDRAM            See below. The core side of the memory bridge completes every fetch with an error status
-                 while the SDRAM crossing is closed (the builder drops the packet as if lost, counter
-                 40 + 3p + 1), every atomic memory operation with an error (the executor issues it again
-                 until it succeeds) and every host window access with status 1.
+SDRAM            See below. A fetch in flight when the reset starts completes with an error status (the
+                 builder drops the packet as if lost, counter 40 + 3p + 1), and an atomic memory operation
+                 in flight completes with an error (the executor issues it again until it succeeds). Fetches
+                 and atomic operations presented while the reset is held wait for the release. Every host
+                 window access is completed with status 1 while the SDRAM crossing is closed.
 host             Only power-on and the button reach it in operation, and they reset every domain. Forced
                  alone in test, the FIFO outputs go inactive, the register and window crossings flush, a
                  command in progress is dropped without a reply, and the software reset bits clear, which

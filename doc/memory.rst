@@ -40,7 +40,7 @@ An atomic access is one burst. A read returns the half of the beat selected by a
 Core side
 ---------
 
-Each port of the front end takes a request into a register of its own, so no port's ready depends on another port or on the crossings. A port is ready when its register is empty and both domains are out of reset, so a port takes at most one request every second cycle. Each core cycle the front end grants at most one held request, round-robin among the fetch, atomic, host and trace registers. A request is granted only when its device's command crossing and pending queue both have room, and a write also needs room in the write-data crossing. A request still held when the SDRAM domain resets is granted into the pending queue without a command and completes as failed, as the entries already queued do (see below). While a trace stripe's 32 beats are still arriving, no atomic or host write to that device is granted, because write data must reach the controller in command order. A host write to an 8-byte word that the atomic executor holds is not granted either. The executor reports each operation that has issued its read request and not yet had its write acknowledged (hold_valid, hold_addr), and a host write to one of those words waits until the operation leaves that state, so the atomic's write never overwrites it. The compare against the held request is registered, so every host request waits one cycle more before it can be granted. An operation holds its word from the cycle after its read request is loaded, and the atomic register takes that request a cycle later at the earliest, so a host write granted on the compare of the cycle before still reaches the device ahead of the atomic's read.
+Each port of the front end takes a request into a register of its own, so no port's ready depends on another port or on the crossings. A port is ready when its register is empty and the core domain is out of reset, and the fetch, atomic and trace ports also wait for the SDRAM domain to be out of reset. A port takes at most one request every second cycle. Each core cycle the front end grants at most one held request, round-robin among the fetch, atomic, host and trace registers. A request is granted only when its device's command crossing and pending queue both have room, and a write also needs room in the write-data crossing. A request held while the SDRAM domain is in reset is granted into the pending queue without a command and completes as failed, as the entries already queued do (see below), so a host window access made during the reset is answered at once with status 1. While a trace stripe's 32 beats are still arriving, no atomic or host write to that device is granted, because write data must reach the controller in command order. A host write to an 8-byte word that the atomic executor holds is not granted either. The executor reports each operation that has issued its read request and not yet had its write acknowledged (hold_valid, hold_addr), and a host write to one of those words waits until the operation leaves that state, so the atomic's write never overwrites it. While the SDRAM domain is in reset the host write does not wait, because it fails without a command. The compare against the held request is registered, so every host request waits one cycle more before it can be granted. An operation holds its word from the cycle after its read request is loaded, and the atomic register takes that request a cycle later at the earliest, so a host write granted on the compare of the cycle before still reaches the device ahead of the atomic's read.
 
 A host write into the trace region (address bits 26 to 24 all set) is granted only while the trace unit leaves the region to the host. The engine core registers trace_region_open on the core clock from ARM (TRACE_CONTROL bit 0), the state and the drained bit of TRACE_STATUS, and the flag is set when ARM is clear, the state is idle and the spill is drained. The register bus, the trace unit and the front end all run on the core clock, the trace unit behind its clock gate and the register bus on the divider's enable, so the flag needs no synchronizer. The front end takes the flag into the same registered condition as the atomic hold, so a write is granted only if the region was open two cycles before its grant. A write into a closed region is answered with status 1 and not granted, once every earlier host answer has left the pending queues, so host answers stay in order. Arming takes the trace unit's arming cycle, its drain and the capture of a first record before a stripe can be requested, and the bridge queues each device's commands in grant order, so a host write granted on the flag of the cycle before ARM rose still reaches the device ahead of the first stripe of the capture.
 
@@ -209,7 +209,7 @@ Index    Counter                        Counts
 77       device B reads                 read commands granted
 78       device A writes                write commands granted (atomic, host, trace)
 79       device B writes                write commands granted
-80       memory errors                  requests completed as failed after an SDRAM reset
+80       memory errors                  requests completed as failed by an SDRAM reset
 81       refreshes                      auto refreshes of both devices, initialization ones too
 ======== ============================== =====================================================
 

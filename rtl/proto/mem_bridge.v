@@ -99,14 +99,20 @@ module mem_bridge #(
     wire [1:0]   refresh_toggle;
     wire [1:0]   refresh_sync;
     reg  [1:0]   refresh_last;
+    reg          refresh_armed;
 
     cdc_sync #(.WIDTH(2)) refresh_cross (.clk(core_clk), .d(refresh_toggle), .q(refresh_sync));
 
+    // the toggles survive both resets, so the first cycle after a core reset
+    // compares against a cleared refresh_last and is not counted
     always @(posedge core_clk or negedge core_rst_n)
-        if (!core_rst_n)
-            refresh_last <= 2'b00;
-        else
-            refresh_last <= refresh_sync;
+        if (!core_rst_n) begin
+            refresh_last  <= 2'b00;
+            refresh_armed <= 1'b0;
+        end else begin
+            refresh_last  <= refresh_sync;
+            refresh_armed <= 1'b1;
+        end
 
     membridge_core front (
         .clk(core_clk), .rst_n(core_rst_n), .sdram_live(sdram_live),
@@ -128,7 +134,7 @@ module mem_bridge #(
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_data(cmd_data),
         .wdata_valid(wdata_valid), .wdata_ready(wdata_ready), .wdata(wdata),
         .ret_fifo_valid(ret_fifo_valid), .ret_fifo_ready(ret_fifo_ready), .ret_fifo_data(ret_fifo_data),
-        .refresh_seen(refresh_sync ^ refresh_last), .counters(counters)
+        .refresh_seen((refresh_sync ^ refresh_last) & {2{refresh_armed}}), .counters(counters)
     );
 
     // one controller and three crossings per device

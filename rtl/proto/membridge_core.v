@@ -84,9 +84,11 @@ module membridge_core (
 
     // request registers, one per client, so that no client's handshake runs
     // combinationally through the arbitration. A client can present a request
-    // every second cycle, and none is taken while either domain is in reset.
-    // A request held when the SDRAM domain resets is granted without a
-    // command and completes as failed, like the entries already queued.
+    // every second cycle. Fetch, atomic and trace requests wait while the SDRAM
+    // domain is in reset, but a host request is taken then, so that the host
+    // can always send the release. A request held while the SDRAM domain is in
+    // reset is granted without a command and completes as failed, like the
+    // entries already queued.
     reg                fetch_held;
     reg  [26:0]        fetch_addr_q;
     reg  [5:0]         fetch_beats_q;
@@ -109,7 +111,11 @@ module membridge_core (
     // write acknowledge. The compare is registered to keep it off the grant path.
     // A hold starts a cycle before the atomic register can take its read, so a
     // host write let go on the stale compare is still granted ahead of that read.
+    // While the SDRAM domain is in reset the hold is ignored, because the write
+    // fails unissued, and host_behind keeps such a write from being issued if
+    // the domain comes out of reset before its grant.
     reg        host_clear;
+    reg        host_behind;
     reg  [3:0] host_meets;
     integer    slot;
 
@@ -123,13 +129,15 @@ module membridge_core (
     reg  [6:0] host_pending;
     wire       host_served;
 
-    // open from the first edge after the core reset, a register so that the
-    // reset network is not used as data
+    // open from the first edge after the core reset at which the SDRAM domain
+    // is out of reset or the host presents a request, a register so that the
+    // reset network is not used as data. A constant D input would let synthesis
+    // remove the host and register paths.
     reg open;
 
     assign fetch_ready = open && sdram_live && !fetch_held;
     assign areq_ready  = open && sdram_live && !atomic_held;
-    assign hreq_ready  = open && sdram_live && !host_held;
+    assign hreq_ready  = open && !host_held;
     assign treq_ready  = open && sdram_live && !trace_held;
 
     always @(posedge clk or negedge rst_n)
@@ -139,11 +147,12 @@ module membridge_core (
             atomic_held <= 1'b0;
             host_held   <= 1'b0;
             host_clear  <= 1'b0;
+            host_behind <= 1'b0;
             host_refuse <= 1'b0;
             host_pending <= 7'd0;
             trace_held  <= 1'b0;
         end else begin
-            open <= sdram_live | open;
+            open <= sdram_live | hreq_valid | open;
 
             if (fetch_valid && fetch_ready)
                 fetch_held <= 1'b1;
@@ -160,7 +169,9 @@ module membridge_core (
             else if (grant_w[2] || host_refuse)
                 host_held <= 1'b0;
 
-            host_clear  <= host_held && !grant_w[2] && !host_refuse && !host_shut && !(hreq_write_q && |host_meets);
+            host_clear  <= host_held && !grant_w[2] && !host_refuse && !host_shut
+                           && !(hreq_write_q && |host_meets && sdram_live);
+            host_behind <= hreq_write_q && |host_meets;
             host_refuse <= host_held && !grant_w[2] && !host_refuse && host_shut && host_pending == 7'd0;
             host_pending <= host_pending + {6'd0, grant_w[2]} - {6'd0, host_served};
 
@@ -207,7 +218,7 @@ module membridge_core (
                                          && (!areq_write_q || (wdata_ready[atomic_device]
                                              && !(trace_active && trace_device == atomic_device)))));
     wire host_ok   = host_clear && queue_room[host_device]
-                     && (!sdram_live || (cmd_ready[host_device]
+                     && (!sdram_live || (!host_behind && cmd_ready[host_device]
                                          && (!hreq_write_q || (wdata_ready[host_device]
                                              && !(trace_active && trace_device == host_device)))));
     wire trace_ok  = trace_held && !trace_active && queue_room[trace_target]

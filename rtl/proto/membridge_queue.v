@@ -34,8 +34,8 @@ module membridge_queue #(
         if (push)
             entries[write_ptr] <= push_data;
 
-    // while the far side is in reset every entry held is marked failed;
-    // nothing is pushed then because the command crossing is not ready
+    // while the far side is in reset every entry held is marked failed,
+    // together with one pushed in that cycle
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_ptr    <= {ADDR_W{1'b0}};

@@ -23,7 +23,7 @@ module sdram_ctrl #(
     output reg  [127:0] ret_data,
     input  wire [4:0]   ret_free,
 
-    output reg          refresh_toggle,
+    output wire         refresh_toggle,
 
     output wire         sd_cke,
     output wire         sd_cs_n,
@@ -543,7 +543,6 @@ module sdram_ctrl #(
             we_n        <= 1'b1;
             bank        <= 2'd0;
             address_out <= 13'd0;
-            refresh_toggle <= 1'b0;
         end else begin
             cs_n        <= !any_command;
             ras_n       <= !(do_pre || do_act || do_close || do_refresh || do_self || do_mode);
@@ -551,10 +550,21 @@ module sdram_ctrl #(
             we_n        <= !(do_write || do_pre || do_close || do_mode);
             bank        <= {2{do_column || do_pre || do_act}} & current_bank;
             address_out <= address;
-            if (do_refresh)
-                refresh_toggle <= ~refresh_toggle;
         end
     end
+
+    // The refresh toggle keeps its value through sdram_rst_n, so the core
+    // side sees no change that is not a refresh. The devices are in
+    // self-refresh when a software reset is applied, so none is lost.
+    /* verilator lint_off PROCASSINIT */
+    reg refresh_flip = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk)
+        if (do_refresh)
+            refresh_flip <= ~refresh_flip;
+
+    assign refresh_toggle = refresh_flip;
 
     // commands and the quiesced flag wait for the data lane
     sdram_delay #(.WIDTH(21), .STAGES(LANE), .RESET({1'b0, 4'hf, 2'd0, 13'd0, 1'b0})) command_lane (

@@ -174,10 +174,11 @@ module mem_bridge_tb;
     );
 
     // checks and their failure counts
-    localparam CHECKS = 16;
+    localparam CHECKS = 18;
     localparam C_INIT = 0, C_READBACK = 1, C_RETURN = 2, C_RATE = 3, C_ATOMIC = 4, C_HOST = 5, C_TRACE = 6,
                C_SDRAM_READ = 7, C_SDRAM_ATOMIC = 8, C_CORE_RESET = 9, C_QUIESCE = 10, C_PINS = 11,
-               C_READY = 12, C_PROTOCOL = 13, C_COUNTERS = 14, C_REGION = 15;
+               C_READY = 12, C_PROTOCOL = 13, C_COUNTERS = 14, C_REGION = 15, C_HOST_HELD = 16,
+               C_REFRESH = 17;
 
     integer fails [0:CHECKS-1];
     integer checked [0:CHECKS-1];
@@ -202,6 +203,8 @@ module mem_bridge_tb;
         check_name[C_PROTOCOL]     = "device protocol";
         check_name[C_COUNTERS]     = "counters";
         check_name[C_REGION]       = "trace region writes";
+        check_name[C_HOST_HELD]    = "host window in reset";
+        check_name[C_REFRESH]      = "refreshes at the pins";
         for (i = 0; i < CHECKS; i = i + 1) begin
             fails[i] = 0;
             checked[i] = 0;
@@ -475,8 +478,10 @@ module mem_bridge_tb;
         else if (sdram_reset_age != 2'd3)
             sdram_reset_age <= sdram_reset_age + 2'd1;
 
+    // the host port alone is taken while the sdram domain is in reset
     always @(negedge core_clk) begin
-        if ((!core_rst_n || !sdram_rst_n) && (fetch_ready || areq_ready || hreq_ready || treq_ready || twd_ready))
+        if ((!core_rst_n || !sdram_rst_n) && (fetch_ready || areq_ready || treq_ready || twd_ready)
+            || !core_rst_n && hreq_ready)
             fail(C_READY, "a port is ready while a domain behind it is in reset");
     end
 
@@ -511,6 +516,40 @@ module mem_bridge_tb;
     always @(posedge dev_clk[1])
         if (counting && dev_cs_n[1] === 1'b0 && {dev_ras_n[1], dev_cas_n[1], dev_we_n[1]} === 3'b101)
             read_commands[1] = read_commands[1] + 1;
+
+    // auto refreshes at the device pins, and the time of the last one
+    integer  refresh_pins [0:1];
+    realtime refresh_time [0:1];
+
+    initial begin
+        refresh_pins[0] = 0;
+        refresh_pins[1] = 0;
+        refresh_time[0] = 0.0;
+        refresh_time[1] = 0.0;
+    end
+
+    always @(posedge dev_clk[0])
+        if (dev_cke[0] === 1'b1 && dev_cs_n[0] === 1'b0 && {dev_ras_n[0], dev_cas_n[0], dev_we_n[0]} === 3'b001) begin
+            refresh_pins[0] = refresh_pins[0] + 1;
+            refresh_time[0] = $realtime;
+        end
+
+    always @(posedge dev_clk[1])
+        if (dev_cke[1] === 1'b1 && dev_cs_n[1] === 1'b0 && {dev_ras_n[1], dev_cas_n[1], dev_we_n[1]} === 3'b001) begin
+            refresh_pins[1] = refresh_pins[1] + 1;
+            refresh_time[1] = $realtime;
+        end
+
+    // a point at least 500 ns from every refresh of either device, so that
+    // none is on its way between the pins and counter 81
+    task refresh_quiet;
+        begin
+            @(posedge core_clk);
+            while ($realtime - refresh_time[0] < 500.0 || $realtime - refresh_time[0] > 6500.0
+                   || $realtime - refresh_time[1] < 500.0 || $realtime - refresh_time[1] > 6500.0)
+                @(posedge core_clk);
+        end
+    endtask
 
     // drivers change inputs mid-cycle and look at ready just before the edge
     task issue_fetch;
@@ -749,6 +788,11 @@ module mem_bridge_tb;
     reg [31:0] seed;
     reg [31:0] region_word;
     integer    hold_us;
+    integer    pins_before;
+    integer    count_before;
+    integer    errors_count;
+    realtime   host_start;
+    reg [31:0] kept_word;
     integer    total_fail;
     integer    total_pass;
     real       watchdog_ns;
@@ -1069,6 +1113,9 @@ module mem_bridge_tb;
         end
 
         // quiesce, a long sdram reset and recovery
+        refresh_quiet;
+        pins_before  = refresh_pins[0] + refresh_pins[1];
+        count_before = counters[191:160];
         issue_fetch(27'h000a000, 6'd32);
         issue_fetch(27'h000a200, 6'd32);
         issue_fetch(27'h000a400, 6'd32);
@@ -1089,6 +1136,30 @@ module mem_bridge_tb;
             #1000;
             if (k % 1000 == 0 && (!device_a.self_refresh || !device_b.self_refresh))
                 fail(C_QUIESCE, "a device left self-refresh during the reset");
+
+            // host reads and writes fail at once, also a write to a word an atomic holds
+            if (k == 2) begin
+                errors_count = counters[159:128];
+                host_start = $realtime;
+                host_access(1'b0, 27'h0000004, 32'd0);
+                if (!hrsp_seen_error || hrsp_seen_data !== 32'd0)
+                    fail(C_HOST_HELD, "host read in the sdram reset not failed");
+                kept_word = expect_word(27'h0000100);
+                atomic_hold_addr[0 +: 24] = 24'h000020;
+                atomic_hold = 4'b0001;
+                host_access(1'b1, 27'h0000100, 32'h0bad0100);
+                atomic_hold = 4'b0000;
+                shadow_write(27'h0000100, kept_word, 4'b0000);
+                if (!hrsp_seen_error)
+                    fail(C_HOST_HELD, "host write in the sdram reset not failed");
+                wait_core_cycles(4);
+                if ($realtime - host_start > 1000.0)
+                    fail(C_HOST_HELD, "host accesses in the sdram reset answered late");
+                else if (counters[159:128] != errors_count + 2)
+                    fail(C_HOST_HELD, "failed host accesses not counted in counter 80");
+                else
+                    pass(C_HOST_HELD);
+            end
         end
         @(posedge sdram_clk);
         #0.5;
@@ -1105,9 +1176,18 @@ module mem_bridge_tb;
         else
             pass(C_QUIESCE);
         $display("long sdram reset held %0d us", hold_us);
+        refresh_quiet;
+        if (counters[191:160] - count_before != refresh_pins[0] + refresh_pins[1] - pins_before) begin
+            $display("  counter 81 rose by %0d, %0d refreshes at the pins", counters[191:160] - count_before,
+                     refresh_pins[0] + refresh_pins[1] - pins_before);
+            fail(C_REFRESH, "refreshes over the sdram reset differ from the pins");
+        end else
+            pass(C_REFRESH);
 
         // counters after a clean core reset
+        refresh_quiet;
         pulse_core_reset(40.0);
+        pins_before = refresh_pins[0] + refresh_pins[1];
         window_start = $realtime;
         for (k = 0; k < 6; k = k + 1)
             issue_fetch(27'h000c000 + k * 27'h200, 6'd32);
@@ -1126,6 +1206,13 @@ module mem_bridge_tb;
         $display("counters: A reads %0d, B reads %0d, A writes %0d, B writes %0d, errors %0d, refreshes %0d",
                  counters[31:0], counters[63:32], counters[95:64], counters[127:96], counters[159:128],
                  counters[191:160]);
+        refresh_quiet;
+        if (counters[191:160] != refresh_pins[0] + refresh_pins[1] - pins_before) begin
+            $display("  counter 81 %0d, %0d refreshes at the pins", counters[191:160],
+                     refresh_pins[0] + refresh_pins[1] - pins_before);
+            fail(C_REFRESH, "refreshes after the core reset differ from the pins");
+        end else
+            pass(C_REFRESH);
 
         // device protocol over the whole run
         if (device_a.errors != 0 || device_b.errors != 0)
