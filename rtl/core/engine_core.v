@@ -20,6 +20,7 @@ module engine_core #(
     input  wire [3:0]            tx_room,
     input  wire [3:0]            link_up,
     input  wire [3:0]            port_live,
+    input  wire                  mem_live,
 
     output wire                  fetch_valid,
     input  wire                  fetch_ready,
@@ -106,6 +107,7 @@ module engine_core #(
 
     wire             qpc_valid;
     wire             qpc_ready;
+    wire             qpc_refused;
     wire [2:0]       qpc_op;
     wire [7:0]       qpc_qp;
     wire [2:0]       qpc_op_next;
@@ -115,6 +117,7 @@ module engine_core #(
 
     wire             mrw_valid;
     wire             mrw_ready;
+    wire             mrw_refused;
     wire [7:0]       mrw_index;
     wire             mrw_enable;
     wire [31:0]      mrw_rkey;
@@ -139,9 +142,9 @@ module engine_core #(
         .port_mac(port_mac), .port_ip(port_ip), .gate_enable(gate_enable),
         .inject_single(inject_single), .inject_double(inject_double),
         .status(status), .counters(counters), .ecc_counters(ecc_counters),
-        .qpc_valid(qpc_valid), .qpc_ready(qpc_ready), .qpc_op(qpc_op), .qpc_qp(qpc_qp), .qpc_op_next(qpc_op_next), .qpc_qp_next(qpc_qp_next),
+        .qpc_valid(qpc_valid), .qpc_ready(qpc_ready), .qpc_refused(qpc_refused), .qpc_op(qpc_op), .qpc_qp(qpc_qp), .qpc_op_next(qpc_op_next), .qpc_qp_next(qpc_qp_next),
         .qpc_epsn(qpc_epsn), .qpc_port(qpc_port),
-        .mrw_valid(mrw_valid), .mrw_ready(mrw_ready), .mrw_index(mrw_index), .mrw_enable(mrw_enable),
+        .mrw_valid(mrw_valid), .mrw_ready(mrw_ready), .mrw_refused(mrw_refused), .mrw_index(mrw_index), .mrw_enable(mrw_enable),
         .mrw_rkey(mrw_rkey), .mrw_va(mrw_va), .mrw_length(mrw_length), .mrw_phys(mrw_phys),
         .mrw_access(mrw_access),
         .conw_valid(conw_valid), .conw_ready(conw_ready), .conw_qp(conw_qp), .conw_mac(conw_mac),
@@ -292,11 +295,11 @@ module engine_core #(
     wire [31:0]           trace_ecc;
 
     validator #(.EXEC_CREDITS(EXEC_CREDITS)) u_validator (
-        .clk(clk), .rst_n(rst_n), .reg_phase(reg_phase),
+        .clk(clk), .rst_n(rst_n), .reg_phase(reg_phase), .mem_live(mem_live),
         .hdr_valid(hdr_valid), .hdr_ready(hdr_ready), .hdr(hdr),
-        .qpc_valid(qpc_valid), .qpc_ready(qpc_ready), .qpc_op(qpc_op), .qpc_qp(qpc_qp), .qpc_op_next(qpc_op_next), .qpc_qp_next(qpc_qp_next),
+        .qpc_valid(qpc_valid), .qpc_ready(qpc_ready), .qpc_refused(qpc_refused), .qpc_op(qpc_op), .qpc_qp(qpc_qp), .qpc_op_next(qpc_op_next), .qpc_qp_next(qpc_qp_next),
         .qpc_epsn(qpc_epsn), .qpc_port(qpc_port),
-        .mrw_valid(mrw_valid), .mrw_ready(mrw_ready), .mrw_index(mrw_index), .mrw_enable(mrw_enable),
+        .mrw_valid(mrw_valid), .mrw_ready(mrw_ready), .mrw_refused(mrw_refused), .mrw_index(mrw_index), .mrw_enable(mrw_enable),
         .mrw_rkey(mrw_rkey), .mrw_va(mrw_va), .mrw_length(mrw_length), .mrw_phys(mrw_phys),
         .mrw_access(mrw_access),
         .mr_epoch(mr_epoch), .reads_epoch(reads_epoch), .reads_drained(reads_drained),

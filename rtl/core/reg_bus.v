@@ -27,6 +27,7 @@ module reg_bus #(
 
     output wire                   qpc_valid,
     input  wire                   qpc_ready,
+    input  wire                   qpc_refused,
     output wire [2:0]             qpc_op,
     output wire [7:0]             qpc_qp,
     output wire [2:0]             qpc_op_next,
@@ -36,6 +37,7 @@ module reg_bus #(
 
     output wire                   mrw_valid,
     input  wire                   mrw_ready,
+    input  wire                   mrw_refused,
     output wire [7:0]             mrw_index,
     output wire                   mrw_enable,
     output wire [31:0]            mrw_rkey,
@@ -281,13 +283,15 @@ module reg_bus #(
                             default:    begin reply <= 1'b1; state <= S_DONE; end
                         endcase
                     end
+                // bit 0 of a write's reply data is its status
                 S_GO:
                     if (go_done) begin
-                        qpc_go  <= 1'b0;
-                        mrw_go  <= 1'b0;
-                        conw_go <= 1'b0;
-                        reply   <= 1'b1;
-                        state   <= S_DONE;
+                        qpc_go     <= 1'b0;
+                        mrw_go     <= 1'b0;
+                        conw_go    <= 1'b0;
+                        reply      <= 1'b1;
+                        reply_data <= {31'd0, (qpc_go && qpc_refused) || (mrw_go && mrw_refused)};
+                        state      <= S_DONE;
                     end
                 S_READ: begin
                     reply_data <= read_value;

@@ -6,6 +6,7 @@ module validator #(
     input  wire                   clk,
     input  wire                   rst_n,
     input  wire                   reg_phase,
+    input  wire                   mem_live,
 
     input  wire [3:0]             hdr_valid,
     output wire [3:0]             hdr_ready,
@@ -13,6 +14,7 @@ module validator #(
 
     input  wire                   qpc_valid,
     output wire                   qpc_ready,
+    output wire                   qpc_refused,
     input  wire [2:0]             qpc_op,
     input  wire [7:0]             qpc_qp,
     input  wire [2:0]             qpc_op_next,
@@ -22,6 +24,7 @@ module validator #(
 
     input  wire                   mrw_valid,
     output wire                   mrw_ready,
+    output wire                   mrw_refused,
     input  wire [7:0]             mrw_index,
     input  wire                   mrw_enable,
     input  wire [31:0]            mrw_rkey,
@@ -273,6 +276,7 @@ module validator #(
     localparam [1:0] QPC_BUSY = 2'd1;
     localparam [1:0] QPC_DONE = 2'd2;
     reg [1:0] qpc_state;
+    reg       qpc_skipped;
 
     wire [5:0]  source_valid;
     wire [47:0] source_qp;
@@ -332,6 +336,20 @@ module validator #(
             qpc_held_early <= qpc_op_next == 3'd1 && qpc_qp_held_after;
         end
 
+    // While host memory is in reset an atomic in the executor can wait for
+    // ever, and the host cannot release the reset behind a register command
+    // that waits. A rearm that would wait for the executor, and every MR
+    // write, are then answered as refused without effect.
+    reg mem_down;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            mem_down <= 1'b0;
+        else
+            mem_down <= !mem_live;
+
+    wire qpc_refuse = even && source_valid[4] && qpc_held_early && mem_down;
+
     wire [5:0] request;
     assign request[3:0] = source_valid[3:0] & ~locked_early[3:0] & ~(source_atomic[3:0] & {4{~credit_ok}});
     assign request[4]   = source_valid[4] && !locked_early[4] && !qpc_held_early;
@@ -344,6 +362,7 @@ module validator #(
     localparam [2:0] MR_DATA  = 3'd3;
     localparam [2:0] MR_WRITE = 3'd4;
     localparam [2:0] MR_DRAIN = 3'd5;
+    localparam [2:0] MR_SKIP  = 3'd6;
     reg [2:0] mr_state;
 
     wire mr_start = mr_state == MR_IDLE && mrw_valid && !init_busy && even;
@@ -448,17 +467,23 @@ module validator #(
     assign hdr_ready  = grant[3:0];
     assign qerr_ready = grant[5];
     assign qpc_ready  = qpc_state == QPC_DONE && reg_phase;
+    assign qpc_refused = qpc_skipped;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             last_source <= 3'd5;
             qpc_state   <= QPC_IDLE;
+            qpc_skipped <= 1'b0;
         end else begin
             if (accept)
                 last_source <= source;
-            if (grant[4])
-                qpc_state <= QPC_BUSY;
-            else if (qpc_state == QPC_BUSY && v5 && rec5[R_HOST] && even)
+            if (grant[4]) begin
+                qpc_state   <= QPC_BUSY;
+                qpc_skipped <= 1'b0;
+            end else if (qpc_refuse) begin
+                qpc_state   <= QPC_DONE;
+                qpc_skipped <= 1'b1;
+            end else if (qpc_state == QPC_BUSY && v5 && rec5[R_HOST] && even)
                 qpc_state <= QPC_DONE;
             else if (qpc_state == QPC_DONE && reg_phase && qpc_valid)
                 qpc_state <= QPC_IDLE;
@@ -540,7 +565,8 @@ module validator #(
             epoch         <= 1'b0;
         end else
             case (mr_state)
-                MR_IDLE:  if (mr_start) mr_state <= MR_READ;
+                MR_IDLE:  if (mr_start) mr_state <= mem_down ? MR_SKIP : MR_READ;
+                MR_SKIP:  if (reg_phase) mr_state <= MR_IDLE;
                 MR_READ:  mr_state <= MR_WAIT;
                 MR_WAIT:  mr_state <= MR_DATA;
                 MR_DATA: begin
@@ -554,7 +580,8 @@ module validator #(
                 default:  if (reg_phase && drained) mr_state <= MR_IDLE;
             endcase
 
-    assign mrw_ready = mr_state == MR_DRAIN && reg_phase && drained;
+    assign mrw_ready   = (mr_state == MR_DRAIN && drained || mr_state == MR_SKIP) && reg_phase;
+    assign mrw_refused = mr_state == MR_SKIP;
     assign mr_epoch  = epoch;
 
     // Generation copy for the fetch engine. It is read in every cycle, also

@@ -176,6 +176,7 @@ module arouca_top #(
         .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_data(rx_data), .rx_last(rx_last), .rx_empty(rx_empty),
         .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_data(tx_data), .tx_last(tx_last), .tx_empty(tx_empty),
         .tx_room(tx_room), .link_up(link_up), .port_live(rx_live & {4{tx_live && sdram_live}}),
+        .mem_live(sdram_live),
         .fetch_valid(fetch_valid), .fetch_ready(fetch_ready), .fetch_addr(fetch_addr),
         .fetch_beats(fetch_beats), .fetch_tag(fetch_tag),
         .ret_valid(ret_valid), .ret_tag(ret_tag), .ret_beat(ret_beat), .ret_data(ret_data),

@@ -159,6 +159,7 @@ module usb_command (
                         state <= C_REPLY;
                         case (opcode)
                             OP_REG_READ:  begin reply <= {opcode, reg_result[31:0], 8'd0};  reply_left <= 3'd5; end
+                            OP_REG_WRITE: begin reply <= {opcode, 7'd0, reg_result[0], 32'd0}; reply_left <= 3'd2; end
                             OP_MEM_WRITE: begin reply <= {opcode, 7'd0, mem_result[32], 32'd0}; reply_left <= 3'd2; end
                             OP_MEM_READ:  begin reply <= {opcode, 7'd0, mem_result[32], mem_result[32] ? 32'd0 : mem_result[31:0]}; reply_left <= 3'd6; end
                             default:      begin reply <= {opcode, 40'd0}; reply_left <= 3'd2; end

@@ -35,6 +35,7 @@ module validator_tb;
     // 22 GEN_OK expected without the mr write bypass (generation check)
     // 23 mr write racing a duplicate left out (coverage)
     // 24 poison flag of the done notification expected inverted (poisoned results)
+    // 25 memory reset hidden from the validator (refusals while memory is in reset)
     integer fault;
     integer passed, failed;
     integer cycle;
@@ -63,6 +64,12 @@ module validator_tb;
 
     reg                    mrw_valid;
     wire                   mrw_ready;
+    wire                   mrw_refused;
+    wire                   qpc_refused;
+    reg                    mem_live;
+    reg                    qpc_answer_refused;
+    reg                    mrw_answer_refused;
+    reg                    m_mr_skip;
     reg  [7:0]             mrw_index;
     reg                    mrw_enable;
     reg  [31:0]            mrw_rkey;
@@ -148,11 +155,13 @@ module validator_tb;
         .clk               (clk),
         .rst_n             (rst_n),
         .reg_phase         (fault == 15 ? !reg_phase : reg_phase),
+        .mem_live          (mem_live || fault == 25),
         .hdr_valid         (hdr_valid_tb),
         .hdr_ready         (hdr_ready),
         .hdr               (hdr_dut),
         .qpc_valid         (qpc_valid),
         .qpc_ready         (qpc_ready),
+        .qpc_refused       (qpc_refused),
         .qpc_op            (qpc_op),
         .qpc_qp            (qpc_qp),
         .qpc_op_next       (qpc_op),
@@ -161,6 +170,7 @@ module validator_tb;
         .qpc_port          (qpc_port),
         .mrw_valid         (mrw_valid),
         .mrw_ready         (mrw_ready),
+        .mrw_refused       (mrw_refused),
         .mrw_index         (mrw_index),
         .mrw_enable        (mrw_enable),
         .mrw_rkey          (mrw_rkey),
@@ -742,10 +752,18 @@ module validator_tb;
 
             if (qpc_valid && qpc_ready) begin
                 check(reg_phase, "qp command completed outside reg_phase");
+                check(!qpc_refused || (!mem_live && qpc_op == 3'd1 && m_held[qpc_qp] > 0), "qp command refused without cause");
+                qpc_answer_refused = qpc_refused;
                 qpc_state_tb = 0;
             end
             if (mrw_valid && mrw_ready) begin
                 check(reg_phase, "mr write completed outside reg_phase");
+                check(mrw_refused == m_mr_skip, "mr write refused only while memory is in reset");
+                mrw_answer_refused = mrw_refused;
+            end
+            if (mrw_valid && mrw_ready && m_mr_skip)
+                m_mr_busy = 1'b0;
+            if (mrw_valid && mrw_ready && !m_mr_skip) begin
                 check(m_epoch_held[m_epoch] == 0, "mr write completed with an old-epoch atomic held");
                 m_rkey[mrw_index] = mrw_rkey; m_va[mrw_index] = mrw_va; m_length[mrw_index] = mrw_length;
                 m_phys[mrw_index] = mrw_phys; m_access[mrw_index] = mrw_access; m_enable[mrw_index] = mrw_enable;
@@ -756,7 +774,7 @@ module validator_tb;
             end
 
             // generation steps; a duplicate whose cycle 12 meets one is counted here
-            if (m_mr_busy && cycle == m_step_at) begin
+            if (m_mr_busy && !m_mr_skip && cycle == m_step_at) begin
                 m_gen_before[m_step_index] = m_gen_now[m_step_index];
                 m_gen_now[m_step_index]    = m_gen_now[m_step_index] + 1'b1;
                 m_step_cycle[m_step_index] = cycle;
@@ -767,6 +785,7 @@ module validator_tb;
             end
             if (!m_mr_busy && mrw_valid && cycle % 2 == 0 && cycle >= 256) begin
                 m_mr_busy    = 1'b1;
+                m_mr_skip    = !mem_live && fault != 25;
                 m_step_at    = cycle + 4;
                 m_step_index = mrw_index;
             end
@@ -962,6 +981,7 @@ module validator_tb;
         collide_mode = 1'b0; collide_go = 1'b0; collide_qp = 0; collide_slot = 0; hold_section = 1'b0; credit_section = 1'b0;
         rst_n = 1'b0;
         qpc_valid = 0; qpc_op = 0; qpc_qp = 0; qpc_epsn = 0; qpc_port = 0;
+        mem_live = 1; qpc_answer_refused = 0; mrw_answer_refused = 0; m_mr_skip = 0;
         mrw_valid = 0; mrw_index = 0; mrw_enable = 0; mrw_rkey = 0; mrw_va = 0; mrw_length = 0; mrw_phys = 0; mrw_access = 0;
         qerr_valid = 0; qerr_qp = 0;
         atm_credit_return = 0;
@@ -1191,6 +1211,38 @@ module validator_tb;
                 reads_hold = 1'b0;
             end
         join
+
+        // while memory is in reset, a rearm that would wait for the executor and
+        // an mr write are refused, and a rearm of a qp that holds nothing goes ahead
+        host_qp(3'd1, 8'd57, 24'd0, 2'd2);
+        host_qp(3'd1, 8'd58, 24'd0, 2'd3);
+        exec_hold = 1'b1;
+        fadd_header(2, 57, 24'd0, 64'h0000_7f00_0000_6000, 32'h5a5a0001, 64'd7);
+        drain;
+        mem_live = 1'b0;
+        idle(4);
+        fork
+            host_qp(3'd1, 8'd57, 24'd20, 2'd2);
+            begin
+                idle(200);
+                check(!qpc_valid && qpc_answer_refused, "rearm of a held qp refused while memory is in reset");
+                exec_hold = 1'b0;
+            end
+        join
+        exec_hold = 1'b1;
+        host_qp(3'd1, 8'd58, 24'd30, 2'd3);
+        check(!qpc_answer_refused, "rearm of a qp that holds nothing goes ahead while memory is in reset");
+        host_mr(8'd1, 1'b1, 32'h5a5a0001, 64'h0000_7f00_0000_0000, 32'h0010_0000, 32'h0060_0000, 2'b11);
+        check(mrw_answer_refused, "mr write refused while memory is in reset");
+        mem_live = 1'b1;
+        idle(4);
+        exec_hold = 1'b0;
+        drain_executor;
+        host_mr(8'd1, 1'b1, 32'h5a5a0001, 64'h0000_7f00_0000_0000, 32'h0010_0000, 32'h0060_0000, 2'b11);
+        check(!mrw_answer_refused, "mr write goes ahead once memory is out of reset");
+        read_header(2, 57, 24'd1, 64'h0000_7f00_0000_0040, 32'h5a5a0001, 32'd64);
+        read_header(3, 58, 24'd30, 64'h0000_7f00_0000_0040, 32'h5a5a0001, 32'd64);
+        drain;
 
         // mr write racing a new read: the generation steps in cycles 0 to 14 of it
         host_qp(3'd1, 8'd56, 24'd0, 2'd1);
