@@ -189,7 +189,8 @@ atomics                                                      remote operational 
 duplicate of an atomic whose command was damaged             dropped or answered by nothing, because no result is ever saved for
                                                              it. The QP ends in error.
 rearm while atomics of the QP are in flight                  the rearm waits until the executor holds none, so no old result
-                                                             reaches the rearmed QP
+                                                             reaches the rearmed QP. While the SDRAM domain is in reset it
+                                                             is refused instead (host port and registers chapter)
 MR write racing a read                                       the read sends the packets checked before the MR write with the old
                                                              translation, all of them fetched before the write completes, and
                                                              stops at the first packet checked after it with a remote access

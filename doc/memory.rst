@@ -226,9 +226,9 @@ The unit testbench places two device models behind the I/O cells of the top leve
 - host writes into the trace region, which must land while trace_region_open is set and be answered with status 1, leaving the word unchanged, while it is clear or when it clears while the write waits behind an atomic's hold (``+break=region`` holds the flag set, and the test then fails),
 - SDRAM resets at seven points of a pair of stripe reads and six points of an atomic write, with a fetch presented in the first cycle after each reset,
 - core reset pulses of 3 to 60 ns during stripe reads, with a fetch in the first cycle after each,
-- the quiesce handshake and a long SDRAM reset,
-- CKE, DQM and CS_n during the reset, and no port ready while either domain is in reset,
-- the counters against the traffic and the elapsed time.
+- the quiesce handshake and a long SDRAM reset, during which a host read and a host write to a word that an atomic holds must be answered with status 1 within 1 µs and counted in counter 80,
+- CKE, DQM and CS_n during the reset, no port ready while the core domain is in reset, and none but the host window while the SDRAM domain is,
+- the counters against the traffic and the elapsed time, and counter 81 against the auto refreshes at the device pins across the long SDRAM reset and after a core reset.
 
 ============================================ ========================================
 Run                                          Result

@@ -63,6 +63,7 @@ module reg_bus_tb;
 
     wire        qpc_valid;
     reg         qpc_ready = 1'b0;
+    reg         qpc_refused = 1'b0;
     wire [2:0]  qpc_op;
     wire [7:0]  qpc_qp;
     wire [23:0] qpc_epsn;
@@ -70,6 +71,7 @@ module reg_bus_tb;
 
     wire        mrw_valid;
     reg         mrw_ready = 1'b0;
+    reg         mrw_refused = 1'b0;
     wire [7:0]  mrw_index;
     wire        mrw_enable;
     wire [31:0] mrw_rkey;
@@ -109,9 +111,9 @@ module reg_bus_tb;
         .port_mac(port_mac), .port_ip(port_ip), .gate_enable(gate_enable),
         .inject_single(inject_single), .inject_double(inject_double),
         .status(status), .counters(counters), .ecc_counters(ecc_counters),
-        .qpc_valid(qpc_valid), .qpc_ready(qpc_ready), .qpc_op(qpc_op), .qpc_qp(qpc_qp),
+        .qpc_valid(qpc_valid), .qpc_ready(qpc_ready), .qpc_refused(qpc_refused), .qpc_op(qpc_op), .qpc_qp(qpc_qp),
         .qpc_epsn(qpc_epsn), .qpc_port(qpc_port),
-        .mrw_valid(mrw_valid), .mrw_ready(mrw_ready), .mrw_index(mrw_index), .mrw_enable(mrw_enable),
+        .mrw_valid(mrw_valid), .mrw_ready(mrw_ready), .mrw_refused(mrw_refused), .mrw_index(mrw_index), .mrw_enable(mrw_enable),
         .mrw_rkey(mrw_rkey), .mrw_va(mrw_va), .mrw_length(mrw_length), .mrw_phys(mrw_phys),
         .mrw_access(mrw_access),
         .conw_valid(conw_valid), .conw_ready(conw_ready), .conw_qp(conw_qp), .conw_mac(conw_mac),
@@ -454,6 +456,18 @@ module reg_bus_tb;
         check(mrw_index == 8'h07 && mrw_enable && mrw_rkey == 32'h1111_2207 &&
               mrw_va == 64'h5555_6666_3333_4444 && mrw_length == 32'h0010_0000 &&
               mrw_phys == 32'h0040_0000 && mrw_access == 2'd3, "MR fields");
+        check(value == 32'd0, "MR_GO in effect replies status 0");
+
+        // a unit's refusal comes back as bit 0 of the reply
+        qpc_refused = 1'b1;
+        go_command(16'h0208, 32'h0000_0145, 3'd1, "QPC_GO refused");
+        check(value == 32'd1, "QPC_GO refused replies status 1");
+        qpc_refused = 1'b0;
+        mrw_refused = 1'b1;
+        go_command(16'h0318, 32'h0000_0107, 3'd2, "MR_GO refused");
+        check(value == 32'd1, "MR_GO refused replies status 1");
+        mrw_refused = 1'b0;
+
         go_delay = 13;
         go_command(16'h0414, 32'h0000_0099, 3'd4, "CONN_GO");
         check(conw_qp == 8'h99 && conw_mac == 48'h0A0B_0C0D_0E0F && conw_ip == 32'hC0A8_0102 &&

@@ -93,6 +93,7 @@ module usb_host_port_tb;
     wire [31:0] reg_rsp_rdata;
     wire        qpc_valid;
     reg         qpc_ready = 1'b0;
+    reg         qpc_refused = 1'b0;
     reg [32*96-1:0] counters;
 
     integer i;
@@ -107,8 +108,8 @@ module usb_host_port_tb;
         .rsp_valid(reg_rsp_valid), .rsp_rdata(reg_rsp_rdata),
         .port_mac(), .port_ip(), .gate_enable(), .inject_single(), .inject_double(),
         .status(32'h0000_0053), .counters(counters),
-        .qpc_valid(qpc_valid), .qpc_ready(qpc_ready), .qpc_op(), .qpc_qp(), .qpc_epsn(), .qpc_port(),
-        .mrw_valid(), .mrw_ready(1'b0), .mrw_index(), .mrw_enable(), .mrw_rkey(), .mrw_va(),
+        .qpc_valid(qpc_valid), .qpc_ready(qpc_ready), .qpc_refused(qpc_refused), .qpc_op(), .qpc_qp(), .qpc_epsn(), .qpc_port(),
+        .mrw_valid(), .mrw_ready(1'b0), .mrw_refused(1'b0), .mrw_index(), .mrw_enable(), .mrw_rkey(), .mrw_va(),
         .mrw_length(), .mrw_phys(), .mrw_access(),
         .conw_valid(), .conw_ready(1'b0), .conw_qp(), .conw_mac(), .conw_ip(), .conw_qpn(),
         .conw_sport(),
@@ -396,6 +397,12 @@ module usb_host_port_tb;
         send_reg_write(16'h0208, 32'h0000_0105);
         expect_write(8'h00, "QPC_GO reply");
         check(qpc_taken == n + 1, "QPC_GO applied before its reply");
+
+        // a command the unit refuses is answered with status 1
+        qpc_refused = 1'b1;
+        send_reg_write(16'h0208, 32'h0000_0105);
+        expect_write(8'h01, "QPC_GO refused by the unit");
+        qpc_refused = 1'b0;
 
         // host memory
         requests_before = mw_requests;
