@@ -233,10 +233,10 @@ The unit testbench places two device models behind the I/O cells of the top leve
 ============================================ ========================================
 Run                                          Result
 ============================================ ========================================
-Icarus, reset held 2 ms                      15 passed, 0 failed
-Verilator, reset held 2 ms                   15 passed, 0 failed
-Verilator, reset held 100 ms with quiesce    15 passed, 0 failed
+Icarus, reset held 2 ms                      18 passed, 0 failed
+Verilator, reset held 2 ms                   18 passed, 0 failed
+Verilator, reset held 100 ms with quiesce    18 passed, 0 failed
 Verilator, reset held 70 ms without quiesce  retention error from both models, as expected
 ============================================ ========================================
 
-The long reset is held 2 ms by default, which checks self-refresh through the reset but not retention. With ``+hold_us=100000`` the reset is held 100 ms, beyond the 64 ms retention. That run takes about four minutes in Verilator and is not part of the default run. Every check can be made to fail with ``+break=<case>``, which spoils one input (a corrupted device word, a lost acknowledge path, a clock phase of zero, a hold on the wrong word and so on).
+The long reset is held 2 ms by default, which checks self-refresh through the reset but not retention. With ``+hold_us=100000`` the reset is held 100 ms, beyond the 64 ms retention. That run takes about two minutes in Verilator and is not part of the default run. Every check can be made to fail with ``+break=<case>``, which spoils one input (a corrupted device word, a lost acknowledge path, a clock phase of zero, a hold on the wrong word and so on).
