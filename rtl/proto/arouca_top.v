@@ -245,11 +245,8 @@ module arouca_top #(
     );
 
     // sdram pins
-    /* verilator lint_off PROCASSINIT */
-    reg [1:0] sd_dq_oe_pin = 2'b00;
-    /* verilator lint_on PROCASSINIT */
-
-    always @(posedge sdram_clk) sd_dq_oe_pin <= sd_dq_oe;
+    wire [31:0] sda_dq_released;
+    wire [31:0] sdb_dq_released;
 
     io_out_ddr u_sda_clk (.clk(sdram_clk_shift), .d_rise(sd_clk_en[0]), .d_fall(1'b0), .pad(sda_clk));
     io_out_ddr u_sdb_clk (.clk(sdram_clk_shift), .d_rise(sd_clk_en[1]), .d_fall(1'b0), .pad(sdb_clk));
@@ -281,9 +278,9 @@ module arouca_top #(
         end
         for (b = 0; b < 32; b = b + 1) begin : g_sd_dq
             io_bidir_reg u_sda (.clk(sdram_clk), .pad(sda_dq[b]), .d(sd_dq_out[b]),
-                                .oe(sd_dq_oe_pin[0]), .q(sd_dq_in[b]));
+                                .oe(sd_dq_oe[0]), .q(sd_dq_in[b]), .released(sda_dq_released[b]));
             io_bidir_reg u_sdb (.clk(sdram_clk), .pad(sdb_dq[b]), .d(sd_dq_out[32+b]),
-                                .oe(sd_dq_oe_pin[1]), .q(sd_dq_in[32+b]));
+                                .oe(sd_dq_oe[1]), .q(sd_dq_in[32+b]), .released(sdb_dq_released[b]));
         end
     endgenerate
 
@@ -297,9 +294,7 @@ module arouca_top #(
     wire       ft_wr_n;
     wire       ft_oe_n;
     wire       ft_siwu_n;
-    /* verilator lint_off PROCASSINIT */
-    reg        ft_data_oe_pin = 1'b0;
-    /* verilator lint_on PROCASSINIT */
+    wire [7:0] usb_data_released;
 
     usb_host_port u_host (
         .host_clk(usb_clk), .host_rst_n(host_rst_n),
@@ -318,8 +313,6 @@ module arouca_top #(
     );
 
     // usb pins
-    always @(posedge usb_clk) ft_data_oe_pin <= ft_data_oe;
-
     // the input delay of 88 taps gives the FIFO inputs their hold margin
     io_in_reg #(.DELAY_MODE("USER_DEFINED"), .DELAY_VALUE(88)) u_usb_rxf_n (.clk(usb_clk), .pad(usb_rxf_n), .q(ft_rxf_n));
     io_in_reg #(.DELAY_MODE("USER_DEFINED"), .DELAY_VALUE(88)) u_usb_txe_n (.clk(usb_clk), .pad(usb_txe_n), .q(ft_txe_n));
@@ -331,20 +324,18 @@ module arouca_top #(
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_usb_data
             io_bidir_reg #(.DELAY_MODE("USER_DEFINED"), .DELAY_VALUE(88)) u_data (
-                .clk(usb_clk), .pad(usb_data[b]), .d(ft_data_out[b]), .oe(ft_data_oe_pin), .q(ft_data_in[b])
+                .clk(usb_clk), .pad(usb_data[b]), .d(ft_data_out[b]), .oe(ft_data_oe), .q(ft_data_in[b]),
+                .released(usb_data_released[b])
             );
         end
     endgenerate
 
     // phy management pins
-    /* verilator lint_off PROCASSINIT */
-    reg mdio_oe_pin = 1'b0;
-    /* verilator lint_on PROCASSINIT */
-
-    always @(posedge core_clk) mdio_oe_pin <= mdio_oe;
+    wire mdio_released;
 
     io_out_reg   u_phy_mdc  (.clk(core_clk), .d(mdc), .pad(phy_mdc));
-    io_bidir_reg u_phy_mdio (.clk(core_clk), .pad(phy_mdio), .d(mdio_out), .oe(mdio_oe_pin), .q(mdio_in));
+    io_bidir_reg u_phy_mdio (.clk(core_clk), .pad(phy_mdio), .d(mdio_out), .oe(mdio_oe), .q(mdio_in),
+                            .released(mdio_released));
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_phy_rst

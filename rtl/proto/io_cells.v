@@ -121,7 +121,10 @@ module io_out_reg #(
 `endif
 endmodule
 
-// the output enable comes from a fabric flop beside the pin
+// The output enable is registered in the tristate register of the same cell
+// as the data, so both reach the pad from one clock edge. The register holds
+// the buffer's active-high T, set at configuration so that the pad starts
+// released, and released shows it.
 module io_bidir_reg #(
     parameter DELAY_MODE  = "NONE",
     parameter DELAY_VALUE = 0
@@ -130,16 +133,25 @@ module io_bidir_reg #(
     inout  wire pad,
     input  wire d,
     input  wire oe,
-    output wire q
+    output wire q,
+    output wire released
 );
     wire out_bit;
     wire in_bit;
 
     io_out_ddr out_cell (.clk(clk), .d_rise(d), .d_fall(d), .pad(out_bit));
 `ifdef SYNTHESIS
-    BB buffer (.I(out_bit), .T(~oe), .O(in_bit), .B(pad));
+    OFS1P3BX tristate_cell (.D(~oe), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(released));
+    BB buffer (.I(out_bit), .T(released), .O(in_bit), .B(pad));
 `else
-    assign pad = oe ? out_bit : 1'bz;
+    /* verilator lint_off PROCASSINIT */
+    reg release_hold = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk) release_hold <= !oe;
+
+    assign released = release_hold;
+    assign pad = release_hold ? 1'bz : out_bit;
     assign in_bit = pad;
 `endif
     io_in_reg #(.DELAY_MODE(DELAY_MODE), .DELAY_VALUE(DELAY_VALUE)) in_cell (.clk(clk), .pad(in_bit), .q(q));

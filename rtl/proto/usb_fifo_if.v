@@ -30,6 +30,7 @@ module usb_fifo_if (
     // edge are seen here in cycle c+3
     reg [1:0] mode;
     reg       settled;
+    reg       driving;
     reg [2:0] quiet;
     reg [2:0] rd_pipe;
     reg [2:0] wr_pipe;
@@ -71,9 +72,14 @@ module usb_fifo_if (
 
     wire read_strobe  = mode == M_READ && settled && want_read && !want_write;
 
-    // a refused byte is tried again after a wait that steps through 0, 1 and 2
-    // cycles, so a TXE# pattern that repeats every few edges cannot starve it
-    wire write_strobe = mode == M_WRITE && wr_pipe[1:0] == 2'b00 && tx_left != 5'd0 && txe_recent
+    // A refused byte is tried again after a wait that steps through 0, 1 and 2
+    // cycles, so a TXE# pattern that repeats every few edges cannot starve it.
+    // The first strobe of a write run waits for driving, so the data enable
+    // is on at the pins one edge before the first byte. A run lasts until
+    // then and past a refusal, so that a read waiting cannot end it before
+    // the retry. TXE# changing at every edge otherwise ends every run with
+    // its first byte refused.
+    wire write_strobe = mode == M_WRITE && driving && wr_pipe[1:0] == 2'b00 && tx_left != 5'd0 && txe_recent
                      && !refused && hold == 2'd0;
     wire write_idle   = wr_pipe[1:0] == 2'b00 && !write_strobe;
 
@@ -81,6 +87,7 @@ module usb_fifo_if (
         if (!rst_n) begin
             mode     <= M_IDLE;
             settled  <= 1'b0;
+            driving  <= 1'b0;
             quiet    <= 3'd0;
             rd_pipe  <= 3'd0;
             wr_pipe  <= 3'd0;
@@ -91,6 +98,7 @@ module usb_fifo_if (
             rd_pipe  <= {rd_pipe[1:0], read_strobe};
             wr_pipe  <= {wr_pipe[1:0], write_strobe};
             settled  <= mode == M_READ;
+            driving  <= mode == M_WRITE;
             txe_last <= txe_seen;
 
             if (refused) begin
@@ -120,7 +128,7 @@ module usb_fifo_if (
                     if (rd_pipe == 3'd0 && !read_strobe)
                         mode <= M_IDLE;
                 default:
-                    if (write_idle && (tx_left == 5'd0 || (!txe_seen && want_read)))
+                    if (driving && write_idle && (tx_left == 5'd0 || (!txe_seen && !refused && want_read)))
                         mode <= M_IDLE;
             endcase
         end

@@ -63,6 +63,7 @@ module models_tb;
     wire shift_pad;
     wire bidir_pad;
     wire bidir_q;
+    wire bidir_released;
     wire tuned_rise;
     wire tuned_fall;
     wire set_pad;
@@ -73,14 +74,15 @@ module models_tb;
     );
     io_out_ddr u_out (.clk(sdram_clk), .d_rise(launch[0]), .d_fall(launch[1]), .pad(out_pad));
     io_out_ddr u_out_shift (.clk(sdram_clk_shift), .d_rise(launch[2]), .d_fall(1'b0), .pad(shift_pad));
-    io_bidir_reg u_bidir (.clk(sdram_clk), .pad(bidir_pad), .d(launch[1]), .oe(drive), .q(bidir_q));
+    io_bidir_reg u_bidir (.clk(sdram_clk), .pad(bidir_pad), .d(launch[1]), .oe(drive), .q(bidir_q),
+                          .released(bidir_released));
     io_in_ddr #(.DELAY_MODE("USER_DEFINED"), .DELAY_VALUE(88)) u_in_tuned (
         .clk(rx_clk[1]), .pad(pad_in), .q_rise(tuned_rise), .q_fall(tuned_fall)
     );
     io_out_reg #(.IDLE(1'b1)) u_out_set (.clk(sdram_clk), .d(launch[2]), .pad(set_pad));
 
     // the far end drives the bidirectional pad while the cell does not
-    assign bidir_pad = drive ? 1'bz : pattern[5];
+    assign bidir_pad = bidir_released ? pattern[5] : 1'bz;
 
     // observed outputs
     wire [24:0] observed = {

@@ -9,11 +9,11 @@ module start_check;
     // strobes, enables and resets, each with the level it holds until its
     // register clock first rises
     wire [4:0] host_pins = {tb_top.usb_rd_n, tb_top.usb_wr_n, tb_top.usb_oe_n, tb_top.usb_siwu_n,
-                            tb_top.dut.ft_data_oe_pin};
+                            &tb_top.dut.usb_data_released};
     wire [11:0] sdram_pins = {tb_top.sda_cke, tb_top.sda_cs_n, tb_top.sda_ras_n, tb_top.sda_cas_n, tb_top.sda_we_n,
                               tb_top.sdb_cke, tb_top.sdb_cs_n, tb_top.sdb_ras_n, tb_top.sdb_cas_n, tb_top.sdb_we_n,
-                              tb_top.dut.sd_dq_oe_pin};
-    wire [4:0] phy_pins = {tb_top.phy_rst_n, tb_top.dut.mdio_oe_pin};
+                              &tb_top.dut.sdb_dq_released, &tb_top.dut.sda_dq_released};
+    wire [4:0] phy_pins = {tb_top.phy_rst_n, tb_top.dut.mdio_released};
 
     reg     host_started = 1'b0;
     reg     sdram_started = 1'b0;
@@ -61,7 +61,7 @@ module start_check;
             judge("usb_wr_n", 1, host_pins[3], 1'b1, host_started);
             judge("usb_oe_n", 2, host_pins[2], 1'b1, host_started);
             judge("usb_siwu_n", 3, host_pins[1], 1'b1, host_started);
-            judge("usb_data enable", 4, host_pins[0], 1'b0, host_started);
+            judge("usb_data released", 4, host_pins[0], 1'b1, host_started);
             judge("sda_cke", 5, sdram_pins[11], 1'b0, sdram_started);
             judge("sda_cs_n", 6, sdram_pins[10], 1'b1, sdram_started);
             judge("sda_ras_n", 7, sdram_pins[9], 1'b1, sdram_started);
@@ -72,13 +72,13 @@ module start_check;
             judge("sdb_ras_n", 12, sdram_pins[4], 1'b1, sdram_started);
             judge("sdb_cas_n", 13, sdram_pins[3], 1'b1, sdram_started);
             judge("sdb_we_n", 14, sdram_pins[2], 1'b1, sdram_started);
-            judge("sda_dq enable", 15, sdram_pins[1], 1'b0, sdram_started);
-            judge("sdb_dq enable", 16, sdram_pins[0], 1'b0, sdram_started);
+            judge("sda_dq released", 15, sdram_pins[0], 1'b1, sdram_started);
+            judge("sdb_dq released", 16, sdram_pins[1], 1'b1, sdram_started);
             judge("phy_rst_n[3]", 17, phy_pins[4], 1'b1, core_started);
             judge("phy_rst_n[2]", 18, phy_pins[3], 1'b1, core_started);
             judge("phy_rst_n[1]", 19, phy_pins[2], 1'b1, core_started);
             judge("phy_rst_n[0]", 20, phy_pins[1], 1'b1, core_started);
-            judge("phy_mdio enable", 21, phy_pins[0], 1'b0, core_started);
+            judge("phy_mdio released", 21, phy_pins[0], 1'b1, core_started);
         end
     endtask
 

@@ -14,15 +14,16 @@ module xcheck;
 
     // Bidirectional pins count while the design drives them. An unknown
     // enable leaves the bit unknown, so it is reported too.
-    wire       mdio_driven = tb_top.dut.mdio_oe_pin;
-    wire [1:0] sdram_driven = tb_top.dut.sd_dq_oe_pin;
-    wire       usb_driven = tb_top.dut.ft_data_oe_pin;
+    wire        mdio_driven = !tb_top.dut.mdio_released;
+    wire [31:0] sda_driven = ~tb_top.dut.sda_dq_released;
+    wire [31:0] sdb_driven = ~tb_top.dut.sdb_dq_released;
+    wire [7:0]  usb_driven = ~tb_top.dut.usb_data_released;
 
     wire [72:0] driven = {
         tb_top.phy_mdio & mdio_driven,
-        tb_top.sda_dq & {32{sdram_driven[0]}},
-        tb_top.sdb_dq & {32{sdram_driven[1]}},
-        tb_top.usb_data & {8{usb_driven}}
+        tb_top.sda_dq & sda_driven,
+        tb_top.sdb_dq & sdb_driven,
+        tb_top.usb_data & usb_driven
     };
 
     wire [158:0] watched = {outputs, driven};
@@ -78,9 +79,9 @@ module xcheck;
             flag("usb_oe_n", 26, tb_top.usb_oe_n);
             flag("usb_siwu_n", 27, tb_top.usb_siwu_n);
             flag("phy_mdio", 28, tb_top.phy_mdio & mdio_driven);
-            flag("sda_dq", 29, ^(tb_top.sda_dq & {32{sdram_driven[0]}}));
-            flag("sdb_dq", 30, ^(tb_top.sdb_dq & {32{sdram_driven[1]}}));
-            flag("usb_data", 31, ^(tb_top.usb_data & {8{usb_driven}}));
+            flag("sda_dq", 29, ^(tb_top.sda_dq & sda_driven));
+            flag("sdb_dq", 30, ^(tb_top.sdb_dq & sdb_driven));
+            flag("usb_data", 31, ^(tb_top.usb_data & usb_driven));
         end
     endtask
 

@@ -113,9 +113,6 @@ module mem_bridge_tb;
     wire [25:0] pin_a;
     wire [7:0]  pin_dqm;
     wire [63:0] pin_dq;
-    reg  [1:0]  pin_oe = 2'b00;
-
-    always @(posedge sdram_clk) pin_oe <= sd_dq_oe;
 
     genvar d, b;
     generate
@@ -137,7 +134,7 @@ module mem_bridge_tb;
             end
             for (b = 0; b < 32; b = b + 1) begin : dq
                 io_bidir_reg pin (.clk(sdram_clk), .pad(pin_dq[32*d+b]), .d(sd_dq_out[32*d+b]),
-                                  .oe(pin_oe[d]), .q(sd_dq_in[32*d+b]));
+                                  .oe(sd_dq_oe[d]), .q(sd_dq_in[32*d+b]), .released());
             end
         end
     endgenerate

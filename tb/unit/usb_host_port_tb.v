@@ -50,9 +50,7 @@ module usb_host_port_tb;
     wire       ft_wr_n;
     wire       ft_oe_n;
     wire       ft_siwu_n;
-    reg        ft_data_oe_pin = 1'b0;
-
-    always @(posedge usb_clk) ft_data_oe_pin <= ft_data_oe;
+    wire [7:0] data_released;
 
     io_in_reg  u_rxf  (.clk(usb_clk), .pad(usb_rxf_n), .q(ft_rxf_n));
     io_in_reg  u_txe  (.clk(usb_clk), .pad(usb_txe_n), .q(ft_txe_n));
@@ -65,14 +63,14 @@ module usb_host_port_tb;
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_data
             io_bidir_reg u_data (.clk(usb_clk), .pad(usb_data[b]), .d(ft_data_out[b]),
-                                 .oe(ft_data_oe_pin), .q(ft_data_in[b]));
+                                 .oe(ft_data_oe), .q(ft_data_in[b]), .released(data_released[b]));
         end
     endgenerate
 
     usb_fifo_chip chip (
         .clkout(usb_clk), .data(usb_data), .rxf_n(usb_rxf_n), .txe_n(usb_txe_n),
         .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n | fault == 7), .siwu_n(usb_siwu_n),
-        .design_drives(ft_data_oe_pin)
+        .design_drives(!(&data_released))
     );
 
     // register bus on the divided clock
