@@ -1,7 +1,7 @@
 Pins, banks and interface timing
 ================================
 
-The image uses 188 of the 205 user pins of the LFE5U-85F in the CABGA381 package. The PHYs signal at 2.5 V and have banks 0 and 1 to themselves. Every other bank runs at 3.3 V. Every interface signal is registered in its I/O cell (``rtl/proto/io_cells.v``). Inputs pass IDDRX1F, and the RGMII and USB FIFO inputs pass an input delay cell (DELAYG) in front of it. Outputs pass ODDRX1F, except the strobes and resets that must start high, which pass the single-rate output register OFS1P3BX. The pin assignment is held in ``constraints/arouca.lpf`` and checked by ``scripts/check_pins.py`` against the top level and the package database of the installed Trellis tools.
+The image uses 188 of the 205 user pins of the LFE5U-85F in the CABGA381 package. The PHYs signal at 2.5 V and have banks 0 and 1 to themselves. Every other bank runs at 3.3 V. Every interface signal is registered in its I/O cell (``rtl/proto/io_cells.v``). Inputs pass IDDRX1F, and the RGMII and USB FIFO inputs pass an input delay cell (DELAYG) in front of it. Outputs pass ODDRX1F, except the strobes and resets that must start high, which pass the single-rate output register OFS1P3BX. The output enable of each bidirectional pin (SDRAM DQ, USB FIFO data, MDIO) passes the tristate register of the same I/O cell as its data, an OFS1P3BX that nextpnr packs into the I/O logic beside the ODDRX1F, so enable and data leave one cell on one clock edge. The pin assignment is held in ``constraints/arouca.lpf`` and checked by ``scripts/check_pins.py`` against the top level and the package database of the installed Trellis tools.
 
 Bank plan
 ---------
@@ -98,18 +98,18 @@ The spare pins are A6 (bank 0), A18, A19, B18, B19, B20 (bank 1), D17 (bank 2), 
 Pin levels from configuration
 -----------------------------
 
-Every strobe, enable and reset must sit at its inactive level from the end of configuration until the first edge of the clock of its I/O register, and from then on the register holds the reset value of the logic behind it. An I/O register takes its first value from the bitstream. The Trellis database has a REGSET bit for the single-rate input, output and tristate registers of the I/O logic, and none for the ODDRX1F registers, which therefore always start at zero. nextpnr copies the REGSET of an OFS1P3BX (SET) into the output register, and yosys gives a fabric flop the REGSET of its initial value.
+Every strobe, enable and reset must sit at its inactive level from the end of configuration until the first edge of the clock of its I/O register, and from then on the register holds the reset value of the logic behind it. An I/O register takes its first value from the bitstream. The Trellis database has a REGSET bit for the single-rate input, output and tristate registers of the I/O logic, and none for the ODDRX1F registers, which therefore always start at zero. nextpnr copies the REGSET of an OFS1P3BX (SET) into the output or tristate register that it is packed into, and yosys gives a fabric flop the REGSET of its initial value. The tristate register holds the buffer's active-high T, so SET leaves the pad released.
 
 ========================================== ======== ============================ ==============
 Pins                                       Level    Cell                         Register clock
 ========================================== ======== ============================ ==============
 usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n   high     OFS1P3BX                     usb_clk
-usb_data output enable                     off      fabric flop, initial value 0 usb_clk
+usb_data output enable                     off      OFS1P3BX, tristate register  usb_clk
 SDRAM cs_n, ras_n, cas_n, we_n             high     OFS1P3BX                     sdram_clk
 SDRAM cke                                  low      ODDRX1F                      sdram_clk
-SDRAM dq output enables                    off      fabric flop, initial value 0 sdram_clk
+SDRAM dq output enables                    off      OFS1P3BX, tristate register  sdram_clk
 phy_rst_n 0 to 3                           high     OFS1P3BX                     core_clk
-phy_mdio output enable                     off      fabric flop, initial value 0 core_clk
+phy_mdio output enable                     off      OFS1P3BX, tristate register  core_clk
 ========================================== ======== ============================ ==============
 
 The PHY resets start released because the register bus also resets them released (PHY_RESET is 0 after reset). Started low, they would give the PHYs a reset pulse of no set length, from configuration to the first core clock edge after PLL A locks. The FPGA drives no pin before configuration ends, so the board must hold the same levels with resistors until then.
@@ -129,6 +129,7 @@ t_di   pad to input register, no input delay cell                          0.5 n
 t_su   input register setup                                                0.1 ns (A)
 t_h    input register hold                                                 0.3 ns (A)
 t_oco  I/O-cell clock to pad, output register or ODDRX1F, 8 mA fast slew   2.0 to 4.0 ns (A)
+t_oen  I/O-cell clock to pad driven or released, tristate register         2.0 to 4.0 ns (A)
 s_out  pad-to-pad skew, one cell kind on one clock in one bank             ±0.4 ns (A)
 s_reg  clock-to-pad difference between OFS1P3BX and ODDRX1F                ±0.2 ns (A)
 t_tap  input delay (DELAYG) per tap                                        25 ps (A)
@@ -171,7 +172,7 @@ latest sampling window             edge + 1.7 to edge + 3.3 0.2 ns
 SDRAM
 ~~~~~
 
-The SDRAM registers are clocked by sdram_clk and the clock pins by sdram_clk_shift, which trails sdram_clk by the phase φ. Times below are measured from an sdram_clk edge at the I/O cells. The device figures are for a 16M × 32 SDR SDRAM at CAS latency 3 (A): access time tAC 5.4 ns, output hold tOH 2.5 ns, input setup tIS 1.5 ns and input hold tIH 0.8 ns.
+The SDRAM registers are clocked by sdram_clk and the clock pins by sdram_clk_shift, which trails sdram_clk by the phase φ. Times below are measured from an sdram_clk edge at the I/O cells. The device figures are for a 16M × 32 SDR SDRAM at CAS latency 3 (A): access time tAC 5.4 ns, output hold tOH 2.5 ns, output release tHZ 5.4 ns, input setup tIS 1.5 ns and input hold tIH 0.8 ns.
 
 Address, CKE, DQM and write data leave through the same kind of cell as the clock pin (ODDRX1F), so only s_out and s_pll (together ±0.6 ns) separate them. CS_n, RAS_n, CAS_n and WE_n leave through OFS1P3BX, which adds s_reg (together ±0.8 ns). The SDRAM samples at φ after the launch edge, which needs φ − 0.8 ≥ tIS for setup and 8.0 − φ − 0.8 ≥ tIH for hold, so φ must lie between 2.3 and 6.4 ns.
 
@@ -188,11 +189,17 @@ write, command setup               φ − 0.8 ≥ 1.5            1.7 ns
 write, command hold                8.0 − φ − 0.8 ≥ 0.8      2.4 ns
 read setup                         φ + 10.2 ≤ 15.4          1.2 ns
 read hold                          φ + 12.9 ≥ 15.8          1.1 ns
+write, DQ enable setup             φ − 0.8 ≥ 1.5            1.7 ns
+write, DQ enable hold              8.0 − φ − 0.8 ≥ 0.8      2.4 ns
+read to write, SDRAM released      φ + 9.9 ≤ 18.3           4.4 ns
+write to read, FPGA released       12.3 ≤ φ + 26.1          17.8 ns
 ================================== ======================== =========
 
 Read data from the SDRAM edge that follows a READ by CAS latency cycles is therefore taken by the input register at the sdram_clk edge that lies CAS latency + 2 cycles after the edge that launched the READ.
 
 The budget covers the I/O cells and the board only. The memory bridge places registers on sdram_clk in the fabric ahead of the output cells and behind the input cells, so that a controller can sit away from its bank (the memory chapter lists them). They delay every pin of a device by the same whole number of cycles and leave each path above as it is, so the figures and margins stand. The controller counts them in its read delay.
+
+The DQ output enable of a device rises at the edge that launches the first word of a write burst and falls at the edge after the last word. It leaves the tristate register beside the data register, a single-rate register like OFS1P3BX, so its setup and hold rows are those of the commands. The controller places a WRITE at least CAS latency + burst length + 1 cycles after a READ, which leaves one edge quiet between the last read word and the first write word. In the two turnaround rows, times are measured at the SDRAM pins from the sdram_clk edge that launches the clock edge of the last word on the bus. The SDRAM releases DQ at the latest φ + 4.5 + tHZ = φ + 9.9 ns after it, and the FPGA drives the pins at the earliest two edges later, 16.0 + t_oen + t_pcb = 18.3 ns. An enable raised one edge ahead of the first write word would drive the pins from 10.3 ns, while the SDRAM is still releasing them, so it rises with the first word. After a write the FPGA has released the pins by 8.0 + 4.0 + 0.3 = 12.3 ns, and a READ issued at the next column slot has the SDRAM drive no earlier than the clock edge two cycles after it, at 24.0 + φ + 2.1 ns.
 
 USB FIFO
 ~~~~~~~~
@@ -209,9 +216,14 @@ FPGA output setup at the bridge    16.67 − (0.3 + 2.6 + 4.0 + 0.3)  1.47 ns
 FPGA output hold at the bridge     0.3 + 2.6 + 2.0 + 0.3 ≥ 0        5.2 ns
 FPGA input setup                   7.15 + 0.3 ≤ 16.67 − 0.23        8.99 ns
 FPGA input hold                    1.0 + 0.3 ≥ 0.83                 0.47 ns
+data enable before the first byte  7.2 ≤ 33.33 − 8.0                18.13 ns
+read to write, bridge released     7.2 + 7.15 ≤ 16.67 + 5.2         7.52 ns
+write to read, FPGA released       7.2 ≤ 16.67 + 5.2                14.67 ns
 ================================== ================================ =========
 
 The hold margin sets the tap count from below (at least 1.4 ns of delay at the low end of v_tap, so 66 taps), and 88 taps are used so that one setting serves the RGMII and the FIFO inputs. SCLK_ZEROHOLD mode gives 59 taps in nextpnr-ecp5, between 1.25 and 1.70 ns with v_tap, which is short of 1.4 ns. The outputs close as they are, whether they leave through ODDRX1F (data) or OFS1P3BX (RD, WR, OE, SIWU), since t_oco covers both.
+
+The data enable rises in the first cycle of a write run and the first WR# follows one cycle later, so the enable leaves its tristate register one usb_clk edge ahead of the first byte and reaches the bridge 0.3 + 2.6 + 4.0 + 0.3 = 7.2 ns after that edge at the latest. The enable falls in the idle cycle after the run, two or more edges after the last byte. The idle cycle separates reading from writing in both directions. After a read, OE# rises at the bridge by 7.2 ns after one edge, and the data enable drives the pins no earlier than 16.67 + 0.3 + 2.6 + 2.0 + 0.3 = 21.87 ns after it. The bridge is assumed to release the data bus within 7.15 ns of OE# rising at its pin (A). After a write, the pins are released by 7.2 ns after one edge, and OE# falls no earlier than 21.87 ns after it.
 
 PHY management
 ~~~~~~~~~~~~~~
