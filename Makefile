@@ -88,9 +88,18 @@ synth:
 pack: synth
 	mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/synth/arouca.json \
-		--lpf constraints/arouca.lpf --pack-only --log $(BUILD)/pack/nextpnr.log > /dev/null 2>&1 \
+		--lpf constraints/arouca.lpf --pack-only --write $(BUILD)/pack/packed.json \
+		--log $(BUILD)/pack/nextpnr.log > /dev/null 2>&1 \
 		|| { grep -E "ERROR|Error" $(BUILD)/pack/nextpnr.log; exit 1; }
 	python3 scripts/check_pack.py $(BUILD)/pack/nextpnr.log
+	python3 scripts/check_io_enables.py $(BUILD)/pack/packed.json sda_dq sdb_dq usb_data phy_mdio
+	yosys -q -l $(BUILD)/pack/case_yosys.log -p "read_verilog -DSYNTHESIS rtl/proto/io_cells.v \
+		tests/cases/io_enable_fabric.v; synth_ecp5 -top io_enable_fabric -json $(BUILD)/pack/case.json"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/pack/case.json \
+		--lpf tests/cases/io_enable_fabric.lpf --pack-only --write $(BUILD)/pack/case_packed.json \
+		--log $(BUILD)/pack/case_nextpnr.log > /dev/null 2>&1 \
+		|| { grep -E "ERROR|Error" $(BUILD)/pack/case_nextpnr.log; exit 1; }
+	python3 scripts/check_io_enables.py --expect-fail "pad[1]" $(BUILD)/pack/case_packed.json pad
 
 # full-size place and route, outside CI
 PNR_INPUTS = $(BUILD)/synth/arouca.json constraints/arouca.lpf constraints/floorplan.tsv flow/pnr.sh flow/crossings.py \

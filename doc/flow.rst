@@ -20,7 +20,9 @@ Target                Work                                                      
                       Icarus, FPGA face
 ``make synth``        Yosys synth_ecp5 of the whole design, cell counts, multiplier and     yes
                       unit-size checks
-``make pack``         nextpnr-ecp5 packing for the LFE5U-85F-8 CABGA381 with the LPF        yes
+``make pack``         nextpnr-ecp5 packing for the LFE5U-85F-8 CABGA381 with the LPF, and   yes
+                      the check that every bidirectional pad takes its output enable from
+                      the tristate register of its own I/O cell
 ``make mutants``      the planted faults of the mutant table, each of which must be caught  yes
 ``make pnr``          full-size place and route on one seed (SEED, default 2)               no
 ``make seeds``        place and route on seeds 1 to 4 side by side                          no
@@ -102,6 +104,11 @@ At a release, after its synthesis, the table is rewritten from that synthesis an
     python3 scripts/check_synth.py --write-reference "release N, commit HASH, synthesis of its make release (runs/release-N.md)" BUILD/synth/stat.json BUILD/synth/yosys.log BUILD/synth/arouca.json
 
 A change between releases that moves a unit out of its band on purpose rewrites the table in the same commit, with the reason in the commit message, and the release record then names both. The check takes about 16 s of the synthesis job.
+
+Packing
+-------
+
+``make pack`` packs the synthesized netlist with nextpnr-ecp5 and writes the packed design. ``scripts/check_pack.py`` fails on an error in the log, a missing utilisation table or a cell kind over capacity. ``scripts/check_io_enables.py`` fails unless every pad of sda_dq, sdb_dq, usb_data and phy_mdio has a bidirectional buffer with its T input unconnected, whose enable comes from the tristate register (TSREG in FF mode, set at configuration) of the I/O logic that also drives the pad's data from its ODDRX1F. A missing port, a pad without exactly one buffer and a fabric route to T are faults. The target then synthesizes and packs ``tests/cases/io_enable_fabric.v``, whose second pad takes its enable from a fabric flop, and fails unless the check reports that pad and no other.
 
 Place and route
 ---------------
@@ -196,7 +203,7 @@ Synthesis drops the names of most nets inside the core, and the core and SDRAM r
 Four-state run
 ~~~~~~~~~~~~~~
 
-``flow/four_state.sh`` builds the FPGA face and the files of ``flow/files_tb.f`` in Icarus (``iverilog -g2012``) with ``tb/netlist/xcheck.v`` as a second top module, and runs ``+test=smoke +max_us=200`` (``FOUR_STATE_US`` sets the window). The monitor arms when every clock domain of the design has left reset and then checks every output pin of arouca_top, and each bidirectional pin while the design's registered output enable drives it (phy_mdio, sda_dq, sdb_dq and usb_data). An unknown enable leaves its pins unknown, so it is reported too. A pin counts as unknown when it is x or z. Each change is checked 1 ps after it happens, once its time step has settled, and all pins are also checked every 97.1 ns. The first unknown of each pin is printed with its time, and every one is counted. The script also fails when an output or inout port of arouca_top has no check in the monitor.
+``flow/four_state.sh`` builds the FPGA face and the files of ``flow/files_tb.f`` in Icarus (``iverilog -g2012``) with ``tb/netlist/xcheck.v`` as a second top module, and runs ``+test=smoke +max_us=200`` (``FOUR_STATE_US`` sets the window). The monitor arms when every clock domain of the design has left reset and then checks every output pin of arouca_top, and each bidirectional pin while the tristate register of its I/O cell drives it (phy_mdio, sda_dq, sdb_dq and usb_data). An unknown enable leaves its pins unknown, so it is reported too. A pin counts as unknown when it is x or z. Each change is checked 1 ps after it happens, once its time step has settled, and all pins are also checked every 97.1 ns. The first unknown of each pin is printed with its time, and every one is counted. The script also fails when an output or inout port of arouca_top has no check in the monitor.
 
 A second monitor, ``tb/netlist/start_check.v``, checks the pins of the pin chapter's table of levels from configuration, each from time zero until the first rising edge of the clock of its I/O register (usb_clk, sdram_clk or core_clk). It prints each pin found at another level or unknown, and a summary line, and fails when a register clock never rises. The same monitor then runs on the synthesized netlist (``NETLIST_JSON``, by default ``synth/arouca.json`` beside the run's folder) for ``START_US`` µs (3 by default). The netlist is written, tapped and built with the cell models as for the netlist smoke test, in Verilator, because Icarus had not finished building it after 30 minutes. A two-state simulator loses nothing here, since every cell model of the netlist starts at 0 or 1. A small top module (``start_top``) holds the testbench and the monitor, and the monitor prints its summary once the last clock has started, because Verilator runs no final block after the testbench's closing ``$fatal``.
 
@@ -207,36 +214,41 @@ Checks of the checks
 
 Each script was run once on a bad input and failed as follows. The coverage files of the first four rows came from a smoke run in a scratch copy of the testbench, made before the smoke test passed, whose closing ``$fatal`` was changed to ``$display``.
 
-============================== ==================================================== ==========================================================
-Script                         Bad input                                            Result
-============================== ==================================================== ==========================================================
-``scripts/coverage.py``        the smoke coverage file cut after 300,000 bytes      ``ends in the middle of a line, so it is cut short``
-``scripts/coverage.py``        the same file cut after 3,000 lines                  ``holds 2999 points, of which 0 are unknown to the model,
-                                                                                    and lacks 1803 of the model's 4802``
-``scripts/coverage.py``        a line ``C 'garbage`` inserted                       ``/tmp/c3.dat:101: unparsed line``
-``scripts/coverage.py``        a target of 95% on a 92.0% file                      ``line coverage 92.0% is below 95%``
-``flow/netlist_smoke.sh``      ``NETLIST_JSON`` naming a missing file               ``/nonexistent.json is missing, run make synth``
-``flow/netlist_smoke.sh``      the models without DP16KD                            ``DP16KD MISSING (installed one is a black box)``, then
-                                                                                    ``ram differs from the reference``
-``flow/netlist_smoke.sh``      the models with D0 and D1 of ODDRX1F swapped         ``primitives differs from the reference``
-``flow/netlist_smoke.sh``      the models with DCCA passing CE instead of CLKI      ``primitives differs from the reference``
-netlist smoke test             ``+break=payload`` on the netlist build              ``708 passed, 1 failed``
-netlist smoke test             ``+test=case`` on the netlist build                  ``unknown or unbuilt test``
-``flow/four_state.sh``         ``PLUSARGS=+xcheck_fault``, which forces phy_mdc     ``phy_mdc unknown at 1660.001 ns``, ``1445 unknown outputs
-                               to x 1 µs after arming, with a 7 µs window that      in 1705 checks``
-                               passes without it
-``flow/four_state.sh``         the I/O cells of commit f5f84bf, whose strobes and   ``usb_rd_n is 0 before the first edge of its clock, at
-                               resets start at zero, with a 20 µs window            0.001 ns``, 20 pins at the wrong level on the RTL
-                                                                                    (the 16 strobes and resets and the four unknown
-                                                                                    output enables) and 16 on the netlist
-``scripts/check_synth.py``     the unchanged netlist against a reference table      ``check_synth: /tmp/ref_missing.tsv has no row for
-                               without the executor's row                           u_core.u_exec``, exit status 1
-``scripts/check_synth.py``     a reference table that does not exist                ``check_synth: no reference table /tmp/none.tsv``, exit
-                                                                                    status 1
-``scripts/check_synth.py``     the netlist of a copy whose port 2 drives its frame  ``FAIL g_port[2]: 1193 LUT4 against 1473 in the
-                               counters as zero                                     reference (-19.0%)`` and the same for 826 FF, exit
-                                                                                    status 1
-============================== ==================================================== ==========================================================
+=============================== ==================================================== ==========================================================
+Script                          Bad input                                            Result
+=============================== ==================================================== ==========================================================
+``scripts/coverage.py``         the smoke coverage file cut after 300,000 bytes      ``ends in the middle of a line, so it is cut short``
+``scripts/coverage.py``         the same file cut after 3,000 lines                  ``holds 2999 points, of which 0 are unknown to the model,
+                                                                                     and lacks 1803 of the model's 4802``
+``scripts/coverage.py``         a line ``C 'garbage`` inserted                       ``/tmp/c3.dat:101: unparsed line``
+``scripts/coverage.py``         a target of 95% on a 92.0% file                      ``line coverage 92.0% is below 95%``
+``flow/netlist_smoke.sh``       ``NETLIST_JSON`` naming a missing file               ``/nonexistent.json is missing, run make synth``
+``flow/netlist_smoke.sh``       the models without DP16KD                            ``DP16KD MISSING (installed one is a black box)``, then
+                                                                                     ``ram differs from the reference``
+``flow/netlist_smoke.sh``       the models with D0 and D1 of ODDRX1F swapped         ``primitives differs from the reference``
+``flow/netlist_smoke.sh``       the models with DCCA passing CE instead of CLKI      ``primitives differs from the reference``
+netlist smoke test              ``+break=payload`` on the netlist build              ``708 passed, 1 failed``
+netlist smoke test              ``+test=case`` on the netlist build                  ``unknown or unbuilt test``
+``flow/four_state.sh``          ``PLUSARGS=+xcheck_fault``, which forces phy_mdc     ``phy_mdc unknown at 1660.001 ns``, ``1445 unknown outputs
+                                to x 1 µs after arming, with a 7 µs window that      in 1705 checks``
+                                passes without it
+``flow/four_state.sh``          the I/O cells of commit f5f84bf, whose strobes and   ``usb_rd_n is 0 before the first edge of its clock, at
+                                resets start at zero, with a 20 µs window            0.001 ns``, 20 pins at the wrong level on the RTL
+                                                                                     (the 16 strobes and resets and the four unknown
+                                                                                     output enables) and 16 on the netlist
+``scripts/check_synth.py``      the unchanged netlist against a reference table      ``check_synth: /tmp/ref_missing.tsv has no row for
+                                without the executor's row                           u_core.u_exec``, exit status 1
+``scripts/check_synth.py``      a reference table that does not exist                ``check_synth: no reference table /tmp/none.tsv``, exit
+                                                                                     status 1
+``scripts/check_synth.py``      the netlist of a copy whose port 2 drives its frame  ``FAIL g_port[2]: 1193 LUT4 against 1473 in the
+                                counters as zero                                     reference (-19.0%)`` and the same for 826 FF, exit
+                                                                                     status 1
+``scripts/check_io_enables.py`` the packed netlist of commit bbb33df, whose          ``sda_dq[0]: enable from the fabric
+                                enables were fabric flops                            (g_sd_dq[0].u_sda.oe_LUT4_D F)``, 73 pads, 73 faults,
+                                                                                     exit status 1
+``scripts/check_io_enables.py`` ``tests/cases/io_enable_fabric.v``, in every         ``pad[1]: enable from the fabric (buffer_T_LUT4_Z
+                                ``make pack``                                        F)``, 2 pads, 1 fault, as expected
+=============================== ==================================================== ==========================================================
 
 Runs
 ~~~~
