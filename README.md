@@ -71,6 +71,7 @@ Release 1.4 replicates the validator's cycle parity per ring column and reads th
 | Directed tests and model cases | 40 of 40 pass | every test and case of `make directed`, among them case rearm_in_header_window (25 passed), trace_cycles (289), host_script (507), host_write_trace (811) and ecc (183), all with 0 failed | commit bf3054b (runs/release-1.4.md) |
 | Host program (host/arouca.py), against the simulation | pass, run against the simulation only | bring-up script of 54 lines in host_script, with register waits in place of fixed pauses: 469 replies and 38 expectations checked, 507 passed, 0 failed, in Icarus and Verilator on the FPGA face; the script whose wait times out fails as it must; 31 unit tests pass | `make host-script`, `make host-unit` (runs/host-script.md) |
 | Host program on a board | not run | no board was available, so the device node, MDIO with a real PHY and a real FIFO bridge are untested | |
+| Output enables of SDRAM DQ, FIFO data and MDIO | each in the tristate register of its pad's I/O cell, the FIFO's one edge ahead of the first byte; not yet placed and routed | 73 pads, 0 faults after packing; the packed netlist of commit bbb33df fails on all 73 | `make pack` (runs/io-enables.md) |
 | Register table (host/registers.tsv) against the RTL decode and doc/ | pass | 140 rows agree, the masks of the trace configuration words among them; the tables with MR_LENGTH moved and with TRACE_COUNT 24 bits wide fail as they must | `make lint` |
 | Release load, link loss, coverage, four-state, netlist smoke test | release 1.4: every run passes, the 170 ms trace wrap among them | see the release 1.4 table | runs/release-1.4.md |
 | Full-size place and route | every clock met on seeds 1 to 4 of releases 1.0 to 1.4; core_clk 58.94 to 61.66 MHz on release 1.4 | see the release 1.4 table | runs/release-1.4.md, runs/pnr-10-replication-floorplan.md |
@@ -104,7 +105,7 @@ Release 1.4 replicates the validator's cycle parity per ring column and reads th
     | parser header queues | ecc: one header of lane 0 | rx_parser_tb: one header | none |
 
     Two damaged words of one context row have no test, and the NAK PSN after a damaged word 1 of a context row is checked only in scheduler_tb.
-10. The interface budgets close only with their assumed figures (marked in doc/pins.rst): 25 ps per delay tap with a spread of 15%, the PHY in its RGMII-ID mode, and datasheet-typical PHY, FIFO and SDRAM figures.
+10. The interface budgets close only with their assumed figures (marked in doc/pins.rst): 25 ps per delay tap with a spread of 15%, the PHY in its RGMII-ID mode, and datasheet-typical PHY, FIFO and SDRAM figures, among them the I/O cell's enable time and the release times of the SDRAM (tHZ) and of the FIFO bridge after OE#. The SDRAM DQ enable rises with the first write word and not an edge ahead of it, because at the controller's read-to-write spacing an earlier enable would drive the pins while the SDRAM is still releasing them.
 11. A memory write through the host window that a core reset cuts off is answered with status 1 and not issued again, so the word holds either its old value or the value written and the host must read it back to know which. An exact second issue would need the SDRAM side to report across the core reset whether the write reached the device (runs/host-window.md). A host window write to a word that an atomic holds waits in the memory bridge until the atomic's write is acknowledged, and the registered compare adds one core cycle to every host window access. Host window writes into the trace region are refused with status 1 while the trace unit is armed, capturing, stopped or still draining after a disarm, so the host must wait for the drained bit before it clears the region.
 12. The Murphi models leave out two QPs sharing the arbiter, MR writes, the scheduler's QP-error port and ECC errors, the pipeline model uses one-packet reads and a 2-bit PSN, and for aging they have no time: no stamps, ticks, outage gating, timeout width or wrap. The sweep's clear of marks at timeout zero is modelled but not checked (runs/model.md).
 13. The synthesis check compares every unit with the synthesis of the last release (flow/synth_reference.tsv) and fails outside 10% in LUT4, 5% in flip-flops or on any change of EBRs (build flow chapter, unit sizes). It catches a port that loses its frame counters (19% of its LUT4), which the former check, a quarter of the estimate, passed. A loss of under a tenth of a unit's LUT4 with its flip-flops kept still passes. The attribution of cells to units is heuristic. Units whose RTL did not change moved by up to 3.2% in LUT4 and 2.2% in flip-flops between releases, and the copy with port 2's counters removed moved other units by up to 5.3% in LUT4 and 3.4% in flip-flops, so the flip-flop band keeps little margin. About 1,400 LUT4 reached from no unit are not checked (runs/test-strength.md).
