@@ -121,10 +121,10 @@ module io_out_reg #(
 `endif
 endmodule
 
-// The output enable is registered in the tristate register of the same cell
-// as the data, so both reach the pad from one clock edge. The register holds
-// the buffer's active-high T, set at configuration so that the pad starts
-// released, and released shows it.
+// The enable is registered in the tristate register of the data's own cell,
+// so enable and data leave on one clock edge. That register holds the
+// buffer's active-high T and is set at configuration, so the pad starts
+// released.
 module io_bidir_reg #(
     parameter DELAY_MODE  = "NONE",
     parameter DELAY_VALUE = 0

@@ -74,11 +74,9 @@ module usb_fifo_if (
 
     // A refused byte is tried again after a wait that steps through 0, 1 and 2
     // cycles, so a TXE# pattern that repeats every few edges cannot starve it.
-    // The first strobe of a write run waits for driving, so the data enable
-    // is on at the pins one edge before the first byte. A run lasts until
-    // then and past a refusal, so that a read waiting cannot end it before
-    // the retry. TXE# changing at every edge otherwise ends every run with
-    // its first byte refused.
+    // The first strobe of a run waits a cycle for the data enable, and a read
+    // cannot end the run before then or on a refusal, or TXE# changing at
+    // every edge would end every run with its first byte refused.
     wire write_strobe = mode == M_WRITE && driving && wr_pipe[1:0] == 2'b00 && tx_left != 5'd0 && txe_recent
                      && !refused && hold == 2'd0;
     wire write_idle   = wr_pipe[1:0] == 2'b00 && !write_strobe;
