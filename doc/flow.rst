@@ -45,7 +45,7 @@ Continuous integration
 Job          Budget (s) Content
 ============ ========== ===============================================================
 synth        1200       synthesis of the whole design
-pack         300        packing into device cells with every pin placed
+pack         300        packing into device cells with every pin placed, and the output-enable check
 lint         300        lint, pin check and register table check
 host-unit    120        unit tests of the host program
 host-script  900        the host program's bring-up script in the top-level test host_script, FPGA face, Icarus
