@@ -50,9 +50,10 @@ The SDRAM enable still rises with the first word. The controller leaves one quie
 | `make sim-fpga sim-asic events` | 1,575 passed, 0 failed on each face, 3,533 events identical |
 | host_write_atomic, host_write_trace, host_script, host_write_reset, sdram_reset_atomic (Icarus, FPGA face) | 333, 811, 507, 298 and 2,449 passed, 0 failed |
 | `make synth pack` | passes, check_io_enables 73 pads, 0 faults, and the fabric-enable case fails as expected |
-| four-state run on the RTL, 50 µs window | 56 start checks, none at the wrong level, 13,594 checks, no unknown output |
+| four-state run (`FOUR_STATE_US=50 bash flow/four_state.sh build/four-state`), RTL in Icarus | 56 start checks, none at the wrong level, 13,594 checks, no unknown output |
+| the same run's start check on the synthesized netlist in Verilator | 22 start checks, every pin at its idle level, the tristate registers among them |
 | I/O and clock primitive models against the behavioural branches (the models step of `flow/netlist_smoke.sh`, run alone) | matches the reference, 9,584 steps |
 
 A probe module, not kept in the tree, was compiled beside the FIFO unit bench and counted the rising edges at which WR# was low at the pin while the data pins had not been driven at the edge before. On bbb33df it counted 257 of 954 strobes, on this tree 1 of 973, at 11.3 ns, before the first clock of the bench's WR# register, whose bench copy starts low. The same kind of probe beside the memory bridge bench saw all 302 WRITE commands with DQ driven at the command edge, as the SDRAM enable is meant to rise with the first word.
 
-Place and route was not run, so neither the routed result nor a bitstream of the image exists with these cells. The timing of the enable from the last pipeline register into 32 tristate registers in two banks is an ordinary sdram_clk path that nextpnr will time there. The four-state run on the netlist, the netlist smoke test and `make directed` as a whole were not run.
+Place and route was not run, so neither the routed result nor a bitstream of the image exists with these cells. The timing of the enable from the last pipeline register into 32 tristate registers in two banks is an ordinary sdram_clk path that nextpnr will time there. The netlist smoke test, the four-state run with its full 200 µs window and `make directed` as a whole were not run.
