@@ -29,6 +29,10 @@ lint:
 	python3 scripts/check_registers.py --table tests/cases/registers_moved.tsv --expect-fail MR_LENGTH
 	python3 scripts/check_registers.py --table tests/cases/registers_trace_count.tsv --expect-fail "the RTL keeps"
 	python3 scripts/check_trace_codes.py
+	python3 scripts/check_async_clears.py --top async_clear_case --netlist $(BUILD)/lint/async_clear_case.json \
+		tests/cases/async_clear_case.v rtl/common/cdc.v --expect-fail split_ --expect-hits 2
+	python3 scripts/check_async_clears.py --top arouca_top --netlist $(BUILD)/lint/async_clears.json \
+		--define SYNTHESIS --include rtl/include $(FPGA_FILES)
 
 # unit testbenches
 unit:
