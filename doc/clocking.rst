@@ -128,10 +128,12 @@ Reset of one domain
 ================ ===========================================================================================
 Domain           Effect of its reset alone
 ================ ===========================================================================================
-receive, port p  The port counts as link down. Its partial frame and the frames in its receive crossing are
-                 discarded, its queued transmit frames are discarded and their credits returned, and frames
-                 arriving at the pins are ignored. After release the link comes back when the PHY reports
-                 it up, and the port's QPs recover through duplicate handling. Other ports are unaffected.
+receive, port p  The port's link stays up, because the in-band link state and the receive clock watchdog
+                 have no reset. STATUS bit 4 + p and led[1] keep showing the link, no link-down event is
+                 counted (counters 6p + 4 and 6p + 5 do not move), and the port's queued and owed transmit
+                 frames still leave. Its partial frame and the frames in its receive crossing are discarded,
+                 and frames arriving at the pins are ignored. The port's QPs recover through duplicate
+                 handling. Other ports are unaffected.
 transmit         All four ports count as link down on the transmit side. Frames in the transmit crossings
                  are discarded, a frame being sent is cut short (the peer drops it for its FCS), the RGMII
                  outputs are held at TX_CTL low and TXD 0, and TXC keeps running. The builders discard the

@@ -55,7 +55,7 @@ rgmii_txd       16    out       LVCMOS25  0 (transmit)                transmit d
 rgmii_tx_ctl    4     out       LVCMOS25  0 (transmit)                TX_EN on the rising edge, TX_EN xor TX_ER on the falling
 =============== ===== ========= ========= =========================== ======================================================
 
-The links run at 1 Gb/s only. A port counts as link down when the in-band status of its receive interface reports no link or another speed, when its receive clock stops, and while its receive domain is in reset.
+The links run at 1 Gb/s only. A port counts as link down when the in-band status of its receive interface reports no link or another speed, and when its receive clock stops. A frame being sent when the port goes down is cut short with one error byte (TX_ER) unless its last word has already left the transmit crossing, and the frames queued behind it are discarded.
 
 SDRAM
 -----
