@@ -17,7 +17,7 @@ Port        Width Direction Standard  During reset            Meaning
 =========== ===== ========= ========= ======================= ==================================================
 clk25       1     in        LVCMOS33                          25 MHz reference of both PLLs
 button_n    1     in        LVCMOS33                          low resets every domain (pull-up)
-led[0]      1     out       LVCMOS33  0 (core)                PLL A and PLL B locked
+led[0]      1     out       LVCMOS33  shows the locks (core)  PLL A and PLL B locked
 led[1]      1     out       LVCMOS33  0 (core)                link up on all four ports
 led[2]      1     out       LVCMOS33  0 (core)                heartbeat, 0.34 s per half
 =========== ===== ========= ========= ======================= ==================================================
