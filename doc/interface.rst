@@ -104,7 +104,7 @@ Behaviour at the ports
 Requests
 --------
 
-A receive bridge passes a frame to its parser only after a good FCS, and drops whole frames that find no room on the core side (counter 6p + 1). The parser drops every frame outside the RoCE v2 subset of the specification chapter (counter 24 + 4p + 1) or with a bad ICRC (counter 24 + 4p + 2), and queues one header per accepted request (counter 24 + 4p + 0). A full header queue drops the frame (counter 24 + 4p + 3).
+A receive bridge passes a frame to its parser only after a good FCS, and drops whole frames that find no room on the core side (counter 6p + 1). A frame is taken only if its receive clock runs for 5 cycles after the cycle of its last FCS byte, and is otherwise lost without a count. A frame that starts before the receive crossing has reopened after the port's link comes up (STATUS bit 4 + p) is dropped whole and counted in 6p + 1. The crossing reopens after its flush, 0.25 µs after the link comes up plus one core cycle for every word that it held at the link loss, for example 7.8 µs after a stopped receive clock has cut a frame of maximum length. The parser drops every frame outside the RoCE v2 subset of the specification chapter (counter 24 + 4p + 1) or with a bad ICRC (counter 24 + 4p + 2), and queues one header per accepted request (counter 24 + 4p + 0). A full header queue drops the frame (counter 24 + 4p + 3).
 
 Every queued header is accepted by the validator (counter 52) and is handled by the decision of the responder rules. Its outcome is visible at the ports as one of the following, and in the counters of the register chapter:
 
