@@ -96,6 +96,8 @@ usb_oe_n        1     out       LVCMOS33  1 (host)                    bridge out
 usb_siwu_n      1     out       LVCMOS33  1 (host)                    send immediate, held inactive
 =============== ===== ========= ========= =========================== ==================================================
 
+The strobes and the bus drive take their reset levels only at usb_clk edges, so while usb_clk is stopped they keep their last levels, through a button reset too. The bridge must hold no data when its clock restarts after a button reset made while it was stopped, because a read strobe left low takes a byte at the first edge that the reset port does not capture.
+
 .. include:: registers.rst
 
 Behaviour at the ports
