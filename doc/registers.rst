@@ -155,6 +155,8 @@ Index    Counter
 96       aging answers not recorded, because they met a lookup or another QP's command
 ======== ===============================================================================
 
+A frame counts as sent (6p + 3) only when its end is reported to the core while the link is up. Every frame still queued when the port goes down counts as discarded at link loss (6p + 4), a frame that then still leaves whole included, so each queued frame is counted once in one of the two unless the link is back before such a frame's end is reported. Counter 52 counts parser headers only, not the host QP commands and QP-error reports that enter the validator as pseudo-headers. Counter 69 counts acknowledge packets (opcode 0x11), which are every NAK, and not read responses that carry an AETH.
+
 ECC counts
 ----------
 
