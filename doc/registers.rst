@@ -55,7 +55,8 @@ Address    Name            Access Reset        Meaning
 0x0004     SCRATCH         RW     0            scratch
 0x0008     STATUS          RO                  [1:0] PLL locks, [7:4] link up per port
 0x000C     GATE_ENABLE     RW     0x3FF        [3:0] parser, [7:4] builder, [8] atomic executor, [9] trace, each 0 to let the gate close while its unit is idle
-0x0010     ECC_INJECT      RW     0            [7:0] single-bit, [15:8] double-bit injection into ring writes, per column
+0x0010     ECC_INJECT      RW     0            [7:0] single, [15:8] double error, bit k on every word that a pipeline
+                                               write stores into ring column k
 0x0100+16p PORT_MAC_HI     RW     0            port p MAC address bits 47 to 32
 0x0104+16p PORT_MAC_LO     RW     0            port p MAC address bits 31 to 0
 0x0108+16p PORT_IP         RW     0            port p IPv4 address

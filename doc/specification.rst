@@ -371,7 +371,7 @@ A queued command keeps its QP and sequence number in word 0 and a copy in word 2
 
 The validator writes nothing into the ring for a poisoned result, frees the atomic's tracking entry as for any result (so the rearm guard and the MR write drain are released), and sends the done notification with a poison flag. The scheduler then sets no result-valid bit and treats the QP as after a damaged apply, with the QP's own context row: QP in error, listed on the row's port, and a remote operational error NAK owed at the cursor PSN. The saved result is never written, so a duplicate of the atomic is never answered. A command with uncorrectable errors in both word 0 and word 2 cannot be traced to its atomic, so the executor takes no further command, and only a core reset restarts it.
 
-Only the ring can be injected from the register bus (ECC_INJECT, on the pipeline's writes in even cycles). Every other wrapper has its inject inputs tied to zero in the chip RTL, and a testbench reaches them by forcing the wrapper's inject port for one write: a context row on an apply's write, a connection row on its CONN_GO write, a list link on the push that writes it, a command queue entry on its write (word 0, word 2 or both). An injected double error flips data bits 0 and 1 of the word. In a context row these are cursor bits in word 0 and NAK PSN bits in word 1, and in a command they are the operation and the low QP bit in word 0 and compare data bits in word 2.
+Only the ring can be injected from the register bus (ECC_INJECT, on the pipeline's writes in even cycles). Every other wrapper has its inject inputs tied to zero in the chip RTL, and a testbench reaches them by forcing the wrapper's inject port for one write: a context row on an apply's write, a connection row on its CONN_GO write, a list link on the push that writes it, a command queue entry on its write (word 0, word 2 or both). An injected single error flips data bit 0 of the word, and a double error data bits 0 and 1. In a context row these are cursor bits in word 0 and NAK PSN bits in word 1, and in a command they are the operation and the low QP bit in word 0 and compare data bits in word 2.
 
 The errors are counted in the ECC_COUNT registers of the register chapter, and the ring's in counters 62 and 63. An error counts once per row read that a unit makes for a use: a header in the pipeline, a descriptor, a queued header, a queued command, a trace record, a context row and a connection row for an apply, a list link for a pop, an MR entry for a header or an MR write, a stamp word for a sweep visit of an answered entry. A row is uncorrectable when any of its words is, and corrected when none is and at least one word was corrected. Such a read counts even when its result is discarded later, for example a descriptor read that became stale or a header that is then dropped. Reads made without a use do not count. The ring counts only the valid entries of a pipeline read. The generation copy of the fetch engine is read every cycle and counts only in a cycle after a read packet compared it, and the pipeline's copy only in cycle 10 of a duplicate. A context row that an apply replaces with a newer row in flight does not count. The scheduler's three memories share one pair of counts and count at most one corrected and one uncorrectable row per cycle. The builder reads every row of a packet twice, once to check it and once to send it, and only the check counts.
 
