@@ -17,7 +17,7 @@ Port        Width Direction Standard  During reset            Meaning
 =========== ===== ========= ========= ======================= ==================================================
 clk25       1     in        LVCMOS33                          25 MHz reference of both PLLs
 button_n    1     in        LVCMOS33                          low resets every domain (pull-up)
-led[0]      1     out       LVCMOS33  0 (core)                PLL A and PLL B locked
+led[0]      1     out       LVCMOS33  shows the locks (core)  PLL A and PLL B locked
 led[1]      1     out       LVCMOS33  0 (core)                link up on all four ports
 led[2]      1     out       LVCMOS33  0 (core)                heartbeat, 0.34 s per half
 =========== ===== ========= ========= ======================= ==================================================
@@ -55,7 +55,7 @@ rgmii_txd       16    out       LVCMOS25  0 (transmit)                transmit d
 rgmii_tx_ctl    4     out       LVCMOS25  0 (transmit)                TX_EN on the rising edge, TX_EN xor TX_ER on the falling
 =============== ===== ========= ========= =========================== ======================================================
 
-The links run at 1 Gb/s only. A port counts as link down when the in-band status of its receive interface reports no link or another speed, when its receive clock stops, and while its receive domain is in reset.
+The links run at 1 Gb/s only. A port counts as link down when the in-band status of its receive interface reports no link or another speed, and when its receive clock stops. A frame being sent when the port goes down is cut short with one error byte (TX_ER) unless its last word has already left the transmit crossing, and the frames queued behind it are discarded.
 
 SDRAM
 -----
@@ -96,6 +96,8 @@ usb_oe_n        1     out       LVCMOS33  1 (host)                    bridge out
 usb_siwu_n      1     out       LVCMOS33  1 (host)                    send immediate, held inactive
 =============== ===== ========= ========= =========================== ==================================================
 
+The strobes and the bus drive take their reset levels only at usb_clk edges, so while usb_clk is stopped they keep their last levels, through a button reset too. The bridge must hold no data when its clock restarts after a button reset made while it was stopped, because a read strobe left low takes a byte at the first edge that the reset port does not capture.
+
 .. include:: registers.rst
 
 Behaviour at the ports
@@ -104,7 +106,7 @@ Behaviour at the ports
 Requests
 --------
 
-A receive bridge passes a frame to its parser only after a good FCS, and drops whole frames that find no room on the core side (counter 6p + 1). The parser drops every frame outside the RoCE v2 subset of the specification chapter (counter 24 + 4p + 1) or with a bad ICRC (counter 24 + 4p + 2), and queues one header per accepted request (counter 24 + 4p + 0). A full header queue drops the frame (counter 24 + 4p + 3).
+A receive bridge passes a frame to its parser only after a good FCS, and drops whole frames that find no room on the core side (counter 6p + 1). A frame is taken only if its receive clock runs for 5 cycles after the cycle of its last FCS byte, and is otherwise lost without a count. A frame that starts before the receive crossing has reopened after the port's link comes up (STATUS bit 4 + p) is dropped whole and counted in 6p + 1. The crossing reopens after its flush, 0.25 µs after the link comes up plus one core cycle for every word that it held at the link loss, for example 7.8 µs after a stopped receive clock has cut a frame of maximum length. The parser drops every frame outside the RoCE v2 subset of the specification chapter (counter 24 + 4p + 1) or with a bad ICRC (counter 24 + 4p + 2), and queues one header per accepted request (counter 24 + 4p + 0). A full header queue drops the frame (counter 24 + 4p + 3).
 
 Every queued header is accepted by the validator (counter 52) and is handled by the decision of the responder rules. Its outcome is visible at the ports as one of the following, and in the counters of the register chapter:
 
