@@ -147,9 +147,9 @@ Port     Drift      Receive clock period
 
 A link loss either clears the in-band link bit or stops the receive clock, and cuts a frame in progress. Frames queued toward a dead link are lost. Drops and duplicates can be injected in either direction, at random with a rate per 65,536 frames (xorshift32 seeded per port, so both simulators draw the same sequence) or on the next frame.
 
-The FIFO model drives CLKOUT at 60 MHz and changes RXF#, TXE# and data 5 ns after the rising edge. It takes RD#, WR#, OE# and the design's data at the falling edge and acts on them at the next rising edge, so a byte moves exactly when its strobe and flag were both low at that edge. RD# without OE# asserted one clock ahead, a write while the bus is not driven by the design and an unknown strobe are errors. RXF# and TXE# can be withheld at random per clock. Every command is matched with its reply, a reply that is not the command's own byte (or 0xEE for an unknown command) is an error, and a reply that takes more than 60,000 clocks ends the wait with an error. While a test sets its reply log, the model also writes every reply byte that it takes to a file, one hex byte a line.
+The FIFO model drives CLKOUT at 60 MHz and changes RXF#, TXE# and data 5 ns after the rising edge. It takes RD#, WR#, OE# and the design's data at the falling edge and acts on them at the next rising edge, so a byte moves exactly when its strobe and flag were both low at that edge. RD# without OE# asserted one clock ahead, a write while the bus is not driven by the design, a first WR# of a burst without the design driving the bus at the sample one clock earlier and an unknown strobe are errors. RXF# and TXE# can be withheld at random per clock. Every command is matched with its reply, a reply that is not the command's own byte (or 0xEE for an unknown command) is an error, and a reply that takes more than 60,000 clocks ends the wait with an error. While a test sets its reply log, the model also writes every reply byte that it takes to a file, one hex byte a line.
 
-The two SDRAM models are instances of ``tb/models/sdram_model.v`` with DEVICE 0 and 1 and a power-up wait of 1 µs to match the short initialization.
+The two SDRAM models are instances of ``tb/models/sdram_model.v`` with DEVICE 0 and 1 and a power-up wait of 1 µs to match the short initialization. Besides the command timing, each model reports a WRITE command whose previous clock edge found any of the 32 DQ pins undriven or unknown, because the data enable must be up one clock ahead of the first beat. This check and the FIFO model's check of the data before the first WR# see an undriven bus only in Icarus, because Verilator resolves an undriven net to a defined value. The unit testbench mem_bridge_tb uses the same SDRAM model behind its own I/O register for the enable.
 
 Clocks and event order
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -346,12 +346,15 @@ module sdram_model #(
     reg [2:0]  command;
     reg        command_valid;
     reg [31:0] captured;
+    reg [31:0] dq_edge;
+    reg [31:0] dq_edge_prev;
     reg [23:0] address;
     integer    bank_index;
     integer    k;
 
     always @(posedge clk) begin
         now = $realtime;
+        dq_edge = dq;
 
         if (has_xz({63'd0, cke}))
             report_error("CKE is X or Z at a rising edge");
@@ -592,6 +595,10 @@ module sdram_model #(
                                 report_error("write while read data is still on the bus");
                             for (k = 0; k <= SDRAM_CAS_LATENCY; k = k + 1)
                                 pipe_valid[k] = 1'b0;
+                            // the controller's DQ enable must be up an edge ahead of the
+                            // first beat, so the pads are driven before the data is sampled
+                            if (has_xz({32'd0, dq_edge_prev}))
+                                report_error("DQ not driven at the edge before a write command");
                             read_busy = 1'b0;
                             write_busy = 1'b1;
                             write_bank = ba;
@@ -660,6 +667,7 @@ module sdram_model #(
         end
 
         cke_prev = cke;
+        dq_edge_prev = dq_edge;
         last_edge_time = now;
     end
 

@@ -102,6 +102,9 @@ module usb_fifo_model #(
     reg       oe_sample;
     reg       oe_before;
     reg [7:0] data_sample;
+    reg       wr_before;
+    reg [7:0] data_before;
+    reg       drive_before;
     reg       drive;
     reg [7:0] drive_value;
 
@@ -117,9 +120,15 @@ module usb_fifo_model #(
         oe_sample = 1'b1;
         oe_before = 1'b1;
         data_sample = 8'h00;
+        wr_before = 1'b1;
+        data_before = 8'h00;
+        drive_before = 1'b0;
     end
 
     always @(negedge clkout) begin
+        wr_before = wr_sample;
+        data_before = data_sample;
+        drive_before = drive;
         rd_sample = rd_n;
         wr_sample = wr_n;
         oe_before = oe_sample;
@@ -160,6 +169,13 @@ module usb_fifo_model #(
             end
             down_head = down_head + 1;
             bytes_to_design = bytes_to_design + 1;
+        end
+        // the design's data enable must be up a clock ahead of the first
+        // strobe, so the byte is on the pins before WR# can take it
+        if (wr_sample === 1'b0 && wr_before !== 1'b0 && (drive_before || ^data_before === 1'bx)) begin
+            errors = errors + 1;
+            $display("USB ERROR %0t: data not driven by the design a clock before the first WR# (data %h)",
+                     $realtime, data_before);
         end
         if (wr_sample === 1'b0 && txe_n === 1'b0) begin
             if (oe_sample === 1'b0 || ^data_sample === 1'bx) begin

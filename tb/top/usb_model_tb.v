@@ -10,6 +10,7 @@ module usb_model_tb;
     reg        wr_n;
     reg        oe_n;
     reg        drive;
+    reg        late_enable;
     reg  [7:0] drive_value;
 
     assign data = drive ? drive_value : 8'bz;
@@ -50,6 +51,7 @@ module usb_model_tb;
         wr_n = 1'b1;
         oe_n = 1'b1;
         drive = 1'b0;
+        late_enable = 1'b0;
         drive_value = 8'h00;
         command_bytes = 0;
         reply_head = 0;
@@ -148,6 +150,9 @@ module usb_model_tb;
             if (!oe_n) begin
                 wr_n <= 1'b1;
                 drive <= 1'b0;
+            end else if (!drive && !late_enable) begin
+                drive <= 1'b1;
+                drive_value <= reply[reply_head % 256];
             end else begin
                 wr_n <= 1'b0;
                 drive <= 1'b1;
@@ -212,6 +217,12 @@ module usb_model_tb;
         check(value == 32'h5, "register 0x10 read back");
 
         check(u_usb.errors == 0, "no errors in the fifo model");
+
+        // a data enable that rises with the first WR# must be flagged
+        late_enable = 1'b1;
+        u_usb.reg_read(16'h0010, value);
+        late_enable = 1'b0;
+        check(u_usb.errors > 0, "data enable late for the first WR# flagged");
         $display("bytes to the design %0d, from the design %0d", u_usb.bytes_to_design, u_usb.bytes_from_design);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
