@@ -393,6 +393,18 @@ Test                   Content
                        as the write is decoded or presented. The write must be granted at most once and never
                        after the reset with status 1, status 0 must mean the word holds the value written, status
                        1 that it holds the old value or the new one, and both statuses must be seen
+``sdram_hold_window``  a host window read and write while the host holds the SDRAM reset, each answered within
+                       20 µs with status 1 (data 0 for the read) and counted in counter 80, then the release and
+                       a read that returns the word, with the refused write never landing
+``sdram_hold_waits``   a read of three packets, an atomic and a PSN gap of QP 0 and a PSN gap of QP 1 sent
+                       while the host holds the SDRAM reset. QP 1's NAK must leave during the hold, and QP 0's
+                       read, atomic and NAK after the release, with counters 41, 73 and 80 at zero
+``sdram_hold_rearm``   a rearm of QP 2 while its fetch and add waits behind a held SDRAM reset, with the release
+                       sent 50 µs later. Both must be answered within 2 ms. Status 1 requires the atomic answered
+                       whole after the release, status 0 no old acknowledgement and no memory change after the
+                       reply. A new atomic must then be answered
+``sdram_hold_mr``      the same with MR 1 written again with its own values while an atomic of QP 3 on it waits.
+                       With status 0 no memory change may follow the MR_GO reply
 ``trace_cycles``       one request at a time on QPs 0 to 3, one per port, mixing reads of 0 to 1,500 bytes and
                        atomics, with 6,000 in 65,536 requests doubled on port 1 and responses lost on port 2,
                        then a gap and a bad rkey on QP 0 and a duplicate without a match on QP 3. Every event is

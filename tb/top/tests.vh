@@ -2291,6 +2291,239 @@
         end
     endtask
 
+    // QPs configured on ports 0 to 3 whose requests only the test sends
+    task passive_start(input integer first_qp, input integer count);
+        integer q;
+        begin
+            configure_all(first_qp, count, 1);
+            host_wait_links(4'hF);
+            for (q = first_qp; q < first_qp + count; q = q + 1) begin
+                qp_passive[q] = 1'b1;
+                qp_posts[q] = 0;
+                qp_start(q, qp_npsn[q]);
+            end
+        end
+    endtask
+
+    task wait_answered(input integer q, input integer seq, input integer limit_us);
+        integer waited;
+        begin
+            waited = 0;
+            while (qp_first[q] <= seq && waited < limit_us) begin
+                #1000;
+                waited = waited + 1;
+            end
+        end
+    endtask
+
+    // a host window access that must be answered within a bound
+    task host_window_bounded(input integer kind, input [26:0] address, input [31:0] value, input integer limit_ns,
+                             input [8*64-1:0] text);
+        realtime sent;
+        begin
+            sent = $realtime;
+            host_call(kind, address, value);
+            check(!u_usb.timed_out && $realtime - sent <= limit_ns, text);
+            if (u_usb.timed_out || $realtime - sent > limit_ns)
+                if (fail_prints <= 40) $display("  %0s after %0.1f us%0s", kind == HOST_MEM_READ ? "read" : "write",
+                                                ($realtime - sent) / 1000.0, u_usb.timed_out ? ", no reply" : "");
+        end
+    endtask
+
+    // host window read and write while the host holds the SDRAM reset
+    task test_sdram_hold_window;
+        integer seq;
+        reg [31:0] failed_before;
+        reg [31:0] value;
+        begin
+            passive_start(0, 4);
+            seq = qp_next[0];
+            script_request(0, `KIND_READ, READ_VA, MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_answered(0, seq, 100);
+            check(qp_first[0] > seq, "read answered before the SDRAM reset");
+            host_write(READ_PHYS + 27'h40, 32'h600D_0040);
+            read_counter(80, failed_before);
+
+            reset_hold(RESET_SDRAM);
+            host_window_bounded(HOST_MEM_READ, READ_PHYS + 27'h40, 0, 20000,
+                                "host window read during an SDRAM reset answered within 20 us");
+            check(host_status == 8'h01 && host_result == 32'd0, "host window read during an SDRAM reset: status 1, data 0");
+            if (host_status != 8'h01 || host_result != 32'd0)
+                if (fail_prints <= 40) $display("  status %h data %h", host_status, host_result);
+            if (u_usb.timed_out) begin
+                fail("host port hung behind the SDRAM reset, later steps not run");
+            end else begin
+                host_window_bounded(HOST_MEM_WRITE, READ_PHYS + 27'h44, 32'hBAD0_0044, 20000,
+                                    "host window write during an SDRAM reset answered within 20 us");
+                check(host_status == 8'h01, "host window write during an SDRAM reset: status 1");
+                read_counter(80, value);
+                check(value == failed_before + 2, "counter 80 counts both accesses during the SDRAM reset");
+                if (value != failed_before + 2)
+                    if (fail_prints <= 40) $display("  counter 80 rose by %0d", value - failed_before);
+                reset_hold(8'h00);
+                check(!u_usb.timed_out, "SDRAM reset release answered");
+                run_for(5000);
+                check(!u_sdram_a.self_refresh && !u_sdram_b.self_refresh, "devices out of self-refresh after the release");
+
+                // the refused write never lands, and the window works again
+                host_check(READ_PHYS + 27'h40);
+                host_check(READ_PHYS + 27'h44);
+            end
+        end
+    endtask
+
+    // A read, an atomic and a PSN gap of QP 0, and a PSN gap of QP 1, sent while
+    // the host holds the SDRAM reset. QP 1's NAK needs no memory and leaves
+    // during the hold. QP 0's NAK follows every earlier answer of QP 0, so it
+    // leaves after the read and the atomic, which wait for the release.
+    task test_sdram_hold_waits;
+        integer seq;
+        integer q;
+        reg [31:0] value;
+        reg [63:0] word_before;
+        begin
+            passive_start(0, 4);
+            requests_lost = 1'b1;
+            reset_hold(RESET_SDRAM);
+            seq = qp_next[0];
+            word_before = device_dword(phys_of(atomic_va_of(0)));
+            script_request(0, `KIND_READ, READ_VA, 3 * MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            script_request(0, `KIND_FETCH_ADD, atomic_va_of(0), 8, ATOMIC_RKEY, 64'd5, 64'd0, 8'h00, 1'b1);
+
+            // the next request of each QP is lost on the way, so the one after it meets a PSN gap
+            for (q = 0; q < 2; q = q + 1) begin
+                script_request(q, `KIND_READ, READ_VA + 4 * MTU, MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b0);
+                script_request(q, `KIND_READ, READ_VA + 5 * MTU, MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            end
+            run_for(30000);
+            check(qp_seq_naks[1] == 1, "sequence error NAK of another QP sent during the SDRAM reset");
+            check(qp_seq_naks[0] == 0, "sequence error NAK waits behind the earlier answers of its QP");
+            check(qp_first[0] == seq, "read and atomic wait for the release");
+            check(device_dword(phys_of(atomic_va_of(0))) == word_before, "atomic not executed during the SDRAM reset");
+
+            reset_hold(8'h00);
+            wait_answered(0, seq + 1, 200);
+            run_for(20000);
+            check(qp_first[0] >= seq + 2, "read and atomic answered whole after the release");
+            check(qp_seq_naks[0] == 1, "sequence error NAK sent after the read and the atomic");
+            check(device_dword(phys_of(atomic_va_of(0))) == word_before + 64'd5, "atomic executed once after the release");
+            read_counter(41, value);
+            check(value == 0, "counter 41 (port 0 packets dropped after a memory error) at zero");
+            read_counter(73, value);
+            check(value == 0, "counter 73 (atomics reissued after an error) at zero");
+            read_counter(80, value);
+            check(value == 0, "counter 80 (memory errors) at zero");
+        end
+    endtask
+
+    // A rearm (QP 2) or an MR write (MR 1, QP 3) sent while an atomic of that QP
+    // waits for a held SDRAM reset, followed by the release. A status of 1 means
+    // the command had no effect, so the atomic must then be answered whole after
+    // the release; with status 0 the outcome rules for requests that meet apply.
+    task test_sdram_hold_command(input mr_write);
+        integer q;
+        integer seq;
+        integer go_id;
+        integer release_id;
+        integer index;
+        integer late_acks;
+        integer seen_at_reply;
+        reg [7:0] status;
+        reg [31:0] value;
+        reg [31:0] accepted_before;
+        reg [63:0] word_before;
+        reg [63:0] word_at_reply;
+        reg [23:0] old_psn;
+        reg [23:0] next_psn;
+        realtime sent;
+        begin
+            q = mr_write ? 3 : 2;
+            passive_start(0, 4);
+            case_mode = 1'b1;
+            case_qp = q;
+            reset_hold(RESET_SDRAM);
+            run_for(20000);
+
+            read_counter(54, accepted_before);
+            word_before = device_dword(phys_of(atomic_va_of(q)));
+            seq = qp_next[q];
+            old_psn = qp_npsn[q];
+            script_request(q, `KIND_FETCH_ADD, atomic_va_of(q), 8, ATOMIC_RKEY, 64'd3, 64'd0, 8'h00, 1'b1);
+            next_psn = qp_npsn[q];
+            run_for(5000);
+            read_counter(54, value);
+            check(value == accepted_before + 1, "atomic accepted during the SDRAM reset");
+
+            // both commands are posted, and each reply has 2 ms
+            u_usb.reply_timeout_cycles = 150000;
+            sent = $realtime;
+            if (mr_write)
+                configure_mr(ATOMIC_RKEY[7:0], ATOMIC_RKEY, ATOMIC_VA, ATOMIC_LENGTH, ATOMIC_PHYS, 2'b11, 1'b1);
+            else
+                host_qp_command(q, 3'd1, 24'h400000);
+            go_id = u_usb.last_id;
+            run_for(50000);
+            reset_posted(8'h00);
+            release_id = u_usb.last_id;
+            while (u_usb.replies_done <= go_id && $realtime - sent < 2000000)
+                #100;
+            word_at_reply = device_dword(phys_of(atomic_va_of(q)));
+            seen_at_reply = sent_count;
+            check(u_usb.replies_done > go_id, mr_write ? "MR_GO behind an atomic answered within 2 ms" :
+                                                         "QPC_GO behind an atomic answered within 2 ms");
+            while (u_usb.replies_done <= release_id && $realtime - sent < 2000000)
+                #100;
+            check(u_usb.replies_done > release_id, "SDRAM reset release behind the command answered within 2 ms");
+
+            if (u_usb.replies_done <= release_id) begin
+                fail("host port hung behind the SDRAM reset, later steps not run");
+            end else begin
+                status = u_usb.reply_status[go_id % 256];
+                $display("%0s answered with status %0d", mr_write ? "MR_GO" : "QPC_GO", status);
+                run_for(10000);
+                check(!u_sdram_a.self_refresh && !u_sdram_b.self_refresh, "devices out of self-refresh after the release");
+                run_for(100000);
+                if (status != 8'h00) begin
+                    // no effect, so the atomic and the QP go on as before
+                    check(qp_first[q] > seq, "atomic answered after the release when the command had no effect");
+                    check(device_dword(phys_of(atomic_va_of(q))) == word_before + 64'd3,
+                          "atomic executed once when the command had no effect");
+                end else begin
+                    check(word_at_reply == word_before || word_at_reply == word_before + 64'd3,
+                          "atomic executed at most once before the command's reply");
+                    check(device_dword(phys_of(atomic_va_of(q))) == word_at_reply,
+                          "no memory change after the reply by an atomic accepted before the command");
+                    if (!mr_write) begin
+                        // an acknowledge already built may still be on its way for a few microseconds
+                        late_acks = 0;
+                        for (index = seen_at_reply; index < sent_count; index = index + 1)
+                            if (sent_opcode[index % 4096] == 8'h12 && sent_psn[index % 4096] == old_psn)
+                                late_acks = late_acks + 1;
+                        check(late_acks == 0, "no result of an atomic from before the rearm reaches the rearmed QP");
+                        qp_start(q, 24'h400000);
+                        next_psn = 24'h400000;
+                    end
+                end
+
+                // the QP and the MR serve a new atomic, after a rearm if the old one ended in a NAK
+                if (qp_state[q] == QP_ERROR) begin
+                    host_qp_command(q, 3'd1, 24'h500000);
+                    host_sync;
+                    qp_start(q, 24'h500000);
+                    next_psn = 24'h500000;
+                end
+                word_before = device_dword(phys_of(atomic_va_of(q)));
+                seq = qp_next[q];
+                qp_npsn[q] = next_psn;
+                script_request(q, `KIND_FETCH_ADD, atomic_va_of(q), 8, ATOMIC_RKEY, 64'd7, 64'd0, 8'h00, 1'b1);
+                wait_answered(q, seq, 100);
+                check(qp_first[q] > seq, "atomic after the release answered");
+                check(device_dword(phys_of(atomic_va_of(q))) == word_before + 64'd7, "atomic after the release executed");
+                host_check(READ_PHYS + 27'h40);
+            end
+        end
+    endtask
+
 `ifndef NETLIST
     // gates that close on idle units, with the close request changed in mid-traffic
     task test_gates;
@@ -4589,6 +4822,10 @@
         else if (test_name == "atomic_dup_window") test_atomic_dup_window;
 `endif
         else if (test_name == "sdram_hold") test_sdram_hold;
+        else if (test_name == "sdram_hold_window") test_sdram_hold_window;
+        else if (test_name == "sdram_hold_waits") test_sdram_hold_waits;
+        else if (test_name == "sdram_hold_rearm") test_sdram_hold_command(1'b0);
+        else if (test_name == "sdram_hold_mr") test_sdram_hold_command(1'b1);
         else if (test_name == "trace") test_trace;
         else if (test_name == "host_script") test_host_script;
         else if (test_name == "trace_cycles") test_trace_cycles;
