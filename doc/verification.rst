@@ -149,7 +149,7 @@ A link loss either clears the in-band link bit or stops the receive clock, and c
 
 The FIFO model drives CLKOUT at 60 MHz and changes RXF#, TXE# and data 5 ns after the rising edge. It takes RD#, WR#, OE# and the design's data at the falling edge and acts on them at the next rising edge, so a byte moves exactly when its strobe and flag were both low at that edge. RD# without OE# asserted one clock ahead, a write while the bus is not driven by the design, a first WR# of a burst without the design driving the bus at the sample one clock earlier and an unknown strobe are errors. RXF# and TXE# can be withheld at random per clock. Every command is matched with its reply, a reply that is not the command's own byte (or 0xEE for an unknown command) is an error, and a reply that takes more than 60,000 clocks ends the wait with an error. While a test sets its reply log, the model also writes every reply byte that it takes to a file, one hex byte a line.
 
-The two SDRAM models are instances of ``tb/models/sdram_model.v`` with DEVICE 0 and 1 and a power-up wait of 1 µs to match the short initialization. Besides the command timing, each model reports a WRITE command whose previous clock edge found any of the 32 DQ pins undriven or unknown, because the data enable must be up one clock ahead of the first beat. This check and the FIFO model's check of the data before the first WR# see an undriven bus only in Icarus, because Verilator resolves an undriven net to a defined value. The unit testbench mem_bridge_tb uses the same SDRAM model behind its own I/O register for the enable.
+The two SDRAM models are instances of ``tb/models/sdram_model.v`` with DEVICE 0 and 1 and a power-up wait of 1 µs to match the short initialization. Besides the command timing, each model reports a WRITE command whose previous clock edge found any of the 32 DQ pins undriven or unknown, because the data enable must be up one clock ahead of the first beat. This check and the FIFO model's check of the data before the first WR# see an undriven bus only in Icarus, because Verilator resolves an undriven net to a defined value. The unit testbench mem_bridge_tb uses the same SDRAM model behind its own I/O register for the enable. It counts auto refreshes (CKE high) apart from self-refresh entries.
 
 Clocks and event order
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -405,6 +405,10 @@ Test                   Content
                        reply. A new atomic must then be answered
 ``sdram_hold_mr``      the same with MR 1 written again with its own values while an atomic of QP 3 on it waits.
                        With status 0 no memory change may follow the MR_GO reply
+``refresh_count``      counter 81 against the auto refreshes at the pins after a core reset (count since the
+                       release) and across an SDRAM reset (rise between two reads), each with both devices at an
+                       odd and at an even refresh count. A read counts only with no refresh at the pins from
+                       500 ns before it until its reply, which covers the refresh toggle crossing
 ``trace_cycles``       one request at a time on QPs 0 to 3, one per port, mixing reads of 0 to 1,500 bytes and
                        atomics, with 6,000 in 65,536 requests doubled on port 1 and responses lost on port 2,
                        then a gap and a bad rkey on QP 0 and a duplicate without a match on QP 3. Every event is

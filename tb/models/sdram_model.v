@@ -50,6 +50,7 @@ module sdram_model #(
 
     integer errors;
     integer refreshes;
+    integer auto_refreshes;
     integer commands;
 
     // bus words moved, and words written into the trace region (host 0x7000000 up)
@@ -203,6 +204,7 @@ module sdram_model #(
     initial begin
         errors = 0;
         refreshes = 0;
+        auto_refreshes = 0;
         commands = 0;
         data_words = 0;
         trace_words = 0;
@@ -519,6 +521,8 @@ module sdram_model #(
                         retention_flagged = 1'b0;
                         last_ref_time = now;
                         refreshes = refreshes + 1;
+                        if (cke === 1'b1)
+                            auto_refreshes = auto_refreshes + 1;
                         if (init_refreshes < 2)
                             init_refreshes = init_refreshes + 1;
                         if (cke !== 1'b1) begin

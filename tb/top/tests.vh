@@ -2524,6 +2524,137 @@
         end
     endtask
 
+    // Counter 81 against the auto refreshes at the pins. A refresh command at
+    // the pins reaches the counter through the refresh toggle crossing well
+    // within REFRESH_CROSSING_NS (controller output stage, 2.5 ns of board, two
+    // core clocks of synchronizer and the count), so the counter is read only
+    // with no refresh at the pins from that long before the read until its
+    // reply, and a core reset counts only when released that far from any refresh.
+    localparam REFRESH_CROSSING_NS = 500;
+
+    integer refresh_base_a = 0;
+    integer refresh_base_b = 0;
+
+    function integer pin_refreshes(input dummy);
+        pin_refreshes = u_sdram_a.auto_refreshes + u_sdram_b.auto_refreshes;
+    endfunction
+
+    // the toggle of each device restarts at an SDRAM reset
+    always @(posedge sdram_running) begin
+        refresh_base_a = u_sdram_a.auto_refreshes;
+        refresh_base_b = u_sdram_b.auto_refreshes;
+    end
+
+    task refresh_counter_read(output [31:0] value, output integer pins);
+        integer tries;
+        integer pins_start;
+        reg done;
+        begin
+            done = 1'b0;
+            pins = 0;
+            value = 32'd0;
+            for (tries = 0; tries < 8 && !done; tries = tries + 1) begin
+                pins_start = pin_refreshes(0);
+                #(REFRESH_CROSSING_NS);
+                if (pin_refreshes(0) == pins_start) begin
+                    read_counter(81, value);
+                    if (pin_refreshes(0) == pins_start) begin
+                        done = 1'b1;
+                        pins = pins_start;
+                    end
+                end
+            end
+            check(done, "counter 81 read clear of refreshes at the pins");
+        end
+    endtask
+
+    // wait until both devices have made an odd or an even number of refreshes
+    // since their last reset, a little after the last one
+    task refresh_parity(input odd);
+        integer waited;
+        begin
+            waited = 0;
+            while (waited < 500 && !(((u_sdram_a.auto_refreshes - refresh_base_a) % 2 == odd) &&
+                                     ((u_sdram_b.auto_refreshes - refresh_base_b) % 2 == odd) &&
+                                     $realtime - u_sdram_a.last_ref_time > REFRESH_CROSSING_NS &&
+                                     $realtime - u_sdram_b.last_ref_time > REFRESH_CROSSING_NS)) begin
+                #100;
+                waited = waited + 1;
+            end
+            if (waited >= 500)
+                $display("refresh parity %0d not reached, devices at %0d and %0d", odd,
+                         u_sdram_a.auto_refreshes - refresh_base_a, u_sdram_b.auto_refreshes - refresh_base_b);
+        end
+    endtask
+
+    task refresh_after_core_reset(input odd);
+        integer tries;
+        integer pins_released;
+        integer pins;
+        reg done;
+        reg [31:0] value;
+        realtime released;
+        begin
+            done = 1'b0;
+            pins_released = 0;
+            for (tries = 0; tries < 6 && !done; tries = tries + 1) begin
+                refresh_parity(odd);
+                reset_hold(RESET_CORE);
+                reset_posted(8'h00);
+                wait (core_running === 1'b1);
+                released = $realtime;
+                pins_released = pin_refreshes(0);
+                #(REFRESH_CROSSING_NS);
+                done = pin_refreshes(0) == pins_released && released - u_sdram_a.last_ref_time > REFRESH_CROSSING_NS &&
+                       released - u_sdram_b.last_ref_time > REFRESH_CROSSING_NS;
+                host_sync;
+            end
+            check(done, "core reset released clear of refreshes at the pins");
+            run_for(30000);
+            refresh_counter_read(value, pins);
+            check(value == pins - pins_released, "counter 81 after a core reset equals the auto refreshes at the pins");
+            if (value != pins - pins_released)
+                if (fail_prints <= 40) $display("  counter 81 reads %0d, %0d refreshes at the pins since the release", value,
+                                                pins - pins_released);
+        end
+    endtask
+
+    task refresh_across_sdram_reset(input odd);
+        integer pins_before;
+        integer pins;
+        reg [31:0] value_before;
+        reg [31:0] value;
+        begin
+            refresh_counter_read(value_before, pins_before);
+            refresh_parity(odd);
+            reset_hold(RESET_SDRAM);
+            run_for(5000);
+            reset_hold(8'h00);
+            run_for(30000);
+            refresh_counter_read(value, pins);
+            check(value - value_before == pins - pins_before,
+                  "counter 81 across an SDRAM reset rises by the auto refreshes at the pins");
+            if (value - value_before != pins - pins_before)
+                if (fail_prints <= 40) $display("  counter 81 rose by %0d, %0d refreshes at the pins", value - value_before,
+                                                pins - pins_before);
+        end
+    endtask
+
+    // each reset once with an odd and once with an even refresh toggle
+    task test_refresh_count;
+        integer seq;
+        begin
+            passive_start(0, 4);
+            seq = qp_next[0];
+            script_request(0, `KIND_READ, READ_VA, MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_answered(0, seq, 100);
+            refresh_after_core_reset(1);
+            refresh_after_core_reset(0);
+            refresh_across_sdram_reset(1);
+            refresh_across_sdram_reset(0);
+        end
+    endtask
+
 `ifndef NETLIST
     // gates that close on idle units, with the close request changed in mid-traffic
     task test_gates;
@@ -4826,6 +4957,7 @@
         else if (test_name == "sdram_hold_waits") test_sdram_hold_waits;
         else if (test_name == "sdram_hold_rearm") test_sdram_hold_command(1'b0);
         else if (test_name == "sdram_hold_mr") test_sdram_hold_command(1'b1);
+        else if (test_name == "refresh_count") test_refresh_count;
         else if (test_name == "trace") test_trace;
         else if (test_name == "host_script") test_host_script;
         else if (test_name == "trace_cycles") test_trace_cycles;
