@@ -2493,8 +2493,12 @@
                           "atomic executed at most once before the command's reply");
                     check(device_dword(phys_of(atomic_va_of(q))) == word_at_reply,
                           "no memory change after the reply by an atomic accepted before the command");
-                    if (!mr_write) begin
-                        // an acknowledge already built may still be on its way for a few microseconds
+                    if (mr_write) begin
+                        check(qp_first[q] > seq || qp_state[q] == QP_ERROR,
+                              "atomic accepted before the MR write answered or refused");
+                    end else begin
+                        // the old atomic cannot execute before the release, which follows the reply, so any
+                        // acknowledgement of it would reach the rearmed QP
                         late_acks = 0;
                         for (index = seen_at_reply; index < sent_count; index = index + 1)
                             if (sent_opcode[index % 4096] == 8'h12 && sent_psn[index % 4096] == old_psn)
