@@ -2419,7 +2419,7 @@
     // A rearm (QP 2) or an MR write (MR 1, QP 3) sent while an atomic of that QP
     // waits for a held SDRAM reset, followed by the release. A status of 1 means
     // the command had no effect, so the atomic must then be answered whole after
-    // the release; with status 0 the outcome rules for requests that meet apply.
+    // the release. With status 0 the outcome rules for requests that meet apply.
     task test_sdram_hold_command(input mr_write);
         integer q;
         integer seq;
