@@ -79,7 +79,10 @@ directed:
 	for c in $(CASES); do \
 		( bash tb/top/run.sh $(SIMULATOR) fpga case $(BUILD)/directed/case-$$c +case=tests/cases/$$c.case > $(BUILD)/directed-case-$$c.log 2>&1; \
 		  echo "case $$c exit $$?: $$(tail -n 1 $(BUILD)/directed-case-$$c.log)" >> $(BUILD)/directed/summary.txt ) & \
-	done; wait
+	done; \
+	( bash tb/top/run.sh $(SIMULATOR) fpga smoke $(BUILD)/directed/dq_early +dq_early > $(BUILD)/directed-dq_early.log 2>&1; \
+	  echo "dq_early exit $$?: $$(tail -n 1 $(BUILD)/directed-dq_early.log)" >> $(BUILD)/directed/summary.txt ) & \
+	wait
 	sort $(BUILD)/directed/summary.txt
 	! grep -v "exit 0" $(BUILD)/directed/summary.txt > /dev/null
 
