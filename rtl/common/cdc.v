@@ -30,7 +30,9 @@ module cdc_sync #(
     assign q = stage_sync[WIDTH*(STAGES-1)-1 -: WIDTH];
 endmodule
 
-module reset_sync (
+module reset_sync #(
+    parameter SYNC_ASSERT = 0
+) (
     input  wire clk,
     input  wire arst_n,
     output wire rst_n
@@ -52,14 +54,32 @@ module reset_sync (
         end
     end
 
-    assign rst_n = rst_sync;
+    // With SYNC_ASSERT the output is registered once more without a reset,
+    // so it asserts at a clock edge as well and can be used as data. A
+    // pulse holds rst_sync low across at least one edge, so it is never
+    // missed.
+    generate
+        if (SYNC_ASSERT != 0) begin : clocked
+            /* verilator lint_off PROCASSINIT */
+            reg rst_clocked = 1'b0;
+            /* verilator lint_on PROCASSINIT */
+
+            (* keep *)
+            always @(posedge clk)
+                rst_clocked <= rst_sync;
+
+            assign rst_n = rst_clocked;
+        end else begin : direct
+            assign rst_n = rst_sync;
+        end
+    endgenerate
 endmodule
 
 // Both sides of a crossing leave reset together. A reset of either side
-// clears both run flags at once (the two resets are combined and enter each
-// domain through its own reset_sync). The writer then asks for a flush, the
-// reader steps its pointer up to the writer's frozen pointer and
-// acknowledges, and only after the four-phase request and acknowledge have
+// clears the handshake of both sides at once (the two resets are combined
+// and enter each domain through its own reset_sync). The writer then asks
+// for a flush, the reader steps its pointer up to the writer's frozen
+// pointer and acknowledges, and only after the four-phase request and acknowledge have
 // completed does either side run. The request and acknowledge chains are
 // reset with the rest, so a level left over from an earlier epoch is never
 // taken as a new acknowledge.
@@ -110,12 +130,14 @@ module cdc_flush_ctrl (
         end
     end
 
+    wire w_start = !w_running && ack_sync;
+
     always @(posedge wclk or negedge w_both_rst_n) begin
         if (!w_both_rst_n) begin
             w_request <= 1'b0;
             w_running <= 1'b0;
         end else if (!w_running) begin
-            if (ack_sync) begin
+            if (w_start) begin
                 w_request <= 1'b0;
                 w_running <= 1'b1;
             end else begin
@@ -135,9 +157,12 @@ module cdc_flush_ctrl (
         end
     end
 
+    wire r_start = r_state == ACK && !req_sync;
+    wire r_stop  = r_state == FLUSH && r_level;
+
     // The writer's pointer settles no later than one clock after the
-    // request is seen, because it froze at least two write clocks before the
-    // request rose. HOLD gives a second clock of margin.
+    // request is seen, because its last step is made no later than the write
+    // clock that raises the request. HOLD gives a second clock of margin.
     always @(posedge rclk or negedge r_both_rst_n) begin
         if (!r_both_rst_n) begin
             r_state    <= WAIT;
@@ -152,12 +177,12 @@ module cdc_flush_ctrl (
                              r_state    <= FLUSH;
                              r_flushing <= 1'b1;
                          end
-                FLUSH:   if (r_level) begin
+                FLUSH:   if (r_stop) begin
                              r_state    <= ACK;
                              r_ack      <= 1'b1;
                              r_flushing <= 1'b0;
                          end
-                ACK:     if (!req_sync) begin
+                ACK:     if (r_start) begin
                              r_state   <= RUN;
                              r_ack     <= 1'b0;
                              r_running <= 1'b1;
@@ -167,9 +192,28 @@ module cdc_flush_ctrl (
         end
     end
 
-    assign w_run   = w_running;
-    assign r_flush = r_flushing;
-    assign r_run   = r_running;
+    // The flags that reach the pointers follow the handshake's next state
+    // but change only at a clock edge, one edge after a clear at the most.
+    // A flag cleared between edges would reach the pointer bits, which have
+    // no reset, through routes of different delay and could load some of
+    // them and not others.
+    /* verilator lint_off PROCASSINIT */
+    reg w_run_clocked   = 1'b0;
+    reg r_run_clocked   = 1'b0;
+    reg r_flush_clocked = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge wclk)
+        w_run_clocked <= w_running || w_start;
+
+    always @(posedge rclk) begin
+        r_run_clocked   <= r_running || r_start;
+        r_flush_clocked <= r_state == HOLD || (r_flushing && !r_stop);
+    end
+
+    assign w_run   = w_run_clocked;
+    assign r_flush = r_flush_clocked;
+    assign r_run   = r_run_clocked;
 endmodule
 
 module cdc_fifo #(

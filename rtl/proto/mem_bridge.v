@@ -84,7 +84,7 @@ module mem_bridge #(
     // the placer carry it from the host port to a controller at the edge.
     wire sdram_live;
 
-    reset_sync core_view (.clk(core_clk), .arst_n(sdram_rst_n), .rst_n(sdram_live));
+    reset_sync #(.SYNC_ASSERT(1)) core_view (.clk(core_clk), .arst_n(sdram_rst_n), .rst_n(sdram_live));
 
     // core side
     wire [1:0]   cmd_valid;
@@ -173,8 +173,8 @@ module mem_bridge #(
             wire         lane_live;
             wire         quiesce_seen;
 
-            reset_sync sdram_view (.clk(sdram_clk), .arst_n(core_rst_n), .rst_n(core_live));
-            reset_sync lane_view  (.clk(sdram_clk), .arst_n(core_rst_n), .rst_n(lane_live));
+            reset_sync #(.SYNC_ASSERT(1)) sdram_view (.clk(sdram_clk), .arst_n(core_rst_n), .rst_n(core_live));
+            reset_sync #(.SYNC_ASSERT(1)) lane_view  (.clk(sdram_clk), .arst_n(core_rst_n), .rst_n(lane_live));
             cdc_sync #(.STAGES(4)) quiesce_sync (.clk(sdram_clk), .d(quiesce_request), .q(quiesce_seen));
 
             wire         pin_cke;

@@ -56,7 +56,7 @@ module rgmii_rx_bridge (
             crossing_rst_n <= !hold;
     end
 
-    reset_sync rx_reset_seen (.clk(core_clk), .arst_n(rx_rst_n), .rst_n(rx_alive));
+    reset_sync #(.SYNC_ASSERT(1)) rx_reset_seen (.clk(core_clk), .arst_n(rx_rst_n), .rst_n(rx_alive));
 
     cdc_fifo #(.WIDTH(35), .ADDR_W(10)) frame_fifo (
         .wclk(rx_clk), .wrst_n(rx_rst_n), .wvalid(data_wvalid), .wready(data_wready),

@@ -41,7 +41,7 @@ module rgmii_tx_bridge (
             crossing_rst_n <= !hold;
     end
 
-    reset_sync tx_reset_seen (.clk(core_clk), .arst_n(tx_rst_n), .rst_n(tx_alive));
+    reset_sync #(.SYNC_ASSERT(1)) tx_reset_seen (.clk(core_clk), .arst_n(tx_rst_n), .rst_n(tx_alive));
 
     // lane writer
     reg  in_frame;

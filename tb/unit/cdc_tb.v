@@ -48,6 +48,38 @@ module cdc_tb;
         .passed(passed_shake), .failed(failed_shake), .words(words_shake)
     );
 
+    // A view of the fast domain's reset on the slow clock, as the bridges
+    // use, asserts at the first slow edge after even a pulse of one fast
+    // clock, and changes only at slow edges.
+    wire     view_b_n;
+    integer  passed_view = 0;
+    integer  failed_view = 0;
+    realtime view_edge = 0.0;
+
+    reset_sync #(.SYNC_ASSERT(1)) view_b (.clk(clk_b), .arst_n(rst_a_n), .rst_n(view_b_n));
+
+    always @(posedge clk_b) view_edge = $realtime;
+
+    always @(view_b_n)
+        if ($realtime > 150.0) begin
+            if ($realtime == view_edge) passed_view = passed_view + 1;
+            else begin
+                failed_view = failed_view + 1;
+                $display("%t FAIL reset view changed between edges", $realtime);
+            end
+        end
+
+    always @(negedge rst_a_n)
+        if ($realtime > 150.0) begin
+            @(posedge clk_b);
+            #0.1;
+            if (!view_b_n) passed_view = passed_view + 1;
+            else begin
+                failed_view = failed_view + 1;
+                $display("%t FAIL reset view still high after the first edge", $realtime);
+            end
+        end
+
     // reset pulses of one domain, released on its own clock
     task pulse_a;
         input integer cycles;
@@ -130,8 +162,8 @@ module cdc_tb;
         stop = 1'b1;
         #20000;
 
-        total_passed = passed_small + passed_large + passed_shake;
-        total_failed = failed_small + failed_large + failed_shake;
+        total_passed = passed_small + passed_large + passed_shake + passed_view;
+        total_failed = failed_small + failed_large + failed_shake + failed_view;
         $display("words delivered: small %0d, large %0d, handshake %0d", words_small, words_large, words_shake);
         $display("%0d passed, %0d failed", total_passed, total_failed);
         if (total_failed != 0) $fatal;
@@ -195,8 +227,12 @@ module cdc_tb_lane #(
         end
     endgenerate
 
-    // eras end at the start of either side's reset
-    integer era = 0;
+    // Each side's era ends at its first edge after either side's reset
+    // asserts, because the run flags change only at edges. A transfer at
+    // that edge still belongs to the era that ends.
+    integer resets = 0;
+    integer w_era = 0;
+    integer r_era = 0;
     integer era_of [0:65535];
     integer seed = SEED;
     integer next_seq = 0;
@@ -205,8 +241,8 @@ module cdc_tb_lane #(
     integer r_after = 0;
     reg [6:0] stall_phase = 7'd0;
 
-    always @(negedge model_wrst_n) era = era + 1;
-    always @(negedge model_rrst_n) era = era + 1;
+    always @(negedge model_wrst_n) resets = resets + 1;
+    always @(negedge model_rrst_n) resets = resets + 1;
 
     initial begin
         passed = 0;
@@ -229,23 +265,24 @@ module cdc_tb_lane #(
     // writer, with an access in every one of the first cycles after a reset
     always @(posedge wclk) begin
         if (wvalid && wready) begin
-            era_of[next_seq] = era;
+            era_of[next_seq] = w_era;
             next_seq = next_seq + 1;
             if (broken == "drop" && next_seq == 1000) begin
-                era_of[next_seq] = era;
+                era_of[next_seq] = w_era;
                 next_seq = next_seq + 1;
             end
             if (broken == "dup" && next_seq == 1000) next_seq = next_seq - 1;
         end
 
         if (!model_wrst_n || !model_rrst_n) begin
-            check(!wready, "write ready in reset");
+            if (w_era == resets) check(!wready, "write ready in reset");
             w_after = 3;
         end else if (w_after != 0) begin
             if (w_after == 3) check(!wready, "write ready first cycle");
             w_after = w_after - 1;
         end
 
+        w_era = resets;
         wvalid <= !stop && broken != "idle" && (w_after != 0 || ($random(seed) & 3) != 0);
         wdata  <= next_seq;
     end
@@ -254,7 +291,7 @@ module cdc_tb_lane #(
     always @(posedge rclk) begin
         if (rvalid && rready) begin
             words = words + 1;
-            check(era_of[rdata] == era, "word delivered across a reset");
+            check(era_of[rdata] == r_era, "word delivered across a reset");
             check($signed(rdata) > last_seq, "word repeated or out of order");
             if ($signed(rdata) != last_seq + 1 && rdata != 0)
                 check(era_of[rdata - 1] != era_of[rdata], "word lost without a reset");
@@ -262,17 +299,38 @@ module cdc_tb_lane #(
         end
 
         if (!model_wrst_n || !model_rrst_n) begin
-            check(!rvalid, "read valid in reset");
+            if (r_era == resets) check(!rvalid, "read valid in reset");
             r_after = 3;
         end else if (r_after != 0) begin
             if (r_after == 3) check(!rvalid, "read valid first cycle");
             r_after = r_after - 1;
         end
 
+        r_era = resets;
+
         // long stalls let the writer refill while the reader holds a word
         stall_phase = stall_phase + 1;
         rready <= r_after != 0 || (($random(seed) % 5) != 0 && stall_phase[6:4] != 3'd0);
     end
+
+    // Ready and valid change only at an edge of their own clock, since a
+    // change between edges would reach the pointers through routes of
+    // different delay. The NBA updates of an edge come after its time is
+    // taken here.
+    realtime w_edge = 0.0;
+    realtime r_edge = 0.0;
+    reg      armed = 1'b0;
+
+    initial #150 armed = 1'b1;
+
+    always @(posedge wclk) w_edge = $realtime;
+    always @(posedge rclk) r_edge = $realtime;
+
+    always @(wready)
+        if (armed) check($realtime == w_edge, "write ready changed between edges");
+
+    always @(rvalid)
+        if (armed) check($realtime == r_edge, "read valid changed between edges");
 
     // after the drain the last word accepted must have arrived
     always @(posedge stop) begin
