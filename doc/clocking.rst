@@ -115,12 +115,14 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released synchronously by a reset synchronizer (reset_sync). A flop with a reset also takes its reset value at configuration, since synthesis sets its REGSET to it, and the I/O registers of the strobes, enables and resets hold the inactive levels listed in the pin chapter until the first edge of their clock. Power-on, the loss of a PLL lock and the button reset every domain. The software reset bits in the host port (command 0x05) reset one domain each and are held while set: bit 0 core, bit 1 SDRAM, bit 2 transmit, bits 3 to 6 receive of ports 0 to 3. The host domain has no software bit. A reset of one domain never stalls another.
 
+A bridge's or the memory bridge's view of another domain's reset (rx_reset_seen, tx_reset_seen, core_view, sdram_view, lane_view) is a reset_sync whose output is registered once more without a reset (SYNC_ASSERT), so it asserts at an edge of the viewing clock, one edge later than the asynchronous stage, and can be used as data.
+
 The transmit reset passes a second reset_sync beside each port, so the domain's own synchronizer drives only four flop pairs instead of every transmit flop along the top edge, and each port leaves reset two tx_clk cycles after it. Synthesis would merge identical synchronizers that share a clock and an input into one, whose output then has to reach every user across the die. Every reset_sync and cdc_sync is therefore kept as written (a keep attribute on its flops), so a port's or a controller's synchronizer stays beside it.
 
 Crossings during reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
-No port accepts a transfer while the logic behind it is in reset. A crossing reports not ready on both sides from the start of either side's reset until both sides have flushed and acknowledged the flush, however short the reset pulse. A transfer accepted before a reset is therefore never delivered after it. After the later of the two releases the flush handshake takes up to 6 cycles of the writing clock and 10 of the reading clock, at most 16 cycles of the slower clock, and the reader steps its pointer over the words that the crossing held at one word a clock. A crossing therefore reopens within 16 cycles of the slower clock plus one cycle of the reading clock for every word it held. A transmit frame crossing that held 1,000 words reopens up to 8.3 µs after a transmit reset. A request presented in the first cycle after a reset ends waits until then.
+No port accepts a transfer while the logic behind it is in reset. A reset of either side clears the flush handshake of both sides at once, and each side's ready and valid fall at the next edge of its own clock, or at the edge after when the reset arrives too late for the first. They stay low until both sides have flushed and acknowledged the flush, however short the reset pulse. The flags change only at edges because the pointers have no reset, and a flag cleared between edges could reach their bits through routes of different delay and load some of them and not others. A transfer accepted up to the edge at which the writing side's ready falls is flushed with the crossing unless the reading side delivered it before its own valid fell, so a transfer accepted before a reset is never delivered after it. After the later of the two releases the flush handshake takes up to 6 cycles of the writing clock and 10 of the reading clock, at most 16 cycles of the slower clock, and the reader steps its pointer over the words that the crossing held at one word a clock. A crossing therefore reopens within 16 cycles of the slower clock plus one cycle of the reading clock for every word it held. A transmit frame crossing that held 1,000 words reopens up to 8.3 µs after a transmit reset. A request presented in the first cycle after a reset ends waits until then.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~

@@ -30,13 +30,13 @@ The plan was reviewed before design work against the requirements alone, by work
    * - R4
      - The core resets for five cycles while a stripe streams, the SDRAM side reopens within 120 ns and the rest of the stripe is matched to the first fetch after the reset, sending another QP's memory with a valid ICRC.
      - serious
-     - A crossing reports not ready on both sides from the start of either side's reset until both sides have flushed and acknowledged.
+     - A crossing reports not ready on each side from the first edge of that side's clock after either side's reset asserts until both sides have flushed and acknowledged.
      - directed test short_resets: each domain's reset alone (SDRAM, transmit, four receive, core, host) under reads and atomics on every port, with an access waiting at each release and the reopening of the crossing timed, passing on both faces (runs/reset-tests.md). Every reset finds its access on the first try, the transmit reset held until a builder waits with a frame, a host reset cuts a register write in progress, and the button resets every domain from its pin. The new checks fail on a copy of the test with the hold, the cut and the button taken out (runs/test-strength.md); the reset of each domain in the smoke test, passing
    * - R5
      - A receive bridge commits a 20-word frame and its write pointer jumps from 12 to 32, a four-bit gray change. The core reads a wrong pointer and stale words.
      - serious
-     - Pointers step one per word and are never reset asynchronously, and commit, discard and drop travel through a frame-status FIFO.
-     - gray-step assertion in every clock-crossing FIFO, active in every simulation (no violation in the smoke test); crossing check of the routed seeds 1 to 4 of release 1.0, passing on each (1,476 nets, the worst routed in 1.86 to 2.13 ns against 8 ns, runs/release-1.0.md); the clocking chapter lists every crossing with its routed bound on seed 2 of commit 463513c
+     - Pointers step one per word and are never reset asynchronously, the run flags that load them change only at clock edges, and commit, discard and drop travel through a frame-status FIFO.
+     - gray-step assertion in every clock-crossing FIFO, active in every simulation (no violation in the smoke test); unit bench cdc_tb, whose ready and valid of every crossing must change only at an edge of their own clock, passing; crossing check of the routed seeds 1 to 4 of release 1.0, passing on each (1,476 nets, the worst routed in 1.86 to 2.13 ns against 8 ns, runs/release-1.0.md); the clocking chapter lists every crossing with its routed bound on seed 2 of commit 463513c
    * - R6
      - With one EBR per packet buffer each builder writes 32 bits a cycle, and the two devices deliver at most 400 MB/s against 463 MB/s.
      - serious

@@ -191,7 +191,7 @@ Resets
 
 The SDRAM domain (sdram_rst_n) and the core domain (core_rst_n) reset independently. Each side sees the other's reset through a reset synchronizer, asserted at once and released two clocks later, so even a reset shorter than a clock is seen.
 
-While sdram_rst_n is asserted the controller and the pin pipelines drive CKE low, DQM high and a deselect on the command pins, and the pin registers take these values on the next sdram_clk edge. The crossings report not ready on both sides from the start of the reset until both sides have flushed, so nothing accepted before the reset arrives after it. At the first core edge of the reset, every entry in the pending queues is marked failed. Those entries then complete in order without data: the remaining beats of a fetch with ret_error set and zero data, an atomic with arsp_error, a host access with hrsp_error, a trace stripe with tack_error. A trace stripe whose command was flushed has its remaining beats taken and dropped, and the trace unit counts its records as dropped. Entries that arrive after the reset complete normally behind the failed ones. An atomic write that fails may or may not have reached the device, and the executor repeats it.
+While sdram_rst_n is asserted the controller and the pin pipelines drive CKE low, DQM high and a deselect on the command pins, and the pin registers take these values on the next sdram_clk edge. The crossings close and flush as the clocking chapter describes under crossings during reset, so nothing accepted before the reset arrives after it. At the second core edge of the reset, every entry in the pending queues is marked failed. Those entries then complete in order without data: the remaining beats of a fetch with ret_error set and zero data, an atomic with arsp_error, a host access with hrsp_error, a trace stripe with tack_error. A trace stripe whose command was flushed has its remaining beats taken and dropped, and the trace unit counts its records as dropped. Entries that arrive after the reset complete normally behind the failed ones. An atomic write that fails may or may not have reached the device, and the executor repeats it.
 
 A core reset clears the front end. The controller sees it through its own reset synchronizer, drops its current and prefetched commands and the reads in flight, and finishes only the burst already on the pins. No beat of a read accepted before the core reset is delivered after it.
 
