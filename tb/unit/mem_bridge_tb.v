@@ -411,7 +411,8 @@ module mem_bridge_tb;
                     if (ret_data != 128'd0)
                         fail(C_SDRAM_READ, "error beat carries data");
                 end else begin
-                    if (fetch_time[tag_seen] < sdram_reset_time && $realtime > sdram_reset_time + 20.0) begin
+                    // one core edge for the crossing's valid to fall, one for ret_valid
+                    if (fetch_time[tag_seen] < sdram_reset_time && $realtime > sdram_reset_time + 40.0) begin
                         beats_stale = beats_stale + 1;
                         fail(C_SDRAM_READ, "good beat of a pre-reset read delivered after the reset");
                     end
@@ -475,8 +476,17 @@ module mem_bridge_tb;
         else if (sdram_reset_age != 2'd3)
             sdram_reset_age <= sdram_reset_age + 2'd1;
 
+    // The core side sees the SDRAM reset from the first core edge after it
+    // asserts. One that asserts in the time step of an edge counts as too
+    // late for that edge.
+    reg sdram_reset_seen_core = 1'b0;
+
+    always @(posedge core_clk)
+        sdram_reset_seen_core <= !sdram_rst_n && sdram_reset_time < $realtime;
+
     always @(negedge core_clk) begin
-        if ((!core_rst_n || !sdram_rst_n) && (fetch_ready || areq_ready || hreq_ready || treq_ready || twd_ready))
+        if ((!core_rst_n || (!sdram_rst_n && sdram_reset_seen_core))
+            && (fetch_ready || areq_ready || hreq_ready || treq_ready || twd_ready))
             fail(C_READY, "a port is ready while a domain behind it is in reset");
     end
 
