@@ -1,6 +1,6 @@
 # Crossing run flags cleared between clock edges
 
-Tools: Icarus Verilog 13.0 and Verilator 5.046. The runs after the fix are on commit 6e16fc8. The runs before it use the cdc.v of commit bbb33df with the reset_sync of 6e16fc8 put in, because the new bench instantiates a reset_sync with SYNC_ASSERT.
+Tools: Icarus Verilog 13.0 and Verilator 5.046. The runs after the fix are on commit 6e16fc8, and those of the memory bridge bench on db7d902, which changes only that bench. The runs before it use the cdc.v of commit bbb33df with the reset_sync of 6e16fc8 put in, because the new bench instantiates a reset_sync with SYNC_ASSERT.
 
 ## Cause
 
