@@ -79,10 +79,10 @@ endmodule
 // clears the handshake of both sides at once (the two resets are combined
 // and enter each domain through its own reset_sync). The writer then asks
 // for a flush, the reader steps its pointer up to the writer's frozen
-// pointer and acknowledges, and only after the four-phase request and acknowledge have
-// completed does either side run. The request and acknowledge chains are
-// reset with the rest, so a level left over from an earlier epoch is never
-// taken as a new acknowledge.
+// pointer and acknowledges, and only after the four-phase request and
+// acknowledge have completed does either side run. The request and
+// acknowledge chains are reset with the rest, so a level left over from an
+// earlier epoch is never taken as a new acknowledge.
 module cdc_flush_ctrl (
     input  wire wclk,
     input  wire wrst_n,
@@ -130,14 +130,12 @@ module cdc_flush_ctrl (
         end
     end
 
-    wire w_start = !w_running && ack_sync;
-
     always @(posedge wclk or negedge w_both_rst_n) begin
         if (!w_both_rst_n) begin
             w_request <= 1'b0;
             w_running <= 1'b0;
         end else if (!w_running) begin
-            if (w_start) begin
+            if (ack_sync) begin
                 w_request <= 1'b0;
                 w_running <= 1'b1;
             end else begin
@@ -157,9 +155,6 @@ module cdc_flush_ctrl (
         end
     end
 
-    wire r_start = r_state == ACK && !req_sync;
-    wire r_stop  = r_state == FLUSH && r_level;
-
     // The writer's pointer settles no later than one clock after the
     // request is seen, because its last step is made no later than the write
     // clock that raises the request. HOLD gives a second clock of margin.
@@ -177,12 +172,12 @@ module cdc_flush_ctrl (
                              r_state    <= FLUSH;
                              r_flushing <= 1'b1;
                          end
-                FLUSH:   if (r_stop) begin
+                FLUSH:   if (r_level) begin
                              r_state    <= ACK;
                              r_ack      <= 1'b1;
                              r_flushing <= 1'b0;
                          end
-                ACK:     if (r_start) begin
+                ACK:     if (!req_sync) begin
                              r_state   <= RUN;
                              r_ack     <= 1'b0;
                              r_running <= 1'b1;
@@ -197,6 +192,10 @@ module cdc_flush_ctrl (
     // A flag cleared between edges would reach the pointer bits, which have
     // no reset, through routes of different delay and could load some of
     // them and not others.
+    wire w_start = !w_running && ack_sync;
+    wire r_start = r_state == ACK && !req_sync;
+    wire r_stop  = r_state == FLUSH && r_level;
+
     /* verilator lint_off PROCASSINIT */
     reg w_run_clocked   = 1'b0;
     reg r_run_clocked   = 1'b0;
