@@ -1,6 +1,6 @@
 # Crossing run flags cleared between clock edges
 
-Tools: Icarus Verilog 13.0 and Verilator 5.046. The runs after the fix are on commit 6e16fc8, and those of the memory bridge bench on db7d902, which changes only that bench. The runs before it use the cdc.v of commit bbb33df with the reset_sync of 6e16fc8 put in, because the new bench instantiates a reset_sync with SYNC_ASSERT.
+Tools: Icarus Verilog 13.0 and Verilator 5.046. The runs after the fix are on commit 6e16fc8, and those of the memory bridge bench on db7d902, which changes only that bench. Commit 6021c3b restores the handshake's own lines in cdc_flush_ctrl without changing its logic, and cdc_tb, the cdc.v rows of the mutant table, the four directed tests, the smoke test on both faces with its event comparison, and the cdc, memory bridge, RGMII port and host port unit benches were run again on it with the same results. The runs before it use the cdc.v of commit bbb33df with the reset_sync of 6e16fc8 put in, because the new bench instantiates a reset_sync with SYNC_ASSERT.
 
 ## Cause
 
@@ -21,6 +21,7 @@ The unit bench cdc_tb now gives each side its own era, which advances at that si
 | cdc_tb, Icarus | 19,648 passed, 157 failed (79 read valid and 78 write ready changed between edges) | 19,903 passed, 0 failed |
 | cdc_tb with the view built without SYNC_ASSERT | 32 failed (reset view changed between edges) | |
 | cdc_tb +break=reset, drop, dup, gray, idle | | each fails (267, 1, 2,424 failed, a gray step violation, 3 failed) |
+| mutant rows 1, 2, 4 and 5 (cdc.v) | | 1 equivalent as listed, 2, 4 and 5 caught |
 | short_resets, Icarus, FPGA face | | 990 passed, 0 failed |
 | write_reset | | 280 passed, 0 failed |
 | sdram_reset_atomic | | 2,454 passed, 0 failed |
@@ -34,6 +35,15 @@ The unit bench cdc_tb now gives each side its own era, which advances at that si
 ```
 words delivered: small 1667, large 2275, handshake 859
 19903 passed, 0 failed
+```
+
+The reopening times of short_resets stay within the chapter's bound:
+
+```
+SDRAM reset: crossing open 168.0 ns after the later release, 1 words flushed (limit 328.0 ns)
+transmit reset: crossing open 1136.0 ns after the later release, 121 words flushed (limit 1288.0 ns)
+receive reset: crossing open 401.7 ns after the later release, 10 words flushed (limit 520.0 ns)
+core reset: crossing open 260.0 ns after the later release, 0 words flushed (limit 320.0 ns)
 ```
 
 The memory bridge bench checked readiness and stale read beats against the asynchronous clear. Its port check now starts at the first core edge after the SDRAM reset asserts (an assertion in the time step of an edge counts as too late for it, as in the device), and a good beat of a read accepted before the reset may reach the return port up to 40 ns after it, one core edge for the return crossing's valid to fall and one for ret_valid.
