@@ -10,7 +10,7 @@ A reset of either side of a crossing entered each side through a reset_sync, who
 
 The flush handshake of cdc_flush_ctrl is still cleared asynchronously, so both sides are cleared together as before. The three flags that reach the pointers (w_run, r_run, r_flush) are now flops without reset that take the handshake's next state. They rise at the same edge as before and fall at the first edge after the clear, or at the second when the clear comes too late for the first, so the reopening figures of the clocking chapter are unchanged. reset_sync gained SYNC_ASSERT, which registers its output once more, and the five views of another domain's reset (rx_reset_seen, tx_reset_seen, core_view, sdram_view, lane_view) use it.
 
-A write taken at the edge where the writer's ready falls was accepted before the writer saw the reset. The writer's pointer stops at that edge, the first or second after the clear, and its gray copy steps for the last time then or, with a staged write, one edge later. The request for a flush rises no earlier than the third write edge after the clear, because the writer's reset_sync output stays low until at least the second. The pointer therefore trails the request by one read edge at most, which SETTLE and HOLD cover. The reader steps its pointer up to the frozen pointer after SETTLE and HOLD, so that word is flushed. The reader can still deliver at its own first edge after the clear, but only a word whose pointer it had already seen, and a word written at the writer's first edge needs at least three read edges before it could be fetched.
+A write taken at the edge where the writer's ready falls was accepted before the writer saw the reset. The writer's pointer stops at that edge, the first or second after the clear, and its gray copy steps for the last time then or, with a staged write, one edge later. The request for a flush rises no earlier than the third write edge after the clear, because the writer's reset_sync output stays low until at least the second. The pointer therefore trails the request by one read edge at most, which SETTLE and HOLD cover. The reader then steps its pointer up to the frozen pointer, so that word is flushed. The reader can still deliver at its own first edge after the clear, but only a word whose pointer it had already seen, and a word written at the writer's first edge needs at least three read edges before it could be fetched.
 
 ## Results
 
