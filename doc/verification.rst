@@ -497,7 +497,7 @@ Host program
 
 ``make host-unit`` runs the program's unit tests (``host/tests``, Python unittest) against a model of the host port in Python: the command and reply encoding, the byte order of the memory window, the register table lookups and fields, the description format and its errors, the register writes of a set-up, trace arming and download, the script mode's command stream, and its failure on a reply file with a wrong status, a wrong value, missing bytes or an unknown byte. ``make lint`` runs ``scripts/check_registers.py``, which compares the register table with the register decode of ``rtl/core/reg_bus.v``, the counter groups of ``rtl/core/engine_core.v`` and every register, counter and ECC table of the reference manual, and runs it again on ``tests/cases/registers_moved.tsv``, which must fail on MR_LENGTH.
 
-``make lint`` also runs ``scripts/check_async_clears.py`` on a yosys netlist of the FPGA face (``proc``, ``flatten`` and ``opt_dff``). It fails on every register or memory write port that has no reset of its own (neither an asynchronous one nor a synchronous one that a domain reset reaches) and whose data, enable or address logic depends on a flop that the reset of another clock domain clears asynchronously. A domain reset is the output of a reset_sync whose clear comes from no other reset_sync, a register whose data is one such flop alone counts as a synchronizer stage and passes, and the check runs first on ``tests/cases/async_clear_case.v``, which must fail on its two split registers and on nothing else.
+``make lint`` also runs ``scripts/check_async_clears.py`` on a yosys netlist of the FPGA face (``proc``, ``flatten`` and ``opt_dff``). It fails on every register or memory write port that has no reset of its own (neither an asynchronous one nor a synchronous one that a domain reset reaches) and whose data, enable or address logic depends on a flop that the reset of another clock domain clears asynchronously. A domain reset is the output of a reset_sync whose clear comes from no other reset_sync, a register whose data is one such flop alone counts as a synchronizer stage and passes, a one-bit register passes because it takes the clear or not as one decision (two one-bit registers behind one clear are not compared), and the check runs first on ``tests/cases/async_clear_case.v``, which must fail on its two split registers and on nothing else.
 
 Reset tests
 ~~~~~~~~~~~
@@ -700,7 +700,7 @@ crossing reopening after a reset     a limit of 160 ns without the flushed words
 FIFO reply check                     ``+break_reply`` in the FIFO self-test           ``103 passed, 1 failed``
 register table against RTL and       ``tests/cases/registers_moved.tsv`` (MR_LENGTH   ``table: MR_LENGTH at 0x0320: the RTL decodes no register there`` and
 chapters (``make lint``, every run)  moved to 0x0320)                                 ``check_registers: tests/cases/registers_moved.tsv fails as expected (4 faults)``
-asynchronous clears (``make lint``)  ``tests/cases/async_clear_case.v`` (a run flag   ``split_count in async_clear_case (tests/cases/async_clear_case.v:42), clock clk_a: input
+asynchronous clears (``make lint``)  ``tests/cases/async_clear_case.v`` (a run flag   ``split_count in async_clear_case (tests/cases/async_clear_case.v:43), clock clk_a: input
                                      cleared through a reset_sync from the other      logic from run_a, cleared by reset_b (clk_b)`` and ``check_async_clears:
                                      domain's reset enables a counter and a memory    async_clear_case fails as expected (2 registers)``
                                      write)

@@ -468,20 +468,27 @@ def check(netlist, faults, with_reset):
             if cell["type"] == "$mem_v2":
                 register = name
             key = (register, name)
-            entry = hits.setdefault(key, {"cell": cell, "clock": clock, "mask": 0, "inputs": []})
+            entry = hits.setdefault(key, {"cell": cell, "clock": clock, "mask": 0, "inputs": [],
+                                          "width": len(q) if cell["type"] != "$mem_v2" else None})
             entry["mask"] |= mask
             entry["inputs"].append(bit)
 
     # one line per register, merged over its cells
     merged = collections.OrderedDict()
     for (register, name), entry in hits.items():
-        line = merged.setdefault(register, {"clock": entry["clock"], "mask": 0, "inputs": [],
+        line = merged.setdefault(register, {"clock": entry["clock"], "mask": 0, "inputs": [], "width": 0,
                                             "source": entry["cell"]["attributes"].get("src", "")})
+        line["width"] = None if entry["width"] is None or line["width"] is None else line["width"] + entry["width"]
         line["mask"] |= entry["mask"]
         line["inputs"] += entry["inputs"]
 
+    # A one-bit register takes the clear or not as one decision and cannot
+    # split. Two such registers behind the same clear are not compared.
     results = []
     for register, line in merged.items():
+        if line["width"] == 1:
+            samples.add(register)
+            continue
         resets = []
         for position in sorted(origins):
             if line["mask"] >> position & 1:

@@ -11,6 +11,7 @@ module async_clear_case (
     output wire [3:0] split_out,
     output wire [7:0] split_read,
     output wire [3:0] retimed_out,
+    output wire [3:0] decided_out,
     output wire [3:0] synced_out,
     output wire [3:0] own_out,
     output wire [3:0] reset_out,
@@ -60,6 +61,18 @@ module async_clear_case (
     end
 
     assign retimed_out = retimed_count;
+
+    // next state of the flag decided in one register
+    reg       run_decided;
+    reg [3:0] decided_count;
+
+    always @(posedge clk_a) begin
+        run_decided <= run_a || push;
+        if (push & run_decided)
+            decided_count <= decided_count + 1'b1;
+    end
+
+    assign decided_out = decided_count;
 
     // combined reset used synchronously
     reg       run_synced;
