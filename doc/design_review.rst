@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and rows V3 and V4 from checks that were weaker than their records said. No second reader has checked rows V1 to V4. Row V5 comes from a gap in the netlist check of the 12-cycle rule, and its fix changed the trace format. Rows T1 to T8 come from the review of the trace issue events, made from the requirements and the change alone. Rows R38 to R40 come from open limitations of the host program, the trace registers and the host window, and no second reader has checked them. Rows H1 to H4 come from faults of the release 1.4 design. Their tests fail on the release 1.4 RTL, the fixes are not in the design yet, and no second reader has checked them. Where the covering test does not exist yet, the table says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and rows V3 and V4 from checks that were weaker than their records said. No second reader has checked rows V1 to V4. Row V5 comes from a gap in the netlist check of the 12-cycle rule, and its fix changed the trace format. Rows T1 to T8 come from the review of the trace issue events, made from the requirements and the change alone. Rows R38 to R40 come from open limitations of the host program, the trace registers and the host window, and no second reader has checked them. Rows H1 to H5 come from faults of the release 1.4 design. Their tests fail on the release 1.4 RTL and pass on the fixed design, and no second reader has checked the fixes. Where the covering test does not exist yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -350,20 +350,25 @@ The plan was reviewed before design work against the requirements alone, by work
    * - H1
      - The host sets the SDRAM reset (0x05 0x02) and then reads the host window. The memory bridge takes a host window request only while the SDRAM domain is out of reset, so the read waits in the register crossing, is never answered, and the release (0x05 0x00) waits behind it until the button is pressed.
      - serious
-     - Open. A host window access presented while the SDRAM domain is held in reset must be answered at once with status 1 (data 0 for a read) and counted in counter 80, while fetches and atomics wait for the release and are then answered whole.
-     - directed test sdram_hold_window: fails on the release 1.4 RTL with no reply to the read within 1 ms. Directed test sdram_hold_waits (requests that wait for the release): passes on the release 1.4 RTL apart from the model check of H3
+     - The memory bridge takes a host window request while the SDRAM domain is in reset and completes it unissued with status 1 (data 0 for a read), counted in counter 80. A host write to a word that an atomic holds does not wait for it then. Fetches and atomics still wait for the release and are then answered whole.
+     - directed test sdram_hold_window: passes, and fails on the release 1.4 RTL with no reply to the read within 1 ms. Directed test sdram_hold_waits (requests that wait for the release): passes
    * - H2
      - An atomic of QP 2 waits in the executor behind a held SDRAM reset and the host rearms QP 2, or an atomic of QP 3 on MR 1 waits and the host writes MR 1. The rearm guard and the MR write wait for the executor, the executor waits for the SDRAM domain, and the host port holds the register command, so neither the command nor the release behind it is ever answered.
      - serious
-     - Open. Every register command must be answered and the host must always be able to release a reset that it set. A command that cannot take effect may be answered with status 1. With status 0 no result of an atomic accepted before a rearm may reach the rearmed QP, and no atomic of the old MR may change memory after the MR_GO reply.
-     - directed tests sdram_hold_rearm and sdram_hold_mr: both fail on the release 1.4 RTL with neither the QPC_GO or MR_GO write nor the release behind it answered within 2 ms
+     - While the core sees the SDRAM domain in reset, a rearm that would wait for an atomic of its QP in the executor and every MR write are answered with status 1 and have no effect.
+     - directed tests sdram_hold_rearm and sdram_hold_mr: pass, and both fail on the release 1.4 RTL with neither the QPC_GO or MR_GO write nor the release behind it answered within 2 ms
    * - H3
      - The DQ output enable of each SDRAM and the FIFO data enable are fabric flops that rise in the cycle of the first write beat. No timing budget covers the flop-to-pad path, so the first word of a write burst or the first byte of a reply can reach the pins late or floating.
      - serious
-     - Open. Each enable must rise at least one clock before its first beat, or come from the I/O cell's tristate register, with a row in the pin chapter's budgets.
-     - SDRAM and FIFO model checks in every top-level test (DQ or data undriven at the clock edge before the first beat): the smoke test fails on the release 1.4 RTL with 21 SDRAM and 381 FIFO model errors. The FIFO model self-test shows the check failing on a late enable
+     - Every bidirectional pad takes its enable from the tristate register of its own I/O cell, so enable and data leave on one edge, and the FIFO port raises its enable one clock before the first WR#. The pin chapter budgets both enables. The SDRAM enable still rises with the first word, because one clock earlier it would overlap the SDRAM's release after a read at the minimum spacing.
+     - pack check of the I/O cell enables in CI (73 pads): passes, and fails on every pad of the release 1.4 netlist. FIFO model check in every top-level test (data undriven at the edge before the first WR#): passes, and fails the smoke test of the release 1.4 RTL with 381 errors. The SDRAM model's check of DQ an edge before the write runs only in the directed run dq_early, which fails by design (known issues)
    * - H4
      - The core reset clears the refresh toggle's last value while the synchronized toggle may be 1, and the SDRAM reset clears the toggle while the last value may be 1. In the first cycle after either, counter 81 counts a refresh of each device that did not happen.
      - minor
-     - Open. The toggle change is ignored in the first cycle after a core reset, and the toggle is kept through an SDRAM reset.
-     - directed test refresh_count: fails on the release 1.4 RTL by two refreshes after the core reset and across the SDRAM reset with an odd refresh count, and passes with an even one
+     - The toggle change is ignored in the first cycle after a core reset, and the toggle has no reset, so it keeps its value through an SDRAM reset.
+     - directed test refresh_count: passes, and fails on the release 1.4 RTL by two refreshes after the core reset and across the SDRAM reset with an odd refresh count
+   * - H5
+     - A software transmit, receive or SDRAM reset asserts between two core edges while a crossing moves a word a cycle. The run flag of the crossing's core side is cleared asynchronously and reaches the pointer registers, which have no reset, through routes of different delay, so some pointer bits load the step and others do not. A word is lost or a stale slot is read, and the gray pointer changes by more than one bit.
+     - serious
+     - The run and flush flags of every crossing and every view of another domain's reset (the transmit and receive bridges, the memory bridge's views of the SDRAM and core resets) are registered in their own clock, so they change only at an edge. A domain's own reset still asserts between edges (known issues).
+     - lint check of asynchronous clears (``make lint``): passes, and names 203 registers on the release 1.4 RTL. Unit bench cdc_tb, whose ready and valid must change only at an edge of their own clock: passes, and fails 157 checks with the former flush control
