@@ -56,7 +56,7 @@ A scratch copy of the RTL in which every run and flush flag and the tx_alive, rx
 
 ## On the mended crossings
 
-The mended flush control registers each run and flush flag in its own clock from the handshake's next state, so the flag's data reads several flops of the handshake. The check first named 90 of these one-bit flags. A one-bit register takes a clear or not as one decision and cannot split, so the check now passes one-bit registers over. Two one-bit registers behind the same clear are not compared; in the flush control the run flag and the flush flag never change in the same cycle, so the clear moves at most one of them. With that rule the check passes on commit dded3bd and names 203 registers on release 1.4 (commit bbb33df), where the 68 others of the first count were one-bit registers such as out_valid.
+The mended flush control registers each run and flush flag in its own clock from the handshake's next state, so the flag's data reads several flops of the handshake. The check first named 90 of these one-bit flags. A one-bit register takes a clear or not as one decision and cannot split, so the check now passes one-bit registers over. Two one-bit registers behind the same clear are not compared. In the flush control the run flag and the flush flag never change in the same cycle, so the clear moves at most one of them. With that rule the check passes on commit dded3bd and names 203 registers on release 1.4 (commit bbb33df), where the 68 others of the first count were one-bit registers.
 
 | RTL | Registers named |
 |---|---|
