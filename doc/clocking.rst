@@ -162,7 +162,7 @@ host             Only power-on and the button reach it in operation, and they re
 SDRAM reset
 ~~~~~~~~~~~
 
-A software SDRAM reset (command 0x05 with bit 1) is applied only after the memory bridge has finished its current burst, precharged all banks and put both devices in self-refresh, and the 0x05 reply is sent once the reset is applied. While the domain is in reset the pins hold CKE low, CS_n, RAS_n, CAS_n and WE_n high and DQM masked, and DQ is not driven. After release the controller leaves self-refresh and resumes refresh without a new initialization, so host memory keeps its content.
+A software SDRAM reset (command 0x05 with bit 1) is applied only after the memory bridge has finished its current burst, precharged all banks and put both devices in self-refresh, and the 0x05 reply is sent once the reset is applied. While the domain is in reset the pins hold CKE low, CS_n, RAS_n, CAS_n and WE_n high and DQM masked, and DQ is not driven. After release the controller leaves self-refresh, waits tXSR + 1 cycles and runs the precharge, refreshes and mode register again without the long wait, so host memory keeps its content.
 
 Power-on and the loss of PLL B lock give no time for this sequence, and the content of host memory is undefined after them. Only power-on gives the wait of SDRAM_INIT_CYCLES sdram_clk cycles (100 µs at 12,500). After a loss of PLL B lock the controller waits tXSR + 1 cycles before the precharge, refreshes and mode register, because only configuration clears its record of the first initialization (host memory bridge chapter, initialization).
 
