@@ -139,7 +139,7 @@ Index    Counter
 65       cursor rewinds
 66       duplicates at or after the cursor (dropped)
 67       remote operational error NAKs
-68       MR generation changes seen by the fetch engine
+68       remote access error NAKs for a changed MR generation
 69       ACK and NAK packets
 70       atomic acknowledge packets
 71       descriptor reads

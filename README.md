@@ -115,4 +115,4 @@ Release 1.4 replicates the validator's cycle parity per ring column and reads th
 17. A crossing's own-side reset still reaches its pointers between edges. The run flags of every crossing and every view of another domain's reset change only at clock edges, but each domain's own reset asserts asynchronously, and the logic it clears drives the valid and ready inputs of that domain's side of a crossing (the builders' tx_valid and the transmit bridge's crossing_rst_n under a core reset, the receive bridge's data_wvalid under a receive reset, the SDRAM controller's cmd_ready and wdata_ready under an SDRAM reset, the transmit MAC's word_ready under a transmit reset). A software reset bit that asserts just before an edge of the domain can therefore load some pointer bits and not others, so that a word is lost or a slot not written in this lap is read, and the gray pointer changes by more than one bit. No test shows it, because zero-delay simulation cannot. Passing each software reset bit through a synchronizer on its domain's clock before the domain's reset_sync would leave the cleared logic a whole cycle less the routed reset delay, though not for the button or a lock loss. The lint check of asynchronous clears looks only at another domain's reset, so it does not see this.
 18. The directed run dq_early fails by design: it runs the smoke test with the SDRAM model's check that DQ is driven at the edge before a WRITE, and the DQ enable rises with the first word (from the tristate register, see known issue 10). The check only works in Icarus, because Verilator resolves an undriven net to a value.
 19. While the SDRAM domain is held in reset every MR write is refused with status 1, even with no atomic outstanding, and a rearm is refused whenever the executor holds an atomic of its QP, even one about to finish. Status 1 on a register write also means that a core reset cut the command off, and the host cannot tell the two apart. The core's view of the SDRAM reset lags by a cycle, so a command within a few cycles of the release can be refused needlessly.
-20. Four faults found while the interface and register chapters were corrected are not mended. A frame waiting in the receive crossing behind the frame being delivered when the link drops is counted in counter 6p + 0 but reaches the parser as a single zero word marked last. A transmit reset counts the frame being written on the lane in 6p + 4. With usb_clk stopped, a WR# left low writes its byte to the bridge at the first edge. Counter 68 counts the remote access error NAKs that the scheduler sends, while the register table calls it MR generation changes seen by the fetch engine.
+20. Three faults found while the interface and register chapters were corrected are not mended. A frame waiting in the receive crossing behind the frame being delivered when the link drops is counted in counter 6p + 0 but reaches the parser as a single zero word marked last. A transmit reset counts the frame being written on the lane in 6p + 4. With usb_clk stopped, a WR# left low writes its byte to the bridge at the first edge.
