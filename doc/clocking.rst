@@ -113,7 +113,7 @@ A gray-pointer bus must settle within the faster of its two clock periods, 8 ns 
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released synchronously by a reset synchronizer (reset_sync). A flop with a reset also takes its reset value at configuration, since synthesis sets its REGSET to it, and the I/O registers of the strobes, enables and resets hold the inactive levels listed in the pin chapter until the first edge of their clock. Power-on, the loss of a PLL lock and the button reset every domain. The software reset bits in the host port (command 0x05) reset one domain each and are held while set: bit 0 core, bit 1 SDRAM, bit 2 transmit, bits 3 to 6 receive of ports 0 to 3. The host domain has no software bit. A reset of one domain never stalls another.
+Each domain has its own reset, asserted asynchronously and released synchronously by a reset synchronizer (reset_sync). A flop with a reset also takes its reset value at configuration, since synthesis sets its REGSET to it, and the I/O registers of the strobes, enables and resets hold the inactive levels listed in the pin chapter until the first edge of their clock. Power-on and the button reset every domain. A loss of PLL A lock resets the core and transmit domains, and a loss of PLL B lock resets the SDRAM domain. The software reset bits in the host port (command 0x05) reset one domain each and are held while set: bit 0 core, bit 1 SDRAM, bit 2 transmit, bits 3 to 6 receive of ports 0 to 3. The host domain has no software bit. A reset of one domain never stalls another.
 
 A bridge's or the memory bridge's view of another domain's reset (rx_reset_seen, tx_reset_seen, core_view, sdram_view, lane_view) is a reset_sync whose output is registered once more without a reset (SYNC_ASSERT), so it asserts at an edge of the viewing clock, one edge later than the asynchronous stage, and can be used as data.
 
@@ -151,8 +151,10 @@ core             All chip RTL and the register bus return to their reset state. 
 SDRAM            See below. A fetch in flight when the reset starts completes with an error status (the
                  builder drops the packet as if lost, counter 40 + 3p + 1), and an atomic memory operation
                  in flight completes with an error (the executor issues it again until it succeeds). Fetches
-                 and atomic operations presented while the reset is held wait for the release. Every host
-                 window access is completed with status 1 while the SDRAM crossing is closed.
+                 and atomic operations presented while the reset is held wait for the release. A host
+                 window access is completed with status 1 while the core sees the SDRAM reset (from the
+                 first core edge after it asserts to the third after its release). One presented after
+                 that waits until the crossing reopens and is then served.
 host             Only power-on and the button reach it in operation, and they reset every domain. Forced
                  alone in test, the FIFO outputs go inactive, the register and window crossings flush, a
                  command in progress is dropped without a reply, and the software reset bits clear, which

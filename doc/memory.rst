@@ -189,7 +189,7 @@ Refreshes are at least tRFC (66 ns) apart, more than three core cycles, so each 
 Resets
 ------
 
-The SDRAM domain (sdram_rst_n) and the core domain (core_rst_n) reset independently. Each side sees the other's reset through a reset synchronizer, asserted at once and released two clocks later, so even a reset shorter than a clock is seen.
+The SDRAM domain (sdram_rst_n) and the core domain (core_rst_n) reset independently. Each side sees the other's reset through a reset synchronizer whose output is registered once more, asserted at the next edge of its own clock and released three clocks later, so even a reset shorter than a clock is seen.
 
 While sdram_rst_n is asserted the controller and the pin pipelines drive CKE low, DQM high and a deselect on the command pins, and the pin registers take these values on the next sdram_clk edge. The crossings close and flush as the clocking chapter describes under crossings during reset, so nothing accepted before the reset arrives after it. At the second core edge of the reset, every entry in the pending queues is marked failed. Those entries then complete in order without data: the remaining beats of a fetch with ret_error set and zero data, an atomic with arsp_error, a host access with hrsp_error, a trace stripe with tack_error. A trace stripe whose command was flushed has its remaining beats taken and dropped, and the trace unit counts its records as dropped. Entries that arrive after the reset complete normally behind the failed ones. An atomic write that fails may or may not have reached the device, and the executor repeats it.
 
