@@ -66,7 +66,7 @@ trace-check:
 DIRECTED = rewind_post boundaries rearm_race mr_change rearm_atomic short_resets ecc trace mr_atomics sdram_reset_atomic \
 	gates write_reset trace_reset mr_window rearm_held_result qp_error_rearm atomic_dup_window atomic_load \
 	aging_long_read aging_outage aging_ecc aging_disable aging_stale aging_reuse aging_overwrite aging_window \
-	host_write_atomic host_write_trace host_write_reset host_script trace_cycles \
+	host_write_atomic host_write_trace host_write_reset host_script trace_cycles pllb_refresh pllb_mr \
 	sdram_hold_window sdram_hold_waits sdram_hold_rearm sdram_hold_mr refresh_count
 CASES = $(basename $(notdir $(wildcard tests/cases/*.case)))
 

@@ -365,8 +365,8 @@ The plan was reviewed before design work against the requirements alone, by work
    * - H4
      - The core reset clears the refresh toggle's last value while the synchronized toggle may be 1, and the SDRAM reset clears the toggle while the last value may be 1. In the first cycle after either, counter 81 counts a refresh of each device that did not happen.
      - minor
-     - The toggle change is ignored in the first cycle after a core reset, and the toggle has no reset, so it keeps its value through an SDRAM reset.
-     - directed test refresh_count: passes, and fails on the release 1.4 RTL by two refreshes after the core reset and across the SDRAM reset with an odd refresh count
+     - The toggle change is ignored in the first cycle after a core reset. The toggle has no reset, so it keeps its value through an SDRAM reset, and it flips as a REF leaves the pin pipeline, so a refresh that a loss of PLL B lock clears from the pipeline is not counted.
+     - directed test refresh_count: passes, and fails on the release 1.4 RTL by two refreshes after the core reset and across the SDRAM reset with an odd refresh count. Directed test pllb_refresh: passes, and fails on commit c60957a, whose toggle flipped at the decision, with 58 counted against 56 at the pins
    * - H5
      - A software transmit, receive or SDRAM reset asserts between two core edges while a crossing moves a word a cycle. The run flag of the crossing's core side is cleared asynchronously and reaches the pointer registers, which have no reset, through routes of different delay, so some pointer bits load the step and others do not. A word is lost or a stale slot is read, and the gray pointer changes by more than one bit.
      - serious

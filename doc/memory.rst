@@ -81,7 +81,7 @@ The placer puts each write crossing beside the core-side write mux, which can be
 - The lane holds two beats taken from the write crossing and serializes them onto DQ and DQM. It acts on each write decision LANE = 2 cycles late, through a register chain.
 - The decisions do not look at the lane's beats. They keep a count of the beats in the lane, which falls by one for each write decided and rises by one LANE cycles after a beat enters the lane. With two beats in the lane the count recovers in time for a burst every four cycles.
 - Commands, CKE and the quiesced flag are held LANE cycles inside the controller, so each command leaves the controller with its first data word.
-- In mem_bridge, every output of a controller passes OUT_STAGES = 2 registers before its I/O cell, and DQ input passes IN_STAGES = 1 register after its I/O cell. The registers reset with sdram_rst_n to the idle pin levels.
+- In mem_bridge, every output of a controller passes OUT_STAGES = 2 registers before its I/O cell, and DQ input passes IN_STAGES = 1 register after its I/O cell. The registers reset with sdram_rst_n to the idle pin levels. The second register of the DQ output enable is one copy for each byte lane at the top level (io_enable_copy), so that no single flop drives the 32 tristate registers of a device across two banks.
 - Returns pass two registers on their way to the return crossing, which writes its storage a clock after its pointer moves (cdc_fifo with STAGED_WRITE), and the crossing's free count passes one register on its way back.
 
 None of these registers changes what the device sees apart from a constant delay of every pin, so the timing rules below hold unchanged at the pins. The bridge's READ_DELAY counts from the register that feeds the I/O cell. The pin chapter places the SDRAM clock 4.0 ns after sdram_clk and captures read data at the sdram_clk edge CAS latency + 2 cycles after the READ leaves the fabric. The data reaches the input cell's output one cycle later, so READ_DELAY is 6 in the image. The controller is given READ_DELAY + OUT_STAGES + IN_STAGES (9) and adds LANE, so it takes read data 11 cycles after its command register holds the READ.
@@ -210,7 +210,7 @@ Index    Counter                        Counts
 78       device A writes                write commands granted (atomic, host, trace)
 79       device B writes                write commands granted
 80       memory errors                  requests completed as failed by an SDRAM reset
-81       refreshes                      auto refreshes of both devices, initialization ones too
+81       refreshes                      auto refreshes of both devices, initialization ones too, counted as they leave the pin pipeline
 ======== ============================== =====================================================
 
 Verification

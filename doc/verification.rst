@@ -409,6 +409,10 @@ Test                   Content
                        release) and across an SDRAM reset (rise between two reads), each with both devices at an
                        odd and at an even refresh count. A read counts only with no refresh at the pins from
                        500 ns before it until its reply, which covers the refresh toggle crossing
+``pllb_refresh``       PLL B loses lock one sdram_clk edge after a refresh decision, while its REF is still in
+                       the pin pipeline. Counter 81 must rise by the auto refreshes that the devices saw
+``pllb_mr``            an MR write waits for an atomic of the old epoch when PLL B loses lock. The MR_GO must be
+                       answered while the lock is lost. It fails (known issues) and is answered after the relock
 ``trace_cycles``       one request at a time on QPs 0 to 3, one per port, mixing reads of 0 to 1,500 bytes and
                        atomics, with 6,000 in 65,536 requests doubled on port 1 and responses lost on port 2,
                        then a gap and a bad rkey on QP 0 and a duplicate without a match on QP 3. Every event is

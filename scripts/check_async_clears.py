@@ -35,6 +35,7 @@ FLOPS = {
     "IDDRX1F": ("SCLK", ("RST",), None, ("D",)),
     "ODDRX1F": ("SCLK", ("RST",), None, ("D0", "D1")),
     "OFS1P3BX": ("SCLK", ("PD",), None, ("D", "SP")),
+    "FD1S3DX": ("CK", ("CD",), None, ("D",)),
 }
 BITWISE_CONTROLS = {"$dffsr", "$dffsre"}
 

@@ -219,7 +219,8 @@ module arouca_top #(
     wire [25:0] sd_a;
     wire [7:0]  sd_dqm;
     wire [63:0] sd_dq_out;
-    wire [1:0]  sd_dq_oe;
+    wire [1:0]  sd_dq_oe_ahead;
+    wire [7:0]  sd_dq_oe;
     wire [63:0] sd_dq_in;
 
     mem_bridge #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) u_mem (
@@ -241,7 +242,7 @@ module arouca_top #(
         .trace_region_open(trace_region_open),
         .sd_clk_en(sd_clk_en), .sd_cke(sd_cke), .sd_cs_n(sd_cs_n), .sd_ras_n(sd_ras_n),
         .sd_cas_n(sd_cas_n), .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_a(sd_a), .sd_dqm(sd_dqm),
-        .sd_dq_out(sd_dq_out), .sd_dq_oe(sd_dq_oe), .sd_dq_in(sd_dq_in),
+        .sd_dq_out(sd_dq_out), .sd_dq_oe_ahead(sd_dq_oe_ahead), .sd_dq_in(sd_dq_in),
         .counters(mem_counters)
     );
 
@@ -277,11 +278,15 @@ module arouca_top #(
             io_out_reg u_sda (.clk(sdram_clk), .d(sd_dqm[b]),   .pad(sda_dqm[b]));
             io_out_reg u_sdb (.clk(sdram_clk), .d(sd_dqm[4+b]), .pad(sdb_dqm[b]));
         end
+        for (b = 0; b < 4; b = b + 1) begin : g_sd_lane
+            io_enable_copy u_sda (.clk(sdram_clk), .rst_n(sdram_rst_n), .d(sd_dq_oe_ahead[0]), .q(sd_dq_oe[b]));
+            io_enable_copy u_sdb (.clk(sdram_clk), .rst_n(sdram_rst_n), .d(sd_dq_oe_ahead[1]), .q(sd_dq_oe[4+b]));
+        end
         for (b = 0; b < 32; b = b + 1) begin : g_sd_dq
             io_bidir_reg u_sda (.clk(sdram_clk), .pad(sda_dq[b]), .d(sd_dq_out[b]),
-                                .oe(sd_dq_oe[0]), .q(sd_dq_in[b]), .released(sda_dq_released[b]));
+                                .oe(sd_dq_oe[b / 8]), .q(sd_dq_in[b]), .released(sda_dq_released[b]));
             io_bidir_reg u_sdb (.clk(sdram_clk), .pad(sdb_dq[b]), .d(sd_dq_out[32+b]),
-                                .oe(sd_dq_oe[1]), .q(sd_dq_in[32+b]), .released(sdb_dq_released[b]));
+                                .oe(sd_dq_oe[4 + b / 8]), .q(sd_dq_in[32+b]), .released(sdb_dq_released[b]));
         end
     endgenerate
 

@@ -156,3 +156,29 @@ module io_bidir_reg #(
 `endif
     io_in_reg #(.DELAY_MODE(DELAY_MODE), .DELAY_VALUE(DELAY_VALUE)) in_cell (.clk(clk), .pad(in_bit), .q(q));
 endmodule
+
+// Last fabric stage of a pad enable, one copy for each group of pads, so that
+// no single flop drives the tristate registers of a whole bus. The copies
+// are primitives with keep, because synthesis merges identical flops.
+module io_enable_copy (
+    input  wire clk,
+    input  wire rst_n,
+    input  wire d,
+    output wire q
+);
+`ifdef SYNTHESIS
+    (* keep *) FD1S3DX copy (.D(d), .CK(clk), .CD(~rst_n), .Q(q));
+`else
+    /* verilator lint_off PROCASSINIT */
+    reg hold = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            hold <= 1'b0;
+        else
+            hold <= d;
+
+    assign q = hold;
+`endif
+endmodule

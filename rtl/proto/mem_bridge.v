@@ -66,7 +66,7 @@ module mem_bridge #(
     output wire [2*13-1:0]      sd_a,
     output wire [2*4-1:0]       sd_dqm,
     output wire [2*32-1:0]      sd_dq_out,
-    output wire [1:0]           sd_dq_oe,
+    output wire [1:0]           sd_dq_oe_ahead,
     input  wire [2*32-1:0]      sd_dq_in,
 
     output wire [32*6-1:0]      counters
@@ -205,7 +205,6 @@ module mem_bridge #(
                 .wdata_valid(beat_valid), .wdata_ready(beat_ready), .wdata(beat),
                 .ret_valid(return_valid), .ret_data(return_data),
                 .ret_free(return_free),
-                .refresh_toggle(refresh_toggle[d]),
                 .sd_cke(pin_cke), .sd_cs_n(pin_cs_n), .sd_ras_n(pin_ras_n), .sd_cas_n(pin_cas_n),
                 .sd_we_n(pin_we_n), .sd_ba(pin_ba), .sd_a(pin_a),
                 .sd_dqm(pin_dqm), .sd_dq_out(pin_dq_out), .sd_dq_oe(pin_dq_oe),
@@ -213,14 +212,32 @@ module mem_bridge #(
             );
 
             // pin pipelines, which reset to the idle pin levels with the controller
-            sdram_delay #(.WIDTH(57), .STAGES(OUT_STAGES), .RESET({1'b0, 4'hf, 1'b0, 32'd0, 4'hf, 13'd0, 2'd0}))
+            sdram_delay #(.WIDTH(56), .STAGES(OUT_STAGES), .RESET({1'b0, 4'hf, 32'd0, 4'hf, 13'd0, 2'd0}))
             outward (
                 .clk(sdram_clk), .rst_n(sdram_rst_n),
-                .d({pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_dq_oe, pin_dq_out, pin_dqm, pin_a,
-                    pin_ba}),
-                .q({sd_cke[d], sd_cs_n[d], sd_ras_n[d], sd_cas_n[d], sd_we_n[d], sd_dq_oe[d],
+                .d({pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_dq_out, pin_dqm, pin_a, pin_ba}),
+                .q({sd_cke[d], sd_cs_n[d], sd_ras_n[d], sd_cas_n[d], sd_we_n[d],
                     sd_dq_out[32*d +: 32], sd_dqm[4*d +: 4], sd_a[13*d +: 13], sd_ba[2*d +: 2]})
             );
+
+            // The DQ enable leaves a stage early, because its last stage is
+            // one copy per byte lane beside the pads (io_enable_copy).
+            sdram_delay #(.WIDTH(1), .STAGES(OUT_STAGES - 1)) enable_lane (
+                .clk(sdram_clk), .rst_n(sdram_rst_n), .d(pin_dq_oe), .q(sd_dq_oe_ahead[d])
+            );
+
+            // Auto refreshes are counted as they leave the pin pipeline, so a
+            // refresh that a reset clears from the pipeline is not counted. The
+            // toggle has no reset and keeps its value through sdram_rst_n.
+            /* verilator lint_off PROCASSINIT */
+            reg refresh_flip = 1'b0;
+            /* verilator lint_on PROCASSINIT */
+
+            always @(posedge sdram_clk)
+                if (sd_cke[d] && !sd_cs_n[d] && !sd_ras_n[d] && !sd_cas_n[d] && sd_we_n[d])
+                    refresh_flip <= !refresh_flip;
+
+            assign refresh_toggle[d] = refresh_flip;
 
             sdram_delay #(.WIDTH(32), .STAGES(IN_STAGES), .RESET(32'd0)) inward (
                 .clk(sdram_clk), .rst_n(sdram_rst_n), .d(sd_dq_in[32*d +: 32]), .q(pin_dq_in)

@@ -23,8 +23,6 @@ module sdram_ctrl #(
     output reg  [127:0] ret_data,
     input  wire [4:0]   ret_free,
 
-    output wire         refresh_toggle,
-
     output wire         sd_cke,
     output wire         sd_cs_n,
     output wire         sd_ras_n,
@@ -552,19 +550,6 @@ module sdram_ctrl #(
             address_out <= address;
         end
     end
-
-    // The refresh toggle keeps its value through sdram_rst_n, so the core
-    // side sees no change that is not a refresh. The devices are in
-    // self-refresh when a software reset is applied, so none is lost.
-    /* verilator lint_off PROCASSINIT */
-    reg refresh_flip = 1'b0;
-    /* verilator lint_on PROCASSINIT */
-
-    always @(posedge clk)
-        if (do_refresh)
-            refresh_flip <= ~refresh_flip;
-
-    assign refresh_toggle = refresh_flip;
 
     // commands and the quiesced flag wait for the data lane
     sdram_delay #(.WIDTH(21), .STAGES(LANE), .RESET({1'b0, 4'hf, 2'd0, 13'd0, 1'b0})) command_lane (

@@ -2420,6 +2420,70 @@
     // waits for a held SDRAM reset, followed by the release. A status of 1 means
     // the command had no effect, so the atomic must then be answered whole after
     // the release. With status 0 the outcome rules for requests that meet apply.
+    // PLL B loses lock one sdram_clk edge after a refresh decision, while its
+    // REF is still in the pin pipeline. The reset clears the pipeline, so
+    // counter 81 must rise by the refreshes the devices saw.
+    task test_pllb_refresh;
+        reg [31:0] count_before;
+        reg [31:0] count_after;
+        integer    pins_before;
+        integer    pins_after;
+        integer    seq;
+        begin
+            passive_start(0, 4);
+            seq = qp_next[0];
+            script_request(0, `KIND_READ, READ_VA, MTU, READ_RKEY, 64'd0, 64'd0, 8'h00, 1'b1);
+            wait_answered(0, seq, 100);
+            run_for(50000);
+            refresh_counter_read(count_before, pins_before);
+            wait (dut.u_mem.device[0].control.do_refresh === 1'b1);
+            @(posedge dut.sdram_clk);
+            #1;
+            force dut.u_clock_reset.lock_b = 1'b0;
+            run_for(5000);
+            release dut.u_clock_reset.lock_b;
+            run_for(200000);
+            refresh_counter_read(count_after, pins_after);
+            if (count_after - count_before != pins_after - pins_before)
+                $display("counter 81 rose by %0d, %0d refreshes at the pins", count_after - count_before, pins_after - pins_before);
+            check(count_after - count_before == pins_after - pins_before,
+                  "counter 81 across a loss of PLL B lock equals the auto refreshes at the pins");
+        end
+    endtask
+
+    // An MR write waits for an atomic of the old epoch, and PLL B then loses
+    // lock, so the atomic waits for the SDRAM domain. The MR_GO must still be
+    // answered while the lock is lost. areq_ready is forced low only to keep
+    // the atomic in the executor until the write waits for it.
+    task test_pllb_mr;
+        integer    go_id;
+        realtime   lost_at;
+        begin
+            passive_start(0, 4);
+            case_mode = 1'b1;
+            case_qp = 3;
+            run_for(20000);
+            force dut.u_mem.front.areq_ready = 1'b0;
+            script_request(3, `KIND_FETCH_ADD, atomic_va_of(3), 8, ATOMIC_RKEY, 64'd3, 64'd0, 8'h00, 1'b1);
+            run_for(5000);
+            u_usb.reply_timeout_cycles = 150000000;
+            configure_mr(ATOMIC_RKEY[7:0], ATOMIC_RKEY, ATOMIC_VA, ATOMIC_LENGTH, ATOMIC_PHYS, 2'b11, 1'b1);
+            go_id = u_usb.last_id;
+            wait (dut.u_core.u_validator.mr_state == 3'd5);
+            run_for(2000);
+            force dut.u_clock_reset.lock_b = 1'b0;
+            lost_at = $realtime;
+            release dut.u_mem.front.areq_ready;
+            while (u_usb.replies_done <= go_id && $realtime - lost_at < 300000)
+                #100;
+            check(u_usb.replies_done > go_id, "MR_GO behind an atomic answered while PLL B is unlocked");
+            release dut.u_clock_reset.lock_b;
+            while (u_usb.replies_done <= go_id && $realtime - lost_at < 2300000)
+                #100;
+            check(u_usb.replies_done > go_id, "MR_GO behind an atomic answered once PLL B locks again");
+        end
+    endtask
+
     task test_sdram_hold_command(input mr_write);
         integer q;
         integer seq;
@@ -4962,6 +5026,8 @@
         else if (test_name == "sdram_hold_rearm") test_sdram_hold_command(1'b0);
         else if (test_name == "sdram_hold_mr") test_sdram_hold_command(1'b1);
         else if (test_name == "refresh_count") test_refresh_count;
+        else if (test_name == "pllb_refresh") test_pllb_refresh;
+        else if (test_name == "pllb_mr") test_pllb_mr;
         else if (test_name == "trace") test_trace;
         else if (test_name == "host_script") test_host_script;
         else if (test_name == "trace_cycles") test_trace_cycles;

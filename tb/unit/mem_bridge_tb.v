@@ -79,6 +79,7 @@ module mem_bridge_tb;
     wire [25:0] sd_a;
     wire [7:0]  sd_dqm;
     wire [63:0] sd_dq_out;
+    wire [1:0]  sd_dq_oe_ahead;
     wire [1:0]  sd_dq_oe;
     wire [63:0] sd_dq_in;
 
@@ -99,7 +100,7 @@ module mem_bridge_tb;
         .trace_region_open(trace_region_open || region_break),
         .sd_clk_en(sd_clk_en), .sd_cke(sd_cke), .sd_cs_n(sd_cs_n), .sd_ras_n(sd_ras_n), .sd_cas_n(sd_cas_n),
         .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_a(sd_a), .sd_dqm(sd_dqm), .sd_dq_out(sd_dq_out),
-        .sd_dq_oe(sd_dq_oe), .sd_dq_in(sd_dq_in), .counters(counters)
+        .sd_dq_oe_ahead(sd_dq_oe_ahead), .sd_dq_in(sd_dq_in), .counters(counters)
     );
 
     // pins, registered in their I/O cells as in the top level
@@ -132,6 +133,7 @@ module mem_bridge_tb;
             for (b = 0; b < 4; b = b + 1) begin : dqm
                 io_out_reg pin (.clk(sdram_clk), .d(sd_dqm[4*d+b]), .pad(pin_dqm[4*d+b]));
             end
+            io_enable_copy enable (.clk(sdram_clk), .rst_n(sdram_rst_n), .d(sd_dq_oe_ahead[d]), .q(sd_dq_oe[d]));
             for (b = 0; b < 32; b = b + 1) begin : dq
                 io_bidir_reg pin (.clk(sdram_clk), .pad(pin_dq[32*d+b]), .d(sd_dq_out[32*d+b]),
                                   .oe(sd_dq_oe[d]), .q(sd_dq_in[32*d+b]), .released());

@@ -114,6 +114,6 @@ Release 1.4 replicates the validator's cycle parity per ring column and reads th
 16. The release load alone makes about 0.56 million header, ring and scheduler events a second (8.96 MB/s of spill), and by the count of the trace chapter its fetch requests and atomic commands add 1.33 million, for about 30.6 MB/s in all. The trace runs therefore still add wrong-port filler requests that the validator drops, which delay a real request by at most one frame. In the trace_load run of release 1.4 the core counted 67,451 fetch requests and 376 atomic commands against 23,057 packets, 2.93 fetch requests a packet, which at the release load's 441,600 packets a second is 1.29 million a second, close to the trace chapter's count. The unit does not count the events lost at its issue queues apart from the other drops, so the loss there is not measured. compare_trace refuses a capture with gap markers, so the trace is compared with the core event log only on captures without loss. The capture state, the triggers and TRACE_COUNT see a fetch request or atomic command in the cycle in which it is recorded, so one issued before a stop and still queued is left out without a gap marker. One lost at a full issue queue is counted as a drop but not against TRACE_COUNT, and it cannot trigger. By the count of the trace chapter the release load loses none there.
 17. A crossing's own-side reset still reaches its pointers between edges. The run flags of every crossing and every view of another domain's reset change only at clock edges, but each domain's own reset asserts asynchronously, and the logic it clears drives the valid and ready inputs of that domain's side of a crossing (the builders' tx_valid and the transmit bridge's crossing_rst_n under a core reset, the receive bridge's data_wvalid under a receive reset, the SDRAM controller's cmd_ready and wdata_ready under an SDRAM reset, the transmit MAC's word_ready under a transmit reset). A software reset bit that asserts just before an edge of the domain can therefore load some pointer bits and not others, so that a word is lost or a slot not written in this lap is read, and the gray pointer changes by more than one bit. No test shows it, because zero-delay simulation cannot. Passing each software reset bit through a synchronizer on its domain's clock before the domain's reset_sync would leave the cleared logic a whole cycle less the routed reset delay, though not for the button or a lock loss. The lint check of asynchronous clears looks only at another domain's reset, so it does not see this.
 18. The directed run dq_early fails by design: it runs the smoke test with the SDRAM model's check that DQ is driven at the edge before a WRITE, and the DQ enable rises with the first word (from the tristate register, see known issue 10). The check only works in Icarus, because Verilator resolves an undriven net to a value.
-19. While the SDRAM domain is held in reset every MR write is refused with status 1, even with no atomic outstanding, and a rearm is refused whenever the executor holds an atomic of its QP, even one about to finish. Status 1 on a register write also means that a core reset cut the command off, and the host cannot tell the two apart. The core's view of the SDRAM reset lags by a cycle, so a command within a few cycles of the release can be refused needlessly. An MR write that is already waiting for old-epoch work when an SDRAM reset that the host did not order starts (a loss of PLL B lock) waits for the release, and the host port with it, because the table write and the epoch change are made and neither status would be true: status 1 claims no effect, and status 0 would let an old-epoch atomic change memory after the reply. In a simulation made outside the repository's tests, with the atomic held in the executor by a force, it was answered 2 µs after the lock returned.
+19. While the SDRAM domain is held in reset every MR write is refused with status 1, even with no atomic outstanding, and a rearm is refused whenever the executor holds an atomic of its QP, even one about to finish. Status 1 on a register write also means that a core reset cut the command off, and the host cannot tell the two apart. The core's view of the SDRAM reset lags by a cycle, so a command within a few cycles of the release can be refused needlessly. An MR write that is already waiting for old-epoch work when an SDRAM reset that the host did not order starts (a loss of PLL B lock) waits for the release, and the host port with it, because the table write and the epoch change are made and neither status would be true: status 1 claims no effect, and status 0 would let an old-epoch atomic change memory after the reply. The directed test pllb_mr shows it and fails: with the atomic held in the executor by a force, the MR_GO is not answered while the lock is lost and is answered after the relock.
 20. Three faults found while the interface and register chapters were corrected are not mended. A frame waiting in the receive crossing behind the frame being delivered when the link drops is counted in counter 6p + 0 but reaches the parser as a single zero word marked last. A transmit reset counts the frame being written on the lane in 6p + 4. With usb_clk stopped, a WR# left low writes its byte to the bridge at the first edge.
-21. Two faults of the mended RTL, found by reading it and shown in simulations made outside the repository's tests, are not mended. A receive reset that asserts in the core cycle in which the receive bridge takes a frame's status counts that frame in 6p + 0 and sends a one-word zero frame to the parser, which drops and counts it, because the bridge's view of the receive reset falls one core edge after the reset asserts. Counter 81 counts a refresh whose command a loss of PLL B lock wipes from the four pin-pipeline stages after the decision (58 counted against 56 at the pins), because the toggle flips at the decision. Taking the toggle from the last pin stage would mend it.
+21. A fault of the mended RTL, found by reading it and shown in a bridge testbench made outside the repository's tests, is not mended. A receive reset that asserts in the core cycle in which the receive bridge takes a frame's status counts that frame in 6p + 0 and sends a one-word zero frame to the parser, which drops and counts it, because the bridge's view of the receive reset falls one core edge after the reset asserts.
