@@ -2420,6 +2420,7 @@
     // waits for a held SDRAM reset, followed by the release. A status of 1 means
     // the command had no effect, so the atomic must then be answered whole after
     // the release. With status 0 the outcome rules for requests that meet apply.
+`ifndef NETLIST
     // PLL B loses lock one sdram_clk edge after a refresh decision, while its
     // REF is still in the pin pipeline. The reset clears the pipeline, so
     // counter 81 must rise by the refreshes the devices saw.
@@ -2483,6 +2484,7 @@
             check(u_usb.replies_done > go_id, "MR_GO behind an atomic answered once PLL B locks again");
         end
     endtask
+`endif
 
     task test_sdram_hold_command(input mr_write);
         integer q;
@@ -5026,8 +5028,10 @@
         else if (test_name == "sdram_hold_rearm") test_sdram_hold_command(1'b0);
         else if (test_name == "sdram_hold_mr") test_sdram_hold_command(1'b1);
         else if (test_name == "refresh_count") test_refresh_count;
+`ifndef NETLIST
         else if (test_name == "pllb_refresh") test_pllb_refresh;
         else if (test_name == "pllb_mr") test_pllb_mr;
+`endif
         else if (test_name == "trace") test_trace;
         else if (test_name == "host_script") test_host_script;
         else if (test_name == "trace_cycles") test_trace_cycles;
