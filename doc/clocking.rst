@@ -70,7 +70,7 @@ Each crossing uses one of three synchronizers:
 - a held-data handshake (cdc_handshake), whose data is held from the request until the acknowledge returns,
 - a two-flop synchronizer (cdc_sync) for a level or a toggle.
 
-A frame commit, discard or drop on a bridge passes through a small frame-status FIFO whose pointers step by one per frame, and the reader discards a bad frame's words itself. The writer takes a frame only with a status entry free, and it writes a waiting drop count alone only while two entries are free, because its view of the free entries is two clocks old and a frame can start right behind the count. Otherwise the count waits for a second free entry or goes with the next frame's status. The testbench asserts that every gray register changes by at most one bit per clock. Every cdc_fifo and cdc_handshake also carries a flush controller (cdc_flush_ctrl), whose request, acknowledge and two reset_sync instances cross as well and are counted with it below.
+A frame commit, discard or drop on a bridge passes through a small frame-status FIFO whose pointers step by one per frame, and the reader discards a bad frame's words itself. The writer takes a frame only with a status entry free, and it writes a waiting drop count alone only while two entries are free, because its view of the free entries is two clocks old and a frame can start right behind the count. Otherwise the count waits for a second free entry or goes with the next frame's status. The testbench asserts that every gray register of a running side changes by at most one bit per clock. Every cdc_fifo and cdc_handshake also carries a flush controller (cdc_flush_ctrl), whose request, acknowledge and two reset_sync instances cross as well and are counted with it below.
 
 The table lists every crossing instance of the design. The routed bound is the longest routed delay of any net into the crossing's first synchronizer stage or out of its gray registers, on the committed seed 2 of commit 463513c, as ``flow/crossings.py`` lists them. Fetches, atomic memory operations, host window accesses and trace stripes share each device's command and write FIFOs, which the core side of the memory bridge feeds.
 
@@ -122,7 +122,7 @@ The transmit reset passes a second reset_sync beside each port, so the domain's 
 Crossings during reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
-No port accepts a transfer while the logic behind it is in reset. A reset of either side clears the flush handshake of both sides at once, and each side's ready and valid fall at the next edge of its own clock, or at the edge after when the reset arrives too late for the first. They stay low until both sides have flushed and acknowledged the flush, however short the reset pulse. The flags change only at edges because the pointers have no reset, and a flag cleared between edges could reach their bits through routes of different delay and load some of them and not others. A transfer accepted up to the edge at which the writing side's ready falls is flushed with the crossing unless the reading side delivered it before its own valid fell, so a transfer accepted before a reset is never delivered after it. After the later of the two releases the flush handshake takes up to 6 cycles of the writing clock and 10 of the reading clock, at most 16 cycles of the slower clock, and the reader steps its pointer over the words that the crossing held at one word a clock. A crossing therefore reopens within 16 cycles of the slower clock plus one cycle of the reading clock for every word it held. A transmit frame crossing that held 1,000 words reopens up to 8.3 µs after a transmit reset. A request presented in the first cycle after a reset ends waits until then.
+No port accepts a transfer while the logic behind it is in reset. A reset of either side clears the flush handshake of both sides at once, and each side's ready and valid fall at the next edge of its own clock, or at the edge after when the reset arrives too late for the first. They stay low until both sides have flushed and acknowledged the flush, however short the reset pulse. The flags change only at edges because the pointers have no reset, and a flag cleared between edges could reach their bits through routes of different delay and load some of them and not others. A side's own reset still clears the logic behind its valid or ready between edges, so its last running edge can split its pointers that way. While a side is stopped its ahead and gray pointer registers are therefore loaded again from its binary pointer, and the flush moves the reader to whatever binary pointer the writer holds. A transfer accepted up to the edge at which the writing side's ready falls is flushed with the crossing unless the reading side delivered it before its own valid fell, so a transfer accepted before a reset is never delivered after it. After the later of the two releases the flush handshake takes up to 6 cycles of the writing clock and 10 of the reading clock, at most 16 cycles of the slower clock, and the reader steps its pointer over the words that the crossing held at one word a clock. A crossing therefore reopens within 16 cycles of the slower clock plus one cycle of the reading clock for every word it held. A transmit frame crossing that held 1,000 words reopens up to 8.3 µs after a transmit reset. A request presented in the first cycle after a reset ends waits until then.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~

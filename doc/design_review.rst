@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and rows V3 and V4 from checks that were weaker than their records said. No second reader has checked rows V1 to V4. Row V5 comes from a gap in the netlist check of the 12-cycle rule, and its fix changed the trace format. Rows T1 to T8 come from the review of the trace issue events, made from the requirements and the change alone. Rows R38 to R40 come from open limitations of the host program, the trace registers and the host window, and no second reader has checked them. Rows H1 to H5 come from faults of the release 1.4 design. Their tests fail on the release 1.4 RTL and pass on the fixed design, and no second reader has checked the fixes. Where the covering test does not exist yet, the table says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and rows V3 and V4 from checks that were weaker than their records said. No second reader has checked rows V1 to V4. Row V5 comes from a gap in the netlist check of the 12-cycle rule, and its fix changed the trace format. Rows T1 to T8 come from the review of the trace issue events, made from the requirements and the change alone. Rows R38 to R40 come from open limitations of the host program, the trace registers and the host window, and no second reader has checked them. Rows H1 to H5 come from faults of the release 1.4 design. Their tests fail on the release 1.4 RTL and pass on the fixed design, and no second reader has checked the fixes. Rows H6 and H7 come from faults that remained at commit 732f87e: the domain's own reset, which the fix of row H5 did not reach, and a status taken at the edge at which that fix's registered view falls. Their tests fail on that commit, and no second reader has checked the fixes. Where the covering test does not exist yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -370,5 +370,15 @@ The plan was reviewed before design work against the requirements alone, by work
    * - H5
      - A software transmit, receive or SDRAM reset asserts between two core edges while a crossing moves a word a cycle. The run flag of the crossing's core side is cleared asynchronously and reaches the pointer registers, which have no reset, through routes of different delay, so some pointer bits load the step and others do not. A word is lost or a stale slot is read, and the gray pointer changes by more than one bit.
      - serious
-     - The run and flush flags of every crossing and every view of another domain's reset (the transmit and receive bridges, the memory bridge's views of the SDRAM and core resets) are registered in their own clock, so they change only at an edge. A domain's own reset still asserts between edges (known issues).
+     - The run and flush flags of every crossing and every view of another domain's reset (the transmit and receive bridges, the memory bridge's views of the SDRAM and core resets) are registered in their own clock, so they change only at an edge. A domain's own reset is covered by row H6.
      - lint check of asynchronous clears (``make lint``): passes, and names 203 registers on the release 1.4 RTL. Unit bench cdc_tb, whose ready and valid must change only at an edge of their own clock: passes, and fails 157 checks with the former flush control
+   * - H6
+     - A software reset of one domain asserts between two of its own edges while its side of a crossing moves a word a cycle. The reset clears the logic behind the side's valid or ready (the builders' tx_valid, the receive bridge's data_wvalid, the SDRAM controller's cmd_ready and wdata_ready, the transmit MAC's word_ready) at that point of the cycle, so the last edge before the side stops can load some bits of its binary, ahead and gray pointers and not others, and the split outlives the flush.
+     - serious
+     - While a side is stopped, its ahead and gray pointer registers are loaded again from its binary pointer in every cycle, and the flush then moves the reader to whatever binary pointer the writer holds. The testbench's gray step check leaves out the reload cycles.
+     - unit bench cdc_tb, which splits the write pointers of one FIFO and the read pointers of another in three ways at nine resets of their domain: passes, and stops on a gray step of the read pointer with the cdc_fifo of commit 732f87e
+   * - H7
+     - A receive reset asserts in the core cycle in which the receive bridge takes a frame's status. The status crossing's valid and the bridge's registered view of the reset fall only at the closing edge of that cycle, which still takes the status, while the frame's words are flushed with the crossing. The frame is counted in 6p + 0, and the lane gets a one-word zero frame that the parser counts as a bad ICRC.
+     - minor
+     - A frame is counted in 6p + 0 with its first word to the lane, and one abandoned before its first word returns the bridge to idle without a count or a closing word.
+     - unit bench rgmii_port_tb, which asserts the receive reset between the edges before the status take twice: passes, and fails 6 checks with the receive bridge of commit 732f87e

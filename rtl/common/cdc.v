@@ -256,7 +256,7 @@ module cdc_fifo #(
 
     // Pointers power up at zero through the device's global set and are
     // never reset afterwards. A reset only ever steps the read pointer
-    // forward, so every gray change stays a single bit.
+    // forward, so every gray change of a running side is a single bit.
     // The ahead registers hold the next pointer value (binary on the write
     // side, gray on the read side) to keep adders off the flag paths.
     /* verilator lint_off PROCASSINIT */
@@ -319,6 +319,11 @@ module cdc_fifo #(
 
     wire [ADDR_W:0] stored = (STAGED_WRITE != 0) ? wptr_bin : wptr_ahead;
 
+    // While a side is stopped its ahead and gray registers are loaded again
+    // from the binary pointer. A reset of the side's own domain clears the
+    // logic behind wvalid or rready between edges, so the last edge before
+    // the stop can load some pointer bits and not others. The flush then
+    // moves the reader to whatever binary pointer the writer holds.
     always @(posedge wclk) begin
         rptr_seen_bin <= from_gray(rptr_seen);
         full          <= used_after[ADDR_W];
@@ -326,9 +331,13 @@ module cdc_fifo #(
         if (write) begin
             wptr_bin   <= wptr_ahead;
             wptr_ahead <= wptr_ahead + 1'b1;
+        end else if (!w_run) begin
+            wptr_ahead <= wptr_bin + 1'b1;
         end
         if (store)
             wptr_gray <= to_gray(stored);
+        else if (!w_run)
+            wptr_gray <= to_gray(wptr_bin);
     end
 
     // read side, with the level flag registered against the pointer after
@@ -349,6 +358,9 @@ module cdc_fifo #(
             rptr_bin   <= rptr_next;
             rptr_gray  <= rptr_ahead;
             rptr_ahead <= to_gray(rptr_next + 1'b1);
+        end else if (!r_run) begin
+            rptr_gray  <= to_gray(rptr_bin);
+            rptr_ahead <= to_gray(rptr_next);
         end
         if (!r_run)
             out_valid <= 1'b0;
@@ -393,23 +405,29 @@ module cdc_fifo #(
         end
     endfunction
 
+    // a reload while the side is stopped may change several bits, since the
+    // other side uses the pointer only in the flush that follows
     reg [ADDR_W:0] wptr_gray_last;
     reg [ADDR_W:0] rptr_gray_last;
+    reg            w_reload_last;
+    reg            r_reload_last;
 
     always @(posedge wclk) begin
-        if (multi_bit(wptr_gray_last, wptr_gray)) begin
+        if (multi_bit(wptr_gray_last, wptr_gray) && !w_reload_last) begin
             $display("%m GRAY STEP VIOLATION wptr_gray %h to %h at %t", wptr_gray_last, wptr_gray, $time);
             $fatal;
         end
         wptr_gray_last <= wptr_gray;
+        w_reload_last  <= !store && !w_run;
     end
 
     always @(posedge rclk) begin
-        if (multi_bit(rptr_gray_last, rptr_gray)) begin
+        if (multi_bit(rptr_gray_last, rptr_gray) && !r_reload_last) begin
             $display("%m GRAY STEP VIOLATION rptr_gray %h to %h at %t", rptr_gray_last, rptr_gray, $time);
             $fatal;
         end
         rptr_gray_last <= rptr_gray;
+        r_reload_last  <= !step && !r_run;
     end
 `endif
 endmodule

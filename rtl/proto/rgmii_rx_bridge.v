@@ -170,6 +170,7 @@ module rgmii_rx_bridge (
     reg  [31:0] out_data;
     reg         out_last;
     reg  [1:0]  out_empty;
+    reg         fresh;
     wire        out_free  = !out_valid || rx_ready;
     wire        abandoned = !rx_alive || !crossing_rst_n || hold;
 
@@ -178,7 +179,10 @@ module rgmii_rx_bridge (
 
     // A receive-domain reset in the middle of a frame flushes the rest of its
     // words, so the lane frame is closed with a zero word marked last, which
-    // the parser rejects on its ICRC.
+    // the parser rejects on its ICRC. A frame is counted with its first word,
+    // because the view of the reset falls an edge after the crossing's own
+    // flags, and a status taken at that edge belongs to a frame whose words
+    // are flushed. Such a frame is left without a count and without a close.
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             r_state     <= R_IDLE;
@@ -186,6 +190,7 @@ module rgmii_rx_bridge (
             out_data    <= 32'd0;
             out_last    <= 1'b0;
             out_empty   <= 2'd0;
+            fresh       <= 1'b0;
             count_good  <= 1'b0;
             count_bad   <= 1'b0;
             count_drops <= 14'd0;
@@ -202,8 +207,8 @@ module rgmii_rx_bridge (
                         count_drops <= status_rdata[13:0];
                         case (status_rdata[15:14])
                             KIND_COMMIT: begin
-                                r_state    <= R_PRESENT;
-                                count_good <= 1'b1;
+                                r_state <= R_PRESENT;
+                                fresh   <= 1'b1;
                             end
                             KIND_DISCARD: begin
                                 r_state   <= R_SKIP;
@@ -215,9 +220,12 @@ module rgmii_rx_bridge (
 
                 R_PRESENT:
                     if (abandoned) begin
-                        r_state <= R_CLOSE;
+                        r_state <= fresh ? R_IDLE : R_CLOSE;
+                        fresh   <= 1'b0;
                     end else if (data_rvalid && out_free) begin
-                        out_valid <= 1'b1;
+                        count_good <= fresh;
+                        fresh      <= 1'b0;
+                        out_valid  <= 1'b1;
                         out_data  <= data_rdata[31:0];
                         out_empty <= data_rdata[33:32];
                         out_last  <= data_rdata[34];

@@ -118,6 +118,10 @@ module cdc_tb;
         end
     endtask
 
+    reg [4:0] split_w;
+    reg [9:0] split_r;
+    integer   splits = 0;
+
     integer round;
     integer pick;
     integer gap;
@@ -165,10 +169,56 @@ module cdc_tb;
         total_passed = passed_small + passed_large + passed_shake + passed_view;
         total_failed = failed_small + failed_large + failed_shake + failed_view;
         $display("words delivered: small %0d, large %0d, handshake %0d", words_small, words_large, words_shake);
+        $display("pointers split at %0d resets of domain a", splits);
+        if (splits < 3 && broken != "reset") begin
+            total_failed = total_failed + 1;
+            $display("FAIL fewer than three pointer splits");
+        end
         $display("%0d passed, %0d failed", total_passed, total_failed);
         if (total_failed != 0) $fatal;
         $finish;
     end
+
+    // A reset of a side's own domain can load some pointer bits and not
+    // others at its last running edge. After that edge of domain a, the
+    // small lane's write pointers and the large lane's read pointers are
+    // split in one of three ways, and every check must still pass.
+    always @(negedge rst_a_n)
+        if ($realtime > 2000.0 && splits < 9 && broken != "reset") begin
+            @(posedge clk_a);
+            @(posedge clk_a);
+            #0.5;
+            case (splits % 3)
+                0: begin
+                    split_w = lane_small.fifo.dut.wptr_ahead;
+                    force lane_small.fifo.dut.wptr_bin = split_w;
+                    split_r = lane_large.fifo.dut.rptr_bin + 1'b1;
+                    force lane_large.fifo.dut.rptr_bin = split_r;
+                end
+                1: begin
+                    split_w = lane_small.fifo.dut.wptr_ahead + 1'b1;
+                    force lane_small.fifo.dut.wptr_ahead = split_w;
+                    split_r = lane_large.fifo.dut.rptr_ahead;
+                    force lane_large.fifo.dut.rptr_gray = split_r;
+                end
+                default: begin
+                    split_w = lane_small.fifo.dut.wptr_bin + 1'b1;
+                    split_w = split_w ^ (split_w >> 1);
+                    force lane_small.fifo.dut.wptr_gray = split_w;
+                    split_r = lane_large.fifo.dut.rptr_bin + 2'd2;
+                    split_r = split_r ^ (split_r >> 1);
+                    force lane_large.fifo.dut.rptr_ahead = split_r;
+                end
+            endcase
+            #0.1;
+            release lane_small.fifo.dut.wptr_bin;
+            release lane_small.fifo.dut.wptr_ahead;
+            release lane_small.fifo.dut.wptr_gray;
+            release lane_large.fifo.dut.rptr_bin;
+            release lane_large.fifo.dut.rptr_ahead;
+            release lane_large.fifo.dut.rptr_gray;
+            splits = splits + 1;
+        end
 
     // a forced two-bit jump of one pointer must stop the run
     reg [4:0] bad_gray;

@@ -485,6 +485,19 @@ module rgmii_port_tb;
 
     integer n;
     integer offset;
+
+    // asserts the receive reset between the edges before the one at which
+    // the receive bridge takes a status entry
+    reg     take_armed = 1'b0;
+    integer take_hits = 0;
+
+    always @(negedge core_clk)
+        if (take_armed && dut.rx_bridge.r_state == 2'd0 && dut.rx_bridge.status_rvalid
+            && !dut.rx_bridge.abandoned) begin
+            take_armed = 1'b0;
+            take_hits  = take_hits + 1;
+            if (broken != "take") rx_arst_n = 1'b0;
+        end
     reg     link_dropped = 1'b0;
 
     always @(negedge link_up) link_dropped = 1'b1;
@@ -657,6 +670,31 @@ module rgmii_port_tb;
         check(delta(5) == 0, "receive reset is no link-down event");
         check(delta(0) >= 11 && delta(0) + delta(1) + delta(2) == phase_rx_sent - 1, "frames after the receive reset");
         check(delta(3) == tx_written - phase_written, "transmit unaffected by the receive reset");
+
+        // receive reset asserted in the core cycle in which the bridge takes a
+        // frame's status: the frame's words are flushed, so it is neither
+        // counted nor sent to the lane
+        for (offset = 0; offset < 2; offset = offset + 1) begin
+            phase_start;
+            n = delivered;
+            take_hits = 0;
+            take_armed = 1'b1;
+            phy_frame(100, 1);
+            while (take_hits == 0 && phy_head != phy_tail) @(posedge core_clk);
+            #1000;
+            take_armed = 1'b0;
+            check(take_hits == 1, "receive reset placed in the status cycle");
+            repeat (2) @(posedge rxc);
+            rx_arst_n = 1'b1;
+            #25000;
+            check(delivered == n && delta(0) == 0, "status-cycle frame neither sent nor counted");
+            for (n = 0; n < 5; n = n + 1) begin
+                phy_frame(pick_length(0), 1);
+                phy_drain;
+            end
+            settle;
+            check(delta(0) == 5 && delivered - phase_delivered == 5, "frames after a reset in the status cycle");
+        end
 
         // transmit-domain reset alone, with frames queued
         phase_start;
