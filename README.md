@@ -64,19 +64,19 @@ Release 1.4 replicates the validator's cycle parity per ring column and reads th
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R40, A1 to A10, E1 to E4, V1 to V5, T1 to T8 | doc/ |
-| Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 115 s, pipeline 458,924 states in 98 s | release 1.4 run, commit bf3054b |
-| Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) in CI; the connection-row and command-queue injections are left out of the Verilator builds (known issue 9) | CI on commit cc859d8 |
-| Top-level smoke test | pass on both faces, Icarus and Verilator | 1,553 passed, 0 failed on each face; the Verilator FPGA face and its event comparison run in CI | `make sim` on commit 6b1ff5c; CI on commit cc859d8 |
-| Directed tests and model cases | 40 of 40 pass | every test and case of `make directed`, among them case rearm_in_header_window (25 passed), trace_cycles (289), host_script (507), host_write_trace (811) and ecc (183), all with 0 failed | commit bf3054b (runs/release-1.4.md) |
+| Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R40, A1 to A10, E1 to E4, V1 to V5, T1 to T8, H1 to H5 | doc/ |
+| Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 76 s, pipeline 458,924 states in 53 s | release 1.5 run, commit 287b8fe |
+| Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) in CI; the connection-row and command-queue injections are left out of the Verilator builds (known issue 9) | CI on commit 287b8fe |
+| Top-level smoke test | pass on both faces, Icarus and Verilator | 1,575 passed, 0 failed on the FPGA face in Icarus; the ASIC face, the Verilator FPGA face and both event comparisons run in CI | `make sim-fpga` and CI on commit 287b8fe |
+| Directed tests and model cases | 46 of 48 pass, two listed misses | every test and case of `make directed`, among them sdram_hold_window (24 passed), sdram_hold_rearm (25), sdram_hold_mr (25), refresh_count (25), pllb_refresh (16), trace_cycles (303) and host_script (507), all with 0 failed; pllb_mr and dq_early fail (known issues 18 and 19) | commit 287b8fe (runs/release-1.5.md) |
 | Host program (host/arouca.py), against the simulation | pass, run against the simulation only | bring-up script of 54 lines in host_script, with register waits in place of fixed pauses: 469 replies and 38 expectations checked, 507 passed, 0 failed, in Icarus and Verilator on the FPGA face; the script whose wait times out fails as it must; 31 unit tests pass | `make host-script`, `make host-unit` (runs/host-script.md) |
 | Host program on a board | not run | no board was available, so the device node, MDIO with a real PHY and a real FIFO bridge are untested | |
-| Output enables of SDRAM DQ, FIFO data and MDIO | each in the tristate register of its pad's I/O cell, the FIFO's one edge ahead of the first byte; not yet placed and routed | 73 pads, 0 faults after packing; the packed netlist of commit bbb33df fails on all 73 | `make pack` (runs/io-enables.md) |
+| Output enables of SDRAM DQ, FIFO data and MDIO | each in the tristate register of its pad's I/O cell, the FIFO's one edge ahead of the first byte, the SDRAM's from one fabric copy per byte lane | 73 pads, 0 faults after packing; the packed netlist of commit bbb33df fails on all 73 | `make pack` (runs/io-enables.md), release 1.5 run |
 | Register table (host/registers.tsv) against the RTL decode and doc/ | pass | 140 rows agree, the masks of the trace configuration words among them; the tables with MR_LENGTH moved and with TRACE_COUNT 24 bits wide fail as they must | `make lint` |
 | Release load, link loss, coverage, four-state, netlist smoke test | release 1.4: every run passes, the 170 ms trace wrap among them | see the release 1.4 table | runs/release-1.4.md |
 | Full-size place and route | every clock met on seeds 1 to 4 of releases 1.0 to 1.4; core_clk 58.94 to 61.66 MHz on release 1.4 | see the release 1.4 table | runs/release-1.4.md, runs/pnr-10-replication-floorplan.md |
-| Planted faults | pass | 16 rows, 14 caught and two shown equivalent | CI, commit cc859d8 |
-| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 16 min 29 s beside the release run | runs/ci.md, commit 011f91f |
+| Planted faults | pass | 16 rows, 14 caught and two shown equivalent | CI, commit 287b8fe |
+| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 11 min 2 s beside the release run | runs/ci.md, commit 287b8fe |
 
 ## Known issues
 
@@ -112,8 +112,7 @@ Release 1.4 replicates the validator's cycle parity per ring column and reads th
 14. The aging change grows the validator by 911 LUT4, 9.6% of its 9,500 estimate, and takes 3 EBRs where the plan expected one or two. An aging answer that arrives in the same cycle as a duplicate's lookup read or another QP's command is not recorded, so that entry never ages (the safe direction). Counter 96 counts them: 1 to 3 in each 40 ms load run of release 1.1, against 1,262 to 2,374 entries aged. A stored single error in a stamp word is counted at every sweep visit until the word is rewritten. A duplicate dropped on an aged match has no counter of its own (counter 56 also counts duplicates that match nothing), so the load tests count them at the validator's pick.
 15. The host program and the bring-up guide have run only against the simulation. The device node transport, MDIO with a real PHY and a real FIFO bridge are untested. The time-outs of the bring-up script's waits (1,000 µs each) are sized for the simulated board, and those for PHY link-up after auto-negotiation on a board are not known. A script can act on a value that it reads only through a wait, so `gate open`, `gate close` and `trace download` without a length stay refused in a script.
 16. The release load alone makes about 0.56 million header, ring and scheduler events a second (8.96 MB/s of spill), and by the count of the trace chapter its fetch requests and atomic commands add 1.33 million, for about 30.6 MB/s in all. The trace runs therefore still add wrong-port filler requests that the validator drops, which delay a real request by at most one frame. In the trace_load run of release 1.4 the core counted 67,451 fetch requests and 376 atomic commands against 23,057 packets, 2.93 fetch requests a packet, which at the release load's 441,600 packets a second is 1.29 million a second, close to the trace chapter's count. The unit does not count the events lost at its issue queues apart from the other drops, so the loss there is not measured. compare_trace refuses a capture with gap markers, so the trace is compared with the core event log only on captures without loss. The capture state, the triggers and TRACE_COUNT see a fetch request or atomic command in the cycle in which it is recorded, so one issued before a stop and still queued is left out without a gap marker. One lost at a full issue queue is counted as a drop but not against TRACE_COUNT, and it cannot trigger. By the count of the trace chapter the release load loses none there.
-17. A crossing's own-side reset still reaches its pointers between edges. The run flags of every crossing and every view of another domain's reset change only at clock edges, but each domain's own reset asserts asynchronously, and the logic it clears drives the valid and ready inputs of that domain's side of a crossing (the builders' tx_valid and the transmit bridge's crossing_rst_n under a core reset, the receive bridge's data_wvalid under a receive reset, the SDRAM controller's cmd_ready and wdata_ready under an SDRAM reset, the transmit MAC's word_ready under a transmit reset). A software reset bit that asserts just before an edge of the domain can therefore load some pointer bits and not others, so that a word is lost or a slot not written in this lap is read, and the gray pointer changes by more than one bit. No test shows it, because zero-delay simulation cannot. Passing each software reset bit through a synchronizer on its domain's clock before the domain's reset_sync would leave the cleared logic a whole cycle less the routed reset delay, though not for the button or a lock loss. The lint check of asynchronous clears looks only at another domain's reset, so it does not see this.
-18. The directed run dq_early fails by design: it runs the smoke test with the SDRAM model's check that DQ is driven at the edge before a WRITE, and the DQ enable rises with the first word (from the tristate register, see known issue 10). The check only works in Icarus, because Verilator resolves an undriven net to a value.
-19. While the SDRAM domain is held in reset every MR write is refused with status 1, even with no atomic outstanding, and a rearm is refused whenever the executor holds an atomic of its QP, even one about to finish. Status 1 on a register write also means that a core reset cut the command off, and the host cannot tell the two apart. The core's view of the SDRAM reset lags by a cycle, so a command within a few cycles of the release can be refused needlessly. An MR write that is already waiting for old-epoch work when an SDRAM reset that the host did not order starts (a loss of PLL B lock) waits for the release, and the host port with it, because the table write and the epoch change are made and neither status would be true: status 1 claims no effect, and status 0 would let an old-epoch atomic change memory after the reply. The directed test pllb_mr shows it and fails: with the atomic held in the executor by a force, the MR_GO is not answered while the lock is lost and is answered after the relock.
-20. Three faults found while the interface and register chapters were corrected are not mended. A frame waiting in the receive crossing behind the frame being delivered when the link drops is counted in counter 6p + 0 but reaches the parser as a single zero word marked last. A transmit reset counts the frame being written on the lane in 6p + 4. With usb_clk stopped, a WR# left low writes its byte to the bridge at the first edge.
-21. A fault of the mended RTL, found by reading it and shown in a bridge testbench made outside the repository's tests, is not mended. A receive reset that asserts in the core cycle in which the receive bridge takes a frame's status counts that frame in 6p + 0 and sends a one-word zero frame to the parser, which drops and counts it, because the bridge's view of the receive reset falls one core edge after the reset asserts.
+17. The directed run dq_early fails by design: it runs the smoke test with the SDRAM model's check that DQ is driven at the edge before a WRITE, and the DQ enable rises with the first word (from the tristate register, see known issue 10). The check only works in Icarus, because Verilator resolves an undriven net to a value.
+18. While the SDRAM domain is held in reset every MR write is refused with status 1, even with no atomic outstanding, and a rearm is refused whenever the executor holds an atomic of its QP, even one about to finish. Status 1 on a register write also means that a core reset cut the command off, and the host cannot tell the two apart. The core's view of the SDRAM reset lags by a cycle, so a command within a few cycles of the release can be refused needlessly. An MR write that is already waiting for old-epoch work when an SDRAM reset that the host did not order starts (a loss of PLL B lock) waits for the release, and the host port with it, because the table write and the epoch change are made and neither status would be true: status 1 claims no effect, and status 0 would let an old-epoch atomic change memory after the reply. The directed test pllb_mr shows it and fails: with the atomic held in the executor by a force, the MR_GO is not answered while the lock is lost and is answered after the relock.
+19. Three faults found while the interface and register chapters were corrected are not mended. A frame waiting in the receive crossing behind the frame being delivered when the link drops is counted in counter 6p + 0 but reaches the parser as a single zero word marked last. A transmit reset counts the frame being written on the lane in 6p + 4. With usb_clk stopped, a WR# left low writes its byte to the bridge at the first edge. The first of the three was not run again after the receive bridge began to count a frame with its first word to the lane, which may change it.
+20. A domain's own reset can still leave registers split at its last running edge, since it asserts between edges. The crossing pointers repair themselves while their side is stopped (design review, row H6), but no other register without a reset was searched for such a split, and the lint check of asynchronous clears looks only at another domain's reset.

@@ -112,3 +112,27 @@ Part of known issue 5 and of known issue 21 of release 1.3, closed: "The trace d
 Part of known issue 13 of release 1.3, closed: "Host window writes into the trace region are refused with status 1 at all times, also while the trace unit is idle, so the host cannot clear the region." They are now accepted while the trace unit is disarmed, idle and drained (review row R40).
 
 Part of known issue 20 of release 1.3, closed: "The trace configuration registers keep and read back all 32 bits, against the register map's rule that unused bits read 0, so the register check skips their masks. A script cannot act on a value that it reads, so it uses fixed waits tuned to the simulation." The registers keep their defined bits only and the register check covers their masks (row R39), and the bring-up script waits on register fields with a time-out (row R38).
+
+## Against the targets
+
+The README's table of release 1.4, as it stood until release 1.5:
+
+| Target | Figure | Run |
+|---|---|---|
+| every clock met, hold too, all four seeds reported | every clock met on seeds 1 to 4, no hold violation reported; core_clk 61.66, 58.98, 60.46 and 58.94 MHz (50), sdram_clk 143.49 or more, tx_clk 147.78 or more, host_clk 84.16 or more, rx_clk 141.98 or more; bitstreams written | release seeds 1 to 4 |
+| core_clk at 55 MHz or more on every seed | met, worst seed 58.94 MHz; the third of margin of the out-of-context practice is **not met** (known issue 1) | release seeds 1 to 4 |
+| crossings bounded in the routed delays | 1,191 nets, worst 3.71 ns against 8 ns | release seeds 1 to 4 |
+| utilization | 54,328 logic LUT4, 38,386 FF, 153 of 208 EBR, no multiplier; every unit within its band of the synthesis check | release synthesis |
+| 95% of the MTU goodput on all four ports, aging at its operating timeout | seed 1: 112.46 to 112.92 MB/s; seed 2: 112.03 to 113.66 MB/s | release goodput seeds 1 and 2 |
+| entries aging in their thousands under load | 2,381 entries aged at 148 ticks, no QP out of retries | release goodput-aging |
+| trace spill at its 100 MB/s limit under the release load | 100.00 MB/s for 40 ms with the fetch and atomic events, 521,292 events taken | release trace load |
+| 160 ms of capture, the 16 MiB region wrapped | 170 ms at 100.00 MB/s, all 1,048,576 slots read back in time order | release trace wrap |
+| a lost link stalls no other port | ports 0, 2, 3 at 115.37 to 115.71 MB/s, all 64 port-1 QPs completed | release link loss |
+| overload drops whole frames and counts them | 7,332 frames sent, 7,163 committed, 169 dropped whole and counted | release atomic load |
+| 90% of RTL lines covered | 91.7% of 3,817 lines | release coverage |
+| smoke test on the synthesized netlist | 866 passed, 0 failed | release netlist smoke test |
+| 12 core cycles checked on the netlist | 85 headers decided in cycle 9, 62 issued in cycle 12 as in the RTL, 59 command fetches and 18 atomic commands in cycle 12, 491 trace records matching | release netlist cycle check |
+| four-state run | 53,321 checks, no unknown output | release four-state run |
+| models | messages 3,915,155 states in 115 s, pipeline 458,924 in 98 s | release models |
+| directed tests and cases | 40 of 40 pass | commit bf3054b (runs/release-1.4.md) |
+| CI | 14 passed, 0 failed in 16 min 29 s | runs/ci.md, commit 011f91f |
