@@ -23,27 +23,27 @@ PLL B takes clk25 from its dedicated pin and PLL A receives it over the clock ne
 Units on the committed seed
 ---------------------------
 
-The table gives the placement of seed 2 of the release 1.4 run (commit bf3054b), written by ``scripts/unit_spread.py`` from the record of ``flow/placement.py``. Each cell is counted under the unit whose instance path its name starts with. Synthesis names a merged cell after one of its nets, so some hundreds of cells are counted under a neighbouring unit, and the cell counts do not match the unit sizes of synthesis. The ranges are the 10th to 90th percentile of the unit's cell coordinates, so a few cells that the placer pulled towards a neighbour do not widen them. The picture is runs/pictures/release-1.4-seed2-placement.png.
+The table gives the placement of seed 2 of the release 1.5 run (commit b416877), written by ``scripts/unit_spread.py`` from the record of ``flow/placement.py``. Each cell is counted under the unit whose instance path its name starts with. Synthesis names a merged cell after one of its nets, so some hundreds of cells are counted under a neighbouring unit, and the cell counts do not match the unit sizes of synthesis. The ranges are the 10th to 90th percentile of the unit's cell coordinates, so a few cells that the placer pulled towards a neighbour do not widen them. The picture is runs/pictures/release-1.5-seed2-placement.png.
 
-================================ ====== ========= ======== =====================================================
-Unit                             Cells  x         y        EBRs by row
-================================ ====== ========= ======== =====================================================
-RGMII ports and speed bridges    11,143 16 to 114 3 to 23  16 in row 22
-response builders                15,433 11 to 90  15 to 40 11 in row 22, 5 in row 46
-receive parsers                  7,942  48 to 86  6 to 66  4 in row 22, 2 in row 46, 2 in row 70
-scheduler and fetch engine       11,168 11 to 60  25 to 67 4 in row 22, 4 in row 46, 2 in row 70
-validator, rings and tables      20,351 10 to 73  44 to 87 2 in row 22, 18 in row 46, 20 in row 70, 39 in row 82
-atomic executor                  2,479  61 to 106 38 to 91
-trace unit                       5,757  75 to 112 40 to 86 11 in row 70, 13 in row 82
-register bus                     6,111  80 to 123 23 to 63
-host port                        1,035  6 to 90   44 to 57
-SDRAM bridge, core side          4,717  51 to 98  48 to 92
-SDRAM device A                   3,687  56 to 123 44 to 90
-SDRAM device B                   4,086  3 to 102  35 to 90
-clocks, resets, I/O and the rest 3,017  7 to 122  5 to 72
-================================ ====== ========= ======== =====================================================
+================================ ====== ========== ======== ========================================
+Unit                             Cells  x          y        EBRs by row
+================================ ====== ========== ======== ========================================
+RGMII ports and speed bridges    12,640 12 to 115  3 to 26  16 in row 22
+response builders                14,639 16 to 88   14 to 39 12 in row 22, 4 in row 46
+receive parsers                  7,546  53 to 85   8 to 57  2 in row 22, 6 in row 46
+scheduler and fetch engine       10,937 5 to 66    35 to 67 10 in row 46
+validator, rings and tables      20,127 12 to 77   54 to 87 10 in row 46, 32 in row 70, 37 in row 82
+atomic executor                  3,624  44 to 84   78 to 92
+trace unit                       6,851  72 to 114  35 to 85 9 in row 70, 15 in row 82
+register bus                     6,125  105 to 122 30 to 65
+host port                        1,033  9 to 89    45 to 62
+SDRAM bridge, core side          3,043  47 to 97   51 to 92
+SDRAM device A                   3,818  47 to 124  23 to 90
+SDRAM device B                   3,783  3 to 109   23 to 92
+clocks, resets, I/O and the rest 3,672  6 to 121   4 to 67
+================================ ====== ========== ======== ========================================
 
-The ports and builders fill the top third beside the PHY banks, and the parsers sit below them in the middle. The validator and its ring take the left and middle of the lower half, with the scheduler above it to the left and the executor and the trace unit to its right. The register bus sits on the right edge above them. Row 82 holds 52 EBRs, 39 of them the validator's, and is full. The SDRAM devices still spread from their banks to the core side of the bridge: device B from x 3 to 102, as in release 1.3.
+The ports and builders fill the top third beside the PHY banks, and the parsers sit below them in the middle. The validator and its ring take the left and middle of the lower half, with the scheduler above it to the left, the executor below its right end and the trace unit to its right. The register bus sits on the right edge. Row 82 holds 52 EBRs, 37 of them the validator's and 15 the trace unit's, and is full. The SDRAM devices still spread from their banks to the core side of the bridge: device B from x 3 to 109.
 
 Regions tried
 -------------

@@ -50,4 +50,4 @@ The memory bridge bench checked readiness and stale read beats against the async
 
 ## Not checked
 
-Synthesis, place and route and the routed crossing check were not run on this change, so the timing of the new flops and of the paths they now start is not known. Each adds one flop to a crossing and none lengthens a path from a flag to the pointers. The top-level tests ran only in Icarus on the FPGA face, apart from the smoke test. The domain's own reset still reaches the valid and ready inputs of its side of a crossing between edges (README, known issue 17), which neither the bench nor this fix covers.
+Synthesis, place and route and the routed crossing check were not run on this change, so the timing of the new flops and of the paths they now start is not known. Each adds one flop to a crossing and none lengthens a path from a flag to the pointers. The top-level tests ran only in Icarus on the FPGA face, apart from the smoke test. The domain's own reset still reaches the valid and ready inputs of its side of a crossing between edges, which neither the bench nor this fix covered; runs/own-reset-split.md records its mend.

@@ -1,6 +1,26 @@
 # CI job times
 
-A run of `.ci/run` on a fresh clone of commit 287b8fe (release 1.5) with an empty HOME passed in 11 min 2 s, while the release 1.5 run (four place-and-route seeds and the Verilator load runs) shared the 15-core machine. The new lint check of asynchronous clears and the pack check of the pad enables are part of the lint and pack jobs.
+A run of `.ci/run` on a fresh clone of commit b416877 (release 1.5) with an empty HOME passed in 8 min 40 s, while the release 1.5 run (four place-and-route seeds and the Verilator load runs) shared the 15-core machine.
+
+```
+PASS lint (25 s of 300 s)
+PASS host-unit (0 s of 120 s)
+PASS host-script (172 s of 900 s)
+PASS unit (148 s of 1200 s)
+PASS decode (4 s of 120 s)
+PASS sim-fpga (286 s of 1200 s)
+PASS sim-asic (293 s of 1200 s)
+PASS events (0 s of 60 s)
+PASS trace (121 s of 900 s)
+PASS vsim-fpga (495 s of 1200 s)
+PASS xevents (0 s of 60 s)
+PASS mutants (438 s of 1200 s)
+PASS synth (419 s of 1200 s)
+PASS pack (18 s of 300 s)
+ci: 14 passed, 0 failed
+```
+
+A run of `.ci/run` on a fresh clone of commit 287b8fe, an earlier release 1.5 candidate without the pointer reload and the receive status mend, with an empty HOME passed in 11 min 2 s, while the release 1.5 run (four place-and-route seeds and the Verilator load runs) shared the 15-core machine. The lint check of asynchronous clears and the pack check of the pad enables are part of the lint and pack jobs.
 
 ```
 PASS lint (31 s of 300 s)
@@ -20,7 +40,7 @@ PASS pack (22 s of 300 s)
 ci: 14 passed, 0 failed
 ```
 
-A run on a fresh clone of commit c60957a, whose RTL differs from release 1.5 only in the SDRAM enable copies and the refresh count, passed in 8 min 45 s beside the trace wrap run of commit 0800d24.
+A run on a fresh clone of commit c60957a, whose RTL lacked the SDRAM enable copies and the refresh count at the pins, passed in 8 min 45 s beside the trace wrap run of commit 0800d24.
 
 A run of `.ci/run` on a fresh clone of commit 011f91f, whose RTL is that of release 1.4 (bf3054b), with an empty HOME passed in 16 min 29 s, while the release 1.4 run (its trace wrap run and two place-and-route seeds) and four place-and-route runs of a floorplan shared the 15-core machine.
 
