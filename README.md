@@ -83,7 +83,7 @@ Release 1.5 answers the host while the SDRAM domain is held in reset, registers 
 ## Known issues
 
 1. core_clk keeps less margin than the third that the out-of-context practice asks for, and release 1.5 misses the 55 MHz aimed at on one seed: 50.13, 60.35 and 59.30 MHz on seeds 1 to 3 of release 1.5 (seed 4 not routed, known issue 2), against 50, after 58.94 to 61.66 MHz on release 1.4 and 51.79 to 64.05 on release 1.3. Seed 1's worst path runs from a builder's pkt_valid through the scheduler's port pick to the validator's generation collision check and crosses the die four times, 17.02 of its 19.95 ns in routing, and the worst paths of seeds 2 and 3 start at device B's command FIFO full flag (runs/release-1.5.md). The parity copies and the generation read enable of release 1.4 made its gain (runs/pnr-10-replication-floorplan.md). On the release seeds the worst paths have 53 to 86% of their delay in routing and cross 70 to 90 columns. Region constraints did not help: the static placer binds regions only when it legalises, the unit floorplan lengthened the wiring by a fifth and did not finish routing, and the crossing floorplan routed one seed of the release 1.4 netlist at 62.40 MHz while three others had not finished after 3.6 hours. Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
-2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which took 24 to 60 minutes a seed with four seeds side by side up to release 1.4 (runs/pnr-06-router1.md) and 25 to 79 minutes on the seeds of release 1.5 that routed. Seed 4 did not route in any of the three release 1.5 runs: it was stopped with 45,000 overused wires after 87 minutes of routing on commit 0800d24, still had 49,500 after about an hour when the machine of the 287b8fe run stopped, and was stopped with 26,027 after 81 minutes on commit b416877 (runs/release-1.5.md), so release 1.5 reports three routed seeds, not four. Seed 2 of commit 287b8fe also still had about 9,500 overused wires when its machine stopped. The cause was not analysed beyond the overuse counts. The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
+2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which took 24 to 60 minutes a seed with four seeds side by side up to release 1.4 (runs/pnr-06-router1.md) and 25 to 79 minutes on the seeds of release 1.5 that routed. Seed 4 did not route in any of the three release 1.5 runs: it was stopped with 45,000 overused wires after 87 minutes of routing on commit 0800d24, still had 49,500 after about an hour when the machine of the 287b8fe run stopped, and was stopped with 26,027 after 81 minutes on commit b416877 (runs/release-1.5.md), so release 1.5 reports three routed seeds, not four. Seed 2 of commit 287b8fe also still had about 9,500 overused wires when its machine stopped. On b416877 the routing time follows the placer's final wirelength: seed 1 at 444,787 routed in 25 minutes, seeds 3 and 2 at 467,882 and 469,227 in 51 and 79, and seed 4 at 476,771 did not route, so the image sits near the edge of what router1 completes. No placer or router setting was tried against it. The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
 3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
 4. Verilator 5.046 drops a clock edge for part of the design when a process that waits on that clock suspends again in the time step in which another process has already moved it. Waiters whose trigger sits in the upper 32 bits of a trigger word miss the edge, as do processes sensitive to any change of the signal (runs/verilator-race.md). The former PLL model made the shifted SDRAM clock with two such processes, which stopped the SDRAM clock pin after unrelated testbench changes. The PLL model now places every edge from one process, no model waits on a design clock and then on a delay, and CI compares the Verilator and Icarus event logs. A test that waits on core_clk directly after a host command, whose task ends with a 1 ps delay, is still exposed. Verilator 5.046 also keeps a forced value after `release` on a port tied to a constant, so the ecc test forces its inject ports back to zero before releasing them. With that, the extended ecc test passes in Verilator on the FPGA face (183 passed, 0 failed, built at -O0 as in CI, last on commit cba9dbe) with a core event log identical to Icarus (runs/test-strength.md).
 5. The netlist smoke test leaves out the core monitor, the scenario replay and mr_atomics, whose probes into the core have no net in the netlist. The pipeline timing is checked on the netlist only through the trace of trace_cycles: every header decided in cycle 9, its command-path issue put in cycle 11, and the fetch request of every read packet so loaded and every atomic command issued in cycle 12, against the issue and atomic counts and the event log of an RTL run (runs/netlist-cycles.md). The packet command itself (pkt_valid) is not traced, only the scheduler's load of it in cycle 11, so a register between that load and pkt_valid would pass. A fetch request with COMMAND set has no allowance for the memory bridge's ready, because the scheduler loads a read from its command only into a free fetch output, so the check owes no fetch in cycle 12 to a read listed for a turn. Fetch requests of turns and the later requests of a packet are matched with the event log in order but have no fixed distance to check. In RTL the core monitor accepts pkt_valid in cycle 12 in place of the fetch of a read, so of the RTL tests only the trace check of trace_cycles sees a fetch request issued late (runs/netlist-cycles.md). The core event log written from the netlist's trace holds only the header, command, atomic and packet fields that the trace carries.
