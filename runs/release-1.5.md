@@ -80,7 +80,7 @@ so the seeds, the netlist smoke test and the four-state run were not made. Commi
 | host_clk | 60 | 114.01 | 88.27 | 103.25 | not routed |
 | rx_clk 0 to 3 | 125 | 158.50 to 179.76 | 140.86 to 195.24 | 156.86 to 200.72 | not routed |
 
-Seeds 1 to 3 met every clock, reported no hold violation and wrote their bitstreams. Their routing took 25, 79 and 51 minutes. Seed 4 still had 26,027 overused wires after 81 minutes of routing, falling by about 40 a minute, and was stopped; seed 4 also failed to route in both earlier runs of this release. The routing time follows the placer's final wirelength (the last line of its refinement): 444,787 for seed 1, 467,882 for seed 3, 469,227 for seed 2 and 476,771 for seed 4, whose timing cost of 3,931 was also the highest of the four. The routed crossing check found 3,400 gray-pointer nets on each routed seed, worst 2.05 ns against the 8 ns bound; the count is higher than the 1,237 of commit 287b8fe because the check takes every net whose name holds _gray, and the reload logic in front of the gray registers adds such nets.
+Seeds 1 to 3 met every clock, reported no hold violation and wrote their bitstreams. Their routing took 25, 79 and 51 minutes. Seed 4 still had 26,027 overused wires after 81 minutes of routing, falling by about 140 a minute over its last five, and was stopped; seed 4 also failed to route in both earlier runs of this release. The routing time follows the placer's final wirelength (the last line of its refinement): 444,787 for seed 1, 467,882 for seed 3, 469,227 for seed 2 and 476,771 for seed 4, whose timing cost of 3,931 was also the highest of the four. The routed crossing check found 3,400 gray-pointer nets on each routed seed, worst 2.05 ns against the 8 ns bound; the count is higher than the 1,237 of commit 287b8fe because the check takes every net whose name holds _gray, and the reload logic in front of the gray registers adds such nets.
 
 Seed 1 meets core_clk by 0.13 MHz, below the 55 MHz aimed at. Its worst path runs from a builder's pkt_valid through the scheduler's port pick to the validator's generation collision check, across the die four times, with 17.02 of its 19.95 ns in routing:
 
