@@ -380,5 +380,5 @@ The plan was reviewed before design work against the requirements alone, by work
    * - H7
      - A receive reset asserts in the core cycle in which the receive bridge takes a frame's status. The status crossing's valid and the bridge's registered view of the reset fall only at the closing edge of that cycle, which still takes the status, while the frame's words are flushed with the crossing. The frame is counted in 6p + 0, and the lane gets a one-word zero frame that the parser counts as a bad ICRC.
      - minor
-     - A frame is counted in 6p + 0 with its first word to the lane, and one abandoned before its first word returns the bridge to idle without a count or a closing word.
-     - unit bench rgmii_port_tb, which asserts the receive reset between the edges before the status take twice: passes, and fails 6 checks with the receive bridge of commit 732f87e
+     - A frame is counted in 6p + 0 with its first word to the lane, and one abandoned before its first word returns the bridge to idle without a count or a closing word. The same path served a frame waiting behind the one being delivered when the link drops, whose status was taken in the cycle in which the hold rose.
+     - unit bench rgmii_port_tb, which asserts the receive reset between the edges before the status take twice, and drops the link in-band while a slow parser takes one frame and a second waits: passes, and fails 9 checks with the receive bridge of commit 732f87e

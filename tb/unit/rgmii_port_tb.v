@@ -502,6 +502,15 @@ module rgmii_port_tb;
 
     always @(negedge link_up) link_dropped = 1'b1;
 
+    // what the receive bridge held when the link state fell
+    reg drop_presenting = 1'b0;
+    reg drop_waiting = 1'b0;
+
+    always @(negedge link_up) begin
+        drop_presenting = dut.rx_bridge.presenting;
+        drop_waiting    = dut.rx_bridge.status_rvalid;
+    end
+
     initial begin
         // +break=NAME spoils one input so that a check can be seen to fail
         if (!$value$plusargs("break=%s", broken)) broken = "none";
@@ -695,6 +704,34 @@ module rgmii_port_tb;
             settle;
             check(delta(0) == 5 && delivered - phase_delivered == 5, "frames after a reset in the status cycle");
         end
+
+        // in-band link loss while a slow parser takes one frame and a second
+        // waits in the receive crossing, the link still down when the first
+        // ends: the first arrives whole, the second is flushed with the
+        // crossing and counted nowhere
+        phase_start;
+        rx_slow = 1'b1;
+        n = delivered;
+        link_dropped = 1'b0;
+        phy_frame(1200, 1);
+        phy_frame(1200, 1);
+        for (offset = 0; offset < 9000; offset = offset + 1) phy_push(1'b0, 1'b0, 8'hCC);
+        wait_link(1'b0, 60000);
+        check(link_up === 1'b0 && drop_presenting && drop_waiting, "link lost with one frame out and one waiting");
+        wait_link(1'b1, 120000);
+        check(!dut.rx_bridge.presenting, "first frame out before the link returns");
+        #40000;
+        rx_slow = 1'b0;
+        if (delivered != n + 1 || delta(0) != 1)
+            $display("%t link loss: %0d frames delivered, %0d counted good, %0d dropped, %0d bad", $realtime,
+                     delivered - n, delta(0), delta(1), delta(2));
+        check(delivered == n + 1 && delta(0) == 1, "waiting frame neither sent nor counted");
+        for (n = 0; n < 5; n = n + 1) begin
+            phy_frame(pick_length(0), 1);
+            phy_drain;
+        end
+        settle;
+        check(delta(0) == 6 && delivered - phase_delivered == 6, "frames after the link loss");
 
         // transmit-domain reset alone, with frames queued
         phase_start;

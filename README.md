@@ -116,5 +116,5 @@ Release 1.5 answers the host while the SDRAM domain is held in reset, registers 
 16. The release load alone makes about 0.56 million header, ring and scheduler events a second (8.96 MB/s of spill), and by the count of the trace chapter its fetch requests and atomic commands add 1.33 million, for about 30.6 MB/s in all. The trace runs therefore still add wrong-port filler requests that the validator drops, which delay a real request by at most one frame. In the trace_load run of release 1.4 the core counted 67,451 fetch requests and 376 atomic commands against 23,057 packets, 2.93 fetch requests a packet, which at the release load's 441,600 packets a second is 1.29 million a second, close to the trace chapter's count. The unit does not count the events lost at its issue queues apart from the other drops, so the loss there is not measured. compare_trace refuses a capture with gap markers, so the trace is compared with the core event log only on captures without loss. The capture state, the triggers and TRACE_COUNT see a fetch request or atomic command in the cycle in which it is recorded, so one issued before a stop and still queued is left out without a gap marker. One lost at a full issue queue is counted as a drop but not against TRACE_COUNT, and it cannot trigger. By the count of the trace chapter the release load loses none there.
 17. The directed run dq_early fails by design: it runs the smoke test with the SDRAM model's check that DQ is driven at the edge before a WRITE, and the DQ enable rises with the first word (from the tristate register, see known issue 10). The check only works in Icarus, because Verilator resolves an undriven net to a value.
 18. While the SDRAM domain is held in reset every MR write is refused with status 1, even with no atomic outstanding, and a rearm is refused whenever the executor holds an atomic of its QP, even one about to finish. Status 1 on a register write also means that a core reset cut the command off, and the host cannot tell the two apart. The core's view of the SDRAM reset lags by a cycle, so a command within a few cycles of the release can be refused needlessly. An MR write that is already waiting for old-epoch work when an SDRAM reset that the host did not order starts (a loss of PLL B lock) waits for the release, and the host port with it, because the table write and the epoch change are made and neither status would be true: status 1 claims no effect, and status 0 would let an old-epoch atomic change memory after the reply. The directed test pllb_mr shows it and fails: with the atomic held in the executor by a force, the MR_GO is not answered while the lock is lost and is answered after the relock.
-19. Three faults found while the interface and register chapters were corrected are not mended. A frame waiting in the receive crossing behind the frame being delivered when the link drops is counted in counter 6p + 0 but reaches the parser as a single zero word marked last. A transmit reset counts the frame being written on the lane in 6p + 4. With usb_clk stopped, a WR# left low writes its byte to the bridge at the first edge. The first of the three was not run again after the receive bridge began to count a frame with its first word to the lane, which may change it.
+19. Two faults found while the interface and register chapters were corrected are not mended. A transmit reset counts the frame being written on the lane in 6p + 4. With usb_clk stopped, a WR# left low writes its byte to the bridge at the first edge. A third, a frame waiting in the receive crossing behind the frame being delivered when the link drops and counted in 6p + 0 but sent to the parser as a single zero word, took the path of design review row H7 and is mended with it.
 20. A domain's own reset can still leave registers split at its last running edge, since it asserts between edges. The crossing pointers repair themselves while their side is stopped (design review, row H6), but no other register without a reset was searched for such a split, and the lint check of asynchronous clears looks only at another domain's reset.

@@ -27,6 +27,14 @@ rgmii_port_tb asserts the receive reset between the edges before the status take
 FAIL lane frame with unknown id             (same bench, rgmii_rx_bridge.v of 732f87e: 6 failed)
 ```
 
+The same path served a fault found while the documents were corrected: when the link drops while a slow parser takes one frame and a second waits in the crossing, and the link is still down when the first ends, the hold rises in the cycle in which the bridge takes the second frame's status. The bench now drops the link in-band for 72 µs in that state. The RTL of cda30c7 delivers the first frame whole and neither counts nor sends the second; the receive bridge of 732f87e counts the second and sends it as one zero word:
+
+```
+5314 passed, 0 failed                       (Icarus, FPGA face, RTL of cda30c7)
+link loss: 2 frames delivered, 2 counted good, 0 dropped, 0 bad
+FAIL lane frame with unknown id             (same bench, rgmii_rx_bridge.v of 732f87e: 9 failed)
+```
+
 ## Not checked
 
-No other register without a reset was searched for a split that a domain's own reset leaves at its last running edge. The first of the three faults listed beside the document corrections, a frame behind the one being delivered when the link drops, passes through the bridge path changed here and was not run again.
+No other register without a reset was searched for a split that a domain's own reset leaves at its last running edge. The release runs of this RTL ran with the bench before the link-loss case was added; the bench alone ran on it afterwards.
