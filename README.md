@@ -78,7 +78,7 @@ Release 1.5 answers the host while the SDRAM domain is held in reset, registers 
 | Release load, link loss, coverage, four-state, netlist smoke test | release 1.5: every run passes, the 170 ms trace wrap among them | see the release 1.5 table | runs/release-1.5.md |
 | Full-size place and route | every clock met on seeds 1 to 3 of release 1.5, seed 4 not routed (every clock met on seeds 1 to 4 of releases 1.0 to 1.4); core_clk 50.13 to 60.35 MHz | see the release 1.5 table | runs/release-1.5.md |
 | Planted faults | pass | 16 rows, 14 caught and two shown equivalent | CI, commit b416877 |
-| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 8 min 40 s beside the release run | runs/ci.md, commit b416877 |
+| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 8 min 50 s | runs/ci.md, commit 3dc5475 |
 
 ## Known issues
 

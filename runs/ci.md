@@ -1,5 +1,7 @@
 # CI job times
 
+A run of `.ci/run` on a fresh clone of commit 3dc5475, whose RTL is that of release 1.5 and whose rgmii_port_tb adds the link-loss case, passed with an empty HOME in 8 min 50 s on an otherwise idle machine, 14 passed and 0 failed.
+
 A run of `.ci/run` on a fresh clone of commit b416877 (release 1.5) with an empty HOME passed in 8 min 40 s, while the release 1.5 run (four place-and-route seeds and the Verilator load runs) shared the 15-core machine.
 
 ```
