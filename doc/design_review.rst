@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and rows V3 and V4 from checks that were weaker than their records said. No second reader has checked rows V1 to V4. Row V5 comes from a gap in the netlist check of the 12-cycle rule, and its fix changed the trace format. Rows T1 to T8 come from the review of the trace issue events, made from the requirements and the change alone. Rows R38 to R40 come from open limitations of the host program, the trace registers and the host window, and no second reader has checked them. Rows H1 to H5 come from faults of the release 1.4 design. Their tests fail on the release 1.4 RTL and pass on the fixed design, and no second reader has checked the fixes. Rows H6 and H7 come from faults that remained at commit 732f87e: the domain's own reset, which the fix of row H5 did not reach, and a status taken at the edge at which that fix's registered view falls. Their tests fail on that commit, and no second reader has checked the fixes. Where the covering test does not exist yet, the table says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and rows V3 and V4 from checks that were weaker than their records said. No second reader has checked rows V1 to V4. Row V5 comes from a gap in the netlist check of the 12-cycle rule, and its fix changed the trace format. Rows T1 to T8 come from the review of the trace issue events, made from the requirements and the change alone. Rows R38 to R40 come from open limitations of the host program, the trace registers and the host window, and no second reader has checked them. Rows H1 to H5 come from faults of the release 1.4 design. Their tests fail on the release 1.4 RTL and pass on the fixed design, and no second reader has checked the fixes. Rows H6 and H7 come from faults that remained at commit 732f87e: the domain's own reset, which the fix of row H5 did not reach, and a status taken at the edge at which that fix's registered view falls. Their tests fail on that commit, and no second reader has checked the fixes. Row H8 comes from a fault of the release 1.5 design, and its test fails on that release. Where the covering test does not exist yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -382,3 +382,8 @@ The plan was reviewed before design work against the requirements alone, by work
      - minor
      - A frame is counted in 6p + 0 with its first word to the lane, and one abandoned before its first word returns the bridge to idle without a count or a closing word. The same path served a frame waiting behind the one being delivered when the link drops, whose status was taken in the cycle in which the hold rose.
      - unit bench rgmii_port_tb, which asserts the receive reset between the edges before the status take twice, and drops the link in-band while a slow parser takes one frame and a second waits: passes, and fails 9 checks with the receive bridge of commit 732f87e
+   * - H8
+     - A receive clock stops 2 cycles after the cycle of a frame's last FCS byte. The link loss closes the receive crossings, and after the restart the write side's ready falls at the edge at which the MAC still ends that frame. The receive bridge's writer tests the ready before the frame's end and waits to skip the rest of the frame, so it takes the next frame's end for it. The next good frame is lost with no count.
+     - serious
+     - The writer ends a frame on its frame_end whatever the ready, and writes the closing word and status only when both crossings are ready, so a skip never outlasts its own frame.
+     - unit bench rgmii_port_tb, which stops the receive clock 0 to 7 cycles after the last FCS byte and sends two frames after the link returns: passes, and fails 2 checks with the receive bridge of release 1.5

@@ -91,7 +91,9 @@ module rgmii_rx_bridge (
 
     // A frame is only written while both crossings run. Ready falls during a
     // frame only when a reset starts, and the frame is then abandoned without
-    // a status entry because the reset flushes its words anyway.
+    // a status entry because the reset flushes its words anyway. A frame_end
+    // in the cycle in which ready falls still ends the frame, so the skip
+    // never waits for the next frame's end.
     always @(posedge rx_clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
             w_state       <= W_IDLE;
@@ -130,16 +132,18 @@ module rgmii_rx_bridge (
                     end
 
                 W_FRAME:
-                    if (!data_wready || !status_wready) begin
+                    if (frame_end) begin
+                        w_state <= W_IDLE;
+                        if (data_wready && status_wready) begin
+                            data_wvalid   <= 1'b1;
+                            data_wdata    <= {1'b1, 2'd0 - fill[1:0], word};
+                            status_wvalid <= 1'b1;
+                            status_wdata  <= {frame_good ? KIND_COMMIT : KIND_DISCARD, pending_drops};
+                            pending_drops <= 14'd0;
+                            drops_waiting <= 1'b0;
+                        end
+                    end else if (!data_wready || !status_wready) begin
                         w_state <= W_SKIP;
-                    end else if (frame_end) begin
-                        w_state       <= W_IDLE;
-                        data_wvalid   <= 1'b1;
-                        data_wdata    <= {1'b1, 2'd0 - fill[1:0], word};
-                        status_wvalid <= 1'b1;
-                        status_wdata  <= {frame_good ? KIND_COMMIT : KIND_DISCARD, pending_drops};
-                        pending_drops <= 14'd0;
-                        drops_waiting <= 1'b0;
                     end else if (data_valid) begin
                         if (fill == 3'd4) begin
                             data_wvalid <= 1'b1;

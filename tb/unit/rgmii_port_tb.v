@@ -485,6 +485,7 @@ module rgmii_port_tb;
 
     integer n;
     integer offset;
+    integer fcs_index;
 
     // asserts the receive reset between the edges before the one at which
     // the receive bridge takes a status entry
@@ -610,6 +611,49 @@ module rgmii_port_tb;
         check(delta(5) == 1, "one link-down event");
         check(delta(3) + delta(4) == tx_written - phase_written, "queued frames sent or discarded");
         check(delta(0) == delivered - phase_delivered && delta(0) == 10, "frames after the link returns");
+
+        // receive clock stopped a given number of cycles after the cycle that
+        // carries a frame's last FCS byte, the in-band status still up
+        rx_steady = 1'b1;
+        for (offset = 0; offset < 8; offset = offset + 1) begin
+            phase_start;
+            phy_frame(60, 1);
+            fcs_index = phy_tail - 13;
+
+            // the byte popped at a falling edge is sampled from the next rising edge
+            while (phy_head != fcs_index + 1) @(posedge rxc);
+            repeat (offset) @(posedge rxc);
+            rx_clock_on = 1'b0;
+            wait_link(1'b0, 5000);
+            check(link_up === 1'b0, "link down on a stopped receive clock");
+            n = offset >= 5;
+            if (delta(0) != n || delivered - phase_delivered != n)
+                $display("%t receive clock stopped %0d cycles after the last FCS byte: %0d frames counted, %0d delivered",
+                         $realtime, offset, delta(0), delivered - phase_delivered);
+            check(delta(0) == n && delivered - phase_delivered == n, "frame before the stop taken after 5 cycles only");
+
+            #20000;
+            rx_clock_on = 1'b1;
+            wait_link(1'b1, 20000);
+            check(link_up === 1'b1, "link back after the stopped receive clock");
+
+            #30000;
+            phy_frame(60, 1);
+            while (phy_head != phy_tail) @(posedge rxc);
+            #2000;
+            if (delta(0) != n + 1 || last_rx_id != rx_next_id - 1)
+                $display("%t receive clock stopped %0d cycles after the last FCS byte: next frame %0d counted, last on the lane %0d",
+                         $realtime, offset, delta(0) - n, last_rx_id);
+            check(delta(0) == n + 1 && delivered - phase_delivered == n + 1 && last_rx_id == rx_next_id - 1,
+                  "first frame after the clock returns taken");
+            phy_frame(60, 1);
+            settle;
+            check(delta(0) == n + 2 && delivered - phase_delivered == n + 2 && last_rx_id == rx_next_id - 1,
+                  "second frame after the clock returns taken");
+            check(delta(1) == 0 && delta(2) == 0, "no drop or bad count around the stopped clock");
+            check(delta(5) == 1, "one link-down event for the stopped clock");
+        end
+        rx_steady = 1'b0;
 
         // in-band link down in the middle of a frame
         phase_start;

@@ -66,7 +66,7 @@ Release 1.5 answers the host while the SDRAM domain is held in reset, registers 
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R40, A1 to A10, E1 to E4, V1 to V5, T1 to T8, H1 to H7 | doc/ |
+| Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R40, A1 to A10, E1 to E4, V1 to V5, T1 to T8, H1 to H8 | doc/ |
 | Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 82 s, pipeline 458,924 states in 56 s | release 1.5 run, commit 2ad4df3 |
 | Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) in CI; the connection-row and command-queue injections are left out of the Verilator builds (known issue 9) | CI on commit b416877 |
 | Top-level smoke test | pass on both faces, Icarus and Verilator | 1,575 passed, 0 failed on the FPGA face in Icarus; the ASIC face, the Verilator FPGA face and both event comparisons run in CI | CI on commit b416877 |
