@@ -113,7 +113,7 @@ A gray-pointer bus must settle within the faster of its two clock periods, 8 ns 
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released synchronously by a reset synchronizer (reset_sync). A flop with a reset also takes its reset value at configuration, since synthesis sets its REGSET to it, and the I/O registers of the strobes, enables and resets hold the inactive levels listed in the pin chapter until the first edge of their clock. Power-on and the button reset every domain. A loss of PLL A lock resets the core and transmit domains, and a loss of PLL B lock resets the SDRAM domain. The software reset bits in the host port (command 0x05) reset one domain each and are held while set: bit 0 core, bit 1 SDRAM, bit 2 transmit, bits 3 to 6 receive of ports 0 to 3. The host domain has no software bit. A reset of one domain never stalls another.
+Each domain has its own reset, asserted asynchronously and released synchronously by a reset synchronizer (reset_sync). A flop with a reset also takes its reset value at configuration, since synthesis sets its REGSET to it, and the I/O registers of the strobes, enables and resets hold the inactive levels listed in the pin chapter until the first edge of their clock. Power-on and the button reset every domain. A loss of PLL A lock resets the core and transmit domains, and a loss of PLL B lock resets the SDRAM domain. The software reset bits in the host port (command 0x05) reset one domain each and are held while set: bit 0 core, bit 1 SDRAM, bit 2 transmit, bits 3 to 6 receive of ports 0 to 3. The host domain has no software bit. A reset of one domain never stalls another, except that an MR write already waiting for old-epoch memory operations when PLL B loses lock is answered only after the relock, and the host commands behind it wait for it.
 
 A bridge's or the memory bridge's view of another domain's reset (rx_reset_seen, tx_reset_seen, core_view, sdram_view, lane_view) is a reset_sync whose output is registered once more without a reset (SYNC_ASSERT), so it asserts at an edge of the viewing clock, one edge later than the asynchronous stage, and can be used as data.
 

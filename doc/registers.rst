@@ -34,7 +34,7 @@ A register read or a memory read that was already in the crossing or in the unit
 
 Commands are executed in order, so after setting bit 0 of the reset bits the host must clear it again before it sends a register or memory command, or that command waits for ever.
 
-While the core sees the SDRAM domain in reset, a write to MR_GO, and a write to QPC_GO that rearms a QP with an atomic operation in the executor, are answered with status 1 and have no effect. Their completion would wait for memory operations that finish only after the release, which the host could then never send. The host releases the SDRAM reset and writes the register again.
+While the core sees the SDRAM domain in reset, a write to MR_GO, and a write to QPC_GO that rearms a QP with an atomic operation in the executor, are answered with status 1 and have no effect. Their completion would wait for memory operations that finish only after the release, which the host could then never send. The host releases the SDRAM reset and writes the register again. An MR write already waiting for old-epoch memory operations when PLL B loses lock is not refused, and it is answered only after the relock, with the host commands behind it waiting for it.
 
 FIFO interface
 --------------
