@@ -317,7 +317,8 @@ module cdc_fifo #(
         end
     endgenerate
 
-    wire [ADDR_W:0] stored = (STAGED_WRITE != 0) ? wptr_bin : wptr_ahead;
+    // the pointer whose word is stored, or the binary pointer while stopped
+    wire [ADDR_W:0] stored = (STAGED_WRITE != 0) ? wptr_bin : wptr_after;
 
     // While a side is stopped its ahead and gray registers are loaded again
     // from the binary pointer. A reset of the side's own domain clears the
@@ -328,16 +329,12 @@ module cdc_fifo #(
         rptr_seen_bin <= from_gray(rptr_seen);
         full          <= used_after[ADDR_W];
         free_words    <= free_after;
-        if (write) begin
-            wptr_bin   <= wptr_ahead;
-            wptr_ahead <= wptr_ahead + 1'b1;
-        end else if (!w_run) begin
-            wptr_ahead <= wptr_bin + 1'b1;
-        end
-        if (store)
+        if (write)
+            wptr_bin <= wptr_ahead;
+        if (write || !w_run)
+            wptr_ahead <= wptr_after + 1'b1;
+        if (store || !w_run)
             wptr_gray <= to_gray(stored);
-        else if (!w_run)
-            wptr_gray <= to_gray(wptr_bin);
     end
 
     // read side, with the level flag registered against the pointer after

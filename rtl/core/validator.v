@@ -594,9 +594,15 @@ module validator #(
     wire        gen_we      = init_busy || mr_state == MR_WRITE;
     wire [7:0]  gen_waddr   = init_busy ? init_index : mrw_index;
     wire [7:0]  gen_wvalue  = mr_generation;
-    wire        gen_collide = gen_we && gen_waddr == gen_index;
-    reg         gen_forward1, gen_forward2;
+    reg         gen_we1;
+    reg  [7:0]  gen_waddr1, gen_index1;
+    reg         gen_forward2;
     reg  [7:0]  gen_value1, gen_value2;
+
+    // a write and a read of one entry in the same cycle forward the written
+    // value, compared a cycle later from registers to keep the compare off
+    // the scheduler's port pick
+    wire        gen_collide1 = gen_we1 && gen_waddr1 == gen_index1;
 
     sram_ecc #(.DEPTH(256), .WORDS(1), .LATENCY(2), .ADDR_W(8)) generation (
         .clk           (clk),
@@ -616,13 +622,17 @@ module validator #(
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            gen_forward1 <= 1'b0;
+            gen_we1      <= 1'b0;
+            gen_waddr1   <= 8'd0;
+            gen_index1   <= 8'd0;
             gen_forward2 <= 1'b0;
             gen_value1   <= 8'd0;
             gen_value2   <= 8'd0;
         end else begin
-            gen_forward1 <= gen_collide;
-            gen_forward2 <= gen_forward1;
+            gen_we1      <= gen_we;
+            gen_waddr1   <= gen_waddr;
+            gen_index1   <= gen_index;
+            gen_forward2 <= gen_collide1;
             gen_value1   <= gen_wvalue;
             gen_value2   <= gen_value1;
         end
