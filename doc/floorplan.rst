@@ -23,27 +23,27 @@ PLL B takes clk25 from its dedicated pin and PLL A receives it over the clock ne
 Units on the committed seed
 ---------------------------
 
-The table gives the placement of seed 2 of the release 1.5 run (commit b416877), written by ``scripts/unit_spread.py`` from the record of ``flow/placement.py``. Each cell is counted under the unit whose instance path its name starts with. Synthesis names a merged cell after one of its nets, so some hundreds of cells are counted under a neighbouring unit, and the cell counts do not match the unit sizes of synthesis. The ranges are the 10th to 90th percentile of the unit's cell coordinates, so a few cells that the placer pulled towards a neighbour do not widen them. The picture is runs/pictures/release-1.5-seed2-placement.png.
+The table gives the placement of seed 2 of the release 1.6 run (commit 73dabf1), written by ``scripts/unit_spread.py`` from the record of ``flow/placement.py``. Each cell is counted under the unit whose instance path its name starts with. Synthesis names a merged cell after one of its nets, so some hundreds of cells are counted under a neighbouring unit, and the cell counts do not match the unit sizes of synthesis. The ranges are the 10th to 90th percentile of the unit's cell coordinates, so a few cells that the placer pulled towards a neighbour do not widen them. The picture is runs/pictures/release-1.6-seed2-placement.png.
 
 ================================ ====== ========== ======== ========================================
 Unit                             Cells  x          y        EBRs by row
 ================================ ====== ========== ======== ========================================
-RGMII ports and speed bridges    12,640 12 to 115  3 to 26  16 in row 22
-response builders                14,639 16 to 88   14 to 39 12 in row 22, 4 in row 46
-receive parsers                  7,546  53 to 85   8 to 57  2 in row 22, 6 in row 46
-scheduler and fetch engine       10,937 5 to 66    35 to 67 10 in row 46
-validator, rings and tables      20,127 12 to 77   54 to 87 10 in row 46, 32 in row 70, 37 in row 82
-atomic executor                  3,624  44 to 84   78 to 92
-trace unit                       6,851  72 to 114  35 to 85 9 in row 70, 15 in row 82
-register bus                     6,125  105 to 122 30 to 65
-host port                        1,033  9 to 89    45 to 62
-SDRAM bridge, core side          3,043  47 to 97   51 to 92
-SDRAM device A                   3,818  47 to 124  23 to 90
-SDRAM device B                   3,783  3 to 109   23 to 92
-clocks, resets, I/O and the rest 3,672  6 to 121   4 to 67
+RGMII ports and speed bridges    11,646 20 to 119  3 to 26  16 in row 22
+response builders                12,786 13 to 63   9 to 30  16 in row 22
+receive parsers                  7,554  71 to 100  15 to 54 8 in row 46
+scheduler and fetch engine       12,713 9 to 77    31 to 64 10 in row 46
+validator, rings and tables      20,806 11 to 96   49 to 85 10 in row 46, 35 in row 70, 34 in row 82
+atomic executor                  4,878  36 to 80   73 to 93
+trace unit                       5,187  78 to 116  68 to 86 6 in row 70, 18 in row 82
+register bus                     6,707  103 to 122 16 to 64
+host port                        1,053  5 to 72    38 to 67
+SDRAM bridge, core side          1,518  44 to 74   39 to 77
+SDRAM device A                   3,736  46 to 123  39 to 92
+SDRAM device B                   3,809  3 to 99    29 to 92
+clocks, resets, I/O and the rest 5,057  12 to 116  6 to 64
 ================================ ====== ========== ======== ========================================
 
-The ports and builders fill the top third beside the PHY banks, and the parsers sit below them in the middle. The validator and its ring take the left and middle of the lower half, with the scheduler above it to the left, the executor below its right end and the trace unit to its right. The register bus sits on the right edge. Row 82 holds 52 EBRs, 37 of them the validator's and 15 the trace unit's, and is full. The SDRAM devices still spread from their banks to the core side of the bridge: device B from x 3 to 109.
+The ports and builders fill the top third beside the PHY banks, the builders on the left and the parsers below the ports on the right. The validator and its ring take the lower half, with the scheduler above it to the left, the executor below its middle and the trace unit to its right. The register bus sits on the right edge. Row 82 holds 52 EBRs, 34 of them the validator's and 18 the trace unit's, and is full. The SDRAM devices still spread from their banks to the core side of the bridge: device B from x 3 to 99.
 
 Regions tried
 -------------

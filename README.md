@@ -29,30 +29,30 @@ Runs outside CI:
 
 The tools are the installed Yosys 0.69 (with synth_ecp5), nextpnr-ecp5 0.11.1 with ecppack, Verilator 5.046, Icarus Verilog 13, rumur and Python 3.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 answers the host while the SDRAM domain is held in reset, registers the run flags of every crossing and every view of another domain's reset in their own clock, reloads a stopped side's pointers from its binary pointer, takes every bidirectional pad's enable from its I/O cell, counts refreshes as they leave the pins, and counts a received frame with its first word (design review, rows H1 to H7). Release 1.5 is commit 2ad4df3 for the simulation runs and commit b416877 for synthesis and the runs that read its netlist, and the two differ only in the synthesis reference (runs/release-1.5.md). `make release` ran on a fresh clone of 2ad4df3 into an empty build folder, and its synthesis check failed against the reference of the RTL before the last two mends, so the seeds, the netlist smoke test, the four-state run and the pack check ran again on a fresh clone of b416877. Every figure below comes from those two runs unless its row names another.
+Release 1.6 ends a received frame on its frame_end when the crossing's ready falls in the same cycle (design review, row H8), shares the write-side pointer mux of every crossing between its flags and the pointer reload, and compares the generation table's addresses a cycle later from registers. It is commit 73dabf1: `make release` ran on a fresh clone into an empty build folder and ended with status 0 (runs/release-1.6.md). Every figure below comes from that run unless its row names another.
 
 | Target | Figure | Run |
 |---|---|---|
-| every clock met, hold too, all four seeds reported | seeds 1 to 3: every clock met, no hold violation reported; core_clk 50.13, 60.35 and 59.30 MHz (50), sdram_clk 142.98 or more, tx_clk 143.68 or more, host_clk 88.27 or more, rx_clk 140.86 or more; bitstreams written. Seed 4 **not routed**, stopped with 26,027 overused wires after 81 minutes of routing (known issue 2) | release seeds 1 to 4, commit b416877 |
-| core_clk at 55 MHz or more on every seed | **not met** on seed 1 at 50.13 MHz, met on seeds 2 and 3 at 60.35 and 59.30 MHz, seed 4 not routed (known issue 1) | release seeds 1 to 4 |
-| crossings bounded in the routed delays | 3,400 gray-pointer nets on each routed seed, worst 2.05 ns against 8 ns | release seeds 1 to 4 |
-| utilization | 55,037 logic LUT4, 38,574 FF, 153 of 208 EBR, no multiplier; every unit within its band of the synthesis check of b416877 | release synthesis, commit b416877 |
-| output enables in the I/O cells | 73 pads, 0 faults after packing | pack check, commit b416877 |
+| every clock met, hold too, all four seeds reported | every clock met on seeds 1 to 4, no hold violation reported; core_clk 61.32, 61.10, 60.65 and 58.78 MHz (50), sdram_clk 139.35 or more, tx_clk 139.78 or more, host_clk 87.29 or more, rx_clk 132.91 or more; bitstreams written | release seeds 1 to 4 |
+| core_clk at 55 MHz or more on every seed | 58.78 to 61.32 MHz | release seeds 1 to 4 |
+| crossings bounded in the routed delays | 2,447 gray-pointer nets on each seed, worst 2.17 ns against 8 ns | release seeds 1 to 4 |
+| utilization | 54,721 logic LUT4, 38,590 FF, 153 of 208 EBR, no multiplier; every unit within its band of the synthesis check | release synthesis |
+| output enables in the I/O cells | 73 pads, 0 faults after packing | `make pack` on the release clone |
 | 95% of the MTU goodput on all four ports, aging at its operating timeout | seed 1: 112.31 to 112.90 MB/s; seed 2: 112.03 to 113.66 MB/s | release goodput seeds 1 and 2 |
 | entries aging in their thousands under load | 2,382 entries aged at 148 ticks, no QP out of retries | release goodput-aging |
 | trace spill at its 100 MB/s limit under the release load | 100.00 MB/s for 40 ms with the fetch and atomic events, 521,313 events taken, SDRAM at 568.52 MB/s | release trace load |
 | 160 ms of capture, the 16 MiB region wrapped | 170 ms at 100.00 MB/s, all 1,048,576 slots read back in time order, SDRAM at 568.53 MB/s | release trace wrap |
 | a lost link stalls no other port | ports 0, 2, 3 at 115.37 to 115.71 MB/s, all 64 port-1 QPs completed | release link loss |
 | overload drops whole frames and counts them | 7,351 frames sent, 7,202 committed, 149 dropped whole and counted | release atomic load |
-| 90% of RTL lines covered | 91.9% of 3,863 lines | release coverage |
-| smoke test on the synthesized netlist | 872 passed, 0 failed | release netlist smoke test, commit b416877 |
-| 12 core cycles checked on the netlist | 85 headers decided in cycle 9, 62 issued in cycle 12 as in the RTL, 59 command fetches and 18 atomic commands in cycle 12, 491 trace records matching | release netlist cycle check, commit b416877 |
-| four-state run | 53,322 checks, no unknown output; 22 start checks, every pin at its idle level | release four-state run, commit b416877 |
-| models | messages 3,915,155 states in 82 s, pipeline 458,924 in 56 s | release models |
-| directed tests and cases | 46 of 48 pass; pllb_mr and dq_early fail as listed (known issues 17 and 18) | commit 2ad4df3, Icarus, FPGA face |
-| CI | 14 passed, 0 failed in 8 min 40 s beside the release runs | runs/ci.md, commit b416877 |
+| 90% of RTL lines covered | 91.9% of 3,865 lines | release coverage |
+| smoke test on the synthesized netlist | 872 passed, 0 failed | release netlist smoke test |
+| 12 core cycles checked on the netlist | 85 headers decided in cycle 9, 62 issued in cycle 12 as in the RTL, 59 command fetches and 18 atomic commands in cycle 12, 491 trace records matching | release netlist cycle check |
+| four-state run | 53,322 checks, no unknown output; 22 start checks, every pin at its idle level | release four-state run |
+| models | messages 3,915,155 states in 67 s, pipeline 458,924 in 50 s | release models |
+| directed tests and cases | 46 of 48 pass; pllb_mr and dq_early fail as listed (known issues 17 and 18) | commit 73dabf1, Icarus, FPGA face |
+| CI | 14 passed, 0 failed in 11 min 57 s beside the release run | runs/ci.md, commit 73dabf1 |
 
 ## Earlier releases
 
@@ -61,35 +61,36 @@ Release 1.5 answers the host while the SDRAM domain is held in reset, registers 
 - Release 1.2, commit 89b7506: open defects and weak tests cleared, the host program and trace decoder added, and the netlist smoke test failed on its drain time (runs/release-1.2.md).
 - Release 1.3, commit 00e3f3c: counters from registers and every release run passing, the 170 ms trace wrap among them, with core_clk at 51.79 to 64.05 MHz, below the 55 MHz aimed at on seeds 2 and 3 (runs/release-1.3.md).
 - Release 1.4, commit bf3054b: core_clk 58.94 to 61.66 MHz on four seeds, every clock met and every release run passing, the fetch request and atomic command traced for the netlist check of cycle 12 (runs/release-1.4.md).
+- Release 1.5, commits 2ad4df3 and b416877: the faults of design review rows H1 to H7 mended and every release run passing, with seed 4 not routed and core_clk at 50.13 MHz on seed 1 (runs/release-1.5.md).
 
 ## Status
 
 | Item | State | Figure | Source |
 |---|---|---|---|
 | Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R40, A1 to A10, E1 to E4, V1 to V5, T1 to T8, H1 to H8 | doc/ |
-| Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 82 s, pipeline 458,924 states in 56 s | release 1.5 run, commit 2ad4df3 |
-| Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) in CI; the connection-row and command-queue injections are left out of the Verilator builds (known issue 9) | CI on commit b416877 |
-| Top-level smoke test | pass on both faces, Icarus and Verilator | 1,575 passed, 0 failed on the FPGA face in Icarus; the ASIC face, the Verilator FPGA face and both event comparisons run in CI | CI on commit b416877 |
-| Directed tests and model cases | 46 of 48 pass, two listed misses | every test and case of `make directed`, among them sdram_hold_window (24 passed), sdram_hold_waits (32), sdram_hold_rearm (25), sdram_hold_mr (25), refresh_count (25), pllb_refresh (16) and trace_cycles (303), all with 0 failed; pllb_mr and dq_early fail (known issues 18 and 17) | commit 2ad4df3 (runs/release-1.5.md) |
+| Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 67 s, pipeline 458,924 states in 50 s | release 1.6 run, commit 73dabf1 |
+| Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) in CI; the connection-row and command-queue injections are left out of the Verilator builds (known issue 9) | CI on commit 73dabf1 |
+| Top-level smoke test | pass on both faces, Icarus and Verilator | 1,575 passed, 0 failed on the FPGA face in Icarus; the ASIC face, the Verilator FPGA face and both event comparisons run in CI | CI on commit 73dabf1 |
+| Directed tests and model cases | 46 of 48 pass, two listed misses | every test and case of `make directed`, among them sdram_hold_window (24 passed), sdram_hold_waits (32), sdram_hold_rearm (25), sdram_hold_mr (25), refresh_count (25), pllb_refresh (16) and trace_cycles (303), all with 0 failed; pllb_mr and dq_early fail (known issues 18 and 17) | commit 73dabf1 (runs/release-1.6.md) |
 | Host program (host/arouca.py), against the simulation | pass, run against the simulation only | bring-up script of 54 lines in host_script, with register waits in place of fixed pauses: 469 replies and 38 expectations checked, 507 passed, 0 failed, in Icarus and Verilator on the FPGA face; the script whose wait times out fails as it must; 31 unit tests pass | `make host-script`, `make host-unit` (runs/host-script.md) |
 | Host program on a board | not run | no board was available, so the device node, MDIO with a real PHY and a real FIFO bridge are untested | |
-| Output enables of SDRAM DQ, FIFO data and MDIO | each in the tristate register of its pad's I/O cell, the FIFO's one edge ahead of the first byte, the SDRAM's from one fabric copy per byte lane | 73 pads, 0 faults after packing; the packed netlist of commit bbb33df fails on all 73 | `make pack` (runs/io-enables.md), release 1.5 run, commit b416877 |
+| Output enables of SDRAM DQ, FIFO data and MDIO | each in the tristate register of its pad's I/O cell, the FIFO's one edge ahead of the first byte, the SDRAM's from one fabric copy per byte lane | 73 pads, 0 faults after packing; the packed netlist of commit bbb33df fails on all 73 | `make pack` (runs/io-enables.md), release 1.6 clone, commit 73dabf1 |
 | Register table (host/registers.tsv) against the RTL decode and doc/ | pass | 140 rows agree, the masks of the trace configuration words among them; the tables with MR_LENGTH moved and with TRACE_COUNT 24 bits wide fail as they must | `make lint` |
-| Release load, link loss, coverage, four-state, netlist smoke test | release 1.5: every run passes, the 170 ms trace wrap among them | see the release 1.5 table | runs/release-1.5.md |
-| Full-size place and route | every clock met on seeds 1 to 3 of release 1.5, seed 4 not routed (every clock met on seeds 1 to 4 of releases 1.0 to 1.4); core_clk 50.13 to 60.35 MHz | see the release 1.5 table | runs/release-1.5.md |
-| Planted faults | pass | 16 rows, 14 caught and two shown equivalent | CI, commit b416877 |
-| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 8 min 50 s | runs/ci.md, commit 3dc5475 |
+| Release load, link loss, coverage, four-state, netlist smoke test | release 1.6: every run passes, the 170 ms trace wrap among them | see the release 1.6 table | runs/release-1.6.md |
+| Full-size place and route | every clock met on seeds 1 to 4 of release 1.6 (and of releases 1.0 to 1.4; seed 4 of release 1.5 did not route) | core_clk 58.78 to 61.32 MHz | runs/release-1.6.md |
+| Planted faults | pass | 16 rows, 14 caught and two shown equivalent | CI, commit 73dabf1 |
+| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 11 min 57 s beside the release run | runs/ci.md, commit 73dabf1 |
 
 ## Known issues
 
-1. core_clk keeps less margin than the third that the out-of-context practice asks for, and release 1.5 misses the 55 MHz aimed at on one seed: 50.13, 60.35 and 59.30 MHz on seeds 1 to 3 of release 1.5 (seed 4 not routed, known issue 2), against 50, after 58.94 to 61.66 MHz on release 1.4 and 51.79 to 64.05 on release 1.3. Seed 1's worst path runs from a builder's pkt_valid through the scheduler's port pick to the validator's generation collision check and crosses the die four times, 17.02 of its 19.95 ns in routing, and the worst paths of seeds 2 and 3 start at device B's command FIFO full flag (runs/release-1.5.md). The parity copies and the generation read enable of release 1.4 made its gain (runs/pnr-10-replication-floorplan.md). On the release seeds the worst paths have 53 to 86% of their delay in routing and cross 70 to 90 columns. Region constraints did not help: the static placer binds regions only when it legalises, the unit floorplan lengthened the wiring by a fifth and did not finish routing, and the crossing floorplan routed one seed of the release 1.4 netlist at 62.40 MHz while three others had not finished after 3.6 hours. Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
-2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1, which took 24 to 60 minutes a seed with four seeds side by side up to release 1.4 (runs/pnr-06-router1.md) and 25 to 79 minutes on the seeds of release 1.5 that routed. Seed 4 did not route in any of the three release 1.5 runs: it was stopped with 45,000 overused wires after 87 minutes of routing on commit 0800d24, still had 49,500 after about an hour when the machine of the 287b8fe run stopped, and was stopped with 26,027 after 81 minutes on commit b416877 (runs/release-1.5.md), so release 1.5 reports three routed seeds, not four. Seed 2 of commit 287b8fe also still had about 9,500 overused wires when its machine stopped. On b416877 the routing time follows the placer's final wirelength: seed 1 at 444,787 routed in 25 minutes, seeds 3 and 2 at 467,882 and 469,227 in 51 and 79, and seed 4 at 476,771 did not route, so the image sits near the edge of what router1 completes. No placer or router setting was tried against it. The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
+1. core_clk keeps less margin than the third that the out-of-context practice asks for: 58.78 to 61.32 MHz on the four seeds of release 1.6 against 50, above the 55 MHz aimed at, after 50.13 to 60.35 MHz on the routed seeds of release 1.5 and 58.94 to 61.66 MHz on release 1.4. The worst paths of release 1.6 end in the scheduler with 12.73 to 13.88 ns of their 16.31 to 17.01 ns in routing (runs/release-1.6.md). The parity copies and the generation read enable of release 1.4 made its gain (runs/pnr-10-replication-floorplan.md), and release 1.6 took the generation forwarding compare off the scheduler's port pick. Region constraints did not help: the static placer binds regions only when it legalises, the unit floorplan lengthened the wiring by a fifth and did not finish routing, and the crossing floorplan routed one seed of the release 1.4 netlist at 62.40 MHz while three others had not finished after 3.6 hours. Registering the handshakes between core units made core_clk slower (runs/pnr-08-core-boundaries.md).
+2. Router2 never routed this design (it levelled off near 3,600 overused wires), so the flow uses router1. Its routing time follows the placer's final wirelength and sits near the edge of what it completes: on release 1.6 seed 1 at 469,014 took 79 minutes and seeds 3, 4 and 2 at 432,468 to 455,144 took 18 to 29, while on release 1.5 seed 4 at 476,771 did not route in 81 minutes (26,027 arcs left) and the release reported three seeds (runs/release-1.5.md, runs/release-1.6.md). The static placer's result does not depend on the clock constraint, and router1's `--tmg-ripup` changed nothing on the one seed that finished with it (runs/release-1.6.md). The placer's timing estimates were up to 64% below the routed figures and are no guide to closure.
 3. Hold is checked only as nextpnr checks it, and nextpnr-ecp5 models the global clock network with zero skew.
 4. Verilator 5.046 drops a clock edge for part of the design when a process that waits on that clock suspends again in the time step in which another process has already moved it. Waiters whose trigger sits in the upper 32 bits of a trigger word miss the edge, as do processes sensitive to any change of the signal (runs/verilator-race.md). The former PLL model made the shifted SDRAM clock with two such processes, which stopped the SDRAM clock pin after unrelated testbench changes. The PLL model now places every edge from one process, no model waits on a design clock and then on a delay, and CI compares the Verilator and Icarus event logs. A test that waits on core_clk directly after a host command, whose task ends with a 1 ps delay, is still exposed. Verilator 5.046 also keeps a forced value after `release` on a port tied to a constant, so the ecc test forces its inject ports back to zero before releasing them. With that, the extended ecc test passes in Verilator on the FPGA face (183 passed, 0 failed, built at -O0 as in CI, last on commit cba9dbe) with a core event log identical to Icarus (runs/test-strength.md).
 5. The netlist smoke test leaves out the core monitor, the scenario replay and mr_atomics, whose probes into the core have no net in the netlist. The pipeline timing is checked on the netlist only through the trace of trace_cycles: every header decided in cycle 9, its command-path issue put in cycle 11, and the fetch request of every read packet so loaded and every atomic command issued in cycle 12, against the issue and atomic counts and the event log of an RTL run (runs/netlist-cycles.md). The packet command itself (pkt_valid) is not traced, only the scheduler's load of it in cycle 11, so a register between that load and pkt_valid would pass. A fetch request with COMMAND set has no allowance for the memory bridge's ready, because the scheduler loads a read from its command only into a free fetch output, so the check owes no fetch in cycle 12 to a read listed for a turn. Fetch requests of turns and the later requests of a packet are matched with the event log in order but have no fixed distance to check. In RTL the core monitor accepts pkt_valid in cycle 12 in place of the fetch of a read, so of the RTL tests only the trace check of trace_cycles sees a fetch request issued late (runs/netlist-cycles.md). The core event log written from the netlist's trace holds only the header, command, atomic and packet fields that the trace carries.
 6. Test weaknesses: the case rearm_atomic_race passes with the rearm guard removed, because the offset of a host line counts to the FIFO model and its rearm reaches the validator after the atomic has issued. rearm_atomic_issue holds the rearm at the validator instead and fails on a guard counting from issue (runs/test-strength.md). For the same reason the rearm of rearm_racing_header reaches the validator 78 cycles after the header of the QP in error, so that case does not race the header at all. The specification now shows cycle by cycle that no functional outcome depends on the interlock of host commands (finding R9 cannot occur, because every QP state write is made in cycle 10 in acceptance order and a header of a QP in error writes nothing), and that the interlock fixes only the command's cycle and with it where a rearm or set error cuts an answer. The case rearm_in_header_window holds the commands to cycles 4 and 2 of a header with the testbench force of qpc_valid (`host hold`) and fails without the interlock on the core monitor's command-cycle check and on one packet of the cut read, not on any state or response that the interface chapter fixes (review row R9). Every reset of short_resets finds its access on the first try, but the access at the release of a software core reset cannot be made, because the host port executes commands in order, so that access is tested with the reset forced at its synchronizer, and the host reset alone is still forced there, since it has no other source than the button. trace_reset cuts one stripe in four SDRAM resets. aging_window reaches the cycle in which an aging answer and a reallocation of its slot meet only with the scheduler's turns held by a testbench force, and a long replay after a DUPLICATE command is checked only at the ports of ring_aging.
 7. An MR write completes only after every read beat checked under the old MR epoch has returned. The epoch is shared by all MRs, so an MR write also waits for reads of other MRs, up to 14.5 us in mr_window.
-8. LUT figures above the customer's estimates, which are neither padded nor cut, in the release 1.0 synthesis (then releases 1.1, 1.2 and 1.3, in parentheses): validator 13,362 (13,760, 12,864, 12,225) against 9,500, scheduler and fetch engine 5,678 (7,028, 7,051, 6,955) against 4,500, atomic executor 3,524 (3,335, 3,392, 3,390) against 1,800. The parser header queues take 8 EBRs against 4, because a SECDED row is 72 bits wide, and the scheduler 10 against 4. Units are counted by cell name, and a few hundred LUT4 move between units from one synthesis to the next. The release 1.5 synthesis is 55,037 logic LUT4 (release 1.4: 54,328), over the table's total of 54,100. Synthesized alone, the trace unit grows by 186 LUT4 (its issue queues in 27 DPR16X4 cells) and the fetch engine by 91 (runs/netlist-cycles.md).
+8. LUT figures above the customer's estimates, which are neither padded nor cut, in the release 1.0 synthesis (then releases 1.1, 1.2 and 1.3, in parentheses): validator 13,362 (13,760, 12,864, 12,225) against 9,500, scheduler and fetch engine 5,678 (7,028, 7,051, 6,955) against 4,500, atomic executor 3,524 (3,335, 3,392, 3,390) against 1,800. The parser header queues take 8 EBRs against 4, because a SECDED row is 72 bits wide, and the scheduler 10 against 4. Units are counted by cell name, and a few hundred LUT4 move between units from one synthesis to the next. The release 1.6 synthesis is 54,721 logic LUT4 (release 1.5: 55,037, release 1.4: 54,328), over the table's total of 54,100. Synthesized alone, the trace unit grows by 186 LUT4 (its issue queues in 27 DPR16X4 cells) and the fetch engine by 91 (runs/netlist-cycles.md).
 9. Uncorrectable errors are contained for one damaged word of each SECDED memory (specification chapter, memory errors), but two damaged words of one scheduler context row are not, and leave the list and parked count as decoded, and words 0 and 2 of one executor command still stop the executor until a core reset. A NAK owed after a damaged word 1 of a context row carries the cursor PSN as decoded, a damaged connection row puts its QP in error with no NAK, and a poisoned result for a QP whose cursor is not known (after an overrun) carries a PSN that is not the cursor's. Each containment is checked as the table shows. The top-level tests run in Icarus on the FPGA face (`make directed`), and ecc was also run by hand in Verilator on this tree (see the status table). Verilator 5.046 does not pass a force on the constant-tied inject port of the connection table or the command queue to the written word in the unit benches, so scheduler_tb leaves its connection-row check and atomic_exec_tb every command-queue injection out of Verilator builds. The top-level ecc test forces the same ports from the testbench top, and its injections took effect in Verilator.
 
     | Memory | Top-level test | Unit bench | Only in Icarus |

@@ -1,5 +1,25 @@
 # CI job times
 
+A run of `.ci/run` on a fresh clone of commit 73dabf1 (release 1.6) with an empty HOME passed in 11 min 57 s, while the release 1.6 run and eight more place-and-route runs shared the 15-core machine, 14 passed and 0 failed.
+
+```
+PASS lint (36 s of 300 s)
+PASS host-unit (1 s of 120 s)
+PASS host-script (239 s of 900 s)
+PASS unit (199 s of 1200 s)
+PASS decode (7 s of 120 s)
+PASS sim-fpga (430 s of 1200 s)
+PASS sim-asic (402 s of 1200 s)
+PASS events (0 s of 60 s)
+PASS trace (185 s of 900 s)
+PASS vsim-fpga (679 s of 1200 s)
+PASS xevents (0 s of 60 s)
+PASS mutants (638 s of 1200 s)
+PASS synth (621 s of 1200 s)
+PASS pack (26 s of 300 s)
+ci: 14 passed, 0 failed
+```
+
 A run of `.ci/run` on a fresh clone of commit 3dc5475, whose RTL is that of release 1.5 and whose rgmii_port_tb adds the link-loss case, passed with an empty HOME in 8 min 50 s on an otherwise idle machine, 14 passed and 0 failed.
 
 A run of `.ci/run` on a fresh clone of commit b416877 (release 1.5) with an empty HOME passed in 8 min 40 s, while the release 1.5 run (four place-and-route seeds and the Verilator load runs) shared the 15-core machine.
