@@ -52,7 +52,7 @@ Release 1.6 ends a received frame on its frame_end when the crossing's ready fal
 | four-state run | 53,322 checks, no unknown output; 22 start checks, every pin at its idle level | release four-state run |
 | models | messages 3,915,155 states in 67 s, pipeline 458,924 in 50 s | release models |
 | directed tests and cases | 46 of 48 pass; pllb_mr and dq_early fail as listed (known issues 17 and 18) | commit 73dabf1, Icarus, FPGA face |
-| CI | 14 passed, 0 failed in 11 min 57 s beside the release run | runs/ci.md, commit 73dabf1 |
+| CI | 14 passed, 0 failed in 9 min 10 s | runs/ci.md, commit 55939a7 |
 
 ## Earlier releases
 
@@ -79,7 +79,7 @@ Release 1.6 ends a received frame on its frame_end when the crossing's ready fal
 | Release load, link loss, coverage, four-state, netlist smoke test | release 1.6: every run passes, the 170 ms trace wrap among them | see the release 1.6 table | runs/release-1.6.md |
 | Full-size place and route | every clock met on seeds 1 to 4 of release 1.6 (and of releases 1.0 to 1.4; seed 4 of release 1.5 did not route) | core_clk 58.78 to 61.32 MHz | runs/release-1.6.md |
 | Planted faults | pass | 16 rows, 14 caught and two shown equivalent | CI, commit 73dabf1 |
-| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 11 min 57 s beside the release run | runs/ci.md, commit 73dabf1 |
+| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 9 min 10 s | runs/ci.md, commit 55939a7 |
 
 ## Known issues
 

@@ -1,5 +1,7 @@
 # CI job times
 
+A run of `.ci/run` on a fresh clone of commit 55939a7, the release 1.6 records with the synthesis reference written from the release, passed with an empty HOME in 9 min 10 s on an otherwise idle machine, 14 passed and 0 failed.
+
 A run of `.ci/run` on a fresh clone of commit 73dabf1 (release 1.6) with an empty HOME passed in 11 min 57 s, while the release 1.6 run and eight more place-and-route runs shared the 15-core machine, 14 passed and 0 failed.
 
 ```
