@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and rows V3 and V4 from checks that were weaker than their records said. No second reader has checked rows V1 to V4. Row V5 comes from a gap in the netlist check of the 12-cycle rule, and its fix changed the trace format. Rows T1 to T8 come from the review of the trace issue events, made from the requirements and the change alone. Rows R38 to R40 come from open limitations of the host program, the trace registers and the host window, and no second reader has checked them. Rows H1 to H5 come from faults of the release 1.4 design. Their tests fail on the release 1.4 RTL and pass on the fixed design, and no second reader has checked the fixes. Rows H6 and H7 come from faults that remained at commit 732f87e: the domain's own reset, which the fix of row H5 did not reach, and a status taken at the edge at which that fix's registered view falls. Their tests fail on that commit, and no second reader has checked the fixes. Row H8 comes from a fault of the release 1.5 design, and its test fails on that release. Where the covering test does not exist yet, the table says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. The table keeps every fault found, with its failing case, its severity, the fix now in the design and what covers it. Rows R17 to R19 come from a second reading of the plan, rows R20 to R26 from the replay models and the sizing of the ring and payload memories, and rows R27 to R29 from path estimates on the full-size placements, which no second reader has checked. Rows R30 to R37 come from faults found in the built design, whose fixes changed a rule of the plan. Rows A1 to A6 come from the review of the ring-entry aging change, and rows A7 to A10 from its design and its models, which no second reader has checked. Rows E1 to E4 come from two faults of the release 1.1 design, a stale QP-error report and uncorrectable errors without an action, and no second reader has checked their fixes. Rows V1 and V2 come from two failed release runs whose cause lay in the test, and rows V3 and V4 from checks that were weaker than their records said. No second reader has checked rows V1 to V4. Row V5 comes from a gap in the netlist check of the 12-cycle rule, and its fix changed the trace format. Rows T1 to T8 come from the review of the trace issue events, made from the requirements and the change alone. Rows R38 to R40 come from open limitations of the host program, the trace registers and the host window, and no second reader has checked them. Rows H1 to H5 come from faults of the release 1.4 design. Their tests fail on the release 1.4 RTL and pass on the fixed design, and no second reader has checked the fixes. Rows H6 and H7 come from faults that remained at commit 732f87e: the domain's own reset, which the fix of row H5 did not reach, and a status taken at the edge at which that fix's registered view falls. Their tests fail on that commit, and no second reader has checked the fixes. Row H8 comes from a fault of the release 1.5 design, and its test fails on that release. Row H9 comes from a planted fault that passed every CI job of commit a184dd2, and its test fails on that fault. Where the covering test does not exist yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ The plan was reviewed before design work against the requirements alone, by work
    * - R13
      - Two whole-design simulations, a full synthesis and three planted bugs in series take 35 to 55 minutes of CI.
      - moderate
-     - Synthesis beside the simulations, a time budget per job, planted bugs caught by unit testbenches and the constraint check.
+     - Synthesis beside the simulations, a time budget per job, planted bugs caught by unit testbenches, the constraint check and the top-level test host_script, four at a time.
      - CI job times in runs/ci.md
    * - R14
      - At 5.1 million headers per second with three event kinds, trace needs 245 MB/s against a 100 MB/s spill.
@@ -387,3 +387,8 @@ The plan was reviewed before design work against the requirements alone, by work
      - serious
      - The writer ends a frame on its frame_end whatever the ready, and writes the closing word and status only when both crossings are ready, so a skip never outlasts its own frame.
      - unit bench rgmii_port_tb, which stops the receive clock 0 to 7 cycles after the last FCS byte and sends two frames after the link returns: passes, and fails 2 checks with the receive bridge of release 1.5
+   * - H9
+     - No CI job writes an MR after reads have run. A scheduler that never counts a returned read beat holds every MR write after the first read unanswered, with the host commands behind it, and still passes every CI job, because the smoke test writes its MRs before any traffic. The directed tests mr_change and mr_atomics fail on it, outside CI.
+     - minor
+     - The host program's bring-up script moves MR 1 to a new physical base after its reads and requires the MR_GO write to be answered with status 0. The planted-fault table carries the scheduler line that counts returned beats, with host_script as its check.
+     - top-level test host_script in CI: passes, and fails on a copy without the scheduler's returned-beat count, whose MR_GO write has no reply within 60,000 FIFO cycles (planted fault 18, ``make mutants``)

@@ -55,7 +55,7 @@ sim-asic     1200       top-level smoke test, ASIC face, Icarus
 vsim-fpga    1200       top-level smoke test, FPGA face, Verilator (built at -j 4 without optimization)
 events       60         the two faces' core event logs compared, Icarus
 xevents      60         the FPGA face's core event logs of Icarus and Verilator compared
-mutants      1200       planted faults
+mutants      1200       planted faults, four at a time, each in its own copy of the tree
 ============ ========== ===============================================================
 
 The Verilator job runs the FPGA face only, and builds its model without optimization. At the default optimization, one CI run with Verilator jobs on both faces stopped both at their 1,200 s budget, still compiling the largest generated file, on a machine shared with four place-and-route runs (runs/ci.md). Unoptimized, the build and the smoke test took 498 s together on that machine, so synthesis and packing still set the length of the run. The ASIC face runs in Verilator outside CI.

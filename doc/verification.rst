@@ -497,7 +497,7 @@ Plusarg                      Meaning
 Host program
 ~~~~~~~~~~~~
 
-``host_script`` runs the host program against the simulation, with ``HOST_SCRIPT`` naming another script than the bring-up one. ``tb/top/run.sh`` first has the program write the command stream of ``tests/cases/host_bringup.script`` (``arouca.py script FILE --commands``), the test replays it through the FIFO model with every reply byte logged, and the program then runs the script again against the logged bytes (``--replies``). It fails on a reply whose command byte or status is wrong, on a reply file that is short, has bytes left over or holds an unknown byte, and on every expectation of the script that does not hold. The script resets every domain, reads the PLL locks, the links and the refresh count, writes PHY_RESET and an MDIO frame, sets up four ports, two MRs and four QPs, arms a trace capture of 32 events, lets the testbench send 16 reads, checks the trace state, TRACE_POINTER and the counters, downloads the trace stripe, and loads and dumps 256 bytes of host memory. The testbench step checks that every read completes, and every response is scored as in every other test. The script waits on the PLL locks, the SDRAM refreshes, the links and the trace stop with ``wait``, which the testbench replays as a poll. ``make host-script`` runs it in Icarus on the FPGA face, and then runs ``tests/cases/host_wait_timeout.script``, which arms a capture whose start never comes and waits 30 µs for its stop. That run passes only if the program fails on the wait, naming TRACE_STATUS and the value read (``HOST_EXPECT_FAIL``), and the line after the wait is never run.
+``host_script`` runs the host program against the simulation, with ``HOST_SCRIPT`` naming another script than the bring-up one. ``tb/top/run.sh`` first has the program write the command stream of ``tests/cases/host_bringup.script`` (``arouca.py script FILE --commands``), the test replays it through the FIFO model with every reply byte logged, and the program then runs the script again against the logged bytes (``--replies``). It fails on a reply whose command byte or status is wrong, on a reply file that is short, has bytes left over or holds an unknown byte, and on every expectation of the script that does not hold. The script resets every domain, reads the PLL locks, the links and the refresh count, writes PHY_RESET and an MDIO frame, sets up four ports, two MRs and four QPs, arms a trace capture of 32 events, lets the testbench send 16 reads, checks the trace state, TRACE_POINTER and the counters, downloads the trace stripe, and loads and dumps 256 bytes of host memory. After the counters it moves MR 1 to a new physical base, and its MR_GO write must be answered with status 0, which it is only once every read beat counted under the old MR epoch has returned. The testbench step checks that every read completes, and every response is scored as in every other test. The script waits on the PLL locks, the SDRAM refreshes, the links and the trace stop with ``wait``, which the testbench replays as a poll. ``make host-script`` runs it in Icarus on the FPGA face, and then runs ``tests/cases/host_wait_timeout.script``, which arms a capture whose start never comes and waits 30 µs for its stop. That run passes only if the program fails on the wait, naming TRACE_STATUS and the value read (``HOST_EXPECT_FAIL``), and the line after the wait is never run.
 
 ``make host-unit`` runs the program's unit tests (``host/tests``, Python unittest) against a model of the host port in Python: the command and reply encoding, the byte order of the memory window, the register table lookups and fields, the description format and its errors, the register writes of a set-up, trace arming and download, the script mode's command stream, and its failure on a reply file with a wrong status, a wrong value, missing bytes or an unknown byte. ``make lint`` runs ``scripts/check_registers.py``, which compares the register table with the register decode of ``rtl/core/reg_bus.v``, the counter groups of ``rtl/core/engine_core.v`` and every register, counter and ECC table of the reference manual, and runs it again on ``tests/cases/registers_moved.tsv``, which must fail on MR_LENGTH.
 

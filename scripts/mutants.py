@@ -1,4 +1,5 @@
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -20,6 +21,7 @@ OPERATORS = [
     ("swap-io-type", r"IO_TYPE=LVCMOS25", "IO_TYPE=LVCMOS33"),
     ("drop-frequency", r"^FREQUENCY ", "# FREQUENCY "),
     ("move-site", r'SITE "([A-Z])(\d+)"', None),
+    ("drop-assignment", r"^\s*\w[\w\[\]]* <= .*;\s*$", ";"),
 ]
 
 CHECKS = {
@@ -98,53 +100,58 @@ def draw(count, seed, files):
     print(f"drew {added} rows into {TABLE}")
 
 
-def run(build, only):
+def plant(build, row):
+    work = os.path.abspath(os.path.join(build, "tree-" + row["id"]))
+    shutil.rmtree(work, ignore_errors=True)
+    shutil.copytree(".", work, ignore=shutil.ignore_patterns("build", ".git"))
+    path = os.path.join(work, row["file"])
+    lines = open(path).read().split("\n")
+    number = int(row["line"]) - 1
+    if number >= len(lines) or lines[number].strip() != row["original"]:
+        # edits above the line move it; a unique copy of it still counts
+        matches = [index for index, text in enumerate(lines) if text.strip() == row["original"]]
+        if len(matches) != 1:
+            shutil.rmtree(work, ignore_errors=True)
+            return f"GONE   {row['id']:>3s} {row['file']}:{row['line']} line no longer matches", 1
+        number = matches[0]
+    indent = lines[number][:len(lines[number]) - len(lines[number].lstrip())]
+    lines[number] = indent + row["mutated"]
+    open(path, "w").write("\n".join(lines))
+
+    command = row["check"].format(build=os.path.join(work, "build"))
+    try:
+        result = subprocess.run(command, shell=True, cwd=work, capture_output=True, text=True, timeout=900)
+        caught = result.returncode != 0
+    except subprocess.TimeoutExpired:
+        caught = False
+    shutil.rmtree(work, ignore_errors=True)
+    report = ""
+    if row["equivalent"]:
+        verdict = "EQUIV " if not caught else "CAUGHT"
+        if caught:
+            report = f"       {row['id']:>3s} listed as equivalent but caught: {row['equivalent']}\n"
+        missed = 1 if caught else 0
+    else:
+        verdict = "CAUGHT" if caught else "MISSED"
+        missed = 0 if caught else 1
+    return report + f"{verdict} {row['id']:>3s} {row['file']}:{row['line']} {row['operator']}: {row['mutated']}", missed
+
+
+def run(build, only, jobs):
     rows = read_table()
     if len(rows) < 3:
         sys.exit(f"mutants: the table has {len(rows)} rows, at least three are needed")
     if not any(row["file"].startswith("constraints/") for row in rows):
         sys.exit("mutants: no row plants a fault in the constraints")
+    chosen = [row for row in rows if not only or row["id"] in only]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        results = list(pool.map(lambda row: plant(build, row), chosen))
     missed = 0
-    ran = 0
-    for row in rows:
-        if only and row["id"] not in only:
-            continue
-        ran += 1
-        work = os.path.abspath(os.path.join(build, "tree-" + row["id"]))
-        shutil.rmtree(work, ignore_errors=True)
-        shutil.copytree(".", work, ignore=shutil.ignore_patterns("build", ".git"))
-        path = os.path.join(work, row["file"])
-        lines = open(path).read().split("\n")
-        number = int(row["line"]) - 1
-        if number >= len(lines) or lines[number].strip() != row["original"]:
-            # edits above the line move it; a unique copy of it still counts
-            matches = [index for index, text in enumerate(lines) if text.strip() == row["original"]]
-            if len(matches) != 1:
-                print(f"GONE   {row['id']:>3s} {row['file']}:{row['line']} line no longer matches")
-                missed += 1
-                continue
-            number = matches[0]
-        indent = lines[number][:len(lines[number]) - len(lines[number].lstrip())]
-        lines[number] = indent + row["mutated"]
-        open(path, "w").write("\n".join(lines))
-        command = row["check"].format(build=os.path.join(work, "build"))
-        try:
-            result = subprocess.run(command, shell=True, cwd=work, capture_output=True, text=True, timeout=900)
-            caught = result.returncode != 0
-        except subprocess.TimeoutExpired:
-            caught = False
-        if row["equivalent"]:
-            verdict = "EQUIV " if not caught else "CAUGHT"
-            if caught:
-                print(f"       {row['id']:>3s} listed as equivalent but caught: {row['equivalent']}")
-                missed += 1
-        else:
-            verdict = "CAUGHT" if caught else "MISSED"
-            missed += 0 if caught else 1
-        print(f"{verdict} {row['id']:>3s} {row['file']}:{row['line']} {row['operator']}: {row['mutated']}")
-        shutil.rmtree(work, ignore_errors=True)
-    print(f"mutants: {ran - missed} passed, {missed} failed")
-    sys.exit(1 if missed or not ran else 0)
+    for report, failed in results:
+        print(report)
+        missed += failed
+    print(f"mutants: {len(chosen) - missed} passed, {missed} failed")
+    sys.exit(1 if missed or not chosen else 0)
 
 
 parser = argparse.ArgumentParser()
@@ -153,8 +160,9 @@ parser.add_argument("--draw", type=int, default=0)
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--files", nargs="*", default=sorted(CHECKS))
 parser.add_argument("--rows", nargs="*", default=[])
+parser.add_argument("--jobs", type=int, default=4)
 arguments = parser.parse_args()
 if arguments.draw:
     draw(arguments.draw, arguments.seed, arguments.files)
 else:
-    run(arguments.build, arguments.rows)
+    run(arguments.build, arguments.rows, arguments.jobs)

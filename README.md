@@ -67,12 +67,12 @@ Release 1.6 ends a received frame on its frame_end when the crossing's ready fal
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R40, A1 to A10, E1 to E4, V1 to V5, T1 to T8, H1 to H8 | doc/ |
+| Specification, interface, clocking, pins, floorplan, memory, trace, flow, bring-up guide, review table | written | rows R1 to R40, A1 to A10, E1 to E4, V1 to V5, T1 to T8, H1 to H9 | doc/ |
 | Replay protocol models, with ring-entry aging | pass | messages 3,915,155 states in 67 s, pipeline 458,924 states in 50 s | release 1.6 run, commit 73dabf1 |
 | Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) in CI; the connection-row and command-queue injections are left out of the Verilator builds (known issue 9) | CI on commit 73dabf1 |
 | Top-level smoke test | pass on both faces, Icarus and Verilator | 1,575 passed, 0 failed on the FPGA face in Icarus; the ASIC face, the Verilator FPGA face and both event comparisons run in CI | CI on commit 73dabf1 |
 | Directed tests and model cases | 46 of 48 pass, two listed misses | every test and case of `make directed`, among them sdram_hold_window (24 passed), sdram_hold_waits (32), sdram_hold_rearm (25), sdram_hold_mr (25), refresh_count (25), pllb_refresh (16) and trace_cycles (303), all with 0 failed; pllb_mr and dq_early fail (known issues 18 and 17) | commit 73dabf1 (runs/release-1.6.md) |
-| Host program (host/arouca.py), against the simulation | pass, run against the simulation only | bring-up script of 54 lines in host_script, with register waits in place of fixed pauses: 469 replies and 38 expectations checked, 507 passed, 0 failed, in Icarus and Verilator on the FPGA face; the script whose wait times out fails as it must; 31 unit tests pass | `make host-script`, `make host-unit` (runs/host-script.md) |
+| Host program (host/arouca.py), against the simulation | pass, run against the simulation only | bring-up script of 58 lines in host_script, with register waits in place of fixed pauses and an MR moved after the reads: 473 replies and 40 expectations checked, 513 passed, 0 failed, in Icarus on the FPGA face (the 54-line script of commit a184dd2 also passed in Verilator, 507 passed); the script whose wait times out fails as it must; 31 unit tests pass | `make host-script`, `make host-unit` (runs/host-script.md) |
 | Host program on a board | not run | no board was available, so the device node, MDIO with a real PHY and a real FIFO bridge are untested | |
 | Output enables of SDRAM DQ, FIFO data and MDIO | each in the tristate register of its pad's I/O cell, the FIFO's one edge ahead of the first byte, the SDRAM's from one fabric copy per byte lane | 73 pads, 0 faults after packing; the packed netlist of commit bbb33df fails on all 73 | `make pack` (runs/io-enables.md), release 1.6 clone, commit 73dabf1 |
 | Register table (host/registers.tsv) against the RTL decode and doc/ | pass | 140 rows agree, the masks of the trace configuration words among them; the tables with MR_LENGTH moved and with TRACE_COUNT 24 bits wide fail as they must | `make lint` |

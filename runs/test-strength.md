@@ -232,3 +232,19 @@ The README's known issue 11 now lists, per memory, the top-level test, the unit 
 - `make sim` passed on both faces on commit cba9dbe (1,553 passed, 0 failed each, 3,471 core events identical), and `make lint` passed. The core monitor self-test passed (354 passed), and so did the PHY and FIFO model self-tests.
 - The new case ran in Icarus and in Verilator (25 passed, 0 failed each, the same command cycles relative to the header). The directed tests that exercise host commands against the new monitor check, qp_error_rearm (96 passed), rearm_race (326) and case rearm_atomic_issue (23), passed in Icarus. `make directed` was not run in full, so the other directed tests have not run with the new monitor check.
 - The unit-size check ran on the two synthesized netlists named above and on the three release netlists, and `make synth` on commit 425bd28 passed with every unit at the release 1.3 counts in 11 min 35 s. It has not run in a CI run, packing was not run, and no planted fault of the mutant table targets it.
+
+## Returned read beats and the MR write
+
+A copy of the tree whose scheduler never registers a returned read beat (`back_valid <= ret_valid;` in rtl/core/scheduler.v left out) passed every CI job of commit a184dd2. The beat count of the old epoch then never falls to zero, so an MR write made after any read is never answered. The smoke test writes its MRs before its traffic, and the host bring-up script wrote none after its reads. On that copy the directed tests mr_change (`test mr_change did not finish within 3000 us`) and mr_atomics (`no old-generation atomic writes after the MR write reply`, repeated) fail, and smoke passes with 1,575 checks, all in Icarus on the FPGA face.
+
+The bring-up script now moves MR 1 to physical base 0x0090000 after the counters of its reads, and the host program fails a write whose reply status is not 0. On the copy, the top-level test host_script ends with:
+
+```
+USB ERROR 1348990312: no reply to command 01 within 60000 cycles
+FAIL 1348990312: no USB FIFO model errors
+66 passed, 1 failed
+```
+
+and the host check of its reply file stops at the MR_GO line with every earlier reply present (`the reply file ends before the reply to the register write`, 377 passed, 1 failed). On the present tree the script passes with 58 lines, 473 replies and 40 expectations checked, 513 passed, 0 failed, and the testbench with 67 passed, 0 failed.
+
+The fault is row 18 of the planted-fault table, checked by host_script. `make mutants` with only that row reports `MISSED` with the script of commit a184dd2 and `CAUGHT` with the new script (4 min 10 s). The runner now takes four rows at a time, each in its own copy of the tree.
