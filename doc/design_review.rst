@@ -388,7 +388,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - The writer ends a frame on its frame_end whatever the ready, and writes the closing word and status only when both crossings are ready, so a skip never outlasts its own frame.
      - unit bench rgmii_port_tb, which stops the receive clock 0 to 7 cycles after the last FCS byte and sends two frames after the link returns: passes, and fails 2 checks with the receive bridge of release 1.5
    * - H9
-     - No CI job writes an MR after reads have run. A scheduler that never counts a returned read beat holds every MR write after the first read unanswered, with the host commands behind it, and still passes every CI job, because the smoke test writes its MRs before any traffic. The directed tests mr_change and mr_atomics fail on it, outside CI.
+     - No CI job writes an MR after reads have run. A scheduler that never counts a returned read beat holds every MR write after the first read unanswered, with the host commands behind it, and still passes every CI job, because the smoke test writes its MRs before any traffic. The directed tests mr_change, mr_atomics and mr_window fail on it, outside CI.
      - minor
      - The host program's bring-up script moves MR 1 to a new physical base after its reads and requires the MR_GO write to be answered with status 0. The planted-fault table carries the scheduler line that counts returned beats, with host_script as its check.
      - top-level test host_script in CI: passes, and fails on a copy without the scheduler's returned-beat count, whose MR_GO write has no reply within 60,000 FIFO cycles (planted fault 18, ``make mutants``)

@@ -72,14 +72,14 @@ Release 1.6 ends a received frame on its frame_end when the crossing's ready fal
 | Unit testbenches | pass | 14 benches, 42 runs (Icarus on both faces and Verilator) in CI; the connection-row and command-queue injections are left out of the Verilator builds (known issue 9) | CI on commit 73dabf1 |
 | Top-level smoke test | pass on both faces, Icarus and Verilator | 1,575 passed, 0 failed on the FPGA face in Icarus; the ASIC face, the Verilator FPGA face and both event comparisons run in CI | CI on commit 73dabf1 |
 | Directed tests and model cases | 46 of 48 pass, two listed misses | every test and case of `make directed`, among them sdram_hold_window (24 passed), sdram_hold_waits (32), sdram_hold_rearm (25), sdram_hold_mr (25), refresh_count (25), pllb_refresh (16) and trace_cycles (303), all with 0 failed; pllb_mr and dq_early fail (known issues 18 and 17) | commit 73dabf1 (runs/release-1.6.md) |
-| Host program (host/arouca.py), against the simulation | pass, run against the simulation only | bring-up script of 58 lines in host_script, with register waits in place of fixed pauses and an MR moved after the reads: 473 replies and 40 expectations checked, 513 passed, 0 failed, in Icarus on the FPGA face (the 54-line script of commit a184dd2 also passed in Verilator, 507 passed); the script whose wait times out fails as it must; 31 unit tests pass | `make host-script`, `make host-unit` (runs/host-script.md) |
+| Host program (host/arouca.py), against the simulation | pass, run against the simulation only | bring-up script of 58 lines in host_script, with register waits in place of fixed pauses and an MR moved after the reads: 473 replies and 40 expectations checked, 513 passed, 0 failed, in Icarus on the FPGA face in CI on commit 5cce5ff (the 54-line script of commit a184dd2 also passed in Verilator, 507 passed); the script whose wait times out fails as it must; 31 unit tests pass | `make host-script`, `make host-unit` (runs/host-script.md) |
 | Host program on a board | not run | no board was available, so the device node, MDIO with a real PHY and a real FIFO bridge are untested | |
 | Output enables of SDRAM DQ, FIFO data and MDIO | each in the tristate register of its pad's I/O cell, the FIFO's one edge ahead of the first byte, the SDRAM's from one fabric copy per byte lane | 73 pads, 0 faults after packing; the packed netlist of commit bbb33df fails on all 73 | `make pack` (runs/io-enables.md), release 1.6 clone, commit 73dabf1 |
 | Register table (host/registers.tsv) against the RTL decode and doc/ | pass | 140 rows agree, the masks of the trace configuration words among them; the tables with MR_LENGTH moved and with TRACE_COUNT 24 bits wide fail as they must | `make lint` |
 | Release load, link loss, coverage, four-state, netlist smoke test | release 1.6: every run passes, the 170 ms trace wrap among them | see the release 1.6 table | runs/release-1.6.md |
 | Full-size place and route | every clock met on seeds 1 to 4 of release 1.6 (and of releases 1.0 to 1.4; seed 4 of release 1.5 did not route) | core_clk 58.78 to 61.32 MHz | runs/release-1.6.md |
-| Planted faults | pass | 16 rows, 14 caught and two shown equivalent | CI, commit 73dabf1 |
-| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 9 min 10 s | runs/ci.md, commit 55939a7 |
+| Planted faults | pass | 17 rows, 15 caught and two shown equivalent; row 18 is caught by the top-level test host_script | CI, commit 5cce5ff |
+| CI (`.ci/run` on a fresh clone) | passes | 14 passed, 0 failed in 11 min 6 s | runs/ci.md, commit 5cce5ff |
 
 ## Known issues
 

@@ -1,5 +1,25 @@
 # CI job times
 
+A run of `.ci/run` on a fresh clone of commit 5cce5ff, with the MR move in the bring-up script and planted fault 18, passed with an empty HOME in 11 min 6 s, while one Icarus top-level test ran beside it, 14 passed and 0 failed. The fault runner, now four rows at a time, caught 15 of its 17 rows and showed the other two equivalent in 405 s, against 638 s for 17 rows one at a time in the loaded run of commit 73dabf1 below.
+
+```
+PASS lint (26 s of 300 s)
+PASS host-unit (0 s of 120 s)
+PASS host-script (237 s of 900 s)
+PASS unit (186 s of 1200 s)
+PASS decode (6 s of 120 s)
+PASS sim-fpga (424 s of 1200 s)
+PASS sim-asic (383 s of 1200 s)
+PASS events (0 s of 60 s)
+PASS trace (173 s of 900 s)
+PASS vsim-fpga (639 s of 1200 s)
+PASS xevents (1 s of 60 s)
+PASS mutants (405 s of 1200 s)
+PASS synth (579 s of 1200 s)
+PASS pack (28 s of 300 s)
+ci: 14 passed, 0 failed
+```
+
 A run of `.ci/run` on a fresh clone of commit 55939a7, the release 1.6 records with the synthesis reference written from the release, passed with an empty HOME in 9 min 10 s on an otherwise idle machine, 14 passed and 0 failed.
 
 A run of `.ci/run` on a fresh clone of commit 73dabf1 (release 1.6) with an empty HOME passed in 11 min 57 s, while the release 1.6 run and eight more place-and-route runs shared the 15-core machine, 14 passed and 0 failed.

@@ -235,7 +235,7 @@ The README's known issue 11 now lists, per memory, the top-level test, the unit 
 
 ## Returned read beats and the MR write
 
-A copy of the tree whose scheduler never registers a returned read beat (`back_valid <= ret_valid;` in rtl/core/scheduler.v left out) passed every CI job of commit a184dd2. The beat count of the old epoch then never falls to zero, so an MR write made after any read is never answered. The smoke test writes its MRs before its traffic, and the host bring-up script wrote none after its reads. On that copy the directed tests mr_change (`test mr_change did not finish within 3000 us`) and mr_atomics (`no old-generation atomic writes after the MR write reply`, repeated) fail, and smoke passes with 1,575 checks, all in Icarus on the FPGA face.
+A copy of the tree whose scheduler never registers a returned read beat (`back_valid <= ret_valid;` in rtl/core/scheduler.v left out) passed every CI job of commit a184dd2. The beat count of the old epoch then never falls to zero, so an MR write made after any read is never answered. The smoke test writes its MRs before its traffic, and the host bring-up script wrote none after its reads. On that copy the directed tests mr_change (`test mr_change did not finish within 3000 us`) mr_atomics (`no old-generation atomic writes after the MR write reply`, repeated) and mr_window (`marker write status`, repeated) fail, and smoke passes with 1,575 checks, all in Icarus on the FPGA face.
 
 The bring-up script now moves MR 1 to physical base 0x0090000 after the counters of its reads, and the host program fails a write whose reply status is not 0. On the copy, the top-level test host_script ends with:
 
