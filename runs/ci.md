@@ -1,6 +1,6 @@
 # CI job times
 
-A run of `.ci/run` on a fresh clone of commit 5cce5ff, with the MR move in the bring-up script and planted fault 18, passed with an empty HOME in 11 min 6 s, while one Icarus top-level test ran beside it, 14 passed and 0 failed. The fault runner, now four rows at a time, caught 15 of its 17 rows and showed the other two equivalent in 405 s, against 638 s for 17 rows one at a time in the loaded run of commit 73dabf1 below.
+A run of `.ci/run` on a fresh clone of commit 5cce5ff, with the MR move in the bring-up script and planted fault 18, passed with an empty HOME in 11 min 6 s, while one Icarus top-level test ran beside it, 14 passed and 0 failed. The fault runner, now four rows at a time, caught 15 of its 17 rows and showed the other two equivalent in 405 s, against 638 s for 16 rows one at a time in the loaded run of commit 73dabf1 below.
 
 ```
 PASS lint (26 s of 300 s)
